@@ -1,0 +1,130 @@
+Clock and reset plan
+====================
+
+Clocks
+------
+
+===========  ==========  ==================================  =========================
+Clock        Frequency   Source                              Logic
+===========  ==========  ==================================  =========================
+core         50 MHz      URC PLL CLKOP from the 25 MHz       slice core, registers,
+                         board oscillator                    speed bridge
+rgmii_tx     125 MHz     URC PLL CLKOS                       gigabit transmit
+sdram        125 MHz     URC PLL CLKOS2, CLKOS3 shifted      SDRAM controller and
+                         for the SDRAM clock pin             clock pin
+rgmii_rx     125 MHz     PHY receive clock, PCLKT2_0         gigabit receive
+A edge       200 MHz     LLC PLL CLKOP, ECLKSYNCB            IDDRX2F only
+B edge       200 MHz     LRC PLL CLKOP, ECLKSYNCB            IDDRX2F only
+A gear       100 MHz     CLKDIVF /2 of the A edge clock      IDDRX2F output, gear FIFO
+B gear       100 MHz     CLKDIVF /2 of the B edge clock      IDDRX2F output, gear FIFO
+A link       50 MHz      LLC PLL CLKOS                       capture, decoders, FIFO
+                                                             write side of links 0-3
+B link       50 MHz      LRC PLL CLKOS                       the same for links 4-7
+spi          <= 20 MHz   SPI master, PCLKT7_0                SPI shift logic
+===========  ==========  ==================================  =========================
+
+The emulator forwards a 200 MHz clock with each group, edge-aligned with
+its data. The group PLL locks to it and makes the edge and link clocks from
+one VCO (600 MHz, dividers 3 and 12), so the gear and link clocks are
+frequency-locked but their phase is unknown. The 16 bits of a link that
+arrive per gear cycle cross to the link clock through a small dual-clock
+FIFO with Gray pointers.
+
+The three clock sources (board oscillator and two emulator oscillators) are
+independent, so every crossing between core, group A and group B is
+asynchronous.
+
+Resets
+------
+
+Each domain has its own reset with asynchronous assertion and synchronous
+release through ``cell_reset_sync``. The power-on reset (the reset pin, and
+the URC PLL's lock) asserts every reset.
+
+===========  =========  ====================  ========================================
+Reset        Clock      Asserted by           What it does alone
+===========  =========  ====================  ========================================
+cfg          core       power-on only         register contents, reset_ctrl
+core         core       power-on, CONTROL     empties every FIFO's read side, frees
+                        bits 0 and 1          every slot, empties the ready queue and
+                                              read pipeline, sets every sequence
+                                              number to 0, drops mac_valid, clears
+                                              the core-domain counters. Registers and
+                                              link groups keep running.
+checker      core       power-on, CONTROL     clears the checker's counters and its
+                        bit 4                 expected sequence and frame counts
+group A, B   link       power-on, group       clears capture and decoder state, so
+                        restart               the lanes hunt again and the shell
+                                              repeats its start-up sequence. The FIFO
+                                              write pointer, sticky flags and link
+                                              counters keep their values.
+spi          spi        power-on, CONTROL     clears the SPI shift logic. It is
+                        bit 5                 released only while CS_n is high.
+===========  =========  ====================  ========================================
+
+A soft core reset first holds the uplink (no new packet starts), waits for
+the end beat of the packet in flight and then asserts the core reset. A
+hard core reset asserts it at once.
+
+The SPI shift logic is also held in reset whenever CS_n is high. Because
+SCLK only runs inside a transaction, a reset synchronizer on SCLK would
+release in the middle of the next transaction and lose its first bits.
+Instead the release of the spi reset waits, in the core domain, until CS_n
+has been seen high, and CS_n itself releases the shift logic at the start
+of each transaction.
+
+Group restart
+-------------
+
+A group is restarted when its PLL loses lock, when its link clock stops, or
+when CONTROL bit 2 or 3 asks for it. The core watches a toggle that each
+link clock flips every 16 cycles (a ``cell_clock_div`` phase) and declares
+the clock dead when the synchronized toggle has not changed for 64 core
+cycles (1.28 us).
+
+1. The write gates of the group's four FIFOs are closed. The core waits for
+   the four acknowledges, or for 64 core cycles if the link clock is dead.
+2. The group reset is asserted. Because the gates are already closed, the
+   asynchronous reset of the decoders cannot reach a FIFO write pointer in
+   the middle of an update.
+3. ``link_drain`` is set for the four links. Each framer keeps taking the
+   rows already written and closes its open packet once its FIFO is empty.
+4. The group stays in reset until its PLL has been locked for
+   GROUP_LOCK_WAIT and the link clock toggle runs again.
+5. The group reset is released in the link domain and the gates reopen.
+   The shell stops the edge clock (ECLKSYNCB STOP), resets CLKDIVF, restarts
+   the edge clock and starts the gear FIFO. The capture then sweeps the
+   DELAYF taps, hunts for lane lock and deskews, and the decoder reaches
+   frame lock.
+6. The first data frame written after frame lock carries the resync tag, so
+   the framer starts a new packet with it and its sequence number skips one
+   value.
+
+The other group is never touched.
+
+Clock crossings
+---------------
+
+Every crossing is asynchronous. nextpnr does not time paths between
+unrelated clocks and ignores false-path constraints, so each crossing's
+routed delay is checked against the bound below after place and route.
+
+======  ====================  ================  ====================  ===================
+No.     Signal                From, to          Synchronizer          Routed-delay bound
+======  ====================  ================  ====================  ===================
+1       FIFO write pointer    link, core        Gray, cell_sync2      skew < 20 ns
+2       FIFO read pointer     core, link        Gray, cell_sync2      skew < 20 ns
+3       core time count       core, link        Gray, cell_sync2      skew < 20 ns
+4       write gate            core, link        cell_sync2            none, single bit
+5       write gate ack        link, core        cell_sync2            none, single bit
+6       link counters         link, core        handshake, held data  data < 40 ns
+7       frame and lane lock   link, core        cell_sync2            none, single bits
+8       link clock toggle     link, core        cell_sync2            none, single bit
+9       group PLL lock        async, core       cell_sync2            none, single bit
+10      group reset           core, link        cell_reset_sync       none, reset
+11      gear FIFO pointers    gear, link        Gray, two flops       skew < 10 ns
+12      SPI request           spi, core         toggle, held data     data < 40 ns
+13      SPI read data         core, spi         held data             data < 200 ns
+14      SPI reset release     core, spi         CS_n gated            none, reset
+15      ECLKSYNCB, CLKDIVF    link, edge, gear  shell sequence        none, static
+======  ====================  ================  ====================  ===================

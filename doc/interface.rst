@@ -1,0 +1,206 @@
+Interface specification
+=======================
+
+This is what the slice shows at its ports and registers. The pin plan is in
+the pin and bank plan, and the link frame and packet format have their own
+documents.
+
+MAC client port
+---------------
+
+The uplink is a 256-bit streaming port in the core clock domain. A beat is
+transferred in every cycle where ``mac_valid`` and ``mac_ready`` are both
+high.
+
+===============  =====  ====  ===================================================
+Signal           Width  Dir   Meaning
+===============  =====  ====  ===================================================
+mac_valid        1      out   beat on ``mac_data`` is valid
+mac_ready        1      in    MAC takes the beat
+mac_data         256    out   32 bytes, byte 0 of the beat in bits 255:248
+mac_start        1      out   first beat of a packet
+mac_end          1      out   last beat of a packet
+mac_empty        5      out   unused bytes at the low end of the last beat
+mac_error        1      out   on the last beat, the packet is damaged
+===============  =====  ====  ===================================================
+
+* While ``mac_valid`` is high and ``mac_ready`` low, every output holds its
+  value.
+* ``mac_valid`` stays high from the start beat to the end beat of a packet
+  unless ``mac_ready`` is low. The only exception is a hard core reset, which
+  drops ``mac_valid`` in mid-packet. The MAC must then abort the frame.
+* ``mac_empty`` and ``mac_error`` are zero on every beat but the last.
+* Packets are never interleaved, and the port starts no packet while the core
+  is in reset.
+* The port carries 12.8 Gb/s at most (81.92 Gb/s in the chip) while the MAC
+  line runs at 15.625 Gb/s (100 Gb/s). A MAC that starts sending as soon as
+  it has the first beat runs dry inside a large frame, so it must hold at
+  least 1.7 kB of a 9,002-byte frame before it starts. For a frame of B bytes
+  the line needs B / 15.625 Gb/s and the port B / 12.8 Gb/s, so the MAC must
+  buffer B (1 - 12.8 / 15.625) = 0.181 B bytes, which is 1,628 bytes for
+  B = 9,002. The slice adds no gap inside a packet, so this holds for a MAC
+  that stalls the port only at packet boundaries.
+
+SPI target
+----------
+
+The chip's configuration port is an SPI target in mode 0 (SCLK idles low,
+data sampled on the rising edge and shifted on the falling edge), most
+significant bit first, up to 20 MHz. Every transaction is eight bytes long.
+
+======  =============  ===================================================
+Byte    MOSI           MISO
+======  =============  ===================================================
+0       command        0x00
+1       address 15:8   0x00
+2       address 7:0    0x00
+3       turnaround     status
+4 to 7  write data     read data, bits 31:24 first
+======  =============  ===================================================
+
+The command byte is 0x02 for a write and 0x03 for a read. Any other command
+is ignored and returns zeros. The status byte is 0xA5 when the access is
+taken and 0x5A when the core is in reset, in which case a write is dropped
+and the read data is zero. A write takes effect after the last data bit.
+CS_n must go high between transactions, and a transaction cut short by CS_n
+going high is dropped.
+
+A read's address is complete at the rising edge of SCLK 24 (counting from
+1), and the first read data bit must be driven at the falling edge after
+SCLK 32. At 20 MHz that leaves 7.5 periods, 375 ns or 18 core cycles. The
+register bus derivation in the clock and reset plan shows the slice needs at
+most 10 core cycles.
+
+Register bus
+------------
+
+Registers are 32 bits wide at 16-bit word addresses and live on one
+core-domain bus with two masters, the SPI target and the host protocol of
+the gigabit port. Every register is a core-domain flop, so every access
+takes the same two cycles. Counters of the link clock domains are copied
+into core-domain shadows by a request and acknowledge handshake every 64
+link cycles, so a counter read is at most 2.6 us old.
+
+When both masters request in the same cycle, SPI is served first and the
+host access follows in the next free cycle. When both write the same address
+in one cycle, the SPI write lands first and the host write overwrites it. A
+read and a write of the same address in one cycle return the old value to
+the reader if the reader is SPI, and the new value if the reader is the host.
+
+Register map
+~~~~~~~~~~~~
+
+Counters are 32 bits, count up, wrap, and are cleared only by the reset of
+the domain that counts them. Writes to read-only registers are ignored.
+Reads of unused addresses return zero.
+
+=========  ===================  ======  ==========  ===================================
+Address    Name                 Access  Reset       Content
+=========  ===================  ======  ==========  ===================================
+0x0000     ID                   RO      0x4B444151  constant
+0x0001     VERSION              RO      0x00010000  major, minor
+0x0002     CONTROL              WO      0           reset requests, self-clearing:
+                                                    bit 0 soft core reset,
+                                                    bit 1 hard core reset,
+                                                    bit 2 group A restart,
+                                                    bit 3 group B restart,
+                                                    bit 4 checker reset,
+                                                    bit 5 spi reset
+0x0003     STATUS               RO                  bit 0 core in reset,
+                                                    bit 1 group A running,
+                                                    bit 2 group B running,
+                                                    bit 3 group A PLL locked,
+                                                    bit 4 group B PLL locked,
+                                                    bits 15:8 frame lock of links 7 to 0,
+                                                    bits 23:16 link clock alive, group
+                                                    A in bit 16 and B in bit 17
+0x0004     PACKET_FRAMES        RW      320         N, written values are limited to
+                                                    147 to 320
+0x0005     FLUSH_TIME           RW      200         flush time in 0.32 us units,
+                                                    limited to 1 to 4,095
+0x0006     GROUP_LOCK_WAIT      RW      256         time a group PLL must stay locked
+                                                    before the group restarts, in
+                                                    0.32 us units
+0x0008     MAC_DST_HI           RW      0x0002      destination MAC bits 47:32
+0x0009     MAC_DST_LO           RW      0x00000001  destination MAC bits 31:0
+0x000A     MAC_SRC_HI           RW      0x0002      source MAC bits 47:32
+0x000B     MAC_SRC_LO           RW      0x00000002  source MAC bits 31:0
+0x000C     IP_SRC               RW      0xC0A80A02  source address
+0x000D     IP_DST               RW      0xC0A80A01  destination address
+0x000E     UDP_PORTS            RW      0xC0000FA0  bits 31:16 base source port,
+                                                    bits 15:0 destination port
+0x000F     IP_TTL_DSCP          RW      0x00000040  bits 7:0 TTL, bits 13:8 DSCP
+0x0010     ECC_INJECT           WO      0           bit 0 single-bit error, bit 1
+                                                    double-bit error, in the next
+                                                    buffer word written
+0x0011     ECC_CORRECTED        RO      0           buffer words corrected
+0x0012     ECC_UNCORRECTABLE    RO      0           buffer words uncorrectable
+0x0013     UPLINK_PACKETS       RO      0           packets sent on the MAC port
+0x0014     UPLINK_STALLS        RO      0           cycles with valid high and ready low
+0x0020+8L  LINK_FRAMES          RO      0           link L: data frames written to FIFO
+0x0021+8L  LINK_CORRECTED       RO      0           link L: symbols corrected
+0x0022+8L  LINK_UNCORRECTABLE   RO      0           link L: frames dropped as
+                                                    uncorrectable
+0x0023+8L  LINK_LOCK_LOSSES     RO      0           link L: times frame lock was lost
+0x0024+8L  LINK_OVERFLOWS       RO      0           link L: frames dropped, FIFO full
+0x0025+8L  LINK_PACKETS         RO      0           link L: packets closed
+0x0026+8L  LINK_FIFO_PEAK       RO      0           link L: FIFO high-water mark in rows
+0x0027+8L  LINK_STATUS          RO                  link L: bits 3:0 lane lock,
+                                                    bit 4 aligned, bit 5 frame lock
+0x0100 to  shell registers      RW                  speed bridge and checker, passed to
+0x01FF                                              the shell's register window
+=========  ===================  ======  ==========  ===================================
+
+The link counters count in the link clock domain and are cleared by the
+power-on reset only, so they survive a group restart. LINK_PACKETS,
+LINK_FIFO_PEAK and the buffer and uplink counters are core-domain and are
+cleared by a core reset.
+
+Shell registers
+~~~~~~~~~~~~~~~
+
+=========  ===================  ======  ==========  ===================================
+Address    Name                 Access  Reset       Content
+=========  ===================  ======  ==========  ===================================
+0x0100     BRIDGE_STALL         RW      0           bits 15:0 cycles of ready low,
+                                                    bits 31:16 cycles of ready high, 0
+                                                    holds ready high
+0x0101     CHECKER_PACKETS      RO      0           packets checked, all links
+0x0110+8L  CHECK_GOOD           RO      0           link L: packets without fault
+0x0111+8L  CHECK_HEADER_ERRORS  RO      0           link L: header field or length
+                                                    faults
+0x0112+8L  CHECK_CHECKSUM_ERR   RO      0           link L: IPv4 or UDP-Lite checksum
+                                                    faults
+0x0113+8L  CHECK_SEQUENCE_GAPS  RO      0           link L: steps of two
+0x0114+8L  CHECK_SEQUENCE_ERR   RO      0           link L: any other step
+0x0115+8L  CHECK_PAYLOAD_ERR    RO      0           link L: payload words not matching
+                                                    the emulator pattern
+0x0116+8L  CHECK_ERROR_FLAG     RO      0           link L: packets with mac_error
+0x0117+8L  CHECK_LAST_SEQUENCE  RO      0           link L: bits 15:0 last sequence
+                                                    number, bits 31:16 last frame count
+                                                    bits 15:0
+=========  ===================  ======  ==========  ===================================
+
+The checker counters are cleared by the checker reset, which a core reset
+does not assert, so a test can watch the slice across a core reset. After a
+checker reset the checker takes the next packet of each link as the start of
+its sequence and frame count.
+
+Resets seen at the ports
+------------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+================  ==========================================================
+Port              Behaviour in reset
+================  ==========================================================
+MAC client port   ``mac_valid`` low. A soft core reset waits for the end beat
+                  of the packet in flight, a hard core reset does not.
+SPI target        status 0x5A while the core is in reset, writes dropped. The
+                  shift logic is held in reset while CS_n is high, and the
+                  spi reset is released only while CS_n is high.
+Register bus      the host master gets a busy answer while the core is in
+                  reset.
+Link pairs        a group in reset ignores its pairs. The frames it misses
+                  show as a sequence gap after restart.
+================  ==========================================================

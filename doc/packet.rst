@@ -1,0 +1,259 @@
+Packets and the packet buffer
+=============================
+
+Each packet carries frames of one link. Its payload is a whole number n of
+28-byte payload words (1 <= n <= N, where N is the packet length register)
+after a 42-byte header, so the Ethernet frame handed to the MAC is
+42 + 28n bytes long without its FCS.
+
+Packet format
+-------------
+
+All fields are big-endian. Byte 0 is the first byte of the Ethernet frame.
+
+=======  ======  ======================  =====================================
+Offset   Bytes   Field                   Value
+=======  ======  ======================  =====================================
+0        6       destination MAC         MAC_DST registers
+6        6       source MAC              MAC_SRC registers
+12       2       EtherType               0x0800
+14       1       version, IHL            0x45
+15       1       DSCP, ECN               DSCP register, ECN 0
+16       2       total length            28 + 28n
+18       2       identification          the link's packet sequence number
+20       2       flags, fragment offset  0x4000 (DF set)
+22       1       TTL                     TTL register
+23       1       protocol                136 (UDP-Lite)
+24       2       header checksum         IPv4 header checksum
+26       4       source address          IP_SRC register
+30       4       destination address     IP_DST register
+34       2       source port             base port register + link number
+36       2       destination port        destination port register
+38       2       checksum coverage       8
+40       2       checksum                UDP-Lite checksum
+42       28n     payload                 n payload words P[223:0], each
+                                         most significant byte first
+=======  ======  ======================  =====================================
+
+The IPv4 header checksum is the ones' complement of the ones' complement sum
+of the ten 16-bit words of bytes 14 to 33, computed with the checksum field
+at zero.
+
+The UDP-Lite checksum covers only the 8-byte UDP-Lite header (coverage 8) and
+the pseudo-header, so it depends on header fields alone. It is the ones'
+complement of the ones' complement sum of the source and destination
+addresses, the word 0x0088 (zero byte and protocol 136), the UDP-Lite length
+8 + 28n, and bytes 34 to 41 with the checksum field at zero. A result of
+0x0000 is sent as 0xFFFF, as UDP-Lite requires.
+
+Sequence numbers
+----------------
+
+Each link keeps a 16-bit sequence number, carried in the IPv4
+identification field.
+
+* After every core reset the link's next sequence number is 0.
+* Each packet sent advances it by one.
+* A packet whose first payload word carries a gap tag (lock loss, dropped
+  uncorrectable frame, FIFO overflow or resync) takes the next sequence
+  number plus one, so exactly one value is skipped, however many gaps came
+  together. This skip applies only once the link has sent a packet since the
+  last core reset, so the first packet after a core reset always carries 0.
+* The number wraps from 65,535 to 0.
+
+A receiver therefore sees consecutive numbers within a run of frames that
+the slice passed on whole, and a step of two wherever the slice discarded or
+could not receive something.
+
+Packet buffer
+-------------
+
+The buffer holds 4,608 words of 288 bits in 72 PDPW16KD block RAMs, each
+used as 512 x 36. Eight RAMs side by side make one bank of 512 words, and
+nine banks are stacked. Word address a (13 bits) selects bank a[12:9] and row
+a[8:0]. RAM column c of every bank stores word bits 36c + 35 to 36c.
+
+===========  =========================================================
+Word bits    Content
+===========  =========================================================
+255:0        payload data, byte 0 of the stored word in bits 255:248
+287:256      check byte j (bits 256 + 8j + 7 to 256 + 8j) for lane j
+===========  =========================================================
+
+Payload is stored as a continuous byte stream per packet. Stored word w of a
+packet holds payload bytes 32w to 32w + 31, so a packet of n frames fills
+ceil(28n / 32) words and the unused bytes of its last word are zero.
+
+SECDED code
+~~~~~~~~~~~
+
+The 256 data bits form four 64-bit lanes, lane j being data bits 64j + 63 to
+64j, and each lane has its own SECDED (72,64) code. The check matrix has an
+odd-weight column h(i) for each data bit i of the lane (i = 0 to 63).
+
+* For i = 0 to 55, h(i) is the i-th of the 56 8-bit values of weight three,
+  taken in increasing numeric order (h(0) = 0x07, h(1) = 0x0B, ...).
+* For i = 56 to 63, h(i) is the (i - 56)-th of the 8-bit values of weight
+  five in increasing numeric order (h(56) = 0x1F, h(57) = 0x2F, ...).
+* Check bit b of the lane (b = 0 to 7) is the XOR of every data bit i whose
+  h(i) has bit b set.
+
+On read the syndrome is the stored check byte XOR the recomputed one.
+
+==================================  ==========================================
+Syndrome                            Action
+==================================  ==========================================
+zero                                no error
+equal to h(i)                       data bit i is flipped back, corrected count
+weight one                          a check bit is wrong, data used as read,
+                                    corrected count
+any other value                     uncorrectable, data used as read,
+                                    uncorrectable count, packet error flag
+==================================  ==========================================
+
+Error injection (ECC_INJECT register) flips data bit 0 of lane 0, or data
+bits 0 and 1 of lane 0, in the next word written to the buffer after the
+write, whichever link it belongs to.
+
+Slots
+~~~~~
+
+The buffer is cut into 16 fixed slots of 288 words (9,216 bytes), slot s
+holding words 288s to 288s + 287. Link L owns slots 2L and 2L + 1 and no
+other link ever writes them, so each link is double-buffered and no link can
+take space from another. A packet of at most 320 frames needs at most 280
+words, so a packet always fits its slot.
+
+=========  ============================  =====================================
+State      Owner                         Left when
+=========  ============================  =====================================
+FREE       slot manager                  the link's framer opens a packet
+FILLING    the link's framer             the framer closes the packet
+READY      ready queue                   the read pipeline starts the packet
+READING    read pipeline                 the packet's last word has left the
+                                         RAM read stage
+=========  ============================  =====================================
+
+A framer takes the lower-numbered of its two slots when both are FREE. The
+ready queue holds slot numbers in the order the packets were closed, and the
+read pipeline always starts the oldest. Packets of one link therefore leave
+in the order they were closed.
+
+Framer
+~~~~~~
+
+Each link's framer reads rows from its FIFO and feeds the link's
+224-to-256-bit packer. A row is one frame: its 224 payload bits and a 28-bit
+tag. A packet opens when a row is available and the link has a FREE slot.
+The framer latches N when the packet opens and the packer starts a new
+stored word. The packet closes, and the packer writes out its last partial
+word padded with zeros, when the first of these holds.
+
+* The packet holds N frames (the latched N).
+* The packet's slot is full (never reached while N is at most 320).
+* The next row carries any gap tag bit. That row opens the next packet.
+* The flush time has passed since the arrival of the packet's first row and
+  no further row is waiting in the FIFO.
+* The core drains the link's group after a clock or lock failure.
+
+A closed packet with no rows is never sent, so a packet is opened only by a
+row. The close rules use the arrival time stored with each row rather than
+the moment the row leaves the FIFO, so time spent waiting for a slot counts
+towards the flush time.
+
+FIFO rows and tags
+~~~~~~~~~~~~~~~~~~
+
+==========  =============================================================
+Tag bits    Content
+==========  =============================================================
+0           resync, first data frame after frame lock
+1           lock loss seen since the last row written
+2           uncorrectable frame dropped since the last row written
+3           FIFO overflow, frame dropped since the last row written
+5:4         symbols corrected in this frame (0 to 2)
+15:6        reserved, written as 0
+27:16       arrival time, the core time count when the row was written
+==========  =============================================================
+
+Bits 1 to 3 come from sticky flags on the FIFO's write side. A flag is set
+by its event and merged into the tag of the next row written, and is then
+cleared, so a gap never needs a free row. A frame that arrives while the
+FIFO is full is dropped, counted in the link's overflow counter and sets the
+overflow flag.
+
+The core time count is a 12-bit counter in the core domain that advances
+every 16 core cycles (0.32 us) and wraps every 1.31 ms. It crosses to each
+link clock in Gray code through a two-flop synchronizer. The framer measures
+a row's age as the core time count minus the row's arrival time, modulo
+4,096, in the same units as the FLUSH_TIME register.
+
+Slot table and header fields
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a framer closes a packet, the slot manager writes the slot's table
+entry and the header builder adds the fields that depend on the packet.
+
+==============  ======  ===================================================
+Field           Bits    Written
+==============  ======  ===================================================
+state           2       at open, close, start of read and free
+frames          9       at close, the packet's n
+words           9       at close, ceil(28n / 32)
+sequence        16      at close, by the sequence rules
+ip_checksum     16      within 4 cycles of close
+udp_checksum    16      within 4 cycles of close
+==============  ======  ===================================================
+
+A packet is pushed into the ready queue only once its checksums are written.
+The other header fields come from the registers when the packet is read.
+Header registers are meant to be set before the links come up. A write while
+packets are queued leaves those packets with checksums that do not match
+their other fields, and the bridge checker counts them as header errors.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The read pipeline sends one beat per cycle and overlaps packets, so it loses
+at most two cycles between two packets when the ready queue is not empty.
+
+==========  ==============================================================
+Stage       Work
+==========  ==============================================================
+issue       pops the ready queue at the start of a packet (slot READY to
+            READING), then issues one beat per cycle: beat 0 reads no
+            word, beats 1 to W read stored words 0 to W - 1, later beats
+            read none
+ram         block RAM read with its output register (two cycles)
+select      registers the one of nine banks that was addressed
+correct     SECDED correction and detection of the four lanes
+merge       keeps the last 10 bytes of the previous word and builds the
+            beat from them and the first 22 bytes of the new one, or the
+            header bytes, then writes the beat into the output FIFO
+==========  ==============================================================
+
+A slot is set FREE in the cycle after the data of its last word leaves the
+ram stage. Only then can its link's framer open a new packet in it, so a
+write never meets an earlier packet's unread word.
+
+The output FIFO holds 8 beats. The issue stage starts a beat only while the
+FIFO has room for it and for every beat already in the later stages, so the
+MAC's ready never stops the RAM stages and no beat is ever lost. When ready
+is low the pipeline fills the FIFO and then waits at the issue stage.
+
+The slot table and the ready queue have no bypasses. A slot closed in a
+cycle can be popped from the ready queue one cycle later at the earliest,
+and a slot freed in a cycle can be opened one cycle later at the earliest.
+
+MAC client port
+---------------
+
+The read pipeline sends each packet as ceil((42 + 28n) / 32) beats of 32
+bytes. Beat 0 holds header bytes 0 to 31. Beat 1 holds header bytes 32 to 41
+and payload bytes 0 to 21, and every later beat k holds payload bytes
+32k - 42 to 32k - 11, so each payload beat takes the last 10 bytes of one
+stored word and the first 22 of the next. The port's signals are listed in
+the interface specification.
+
+An uncorrectable buffer word anywhere in the packet sets the error flag on
+the packet's last beat, so the MAC ends the frame with a bad FCS.
