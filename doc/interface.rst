@@ -117,7 +117,7 @@ Address    Name                 Access  Reset       Content
 0x0004     PACKET_FRAMES        RW      320         N, written values are limited to
                                                     147 to 320
 0x0005     FLUSH_TIME           RW      200         flush time in 0.32 us units,
-                                                    limited to 1 to 4,095
+                                                    limited to 1 to 234
 0x0006     GROUP_LOCK_WAIT      RW      256         time a group PLL must stay locked
                                                     before the group restarts, in
                                                     0.32 us units

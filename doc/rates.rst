@@ -1,0 +1,137 @@
+Rates and sizes
+===============
+
+The slice runs the chip's logic at 1/6.4 of chip speed. Every rate below is
+given for both, and every derived size uses the prototype's clocks.
+
+================================================  ============  ============
+Quantity                                          Chip          Prototype
+================================================  ============  ============
+Frame rate, one frame per link                    40 MHz        6.25 MHz
+Link line rate (four lanes)                       10.24 Gb/s    1.6 Gb/s
+Lane rate                                         2.56 Gb/s     400 Mb/s
+Payload per link, 224 bits a frame                8.96 Gb/s     1.4 Gb/s
+Payload of eight links                            71.68 Gb/s    11.2 Gb/s
+Core clock                                        320 MHz       50 MHz
+Buffer ports and MAC client port, 256 bits        81.92 Gb/s    12.8 Gb/s
+MAC line rate                                     100 Gb/s      15.625 Gb/s
+================================================  ============  ============
+
+A link delivers one frame every 8 core cycles, so eight links bring 224
+bits per core cycle, 87.5% of the buffer's 256-bit write port.
+
+Packet length
+-------------
+
+The packet length register N counts frames, 28 payload bytes each. Its
+lower limit comes from the reference paper ("A Low-Cost, Low-Power Media
+Converter Solution for Next-Generation Detector Readout Systems", section 5,
+Evaluation, under Throughput), where 4 kB is the smallest packet that keeps
+a 10 Gb/s link at full throughput. 4,096 / 28 = 146.3, so N starts at 147 (4,116 bytes). The
+upper limit is 320 frames (8,960 bytes). The IPv4 packet is then
+20 + 8 + 8,960 = 8,988 bytes, inside the 9,000-byte MTU, and the 12 bytes
+left are kept for the bunch-crossing counter and correction counts that a
+later header change adds. The Ethernet frame handed to the MAC is 14 bytes
+longer, 9,002 bytes without FCS.
+
+Read-side budget
+----------------
+
+A packet of N frames takes B(N) = ceil((42 + 28N) / 32) beats on the read
+port and the MAC client port. At full rate each link closes a packet every
+8N core cycles, and eight links close eight packets in that time, so the read
+side has N cycles per packet and N - B(N) spare cycles. The spare count grows
+with N, so it is smallest at the smallest packet.
+
+=====  ======  ======  ==========================  =======================
+N      B(N)    Spare   Spare with 12 more header   Read time incl. 2 lost
+                       bytes                       cycles
+=====  ======  ======  ==========================  =======================
+147    130     17      16                          2.64 us
+200    177     23      23                          3.58 us
+320    282     38      38                          5.68 us
+=====  ======  ======  ==========================  =======================
+
+The read pipeline therefore overlaps packets and loses at most two cycles
+between them, and headers are complete before a packet can be started. The
+MAC's ready-low time is charged to the same spare cycles. With all links at
+full rate, ready may be low for at most 8 (N - B(N) - 2) cycles in any window
+of 8N cycles, which is 120 cycles in 1,176 (10.2%) at N = 147 and 288 cycles
+in 2,560 (11.3%) at N = 320. A longer stall lets the FIFOs grow, and one that
+fills a FIFO drops whole frames, counted and shown as a sequence gap.
+
+Word latency
+------------
+
+Every payload word must leave the uplink within 128 us of its frame's
+arrival (20 us of chip time). The latency of a word is made of:
+
+* T_front, the capture, deskew, decode and FIFO crossing of its frame, less
+  than 1 us (about 30 link and core cycles),
+* the wait for its packet to close,
+* the wait behind packets that closed earlier, W,
+* the read-out of its own packet, at most 5.68 us (N = 320).
+
+A packet closes at most F after its first row arrived, where F is the flush
+time, or when it holds N frames, which takes (N - 1) x 0.16 us = 51.04 us at
+N = 320 on a full-rate link. Because the close rules use the arrival time
+stored in the FIFO, time a row spends waiting for a free slot counts towards
+F.
+
+When a packet closes, at most one packet of each other link is still ahead
+of it with a full payload, because the read side clears a batch of eight
+full packets (45.4 us at N = 320) faster than a link fills its next one
+(51.2 us). Each other link can also have one short packet ahead, closed by a
+gap (0.1 us for one frame), and the packet's own link can have its other
+slot ahead. So
+
+  W <= 7 x (5.68 + 0.10) + 5.68 = 46.14 us.
+
+For a word in a full-rate link the worst case is the first word of a packet
+that closes last in a batch. It waits 51.04 us for the packet to fill, 39.76
+us for the seven packets ahead and 5.68 us for its own read, 97.5 us in all
+with T_front. For a word on a quiet link the worst case is the first word of
+a flushed packet,
+
+  L = T_front + F + W + 5.68 us = F + 52.8 us.
+
+L stays within 128 us for F up to 75.2 us. FLUSH_TIME counts in 0.32 us
+units, so its largest legal setting is 234 (74.88 us), and the register
+limits written values to 1 to 234. The default of 200 (64 us) gives
+L = 116.8 us and leaves 11.2 us of MAC ready-low time inside the bound.
+Stalls longer than that, or more frequent than the read-side budget allows,
+are outside the bound.
+
+The derivation assumes that gaps are rare (one short packet per link in the
+window) and that link frame rates are within 200 ppm of 6.25 MHz. The
+testbench measures the largest word latency of every run.
+
+Example
+~~~~~~~
+
+At N = 320 all eight links close full packets at t = 0 and link 7 is last in
+the ready queue. Link 7 has uncorrectable frames at 1 us and 2 us, sends a
+few more frames and goes quiet. The first gap closes a one-frame packet in
+link 7's second slot, so link 7 has no free slot until its first packet has
+been read at 45.4 us. The frame that arrived at 2.2 us carries the second
+gap tag, waits in the FIFO and opens a packet at 45.4 us. That packet
+closes at 2.2 + 64 = 66.2 us by its arrival time, behind the seven full
+packets that closed at 51.2 us, and is read by about 97 us, 95 us after its
+first frame arrived. A flush timer started when the row left the FIFO would
+have closed it only at 109.5 us and sent it at about 140 us.
+
+Buffer and FIFO sizes
+---------------------
+
+================================  =========================================
+Size                              Derivation
+================================  =========================================
+Slot, 288 words of 32 bytes       a packet of 320 frames needs
+                                  ceil(28 x 320 / 32) = 280 words
+Buffer, 4,608 words               16 slots, two per link, so each link is
+                                  double-buffered
+Link FIFO, 512 rows               82 us of one link at full rate, more than
+                                  the longest stall inside the bound
+Core time count, 12 bits          wraps after 1.31 ms, far beyond the
+                                  largest legal FLUSH_TIME
+================================  =========================================
