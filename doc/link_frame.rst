@@ -41,9 +41,12 @@ C[0]       data mark, 1 for a data frame, 0 for an idle frame
 C[3:1]     reserved, sent as 0
 =========  ===================================================
 
-An idle frame carries P = 0. A received frame whose reserved bits are not
-zero after correction is treated exactly like an uncorrectable frame. This
-rejects a further 7 in 8 of the frames that the decoder miscorrects.
+An idle frame carries P = 0. After correction, a frame fails the control
+check when its reserved bits are not zero, or when it is an idle frame with
+a non-zero payload, and it is then treated exactly like an uncorrectable
+frame. The check rejects 15 in 16 of the random words that the decoder
+accepts. It also catches the miscorrections that clear C[0], which would
+otherwise turn a data frame into an idle frame and lose it without a gap.
 
 Scrambler
 ---------
@@ -129,6 +132,10 @@ hunt from their current position.
 Only data frames received in frame lock are written to the link's FIFO. The
 first data frame written after frame lock is reached carries the resync tag.
 
+The emulator starts its PRBS-7 sequence from the state 1111111 (the seven
+previous sync bits all ones). The receiver does not depend on the start
+state.
+
 ==============================  =========================================
 Event                           Count
 ==============================  =========================================
@@ -144,11 +151,11 @@ Uncorrectable frames
 
 A frame is uncorrectable when the decoder finds more than two symbol errors
 (syndromes not explained by one or two error locations inside the 42 used
-symbol positions) or when its reserved control bits are not zero. It is
-dropped, counted in the link's uncorrectable counter and recorded in the
+symbol positions) or when it fails the control check. It is dropped, counted in the link's uncorrectable counter and recorded in the
 FIFO's sticky drop flag, so the next row written carries a gap tag and the
-open packet is closed before it. Correctable frames add the number of
-corrected symbols (0 to 2) to the link's correction counter.
+open packet is closed before it. Accepted frames add the number of
+corrected symbols (0 to 2) to the link's correction counter. A frame that
+fails the control check adds nothing to it.
 
 The decoder is a bounded-distance decoder of the shortened code. It
 corrects a received word exactly when some code word of RS(42,38) lies

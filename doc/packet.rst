@@ -27,7 +27,8 @@ Offset   Bytes   Field                   Value
 24       2       header checksum         IPv4 header checksum
 26       4       source address          IP_SRC register
 30       4       destination address     IP_DST register
-34       2       source port             base port register + link number
+34       2       source port             base port register + link number,
+                                          modulo 65,536
 36       2       destination port        destination port register
 38       2       checksum coverage       8
 40       2       checksum                UDP-Lite checksum
@@ -152,8 +153,8 @@ word padded with zeros, when the first of these holds.
 * The packet holds N frames (the latched N).
 * The packet's slot is full (never reached while N is at most 320).
 * The next row carries any gap tag bit. That row opens the next packet.
-* The flush time has passed since the arrival of the packet's first row and
-  no further row is waiting in the FIFO.
+* The age of the packet's first row has reached FLUSH_TIME (age >=
+  FLUSH_TIME) and no further row is waiting in the FIFO.
 * The core drains the link's group after a clock or lock failure.
 
 A closed packet with no rows is never sent, so a packet is opened only by a
