@@ -2,6 +2,7 @@
 """Correction statistics of the link frame code from the kamancheh model."""
 
 import argparse
+import subprocess
 import math
 import multiprocessing
 import pathlib
@@ -171,6 +172,16 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def source_commit():
+    """Commit of the model and this script, marked when they differ from it."""
+    root = pathlib.Path(__file__).resolve().parent.parent
+    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=root,
+                          capture_output=True, text=True).stdout.strip() or "unknown"
+    dirty = subprocess.run(["git", "status", "--porcelain", "model", "scripts/correction_stats.py"],
+                           cwd=root, capture_output=True, text=True).stdout.strip()
+    return head + (" with uncommitted model changes" if dirty else "")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--conditional-frames", type=int, default=200000)
@@ -258,6 +269,7 @@ def main():
 
     text = TEMPLATE.format(
         command=command,
+        commit=source_commit(),
         conditional_frames=arguments.conditional_frames,
         max_conditional=MAX_CONDITIONAL,
         random_table=table(["Bit error rate", "Symbol error rate", ">= 3 symbols (A)",
@@ -285,7 +297,7 @@ TEMPLATE = """\
 Correction statistics
 =====================
 
-Made by ``{command}`` at commit <to be filled>.
+Made by ``{command}`` at commit {commit}.
 
 These figures describe the link frame code on its own: RS(42,38) with the
 t = 2 decoder of the Python model, followed by the control check (reserved
