@@ -146,16 +146,24 @@ Frame lock                      4 correctable frames in a row
 Frame unlock                    8 uncorrectable frames in a block of 64
 ==============================  =========================================
 
+The four frames that bring the link into frame lock are not written
+themselves. The first block of 64 frames starts with the frame after lock,
+and the frame that reaches the unlock count is still counted as
+uncorrectable. On any unlock, also when the capture loses alignment, the
+frames still inside the decoder are dropped.
+
 Uncorrectable frames
 --------------------
 
 A frame is uncorrectable when the decoder finds more than two symbol errors
 (syndromes not explained by one or two error locations inside the 42 used
-symbol positions) or when it fails the control check. It is dropped, counted in the link's uncorrectable counter and recorded in the
-FIFO's sticky drop flag, so the next row written carries a gap tag and the
-open packet is closed before it. Accepted frames add the number of
-corrected symbols (0 to 2) to the link's correction counter. A frame that
-fails the control check adds nothing to it.
+symbol positions) or when it fails the control check. It is dropped,
+counted in the link's uncorrectable counter and recorded in the FIFO's
+sticky drop flag, so the next row written carries a gap tag and the open
+packet is closed before it. Accepted frames in frame lock, data and idle
+alike, add the number of corrected symbols (0 to 2) to the link's
+correction counter. A frame that fails the control check adds nothing to
+it. Every link counter wraps at 2^32.
 
 The decoder is a bounded-distance decoder of the shortened code. It
 corrects a received word exactly when some code word of RS(42,38) lies
