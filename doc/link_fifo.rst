@@ -1,0 +1,334 @@
+Link FIFO and cells
+===================
+
+Each link writes its frames into its own ``link_fifo``, a 512-row
+clock-crossing FIFO between the link clock and the core clock. A row is one
+frame, 224 payload bits and a 28-bit tag, stored as one 252-bit word in a
+``cell_sram_2p`` of 7 PDPW16KD (payload in bits 223:0, tag in bits 251:224).
+The write side belongs to the link clock and the read side to the core
+clock. They share nothing but the RAM and three Gray-coded buses, each
+passed through ``cell_sync2``.
+
+Ports
+-----
+
+=================  =====  ====  ==========================================
+Signal             Width  Dir   Meaning
+=================  =====  ====  ==========================================
+wr_clk             1      in    link clock
+wr_por_n           1      in    power-on reset, released in the link domain
+dec_write          1      in    frame to write (decoder)
+dec_payload        224    in    payload P[223:0]
+dec_corrected      2      in    symbols corrected in this frame
+dec_resync         1      in    first data frame after frame lock
+ev_uncorrectable   1      in    frame dropped as uncorrectable
+ev_lock_loss       1      in    frame lock lost
+gate_ack           1      out   write gate as the link side sees it, link
+                                domain
+overflow_count     32     out   frames dropped on a full FIFO, link domain
+rd_clk             1      in    core clock
+rd_por_n           1      in    power-on reset, released in the core domain
+                                (the cfg reset)
+rd_rst_n           1      in    core reset
+gate_open          1      in    write gate from ``reset_ctrl``, core domain
+core_time          12     in    binary core time count, core domain
+row_valid          1      out   a row is at the head
+row_payload        224    out   the head row's payload
+row_tag            28     out   the head row's tag
+row_take           1      in    pops the head row
+row_level          10     out   rows visible to the core and not taken
+row_peak           10     out   high-water mark of ``row_level``
+=================  =====  ====  ==========================================
+
+Write side
+----------
+
+A row is written at a link clock edge when ``dec_write`` is high, the write
+gate is open and the FIFO is not full. Its tag is built in the same cycle:
+
+* bit 0 is ``dec_resync``,
+* bits 1 to 3 are the sticky flags (lock loss, uncorrectable drop, overflow),
+  each ORed with its event in the same cycle,
+* bits 5:4 are ``dec_corrected`` and bits 15:6 are zero,
+* bits 27:16 are the arrival time, the core time count as the link side last
+  saw it.
+
+The flags are cleared by the write that carries them. An event that comes in
+the same cycle as a write goes into that row, so a gap never shows later than
+the row that follows it. A frame that finds the FIFO full is dropped, adds
+one to ``overflow_count`` and sets the overflow flag, so the next row written
+opens a new packet with a sequence gap.
+
+The core time count arrives as a 12-bit Gray code, registered in the core
+domain from ``core_time`` and passed through ``cell_sync2``. It changes only
+every 16 core cycles, so the synchronized value is at most one step old when
+the clocks are equal (the testbench allows up to three steps for its slow
+link case).
+
+Pointers
+--------
+
+Three pointers of 10 bits run over the 512 rows, the extra bit telling a full
+FIFO from an empty one:
+
+* the write count, in the link domain,
+* the fetch and take counts, in the core domain (rows read from the RAM and
+  rows popped at the head),
+* the freed count, in the core domain, which follows the take count by at
+  most one row per cycle.
+
+The write count crosses to the core as a Gray code, and the freed count
+crosses to the link side as a Gray code. The link side sees the FIFO full
+when the write count is exactly 512 ahead of the synchronized freed count.
+The core side sees a row when the synchronized write count is ahead of its
+fetch count. Both tests compare exact values, and the synchronizer delay only
+makes them late, never wrong, so no row is lost or read twice at any ratio of
+the two clock frequencies. The FIFO holds exactly 512 rows, counting the two
+that can wait in the prefetch stages.
+
+We keep a separate freed count because a core reset moves the take count by
+many rows in one cycle. A Gray code that changed by more than one step could
+be sampled half old and half new by the link side. The freed count walks
+after the take count one row per cycle instead. In normal operation it is
+one cycle behind, and after a core reset it needs up to 512 core cycles to
+catch up. During that time the link side sees up to that many discarded rows
+as still held. This can only cause drops when the link writes close to one
+row per core cycle, which the decoder never does (one frame per 8 link
+cycles).
+
+Read side
+---------
+
+The RAM has one cycle of read latency, so the core side keeps two prefetch
+stages: the RAM output, which holds a row until the next read, and the head
+register behind ``row_valid``, ``row_payload`` and ``row_tag``. A read is
+issued whenever a row is waiting in the RAM and the RAM output is free or
+moves to the head in the same cycle. With ``row_take`` held high the FIFO
+delivers one row per core cycle.
+
+``row_level`` is the synchronized write count minus the take count. It
+counts rows up to two cycles before they reach the head, so ``row_level``
+can be non-zero while ``row_valid`` is low, never the other way round.
+``row_peak`` keeps the largest ``row_level`` since the last core reset and
+feeds LINK_FIFO_PEAK.
+
+Latency from a write to ``row_valid`` on an empty FIFO is one link cycle
+(the write count reaches its Gray register a cycle after the RAM write), then
+up to one core period to the first synchronizer edge and one core period
+each for the second synchronizer stage, the binary conversion register, the
+RAM read and the head register. That is at most one link period plus five
+core periods, 120 ns with both clocks at 50 MHz. The testbench measured 100
+to 120 ns.
+
+The Gray write pointer lags the RAM write by one link cycle on purpose. The
+RAM wrapper commits a write on the falling edge after it is requested (see
+the cells below), and the lag keeps a row from being announced before it is
+in the RAM, even if the link clock stops right after a write. A row written
+just before the link clock stops therefore only becomes visible when the
+clock runs again.
+
+Write gate
+----------
+
+``gate_open`` is synchronized into the link domain with ``cell_sync2`` and
+the synchronized level is returned as ``gate_ack``. ``reset_ctrl``
+synchronizes ``gate_ack`` back into the core. While the link side sees the
+gate closed, it looks at none of its decoder inputs:
+
+* a ``dec_write`` is dropped without a flag and without a count, because the
+  group is being restarted and the resync tag of the first frame after
+  relock marks the gap,
+* ``ev_lock_loss`` and ``ev_uncorrectable`` are ignored,
+* the sticky flags keep what they held when the gate closed.
+
+Once ``gate_ack`` is low in the core, the link side takes no further write,
+so the decoder can be reset asynchronously without reaching the write count,
+the flags or the overflow counter. A write in the first link cycle after the
+link side sees the gate open again is taken.
+
+Resets
+------
+
+==========  =================================================================
+Reset       What it does in the FIFO
+==========  =================================================================
+wr_por_n    clears the write count, its Gray register, the sticky flags and
+            ``overflow_count``. Only the power-on reset asserts it.
+rd_por_n    clears the fetch, take and freed counts and the synchronized
+            write count. Only the power-on reset asserts it, together with
+            ``rd_rst_n``.
+rd_rst_n    clears ``row_valid``, the prefetch stage and ``row_peak`` at
+            once, and holds the fetch and take counts on the synchronized
+            write count while it lasts. Everything written before the reset,
+            or while it lasts, is discarded. Rows written after it ends are
+            delivered. The link side is not touched.
+group       has no input here. It is made safe by the write gate.
+==========  =================================================================
+
+``rd_rst_n`` is used both as an asynchronous reset and as a synchronous hold
+of the read pointers. Its assertion must therefore come from a core-domain
+register, as it does from ``reset_ctrl`` through ``cell_reset_sync``, except
+when ``rd_por_n`` is asserted with it. A take attempted in the first core
+cycle after the reset ends finds ``row_valid`` low and is ignored.
+
+Counter handshake
+-----------------
+
+``cdc_handshake`` copies a WIDTH-bit bus into another clock domain every
+PERIOD source cycles. The source captures the bus into a hold register and
+toggles its request, but only once the previous toggle has come back as the
+acknowledge. The destination loads the hold register two edges after its
+synchronizer first sees the new request, and returns the request as its
+acknowledge. The hold register does not change again before the acknowledge
+is back, so the destination always loads a whole, settled value.
+``readout_slice`` uses it with PERIOD = 64 for the link counters
+(LINK_FRAMES to LINK_OVERFLOWS), so a shadow is at most 64 link cycles plus
+the round trip old. Connect ``dst_rst_n`` to the cfg reset, so a core reset
+does not zero the shadows of counters that live on in the link domain.
+
+Crossing bounds
+---------------
+
+nextpnr does not time paths between unrelated clocks, so each crossing in
+this unit is bounded from its routed delays after place and route. The rows
+below are rows 1 to 6 of the crossing list in the clock and reset plan.
+
+===  ==================  =====================================  ==============
+Row  Signal              Why the bound holds                    Bound
+===  ==================  =====================================  ==============
+1    write count, Gray   with less skew than one source         skew < 20 ns
+                         period, at most one bit is in flight
+                         at any sampling edge, so the core
+                         reads the old or the new count
+2    freed count, Gray   as row 1, the source is the core       skew < 20 ns
+                         clock and the link side reads it
+3    core time, Gray     as row 2 (the code moves only every    skew < 20 ns
+                         16 core cycles, so this is loose)
+4    write gate          single bit                             none
+5    gate acknowledge    single bit                             none
+6    counter handshake   the hold register is loaded two        data < 40 ns
+                         destination edges after the request
+                         is first seen, so every hold bit
+                         must arrive less than two core
+                         periods after the request bit
+===  ==================  =====================================  ==============
+
+Skew is the largest minus the smallest routed delay from the source Gray
+register to the ``cdc_stage1`` flops of one bus. The data bound of row 6 is
+taken from zero, which is safe because the request path itself is never
+negative.
+
+After synthesis the crossing endpoints can be found by instance name:
+
+==================================  ========================================
+Name pattern                        Flops
+==================================  ========================================
+``*.cdc_stage1*``                   first stage of every ``cell_sync2``, the
+                                    capture point of rows 1 to 5 and of the
+                                    handshake request and acknowledge
+``*.cdc_stage2*``                   second stage of every ``cell_sync2``
+``*.cdc_reset_stage1*``, ``2*``     ``cell_reset_sync`` stages
+``*cdc_capture*``                   handshake destination register (row 6)
+``*cdc_hold*``                      handshake source register (row 6)
+==================================  ========================================
+
+Yosys names the flops after their register with ``_TRELLIS_FF_Q`` and an
+index appended, for example ``free_sync.cdc_stage1_TRELLIS_FF_Q_3``. The
+registers are marked ``keep`` and ``async_reg``, so Yosys does not merge or
+remove them.
+
+Prototype cells
+---------------
+
+======================  ======================================================
+Cell                    Prototype mapping
+======================  ======================================================
+cell_sram_2p            ceil(WIDTH / 36) PDPW16KD, 512 x 36 each, columns side
+                        by side, the last one padded with zeros. With
+                        OUTPUT_REG = 1 the block's output register is used
+                        and enabled by ``rd_en`` delayed by one cycle.
+cell_sync2              two flops per bit, no reset
+cell_reset_sync         two flops, asynchronous clear, release after two edges
+cell_clock_gate         ``gclk`` is ``clk``, the enables are not used
+cell_clock_div          ``div_clk`` is ``clk``, ``phase`` is a registered
+                        one-cycle pulse every RATIO cycles (every cycle for
+                        RATIO = 1), low in reset
+======================  ======================================================
+
+A PDPW16KD has no defined read result when its read port reads a row that
+its write port writes at the same edge. The ECP5 and ECP5-5G Memory Usage
+Guide treats such a dual-port collision as giving unknown read data, and the
+Yosys ECP5 memory library declares no read-during-write behaviour between
+the two ports. The chip macro returns the old word in that case, so the
+wrapper registers ``wr_en``, ``wr_addr`` and ``wr_data`` on the rising edge
+and the block writes on the falling edge (CLKWMUX set to INV). On a shared
+clock a read in the same cycle as the write then gets the old word and any
+later read the new one, and the two ports never meet at one edge. The cost
+is one register per data bit (Yosys merges them between banks that share
+write data) and a half-cycle path from these registers into the block.
+nextpnr times that path on the falling edge. In the out-of-context run of the
+link FIFO its longest route was 2.1 ns, against 7.5 ns of half period at
+67 MHz.
+
+Note that nextpnr and Yosys disagree on the order of the two 18-bit halves of
+a 36-bit PDPW16KD read. nextpnr lowers ``DO[17:0]`` to the block's ``DOB``
+pins, while the Yosys memory mapping reads data bits 17:0 from ``DOA``. One
+of them swaps the halves on the device. The simulation model follows the
+primitive's documented port meaning, where ``DO`` returns what ``DI`` wrote.
+This has not been checked on a board, and the first board test should write
+words with distinct halves and read them back.
+
+Simulation model
+----------------
+
+``tb/models/PDPW16KD.v`` models the block for Verilator and Icarus with
+36-bit ports only: byte enables, write and read chip-select decode, CEW, CER,
+OCER, REGMODE NOREG and OUTREG, RST in SYNC and ASYNC mode, and both clock
+muxes. Memory starts at zero, as with the default INITVAL. A read and a
+write of one row at the same time step print a ``PDPW16KD collision``
+message, which the unit testbench counts as a failure. GSR and
+ASYNC_RESET_RELEASE are accepted and not modelled.
+
+Testbench
+---------
+
+``make -C tb/unit/link_fifo run`` runs four cases of one self-checking
+testbench, Verilator 5 with ``--timing``, through the wrapper and the model.
+
+=========  ===================  ===========  ================================
+Case       Link clock           Core clock   Purpose
+=========  ===================  ===========  ================================
+nominal_a  50 MHz, +/- 300 ppm  50 MHz       drifting, seed 1
+nominal_b  50 MHz, +/- 300 ppm  50 MHz       drifting, seed 2
+core_slow  50 MHz, +/- 300 ppm  6.67 MHz     link 7.5 times faster
+link_slow  6.67 MHz             50 MHz       core 7.5 times faster
+=========  ===================  ===========  ================================
+
+Each case goes through power-on with a write and a take in the first cycle
+after release, random traffic with random back-pressure and gap events, a
+full FIFO with drops, the gate closed and reopened in mid-traffic, a group
+restart with the decoder inputs changing at random times while the gate is
+closed, six core resets in mid-traffic, a core reset on a full FIFO, and a
+final drain. Every row is compared with a reference queue, including its tag
+and arrival time, drops are checked against the rows held, and the level,
+peak, gate acknowledge and both handshakes are checked as they run. A
+``PDPW16KD collision`` message counts as a failure. The last run gave:
+
+=========  ========  ======  ========  =======  ========  ===========
+Case       Checks    Failed  Rows out  Dropped  Ignored   Latency ns
+=========  ========  ======  ========  =======  ========  ===========
+nominal_a  250,604   0       14,223    2,995    198       100 to 120
+nominal_b  253,669   0       14,556    3,070    181       100 to 120
+core_slow  69,490    0       1,941     10,538   188       not taken
+link_slow  586,755   0       11,400    392      191       230 to 250
+=========  ========  ======  ========  =======  ========  ===========
+
+Rows out are rows taken, dropped are frames lost on a full FIFO and ignored
+are writes while the gate was closed. The latency is from the write edge to
+``row_valid`` on an empty FIFO, which never happens in the core_slow case.
+``make -C tb/unit/link_fifo icarus`` runs nominal_a with 4,000 traffic cycles
+in Icarus, four-state (141,496 checks, 0 failed).
+
+The testbench cannot show metastability. The Gray codes, the freed-count walk
+and the rule that ``rd_rst_n`` asserts from a core register are argued
+above and bounded after place and route, not simulated.
