@@ -158,7 +158,11 @@ word padded with zeros, when the first of these holds.
 * The core drains the link's group after a clock or lock failure.
 
 A closed packet with no rows is never sent, so a packet is opened only by a
-row. The close rules use the arrival time stored with each row rather than
+row. The close takes effect (slot FILLING to READY, sequence number
+assigned) only once the packet's last, zero-padded word has been granted by
+the write arbiter, so the read pipeline can never meet a word that has not
+been written. The slot is READY from the close and enters the ready queue
+when its checksums are written, in close order. The close rules use the arrival time stored with each row rather than
 the moment the row leaves the FIFO, so time spent waiting for a slot counts
 towards the flush time.
 
@@ -233,9 +237,12 @@ merge       keeps the last 10 bytes of the previous word and builds the
             header bytes, then writes the beat into the output FIFO
 ==========  ==============================================================
 
-A slot is set FREE in the cycle after the data of its last word leaves the
-ram stage. Only then can its link's framer open a new packet in it, so a
-write never meets an earlier packet's unread word.
+A slot is set FREE no earlier than the cycle after the data of its last
+word leaves the ram stage. Only then can its link's framer open a new packet
+in it, so a write never meets an earlier packet's unread word. A beat after
+the last stored word (the tail of a short packet) reads no word and must not
+use its slot number for any table or RAM access, because the slot may
+already be free.
 
 The output FIFO holds 8 beats. The issue stage starts a beat only while the
 FIFO has room for it and for every beat already in the later stages, so the
