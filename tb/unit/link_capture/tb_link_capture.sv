@@ -1,0 +1,538 @@
+`timescale 1ps / 1ps
+// Group A capture testbench: serializer, group_io with the primitive models, four link_capture
+
+module tb_link_capture;
+
+    // Line timing
+    localparam real   UI_PS = 2500.0;
+    localparam real   DRIFT_PPM = 200.0;
+    localparam real   DRIFT_PERIOD_PS = 300.0e6;
+    localparam integer JITTER_PS = 20;
+    localparam integer BASE_DELAY_PS = 100;
+    localparam time   LOCK_WAIT_PS = 2000000;
+    localparam time   ALIGN_LIMIT_PS = 500000000;
+
+    integer seed;
+    integer passed;
+    integer failed;
+
+    task check(input integer condition, input [8*48-1:0] name, input [8*64-1:0] detail);
+        begin
+            if (condition) begin
+                passed = passed + 1;
+                $display("PASS %0s %0s", name, detail);
+            end else begin
+                failed = failed + 1;
+                $display("FAIL %0s %0s", name, detail);
+            end
+        end
+    endtask
+
+    // Pins
+    reg         clock_ideal;
+    reg  [15:0] pair_ideal;
+    reg  [31:0] clock_delay;
+    reg  [31:0] pair_delay [0:15];
+    integer     pair_skew [0:15];
+    wire        fwd_clk;
+    wire [15:0] pair;
+
+    transport_delay clock_line (
+        .in(clock_ideal),
+        .delay_ps(clock_delay),
+        .out(fwd_clk)
+    );
+
+    genvar pin;
+    generate
+        for (pin = 0; pin < 16; pin = pin + 1) begin : data_line
+            transport_delay line (
+                .in(pair_ideal[pin]),
+                .delay_ps(pair_delay[pin]),
+                .out(pair[pin])
+            );
+        end
+    endgenerate
+
+    // Design
+    wire         link_clk;
+    wire         pll_lock;
+    wire [127:0] lane_data;
+    wire         lane_valid;
+    reg          rst_n;
+    wire [15:0]  delay_loadn;
+    wire [15:0]  delay_move;
+    wire [15:0]  delay_direction;
+    wire [15:0]  delay_cflag;
+    wire [3:0]   cap_valid;
+    wire [251:0] cap_code [0:3];
+    wire [3:0]   cap_sync [0:3];
+    wire [3:0]   cap_aligned;
+    wire [3:0]   lane_locked [0:3];
+    reg  [3:0]   relock;
+
+    group_io #(
+        .SIDE("A")
+    ) dut_io (
+        .fwd_clk(fwd_clk),
+        .pair(pair),
+        .link_clk(link_clk),
+        .pll_lock(pll_lock),
+        .lane_data(lane_data),
+        .lane_valid(lane_valid),
+        .rst_n(rst_n),
+        .delay_loadn(delay_loadn),
+        .delay_move(delay_move),
+        .delay_direction(delay_direction),
+        .delay_cflag(delay_cflag)
+    );
+
+    genvar link;
+    generate
+        for (link = 0; link < 4; link = link + 1) begin : capture
+            link_capture dut (
+                .link_clk(link_clk),
+                .link_rst_n(rst_n),
+                .lane_data(lane_data[32 * link + 31:32 * link]),
+                .lane_valid(lane_valid),
+                .delay_loadn(delay_loadn[4 * link + 3:4 * link]),
+                .delay_move(delay_move[4 * link + 3:4 * link]),
+                .delay_direction(delay_direction[4 * link + 3:4 * link]),
+                .delay_cflag(delay_cflag[4 * link + 3:4 * link]),
+                .cap_valid(cap_valid[link]),
+                .cap_code(cap_code[link]),
+                .cap_sync(cap_sync[link]),
+                .cap_aligned(cap_aligned[link]),
+                .lane_locked(lane_locked[link]),
+                .relock(relock[link])
+            );
+        end
+    endgenerate
+
+    // Group restart, as the core does it
+    reg  group_hold_n;
+    reg  [1:0] release_sync;
+    time lock_since;
+
+    always @(posedge link_clk or negedge group_hold_n) begin
+        if (!group_hold_n)
+            release_sync <= 2'b00;
+        else
+            release_sync <= {release_sync[0], 1'b1};
+    end
+
+    always @(*) rst_n = release_sync[1];
+
+    initial begin
+        group_hold_n = 1'b0;
+        lock_since = 0;
+        forever begin
+            wait (pll_lock === 1'b1);
+            lock_since = $time;
+            while (pll_lock === 1'b1 && $time - lock_since < LOCK_WAIT_PS)
+                #(10000);
+            if (pll_lock === 1'b1) begin
+                group_hold_n = 1'b1;
+                wait (pll_lock !== 1'b1);
+            end
+            group_hold_n = 1'b0;
+        end
+    end
+
+    // Frame source
+    reg  [255:0] sent [0:3][0:255];
+    integer      frame_count [0:3];
+    reg  [6:0]   sync_state [0:3];
+    reg  [255:0] current_frame [0:3];
+    integer      link_offset [0:3];
+    integer      invert_sync [0:15];
+    integer      file_handle;
+    integer      file_lines;
+    integer      file_line [0:3];
+    reg  [255:0] file_frame [0:1023];
+    reg  [3:0]   file_sync_error [0:1023];
+    reg  [6:0]   file_sync;
+    reg  [63:0]  file_word [0:3];
+    string       text_line;
+    reg  [8*256-1:0] frames_path;
+    integer      use_file;
+
+    function [63:0] random_word(input integer dummy);
+        begin
+            random_word = {$random(seed), $random(seed)};
+        end
+    endfunction
+
+    task next_frame(input integer index);
+        integer lane;
+        reg [255:0] frame;
+        reg sync;
+        reg [63:0] word;
+        integer status;
+        begin
+            sync = sync_state[index][5] ^ sync_state[index][6];
+            sync_state[index] = {sync_state[index][5:0], sync};
+            if (use_file) begin
+                // The file's code bits with our own unbroken sync sequence,
+                // so the wrap at the end of the file is seamless. The file's
+                // sync bit errors are kept.
+                frame = file_frame[file_line[index]];
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    frame[255 - 64 * lane] = sync ^ file_sync_error[file_line[index]][3 - lane];
+                file_line[index] = (file_line[index] + 1) % file_lines;
+            end else begin
+                for (lane = 0; lane < 4; lane = lane + 1) begin
+                    word = random_word(0);
+                    frame[255 - 64 * lane -: 64] = {sync, word[62:0]};
+                end
+            end
+            for (lane = 0; lane < 4; lane = lane + 1)
+                if (invert_sync[4 * index + lane] > 0) begin
+                    frame[255 - 64 * lane] = !frame[255 - 64 * lane];
+                    invert_sync[4 * index + lane] = invert_sync[4 * index + lane] - 1;
+                end
+            current_frame[index] = frame;
+            sent[index][frame_count[index] % 256] = frame;
+            frame_count[index] = frame_count[index] + 1;
+        end
+    endtask
+
+    // Serializer
+    // Bit n of the line starts at t(n). The clock rises at even n, so it is
+    // edge-aligned with the data as the emulator sends it.
+    real    bit_time;
+    real    unit_interval;
+    integer bit_number;
+    reg     stop_request;
+    time    stop_length;
+    integer index;
+    integer position;
+
+    function real drift_ppm(input real now);
+        real phase;
+        begin
+            phase = now / DRIFT_PERIOD_PS;
+            phase = phase - $floor(phase);
+            drift_ppm = (phase < 0.5) ? DRIFT_PPM * (4.0 * phase - 1.0) : DRIFT_PPM * (3.0 - 4.0 * phase);
+        end
+    endfunction
+
+    function integer jitter(input integer dummy);
+        begin
+            jitter = ($random(seed) % (JITTER_PS + 1));
+        end
+    endfunction
+
+    initial begin
+        clock_ideal = 1'b0;
+        pair_ideal = 16'd0;
+        clock_delay = BASE_DELAY_PS;
+        stop_request = 1'b0;
+        stop_length = 0;
+        bit_time = 1000000.0;
+        bit_number = 0;
+        for (index = 0; index < 16; index = index + 1) begin
+            pair_delay[index] = BASE_DELAY_PS;
+            invert_sync[index] = 0;
+        end
+        wait (seed !== 32'bx);
+
+        forever begin
+            #(bit_time - $realtime);
+
+            if (stop_request && bit_number % 2 == 0) begin
+                // Hold every line, then restart with a runt clock pulse
+                // half a bit before the first full edge
+                #(stop_length);
+                clock_delay = BASE_DELAY_PS;
+                clock_ideal = 1'b1;
+                #(300);
+                clock_ideal = 1'b0;
+                #(1000);
+                bit_time = $realtime + 1200.0;
+                stop_request = 1'b0;
+                #(bit_time - $realtime);
+            end
+
+            for (index = 0; index < 4; index = index + 1) begin
+                position = (bit_number + link_offset[index]) % 64;
+                if (position == 0)
+                    next_frame(index);
+            end
+
+            clock_delay = BASE_DELAY_PS + JITTER_PS / 2 + jitter(0);
+            clock_ideal = (bit_number % 2 == 0);
+            for (index = 0; index < 16; index = index + 1) begin
+                position = (bit_number + link_offset[index / 4]) % 64;
+                pair_delay[index] = BASE_DELAY_PS + pair_skew[index] + jitter(0);
+                pair_ideal[index] = current_frame[index / 4][255 - 64 * (index % 4) - position];
+            end
+
+            unit_interval = UI_PS * (1.0 + drift_ppm($realtime) * 1.0e-6);
+            bit_time = bit_time + unit_interval;
+            bit_number = bit_number + 1;
+        end
+    end
+
+    // Scoreboard
+    // The first frame after alignment is looked up in the last 256 sent,
+    // and every later frame must be the next one sent.
+    integer synced [0:3];
+    integer expect_frame [0:3];
+    integer frames_checked [0:3];
+    integer mismatches;
+    integer search;
+    integer found;
+    reg [255:0] received;
+    integer lane_index;
+    integer link_index;
+
+    always @(posedge link_clk) begin
+        for (link_index = 0; link_index < 4; link_index = link_index + 1) begin
+            if (cap_aligned[link_index] !== 1'b1)
+                synced[link_index] = 0;
+            if (cap_valid[link_index] === 1'b1) begin
+                for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1)
+                    received[255 - 64 * lane_index -: 64] =
+                        {cap_sync[link_index][lane_index], cap_code[link_index][251 - 63 * lane_index -: 63]};
+                if (synced[link_index]) begin
+                    if (received !== sent[link_index][expect_frame[link_index] % 256]) begin
+                        mismatches = mismatches + 1;
+                        synced[link_index] = 0;
+                        $display("%0t link %0d frame %0d differs from the frame sent: %h",
+                                 $time, link_index, expect_frame[link_index], received ^ sent[link_index][expect_frame[link_index] % 256]);
+                    end else begin
+                        frames_checked[link_index] = frames_checked[link_index] + 1;
+                        expect_frame[link_index] = expect_frame[link_index] + 1;
+                    end
+                end else begin
+                    found = -1;
+                    for (search = frame_count[link_index] - 1; search >= 0 && search >= frame_count[link_index] - 256; search = search - 1)
+                        if (found < 0 && received === sent[link_index][search % 256])
+                            found = search;
+                    if (found < 0) begin
+                        mismatches = mismatches + 1;
+                        $display("%0t link %0d emitted a frame that was never sent", $time, link_index);
+                    end else begin
+                        synced[link_index] = 1;
+                        expect_frame[link_index] = found + 1;
+                        frames_checked[link_index] = frames_checked[link_index] + 1;
+                    end
+                end
+            end
+        end
+    end
+
+    // Sequence
+    time    started;
+    time    taken;
+    integer aligned_drops [0:3];
+    integer count_before [0:3];
+    integer ok;
+    reg [3:0] aligned_last;
+    reg [8*64-1:0] detail;
+
+    always @(posedge link_clk) begin
+        for (link_index = 0; link_index < 4; link_index = link_index + 1)
+            if (aligned_last[link_index] === 1'b1 && cap_aligned[link_index] !== 1'b1)
+                aligned_drops[link_index] = aligned_drops[link_index] + 1;
+        aligned_last = cap_aligned;
+    end
+
+    task wait_aligned(input time limit, output time elapsed);
+        time begin_time;
+        begin
+            begin_time = $time;
+            while ((cap_aligned !== 4'b1111) && ($time - begin_time < limit))
+                #(100000);
+            elapsed = $time - begin_time;
+        end
+    endtask
+
+    task run_frames(input integer frames);
+        begin
+            #(frames * 160000);
+        end
+    endtask
+
+    task checked_since(output integer least);
+        integer i;
+        begin
+            least = 1 << 30;
+            for (i = 0; i < 4; i = i + 1)
+                if (frames_checked[i] - count_before[i] < least)
+                    least = frames_checked[i] - count_before[i];
+        end
+    endtask
+
+    task mark_counts;
+        integer i;
+        begin
+            for (i = 0; i < 4; i = i + 1)
+                count_before[i] = frames_checked[i];
+        end
+    endtask
+
+    integer least;
+
+    initial begin
+        passed = 0;
+        failed = 0;
+        mismatches = 0;
+        relock = 4'd0;
+        aligned_last = 4'd0;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        for (index = 0; index < 4; index = index + 1) begin
+            frame_count[index] = 0;
+            sync_state[index] = 7'h7f - index;
+            link_offset[index] = (17 * index + ($random(seed) & 63)) % 64;
+            current_frame[index] = 256'd0;
+            synced[index] = 0;
+            frames_checked[index] = 0;
+            aligned_drops[index] = 0;
+        end
+        for (index = 0; index < 16; index = index + 1) begin
+            pair_skew[index] = {$random(seed)} % 2501;
+            $display("pair %0d skew %0d ps", index, pair_skew[index]);
+        end
+
+        use_file = 0;
+        if ($value$plusargs("frames=%s", frames_path)) begin
+            file_handle = $fopen(frames_path, "r");
+            if (file_handle != 0) begin
+                // Four lane words lead every line, and comment lines fail the scan
+                file_lines = 0;
+                while (!$feof(file_handle) && file_lines < 1024) begin
+                    if ($fgets(text_line, file_handle) != 0) begin
+                        if ($sscanf(text_line, "%h %h %h %h", file_word[0], file_word[1], file_word[2], file_word[3]) == 4) begin
+                            // The file's sync sequence starts from seven ones
+                            file_sync = file_lines < 7 ? 7'h7f : {file_sync[5:0], file_sync[5] ^ file_sync[6]};
+                            file_frame[file_lines] = {file_word[0], file_word[1], file_word[2], file_word[3]};
+                            file_sync_error[file_lines] = {file_word[0][63], file_word[1][63], file_word[2][63], file_word[3][63]}
+                                                          ^ {4{file_sync[0]}};
+                            file_lines = file_lines + 1;
+                        end
+                    end
+                end
+                $fclose(file_handle);
+                use_file = file_lines > 0;
+                for (index = 0; index < 4; index = index + 1)
+                    file_line[index] = (100 * index) % (file_lines > 0 ? file_lines : 1);
+                found = 0;
+                for (index = 0; index < file_lines; index = index + 1)
+                    if (file_sync_error[index] != 4'd0)
+                        found = found + 1;
+                $display("frames from %0s, %0d lines, %0d with a sync bit error", frames_path, file_lines, found);
+                check(use_file, "frames_file", "the frames file gave at least one frame");
+            end
+        end
+        if (!use_file)
+            $display("frames from the PRBS-7 generator");
+
+        // Start-up
+        wait (rst_n === 1'b1);
+        started = $time;
+        wait_aligned(ALIGN_LIMIT_PS, taken);
+        $sformat(detail, "all four links aligned %0d ns after reset release", taken / 1000);
+        check(cap_aligned === 4'b1111, "startup_aligned", detail);
+
+        mark_counts;
+        run_frames(200);
+        checked_since(least);
+        $sformat(detail, "%0d frames per link at least, %0d mismatches", least, mismatches);
+        check(least >= 190 && mismatches == 0, "startup_frames", detail);
+
+        // Sync error burst on link 1, lane 2
+        for (index = 0; index < 4; index = index + 1)
+            aligned_drops[index] = 0;
+        check(lane_locked[1][2] === 1'b1, "burst_locked_before", "lane 2 of link 1 locked before the burst");
+        invert_sync[6] = 6;
+        started = $time;
+        while (lane_locked[1][2] === 1'b1 && $time - started < 20 * 160000)
+            #(10000);
+        $sformat(detail, "lane 2 of link 1 unlocked after %0d ns", ($time - started) / 1000);
+        check(lane_locked[1][2] !== 1'b1, "burst_unlock", detail);
+
+        #(100000);
+        check(cap_aligned[1] !== 1'b1, "burst_not_aligned", "link 1 reports no alignment while lane 2 hunts");
+        wait_aligned(ALIGN_LIMIT_PS, taken);
+        $sformat(detail, "link 1 aligned again after %0d ns", taken / 1000);
+        check(cap_aligned === 4'b1111, "burst_relock", detail);
+        $sformat(detail, "aligned drops on links 0, 2, 3: %0d %0d %0d", aligned_drops[0], aligned_drops[2], aligned_drops[3]);
+        check(aligned_drops[0] == 0 && aligned_drops[2] == 0 && aligned_drops[3] == 0, "burst_other_links", detail);
+
+        mark_counts;
+        run_frames(100);
+        checked_since(least);
+        $sformat(detail, "%0d frames per link at least, %0d mismatches", least, mismatches);
+        check(least >= 90 && mismatches == 0, "burst_frames", detail);
+
+        // Relock request on link 3
+        @(posedge link_clk);
+        #(1000);
+        relock[3] = 1'b1;
+        @(posedge link_clk);
+        #(1000);
+        relock[3] = 1'b0;
+        repeat (8) @(posedge link_clk);
+        check(lane_locked[3] === 4'b0000 && cap_aligned[3] !== 1'b1 && cap_aligned[2:0] === 3'b111,
+              "relock_restart", "link 3 lanes left lock, links 0 to 2 stayed aligned");
+        wait_aligned(ALIGN_LIMIT_PS, taken);
+        $sformat(detail, "link 3 aligned again after %0d ns", taken / 1000);
+        check(cap_aligned === 4'b1111, "relock_aligned", detail);
+
+        // Forwarded clock stop mid-frame, runt edge, group restart
+        #(37 * 2500);
+        stop_length = 10000000;
+        stop_request = 1'b1;
+        started = $time;
+        wait (pll_lock !== 1'b1);
+        $sformat(detail, "PLL lock dropped %0d ns after the stop request", ($time - started) / 1000);
+        check(1, "clock_stop_lock", detail);
+        wait (rst_n !== 1'b1);
+        wait (rst_n === 1'b1);
+        started = $time;
+        wait_aligned(ALIGN_LIMIT_PS, taken);
+        $sformat(detail, "all four links aligned %0d ns after the group restart", taken / 1000);
+        check(cap_aligned === 4'b1111, "clock_stop_realign", detail);
+
+        mark_counts;
+        run_frames(200);
+        checked_since(least);
+        $sformat(detail, "%0d frames per link at least, %0d mismatches", least, mismatches);
+        check(least >= 190 && mismatches == 0, "restart_frames", detail);
+
+        $sformat(detail, "%0d frames never sent or out of order", mismatches);
+        check(mismatches == 0, "no_foreign_frames", detail);
+
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "link_capture testbench failed");
+        $finish;
+    end
+
+    // Lane trace
+    generate
+        for (pin = 0; pin < 16; pin = pin + 1) begin : trace
+            reg [2:0] traced_state = 3'd7;
+            always @(posedge link_clk) begin
+                if ($test$plusargs("trace") && capture[pin / 4].dut.serve == pin % 4
+                        && capture[pin / 4].dut.state != traced_state) begin
+                    traced_state <= capture[pin / 4].dut.state;
+                    $display("%0t pair %0d state %0d tap %0d", $time, pin,
+                             capture[pin / 4].dut.state, dut_io.lane_input[pin].delay.tap);
+                end
+            end
+        end
+    endgenerate
+
+    // Watchdog
+    initial begin
+        #(64'd3000000000);
+        $display("FAIL watchdog simulation ran past 3 ms");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "link_capture testbench timed out");
+    end
+
+endmodule
