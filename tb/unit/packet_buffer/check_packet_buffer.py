@@ -1,0 +1,760 @@
+#!/usr/bin/env python3
+"""Check packet_buffer unit testbench logs against the kamancheh packet model."""
+
+import argparse
+import pathlib
+import sys
+from dataclasses import dataclass, field
+
+REPOSITORY = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(REPOSITORY / "model"))
+
+from kamancheh import packet  # noqa: E402
+
+LINKS = 8
+CYCLES_PER_TICK = 16
+TIME_MODULUS = 4096
+GAP_BITS = 0xF
+SLOT_FRAMES = 329
+CYCLE_US = 0.02
+HEADER_BYTES = 42
+WORD_BYTES = 28
+
+LATENCY_BOUND = 6400
+IDLE_LIMIT = 2
+LEVEL_BOUND = 32
+
+# A packet counts as waiting in the ready queue when its close strobe came
+# this many cycles before the end beat of the packet ahead of it. The
+# specification gives no read pipeline depth, so the margin is generous.
+BACKLOG_MARGIN = 24
+
+
+class LogError(Exception):
+    pass
+
+
+@dataclass
+class Row:
+    visible: int
+    write: int
+    tag: int
+    payload: int
+    take: int = None
+
+    @property
+    def arrival(self):
+        return self.tag >> 16
+
+
+@dataclass
+class Sent:
+    start: int
+    end: int = None
+    data: bytearray = field(default_factory=bytearray)
+    cycles: list = field(default_factory=list)
+    error: bool = False
+
+    @property
+    def link(self):
+        if len(self.data) < HEADER_BYTES + 1:
+            return None
+        return self.data[HEADER_BYTES] if self.data[HEADER_BYTES] < LINKS else None
+
+    @property
+    def frames(self):
+        if len(self.data) < 18:
+            return None
+        total = int.from_bytes(self.data[16:18], "big")
+        return (total - 28) // WORD_BYTES
+
+    @property
+    def sequence(self):
+        if len(self.data) < 20:
+            return None
+        return int.from_bytes(self.data[18:20], "big")
+
+
+@dataclass
+class Epoch:
+    first: int
+    last: int = None
+    rows: dict = field(default_factory=lambda: {link: [] for link in range(LINKS)})
+    takes: dict = field(default_factory=lambda: {link: [] for link in range(LINKS)})
+    sent: list = field(default_factory=list)
+    closes: list = field(default_factory=list)
+
+    def holds(self, cycle):
+        return cycle >= self.first and (self.last is None or cycle <= self.last)
+
+
+class History:
+    """A register or input level that changes at logged cycles."""
+
+    def __init__(self, initial):
+        self.changes = [(-1, initial)]
+
+    def set(self, cycle, value):
+        self.changes.append((cycle, value))
+
+    def at(self, cycle):
+        value = self.changes[0][1]
+        for when, new in self.changes:
+            if when <= cycle:
+                value = new
+        return value
+
+    def changes_in(self, start, end):
+        return [when for when, _ in self.changes if start < when < end]
+
+
+class Run:
+    def __init__(self, path):
+        self.name = None
+        self.ended = False
+        self.failures = []
+        self.settings = None
+        self.frames = History(320)
+        self.flush = History(200)
+        self.drain = {link: History(0) for link in range(LINKS)}
+        self.injects = []
+        self.epochs = []
+        self.levels = []
+        self.counters = None
+        self.expects = []
+        self.overflows = 0
+        self.holds = []
+        self.parse(path)
+
+    def epoch_at(self, cycle):
+        for epoch in self.epochs:
+            if epoch.holds(cycle):
+                return epoch
+        return None
+
+    def parse(self, path):
+        current = None
+        rows = []
+        takes = []
+        beats = []
+        closes = []
+        aborts = []
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            fields = line.split()
+            if not fields:
+                continue
+            kind = fields[0]
+            try:
+                if kind == "case":
+                    self.name = fields[1]
+                elif kind == "settings":
+                    values = [int(value, 16) for value in fields[1:9]]
+                    self.settings = packet.Settings(
+                        mac_dst=values[0], mac_src=values[1], ip_src=values[2], ip_dst=values[3],
+                        base_port=values[4], dst_port=values[5], ttl=values[6], dscp=values[7])
+                elif kind == "reg":
+                    history = {"frames": self.frames, "flush": self.flush}[fields[2]]
+                    history.set(int(fields[1]), int(fields[3]))
+                elif kind == "drain":
+                    self.drain[int(fields[2])].set(int(fields[1]), int(fields[3]))
+                elif kind == "inject":
+                    self.injects.append((int(fields[1]), fields[2]))
+                elif kind == "hold":
+                    self.holds.append((int(fields[1]), int(fields[2])))
+                elif kind == "reset":
+                    if current is not None:
+                        current.last = int(fields[1]) - 1
+                    current = None
+                elif kind == "release":
+                    current = Epoch(int(fields[1]))
+                    self.epochs.append(current)
+                elif kind == "row":
+                    rows.append((int(fields[2]), Row(int(fields[1]), int(fields[3]),
+                                                     int(fields[4], 16), int(fields[5], 16))))
+                elif kind == "take":
+                    takes.append((int(fields[1]), int(fields[2])))
+                elif kind == "beat":
+                    beats.append((int(fields[1]), fields[2] == "1", fields[3] == "1",
+                                  fields[4] == "1", int(fields[5]), bytes.fromhex(fields[6])))
+                elif kind == "close":
+                    closes.append(tuple(int(value) for value in fields[1:5]))
+                elif kind == "abort":
+                    aborts.append(int(fields[1]))
+                elif kind == "overflow":
+                    self.overflows += 1
+                elif kind == "level":
+                    self.levels.append((int(fields[1]), [int(value) for value in fields[2:10]]))
+                elif kind == "counters":
+                    values = [int(value) for value in fields[2:]]
+                    if len(values) != 13:
+                        raise ValueError("counters line")
+                    self.counters = dict(cycle=int(fields[1]), ecc_corrected=values[0],
+                                         ecc_uncorrectable=values[1], uplink_packets=values[2],
+                                         uplink_stalls=values[3], stalls_seen=values[4],
+                                         link_packets=values[5:13])
+                elif kind == "expect":
+                    self.expects.append(fields[1:])
+                elif kind == "fail":
+                    self.failures.append(" ".join(fields[1:]))
+                elif kind == "end":
+                    self.ended = True
+                else:
+                    raise ValueError(f"unknown record {kind}")
+            except (ValueError, IndexError, KeyError) as error:
+                raise LogError(f"{path.name} line {number}: {error}") from error
+
+        if self.settings is None:
+            raise LogError(f"{path.name}: no settings record")
+
+        # Rows by epoch of visibility; rows shown during reset are discarded
+        for link, row in rows:
+            epoch = self.epoch_at(row.visible)
+            if epoch is not None:
+                epoch.rows[link].append(row)
+        for cycle, link in takes:
+            epoch = self.epoch_at(cycle)
+            if epoch is None:
+                raise LogError(f"{path.name}: take at {cycle} outside every epoch")
+            epoch.takes[link].append(cycle)
+        for epoch in self.epochs:
+            for link in range(LINKS):
+                if len(epoch.takes[link]) > len(epoch.rows[link]):
+                    raise LogError(f"{path.name}: link {link} took more rows than it was shown")
+                for row, cycle in zip(epoch.rows[link], epoch.takes[link]):
+                    row.take = cycle
+
+        # Packets on the MAC port; a packet cut by a core reset is dropped
+        current_packet = None
+        abort_points = sorted(aborts)
+        for cycle, start, end, error, empty, data in beats:
+            while abort_points and abort_points[0] <= cycle:
+                abort_points.pop(0)
+                current_packet = None
+            if start:
+                current_packet = Sent(cycle)
+            if current_packet is None:
+                continue
+            current_packet.data += data
+            current_packet.cycles.append(cycle)
+            if end:
+                if empty:
+                    del current_packet.data[-empty:]
+                current_packet.end = cycle
+                current_packet.error = error
+                epoch = self.epoch_at(current_packet.start)
+                if epoch is None:
+                    raise LogError(f"{path.name}: packet at {cycle} outside every epoch")
+                epoch.sent.append(current_packet)
+                current_packet = None
+        for cycle, link, frames, sequence in sorted(closes):
+            epoch = self.epoch_at(cycle)
+            if epoch is None:
+                raise LogError(f"{path.name}: close at {cycle} outside every epoch")
+            epoch.closes.append((cycle, link, frames, sequence))
+
+
+def closes_between(run, link, arrival, start, end):
+    """Whether the flush or drain rule fires in some cycle of [start, end)."""
+    if end <= start:
+        return False
+    drain = run.drain[link]
+    if drain.at(start) or any(drain.at(when) for when in drain.changes_in(start, end)):
+        return True
+    if (end - 1) // CYCLES_PER_TICK - start // CYCLES_PER_TICK >= TIME_MODULUS:
+        return True
+    points = {start}
+    points.update(run.flush.changes_in(start, end))
+    tick = start // CYCLES_PER_TICK + 1
+    while tick * CYCLES_PER_TICK < end:
+        points.add(tick * CYCLES_PER_TICK)
+        tick += 1
+    for cycle in points:
+        age = (cycle // CYCLES_PER_TICK - arrival) % TIME_MODULUS
+        if age >= run.flush.at(cycle):
+            return True
+    return False
+
+
+def cut_link(run, link, rows):
+    """Packets of one link as row index lists, following the close rules.
+
+    A packet opens when its first row is taken, which is when the unit
+    found a FREE slot for it. A row waits at the FIFO head up to and
+    including the cycle in which it is taken, so the flush and drain rules
+    can fire only from the next cycle until the next row becomes visible.
+    Cutting stops at a first row that was never taken, because nothing
+    after it can be checked."""
+    packets = []
+    index = 0
+    while index < len(rows):
+        first = rows[index]
+        if first.take is None:
+            return packets, False
+        limit = min(run.frames.at(first.take), SLOT_FRAMES)
+        members = [index]
+        free_from = first.take + 1
+        index += 1
+        while index < len(rows) and len(members) < limit:
+            row = rows[index]
+            if row.tag & GAP_BITS:
+                break
+            if closes_between(run, link, first.arrival, free_from, row.visible):
+                break
+            members.append(index)
+            free_from = max(free_from, (row.take if row.take is not None else row.visible) + 1)
+            index += 1
+        packets.append(members)
+    return packets, True
+
+
+@dataclass
+class Expected:
+    link: int
+    sequence: int
+    rows: list
+    data: bytes
+
+
+class Checker:
+    def __init__(self):
+        self.results = []
+        self.figures = []
+
+    def record(self, name, ok, detail=""):
+        self.results.append((name, ok, detail))
+
+    def check_case(self, name, folder):
+        log = folder / f"{name}.log"
+        status = folder / f"{name}.status"
+        if not log.exists():
+            self.record(f"{name}.run", False, "no log")
+            return
+        try:
+            run = Run(log)
+        except LogError as error:
+            self.record(f"{name}.run", False, f"log unreadable: {error}")
+            return
+        code = status.read_text().strip() if status.exists() else "missing"
+        self.record(f"{name}.run", run.ended and code == "0",
+                    f"simulator status {code}, {'ended' if run.ended else 'no end record'}")
+        kinds = {}
+        for failure in run.failures:
+            cycle, _, message = failure.partition(" ")
+            first, count = kinds.get(message, (cycle, 0))
+            kinds[message] = (first, count + 1)
+        self.record(f"{name}.protocol", not run.failures,
+                    "; ".join(f"{message}, {count} times from cycle {first}"
+                              for message, (first, count) in kinds.items()))
+        self.check_packets(name, run)
+
+    def check_packets(self, name, run):
+        problems = []
+        order_problems = []
+        expected_by_epoch = []
+        latency = []
+        flagged = 0
+        doubles = sum(1 for _, kind in run.injects if kind == "double")
+
+        for index, epoch in enumerate(run.epochs):
+            final = index == len(run.epochs) - 1
+            expected = {}
+            complete = {}
+            for link in range(LINKS):
+                rows = epoch.rows[link]
+                cuts, complete[link] = cut_link(run, link, rows)
+                counter = packet.SequenceCounter()
+                expected[link] = []
+                for members in cuts:
+                    member_rows = [rows[member] for member in members]
+                    sequence = counter.take(bool(member_rows[0].tag & GAP_BITS))
+                    data = packet.packet_bytes(link, sequence, [row.payload for row in member_rows],
+                                               run.settings)
+                    expected[link].append(Expected(link, sequence, member_rows, data))
+                if final and len(epoch.takes[link]) != len(rows):
+                    problems.append(f"epoch {index} link {link}: {len(rows) - len(epoch.takes[link])} "
+                                    f"rows never taken")
+            expected_by_epoch.append(expected)
+
+            # Sent packets against the model, link by link
+            position = {link: 0 for link in range(LINKS)}
+            for sent in epoch.sent:
+                link = sent.link
+                if link is None:
+                    problems.append(f"packet at {sent.start}: no link number in its first payload byte")
+                    continue
+                slot = position[link]
+                position[link] += 1
+                if slot >= len(expected[link]):
+                    problems.append(f"epoch {index} link {link}: packet at {sent.start} not expected")
+                    continue
+                want = expected[link][slot]
+                if sent.error:
+                    flagged += 1
+                    if not self.injected_difference(bytes(sent.data), want.data, doubles):
+                        problems.append(f"link {link} packet {slot} with mac_error differs beyond "
+                                        f"the injected bits")
+                elif bytes(sent.data) != want.data:
+                    problems.append(f"epoch {index} link {link} packet {slot}: "
+                                    f"{self.describe(bytes(sent.data), want)}")
+                for row_index, row in enumerate(want.rows):
+                    last_byte = HEADER_BYTES + WORD_BYTES * (row_index + 1) - 1
+                    beat = last_byte // 32
+                    if beat < len(sent.cycles):
+                        latency.append((sent.cycles[beat] - row.write, link, row.visible))
+            for link in range(LINKS):
+                if final and (position[link] != len(expected[link]) or not complete[link]):
+                    problems.append(f"epoch {index} link {link}: {position[link]} packets sent, "
+                                    f"{len(expected[link])} expected")
+
+            # Close strobes against the model, and the port order against the close order
+            closed = {link: [] for link in range(LINKS)}
+            for cycle, link, frames, sequence in epoch.closes:
+                closed[link].append((frames, sequence))
+            for link in range(LINKS):
+                want = [(len(item.rows), item.sequence) for item in expected[link]]
+                got = closed[link]
+                if got != want[:len(got)] or (final and len(got) != len(want)):
+                    order_problems.append(f"epoch {index} link {link}: closes {got[:6]} "
+                                          f"expected {want[:6]}")
+            close_order = [(link, sequence) for _, link, _, sequence in epoch.closes]
+            port_order = [(sent.link, sent.sequence) for sent in epoch.sent]
+            if port_order != close_order[:len(port_order)]:
+                first = next(i for i, pair in enumerate(port_order)
+                             if i >= len(close_order) or close_order[i] != pair)
+                order_problems.append(f"epoch {index}: port order leaves close order at packet "
+                                      f"{first}")
+            if final and len(port_order) != len(close_order):
+                order_problems.append(f"epoch {index}: {len(close_order)} closed, "
+                                      f"{len(port_order)} sent")
+
+        if flagged and not doubles:
+            problems.append(f"{flagged} packets with mac_error and no double-bit injection")
+        self.record(f"{name}.packets", not problems, "; ".join(problems[:4]))
+        self.record(f"{name}.order", not order_problems, "; ".join(order_problems[:4]))
+        self.check_counters(name, run)
+
+        if latency:
+            worst = max(latency)
+            self.figures.append(f"{name}: largest word latency {worst[0] * CYCLE_US:.2f} us "
+                                f"(link {worst[1]})")
+        self.check_expects(name, run, expected_by_epoch, latency, flagged)
+
+    @staticmethod
+    def describe(got, want):
+        if len(got) != len(want.data):
+            return f"{len(got)} bytes, expected {len(want.data)} ({len(want.rows)} frames, " \
+                   f"sequence {want.sequence})"
+        first = next(i for i in range(len(got)) if got[i] != want.data[i])
+        where = "header" if first < HEADER_BYTES else "payload"
+        return f"{where} byte {first} is {got[first]:02x}, expected {want.data[first]:02x}"
+
+    @staticmethod
+    def injected_difference(got, want, doubles):
+        """A double-bit injection flips bits 1:0 of the last byte of one stored word."""
+        if len(got) != len(want):
+            return False
+        words = 0
+        for position in range(len(got)):
+            difference = got[position] ^ want[position]
+            if difference:
+                if position < HEADER_BYTES or (position - HEADER_BYTES) % 32 != 31 or difference != 3:
+                    return False
+                words += 1
+        return words <= doubles
+
+    def check_counters(self, name, run):
+        counters = run.counters
+        if counters is None:
+            self.record(f"{name}.counters", False, "no counters record")
+            return
+        epoch = run.epochs[-1]
+        problems = []
+        complete = len(epoch.sent)
+        if counters["uplink_packets"] != complete:
+            problems.append(f"UPLINK_PACKETS {counters['uplink_packets']}, {complete} sent")
+        if counters["uplink_stalls"] != counters["stalls_seen"]:
+            problems.append(f"UPLINK_STALLS {counters['uplink_stalls']}, "
+                            f"{counters['stalls_seen']} seen")
+        for link in range(LINKS):
+            closed = sum(1 for _, closed_link, _, _ in epoch.closes if closed_link == link)
+            if counters["link_packets"][link] != closed:
+                problems.append(f"LINK_PACKETS {link} is {counters['link_packets'][link]}, "
+                                f"{closed} closed")
+        singles = sum(1 for cycle, kind in run.injects if kind == "single" and epoch.holds(cycle))
+        doubles = sum(1 for cycle, kind in run.injects if kind == "double" and epoch.holds(cycle))
+        if counters["ecc_corrected"] != singles:
+            problems.append(f"ECC_CORRECTED {counters['ecc_corrected']}, {singles} injected")
+        if counters["ecc_uncorrectable"] != doubles:
+            problems.append(f"ECC_UNCORRECTABLE {counters['ecc_uncorrectable']}, "
+                            f"{doubles} injected")
+        self.record(f"{name}.counters", not problems, "; ".join(problems))
+
+    def check_expects(self, name, run, expected_by_epoch, latency, flagged):
+        for expect in run.expects:
+            kind = expect[0]
+            label = f"{name}.{kind}"
+            try:
+                if kind in ("frames", "seq"):
+                    epoch_index, link = int(expect[1]), int(expect[2])
+                    want = [int(value) for value in expect[3:]]
+                    label = f"{name}.{kind}.link{link}.epoch{epoch_index}"
+                    sent = [item for item in run.epochs[epoch_index].sent if item.link == link]
+                    got = [item.frames if kind == "frames" else item.sequence for item in sent]
+                    self.record(label, got == want, f"got {got[:12]}, expected {want[:12]}")
+                elif kind == "wraps":
+                    epoch_index, link = int(expect[1]), int(expect[2])
+                    label = f"{name}.wraps.link{link}"
+                    numbers = [item.sequence for item in run.epochs[epoch_index].sent
+                               if item.link == link]
+                    wraps = [(before, after) for before, after in zip(numbers, numbers[1:])
+                             if after < before]
+                    self.record(label, len(wraps) == 1 and wraps[0][0] >= 65534,
+                                f"steps down {wraps[:3]}, last {numbers[-1:]}")
+                elif kind == "close_window":
+                    epoch_index, link, number = (int(value) for value in expect[1:4])
+                    low, high = int(expect[4]), int(expect[5])
+                    label = f"{name}.close_window.link{link}.packet{number}"
+                    closes = [cycle for cycle, closed_link, _, _ in run.epochs[epoch_index].closes
+                              if closed_link == link]
+                    got = closes[number] if number < len(closes) else None
+                    self.record(label, got is not None and low <= got <= high,
+                                f"close strobe at {got}, window {low} to {high}")
+                elif kind == "close_after_take":
+                    epoch_index, link, number, margin = (int(value) for value in expect[1:5])
+                    label = f"{name}.close_after_take.link{link}.packet{number}"
+                    item = expected_by_epoch[epoch_index][link][number]
+                    last_take = item.rows[-1].take
+                    closes = [cycle for cycle, closed_link, _, _ in run.epochs[epoch_index].closes
+                              if closed_link == link]
+                    got = closes[number] if number < len(closes) else None
+                    self.record(label, got is not None and last_take is not None and
+                                last_take <= got <= last_take + margin,
+                                f"last row taken at {last_take}, close strobe at {got}")
+                elif kind == "latency":
+                    epoch_index, link, row_index, low, high = (int(value) for value in expect[1:6])
+                    label = f"{name}.latency.link{link}.row{row_index}"
+                    row = run.epochs[epoch_index].rows[link][row_index]
+                    found = [value for value, item_link, visible in latency
+                             if item_link == link and visible == row.visible]
+                    got = found[0] if found else None
+                    shown = f"{got * CYCLE_US:.2f} us" if got is not None else "no latency"
+                    self.record(label, got is not None and low <= got <= high,
+                                f"{shown}, window {low * CYCLE_US:.1f} to {high * CYCLE_US:.1f} us")
+                elif kind == "latency_bound":
+                    worst = max((value for value, _, _ in latency), default=None)
+                    shown = f"{worst * CYCLE_US:.2f} us" if worst is not None else "no latency"
+                    self.record(label, worst is not None and worst <= LATENCY_BOUND,
+                                f"largest {shown}, bound 128 us")
+                elif kind == "counter":
+                    value = run.counters[expect[1]] if run.counters else None
+                    label = f"{name}.counter.{expect[1]}"
+                    self.record(label, value == int(expect[2]), f"{value}, expected {expect[2]}")
+                elif kind == "flagged":
+                    self.record(label, flagged == int(expect[1]),
+                                f"{flagged} packets with mac_error, expected {expect[1]}")
+                elif kind == "perf":
+                    self.check_idle(name, run)
+                    self.check_levels(name, run)
+                else:
+                    self.record(label, False, f"unknown expectation {expect}")
+            except (IndexError, ValueError, KeyError) as error:
+                self.record(label, False, f"cannot evaluate: {error}")
+
+    def check_idle(self, name, run):
+        epoch = run.epochs[-1]
+        close_cycle = {(link, sequence): cycle for cycle, link, _, sequence in epoch.closes}
+        gaps = []
+        for before, after in zip(epoch.sent, epoch.sent[1:]):
+            closed = close_cycle.get((after.link, after.sequence))
+            if closed is not None and closed <= before.end - BACKLOG_MARGIN:
+                gaps.append(after.start - before.end - 1)
+        if not gaps:
+            self.record(f"{name}.idle", False, "no packet waited behind another")
+            return
+        worst = max(gaps)
+        mean = sum(gaps) / len(gaps)
+        self.figures.append(f"{name}: idle cycles between queued packets, mean {mean:.2f}, "
+                            f"largest {worst}, over {len(gaps)} packets")
+        self.record(f"{name}.idle", worst <= IDLE_LIMIT,
+                    f"largest {worst} idle cycles, limit {IDLE_LIMIT}")
+
+    def check_levels(self, name, run):
+        epoch = run.epochs[-1]
+        last_visible = max((row.visible for rows in epoch.rows.values() for row in rows), default=0)
+        frames = run.frames.at(epoch.first)
+        warm = epoch.first + 8 * frames
+        windows = [max(levels) for start, levels in run.levels
+                   if start >= warm and start + 256 <= last_visible]
+        if len(windows) < 4:
+            self.record(f"{name}.row_level", False, f"only {len(windows)} windows of steady traffic")
+            return
+        half = len(windows) // 2
+        early, late = max(windows[:half]), max(windows[half:])
+        self.figures.append(f"{name}: row_level largest {max(windows)} rows, first half {early}, "
+                            f"second half {late}, {run.overflows} overflows")
+        ok = max(windows) <= LEVEL_BOUND and late <= early + 1 and run.overflows == 0
+        self.record(f"{name}.row_level", ok,
+                    f"largest {max(windows)} (bound {LEVEL_BOUND}), first half {early}, "
+                    f"second half {late}")
+
+    def report(self):
+        for name, ok, detail in self.results:
+            print(f"{'PASS' if ok else 'FAIL'} {name}" + (f"  ({detail})" if detail else ""))
+        for figure in self.figures:
+            print(f"figure {figure}")
+        passed = sum(1 for _, ok, _ in self.results if ok)
+        failed = len(self.results) - passed
+        print(f"{passed} passed, {failed} failed")
+        return failed
+
+
+def self_test(folder):
+    """Damage copies of passing logs and show that each check then fails."""
+    import shutil
+    import tempfile
+
+    def damage_payload(lines):
+        for index, line in enumerate(lines):
+            if line.startswith("beat ") and line.split()[2] == "0":
+                fields = line.split()
+                data = fields[6]
+                fields[6] = data[:-2] + f"{int(data[-2:], 16) ^ 0x10:02x}"
+                lines[index] = " ".join(fields)
+                return lines
+        raise LogError("no payload beat to damage")
+
+    def damage_header(lines):
+        for index, line in enumerate(lines):
+            if line.startswith("beat ") and line.split()[2] == "1":
+                fields = line.split()
+                fields[6] = fields[6][:48] + f"{int(fields[6][48:50], 16) ^ 1:02x}" + fields[6][50:]
+                lines[index] = " ".join(fields)
+                return lines
+        raise LogError("no start beat to damage")
+
+    def damage_row(lines):
+        rows = [index for index, line in enumerate(lines) if line.startswith("row ")]
+        fields = lines[rows[len(rows) // 2]].split()
+        fields[5] = fields[5][:-1] + ("0" if fields[5][-1] != "0" else "1")
+        lines[rows[len(rows) // 2]] = " ".join(fields)
+        return lines
+
+    def swap_closes(lines):
+        closes = [index for index, line in enumerate(lines) if line.startswith("close ")]
+        for first, second in zip(closes, closes[1:]):
+            first_fields, second_fields = lines[first].split(), lines[second].split()
+            if first_fields[2] != second_fields[2]:
+                first_fields[1], second_fields[1] = second_fields[1], first_fields[1]
+                lines[first], lines[second] = " ".join(first_fields), " ".join(second_fields)
+                return lines
+        raise LogError("no two closes of different links")
+
+    def delay_start(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if fields[0] == "beat" and fields[2] == "1" and index > len(lines) // 2:
+                for later in range(index, len(lines)):
+                    later_fields = lines[later].split()
+                    if later_fields[0] == "beat":
+                        later_fields[1] = str(int(later_fields[1]) + 5)
+                        lines[later] = " ".join(later_fields)
+                return lines
+        raise LogError("no start beat")
+
+    def count_wrong(lines):
+        for index, line in enumerate(lines):
+            if line.startswith("counters "):
+                fields = line.split()
+                fields[4] = str(int(fields[4]) + 1)
+                lines[index] = " ".join(fields)
+                return lines
+        raise LogError("no counters record")
+
+    def ecc_count(lines):
+        for index, line in enumerate(lines):
+            if line.startswith("counters "):
+                fields = line.split()
+                fields[2] = str(int(fields[2]) + 1)
+                lines[index] = " ".join(fields)
+                return lines
+        raise LogError("no counters record")
+
+    def late_close(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if fields[0] == "close" and fields[2] == "3":
+                fields[1] = str(int(fields[1]) + 40)
+                lines[index] = " ".join(fields)
+                return lines
+        raise LogError("no close of link 3")
+
+    def raise_level(lines):
+        levels = [index for index, line in enumerate(lines) if line.startswith("level ")]
+        index = levels[len(levels) // 2]
+        fields = lines[index].split()
+        fields[2] = "40"
+        lines[index] = " ".join(fields)
+        return lines
+
+    def add_fail(lines):
+        return lines + ["fail 0 planted"]
+
+    def cut_end(lines):
+        return [line for line in lines if not line.startswith("end ")]
+
+    plans = [
+        ("full_rate_147", damage_payload, "packets"),
+        ("full_rate_147", damage_header, "packets"),
+        ("gap_sequence", damage_row, "packets"),
+        ("full_rate_147", swap_closes, "order"),
+        ("full_rate_147", delay_start, "idle"),
+        ("full_rate_147", raise_level, "row_level"),
+        ("ecc_single", count_wrong, "counters"),
+        ("ecc_single", ecc_count, "counter"),
+        ("link_drain", late_close, "close_after_take"),
+        ("flush_idle", add_fail, "protocol"),
+        ("flush_idle", cut_end, "run"),
+    ]
+    caught = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        scratch = pathlib.Path(scratch)
+        for case, damage, check in plans:
+            source = folder / f"{case}.log"
+            if not source.exists():
+                print(f"FAIL self-test {damage.__name__}: no log of {case}")
+                continue
+            lines = damage(source.read_text().splitlines())
+            (scratch / f"{case}.log").write_text("\n".join(lines) + "\n")
+            shutil.copy(folder / f"{case}.status", scratch / f"{case}.status")
+            checker = Checker()
+            checker.check_case(case, scratch)
+            failed = [result_name for result_name, ok, _ in checker.results if not ok]
+            hit = any(result_name.split(".")[1] == check for result_name in failed)
+            caught += hit
+            print(f"{'PASS' if hit else 'FAIL'} self-test {damage.__name__} on {case}: "
+                  f"failed checks {failed}")
+    print(f"{caught} passed, {len(plans) - caught} failed")
+    return len(plans) - caught
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--logs", type=pathlib.Path, required=True)
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+
+    if arguments.self_test:
+        return 1 if self_test(arguments.logs) else 0
+    if not arguments.cases:
+        print("no cases given")
+        print("0 passed, 1 failed")
+        return 1
+    checker = Checker()
+    for name in arguments.cases:
+        checker.check_case(name, arguments.logs)
+    return 1 if checker.report() else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

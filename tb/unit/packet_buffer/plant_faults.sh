@@ -1,0 +1,101 @@
+#!/bin/sh
+# Plant one fault at a time in a copy of the RTL and check that the testbench fails
+
+set -u
+
+REPO=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD=${BUILD:-$REPO/build/unit/packet_buffer}/faults
+HERE=$(cd "$(dirname "$0")" && pwd)
+
+caught=0
+missed=0
+
+plant() {
+    name=$1 file=$2 before=$3 after=$4 cases=$5 sign=$6
+    if [ -n "${ONLY:-}" ] && [ "$ONLY" != "$name" ]; then
+        return
+    fi
+    folder=$BUILD/$name
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    cp -r "$REPO/rtl/slice" "$folder/rtl"
+    sed -i "s/$before/$after/" "$folder/rtl/$file"
+
+    if cmp -s "$REPO/rtl/slice/$file" "$folder/rtl/$file"; then
+        echo "FAIL fault $name: the pattern was not found in $file"
+        missed=$((missed + 1))
+        return
+    fi
+
+    make -C "$HERE" run BUILD="$folder" RTL_DIR="$folder/rtl" CASES="$cases" > "$folder/run.txt" 2>&1
+    status=$?
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$folder/run.txt" | tail -n 1)
+    failing=$(grep '^FAIL' "$folder/run.txt" | cut -d' ' -f2 | tr '\n' ' ')
+    # The fault must show in the failure it was planted for, not only in a known miss
+    if [ "$status" -ne 0 ] && [ -n "$summary" ] && grep '^FAIL' "$folder/run.txt" | grep -q -- "$sign"; then
+        echo "PASS fault $name caught: $summary, failing $failing"
+        caught=$((caught + 1))
+    else
+        echo "FAIL fault $name not caught (make status $status, ${summary:-no summary})"
+        missed=$((missed + 1))
+    fi
+}
+
+# Gap skip condition inverted
+plant gap_skip slot_table.v \
+    '(close_gap \&\& sent\[close_link\])' '(close_gap \&\& !sent[close_link])' \
+    "gap_sequence gap_after_reset" "gap_sequence.seq"
+
+# Flush timer started at the open instead of the row's arrival time
+plant flush_from_open packet_framer.v \
+    'first_arrival <= row_tag\[27:16\];' 'first_arrival <= core_time;' \
+    "flush_waiting_row" "latency.link7.row328"
+
+# Output FIFO advances without ready
+plant ignore_ready mac_port.v \
+    'if (port_taken)$' 'if (mac_valid)' \
+    "ready_toggle" "while ready was low"
+
+# Error flag inverted
+plant error_flag mac_port.v \
+    'assign mac_error = present \&\& head\[0\];' 'assign mac_error = present \&\& !head[0];' \
+    "ecc_double" "ecc_double.flagged"
+
+# Start beat tracking without ready
+plant in_packet mac_port.v \
+    'else if (port_taken \&\& mac_start)' 'else if (mac_start)' \
+    "ready_low_long" "mac_in_packet is"
+
+# uplink_hold ignored
+plant hold_ignored mac_port.v \
+    'assign mac_valid  = present \&\& (!(mac_start \&\& uplink_hold) || shown);' \
+    'assign mac_valid  = present;' \
+    "soft_reset" "during uplink_hold"
+
+# Output FIFO not empty after reset
+plant reset_valid mac_port.v \
+    'read_pointer   <= 4.d0;' "read_pointer   <= 4'd1;" \
+    "hard_reset" "mac_valid during reset"
+
+# Packet counter not cleared by the core reset
+plant counter_reset mac_port.v \
+    'uplink_packets <= 32.d0;' "uplink_packets <= 32'd1;" \
+    "soft_reset" "counters not cleared"
+
+# Valid dropped on odd write pointers
+plant valid_gap mac_port.v \
+    'assign mac_valid  = present \&\& (' 'assign mac_valid  = present \&\& !write_pointer[0] \&\& (' \
+    "full_rate_147" "mac_valid low inside a packet"
+
+# Empty bytes on every beat
+plant empty_early mac_port.v \
+    'assign mac_empty = present ? head\[5:1\] : 5.d0;' "assign mac_empty = present ? head[5:1] | 5'd1 : 5'd0;" \
+    "full_rate_147" "mac_empty or mac_error"
+
+# Open without a row
+plant open_empty packet_framer.v \
+    'IDLE) \&\& row_valid \&\& (slot_free' 'IDLE) \&\& (slot_free' \
+    "flush_idle" "with no row"
+
+echo "$caught passed, $missed failed"
+[ "$missed" -eq 0 ]
