@@ -71,17 +71,40 @@ Lane lock
 
 The lock rules are those of the link frame specification. A hunt loads seven
 candidates, rejects an all-zero seed at once (an all-zero seed can only ever
-predict zeros), and needs 25 right predictions in a row. The first wrong
-prediction slips the candidate by one bit. A locked lane keeps predicting
-from its own state and unlocks on the fourth wrong sync bit within a block of
-64 frames counted from the lock. Relock, a lane unlock and a failed deskew
-restart the hunt at the current position and keep the tap.
+predict zeros), and needs 25 right predictions in a row. A wrong prediction
+slips the candidate by one bit, except when it follows at least 8 right
+predictions and the candidate has not been seeded a second time yet. The
+same position is then seeded again from the next seven frames and the count
+starts over. A locked lane keeps predicting from its own state and unlocks on
+the fourth wrong sync bit within a block of 64 frames counted from the lock.
+Relock, a lane unlock and a failed deskew restart the hunt at the current
+position and keep the tap.
 
-A hunt round is 64 slips. If no position gave 12 right predictions in a row
-during the round, the start tap is taken to sit on an edge and the tap moves
-by 32, up and down in turn, after which the eye is swept again. A round with
-such a run is simply repeated, since one line error in the 32 frames at the
-right position is enough to lose that round.
+For example, when a line error flips the sync bit after 11 right predictions
+at the right position, the lane seeds that position again and locks 32
+frames (about 5 us) after the error. Before the second seed was allowed, the
+same error cost a round of 64 slips, about 90 us.
+
+Only the seed loads received sync bits into the predictor. While checking
+and once locked, the predictor shifts in its own predictions, so a wrong
+sync bit costs exactly one wrong prediction. Had we shifted in the received
+bits, the wrong bit would come back in the predictions six and seven frames
+later, and one line error could give three mismatches. A wrong bit inside
+the seed puts the predictor on another PRBS-7 phase. It fails within the
+first six predictions, and the candidate slips as if the position were wrong.
+
+A hunt round is 64 slips and takes about 90 us, because each wrong position
+costs its seven seed frames and one or two predictions. If no position gave
+12 right predictions in a row during the round, the start tap is taken to sit
+on an edge and the tap moves by 32, up and down in turn, after which the eye
+is swept again. A round with such a run is simply repeated.
+
+A centred lane (one whose tap was set by a sweep) repeats up to two failed
+rounds at its tap as well, and moves the tap only on the third. The reason is
+that a line error in the seed or in the first eight predictions at the right
+position still loses the round, and a needless tap move costs a new sweep and
+a further hunt, about 150 us. A centred tap that really sits on an edge
+therefore costs three rounds (about 270 us) before the eye is swept again.
 
 Eye centring
 ------------
@@ -145,32 +168,64 @@ Lane controller
 The four lanes of a link share one lane controller, which serves one lane per
 link cycle in turn. A lane has at most one sync candidate every 8 cycles and
 waits at most 4 cycles for service, so nothing is lost. The per-lane state
-(21 bits) is kept in distributed RAM, and the bit slip, tap mover, predictor
-and lock flag stay with each lane. This keeps a link at about 490 LUTs
+(25 bits) is kept in distributed RAM, and the bit slip, tap mover, predictor
+and lock flag stay with each lane. This keeps a link at about 510 LUTs
 instead of about 840 with one controller per lane.
 
 Start-up time
 -------------
 
-The Verilator testbench measures the time from the release of the group
-reset to all four links aligned, with the skew of each pair drawn between 0
-and 2.5 ns.
+A clean start takes about 10 us of tap walking, at most one hunt round
+(90 us), 50 to 70 us of sweep, and about 10 us to walk to the centre and lock
+again, so 160 to 180 us. A relock request on centred lanes takes one lock
+window of 32 frames, about 5 us.
 
-==========================================  ============  ================
-Frames                                      Seed          Time to aligned
-==========================================  ============  ================
-PRBS-7 generator, random code bits          1             226 us
-Same, after a clock stop and group restart  1             190 us
-``frames_line.txt``                         1             318 us
-Same, after a clock stop and group restart  1             above 500 us
-``frames_line.txt``                         3             258 us
-==========================================  ============  ================
+The frames file carries a sync bit error on lane 1 of every link once in 64
+frames, over 320 of its 400 frames. A visit of the hunt to the right position
+of that lane is lost when the error falls into the seed or the first eight
+predictions, which is 15 frames in 64, so about one visit in four. A lost
+visit costs a round. Consecutive visits are about 570 frames apart, close to
+nine error periods (576 frames), so one lost visit is often followed by
+another.
+This is why runs with the file take longer than the clean figures above.
 
-A clean start is about 10 us of tap walking, one hunt round of up to 80 us,
-50 us of sweep and 5 us for the second lock. The frames file carries a sync
-bit error roughly every 64 frames, and each one that falls in a 32-frame lock
-window costs another round. That is why some runs with the file miss the
-500 us target. The relock request (lanes already centred) takes 5 us.
+The Verilator testbench measures each time from the event to all four links
+aligned, with the skew of each pair drawn between 0 and 2.5 ns. It fails any
+of them above 500 us. The link frame specification sets no limit here, but
+the system simulations need start-up and restart well under 1 ms, and 500 us
+keeps a clear margin. The relock with one sync error flips the sync bit of
+link 3, lane 2, 19 frames after the relock request, and that lane must lock
+within 100 frames (16 us). A second seed locks it after about 53 frames,
+while a slip would cost a round of about 570 frames.
+
+=========  ====  ========  ========  =======  ==============  =========
+Frames     Seed  Start-up  Sync      Relock   Relock with     Clock
+                           burst              one error       stop
+=========  ====  ========  ========  =======  ==============  =========
+file       1     374 us    5 us      8.5 us   8.5 / 10 us     196 us
+file       2     371 us    90 us     5 us     8.4 / 94 us     418 us
+file       3     234 us    91 us     9.1 us   8.4 / 10 us     300 us
+file       4     234 us    92 us     91 us    8.4 / 8.5 us    211 us
+file       5     187 us    93 us     5 us     8.4 / 8.5 us    331 us
+file       6     212 us    91 us     10 us    8.4 / 10 us     222 us
+file       7     273 us    90 us     5 us     8.5 / 9.4 us    430 us
+file       8     337 us    90 us     5 us     8.5 / 9.4 us    297 us
+PRBS-7     1     226 us    95 us     5 us     8.6 / 8.7 us    201 us
+PRBS-7     2     420 us    101 us    5 us     8.4 / 8.5 us    227 us
+PRBS-7     3     230 us    95 us     5 us     8.4 / 8.6 us    208 us
+=========  ====  ========  ========  =======  ==============  =========
+
+"File" is ``tests/cases/frames_line.txt`` and "PRBS-7" the generator with
+random code bits. The relock with one error gives the time to lock of lane 2
+and then of the whole link. A relock, with or without the injected error,
+takes about 90 us when lane 1 loses its visit to a file error (seeds 2 and
+4). The sync burst (seven wrong sync bits on link 1, lane 2) usually takes
+about 90 us, because the wrong bits left after the unlock fall into the new
+seed, the position slips and the hunt goes once round. With seed 1 it took
+5 us, so no wrong bit was left for the new seed. In the PRBS-7 run with seed
+2, lane 2 of link 3 found no lock in three rounds at tap 64 and locked after
+the tap moved to 96. The first two rounds had runs of 12 right predictions,
+so they were repeated. Its eye was later measured from tap 54 upwards.
 
 Pins
 ----

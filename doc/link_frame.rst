@@ -101,9 +101,13 @@ The capture logic hunts for the sync bit of each lane independently. It takes
 a candidate bit position, loads seven consecutive sync candidates into a
 predictor and compares each later candidate with the prediction. The lane is
 locked when 25 predictions in a row are right (32 frames including the seven
-that seed the predictor) and the seven seed bits are not all zero. The first
-wrong prediction moves the candidate by one bit (bit slip) and the hunt
-starts again.
+that seed the predictor) and the seven seed bits are not all zero. A wrong
+prediction moves the candidate by one bit (bit slip) and the hunt starts
+again, except when at least 8 predictions in a row were right at this
+candidate. The predictor is then seeded again at the same position, once,
+so that a single line error on the right position does not cost a whole
+round of 64 positions. A wrong candidate passes 8 predictions by chance only
+once in 256 tries and then fails again within a few frames.
 
 A locked lane keeps predicting. It unlocks when four of its sync bits are
 wrong within one block of 64 frames, counted from the moment of lock.

@@ -112,9 +112,15 @@ any other value                     uncorrectable, data used as read,
                                     uncorrectable count, packet error flag
 ==================================  ==========================================
 
+A word with lanes in different states counts once, as uncorrectable if any
+lane is, otherwise as corrected if any lane is.
+
 Error injection (ECC_INJECT register) flips data bit 0 of lane 0, or data
 bits 0 and 1 of lane 0, in the next word written to the buffer after the
-write, whichever link it belongs to.
+write, whichever link it belongs to. Note that these are the last bytes of
+the stored word, so in the last word of a short packet they can be padding.
+The packet is then still flagged with mac_error, although its payload is
+intact.
 
 Slots
 ~~~~~

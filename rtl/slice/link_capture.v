@@ -207,17 +207,19 @@ module link_capture #(
     // in the hunt it counts down the slips left in the round.
     // count holds the seed and lock counts in the hunt, the settling frames
     // in a sweep and the block position once locked.
-    reg  [21:0] lane_context [0:3];
+    reg  [24:0] lane_context [0:3];
     reg  [3:0]  fresh;
-    wire [21:0] current = fresh[serve] ? 22'd0 : lane_context[serve];
-    wire [2:0]  state = current[21:19];
-    wire [5:0]  count = current[18:13];
-    wire [1:0]  error_count = current[12:11];
-    wire [6:0]  span = current[10:4];
-    wire        centred = current[3];
-    wire        retry_down = current[2];
-    wire        suspect = current[1];
-    wire        promising = current[0];
+    wire [24:0] current = fresh[serve] ? 25'd0 : lane_context[serve];
+    wire [2:0]  state = current[24:22];
+    wire [5:0]  count = current[21:16];
+    wire [1:0]  error_count = current[15:14];
+    wire [6:0]  span = current[13:7];
+    wire        centred = current[6];
+    wire        retry_down = current[5];
+    wire        suspect = current[4];
+    wire        promising = current[3];
+    wire        reseeded = current[2];
+    wire [1:0]  failed_rounds = current[1:0];
 
     wire        tick = tick_waiting[serve];
     wire        sync_bit = sync_waiting[serve];
@@ -237,7 +239,11 @@ module link_capture #(
     wire [7:0]  good_taps = {1'b0, ~span} + {7'd0, !right};
     // verilator lint_on UNUSEDSIGNAL
 
-    assign prbs_next = {prbs[5:0], hunting ? sync_bit : predicted};
+    wire        restart = (restart_active || !stream_ok) && state != LOAD && state != WALK;
+
+    // Only the seed loads received bits. Checking and locked lanes run on
+    // their own predictions, so a wrong sync bit costs exactly one mismatch.
+    assign prbs_next = {prbs[5:0], state == SEED ? sync_bit : predicted};
 
     reg         count_clear;
     reg         count_up;
@@ -251,6 +257,11 @@ module link_capture #(
     reg         retry_next;
     reg         suspect_next;
     reg         promising_next;
+    reg         reseed;
+    reg         reseeded_next;
+    reg  [1:0]  failed_next;
+    reg         round_end;
+    reg         tap_retry;
 
     always @(*) begin
         next_state = state;
@@ -264,6 +275,7 @@ module link_capture #(
         direction_value = 1'b0;
         load_request = 1'b0;
         slip = 1'b0;
+        reseed = 1'b0;
 
         case (state)
             LOAD: begin
@@ -302,7 +314,14 @@ module link_capture #(
             CHECK: begin
                 if (tick) begin
                     count_up = 1'b1;
-                    if (!right) begin
+                    // A miss after eight right predictions seeds the same
+                    // position again, once, so that one line error on the
+                    // right position does not cost a round of 64 slips.
+                    if (!right && count >= 6'd8 && !reseeded) begin
+                        reseed = 1'b1;
+                        count_clear = 1'b1;
+                        next_state = SEED;
+                    end else if (!right) begin
                         slip = 1'b1;
                         count_clear = 1'b1;
                         next_state = SEED;
@@ -371,15 +390,19 @@ module link_capture #(
         // After a round of 64 slips without a lock the tap moves by a
         // quarter of its range, alternately up and down, since the start tap
         // may sit on an edge of the eye. A round in which some position gave
-        // twelve right predictions in a row is repeated instead, because a
-        // single line error in the 32 frames at the right position costs a
-        // whole round.
+        // twelve right predictions in a row is repeated instead. A centred
+        // lane repeats up to two failed rounds as well, because a line error
+        // in the seed or the first eight predictions at the right position
+        // loses the round, and a needless tap move costs a new eye sweep.
+        round_end = slip && span == 7'd0;
+        tap_retry = round_end && !promising && (!centred || failed_rounds == 2'd2);
+
         if (slip) begin
             span_down = 1'b1;
-            if (span == 7'd0 && promising) begin
+            if (round_end && !tap_retry) begin
                 span_load = 1'b1;
                 span_value = 7'd63;
-            end else if (span == 7'd0) begin
+            end else if (round_end) begin
                 span_load = 1'b1;
                 span_value = 7'd32;
                 direction_load = 1'b1;
@@ -388,7 +411,7 @@ module link_capture #(
             end
         end
 
-        if ((restart_active || !stream_ok) && state != LOAD && state != WALK) begin
+        if (restart) begin
             count_clear = 1'b1;
             span_load = 1'b1;
             span_value = 7'd63;
@@ -419,7 +442,7 @@ module link_capture #(
 
         centred_next = centred;
         retry_next = retry_down;
-        if (slip && span == 7'd0 && !promising) begin
+        if (tap_retry) begin
             centred_next = 1'b0;
             retry_next = !retry_down;
         end else if (state == SWEEP_DOWN && next_state == WALK) begin
@@ -435,17 +458,31 @@ module link_capture #(
         else
             suspect_next = suspect;
 
-        if (!hunting || (slip && span == 7'd0))
+        if (!hunting || round_end)
             promising_next = 1'b0;
         else if (state == CHECK && tick && right && count == 6'd11)
             promising_next = 1'b1;
         else
             promising_next = promising;
+
+        if (!hunting || slip || restart)
+            reseeded_next = 1'b0;
+        else if (reseed)
+            reseeded_next = 1'b1;
+        else
+            reseeded_next = reseeded;
+
+        if (!hunting || restart || tap_retry || (round_end && promising))
+            failed_next = 2'd0;
+        else if (round_end)
+            failed_next = failed_rounds + 2'd1;
+        else
+            failed_next = failed_rounds;
     end
 
     always @(posedge link_clk) begin
         lane_context[serve] <= {next_state, count_next, error_next, span_next, centred_next, retry_next, suspect_next,
-                                promising_next};
+                                promising_next, reseeded_next, failed_next};
     end
 
     always @(posedge link_clk or negedge link_rst_n) begin

@@ -12,11 +12,24 @@ SOURCES := $(MODELS) \
            transport_delay.sv \
            tb_link_capture.sv
 
-.PHONY: run run-icarus models lint clean
+.PHONY: run regress run-icarus models lint clean
+
+# FRAMES= (empty) selects the PRBS-7 generator with random code bits
+PLUSARGS = +seed=$(SEED) $(if $(FRAMES),+frames=$(FRAMES))
 
 run: $(BUILD)/verilator/tb_link_capture
-	cd $(BUILD) && ./verilator/tb_link_capture +seed=$(SEED) +frames=$(FRAMES) > run.log; \
+	cd $(BUILD) && ./verilator/tb_link_capture $(PLUSARGS) > run.log; \
 	    status=$$?; cat run.log; exit $$status
+
+regress: $(BUILD)/verilator/tb_link_capture
+	status=0; \
+	for seed in 1 2 3; do \
+	    $(MAKE) --no-print-directory run SEED=$$seed > $(BUILD)/regress_seed$$seed.log 2>&1 || status=1; \
+	    grep -E "^FAIL|passed" $(BUILD)/regress_seed$$seed.log | sed "s/^/frames, seed $$seed: /"; \
+	done; \
+	$(MAKE) --no-print-directory run SEED=1 FRAMES= > $(BUILD)/regress_prbs.log 2>&1 || status=1; \
+	grep -E "^FAIL|passed" $(BUILD)/regress_prbs.log | sed "s/^/PRBS-7, seed 1: /"; \
+	exit $$status
 
 $(BUILD)/verilator/tb_link_capture: $(SOURCES)
 	mkdir -p $(BUILD)/verilator
@@ -28,7 +41,7 @@ run-icarus: $(SOURCES)
 	mkdir -p $(BUILD)/icarus
 	iverilog -g2012 -o $(BUILD)/icarus/tb_link_capture.vvp -s tb_link_capture \
 	    tb_link_capture.sv transport_delay.sv $(filter-out %.sv,$(SOURCES))
-	cd $(BUILD) && vvp -n icarus/tb_link_capture.vvp +seed=$(SEED) +frames=$(FRAMES) > run_icarus.log; \
+	cd $(BUILD) && vvp -n icarus/tb_link_capture.vvp $(PLUSARGS) > run_icarus.log; \
 	    status=$$?; cat run_icarus.log; exit $$status
 
 models: $(ROOT)/tb/models/EHXPLLL.v $(ROOT)/tb/models/tests/ehxplll_core_check.sv

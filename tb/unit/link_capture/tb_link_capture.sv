@@ -425,6 +425,12 @@ module tb_link_capture;
                         found = found + 1;
                 $display("frames from %0s, %0d lines, %0d with a sync bit error", frames_path, file_lines, found);
                 check(use_file, "frames_file", "the frames file gave at least one frame");
+            end else begin
+                check(0, "frames_file", "the frames file cannot be opened");
+            end
+            if (!use_file) begin
+                $display("%0d passed, %0d failed", passed, failed);
+                $fatal(1, "link_capture testbench has no frames to send");
             end
         end
         if (!use_file)
@@ -444,10 +450,13 @@ module tb_link_capture;
         check(least >= 190 && mismatches == 0, "startup_frames", detail);
 
         // Sync error burst on link 1, lane 2
+        // Seven wrong bits put at least four into one 64-frame block wherever
+        // the block boundary falls. Six can split three and three, and the
+        // lane then rightly stays locked.
         for (index = 0; index < 4; index = index + 1)
             aligned_drops[index] = 0;
         check(lane_locked[1][2] === 1'b1, "burst_locked_before", "lane 2 of link 1 locked before the burst");
-        invert_sync[6] = 6;
+        invert_sync[6] = 7;
         started = $time;
         while (lane_locked[1][2] === 1'b1 && $time - started < 20 * 160000)
             #(10000);
@@ -481,6 +490,25 @@ module tb_link_capture;
         wait_aligned(ALIGN_LIMIT_PS, taken);
         $sformat(detail, "link 3 aligned again after %0d ns", taken / 1000);
         check(cap_aligned === 4'b1111, "relock_aligned", detail);
+
+        // Relock with one wrong sync bit on link 3, lane 2, about twelve
+        // predictions into its lock window
+        @(posedge link_clk);
+        #(1000);
+        relock[3] = 1'b1;
+        @(posedge link_clk);
+        #(1000);
+        relock[3] = 1'b0;
+        started = $time;
+        #(19 * 160000);
+        invert_sync[14] = 1;
+        while (lane_locked[3][2] !== 1'b1 && $time - started < 100 * 160000)
+            #(10000);
+        $sformat(detail, "lane 2 of link 3 locked %0d ns after the relock request", ($time - started) / 1000);
+        check(lane_locked[3][2] === 1'b1 && $time - started < 100 * 160000, "relock_error_lane", detail);
+        wait_aligned(ALIGN_LIMIT_PS, taken);
+        $sformat(detail, "all four links aligned %0d ns after the relock request", ($time - started) / 1000);
+        check(cap_aligned === 4'b1111, "relock_error_aligned", detail);
 
         // Forwarded clock stop mid-frame, runt edge, group restart
         #(37 * 2500);

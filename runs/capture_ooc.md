@@ -78,3 +78,87 @@ so the 200 MHz edge clock target is not shown by this run. nextpnr reported no
 hold figures. The other three seeds were not run. The sampling window of the
 IDDRX2F at the pins is not modelled by nextpnr, which is why the eye is
 centred by the DELAYF sweep at run time.
+
+## Lane lock with a second seed
+
+With `tests/cases/frames_line.txt` and seed 1 the unit testbench failed 2 of
+15 checks: after the clock stop and group restart the four links were not
+aligned within 500 us. The file puts a sync bit error on lane 1 of every link
+once in 64 frames. One error in the 32-frame lock window at the right
+position slipped the candidate, and the lane went round all 64 positions
+again (about 90 us). After the eye sweep, a lost round also moved the tap, so
+the lane swept the eye a second time.
+
+```
+FAIL clock_stop_realign all four links aligned 500000 ns after the group restart
+FAIL restart_frames 0 frames per link at least, 0 mismatches
+```
+
+The link frame specification now lets a wrong prediction after at least 8
+right ones seed the same position again, once. We implemented that and let
+the predictor run on its own predictions while checking, so one wrong sync
+bit gives one mismatch. That alone passed seeds 1 and 3 but not seed 2, where
+lane 1 of link 3 lost its second hunt to file errors and went through a
+tap move and a new sweep (start-up above 500 us). A version that
+repeated every failed round once before moving the tap then failed seed 3,
+because lane 3 of link 0 sat three taps from an edge at tap 64 and needed the
+move. The final version repeats failed rounds only on centred lanes, up to
+two of them, since we saw lane 1 of link 2 lose two rounds in a row (the
+file's errors come back at nearly the same phase every round). The lane
+context grew from 22 to 25 bits.
+
+The testbench has three changes. A relock of link 3 with one wrong sync bit
+on lane 2, 19 frames into the hunt, must lock that lane within 100 frames.
+The sync burst is seven bits instead of six, since six can split three and
+three over a 64-frame block boundary, and the lane then rightly stays locked.
+With seed 1 an intermediate version kept the lane locked through the six-bit
+burst. A frames file
+that cannot be opened or holds no frame now fails the run at once, where the
+testbench used to fall back to the PRBS-7 generator.
+
+| Testbench run (Verilator) | Before | Spec rule only | Final |
+|---|---|---|---|
+| `frames_line.txt`, seed 1 | 13 of 15, restart above 500 us | 15 of 15 | 17 of 17 |
+| `frames_line.txt`, seed 2 | 12 of 15 (earlier run) | 13 of 15, start-up above 500 us | 17 of 17 |
+| `frames_line.txt`, seed 3 | 15 of 15 (earlier run) | 15 of 15 | 17 of 17 |
+| PRBS-7 generator, seed 1 | 14 of 14 (earlier run) | not run | 16 of 16 |
+| Old RTL, final testbench, file seeds 1 / 2 / 3 | 14 / 15 / 13 of 17 | | |
+| Old RTL, final testbench, PRBS-7 seed 1 | 15 of 16 | | |
+
+The new check `relock_error_lane` fails on the old RTL in all four runs
+(`lane 2 of link 3 locked 16000 ns after the relock request`). A missing
+frames file gives `FAIL frames_file the frames file cannot be opened` and
+stops the run. Seeds 4 to 8 with the file and seeds 2 and 3 with the
+generator also pass 17 of 17 and 16 of 16. The times of every run are in the
+capture document under start-up time. The longest is 430 us.
+
+We reran the out-of-context flow as before (`make -C fpga/ooc stat all`,
+seed 1) on a saved copy of the old RTL and on the new RTL.
+
+| Figure | Before | After | Target |
+|---|---|---|---|
+| link_capture LUT4 / CCU2C / DPR16X4 (Yosys) | 455 / 11 / 6 | 473 / 11 / 7 | |
+| link_capture, LUT4 + 2 x CCU2C + 2 x DPR16X4 | 489 | 509 | 600 |
+| Eight links and both shells (Yosys) | 4,158 | 4,318 | 4,800 |
+| TRELLIS_COMB of the whole wrapper (nextpnr) | 5,398 | 5,584 | |
+| Link clock Fmax after routing, group A / B | 121.30 / 122.06 MHz | 117.70 / 122.44 MHz | 67 MHz |
+| Gear clock Fmax after routing, group A / B | 297.80 / 318.37 MHz | 298.60 / 303.86 MHz | 133 MHz |
+| Gear to link, largest routed delay, A / B | 1.33 / 1.44 ns | 1.27 / 1.44 ns | 10 ns |
+
+The earlier table gave 490 LUTs per link and 4,166 in all, which rounded the
+link figure before multiplying. The intermediate version with a 24-bit
+context took 500 LUTs per link and reached 118.72 / 117.77 MHz.
+
+```
+Info: Max frequency for clock         '$glbnet$link_clk[1]': 122.44 MHz (PASS at 50.00 MHz)
+Info: Max frequency for clock         '$glbnet$link_clk[0]': 117.70 MHz (PASS at 50.00 MHz)
+Info: Max delay posedge $glbnet$side[0].io.gear_clk -> posedge $glbnet$link_clk[0]        : 1.27 ns
+Info: 	        TRELLIS_COMB:    5584/  83640     6%
+```
+
+Not checked: only nextpnr seed 1 was run, and hold and the edge clock are
+still not reported. The Icarus target was not run. The extra seeds 4 to 8
+and the generator seeds 2 and 3 ran on the testbench build just before the
+missing-file change, which touches only that path. A start-up can still
+exceed 500 us if a lane loses visits in both its first and its second hunt,
+which none of these eleven runs showed.
