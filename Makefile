@@ -1,0 +1,84 @@
+# FPGA prototype flow: lint, synthesis, packing, place and route
+#
+# Stages rerun when the content of their inputs changes. build/ outlives
+# checkouts, so every stage depends on a stamp that holds the hash of its
+# inputs and is rewritten only when that hash changes.
+
+FLOW := build/flow
+
+RTL     := $(sort $(wildcard rtl/slice/*.v rtl/slice/*.vh))
+CELLS   := $(sort $(wildcard fpga/cells/*.v))
+SHELL_V := $(sort $(wildcard fpga/shell/*.v))
+MODELS  := $(sort $(wildcard tb/models/*.v))
+LPF     := fpga/pins/lvds.lpf fpga/pins/other.lpf
+SEED    := $(shell cat flow/seed)
+SEEDS   := $(SEED) $(shell expr $(SEED) + 1) $(shell expr $(SEED) + 2) $(shell expr $(SEED) + 3)
+
+# Stand-ins for units that are not in the tree yet, never committed
+EXTRA_SOURCES ?=
+
+SYNTH_INPUTS := $(RTL) $(CELLS) $(SHELL_V) fpga/fpga_top.v $(EXTRA_SOURCES) \
+                flow/synth.ys flow/synth.sh
+PACK_INPUTS  := $(FLOW)/fpga_top.json $(LPF) flow/pack.sh
+PNR_INPUTS   := $(FLOW)/fpga_top.json $(LPF) flow/pnr.sh
+
+.PHONY: lint synth pack pnr full-pnr-seeds FORCE
+.SECONDARY:
+
+# Lint
+
+lint:
+	verilator --lint-only -Wall --timescale 1ns/1ps -Irtl/slice --top-module readout_slice \
+	    flow/lint.vlt $(RTL) $(CELLS) $(MODELS) $(EXTRA_SOURCES)
+	verilator --lint-only -Wall --timescale 1ns/1ps -Irtl/slice --top-module fpga_top \
+	    flow/lint.vlt $(RTL) $(CELLS) $(SHELL_V) fpga/fpga_top.v $(MODELS) $(EXTRA_SOURCES)
+
+# Tool versions take part in every stamp
+
+$(FLOW)/tools.txt: FORCE
+	@mkdir -p $(FLOW)
+	@{ yosys -V; nextpnr-ecp5 --version 2>&1; ecppack --help 2>&1 | head -n 3; } > $(FLOW)/tools.now
+	@flow/stamp.sh $@ $(FLOW)/tools.now
+
+# Synthesis
+
+$(FLOW)/synth.stamp: $(FLOW)/tools.txt FORCE
+	@flow/stamp.sh $@ $(SYNTH_INPUTS) $(FLOW)/tools.txt
+
+$(FLOW)/fpga_top.json: $(FLOW)/synth.stamp
+	flow/synth.sh $(EXTRA_SOURCES)
+
+synth: $(FLOW)/fpga_top.json
+	@grep -E " (LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|PDPW16KD|DP16KD)$$" $(FLOW)/synth_stat.txt
+
+# Packing
+
+$(FLOW)/pack.stamp: $(FLOW)/fpga_top.json FORCE
+	@flow/stamp.sh $@ $(PACK_INPUTS) $(FLOW)/tools.txt
+
+$(FLOW)/pack.log: $(FLOW)/pack.stamp
+	flow/pack.sh
+
+pack: $(FLOW)/pack.log
+
+# Place and route on the committed seed
+
+$(FLOW)/pnr.stamp: $(FLOW)/fpga_top.json FORCE
+	@flow/stamp.sh $@ $(PNR_INPUTS) flow/seed $(FLOW)/tools.txt
+
+$(FLOW)/fpga_top.bit: $(FLOW)/pnr.stamp
+	flow/pnr.sh $(SEED) $(FLOW)
+
+pnr: $(FLOW)/fpga_top.bit
+
+# Four seeds, two at a time
+
+$(FLOW)/seed_%/pnr.stamp: $(FLOW)/fpga_top.json FORCE
+	@flow/stamp.sh $@ $(PNR_INPUTS) $(FLOW)/tools.txt
+
+$(FLOW)/seed_%/fpga_top.bit: $(FLOW)/seed_%/pnr.stamp
+	flow/pnr.sh $* $(FLOW)/seed_$*
+
+full-pnr-seeds:
+	-$(MAKE) -j2 -k $(foreach seed,$(SEEDS),$(FLOW)/seed_$(seed)/fpga_top.bit)
+	python3 flow/seed_summary.py $(foreach seed,$(SEEDS),$(FLOW)/seed_$(seed))

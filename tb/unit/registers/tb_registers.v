@@ -1,0 +1,689 @@
+`timescale 1ns / 1ps
+`default_nettype none
+
+// Smoke test of reset_ctrl, spi_target and register_bus
+module tb_registers;
+
+    integer passed = 0;
+    integer failed = 0;
+
+    reg [7:0]  spi_status;
+    reg [31:0] spi_data;
+    reg [31:0] host_result;
+
+    task check;
+        input        condition;
+        input [511:0] name;
+        begin
+            if (condition) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("FAIL %0s at %0t ns (status %h, data %h, host %h)", name, $time / 1000, spi_status, spi_data, host_result);
+            end
+        end
+    endtask
+
+    // Clocks
+
+    reg core_clk = 1'b0;
+    reg [1:0] link_clk = 2'b00;
+    reg [1:0] link_clock_run = 2'b11;
+
+    always #10 core_clk = ~core_clk;
+    always #10.05 if (link_clock_run[0]) link_clk[0] = ~link_clk[0];
+    always #9.95  if (link_clock_run[1]) link_clk[1] = ~link_clk[1];
+
+    reg por_n = 1'b0;
+    reg [1:0] pll_lock = 2'b11;
+    reg mac_in_packet = 1'b0;
+
+    // Core time tick
+
+    reg [3:0] prescale;
+    wire cfg_rst_n;
+
+    always @(posedge core_clk or negedge cfg_rst_n)
+        if (!cfg_rst_n)
+            prescale <= 4'd0;
+        else
+            prescale <= prescale + 4'd1;
+
+    wire time_tick = (prescale == 4'd15);
+
+    // SPI pins
+
+    reg  spi_sclk = 1'b0;
+    reg  spi_cs_n = 1'b1;
+    reg  spi_mosi = 1'b0;
+    wire spi_miso;
+    wire spi_miso_oe;
+
+    // Host master
+
+    reg         host_req = 1'b0;
+    reg         host_we = 1'b0;
+    reg  [15:0] host_addr = 16'd0;
+    reg  [31:0] host_wdata = 32'd0;
+    wire        host_ack;
+    wire [31:0] host_rdata;
+    wire        host_busy;
+
+    // Shell window. Addresses 0x80 to 0xEF answer three cycles after the
+    // request, the latest the bus accepts, and 0xF0 to 0xFF never answer.
+
+    wire        shell_req;
+    wire        shell_we;
+    wire [7:0]  shell_addr;
+    wire [31:0] shell_wdata;
+    wire        shell_ack;
+    wire [31:0] shell_rdata;
+    reg  [31:0] shell_register = 32'd0;
+    reg  [7:0]  shell_latched = 8'd0;
+    reg  [2:0]  shell_pipe = 3'd0;
+
+    always @(posedge core_clk) begin
+        shell_pipe <= {shell_pipe[1:0], shell_req};
+        if (shell_req)
+            shell_latched <= shell_addr;
+        if (shell_req && shell_we && shell_addr == 8'h00)
+            shell_register <= shell_wdata;
+    end
+
+    assign shell_ack   = (shell_latched[7:4] == 4'hF) ? 1'b0 :
+                         shell_latched[7] ? shell_pipe[2] : shell_pipe[0];
+    assign shell_rdata = (shell_latched == 8'h00) ? shell_register : {24'h5E11, shell_latched};
+
+    // Device under test
+
+    wire        core_rst_n;
+    wire        checker_rst_n;
+    wire [1:0]  group_rst_n;
+    wire [1:0]  group_por_rst_n;
+    wire        spi_rst_n;
+    wire        spi_in_reset;
+    wire        uplink_hold;
+    wire [7:0]  write_gate;
+    wire [7:0]  link_drain;
+    wire        core_in_reset;
+    wire [1:0]  group_running;
+    wire [1:0]  group_pll_locked;
+    wire [1:0]  group_clock_alive;
+    wire [5:0]  control_pulse;
+    wire [1:0]  ecc_inject;
+    wire [8:0]  packet_frames;
+    wire [11:0] flush_time;
+    wire [31:0] group_lock_wait;
+    wire [47:0] mac_dst;
+    wire [47:0] mac_src;
+    wire [31:0] ip_src;
+    wire [31:0] ip_dst;
+    wire [31:0] udp_ports;
+    wire [7:0]  ip_ttl;
+    wire [5:0]  ip_dscp;
+
+    wire        request_toggle;
+    wire        request_write;
+    wire [15:0] request_address;
+    wire [31:0] request_wdata;
+    wire [31:0] spi_read_data;
+
+    // Gate acknowledge as the link FIFO returns it, in the link domain
+    reg [7:0] gate_link_stage1;
+    reg [7:0] gate_link;
+
+    always @(posedge link_clk[0]) begin
+        gate_link_stage1[3:0] <= write_gate[3:0];
+        gate_link[3:0]        <= gate_link_stage1[3:0];
+    end
+
+    always @(posedge link_clk[1]) begin
+        gate_link_stage1[7:4] <= write_gate[7:4];
+        gate_link[7:4]        <= gate_link_stage1[7:4];
+    end
+
+    reset_ctrl dut_reset (
+        .core_clk              (core_clk),
+        .por_n                 (por_n),
+        .time_tick             (time_tick),
+        .group_link_clk        (link_clk),
+        .group_pll_lock        (pll_lock),
+        .spi_cs_n              (spi_cs_n),
+        .request_soft_core     (control_pulse[0]),
+        .request_hard_core     (control_pulse[1]),
+        .request_group_restart (control_pulse[3:2]),
+        .request_checker       (control_pulse[4]),
+        .request_spi           (control_pulse[5]),
+        .group_lock_wait       (group_lock_wait),
+        .mac_in_packet         (mac_in_packet),
+        .write_gate_ack        (gate_link),
+        .cfg_rst_n             (cfg_rst_n),
+        .core_rst_n            (core_rst_n),
+        .checker_rst_n         (checker_rst_n),
+        .group_rst_n           (group_rst_n),
+        .group_por_rst_n       (group_por_rst_n),
+        .spi_rst_n             (spi_rst_n),
+        .spi_in_reset          (spi_in_reset),
+        .uplink_hold           (uplink_hold),
+        .write_gate            (write_gate),
+        .link_drain            (link_drain),
+        .core_in_reset         (core_in_reset),
+        .group_running         (group_running),
+        .group_pll_locked      (group_pll_locked),
+        .group_clock_alive     (group_clock_alive)
+    );
+
+    spi_target dut_spi (
+        .spi_sclk        (spi_sclk),
+        .spi_cs_n        (spi_cs_n),
+        .spi_mosi        (spi_mosi),
+        .spi_miso        (spi_miso),
+        .spi_miso_oe     (spi_miso_oe),
+        .spi_rst_n       (spi_rst_n),
+        .core_in_reset   (core_in_reset),
+        .request_toggle  (request_toggle),
+        .request_write   (request_write),
+        .request_address (request_address),
+        .request_wdata   (request_wdata),
+        .read_data       (spi_read_data)
+    );
+
+    // Counter inputs carry their own address, so a read shows where it came from
+    wire [1279:0] link_counters;
+    wire [255:0]  link_packets;
+    wire [79:0]   row_peak;
+    wire [47:0]   link_status = {6'b100101, 42'd0};
+
+    genvar l, k;
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : links
+            for (k = 0; k < 5; k = k + 1) begin : counters
+                assign link_counters[160*l + 32*k +: 32] = 32'hC000_0000 | (16'h20 + 8*l + k);
+            end
+            assign link_packets[32*l +: 32] = 32'hB000_0000 | (16'h25 + 8*l);
+            assign row_peak[10*l +: 10]     = 10'd300 + l;
+        end
+    endgenerate
+
+    register_bus dut_bus (
+        .core_clk            (core_clk),
+        .cfg_rst_n           (cfg_rst_n),
+        .core_in_reset       (core_in_reset),
+        .spi_in_reset        (spi_in_reset),
+        .spi_request_toggle  (request_toggle),
+        .spi_request_write   (request_write),
+        .spi_request_address (request_address),
+        .spi_request_wdata   (request_wdata),
+        .spi_read_data       (spi_read_data),
+        .host_req            (host_req),
+        .host_we             (host_we),
+        .host_addr           (host_addr),
+        .host_wdata          (host_wdata),
+        .host_ack            (host_ack),
+        .host_rdata          (host_rdata),
+        .host_busy           (host_busy),
+        .shell_req           (shell_req),
+        .shell_we            (shell_we),
+        .shell_addr          (shell_addr),
+        .shell_wdata         (shell_wdata),
+        .shell_ack           (shell_ack),
+        .shell_rdata         (shell_rdata),
+        .control_pulse       (control_pulse),
+        .ecc_inject          (ecc_inject),
+        .packet_frames       (packet_frames),
+        .flush_time          (flush_time),
+        .group_lock_wait     (group_lock_wait),
+        .mac_dst             (mac_dst),
+        .mac_src             (mac_src),
+        .ip_src              (ip_src),
+        .ip_dst              (ip_dst),
+        .udp_ports           (udp_ports),
+        .ip_ttl              (ip_ttl),
+        .ip_dscp             (ip_dscp),
+        .group_running       (group_running),
+        .group_pll_locked    (group_pll_locked),
+        .group_clock_alive   (group_clock_alive),
+        .link_status         (link_status),
+        .ecc_corrected       (32'h0000_0E11),
+        .ecc_uncorrectable   (32'h0000_0E12),
+        .uplink_packets      (32'h0000_0E13),
+        .uplink_stalls       (32'h0000_0E14),
+        .link_packets        (link_packets),
+        .row_peak            (row_peak),
+        .link_counters       (link_counters)
+    );
+
+    // SPI master, mode 0 at 20 MHz
+
+    reg        miso_driven;
+    time       address_time;
+    time       next_edge_time;
+    time       first_data_time;
+
+    // MISO must be stable from the falling edge after SCLK 32 until SCLK 33
+    reg [31:0] read_data_at_deadline;
+
+    task spi_transfer;
+        input [7:0]  command;
+        input [15:0] address;
+        input [31:0] wdata;
+        input integer stop_after;
+        reg   [63:0] out_word;
+        reg   [63:0] in_word;
+        integer bit_index;
+        begin
+            out_word    = {command, address, 8'h00, wdata};
+            in_word     = 64'd0;
+            miso_driven = 1'b1;
+            spi_cs_n    = 1'b0;
+            #25;
+            for (bit_index = 0; bit_index < stop_after; bit_index = bit_index + 1) begin
+                spi_mosi = out_word[63 - bit_index];
+                #25;
+                spi_sclk = 1'b1;
+                in_word[63 - bit_index] = spi_miso;
+                miso_driven = miso_driven & spi_miso_oe;
+                if (bit_index == 23)
+                    address_time = $time;
+                if (bit_index == 24)
+                    next_edge_time = $time;
+                #25;
+                spi_sclk = 1'b0;
+                if (bit_index == 31) begin
+                    first_data_time = $time;
+                    read_data_at_deadline = dut_bus.spi_read_data;
+                end
+            end
+            #25;
+            spi_cs_n = 1'b1;
+            spi_mosi = 1'b0;
+            #100;
+            spi_status = in_word[39:32];
+            spi_data   = in_word[31:0];
+        end
+    endtask
+
+    task spi_write;
+        input [15:0] address;
+        input [31:0] wdata;
+        begin
+            spi_transfer(8'h02, address, wdata, 64);
+        end
+    endtask
+
+    task spi_read;
+        input [15:0] address;
+        begin
+            spi_transfer(8'h03, address, 32'd0, 64);
+        end
+    endtask
+
+    // Host access, held until acknowledged
+
+    reg        host_was_busy;
+
+    task host_access;
+        input        write;
+        input [15:0] address;
+        input [31:0] wdata;
+        integer wait_cycles;
+        begin
+            @(negedge core_clk);
+            host_req   = 1'b1;
+            host_we    = write;
+            host_addr  = address;
+            host_wdata = wdata;
+            wait_cycles = 0;
+            @(posedge core_clk);
+            while (!host_ack && wait_cycles < 100) begin
+                @(posedge core_clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            #1;
+            host_result   = host_rdata;
+            host_was_busy = host_busy;
+            @(negedge core_clk);
+            host_req = 1'b0;
+        end
+    endtask
+
+    task core_cycles;
+        input integer count;
+        begin
+            repeat (count) @(posedge core_clk);
+        end
+    endtask
+
+    // Reset values
+
+    task check_reset_values;
+        begin
+            spi_read(16'h0000); check(spi_status == 8'hA5 && spi_data == 32'h4B444151, "ID");
+            spi_read(16'h0001); check(spi_data == 32'h00010000, "VERSION");
+            spi_read(16'h0002); check(spi_data == 32'd0, "CONTROL reads zero");
+            spi_read(16'h0004); check(spi_data == 32'd320, "PACKET_FRAMES reset");
+            spi_read(16'h0005); check(spi_data == 32'd200, "FLUSH_TIME reset");
+            spi_read(16'h0006); check(spi_data == 32'd256, "GROUP_LOCK_WAIT reset");
+            spi_read(16'h0008); check(spi_data == 32'h0002, "MAC_DST_HI reset");
+            spi_read(16'h0009); check(spi_data == 32'h00000001, "MAC_DST_LO reset");
+            spi_read(16'h000A); check(spi_data == 32'h0002, "MAC_SRC_HI reset");
+            spi_read(16'h000B); check(spi_data == 32'h00000002, "MAC_SRC_LO reset");
+            spi_read(16'h000C); check(spi_data == 32'hC0A80A02, "IP_SRC reset");
+            spi_read(16'h000D); check(spi_data == 32'hC0A80A01, "IP_DST reset");
+            spi_read(16'h000E); check(spi_data == 32'hC0000FA0, "UDP_PORTS reset");
+            spi_read(16'h000F); check(spi_data == 32'h00000040, "IP_TTL_DSCP reset");
+            spi_read(16'h0010); check(spi_data == 32'd0, "ECC_INJECT reads zero");
+        end
+    endtask
+
+    reg [31:0] before_value;
+    integer    wait_count;
+    integer    cycle_count;
+
+    initial begin
+`ifdef DUMP_FILE
+        $dumpfile(`DUMP_FILE);
+        $dumpvars(0, tb_registers);
+`endif
+
+        // Power-on
+        #205 por_n = 1'b1;
+        core_cycles(20);
+        check(cfg_rst_n && core_rst_n && checker_rst_n && spi_rst_n, "resets released after power-on");
+        check(!host_busy, "host not busy after power-on");
+
+        check_reset_values;
+
+        // Status and counters
+        spi_read(16'h0003);
+        check(spi_data[0] == 1'b0 && spi_data[15:8] == 8'h80 && spi_data[17:16] == 2'b11, "STATUS");
+        spi_read(16'h0011); check(spi_data == 32'h0E11, "ECC_CORRECTED");
+        spi_read(16'h0014); check(spi_data == 32'h0E14, "UPLINK_STALLS");
+        spi_read(16'h0020 + 8*3 + 1); check(spi_data == 32'hC0000039, "LINK_CORRECTED link 3");
+        spi_read(16'h0020 + 8*7 + 4); check(spi_data == 32'hC000005C, "LINK_OVERFLOWS link 7");
+        spi_read(16'h0020 + 8*5 + 5); check(spi_data == 32'hB000004D, "LINK_PACKETS link 5");
+        spi_read(16'h0020 + 8*2 + 6); check(spi_data == 32'd302, "LINK_FIFO_PEAK link 2");
+        spi_read(16'h0020 + 8*7 + 7); check(spi_data == 32'h25, "LINK_STATUS link 7");
+        spi_read(16'h0060); check(spi_data == 32'd0, "unused address reads zero");
+        spi_read(16'h0007); check(spi_data == 32'd0, "gap in map reads zero");
+
+        // Read deadline margin as seen by the master
+        spi_read(16'h0101);
+        check(spi_data == 32'h005E1101, "shell window read over SPI");
+        check(read_data_at_deadline == 32'h005E1101, "read data held before the falling edge after SCLK 32");
+        check(2 * (first_data_time - address_time) == 17 * (next_edge_time - address_time),
+              "SCLK 24 to the data edge is 8.5 SCLK periods");
+        check(miso_driven, "MISO enabled while selected");
+        check(!spi_miso_oe, "MISO released with CS_n high");
+
+        // Writes and limits
+        spi_write(16'h0004, 32'd200); spi_read(16'h0004); check(spi_data == 32'd200, "N written");
+        spi_write(16'h0004, 32'd100); spi_read(16'h0004); check(spi_data == 32'd147, "N limited to 147");
+        spi_write(16'h0004, 32'd146); spi_read(16'h0004); check(spi_data == 32'd147, "N 146 limited to 147");
+        spi_write(16'h0004, 32'd147); spi_read(16'h0004); check(spi_data == 32'd147, "N 147 kept");
+        spi_write(16'h0004, 32'd320); spi_read(16'h0004); check(spi_data == 32'd320, "N 320 kept");
+        spi_write(16'h0004, 32'd321); spi_read(16'h0004); check(spi_data == 32'd320, "N 321 limited to 320");
+        spi_write(16'h0004, 32'h80000093); spi_read(16'h0004); check(spi_data == 32'd320, "N large limited to 320");
+        spi_write(16'h0005, 32'd0); spi_read(16'h0005); check(spi_data == 32'd1, "FLUSH_TIME limited to 1");
+        spi_write(16'h0005, 32'd5000); spi_read(16'h0005); check(spi_data == 32'd4095, "FLUSH_TIME limited to 4095");
+        spi_write(16'h0005, 32'd4095); spi_read(16'h0005); check(spi_data == 32'd4095, "FLUSH_TIME 4095 kept");
+        spi_write(16'h0005, 32'd1); spi_read(16'h0005); check(spi_data == 32'd1, "FLUSH_TIME 1 kept");
+        spi_write(16'h0009, 32'hDEADBEEF); spi_read(16'h0009); check(spi_data == 32'hDEADBEEF, "MAC_DST_LO written");
+        check(mac_dst == 48'h0002_DEADBEEF, "MAC_DST output");
+        spi_write(16'h000F, 32'hFFFFFFFF); spi_read(16'h000F); check(spi_data == 32'h00003FFF, "IP_TTL_DSCP fields");
+        spi_write(16'h0000, 32'h12345678); spi_read(16'h0000); check(spi_data == 32'h4B444151, "ID ignores writes");
+        spi_write(16'h0100, 32'hA1B2C3D4); spi_read(16'h0100); check(spi_data == 32'hA1B2C3D4, "shell register write over SPI");
+        spi_transfer(8'h07, 16'h0000, 32'd0, 64); check(spi_status == 8'h00 && spi_data == 32'd0, "unknown command returns zeros");
+
+        // Cut-short write is dropped
+        spi_transfer(8'h02, 16'h000C, 32'h11111111, 60);
+        spi_read(16'h000C); check(spi_data == 32'hC0A80A02, "cut-short write dropped");
+
+        // Host access
+        host_access(1'b1, 16'h000D, 32'h0A000001);
+        host_access(1'b0, 16'h000D, 32'd0);
+        check(host_result == 32'h0A000001 && !host_was_busy, "host write and read");
+        host_access(1'b0, 16'h0101, 32'd0);
+        check(host_result == 32'h005E1101, "host shell read");
+
+        // Same-cycle access, SPI write then host write
+        fork
+            spi_write(16'h000E, 32'h11112222);
+            begin
+                wait (dut_bus.spi_pending);
+                @(negedge core_clk);
+                host_req = 1'b1; host_we = 1'b1; host_addr = 16'h000E; host_wdata = 32'h33334444;
+                check(dut_bus.spi_pending, "host and SPI meet in one cycle (write, write)");
+                @(posedge core_clk);
+                while (!host_ack) @(posedge core_clk);
+                @(negedge core_clk) host_req = 1'b0;
+            end
+        join
+        spi_read(16'h000E); check(spi_data == 32'h33334444, "write meets write: host lands last");
+
+        // SPI read meets host write
+        spi_write(16'h000C, 32'h0C0C0C0C);
+        fork
+            spi_read(16'h000C);
+            begin
+                wait (dut_bus.spi_pending);
+                @(negedge core_clk);
+                host_req = 1'b1; host_we = 1'b1; host_addr = 16'h000C; host_wdata = 32'h5A5A5A5A;
+                check(dut_bus.spi_pending, "host and SPI meet in one cycle (read, write)");
+                @(posedge core_clk);
+                while (!host_ack) @(posedge core_clk);
+                @(negedge core_clk) host_req = 1'b0;
+            end
+        join
+        check(spi_data == 32'h0C0C0C0C, "SPI reader gets the old value");
+        spi_read(16'h000C); check(spi_data == 32'h5A5A5A5A, "host write landed");
+
+        // SPI write meets host read
+        fork
+            spi_write(16'h000C, 32'h77778888);
+            begin
+                wait (dut_bus.spi_pending);
+                @(negedge core_clk);
+                host_req = 1'b1; host_we = 1'b0; host_addr = 16'h000C;
+                check(dut_bus.spi_pending, "host and SPI meet in one cycle (write, read)");
+                @(posedge core_clk);
+                while (!host_ack) @(posedge core_clk);
+                #1 host_result = host_rdata;
+                @(negedge core_clk) host_req = 1'b0;
+            end
+        join
+        check(host_result == 32'h77778888, "host reader gets the new value");
+
+        // Worst case for the read deadline: the SPI read of a slow shell
+        // register waits behind a host read of another slow one
+        fork
+            spi_read(16'h0181);
+            begin
+                wait (dut_bus.u_spi_sync.cdc_stage1 != dut_bus.spi_toggle_last);
+                @(negedge core_clk);
+                host_req = 1'b1; host_we = 1'b0; host_addr = 16'h0180;
+                @(posedge core_clk);
+                check(dut_bus.grant_host && !dut_bus.spi_pending, "host granted just before SPI is seen");
+                while (!host_ack) @(posedge core_clk);
+                #1 host_result = host_rdata;
+                @(negedge core_clk) host_req = 1'b0;
+            end
+        join
+        check(host_result == 32'h005E1180, "slow shell read by the host");
+        check(spi_data == 32'h005E1181, "SPI read behind a slow host access");
+        check(read_data_at_deadline == 32'h005E1181, "worst-case read data held before the data edge");
+
+        // Shell window time-out
+        host_access(1'b0, 16'h01F0, 32'd0);
+        check(host_result == 32'd0 && !host_was_busy, "silent shell register times out with zero");
+        spi_read(16'h01F1); check(spi_status == 8'hA5 && spi_data == 32'd0, "SPI read of a silent shell register");
+        host_access(1'b0, 16'h0000, 32'd0);
+        check(host_result == 32'h4B444151, "bus free after a shell time-out");
+
+        // Soft core reset waits for the packet in flight
+        mac_in_packet = 1'b1;
+        spi_write(16'h0002, 32'h1);
+        core_cycles(10);
+        check(uplink_hold && core_rst_n, "soft reset holds the uplink and waits");
+        core_cycles(300);
+        check(uplink_hold && core_rst_n, "soft reset still waiting for mac_in_packet");
+        @(negedge core_clk) mac_in_packet = 1'b0;
+        cycle_count = 0;
+        while (core_rst_n && cycle_count < 50) begin
+            @(posedge core_clk);
+            cycle_count = cycle_count + 1;
+        end
+        check(!core_rst_n && cycle_count <= 3, "core reset follows the end of the packet");
+        core_cycles(1);
+        check(host_busy, "host busy while the core is in reset");
+        host_access(1'b0, 16'h0000, 32'd0);
+        check(host_was_busy && host_result == 32'd0, "host read answered busy in reset");
+        wait (core_rst_n);
+        @(posedge core_clk);
+        check(!uplink_hold, "uplink hold released");
+        host_access(1'b0, 16'h0000, 32'd0);
+        check(!host_was_busy && host_result == 32'h4B444151, "host access right after core reset");
+
+        // Hard core reset does not wait
+        mac_in_packet = 1'b1;
+        host_access(1'b1, 16'h0002, 32'h2);
+        cycle_count = 0;
+        while (core_rst_n && cycle_count < 50) begin
+            @(posedge core_clk);
+            cycle_count = cycle_count + 1;
+        end
+        check(!core_rst_n && cycle_count <= 4, "hard reset asserts at once");
+        wait (core_rst_n);
+        mac_in_packet = 1'b0;
+
+        // Status 0x5A and dropped write while the core is in reset
+        fork
+            spi_write(16'h000D, 32'hDEAD0001);
+            begin
+                wait (dut_spi.bit_count == 7'd19);
+                host_access(1'b1, 16'h0002, 32'h2);
+            end
+        join
+        check(spi_status == 8'h5A, "status 0x5A in core reset (write)");
+        wait (core_rst_n);
+        spi_read(16'h000D); check(spi_data == 32'h0A000001, "write dropped in core reset");
+        fork
+            spi_read(16'h0000);
+            begin
+                wait (dut_spi.bit_count == 7'd19);
+                host_access(1'b1, 16'h0002, 32'h2);
+            end
+        join
+        check(spi_status == 8'h5A && spi_data == 32'd0, "status 0x5A and zero data in core reset (read)");
+        wait (core_rst_n);
+        spi_read(16'h0000); check(spi_status == 8'hA5 && spi_data == 32'h4B444151, "SPI access after core reset");
+
+        // Write that reaches the bus while the core is in reset is dropped there
+        spi_write(16'h000D, 32'h0D0D0D0D);
+        fork
+            spi_write(16'h000D, 32'hDEAD0002);
+            begin
+                wait (dut_spi.bit_count == 7'd62);
+                host_access(1'b1, 16'h0002, 32'h2);
+            end
+        join
+        wait (core_rst_n);
+        spi_read(16'h000D); check(spi_data == 32'h0D0D0D0D, "write arriving in core reset dropped by the bus");
+
+        // Checker reset alone
+        host_access(1'b1, 16'h0002, 32'h10);
+        core_cycles(2);
+        check(!checker_rst_n && core_rst_n, "checker reset alone");
+        wait (checker_rst_n);
+        check(core_rst_n && spi_rst_n && group_running == 2'b11, "checker reset leaves the others");
+
+        // spi reset requested by the host, access in the first cycle after it
+        host_access(1'b1, 16'h0002, 32'h20);
+        core_cycles(1);
+        check(!spi_rst_n && core_rst_n, "spi reset alone");
+        wait (spi_rst_n);
+        spi_read(16'h0000);
+        check(spi_status == 8'hA5 && spi_data == 32'h4B444151, "first SPI access after spi reset is whole");
+
+        // spi reset requested over SPI, next transaction as soon as it is released
+        spi_write(16'h0002, 32'h20);
+        check(!spi_rst_n, "spi reset from SPI asserted");
+        wait (spi_rst_n);
+        spi_write(16'h000B, 32'h0B0B0B0B);
+        check(spi_status == 8'hA5, "write right after spi reset taken");
+        spi_read(16'h000B);
+        check(spi_data == 32'h0B0B0B0B, "write right after spi reset landed");
+
+        // spi reset while CS_n stays low waits for CS_n high
+        fork
+            spi_transfer(8'h03, 16'h0000, 32'd0, 64);
+            begin
+                wait (dut_spi.bit_count == 7'd30);
+                host_access(1'b1, 16'h0002, 32'h20);
+                core_cycles(20);
+                check(!spi_rst_n, "spi reset held while CS_n is low");
+            end
+        join
+        wait (spi_rst_n);
+        check(spi_cs_n, "spi reset released with CS_n high");
+        spi_read(16'h0001); check(spi_data == 32'h00010000, "access after spi reset with CS_n low");
+
+        // Group restart on request
+        host_access(1'b1, 16'h0006, 32'd4);
+        host_access(1'b1, 16'h0002, 32'h4);
+        core_cycles(3);
+        check(write_gate[3:0] == 4'h0 && write_gate[7:4] == 4'hF, "group A gates closed, B untouched");
+        check(group_rst_n[0], "group A not yet in reset while gates close");
+        wait (!group_rst_n[0]);
+        check(gate_link[3:0] == 4'h0, "group A reset after the acknowledges");
+        check(link_drain == 8'h0F, "group A links drained");
+        wait (group_rst_n[0]);
+        check(write_gate[3:0] == 4'hF && link_drain == 8'h00, "group A back with gates open");
+        check(group_rst_n[1] && group_running == 2'b11, "group B never touched");
+
+        // Group restart on loss of lock
+        @(negedge core_clk) pll_lock[1] = 1'b0;
+        wait (!group_rst_n[1]);
+        core_cycles(200);
+        check(!group_rst_n[1] && group_running == 2'b01, "group B held while unlocked");
+        @(negedge core_clk) pll_lock[1] = 1'b1;
+        cycle_count = 0;
+        while (!group_rst_n[1] && cycle_count < 500) begin
+            @(posedge core_clk);
+            cycle_count = cycle_count + 1;
+        end
+        $display("group B released %0d cycles after relock", cycle_count);
+        check(group_rst_n[1] && cycle_count >= 64 && cycle_count <= 90, "group B released after GROUP_LOCK_WAIT");
+
+        // Group restart on a stopped link clock, with the 64-cycle time-out
+        link_clock_run[0] = 1'b0;
+        wait (!group_clock_alive[0]);
+        core_cycles(2);
+        check(!group_running[0], "dead link clock starts a restart");
+        cycle_count = 0;
+        while (link_drain[3:0] != 4'hF && cycle_count < 200) begin
+            @(posedge core_clk);
+            cycle_count = cycle_count + 1;
+        end
+        check(link_drain[3:0] == 4'hF, "group A drained after the time-out");
+        spi_read(16'h0003);
+        check(spi_data[1] == 1'b0 && spi_data[16] == 1'b0 && spi_data[2] == 1'b1, "STATUS shows group A down");
+        link_clock_run[0] = 1'b1;
+        wait (group_running[0]);
+        check(group_clock_alive[0], "group A runs again with its clock");
+
+        #1000;
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    initial begin
+        #5_000_000;
+        $display("time-out");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+
+endmodule
+
+`default_nettype wire
