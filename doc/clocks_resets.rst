@@ -124,7 +124,13 @@ No.     Signal                From, to          Synchronizer          Routed-del
 10      group reset           core, link        cell_reset_sync       none, reset
 11      gear FIFO pointers    gear, link        Gray, two flops       skew < 10 ns
 12      SPI request           spi, core         toggle, held data     data < 40 ns
-13      SPI read data         core, spi         held data             data < 200 ns
+13      SPI read data         core, spi         held data             data < 135 ns
 14      SPI reset release     core, spi         CS_n gated            none, reset
 15      ECLKSYNCB, CLKDIVF    link, edge, gear  shell sequence        none, static
+16      core in reset         core, spi         cell_sync2            none, single bit
+17      CS_n                  spi pin, core     cell_sync2            none, single bit
+18      DELAYF controls       link, DELAYF      none, static steps    none, one step
+                                                                      settles before
+                                                                      the next
+19      DELAYF CFLAG          DELAYF, link      two flops             none, single bit
 ======  ====================  ================  ====================  ===================

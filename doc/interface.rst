@@ -67,9 +67,11 @@ going high is dropped.
 
 A read's address is complete at the rising edge of SCLK 24 (counting from
 1), and the first read data bit must be driven at the falling edge after
-SCLK 32. At 20 MHz that leaves 7.5 periods, 375 ns or 18 core cycles. The
-register bus derivation in the clock and reset plan shows the slice needs at
-most 10 core cycles.
+SCLK 32. At 20 MHz that leaves 8.5 periods, 425 ns or 21 core cycles. The
+slice is designed to 375 ns and loads the read data 240 ns after the
+address is complete in the worst case (synchronizer, a host access in
+progress, the access itself), as derived in the registers and resets
+document.
 
 Register bus
 ------------
@@ -86,6 +88,12 @@ host access follows in the next free cycle. When both write the same address
 in one cycle, the SPI write lands first and the host write overwrites it. A
 read and a write of the same address in one cycle return the old value to
 the reader if the reader is SPI, and the new value if the reader is the host.
+
+The host master holds ``host_req`` until a one-cycle ``host_ack``. A
+request served while the core is in reset returns ``host_busy`` high with
+zero data, and its write is dropped. The shell window must answer a
+``shell_req`` strobe with ``shell_ack`` within 3 cycles, otherwise the bus
+returns zero.
 
 Register map
 ~~~~~~~~~~~~

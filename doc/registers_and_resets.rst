@@ -178,7 +178,7 @@ lock, alignment and frame lock cross through ``cell_sync2``. LINK_PACKETS,
 LINK_FIFO_PEAK and the buffer and uplink counters come from the packet
 buffer and the link FIFOs, already in the core domain. Register contents are
 cleared by the cfg reset only. A write to PACKET_FRAMES below 147 stores
-147 and one above 320 stores 320. FLUSH_TIME is limited to 1 to 4,095 in the
+147 and one above 320 stores 320. FLUSH_TIME is limited to 1 to 234 in the
 same way.
 
 SPI read deadline

@@ -251,7 +251,7 @@ module register_bus (
                                             (stage_wdata > 32'd320) ? 9'd320 :
                                             stage_wdata[8:0];
                     5'h05: flush_time    <= (stage_wdata == 32'd0)    ? 12'd1 :
-                                            (stage_wdata > 32'd4095) ? 12'd4095 :
+                                            (stage_wdata > 32'd234)  ? 12'd234  :
                                             stage_wdata[11:0];
                     5'h06: group_lock_wait      <= stage_wdata;
                     5'h08: mac_dst[47:32]       <= stage_wdata[15:0];

@@ -425,8 +425,9 @@ module tb_registers;
         spi_write(16'h0004, 32'd321); spi_read(16'h0004); check(spi_data == 32'd320, "N 321 limited to 320");
         spi_write(16'h0004, 32'h80000093); spi_read(16'h0004); check(spi_data == 32'd320, "N large limited to 320");
         spi_write(16'h0005, 32'd0); spi_read(16'h0005); check(spi_data == 32'd1, "FLUSH_TIME limited to 1");
-        spi_write(16'h0005, 32'd5000); spi_read(16'h0005); check(spi_data == 32'd4095, "FLUSH_TIME limited to 4095");
-        spi_write(16'h0005, 32'd4095); spi_read(16'h0005); check(spi_data == 32'd4095, "FLUSH_TIME 4095 kept");
+        spi_write(16'h0005, 32'd5000); spi_read(16'h0005); check(spi_data == 32'd234, "FLUSH_TIME limited to 234");
+        spi_write(16'h0005, 32'd234); spi_read(16'h0005); check(spi_data == 32'd234, "FLUSH_TIME 234 kept");
+        spi_write(16'h0005, 32'd235); spi_read(16'h0005); check(spi_data == 32'd234, "FLUSH_TIME 235 limited to 234");
         spi_write(16'h0005, 32'd1); spi_read(16'h0005); check(spi_data == 32'd1, "FLUSH_TIME 1 kept");
         spi_write(16'h0009, 32'hDEADBEEF); spi_read(16'h0009); check(spi_data == 32'hDEADBEEF, "MAC_DST_LO written");
         check(mac_dst == 48'h0002_DEADBEEF, "MAC_DST output");
@@ -555,6 +556,8 @@ module tb_registers;
         check(!core_rst_n && cycle_count <= 4, "hard reset asserts at once");
         wait (core_rst_n);
         mac_in_packet = 1'b0;
+        host_access(1'b0, 16'h0000, 32'd0);
+        check(!host_was_busy && host_result == 32'h4B444151, "host access in the first cycle after a hard core reset");
 
         // Status 0x5A and dropped write while the core is in reset
         fork

@@ -1,0 +1,192 @@
+// Front-end emulator for one LVDS group: forwarded clock and four links of four lanes
+
+`timescale 1ps/1ps
+
+module group_emulator #(
+  parameter int FIRST_LINK = 0,
+  parameter longint unsigned SEED = 64'h1
+) (
+  output logic fwd_clk,
+  output logic [15:0] pair
+);
+  import frame_pkg::*;
+  import log_pkg::*;
+
+  localparam real HALF_PERIOD_PS = 2500.0;
+  localparam int MAX_SKEW_PS = 2400;
+  localparam int RUNT_PS = 400;
+  localparam longint NO_ERROR = 64'h7FFF_FFFF_FFFF;
+
+  // Settings, written by the scenario before or during the run
+  real ppm_offset = 0.0;
+  real drift_ppm = 0.0;
+  real drift_period_ps = 400.0e6;
+  real error_rate = 0.0;
+  real jitter_ps = 20.0;
+  bit in_phase = 0;
+  bit quiet[4] = '{default: 0};
+  bit dead[4] = '{default: 0};
+
+  // Requests taken at the next frame start of a link
+  line_t pending_mask[4] = '{default: '0};
+  bit stop_request = 0;
+  longint stop_duration_ps = 0;
+
+  int skew_ps[16];
+  longint unsigned random_state = SEED;
+  longint unsigned pair_random[16];
+
+  // Link transmit state
+  line_t lanes_out[4];
+  int bit_index[4];
+  logic [31:0] counter[4] = '{default: '0};
+  logic [6:0] sync_window[4];
+  longint next_error[4];
+  logic [15:0] launch_bits = '0;
+  event launch;
+
+  int frames_sent[4] = '{default: 0};
+
+  function automatic longint error_distance();
+    real u;
+    if (error_rate <= 0.0) return NO_ERROR;
+    u = uniform(random_state);
+    return longint'($ceil($ln(u) / $ln(1.0 - error_rate)));
+  endfunction
+
+  // Next frame of link l, with every requested or random error applied
+  function automatic void start_frame(int l);
+    payload_t payload;
+    logic [3:0] control;
+    line_t clean, mask;
+    bit data;
+
+    data = !quiet[l] || dead[l];
+    payload = data ? pattern_payload(FIRST_LINK + l, counter[l]) : '0;
+    control = data ? 4'h1 : 4'h0;
+    clean = encode_line(payload, control, sync_window[l][6]);
+    sync_window[l] = sync_step(sync_window[l]);
+
+    mask = pending_mask[l];
+    pending_mask[l] = '0;
+    if (error_rate > 0.0 && next_error[l] > NO_ERROR / 2) next_error[l] = error_distance();
+    while (next_error[l] <= 256) begin
+      mask[8'(256 - next_error[l])] ^= 1'b1;
+      next_error[l] += error_distance();
+    end
+    next_error[l] -= 256;
+
+    // A dead transmitter drives every pair low, sync bits included
+    if (dead[l]) mask = clean;
+
+    lanes_out[l] = clean ^ mask;
+    if (sent_fd != 0)
+      $fdisplay(sent_fd, "%0d %0d %s %08h %064h", $time, FIRST_LINK + l, data ? "D" : "I",
+                counter[l], mask);
+    if (data) counter[l]++;
+    frames_sent[l]++;
+  endfunction
+
+  function automatic void step_links();
+    for (int l = 0; l < 4; l++) begin
+      if (bit_index[l] == 0) start_frame(l);
+      for (int p = 0; p < 4; p++)
+        launch_bits[4 * l + p] = lanes_out[l][255 - 64 * p - bit_index[l]];
+      bit_index[l] = (bit_index[l] + 1) % 64;
+    end
+  endfunction
+
+  function automatic real half_period(real now_ps);
+    real ppm;
+    ppm = ppm_offset + drift_ppm * $sin(2.0 * 3.141592653589793 * now_ps / drift_period_ps);
+    return HALF_PERIOD_PS / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  // Forwarded clock and bit launch
+  initial begin
+    real edge_time;
+    longint wait_ps;
+
+    fwd_clk = 0;
+    pair = '0;
+    #1;
+
+    // Static skew per pair, the largest on pair 5
+    for (int i = 0; i < 16; i++) begin
+      skew_ps[i] = int'(uniform(random_state) * MAX_SKEW_PS);
+      pair_random[i] = random_state ^ (64'h9E3779B97F4A7C15 * 64'(i + 1));
+    end
+    skew_ps[0] = 0;
+    skew_ps[5] = MAX_SKEW_PS;
+
+    for (int l = 0; l < 4; l++) begin
+      bit_index[l] = in_phase ? 0 : int'(next_random(random_state) % 64);
+      sync_window[l] = 7'b1111111;
+      next_error[l] = error_distance();
+      lanes_out[l] = '0;
+    end
+    edge_time = real'($time);
+
+    forever begin
+      edge_time += half_period(edge_time);
+      wait_ps = longint'(edge_time) - longint'($time);
+      #(wait_ps);
+
+      if (stop_request && fwd_clk == 1'b0) begin
+        event_line($sformatf("clock_stop link %0d-%0d %0d %0d", FIRST_LINK, FIRST_LINK + 3,
+                             $time, $time + stop_duration_ps));
+        #(stop_duration_ps);
+        fwd_clk = 1'b1;
+        #(RUNT_PS);
+        fwd_clk = 1'b0;
+        stop_request = 0;
+        edge_time = real'($time) + HALF_PERIOD_PS;
+        continue;
+      end
+
+      fwd_clk = ~fwd_clk;
+      step_links();
+      ->launch;
+    end
+  end
+
+  // Pair drivers with their own skew and jitter
+  for (genvar i = 0; i < 16; i++) begin : g_pair
+    initial begin
+      logic value;
+      real jitter;
+      forever begin
+        @(launch);
+        value = launch_bits[i];
+        jitter = 0.0;
+        for (int k = 0; k < 4; k++) jitter += uniform(pair_random[i]);
+        jitter = (jitter - 2.0) * jitter_ps;
+        #(longint'(real'(skew_ps[i]) + jitter + 50.0));
+        pair[i] = value;
+      end
+    end
+  end
+
+  // Scenario requests
+  task automatic stop_clock(longint duration_ps);
+    stop_duration_ps = duration_ps;
+    stop_request = 1;
+    wait (stop_request == 0);
+  endtask
+
+  task automatic request_mask(int l, line_t mask);
+    pending_mask[l - FIRST_LINK] = mask;
+  endtask
+
+  // Burst on one lane, lane bit start to start + length - 1
+  function automatic line_t burst_mask(int lane, int start, int length);
+    line_t mask = '0;
+    for (int b = start; b < start + length && b < 64; b++) mask[255 - 64 * lane - b] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic int link_bit_index(int l);
+    return bit_index[l - FIRST_LINK];
+  endfunction
+
+endmodule
