@@ -82,3 +82,41 @@ $(FLOW)/seed_%/fpga_top.bit: $(FLOW)/seed_%/pnr.stamp
 full-pnr-seeds:
 	-$(MAKE) -j2 -k $(foreach seed,$(SEEDS),$(FLOW)/seed_$(seed)/fpga_top.bit)
 	python3 flow/seed_summary.py $(foreach seed,$(SEEDS),$(FLOW)/seed_$(seed))
+
+# Checks and test suites
+
+.PHONY: check-pins test-model test-units ci model full-sim full
+
+# The LPFs and the pin plan must be what their generators write, and they
+# must agree with the top level and the bank plan.
+check-pins:
+	@mkdir -p build/pincheck
+	python3 scripts/pins_lvds.py --check
+	python3 scripts/pins_other.py --lpf build/pincheck/other.lpf --rst build/pincheck/pins.rst
+	diff fpga/pins/other.lpf build/pincheck/other.lpf
+	diff doc/pins.rst build/pincheck/pins.rst
+	python3 scripts/check_pins.py --lpf $(LPF) \
+	    --sources $(RTL) $(CELLS) $(SHELL_V) fpga/fpga_top.v
+
+test-model:
+	python3 -m pytest -q model/tests
+
+test-units:
+	for unit in frame_decoder link_fifo link_capture packet_buffer packet_buffer/smoke \
+	            speed_bridge registers emulator; do \
+	    $(MAKE) -C tb/unit/$$unit run || exit 1; \
+	done
+
+# The test command of the README
+ci:
+	scripts/ci.sh
+
+# Murphi models of the slot protocol, outside CI
+model:
+	$(MAKE) -C formal/murphi
+
+# Full-length simulations and four place-and-route seeds, outside CI
+full-sim:
+	$(MAKE) -C tb/top full
+
+full: full-sim full-pnr-seeds
