@@ -16,8 +16,8 @@ INCLUDES := $(sort $(dir $(DESIGN) $(shell find $(REPO)/rtl $(REPO)/fpga -name '
 TESTBENCH := frame_pkg.sv log_pkg.sv group_emulator.sv spi_master.sv mac_monitor.sv tb_top.sv
 HEADERS := $(wildcard *.svh)
 
-# Design files are read as Verilog-2005, because fpga_top names an instance "clocking", an SV
-# keyword. Their lint runs elsewhere, so warnings here do not stop the build.
+# Design files are Verilog-2005 and are read as such. Their lint runs elsewhere, so warnings
+# here do not stop the build.
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top +1364-2005ext+v -Wno-fatal -Wno-lint \
     -Wno-style -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
     $(addprefix -I,$(INCLUDES)) -I$(CURDIR)
