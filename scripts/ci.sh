@@ -48,6 +48,16 @@ step() {
     fi
 }
 
+# Synthesis and packing take a few minutes on their own, so they run beside
+# the simulations and are reported after them.
+( make synth > build/ci/synth_run.log 2>&1; echo $? > build/ci/synth.status
+  if [ "$(cat build/ci/synth.status)" = 0 ]; then
+      make pack > build/ci/pack_run.log 2>&1; echo $? > build/ci/pack.status
+  else
+      echo "not run, synthesis failed" > build/ci/pack_run.log; echo 1 > build/ci/pack.status
+  fi ) &
+background=$!
+
 step lint make lint
 step model_tests python3 -m pytest -q model/tests
 step unit_frame_decoder make -C tb/unit/frame_decoder run
@@ -59,8 +69,9 @@ step unit_speed_bridge make -C tb/unit/speed_bridge run
 step unit_registers make -C tb/unit/registers run
 step unit_emulator make -C tb/unit/emulator run
 step top_short make -C tb/top run SCENARIO=short
-step synth make synth
-step pack make pack
+wait $background
+step synth sh -c 'cat build/ci/synth_run.log; exit "$(cat build/ci/synth.status)"'
+step pack sh -c 'cat build/ci/pack_run.log; exit "$(cat build/ci/pack.status)"'
 step pin_plan make check-pins
 step planted_faults python3 scripts/mutants.py run
 

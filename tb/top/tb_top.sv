@@ -501,11 +501,11 @@ module tb_top;
   task automatic scenario_s6_spi_reset();
     logic [31:0] data, count_before, count_after;
     wait_locked(8'hFF, 600.0, "power-up");
-    spi.write_ok(FLUSH_TIME, 300);
+    spi.write_ok(FLUSH_TIME, 150);
 
     spi_reset_then_access();
     spi.read_expect(ID, ID_VALUE);
-    spi.read_expect(FLUSH_TIME, 300);
+    spi.read_expect(FLUSH_TIME, 150);
 
     spi_reset_then_access();
     spi.write_ok(FLUSH_TIME, 123);
