@@ -270,6 +270,26 @@ reads.
      - Cases TB-1 and TB-2 of the slot protocol.
      - Every packet whole and sent once.
      - TB-1, TB-2
+   * - four-state (Icarus)
+     - ``make -C tb/fourstate run``. ``fpga_top`` with its shell and the
+       ECP5 models in four-state simulation. Group A replays the first 381
+       frames of ``tests/cases/frames_line.txt`` on its four links and
+       group B pairs are held low. GROUP_LOCK_WAIT is set to 2 and
+       FLUSH_TIME to 1, an ID read follows the power-on reset, and a hard
+       core reset (CONTROL bit 1) is written in traffic and followed by
+       another ID read. About 162 us of simulated time.
+     - From the first release of each domain's reset, no X or Z at every
+       falling clock edge on the MAC port flags, ``mac_ready``,
+       ``spi_miso_oe``, ``checker_rst_n``, the register bus handshakes,
+       the status outputs, each group's ``rst_n`` and DELAYF controls, and
+       every FPGA output pin. MISO is checked while CS_n is low,
+       ``mac_data`` on valid beats, and the MAC port flags also 1 ps after
+       every change. SDRAM DQ and MDIO are released, so they may float but
+       must never be X. The last run gave 232,612 passed and 0 failed in
+       about 100 s. ``make -C tb/fourstate planted`` runs the same test
+       on a copy of ``mac_port.v`` without the reset of its FIFO write
+       pointer and passes only if that run reports failures.
+     - Unknown outputs after reset
 
 Running
 -------

@@ -69,6 +69,7 @@ step unit_speed_bridge make -C tb/unit/speed_bridge run
 step unit_registers make -C tb/unit/registers run
 step unit_emulator make -C tb/unit/emulator run
 step top_short make -C tb/top run SCENARIO=short
+step four_state make -C tb/fourstate run
 wait $background
 step synth sh -c 'cat build/ci/synth_run.log; exit "$(cat build/ci/synth.status)"'
 step pack sh -c 'cat build/ci/pack_run.log; exit "$(cat build/ci/pack.status)"'
