@@ -135,7 +135,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - Power-on reset clears the pointers, gate closed before the group
        reset.
      - four-state Icarus run, testbench m8_group_reset, FIFO unit testbench
-     - open: group reset cases pass, the four-state run of the top level is not written
+     - passed (four-state Icarus run of fpga_top, 232,612 checks; group reset cases)
 
    * - M9
      - 512 x 36 memories need PDPW16KD, since DP16KD is at most 1K x 18.

@@ -38,22 +38,23 @@ def write_png(path, width, height, pixels):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed_json")
+    parser.add_argument("routed_json", help="routed JSON of nextpnr, or the output of dump_placement.py")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=4)
     args = parser.parse_args()
 
     netlist = json.load(open(args.routed_json))
-    top = next(iter(m for m in netlist["modules"].values() if m.get("cells")), None)
-    if top is None:
-        print("no cells in the netlist")
-        return 1
     placed = []
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-        match = re.match(r"X(\d+)/Y(\d+)/", bel)
-        if match:
-            placed.append((int(match.group(1)), int(match.group(2)), name))
+    if "modules" in netlist:
+        top = next(iter(m for m in netlist["modules"].values() if m.get("cells")), None)
+        for name, cell in (top or {}).get("cells", {}).items():
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+            match = re.match(r"X(\d+)/Y(\d+)/", bel)
+            if match:
+                placed.append((int(match.group(1)), int(match.group(2)), name))
+    else:
+        # written by scripts/dump_placement.py before routing
+        placed = [(x, y, name) for name, (x, y) in netlist.items()]
     if not placed:
         print("no placed cells (NEXTPNR_BEL missing)")
         return 1
