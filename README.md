@@ -25,17 +25,18 @@ run that made them.
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
 | Top-level testbench | 12 scenarios pass, scoreboard byte for byte against the model | `runs/top_level_sims.md`, commit 197b6a3 |
 | Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready | `runs/top_level_sims.md` |
-| Largest word latency | RESULT_LATENCY | `runs/top_level_sims.md` |
+| Largest word latency | 114.9 us at most over all scenarios (bound 128 us), 77.3 us at full rate | `runs/top_level_sims.md` |
 | Unit testbenches | all pass (decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers, emulator) | CI run at 1259aa1 |
 | Planted faults | 4 of 4 caught (one in the LVDS constraints) | `tests/mutants.tsv`, CI run at 1259aa1 |
 | CI | 15 steps, 15 passed, 21.6 min in series on a loaded machine | clean clone of 1259aa1 |
+| Four-state run | no unknown control output after reset, 232,612 checks | `make -C tb/fourstate run` at 0a3ca00 |
 | Synthesis | 25,662 LUT4, 2,192 CCU2C, 285 LUT RAM blocks, 34,995 FF, 128 PDPW16KD | CI run at 1259aa1 |
-| Place and route | RESULT_PNR | `runs/first_full_pnr.md` |
+| Place and route | placed; routing does not converge yet, so no routed timing or bitstream; core clock estimated at 43.4 to 50.0 MHz after placement | `runs/first_full_pnr.md` |
 
 Synthesis by unit against the requirements' table (Yosys without
-flattening at e9bc3e3, which flattened gives 30,640 LUTs; a CCU2C counts as
-two LUTs; the 285 LUT RAM blocks are not counted, 120 of them in the capture
-and 142 in the read side and bridge):
+flattening at e9bc3e3, 30,640 LUTs in all against 30,046 for the flattened
+netlist; a CCU2C counts as two LUTs; the 285 LUT RAM blocks are not
+counted, 120 of them in the capture and 142 in the read side and bridge):
 
 | Unit | Count | LUTs | Table | RAMs | Table |
 |---|---|---|---|---|---|
@@ -127,7 +128,14 @@ Parts not built yet:
 
 Misses and weaknesses:
 
-4. Place and route does not converge yet: RESULT_PNR_ISSUE
+4. Place and route does not converge yet: router2 falls to about 5,000 overused wires
+   and stalls, router1 makes no progress, so there is no routed timing,
+   hold figure or bitstream. After placement the core clock is estimated at
+   43.4 MHz (HeAP) and 49.95 MHz (static), below its 50 MHz. The heatmaps
+   put the congestion on the wires into and out of the EBRs (buffer, FIFOs)
+   and on the register read mux. `runs/first_full_pnr.md` has the figures,
+   the cause and the next fixes (floorplan, per-bank write registers, bank
+   select without a fabric mux, register mux restructure, fewer resets).
 5. Per-unit LUT counts above the requirements' table (see Status):
    packet assembly and ECC buffer manager 6,089 against 5,000 (the 9-way
    bank select alone is 1,762), read side with the speed bridge 4,664
