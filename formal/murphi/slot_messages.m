@@ -109,7 +109,7 @@ var
   queue_to_pipeline: mailbox_t;
   pipeline_to_manager: mailbox_t;
 
--- Mailbox helpers
+-- Mailbox procedures
 
 function owner(s: slot_t): link_t;
 begin

@@ -122,7 +122,7 @@ module tb_top;
   // Unused interfaces stay quiet
   `include "idle_pins.svh"
 
-  // Helpers
+  // Utility tasks
 
   task automatic wait_us(real us);
     #(longint'(us * real'(US)));

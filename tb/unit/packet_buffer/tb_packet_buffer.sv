@@ -250,7 +250,7 @@ module tb_packet_buffer;
         cycle     <= cycle + 1;
     end
 
-    // Stimulus helpers. The case program runs on the falling edge, so
+    // Stimulus tasks. The case program runs on the falling edge, so
     // whatever it drives counts for the cycle in progress.
 
     task automatic step(int count = 1);
