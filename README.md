@@ -17,20 +17,21 @@ The main path is built for all eight links at full width inside the real
 FPGA top level, and runs end to end under the self-checking top-level
 testbench. The gigabit port, the trace unit and the SDRAM controller are
 not built yet (see the known issues). Figures below name the commit and the
-run that made them.
+run that made them. The RTL has not changed since commit eb2d95a, so every
+figure from a later commit is of the same design.
 
 | Item | Result | Source |
 |---|---|---|
-| Specification and model | link frame, packets, buffer, interface, clocks and resets; 60 model tests pass | `make test-model` at e9bc3e3 |
+| Specification and model | link frame, packets, buffer, interface, clocks and resets; 60 model tests pass | CI run at 26cd6d8 |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
 | Top-level testbench | 12 scenarios pass, scoreboard byte for byte against the model | `runs/top_level_sims.md`, commit 197b6a3 |
 | Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready | `runs/top_level_sims.md` |
-| Largest word latency | 114.9 us at most over all scenarios (bound 128 us), 77.3 us at full rate | `runs/top_level_sims.md` |
-| Unit testbenches | all pass (decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers, emulator) | CI run at 1259aa1 |
-| Planted faults | 4 of 4 caught (one in the LVDS constraints) | `tests/mutants.tsv`, CI run at 1259aa1 |
-| CI | 15 steps, 15 passed, 21.6 min in series on a loaded machine | clean clone of 1259aa1 |
-| Four-state run | no unknown control output after reset, 232,612 checks | `make -C tb/fourstate run` at 0a3ca00 |
-| Synthesis | 25,662 LUT4, 2,192 CCU2C, 285 LUT RAM blocks, 34,995 FF, 128 PDPW16KD | CI run at 1259aa1 |
+| Largest word latency | 114.9 us at most over all scenarios (bound 128 us), 77.3 us at full rate; words held by the 138 us stall of `s4_long_stall`, beyond the allowance, took up to 166.8 us | `runs/top_level_sims.md` |
+| Unit testbenches | all pass (decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers, emulator) | CI run at 26cd6d8 |
+| Planted faults | 4 of 4 caught (one in the LVDS constraints) | `tests/mutants.tsv`, CI run at 26cd6d8 |
+| CI | 16 steps, 16 passed, 20.5 min with a place and route running beside it | clean clone of 26cd6d8, empty HOME |
+| Four-state run | no unknown control output after reset, 232,612 checks | CI run at 26cd6d8 |
+| Synthesis | 25,662 LUT4, 2,192 CCU2C, 285 LUT RAM blocks, 34,995 FF, 128 PDPW16KD | CI run at 26cd6d8 |
 | Place and route | placed; routing does not converge yet, so no routed timing or bitstream; core clock estimated at 43.4 to 50.0 MHz after placement | `runs/first_full_pnr.md` |
 
 Synthesis by unit against the requirements' table (Yosys without
@@ -128,8 +129,8 @@ Parts not built yet:
 
 Misses and weaknesses:
 
-4. Place and route does not converge yet: router2 falls to about 5,000 overused wires
-   and stalls, router1 makes no progress, so there is no routed timing,
+4. Place and route does not converge yet: router2 falls to 5,000 to 9,000 overused
+   wires and stalls, router1 makes no progress, so there is no routed timing,
    hold figure or bitstream. After placement the core clock is estimated at
    43.4 MHz (HeAP) and 49.95 MHz (static), below its 50 MHz. The heatmaps
    put the congestion on the wires into and out of the EBRs (buffer, FIFOs)

@@ -28,7 +28,7 @@ The per-unit figures against the requirements' table are in the README.
 | B | same as A | static, router2 | overused wires 65,163, 46,126, 36,130, 30,517, 27,872, 27,119, 26,969 (iterations 1 to 7, 40 min) | stopped, stalled |
 | C | same as A | HeAP, router2 | 62,156 at iteration 1, 4,920 at 10, 4,784 at 12, 4,898 at 13 | stopped, stalled |
 | D | packet_buffer alone, out of context | static, router2 | 17,268 at iteration 1, 5,486 at 9, 5,012 at 12 | stopped, stalled |
-| E | commit 1259aa1 | HeAP, router2 with congestion heatmaps | 63,846, 39,398, 27,379 (iterations 1 to 3) | still running at the time of this record |
+| E | commit 1259aa1 | HeAP, router2 with congestion heatmaps | 63,846 at iteration 1, 9,216 at 11, then rising to 11,684 at 15 (45 min) | stopped, diverging |
 
 The netlist of runs A to C was synthesized before the lane-lock change of
 the capture and the FLUSH_TIME limit; run E uses the RTL that the README's
@@ -53,8 +53,8 @@ dedicated edge-clock routing and get no figure.
 ## Cause
 
 Router1 made almost no progress, and router2 falls quickly and then stalls
-at about 5,000 overused wires with HeAP and at about 27,000 with the static
-placer, which packs the design more tightly (run A's wirelength after
+at 5,000 to 9,000 overused wires with HeAP and at about 27,000 with the
+static placer, which packs the design more tightly (run A's wirelength after
 placement 502,802 against run C's 538,056). The packet buffer alone stalls
 at the same level, so the buffer is the first place to look.
 
@@ -108,4 +108,4 @@ placement that `scripts/dump_placement.py` wrote before routing).
 ## Not checked
 
 No routed timing, hold, crossing delays or bitstream exist yet. Only seed 1
-was run. Run E was left running past this record.
+was run.
