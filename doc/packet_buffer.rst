@@ -58,16 +58,24 @@ which is ceil(28n / 32).
 
 The residue register is loaded only from the link's own row port, so it
 needs no input mux. The rotation is shared. When a link is granted, the
-chunks of its row up to offset k and the chunks of its residue from k on
-are copied into staging registers, which are cleared in every other cycle
-(a synchronous reset), so only the granted link presents non-zero data.
-The packer ORs the eight links into one ring of 8 chunks, where ring chunk
-j is row chunk j for j up to k and residue chunk j - 1 above it. It
-registers the ring and rotates it left by k + 1 chunks, which gives the
-stored word. A close copies no row chunks, so zeros take their place and
-the last word is padded as the format requires. The merge costs at most five
-LUT4 per ring bit and the rotation three, against about 700 LUTs for each of
-eight separate packers.
+framer builds its part of the packer's ring of 8 chunks in a staging
+register, where ring chunk j is row chunk j for j up to k and residue chunk
+j - 1 above it. The staging register is cleared in every other cycle, so
+only the granted link presents non-zero data, and the packer merges the
+eight links with an OR. It ORs the four links of each LVDS group first and
+keeps the two group terms as nets of their own, so each group's merge can
+be placed beside its framers and only one ring per group crosses to the
+packer. The packer registers the merged ring and rotates it left by k + 1
+chunks, which gives the stored word. A close copies no row chunks, so zeros
+take their place and the last word is padded as the format requires.
+
+The merge costs one LUT4 per staging bit for chunks 1 to 6 in each framer
+and three per ring bit in the packer, the rotation three per bit, against
+about 700 LUTs for each of eight separate packers. An earlier form kept
+separate row and residue staging registers of 224 bits each, which needed
+no LUT in the framer but brought 3,584 wires to the packer instead of 2,048
+and left the merge region among the most congested places of the routed
+design (runs/routing_closure.md).
 
 A framer asks for the port whenever it holds a residue and its next row
 may join the packet, or when it has decided to close. It never asks for a
@@ -111,7 +119,7 @@ same cycle.
 =====  ========================================================
 Cycle  Work
 =====  ========================================================
-0      grant, row taken, staging registers loaded at the edge
+0      grant, row taken, staging register loaded at the edge
 1      OR of the eight links into the ring
 2      rotation
 3      check bytes, error injection, word address 288s + w

@@ -1,20 +1,22 @@
 #!/bin/sh
 # Place and route with one seed, then the bitstream
-# usage: flow/pnr.sh SEED OUTPUT_DIR
+# usage: flow/pnr.sh SEED OUTPUT_DIR [NETLIST]
 set -eu
 
 seed=$1
 out=$2
+netlist=${3:-build/flow/fpga_top.json}
 mkdir -p "$out"
 
-# HeAP with router2: the static placer packed this design so tightly that
-# router2 stalled near 27,000 overused wires, against about 5,000 after HeAP,
-# and router1 made no progress after either (runs/first_full_pnr.md).
+# HeAP with router2 and the block RAMs on fixed sites. Without the fixed
+# sites the placer filled two of the four EBR rows and router2 stalled
+# (runs/first_full_pnr.md, runs/routing_closure.md).
 PLACEMENT_JSON="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-    --json build/flow/fpga_top.json \
+    --json "$netlist" \
     --lpf fpga/pins/lvds.lpf --lpf fpga/pins/other.lpf \
     --placer heap --router router2 --seed "$seed" --threads 4 \
-    --pre-route scripts/dump_placement.py \
+    --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \
+    --router2-heatmap "$out/heat_" \
     --report "$out/pnr_report.json" --detailed-timing-report \
     --textcfg "$out/fpga_top.config" \
     --log "$out/pnr.log"

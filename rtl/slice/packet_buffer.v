@@ -76,8 +76,7 @@ module packet_buffer (
     wire [7:0]           open_slot;
     wire [7:0]           request;
     wire [7:0]           grants;
-    wire [8*224-1:0]     stage_head;
-    wire [8*224-1:0]     stage_tail;
+    wire [8*256-1:0]     stage_ring;
     wire [8*3-1:0]       stage_rotate;
     wire [8*CONTROL-1:0] stage_control;
 
@@ -104,8 +103,7 @@ module packet_buffer (
                 .open_slot     (open_slot[link]),
                 .request       (request[link]),
                 .grant         (grants[link]),
-                .stage_head    (stage_head[224*link +: 224]),
-                .stage_tail    (stage_tail[224*link +: 224]),
+                .stage_ring    (stage_ring[256*link +: 256]),
                 .stage_rotate  (stage_rotate[3*link +: 3]),
                 .stage_control (stage_control[CONTROL*link +: CONTROL])
             );
@@ -132,8 +130,7 @@ module packet_buffer (
     ) u_packer (
         .clk            (clk),
         .rst_n          (rst_n),
-        .stage_head     (stage_head),
-        .stage_tail     (stage_tail),
+        .stage_ring     (stage_ring),
         .stage_rotate   (stage_rotate),
         .stage_control  (stage_control),
         .packed_word    (packed_word),

@@ -3,8 +3,9 @@
 // Framer of one link. It opens a packet on the first row that finds a FREE
 // slot, keeps the unwritten tail of the last row taken (the residue) and asks
 // the write arbiter for the port whenever a row can complete a stored word.
-// The granted row and residue chunks are handed to the shared packer
-// through staging registers that read zero unless this link was granted.
+// The granted row and residue chunks are merged here into the packer's ring
+// of eight chunks, held in a staging register that reads zero unless this
+// link was granted, so the packer only ORs the eight links.
 
 module packet_framer #(
     parameter [2:0] LINK = 3'd0
@@ -30,8 +31,7 @@ module packet_framer #(
     output wire         request,
     input  wire         grant,
 
-    output reg  [223:0] stage_head,
-    output reg  [223:0] stage_tail,
+    output reg  [255:0] stage_ring,
     output reg  [2:0]   stage_rotate,
     output reg  [25:0]  stage_control
 );
@@ -142,33 +142,33 @@ module packet_framer #(
             residue <= row_payload;
 
     // Staging towards the packer
-    // Chunk j of the packer's ring is row chunk j for j up to the offset and
-    // residue chunk j - 1 above it. Each staging chunk is cleared unless it
-    // takes part in this link's word, so the packer ORs instead of muxing.
+    // Ring chunk j is row chunk j for j up to the offset and residue chunk
+    // j - 1 above it, chunk 0 being the most significant. Each chunk is
+    // cleared unless it takes part in this link's word.
 
     wire write_word = take_row || ((state == CLOSING) && (offset != EMPTY));
 
     wire [7:0] head_mask = 8'hFF >> ~offset;
     wire [7:0] tail_mask = 8'hFF << offset;
-    wire [6:0] head_chunks = head_mask[6:0];
-    wire [6:0] tail_chunks = tail_mask[6:0];
+    wire [7:0] head_chunks = {1'b0, take_row ? head_mask[6:0] : 7'd0};
+    wire [7:0] tail_chunks = {grant ? tail_mask[6:0] : 7'd0, 1'b0};
 
     // verilator lint_off UNUSEDSIGNAL
     // Chunk 7 does not exist in a row.
     wire [1:0] unused_masks = {head_mask[7], tail_mask[7]};
     // verilator lint_on UNUSEDSIGNAL
 
+    wire [255:0] row_ring     = {row_payload, 32'd0};
+    wire [255:0] residue_ring = {32'd0, residue};
+
     genvar chunk;
 
     generate
-        for (chunk = 0; chunk < 7; chunk = chunk + 1) begin : chunks
-            wire head_load = take_row && head_chunks[chunk];
-            wire tail_load = grant && tail_chunks[chunk];
-
-            always @(posedge clk) begin
-                stage_head[223 - 32*chunk -: 32] <= head_load ? row_payload[223 - 32*chunk -: 32] : 32'd0;
-                stage_tail[223 - 32*chunk -: 32] <= tail_load ? residue[223 - 32*chunk -: 32] : 32'd0;
-            end
+        for (chunk = 0; chunk < 8; chunk = chunk + 1) begin : chunks
+            always @(posedge clk)
+                stage_ring[255 - 32*chunk -: 32] <=
+                    ({32{head_chunks[chunk]}} & row_ring[255 - 32*chunk -: 32]) |
+                    ({32{tail_chunks[chunk]}} & residue_ring[255 - 32*chunk -: 32]);
         end
     endgenerate
 

@@ -9,8 +9,7 @@ module word_packer #(
     input  wire                     clk,
     input  wire                     rst_n,
 
-    input  wire [LINKS*224-1:0]     stage_head,
-    input  wire [LINKS*224-1:0]     stage_tail,
+    input  wire [LINKS*256-1:0]     stage_ring,
     input  wire [LINKS*3-1:0]       stage_rotate,
     input  wire [LINKS*CONTROL-1:0] stage_control,
 
@@ -18,22 +17,41 @@ module word_packer #(
     output reg  [CONTROL-1:0]       packed_control
 );
 
+    localparam GROUPS = LINKS / 4;
+
     // Merge the links into one ring of 8 chunks
     // Only the granted link drives non-zero staging data, so an OR is a mux.
+    // The rings are ORed by group of four links first and the group terms
+    // are kept, so the merge of each LVDS group can be placed beside it and
+    // only one ring per group crosses to the packer.
+
+    (* keep *) wire [GROUPS*256-1:0] group_ring;
 
     reg [255:0]       ring_any;
     reg [2:0]         rotate_any;
     reg [CONTROL-1:0] control_any;
 
+    genvar group;
+
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : groups
+            assign group_ring[256*group +: 256] = stage_ring[1024*group +: 256]
+                                                | stage_ring[1024*group + 256 +: 256]
+                                                | stage_ring[1024*group + 512 +: 256]
+                                                | stage_ring[1024*group + 768 +: 256];
+        end
+    endgenerate
+
     integer link;
+    integer index;
 
     always @* begin
         ring_any    = 256'd0;
         rotate_any  = 3'd0;
         control_any = {CONTROL{1'b0}};
+        for (index = 0; index < GROUPS; index = index + 1)
+            ring_any = ring_any | group_ring[256*index +: 256];
         for (link = 0; link < LINKS; link = link + 1) begin
-            ring_any    = ring_any | {stage_head[224*link +: 224], 32'd0}
-                                   | {32'd0, stage_tail[224*link +: 224]};
             rotate_any  = rotate_any | stage_rotate[3*link +: 3];
             control_any = control_any | stage_control[CONTROL*link +: CONTROL];
         end
