@@ -161,14 +161,20 @@ module packet_framer #(
     wire [255:0] row_ring     = {row_payload, 32'd0};
     wire [255:0] residue_ring = {32'd0, residue};
 
+    // A chunk that takes no part is cleared through the flip-flops' own
+    // synchronous reset, so only the row-or-residue choice costs a LUT.
     genvar chunk;
 
     generate
         for (chunk = 0; chunk < 8; chunk = chunk + 1) begin : chunks
+            wire clear = !(head_chunks[chunk] || tail_chunks[chunk]);
+
             always @(posedge clk)
-                stage_ring[255 - 32*chunk -: 32] <=
-                    ({32{head_chunks[chunk]}} & row_ring[255 - 32*chunk -: 32]) |
-                    ({32{tail_chunks[chunk]}} & residue_ring[255 - 32*chunk -: 32]);
+                if (clear)
+                    stage_ring[255 - 32*chunk -: 32] <= 32'd0;
+                else
+                    stage_ring[255 - 32*chunk -: 32] <= head_chunks[chunk] ? row_ring[255 - 32*chunk -: 32]
+                                                                           : residue_ring[255 - 32*chunk -: 32];
         end
     endgenerate
 
