@@ -121,3 +121,9 @@ full-sim:
 	$(MAKE) -C tb/top full
 
 full: full-sim full-pnr-seeds
+
+# Outside CI: line coverage, the smoke test on the synthesized netlist, sizes by unit
+include flow/coverage.mk
+include flow/gate.mk
+
+include flow/units.mk

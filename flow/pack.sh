@@ -1,10 +1,11 @@
 #!/bin/sh
-# Packing with the pin constraints, as run in CI
+# Packing with the pin constraints and the block RAM sites, as run in CI
 set -eu
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json build/flow/fpga_top.json \
     --lpf fpga/pins/lvds.lpf --lpf fpga/pins/other.lpf \
+    --pre-pack scripts/floorplan.py \
     --pack-only --log build/flow/pack.log
 
 # A constraint that names nothing is only a warning to nextpnr

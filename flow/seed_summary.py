@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Side-by-side clock results of place-and-route runs on several seeds.
 
-The first directory is the committed seed. It must meet every clock, and so
-must at least one of the others. A missing or unfinished log counts as a
-failed seed.
+The first directory is the committed seed. It must meet every clock, hold
+too, and so must at least one of the others. A missing or unfinished log
+counts as a failed seed. nextpnr prints its hold (min-delay) violations only
+when there are some, so a routed log without that line has none.
 """
 
 import os
@@ -12,6 +13,7 @@ import sys
 
 FREQUENCY = re.compile(
     r"Max frequency for clock\s+'([^']+)':\s+([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+HOLD = re.compile(r"([0-9]+) Hold/min time violations")
 
 
 def read_run(directory):
@@ -26,6 +28,11 @@ def read_run(directory):
         clocks[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
     if not clocks:
         return None, "no timing table"
+    if "Info: Routing complete." not in text:
+        return clocks, "not routed"
+    hold = HOLD.search(text)
+    if hold:
+        return clocks, f"{hold.group(1)} hold violations"
     if not os.path.exists(os.path.join(directory, "fpga_top.bit")):
         return clocks, "no bitstream"
     return clocks, "ok"

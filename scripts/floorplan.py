@@ -6,7 +6,7 @@
 # congestion peaked on the rows beside the full ones, because an EBR with
 # both ports 36 bits wide brings about 100 signals into two columns
 # (runs/routing_closure.md). This script spreads the blocks over all four
-# rows and leaves every third site or more empty:
+# rows and leaves about a third of the sites of each stretch empty:
 #
 #   row 22: packet buffer columns 4 to 7 (36 blocks) across the whole row
 #   row 46: packet buffer columns 0 to 3 (36 blocks) across the whole row
@@ -45,8 +45,9 @@ def spread(y, first, last, count):
 
 fifo = {}
 buffer = {}
+# The script also runs before packing in CI, when the blocks are still PDPW16KD
 for name, cell in ctx.cells:
-    if cell.type != "DP16KD":
+    if cell.type not in ("DP16KD", "PDPW16KD"):
         continue
     match = re.fullmatch(r"slice\.lane\[(\d)\]\.u_fifo\.rows\.ram\[(\d)\]\.block", name)
     if match:

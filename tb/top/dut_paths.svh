@@ -1,5 +1,8 @@
 // Hierarchical taps into fpga_top
 
+`ifdef GATE_LEVEL
+`include "gate_paths.svh"
+`else
 `define SLICE_PATH tb_top.dut.slice
 `define TOP_PATH tb_top.dut
 `define CORE_CLK `TOP_PATH.core_clk
@@ -12,3 +15,4 @@
 `define MAC_EMPTY `TOP_PATH.mac_empty
 `define MAC_ERROR `TOP_PATH.mac_error
 `define SPI_RST_N `SLICE_PATH.spi_rst_n
+`endif
