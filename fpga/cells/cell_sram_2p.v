@@ -41,16 +41,11 @@ module cell_sram_2p #(
         end
     endgenerate
 
-    // Write registers
-    reg              write_enable;
-    reg [8:0]        write_address;
+    // Write data register
     reg [PADDED-1:0] write_word;
 
-    always @(posedge wr_clk) begin
-        write_enable  <= wr_en;
-        write_address <= wr_addr;
-        write_word    <= padded_data;
-    end
+    always @(posedge wr_clk)
+        write_word <= padded_data;
 
     // Output stage enable
     reg read_enable_late;
@@ -65,8 +60,20 @@ module cell_sram_2p #(
         for (column = 0; column < COLUMNS; column = column + 1) begin : ram
             wire [35:0] data_in = write_word[36*column +: 36];
             wire [35:0] data_out;
-            wire [8:0]  write_row = write_address;
             wire [8:0]  read_row = rd_addr;
+
+            // Each block has its own copy of the write address and enable,
+            // kept apart in synthesis. The block writes on the falling edge,
+            // and a single copy driving all 72 blocks of the packet buffer
+            // missed that half cycle on one seed (runs/routing_closure.md).
+            reg       write_enable;
+            reg [8:0] write_row;
+
+            (* keep *)
+            always @(posedge wr_clk) begin
+                write_enable <= wr_en;
+                write_row    <= wr_addr;
+            end
 
             PDPW16KD #(
                 .DATA_WIDTH_W (36),
