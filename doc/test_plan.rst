@@ -305,6 +305,32 @@ other samples every pair of a group emulator in the middle of each bit and
 checks the forwarded clock rate, the skew, the bit order and the frames,
 including a burst, an idle stretch and a dead link.
 
+Coverage and the netlist smoke test
+-----------------------------------
+
+``make coverage`` builds the testbench with Verilator's line coverage and
+runs every scenario except full147 and full320, five at a time. It merges
+the data with ``verilator_coverage`` and reports, for each file of the RTL
+(``rtl/slice``, ``fpga/cells``, ``fpga/shell`` and ``fpga_top``), the lines
+that Verilator counts, which are the lines of procedural blocks and their
+branches. The run fails when a scenario fails, when the top-level figure is
+under 90%, or when a coverage file is missing or has a line it cannot
+parse. A second figure with the unit testbenches merged in is printed for
+reference only.
+
+``make gate-sim`` writes the synthesized netlist of ``fpga_top`` as
+Verilog and runs the short scenario on it, with Yosys's own models of the
+fabric cells and the project's models of the primitives that Yosys has only
+as black boxes (PDPW16KD, IDDRX2F, DELAYF, EHXPLLL, ECLKSYNCB, CLKDIVF).
+The testbench's internal taps become the flattened names of the netlist
+(``GATE_LEVEL``). Where synthesis merged a tapped signal into LUTs, it is
+rebuilt from named registers or taken from the inputs of the LUT that
+drives the port's take strobe, and a check in every cycle stops the run if
+valid and ready no longer give that strobe. The scoreboard then runs
+exactly as on the RTL. ``make gate-sim-planted`` ties one bit of the MAC
+data high in a copy of the netlist, and its run must fail in the
+scoreboard. The run has no delays, so it shows nothing about timing.
+
 Results
 -------
 

@@ -35,6 +35,16 @@ document, so the scoreboard exempts those words from the bound and checks
 instead that every frame dropped while the FIFOs were full shows as a
 sequence gap.
 
+## Runs at commit 077e817
+
+The packet framer's staging changed at commits 4ef6343 and 077e817 without a
+change in cycle behaviour. At 077e817 every scenario was run again: ten of
+them under `make coverage` (the same testbench built with Verilator's line
+coverage, `LIMIT_US=6000`) and full147 and full320 with `make -C tb/top
+full`. Every testbench count, scoreboard count and packet count is the same
+as in the table above, and the full-rate summaries are the same line for
+line. The short scenario also passes at 84e2f84 (block RAM wrapper change).
+
 ## Full-rate runs
 
 Both runs drive all eight links at full rate and in phase for 1.5 ms after
