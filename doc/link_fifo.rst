@@ -265,13 +265,13 @@ and the block writes on the falling edge (CLKWMUX set to INV). On a shared
 clock a read in the same cycle as the write then gets the old word and any
 later read the new one, and the two ports never meet at one edge. The cost
 is one register per data bit (Yosys merges them between banks that share
-write data), a copy of the address and enable registers beside each block,
-and a half-cycle path from these registers into the block. nextpnr times
-that path on the falling edge. In the out-of-context run of the link FIFO
-its longest route was 2.1 ns, against 7.5 ns of half period at 67 MHz. In
-the full design one shared address register for all 72 blocks of the packet
-buffer needed an 11.35 ns route on one seed, which is why every block now
-has its own copy, kept apart in synthesis.
+write data) and a half-cycle path from these registers into the block.
+nextpnr times that path on the falling edge. In the out-of-context run of
+the link FIFO its longest route was 2.1 ns, against 7.5 ns of half period at
+67 MHz. In the full design one shared address register for all 72 blocks of
+the packet buffer needed an 11.35 ns route on one seed, so the buffer's
+banks are instantiated with SPREAD set, which gives every block its own
+copy of the address and enable registers, kept apart in synthesis.
 
 Note that nextpnr and Yosys disagree on the order of the two 18-bit halves of
 a 36-bit PDPW16KD read. nextpnr lowers ``DO[17:0]`` to the block's ``DOB``

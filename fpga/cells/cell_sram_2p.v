@@ -7,9 +7,15 @@
 // block write on the falling edge of wr_clk, so on a shared clock a read in
 // the same cycle as a write of its address gets the old word and a read in
 // any later cycle gets the new one, as the chip macro does.
+//
+// SPREAD marks an instance whose blocks are placed apart from each other and
+// share their write address with other instances (the packet buffer's
+// banks). Each block then registers its own write address and enable. The
+// chip macro has no use for it.
 module cell_sram_2p #(
     parameter WIDTH      = 36,
-    parameter OUTPUT_REG = 0
+    parameter OUTPUT_REG = 0,
+    parameter SPREAD     = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_en,
@@ -41,11 +47,19 @@ module cell_sram_2p #(
         end
     endgenerate
 
-    // Write data register
+    // Write registers
+    // A spread instance leaves the shared address and enable unused.
     reg [PADDED-1:0] write_word;
+    // verilator lint_off UNUSEDSIGNAL
+    reg              write_enable;
+    reg [8:0]        write_address;
+    // verilator lint_on UNUSEDSIGNAL
 
-    always @(posedge wr_clk)
-        write_word <= padded_data;
+    always @(posedge wr_clk) begin
+        write_word    <= padded_data;
+        write_enable  <= wr_en;
+        write_address <= wr_addr;
+    end
 
     // Output stage enable
     reg read_enable_late;
@@ -62,17 +76,28 @@ module cell_sram_2p #(
             wire [35:0] data_out;
             wire [8:0]  read_row = rd_addr;
 
-            // Each block has its own copy of the write address and enable,
-            // kept apart in synthesis. The block writes on the falling edge,
-            // and a single copy driving all 72 blocks of the packet buffer
-            // missed that half cycle on one seed (runs/routing_closure.md).
-            reg       write_enable;
-            reg [8:0] write_row;
+            wire       block_write;
+            wire [8:0] write_row;
 
-            (* keep *)
-            always @(posedge wr_clk) begin
-                write_enable <= wr_en;
-                write_row    <= wr_addr;
+            // The block writes on the falling edge, and one address register
+            // driving all 72 blocks of the packet buffer missed that half
+            // cycle on one seed (runs/routing_closure.md). A spread instance
+            // gives every block its own copy, kept apart in synthesis.
+            if (SPREAD != 0) begin : local_write
+                reg       local_enable;
+                reg [8:0] local_address;
+
+                (* keep *)
+                always @(posedge wr_clk) begin
+                    local_enable  <= wr_en;
+                    local_address <= wr_addr;
+                end
+
+                assign block_write = local_enable;
+                assign write_row   = local_address;
+            end else begin : shared_write
+                assign block_write = write_enable;
+                assign write_row   = write_address;
             end
 
             PDPW16KD #(
@@ -95,7 +120,7 @@ module cell_sram_2p #(
                 .ADW8(write_row[8]), .ADW7(write_row[7]), .ADW6(write_row[6]), .ADW5(write_row[5]), .ADW4(write_row[4]), .ADW3(write_row[3]),
                 .ADW2(write_row[2]), .ADW1(write_row[1]), .ADW0(write_row[0]),
                 .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
-                .CEW(write_enable), .CLKW(wr_clk),
+                .CEW(block_write), .CLKW(wr_clk),
                 .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
                 .ADR13(read_row[8]), .ADR12(read_row[7]), .ADR11(read_row[6]), .ADR10(read_row[5]), .ADR9(read_row[4]), .ADR8(read_row[3]),
                 .ADR7(read_row[2]), .ADR6(read_row[1]), .ADR5(read_row[0]),

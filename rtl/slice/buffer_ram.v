@@ -25,7 +25,8 @@ module buffer_ram (
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : banks
             cell_sram_2p #(
                 .WIDTH      (288),
-                .OUTPUT_REG (1)
+                .OUTPUT_REG (1),
+                .SPREAD     (1)
             ) u_sram (
                 .wr_clk  (clk),
                 .wr_en   (write_valid && (write_address[12:9] == bank)),
