@@ -25,7 +25,10 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - A group PLL at LLC and LRC makes the edge and link clocks, CLKDIVF /2
        makes the gear clock, and a gear-to-link FIFO crosses between them.
      - full-size place and route (clock report), testbench start-up
-     - passed in simulation: every scenario starts both groups. The placement reports all three clocks of each group; routing has not converged yet
+     - passed: every scenario starts both groups, and the routed design meets
+       the link and gear clocks of each group on the committed seed and
+       three others. The edge clocks are placed on their dedicated routing,
+       which nextpnr gives no figure (runs/routing_closure.md).
 
    * - S2
      - At N = 147 the read side has 17 spare cycles per packet, not 38. A
@@ -149,7 +152,8 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - minor
      - SPI in bank 7 with SCLK on PCLKT7_0.
      - pin plan, place and route
-     - passed (pin plan check); place and route not converged
+     - passed: pin plan check, and the routed design meets the SPI clock
+       (100.50 MHz against 20 MHz on the committed seed), runs/routing_closure.md
 
    * - R1
      - A transmitter in reset drives all pairs low with its clock running.

@@ -14,42 +14,49 @@ wrappers and the shell around it are FPGA specific.
 ## Status
 
 The main path is built for all eight links at full width inside the real
-FPGA top level, and runs end to end under the self-checking top-level
-testbench. The gigabit port, the trace unit and the SDRAM controller are
-not built yet (see the known issues). Figures below name the commit and the
-run that made them. The RTL has not changed since commit eb2d95a, so every
-figure from a later commit is of the same design.
+FPGA top level, runs end to end under the self-checking top-level
+testbench, and places and routes on the LFE5U-85F with every clock met on
+the committed seed and three others. The gigabit port, the trace unit and
+the SDRAM controller are not built yet (see the known issues). Figures below
+name the commit and the run that made them. The RTL changed last in commits
+077e817 (the packet framer's staging) and e35f818 (the block RAM wrapper's
+write registers), both exact to the cycle; the simulation records made
+before them are of the same behaviour.
 
 | Item | Result | Source |
 |---|---|---|
-| Specification and model | link frame, packets, buffer, interface, clocks and resets; 60 model tests pass | CI run at 26cd6d8 |
+| Specification and model | link frame, packets, buffer, interface, clocks and resets, floorplan; 60 model tests pass | CI run at e35f818 |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
-| Top-level testbench | 12 scenarios pass, scoreboard byte for byte against the model | `runs/top_level_sims.md`, commit 197b6a3 |
+| Top-level testbench | 12 scenarios pass, scoreboard byte for byte against the model | `runs/top_level_sims.md`, commit 197b6a3; again at 077e817 with the same counts |
 | Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready | `runs/top_level_sims.md` |
 | Largest word latency | 114.9 us at most over all scenarios (bound 128 us), 77.3 us at full rate; words held by the 138 us stall of `s4_long_stall`, beyond the allowance, took up to 166.8 us | `runs/top_level_sims.md` |
-| Unit testbenches | all pass (decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers, emulator) | CI run at 26cd6d8 |
-| Planted faults | 4 of 4 caught (one in the LVDS constraints) | `tests/mutants.tsv`, CI run at 26cd6d8 |
-| CI | 16 steps, 16 passed, 20.5 min with a place and route running beside it | clean clone of 26cd6d8, empty HOME |
-| Four-state run | no unknown control output after reset, 232,612 checks | CI run at 26cd6d8 |
-| Synthesis | 25,662 LUT4, 2,192 CCU2C, 285 LUT RAM blocks, 34,995 FF, 128 PDPW16KD | CI run at 26cd6d8 |
-| Place and route | placed; routing does not converge yet, so no routed timing or bitstream; core clock estimated at 43.4 to 50.0 MHz after placement | `runs/first_full_pnr.md` |
+| Unit testbenches | all pass (decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers, emulator) | CI run at e35f818 |
+| Planted faults | 4 of 4 caught (one in the LVDS constraints) | `tests/mutants.tsv`, CI run at e35f818 |
+| CI | 16 steps, 16 passed, 15.3 min with four place-and-route seeds running beside it | clean clone of e35f818, empty HOME |
+| Four-state run | no unknown control output after reset, 232,612 checks | CI run at e35f818 |
+| Line coverage | 97.06% of the 1,533 lines Verilator counts, top-level testbench alone (ten scenarios); 98.1% with the unit testbenches | `make coverage` at 077e817 |
+| Netlist smoke test | short scenario passes on the synthesized netlist, 39,246 testbench and 63,870 scoreboard checks as on the RTL; a netlist with one MAC data bit tied high fails it (6,499 scoreboard failures, netlist of 91208c4) | `make gate-sim` at 077e817 |
+| Synthesis | 26,796 LUT4, 2,193 CCU2C, 285 LUT RAM blocks, 34,161 FF, 128 PDPW16KD | `make synth` at e35f818 |
+| Place and route | routed on all four seeds with every clock met, no hold violation, bitstream packed; core 60.61, 61.26, 60.61 and 59.49 MHz against 50 MHz, link clocks 77.99 MHz or more against 50, gear clocks 147.08 MHz or more against 100, SPI 86.46 MHz or more against 20 | `runs/routing_closure.md`, commit e35f818 |
+| Clock crossings | 6 bounded crossings within their bounds in the routed delays on every seed, 268 synchronizer paths reported | `runs/routing_closure.md` |
 
-Synthesis by unit against the requirements' table (Yosys without
-flattening at e9bc3e3, 30,640 LUTs in all against 30,046 for the flattened
-netlist; a CCU2C counts as two LUTs; the 285 LUT RAM blocks are not
-counted, 120 of them in the capture and 142 in the read side and bridge):
+Sizes by unit against the requirements' table (`make unit-luts` at
+e35f818, Yosys without flattening, 31,783 LUTs in all against 31,182 for
+the flattened netlist; a CCU2C counts as two LUTs, and the 285 LUT RAM
+blocks are counted apart):
 
-| Unit | Count | LUTs | Table | RAMs | Table |
-|---|---|---|---|---|---|
-| LVDS capture, alignment and deskew (with group shells) | 8 | 4,046 | 4,800 | 0 | 0 |
-| Frame decoder and Reed-Solomon correction | 8 | 10,528 | 19,200 | 0 | 0 |
-| Mixed-width clock-crossing FIFO | 8 | 1,760 | 3,200 | 56 | 56 |
-| Packet assembly and ECC buffer manager | 1 | 6,089 | 5,000 | 72 | 72 |
-| Header builder | 1 | 487 | 3,000 | 0 | 0 |
-| Read pipeline, MAC port and speed bridge checker | 1 | 4,664 | 4,000 | 0 | 10 |
-| Gigabit MAC with register and readback protocol | 1 | not built | 3,000 | not built | 4 |
-| Trace trigger, filters and SDRAM controller | 1 | not built | 2,500 | not built | 8 |
-| SPI port, registers, clock and reset wrappers | 1 | 2,799 | 1,500 | 0 | 0 |
+| Unit | Count | LUTs | Table | LUT RAM | FFs | RAMs | Table |
+|---|---|---|---|---|---|---|---|
+| LVDS capture, alignment and deskew (with group shells) | 8 | 4,046 | 4,800 | 120 | 8,122 | 0 | 0 |
+| Frame decoder and Reed-Solomon correction | 8 | 10,528 | 19,200 | 0 | 7,776 | 0 | 0 |
+| Mixed-width clock-crossing FIFO | 8 | 1,760 | 3,200 | 0 | 5,760 | 56 | 56 |
+| Packet assembly and ECC buffer manager | 1 | 7,232 | 5,000 | 23 | 9,479 | 72 | 72 |
+| Header builder | 1 | 487 | 3,000 | 0 | 212 | 0 | 0 |
+| Read pipeline, MAC port and speed bridge checker | 1 | 4,961 | 4,000 | 142 | 2,306 | 0 | 10 |
+| Gigabit MAC with register and readback protocol | 1 | not built | 3,000 | | | not built | 4 |
+| Trace trigger, filters and SDRAM controller | 1 | not built | 2,500 | | | not built | 8 |
+| SPI port, registers, clock and reset wrappers | 1 | 2,769 | 1,500 | 0 | 3,532 | 0 | 0 |
+| Total | | 31,783 | 46,200 | 285 | 37,187 | 128 | 150 |
 
 The documents in `doc/` are the specification:
 
@@ -61,6 +68,7 @@ The documents in `doc/` are the specification:
 | `slot_protocol.rst` | what the Murphi models of the slot protocol check and decided |
 | `interface.rst` | MAC client port, SPI target, register bus and register map |
 | `clocks_resets.rst` | clock plan, resets of each domain, group restart, crossing list |
+| `floorplan.rst` | block RAM sites and where each unit is placed |
 | `pins.rst` | pin and bank plan (generated) |
 | `units.rst` | hierarchy, cells and unit boundaries |
 | `capture.rst`, `frame_decoder.rst`, `link_fifo.rst`, `packet_buffer.rst`, `registers_and_resets.rst`, `speed_bridge.rst` | how each unit works |
@@ -84,8 +92,11 @@ packages for any missing tool.
 | Target | What it does |
 |---|---|
 | `make lint`, `make synth`, `make pack` | single CI stages |
-| `make pnr` | synthesis, place and route on the committed seed (`flow/seed`), bitstream |
-| `make full-pnr-seeds` | place and route on four seeds, two at a time |
+| `make pnr` | synthesis, place and route on the committed seed (`flow/seed`) with the block RAM sites of `scripts/floorplan.py`, bitstream, placement picture, crossing check |
+| `make full-pnr-seeds` | place and route on four seeds, two at a time, and the summary of all four (clocks, hold, routed, bitstream) |
+| `make coverage` | line coverage of ten top-level scenarios, fails under 90% (about 20 min) |
+| `make gate-sim` | the short scenario on the synthesized netlist (about 20 min) |
+| `make unit-luts` | synthesis without flattening and the size of each unit against the requirements' table |
 | `make full-sim` | full-length simulations at N = 147 and N = 320 |
 | `make full` | both of the above |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
@@ -129,26 +140,30 @@ Parts not built yet:
 
 Misses and weaknesses:
 
-4. Place and route does not converge yet: router2 falls to 5,000 to 9,000 overused
-   wires and stalls, router1 makes no progress, so there is no routed timing,
-   hold figure or bitstream. After placement the core clock is estimated at
-   43.4 MHz (HeAP) and 49.95 MHz (static), below its 50 MHz. The heatmaps
-   put the congestion on the wires into and out of the EBRs (buffer, FIFOs)
-   and on the register read mux. `runs/first_full_pnr.md` has the figures,
-   the cause and the next fixes (floorplan, per-bank write registers, bank
-   select without a fabric mux, register mux restructure, fewer resets).
+4. nextpnr has no constraints on the I/O, so the SPI, RGMII and SDRAM
+   pins have no routed timing figure, and the 200 MHz edge clocks of the
+   capture, on their dedicated routing, get none either. Hold is nextpnr's
+   own min-delay analysis of the one speed-grade model. The core's margin
+   moves between seeds, and its critical path with it: the buffer read
+   through the SECDED decoder on the committed seed (14.69 ns), the write
+   arbiter's grant into another link's FIFO read enable, and the register
+   read mux, whose address bits drive about 800 loads
+   (`runs/routing_closure.md`).
 5. Per-unit LUT counts above the requirements' table (see Status):
-   packet assembly and ECC buffer manager 6,089 against 5,000 (the 9-way
-   bank select alone is 1,762), read side with the speed bridge 4,664
-   against 4,000 (the bridge alone 3,384), registers, SPI and resets 2,799
+   packet assembly and ECC buffer manager 7,232 against 5,000 (the 9-way
+   bank select alone is 1,762; the framers' staging rings cost about 1,530
+   and save 384 in the packer, and are kept because the earlier separate
+   staging registers made the merge the most congested region of the
+   device), read side with the speed bridge 4,961
+   against 4,000 (the bridge alone 3,384), registers, SPI and resets 2,769
    against 1,500 (the register read mux is about 2,000).
-6. The release checks not yet in place: 90% line coverage, the smoke test
-   on the synthesized netlist, four seeds with hold reported, and the
-   routed-delay check of every crossing (`scripts/check_crossings.py`
-   exists but has run only on an out-of-context FIFO, where it fails for
-   want of the full design's paths). The four-state Icarus run exists and
+6. Release checks not yet run from a clean checkout as a release: the four
+   seeds, coverage and the netlist smoke test were run in the working tree
+   of the commits named in Status. The four-state Icarus run exists and
    passes, but it brings group A's links only partly into frame lock and
-   leaves group B's pairs low.
+   leaves group B's pairs low. Coverage counts lines only (Verilator's
+   line points; continuous assignments carry none), and the register unit
+   testbench, written for Icarus, is not part of the coverage figure.
 7. The SPI cannot make an access in the first cycle after a hard core reset
    (the reset lasts 18 cycles and an SPI read reaches the bus at SCLK 24).
    The register unit testbench makes that access through the host port.
@@ -171,6 +186,7 @@ Misses and weaknesses:
 12. Lane lock after start-up or a group restart takes 230 to 430 us in the
     capture testbench and about 270 us in the top-level testbench. No
     specification figure bounds it yet.
-13. The static placer of nextpnr did not converge on the link FIFO out of
-    context (the wrapper's write registers), and the packet buffer out of
-    context routed on only two of four seeds within 25 minutes.
+13. The packet buffer out of context, with the block RAM sites of the
+    first floorplan, routed but reached 64.45 MHz against the 67 MHz that
+    a unit should reach alone; the grant-to-take path is the same as the
+    full design's critical path (`runs/routing_closure.md`).
