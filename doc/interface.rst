@@ -73,6 +73,114 @@ address is complete in the worst case (synchronizer, a host access in
 progress, the access itself), as derived in the registers and resets
 document.
 
+Pin timing budget
+~~~~~~~~~~~~~~~~~
+
+SCLK enters on PCLKT7_0 and is promoted to a global clock, so every SPI flop
+is clocked from the global network. MOSI is sampled at the rising edge by the
+shift register and by the command, address and request registers, some of
+them straight from the pin and some through a LUT. CS_n is not sampled as
+data on its own. It releases the asynchronous reset of the shift logic, whose
+flops run on both edges, and it enables the request registers at the rising
+edge. Its falling edge must therefore settle before SCLK 1 rises and before
+the falling edge after it, and its rising edge must come after SCLK 64.
+MISO is driven by the ``spi_miso`` flop at the falling edge, which sits in the
+fabric rather than in the I/O cell. Its output enable is CS_n inverted in
+the fabric, with no flop.
+
+We measure from SCLK at the master's pins. The input checks end at the
+capture flops and the output checks at the master's MISO pin, where the
+master samples at the next rising edge. A check passes when its margin is
+zero or more. The figures below are assumed, because none of them comes from
+a run of this project. They should be replaced by the master's data sheet
+and the board layout once those are known.
+
+======================================  ======  ======  ==========================
+Assumed figure                          Min ns  Max ns  Basis
+======================================  ======  ======  ==========================
+SCLK high time and low time             22.5            45% of the 50 ns period
+MOSI valid after SCLK falls                     10.0    master output timing
+MOSI held after SCLK falls              0.0             master output timing
+MISO setup and hold at the master       5.0             master input timing
+CS_n falling to SCLK 1 rising (lead)    25.0            half a period
+SCLK 64 rising to CS_n rising (lag)     25.0            half a period
+Board trace, any SPI signal             0.0     1.0     up to about 150 mm
+LVCMOS33 input buffer, PAD to PADDI     0.921   0.970   Project Trellis timing
+                                                        database, speed grade 8
+LVCMOS33 output buffer, PADDO to PAD    1.819   2.193   same database
+LVCMOS33 output enable, PADDT to PAD            2.542   same database
+SCLK insertion, input buffer to flops   0.0     4.0     bound, see below
+Slice flop hold (DI, M, CE, LSR)                0.232   same database
+======================================  ======  ======  ==========================
+
+nextpnr takes no input or output delays, but its JSON report written with
+``--detailed-timing-report`` times each path from a pad buffer's output to a
+flop and from a flop's clock pin to an output buffer's input. The buffers
+themselves and the clock network are not in it, because nextpnr starts every
+path at the flop's clock pin. We therefore bound the insertion delay of SCLK
+and take 0 ns where a late clock helps and 4.0 ns where it hurts. The report
+also names the launch clock of only the first sink of each net, so a pad
+path through a LUT cannot be told apart from an SCLK path into the same
+flop. Every input setup check therefore takes the worst path from any pad
+into an SCLK flop of that edge (nextpnr's cross-domain path from
+``<async>``), together with that flop's setup. This is pessimistic for MOSI
+when the worst path comes from CS_n. The hold checks give the routed data
+path no credit.
+
+In the tables, each term adds to or takes from the margin with the bound
+named. The last row sums the assumed terms, and the routed terms are then
+subtracted or added to give the margin.
+
+=========================  ===========  ===========  ===========  ===========  ===========
+Term                       MOSI setup   MOSI hold    CS_n setup,  CS_n setup,  CS_n hold,
+                                                     SCLK 1       SCLK 1       SCLK 64
+                                                     rising       falling      rising
+=========================  ===========  ===========  ===========  ===========  ===========
+Time given by the master   low time     high time    lead         lead and     lag
+                                                                  high time
+Master MOSI output         minus valid  plus held
+Data trace                 minus max    plus min     minus max    minus max    plus min
+SCLK trace                 plus min     minus max    plus min     plus min     minus max
+Data input buffer          minus max    plus min     minus max    minus max    plus min
+SCLK input buffer          plus min     minus max    plus min     plus min     minus max
+SCLK insertion             plus min     minus max    plus min     plus min     minus max
+Pad to flop, routed        minus worst  no credit    minus worst  minus worst  no credit
+                           rising                    rising       falling
+Flop setup or hold         minus setup  minus hold   minus setup  minus setup  minus hold
+                           (routed)                  (routed)     (routed)
+Sum of assumed terms       11.451       17.219       23.951       46.451       19.719
+=========================  ===========  ===========  ===========  ===========  ===========
+
+============================  =============  =============  =============
+Term                          MISO setup at  MISO hold at   MISO driven
+                              the master     the master     by SCLK 1
+============================  =============  =============  =============
+Time given by the master      low time       high time      lead
+SCLK trace                    minus max      plus min
+SCLK input buffer             minus max      plus min
+SCLK insertion                minus max      plus min
+CS_n trace                                                  minus max
+CS_n input buffer                                           minus max
+Flop to buffer, routed        minus max      plus min
+CS_n pad to enable, routed                                  minus max
+MISO output buffer            minus max      plus min
+MISO output enable                                          minus max
+MISO trace                    minus max      plus min       minus max
+Master MISO input             minus setup    minus hold     minus setup
+Sum of assumed terms          8.337          20.240         14.488
+============================  =============  =============  =============
+
+For example, MOSI setup passes when the worst routed pad path and its flop
+setup together take no more than the sum of that column. MISO setup passes
+when the falling-edge clock-to-out of ``spi_miso`` and its route to the
+buffer take no more than the sum of theirs, and MISO hold adds the smallest
+of them to its sum.
+
+``scripts/check_io_budget.py`` takes the routed terms from a report, keeps
+the assumed figures in one table, and fails on a negative margin or on a
+report it cannot read in full. ``make check-io`` runs it on the reports of
+the four seeds.
+
 Register bus
 ------------
 
@@ -155,8 +263,9 @@ Address    Name                 Access  Reset       Content
 0x0026+8L  LINK_FIFO_PEAK       RO      0           link L: FIFO high-water mark in rows
 0x0027+8L  LINK_STATUS          RO                  link L: bits 3:0 lane lock,
                                                     bit 4 aligned, bit 5 frame lock
-0x0100 to  shell registers      RW                  speed bridge and checker, passed to
-0x01FF                                              the shell's register window
+0x01xx     shell registers      RW                  0x0100 to 0x01FF, speed bridge and
+                                                    checker, passed to the shell's
+                                                    register window
 =========  ===================  ======  ==========  ===================================
 
 The link counters count in the link clock domain and are cleared by the

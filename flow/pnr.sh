@@ -24,3 +24,4 @@ PLACEMENT_JSON="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --spe
 ecppack --compress "$out/fpga_top.config" "$out/fpga_top.bit"
 python3 scripts/placement_png.py "$out/placement.json" "$out/placement.png"
 python3 scripts/check_crossings.py "$out/pnr_report.json"
+python3 scripts/check_io_budget.py "$out/pnr_report.json"

@@ -39,6 +39,7 @@ before them are of the same behaviour.
 | Synthesis | 26,796 LUT4, 2,193 CCU2C, 285 LUT RAM blocks, 34,161 FF, 128 PDPW16KD | `make synth` at e35f818 |
 | Place and route | routed on all four seeds with every clock met, no hold violation, bitstream packed; core 60.61, 61.26, 60.61 and 59.49 MHz against 50 MHz, link clocks 77.99 MHz or more against 50, gear clocks 147.08 MHz or more against 100, SPI 86.46 MHz or more against 20 | `runs/routing_closure.md`, commit e35f818 |
 | Clock crossings | 6 bounded crossings within their bounds in the routed delays on every seed, 268 synchronizer paths reported | `runs/routing_closure.md` |
+| SPI pin timing | budget with its assumed figures marked (`doc/interface.rst`); 8 checks pass on each of the four seeds, smallest margin 1.37 ns (MOSI setup, seed 4) | `make check-io` on the seeds of e35f818 |
 
 Sizes by unit against the requirements' table (`make unit-luts` at
 e35f818, Yosys without flattening, 31,783 LUTs in all against 31,182 for
@@ -97,6 +98,7 @@ packages for any missing tool.
 | `make coverage` | line coverage of ten top-level scenarios, fails under 90% (about 20 min) |
 | `make gate-sim` | the short scenario on the synthesized netlist (about 20 min) |
 | `make unit-luts` | synthesis without flattening and the size of each unit against the requirements' table |
+| `make check-io` | the SPI pin timing budget on the four seeds' routed reports |
 | `make full-sim` | full-length simulations at N = 147 and N = 320 |
 | `make full` | both of the above |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
@@ -140,9 +142,14 @@ Parts not built yet:
 
 Misses and weaknesses:
 
-4. nextpnr has no constraints on the I/O, so the SPI, RGMII and SDRAM
-   pins have no routed timing figure, and the 200 MHz edge clocks of the
-   capture, on their dedicated routing, get none either. Hold is nextpnr's
+4. nextpnr has no constraints on the I/O. The SPI pins are checked against
+   a budget built from the routed delays and assumed figures (the master's
+   timing, board traces, the I/O buffers and a 0 to 4 ns bound on the SCLK
+   insertion delay, which nextpnr does not report); its MOSI setup margin is
+   only 1.37 ns on seed 4, mostly because the SPI logic is placed near the
+   middle of the device, far from its pins in bank 7. The RGMII and SDRAM
+   pins have no budget because their units are not built, and the 200 MHz
+   edge clocks of the capture, on their dedicated routing, get no figure. Hold is nextpnr's
    own min-delay analysis of the one speed-grade model. The core's margin
    moves between seeds, and its critical path with it: the buffer read
    through the SECDED decoder on the committed seed (14.69 ns), the write
