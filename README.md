@@ -27,14 +27,14 @@ before them are of the same behaviour.
 |---|---|---|
 | Specification and model | link frame, packets, buffer, interface, clocks and resets, floorplan; 60 model tests pass | CI run at e35f818 |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
-| Top-level testbench | 12 scenarios pass, scoreboard byte for byte against the model | `runs/top_level_sims.md`, commit 197b6a3; again at 077e817 with the same counts |
+| Top-level testbench | 12 scenarios pass, scoreboard byte for byte against the model | `runs/top_level_sims.md`, commit 197b6a3; again at 077e817 and (under coverage) at e35f818 with the same counts |
 | Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready | `runs/top_level_sims.md` |
 | Largest word latency | 114.9 us at most over all scenarios (bound 128 us), 77.3 us at full rate; words held by the 138 us stall of `s4_long_stall`, beyond the allowance, took up to 166.8 us | `runs/top_level_sims.md` |
 | Unit testbenches | all pass (decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers, emulator) | CI run at e35f818 |
 | Planted faults | 4 of 4 caught (one in the LVDS constraints) | `tests/mutants.tsv`, CI run at e35f818 |
 | CI | 16 steps, 16 passed, 15.3 min with four place-and-route seeds running beside it | clean clone of e35f818, empty HOME |
 | Four-state run | no unknown control output after reset, 232,612 checks | CI run at e35f818 |
-| Line coverage | 97.06% of the 1,533 lines Verilator counts, top-level testbench alone (ten scenarios); 98.1% with the unit testbenches | `make coverage` at 077e817 |
+| Line coverage | 97.07% of the 1,536 lines Verilator counts, top-level testbench alone (ten scenarios); 98.11% with the unit testbenches | `make coverage` at e35f818 |
 | Netlist smoke test | short scenario passes on the synthesized netlist, 39,246 testbench and 63,870 scoreboard checks as on the RTL; a netlist with one MAC data bit tied high fails it (6,499 scoreboard failures, netlist of 91208c4) | `make gate-sim` at 077e817 |
 | Synthesis | 26,796 LUT4, 2,193 CCU2C, 285 LUT RAM blocks, 34,161 FF, 128 PDPW16KD | `make synth` at e35f818 |
 | Place and route | routed on all four seeds with every clock met, no hold violation, bitstream packed; core 60.61, 61.26, 60.61 and 59.49 MHz against 50 MHz, link clocks 77.99 MHz or more against 50, gear clocks 147.08 MHz or more against 100, SPI 86.46 MHz or more against 20 | `runs/routing_closure.md`, commit e35f818 |

@@ -43,7 +43,8 @@ them under `make coverage` (the same testbench built with Verilator's line
 coverage, `LIMIT_US=6000`) and full147 and full320 with `make -C tb/top
 full`. Every testbench count, scoreboard count and packet count is the same
 as in the table above, and the full-rate summaries are the same line for
-line. The short scenario also passes at 84e2f84 (block RAM wrapper change).
+line. At e35f818 (block RAM wrapper change) the ten scenarios of `make
+coverage` were run again, with the same counts.
 
 ## Full-rate runs
 
