@@ -147,7 +147,9 @@ Misses and weaknesses:
    timing, board traces, the I/O buffers and a 0 to 4 ns bound on the SCLK
    insertion delay, which nextpnr does not report); its MOSI setup margin is
    only 1.37 ns on seed 4, mostly because the SPI logic is placed near the
-   middle of the device, far from its pins in bank 7. The RGMII and SDRAM
+   middle of the device, far from its pins in bank 7. A region that kept it
+   beside its pins made routing diverge on three of four seeds, because
+   group A's logic fills that edge (`runs/routing_closure.md`). The RGMII and SDRAM
    pins have no budget because their units are not built, and the 200 MHz
    edge clocks of the capture, on their dedicated routing, get no figure. Hold is nextpnr's
    own min-delay analysis of the one speed-grade model. The core's margin

@@ -87,6 +87,15 @@ brought back 8 per framer with HeAP still done in 146 s.
 | K, seeds 1 to 4 | 077e817 | HeAP | 0 on every seed | seed 2 missed the core clock (41.84 MHz), the others met every clock |
 | seeds 1 to 4 | 84e2f84 | HeAP | 0 on seeds 1, 2 and 4; seed 3 diverging from 56 at iteration 84 to 334 at 118 | seeds 1, 2 and 4 met every clock (core 68.05, 66.97 and 59.04 MHz), seed 3 stopped |
 | seeds 1 to 4 | e35f818 | HeAP | 0 on every seed | all four met every clock (below) |
+| seeds 1 to 4 | e35f818, SPI target in a region by its pins | HeAP | 1,519, 496, 1,100 and 106 at iterations 46, 75, 67 and 89, rising on three | stopped, region not used |
+
+The last row tried to win back SPI pin margin (doc/interface.rst, 1.37 ns
+for MOSI setup on seed 4) by keeping the SPI target's 254 cells in a region
+beside its pins in bank 7 (X 1 to 16, Y 30 to 46). Group A's capture and
+decoders fill that edge, and on three of the four seeds router2 first fell
+to a few hundred overused wires and then climbed again (seed 1: 716 at
+iteration 20, 1,085 at 40, 1,519 at 46). The runs were stopped and the
+region was left out of the committed floorplan.
 
 Run G was H without the density option. It gave the same wirelength at
 every placer iteration and the same estimates after placement, so it was
