@@ -30,9 +30,9 @@ before them are of the same behaviour.
 | Top-level testbench | 12 scenarios pass, scoreboard byte for byte against the model | `runs/top_level_sims.md`, commit 197b6a3; again at 077e817 and (under coverage) at e35f818 with the same counts |
 | Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready | `runs/top_level_sims.md` |
 | Largest word latency | 114.9 us at most over all scenarios (bound 128 us), 77.3 us at full rate; words held by the 138 us stall of `s4_long_stall`, beyond the allowance, took up to 166.8 us | `runs/top_level_sims.md` |
-| Unit testbenches | all pass (decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers, emulator) | CI run at e35f818 |
-| Planted faults | 4 of 4 caught (one in the LVDS constraints) | `tests/mutants.tsv`, CI run at e35f818 |
-| CI | 16 steps, 16 passed, 15.3 min with four place-and-route seeds running beside it | clean clone of e35f818, empty HOME |
+| Unit testbenches | all pass (decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers, emulator) | CI run at 50b6f6f |
+| Planted faults | 4 of 4 caught (one in the LVDS constraints) | `tests/mutants.tsv`, CI run at 50b6f6f |
+| CI | 16 steps, 16 passed, 18.6 min | clean clone of 50b6f6f, empty HOME (15.3 min at e35f818 with four place-and-route seeds beside it) |
 | Four-state run | no unknown control output after reset, 232,612 checks | CI run at e35f818 |
 | Line coverage | 97.07% of the 1,536 lines Verilator counts, top-level testbench alone (ten scenarios); 98.11% with the unit testbenches | `make coverage` at e35f818 |
 | Netlist smoke test | short scenario passes on the synthesized netlist, 39,246 testbench and 63,870 scoreboard checks as on the RTL; a netlist with one MAC data bit tied high fails it (6,499 scoreboard failures, netlist of 91208c4) | `make gate-sim` at 077e817 |
@@ -93,14 +93,14 @@ packages for any missing tool.
 | Target | What it does |
 |---|---|
 | `make lint`, `make synth`, `make pack` | single CI stages |
-| `make pnr` | synthesis, place and route on the committed seed (`flow/seed`) with the block RAM sites of `scripts/floorplan.py`, bitstream, placement picture, crossing check |
+| `make pnr` | synthesis, place and route on the committed seed (`flow/seed`) with the block RAM sites of `scripts/floorplan.py`, bitstream, placement picture, crossing check and SPI pin budget |
 | `make full-pnr-seeds` | place and route on four seeds, two at a time, and the summary of all four (clocks, hold, routed, bitstream) |
 | `make coverage` | line coverage of ten top-level scenarios, fails under 90% (about 20 min) |
 | `make gate-sim` | the short scenario on the synthesized netlist (about 20 min) |
 | `make unit-luts` | synthesis without flattening and the size of each unit against the requirements' table |
 | `make check-io` | the SPI pin timing budget on the four seeds' routed reports |
 | `make full-sim` | full-length simulations at N = 147 and N = 320 |
-| `make full` | both of the above |
+| `make full` | `make full-sim` and `make full-pnr-seeds` |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make -C tb/top run SCENARIO=name` | one top-level scenario (see `doc/test_plan.rst`) |
 | `python3 scripts/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
