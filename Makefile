@@ -104,7 +104,7 @@ test-model:
 
 test-units:
 	for unit in frame_decoder link_fifo link_capture packet_buffer packet_buffer/smoke \
-	            speed_bridge registers emulator; do \
+	            speed_bridge registers emulator forward_path gigabit_port trace_mux trace_store; do \
 	    $(MAKE) -C tb/unit/$$unit run || exit 1; \
 	done
 

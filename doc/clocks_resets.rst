@@ -60,6 +60,14 @@ group A, B   link       power-on, group       clears capture and decoder state, 
                                               counters keep their values.
 spi          spi        power-on, CONTROL     clears the SPI shift logic. It is
                         bit 5                 released only while CS_n is high.
+port         core,      power-on, CONTROL     clears the gigabit port (MACs, buffers,
+             rgmii_rx,  bit 6                 protocol engine, counters) and the
+             rgmii_tx                         forward path with its FIFO. The port
+                                              and forward settings keep their values.
+trace        core,      power-on, CONTROL     clears the trace store (state, record
+             sdram      bit 7                 FIFO, counters) and restarts the SDRAM
+                                              controller's power-up sequence. Its
+                                              settings keep their values.
 ===========  =========  ====================  ========================================
 
 A soft core reset first holds the uplink (no new packet starts), waits for
@@ -133,4 +141,25 @@ No.     Signal                From, to          Synchronizer          Routed-del
                                                                       settles before
                                                                       the next
 19      DELAYF CFLAG          DELAYF, link      two flops             none, single bit
+20      receive buffer        rgmii_rx, core    Gray, cell_sync2      skew < 8 ns
+        committed pointer
+21      receive buffer read   core, rgmii_rx    Gray, cell_sync2      skew < 8 ns
+        pointer
+22      reply handshake       core, rgmii_tx    toggle, held data     data < 16 ns
+23      reply done            rgmii_tx, core    toggle                none, single bit
+24      receive counters      rgmii_rx, core    Gray, cell_sync2      skew < 8 ns
+25      transmit counter      rgmii_tx, core    Gray, cell_sync2      skew < 8 ns
+26      forward FIFO read     rgmii_tx, core    Gray, cell_sync2      skew < 8 ns
+        pointer
+27      forward descriptor    core, rgmii_tx    Gray, cell_sync2      skew < 20 ns
+        queue pointers
+28      port reset            core, rgmii_rx,   cell_reset_sync       none, reset
+                              rgmii_tx
+29      record FIFO pointers  core, sdram and   Gray, cell_sync2      skew < 8 ns
+                              back
+30      readback request and  core, sdram and   toggle, held data     data < 16 ns
+        data                  back
+31      store state, write    sdram, core       toggle, held data     data < 16 ns
+        address, counters
+32      arm, trigger, stop    core, sdram       toggle, held data     data < 16 ns
 ======  ====================  ================  ====================  ===================

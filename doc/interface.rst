@@ -221,7 +221,9 @@ Address    Name                 Access  Reset       Content
                                                     bit 2 group A restart,
                                                     bit 3 group B restart,
                                                     bit 4 checker reset,
-                                                    bit 5 spi reset
+                                                    bit 5 spi reset,
+                                                    bit 6 port reset,
+                                                    bit 7 trace reset
 0x0003     STATUS               RO                  bit 0 core in reset,
                                                     bit 1 group A running,
                                                     bit 2 group B running,
@@ -253,6 +255,7 @@ Address    Name                 Access  Reset       Content
 0x0012     ECC_UNCORRECTABLE    RO      0           buffer words uncorrectable
 0x0013     UPLINK_PACKETS       RO      0           packets sent on the MAC port
 0x0014     UPLINK_STALLS        RO      0           cycles with valid high and ready low
+0x0015     TRACE_MUX_LOST       RO      0           trace records lost in the record mux
 0x0020+8L  LINK_FRAMES          RO      0           link L: data frames written to FIFO
 0x0021+8L  LINK_CORRECTED       RO      0           link L: symbols corrected
 0x0022+8L  LINK_UNCORRECTABLE   RO      0           link L: frames dropped as
@@ -303,6 +306,158 @@ does not assert, so a test can watch the slice across a core reset. After a
 checker reset the checker takes the next packet of each link as the start of
 its sequence and frame count.
 
+The shell window is split by address. 0x0100 to 0x015F belong to the speed
+bridge, 0x0160 to 0x017F to the forward path, 0x0180 to 0x019F to the
+gigabit port and 0x01A0 to 0x01BF to the trace store.
+
+=========  ===================  ======  ==========  ===================================
+Address    Name                 Access  Reset       Content
+=========  ===================  ======  ==========  ===================================
+0x0160     FORWARD_SELECT       RW      0           bits 7:0 link mask, bits 9:8 result
+                                                    filter (0 any, 1 good only, 2
+                                                    faulty only, 3 none)
+0x0161     FORWARD_SAMPLE       RW      1           bits 15:0 M, one packet of every M
+                                                    whose link passes the mask is
+                                                    taken, 0 acts as 1
+0x0162     FORWARD_PACKETS      RO      0           packets handed to the gigabit port
+0x0163     FORWARD_DROPS        RO      0           packets taken that found too little
+                                                    room, or ran past their length
+0x0164     FORWARD_FILTERED     RO      0           packets taken and then rejected by
+                                                    the result filter
+0x0180     PORT_MAC_HI          RW      0x0002      port MAC address bits 47:32
+0x0181     PORT_MAC_LO          RW      0x00000010  port MAC address bits 31:0
+0x0182     PORT_IP              RW      0xC0A80A10  port IPv4 address
+0x0183     PORT_UDP             RW      0x00004B51  bits 15:0 UDP port of register
+                                                    requests
+0x0184     RX_FRAMES            RO      0           frames received whole with a good
+                                                    FCS, to any address
+0x0185     RX_FCS_ERRORS        RO      0           frames with a wrong FCS or RX_ER
+0x0186     RX_DROPS             RO      0           frames shorter than 64 or longer
+                                                    than 1,522 bytes, or that found the
+                                                    receive buffer full
+0x0187     REQUESTS             RO      0           register requests answered
+0x0188     REQUEST_ERRORS       RO      0           frames to the port's UDP port that
+                                                    are not a well-formed request
+0x0189     ARP_REPLIES          RO      0           ARP replies sent
+0x018A     TX_FRAMES            RO      0           frames sent, replies and forwarded
+                                                    packets
+0x01A0     TRACE_CONTROL        WO      0           self-clearing: bit 0 arm, bit 1
+                                                    software trigger, bit 2 freeze now
+0x01A1     TRACE_STATUS         RO      0           bits 1:0 state (0 idle, 1 armed, 2
+                                                    triggered, 3 frozen), bit 4 SDRAM
+                                                    ready
+0x01A2     TRACE_MASK           RW      0           bit t stores records of type t
+0x01A3     TRACE_TRIGGER        RW      0           bits 3:0 trigger sources
+0x01A4     TRACE_LEVEL          RW      31          bits 4:0 FIFO level that triggers
+0x01A5     TRACE_BASE           RW      0           first record address of the region,
+                                                    bits 22:10 (bits 9:0 read as zero)
+0x01A6     TRACE_SIZE           RW      0x800000    records in the region, bits 23:10,
+                                                    1,024 to 8,388,608 (bits 9:0 read
+                                                    as zero, written values limited)
+0x01A7     TRACE_POST           RW      0x1000      records stored after the trigger
+                                                    record, less than TRACE_SIZE
+0x01A8     TRACE_WRITE          RO      0           record address of the next write
+0x01A9     TRACE_TRIGGER_AT     RO      0           record address of the trigger record
+0x01AA     TRACE_STORED         RO      0           records stored since the store was
+                                                    armed
+0x01AB     TRACE_FIFO_LOST      RO      0           records lost with the record FIFO
+                                                    full
+0x01AC     TRACE_FIFO_PEAK      RO      0           record FIFO high-water mark
+0x01AD     TRACE_READ           RW      0           word address of the next trace read,
+                                                    bits 23:0
+=========  ===================  ======  ==========  ===================================
+
+The settings (FORWARD_SELECT, FORWARD_SAMPLE, PORT_* and the read-write
+TRACE_* registers) are cleared by the power-on reset only. The counters of
+the forward path and the gigabit port are cleared by the port reset, and the
+trace store's state, counters and FIFO by the trace reset. The trace
+specification has the record format and the store's behaviour.
+
+Gigabit port
+------------
+
+The port is a 1000BASE-T RGMII MAC. The PHY adds the clock delays in both
+directions. TXD and RXD carry bits 3:0 of a byte at the rising edge of their
+clock and bits 7:4 at the falling edge. TX_CTL carries TX_EN at the rising
+edge and TX_EN XOR TX_ER at the falling edge, and RX_CTL the same for RX_DV
+and RX_ER. The port never sets TX_ER.
+
+Frames received
+~~~~~~~~~~~~~~~
+
+================================  ==========================================
+Frame                             Handling
+================================  ==========================================
+ARP request (EtherType 0x0806,    ARP reply, whether the destination is the
+hardware type 1, protocol type    broadcast address or the port's MAC
+0x0800, lengths 6 and 4,
+operation 1) for PORT_IP
+IPv4 to the port's MAC and        register request, see below
+PORT_IP, UDP to PORT_UDP
+Any other frame                   ignored, counted in RX_FRAMES only
+================================  ==========================================
+
+An IPv4 frame is taken as a request only with version 4, header length 5,
+no fragmentation (MF clear, offset 0), protocol 17 and a correct header
+checksum. Otherwise it is ignored. The UDP checksum of a request is not
+checked, because the FCS covers the frame. Bytes after the IPv4 total
+length, such as the padding of a short frame, are ignored.
+
+Register requests
+~~~~~~~~~~~~~~~~~
+
+A request is the UDP payload below, all fields big-endian. It carries 1 to
+128 operations, and its UDP length must be exactly 16 + 8n.
+
+=========  ===========  ====================================================
+Bytes      Field        Content
+=========  ===========  ====================================================
+0, 1       magic        0x4B51
+2          version      0x01
+3          status       0 in a request
+4, 5       tag          any value, returned in the reply
+6, 7       count        number of operations n, 1 to 128
+8 + 8i     op code      operation i: 0x01 read, 0x02 write, 0x03 trace read
+9 + 8i     reserved     0
+10 + 8i    address      register address, 16 bits
+12 + 8i    data         write data, or 0 for a read
+=========  ===========  ====================================================
+
+A trace read ignores the address and returns the SDRAM word at TRACE_READ,
+which then moves on by one (see the trace specification).
+
+A payload with another magic, version, count or length is a request error.
+It is counted and gets no reply. The operations of a good request run in
+order, one bus access each, and the reply has the same layout with every
+operation echoed. Its data field holds the read data, or the write data for
+a write. Its op code byte has these bits added:
+
+=====  =======================================================================
+Bit    Meaning
+=====  =======================================================================
+7      done, set in every reply
+6      busy, the core was in reset (read data zero, write dropped), or a
+       trace read found the SDRAM not ready
+5      unknown op code, no access was made and the data is zero
+=====  =======================================================================
+
+The reply goes to the request's source MAC, IPv4 address and UDP port, from
+the port's MAC, PORT_IP and PORT_UDP. Its IPv4 header has DSCP 0, the DF
+flag, TTL 64, protocol 17 and an identification that counts replies from 0
+after a port reset. Its UDP checksum is computed, and sent as 0xFFFF when it
+comes to zero. The port keeps no history, so a repeated request runs again.
+One request is served at a time. A request that arrives meanwhile waits in
+the receive buffer, and one that finds the buffer full is dropped.
+
+Forwarded packets
+~~~~~~~~~~~~~~~~~
+
+A forwarded packet is sent exactly as it left the MAC client port, from the
+destination MAC to its last payload byte, followed by its FCS. Up to 9,006
+bytes with the FCS, it is a jumbo frame, so the host's interface must accept
+a 9,000-byte MTU. A reply waiting at a frame boundary goes before a waiting
+forwarded packet.
+
 Resets seen at the ports
 ------------------------
 
@@ -318,6 +473,20 @@ SPI target        status 0x5A while the core is in reset, writes dropped. The
                   spi reset is released only while CS_n is high.
 Register bus      the host master gets a busy answer while the core is in
                   reset.
+Gigabit port      in port reset, TX_EN stays low and received frames are
+                  ignored. A frame cut by the reset is seen by the host as
+                  a bad frame. A request in progress is lost, and the host
+                  must send it again. A frame whose preamble starts after
+                  the reset ends is received.
+Register requests while the core is in reset, every register read and
+                  write of a request is answered with the busy bit. Trace
+                  reads are still served, because the trace store has its
+                  own reset.
+Trace record      ``trace_valid`` low while the core is in reset.
+port
+Trace store       in trace reset the store is idle, takes no records and
+                  answers trace reads busy. The SDRAM controller starts
+                  again with its power-up sequence.
 Link pairs        a group in reset ignores its pairs. The frames it misses
                   show as a sequence gap after restart.
 ================  ==========================================================

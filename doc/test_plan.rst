@@ -37,6 +37,32 @@ which we use to place an access right at the end of a core reset.
 The MAC client port is tapped inside ``fpga_top`` (``dut.mac_*``). The
 speed bridge drives ``mac_ready`` and we stall it through BRIDGE_STALL.
 
+A PHY model sits on the RGMII pins. Its receive clock runs at 125 MHz from
+its own crystal, -180 ppm against the board oscillator (``+rx_ppm=`` changes
+it), starting 3.3 ns into the run so its phase is unrelated to the PLL
+outputs. It drives RXD and RX_CTL a quarter period before each clock edge,
+as a PHY with its receive delay on does. On the transmit side it samples
+TXD and TX_CTL 2 ns after each TX_CLK edge and rebuilds the bytes. The frame
+builders, the CRC and this transmit monitor are the gigabit port unit
+testbench's own (``frames.svh`` and ``phy_transmit.svh``, included read-only).
+A host model above the PHY sends ARP requests and register requests (MAC
+02:00:00:C0:FF:EE, 192.168.10.1, UDP port 0xD431), waits for each reply by
+its tag, and sorts every frame the port sends into ARP replies, replies and
+forwarded packets.
+
+The SDRAM pins go through a board model to the SDR SDRAM model of
+``tb/models``, which checks the power-up sequence, every command against
+the timing table of the trace specification, refresh, pin setup and hold,
+and the mode register. Each direction has a trace delay of 0.5 to 1 ns (700
+ps towards the memory and 850 ps back by default, ``+sdram_to_memory_ps=``
+and ``+sdram_to_fpga_ps=`` change them). DQ is a real tristate bus on both
+sides, and a cycle in which both ends drive it is counted as contention.
+
+The register bus is tapped too. Every host access is logged with its busy
+answer and its distance in cycles from the last core reset release, the
+cycles in which SPI and the host both ask for the bus are counted, and the
+time from SCLK 24 of every SPI read to the bus loading its data is measured.
+
 Logs
 ~~~~
 
@@ -52,9 +78,16 @@ sent.log     frame sent: time of its first bit, link, ``D`` (data) or ``I``
 uplink.log   packet on the MAC port: time of the start beat and of the end
              beat, core cycle of both, ``mac_error``, ``ok`` or ``aborted``
              (valid dropped by a hard core reset), packet bytes as hex
-events.log   power-on, register accesses with their status, core reset
-             edges, stalls and ``mac_ready`` edges, clock stops, group
-             restarts, dead-link intervals, lock waits, failed checks
+events.log   power-on, register accesses with their status, core, port and
+             trace reset edges, stalls and ``mac_ready`` edges, clock stops,
+             group restarts, dead-link intervals, lock waits, host requests
+             and replies, forward and trace settings, SDRAM model counts,
+             failed checks
+gigabit.log  frame sent by the gigabit port: time of its first and last
+             byte, ``reply``, ``arp``, ``forward``, ``other`` or ``bad``
+             (with the reason), frame bytes without the FCS as hex
+trace.log    trace record read back: readback number, record address,
+             the 64-bit record as hex
 ===========  ===============================================================
 
 Checks in the testbench
@@ -65,8 +98,29 @@ Checks in the testbench
   and ``mac_error`` are zero before the last beat, no packet starts while
   the core is in reset, and valid drops inside a packet only during a core
   reset that followed a hard reset request.
-* SDRAM, RGMII and MDIO pins hold their inactive levels from the end of the
-  power-on reset to the end of the run.
+* MDC and MDIO, whose unit is not built, hold their inactive levels from
+  the end of the power-on reset to the end of the run.
+* RGMII line: every frame has seven preamble bytes, the SFD, at least 64
+  bytes and a good FCS, at least 12 idle bytes before it, TX_ER is never set
+  and no frame starts in port reset. A bad frame is allowed only as the one
+  cut by a port reset that the scenario placed inside a frame. Every reply
+  and ARP reply was asked for, and no frame of another kind appears.
+* Replies: every byte but the op code bits and the data equals the reply
+  built from the request (addresses, ports, DSCP 0, DF, TTL 64, IPv4 and UDP
+  checksums, echoed operations), and the identification counts from 0 after
+  each port reset. ARP replies equal the expected frame byte for byte.
+* Host accesses: an access the bus answers after four cycles of core reset
+  is busy, one answered after four cycles out of reset is not, and in the
+  host_port scenario the busy bit and data of every operation of a reply
+  equal what the bus answered.
+* Every SPI read has its data loaded by the bus at most 240 ns after SCLK 24
+  (the worst case of the interface specification).
+* SDRAM: no error of the model, no DQ contention, at least one power-up
+  sequence, and exactly two in the trace scenario.
+* Gigabit port counters at the end: RX_FCS_ERRORS, RX_DROPS and
+  REQUEST_ERRORS zero, and without a port reset RX_FRAMES, REQUESTS,
+  ARP_REPLIES and TX_FRAMES equal what the host sent and received.
+  TRACE_MUX_LOST and TRACE_FIFO_LOST are zero.
 * Register values: reset values of every RW register, ID and VERSION, zero
   at unused addresses, writes to read-only registers ignored, the limits on
   PACKET_FRAMES and FLUSH_TIME, STATUS and LINK_STATUS once all links are
@@ -113,7 +167,37 @@ it, or pass on a miscorrected payload. Then, per link and per packet:
 * LINK_PACKETS read at the end equals the packets of that link in
   uplink.log since the last core reset,
 * the bridge checker counted no header or checksum fault, and as many
-  ``mac_error`` packets as uplink.log holds.
+  ``mac_error`` packets as uplink.log holds,
+* every forwarded frame equals an uplink packet byte for byte, later in
+  uplink.log than the one forwarded before it, starts after that packet's
+  end beat, has its link in FORWARD_SELECT and passes its result filter,
+* between two forwarded frames with no forward setting change or port reset
+  between them, the packets whose link passes the mask number a multiple of
+  M (FORWARD_SAMPLE),
+* FORWARD_PACKETS read at the end equals the forwarded frames received since
+  the last port reset, FORWARD_DROPS is zero, and FORWARD_FILTERED is zero
+  unless a result filter was set.
+
+For each trace readback, against the TRACE_MASK and trigger in force:
+
+* every record has a known type whose TRACE_MASK bit is set, and the bits
+  outside its fields are zero,
+* grant records end on a cycle count of 7 modulo 8 and hold only codes 0 or
+  8 to 15, FIFO level records are stamped at 0 modulo 1,024 and come 1,024
+  cycles apart, time records are stamped 0 and come 2^20 cycles apart,
+* with the stamps rebuilt across the 20-bit wrap, each source's records rise
+  and no record is more than 64 cycles older than one before it (a waiting
+  record can leave after one of higher priority),
+* no lost record, and with the uncorrectable-frame trigger alone, the record
+  at TRACE_TRIGGER_AT is a corrections record with an uncorrectable frame,
+* the header records equal the link, sequence number and IPv4 total length
+  of consecutive uplink packets, aborted ones included, and their stamps
+  differ from the packets' start-beat cycles by one constant (one cycle of
+  spread allowed),
+* for each link, the grants between the first and the last header record
+  match the grants its packets in between took (ceil(7n / 8), one more when
+  n is a multiple of 8) within one packet's grants plus 8, because a
+  packet's rows are written before its start beat.
 
 The reasons for lost frames come with time allowances, because the logs give
 the time of an event and not the cycle at which the slice acted on it.
@@ -141,9 +225,11 @@ Scenarios
 ---------
 
 Every scenario starts with a power-on reset, reads and writes the registers
-of the reset-value checks above and ends with all links quiet for 150 us,
-so the flush timer closes every open packet before the final register
-reads.
+of the reset-value checks above (the forward path and trace store settings
+and counters among them), sends one ARP request and reads a few registers
+through the gigabit port while the links lock, and ends with all links quiet
+for 150 us, so the flush timer closes every open packet before the final
+register reads.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +245,12 @@ reads.
        stall pattern (250 cycles low, 50 high, for 8 us), single and double
        ECC injection, N changed to 200, a soft core reset held open by a
        20 us stall, a hard core reset in mid-packet, group B restart. About
-       1 ms.
+       1 ms. After lock, forwarding of links 0 to 3 at M = 8 until the trace
+       freezes, a host write of GROUP_LOCK_WAIT read by SPI and an SPI write
+       of TRACE_LEVEL read by the host, the trace store armed with grants,
+       FIFO levels, headers and time records (TRACE_POST 100), a software
+       trigger before the soft reset and one readback of 64 records around
+       the trigger.
      - Everything above. An SPI read is held at SCLK 24 until the first core
        cycle after each core reset ends.
      - CI run, S1 start-up, M6, resets of the requirements
@@ -215,6 +306,46 @@ reads.
      - No word from the dead interval appears, LINK_LOCK_LOSSES of link 6
        grows, gap shown on relock.
      - R1
+   * - host_port
+     - N = 147, clean links. Eight requests of 128 reads through the gigabit
+       port, with SPI reads started at a random delay of up to 4 us after the
+       port's operations begin (about 80 SPI reads). Writes of each master
+       read back by the other. Forwarding of all links at M = 16 for 200 us,
+       then the faulty-only filter for 120 us. Two soft and four hard core
+       resets, each written while a request of 64 ID reads and 64
+       TRACE_LEVEL writes runs on the bus, one core cycle later each time.
+       A port reset 3 us into a
+       reply of 128 reads, one followed by a request whose preamble starts
+       in the first receive cycle after the release, and one 10 us into a
+       forwarded frame.
+     - The reads of both masters return the snapshot value of every static
+       register and never fall for counters, at least 10 cycles with both
+       masters asking. Every operation served in reset is busy with zero
+       data and its write is dropped (TRACE_LEVEL keeps the last write
+       answered without busy), the busy bits follow the bus, at least six
+       operations are busy, and a host access lands within 8 cycles of a
+       core reset release. FORWARD_FILTERED grows by the packets taken
+       under the filter and FORWARD_DROPS stays zero. After a port reset
+       the cut reply is lost, the host sees at most the cut frame, the port
+       counters read zero (one forwarded frame allowed), the checker keeps
+       counting and the next requests and ARP are answered.
+     - M4 at the top level, resets of the requirements (port reset, core
+       reset at the host port)
+   * - trace
+     - All links in phase at full rate, N = 147, bit errors at 1e-4. Every
+       record type stored, triggered by an uncorrectable frame (three
+       symbols of a link 2 frame, 160 us after arming) with TRACE_POST
+       1,024, and 2,048 records read back around the trigger. Then a
+       capture armed again and a trace reset 30 us into it, a trace read
+       while the SDRAM restarts, and after its power-up a software trigger
+       and 128 records read back.
+     - TRACE_MUX_LOST and TRACE_FIFO_LOST zero, TRACE_FIFO_PEAK reported,
+       the freeze TRACE_POST + 1 records after the trigger, the records
+       against the uplink. The trace reset leaves the store idle and
+       empty, answers trace reads busy, makes the SDRAM model see a second
+       power-up with no error, and the slice and the gigabit port go on
+       undisturbed.
+     - M7, resets of the requirements (trace reset)
    * - full147, full320
      - All links in phase and clean for 1.5 ms at N = 147 and N = 320.
      - Throughput, LINK_FIFO_PEAK, idle cycles between packets, largest
@@ -298,6 +429,12 @@ Running
 ``build/tb_top``. ``make -C tb/top run SCENARIO=short`` runs one scenario
 and then the scoreboard, and fails if either fails. ``make -C tb/top full``
 runs full147 and full320 and prints their summaries.
+The trace scenario runs with a time limit of 8,000 us instead of 4,000 us,
+because its readback of 2,048 records takes about 1.7 ms of simulated time.
+``make -C tb/top planted`` builds the testbench on a copy of the forward
+path whose link mask is taken in reversed bit order and runs the short
+scenario, which forwards links 0 to 3 only. It passes only when the
+scoreboard reports failures.
 ``make -C tb/top unit`` runs the emulator's own tests in
 ``tb/unit/emulator``. One checks the frame encoder, pattern and sync
 sequence against the model vectors in ``tests/cases/frames_line.txt``. The
@@ -334,40 +471,95 @@ scoreboard. The run has no delays, so it shows nothing about timing.
 Results
 -------
 
-Every scenario below was run with ``make -C tb/top run``, and full147 and
-full320 with ``make -C tb/top full``, against the design tree with its own
-speed bridge. A short run takes about 250 s of wall time and a full-length
-run about 9 minutes.
+Every scenario below was run once with the testbench binary of ``make -C
+tb/top build`` on the design with the gigabit port, the forward path and the
+trace store, with ``+limit_us=8000``, and its run folder was checked with
+``tb/scoreboard.py``. Every scenario except host_port was also run on the
+design before the last change to the register bus read mux and to the SDRAM
+controller, with the same counts. The wall times are of one run each, with up
+to six runs sharing the machine. The Verilator build itself
+takes 10 to 13 minutes, most of it in one C++ file of the flattened design.
 
-==============  ===========  ============  =========  ==========================
-Scenario        Testbench    Scoreboard    Latency    Notes
-                failed       failed        (us)
-==============  ===========  ============  =========  ==========================
-short           0 of 39246   0 of 63870    77.8       1,236 frames corrected,
-                                                      1 dropped, one mac_error
-                                                      packet
-s3_clock_stop   0 of 27189   0 of 45957    71.1       group A locked again
-                                                      267 us after its clock
-                                                      returned
-s4_long_stall   0 of 26065   0 of 26140    114.9      every FIFO peaked at 512
-                                                      rows, 86 overflows on
-                                                      link 2, 166.8 us across
-                                                      the stall
-s5_burst        0 of 9527    0 of 15850    67.3
-s6_spi_reset    0 of 10356   0 of 17155    74.1       checker reset alone, in
-                                                      traffic, with a read
-                                                      after it
-m1_hard_reset   0 of 19432   0 of 32719    97.4       one aborted packet
-m2_n_change     0 of 31550   0 of 53566    76.5
-m3_first_seq    0 of 15000   0 of 23505    84.6
-m8_group_reset  0 of 22657   0 of 38259    68.0
-dead_link       0 of 23947   0 of 40493    69.2       125 dead frames rejected,
-                                                      link 6 locked again 146 us
-                                                      after its transmitter
-                                                      returned
-full147         0 of 134372  0 of 229954   68.1       see below
-full320         0 of 133894  0 of 228696   77.3       see below
-==============  ===========  ============  =========  ==========================
+==============  ============  ============  =========  ======  ====================
+Scenario        Testbench     Scoreboard    Latency    Wall    Notes
+                failed        failed        (us)       (s)
+==============  ============  ============  =========  ======  ====================
+short           0 of 59518    0 of 98091    68.7       479     1,498 frames
+                                                               corrected, 1
+                                                               dropped, one
+                                                               mac_error packet,
+                                                               5 forwarded
+                                                               frames, 64 trace
+                                                               records
+host_port       1 of 181080   1 of 298781   68.7       907     one register bus
+                                                               fault, see Open
+                                                               misses
+trace           0 of 224270   0 of 388523   67.4       1037    2,048 and 128
+                                                               records read back
+s3_clock_stop   0 of 27733    0 of 46388    71.8       343
+s4_long_stall   0 of 26171    0 of 25733    114.9      302     every FIFO peaked
+                                                               at 512 rows,
+                                                               173.1 us across
+                                                               the stall
+s5_burst        0 of 9894     0 of 16082    66.9       238
+s6_spi_reset    0 of 10267    0 of 16599    74.9       235
+m1_hard_reset   0 of 19667    0 of 32724    97.4       301     one aborted packet
+m2_n_change     0 of 31925    0 of 53804    76.5       332
+m3_first_seq    0 of 15323    0 of 23664    84.5       272
+m8_group_reset  0 of 23443    0 of 39155    69.2       328
+dead_link       0 of 18585    0 of 30921    68.3       284
+full147         0 of 134775   0 of 230204   68.5       764     see below
+full320         0 of 134295   0 of 228941   77.3       765     see below
+==============  ============  ============  =========  ======  ====================
+
+The short scenario took 286 s on the same machine before the gigabit port,
+the forward path and the trace store were driven. The added 190 s come from
+the RGMII and SDRAM clocks and models, which run in every scenario, and from
+about 0.27 ms more simulated time for the forwarding window, the trace
+freeze and its readback (1.45 ms in all).
+
+The host_port scenario gave these figures for the register bus and the
+gigabit port.
+
+=========================================  ==============================
+Figure                                     host_port
+=========================================  ==============================
+Cycles with SPI and the host both asking   12 in the eight rounds of 128
+                                           host reads and 39 SPI reads,
+                                           16 in the whole run
+Longest SPI load time after SCLK 24        119.7 ns (limit 240 ns), 277
+                                           SPI reads timed
+Operations answered busy                   14 over six core resets
+Closest host answer after a release        6 core cycles
+Forwarded frames, cut frames               13, 2 (one per port reset in
+                                           a frame)
+Replies and ARP replies                    27, 2
+=========================================  ==============================
+
+The trace scenario gives the figures that the design review asked for at
+full load. All eight links ran in phase at full rate with bit errors at
+1e-4, every record type was stored, and a random uncorrectable frame
+triggered the store 97 us after arming, before the injected one.
+
+=================================  ============  ==========================
+Figure                             Value         Register or log
+=================================  ============  ==========================
+Records lost in the mux            0             TRACE_MUX_LOST
+Records lost, FIFO full            0             TRACE_FIFO_LOST
+Record FIFO high-water mark        6 of 512      TRACE_FIFO_PEAK
+Trigger record, write address      1,307, 2,332  TRACE_TRIGGER_AT,
+after the freeze                                 TRACE_WRITE (TRACE_POST
+                                                 1,024)
+Records read back and checked      2,048         1,631 grants, 316
+                                                 corrections, 89 headers,
+                                                 12 FIFO levels
+After the trace reset              128 records   a second SDRAM power-up,
+                                                 no model error
+SDRAM commands in the run          249 ACTIVE,   sdram_model line of
+                                   765 WRITE,    events.log
+                                   545 READ,
+                                   368 refresh
+=================================  ============  ==========================
 
 For the full-length runs all eight links sent 1.5 ms of clean frames in
 phase.
@@ -377,9 +569,9 @@ Figure                                          full147      full320
 ==============================================  ===========  ===========
 Payload delivered from lock to the quiet phase  11.20 Gb/s   11.20 Gb/s
 LINK_FIFO_PEAK, every link                      2 rows       2 rows
-Idle cycles between packets, mean               21.3         39.4
+Idle cycles between packets, mean               21.6         39.4
 Idle cycles with the next packet ready, max     0 (37)       0 (174)
-Largest word latency                            68.1 us      77.3 us
+Largest word latency                            68.5 us      77.3 us
 ==============================================  ===========  ===========
 
 The number in parentheses is how many packet pairs met the condition for the
@@ -394,32 +586,70 @@ testbench was built once with the MAC port tap, the idle-pin levels and the
 VERSION value altered, and each of those checks failed. The emulator tests
 fail on a corrupted vector file and on a wrongly placed burst.
 
+The checks of forwarded frames and trace records were run in the same way
+on copies of the short and host_port run folders with one fault each: a
+flipped byte in a forwarded frame, two forwarded frames swapped, one
+forwarded frame removed (FORWARD_PACKETS no longer matches), a header
+record's sequence number changed, a grant code of 3, a record of type 7, two
+records swapped, and a missing gigabit.log or trace.log. Every one failed.
+``make -C tb/top planted`` failed the short scenario on a forward path with
+its link mask reversed, with 4 scoreboard failures such as ``link 5 seq 4:
+forwarded with FORWARD_SELECT 0xf``. Of the testbench checks, the SDRAM
+model check, the busy-bit and dropped-write checks and the counter order
+checks were seen to fail on faulty testbench versions. The RGMII line
+checks, the reply and ARP byte comparisons, the DQ contention count and the
+SPI load time were not seen to fail.
+
 Open misses
 ~~~~~~~~~~~
 
-No design fault has been found by these scenarios.
+The host_port scenario fails one check on the register bus. An access that
+is granted in the last cycle before a core reset is asserted completes in
+the first cycle of the reset and is answered busy, but with its real read
+data (``request over soft reset 1: busy read 20 returned 4b444151``). The
+bus sets ``host_busy`` whenever the core is in reset at the answer, while
+its data and its write follow the reset state at the grant. The interface
+specification gives a busy answer zero read data and a dropped write, so a
+busy write answered this way may in fact have been made. We read this as a
+fault of the register bus (``host_busy`` should follow the rejection
+decided at the grant), not of the testbench.
 
-The access after a hard core reset reaches the register bus about 40 core
-cycles after the reset ends, not in the first cycle. The hard reset lasts 18
-cycles from the CONTROL write, and an SPI read places its request only at
-SCLK edge 24, 1.2 us after CS_n falls, so no SPI access can be placed
-closer. The host master of the gigabit port, which could, is not built at the top
-level. The register unit testbench drives the host port directly and makes
-a host read in the first cycle after a hard core reset ends, which is
-answered, not busy. The access after a soft core reset lands in the first
-cycle, because a ready-low stall holds the reset open while the access
-waits at SCLK 24.
+A soft core reset is asserted only once the packet in flight has ended, as
+the interface specification says, and then lasts 18 cycles like a hard one.
+A ready-low stall therefore delays the reset rather than holding it open,
+and no core reset is long enough to take a whole register request (an
+operation takes about 9 cycles on the bus). The host_port scenario places
+its requests across six core resets instead, so some operations are served
+in reset and answered busy, and checks every one against the bus.
 
+The SPI access after a hard core reset reaches the register bus about 40
+core cycles after the reset ends, because an SPI read places its request
+only at SCLK edge 24. The gigabit port gets closer. Its operations follow
+each other every 9 to 10 core cycles, so an access lands within that many
+cycles of a release, and the host_port scenario moves the reset by one
+core cycle per try. The closest answer came 6 core cycles after a release,
+about 4 cycles after its grant. A request frame cannot be aimed better,
+because its operations start after the frame has crossed the receive
+buffer and been parsed.
+
+A request whose preamble starts in the first receive cycle after a port
+reset ends is answered. A frame sent while the port reset is held is not
+tried, because the reset lasts about 16 core cycles (0.3 us), shorter than
+the shortest frame.
 
 Not covered
 ~~~~~~~~~~~
 
-* The gigabit host master, so simultaneous SPI and host accesses (M4) and
-  the host busy answer in reset are not tested at the top level.
-* The RGMII, MDIO and SDRAM units are not built. Their pins are only checked
-  to stay inactive.
-* Trace capture (M7).
 * The simulation is two-state. Unknown values after reset are left to the
   four-state Icarus run.
 * The status byte of an access that starts while the spi reset is still
   held. The testbench starts its access once the reset has been released.
+* MDC and MDIO, whose unit is not built, are only checked to stay inactive.
+* Receive errors at the top level (bad FCS, RX_ER, short, long or
+  overflowing frames, request errors). The gigabit port unit testbench
+  covers them, and the top level only checks their counters stay zero.
+* The SDRAM board delays were run at 700 ps and 850 ps only, not swept over
+  the 0.5 to 1 ns range.
+* ``make gate-sim`` has not been run with this testbench. It needs the new
+  taps (``PORT_RST_N``, ``PORT_RX_RST_N``, ``TRACE_RST_N``, ``SDRAM_DQ_OE``,
+  the host master and register bus signals) defined for the netlist.

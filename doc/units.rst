@@ -3,7 +3,8 @@ Units and their boundaries
 
 The slice (``readout_slice``) is the chip's Verilog. The prototype wraps it
 in ``fpga_top`` with a shell that holds the I/O cells, the PLLs, the
-edge-clock cells, the gear-to-link FIFOs and the speed bridge. Buses that
+edge-clock cells, the gear-to-link FIFOs, the speed bridge with the forward
+path, the gigabit port and the trace store. Buses that
 carry one field per link are flattened with link 0 in the lowest bits.
 
 Hierarchy
@@ -21,6 +22,14 @@ group_io (x2)               fwd, edge, gear  group PLL, ECLKSYNCB, CLKDIVF,
                                              FIFO
 speed_bridge                core             packet checker, counters, stall
                                              pattern, register window
+forward_path                core, rgmii_tx   filter, 16 KB forward FIFO, byte
+                                             reader, register window
+gigabit_port                rgmii_rx, core,  RGMII cells, receive and transmit
+                            rgmii_tx         MACs, buffers, protocol engine,
+                                             register window
+trace_store                 core, sdram      record filter and FIFO, trigger,
+                                             SDRAM controller, readback, register
+                                             window
 readout_slice               all slice        everything below
 link_capture (x8)           link             bit slip, lane lock, deskew, eye
                                              centring
@@ -38,6 +47,11 @@ reset_ctrl                  core             domain resets, group monitors, grou
 spi_target                  spi              SPI shift logic
 register_bus                core             two-master arbiter, slice registers,
                                              counter shadows
+link_register_word (x8)     core             the link's word of a register read
+trace_mux                   core             trace record sources and mux, cycle
+                                             count
+trace_header_source         core             links of closed packets, for the
+                                             header records
 ==========================  ===============  ===================================
 
 Cells

@@ -8,13 +8,15 @@ out=$2
 netlist=${3:-build/flow/fpga_top.json}
 mkdir -p "$out"
 
-# HeAP with router2 and the block RAMs on fixed sites. Without the fixed
-# sites the placer filled two of the four EBR rows and router2 stalled
-# (runs/first_full_pnr.md, runs/routing_closure.md).
+# The static placer with router2 and every block RAM on a fixed site.
+# Without the fixed sites the placer filled two of the four EBR rows and
+# router2 stalled (runs/first_full_pnr.md, runs/routing_closure.md). With the
+# shell units added, HeAP's placements left router2 stuck above 9,000
+# overused wires, and the static placer's routed (runs/shell_integration.md).
 PLACEMENT_JSON="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" \
     --lpf fpga/pins/lvds.lpf --lpf fpga/pins/other.lpf \
-    --placer heap --router router2 --seed "$seed" --threads 4 \
+    --placer static --router router2 --seed "$seed" --threads 4 \
     --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \
     --router2-heatmap "$out/heat_" \
     --report "$out/pnr_report.json" --detailed-timing-report \

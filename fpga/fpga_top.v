@@ -1,8 +1,9 @@
 `default_nettype none
 
 // FPGA prototype of the readout slice on the LFE5U-85F. The shell around the
-// slice holds the PLLs, the LVDS groups and the speed bridge. Interfaces whose
-// units are not built yet (SDRAM, RGMII transmit, MDIO) are held inactive.
+// slice holds the PLLs, the LVDS groups, the speed bridge with its forward path
+// and the gigabit port, and the trace store with the SDRAM controller. MDIO,
+// whose unit is not built yet, is held inactive.
 
 module fpga_top (
     // Board clock and reset
@@ -132,7 +133,12 @@ module fpga_top (
     wire         shell_ack;
     wire [31:0]  shell_rdata;
 
+    wire         shell_cfg_rst_n;
     wire         checker_rst_n;
+    wire         port_rst_n;
+    wire         trace_rst_n;
+    wire         trace_valid;
+    wire [63:0]  trace_record;
     wire [47:0]  cfg_mac_dst;
     wire [47:0]  cfg_mac_src;
     wire [31:0]  cfg_ip_src;
@@ -149,8 +155,14 @@ module fpga_top (
     wire [1:0]   status_pll_locked;
     wire [7:0]   status_frame_lock;
 
-    // The gigabit host protocol is not built, so its register master stays idle.
-    // verilator lint_off PINCONNECTEMPTY
+    wire         host_req;
+    wire         host_we;
+    wire [15:0]  host_addr;
+    wire [31:0]  host_wdata;
+    wire         host_ack;
+    wire [31:0]  host_rdata;
+    wire         host_busy;
+
     readout_slice slice (
         .core_clk             (core_clk),
         .por_n                (por_n),
@@ -184,20 +196,25 @@ module fpga_top (
         .mac_end              (mac_end),
         .mac_empty            (mac_empty),
         .mac_error            (mac_error),
-        .host_req             (1'b0),
-        .host_we              (1'b0),
-        .host_addr            (16'd0),
-        .host_wdata           (32'd0),
-        .host_ack             (),
-        .host_rdata           (),
-        .host_busy            (),
+        .host_req             (host_req),
+        .host_we              (host_we),
+        .host_addr            (host_addr),
+        .host_wdata           (host_wdata),
+        .host_ack             (host_ack),
+        .host_rdata           (host_rdata),
+        .host_busy            (host_busy),
         .shell_req            (shell_req),
         .shell_we             (shell_we),
         .shell_addr           (shell_addr),
         .shell_wdata          (shell_wdata),
         .shell_ack            (shell_ack),
         .shell_rdata          (shell_rdata),
+        .trace_valid          (trace_valid),
+        .trace_record         (trace_record),
+        .cfg_rst_n            (shell_cfg_rst_n),
         .checker_rst_n        (checker_rst_n),
+        .port_rst_n           (port_rst_n),
+        .trace_rst_n          (trace_rst_n),
         .cfg_mac_dst          (cfg_mac_dst),
         .cfg_mac_src          (cfg_mac_src),
         .cfg_ip_src           (cfg_ip_src),
@@ -211,11 +228,37 @@ module fpga_top (
         .status_pll_locked    (status_pll_locked),
         .status_frame_lock    (status_frame_lock)
     );
-    // verilator lint_on PINCONNECTEMPTY
 
     assign spi_miso = spi_miso_oe ? spi_miso_out : 1'bz;
 
+    // Shell register window: speed bridge below 0x60, forward path to 0x7F,
+    // gigabit port to 0x9F, trace store to 0xBF
+    wire        bridge_req  = shell_req && shell_addr[7:5] <= 3'd2;
+    wire        forward_req = shell_req && shell_addr[7:5] == 3'd3;
+    wire        port_req    = shell_req && shell_addr[7:5] == 3'd4;
+    wire        store_req   = shell_req && shell_addr[7:5] == 3'd5;
+    wire        bridge_ack;
+    wire        forward_ack;
+    wire        port_ack;
+    wire        store_ack;
+    wire [31:0] bridge_rdata;
+    wire [31:0] forward_rdata;
+    wire [31:0] port_rdata;
+    wire [31:0] store_rdata;
+
+    assign shell_ack   = bridge_ack | forward_ack | port_ack | store_ack;
+    assign shell_rdata = ({32{bridge_ack}} & bridge_rdata) | ({32{forward_ack}} & forward_rdata)
+                       | ({32{port_ack}} & port_rdata) | ({32{store_ack}} & store_rdata);
+
     // Speed bridge, checker on its own reset
+
+    wire         tap_valid;
+    wire [255:0] tap_data;
+    wire         tap_start;
+    wire         tap_end;
+    wire [4:0]   tap_empty;
+    wire         result_valid;
+    wire         result_good;
 
     speed_bridge bridge (
         .clk               (core_clk),
@@ -227,6 +270,13 @@ module fpga_top (
         .mac_end           (mac_end),
         .mac_empty         (mac_empty),
         .mac_error         (mac_error),
+        .tap_valid         (tap_valid),
+        .tap_data          (tap_data),
+        .tap_start         (tap_start),
+        .tap_end           (tap_end),
+        .tap_empty         (tap_empty),
+        .result_valid      (result_valid),
+        .result_good       (result_good),
         .cfg_mac_dst       (cfg_mac_dst),
         .cfg_mac_src       (cfg_mac_src),
         .cfg_ip_src        (cfg_ip_src),
@@ -235,32 +285,126 @@ module fpga_top (
         .cfg_udp_dst_port  (cfg_udp_dst_port),
         .cfg_ip_ttl        (cfg_ip_ttl),
         .cfg_ip_dscp       (cfg_ip_dscp),
-        .shell_req         (shell_req),
+        .shell_req         (bridge_req),
         .shell_we          (shell_we),
         .shell_addr        (shell_addr),
         .shell_wdata       (shell_wdata),
-        .shell_ack         (shell_ack),
-        .shell_rdata       (shell_rdata)
+        .shell_ack         (bridge_ack),
+        .shell_rdata       (bridge_rdata)
     );
 
-    // SDRAM held idle: clock stopped, CKE low, NOP, DQ released
+    // Forward path and gigabit port, both on the port reset
 
-    assign sdram_clk   = 1'b0;
-    assign sdram_cke   = 1'b0;
-    assign sdram_cs_n  = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n  = 1'b1;
-    assign sdram_ba    = 2'd0;
-    assign sdram_a     = 13'd0;
-    assign sdram_dqm   = 4'hF;
-    assign sdram_dq    = 32'bz;
+    wire        trace_read_req;
+    wire        trace_read_ack;
+    wire [31:0] trace_read_data;
+    wire        trace_read_busy;
 
-    // RGMII transmit and management held idle
+    wire       fwd_valid;
+    wire [7:0] fwd_data;
+    wire       fwd_last;
+    wire       fwd_ready;
 
-    assign rgmii_tx_clk = 1'b0;
-    assign rgmii_tx_ctl = 1'b0;
-    assign rgmii_txd    = 4'd0;
+    forward_path forward (
+        .core_clk          (core_clk),
+        .cfg_rst_n         (shell_cfg_rst_n),
+        .port_rst_n        (port_rst_n),
+        .tx_clk            (rgmii_tx_clock),
+        .tap_valid         (tap_valid),
+        .tap_data          (tap_data),
+        .tap_start         (tap_start),
+        .tap_end           (tap_end),
+        .tap_empty         (tap_empty),
+        .cfg_udp_base_port (cfg_udp_base_port),
+        .result_valid      (result_valid),
+        .result_good       (result_good),
+        .reg_req           (forward_req),
+        .reg_we            (shell_we),
+        .reg_addr          (shell_addr[4:0]),
+        .reg_wdata         (shell_wdata),
+        .reg_ack           (forward_ack),
+        .reg_rdata         (forward_rdata),
+        .fwd_valid         (fwd_valid),
+        .fwd_data          (fwd_data),
+        .fwd_last          (fwd_last),
+        .fwd_ready         (fwd_ready)
+    );
+
+    gigabit_port port (
+        .core_clk     (core_clk),
+        .cfg_rst_n    (shell_cfg_rst_n),
+        .port_rst_n   (port_rst_n),
+        .tx_clk       (rgmii_tx_clock),
+        .rgmii_rx_clk (rgmii_rx_clk),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_tx_clk (rgmii_tx_clk),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_txd    (rgmii_txd),
+        .host_req     (host_req),
+        .host_we      (host_we),
+        .host_addr    (host_addr),
+        .host_wdata   (host_wdata),
+        .host_ack     (host_ack),
+        .host_rdata   (host_rdata),
+        .host_busy    (host_busy),
+        .trace_read_req  (trace_read_req),
+        .trace_read_ack  (trace_read_ack),
+        .trace_read_data (trace_read_data),
+        .trace_read_busy (trace_read_busy),
+        .reg_req      (port_req),
+        .reg_we       (shell_we),
+        .reg_addr     (shell_addr[6:0]),
+        .reg_wdata    (shell_wdata),
+        .reg_ack      (port_ack),
+        .reg_rdata    (port_rdata),
+        .fwd_valid    (fwd_valid),
+        .fwd_data     (fwd_data),
+        .fwd_last     (fwd_last),
+        .fwd_ready    (fwd_ready)
+    );
+
+    // Trace store and SDRAM
+
+    wire [31:0] sdram_dq_out;
+    wire        sdram_dq_oe;
+
+    trace_store store (
+        .core_clk        (core_clk),
+        .cfg_rst_n       (shell_cfg_rst_n),
+        .trace_rst_n     (trace_rst_n),
+        .sdram_clock     (sdram_clock),
+        .sdram_pin_clock (sdram_pin_clock),
+        .trace_valid     (trace_valid),
+        .trace_record    (trace_record),
+        .reg_req         (store_req),
+        .reg_we          (shell_we),
+        .reg_addr        (shell_addr[4:0]),
+        .reg_wdata       (shell_wdata),
+        .reg_ack         (store_ack),
+        .reg_rdata       (store_rdata),
+        .trace_read_req  (trace_read_req),
+        .trace_read_ack  (trace_read_ack),
+        .trace_read_data (trace_read_data),
+        .trace_read_busy (trace_read_busy),
+        .sdram_clk       (sdram_clk),
+        .sdram_cke       (sdram_cke),
+        .sdram_cs_n      (sdram_cs_n),
+        .sdram_ras_n     (sdram_ras_n),
+        .sdram_cas_n     (sdram_cas_n),
+        .sdram_we_n      (sdram_we_n),
+        .sdram_ba        (sdram_ba),
+        .sdram_a         (sdram_a),
+        .sdram_dqm       (sdram_dqm),
+        .sdram_dq_out    (sdram_dq_out),
+        .sdram_dq_oe     (sdram_dq_oe),
+        .sdram_dq_in     (sdram_dq)
+    );
+
+    assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 32'bz;
+
+    // Management held idle
+
     assign mdc          = 1'b0;
     assign mdio         = 1'bz;
 
@@ -270,10 +414,9 @@ module fpga_top (
                   status_pll_locked, status_group_running,
                   core_pll_locked, ~status_core_in_reset};
 
-    // The receive side, the SDRAM data and the spare PLL clocks have no unit yet.
+    // MDIO has no unit yet
     // verilator lint_off UNUSEDSIGNAL
-    wire unused_inputs = ^{rgmii_rx_clk, rgmii_rx_ctl, rgmii_rxd, sdram_dq, mdio,
-                           rgmii_tx_clock, sdram_clock, sdram_pin_clock};
+    wire unused_inputs = mdio;
     // verilator lint_on UNUSEDSIGNAL
 
 endmodule

@@ -18,21 +18,30 @@ listed() {
     grep -v '^#' tests/known_misses.txt 2>/dev/null | cut -f1 | grep -qx "$1"
 }
 
-step() {
+# A step writes its log, exit status and time; report prints its result and
+# adds it to the summary, in the order of the list below.
+run_step() {
     local name=$1
     shift
-    local log=build/ci/$name.log
     local start=$SECONDS
-    echo "== $name: $*"
-    "$@" > "$log" 2>&1
-    local status=$?
-    local seconds=$((SECONDS - start))
-    grep -E "^[A-Za-z_: ]*[0-9]+ passed, [0-9]+ failed" "$log" | tail -n 3 | sed 's/^/   /'
-    if [ $status -eq 0 ] && listed "$name"; then
+    "$@" > "build/ci/$name.log" 2>&1
+    echo $? > "build/ci/$name.status"
+    echo $((SECONDS - start)) > "build/ci/$name.seconds"
+}
+
+report() {
+    local name=$1
+    local log=build/ci/$name.log
+    local status seconds
+    status=$(cat "build/ci/$name.status" 2>/dev/null || echo "not run")
+    seconds=$(cat "build/ci/$name.seconds" 2>/dev/null || echo 0)
+    echo "== $name"
+    grep -E "^[A-Za-z_: ]*[0-9]+ passed, [0-9]+ failed" "$log" 2>/dev/null | tail -n 3 | sed 's/^/   /'
+    if [ "$status" = 0 ] && listed "$name"; then
         echo "   FAIL: passed but listed as a known miss (${seconds} s)"
         echo "$name unexpected-pass $seconds" >> "$summary"
         failed=$((failed + 1))
-    elif [ $status -eq 0 ]; then
+    elif [ "$status" = 0 ]; then
         echo "   pass (${seconds} s)"
         echo "$name pass $seconds" >> "$summary"
         passed=$((passed + 1))
@@ -42,39 +51,54 @@ step() {
         missed=$((missed + 1))
     else
         echo "   FAIL: exit $status (${seconds} s), last lines of $log:"
-        tail -n 15 "$log" | sed 's/^/   | /'
+        tail -n 15 "$log" 2>/dev/null | sed 's/^/   | /'
         echo "$name fail $seconds" >> "$summary"
         failed=$((failed + 1))
     fi
 }
 
-# Synthesis and packing take a few minutes on their own, so they run beside
-# the simulations and are reported after them.
-( make synth > build/ci/synth_run.log 2>&1; echo $? > build/ci/synth.status
-  if [ "$(cat build/ci/synth.status)" = 0 ]; then
-      make pack > build/ci/pack_run.log 2>&1; echo $? > build/ci/pack.status
-  else
-      echo "not run, synthesis failed" > build/ci/pack_run.log; echo 1 > build/ci/pack.status
-  fi ) &
-background=$!
+rm -f build/ci/*.status build/ci/*.seconds
 
-step lint make lint
-step model_tests python3 -m pytest -q model/tests
-step unit_frame_decoder make -C tb/unit/frame_decoder run
-step unit_link_fifo make -C tb/unit/link_fifo run
-step unit_link_capture make -C tb/unit/link_capture run
-step unit_packet_buffer make -C tb/unit/packet_buffer run
-step unit_packet_buffer_smoke make -C tb/unit/packet_buffer/smoke run
-step unit_speed_bridge make -C tb/unit/speed_bridge run
-step unit_registers make -C tb/unit/registers run
-step unit_emulator make -C tb/unit/emulator run
-step top_short make -C tb/top run SCENARIO=short
-step four_state make -C tb/fourstate run
-wait $background
-step synth sh -c 'cat build/ci/synth_run.log; exit "$(cat build/ci/synth.status)"'
-step pack sh -c 'cat build/ci/pack_run.log; exit "$(cat build/ci/pack.status)"'
-step pin_plan make check-pins
-step planted_faults python3 scripts/mutants.py run
+# Synthesis with packing, and the unit testbenches in two groups, run beside
+# the top-level simulations. Every result is reported in list order.
+( run_step synth make synth
+  if [ "$(cat build/ci/synth.status)" = 0 ]; then
+      run_step pack make pack
+  else
+      echo "not run, synthesis failed" > build/ci/pack.log; echo 1 > build/ci/pack.status
+  fi ) &
+synthesis=$!
+
+( run_step unit_frame_decoder make -C tb/unit/frame_decoder run
+  run_step unit_link_fifo make -C tb/unit/link_fifo run
+  run_step unit_link_capture make -C tb/unit/link_capture run
+  run_step unit_packet_buffer make -C tb/unit/packet_buffer run
+  run_step unit_packet_buffer_smoke make -C tb/unit/packet_buffer/smoke run
+  run_step unit_registers make -C tb/unit/registers run ) &
+units_first=$!
+
+( run_step unit_speed_bridge make -C tb/unit/speed_bridge run
+  run_step unit_emulator make -C tb/unit/emulator run
+  run_step unit_forward_path make -C tb/unit/forward_path run
+  run_step unit_gigabit_port make -C tb/unit/gigabit_port run
+  run_step unit_trace_mux make -C tb/unit/trace_mux run
+  run_step unit_trace_store make -C tb/unit/trace_store run ) &
+units_second=$!
+
+run_step lint make lint
+run_step model_tests python3 -m pytest -q model/tests
+run_step top_short make -C tb/top run SCENARIO=short
+run_step four_state make -C tb/fourstate run
+wait $units_first $units_second $synthesis
+run_step pin_plan make check-pins
+run_step planted_faults python3 scripts/mutants.py run
+
+for name in lint model_tests unit_frame_decoder unit_link_fifo unit_link_capture \
+            unit_packet_buffer unit_packet_buffer_smoke unit_registers unit_speed_bridge \
+            unit_emulator unit_forward_path unit_gigabit_port unit_trace_mux unit_trace_store \
+            top_short four_state synth pack pin_plan planted_faults; do
+    report "$name"
+done
 
 echo
 cat "$summary"

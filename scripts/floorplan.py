@@ -1,4 +1,4 @@
-# nextpnr --pre-place script: fixed sites for the 128 block RAMs.
+# nextpnr --pre-place script: fixed sites for all 141 block RAMs.
 #
 # The LFE5U-85F has its 208 EBR sites in four rows (Y = 22, 46, 70, 82), 52
 # per row at a pitch of two columns. Left to itself the placer filled rows 22
@@ -8,8 +8,11 @@
 # (runs/routing_closure.md). This script spreads the blocks over all four
 # rows and leaves about a third of the sites of each stretch empty:
 #
-#   row 22: packet buffer columns 4 to 7 (36 blocks) across the whole row
-#   row 46: packet buffer columns 0 to 3 (36 blocks) across the whole row
+#   row 22: packet buffer columns 4 to 7 (36 blocks) over sites 0 to 43, the
+#           trace record FIFO (2) in two of its gaps, the forward FIFO (8)
+#           side by side on sites 44 to 51
+#   row 46: packet buffer columns 0 to 3 (36 blocks) across the whole row,
+#           the gigabit buffers (3) in its last three gaps
 #   row 70: FIFOs of links 2 and 3 (left, 14) and of links 6 and 7 (right, 14)
 #   row 82: FIFOs of links 0 and 1 (left, 14) and of links 4 and 5 (right, 14)
 #
@@ -43,11 +46,20 @@ def spread(y, first, last, count):
     return [sites[y][i][1] for i in picked]
 
 
+# The shell's 13 blocks. Left to the placer, the forward FIFO's eight were
+# spread over 83 columns of row 22, which put a long gather into its 125 MHz
+# byte reader, and they filled row 22's gaps between the buffer blocks.
+SHELL_BLOCKS = ("forward.", "port.", "store.")
+
 fifo = {}
 buffer = {}
+shell = []
 # The script also runs before packing in CI, when the blocks are still PDPW16KD
 for name, cell in ctx.cells:
     if cell.type not in ("DP16KD", "PDPW16KD"):
+        continue
+    if name.startswith(SHELL_BLOCKS):
+        shell.append(name)
         continue
     match = re.fullmatch(r"slice\.lane\[(\d)\]\.u_fifo\.rows\.ram\[(\d)\]\.block", name)
     if match:
@@ -58,6 +70,13 @@ for name, cell in ctx.cells:
         buffer[(int(match.group(2)), int(match.group(1)))] = name
         continue
     raise RuntimeError("floorplan: block RAM %s belongs to no known unit" % name)
+
+forward = sorted(name for name in shell if name.startswith("forward."))
+port = sorted(name for name in shell if name.startswith("port."))
+store = sorted(name for name in shell if name.startswith("store."))
+if (len(forward), len(port), len(store)) not in ((8, 3, 2), (0, 0, 0)):
+    raise RuntimeError("floorplan: expected 8 forward, 3 port and 2 store blocks, found %d, %d and %d"
+                       % (len(forward), len(port), len(store)))
 
 if len(fifo) != 56 or len(buffer) != 72:
     raise RuntimeError("floorplan: expected 56 FIFO and 72 buffer blocks, found %d and %d"
@@ -74,13 +93,26 @@ for side, links, first, last in (("A", range(0, 4), 0, 20), ("B", range(4, 8), 3
             row_sites = row_sites[::-1]
         plan += list(zip(blocks, row_sites))
 
-# Packet buffer, one column (nine banks) after another
+# Packet buffer, one column (nine banks) after another. Row 22 keeps its
+# right end (sites 44 to 51) for the forward FIFO.
 columns = [buffer[key] for key in sorted(buffer)]
-buffer_sites = spread(46, 0, 51, 36) + spread(22, 0, 51, 36)
+buffer_sites = spread(46, 0, 51, 36) + spread(22, 0, 43, 36)
 plan += list(zip(columns, buffer_sites))
 
+# Shell blocks: the forward FIFO side by side at the right end of row 22,
+# the trace record FIFO in the first free sites of row 22 (the SDRAM pins are
+# on the top edge, left of the middle) and the gigabit buffers in the last
+# free sites of row 46 (the RGMII pins are on the right edge at rows 32 to 44).
+if forward:
+    taken = set(buffer_sites)
+    plan += list(zip(forward, [site for _, site in sites[22][44:52]]))
+    row22_free = [site for _, site in sites[22][0:44] if site not in taken]
+    plan += list(zip(store, row22_free[:2]))
+    row46_free = [site for _, site in sites[46] if site not in taken]
+    plan += list(zip(port, row46_free[-3:]))
+
 used = [bel for _, bel in plan]
-if len(set(used)) != 128:
+if len(set(used)) != len(plan):
     raise RuntimeError("floorplan: a site was given twice")
 
 for name, bel in plan:

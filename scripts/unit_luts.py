@@ -36,7 +36,7 @@ UNITS = [
     (TRACE, 1, 2500, 8),
     (CONTROL, 1, 1500, 0),
 ]
-NOT_BUILT = {GIGABIT, TRACE}
+NOT_BUILT = set()
 
 # Whole instances by path below fpga_top. In a pattern, * stands for one
 # generate index or name part and never crosses a dot.
@@ -63,11 +63,19 @@ SUBTREES = [
     ("slice.u_packet_buffer.u_read", READ_SIDE),
     ("slice.u_packet_buffer.u_port", READ_SIDE),
     ("bridge", READ_SIDE),
+    ("forward", READ_SIDE),
+
+    ("port", GIGABIT),
+
+    ("slice.u_trace_mux", TRACE),
+    ("slice.u_trace_header", TRACE),
+    ("store", TRACE),
 
     ("slice.u_spi_target", CONTROL),
     ("slice.u_register_bus", CONTROL),
     ("slice.u_reset_ctrl", CONTROL),
     ("slice.lane[*].u_counter_shadow", CONTROL),
+    ("slice.lane[*].u_register_word", CONTROL),
     ("slice.lane[*].u_status_sync", CONTROL),
 ]
 
@@ -80,7 +88,8 @@ GLUE = [
 
 # Paths named by the unit list itself, so the rest of CONTROL is reported
 CONTROL_NAMED = ["slice.u_spi_target", "slice.u_register_bus", "slice.u_reset_ctrl",
-                 "slice.lane[*].u_counter_shadow", "fpga_top/glue", "slice/glue"]
+                 "slice.lane[*].u_counter_shadow", "slice.lane[*].u_register_word",
+                 "fpga_top/glue", "slice/glue"]
 
 
 class UnitError(Exception):

@@ -31,7 +31,7 @@ FLUSH_MARGIN_US = 3.0
 REGISTER_RESET = {
     0x0004: 320, 0x0005: 200, 0x0008: 0x0002, 0x0009: 0x00000001, 0x000A: 0x0002,
     0x000B: 0x00000002, 0x000C: 0xC0A80A02, 0x000D: 0xC0A80A01, 0x000E: 0xC0000FA0,
-    0x000F: 0x00000040,
+    0x000F: 0x00000040, 0x0161: 1,
 }
 PACKET_FRAMES = 0x0004
 FLUSH_TIME = 0x0005
@@ -39,6 +39,18 @@ ECC_INJECT = 0x0010
 LINK_BASE = 0x0020
 LINK_PACKETS_OFFSET = 5
 LINK_FIFO_PEAK_OFFSET = 6
+FORWARD_SELECT = 0x0160
+FORWARD_SAMPLE = 0x0161
+FORWARD_PACKETS = 0x0162
+FORWARD_DROPS = 0x0163
+FORWARD_FILTERED = 0x0164
+
+# Trace records
+RECORD_TYPES = {1: "grants", 2: "FIFO levels", 3: "corrections", 4: "header", 5: "time",
+                15: "lost"}
+PERIOD = 1 << 20
+# A waiting record can leave a few cycles after one of higher priority stamped later
+RECORD_ORDER_SLACK = 64
 
 
 class LogError(Exception):
@@ -147,6 +159,49 @@ def parse_events(path):
         except (ValueError, IndexError):
             raise LogError("events.log line {} unparsed: {}".format(number, text[:120]))
     return events
+
+
+@dataclass
+class Frame:
+    start: int
+    stop: int
+    kind: str
+    data: bytes
+    reason: str = ""
+
+
+def parse_gigabit(path):
+    if not path.is_file():
+        raise LogError("{} is missing".format(path))
+    frames = []
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        fields = text.split(None, 3)
+        try:
+            if len(fields) != 4 or fields[2] not in ("reply", "arp", "forward", "other", "bad"):
+                raise ValueError
+            if fields[2] == "bad":
+                frames.append(Frame(int(fields[0]), int(fields[1]), "bad", b"", fields[3]))
+            else:
+                frames.append(Frame(int(fields[0]), int(fields[1]), fields[2],
+                                    bytes.fromhex(fields[3])))
+        except ValueError:
+            raise LogError("gigabit.log line {} unparsed: {}".format(number, text[:120]))
+    return frames
+
+
+def parse_trace(path):
+    if not path.is_file():
+        raise LogError("{} is missing".format(path))
+    readbacks = defaultdict(list)
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        fields = text.split()
+        try:
+            if len(fields) != 3 or len(fields[2]) != 16:
+                raise ValueError
+            readbacks[int(fields[0])].append((int(fields[1]), int(fields[2], 16)))
+        except ValueError:
+            raise LogError("trace.log line {} unparsed: {}".format(number, text[:120]))
+    return readbacks
 
 
 # Sent frames through the model decoder
@@ -588,6 +643,243 @@ def check_registers(events, packets, by_link, results, report):
         report["checker_packets"] = final_reads.get(0x0101)
 
 
+# Forwarded frames against the uplink
+
+def packet_link(item, registers):
+    if item.link >= 0 or len(item.data) < 36:
+        return item.link
+    base = registers.settings(item.start).base_port
+    return (int.from_bytes(item.data[34:36], "big") - base) & 0xFFFF
+
+
+def check_forwarded(gigabit, packets, events, registers, results, report):
+    ordered = sorted(packets, key=lambda p: p.start)
+    by_data = defaultdict(list)
+    for index, item in enumerate(ordered):
+        if not item.aborted:
+            by_data[item.data].append(index)
+    resets = [time for time, kind, args in events if kind == "port_reset" and args == ["assert"]]
+    changes = sorted(resets + [time for time, kind, args in events if kind == "spi_write"
+                               and int(args[0], 16) in (FORWARD_SELECT, FORWARD_SAMPLE)])
+
+    # Packets whose link passes the mask, counted at their start beats
+    passing = []
+    count = 0
+    for item in ordered:
+        select = registers.value(FORWARD_SELECT, item.start)
+        link = packet_link(item, registers)
+        if 0 <= link < LINKS and select >> link & 1:
+            count += 1
+        passing.append(count)
+
+    previous = None
+    forwards = [frame for frame in gigabit if frame.kind == "forward"]
+    for frame in forwards:
+        floor = previous if previous is not None else -1
+        candidates = [index for index in by_data.get(frame.data, []) if index > floor]
+        if not results.check(bool(candidates), "forwarded frame at {} ps ({} bytes) equals no "
+                             "uplink packet after the one forwarded before it".format(
+                                 frame.start, len(frame.data))):
+            continue
+        index = candidates[0]
+        item = ordered[index]
+        select = registers.value(FORWARD_SELECT, item.start)
+        sample = registers.value(FORWARD_SAMPLE, item.start) & 0xFFFF or 1
+        results.check(frame.start > item.end, "link {} seq {}: forwarded at {} ps, before its "
+                      "end beat at {} ps".format(item.link, item.seq, frame.start, item.end))
+        results.check(item.link >= 0 and select >> item.link & 1, "link {} seq {}: forwarded "
+                      "with FORWARD_SELECT {:#x}".format(item.link, item.seq, select))
+        # The result filter is applied when the checker's result comes, after the end beat
+        result_filter = registers.value(FORWARD_SELECT, item.end) >> 8 & 3
+        results.check(result_filter in (0, 1) and not (result_filter == 1 and item.error),
+                      "link {} seq {}: forwarded through result filter {}".format(
+                          item.link, item.seq, result_filter))
+        if previous is not None:
+            before = ordered[previous]
+            steady = not any(before.start < time < item.start for time in changes)
+            if steady:
+                step = passing[index] - passing[previous]
+                results.check(step % sample == 0, "link {} seq {}: {} passing packets since the "
+                              "last forwarded one, M is {}".format(item.link, item.seq, step,
+                                                                   sample))
+        previous = index
+
+    # Counters of the forward path after the last port reset
+    final_reads = {}
+    drained = None
+    for time, kind, args in events:
+        if kind == "drained":
+            drained = time
+        if kind == "spi_read" and drained is not None and args[2].lower() == "a5":
+            final_reads[int(args[0], 16)] = int(args[1], 16)
+    last_reset = max(resets) if resets else -1
+    received = sum(1 for frame in forwards if frame.start > last_reset)
+    filter_used = any(kind == "spi_write" and int(args[0], 16) == FORWARD_SELECT and
+                      int(args[1], 16) >> 8 & 3 and time > last_reset
+                      for time, kind, args in events)
+    if results.check(FORWARD_PACKETS in final_reads and FORWARD_DROPS in final_reads and
+                     FORWARD_FILTERED in final_reads, "forward path counters not read at the end"):
+        results.check(final_reads[FORWARD_PACKETS] == received, "FORWARD_PACKETS reads {}, the host "
+                      "received {} forwarded frames since the last port reset".format(
+                          final_reads[FORWARD_PACKETS], received))
+        results.check(final_reads[FORWARD_DROPS] == 0, "FORWARD_DROPS reads {} at settings the "
+                      "line keeps up with".format(final_reads[FORWARD_DROPS]))
+        if not filter_used:
+            results.check(final_reads[FORWARD_FILTERED] == 0, "FORWARD_FILTERED reads {} with "
+                          "no result filter set".format(final_reads[FORWARD_FILTERED]))
+    report["forwarded"] = len(forwards)
+    report["gigabit_frames"] = defaultdict(int)
+    for frame in gigabit:
+        report["gigabit_frames"][frame.kind] += 1
+
+
+# Trace records read back
+
+def grants_of_packet(n):
+    return -(-7 * n // 8) + (1 if n % 8 == 0 else 0)
+
+
+def check_trace(readbacks, packets, events, results, report):
+    arms = [(time, args) for time, kind, args in events if kind == "trace_arm"]
+    frozen = [(time, args) for time, kind, args in events if kind == "trace_frozen"]
+    listed = [(time, args) for time, kind, args in events if kind == "trace_readback"]
+    results.check(len(listed) == len(readbacks), "{} readbacks in events.log, {} in trace.log".format(
+        len(listed), len(readbacks)))
+    ordered = sorted(packets, key=lambda p: p.start)
+    summaries = []
+
+    for time, args in listed:
+        number, first, count = int(args[0]), int(args[1]), int(args[2])
+        records = readbacks.get(number, [])
+        name = "readback {}".format(number)
+        if not results.check(len(records) == count, "{}: {} records, {} asked for".format(
+                name, len(records), count)):
+            continue
+        arm = [a for t, a in arms if t < time][-1]
+        mask, trigger, post = int(arm[0], 16), int(arm[1], 16), int(arm[2])
+        freeze = [a for t, a in frozen if t < time][-1]
+        trigger_at = int(freeze[1])
+        results.check([address for address, _ in records] == list(range(first, first + count)),
+                      "{}: record addresses out of order".format(name))
+
+        # Fields, and time rebuilt across the 20-bit stamp wraps
+        kinds = defaultdict(int)
+        unwrapped = []
+        running = None
+        for address, value in records:
+            kind, stamp, body = value >> 60, value >> 40 & (PERIOD - 1), value & ((1 << 40) - 1)
+            kinds[RECORD_TYPES.get(kind, "unknown")] += 1
+            where = "{} record {} ({:016x})".format(name, address, value)
+            results.check(kind in RECORD_TYPES, where + ": unknown type {}".format(kind))
+            results.check(mask >> kind & 1, where + ": type {} not in TRACE_MASK {:#x}".format(
+                kind, mask))
+            unused = {1: body >> 32, 3: body >> 32 & 0x1F, 4: body >> 32 & 0x1F, 5: body >> 28,
+                      15: body >> 16}.get(kind, 0)
+            results.check(unused == 0, where + ": bits outside the fields set")
+            if kind == 1:
+                codes = [body >> 4 * k & 0xF for k in range(8)]
+                results.check(stamp % 8 == 7 and all(c == 0 or c >= 8 for c in codes) and any(codes),
+                              where + ": grant window or codes")
+            elif kind == 2:
+                results.check(stamp % 1024 == 0, where + ": FIFO levels not on a 1,024-cycle phase")
+            elif kind == 5:
+                results.check(stamp == 0, where + ": time record off the wrap")
+            if running is None:
+                full = stamp
+            else:
+                base = running - running % PERIOD
+                full = min((base + stamp + shift for shift in (-PERIOD, 0, PERIOD)),
+                           key=lambda candidate: abs(candidate - running))
+            running = full if running is None else max(running, full)
+            unwrapped.append((address, kind, full, body))
+
+        # Order: never back by more than the mux can hold a record, and each source rising
+        latest = defaultdict(lambda: -1)
+        highest = -1
+        for address, kind, full, body in unwrapped:
+            source = (kind, body >> 37 & 7) if kind == 3 else kind
+            results.check(full >= highest - RECORD_ORDER_SLACK, "{} record {}: stamp {} after {}".format(
+                name, address, full, highest))
+            results.check(full > latest[source], "{} record {}: type {} stamp {} not after {}".format(
+                name, address, kind, full, latest[source]))
+            latest[source] = full
+            highest = max(highest, full)
+        times = [(full, body) for _, kind, full, body in unwrapped if kind == 5]
+        for (a, body_a), (b, body_b) in zip(times, times[1:]):
+            results.check(b - a == PERIOD and body_b == body_a + 1, "{}: time records {} and {} "
+                          "apart".format(name, a, b))
+        levels = [full for _, kind, full, _ in unwrapped if kind == 2]
+        for a, b in zip(levels, levels[1:]):
+            results.check(b - a == 1024, "{}: FIFO level records {} cycles apart".format(name, b - a))
+        results.check(kinds.get("lost", 0) == 0, "{}: {} lost records".format(name, kinds.get("lost")))
+
+        # The trigger record
+        if first <= trigger_at < first + count:
+            _, kind, _, body = unwrapped[trigger_at - first]
+            if trigger & 2 and not trigger & 1:
+                results.check(kind == 3 and body & 0xFFFF > 0, "{}: trigger record at {} is type "
+                              "{} body {:#x}, not a corrections record with an uncorrectable "
+                              "frame".format(name, trigger_at, kind, body))
+
+        # Headers against the uplink packets, in order and with one cycle offset
+        headers = [(full, body >> 37 & 7, body >> 16 & 0xFFFF, body & 0xFFFF)
+                   for _, kind, full, body in unwrapped if kind == 4]
+        position = None
+        offsets = set()
+        matched = []
+        for full, link, seq, length in headers:
+            def fits(item):
+                return packet_link_of(item) == link and item.seq_raw == seq and \
+                    item.total_length == length
+            if position is None:
+                position = next((k for k, item in enumerate(ordered) if fits(item)), None)
+                if not results.check(position is not None, "{}: header record link {} seq {} "
+                                     "length {} matches no uplink packet".format(
+                                         name, link, seq, length)):
+                    break
+            else:
+                position += 1
+                if not results.check(position < len(ordered) and fits(ordered[position]),
+                                     "{}: header record link {} seq {} length {} is not the "
+                                     "next uplink packet".format(name, link, seq, length)):
+                    break
+            item = ordered[position]
+            offsets.add((item.start_cycle - full) % PERIOD)
+            matched.append((full, item))
+        if len(offsets) > 1:
+            spread = sorted(offsets)
+            results.check(spread[-1] - spread[0] <= 1, "{}: header stamps and start beats differ "
+                          "by {} cycles".format(name, spread))
+
+        # Grants of each link between the first and the last header, against the packets
+        if len(matched) >= 2:
+            low, high = matched[0][0], matched[-1][0]
+            grants = defaultdict(int)
+            for _, kind, full, body in unwrapped:
+                if kind == 1 and low < full <= high:
+                    for k in range(8):
+                        code = body >> 4 * k & 0xF
+                        if code >= 8:
+                            grants[code - 8] += 1
+            written = defaultdict(int)
+            largest = 0
+            for full, item in matched[1:]:
+                written[item.link] += grants_of_packet(item.n)
+                largest = max(largest, grants_of_packet(item.n))
+            for link in range(LINKS):
+                results.check(abs(grants[link] - written[link]) <= largest + 8,
+                              "{}: link {} has {} grants between the headers, its packets "
+                              "took {}".format(name, link, grants[link], written[link]))
+        summaries.append("{}: {} records from {}, {} headers matched, types {}".format(
+            name, count, first, len(matched), ", ".join(
+                "{} {}".format(k, v) for k, v in sorted(kinds.items()))))
+    report["trace"] = summaries
+
+
+def packet_link_of(item):
+    return item.link
+
+
 def summary(report, packets, frames):
     lines = []
     sent_data = sum(1 for items in frames.values() for item in items if item.data)
@@ -625,6 +917,10 @@ def summary(report, packets, frames):
             report["checker_packets"], report["checker"]["payload"], report["checker"]["flag"]))
     lines.append("ECC double-bit injections {}, packets with mac_error {}".format(
         report.get("injections", 0), report.get("error_packets", 0)))
+    if report.get("gigabit_frames"):
+        lines.append("gigabit frames: " + ", ".join(
+            "{} {}".format(k, v) for k, v in sorted(report["gigabit_frames"].items())))
+    lines.extend(report.get("trace", []))
     return lines
 
 
@@ -639,6 +935,8 @@ def main():
         frames = parse_sent(arguments.run_dir / "sent.log")
         packets = parse_uplink(arguments.run_dir / "uplink.log")
         events = parse_events(arguments.run_dir / "events.log")
+        gigabit = parse_gigabit(arguments.run_dir / "gigabit.log")
+        readbacks = parse_trace(arguments.run_dir / "trace.log")
     except LogError as error:
         results.check(False, str(error))
         print("{} passed, {} failed".format(results.passed, results.failed))
@@ -653,6 +951,12 @@ def main():
     by_link = check_packets(packets, frames, events, registers, results, report)
     check_idle_cycles(packets, events, results, report)
     check_registers(events, packets, by_link, results, report)
+    for item in packets:
+        item.link = packet_link(item, registers)
+        item.seq_raw = int.from_bytes(item.data[18:20], "big") if len(item.data) >= 20 else -1
+        item.total_length = int.from_bytes(item.data[16:18], "big") if len(item.data) >= 18 else -1
+    check_forwarded(gigabit, packets, events, registers, results, report)
+    check_trace(readbacks, packets, events, results, report)
 
     for line in summary(report, packets, frames):
         print(line)

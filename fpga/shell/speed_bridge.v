@@ -5,7 +5,8 @@
 // and checksums from beats 0 and 1, the link's sequence number, and every
 // 28-byte payload word against the emulator pattern, seen through a window
 // shifted by two bytes so that words start on 4-byte units. Per-link results
-// are added to counters in a LUT RAM, and ready follows BRIDGE_STALL.
+// are added to counters in a LUT RAM, and ready follows BRIDGE_STALL. The
+// framed beats and each packet's result also go to the forward path.
 
 module speed_bridge (
     input  wire         clk,
@@ -18,6 +19,14 @@ module speed_bridge (
     input  wire         mac_end,
     input  wire [4:0]   mac_empty,
     input  wire         mac_error,
+
+    output wire         tap_valid,
+    output wire [255:0] tap_data,
+    output wire         tap_start,
+    output wire         tap_end,
+    output wire [4:0]   tap_empty,
+    output wire         result_valid,
+    output wire         result_good,
 
     input  wire [47:0]  cfg_mac_dst,
     input  wire [47:0]  cfg_mac_src,
@@ -532,6 +541,15 @@ module speed_bridge (
     wire        payload_bad  = s4_errors != 16'd0;
     wire        packet_good  = !header_bad && !s4_checksum_fault && !s4_sequence_error
                             && !payload_bad && !s4_error;
+
+    // Packets as framed here and their results, for the forward path
+    assign tap_valid    = s1_in;
+    assign tap_data     = s1_data;
+    assign tap_start    = s1_start;
+    assign tap_end      = s1_end;
+    assign tap_empty    = s1_empty;
+    assign result_valid = s4_valid;
+    assign result_good  = packet_good;
 
     // Stage 5: counter update
 

@@ -509,20 +509,22 @@ module link_capture #(
                                 held_states[6:0] == held_states[20:14] &&
                                 held_states[6:0] == held_states[27:21];
     reg          window_expired;
-    integer      index;
+    integer      waiting_lane;
+    integer      held_lane;
+    integer      age_lane;
 
     always @(*) begin
         window_expired = 1'b0;
-        for (index = 0; index < 4; index = index + 1)
-            if (pending[index] && pending_age[2 * index +: 2] == 2'd3)
+        for (waiting_lane = 0; waiting_lane < 4; waiting_lane = waiting_lane + 1)
+            if (pending[waiting_lane] && pending_age[2 * waiting_lane +: 2] == 2'd3)
                 window_expired = 1'b1;
     end
 
     always @(posedge link_clk) begin
-        for (index = 0; index < 4; index = index + 1) begin
-            if (frame_done[index]) begin
-                held_words[64 * index +: 64] <= frame_words[64 * index +: 64];
-                held_states[7 * index +: 7] <= prbs_all[7 * index +: 7];
+        for (held_lane = 0; held_lane < 4; held_lane = held_lane + 1) begin
+            if (frame_done[held_lane]) begin
+                held_words[64 * held_lane +: 64] <= frame_words[64 * held_lane +: 64];
+                held_states[7 * held_lane +: 7] <= prbs_all[7 * held_lane +: 7];
             end
         end
     end
@@ -543,8 +545,8 @@ module link_capture #(
             if (restart_active)
                 restart_count <= restart_count - 3'd1;
 
-            for (index = 0; index < 4; index = index + 1)
-                pending_age[2 * index +: 2] <= pending[index] ? pending_age[2 * index +: 2] + 2'd1 : 2'd0;
+            for (age_lane = 0; age_lane < 4; age_lane = age_lane + 1)
+                pending_age[2 * age_lane +: 2] <= pending[age_lane] ? pending_age[2 * age_lane +: 2] + 2'd1 : 2'd0;
 
             if (!all_locked || relock) begin
                 pending <= 4'd0;

@@ -65,7 +65,14 @@ module readout_slice (
     input  wire         shell_ack,
     input  wire [31:0]  shell_rdata,
 
+    // Trace record port
+    output wire         trace_valid,
+    output wire [63:0]  trace_record,
+
+    output wire         cfg_rst_n,
     output wire         checker_rst_n,
+    output wire         port_rst_n,
+    output wire         trace_rst_n,
 
     // Header settings for the uplink checker
     output wire [47:0]  cfg_mac_dst,
@@ -108,7 +115,6 @@ module readout_slice (
 
     // Resets
 
-    wire        cfg_rst_n;
     wire        core_rst_n;
     wire        spi_rst_n;
     wire        spi_in_reset;
@@ -121,7 +127,7 @@ module readout_slice (
     wire [1:0]  group_running;
     wire [1:0]  group_pll_locked;
     wire [1:0]  group_clock_alive;
-    wire [5:0]  control_pulse;
+    wire [7:0]  control_pulse;
     wire [31:0] group_lock_wait;
 
     // Core time count, 0.32 us units
@@ -156,12 +162,16 @@ module readout_slice (
         .request_group_restart (control_pulse[3:2]),
         .request_checker       (control_pulse[4]),
         .request_spi           (control_pulse[5]),
+        .request_port          (control_pulse[6]),
+        .request_trace         (control_pulse[7]),
         .group_lock_wait       (group_lock_wait),
         .mac_in_packet         (mac_in_packet | mac_valid),
         .write_gate_ack        (write_gate_ack),
         .cfg_rst_n             (cfg_rst_n),
         .core_rst_n            (core_rst_n),
         .checker_rst_n         (checker_rst_n),
+        .port_rst_n            (port_rst_n),
+        .trace_rst_n           (trace_rst_n),
         .group_rst_n           (group_rst_n),
         .group_por_rst_n       (group_por_rst_n),
         .spi_rst_n             (spi_rst_n),
@@ -184,6 +194,9 @@ module readout_slice (
     wire [79:0]   row_level;
     wire [79:0]   row_peak;
     wire [1279:0] link_counters;
+    wire [2:0]    link_word_select;
+    wire [255:0]  link_words;
+    wire [7:0]    counter_update;
     wire [47:0]   link_status;
 
     genvar link;
@@ -279,8 +292,6 @@ module readout_slice (
             );
 
             // Counter shadows and status bits in the core domain
-            // The shadow is read at any time, so its update strobe is not needed.
-            // verilator lint_off PINCONNECTEMPTY
             cdc_handshake #(.WIDTH(160), .PERIOD(64)) u_counter_shadow (
                 .src_clk    (link_clk),
                 .src_rst_n  (link_por_n),
@@ -289,14 +300,21 @@ module readout_slice (
                 .dst_clk    (core_clk),
                 .dst_rst_n  (cfg_rst_n),
                 .dst_data   (link_counters[160*link +: 160]),
-                .dst_update ()
+                .dst_update (counter_update[link])
             );
-            // verilator lint_on PINCONNECTEMPTY
 
             cell_sync2 #(.WIDTH(6)) u_status_sync (
                 .clk (core_clk),
                 .d   ({frame_lock, cap_aligned, lane_locked}),
                 .q   (link_status[6*link +: 6])
+            );
+
+            link_register_word u_register_word (
+                .select   (link_word_select),
+                .counters (link_counters[160*link +: 160]),
+                .row_peak (row_peak[10*link +: 10]),
+                .status   (link_status[6*link +: 6]),
+                .word     (link_words[32*link +: 32])
             );
 
             // The decoder does not take the per-lane sync bits.
@@ -345,6 +363,7 @@ module readout_slice (
     wire [31:0]  ecc_uncorrectable;
     wire [31:0]  uplink_packets;
     wire [31:0]  uplink_stalls;
+    wire [31:0]  trace_mux_lost;
     wire [255:0] link_packets;
 
     register_bus u_register_bus (
@@ -385,21 +404,26 @@ module readout_slice (
         .group_running       (group_running),
         .group_pll_locked    (group_pll_locked),
         .group_clock_alive   (group_clock_alive),
-        .link_status         (link_status),
+        .frame_locks         (status_frame_lock),
         .ecc_corrected       (ecc_corrected),
         .ecc_uncorrectable   (ecc_uncorrectable),
         .uplink_packets      (uplink_packets),
         .uplink_stalls       (uplink_stalls),
+        .trace_mux_lost      (trace_mux_lost),
         .link_packets        (link_packets),
-        .row_peak            (row_peak),
-        .link_counters       (link_counters)
+        .link_word_select    (link_word_select),
+        .link_words          (link_words)
     );
 
     // Packet buffer and MAC client port
-    //
-    // The grant and close outputs feed trace records, which this slice does not
-    // build yet.
 
+    wire        grant_valid;
+    wire [2:0]  grant_link;
+    wire        packet_closed;
+    wire [2:0]  closed_link;
+
+    // The header source takes the sequence number from the start beat, so
+    // the sequence and frame count at close are not needed.
     // verilator lint_off PINCONNECTEMPTY
     packet_buffer u_packet_buffer (
         .clk               (core_clk),
@@ -437,14 +461,68 @@ module readout_slice (
         .uplink_packets    (uplink_packets),
         .uplink_stalls     (uplink_stalls),
         .link_packets      (link_packets),
-        .grant             (),
-        .grant_link        (),
-        .packet_closed     (),
-        .closed_link       (),
+        .grant             (grant_valid),
+        .grant_link        (grant_link),
+        .packet_closed     (packet_closed),
+        .closed_link       (closed_link),
         .closed_frames     (),
         .closed_sequence   ()
     );
     // verilator lint_on PINCONNECTEMPTY
+
+    // Trace records
+
+    wire        header_valid;
+    wire [2:0]  header_link;
+    wire [15:0] header_sequence;
+    wire [15:0] header_length;
+
+    trace_header_source u_trace_header (
+        .clk             (core_clk),
+        .rst_n           (core_rst_n),
+        .packet_closed   (packet_closed),
+        .closed_link     (closed_link),
+        .mac_valid       (mac_valid),
+        .mac_ready       (mac_ready),
+        .mac_start       (mac_start),
+        .mac_data        (mac_data),
+        .header_valid    (header_valid),
+        .header_link     (header_link),
+        .header_sequence (header_sequence),
+        .header_length   (header_length)
+    );
+
+    // Corrected symbols and uncorrectable frames are words 1 and 2 of each
+    // link's counter shadow.
+    reg [255:0] shadow_corrected;
+    reg [255:0] shadow_uncorrectable;
+    integer     counter_link;
+
+    always @* begin
+        for (counter_link = 0; counter_link < 8; counter_link = counter_link + 1) begin
+            shadow_corrected[32*counter_link +: 32]     = link_counters[160*counter_link + 32 +: 32];
+            shadow_uncorrectable[32*counter_link +: 32] = link_counters[160*counter_link + 64 +: 32];
+        end
+    end
+
+    trace_mux u_trace_mux (
+        .clk             (core_clk),
+        .count_rst_n     (cfg_rst_n),
+        .rst_n           (core_rst_n),
+        .grant_valid     (grant_valid),
+        .grant_link      (grant_link),
+        .fifo_level      (row_level),
+        .counter_update  (counter_update),
+        .corrected       (shadow_corrected),
+        .uncorrectable   (shadow_uncorrectable),
+        .header_valid    (header_valid),
+        .header_link     (header_link),
+        .header_sequence (header_sequence),
+        .header_length   (header_length),
+        .trace_valid     (trace_valid),
+        .trace_record    (trace_record),
+        .mux_lost        (trace_mux_lost)
+    );
 
     // Header settings and status
 

@@ -33,7 +33,7 @@ module register_bus (
     input  wire          shell_ack,
     input  wire [31:0]   shell_rdata,
 
-    output reg  [5:0]    control_pulse,
+    output reg  [7:0]    control_pulse,
     output reg  [1:0]    ecc_inject,
     output reg  [8:0]    packet_frames,
     output reg  [11:0]   flush_time,
@@ -49,14 +49,15 @@ module register_bus (
     input  wire [1:0]    group_running,
     input  wire [1:0]    group_pll_locked,
     input  wire [1:0]    group_clock_alive,
-    input  wire [47:0]   link_status,
+    input  wire [7:0]    frame_locks,
     input  wire [31:0]   ecc_corrected,
     input  wire [31:0]   ecc_uncorrectable,
     input  wire [31:0]   uplink_packets,
     input  wire [31:0]   uplink_stalls,
+    input  wire [31:0]   trace_mux_lost,
     input  wire [255:0]  link_packets,
-    input  wire [79:0]   row_peak,
-    input  wire [1279:0] link_counters
+    output reg  [2:0]    link_word_select,
+    input  wire [255:0]  link_words
 );
 
     localparam [31:0] ID_VALUE      = 32'h4B44_4151;
@@ -146,67 +147,77 @@ module register_bus (
     end
 
     // Read data
+    // The read mux is an AND-OR of one-hot selects decoded from the granted
+    // address and registered with it. Each link's word is picked beside its
+    // counter copy by link_word_select, so only 32 bits per link come here,
+    // which keeps the counter copies and the link counters behind them from
+    // being drawn to the bus.
 
-    wire [5:0] link_offset = stage_address[5:0] - 6'h20;
-    wire [2:0] link_index  = link_offset[5:3];
-    wire       link_space  = (stage_address[15:7] == 9'd0) &&
-                             (stage_address[6:5] == 2'b01 || stage_address[6:5] == 2'b10);
+    wire [5:0] grant_link_offset = grant_address[5:0] - 6'h20;
+    wire       grant_link_space  = (grant_address[15:7] == 9'd0) &&
+                                   (grant_address[6:5] == 2'b01 || grant_address[6:5] == 2'b10);
+    wire       grant_base_space  = (grant_address[15:5] == 11'd0);
+    wire [7:0] grant_link        = grant_link_space ? (8'd1 << grant_link_offset[5:3]) : 8'd0;
+    wire       grant_packets     = (grant_link_offset[2:0] == 3'd5);
 
-    wire [159:0] link_block = link_counters[160*link_index +: 160];
+    reg [7:0]  select_link;
+    reg [7:0]  select_packets;
+    reg [31:0] select_base;
 
-    wire [7:0] frame_locks = {link_status[47], link_status[41], link_status[35], link_status[29],
-                              link_status[23], link_status[17], link_status[11], link_status[5]};
+    always @(posedge core_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            link_word_select <= 3'd0;
+            select_link      <= 8'd0;
+            select_packets   <= 8'd0;
+            select_base      <= 32'd0;
+        end else if (grant) begin
+            link_word_select <= grant_link_offset[2:0];
+            select_link      <= grant_packets ? 8'd0 : grant_link;
+            select_packets   <= grant_packets ? grant_link : 8'd0;
+            select_base      <= grant_base_space ? (32'd1 << grant_address[4:0]) : 32'd0;
+        end
+    end
 
     wire [31:0] status_word = {8'd0,
                                6'd0, group_clock_alive,
                                frame_locks,
                                3'd0, group_pll_locked, group_running, core_in_reset};
 
-    reg [31:0] link_word;
+    reg [32*32-1:0] base_words;
 
     always @(*) begin
-        case (link_offset[2:0])
-            3'd0:    link_word = link_block[31:0];
-            3'd1:    link_word = link_block[63:32];
-            3'd2:    link_word = link_block[95:64];
-            3'd3:    link_word = link_block[127:96];
-            3'd4:    link_word = link_block[159:128];
-            3'd5:    link_word = link_packets[32*link_index +: 32];
-            3'd6:    link_word = {22'd0, row_peak[10*link_index +: 10]};
-            default: link_word = {26'd0, link_status[6*link_index +: 6]};
-        endcase
+        base_words = {32*32{1'b0}};
+        base_words[32 * 5'h00 +: 32] = ID_VALUE;
+        base_words[32 * 5'h01 +: 32] = VERSION_VALUE;
+        base_words[32 * 5'h03 +: 32] = status_word;
+        base_words[32 * 5'h04 +: 32] = {23'd0, packet_frames};
+        base_words[32 * 5'h05 +: 32] = {20'd0, flush_time};
+        base_words[32 * 5'h06 +: 32] = group_lock_wait;
+        base_words[32 * 5'h08 +: 32] = {16'd0, mac_dst[47:32]};
+        base_words[32 * 5'h09 +: 32] = mac_dst[31:0];
+        base_words[32 * 5'h0A +: 32] = {16'd0, mac_src[47:32]};
+        base_words[32 * 5'h0B +: 32] = mac_src[31:0];
+        base_words[32 * 5'h0C +: 32] = ip_src;
+        base_words[32 * 5'h0D +: 32] = ip_dst;
+        base_words[32 * 5'h0E +: 32] = udp_ports;
+        base_words[32 * 5'h0F +: 32] = {18'd0, ip_dscp, ip_ttl};
+        base_words[32 * 5'h11 +: 32] = ecc_corrected;
+        base_words[32 * 5'h12 +: 32] = ecc_uncorrectable;
+        base_words[32 * 5'h13 +: 32] = uplink_packets;
+        base_words[32 * 5'h14 +: 32] = uplink_stalls;
+        base_words[32 * 5'h15 +: 32] = trace_mux_lost;
     end
 
     reg [31:0] read_word;
+    integer word;
 
     always @(*) begin
-        read_word = 32'd0;
-        if (stage_shell)
-            read_word = shell_ack ? shell_rdata : 32'd0;
-        else if (link_space)
-            read_word = link_word;
-        else if (stage_address[15:5] == 11'd0)
-            case (stage_address[4:0])
-                5'h00: read_word = ID_VALUE;
-                5'h01: read_word = VERSION_VALUE;
-                5'h03: read_word = status_word;
-                5'h04: read_word = {23'd0, packet_frames};
-                5'h05: read_word = {20'd0, flush_time};
-                5'h06: read_word = group_lock_wait;
-                5'h08: read_word = {16'd0, mac_dst[47:32]};
-                5'h09: read_word = mac_dst[31:0];
-                5'h0A: read_word = {16'd0, mac_src[47:32]};
-                5'h0B: read_word = mac_src[31:0];
-                5'h0C: read_word = ip_src;
-                5'h0D: read_word = ip_dst;
-                5'h0E: read_word = udp_ports;
-                5'h0F: read_word = {18'd0, ip_dscp, ip_ttl};
-                5'h11: read_word = ecc_corrected;
-                5'h12: read_word = ecc_uncorrectable;
-                5'h13: read_word = uplink_packets;
-                5'h14: read_word = uplink_stalls;
-                default: read_word = 32'd0;
-            endcase
+        read_word = (stage_shell && shell_ack) ? shell_rdata : 32'd0;
+        for (word = 0; word < 8; word = word + 1)
+            read_word = read_word | ({32{select_link[word]}} & link_words[32 * word +: 32])
+                                  | ({32{select_packets[word]}} & link_packets[32 * word +: 32]);
+        for (word = 0; word < 32; word = word + 1)
+            read_word = read_word | ({32{select_base[word]}} & base_words[32 * word +: 32]);
     end
 
     // Completion and register writes
@@ -221,7 +232,7 @@ module register_bus (
             host_ack        <= 1'b0;
             host_rdata      <= 32'd0;
             host_busy       <= 1'b1;
-            control_pulse   <= 6'd0;
+            control_pulse   <= 8'd0;
             ecc_inject      <= 2'd0;
             packet_frames   <= 9'd320;
             flush_time      <= 12'd200;
@@ -235,8 +246,11 @@ module register_bus (
             ip_dscp         <= 6'd0;
         end else begin
             host_ack      <= complete && !stage_spi;
-            host_busy     <= core_in_reset || (complete && !stage_spi && stage_reject);
-            control_pulse <= 6'd0;
+            // With the acknowledge, busy tells whether this access was turned
+            // away. One granted just before a core reset completes in the
+            // reset's first cycle with its data and write, so it is not busy.
+            host_busy     <= (complete && !stage_spi) ? stage_reject : core_in_reset;
+            control_pulse <= 8'd0;
             ecc_inject    <= 2'd0;
 
             if (complete && !stage_spi)
@@ -246,7 +260,7 @@ module register_bus (
 
             if (complete_write && stage_address[15:5] == 11'd0)
                 case (stage_address[4:0])
-                    5'h02: control_pulse <= stage_wdata[5:0];
+                    5'h02: control_pulse <= stage_wdata[7:0];
                     5'h04: packet_frames <= (stage_wdata < 32'd147) ? 9'd147 :
                                             (stage_wdata > 32'd320) ? 9'd320 :
                                             stage_wdata[8:0];

@@ -21,6 +21,8 @@ module reset_ctrl (
     input  wire [1:0]  request_group_restart,
     input  wire        request_checker,
     input  wire        request_spi,
+    input  wire        request_port,
+    input  wire        request_trace,
     input  wire [31:0] group_lock_wait,
 
     input  wire        mac_in_packet,
@@ -29,6 +31,8 @@ module reset_ctrl (
     output wire        cfg_rst_n,
     output wire        core_rst_n,
     output wire        checker_rst_n,
+    output wire        port_rst_n,
+    output wire        trace_rst_n,
     output wire [1:0]  group_rst_n,
     output wire [1:0]  group_por_rst_n,
     output wire        spi_rst_n,
@@ -137,6 +141,54 @@ module reset_ctrl (
         .clk       (core_clk),
         .rst_in_n  (por_n & ~checker_request),
         .rst_out_n (checker_rst_n)
+    );
+
+    // Port reset
+
+    reg [4:0] port_count;
+    reg       port_request;
+
+    always @(posedge core_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            port_count   <= 5'd0;
+            port_request <= 1'b0;
+        end else if (request_port) begin
+            port_count   <= RESET_PULSE;
+            port_request <= 1'b1;
+        end else if (port_count != 5'd0) begin
+            port_count   <= port_count - 5'd1;
+            port_request <= (port_count != 5'd1);
+        end
+    end
+
+    cell_reset_sync u_port_sync (
+        .clk       (core_clk),
+        .rst_in_n  (por_n & ~port_request),
+        .rst_out_n (port_rst_n)
+    );
+
+    // Trace reset
+
+    reg [4:0] trace_count;
+    reg       trace_request;
+
+    always @(posedge core_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            trace_count   <= 5'd0;
+            trace_request <= 1'b0;
+        end else if (request_trace) begin
+            trace_count   <= RESET_PULSE;
+            trace_request <= 1'b1;
+        end else if (trace_count != 5'd0) begin
+            trace_count   <= trace_count - 5'd1;
+            trace_request <= (trace_count != 5'd1);
+        end
+    end
+
+    cell_reset_sync u_trace_sync (
+        .clk       (core_clk),
+        .rst_in_n  (por_n & ~trace_request),
+        .rst_out_n (trace_rst_n)
     );
 
     // SPI reset

@@ -5,6 +5,10 @@ BUILD := $(REPO)/build/tb_top
 VERILATOR ?= /usr/local/bin/verilator
 PYTHON ?= python3
 SCENARIO ?= short
+# The trace scenario reads 2,048 records back through the gigabit port, which takes long
+ifeq ($(SCENARIO),trace)
+LIMIT_US ?= 8000
+endif
 LIMIT_US ?= 4000
 JOBS ?= 2
 
@@ -13,16 +17,19 @@ JOBS ?= 2
 DESIGN := $(shell find $(REPO)/rtl $(REPO)/fpga $(REPO)/tb/models -path $(REPO)/fpga/ooc -prune \
     -o -name '*.v' -print 2>/dev/null | sort) $(EXTRA_SOURCES)
 INCLUDES := $(sort $(dir $(DESIGN) $(shell find $(REPO)/rtl $(REPO)/fpga -name '*.vh' 2>/dev/null)))
-TESTBENCH := frame_pkg.sv log_pkg.sv group_emulator.sv spi_master.sv mac_monitor.sv tb_top.sv
-HEADERS := $(wildcard *.svh)
+TESTBENCH := frame_pkg.sv log_pkg.sv group_emulator.sv spi_master.sv mac_monitor.sv rgmii_host.sv \
+    $(REPO)/tb/models/sdram_model.sv sdram_board.sv tb_top.sv
+# The gigabit port's unit testbench lends its frame builders and PHY transmit monitor
+GIGABIT_UNIT := $(REPO)/tb/unit/gigabit_port
+HEADERS := $(wildcard *.svh) $(GIGABIT_UNIT)/frames.svh $(GIGABIT_UNIT)/phy_transmit.svh
 
 # Design files are Verilog-2005 and are read as such. Their lint runs elsewhere, so warnings
 # here do not stop the build.
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top +1364-2005ext+v -Wno-fatal -Wno-lint \
     -Wno-style -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
-    $(addprefix -I,$(INCLUDES)) -I$(CURDIR)
+    $(addprefix -I,$(INCLUDES)) -I$(CURDIR) -I$(GIGABIT_UNIT)
 
-.PHONY: build run full unit clean
+.PHONY: build run full unit planted clean
 
 build: $(BUILD)/Vtb_top
 
@@ -57,6 +64,23 @@ full: build
 
 unit:
 	$(MAKE) -C ../unit/emulator run
+
+# A copy of the forward path whose link mask is bit-reversed. The short scenario must
+# fail on it, and the scoreboard must be what fails it.
+PLANTED := $(BUILD)/planted
+REVERSED_MASK := {forward_select[0], forward_select[1], forward_select[2], forward_select[3], \
+    forward_select[4], forward_select[5], forward_select[6], forward_select[7]}
+
+planted:
+	mkdir -p $(PLANTED)
+	sed 's/link_mask = forward_select\[7:0\];/link_mask = $(REVERSED_MASK);/' \
+	    $(REPO)/fpga/shell/forward_path.v > $(PLANTED)/forward_path.v
+	! cmp -s $(REPO)/fpga/shell/forward_path.v $(PLANTED)/forward_path.v
+	! $(MAKE) --no-print-directory run BUILD=$(PLANTED) \
+	    DESIGN="$(filter-out %/forward_path.v,$(DESIGN)) $(PLANTED)/forward_path.v" \
+	    > $(PLANTED)/run.log 2>&1
+	grep -E "forwarded|passed, " $(PLANTED)/run/$(SCENARIO)/scoreboard.log | head -5
+	grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed" $(PLANTED)/run/$(SCENARIO)/scoreboard.log
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/Vtb_top $(BUILD)/run

@@ -7,12 +7,9 @@
   wire [31:0] sdram_dq;
   wire rgmii_tx_clk, rgmii_tx_ctl, mdc, mdio;
   wire [3:0] rgmii_txd;
+  wire rgmii_rx_clk, rgmii_rx_ctl;
+  wire [3:0] rgmii_rxd;
   wire [7:0] led;
-
-  // No PHY is attached, so its receive side idles
-  logic rgmii_rx_clk = 0;
-  logic rgmii_rx_ctl = 0;
-  logic [3:0] rgmii_rxd = 0;
 
   fpga_top dut (
     .osc_25m(osc_25m),
@@ -44,4 +41,31 @@
     .mdc(mdc),
     .mdio(mdio),
     .led(led)
+  );
+
+  // Board: gigabit PHY with its host, and the trace SDRAM
+
+  rgmii_host host (
+    .rgmii_rx_clk(rgmii_rx_clk),
+    .rgmii_rx_ctl(rgmii_rx_ctl),
+    .rgmii_rxd(rgmii_rxd),
+    .rgmii_tx_clk(rgmii_tx_clk),
+    .rgmii_tx_ctl(rgmii_tx_ctl),
+    .rgmii_txd(rgmii_txd),
+    .port_rst_n(`PORT_RST_N),
+    .rx_rst_n(`PORT_RX_RST_N)
+  );
+
+  sdram_board sdram (
+    .clk(sdram_clk),
+    .cke(sdram_cke),
+    .cs_n(sdram_cs_n),
+    .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n),
+    .ba(sdram_ba),
+    .a(sdram_a),
+    .dqm(sdram_dqm),
+    .dq(sdram_dq),
+    .fpga_dq_oe(`SDRAM_DQ_OE)
   );

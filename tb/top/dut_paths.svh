@@ -16,3 +16,21 @@
 `define MAC_ERROR `TOP_PATH.mac_error
 `define SPI_RST_N `SLICE_PATH.spi_rst_n
 `endif
+
+// Shell taps of the gigabit port, the trace store and the register bus
+`ifndef GATE_LEVEL
+`define PORT_RST_N `TOP_PATH.port_rst_n
+`define PORT_RX_RST_N `TOP_PATH.port.rx_rst_n
+`define TRACE_RST_N `TOP_PATH.trace_rst_n
+`define SDRAM_DQ_OE `TOP_PATH.sdram_dq_oe
+`define HOST_REQ `TOP_PATH.host_req
+`define HOST_WE `TOP_PATH.host_we
+`define HOST_ADDR `TOP_PATH.host_addr
+`define HOST_ACK `TOP_PATH.host_ack
+`define HOST_BUSY `TOP_PATH.host_busy
+`define HOST_RDATA `TOP_PATH.host_rdata
+`define BUS_SPI_PENDING `SLICE_PATH.u_register_bus.spi_pending
+`define BUS_STAGE_DONE `SLICE_PATH.u_register_bus.stage_done
+`define BUS_STAGE_SPI `SLICE_PATH.u_register_bus.stage_spi
+`define BUS_STAGE_WRITE `SLICE_PATH.u_register_bus.stage_write
+`endif

@@ -7,6 +7,8 @@ package log_pkg;
   int sent_fd = 0;
   int uplink_fd = 0;
   int events_fd = 0;
+  int gigabit_fd = 0;
+  int trace_fd = 0;
   int check_errors = 0;
   int check_passes = 0;
 

@@ -23,6 +23,7 @@ module spi_master #(
   bit paused = 0;
   longint last_edge_ps = 0;
   longint paused_edge_ps = 0;
+  longint address_edge_ps = 0;
   bit busy = 0;
 
   initial begin
@@ -48,6 +49,7 @@ module spi_master #(
       end
       sclk = 1'b1;
       in_bits[63 - i] = miso;
+      if (i == 23) address_edge_ps = $time;
       if (i == 63) last_edge_ps = $time;
       #(PERIOD_PS / 2);
       sclk = 1'b0;

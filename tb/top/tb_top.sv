@@ -32,6 +32,44 @@ module tb_top;
   localparam logic [15:0] BRIDGE_STALL = 16'h0100;
   localparam logic [15:0] CHECKER_PACKETS = 16'h0101;
 
+  localparam logic [15:0] TRACE_MUX_LOST = 16'h0015;
+
+  // Forward path, gigabit port and trace store
+  localparam logic [15:0] FORWARD_SELECT = 16'h0160;
+  localparam logic [15:0] FORWARD_SAMPLE = 16'h0161;
+  localparam logic [15:0] FORWARD_PACKETS = 16'h0162;
+  localparam logic [15:0] FORWARD_DROPS = 16'h0163;
+  localparam logic [15:0] FORWARD_FILTERED = 16'h0164;
+  localparam logic [15:0] PORT_MAC_HI = 16'h0180;
+  localparam logic [15:0] PORT_MAC_LO = 16'h0181;
+  localparam logic [15:0] PORT_IP = 16'h0182;
+  localparam logic [15:0] PORT_UDP = 16'h0183;
+  localparam logic [15:0] RX_FRAMES = 16'h0184;
+  localparam logic [15:0] RX_FCS_ERRORS = 16'h0185;
+  localparam logic [15:0] RX_DROPS = 16'h0186;
+  localparam logic [15:0] REQUESTS = 16'h0187;
+  localparam logic [15:0] REQUEST_ERRORS = 16'h0188;
+  localparam logic [15:0] ARP_REPLIES = 16'h0189;
+  localparam logic [15:0] TX_FRAMES = 16'h018A;
+  localparam logic [15:0] TRACE_CONTROL = 16'h01A0;
+  localparam logic [15:0] TRACE_STATUS = 16'h01A1;
+  localparam logic [15:0] TRACE_MASK = 16'h01A2;
+  localparam logic [15:0] TRACE_TRIGGER = 16'h01A3;
+  localparam logic [15:0] TRACE_LEVEL = 16'h01A4;
+  localparam logic [15:0] TRACE_BASE = 16'h01A5;
+  localparam logic [15:0] TRACE_SIZE = 16'h01A6;
+  localparam logic [15:0] TRACE_POST = 16'h01A7;
+  localparam logic [15:0] TRACE_WRITE = 16'h01A8;
+  localparam logic [15:0] TRACE_TRIGGER_AT = 16'h01A9;
+  localparam logic [15:0] TRACE_STORED = 16'h01AA;
+  localparam logic [15:0] TRACE_FIFO_LOST = 16'h01AB;
+  localparam logic [15:0] TRACE_FIFO_PEAK = 16'h01AC;
+  localparam logic [15:0] TRACE_READ = 16'h01AD;
+
+  localparam logic [7:0] OP_READ = 8'h01;
+  localparam logic [7:0] OP_WRITE = 8'h02;
+  localparam logic [7:0] OP_TRACE = 8'h03;
+
   // CHECK_HEADER_ERRORS, CHECK_CHECKSUM_ERR, CHECK_PAYLOAD_ERR, CHECK_ERROR_FLAG
   localparam logic [15:0] CHECKER_OFFSETS[4] = '{16'h1, 16'h2, 16'h5, 16'h6};
 
@@ -55,6 +93,13 @@ module tb_top;
   localparam logic [31:0] GROUP_B_RESTART = 32'h08;
   localparam logic [31:0] CHECKER_RESET = 32'h10;
   localparam logic [31:0] SPI_RESET = 32'h20;
+  localparam logic [31:0] PORT_RESET = 32'h40;
+  localparam logic [31:0] TRACE_RESET = 32'h80;
+
+  // TRACE_STATUS states
+  localparam logic [1:0] TRACE_IDLE = 2'd0;
+  localparam logic [1:0] TRACE_ARMED = 2'd1;
+  localparam logic [1:0] TRACE_FROZEN = 2'd3;
 
   localparam longint US = 1_000_000;
 
@@ -122,6 +167,70 @@ module tb_top;
   // Unused interfaces stay quiet
   `include "idle_pins.svh"
 
+  // Host accesses as the register bus answers them. An access answered after four
+  // cycles of core reset must be busy, and one after four cycles out of reset must not.
+  typedef struct {
+    longint time_ps;
+    logic [15:0] address;
+    bit write;
+    bit busy;
+    logic [31:0] data;
+    int release_distance;
+  } host_access_t;
+
+  host_access_t host_accesses[$];
+  int bus_meetings = 0;
+  int spi_reads_timed = 0;
+  longint spi_latency_max_ps = 0;
+  longint spi_edge_seen_ps = 0;
+  int core_low_cycles = 0;
+  int core_high_cycles = 0;
+  localparam longint SPI_LOAD_LIMIT_PS = 240_000;
+
+  always @(posedge `CORE_CLK) begin
+    if (`HOST_ACK) begin
+      host_access_t access;
+      access.time_ps = $time;
+      access.address = `HOST_ADDR;
+      access.write = `HOST_WE;
+      access.busy = `HOST_BUSY;
+      access.data = `HOST_RDATA;
+      access.release_distance = core_low_cycles == 0 ? core_high_cycles : -1;
+      host_accesses.push_back(access);
+      if (core_low_cycles >= 4)
+        check(`HOST_BUSY, $sformatf("host access %04h in core reset answered without busy",
+                                    `HOST_ADDR));
+      if (core_high_cycles >= 4)
+        check(!`HOST_BUSY, $sformatf("host access %04h answered busy out of core reset",
+                                     `HOST_ADDR));
+    end
+    if (`CORE_RST_N) begin
+      core_high_cycles++;
+      core_low_cycles = 0;
+    end else begin
+      core_low_cycles++;
+      core_high_cycles = 0;
+    end
+
+    // Both masters asking in one cycle, and the SPI read's load time from SCLK 24
+    if (`BUS_SPI_PENDING && `HOST_REQ && !`HOST_ACK) bus_meetings++;
+    if (`BUS_STAGE_DONE && `BUS_STAGE_SPI && !`BUS_STAGE_WRITE &&
+        spi.address_edge_ps > spi_edge_seen_ps) begin
+      longint latency;
+      latency = $time - spi.address_edge_ps;
+      spi_edge_seen_ps = spi.address_edge_ps;
+      spi_reads_timed++;
+      if (latency > spi_latency_max_ps) spi_latency_max_ps = latency;
+      check(latency <= SPI_LOAD_LIMIT_PS,
+            $sformatf("SPI read data loaded %0d ps after SCLK 24", latency));
+    end
+  end
+
+  // Port and trace reset edges
+  always @(`PORT_RST_N) event_line($sformatf("port_reset %s", `PORT_RST_N ? "release" : "assert"));
+  always @(`TRACE_RST_N)
+    event_line($sformatf("trace_reset %s", `TRACE_RST_N ? "release" : "assert"));
+
   // Utility tasks
 
   task automatic wait_us(real us);
@@ -186,6 +295,30 @@ module tb_top;
     spi.read_expect(16'h0007, 0);
     spi.read_expect(16'h0015, 0);
     spi.read_expect(16'h00FF, 0);
+    spi.read_expect(FORWARD_SELECT, 0);
+    spi.read_expect(FORWARD_SAMPLE, 1);
+    spi.read_expect(FORWARD_PACKETS, 0);
+    spi.read_expect(FORWARD_DROPS, 0);
+    spi.read_expect(FORWARD_FILTERED, 0);
+    spi.read_expect(TRACE_STATUS, 0, 32'h3);
+    spi.read_expect(TRACE_MASK, 0);
+    spi.read_expect(TRACE_TRIGGER, 0);
+    spi.read_expect(TRACE_LEVEL, 31);
+    spi.read_expect(TRACE_BASE, 0);
+    spi.read_expect(TRACE_SIZE, 32'h0080_0000);
+    spi.read_expect(TRACE_POST, 32'h1000);
+    spi.read_expect(TRACE_STORED, 0);
+    spi.read_expect(TRACE_FIFO_LOST, 0);
+    spi.read_expect(TRACE_READ, 0);
+
+    // The gigabit port answers ARP and a first request while the links lock
+    host.arp("power-up");
+    host.read_expect(ID, ID_VALUE);
+    host.read_expect(PORT_MAC_HI, 32'h0002);
+    host.read_expect(PORT_MAC_LO, 32'h0000_0010);
+    host.read_expect(PORT_IP, 32'hC0A8_0A10);
+    host.read_expect(PORT_UDP, 32'h0000_4B51);
+    host.read_expect(RX_FCS_ERRORS, 0);
 
     // Read-only registers ignore writes
     spi.write_ok(ID, 32'h1234_5678);
@@ -364,6 +497,32 @@ module tb_top;
       foreach (CHECKER_OFFSETS[k]) spi.read_ok(16'h0110 + 16'(8 * l) + CHECKER_OFFSETS[k], data);
   endtask
 
+  // Forward and gigabit port counters at the end, the scoreboard compares the forward ones
+  task automatic read_port_registers();
+    logic [31:0] data;
+    spi.read_ok(FORWARD_PACKETS, data);
+    spi.read_ok(FORWARD_DROPS, data);
+    spi.read_ok(FORWARD_FILTERED, data);
+    spi.read_ok(TRACE_MUX_LOST, data);
+    check(data == 0, $sformatf("TRACE_MUX_LOST %0d", data));
+    spi.read_ok(TRACE_FIFO_LOST, data);
+    check(data == 0, $sformatf("TRACE_FIFO_LOST %0d", data));
+    spi.read_ok(TRACE_FIFO_PEAK, data);
+    spi.read_expect(RX_FCS_ERRORS, 0);
+    spi.read_expect(RX_DROPS, 0);
+    spi.read_expect(REQUEST_ERRORS, 0);
+    if (host.port_resets == 0) begin
+      spi.read_expect(RX_FRAMES, host.frames_sent);
+      spi.read_expect(REQUESTS, host.replies_since_reset);
+      spi.read_expect(ARP_REPLIES, host.arp_answered);
+      spi.read_expect(TX_FRAMES, host.replies_since_reset + host.arp_answered +
+                                 host.forwarded_since_reset);
+    end
+    event_line($sformatf("host_summary requests %0d forwarded %0d bad %0d port_resets %0d meetings %0d spi_load_max_ps %0d spi_reads_timed %0d",
+                         host.requests_answered, host.forwarded, host.bad_seen, host.port_resets,
+                         bus_meetings, spi_latency_max_ps, spi_reads_timed));
+  endtask
+
   // Counters of the port against what the monitor saw since the last core reset
   task automatic check_uplink_counters();
     logic [31:0] data;
@@ -380,12 +539,22 @@ module tb_top;
   // Scenarios
 
   task automatic scenario_short();
-    logic [31:0] data;
+    logic [31:0] data, trigger_at;
     set_error_rate(1.0e-4);
     write_header_settings();
     spi.write_ok(PACKET_FRAMES, 147);
     wait_locked(8'hFF, 600.0, "power-up");
     check_running_status();
+
+    // Gigabit port: accesses seen by the other master, forwarding and a trace.
+    // Links 0 to 3 only, so a link mask taken in the wrong bit order shows.
+    forward_settings(32'h0F, 8);
+    trace_arm(16'h0036, 4'b0001, 100);
+    host_write_ok(GROUP_LOCK_WAIT, 32'd300);
+    spi.read_expect(GROUP_LOCK_WAIT, 300);
+    spi.write_ok(TRACE_LEVEL, 32'd20);
+    host.read_expect(TRACE_LEVEL, 20);
+    host_write_ok(GROUP_LOCK_WAIT, 32'd256);
 
     // Bursts: seven bits are corrected, 24 bits are not
     emulator_a.request_mask(1, emulator_a.burst_mask(2, 20, 7));
@@ -410,6 +579,12 @@ module tb_top;
     wait_us(60.0);
     spi.read_expect(ECC_CORRECTED, 1);
     spi.read_expect(ECC_UNCORRECTABLE, 1);
+
+    spi.write_ok(TRACE_CONTROL, 32'h2);
+    wait_trace_state(TRACE_FROZEN, 100.0, "a software trigger");
+    forward_settings(32'h0, 8);
+    trace_frozen_registers(100, trigger_at);
+    trace_readback(longint'(trigger_at) - 31, 64, "short trace");
 
     soft_core_reset();
     wait_us(60.0);
@@ -594,6 +769,505 @@ module tb_top;
     wait_us(traffic_us);
   endtask
 
+  // Gigabit port and trace store
+
+  task automatic host_write_ok(input logic [15:0] address, input logic [31:0] value);
+    bit busy;
+    host.write(address, value, busy, $sformatf("host write %04h", address));
+    check(!busy, $sformatf("host write %04h answered busy", address));
+  endtask
+
+  task automatic forward_settings(input logic [31:0] select, input logic [31:0] sample);
+    spi.write_ok(FORWARD_SAMPLE, sample);
+    spi.write_ok(FORWARD_SELECT, select);
+    event_line($sformatf("forward_settings %08h %0d", select, sample));
+  endtask
+
+  task automatic wait_trace_state(input logic [1:0] state, input real timeout_us, input string what);
+    logic [31:0] status;
+    longint deadline;
+    deadline = $time + longint'(timeout_us * real'(US));
+    forever begin
+      spi.read_ok(TRACE_STATUS, status);
+      if (status[1:0] == state) return;
+      if ($time > deadline) begin
+        check(0, $sformatf("trace store not in state %0d %0.0f us after %s (TRACE_STATUS %08h)",
+                           state, timeout_us, what, status));
+        return;
+      end
+      wait_us(2.0);
+    end
+  endtask
+
+  task automatic wait_sdram_ready(input real timeout_us, input string what);
+    logic [31:0] status;
+    longint deadline;
+    deadline = $time + longint'(timeout_us * real'(US));
+    forever begin
+      spi.read_ok(TRACE_STATUS, status);
+      if (status[4]) return;
+      if ($time > deadline) begin
+        check(0, $sformatf("SDRAM not ready %0.0f us after %s", timeout_us, what));
+        return;
+      end
+      wait_us(5.0);
+    end
+  endtask
+
+  task automatic trace_arm(input logic [15:0] mask, input logic [3:0] trigger, input int post);
+    spi.write_ok(TRACE_MASK, mask);
+    spi.write_ok(TRACE_TRIGGER, trigger);
+    spi.write_ok(TRACE_POST, post);
+    spi.write_ok(TRACE_CONTROL, 32'h1);
+    event_line($sformatf("trace_arm %04h %0h %0d", mask, trigger, post));
+    spi.read_expect(TRACE_STATUS, TRACE_ARMED, 32'h3);
+  endtask
+
+  // After the freeze, the write address sits TRACE_POST + 1 records past the trigger
+  task automatic trace_frozen_registers(input int post, output logic [31:0] trigger_at);
+    logic [31:0] write_address, stored, lost, peak, mux_lost;
+    spi.read_ok(TRACE_TRIGGER_AT, trigger_at);
+    spi.read_ok(TRACE_WRITE, write_address);
+    spi.read_ok(TRACE_STORED, stored);
+    spi.read_ok(TRACE_FIFO_LOST, lost);
+    spi.read_ok(TRACE_FIFO_PEAK, peak);
+    spi.read_ok(TRACE_MUX_LOST, mux_lost);
+    event_line($sformatf("trace_frozen trigger_at %0d write %0d stored %0d fifo_lost %0d fifo_peak %0d mux_lost %0d",
+                         trigger_at, write_address, stored, lost, peak, mux_lost));
+    check(write_address == trigger_at + post + 1,
+          $sformatf("TRACE_WRITE %0d after the freeze, TRACE_TRIGGER_AT %0d and TRACE_POST %0d",
+                    write_address, trigger_at, post));
+    check(stored == write_address, $sformatf("TRACE_STORED %0d, TRACE_WRITE %0d from base 0",
+                                             stored, write_address));
+    check(lost == 0, $sformatf("TRACE_FIFO_LOST %0d", lost));
+    check(mux_lost == 0, $sformatf("TRACE_MUX_LOST %0d", mux_lost));
+  endtask
+
+  // Records read through the gigabit port, two words each, upper half first. The
+  // first request sets TRACE_READ, the others go on from where the last one stopped.
+  int readbacks = 0;
+
+  task automatic trace_readback(input longint first, input int records, input string name);
+    logic [31:0] words[$];
+    int words_left;
+    bit answered;
+    words_left = 2 * records;
+    host.add(OP_WRITE, TRACE_READ, 32'(2 * first));
+    while (words_left > 0) begin
+      int count = words_left > 128 - host.pending.size() ? 128 - host.pending.size() : words_left;
+      repeat (count) host.add(OP_TRACE, 16'h0000);
+      host.run(name, answered);
+      if (!answered) return;
+      for (int i = 0; i < host.answer_count(); i++) begin
+        logic [7:0] code = host.answer_code(i);
+        if (code[3:0] == OP_TRACE[3:0]) begin
+          check(code == 8'h83, $sformatf("%s: trace read answered with op code %02h", name, code));
+          words.push_back(host.answer_data(i));
+        end else
+          check(code == 8'h82, $sformatf("%s: TRACE_READ write answered with %02h", name, code));
+      end
+      words_left -= count;
+    end
+    for (int r = 0; 2 * r + 1 < words.size(); r++)
+      $fdisplay(trace_fd, "%0d %0d %08h%08h", readbacks, first + r, words[2 * r], words[2 * r + 1]);
+    $fflush(trace_fd);
+    event_line($sformatf("trace_readback %0d %0d %0d %s", readbacks, first, records, name));
+    readbacks++;
+  endtask
+
+  // Static registers must read the same through both masters, counters must not fall
+  logic [15:0] meeting_addresses[$];
+  logic [31:0] meeting_values[logic [15:0]];
+  logic [31:0] meeting_host_values[logic [15:0]];
+  bit meeting_moving[logic [15:0]];
+
+  task automatic meeting_register(input logic [15:0] address, input bit moving);
+    logic [31:0] data;
+    spi.read_ok(address, data);
+    meeting_addresses.push_back(address);
+    meeting_values[address] = data;
+    meeting_host_values[address] = data;
+    meeting_moving[address] = moving;
+  endtask
+
+  // A host reply is checked after the SPI reads made meanwhile, so counters are
+  // compared only with earlier reads of the same master.
+  function automatic void meeting_check(input logic [15:0] address, input logic [31:0] data,
+                                        input string master);
+    if (meeting_moving[address] && master == "host") begin
+      check(data >= meeting_host_values[address],
+            $sformatf("host read %04h as %0d after %0d", address, data,
+                      meeting_host_values[address]));
+      meeting_host_values[address] = data;
+    end else if (meeting_moving[address]) begin
+      check(data >= meeting_values[address],
+            $sformatf("SPI read %04h as %0d after %0d", address, data,
+                      meeting_values[address]));
+      meeting_values[address] = data;
+    end else
+      check(data == meeting_values[address],
+            $sformatf("%s read %04h as %08h, expected %08h", master, address, data,
+                      meeting_values[address]));
+  endfunction
+
+  localparam logic [15:0] MEETING_SETTINGS[12] = '{ID, VERSION, PACKET_FRAMES, FLUSH_TIME,
+      GROUP_LOCK_WAIT, MAC_DST_LO, IP_SRC, UDP_PORTS, PORT_IP, FORWARD_SAMPLE, TRACE_LEVEL,
+      TRACE_SIZE};
+
+  // SPI reads start while the gigabit port runs its operations, at a random phase
+  task automatic host_spi_meetings(int rounds);
+    int meetings_before = bus_meetings;
+    int spi_reads = 0;
+    int host_reads = 0;
+    bit host_done = 0;
+
+    for (int l = 0; l < 8; l++) begin
+      meeting_register(link_register(l, LINK_STATUS), 0);
+      meeting_register(link_register(l, LINK_UNCORRECTABLE), 0);
+      meeting_register(link_register(l, LINK_OVERFLOWS), 0);
+      meeting_register(link_register(l, LINK_FRAMES), 1);
+      meeting_register(link_register(l, LINK_PACKETS), 1);
+      meeting_register(16'h0110 + 16'(8 * l), 1);
+    end
+    foreach (MEETING_SETTINGS[k]) meeting_register(MEETING_SETTINGS[k], 0);
+    meeting_register(UPLINK_PACKETS, 1);
+    meeting_register(CHECKER_PACKETS, 1);
+
+    fork
+      begin
+        for (int r = 0; r < rounds; r++) begin
+          logic [15:0] addresses[$];
+          bit answered;
+          addresses = {};
+          #($urandom_range(2_000_000, 1));
+          for (int k = 0; k < 128; k++) begin
+            addresses.push_back(meeting_addresses[$urandom_range(meeting_addresses.size() - 1)]);
+            host.add(OP_READ, addresses[k]);
+          end
+          host.run($sformatf("meeting round %0d", r), answered);
+          if (answered)
+            for (int k = 0; k < host.answer_count() && k < 128; k++) begin
+              check(host.answer_code(k) == 8'h81,
+                    $sformatf("host read %04h answered with op code %02h", addresses[k],
+                              host.answer_code(k)));
+              meeting_check(addresses[k], host.answer_data(k), "host");
+              host_reads++;
+            end
+        end
+        host_done = 1;
+      end
+      begin
+        while (!host_done) begin
+          logic [15:0] address;
+          logic [31:0] data;
+          wait (`HOST_REQ || host_done);
+          if (host_done) break;
+          #($urandom_range(4_000_000, 1));
+          address = meeting_addresses[$urandom_range(meeting_addresses.size() - 1)];
+          spi.read_ok(address, data);
+          meeting_check(address, data, "SPI");
+          spi_reads++;
+        end
+      end
+    join
+    event_line($sformatf("host_spi_meetings rounds %0d host_reads %0d spi_reads %0d meetings %0d spi_load_max_ps %0d",
+                         rounds, host_reads, spi_reads, bus_meetings - meetings_before,
+                         spi_latency_max_ps));
+    check(bus_meetings - meetings_before >= 10,
+          $sformatf("only %0d cycles with both masters asking", bus_meetings - meetings_before));
+  endtask
+
+  // Busy bits of a reply against the bus, and the first access after the release
+  task automatic check_reply_busy(input int first_access, input string name,
+                                  output int release_distance);
+    int answers = host.answer_count();
+    release_distance = -1;
+    check(host_accesses.size() - first_access == answers,
+          $sformatf("%s: %0d bus accesses for %0d operations", name,
+                    host_accesses.size() - first_access, answers));
+    for (int k = 0; k < answers && first_access + k < host_accesses.size(); k++) begin
+      host_access_t access = host_accesses[first_access + k];
+      logic [7:0] code = host.answer_code(k);
+      check(code[6] == access.busy, $sformatf("%s: operation %0d busy bit %0d, bus busy %0d",
+                                              name, k, code[6], access.busy));
+      if (access.busy)
+        check(host.answer_data(k) == 0 || access.write,
+              $sformatf("%s: busy read %0d returned %08h", name, k, host.answer_data(k)));
+      else if (!access.write)
+        check(host.answer_data(k) == access.data,
+              $sformatf("%s: operation %0d data %08h, bus %08h", name, k, host.answer_data(k),
+                        access.data));
+      if (release_distance < 0 && !access.busy && k > 0 &&
+          host_accesses[first_access + k - 1].busy)
+        release_distance = access.release_distance;
+    end
+  endtask
+
+  // A long request whose operations straddle a core reset. Reads of ID alternate with
+  // writes of TRACE_LEVEL, so the value left shows which writes were dropped.
+  int busy_operations = 0;
+
+  task automatic long_request_over_reset(input string name, output int release_distance);
+    int first_access;
+    bit answered;
+    logic [31:0] level;
+    first_access = host_accesses.size();
+    for (int k = 0; k < 64; k++) begin
+      host.add(OP_READ, ID);
+      host.add(OP_WRITE, TRACE_LEVEL, 32'(k % 31));
+    end
+    host.run(name, answered);
+    release_distance = -1;
+    if (!answered) return;
+    check_reply_busy(first_access, name, release_distance);
+    level = 31;
+    for (int k = 0; k < host.answer_count(); k++) begin
+      logic [7:0] code = host.answer_code(k);
+      if (code[6]) busy_operations++;
+      if (!code[6] && code[1:0] == OP_READ[1:0])
+        check(host.answer_data(k) == ID_VALUE, $sformatf("%s: ID read %0d gave %08h", name, k,
+                                                         host.answer_data(k)));
+      if (!code[6] && code[1:0] == OP_WRITE[1:0]) level = host.answer_data(k);
+    end
+    spi.read_expect(TRACE_LEVEL, level);
+    spi.write_ok(TRACE_LEVEL, 31);
+    event_line($sformatf("host_release_distance %s %0d", name, release_distance));
+  endtask
+
+  // Two soft and four hard core resets, each written while a long request runs, one
+  // core cycle later each time. The soft reset waits for the end beat of the packet
+  // in flight, so it lands up to one packet later.
+  int closest_release = 1000;
+
+  task automatic host_in_core_reset();
+    int distance;
+    for (int shift = 0; shift < 6; shift++) begin
+      bit hard = shift >= 2;
+      hard_reset_pending = hard;
+      spi.pause_release = 0;
+      spi.pause_edge = 64;
+      fork
+        begin
+          wait (spi.paused);
+          wait (`HOST_REQ);
+          #(longint'(2_000_000 + 20_000 * shift + $urandom_range(19_999)));
+          spi.pause_release = 1;
+        end
+        begin
+          event_line($sformatf("core_reset_request %s", hard ? "hard" : "soft"));
+          spi.write_ok(CONTROL, hard ? HARD_CORE_RESET : SOFT_CORE_RESET);
+        end
+        begin
+          wait (spi.paused);
+          long_request_over_reset($sformatf("request over %s reset %0d", hard ? "hard" : "soft",
+                                            shift), distance);
+          if (distance >= 0 && distance < closest_release) closest_release = distance;
+        end
+      join
+      hard_reset_pending = 0;
+      wait_us(30.0);
+    end
+    event_line($sformatf("host_closest_release %0d busy_operations %0d", closest_release,
+                         busy_operations));
+    check(busy_operations >= 6, $sformatf("only %0d operations answered busy over six core resets",
+                                          busy_operations));
+    check(closest_release <= 8,
+          $sformatf("no host access within 8 cycles of a core reset release (closest %0d)",
+                    closest_release));
+  endtask
+
+  // Port counters straight after a port reset, before anything new is sent
+  task automatic check_port_cleared(input string what, input int forward_limit);
+    logic [31:0] data;
+    spi.read_expect(RX_FRAMES, 0);
+    spi.read_expect(RX_FCS_ERRORS, 0);
+    spi.read_expect(REQUESTS, 0);
+    spi.read_expect(REQUEST_ERRORS, 0);
+    spi.read_expect(ARP_REPLIES, 0);
+    spi.read_ok(TX_FRAMES, data);
+    check(data <= forward_limit, $sformatf("TX_FRAMES %0d after a port reset %s", data, what));
+    spi.read_ok(FORWARD_PACKETS, data);
+    check(data <= forward_limit, $sformatf("FORWARD_PACKETS %0d after a port reset %s", data,
+                                           what));
+    spi.read_expect(FORWARD_DROPS, 0);
+    spi.read_expect(FORWARD_FILTERED, 0);
+  endtask
+
+  // Port reset written while a frame is on the transmit line
+  task automatic port_reset_in_frame(input real into_frame_us, input string what);
+    logic [31:0] checked_before, checked_after;
+    spi.read_ok(CHECKER_PACKETS, checked_before);
+    spi.pause_release = 0;
+    spi.pause_edge = 64;
+    fork
+      begin
+        wait (spi.paused);
+        wait (host.phy_in_frame);
+        wait_us(into_frame_us);
+        check(host.phy_in_frame, $sformatf("frame ended before the port reset %s", what));
+        spi.pause_release = 1;
+      end
+      begin
+        event_line($sformatf("port_reset_request %s", what));
+        spi.write_ok(CONTROL, PORT_RESET);
+      end
+    join
+    host.bad_allowed++;
+    wait (`PORT_RST_N === 1'b1);
+    spi.read_ok(CHECKER_PACKETS, checked_after);
+    check(checked_after > checked_before, $sformatf("CHECKER_PACKETS went from %0d to %0d over a port reset",
+                                                    checked_before, checked_after));
+  endtask
+
+  task automatic port_resets_in_traffic();
+    bit answered;
+    logic [31:0] data;
+
+    // During a reply of 128 reads (about 8.7 us on the line)
+    fork
+      port_reset_in_frame(3.0, "during a reply");
+      begin
+        wait (spi.paused);
+        repeat (128) host.add(OP_READ, VERSION);
+        host.run("request cut by a port reset", answered, 200.0, 0);
+        check(!answered, "a reply cut by a port reset arrived whole");
+      end
+    join
+    check_port_cleared("during a reply", 0);
+    host.read_expect(VERSION, VERSION_VALUE);
+    host.arp("after a port reset");
+
+    // A request whose preamble starts in the first receive cycle after the release
+    fork
+      begin
+        event_line("port_reset_request for a request at release");
+        spi.write_ok(CONTROL, PORT_RESET);
+      end
+      begin
+        host.add(OP_READ, ID);
+        host.add(OP_READ, PACKET_FRAMES);
+        host.run("request at port reset release", answered, 500.0, 1, 1);
+        if (answered)
+          check(host.answer_data(0) == ID_VALUE && host.answer_data(1) == 147,
+                $sformatf("request at port reset release read %08h %08h", host.answer_data(0),
+                          host.answer_data(1)));
+      end
+    join
+    spi.read_expect(REQUESTS, 1);
+
+    // During a forwarded frame (about 33 us on the line at N = 147)
+    forward_settings(32'hFF, 16);
+    port_reset_in_frame(10.0, "during a forwarded frame");
+    check_port_cleared("during a forwarded frame", 1);
+    host.read_expect(ID, ID_VALUE);
+    wait_us(150.0);
+    forward_settings(32'h0, 16);
+  endtask
+
+  // Forwarding the line keeps up with, then the faulty-only filter, which rejects every packet
+  task automatic forwarding_run(real traffic_us);
+    logic [31:0] filtered_before, filtered_after, packets_before, packets_after, drops;
+    int uplink_before, taken;
+    forward_settings(32'hFF, 16);
+    wait_us(traffic_us);
+
+    spi.read_ok(FORWARD_FILTERED, filtered_before);
+    spi.read_ok(FORWARD_PACKETS, packets_before);
+    uplink_before = monitor.packets_total;
+    forward_settings(32'h2FF, 16);
+    wait_us(120.0);
+    forward_settings(32'hFF, 16);
+    spi.read_ok(FORWARD_FILTERED, filtered_after);
+    spi.read_ok(FORWARD_PACKETS, packets_after);
+    spi.read_ok(FORWARD_DROPS, drops);
+    taken = (monitor.packets_total - uplink_before) / 16;
+    check(filtered_after - filtered_before >= taken - 1 && filtered_after - filtered_before <= taken + 2,
+          $sformatf("FORWARD_FILTERED grew by %0d over %0d uplink packets at M = 16",
+                    filtered_after - filtered_before, monitor.packets_total - uplink_before));
+    check(packets_after - packets_before <= 1,
+          $sformatf("FORWARD_PACKETS grew by %0d with the faulty-only filter",
+                    packets_after - packets_before));
+    check(drops == 0, $sformatf("FORWARD_DROPS %0d at M = 16", drops));
+    wait_us(60.0);
+    forward_settings(32'h0, 16);
+  endtask
+
+  task automatic scenario_host_port();
+    spi.write_ok(PACKET_FRAMES, 147);
+    wait_locked(8'hFF, 600.0, "power-up");
+    check_running_status();
+
+    host_spi_meetings(8);
+
+    // Writes of one master seen by the other
+    host_write_ok(GROUP_LOCK_WAIT, 32'd300);
+    spi.read_expect(GROUP_LOCK_WAIT, 300);
+    spi.write_ok(TRACE_LEVEL, 32'd17);
+    host.read_expect(TRACE_LEVEL, 17);
+    host_write_ok(FORWARD_SAMPLE, 32'd16);
+    spi.read_expect(FORWARD_SAMPLE, 16);
+    spi.write_ok(GROUP_LOCK_WAIT, 32'd256);
+    host.read_expect(GROUP_LOCK_WAIT, 256);
+
+    forwarding_run(200.0);
+    host_in_core_reset();
+    wait_us(40.0);
+    port_resets_in_traffic();
+    wait_us(40.0);
+  endtask
+
+  // Every record type, full rate in phase with bit errors, trigger on an uncorrectable frame
+  localparam logic [15:0] ALL_RECORDS = 16'h803E;
+
+  task automatic scenario_trace();
+    logic [31:0] trigger_at, data;
+    bit answered;
+    set_error_rate(1.0e-4);
+    spi.write_ok(PACKET_FRAMES, 147);
+    wait_locked(8'hFF, 600.0, "power-up");
+    wait_sdram_ready(100.0, "power-up");
+
+    trace_arm(ALL_RECORDS, 4'b0010, 1024);
+    wait_us(160.0);
+    emulator_a.request_mask(2, THREE_SYMBOLS);
+    event_line("three_symbols 2");
+    wait_trace_state(TRACE_FROZEN, 300.0, "an uncorrectable frame");
+    trace_frozen_registers(1024, trigger_at);
+    trace_readback(trigger_at > 1023 ? longint'(trigger_at) - 1023 : 0, 2048,
+                   "trace around the trigger");
+
+    // Trace reset alone in mid-capture
+    trace_arm(ALL_RECORDS, 4'b0000, 4096);
+    wait_us(30.0);
+    spi.read_ok(TRACE_STORED, data);
+    check(data > 100, $sformatf("TRACE_STORED %0d after 30 us of capture", data));
+    event_line("trace_reset_request");
+    spi.write_ok(CONTROL, TRACE_RESET);
+    spi.read_expect(TRACE_STATUS, 0, 32'h13);
+    spi.read_expect(TRACE_STORED, 0);
+    spi.read_expect(TRACE_WRITE, 0);
+    spi.read_expect(TRACE_FIFO_LOST, 0);
+    host.add(OP_TRACE, 16'h0000);
+    host.add(OP_TRACE, 16'h0000);
+    host.run("trace read while the SDRAM restarts", answered);
+    for (int k = 0; answered && k < host.answer_count(); k++)
+      check(host.answer_code(k) == 8'hC3 && host.answer_data(k) == 0,
+            $sformatf("trace read during the SDRAM restart: code %02h data %08h",
+                      host.answer_code(k), host.answer_data(k)));
+    host.read_expect(ID, ID_VALUE);
+    wait_sdram_ready(300.0, "the trace reset");
+
+    trace_arm(ALL_RECORDS, 4'b0001, 200);
+    wait_us(20.0);
+    spi.write_ok(TRACE_CONTROL, 32'h2);
+    wait_trace_state(TRACE_FROZEN, 100.0, "a software trigger");
+    trace_frozen_registers(200, trigger_at);
+    trace_readback(longint'(trigger_at) - 63, 128, "trace after the trace reset");
+    check(sdram.memory.power_up_sequences == 2,
+          $sformatf("SDRAM saw %0d power-up sequences, expected 2",
+                    sdram.memory.power_up_sequences));
+  endtask
+
   // Run
 
   string scenario;
@@ -605,12 +1279,14 @@ module tb_top;
     sent_fd = $fopen({run_dir, "/sent.log"}, "w");
     uplink_fd = $fopen({run_dir, "/uplink.log"}, "w");
     events_fd = $fopen({run_dir, "/events.log"}, "w");
-    if (sent_fd == 0 || uplink_fd == 0 || events_fd == 0)
+    gigabit_fd = $fopen({run_dir, "/gigabit.log"}, "w");
+    trace_fd = $fopen({run_dir, "/trace.log"}, "w");
+    if (sent_fd == 0 || uplink_fd == 0 || events_fd == 0 || gigabit_fd == 0 || trace_fd == 0)
       $fatal(1, "cannot open the logs in %s", run_dir);
     event_line($sformatf("scenario %s", scenario));
 
     // Full-length runs have clean links in phase
-    if (scenario == "full147" || scenario == "full320") begin
+    if (scenario == "full147" || scenario == "full320" || scenario == "trace") begin
       emulator_a.in_phase = 1;
       emulator_b.in_phase = 1;
     end
@@ -644,6 +1320,8 @@ module tb_top;
       "dead_link": scenario_dead_link();
       "full147": scenario_full(147, 1500.0);
       "full320": scenario_full(320, 1500.0);
+      "host_port": scenario_host_port();
+      "trace": scenario_trace();
       default: $fatal(1, "unknown scenario %s", scenario);
     endcase
 
@@ -654,6 +1332,10 @@ module tb_top;
     check_uplink_counters();
     read_link_registers(scenario == "full147" || scenario == "full320");
     read_checker_registers();
+    read_port_registers();
+    host.final_checks();
+    sdram.final_checks();
+    check(sdram.memory.power_up_sequences >= 1, "the SDRAM was never initialized");
     event_line("end");
 
     $display("tb_top %s: %0d checks passed, %0d failed, %0d packets, %0d aborted", scenario,
@@ -661,6 +1343,8 @@ module tb_top;
     $fclose(sent_fd);
     $fclose(uplink_fd);
     $fclose(events_fd);
+    $fclose(gigabit_fd);
+    $fclose(trace_fd);
     if (check_errors != 0) $fatal(1, "testbench checks failed");
     $finish;
   end

@@ -7,6 +7,7 @@ SOURCES := tb_registers.v \
            $(ROOT)/rtl/slice/reset_ctrl.v \
            $(ROOT)/rtl/slice/spi_target.v \
            $(ROOT)/rtl/slice/register_bus.v \
+           $(ROOT)/rtl/slice/link_register_word.v \
            $(ROOT)/fpga/cells/cell_sync2.v \
            $(ROOT)/fpga/cells/cell_reset_sync.v \
            $(ROOT)/fpga/cells/cell_clock_div.v

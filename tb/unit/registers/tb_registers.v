@@ -98,6 +98,8 @@ module tb_registers;
 
     wire        core_rst_n;
     wire        checker_rst_n;
+    wire        port_rst_n;
+    wire        trace_rst_n;
     wire [1:0]  group_rst_n;
     wire [1:0]  group_por_rst_n;
     wire        spi_rst_n;
@@ -109,7 +111,7 @@ module tb_registers;
     wire [1:0]  group_running;
     wire [1:0]  group_pll_locked;
     wire [1:0]  group_clock_alive;
-    wire [5:0]  control_pulse;
+    wire [7:0]  control_pulse;
     wire [1:0]  ecc_inject;
     wire [8:0]  packet_frames;
     wire [11:0] flush_time;
@@ -154,12 +156,16 @@ module tb_registers;
         .request_group_restart (control_pulse[3:2]),
         .request_checker       (control_pulse[4]),
         .request_spi           (control_pulse[5]),
+        .request_port          (control_pulse[6]),
+        .request_trace         (control_pulse[7]),
         .group_lock_wait       (group_lock_wait),
         .mac_in_packet         (mac_in_packet),
         .write_gate_ack        (gate_link),
         .cfg_rst_n             (cfg_rst_n),
         .core_rst_n            (core_rst_n),
         .checker_rst_n         (checker_rst_n),
+        .port_rst_n            (port_rst_n),
+        .trace_rst_n           (trace_rst_n),
         .group_rst_n           (group_rst_n),
         .group_por_rst_n       (group_por_rst_n),
         .spi_rst_n             (spi_rst_n),
@@ -193,6 +199,8 @@ module tb_registers;
     wire [255:0]  link_packets;
     wire [79:0]   row_peak;
     wire [47:0]   link_status = {6'b100101, 42'd0};
+    wire [2:0]    link_word_select;
+    wire [255:0]  link_words;
 
     genvar l, k;
     generate
@@ -202,6 +210,14 @@ module tb_registers;
             end
             assign link_packets[32*l +: 32] = 32'hB000_0000 | (16'h25 + 8*l);
             assign row_peak[10*l +: 10]     = 10'd300 + l;
+
+            link_register_word word_pick (
+                .select   (link_word_select),
+                .counters (link_counters[160*l +: 160]),
+                .row_peak (row_peak[10*l +: 10]),
+                .status   (link_status[6*l +: 6]),
+                .word     (link_words[32*l +: 32])
+            );
         end
     endgenerate
 
@@ -243,14 +259,16 @@ module tb_registers;
         .group_running       (group_running),
         .group_pll_locked    (group_pll_locked),
         .group_clock_alive   (group_clock_alive),
-        .link_status         (link_status),
+        .frame_locks         ({link_status[47], link_status[41], link_status[35], link_status[29],
+                              link_status[23], link_status[17], link_status[11], link_status[5]}),
         .ecc_corrected       (32'h0000_0E11),
         .ecc_uncorrectable   (32'h0000_0E12),
         .uplink_packets      (32'h0000_0E13),
         .uplink_stalls       (32'h0000_0E14),
+        .trace_mux_lost      (32'h0000_0E15),
         .link_packets        (link_packets),
-        .row_peak            (row_peak),
-        .link_counters       (link_counters)
+        .link_word_select    (link_word_select),
+        .link_words          (link_words)
     );
 
     // SPI master, mode 0 at 20 MHz
@@ -389,7 +407,7 @@ module tb_registers;
         // Power-on
         #205 por_n = 1'b1;
         core_cycles(20);
-        check(cfg_rst_n && core_rst_n && checker_rst_n && spi_rst_n, "resets released after power-on");
+        check(cfg_rst_n && core_rst_n && checker_rst_n && port_rst_n && spi_rst_n, "resets released after power-on");
         check(!host_busy, "host not busy after power-on");
 
         check_reset_values;
@@ -599,6 +617,20 @@ module tb_registers;
         check(!checker_rst_n && core_rst_n, "checker reset alone");
         wait (checker_rst_n);
         check(core_rst_n && spi_rst_n && group_running == 2'b11, "checker reset leaves the others");
+
+        // Port reset alone
+        host_access(1'b1, 16'h0002, 32'h40);
+        core_cycles(2);
+        check(!port_rst_n && core_rst_n && checker_rst_n, "port reset alone");
+        wait (port_rst_n);
+        check(core_rst_n && checker_rst_n && spi_rst_n && group_running == 2'b11, "port reset leaves the others");
+
+        // Trace reset alone
+        host_access(1'b1, 16'h0002, 32'h80);
+        core_cycles(2);
+        check(!trace_rst_n && core_rst_n && checker_rst_n && port_rst_n && spi_rst_n,
+              "trace reset alone");
+        wait (trace_rst_n);
 
         // spi reset requested by the host, access in the first cycle after it
         host_access(1'b1, 16'h0002, 32'h20);

@@ -1,0 +1,214 @@
+Trace capture
+=============
+
+The trace shows what the slice did, cycle by cycle, for as long as the
+SDRAM lasts. The slice's record mux turns grants, FIFO levels, corrections
+and packet headers into 64-bit records on the trace record port. In the
+shell, the trace store filters them, writes them into a circular region of
+the SDRAM and stops a set number of records after a trigger, so the region
+then holds the history on both sides of the event. The host reads the
+region back through the gigabit port.
+
+Records
+-------
+
+Every record has a type in bits 63:60, a timestamp in bits 59:40 and a body
+in bits 39:0. The timestamp is bits 19:0 of a 48-bit count of core cycles
+that starts at the power-on reset, and the time record carries the upper
+bits, so the host can rebuild every record's full time.
+
+=====  ===========  ===================================================  ===================
+Type   Name         Body                                                 When
+=====  ===========  ===================================================  ===================
+1      grants       bits 31:0 eight 4-bit grant codes of the buffer      after every eighth
+                    write port, the oldest cycle in bits 31:28. A code   cycle, if one of the
+                    is 8 + link for a grant and 0 for none. The          eight had a grant
+                    timestamp is that of the last of the eight cycles.
+2      FIFO levels  bits 5l + 4 to 5l for link l, the FIFO level in      every 1,024 cycles
+                    rows, 31 for 31 or more
+3      corrections  bits 39:37 link, bits 31:16 symbols corrected and    when a link's counter
+                    bits 15:0 frames found uncorrectable since the last  copy shows new
+                    record of that link                                  counts, one record
+                                                                         per link
+4      header       bits 39:37 link, bits 31:16 sequence number, bits    each packet's start
+                    15:0 IPv4 total length                               beat on the MAC port
+5      time         bits 27:0 bits 47:20 of the cycle count              when bits 19:0 of
+                                                                         the count are zero
+15     lost         bits 15:0 records lost in the mux since the last     when any were lost,
+                    lost record, 65,535 at most                          at most every 1,024
+                                                                         cycles
+=====  ===========  ===================================================  ===================
+
+Bits that the table does not name are zero.
+
+Record mux
+~~~~~~~~~~
+
+Each source keeps one record waiting. The mux sends at most one record every
+second cycle, which is the 1.6 Gb/s stream, and takes the waiting record of
+the highest priority: lost, time, header, corrections, grants and FIFO
+levels. A source that makes a new record while its last one still waits
+loses the new one, and the loss is counted in the lost record and in
+TRACE_MUX_LOST. The corrections source serves its links in turn and holds
+their counts until they are sent, so its counts are never lost, only late.
+At the rates below, a link is served within about 40 cycles of its copy's
+update. Above them (headers far more often than one in 150 cycles, say)
+the sources of higher priority can hold it longer, and its counts still
+come in a later record. The record
+carries the difference between the copy read when the link is served and
+the copy read when it was last served, and it is stamped one cycle after
+that read. After a core reset the copy read at a link's first service is
+only taken as the reference. The source relies on the copies being updated
+at most once every 64 link cycles, as the counter copies are. A copy that
+changes again while its link waits to be served is read as it is then, and
+the counts are still never lost. Between two copies a link's counts grow by
+at most 16 corrected symbols and 8 uncorrectable frames (eight frames, each
+one code word with t = 2), so the source reads only bits 7:0 of each copy
+and takes the difference modulo 256. A record's counts are exact while they
+stay below 256, which even ten copies in one wait would not reach.
+
+The phases are fixed by the cycle count. Grant windows end when the count
+is 7 modulo 8. FIFO levels are sampled when it is 0 modulo 1,024 and stamped
+with that cycle, and the lost record falls due at 512 modulo 1,024. A record
+stamped just before bits 19:0 of the count wrap can leave after the time
+record, because time has the higher priority, so the host must place such
+a record in the previous period.
+
+At full load the sources make fewer records than the stream carries. Grants
+give one record every eight cycles, corrections at most eight every 64 link
+cycles (one every eight core cycles), headers one in about 150 cycles and
+FIFO levels one in 1,024, 0.27 records per cycle against 0.5. A record
+per grant would be 0.875, which is why grants are packed.
+
+Record port
+~~~~~~~~~~~
+
+===============  =====  ====  ===================================================
+Signal           Width  Dir   Meaning
+===============  =====  ====  ===================================================
+trace_valid      1      out   a record, never in two cycles running
+trace_record     64     out   the record
+===============  =====  ====  ===================================================
+
+The port has no back-pressure. A core reset clears the mux and its waiting
+records, but not the cycle count.
+
+Trace store
+-----------
+
+The store runs in the core and sdram domains. Records whose type bit is set
+in TRACE_MASK enter a 512-record FIFO to the sdram domain. The SDRAM
+controller writes them in bursts of eight 32-bit words, the upper half of a
+record first, to consecutive record addresses of the region TRACE_BASE to
+TRACE_BASE + TRACE_SIZE - 1, wrapping at its end. A record that finds the
+FIFO full is lost and counted in TRACE_FIFO_LOST.
+
+Capture starts when TRACE_CONTROL bit 0 arms it, which sets the write
+address to TRACE_BASE. A trigger is taken while armed. The record that
+triggers is stored at TRACE_TRIGGER_AT, TRACE_POST more records are stored
+after it, and the store then freezes and takes no more records until it is
+armed again. The region therefore holds up to TRACE_SIZE - TRACE_POST - 1
+records before the trigger.
+
+========  ===========================================================
+Bit       Trigger source in TRACE_TRIGGER
+========  ===========================================================
+0         TRACE_CONTROL bit 1 written as one
+1         a corrections record with uncorrectable frames
+2         a FIFO levels record with a level of TRACE_LEVEL or more
+3         a lost record
+========  ===========================================================
+
+Only records that pass TRACE_MASK can trigger, except the software trigger,
+which marks the next record stored.
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+The SDRAM is 16M x 32 in four banks (13 row and 9 column address bits), CAS
+latency 3, burst length 8, at 125 MHz on the sdram clock. The SDRAM clock pin
+runs on the second PLL output, half a period late, so the SDRAM samples in
+the middle of each command and data bit. After the power-on or trace reset
+the controller waits 200 us, precharges every bank, gives eight auto
+refreshes and loads the mode register. A trace reset of an SDRAM that was
+already set up first precharges every bank, ten cycles after the reset
+ends, so that no row stays open through the wait (longer than tRAS allows),
+and the wait is counted from that precharge. Then it gives an auto refresh every
+7.68 us (960 cycles), which covers 8,192 rows in 63 ms.
+
+Writes keep their row open and go burst after burst along it, so only row
+changes, refreshes and reads cost cycles. The bus carries 4 Gb/s. A burst
+of eight words can start every eleven cycles, because the controller decides
+which words of the last slot to mask only after the burst's first word has
+left, and row changes and refreshes take about 2% more, so a stream of
+records gets about 2.9 Gb/s. That is just above the 70% (2.8 Gb/s) that the
+requirements assume, against the 1.6 Gb/s of the record stream, and leaves
+room for readback and for the FIFO to drain after a refresh. A partial
+burst, with its unused words masked, is written after 256 cycles without a
+full one.
+
+===========  =========  ======================================================
+Timing       Cycles     Figure assumed for a 143 MHz part at 125 MHz
+===========  =========  ======================================================
+tRCD, tRP    3          20 ns
+tRAS         6          42 ns
+tRC          8          63 ns
+tWR          2          two clocks
+tRFC         10         70 ns plus margin
+tMRD         2          two clocks
+===========  =========  ======================================================
+
+Pin timing
+~~~~~~~~~~
+
+Every SDRAM output leaves through ODDRX1F on sdram_clock, and the SDRAM
+clock pin through ODDRX1F on sdram_pin_clock, 4 ns later. The SDRAM samples
+a command half a period after it leaves, which gives about 4 ns of setup
+and hold against the 1.5 ns and 0.8 ns it needs, less the skew between the
+output buffers (0.4 ns) and the traces (0.5 ns). Read data comes back
+through IDDRX1F on sdram_clock. For a READ that leaves at edge T, the
+SDRAM drives the first word of CL 3 from tAC after its second edge to tOH
+after its third, T + 4 + 16 + tAC to T + 4 + 24 + tOH or 25.4 to 30.7 ns,
+and the word reaches the IDDRX1F after the clock's output buffer, both
+traces and the DQ input buffer, 2.7 to 5.2 ns later. The window there is
+30.6 to 33.4 ns in the worst case, so the rising edge at T + 32 ns takes the
+data with 1.4 ns to spare on either side. The figures are assumed ones
+(the SDRAM's data sheet values above, traces of 0 to 1 ns, and the speed
+grade 8 buffer delays of the SPI pin budget), and the routed delays from the
+I/O cells to the pins are not checked yet.
+
+Readback
+--------
+
+The host reads the SDRAM with the gigabit port's trace read operation (op
+code 0x03). Each operation returns the 32-bit word at TRACE_READ and adds
+one to it, so a request of 128 operations returns 512 bytes. TRACE_READ is a
+word address (two words per record, record address r at words 2r and 2r +
+1). Reads are served between write bursts, and they are meant for a frozen
+or idle store.
+
+=========================  ====  ====  ==========================================
+Signal                     Dir   Clk   Meaning, from the gigabit port's side
+=========================  ====  ====  ==========================================
+trace_read_req             out   core  held until trace_read_ack
+trace_read_ack             in    core  one cycle, data valid with it
+trace_read_data[31:0]      in    core  the word
+trace_read_busy            in    core  with the ack: the SDRAM is not ready, the
+                                       data is zero and TRACE_READ did not move
+=========================  ====  ====  ==========================================
+
+A trace read operation that is answered busy gets bit 6 in its reply, as a
+register access does while the core is in reset.
+
+Clock crossings
+---------------
+
+The store adds crossings 29 to 32 of the crossing list in the clock and
+reset plan. The state, write address and counters cross to the core as one
+held copy with a toggle and an acknowledge.
+
+Sizes
+-----
+
+The record FIFO takes two block RAMs (512 x 72), two of the eight that the
+requirements give the unit. The readback buffer of eight words is LUT RAM.

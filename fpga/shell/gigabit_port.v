@@ -1,0 +1,282 @@
+`default_nettype none
+
+// Gigabit RGMII port of the shell. Frames from the PHY pass the receive MAC
+// into the receive buffer, the protocol engine in the core domain answers ARP
+// and register requests through the host master, and the transmit MAC sends
+// its replies ahead of the frames of the forward path. Trace read operations
+// go to the trace store instead of the register bus. The port's settings
+// and counters sit in the register window from 0x0180.
+
+module gigabit_port (
+    input  wire        core_clk,
+    input  wire        cfg_rst_n,
+    input  wire        port_rst_n,
+    input  wire        tx_clk,
+
+    input  wire        rgmii_rx_clk,
+    input  wire        rgmii_rx_ctl,
+    input  wire [3:0]  rgmii_rxd,
+    output wire        rgmii_tx_clk,
+    output wire        rgmii_tx_ctl,
+    output wire [3:0]  rgmii_txd,
+
+    output wire        host_req,
+    output wire        host_we,
+    output wire [15:0] host_addr,
+    output wire [31:0] host_wdata,
+    input  wire        host_ack,
+    input  wire [31:0] host_rdata,
+    input  wire        host_busy,
+
+    output wire        trace_read_req,
+    input  wire        trace_read_ack,
+    input  wire [31:0] trace_read_data,
+    input  wire        trace_read_busy,
+
+    input  wire        reg_req,
+    input  wire        reg_we,
+    input  wire [6:0]  reg_addr,
+    input  wire [31:0] reg_wdata,
+    output reg         reg_ack,
+    output reg  [31:0] reg_rdata,
+
+    input  wire        fwd_valid,
+    input  wire [7:0]  fwd_data,
+    input  wire        fwd_last,
+    output wire        fwd_ready
+);
+
+    localparam [6:0] ADDR_MAC_HI         = 7'h00;
+    localparam [6:0] ADDR_MAC_LO         = 7'h01;
+    localparam [6:0] ADDR_IP             = 7'h02;
+    localparam [6:0] ADDR_UDP            = 7'h03;
+    localparam [6:0] ADDR_RX_FRAMES      = 7'h04;
+    localparam [6:0] ADDR_RX_FCS_ERRORS  = 7'h05;
+    localparam [6:0] ADDR_RX_DROPS       = 7'h06;
+    localparam [6:0] ADDR_REQUESTS       = 7'h07;
+    localparam [6:0] ADDR_REQUEST_ERRORS = 7'h08;
+    localparam [6:0] ADDR_ARP_REPLIES    = 7'h09;
+    localparam [6:0] ADDR_TX_FRAMES      = 7'h0A;
+
+    // Port reset in the RGMII domains
+    wire rx_rst_n;
+    wire tx_rst_n;
+
+    cell_reset_sync rx_reset (
+        .clk       (rgmii_rx_clk),
+        .rst_in_n  (port_rst_n),
+        .rst_out_n (rx_rst_n)
+    );
+
+    cell_reset_sync tx_reset (
+        .clk       (tx_clk),
+        .rst_in_n  (port_rst_n),
+        .rst_out_n (tx_rst_n)
+    );
+
+    // Pins
+    wire       rx_valid;
+    wire       rx_error;
+    wire [7:0] rx_data;
+    wire       tx_enable;
+    wire [7:0] tx_data;
+
+    rgmii_io pins (
+        .rgmii_rx_clk (rgmii_rx_clk),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
+        .rx_valid     (rx_valid),
+        .rx_error     (rx_error),
+        .rx_data      (rx_data),
+        .tx_clk       (tx_clk),
+        .tx_enable    (tx_enable),
+        .tx_data      (tx_data),
+        .rgmii_tx_clk (rgmii_tx_clk),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_txd    (rgmii_txd)
+    );
+
+    // Settings
+    reg [47:0] port_mac;
+    reg [31:0] port_ip;
+    reg [15:0] port_udp;
+
+    always @(posedge core_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            port_mac <= 48'h0002_0000_0010;
+            port_ip  <= 32'hC0A8_0A10;
+            port_udp <= 16'h4B51;
+        end else if (reg_req && reg_we) begin
+            case (reg_addr)
+                ADDR_MAC_HI: port_mac[47:32] <= reg_wdata[15:0];
+                ADDR_MAC_LO: port_mac[31:0]  <= reg_wdata;
+                ADDR_IP:     port_ip         <= reg_wdata;
+                ADDR_UDP:    port_udp        <= reg_wdata[15:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // Receive MAC and buffer
+    wire        buffer_read_enable;
+    wire [9:0]  buffer_read_address;
+    wire [31:0] buffer_read_data;
+    wire [10:0] read_gray;
+    wire [10:0] commit_gray;
+    wire [31:0] rx_frames_gray;
+    wire [31:0] rx_fcs_errors_gray;
+    wire [31:0] rx_drops_gray;
+
+    gigabit_rx receive (
+        .rx_clk              (rgmii_rx_clk),
+        .rx_rst_n            (rx_rst_n),
+        .rx_valid            (rx_valid),
+        .rx_error            (rx_error),
+        .rx_data             (rx_data),
+        .core_clk            (core_clk),
+        .buffer_read_enable  (buffer_read_enable),
+        .buffer_read_address (buffer_read_address),
+        .buffer_read_data    (buffer_read_data),
+        .read_gray           (read_gray),
+        .commit_gray         (commit_gray),
+        .frames_gray         (rx_frames_gray),
+        .fcs_errors_gray     (rx_fcs_errors_gray),
+        .drops_gray          (rx_drops_gray)
+    );
+
+    // Protocol engine
+    wire        reply_write_enable;
+    wire [8:0]  reply_write_address;
+    wire [31:0] reply_write_data;
+    wire        reply_toggle;
+    wire [10:0] reply_length;
+    wire        reply_done_toggle;
+    wire [31:0] requests;
+    wire [31:0] request_errors;
+    wire [31:0] arp_replies;
+
+    gigabit_engine engine (
+        .core_clk            (core_clk),
+        .rst_n               (port_rst_n),
+        .port_mac            (port_mac),
+        .port_ip             (port_ip),
+        .port_udp            (port_udp),
+        .buffer_read_enable  (buffer_read_enable),
+        .buffer_read_address (buffer_read_address),
+        .buffer_read_data    (buffer_read_data),
+        .commit_gray         (commit_gray),
+        .read_gray           (read_gray),
+        .host_req            (host_req),
+        .host_we             (host_we),
+        .host_addr           (host_addr),
+        .host_wdata          (host_wdata),
+        .host_ack            (host_ack),
+        .host_rdata          (host_rdata),
+        .host_busy           (host_busy),
+        .trace_read_req      (trace_read_req),
+        .trace_read_ack      (trace_read_ack),
+        .trace_read_data     (trace_read_data),
+        .trace_read_busy     (trace_read_busy),
+        .reply_write_enable  (reply_write_enable),
+        .reply_write_address (reply_write_address),
+        .reply_write_data    (reply_write_data),
+        .reply_toggle        (reply_toggle),
+        .reply_length        (reply_length),
+        .reply_done_toggle   (reply_done_toggle),
+        .requests            (requests),
+        .request_errors      (request_errors),
+        .arp_replies         (arp_replies)
+    );
+
+    // Transmit MAC and reply buffer
+    wire [31:0] tx_frames_gray;
+
+    gigabit_tx transmit (
+        .tx_clk              (tx_clk),
+        .tx_rst_n            (tx_rst_n),
+        .core_clk            (core_clk),
+        .reply_write_enable  (reply_write_enable),
+        .reply_write_address (reply_write_address),
+        .reply_write_data    (reply_write_data),
+        .reply_toggle        (reply_toggle),
+        .reply_length        (reply_length),
+        .reply_done_toggle   (reply_done_toggle),
+        .fwd_valid           (fwd_valid),
+        .fwd_data            (fwd_data),
+        .fwd_last            (fwd_last),
+        .fwd_ready           (fwd_ready),
+        .tx_enable           (tx_enable),
+        .tx_data             (tx_data),
+        .frames_gray         (tx_frames_gray)
+    );
+
+    // Counters of the RGMII domains
+    wire [127:0] counters_gray_sync;
+
+    cell_sync2 #(.WIDTH(128)) counter_sync (
+        .clk (core_clk),
+        .d   ({tx_frames_gray, rx_drops_gray, rx_fcs_errors_gray, rx_frames_gray}),
+        .q   (counters_gray_sync)
+    );
+
+    function [31:0] gray_to_binary(input [31:0] gray);
+        integer position;
+        begin
+            gray_to_binary[31] = gray[31];
+            for (position = 30; position >= 0; position = position - 1)
+                gray_to_binary[position] = gray_to_binary[position + 1] ^ gray[position];
+        end
+    endfunction
+
+    // Register reads, selected in the first cycle and decoded from Gray in the second
+    reg        read_pending;
+    reg        read_is_gray;
+    reg [31:0] read_select;
+
+    always @(posedge core_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            read_pending <= 1'b0;
+            read_is_gray <= 1'b0;
+            read_select  <= 32'd0;
+            reg_ack      <= 1'b0;
+            reg_rdata    <= 32'd0;
+        end else begin
+            read_pending <= reg_req;
+            read_is_gray <= 1'b0;
+            read_select  <= 32'd0;
+            if (reg_req && !reg_we)
+                case (reg_addr)
+                    ADDR_MAC_HI:         read_select <= {16'd0, port_mac[47:32]};
+                    ADDR_MAC_LO:         read_select <= port_mac[31:0];
+                    ADDR_IP:             read_select <= port_ip;
+                    ADDR_UDP:            read_select <= {16'd0, port_udp};
+                    ADDR_REQUESTS:       read_select <= requests;
+                    ADDR_REQUEST_ERRORS: read_select <= request_errors;
+                    ADDR_ARP_REPLIES:    read_select <= arp_replies;
+                    ADDR_RX_FRAMES: begin
+                        read_select  <= counters_gray_sync[31:0];
+                        read_is_gray <= 1'b1;
+                    end
+                    ADDR_RX_FCS_ERRORS: begin
+                        read_select  <= counters_gray_sync[63:32];
+                        read_is_gray <= 1'b1;
+                    end
+                    ADDR_RX_DROPS: begin
+                        read_select  <= counters_gray_sync[95:64];
+                        read_is_gray <= 1'b1;
+                    end
+                    ADDR_TX_FRAMES: begin
+                        read_select  <= counters_gray_sync[127:96];
+                        read_is_gray <= 1'b1;
+                    end
+                    default: ;
+                endcase
+
+            reg_ack   <= read_pending;
+            reg_rdata <= read_is_gray ? gray_to_binary(read_select) : read_select;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

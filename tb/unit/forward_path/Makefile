@@ -1,0 +1,58 @@
+# Unit testbench of the forward path
+
+REPO  := $(abspath ../../..)
+BUILD ?= $(REPO)/build/unit/forward_path
+RTL   ?= $(REPO)/fpga/shell/forward_path.v
+CELLS := $(REPO)/fpga/cells/cell_sram_2p.v $(REPO)/fpga/cells/cell_sync2.v \
+         $(REPO)/fpga/cells/cell_reset_sync.v $(REPO)/tb/models/PDPW16KD.v
+SEED  ?= 1
+
+VERILATOR ?= verilator
+BENCH     := tb_forward_path.sv
+SIMULATOR := $(BUILD)/obj/Vtb_forward_path
+
+SHELL := /bin/bash
+
+.PHONY: run build lint mutant clean
+
+# The summary line comes last, and a run that ends without one counts as a failure
+run: $(SIMULATOR)
+	@$(SIMULATOR) +verilator+seed+$(SEED) +verilator+quiet > $(BUILD)/run.log 2>&1; \
+	status=$$?; \
+	grep -v -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/run.log; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/run.log | tail -n 1); \
+	if [ $$status -ne 0 ] || ! [[ "$$summary" =~ ^[1-9][0-9]*\ passed,\ 0\ failed$$ ]]; then \
+	    echo "forward_path testbench failed (exit status $$status)"; \
+	    echo "$${summary:-0 passed, 1 failed}"; exit 1; fi; \
+	echo "$$summary"
+
+build: $(SIMULATOR)
+
+$(SIMULATOR): $(RTL) $(CELLS) $(BENCH) Makefile
+	@mkdir -p $(BUILD)
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_forward_path -Mdir $(BUILD)/obj $(BENCH) $(RTL) $(CELLS) \
+	    > $(BUILD)/verilator.log 2>&1 || { tail -40 $(BUILD)/verilator.log; echo "0 passed, 1 failed"; exit 1; }
+
+# A missing source fails the run instead of stopping make without a summary
+$(RTL) $(CELLS) $(BENCH):
+	@echo "$@ is missing"; echo "0 passed, 1 failed"; exit 1
+
+lint:
+	$(VERILATOR) --lint-only -Wall --top-module forward_path $(RTL) $(CELLS)
+
+# One operator changed in a copy of the RTL must make the testbench fail
+MUTANT_LINE ?=
+MUTANT_FROM ?=
+MUTANT_TO   ?=
+
+mutant:
+	@test -n '$(MUTANT_LINE)' -a -n '$(MUTANT_FROM)' || { echo "MUTANT_LINE and MUTANT_FROM must be set"; exit 1; }
+	@mkdir -p $(BUILD)/mutant
+	sed '$(MUTANT_LINE)s/$(MUTANT_FROM)/$(MUTANT_TO)/' $(RTL) > $(BUILD)/mutant/forward_path.v
+	@! cmp -s $(RTL) $(BUILD)/mutant/forward_path.v || { echo "fault not planted"; exit 1; }
+	@diff $(RTL) $(BUILD)/mutant/forward_path.v || true
+	! $(MAKE) --no-print-directory run BUILD=$(BUILD)/mutant RTL=$(BUILD)/mutant/forward_path.v
+
+clean:
+	rm -rf $(BUILD)

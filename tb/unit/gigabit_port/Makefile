@@ -1,0 +1,60 @@
+# Unit testbench of the gigabit port
+
+REPO  := $(abspath ../../..)
+BUILD ?= $(REPO)/build/unit/gigabit_port
+RTL   ?= $(sort $(wildcard $(REPO)/fpga/shell/gigabit_*.v)) $(REPO)/fpga/shell/rgmii_io.v
+
+VERILATOR ?= /usr/local/bin/verilator
+SHELL     := /bin/bash
+
+BENCH   := tb_gigabit_port.sv
+HEADERS := frames.svh trace_responder.svh phy_transmit.svh monitors.svh stimulus.svh cases.svh
+SUPPORT := $(REPO)/rtl/slice/register_bus.v \
+           $(REPO)/fpga/cells/cell_sram_2p.v \
+           $(REPO)/fpga/cells/cell_sync2.v \
+           $(REPO)/fpga/cells/cell_reset_sync.v \
+           $(REPO)/tb/models/PDPW16KD.v \
+           $(REPO)/tb/models/IDDRX1F.v \
+           $(REPO)/tb/models/ODDRX1F.v
+
+# Extra run-time arguments, for example PLUSARGS=+rx_ppm=-300
+PLUSARGS ?=
+
+.PHONY: run lint mutant clean
+
+# Verilator's closing $finish line is dropped, so the count is the last line
+run: $(BUILD)/obj/Vtb_gigabit_port
+	set -o pipefail; $(BUILD)/obj/Vtb_gigabit_port +verilator+quiet $(PLUSARGS) \
+	    | sed -u '/Verilog \$$finish$$/d' | tee $(BUILD)/run.log
+	@tail -n 1 $(BUILD)/run.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
+
+$(BUILD)/obj/Vtb_gigabit_port: $(BENCH) $(HEADERS) $(RTL) $(SUPPORT) Makefile
+	@mkdir -p $(BUILD)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module tb_gigabit_port -Mdir $(BUILD)/obj $(BENCH) $(RTL) $(SUPPORT) \
+	    > $(BUILD)/verilator.log 2>&1 || { tail -40 $(BUILD)/verilator.log; exit 1; }
+
+lint:
+	$(VERILATOR) --lint-only -Wall --timescale 1ns/1ps --top-module gigabit_port \
+	    $(REPO)/flow/lint.vlt $(RTL) $(SUPPORT)
+
+# A planted fault must make the testbench fail. The default changes one bit
+# of the CRC polynomial, and MUTANT_FILE=gigabit_rx.v
+# MUTANT_EDIT='s/d1522;/d1523;/' moves the length limit instead.
+# MUTANT_FILE=gigabit_engine.v MUTANT_EDIT='s/\(op_code == 8.h\)03/\107/'
+# moves the trace read to op code 0x07.
+MUTANT_FILE ?= gigabit_crc.v
+MUTANT_EDIT ?= s/EDB8_8320/EDB8_8324/
+MUTANT      ?= $(BUILD)/mutant
+
+mutant:
+	@rm -rf $(MUTANT)
+	@mkdir -p $(MUTANT)
+	cp $(RTL) $(MUTANT)/
+	sed -i '$(MUTANT_EDIT)' $(MUTANT)/$(MUTANT_FILE)
+	@! cmp -s $(REPO)/fpga/shell/$(MUTANT_FILE) $(MUTANT)/$(MUTANT_FILE) || { echo "fault not planted"; exit 1; }
+	! $(MAKE) --no-print-directory run BUILD=$(MUTANT)/build \
+	    RTL="$(addprefix $(MUTANT)/,$(notdir $(RTL)))"
+
+clean:
+	rm -rf $(BUILD)

@@ -67,11 +67,13 @@ The documents in `doc/` are the specification:
 | `rates.rst` | rates, read-side budget, 128 us latency bound, sizes |
 | `packet.rst` | packet format, sequence rules, buffer, SECDED, slots, read pipeline |
 | `slot_protocol.rst` | what the Murphi models of the slot protocol check and decided |
-| `interface.rst` | MAC client port, SPI target, register bus and register map |
+| `interface.rst` | MAC client port, SPI target, register bus, register map, gigabit port protocol |
 | `clocks_resets.rst` | clock plan, resets of each domain, group restart, crossing list |
 | `floorplan.rst` | block RAM sites and where each unit is placed |
 | `pins.rst` | pin and bank plan (generated) |
 | `units.rst` | hierarchy, cells and unit boundaries |
+| `gigabit_port.rst` | gigabit port and forward path: structure, buffers, forward filter |
+| `trace.rst` | trace records, record mux, trace store, SDRAM controller, readback |
 | `capture.rst`, `frame_decoder.rst`, `link_fifo.rst`, `packet_buffer.rst`, `registers_and_resets.rst`, `speed_bridge.rst` | how each unit works |
 | `correction_statistics.rst` | uncorrectable and miscorrected frame rates (generated) |
 | `test_plan.rst` | top-level scenarios and what they check |
@@ -116,10 +118,10 @@ folder; stages are redone when the content of their inputs changes.
 | Folder | Content |
 |---|---|
 | `rtl/slice` | the slice (chip Verilog) |
-| `fpga` | FPGA top, cell wrappers, shell (group I/O, core PLL, speed bridge), pin constraints |
+| `fpga` | FPGA top, cell wrappers, shell (group I/O, core PLL, speed bridge, forward path, gigabit port, trace store and SDRAM controller), pin constraints |
 | `model` | Python reference model of the codec and packet stream, with tests |
 | `formal/murphi` | Murphi models of the slot protocol |
-| `tb` | top-level testbench, scoreboard, unit testbenches, ECP5 primitive models |
+| `tb` | top-level testbench, scoreboard, unit testbenches, ECP5 primitive models, SDRAM model |
 | `tests/cases` | vectors and inputs the project generates |
 | `flow`, `scripts` | synthesis and place-and-route flow, generators and checks |
 | `runs` | records of the runs that decided something |
