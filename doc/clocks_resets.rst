@@ -162,4 +162,5 @@ No.     Signal                From, to          Synchronizer          Routed-del
 31      store state, write    sdram, core       toggle, held data     data < 16 ns
         address, counters
 32      arm, trigger, stop    core, sdram       toggle, held data     data < 16 ns
+33      trace and cfg resets  core, sdram       cell_reset_sync       none, reset
 ======  ====================  ================  ====================  ===================

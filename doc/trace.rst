@@ -203,7 +203,7 @@ register access does while the core is in reset.
 Clock crossings
 ---------------
 
-The store adds crossings 29 to 32 of the crossing list in the clock and
+The store adds crossings 29 to 33 of the crossing list in the clock and
 reset plan. The state, write address and counters cross to the core as one
 held copy with a toggle and an acknowledge.
 

@@ -59,8 +59,9 @@ report() {
 
 rm -f build/ci/*.status build/ci/*.seconds
 
-# Synthesis with packing, and the unit testbenches in two groups, run beside
-# the top-level simulations. Every result is reported in list order.
+# Synthesis with packing, the unit testbenches in two groups and the other
+# checks run beside the top-level scenario, which takes longest. Every result
+# is reported in list order.
 ( run_step synth make synth
   if [ "$(cat build/ci/synth.status)" = 0 ]; then
       run_step pack make pack
@@ -85,13 +86,15 @@ units_first=$!
   run_step unit_trace_store make -C tb/unit/trace_store run ) &
 units_second=$!
 
+( run_step pin_plan make check-pins
+  run_step planted_faults python3 scripts/mutants.py run
+  run_step four_state make -C tb/fourstate run ) &
+checks=$!
+
 run_step lint make lint
 run_step model_tests python3 -m pytest -q model/tests
 run_step top_short make -C tb/top run SCENARIO=short
-run_step four_state make -C tb/fourstate run
-wait $units_first $units_second $synthesis
-run_step pin_plan make check-pins
-run_step planted_faults python3 scripts/mutants.py run
+wait $units_first $units_second $synthesis $checks
 
 for name in lint model_tests unit_frame_decoder unit_link_fifo unit_link_capture \
             unit_packet_buffer unit_packet_buffer_smoke unit_registers unit_speed_bridge \

@@ -101,12 +101,33 @@ module sdram_controller (
 
     // Decision
     // A block is 8 words: bank in bits 20:19, row in 18:6, column in 5:0.
-    wire [20:0] target_block = read_request ? read_block : write_block;
-    wire [1:0]  target_bank  = target_block[20:19];
-    wire [12:0] target_row   = target_block[18:6];
+    // The decision sees the requests and blocks one cycle late, registered
+    // together with the row compares made from them, so the compares are not
+    // on the decision path and every input of a decision is of one cycle.
+    // A command that changes the open row waits at least two cycles, so the
+    // compares have caught up before the next decision.
+    reg         read_pending_request;
+    reg         write_pending_request;
+    reg  [20:0] read_target;
+    reg  [20:0] write_target;
+    reg         read_row_hit;
+    reg         write_row_hit;
+
+    always @(posedge clk) begin
+        read_pending_request  <= read_request;
+        write_pending_request <= write_request;
+        read_target           <= read_block;
+        write_target          <= write_block;
+        read_row_hit          <= row_open && open_bank == read_block[20:19] && open_row == read_block[18:6];
+        write_row_hit         <= row_open && open_bank == write_block[20:19] && open_row == write_block[18:6];
+    end
+
+    wire [20:0] target_block  = read_pending_request ? read_target : write_target;
+    wire [1:0]  target_bank   = target_block[20:19];
+    wire [12:0] target_row    = target_block[18:6];
     wire [12:0] target_column = {4'd0, target_block[5:0], 3'd0};
-    wire        row_hit      = row_open && open_bank == target_bank && open_row == target_row;
-    wire        access       = read_request || write_request;
+    wire        row_hit       = read_pending_request ? read_row_hit : write_row_hit;
+    wire        access        = read_pending_request || write_pending_request;
 
     // tWR asks for two cycles after the last word before a precharge, so a
     // precharge right after a write burst waits one cycle more. A refresh
@@ -116,8 +137,8 @@ module sdram_controller (
     wire precharge_now = close_row && !recent_write && active_wait == 3'd0;
     wire refresh_now   = run_free && refresh_due && !row_open;
     wire activate_now  = run_free && !refresh_due && access && !row_open;
-    wire read_now      = run_free && !refresh_due && read_request && row_hit;
-    wire write_now     = run_free && !refresh_due && !read_request && write_request && row_hit;
+    wire read_now      = run_free && !refresh_due && read_pending_request && row_hit;
+    wire write_now     = run_free && !refresh_due && !read_pending_request && write_pending_request && row_hit;
 
     // Command pipeline, stage 1 holds the decision
     reg [3:0]  command_first;

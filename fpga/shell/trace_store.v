@@ -44,11 +44,18 @@ module trace_store (
 );
 
     // Resets
-    wire sdram_rst_n;
+    wire fifo_rst_n;
+    wire capture_rst_n;
+    wire controller_rst_n;
     wire sdram_power_rst_n;
     reg  trace_active;
 
-    cell_reset_sync sdram_reset_sync (.clk(sdram_clock), .rst_in_n(trace_rst_n), .rst_out_n(sdram_rst_n));
+    // One synchronizer for each block of the sdram domain, because a single
+    // reset net to all of them did not make 125 MHz in the full design.
+    cell_reset_sync fifo_reset_sync (.clk(sdram_clock), .rst_in_n(trace_rst_n), .rst_out_n(fifo_rst_n));
+    cell_reset_sync capture_reset_sync (.clk(sdram_clock), .rst_in_n(trace_rst_n), .rst_out_n(capture_rst_n));
+    cell_reset_sync controller_reset_sync (.clk(sdram_clock), .rst_in_n(trace_rst_n),
+                                           .rst_out_n(controller_rst_n));
     cell_reset_sync sdram_power_sync (.clk(sdram_clock), .rst_in_n(cfg_rst_n), .rst_out_n(sdram_power_rst_n));
 
     always @(posedge core_clk or negedge trace_rst_n) begin
@@ -209,7 +216,7 @@ module trace_store (
         .write_full   (fifo_full),
         .write_level  (fifo_write_level),
         .read_clk     (sdram_clock),
-        .read_rst_n   (sdram_rst_n),
+        .read_rst_n   (fifo_rst_n),
         .read_enable  (fifo_read),
         .read_data    (fifo_data),
         .read_level   (fifo_read_level),
@@ -328,7 +335,7 @@ module trace_store (
 
     trace_capture capture (
         .clk             (sdram_clock),
-        .rst_n           (sdram_rst_n),
+        .rst_n           (capture_rst_n),
         .fifo_level      (fifo_read_level),
         .fifo_empty      (fifo_empty),
         .fifo_data       (fifo_data),
@@ -361,7 +368,7 @@ module trace_store (
     sdram_controller controller (
         .clk           (sdram_clock),
         .pin_clk       (sdram_pin_clock),
-        .rst_n         (sdram_rst_n),
+        .rst_n         (controller_rst_n),
         .power_rst_n   (sdram_power_rst_n),
         .ready         (controller_ready),
         .write_request (write_request),
