@@ -17,7 +17,8 @@ with another `--placer`) on a snapshot of the working tree.
 | C, seed 1 | each link picks its register word beside its counter copy | HeAP | 67,213 at 1 | stopped |
 | C, seeds 1 and 2 | the same | static | 2,964 at 13 and 1,142 at 20, then 1,880 at 57 and 2,428 at 65 | stalled, stopped |
 | D, seeds 1 and 2 | the shell's 13 blocks on fixed sites | static | routed at iterations 186 and 81 | sdram_clock 105.31 and 112.07 MHz against 125, every other clock met |
-| E, seeds 1 to 4 | the trace store's read-buffer compare registered | static | see below | see below |
+| E, seeds 1 to 4 | the trace store's read-buffer compare registered | static | routed at iterations 148, 111, 160 and 133 | sdram_clock 102.86, 113.79, 114.90 and 112.02 MHz; rgmii_rx 124.12 MHz on seed 1; every other clock met |
+| F, seeds 1 to 4 | SDRAM decision on registered compares, one reset synchronizer per sdram block | static | routed at iterations 140, 168, 86 and 117 | seeds 3 and 4 meet every clock; seed 1 misses rgmii_tx, seed 2 the core |
 
 For comparison, the same flow on the tree before the shell units were
 connected (slice and speed bridge only) came down to 1,171 overused wires
@@ -66,6 +67,79 @@ back across 26 columns. The compare is now registered, and no hit or SDRAM
 read is decided in the cycle after the pending address or the buffered
 block changes (the trace store's unit testbench: 175 passed, 0 failed, as
 before the change).
+
+Run E moved the sdram path elsewhere. On seeds 2 to 4 it ran from the write
+address through the controller's row compare (target block against the open
+row and bank) into the command decision, eight LUTs and about 6.5 ns of
+routing:
+
+    Info:   clk-to-q  0.40  0.40 Source store.capture.write_address_TRELLIS_FF_Q_17.Q
+    Info:    routing  1.26  1.65 Net store.write_block[15] (28,21) -> (29,18)
+    Info:      setup  0.00  8.70 Source store.controller.address_first_TRELLIS_FF_Q_2.DI
+    Info: 2.38 ns logic, 6.33 ns routing
+
+On seed 1 it was the sdram reset, one synchronizer output inverted in one
+LUT and routed to the reset of every flop of the domain:
+
+    Info:   clk-to-q  0.40  0.40 Source store.sdram_reset_sync.cdc_reset_stage2_TRELLIS_FF_Q.Q
+    Info:    routing  7.64  9.44 Net store.sdram_reset_sync.cdc_reset_stage2_LUT4_D_Z (43,26) -> (28,23)
+    Info: 0.86 ns logic, 8.86 ns routing
+
+The controller now takes its decision on the requests and blocks of the
+capture registered one cycle late, together with the row compares made from
+them, so all inputs of a decision belong to one cycle and the compares are
+off the path. Every command that changes the open row waits two cycles or
+more, so the compares have caught up before the next decision. The FIFO
+read side, the capture and the controller now each have their own reset
+synchronizer. The trace store's unit testbench passed 175 of 175 checks
+after each change. Seed 1's rgmii_rx path (8.06 ns, receive byte error
+through the buffer room into the write enable) was left for this run.
+
+## Run F, commit 6187c2a
+
+`flow/seed_summary.py` on the four seeds (achieved and target MHz, P for a
+clock that passes):
+
+    clock                                         seed_3            seed_1            seed_2            seed_4
+    $glbnet$core_clk                      60.58/50.00 P    56.08/50.00 P    40.95/50.00 F    58.03/50.00 P
+    $glbnet$group_a.gear_clk             202.55/100.00P   190.77/100.00P   209.03/100.00P   192.90/100.00P
+    $glbnet$group_b.gear_clk             208.20/100.00P   204.83/100.00P   168.38/100.00P   213.31/100.00P
+    $glbnet$grpa_link_clk                 75.86/50.00 P    70.37/50.00 P    75.12/50.00 P    77.27/50.00 P
+    $glbnet$grpb_link_clk                 74.91/50.00 P    78.73/50.00 P    81.54/50.00 P    73.75/50.00 P
+    $glbnet$rgmii_rx_clk$TRELLIS_IO_IN   135.34/125.00P   128.65/125.00P   132.54/125.00P   131.75/125.00P
+    $glbnet$rgmii_tx_clock               145.20/125.00P   121.79/125.00F   141.46/125.00P   155.93/125.00P
+    $glbnet$sdram_clock                  131.27/125.00P   130.24/125.00P   144.30/125.00P   131.10/125.00P
+    $glbnet$spi_sclk$TRELLIS_IO_IN        76.41/20.00 P    85.95/20.00 P    71.16/20.00 P    90.88/20.00 P
+    seed_3: pass (ok)
+    seed_1: fail (no bitstream)
+    seed_2: fail (no bitstream)
+    seed_4: pass (ok)
+
+Seeds 3 and 4 meet every clock, have no hold violation, pack their
+bitstreams, pass all 20 rows of the crossing check and all 8 checks of the
+SPI pin budget (smallest margin 2.877 ns, MOSI setup, seed 3). The committed
+seed (`flow/seed`) moves from 1 to 3, because seed 1 of this design misses
+rgmii_tx. Its path runs from the forward path's one-hot byte select into the
+byte multiplexer (3.54 ns for the first hop, 8.22 ns in all). Seed 2's core
+path is one packet buffer write-data net that router2 routed over 11.69 ns
+between two neighbouring rows of blocks:
+
+    Info:   clk-to-q  0.40  0.40 Source slice.u_packet_buffer.u_ram.banks[0].u_sram.write_word_TRELLIS_FF_Q_22.Q
+    Info:    routing  11.69  12.08 Net slice.u_packet_buffer.u_ram.banks[0].u_sram.write_word[275] (79,23) -> (89,22)
+    Info: 0.52 ns logic, 11.69 ns routing
+
+Neither was changed for this run. The core now makes 58 to 61 MHz on the
+seeds that pass, against 59.49 to 61.26 MHz before the shell units, and the
+placement picture of seed 3 is `shell_integration_placement.png`. Each run
+took about 50 minutes with four seeds side by side.
+
+| Figure | Before (e35f818, HeAP) | After (6187c2a, static, seed 3) |
+|---|---|---|
+| LUT4 / CCU2C / FF | 26,796 / 2,193 / 34,161 | 30,116 / 2,799 / 38,681 |
+| Block RAMs | 128 | 141 |
+| Seeds that route and meet every clock | 4 of 4 | 2 of 4 |
+| Core | 60.61 MHz | 60.58 MHz |
+| SPI pin budget, smallest margin | 1.37 ns (seed 4) | 2.877 ns |
 
 ## Crossing check
 
