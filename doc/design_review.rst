@@ -26,9 +26,10 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
        makes the gear clock, and a gear-to-link FIFO crosses between them.
      - full-size place and route (clock report), testbench start-up
      - passed: every scenario starts both groups, and the routed design meets
-       the link and gear clocks of each group on the committed seed and
-       three others. The edge clocks are placed on their dedicated routing,
-       which nextpnr gives no figure (runs/routing_closure.md).
+       the link and gear clocks of each group on all four seeds, with the
+       shell units too. The edge clocks are placed on their dedicated
+       routing, which nextpnr gives no figure (runs/routing_closure.md,
+       runs/shell_integration.md).
 
    * - S2
      - At N = 147 the read side has 17 spare cycles per packet, not 38. A
@@ -104,8 +105,11 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - An SPI read can miss its deadline while the host master holds the bus.
      - minor
      - SPI priority, every register a core-domain flop, deadline derived.
-     - register unit testbench (simultaneous access)
-     - passed in the register unit testbench; the host master is not built, so not at the top level
+     - register unit testbench (simultaneous access), top-level scenario
+       host_port
+     - passed in the register unit testbench, and at the top level: 16
+       cycles in which SPI and gigabit requests met on the bus, 277 SPI reads
+       timed, the longest loaded 119.7 ns after SCLK 24 (240 ns allowed)
 
    * - M5
      - The MAC port carries 12.8 Gb/s against a 15.625 Gb/s line, so a MAC
@@ -128,8 +132,10 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - minor
      - Packed grant records, correction records only when non-zero, lost
        record counter.
-     - full-load trace run (trace unit not built)
-     - open, trace unit not built
+     - top-level scenario trace (full-rate traffic with bit errors, every
+       record type stored), trace store unit testbench (sustained stream)
+     - passed: no record lost in the mux or the record FIFO, FIFO peak 6
+       records at the top level and 10 to 17 in the unit testbench
 
    * - M8
      - The FIFO write pointers had no reset, and an asynchronous group reset
@@ -145,7 +151,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - minor
      - PDPW16KD in the SRAM wrapper.
      - synthesis report
-     - passed (128 PDPW16KD, 72 for the buffer)
+     - passed (141 PDPW16KD, 72 for the buffer)
 
    * - M10
      - SPI SCLK on bank 4 had no clock-capable pin.
@@ -153,7 +159,8 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - SPI in bank 7 with SCLK on PCLKT7_0.
      - pin plan, place and route
      - passed: pin plan check, and the routed design meets the SPI clock
-       (100.50 MHz against 20 MHz on the committed seed), runs/routing_closure.md
+       (76.41 MHz against 20 MHz on the committed seed 3 of the whole
+       design), runs/shell_integration.md
 
    * - R1
      - A transmitter in reset drives all pairs low with its clock running.

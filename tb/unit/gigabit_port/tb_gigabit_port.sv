@@ -217,14 +217,15 @@ module tb_gigabit_port;
         .group_running       (2'b11),
         .group_pll_locked    (2'b11),
         .group_clock_alive   (2'b11),
-        .link_status         ({8{6'b111111}}),
+        .frame_locks         (8'hFF),
         .ecc_corrected       (32'd0),
         .ecc_uncorrectable   (32'd0),
         .uplink_packets      (32'd0),
         .uplink_stalls       (32'd0),
+        .trace_mux_lost      (32'd0),
         .link_packets        (256'd0),
-        .row_peak            (80'd0),
-        .link_counters       (1280'd0)
+        .link_word_select    (),
+        .link_words          (256'd0)
     );
 
     // Results

@@ -68,8 +68,41 @@ B(N) = ceil((42 + 28N) / 32), which leaves 17 spare cycles at N = 147 and
 analyse the difference. The largest latency at N = 320 stays
 below the 97.5 us the rates document derives for the worst in-phase case.
 
+## Runs with the shell units, commit 6187c2a
+
+With the gigabit port, the forward path and the trace store in `fpga_top`,
+the testbench also drives an RGMII host (ARP, register requests, forwarded
+frames checked against the uplink) and an SDRAM model, and every scenario
+gains those checks. The scenarios were run again on the design of commit
+6187c2a (`make -C tb/top run SCENARIO=<name> LIMIT_US=6000`, 8000 for
+trace). An earlier build of the same testbench on the tree before the
+register bus's busy fix failed one host_port check (an access granted just
+before a core reset was answered busy with its real data); with the fix it
+passes.
+
+| Scenario | Testbench checks | Scoreboard checks | Packets | Largest word latency |
+|---|---|---|---|---|
+| short | 59,518 passed, 0 failed | 98,091 passed, 0 failed | 187 (1 aborted) | 68.7 us |
+| host_port | 181,081 / 0 | 298,781 / 0 | 673 (4 aborted) | 68.7 us |
+| trace | 225,524 / 0 | 390,679 / 0 | 851 | 69.1 us |
+| full147 | 134,775 / 0 | 230,204 / 0 | 520 | 68.5 us |
+| full320 | 134,295 / 0 | 228,941 / 0 | 240 | 77.3 us |
+OTHER_ROWS
+
+In host_port, SPI and gigabit requests met on the bus in 16 cycles, 277
+SPI reads were timed and the longest had its data loaded 119.7 ns after
+SCLK 24 (240 ns allowed), and the host saw 2 ARP replies, 27 register
+replies, 13 forwarded frames and the 2 frames that its port resets cut. In
+trace, the store triggered on an uncorrectable frame at record 1,307 and
+froze after TRACE_POST records with TRACE_MUX_LOST 0, TRACE_FIFO_LOST 0 and
+TRACE_FIFO_PEAK 6. Of the 2,048 records read back around the trigger, 89
+were header records, each matching an uplink packet's link and sequence
+number in order, and after the trace reset 128 more records read back
+correctly. full147 and full320 still deliver 11.20 Gb/s with FIFO peaks of
+2 rows.
+
 ## Not run
 
-The gigabit host master, the trace unit and the SDRAM are not built, so no
-scenario exercises them. The simulations are two-state, so unknown values
-after reset are not checked here.
+The simulations are two-state, so unknown values after reset are not
+checked here. Receive errors on the gigabit port are driven only in its
+unit testbench. MDIO is not built.
