@@ -29,13 +29,13 @@ commit and the run that made them.
 |---|---|---|
 | Specification and model | link frame, packets, buffer, interface and host protocol, trace, clocks and resets, floorplan; 60 model tests pass | CI run at 50b6f6f (model unchanged since) |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
-| Top-level testbench | SIM_SUMMARY | `runs/top_level_sims.md`, commit SIM_COMMIT |
+| Top-level testbench | 14 scenarios pass, among them host_port (gigabit register requests, forwarding, port resets) and trace (full-load capture, trigger, readback); scoreboard byte for byte against the model and the uplink | `runs/top_level_sims.md`, commit 6187c2a |
 | Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready | `runs/top_level_sims.md`, commit 197b6a3 |
 | Largest word latency | 114.9 us at most over all scenarios (bound 128 us), 77.3 us at full rate; words held by the 138 us stall of `s4_long_stall`, beyond the allowance, took up to 166.8 us | `runs/top_level_sims.md`, commit 197b6a3 |
 | Unit testbenches | all pass: decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers 106, emulator, forward path 251, gigabit port 2,150, trace mux 83, trace store 175 with the SDRAM model's own 35 | runs at 6187c2a (trace store) and dd63167 (the others) |
 | Review findings M4 and M7 | M4: SPI and gigabit reads meeting on the bus at the top level, every SPI read in time (longest 119.7 ns of 240); M7: full-load trace run with no record lost in the mux or the record FIFO, FIFO peak 6 records (10 to 17 in the unit testbench) | scenarios `host_port` and `trace`, `doc/design_review.rst` |
 | Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, runs at dd63167 |
-| CI | CI_SUMMARY | CI_SOURCE |
+| CI | 20 steps; a clean clone of 3052842 with an empty HOME passed 19 and failed the gigabit unit testbench, which no longer built (fixed in 65620af), in 19.7 min beside other simulations | clean-clone run of 3052842 |
 | Four-state run | no unknown control output after reset, 232,612 checks | run at dd63167 |
 | Line coverage | 97.07% of the 1,536 lines Verilator counts at e35f818, before the shell units existed; not measured since | `make coverage` at e35f818 |
 | Netlist smoke test | passed at 077e817; `make gate-sim` does not build now (known issue 5) | `make gate-sim` at 077e817 |
@@ -88,9 +88,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs Verilator lint, the model's pytest suite, every unit testbench, the
-short top-level scenario against the Python reference model, Yosys
-synthesis of the whole design, nextpnr packing for the LFE5U-85F, the pin
-plan check and the planted-fault runs, and ends with one summary line.
+short top-level scenario against the Python reference model, the four-state
+Icarus run, Yosys synthesis of the whole design, nextpnr packing for the
+LFE5U-85F, the pin plan check and the planted-fault runs, and ends with one
+summary line. The synthesis, the unit testbenches (in two groups) and the
+other checks run beside the top-level scenario.
 `.ci/run` installs pytest and numpy with pip and falls back to Debian's
 packages for any missing tool.
 
@@ -100,13 +102,14 @@ packages for any missing tool.
 | `make pnr` | synthesis, place and route on the committed seed (`flow/seed`) with the static placer and the block RAM sites of `scripts/floorplan.py`, bitstream, placement picture, crossing check and SPI pin budget |
 | `make full-pnr-seeds` | place and route on four seeds, two at a time, and the summary of all four (clocks, hold, routed, bitstream) |
 | `make coverage` | line coverage of ten top-level scenarios, fails under 90% (about 20 min) |
-| `make gate-sim` | the short scenario on the synthesized netlist (about 20 min) |
+| `make gate-sim` | the short scenario on the synthesized netlist (does not build at present, known issue 5) |
 | `make unit-luts` | synthesis without flattening and the size of each unit against the requirements' table |
 | `make check-io` | the SPI pin timing budget on the four seeds' routed reports |
 | `make full-sim` | full-length simulations at N = 147 and N = 320 |
 | `make full` | `make full-sim` and `make full-pnr-seeds` |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make -C tb/top run SCENARIO=name` | one top-level scenario (see `doc/test_plan.rst`) |
+| `make -C tb/top planted` | the short scenario on a copy with a planted forward-path fault, which must fail |
 | `python3 scripts/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 | `python3 scripts/correction_stats.py` | regenerates `doc/correction_statistics.rst` |
 
