@@ -39,7 +39,7 @@ commit and the run that made them.
 | Four-state run | no unknown control output after reset, 232,612 checks | run at dd63167 |
 | Line coverage | 97.07% of the 1,536 lines Verilator counts at e35f818, before the shell units existed; not measured since | `make coverage` at e35f818 |
 | Netlist smoke test | passed at 077e817; `make gate-sim` does not build now (known issue 5) | `make gate-sim` at 077e817 |
-| Synthesis | 30,116 LUT4, 2,799 CCU2C, 38,681 FF, 141 PDPW16KD | `make synth` at 6187c2a |
+| Synthesis | 30,212 LUT4, 2,797 CCU2C, 307 LUT RAM blocks, 38,685 FF, 141 PDPW16KD | `make synth` at 6187c2a |
 | Place and route | routed on all four seeds; seeds 3 (committed) and 4 meet every clock with no hold violation and pack their bitstreams: core 60.58 and 58.03 MHz against 50, link clocks 73.75 MHz or more against 50, gear clocks 192.90 MHz or more against 100, rgmii_rx 131.75 and rgmii_tx 145.20 MHz or more against 125, sdram 131.10 MHz or more against 125, SPI 76.41 MHz or more against 20; seed 1 misses rgmii_tx (121.79 MHz) and seed 2 the core (40.95 MHz) | `runs/shell_integration.md`, commit 6187c2a |
 | Clock crossings | 20 of 20 rows within their bounds on seeds 3 and 4: seven Gray and synchronizer rows by name, and every routed hop between two clocks by its clock pair, where an unlisted pair fails | `scripts/check_crossings.py` on the routed seeds |
 | SPI pin timing | budget with its assumed figures marked (`doc/interface.rst`); 8 checks pass on each of the four seeds of e35f818, smallest margin 1.37 ns (MOSI setup, seed 4), and 8 of 8 on seeds 3 and 4 of 6187c2a, smallest margin 2.877 ns | `make check-io` |
@@ -145,8 +145,8 @@ Misses and weaknesses:
 
 3. nextpnr has no constraints on the I/O. The SPI pins are checked against
    a budget built from the routed delays and assumed figures, with a MOSI
-   setup margin of only 1.37 ns on seed 4 of e35f818 (not rerun on the
-   current seeds). The RGMII pins have no budget. Their IDDRX1F cells are
+   setup margin of 2.877 ns on the committed seed of 6187c2a (1.37 ns on
+   seed 4 of e35f818). The RGMII pins have no budget. Their IDDRX1F cells are
    clocked from RX_CLK through the global network, whose insertion delay
    nextpnr does not report, so whether the PHY's internal delay is enough
    or a DELAYF is needed on RXD is not known. The SDRAM read capture edge is

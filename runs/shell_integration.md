@@ -1,7 +1,7 @@
 # Place and route with the shell units
 
 With the forward path, the gigabit port, the trace record mux and the trace
-store in `fpga_top`, the design grew from 26,796 to 30,116 LUT4 and from 128
+store in `fpga_top`, the design grew from 26,796 to 30,246 LUT4 (run A's netlist) and from 128
 to 141 block RAMs (`make synth`, Yosys 0.69). The flow of commit e35f818
 (HeAP, router2, block RAM sites of `scripts/floorplan.py`) no longer routed.
 Each run below is one nextpnr-ecp5 0.11.1 run of `flow/pnr.sh` (or of a copy
@@ -135,7 +135,7 @@ took about 50 minutes with four seeds side by side.
 
 | Figure | Before (e35f818, HeAP) | After (6187c2a, static, seed 3) |
 |---|---|---|
-| LUT4 / CCU2C / FF | 26,796 / 2,193 / 34,161 | 30,116 / 2,799 / 38,681 |
+| LUT4 / CCU2C / FF | 26,796 / 2,193 / 34,161 | 30,212 / 2,797 / 38,685 |
 | Block RAMs | 128 | 141 |
 | Seeds that route and meet every clock | 4 of 4 | 2 of 4 |
 | Core | 60.61 MHz | 60.58 MHz |
