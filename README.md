@@ -35,7 +35,7 @@ commit and the run that made them.
 | Unit testbenches | all pass: decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers 106, emulator, forward path 251, gigabit port 2,150, trace mux 83, trace store 175 with the SDRAM model's own 35 | runs at 6187c2a (trace store) and dd63167 (the others) |
 | Review findings M4 and M7 | M4: SPI and gigabit reads meeting on the bus at the top level, every SPI read in time (longest 119.7 ns of 240); M7: full-load trace run with no record lost in the mux or the record FIFO, FIFO peak 6 records (10 to 17 in the unit testbench) | scenarios `host_port` and `trace`, `doc/design_review.rst` |
 | Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, runs at dd63167 |
-| CI | 20 steps; a clean clone of 3052842 with an empty HOME passed 19 and failed the gigabit unit testbench, which no longer built (fixed in 65620af), in 19.7 min beside other simulations | clean-clone run of 3052842 |
+| CI | 20 steps, 20 passed, 18.7 min (the top-level scenario with its build 18.1 min of it) | clean clone of bf4b538, empty HOME; an earlier clone of 3052842 failed the gigabit unit testbench, which no longer built, fixed in 65620af |
 | Four-state run | no unknown control output after reset, 232,612 checks | run at dd63167 |
 | Line coverage | 97.07% of the 1,536 lines Verilator counts at e35f818, before the shell units existed; not measured since | `make coverage` at e35f818 |
 | Netlist smoke test | passed at 077e817; `make gate-sim` does not build now (known issue 5) | `make gate-sim` at 077e817 |
