@@ -1268,6 +1268,11 @@ module tb_top;
                     sdram.memory.power_up_sequences));
   endtask
 
+  // Scenario groups
+  `include "scenarios_link_errors.svh"
+  `include "scenarios_reset_edges.svh"
+  `include "scenarios_host.svh"
+
   // Run
 
   string scenario;
@@ -1322,7 +1327,13 @@ module tb_top;
       "full320": scenario_full(320, 1500.0);
       "host_port": scenario_host_port();
       "trace": scenario_trace();
-      default: $fatal(1, "unknown scenario %s", scenario);
+      default: begin
+        bit known;
+        run_link_error_scenario(scenario, known);
+        if (!known) run_reset_edge_scenario(scenario, known);
+        if (!known) run_host_scenario(scenario, known);
+        if (!known) $fatal(1, "unknown scenario %s", scenario);
+      end
     endcase
 
     // Quiet links let the flush timer close every open packet

@@ -1,0 +1,8 @@
+// Reset-edge scenarios
+
+task automatic run_reset_edge_scenario(input string name, output bit known);
+  known = 1;
+  case (name)
+    default: known = 0;
+  endcase
+endtask
