@@ -10,7 +10,7 @@ ifeq ($(SCENARIO),trace)
 LIMIT_US ?= 8000
 endif
 LIMIT_US ?= 4000
-JOBS ?= 2
+JOBS ?= 8
 
 # fpga/ooc holds out-of-context tops for place and route, which the testbench does not use.
 # EXTRA_SOURCES can add a stand-in for a shell unit that is not written yet.

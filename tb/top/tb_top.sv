@@ -1278,6 +1278,73 @@ module tb_top;
   string scenario;
   string run_dir;
 
+  // Every scenario runs in a process of its own, started once the power-on checks are done.
+  // One process calling them all would make Verilator inline every task into one coroutine,
+  // which takes the C++ compiler most of the build.
+  bit scenario_started;
+  bit scenario_finished;
+  int scenario_declines;
+
+  localparam string BUILT_IN = {" short s3_clock_stop s4_long_stall s5_burst s6_spi_reset",
+                                " m1_hard_reset m2_n_change m3_first_seq m8_group_reset",
+                                " dead_link full147 full320 host_port trace "};
+
+  function automatic bit built_in(string name);
+    string key = {" ", name, " "};
+    for (int position = 0; position + key.len() <= BUILT_IN.len(); position++)
+      if (BUILT_IN.substr(position, position + key.len() - 1) == key) return 1;
+    return 0;
+  endfunction
+
+`define SCENARIO(name, call) \
+  initial begin \
+    wait (scenario_started); \
+    if (scenario == name) begin \
+      call; \
+      scenario_finished = 1; \
+    end \
+  end
+
+  `SCENARIO("short", scenario_short())
+  `SCENARIO("s3_clock_stop", scenario_s3_clock_stop())
+  `SCENARIO("s4_long_stall", scenario_s4_long_stall())
+  `SCENARIO("s5_burst", scenario_s5_burst())
+  `SCENARIO("s6_spi_reset", scenario_s6_spi_reset())
+  `SCENARIO("m1_hard_reset", scenario_m1_hard_reset())
+  `SCENARIO("m2_n_change", scenario_m2_n_change())
+  `SCENARIO("m3_first_seq", scenario_m3_first_seq())
+  `SCENARIO("m8_group_reset", scenario_m8_group_reset())
+  `SCENARIO("dead_link", scenario_dead_link())
+  `SCENARIO("full147", scenario_full(147, 1500.0))
+  `SCENARIO("full320", scenario_full(320, 1500.0))
+  `SCENARIO("host_port", scenario_host_port())
+  `SCENARIO("trace", scenario_trace())
+
+  // The scenario groups' own dispatchers, one process each
+  initial begin
+    bit known;
+    wait (scenario_started);
+    run_link_error_scenario(scenario, known);
+    if (known) scenario_finished = 1;
+    else scenario_declines++;
+  end
+
+  initial begin
+    bit known;
+    wait (scenario_started);
+    run_reset_edge_scenario(scenario, known);
+    if (known) scenario_finished = 1;
+    else scenario_declines++;
+  end
+
+  initial begin
+    bit known;
+    wait (scenario_started);
+    run_host_scenario(scenario, known);
+    if (known) scenario_finished = 1;
+    else scenario_declines++;
+  end
+
   initial begin
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "short";
     if (!$value$plusargs("run_dir=%s", run_dir)) run_dir = ".";
@@ -1312,29 +1379,12 @@ module tb_top;
     check_reset_values();
     check_limits();
 
-    case (scenario)
-      "short": scenario_short();
-      "s3_clock_stop": scenario_s3_clock_stop();
-      "s4_long_stall": scenario_s4_long_stall();
-      "s5_burst": scenario_s5_burst();
-      "s6_spi_reset": scenario_s6_spi_reset();
-      "m1_hard_reset": scenario_m1_hard_reset();
-      "m2_n_change": scenario_m2_n_change();
-      "m3_first_seq": scenario_m3_first_seq();
-      "m8_group_reset": scenario_m8_group_reset();
-      "dead_link": scenario_dead_link();
-      "full147": scenario_full(147, 1500.0);
-      "full320": scenario_full(320, 1500.0);
-      "host_port": scenario_host_port();
-      "trace": scenario_trace();
-      default: begin
-        bit known;
-        run_link_error_scenario(scenario, known);
-        if (!known) run_reset_edge_scenario(scenario, known);
-        if (!known) run_host_scenario(scenario, known);
-        if (!known) $fatal(1, "unknown scenario %s", scenario);
-      end
-    endcase
+    scenario_started = 1;
+
+    // Groups decline a name they do not know at once
+    #1;
+    if (!built_in(scenario) && scenario_declines == 3) $fatal(1, "unknown scenario %s", scenario);
+    wait (scenario_finished);
 
     // Quiet links let the flush timer close every open packet
     set_quiet(1);
