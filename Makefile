@@ -50,7 +50,28 @@ $(FLOW)/fpga_top.json: $(FLOW)/synth.stamp
 	flow/synth.sh $(EXTRA_SOURCES)
 
 synth: $(FLOW)/fpga_top.json
-	@grep -E " (LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|PDPW16KD|DP16KD)$$" $(FLOW)/synth_stat.txt
+	@grep -E " (LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$" $(FLOW)/synth_stat.txt
+
+# Block RAM cells against Yosys's own mapping, then on a copy of the wrapper
+# with the two data halves swapped, which must fail with a mapping difference
+
+BRAM_CHECK := build/check_bram
+
+.PHONY: check-bram
+
+check-bram:
+	python3 scripts/check_bram_mapping.py --build $(BRAM_CHECK)/real
+	@mkdir -p $(BRAM_CHECK)/planted
+	sed -e 's/\.DIA/.DIX/g; s/\.DIB/.DIA/g; s/\.DIX/.DIB/g' -e 's/\.DOA/.DOX/g; s/\.DOB/.DOA/g; s/\.DOX/.DOB/g' \
+	    fpga/cells/cell_sram_2p.v > $(BRAM_CHECK)/planted/cell_sram_2p.v
+	@! cmp -s fpga/cells/cell_sram_2p.v $(BRAM_CHECK)/planted/cell_sram_2p.v || \
+	    { echo "check-bram: the half swap changed nothing in the copy"; exit 1; }
+	@status=0; python3 scripts/check_bram_mapping.py --wrapper $(BRAM_CHECK)/planted/cell_sram_2p.v \
+	    --build $(BRAM_CHECK)/planted > $(BRAM_CHECK)/planted.log 2>&1 || status=$$?; \
+	grep -v "^DIFFERS" $(BRAM_CHECK)/planted.log; grep -m 2 "^DIFFERS" $(BRAM_CHECK)/planted.log; \
+	if [ $$status -eq 1 ] && grep -q "^DIFFERS .* pin D[IO][AB][0-9]" $(BRAM_CHECK)/planted.log; then \
+	    echo "check-bram: planted half swap caught"; \
+	else echo "check-bram: planted half swap not caught (exit $$status)"; exit 1; fi
 
 # Packing
 

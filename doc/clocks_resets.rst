@@ -34,6 +34,32 @@ The three clock sources (board oscillator and two emulator oscillators) are
 independent, so every crossing between core, group A and group B is
 asynchronous.
 
+PLL phases
+----------
+
+A PLL output's CPHASE counts whole VCO periods, but where zero lies is not
+settled. Our instances take CPHASE = DIV - 1 as zero phase on every output.
+Trellis's ecppll (version 1.4-12) does otherwise. For a 200 MHz and a
+50 MHz output from a 600 MHz VCO (``ecppll -i 200 -o 200 --clkout1 50``,
+dividers 3 and 12) it gives both outputs CPHASE 1. It uses one base value on
+every output whatever its divider and adds a requested shift on top, for
+example CPHASE 4 with FPHASE 4 against CPHASE 2 for 180 degrees at 125 MHz
+(``ecppll -i 25 -o 125 --clkout1 125 --phase1 180``, divider 5). The two
+conventions agree on outputs of equal divider and differ on the others.
+ecppll's choice is its authors' and says nothing about the silicon, and no
+other tool on the machine (nextpnr, the Trellis database) settles it.
+
+The design depends on one relative phase only, the SDRAM clock pin (CLKOS3)
+against the SDRAM controller clock (CLKOS2). Both divide the VCO by 4, so
+under either convention they differ by their CPHASE difference (5 - 3 = 2)
+times the 2 ns VCO period, 4 ns or half a 125 MHz period. The core clock
+against rgmii_tx and sdram, and a group's edge clock against its link clock,
+have different dividers, so their phase depends on the convention. The design
+does not rely on it, because every path between those clocks is an
+asynchronous crossing of the list below (rows 11, 15 and 22 to 33). The edge
+clock's phase against the incoming data is not used either, since the
+capture finds it with the DELAYF sweep.
+
 Resets
 ------
 
@@ -115,7 +141,9 @@ Clock crossings
 
 Every crossing is asynchronous. nextpnr does not time paths between
 unrelated clocks and ignores false-path constraints, so each crossing's
-routed delay is checked against the bound below after place and route.
+routed delay is checked against the bound below after place and route. Row 1
+has a second bound, on the row data, which is not a routed-delay check and is
+described after the table.
 
 ======  ====================  ================  ====================  ===================
 No.     Signal                From, to          Synchronizer          Routed-delay bound
@@ -164,3 +192,15 @@ No.     Signal                From, to          Synchronizer          Routed-del
 32      arm, trigger, stop    core, sdram       toggle, held data     data < 16 ns
 33      trace and cfg resets  core, sdram       cell_reset_sync       none, reset
 ======  ====================  ================  ====================  ===================
+
+The block RAM of a link FIFO writes a row at the same link clock edge that
+moves the Gray write pointer of row 1, so the row data crosses with the
+pointer. The core reads the row for the first time at the third core edge
+after it samples the new pointer, at least 60 ns after the link edge. We
+require the block's write to be complete within 40 ns of that edge, keeping
+one core period in hand. The write inputs are timed by nextpnr in the link
+clock domain like any register input and the clock skew between the Gray
+register and the block lies within one global network. The block's internal
+write time is not reported by nextpnr and is assumed to be a few
+nanoseconds. The bound is derived in the Link FIFO and cells description
+(Latency) and is not checked from the routed delays.

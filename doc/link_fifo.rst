@@ -4,7 +4,7 @@ Link FIFO and cells
 Each link writes its frames into its own ``link_fifo``, a 512-row
 clock-crossing FIFO between the link clock and the core clock. A row is one
 frame, 224 payload bits and a 28-bit tag, stored as one 252-bit word in a
-``cell_sram_2p`` of 7 PDPW16KD (payload in bits 223:0, tag in bits 251:224).
+``cell_sram_2p`` of 7 DP16KD (payload in bits 223:0, tag in bits 251:224).
 The write side belongs to the link clock and the read side to the core
 clock. They share nothing but the RAM and three Gray-coded buses, each
 passed through ``cell_sync2``.
@@ -44,7 +44,9 @@ Write side
 ----------
 
 A row is written at a link clock edge when ``dec_write`` is high, the write
-gate is open and the FIFO is not full. Its tag is built in the same cycle:
+gate is open and the FIFO takes frames (see Overflow below). The block RAM
+writes the row at that same edge, and the write count and its Gray code move
+on with it. Its tag is built in the same cycle:
 
 * bit 0 is ``dec_resync``,
 * bits 1 to 3 are the sticky flags (lock loss, uncorrectable drop, overflow),
@@ -55,15 +57,41 @@ gate is open and the FIFO is not full. Its tag is built in the same cycle:
 
 The flags are cleared by the write that carries them. An event that comes in
 the same cycle as a write goes into that row, so a gap never shows later than
-the row that follows it. A frame that finds the FIFO full is dropped, adds
-one to ``overflow_count`` and sets the overflow flag, so the next row written
-opens a new packet with a sequence gap.
+the row that follows it.
 
 The core time count arrives as a 12-bit Gray code, registered in the core
 domain from ``core_time`` and passed through ``cell_sync2``. It changes only
 every 16 core cycles, so the synchronized value is at most one step old when
 the clocks are equal (the testbench allows up to three steps for its slow
 link case).
+
+Overflow
+--------
+
+A frame that finds the FIFO full is dropped, and from then on the write side
+drops every frame until it sees at least 64 free rows again, that is until
+the write count minus the synchronized freed count is at most 448. Each
+dropped frame adds one to ``overflow_count`` and sets the overflow flag. The
+flag goes into the next row written and into no later one, so that row opens
+a new packet and its sequence number skips by two.
+
+We wait for 64 free rows because every overflow flag closes a packet. If the
+FIFO took a frame again as soon as one row was free, a FIFO held full by a
+slow read side would put the flag on nearly every row it writes, and each
+one-frame packet costs
+the read port B(1) + 2 = 5 cycles, where a frame in a long packet costs less
+than one. That makes the overload worse. With the hysteresis a sustained
+overload gives one gap per 64 or more dropped frames. For example, if the
+core frees one row every two frame periods, the link drops about 128 frames
+while 64 rows drain, then writes about 128 frames in a row before the FIFO
+is full again.
+
+The link side tests the free rows on a flag registered one link cycle
+earlier. While frames are dropped the write count stands still and the
+freed count only grows, so the older flag can delay the first accepted frame
+by one cycle but never lets one in early. The test also runs while the write
+gate is closed, so a FIFO that drains during a group restart takes frames
+again as soon as it has room.
 
 Pointers
 --------
@@ -112,20 +140,33 @@ can be non-zero while ``row_valid`` is low, never the other way round.
 ``row_peak`` keeps the largest ``row_level`` since the last core reset and
 feeds LINK_FIFO_PEAK.
 
-Latency from a write to ``row_valid`` on an empty FIFO is one link cycle
-(the write count reaches its Gray register a cycle after the RAM write), then
-up to one core period to the first synchronizer edge and one core period
-each for the second synchronizer stage, the binary conversion register, the
-RAM read and the head register. That is at most one link period plus five
-core periods, 120 ns with both clocks at 50 MHz. The testbench measured 100
-to 120 ns.
+Latency
+-------
 
-The Gray write pointer lags the RAM write by one link cycle on purpose. The
-RAM wrapper commits a write on the falling edge after it is requested (see
-the cells below), and the lag keeps a row from being announced before it is
-in the RAM, even if the link clock stops right after a write. A row written
-just before the link clock stops therefore only becomes visible when the
-clock runs again.
+The Gray write pointer leaves its register at the link clock edge that
+writes the row. From there it takes up to one core period to the first
+synchronizer edge and one core period each for the second synchronizer
+stage, the binary conversion register, the RAM read and the head register.
+On an empty FIFO ``row_valid`` therefore rises four to five core periods
+after the write edge, 80 to 100 ns with the core at 50 MHz (derived).
+
+The core reads a row for the first time at the third core edge after the
+edge that first samples its pointer, at least three core periods after the
+write edge. The block's write of the row must be complete by then. We bound
+it at two core periods, so the skew of the link clock between the Gray
+register and the block plus the block's own write time must stay below
+40 ns (row 1 of the crossing bounds below).
+
+Link clock stop
+---------------
+
+A link clock that stops before the edge that would write a frame leaves the
+frame in the decoder, unwritten and unannounced. It is lost like any frame
+in the decoder pipeline, and the resync tag after the group restart shows
+the gap. A clock that stops after that edge leaves the row written and
+announced, because the block and the Gray pointer take it at the same edge.
+The core sees it without any further link clock edge, and the drain of the
+group restart sends it.
 
 Write gate
 ----------
@@ -200,6 +241,9 @@ Row  Signal              Why the bound holds                    Bound
                          period, at most one bit is in flight
                          at any sampling edge, so the core
                          reads the old or the new count
+     row data            written at the pointer's own edge and  write < 40 ns
+                         first read three core edges after
+                         the pointer is sampled (Latency)
 2    freed count, Gray   as row 1, the source is the core       skew < 20 ns
                          clock and the link side reads it
 3    core time, Gray     as row 2 (the code moves only every    skew < 20 ns
@@ -217,6 +261,15 @@ Skew is the largest minus the smallest routed delay from the source Gray
 register to the ``cdc_stage1`` flops of one bus. The data bound of row 6 is
 taken from zero, which is safe because the request path itself is never
 negative.
+
+The write bound of row 1 is the time from the link clock edge at the Gray
+register to the end of the block's write. Its parts belong to the link
+clock's own timing, not to a routed crossing. nextpnr times the block's
+write inputs against the rising link clock edge like any register input,
+both ends sit on the one global link clock net, and the block's internal
+write time is a device figure that nextpnr does not report. We take each
+part as a few nanoseconds (the write time is assumed), far inside 40 ns, and
+the bound is not checked from the routed delays.
 
 After synthesis the crossing endpoints can be found by instance name:
 
@@ -243,10 +296,12 @@ Prototype cells
 ======================  ======================================================
 Cell                    Prototype mapping
 ======================  ======================================================
-cell_sram_2p            ceil(WIDTH / 36) PDPW16KD, 512 x 36 each, columns side
-                        by side, the last one padded with zeros. With
-                        OUTPUT_REG = 1 the block's output register is used
-                        and enabled by ``rd_en`` delayed by one cycle.
+cell_sram_2p            ceil(WIDTH / 36) DP16KD in the 36-bit mode, 512 x 36
+                        each, columns side by side, the last one padded with
+                        zeros. With OUTPUT_REG = 1 the block's output
+                        register is used and enabled by ``rd_en`` delayed by
+                        one cycle. With COLLISION = "NEVER" the block writes
+                        on the rising edge without write registers.
 cell_sync2              two flops per bit, no reset
 cell_reset_sync         two flops, asynchronous clear, release after two edges
 cell_clock_gate         ``gclk`` is ``clk``, the enables are not used
@@ -255,42 +310,61 @@ cell_clock_div          ``div_clk`` is ``clk``, ``phase`` is a registered
                         RATIO = 1), low in reset
 ======================  ======================================================
 
-A PDPW16KD has no defined read result when its read port reads a row that
-its write port writes at the same edge. The ECP5 and ECP5-5G Memory Usage
-Guide treats such a dual-port collision as giving unknown read data, and the
-Yosys ECP5 memory library declares no read-during-write behaviour between
-the two ports. The chip macro returns the old word in that case, so the
-wrapper registers ``wr_en``, ``wr_addr`` and ``wr_data`` on the rising edge
-and the block writes on the falling edge (CLKWMUX set to INV). On a shared
-clock a read in the same cycle as the write then gets the old word and any
-later read the new one, and the two ports never meet at one edge. The cost
-is one register per data bit (Yosys merges them between banks that share
-write data) and a half-cycle path from these registers into the block.
-nextpnr times that path on the falling edge. In the out-of-context run of
-the link FIFO its longest route was 2.1 ns, against 7.5 ns of half period at
-67 MHz. In the full design one shared address register for all 72 blocks of
-the packet buffer needed an 11.35 ns route on one seed, so the buffer's
-banks are instantiated with SPREAD set, which gives every block its own
-copy of the address and enable registers, kept apart in synthesis.
+Each block is a DP16KD with both ports 36 bits wide, port A writing and port
+B reading. Its pins and parameters are exactly those that Yosys's own ECP5
+mapping gives an inferred 512 x 36 memory with one write and one read port:
 
-Note that nextpnr and Yosys disagree on the order of the two 18-bit halves of
-a 36-bit PDPW16KD read. nextpnr lowers ``DO[17:0]`` to the block's ``DOB``
-pins, while the Yosys memory mapping reads data bits 17:0 from ``DOA``. One
-of them swaps the halves on the device. The simulation model follows the
-primitive's documented port meaning, where ``DO`` returns what ``DI`` wrote.
-This has not been checked on a board, and the first board test should write
-words with distinct halves and read them back.
+* bits 17:0 of a column on ``DIA`` and ``DOA``, bits 35:18 on ``DIB`` and
+  ``DOB``,
+* the row on ``ADA13:5`` and ``ADB13:5``, the write enable on the byte
+  enables ``ADA3:0``, with ``WEA`` and ``CEA`` high and ``WEB`` low,
+* ``rd_en`` on ``CEB``, RESETMODE ASYNC with both resets low, GSR AUTO.
+
+The map never uses the output register. For OUTPUT_REG = 1 we set REGMODE
+to OUTREG on both ports, as nextpnr does when it lowers a PDPW16KD, and
+drive ``OCEA`` and ``OCEB`` alike, because the low half of the word leaves
+on port A's pins and it is not documented which port's register it passes. ``make check-bram`` synthesizes the inferred memory and the
+wrapper at WIDTH = 36 and compares every block parameter and the port bit
+behind every pin, following the write registers from Q to D. It also runs
+on a copy of the wrapper with the halves swapped, which it must reject.
+
+With this mapping the half order is the one that every open-flow ECP5
+design with an inferred block RAM uses. It has not been checked on a board,
+and the first board test should still write words with distinct halves and
+read them back.
+
+A DP16KD has no defined read result when its read port reads a row that its
+write port writes at the same edge. The ECP5 and ECP5-5G Memory Usage Guide
+treats such a dual-port collision as giving unknown read data, and the Yosys
+ECP5 memory library declares no read-during-write behaviour between the two
+ports. The chip macro returns the old word in that case, so by default
+(COLLISION = "OLD_WORD") the wrapper registers ``wr_en``, ``wr_addr`` and
+``wr_data`` on the rising edge and the block writes on the falling edge
+(CLKAMUX set to INV). On a shared clock a read in the same cycle as the
+write then gets the old word and any later read the new one, and the two
+ports never meet at one edge. The cost is one register per data bit (Yosys
+merges them between banks that share write data) and a half-cycle path from
+these registers into the block. nextpnr times that path on the falling edge.
+In the full design one shared address register for all 72 blocks of the
+packet buffer needed an 11.35 ns route on one seed, so the buffer's banks
+are instantiated with SPREAD set, which gives every block its own copy of
+the address and enable registers, kept apart in synthesis.
+
+The link FIFO sets COLLISION = "NEVER". Its ports are on unrelated clocks
+and never meet on one row, because the core reads only rows it has seen
+announced and the link writes only rows it has seen freed. The block then
+writes on the rising edge of the link clock straight from ``wr_en``,
+``wr_addr`` and ``wr_data``, which nextpnr times as a full-cycle path in the
+link domain. The chip macro behaves the same with either setting.
 
 Simulation model
 ----------------
 
-``tb/models/PDPW16KD.v`` models the block for Verilator and Icarus with
-36-bit ports only: byte enables, write and read chip-select decode, CEW, CER,
-OCER, REGMODE NOREG and OUTREG, RST in SYNC and ASYNC mode, and both clock
-muxes. Memory starts at zero, as with the default INITVAL. A read and a
-write of one row at the same time step print a ``PDPW16KD collision``
-message, which the unit testbench counts as a failure. GSR and
-ASYNC_RESET_RELEASE are accepted and not modelled.
+``tb/models/DP16KD.v`` models the block for Verilator and Icarus in the
+36-bit mode that the wrapper uses, port A writing and port B reading. A
+setting outside that mode stops the run. A read and a write of one row at
+the same time step print a ``DP16KD collision`` message, which the unit
+testbench counts as a failure.
 
 Testbench
 ---------
@@ -315,7 +389,9 @@ closed, six core resets in mid-traffic, a core reset on a full FIFO, and a
 final drain. Every row is compared with a reference queue, including its tag
 and arrival time, drops are checked against the rows held, and the level,
 peak, gate acknowledge and both handshakes are checked as they run. A
-``PDPW16KD collision`` message counts as a failure. The last run gave:
+collision message of the block model counts as a failure. The table below is
+from the last run before the rising-edge write and the overflow hysteresis,
+on the PDPW16KD wrapper, and has not been repeated on the present RTL:
 
 =========  ========  ======  ========  =======  ========  ===========
 Case       Checks    Failed  Rows out  Dropped  Ignored   Latency ns

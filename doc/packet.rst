@@ -69,7 +69,7 @@ could not receive something.
 Packet buffer
 -------------
 
-The buffer holds 4,608 words of 288 bits in 72 PDPW16KD block RAMs, each
+The buffer holds 4,608 words of 288 bits in 72 DP16KD block RAMs, each
 used as 512 x 36. Eight RAMs side by side make one bank of 512 words, and
 nine banks are stacked. Word address a (13 bits) selects bank a[12:9] and row
 a[8:0]. RAM column c of every bank stores word bits 36c + 35 to 36c.
@@ -190,8 +190,9 @@ Tag bits    Content
 Bits 1 to 3 come from sticky flags on the FIFO's write side. A flag is set
 by its event and merged into the tag of the next row written, and is then
 cleared, so a gap never needs a free row. A frame that arrives while the
-FIFO is full is dropped, counted in the link's overflow counter and sets the
-overflow flag.
+FIFO is full is dropped, and so is every later frame until 64 rows are free
+again (Link FIFO and cells, Overflow). Each dropped frame is counted in the
+link's overflow counter and sets the overflow flag.
 
 The core time count is a 12-bit counter in the core domain that advances
 every 16 core cycles (0.32 us) and wraps every 1.31 ms. It crosses to each

@@ -401,6 +401,48 @@ register reads.
      - Cases TB-1 and TB-2 of the slot protocol.
      - Every packet whole and sent once.
      - TB-1, TB-2
+   * - link_fifo unit: clock stop
+     - ``make -C tb/unit/link_fifo run``, in every case. The link clock
+       stops after the edge before a write, after the write edge or after
+       one of the three edges that follow, either high right after that
+       edge or low after the falling edge. Each of these ten stops is made
+       around a single write and inside a burst of seven writes on
+       consecutive edges. A stop lasts 100 core periods and 10 link periods,
+       and the core takes every cycle.
+     - While the clock is stopped, every row whose write edge came reaches
+       ``row_valid`` four to five core periods after that edge (or one core
+       period after the row ahead of it), with its payload and tag, and is
+       taken once. A frame whose edge did not come shows neither at the head
+       nor in ``row_level``, and it is delivered once after the clock runs
+       again.
+     - link clock stop
+   * - link_fifo unit: hysteresis
+     - The FIFO is filled with the core stopped and written at every link
+       edge. The core then frees rows one at a time, each seen by the link
+       side before the next, in two rounds. In the other case it frees 63
+       rows, one more after 200 link cycles, and then 200 in consecutive
+       cycles.
+     - 512 rows are written, and then every frame is dropped and counted.
+       Writing resumes after exactly 64 rows freed one at a time, and not
+       with 63 free. Only the first row written after each run of drops
+       carries the overflow flag. In all the traffic of a case a drop needs
+       a full FIFO, or more than 448 rows held once dropping, and the first
+       row taken after drops needs 448 or fewer.
+     - overflow hysteresis
+   * - DP16KD model
+     - ``make -C tb/unit/link_fifo model``. The model in the 36-bit mode,
+       once with NOREG, synchronous RSTB and plain clocks, and once with
+       OUTREG, asynchronous RSTB, chip selects 0b101 and 0b011 and both
+       clocks inverted, in Icarus and in Verilator. A 512 x 36 memory with
+       byte writes that Yosys maps onto one DP16KD runs as a netlist on the
+       model. Thirteen instances use the block outside the modelled mode.
+     - The data halves on their pins, byte lanes, chip selects, holding with
+       CEB and OCEB low, RSTB, the active clock edges and random words
+       against a reference. Unknown read data before the first read and
+       after a collision with either edge first (Icarus), and one collision
+       message per collision. Every unmodelled instance stops the run and
+       names its setting, and a legal one runs to the end.
+     - block RAM cell
    * - four-state (Icarus)
      - ``make -C tb/fourstate run``. ``fpga_top`` with its shell and the
        ECP5 models in four-state simulation. Group A replays the first 381
@@ -599,6 +641,62 @@ model check, the busy-bit and dropped-write checks and the counter order
 checks were seen to fail on faulty testbench versions. The RGMII line
 checks, the reply and ARP byte comparisons, the DQ contention count and the
 SPI load time were not seen to fail.
+
+Link FIFO unit cases
+~~~~~~~~~~~~~~~~~~~~
+
+The clock stop and hysteresis cases run in each case of ``make -C
+tb/unit/link_fifo run``, after the core resets. ``make -C tb/unit/link_fifo
+only ONLY=stop`` (or ``ONLY=hysteresis``) runs one of them alone after
+power-on, with the settings of nominal_a. One run of ``make -C
+tb/unit/link_fifo run`` on the design with the DP16KD cell, the rising-edge
+write and the hysteresis gave:
+
+=========  ========  ======  ================  ==============  =======
+Case       Checks    Failed  Idle latency ns   Longest in a    Resumes
+                                               stop ns
+=========  ========  ======  ================  ==============  =======
+nominal_a  296,837   0       80.0 to 100.0     89.9            20
+nominal_b  299,439   0       80.1 to 100.0     94.5            20
+core_slow  144,085   0       611.3 to 730.0    1,467.9         31
+link_slow  719,995   0       80.0 to 100.0     92.4            7
+=========  ========  ======  ================  ==============  =======
+
+The idle latency is the time from the write edge to ``row_valid`` on an
+empty FIFO, and the longest in a stop is the same time for the rows of the
+clock stop cases. In core_slow the longest is the last row of a burst, which
+waits behind six others at one row per 150 ns core period. Resumes counts the
+first rows taken after drops, in random traffic too. ``make -C
+tb/unit/link_fifo icarus`` runs nominal_a with 4,000 traffic cycles in
+Icarus, four-state, and gave 187,465 checks with none failed.
+
+The new checks were seen to fail. ``make -C tb/unit/link_fifo old_stop`` runs
+the clock stop cases on the write side as it was before, taken from the
+repository history (the Gray pointer one link cycle behind the write, the
+write registered and committed on the falling edge, the PDPW16KD wrapper and
+model). It must fail, and 103 of its 17,598 checks did. In 12 of the 20 stops
+(a single write stopped after its edge, and every burst) the last row written
+was not delivered while the clock was stopped, and each of the 46 rows that
+were delivered reached the head later than five core periods after its write
+edge. ``make -C tb/unit/link_fifo planted_hysteresis`` runs the hysteresis
+cases on three copies of ``link_fifo``, and each failed:
+
+=========================================  ======  ============================================
+Copy                                       Failed  First failure
+=========================================  ======  ============================================
+writing resumes at one free row            9       writing resumed with 511 rows held
+writing resumes at 72 free rows            209     drop with only 448 rows held while dropping
+a drop sets no overflow flag               7       tag of a row without its overflow flag
+=========================================  ======  ============================================
+
+``make -C tb/unit/link_fifo planted_model`` runs the model checks on five
+copies of the model, with the read halves swapped, the byte lanes reversed,
+the output register bypassed, and a collision read left defined with the read
+edge first or with the write edge first. Each one failed. A run of
+``sram_map`` on a copy of the wrapper with a write register in the direct
+write failed too. The lower bound of four core periods, the check that the
+clock was still stopped when a stop was judged and the count of accepted rows
+per stop were not seen to fail.
 
 Open misses
 ~~~~~~~~~~~

@@ -64,14 +64,17 @@ through ``cell_sync2`` or a FIFO or handshake built from it.
 =====================  ====================================================
 Cell                   Ports and behaviour
 =====================  ====================================================
-cell_sram_2p           ``#(WIDTH, OUTPUT_REG)``, 512 words. Write port
-                       ``wr_clk, wr_en, wr_addr[8:0], wr_data``. Read port
-                       ``rd_clk, rd_en, rd_addr[8:0], rd_data``. ``rd_data``
-                       shows the word addressed in the last cycle with
-                       ``rd_en`` one cycle later, or two with OUTPUT_REG = 1,
-                       and holds it otherwise. A read and a write of one
-                       address in the same cycle return the old word.
-                       Mapped to ceil(WIDTH / 36) PDPW16KD.
+cell_sram_2p           ``#(WIDTH, OUTPUT_REG, COLLISION)``, 512 words.
+                       Write port ``wr_clk, wr_en, wr_addr[8:0], wr_data``.
+                       Read port ``rd_clk, rd_en, rd_addr[8:0], rd_data``.
+                       ``rd_data`` shows the word addressed in the last
+                       cycle with ``rd_en`` one cycle later, or two with
+                       OUTPUT_REG = 1, and holds it otherwise. A read and a
+                       write of one address in the same cycle return the
+                       old word. COLLISION = "NEVER" states that the two
+                       ports never meet on one address, which lets the
+                       prototype write without fabric registers. Mapped to
+                       ceil(WIDTH / 36) DP16KD.
 cell_sync2             ``#(WIDTH)``, ``clk, d, q``. Two flops per bit,
                        no reset.
 cell_reset_sync        ``clk, rst_in_n, rst_out_n``. Asserts at once,

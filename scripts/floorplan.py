@@ -54,9 +54,12 @@ SHELL_BLOCKS = ("forward.", "port.", "store.")
 fifo = {}
 buffer = {}
 shell = []
-# The script also runs before packing in CI, when the blocks are still PDPW16KD
+# The script also runs before packing in CI. The wrapper instantiates DP16KD
+# itself, so a PDPW16KD can only come from a unit that bypasses it.
 for name, cell in ctx.cells:
-    if cell.type not in ("DP16KD", "PDPW16KD"):
+    if cell.type == "PDPW16KD":
+        raise RuntimeError("floorplan: block RAM %s is a PDPW16KD, not a DP16KD of cell_sram_2p" % name)
+    if cell.type != "DP16KD":
         continue
     if name.startswith(SHELL_BLOCKS):
         shell.append(name)

@@ -11,7 +11,7 @@ TOP = "fpga_top"
 LUT_TYPES = ("LUT4", "CCU2C")
 LUT_RAM_TYPES = ("TRELLIS_DPR16X4",)
 FF_TYPES = ("TRELLIS_FF",)
-BLOCK_RAM_TYPES = ("PDPW16KD", "DP16KD")
+BLOCK_RAM_TYPES = ("DP16KD",)
 IGNORED_TYPES = ("$scopeinfo",)
 
 CAPTURE = "LVDS capture, alignment and deskew"

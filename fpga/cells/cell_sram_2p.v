@@ -1,21 +1,29 @@
 `default_nettype none
 
-// Prototype two-port SRAM: 512 words, one PDPW16KD per 36 bits of WIDTH.
+// Prototype two-port SRAM: 512 words, one DP16KD in its 36-bit mode per 36 bits of WIDTH.
 //
-// A PDPW16KD gives no defined read data when its two ports meet on one
-// address at the same edge. We register the write in the fabric and let the
-// block write on the falling edge of wr_clk, so on a shared clock a read in
-// the same cycle as a write of its address gets the old word and a read in
-// any later cycle gets the new one, as the chip macro does.
+// Each block gets the pins and parameters that Yosys's own ECP5 mapping gives
+// an inferred 512 x 36 memory (checked by `make check-bram`), so bits 17:0 of
+// a column sit on port A's data pins and bits 35:18 on port B's.
+//
+// A DP16KD gives no defined read data when its two ports meet on one row at
+// the same edge. By default (COLLISION = "OLD_WORD") we register the write in
+// the fabric and let the block write on the falling edge of wr_clk, so on a
+// shared clock a read in the same cycle as a write of its row gets the old
+// word and a read in any later cycle gets the new one, as the chip macro does.
+// An instance whose ports are on unrelated clocks and never meet on one row
+// by protocol sets COLLISION = "NEVER". Its block then writes on the rising
+// edge of wr_clk straight from wr_en, wr_addr and wr_data.
 //
 // SPREAD marks an instance whose blocks are placed apart from each other and
 // share their write address with other instances (the packet buffer's
 // banks). Each block then registers its own write address and enable. The
-// chip macro has no use for it.
+// chip macro has no use for it, nor for COLLISION.
 module cell_sram_2p #(
     parameter WIDTH      = 36,
     parameter OUTPUT_REG = 0,
-    parameter SPREAD     = 0
+    parameter SPREAD     = 0,
+    parameter COLLISION  = "OLD_WORD"
 ) (
     input  wire             wr_clk,
     input  wire             wr_en,
@@ -29,6 +37,7 @@ module cell_sram_2p #(
 
     localparam COLUMNS = (WIDTH + 35) / 36;
     localparam PADDED  = COLUMNS * 36;
+    localparam DIRECT  = COLLISION == "NEVER";
 
     // Zero padding of the last column
     wire [PADDED-1:0] padded_data;
@@ -47,19 +56,35 @@ module cell_sram_2p #(
         end
     endgenerate
 
-    // Write registers
+    // Write side
     // A spread instance leaves the shared address and enable unused.
-    reg [PADDED-1:0] write_word;
+    wire [PADDED-1:0] write_word;
     // verilator lint_off UNUSEDSIGNAL
-    reg              write_enable;
-    reg [8:0]        write_address;
+    wire              write_enable;
+    wire [8:0]        write_address;
     // verilator lint_on UNUSEDSIGNAL
 
-    always @(posedge wr_clk) begin
-        write_word    <= padded_data;
-        write_enable  <= wr_en;
-        write_address <= wr_addr;
-    end
+    generate
+        if (DIRECT) begin : direct_write
+            assign write_word    = padded_data;
+            assign write_enable  = wr_en;
+            assign write_address = wr_addr;
+        end else begin : registered_write
+            reg [PADDED-1:0] word;
+            reg              enable;
+            reg [8:0]        address;
+
+            always @(posedge wr_clk) begin
+                word    <= padded_data;
+                enable  <= wr_en;
+                address <= wr_addr;
+            end
+
+            assign write_word    = word;
+            assign write_enable  = enable;
+            assign write_address = address;
+        end
+    endgenerate
 
     // Output stage enable
     reg read_enable_late;
@@ -68,6 +93,8 @@ module cell_sram_2p #(
         read_enable_late <= rd_en;
 
     wire output_enable = (OUTPUT_REG != 0) ? read_enable_late : 1'b1;
+    wire low_enable    = (OUTPUT_REG != 0) ? read_enable_late : 1'b0;
+    localparam REGMODE = (OUTPUT_REG != 0) ? "OUTREG" : "NOREG";
 
     genvar column;
     generate
@@ -83,7 +110,7 @@ module cell_sram_2p #(
             // driving all 72 blocks of the packet buffer missed that half
             // cycle on one seed (runs/routing_closure.md). A spread instance
             // gives every block its own copy, kept apart in synthesis.
-            if (SPREAD != 0) begin : local_write
+            if (SPREAD != 0 && !DIRECT) begin : local_write
                 reg       local_enable;
                 reg [8:0] local_address;
 
@@ -100,39 +127,51 @@ module cell_sram_2p #(
                 assign write_row   = write_address;
             end
 
-            PDPW16KD #(
-                .DATA_WIDTH_W (36),
-                .DATA_WIDTH_R (36),
-                .REGMODE      ((OUTPUT_REG != 0) ? "OUTREG" : "NOREG"),
-                .RESETMODE    ("SYNC"),
-                .CSDECODE_W   ("0b000"),
-                .CSDECODE_R   ("0b000"),
-                .CLKWMUX      ("INV"),
-                .CLKRMUX      ("CLKR"),
-                .GSR          ("DISABLED")
+            // Port A writes through its byte enables with WEA and CEA held
+            // high, and the row sits on address bits 13:5, as in Yosys's map.
+            // The map never uses the output register. With OUTPUT_REG we set
+            // REGMODE on both ports, as nextpnr does when it lowers a
+            // PDPW16KD, and drive both output enables alike, because the low
+            // half of a 36-bit read leaves on port A's pins and may pass port
+            // A's register.
+            DP16KD #(
+                .DATA_WIDTH_A        (36),
+                .DATA_WIDTH_B        (36),
+                .REGMODE_A           (REGMODE),
+                .REGMODE_B           (REGMODE),
+                .RESETMODE           ("ASYNC"),
+                .ASYNC_RESET_RELEASE ("ASYNC"),
+                .CSDECODE_A          ("0b000"),
+                .CSDECODE_B          ("0b000"),
+                .CLKAMUX             (DIRECT ? "CLKA" : "INV"),
+                .CLKBMUX             ("CLKB"),
+                .GSR                 ("AUTO")
             ) block (
-                .DI35(data_in[35]), .DI34(data_in[34]), .DI33(data_in[33]), .DI32(data_in[32]), .DI31(data_in[31]), .DI30(data_in[30]),
-                .DI29(data_in[29]), .DI28(data_in[28]), .DI27(data_in[27]), .DI26(data_in[26]), .DI25(data_in[25]), .DI24(data_in[24]),
-                .DI23(data_in[23]), .DI22(data_in[22]), .DI21(data_in[21]), .DI20(data_in[20]), .DI19(data_in[19]), .DI18(data_in[18]),
-                .DI17(data_in[17]), .DI16(data_in[16]), .DI15(data_in[15]), .DI14(data_in[14]), .DI13(data_in[13]), .DI12(data_in[12]),
-                .DI11(data_in[11]), .DI10(data_in[10]), .DI9(data_in[9]), .DI8(data_in[8]), .DI7(data_in[7]), .DI6(data_in[6]),
-                .DI5(data_in[5]), .DI4(data_in[4]), .DI3(data_in[3]), .DI2(data_in[2]), .DI1(data_in[1]), .DI0(data_in[0]),
-                .ADW8(write_row[8]), .ADW7(write_row[7]), .ADW6(write_row[6]), .ADW5(write_row[5]), .ADW4(write_row[4]), .ADW3(write_row[3]),
-                .ADW2(write_row[2]), .ADW1(write_row[1]), .ADW0(write_row[0]),
-                .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
-                .CEW(block_write), .CLKW(wr_clk),
-                .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
-                .ADR13(read_row[8]), .ADR12(read_row[7]), .ADR11(read_row[6]), .ADR10(read_row[5]), .ADR9(read_row[4]), .ADR8(read_row[3]),
-                .ADR7(read_row[2]), .ADR6(read_row[1]), .ADR5(read_row[0]),
-                .ADR4(1'b0), .ADR3(1'b0), .ADR2(1'b0), .ADR1(1'b0), .ADR0(1'b0),
-                .CER(rd_en), .OCER(output_enable), .CLKR(rd_clk),
-                .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0), .RST(1'b0),
-                .DO35(data_out[35]), .DO34(data_out[34]), .DO33(data_out[33]), .DO32(data_out[32]), .DO31(data_out[31]), .DO30(data_out[30]),
-                .DO29(data_out[29]), .DO28(data_out[28]), .DO27(data_out[27]), .DO26(data_out[26]), .DO25(data_out[25]), .DO24(data_out[24]),
-                .DO23(data_out[23]), .DO22(data_out[22]), .DO21(data_out[21]), .DO20(data_out[20]), .DO19(data_out[19]), .DO18(data_out[18]),
-                .DO17(data_out[17]), .DO16(data_out[16]), .DO15(data_out[15]), .DO14(data_out[14]), .DO13(data_out[13]), .DO12(data_out[12]),
-                .DO11(data_out[11]), .DO10(data_out[10]), .DO9(data_out[9]), .DO8(data_out[8]), .DO7(data_out[7]), .DO6(data_out[6]),
-                .DO5(data_out[5]), .DO4(data_out[4]), .DO3(data_out[3]), .DO2(data_out[2]), .DO1(data_out[1]), .DO0(data_out[0])
+                .DIA17(data_in[17]), .DIA16(data_in[16]), .DIA15(data_in[15]), .DIA14(data_in[14]), .DIA13(data_in[13]), .DIA12(data_in[12]),
+                .DIA11(data_in[11]), .DIA10(data_in[10]), .DIA9(data_in[9]), .DIA8(data_in[8]), .DIA7(data_in[7]), .DIA6(data_in[6]),
+                .DIA5(data_in[5]), .DIA4(data_in[4]), .DIA3(data_in[3]), .DIA2(data_in[2]), .DIA1(data_in[1]), .DIA0(data_in[0]),
+                .DIB17(data_in[35]), .DIB16(data_in[34]), .DIB15(data_in[33]), .DIB14(data_in[32]), .DIB13(data_in[31]), .DIB12(data_in[30]),
+                .DIB11(data_in[29]), .DIB10(data_in[28]), .DIB9(data_in[27]), .DIB8(data_in[26]), .DIB7(data_in[25]), .DIB6(data_in[24]),
+                .DIB5(data_in[23]), .DIB4(data_in[22]), .DIB3(data_in[21]), .DIB2(data_in[20]), .DIB1(data_in[19]), .DIB0(data_in[18]),
+
+                .ADA13(write_row[8]), .ADA12(write_row[7]), .ADA11(write_row[6]), .ADA10(write_row[5]), .ADA9(write_row[4]),
+                .ADA8(write_row[3]), .ADA7(write_row[2]), .ADA6(write_row[1]), .ADA5(write_row[0]), .ADA4(1'b0),
+                .ADA3(block_write), .ADA2(block_write), .ADA1(block_write), .ADA0(block_write),
+                .CLKA(wr_clk), .CEA(1'b1), .WEA(1'b1), .OCEA(low_enable), .RSTA(1'b0),
+                .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+
+                .ADB13(read_row[8]), .ADB12(read_row[7]), .ADB11(read_row[6]), .ADB10(read_row[5]), .ADB9(read_row[4]),
+                .ADB8(read_row[3]), .ADB7(read_row[2]), .ADB6(read_row[1]), .ADB5(read_row[0]), .ADB4(1'b0),
+                .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+                .CLKB(rd_clk), .CEB(rd_en), .WEB(1'b0), .OCEB(output_enable), .RSTB(1'b0),
+                .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+
+                .DOA17(data_out[17]), .DOA16(data_out[16]), .DOA15(data_out[15]), .DOA14(data_out[14]), .DOA13(data_out[13]), .DOA12(data_out[12]),
+                .DOA11(data_out[11]), .DOA10(data_out[10]), .DOA9(data_out[9]), .DOA8(data_out[8]), .DOA7(data_out[7]), .DOA6(data_out[6]),
+                .DOA5(data_out[5]), .DOA4(data_out[4]), .DOA3(data_out[3]), .DOA2(data_out[2]), .DOA1(data_out[1]), .DOA0(data_out[0]),
+                .DOB17(data_out[35]), .DOB16(data_out[34]), .DOB15(data_out[33]), .DOB14(data_out[32]), .DOB13(data_out[31]), .DOB12(data_out[30]),
+                .DOB11(data_out[29]), .DOB10(data_out[28]), .DOB9(data_out[27]), .DOB8(data_out[26]), .DOB7(data_out[25]), .DOB6(data_out[24]),
+                .DOB5(data_out[23]), .DOB4(data_out[22]), .DOB3(data_out[21]), .DOB2(data_out[20]), .DOB1(data_out[19]), .DOB0(data_out[18])
             );
 
             assign read_word[36*column +: 36] = data_out;

@@ -1,12 +1,13 @@
 `default_nettype none
 
 // Clock-crossing FIFO of one link, 512 rows of 224 payload bits and a 28-bit tag.
-// The link side writes decoded frames with their tag and keeps sticky gap flags
-// and an overflow counter. Pointers cross as Gray codes through cell_sync2, and
-// the core side prefetches rows from the RAM into a show-ahead head register so
-// one row can be taken every core cycle. A core reset moves the read pointers to
-// the write pointer, and a separate freed-row pointer walks after them one row per
-// cycle so the Gray code seen by the link side never jumps.
+// The link side writes decoded frames with their tag, keeps sticky gap flags and
+// an overflow counter, and after an overflow drops frames until 64 rows are free
+// again. Pointers cross as Gray codes through cell_sync2, and the core side
+// prefetches rows from the RAM into a show-ahead head register so one row can be
+// taken every core cycle. A core reset moves the read pointers to the write
+// pointer, and a separate freed-row pointer walks after them one row per cycle so
+// the Gray code seen by the link side never jumps.
 module link_fifo (
     // Link side
     input  wire         wr_clk,
@@ -75,18 +76,41 @@ module link_fifo (
     always @(posedge wr_clk)
         arrival_time <= gray_to_binary12(time_gray_link);
 
-    // Full test against the freed-row pointer
+    // Full test against the freed-row pointer. The Gray register always holds
+    // the write count's own code, so it serves the test directly.
     reg  [9:0] write_count;
-    wire [9:0] write_count_gray = write_count ^ (write_count >> 1);
-    wire       full = write_count_gray == {~free_gray_link[9:8], free_gray_link[7:0]};
+    wire       full = write_gray == {~free_gray_link[9:8], free_gray_link[7:0]};
+
+    // Overflow hysteresis. Once a frame finds the FIFO full, every frame is
+    // dropped until the link side sees at least 64 free rows, so a sustained
+    // overload closes one packet per 64 or more dropped frames instead of one
+    // per row. The room flag is a cycle old, which only delays the resume,
+    // because the write count stands still while frames are dropped.
+    wire [9:0] freed_link = gray_to_binary10(free_gray_link);
+    wire [9:0] rows_held  = write_count - freed_link;
+    reg        room;
+    reg        dropping;
 
     // Nothing from the decoder is looked at while the gate is closed, so its
     // asynchronous reset can never reach the pointer, the flags or the counter.
     wire write_request       = dec_write & gate_link;
-    wire accept              = write_request & ~full;
-    wire drop                = write_request & full;
+    wire blocked             = full | (dropping & ~room);
+    wire accept              = write_request & ~blocked;
+    wire drop                = write_request & blocked;
     wire lock_loss_event     = ev_lock_loss & gate_link;
     wire uncorrectable_event = ev_uncorrectable & gate_link;
+
+    always @(posedge wr_clk)
+        room <= (rows_held <= 10'd448);
+
+    always @(posedge wr_clk or negedge wr_por_n) begin
+        if (!wr_por_n)
+            dropping <= 1'b0;
+        else if (drop)
+            dropping <= 1'b1;
+        else if (room)
+            dropping <= 1'b0;
+    end
 
     // Sticky gap flags, bit 0 lock loss, bit 1 uncorrectable drop, bit 2 overflow
     reg  [2:0] gap_flags;
@@ -108,18 +132,18 @@ module link_fifo (
             overflow_count <= overflow_count + 32'd1;
     end
 
-    // The Gray pointer follows the row count one cycle late because the RAM
-    // wrapper commits a write on the falling edge after it is requested. A row
-    // is therefore never announced before it is in the RAM, even if the link
-    // clock stops right after the write.
+    // The block writes at this same edge, straight from the decoder, so a row
+    // is announced at the edge that writes it. A link clock that stops after
+    // that edge leaves the row written and visible to the core.
+    wire [9:0] write_next = write_count + {9'd0, accept};
+
     always @(posedge wr_clk or negedge wr_por_n) begin
         if (!wr_por_n) begin
             write_count <= 10'd0;
             write_gray  <= 10'd0;
         end else begin
-            if (accept)
-                write_count <= write_count + 10'd1;
-            write_gray <= write_count_gray;
+            write_count <= write_next;
+            write_gray  <= write_next ^ (write_next >> 1);
         end
     end
 
@@ -131,9 +155,12 @@ module link_fifo (
     reg  [9:0]   fetch_count;
     wire [251:0] ram_row;
 
+    // The two ports are on unrelated clocks and never meet on one row, since
+    // the core reads only announced rows and the link writes only freed ones.
     cell_sram_2p #(
         .WIDTH      (252),
-        .OUTPUT_REG (0)
+        .OUTPUT_REG (0),
+        .COLLISION  ("NEVER")
     ) rows (
         .wr_clk  (wr_clk),
         .wr_en   (accept),

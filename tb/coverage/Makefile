@@ -53,7 +53,7 @@ UNIT_FLAGS := --binary --timing --coverage-line -j $(JOBS) -Wno-fatal -Wno-lint 
 
 PACKET_BUFFER_RTL := $(addprefix $(RTL)/, packet_buffer.v packet_framer.v word_packer.v \
     write_arbiter.v secded_encode.v secded_decode.v buffer_ram.v slot_table.v header_builder.v \
-    ready_queue.v buffer_read.v mac_port.v) $(CELLS)/cell_sram_2p.v $(MODELS)/PDPW16KD.v
+    ready_queue.v buffer_read.v mac_port.v) $(CELLS)/cell_sram_2p.v $(MODELS)/DP16KD.v
 PACKET_BUFFER_CASES := full_rate_147 full_rate_320 frames_latched_up frames_latched_down \
     gap_sequence gap_after_reset flush_idle flush_minimum flush_wrap flush_waiting_row link_drain \
     ecc_single ecc_double ready_low_long ready_toggle random_mix soft_reset hard_reset \
@@ -81,7 +81,7 @@ units:
 
 	$(VERILATOR) $(UNIT_FLAGS) --top-module tb_link_fifo -Mdir $(UNIT)/link_fifo \
 	    $(UNIT_TB)/link_fifo/tb_link_fifo.sv $(RTL)/link_fifo.v $(RTL)/cdc_handshake.v \
-	    $(CELLS)/cell_sync2.v $(CELLS)/cell_sram_2p.v $(MODELS)/PDPW16KD.v \
+	    $(CELLS)/cell_sync2.v $(CELLS)/cell_sram_2p.v $(MODELS)/DP16KD.v \
 	    > $(UNIT)/logs/link_fifo_build.log 2>&1
 	for case in $(LINK_FIFO_CASES); do \
 	    set -- $$(echo $$case | tr ':' ' '); \

@@ -4,7 +4,7 @@ REPO  := $(abspath ../../..)
 BUILD ?= $(REPO)/build/unit/forward_path
 RTL   ?= $(REPO)/fpga/shell/forward_path.v
 CELLS := $(REPO)/fpga/cells/cell_sram_2p.v $(REPO)/fpga/cells/cell_sync2.v \
-         $(REPO)/fpga/cells/cell_reset_sync.v $(REPO)/tb/models/PDPW16KD.v
+         $(REPO)/fpga/cells/cell_reset_sync.v $(REPO)/tb/models/DP16KD.v
 SEED  ?= 1
 
 VERILATOR ?= verilator

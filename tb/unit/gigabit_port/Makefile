@@ -13,7 +13,7 @@ SUPPORT := $(REPO)/rtl/slice/register_bus.v \
            $(REPO)/fpga/cells/cell_sram_2p.v \
            $(REPO)/fpga/cells/cell_sync2.v \
            $(REPO)/fpga/cells/cell_reset_sync.v \
-           $(REPO)/tb/models/PDPW16KD.v \
+           $(REPO)/tb/models/DP16KD.v \
            $(REPO)/tb/models/IDDRX1F.v \
            $(REPO)/tb/models/ODDRX1F.v
 

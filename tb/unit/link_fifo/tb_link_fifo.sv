@@ -13,13 +13,14 @@ module tb_link_fifo;
     // Results
     int passed = 0;
     int failed = 0;
+    int shown_failures = 30;
 
     function automatic void check(input bit condition, input string message);
         if (condition) begin
             passed++;
         end else begin
             failed++;
-            if (failed <= 30)
+            if (failed <= shown_failures)
                 $display("FAIL at %0t ps: %s", $time, message);
         end
     endfunction
@@ -38,16 +39,35 @@ module tb_link_fifo;
         return (random32() % 1000) < percent_x10;
     endfunction
 
-    // Clocks. The link period wanders inside its ppm window.
-    logic wr_clk = 1'b0;
-    logic rd_clk = 1'b0;
-    int   wr_period;
+    // Clocks. The link period wanders inside its ppm window. The link clock
+    // stops high after a rising edge, or low after the falling edge that
+    // follows, when asked to before that edge.
+    logic   wr_clk = 1'b0;
+    logic   rd_clk = 1'b0;
+    int     wr_period;
+    bit     stop_high = 1'b0;
+    bit     stop_low = 1'b0;
+    longint stop_length = 0;
+    longint stopped_at = 0;
+    longint resumed_at = -64'sd1000000000;
 
     initial begin
         #(random32() % 7000 + 1000);
         forever begin
             #(wr_period / 2) wr_clk = 1'b1;
+            if (stop_high) begin
+                stopped_at = $time;
+                #(stop_length);
+                resumed_at = $time;
+                stop_high = 1'b0;
+            end
             #(wr_period - wr_period / 2) wr_clk = 1'b0;
+            if (stop_low) begin
+                stopped_at = $time;
+                #(stop_length);
+                resumed_at = $time;
+                stop_low = 1'b0;
+            end
         end
     end
 
@@ -139,12 +159,14 @@ module tb_link_fifo;
     longint       expected_at[$];
     logic [11:0]  expected_time[$];
     logic [15:0]  expected_tag[$];
+    int           expected_slack[$];
 
     function automatic void drop_head();
         void'(expected.pop_front());
         void'(expected_at.pop_front());
         void'(expected_time.pop_front());
         void'(expected_tag.pop_front());
+        void'(expected_slack.pop_front());
     endfunction
     longint pop_times[$];
     int     serial = 0;
@@ -158,6 +180,28 @@ module tb_link_fifo;
     int     latency_samples = 0;
     longint latency_max = 0;
     longint latency_min = 64'h7fffffffffffffff;
+
+    // Write to row_valid on an empty FIFO, in core periods
+    localparam int ANNOUNCE_CYCLES = 5;
+
+    // Overflow hysteresis: after a drop, frames are dropped until the link
+    // side sees a level of RESUME_LEVEL or less
+    localparam int RESUME_LEVEL = 448;
+    bit     dropping = 1'b0;
+    int     resumes = 0;
+    int     overflow_flag_rows = 0;
+
+    // Clock stop cases
+    bit     stop_recording = 1'b0;
+    int     stop_rows[$];
+    longint stop_written[$];
+    longint head_seen_at = 0;
+    logic [31:0] head_seen_serial = '0;
+    bit     head_seen = 1'b0;
+    int     stop_taken[$];
+    longint stop_taken_seen[$];
+    int     stop_cases = 0;
+    longint stop_latency_max = 0;
 
     // Link side stimulus state
     bit  link_driver_on = 1'b0;
@@ -190,6 +234,7 @@ module tb_link_fifo;
     logic [31:0] probe_serial;
     longint probe_time;
     bit  first_cycle_take = 1'b0;
+    int  take_budget = 0;
 
     always @(posedge wr_clk) last_edge = $time;
 
@@ -197,21 +242,36 @@ module tb_link_fifo;
         return (4 * wr_period + 3 * rd_period) / (16 * rd_period) + 1;
     endfunction
 
-    // Drop legitimacy: every row not yet freed as the link side saw it
+    // Drop legitimacy. The link side can see as held every row not yet taken
+    // and every row taken within the window, and no other. A drop needs a
+    // full FIFO, or a level above RESUME_LEVEL once dropping.
     function automatic void check_drop(input longint edge_time);
         longint window = rd_period + 3 * wr_period + 1000;
         int     recent = 0;
+        int     limit = dropping ? RESUME_LEVEL + 1 : 512;
         if (after_reset || !rd_rst_n || edge_time - catch_up_seen_at < window)
             return;
         foreach (pop_times[i])
             if (pop_times[i] > edge_time - window)
                 recent++;
-        check(expected.size() + recent >= 512,
-              $sformatf("drop with only %0d rows held", expected.size() + recent));
+        check(expected.size() + recent >= limit,
+              $sformatf("drop with only %0d rows held%s", expected.size() + recent,
+                        dropping ? " while dropping" : ""));
     endfunction
 
-    // Link side: judge the last edge, then drive the next one
-    always @(negedge wr_clk) begin
+    // A write taken while dropping needs RESUME_LEVEL or fewer rows held. One
+    // take of the last half core cycle may not be counted yet.
+    function automatic void check_resume();
+        if (after_reset || !rd_rst_n)
+            return;
+        check(expected.size() <= RESUME_LEVEL + 1,
+              $sformatf("writing resumed with %0d rows held", expected.size()));
+    endfunction
+
+    // Link side: judge each edge just after it, so a stop with the clock high
+    // does not hold back the reference
+    always @(posedge wr_clk) begin
+        #1;
         if (pending_valid) begin
             if (!pending_gate) begin
                 check(overflow_count == overflow_before, "overflow counted while the gate is closed");
@@ -224,8 +284,14 @@ module tb_link_fifo;
                     dropped++;
                     flags_expected = merged | 3'b100;
                     check_drop(last_edge);
+                    dropping = 1'b1;
                 end else if (pending_write) begin
                     check(overflow_count == overflow_before, "overflow counter moved on an accepted row");
+                    if (dropping) begin
+                        check_resume();
+                        resumes++;
+                        dropping = 1'b0;
+                    end
                     if (merged != 3'b000)
                         flagged_rows++;
                     if (!after_reset && rd_rst_n)
@@ -239,6 +305,13 @@ module tb_link_fifo;
                     expected_at.push_back(last_edge);
                     expected_time.push_back(pending_time);
                     expected_tag.push_back({10'd0, pending_corrected, merged, pending_resync});
+                    // The link side sees the core time again only a few edges after a stop
+                    expected_slack.push_back(last_edge - resumed_at < 4 * wr_period
+                                             ? int'((resumed_at - stopped_at) / (16 * rd_period)) + 2 : 0);
+                    if (stop_recording) begin
+                        stop_rows.push_back(pending_payload[31:0]);
+                        stop_written.push_back(last_edge);
+                    end
                     accepted++;
                     flags_expected = 3'b000;
                 end else begin
@@ -249,7 +322,9 @@ module tb_link_fifo;
         end
         overflow_before = overflow_count;
         pending_valid = 1'b0;
+    end
 
+    always @(negedge wr_clk) begin
         if (link_driver_on && !glitching) begin
             dec_write        = force_write || chance(write_percent_x10);
             dec_resync       = force_resync || chance(20);
@@ -314,6 +389,7 @@ module tb_link_fifo;
         logic [11:0]  head_time;
         logic [223:0] item;
         int   lag;
+        int   slack;
         if (after_reset) begin
             int position = -1;
             foreach (expected[i]) begin
@@ -344,14 +420,21 @@ module tb_link_fifo;
         head      = expected[0];
         head_tag  = expected_tag[0];
         head_time = expected_time[0];
+        slack     = expected_slack[0];
         drop_head();
         check(payload == head,
               $sformatf("payload of row %0d, got row %0d", head[31:0], payload[31:0]));
         check(tag[15:0] == head_tag,
               $sformatf("tag of row %0d is %h, expected %h", head[31:0], tag[15:0], head_tag));
         lag = int'(12'(head_time - tag[27:16]));
-        check(lag >= 0 && lag <= time_lag_limit(),
+        check(lag >= 0 && lag <= time_lag_limit() + slack,
               $sformatf("arrival time of row %0d lags by %0d", head[31:0], lag));
+        if (tag[3])
+            overflow_flag_rows++;
+        if (stop_recording) begin
+            stop_taken.push_back(payload[31:0]);
+            stop_taken_seen.push_back(head_seen && head_seen_serial == payload[31:0] ? head_seen_at : 0);
+        end
         pop_times.push_back($time);
         while (pop_times.size() > 0 && pop_times[0] < $time - 64'd4000000)
             void'(pop_times.pop_front());
@@ -385,14 +468,27 @@ module tb_link_fifo;
             latency_samples++;
             if (latency > latency_max) latency_max = latency;
             if (latency < latency_min) latency_min = latency;
-            check(latency <= wr_period + 6 * rd_period,
+            check(latency >= (ANNOUNCE_CYCLES - 1) * rd_period && latency <= ANNOUNCE_CYCLES * rd_period,
                   $sformatf("write to row_valid took %0d ps", latency));
             probe_armed = 1'b0;
         end
         if (!rd_rst_n || after_reset)
             probe_armed = 1'b0;
 
+        // First core cycle of each row at the head
+        if (row_valid && (!head_seen || row_payload[31:0] != head_seen_serial)) begin
+            head_seen        = 1'b1;
+            head_seen_serial = row_payload[31:0];
+            head_seen_at     = $time - rd_period / 2;
+        end
+        if (!row_valid)
+            head_seen = 1'b0;
+
         row_take = force_take || first_cycle_take || chance(take_percent_x10);
+        if (take_budget > 0 && row_valid) begin
+            row_take = 1'b1;
+            take_budget--;
+        end
         first_cycle_take = 1'b0;
         sampled_take    = row_take;
         sampled_valid   = row_valid;
@@ -488,7 +584,179 @@ module tb_link_fifo;
         glitching = 1'b0;
     endtask
 
+    // Drained FIFO with the reference cleared of rows a core reset discarded
+    task automatic settle();
+        drain(20000 + 40 * wr_period / rd_period * 600);
+        if (after_reset) begin
+            while (expected.size() > 0 && expected_at[0] < reset_released_at) begin
+                drop_head();
+                discarded++;
+            end
+            after_reset = 1'b0;
+        end
+    endtask
+
+    // Clock stop around a write. Edge 0 writes one row, or with a burst edges
+    // -3 to 3 write one row each, and the link clock stops after edge
+    // stop_edge, high or low. While it is stopped, every row whose edge
+    // happened must reach the head ANNOUNCE_CYCLES - 1 to ANNOUNCE_CYCLES core
+    // periods after its write edge (or one core period after the row ahead of
+    // it), and nothing else may show.
+    task automatic clock_stop_case(input int stop_edge, input bit high, input bit burst);
+        int     first_write = burst ? -3 : 0;
+        int     last_write  = burst ? 3 : 0;
+        int     rows_due;
+        int     taken_before;
+        int     failed_before = failed;
+        longint deadline = 0;
+        string  name;
+
+        name = $sformatf("stop %0s after edge %0d", high ? "high" : "low", stop_edge);
+        if (burst)
+            name = {name, " in a burst"};
+        rows_due = (stop_edge < first_write) ? 0 : ((stop_edge < last_write ? stop_edge : last_write) - first_write + 1);
+        settle();
+        taken_before = popped;
+        stop_rows.delete();
+        stop_written.delete();
+        stop_taken.delete();
+        stop_taken_seen.delete();
+        stop_recording = 1'b1;
+        stop_length = 100 * longint'(rd_period) + 10 * longint'(wr_period);
+
+        // Each rising edge sets up the next one
+        for (int edge_index = -6; edge_index <= stop_edge; edge_index++) begin
+            @(posedge wr_clk);
+            force_write = edge_index + 1 >= first_write && edge_index + 1 <= last_write;
+            if (high && edge_index + 1 == stop_edge)
+                stop_high = 1'b1;
+            if (!high && edge_index == stop_edge)
+                stop_low = 1'b1;
+        end
+
+        // Judged halfway through the stop
+        #(stop_length / 2);
+
+        check(stop_high || stop_low, {name, ": the clock ran again before the checks"});
+        check(stop_rows.size() == rows_due,
+              $sformatf("%s: %0d rows accepted, %0d write edges happened", name, stop_rows.size(), rows_due));
+        foreach (stop_rows[i]) begin
+            longint bound = stop_written[i] + ANNOUNCE_CYCLES * longint'(rd_period);
+            if (i > 0 && deadline + rd_period > bound)
+                bound = deadline + rd_period;
+            deadline = bound;
+            if (i >= stop_taken.size()) begin
+                check(1'b0, $sformatf("%s: row %0d written at %0t ps was not delivered during the stop",
+                                      name, stop_rows[i], stop_written[i]));
+            end else begin
+                longint seen = stop_taken_seen[i];
+                check(stop_taken[i] == stop_rows[i],
+                      $sformatf("%s: row %0d taken where row %0d was due", name, stop_taken[i], stop_rows[i]));
+                check(seen >= stop_written[i] + (ANNOUNCE_CYCLES - 1) * longint'(rd_period) && seen <= deadline,
+                      $sformatf("%s: row %0d reached the head %0d ps after its write, bound %0d ps", name,
+                                stop_rows[i], seen - stop_written[i], deadline - stop_written[i]));
+                if (seen - stop_written[i] > stop_latency_max)
+                    stop_latency_max = seen - stop_written[i];
+            end
+        end
+        check(popped - taken_before == rows_due,
+              $sformatf("%s: %0d rows taken during the stop, %0d written", name, popped - taken_before, rows_due));
+        check(expected.size() == 0 && !row_valid && row_level == 0,
+              $sformatf("%s: %0d rows held, row_valid %b, row_level %0d during the stop", name,
+                        expected.size(), row_valid, row_level));
+        stop_recording = 1'b0;
+        wait (!stop_high && !stop_low);
+        link_cycles(20);
+        stop_cases++;
+        if (failed != failed_before)
+            $display("%s: %0d checks failed", name, failed - failed_before);
+    endtask
+
+    task automatic wait_drops(input int count, input string name);
+        int target = dropped + count;
+        int guard = 0;
+        while (dropped < target && guard < 20000) begin
+            @(posedge wr_clk);
+            guard++;
+        end
+        check(dropped >= target, $sformatf("%s: %0d of %0d drops seen", name, dropped - target + count, count));
+    endtask
+
+    task automatic free_rows(input int count);
+        int guard = 0;
+        take_budget = count;
+        while (take_budget > 0 && guard < 100000) begin
+            @(posedge rd_clk);
+            guard++;
+        end
+        check(take_budget == 0, $sformatf("%0d rows left to free", take_budget));
+        @(posedge rd_clk);
+    endtask
+
+    // Overflow hysteresis on a FIFO filled with the core stopped and written at
+    // every link edge. The core then frees rows one at a time, each seen by the
+    // link side before the next, or many in consecutive cycles.
+    task automatic hysteresis_case(input bit slow);
+        int    accepted_before;
+        int    resumes_before;
+        int    flagged_before;
+        int    freed;
+        int    resumes_then;
+        int    failed_before = failed;
+        string name = slow ? "hysteresis, rows freed one at a time" : "hysteresis, rows freed together";
+
+        settle();
+        accepted_before = accepted;
+        resumes_before  = resumes;
+        flagged_before  = overflow_flag_rows;
+        take_percent_x10  = 0;
+        write_percent_x10 = 1000;
+        event_percent_x10 = 10;
+        wait_drops(100, name);
+        check(accepted - accepted_before == 512,
+              $sformatf("%s: %0d rows written into an empty FIFO before the drops", name, accepted - accepted_before));
+
+        if (slow) begin
+            for (int episode = 0; episode < 2; episode++) begin
+                freed = 0;
+                resumes_then = resumes;
+                while (resumes == resumes_then && freed < 100) begin
+                    free_rows(1);
+                    core_cycles_wait(3);
+                    link_cycles(6);
+                    freed++;
+                end
+                check(freed == 512 - RESUME_LEVEL,
+                      $sformatf("%s: writing resumed after %0d rows were freed", name, freed));
+                wait_drops(20, name);
+            end
+        end else begin
+            resumes_then = resumes;
+            free_rows(512 - RESUME_LEVEL - 1);
+            core_cycles_wait(3);
+            link_cycles(200);
+            check(resumes == resumes_then, $sformatf("%s: writing resumed with 63 rows free", name));
+            free_rows(1);
+            core_cycles_wait(3);
+            link_cycles(6);
+            check(resumes == resumes_then + 1, $sformatf("%s: writing did not resume with 64 rows free", name));
+            wait_drops(20, name);
+            free_rows(200);
+            core_cycles_wait(3);
+            link_cycles(6);
+            check(resumes >= resumes_then + 2, $sformatf("%s: writing did not resume after 200 rows were freed", name));
+        end
+
+        settle();
+        check(overflow_flag_rows - flagged_before == resumes - resumes_before,
+              $sformatf("%s: %0d rows carry the overflow flag after %0d resumes", name,
+                        overflow_flag_rows - flagged_before, resumes - resumes_before));
+        if (failed != failed_before)
+            $display("%s: %0d checks failed", name, failed - failed_before);
+    endtask
+
     initial begin
+        string       only;
         logic [9:0]  pointer_before;
         logic [31:0] overflow_at_close;
         logic [9:0]  level_at_close;
@@ -498,6 +766,10 @@ module tb_link_fifo;
         void'($value$plusargs("rd_period=%d", rd_period));
         void'($value$plusargs("drift_ppm=%d", drift_ppm));
         void'($value$plusargs("cycles=%d", traffic_cycles));
+        void'($value$plusargs("show_failures=%d", shown_failures));
+        only = "";
+        void'($value$plusargs("only=%s", only));
+        check(only == "" || only == "stop" || only == "hysteresis", {"no section named ", only});
         random_state = random_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
         repeat (4) void'(random32());
         wr_period = wr_nominal + int'(random32() % (2 * (wr_nominal / 1000 * drift_ppm / 1000) + 1))
@@ -524,93 +796,103 @@ module tb_link_fifo;
         link_cycles(40);
         check(accepted == 1, "write in the first link cycle after power-on reset was not taken");
 
-        // Random traffic
-        write_percent_x10 = 500;
-        take_percent_x10  = 700;
-        link_cycles(traffic_cycles / 4);
-        write_percent_x10 = 900;
-        take_percent_x10  = 300;
-        link_cycles(traffic_cycles / 4);
-        write_percent_x10 = 125;
-        take_percent_x10  = 900;
-        link_cycles(traffic_cycles / 4);
+        if (only == "") begin
+            // Random traffic
+            write_percent_x10 = 500;
+            take_percent_x10  = 700;
+            link_cycles(traffic_cycles / 4);
+            write_percent_x10 = 900;
+            take_percent_x10  = 300;
+            link_cycles(traffic_cycles / 4);
+            write_percent_x10 = 125;
+            take_percent_x10  = 900;
+            link_cycles(traffic_cycles / 4);
 
-        // Full FIFO with drops, then drain
-        take_percent_x10  = 0;
-        write_percent_x10 = 1000;
-        event_percent_x10 = 5;
-        link_cycles(700);
-        core_cycles_wait(40 + 8 * wr_period / rd_period);
-        check(row_level == 10'd512, $sformatf("full FIFO shows %0d rows", row_level));
-        check(row_peak == 10'd512, $sformatf("peak of a full FIFO is %0d", row_peak));
-        check(dropped > 0, "no frame dropped on a full FIFO");
-        take_percent_x10 = 1000;
-        write_percent_x10 = 500;
-        link_cycles(2000);
+            // Full FIFO with drops, then drain
+            take_percent_x10  = 0;
+            write_percent_x10 = 1000;
+            event_percent_x10 = 5;
+            link_cycles(700);
+            core_cycles_wait(40 + 8 * wr_period / rd_period);
+            check(row_level == 10'd512, $sformatf("full FIFO shows %0d rows", row_level));
+            check(row_peak == 10'd512, $sformatf("peak of a full FIFO is %0d", row_peak));
+            check(dropped > 0, "no frame dropped on a full FIFO");
+            take_percent_x10 = 1000;
+            write_percent_x10 = 500;
+            link_cycles(2000);
 
-        // Gate closed and reopened in mid-traffic
-        write_percent_x10 = 600;
-        take_percent_x10  = 800;
-        event_percent_x10 = 20;
-        link_cycles(300);
-        set_gate(1'b0);
-        wait_gate(1'b0);
-        link_cycles(300);
-        set_gate(1'b1);
-        wait_gate(1'b1);
-        link_cycles(300);
-        check(ignored > 0, "no write arrived while the gate was closed");
-
-        // Group restart: gate closed, decoder reset asynchronously, gate reopened
-        set_gate(1'b0);
-        wait_gate(1'b0);
-        link_cycles(4);
-        pointer_before    = dut.write_count;
-        overflow_at_close = overflow_count;
-        level_at_close    = row_level;
-        glitch_inputs(4000000);
-        link_cycles(10);
-        check(dut.write_count == pointer_before, "write pointer moved during the decoder reset");
-        check(overflow_count == overflow_at_close, "overflow counter moved during the decoder reset");
-        check(dut.gap_flags == flags_expected, "gap flags changed during the decoder reset");
-        set_gate(1'b1);
-        while (gate_ack !== 1'b1) @(posedge wr_clk);
-        force_write  = 1'b1;
-        force_resync = 1'b1;
-        link_cycles(500);
-
-        // Core resets in mid-traffic
-        write_percent_x10 = 700;
-        take_percent_x10  = 600;
-        for (int round = 0; round < 6; round++) begin
-            link_cycles(200 + random32() % 400);
-            core_reset(1 + random32() % 40);
+            // Gate closed and reopened in mid-traffic
+            write_percent_x10 = 600;
+            take_percent_x10  = 800;
+            event_percent_x10 = 20;
             link_cycles(300);
+            set_gate(1'b0);
+            wait_gate(1'b0);
+            link_cycles(300);
+            set_gate(1'b1);
+            wait_gate(1'b1);
+            link_cycles(300);
+            check(ignored > 0, "no write arrived while the gate was closed");
+
+            // Group restart: gate closed, decoder reset asynchronously, gate reopened
+            set_gate(1'b0);
+            wait_gate(1'b0);
+            link_cycles(4);
+            pointer_before    = dut.write_count;
+            overflow_at_close = overflow_count;
+            level_at_close    = row_level;
+            glitch_inputs(4000000);
+            link_cycles(10);
+            check(dut.write_count == pointer_before, "write pointer moved during the decoder reset");
+            check(overflow_count == overflow_at_close, "overflow counter moved during the decoder reset");
+            check(dut.gap_flags == flags_expected, "gap flags changed during the decoder reset");
+            set_gate(1'b1);
+            while (gate_ack !== 1'b1) @(posedge wr_clk);
+            force_write  = 1'b1;
+            force_resync = 1'b1;
+            link_cycles(500);
+
+            // Core resets in mid-traffic
+            write_percent_x10 = 700;
+            take_percent_x10  = 600;
+            for (int round = 0; round < 6; round++) begin
+                link_cycles(200 + random32() % 400);
+                core_reset(1 + random32() % 40);
+                link_cycles(300);
+            end
+
+            // Core reset on a full FIFO while the link keeps writing
+            take_percent_x10 = 0;
+            write_percent_x10 = 1000;
+            link_cycles(700);
+            core_reset(3);
+            take_percent_x10 = 1000;
+            write_percent_x10 = 800;
+            link_cycles(3000);
         end
 
-        // Core reset on a full FIFO while the link keeps writing
-        take_percent_x10 = 0;
-        write_percent_x10 = 1000;
-        link_cycles(700);
-        core_reset(3);
-        take_percent_x10 = 1000;
-        write_percent_x10 = 800;
-        link_cycles(3000);
+        // Link clock stops around a write
+        if (only == "" || only == "stop")
+            for (int burst = 0; burst < 2; burst++)
+                for (int stop_edge = -1; stop_edge <= 3; stop_edge++)
+                    for (int high = 0; high < 2; high++)
+                        clock_stop_case(stop_edge, high != 0, burst != 0);
+
+        // Overflow hysteresis
+        if (only == "" || only == "hysteresis") begin
+            hysteresis_case(1'b1);
+            hysteresis_case(1'b0);
+        end
 
         // More random traffic with resets and gate cycles
-        write_percent_x10 = 500;
-        take_percent_x10  = 500;
-        link_cycles(traffic_cycles / 4);
+        if (only == "") begin
+            write_percent_x10 = 500;
+            take_percent_x10  = 500;
+            link_cycles(traffic_cycles / 4);
+        end
 
         // Drain and closing checks
-        drain(20000 + 40 * wr_period / rd_period * 600);
-        if (after_reset) begin
-            while (expected.size() > 0 && expected_at[0] < reset_released_at) begin
-                drop_head();
-                discarded++;
-            end
-            after_reset = 1'b0;
-        end
+        settle();
         check(expected.size() == 0, $sformatf("%0d written rows never came out", expected.size()));
         core_cycles_wait(400 + 200 * wr_period / rd_period);
         check(overflow_shadow == overflow_count, "overflow shadow differs from the counter at rest");
@@ -620,6 +902,8 @@ module tb_link_fifo;
         $display("rows accepted %0d, taken %0d, discarded by core reset %0d, dropped full %0d, ignored with gate closed %0d, with gap flags %0d",
                  accepted, popped, discarded, dropped, ignored, flagged_rows);
         $display("write to row_valid latency over %0d idle rows: %0d to %0d ps", latency_samples, latency_min, latency_max);
+        $display("clock stop cases %0d, longest write to head during a stop %0d ps", stop_cases, stop_latency_max);
+        $display("hysteresis resumes %0d, rows with the overflow flag %0d", resumes, overflow_flag_rows);
         $display("counter handshake copies %0d", counter_updates);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

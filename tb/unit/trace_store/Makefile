@@ -14,7 +14,7 @@ MODEL   := $(REPO)/tb/models/sdram_model.sv
 SUPPORT := $(REPO)/fpga/cells/cell_sram_2p.v \
            $(REPO)/fpga/cells/cell_sync2.v \
            $(REPO)/fpga/cells/cell_reset_sync.v \
-           $(REPO)/tb/models/PDPW16KD.v \
+           $(REPO)/tb/models/DP16KD.v \
            $(REPO)/tb/models/IDDRX1F.v \
            $(REPO)/tb/models/ODDRX1F.v
 
