@@ -175,57 +175,213 @@ instead of about 840 with one controller per lane.
 Start-up time
 -------------
 
-A clean start takes about 10 us of tap walking, at most one hunt round
-(90 us), 50 to 70 us of sweep, and about 10 us to walk to the centre and lock
-again, so 160 to 180 us. A relock request on centred lanes takes one lock
-window of 32 frames, about 5 us.
+We count from the release of the group reset, with the PLL locked, to frame
+lock of every link in the group. The time is a sum of fixed steps and of hunt
+rounds, and pair skew and line errors change only the number of rounds. The
+bounds below are derived from the counts in the RTL at the slowest frame
+rate the specification allows (6.25 MHz less 200 ppm, so 160.03 ns per
+frame). A link cycle is an eighth of a frame.
 
-The frames file carries a sync bit error on lane 1 of every link once in 64
-frames, over 320 of its 400 frames. A visit of the hunt to the right position
-of that lane is lost when the error falls into the seed or the first eight
-predictions, which is 15 frames in 64, so about one visit in four. A lost
-visit costs a round. Consecutive visits are about 570 frames apart, close to
-nine error periods (576 frames), so one lost visit is often followed by
-another.
-This is why runs with the file take longer than the clean figures above.
+A round is one pass of the hunt over the 64 bit positions. A wrong position
+costs its 7 seed frames and the predictions up to the first wrong one, which
+with random code bits is 9.02 frames on average (7 + 2, with the rare
+all-zero seed and second seed). From the distribution of that cost, the sum
+over 62 wrong positions exceeds 680 frames with probability 1e-8. The right
+position and its neighbour, which near an edge carries the sync bit part of
+the time, cost at most 64 frames each with a second seed, and the eight
+offset wraps add one frame. A round therefore takes at most
+680 + 128 + 1 = 809 frames.
+
+The eye sweep checks one tap every 3 frames and visits at most 64 taps on the
+way up and 128 on the way down. Beyond the eye the sample is a code bit, and
+a wrong bit is checked once more, so a tap there costs at most two checks.
+Two wrong bits in a row come only once in four taps, which is why the sweep
+often runs on to an end stop and measured sweeps take up to 90 us. With the
+jitter of the testbenches (up to 40 ps either way between pair and sampling
+clock at the top level, about 60 ps in the capture testbench) at least 95 of
+the 100 taps of a bit sample the sync bit cleanly. At most 64 taps of the
+range can then lie beyond the eye on a side that is checked twice, so a
+sweep takes at most 64 + 128 + 64 = 256 checks. The longest sweeps start
+near one edge with the other edge outside the range. Each line error inside
+the eye adds one check.
+
+======================  ============================================  ======  =========
+Step                    Count                                         Frames  Time
+======================  ============================================  ======  =========
+Walk to tap 64          64 steps of 8 link cycles, while the shell    65      10.4 us
+                        sequence runs
+First lock              one round                                     809     129.5 us
+Eye sweep               256 checks of 3 frames                        768     122.9 us
+Walk to the centre      at most 64 steps                              64      10.2 us
+Second lock             7 seed frames, 25 predictions, one wait       33      5.3 us
+Deskew                  first frame of the last lane, 3-cycle window  2       0.3 us
+Frame lock              4 frames and 17 decoder cycles, 4 frames      10      1.6 us
+                        more after one uncorrectable frame
+Total                                                                 1,751   280.2 us
+======================  ============================================  ======  =========
+
+Extra rounds have three causes.
+
+* A line error in the seed or in the first eight predictions at the right
+  position loses the visit. That is 15 of its 32 frames, so at a bit error
+  rate p a visit is lost with probability 15p (1.5e-3 at 1e-4). In the first
+  hunt the round then ends without a promising run and the tap moves by 32
+  (32 frames). In the second hunt the round is repeated.
+* When tap 64 samples inside the jitter of an edge, the sync bit is wrong at
+  a rate e of up to 25%. The round fails unless one visit gets its 25
+  predictions through, and an uncentred lane repeats it, with no limit,
+  whenever some position had 12 right predictions in a row. The worst rate
+  is about 5%, where a round locks with probability 0.21 and is repeated
+  with probability 0.17. Otherwise the tap moves to 96, which is clean
+  because it lies 32 taps from the edge.
+* A sweep can end above the eye when, on its way down through the code bits
+  beyond the upper edge, it meets eight right bits in a row. That happens to
+  about 3e-4 of the lanes, from (3/4)^9 for an overshoot of nine taps and
+  2^-8 for the run. The tap is then centred a few taps past the edge, where
+  the neighbouring position carries the sync bit, and the second hunt slips
+  to it within a round. With random code bits a wrong position can also pass
+  25 predictions (2^-25 per visit), which costs a round and a short sweep.
+
+For pair skews drawn uniformly over one bit, as both testbenches draw them,
+the second cause gives a lane k or more extra rounds with the probabilities
+below.
+
+===========  ======  ======  ======  ======  ======  ======  ======  ======
+k            1       2       3       4       5       6       7       8
+===========  ======  ======  ======  ======  ======  ======  ======  ======
+Probability  1.5e-2  1.3e-3  1.7e-4  2.3e-5  3.5e-6  5.5e-7  8.7e-8  1.4e-8
+===========  ======  ======  ======  ======  ======  ======  ======  ======
+
+A start of 32 lanes stays within its bound with probability 1 - 1e-6 when
+each lane exceeds it with at most 3e-8. Any mix of causes that needs eight
+extra rounds stays below that (1.4e-8 from the start tap alone, 1.3e-10 for
+a lost visit on top of seven), so the bound allows seven extra rounds and one
+tap move. Line errors at 1e-4 do not move it, because even two lost visits in
+one lane (2.3e-6) fit in the seven. The 496 wrong positions of eight rounds
+exceed 4,731 frames with probability 1e-8, so the hunt takes at most
+4,731 + 8 x 128 + 8 = 5,763 frames in place of the 809 of one round. The tap
+move and three line errors in the sweep add 32 + 9 frames.
+
+==========================================  ======  ======  =========
+Case                                        Rounds  Frames  Time
+==========================================  ======  ======  =========
+No extra round                              1       1,751   280.2 us
+1 - 1e-6 per start, bit error rate 0 to     8       6,746   1,080 us
+1e-4
+1 - 1e-6 with one pair at the worst point   10      8,148   1,304 us
+of an edge
+==========================================  ======  ======  =========
+
+A pair at the worst point repeats a round with probability 0.17 every time,
+so it needs nine extra rounds. The system simulations need start-up and
+restart well under 1 ms, which the bound at 1 - 1e-6 does not give, and the
+repeats at the start tap are the reason.
+
+A group restart adds the close step (at most 64 core cycles, 1.3 us), the
+hold of GROUP_LOCK_WAIT + 1 ticks (82.2 us at the default of 256) and two
+link cycles for the reset release. Frame lock of the group's links therefore
+follows a restart request within 1,165 us. The lock timer also runs outside
+the hold, so a restart requested through CONTROL on a group whose PLL has
+been locked for longer than GROUP_LOCK_WAIT leaves the hold at once and is
+82 us faster. A relock request on centred lanes needs only the second lock,
+33 frames (5.3 us), and a round more for each lost visit.
+
+The top-level testbench must see every link in frame lock within 1,180 us of
+``power_on_release`` and within 1,180 us of a ``group_restart`` request. The
+first adds the hold (82.2 us) and 5 us for the core PLL, the configuration
+reset and the first link clock toggle to the 1,080 us bound. The second adds
+3.3 us for the CONTROL write to the 1,165 us of a restart. Both add 9 us for
+the STATUS poll, which reads every 5.3 us. The two figures cover the power-up of every scenario (bit error rate
+0 or 1e-4, emulator clocks within 200 ppm, jitter up to 40 ps either way,
+skew up to 2.4 ns) and the restarts requested in ``short`` and
+``m8_group_reset``. After the clock stop of ``s3_clock_stop`` the 1,180 us
+count from the return of the clock, because the hold starts only once the
+PLL is locked again. The present waits of 600 us are shorter, and a start
+overruns them when a lane needs about four extra rounds (2.3e-5 per lane,
+under 1e-3 per start).
+
+With the frames file of the capture testbench, lane 1 of every link meets a
+sync bit error every 64 frames. A visit is then lost with probability 15/64.
+After a lost visit in a repeated round the next one is lost with probability
+0.43, because it follows 570 frames later, give or take 13, and the error
+comes back every 64 frames. Eighteen lost visits cover 1 - 1e-6 per start for
+the four lanes (4 x 0.23 x 0.43^17 = 5.5e-7). A lost visit costs a round and,
+in the first hunt, a tap move. After three in a row a centred lane moves its
+tap and needs another round, sweep, walk and second lock (809 + 804 + 64 + 33
+frames, with 12 repeated checks in the sweep). A loss thus costs at most
+809 + (32 + 1,710) / 3 = 1,390 frames, and the capture aligns within
+1,777 + 18 x 1,390 = 26,797 frames (4.3 ms).
+
+Measurements
+~~~~~~~~~~~~
 
 The Verilator testbench measures each time from the event to all four links
 aligned, with the skew of each pair drawn between 0 and 2.5 ns. It fails any
-of them above 500 us. The link frame specification sets no limit here, but
-the system simulations need start-up and restart well under 1 ms, and 500 us
-keeps a clear margin. The relock with one sync error flips the sync bit of
-link 3, lane 2, 19 frames after the relock request, and that lane must lock
-within 100 frames (16 us). A second seed locks it after about 53 frames,
-while a slip would cost a round of about 570 frames.
+of them above 500 us, which is a test limit below the bounds above. With the
+file a lane passes it after about four lost visits (0.23 x 0.43^3 = 1.9% per
+lane), so several per cent of the starts with the file fail there, and a
+seed outside the regression can fail.
 
-=========  ====  ========  ========  =======  ==============  =========
-Frames     Seed  Start-up  Sync      Relock   Relock with     Clock
-                           burst              one error       stop
-=========  ====  ========  ========  =======  ==============  =========
-file       1     374 us    5 us      8.5 us   8.5 / 10 us     196 us
-file       2     371 us    90 us     5 us     8.4 / 94 us     418 us
-file       3     234 us    91 us     9.1 us   8.4 / 10 us     300 us
-file       4     234 us    92 us     91 us    8.4 / 8.5 us    211 us
-file       5     187 us    93 us     5 us     8.4 / 8.5 us    331 us
-file       6     212 us    91 us     10 us    8.4 / 10 us     222 us
-file       7     273 us    90 us     5 us     8.5 / 9.4 us    430 us
-file       8     337 us    90 us     5 us     8.5 / 9.4 us    297 us
-PRBS-7     1     226 us    95 us     5 us     8.6 / 8.7 us    201 us
-PRBS-7     2     420 us    101 us    5 us     8.4 / 8.5 us    227 us
-PRBS-7     3     230 us    95 us     5 us     8.4 / 8.6 us    208 us
-=========  ====  ========  ========  =======  ==============  =========
+The testbench also checks every lane of the start-up and of the restart
+against the steps above, for what that lane went through. Counted from the
+release, a lane must lock within 98 frames plus 1,677 for each sweep (a
+round, the sweep with 12 repeated checks, and the walk to the centre), 809
+for each failed round and for a centred lane that slipped, and 32 for each
+tap move. Every link must align within 2 frames of its slowest lane. The last
+column below gives the largest share of its bound that a lane used, at
+start-up and at the restart.
+
+The relock with one sync error flips the sync bit of link 3, lane 2,
+19 frames after the relock request, and that lane must lock within
+100 frames (16 us). A second seed locks it after about 53 frames, while a
+slip would cost a round of about 570 frames.
+
+=======  ====  ========  ======  ======  ============  =======  ===========
+Frames   Seed  Start-up  Sync    Relock  Relock with   Clock    Lane bound
+                         burst           one error     stop     share
+=======  ====  ========  ======  ======  ============  =======  ===========
+file     1     374 us    5 us    8.5 us  8.5 / 10 us   196 us   0.66 / 0.58
+file     2     371 us    90 us   5 us    8.4 / 94 us   418 us   0.67 / 0.68
+file     3     234 us    91 us   9.1 us  8.4 / 10 us   300 us   0.62 / 0.54
+file     4     234 us    92 us   91 us   8.4 / 8.5 us  211 us   0.67 / 0.63
+file     5     187 us    93 us   5 us    8.4 / 8.5 us  331 us   0.66 / 0.68
+file     6     212 us    91 us   10 us   8.4 / 10 us   222 us   0.66 / 0.62
+file     7     273 us    90 us   5 us    8.5 / 9.4 us  430 us   0.63 / 0.60
+file     8     337 us    90 us   5 us    8.5 / 9.4 us  297 us   0.66 / 0.56
+PRBS-7   1     226 us    95 us   5 us    8.6 / 8.7 us  201 us   0.68 / 0.61
+PRBS-7   2     420 us    101 us  5 us    8.4 / 8.5 us  227 us   0.71 / 0.71
+PRBS-7   3     230 us    95 us   5 us    8.4 / 8.6 us  208 us   0.61 / 0.50
+=======  ====  ========  ======  ======  ============  =======  ===========
 
 "File" is ``tests/cases/frames_line.txt`` and "PRBS-7" the generator with
-random code bits. The relock with one error gives the time to lock of lane 2
-and then of the whole link. A relock, with or without the injected error,
-takes about 90 us when lane 1 loses its visit to a file error (seeds 2 and
-4). The sync burst (seven wrong sync bits on link 1, lane 2) usually takes
-about 90 us, because the wrong bits left after the unlock fall into the new
-seed, the position slips and the hunt goes once round. With seed 1 it took
-5 us, so no wrong bit was left for the new seed. In the PRBS-7 run with seed
-2, lane 2 of link 3 found no lock in three rounds at tap 64 and locked after
-the tap moved to 96. The first two rounds had runs of 12 right predictions,
-so they were repeated. Its eye was later measured from tap 54 upwards.
+random code bits. The figures come from runs of this testbench on the design
+of commit 0b1ac0e.
+The relock with one error gives the time to lock of lane 2 and then of the
+whole link. A relock, with or without the injected error, takes about 90 us
+when lane 1 loses its visit to a file error (seeds 2 and 4). The sync burst
+(seven wrong sync bits on link 1, lane 2) usually takes about 90 us, because
+the wrong bits left after the unlock fall into the new seed, the position
+slips and the hunt goes once round. With seed 1 it took 5 us, so no wrong
+bit was left for the new seed. In the PRBS-7 run with seed 2, lane 2 of
+link 3 found no lock in three rounds at tap 64 and locked after the tap moved
+to 96. The first two rounds had runs of 12 right predictions, so they were
+repeated. Its eye was later measured from tap 54 upwards. Lanes without an
+extra round took at most 202 us of their 284 us.
+
+The top-level testbench at the same commit gave the times below, from its
+event log, against 1,180 us.
+
+==================  =====================================  =========
+Scenario            Event                                  Frame lock
+==================  =====================================  =========
+``m8_group_reset``  ``power_on_release``                   257.5 us
+``s3_clock_stop``   ``power_on_release``                   257.5 us
+``short``           ``power_on_release``, bit error rate   315.3 us
+                    1e-4
+``m8_group_reset``  ``group_restart`` of group A           190.9 us
+``short``           ``group_restart`` of group B           196.2 us
+``s3_clock_stop``   return of the clock after 10 us        266.7 us
+==================  =====================================  =========
 
 Pins
 ----

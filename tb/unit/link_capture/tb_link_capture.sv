@@ -442,6 +442,7 @@ module tb_link_capture;
         wait_aligned(ALIGN_LIMIT_PS, taken);
         $sformat(detail, "all four links aligned %0d ns after reset release", taken / 1000);
         check(cap_aligned === 4'b1111, "startup_aligned", detail);
+        check_lock_times("startup_lock_bound");
 
         mark_counts;
         run_frames(200);
@@ -524,6 +525,7 @@ module tb_link_capture;
         wait_aligned(ALIGN_LIMIT_PS, taken);
         $sformat(detail, "all four links aligned %0d ns after the group restart", taken / 1000);
         check(cap_aligned === 4'b1111, "clock_stop_realign", detail);
+        check_lock_times("restart_lock_bound");
 
         mark_counts;
         run_frames(200);
@@ -539,6 +541,112 @@ module tb_link_capture;
             $fatal(1, "link_capture testbench failed");
         $finish;
     end
+
+    // Lock time bound
+    // Frames are taken at 160.032 ns, the slowest the serializer drifts to.
+    // A lane's bound grows with the sweeps, failed rounds and tap moves that
+    // the controller went through for it since the reset release.
+    localparam integer FRAME_PS = 160032;
+    localparam integer WALK_FRAMES = 65;
+    localparam integer ROUND_FRAMES = 809;
+    localparam integer SWEEP_FRAMES = 804;
+    localparam integer CENTRE_FRAMES = 64;
+    localparam integer MOVE_FRAMES = 32;
+    localparam integer SECOND_LOCK_FRAMES = 33;
+    localparam integer DESKEW_FRAMES = 2;
+
+    integer round_frames;
+    time    release_time;
+    integer lane_rounds [0:15];
+    integer lane_moves [0:15];
+    integer lane_sweeps [0:15];
+    integer lane_slipped [0:15];
+    time    lane_lock_time [0:15];
+    time    link_align_time [0:3];
+    integer align_link;
+
+    initial begin
+        if (!$value$plusargs("round_frames=%d", round_frames))
+            round_frames = ROUND_FRAMES;
+        release_time = 0;
+    end
+
+    always @(posedge rst_n)
+        release_time = $time;
+
+    // Controller signals are sampled mid-cycle, where they are settled
+    generate
+        for (pin = 0; pin < 16; pin = pin + 1) begin : lock_count
+            wire served = capture[pin / 4].dut.serve == pin % 4;
+
+            always @(negedge link_clk) begin
+                if (rst_n !== 1'b1) begin
+                    lane_rounds[pin] = 0;
+                    lane_moves[pin] = 0;
+                    lane_sweeps[pin] = 0;
+                    lane_slipped[pin] = 0;
+                    lane_lock_time[pin] = 0;
+                end else if (lane_lock_time[pin] == 0) begin
+                    if (served && capture[pin / 4].dut.round_end === 1'b1)
+                        lane_rounds[pin] = lane_rounds[pin] + 1;
+                    if (served && capture[pin / 4].dut.tap_retry === 1'b1)
+                        lane_moves[pin] = lane_moves[pin] + 1;
+                    if (served && capture[pin / 4].dut.state == 3'd5 && capture[pin / 4].dut.next_state == 3'd1)
+                        lane_sweeps[pin] = lane_sweeps[pin] + 1;
+                    if (served && capture[pin / 4].dut.slip === 1'b1 && capture[pin / 4].dut.centred === 1'b1)
+                        lane_slipped[pin] = 1;
+                    if (lane_locked[pin / 4][pin % 4] === 1'b1)
+                        lane_lock_time[pin] = $time;
+                end
+            end
+        end
+    endgenerate
+
+    always @(negedge link_clk) begin
+        for (align_link = 0; align_link < 4; align_link = align_link + 1)
+            if (rst_n !== 1'b1)
+                link_align_time[align_link] = 0;
+            else if (link_align_time[align_link] == 0 && cap_aligned[align_link] === 1'b1)
+                link_align_time[align_link] = $time;
+    end
+
+    task automatic check_lock_times(input [8*48-1:0] name);
+        time    lane_bound [0:15];
+        time    link_bound;
+        time    longest;
+        integer late;
+        integer p;
+        integer l;
+        begin
+            late = 0;
+            longest = 0;
+            for (p = 0; p < 16; p = p + 1) begin
+                lane_bound[p] = FRAME_PS * (WALK_FRAMES + SECOND_LOCK_FRAMES
+                                            + lane_sweeps[p] * (round_frames + SWEEP_FRAMES + CENTRE_FRAMES)
+                                            + (lane_rounds[p] + lane_slipped[p]) * round_frames
+                                            + lane_moves[p] * MOVE_FRAMES);
+                if (lane_lock_time[p] == 0 || lane_lock_time[p] - release_time > lane_bound[p])
+                    late = late + 1;
+                $display("%0s lane %0d: locked %0d ns after the release, bound %0d ns, %0d sweeps, %0d failed rounds, %0d tap moves, %0d slipped when centred%0s",
+                         name, p, lane_lock_time[p] == 0 ? 0 : (lane_lock_time[p] - release_time) / 1000,
+                         lane_bound[p] / 1000, lane_sweeps[p], lane_rounds[p], lane_moves[p], lane_slipped[p],
+                         lane_lock_time[p] == 0 ? ", never locked" : "");
+            end
+            for (l = 0; l < 4; l = l + 1) begin
+                link_bound = 0;
+                for (p = 4 * l; p < 4 * l + 4; p = p + 1)
+                    if (lane_bound[p] > link_bound)
+                        link_bound = lane_bound[p];
+                link_bound = link_bound + FRAME_PS * DESKEW_FRAMES;
+                if (link_align_time[l] == 0 || link_align_time[l] - release_time > link_bound)
+                    late = late + 1;
+                else if (link_align_time[l] - release_time > longest)
+                    longest = link_align_time[l] - release_time;
+            end
+            $sformat(detail, "%0d lanes or links late, all aligned %0d ns after the release", late, longest / 1000);
+            check(late == 0, name, detail);
+        end
+    endtask
 
     // Lane trace
     generate
