@@ -1,6 +1,15 @@
 `default_nettype none
 
 // Behavioural model of the ECP5 DP16KD block RAM, 36-bit pseudo dual-port mode only
+
+// The top-level testbench reads this file as Verilog-2005, where Verilator knows no
+// $fatal. Its $stop ends the run with an error just the same.
+`ifdef VERILATOR
+`define DP16KD_STOP $stop
+`else
+`define DP16KD_STOP $fatal(1)
+`endif
+
 module DP16KD #(
     parameter DATA_WIDTH_A        = 18,
     parameter DATA_WIDTH_B        = 18,
@@ -126,50 +135,50 @@ module DP16KD #(
         if (DATA_WIDTH_A != 36 || DATA_WIDTH_B != 36) begin
             $display("DP16KD %m: DATA_WIDTH_A %0d and DATA_WIDTH_B %0d not modelled, only 36 and 36",
                      DATA_WIDTH_A, DATA_WIDTH_B);
-            $fatal(1);
+            `DP16KD_STOP;
         end
         // It is not documented whether the low half of a 36-bit read passes
         // port A's output register, so the two REGMODE settings must agree,
         // and with OUTREG the two output enables too (checked at each read).
         if ((REGMODE_B != "NOREG" && REGMODE_B != "OUTREG") || REGMODE_A != REGMODE_B) begin
             $display("DP16KD %m: REGMODE_A %0s with REGMODE_B %0s not modelled", REGMODE_A, REGMODE_B);
-            $fatal(1);
+            `DP16KD_STOP;
         end
         if (RESETMODE != "SYNC" && RESETMODE != "ASYNC") begin
             $display("DP16KD %m: RESETMODE %0s not modelled", RESETMODE);
-            $fatal(1);
+            `DP16KD_STOP;
         end
         if (ASYNC_RESET_RELEASE != "SYNC" && ASYNC_RESET_RELEASE != "ASYNC") begin
             $display("DP16KD %m: ASYNC_RESET_RELEASE %0s not modelled", ASYNC_RESET_RELEASE);
-            $fatal(1);
+            `DP16KD_STOP;
         end
         if (!decode_valid(CSDECODE_A) || !decode_valid(CSDECODE_B)) begin
             $display("DP16KD %m: CSDECODE_A %0s or CSDECODE_B %0s not 0b and three binary digits",
                      CSDECODE_A, CSDECODE_B);
-            $fatal(1);
+            `DP16KD_STOP;
         end
         if ((WRITEMODE_A != "NORMAL" && WRITEMODE_A != "WRITETHROUGH" && WRITEMODE_A != "READBEFOREWRITE")
                 || (WRITEMODE_B != "NORMAL" && WRITEMODE_B != "WRITETHROUGH" && WRITEMODE_B != "READBEFOREWRITE")) begin
             $display("DP16KD %m: WRITEMODE_A %0s or WRITEMODE_B %0s not modelled", WRITEMODE_A, WRITEMODE_B);
-            $fatal(1);
+            `DP16KD_STOP;
         end
         if ((CLKAMUX != "CLKA" && CLKAMUX != "INV") || (CLKBMUX != "CLKB" && CLKBMUX != "INV")) begin
             $display("DP16KD %m: CLKAMUX %0s or CLKBMUX %0s not modelled", CLKAMUX, CLKBMUX);
-            $fatal(1);
+            `DP16KD_STOP;
         end
         if (GSR != "ENABLED" && GSR != "DISABLED" && GSR != "AUTO") begin
             $display("DP16KD %m: GSR %0s not modelled", GSR);
-            $fatal(1);
+            `DP16KD_STOP;
         end
         if (INIT_DATA != "STATIC" && INIT_DATA != "DYNAMIC") begin
             $display("DP16KD %m: INIT_DATA %0s not modelled", INIT_DATA);
-            $fatal(1);
+            `DP16KD_STOP;
         end
         // The order of the two halves in an INITVAL word is as unknown as on
         // the data pins, so only the all-zero default is accepted.
         if (INITVAL != 0) begin
             $display("DP16KD %m: non-zero INITVAL not modelled");
-            $fatal(1);
+            `DP16KD_STOP;
         end
     end
     // verilator lint_on WIDTHTRUNC
@@ -248,7 +257,7 @@ module DP16KD #(
                 if (WEA !== 1'b1) begin
                     $display("DP16KD %m: port A enabled with WEA %b at %0t, only writes are modelled on port A",
                              WEA, $time);
-                    $fatal(1);
+                    `DP16KD_STOP;
                 end
                 if (^write_row === 1'bx && byte_enable !== 4'b0000) begin
                     $display("DP16KD %m: write to an unknown row at %0t, memory set unknown", $time);
@@ -278,7 +287,7 @@ module DP16KD #(
     // Port A reset is not modelled. In this mode the read side has RSTB only.
     always @(posedge RSTA) begin
         $display("DP16KD %m: RSTA asserted at %0t, not modelled", $time);
-        $fatal(1);
+        `DP16KD_STOP;
     end
 
     // Read port
@@ -288,7 +297,7 @@ module DP16KD #(
         begin
             if (OUTPUT_REG && (OCEB === 1'b0 || OCEB === 1'b1) && OCEA !== OCEB) begin
                 $display("DP16KD %m: OCEA %b and OCEB %b differ at %0t, not modelled with OUTREG", OCEA, OCEB, $time);
-                $fatal(1);
+                `DP16KD_STOP;
             end
 
             // Output register first, from the latch as it was before this edge
@@ -308,7 +317,7 @@ module DP16KD #(
                 if (WEB !== 1'b0) begin
                     $display("DP16KD %m: port B enabled with WEB %b at %0t, only reads are modelled on port B",
                              WEB, $time);
-                    $fatal(1);
+                    `DP16KD_STOP;
                 end
                 if (read_enable !== 1'b1 || ^read_row === 1'bx) begin
                     read_latch <= {36{1'bx}};

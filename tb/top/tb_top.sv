@@ -254,15 +254,49 @@ module tb_top;
     return LINK_BASE + 16'(8 * link + offset);
   endfunction
 
+  // Frame lock bound of the LVDS capture specification (Start-up time): every link of a group
+  // is in frame lock within 1,180 us of a start-up or a group restart, with probability
+  // 1 - 1e-6. A link's bound starts at the reset pin's release, a group restart request, the
+  // return of a stopped clock or of a dead transmitter, and is checked at the first wait for
+  // its lock after that.
+  localparam real LOCK_BOUND_US = 1180.0;
+  bit lock_armed[8];
+  longint lock_since[8];
+  real lock_longest_us;
+
+  function automatic void start_lock_bound(logic [7:0] links);
+    for (int l = 0; l < 8; l++)
+      if (links[l]) begin
+        lock_armed[l] = 1;
+        lock_since[l] = $time;
+      end
+  endfunction
+
+  always @(posedge reset_button_n) start_lock_bound(8'hFF);
+
+  function automatic void check_lock_bound(logic [7:0] links, string what);
+    for (int l = 0; l < 8; l++)
+      if (links[l] && lock_armed[l]) begin
+        real taken_us = real'($time - lock_since[l]) / real'(US);
+        lock_armed[l] = 0;
+        if (taken_us > lock_longest_us) lock_longest_us = taken_us;
+        check(taken_us <= LOCK_BOUND_US,
+              $sformatf("link %0d took %0.1f us to frame lock after %s (bound %0.0f us)", l,
+                        taken_us, what, LOCK_BOUND_US));
+      end
+  endfunction
+
   // Poll STATUS until the frame lock bits of the links in mask are set
   task automatic wait_locked(logic [7:0] mask, real timeout_us, string what);
     logic [31:0] status;
     longint deadline;
+    if (timeout_us < LOCK_BOUND_US + 20.0) timeout_us = LOCK_BOUND_US + 20.0;
     deadline = $time + longint'(timeout_us * real'(US));
     forever begin
       spi.read_ok(STATUS, status);
       if ((status[15:8] & mask) == mask) begin
         event_line($sformatf("locked %02h %s", mask, what));
+        check_lock_bound(mask, what);
         return;
       end
       if ($time > deadline) begin
@@ -445,6 +479,7 @@ module tb_top;
     logic [7:0] mask;
     mask = group == 0 ? 8'h0F : 8'hF0;
     event_line($sformatf("group_restart %0d", group));
+    start_lock_bound(mask);
     spi.write_ok(CONTROL, group == 0 ? GROUP_A_RESTART : GROUP_B_RESTART);
     wait_us(5.0);
     wait_locked(mask, 600.0, "group restart");
@@ -457,6 +492,7 @@ module tb_top;
     wait_us(duration_us);
     if (link < 4) emulator_a.dead[link] = 0;
     else emulator_b.dead[link - 4] = 0;
+    start_lock_bound(8'(1 << link));
     event_line($sformatf("dead_end %0d", link));
   endtask
 
@@ -467,6 +503,7 @@ module tb_top;
   task automatic clock_stop(int group, real duration_us);
     if (group == 0) emulator_a.stop_clock(longint'(duration_us * real'(US)));
     else emulator_b.stop_clock(longint'(duration_us * real'(US)));
+    start_lock_bound(group == 0 ? 8'h0F : 8'hF0);
   endtask
 
   // A long stall is outside the latency allowance, the scoreboard must know
@@ -1399,6 +1436,9 @@ module tb_top;
     check(sdram.memory.power_up_sequences >= 1, "the SDRAM was never initialized");
     event_line("end");
 
+    event_line($sformatf("longest_lock %0.1f", lock_longest_us));
+    $display("tb_top %s: longest time to frame lock %0.1f us (bound %0.0f us)", scenario,
+             lock_longest_us, LOCK_BOUND_US);
     $display("tb_top %s: %0d checks passed, %0d failed, %0d packets, %0d aborted", scenario,
              check_passes, check_errors, monitor.packets_total, monitor.aborted);
     $fclose(sent_fd);
