@@ -24,9 +24,11 @@ with seed 0x0047, the lane mapping and the PRBS-7 sync bit, started from
 seven ones on every link. Unless a scenario asks for links in phase, every
 link starts at a random bit of its frame. A scenario can make a link quiet
 (idle frames), apply any 256-bit error mask to its next frame, set a
-random bit error rate, stop a group's forwarded clock in mid-frame and
-restart it with a 400 ps runt pulse, or make a transmitter dead (all lanes
-low, sync bits included, while its clock runs). A dead frame is logged as
+random bit error rate, make frames uncorrectable at fixed positions of
+every 64 frames (the three-symbol mask of s5_burst), stop a group's
+forwarded clock in mid-frame and restart it with a 400 ps runt pulse, or
+make a transmitter dead (all lanes low, sync bits included, while its clock
+runs). A dead frame is logged as
 a data frame whose error mask equals the frame itself, so the frame counter
 keeps advancing and the scoreboard sees the gap.
 
@@ -82,7 +84,8 @@ events.log   power-on, register accesses with their status, core, port and
              trace reset edges, stalls and ``mac_ready`` edges, clock stops,
              group restarts, dead-link intervals, lock waits, host requests
              and replies, forward and trace settings, SDRAM model counts,
-             failed checks
+             gap patterns and overload marks, clock stops placed against a
+             FIFO write, failed checks
 gigabit.log  frame sent by the gigabit port: time of its first and last
              byte, ``reply``, ``arp``, ``forward``, ``other`` or ``bad``
              (with the reason), frame bytes without the FCS as hex
@@ -149,6 +152,9 @@ it, or pass on a miscorrected payload. Then, per link and per packet:
   sync errors to lose lock,
 * a step of two with nothing missing needs a rejected frame or an event in
   between,
+* a frame that the model rejects between two delivered words of a link
+  ends the packet before it, and the next packet's sequence number steps by
+  two,
 * the first packet after power-up and after every core reset has sequence
   number 0, and later steps are one or two,
 * a packet holds at most the N latched at its opening (any N in force
@@ -160,7 +166,8 @@ it, or pass on a miscorrected payload. Then, per link and per packet:
   cancelled must flag a packet,
 * the latency of every word, from the send time of its frame to the end beat
   of its packet, is at most 128 us, except for frames that overlap a stall
-  the scenario marks as longer than the allowance,
+  the scenario marks as longer than the allowance and frames of a link that
+  the scenario marks as overloaded, whose latency is reported only,
 * a packet closed at its full N, whose last frame was sent more than 5 us
   before the previous packet ended and with no ready-low time in between,
   follows that packet after at most 2 idle cycles,
@@ -177,6 +184,28 @@ it, or pass on a miscorrected payload. Then, per link and per packet:
 * FORWARD_PACKETS read at the end equals the forwarded frames received since
   the last port reset, FORWARD_DROPS is zero, and FORWARD_FILTERED is zero
   unless a result filter was set.
+
+In a run with gap patterns every lost frame is accounted for. For each link,
+counted from its first delivered frame:
+
+* LINK_UNCORRECTABLE read at the end equals the frames sent uncorrectable,
+* the data frames that never reached the uplink, less the uncorrectable
+  ones, equal LINK_OVERFLOWS read at the end,
+* LINK_OVERFLOWS is zero on every link that is not marked as overloaded.
+
+For each clock stop placed against a FIFO write (``stop_phase`` in
+``events.log``), the last row that the testbench saw written into link 0's
+FIFO before the stop must reach the uplink.
+
+The summary gives, per link, the frames lost since its first delivered
+frame (uncorrectable and other), LINK_OVERFLOWS, the largest word latency,
+LINK_FIFO_PEAK and the packets with their mean length. For the time from
+lock to the quiet phase it gives the share of cycles in which the read port
+carries a beat, the idle cycles per packet and the read load, the sum of
+B(n) + 2 over a link's packets per core cycle. For each placed clock stop it
+gives the link clock edges after the write and after the emulator stopped,
+and where the last row of each link of the group went (``drained`` when its
+packet ended before the forwarded clock returned).
 
 For each trace readback, against the TRACE_MASK and trigger in force:
 
@@ -215,6 +244,8 @@ long stall                    from the stall to 100 us after it ends, the
                               time to read all 16 slots (16 x 5.68 us)
 lock loss                     80 us after the eighth rejected frame or the
                               fourth sync error within 64 frames
+read-side overload            from the overload mark to the end of the run,
+                              on the marked links only
 ============================  ==============================================
 
 It prints a closing line ``N passed, M failed`` and exits non-zero on any
@@ -351,6 +382,58 @@ register reads.
      - Throughput, LINK_FIFO_PEAK, idle cycles between packets, largest
        word latency.
      - S2, outside CI
+   * - gap_one_spread_147, gap_one_spread_320, gap_one_bunched_147,
+       gap_one_bunched_320
+     - All links in phase at full rate, N = 147 or 320. From frame lock on,
+       link 5 sends 7 uncorrectable frames in every 64 for 1.5 ms, spread
+       (frames 0, 9, 18, 27, 36, 45 and 54 of each 64) or bunched (frames 0
+       to 6). Seven is the most that keeps frame lock. The pattern repeats
+       every 64 frames, so every run of 64 decoded frames holds exactly
+       seven, whatever the phase of the decoder's blocks. We use link 5
+       because its lane 1 is pair 5 of group B, the pair with the full 2.4
+       ns of skew, and because it shares its clock and frame phase with
+       links 4, 6 and 7, so its short packets close in the same cycles as
+       their full ones, while links 0 to 3 drift against it. The links go
+       quiet once the uplink has been idle for 20 us.
+     - LINK_LOCK_LOSSES zero on every link, LINK_UNCORRECTABLE of link 5
+       equal to the frames sent uncorrectable, LINK_OVERFLOWS zero. No link
+       loses any other frame, and every word leaves within 128 us. Losses,
+       latency and FIFO peak per link and the read port's idle cycles are
+       reported.
+     - link errors, outside CI
+   * - gap_all_147, gap_all_320
+     - As gap_one_spread, with all eight links at 7 in 64. Counted with two
+       lost cycles per packet the read load is 1.22, and counted in beats
+       alone it is exactly one (eight times 64 beats in 512 cycles), so the
+       read side has no margin and the FIFOs may drop frames. The links go
+       quiet once the uplink has been idle for 20 us, up to 1 ms after the
+       traffic.
+     - Every lost frame accounted for, by LINK_UNCORRECTABLE and
+       LINK_OVERFLOWS, and each loss seen as a sequence step of two with no
+       packet spanning it. Latency and loss per link are reported, not
+       bounded.
+     - link errors, outside CI
+   * - gap_half_147
+     - As gap_all_147, with links 0, 1, 4 and 5 at 7 in 64 and links 2, 3,
+       6 and 7 at full rate.
+     - Links 2, 3, 6 and 7 lose nothing and keep every word within 128 us.
+       Losses on the other four are accounted for as in gap_all.
+     - link errors, outside CI
+   * - stranded_rows
+     - N = 147, GROUP_LOCK_WAIT 32. Group A's forwarded clock is stopped
+       ten times for 140 us each, k = -1 to 8 link cycles after a row is
+       written into link 0's FIFO (the FIFO's write strobe, seen inside the
+       design), and group A relocks after each stop. The emulator takes a
+       stop request at its next rising edge, and the PLL model gives no
+       rising link clock edge after it (see Results). Each stop is longer
+       than the latency bound, so a row held in the FIFO until the clock
+       returns shows as a late word.
+     - Every row written before a stop leaves within 128 us, and the last
+       row written into link 0's FIFO reaches the uplink. Frames still in
+       the capture or decoder at the stop may be lost, with a step of two.
+       Links 4 to 7 lose nothing. Link clock edges after each stop and the
+       fate of each group A link's last row are reported.
+     - write-to-announce pipeline, outside CI
    * - packet_buffer unit: full_rate_147, full_rate_320
      - ``make -C tb/unit/packet_buffer run``. Eight links in phase, one row
        every 8 cycles, at N = 147 and N = 320.
@@ -431,6 +514,8 @@ and then the scoreboard, and fails if either fails. ``make -C tb/top full``
 runs full147 and full320 and prints their summaries.
 The trace scenario runs with a time limit of 8,000 us instead of 4,000 us,
 because its readback of 2,048 records takes about 1.7 ms of simulated time.
+stranded_rows takes about 4.3 ms and needs the same limit, given as
+``make -C tb/top run SCENARIO=stranded_rows LIMIT_US=8000``.
 ``make -C tb/top planted`` builds the testbench on a copy of the forward
 path whose link mask is taken in reversed bit order and runs the short
 scenario, which forwards links 0 to 3 only. It passes only when the
@@ -600,6 +685,131 @@ checks were seen to fail on faulty testbench versions. The RGMII line
 checks, the reply and ARP byte comparisons, the DQ contention count and the
 SPI load time were not seen to fail.
 
+Link errors and clock stops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gap scenarios and stranded_rows were each run once on the design at
+0b1ac0e with one build of the testbench, several runs sharing the machine,
+and each run folder was checked with ``tb/scoreboard.py``. The gap runs
+simulate about 2.3 ms and stranded_rows 4.24 ms. In the gap runs every link
+kept frame lock (LINK_LOCK_LOSSES zero) and LINK_UNCORRECTABLE equalled the
+frames sent uncorrectable. The gap links are link 5 in gap_one, all eight in
+gap_all and links 0, 1, 4 and 5 in gap_half.
+
+===================  ================  =================  ========
+Scenario             Testbench failed  Scoreboard failed  Wall (s)
+===================  ================  =================  ========
+gap_one_spread_147   0 of 135,312      158 of 231,593     986
+gap_one_spread_320   0 of 130,200      4,069 of 222,218   1,003
+gap_one_bunched_147  0 of 133,392      0 of 227,829       991
+gap_one_bunched_320  0 of 132,972      0 of 226,749       1,003
+gap_all_147          0 of 152,096      0 of 193,684       1,013
+gap_all_320          0 of 152,094      0 of 193,679       1,012
+gap_half_147         0 of 143,386      0 of 211,908       999
+stranded_rows        0 of 186,404      5 of 317,101       1,179
+===================  ================  =================  ========
+
+Losses count from each link's first delivered frame, and the read port
+figures cover the time from lock to the quiet phase.
+
+===================  ================  =============  ==========  ===============
+Scenario             Gap links lost,   Latency (us),  FIFO peak,  Read port busy,
+                     uncorrectable     full-rate and  gap links   idle cycles
+                     and overflow      gap links                  per packet
+===================  ================  =============  ==========  ===============
+gap_one_spread_147   1,026 and 889     68.5, 124.4    512         88.0%, 6.37
+gap_one_spread_320   1,026 and 2,924   73.7, 183.1    512         83.9%, 13.82
+gap_one_bunched_147  1,029 and 0       68.5, 65.1     2           87.5%, 15.59
+gap_one_bunched_320  1,029 and 0       73.7, 65.1     53          86.4%, 29.12
+gap_all_147          1,026 and 0 each  none, 65.2     57 to 66    99.9%, 0.00
+gap_all_320          1,026 and 0 each  none, 65.2     72 to 80    99.9%, 0.00
+gap_half_147         1,026 each and    68.0, 97.0     511 to 512  91.5%, 1.54
+                     7, 9, 0, 1
+===================  ================  =============  ==========  ===============
+
+Every full-rate link lost nothing and kept its FIFO at 2 rows or fewer in
+every gap run. In gap_one_spread, link 5 lost frames to its own FIFO
+overflow (LINK_OVERFLOWS 889 at N = 147 and 2,924 at N = 320, each matched
+by the frames missing from the uplink), and at N = 320 3,994 of its 5,512
+delivered words took more than 128 us. This happens although the read port
+carries a beat in only 88.0% and 83.9% of the cycles, and the read load
+with two lost cycles per packet is 0.918 and 0.862. The uplink log shows
+the mechanism. Whenever no full packet waits, link 5's packets of 8 and 9
+frames leave about 40 cycles apart (cycles 53,868, 53,907, 53,948, 53,988
+and 54,026 in gap_one_spread_320), so link 5 catches up at about one row in
+5 cycles. The seven full-rate links take 49 of every 64 write cycles, which
+leaves link 5 about one row in 4 cycles of the write port (derived). When
+the seven full packets of a round close, both of link 5's slots wait in the
+ready queue behind them. Between 1,083.3 us and 1,123.9 us (2,029 cycles)
+link 5 sent 6 packets with 49 frames while about 226 good frames arrived.
+A round leaves more backlog than the time to the next round can clear, so
+the FIFO fills. The first drop came 251 us after the pattern started at
+N = 320 and 688 us after it at N = 147. Every drop closes a packet, so
+under overflow link 5 also sent packets of 1 to 7 frames (35 of one frame
+at N = 320).
+
+gap_all is not overloaded on this design. The read pipeline lost no cycle
+between packets, so a packet costs B(n) beats and 7 in 64 spread costs
+6 x B(8) + B(9) = 64 beats per 64 frames, one eighth of the port per link.
+The FIFOs peaked at 57 to 80 rows, no frame was lost besides the
+uncorrectable ones and every word left within 65.2 us. The accounting was
+therefore checked with zero overflows there, and with non-zero ones in
+gap_one_spread and gap_half_147.
+
+In gap_half_147 the four gap links fell behind for the same reason as link
+5 in gap_one_spread. Their FIFOs reached 511 and 512 rows, and the 7, 9, 0
+and 1 frames they dropped were all sent in the last 27 us of the 1,500 us
+pattern, so the backlog grew slowly through the run and a longer run would
+drop more.
+
+In stranded_rows the emulator took every stop request at its next rising
+edge, 5 ns after the link edge at which it was made, and the link clock gave
+no rising edge and one falling edge after that. As its code shows, the PLL
+model places an output edge only once the reference edge it belongs to has
+arrived, and ends a high phase when it drops lock after four missing
+reference periods (20 to 25 ns). The last link edge therefore came exactly
+k cycles after link 0's write in each of the ten stops.
+
+==  =================  =================  ============  =========================
+k   Link 0's last row  Sent               Latency (us)  Other group A rows
+                                                        sent after the restart
+==  =================  =================  ============  =========================
+-1  0x666 (the write   drained            8.4           link 1 (0x666, 141.5 us)
+    did not happen)
+0   0xb38              after the restart  141.5         none
+1   0x10ae             drained            8.8           none
+2   0x15e2             drained            10.7          link 3 (0x15e2, 142.3 us)
+3   0x1b38             drained            3.8           none
+4   0x208e             drained            6.4           none
+5   0x25e4             drained            8.2           none
+6   0x2ab6             drained            7.3           none
+7   0x302d             drained            10.5          link 1 (0x302d, 141.6 us)
+8   0x3584             after the restart  141.5         none
+==  =================  =================  ============  =========================
+
+At k = 0 and 8 the write is on the last link edge. The FIFO's Gray write
+pointer follows the write count one edge later, so the row stays unannounced
+until the clock runs again and leaves 141.5 us after it was sent, the 140 us
+of the stop and about 1.5 us more. Links 1 and 3 show the same at the stops
+where their own write fell on the last edge. Every other last row was
+drained during the restart, 3.8 to 13.2 us after it was sent. Frames still
+in the capture or decoder were lost with a step of two in every stop, and
+links 4 to 7 lost nothing. A stop of a few tens of microseconds would let
+the stranded row out within the bound, which is why each stop lasts 140 us.
+
+The new checks were seen to fail on copies of the gap_all_147, gap_half_147,
+gap_one_bunched_147 and stranded_rows run folders with one fault each:
+LINK_OVERFLOWS read one higher, LINK_UNCORRECTABLE read one lower, the
+overload mark removed (7 failures on the lost frames of gap_half_147),
+LINK_OVERFLOWS of 1 on a full-rate link, one LINK_OVERFLOWS read removed, a
+rejected idle frame inserted inside a packet and another before a packet
+with a step of one, the last written row of each stop moved to the next
+frame, and a field removed from each ``stop_phase`` line. The testbench
+checks failed on a copy that sends 8 uncorrectable frames in 64 (20 lock
+losses of link 5 in 200 us, which also shows the unlock rule), on one that
+miscounts the frames sent uncorrectable, and on one whose write-count tap
+reads the Gray register (436 link 0 writes flagged).
+
 Open misses
 ~~~~~~~~~~~
 
@@ -636,6 +846,24 @@ A request whose preamble starts in the first receive cycle after a port
 reset ends is answered. A frame sent while the port reset is held is not
 tried, because the reset lasts about 16 core cycles (0.3 us), shorter than
 the shortest frame.
+
+gap_one_spread_147 and gap_one_spread_320 fail. A link with 7 uncorrectable
+frames in 64, spread, overflows its own FIFO when the seven other links run
+at full rate, although the read port has cycles to spare (Link errors and
+clock stops, above). The other seven links keep their guarantee. The loss
+comes from how fast one link can catch up after a round of full packets,
+with two slots in an oldest-first queue and the write port shared with the
+full-rate links, which the read-side budget of the rates specification does
+not count. gap_half_147 passes only because its gap links are marked as
+overloaded, and they showed the same behaviour.
+
+stranded_rows fails at k = 0 and 8, and on links 1 and 3 at three other
+stops, with rows that leave 141.5 to 142.3 us after they were sent. A row
+written on the last link edge before a clock stop is announced to the core
+only when the clock runs again.
+
+gap_all_147 and gap_all_320 did not overload the read side, so they show
+the accounting of overflows only with zero counts.
 
 Not covered
 ~~~~~~~~~~~

@@ -37,6 +37,8 @@ PACKET_FRAMES = 0x0004
 FLUSH_TIME = 0x0005
 ECC_INJECT = 0x0010
 LINK_BASE = 0x0020
+LINK_UNCORRECTABLE_OFFSET = 2
+LINK_OVERFLOWS_OFFSET = 4
 LINK_PACKETS_OFFSET = 5
 LINK_FIFO_PEAK_OFFSET = 6
 FORWARD_SELECT = 0x0160
@@ -338,6 +340,9 @@ def build_excuses(events, frames):
             excuses.add([link], time, (end or 1 << 62) + us(1.0), "dead link")
         elif kind == "long_stall_start":
             stall_start = time
+        elif kind == "overload":
+            links = [link for link in all_links if int(args[0], 16) >> link & 1]
+            excuses.add(links, time, 1 << 62, "read-side overload")
         elif kind == "long_stall_end" and stall_start is not None:
             excuses.add(all_links, stall_start, time + us(OVERFLOW_SETTLE_US), "FIFO overflow")
             long_stalls.append((stall_start, time))
@@ -361,6 +366,31 @@ def build_excuses(events, frames):
     return excuses, long_stalls
 
 
+def overload_starts(events):
+    starts = {}
+    for time, kind, args in events:
+        if kind == "overload":
+            for link in range(LINKS):
+                if int(args[0], 16) >> link & 1:
+                    starts.setdefault(link, time)
+    return starts
+
+
+def final_register_reads(events):
+    reads = {}
+    drained = None
+    for time, kind, args in events:
+        if kind == "drained":
+            drained = time
+        if kind == "spi_read" and drained is not None and args[2].lower() == "a5":
+            reads[int(args[0], 16)] = int(args[1], 16)
+    return reads
+
+
+def link_register(link, offset):
+    return LINK_BASE + 8 * link + offset
+
+
 def drain_times(events):
     times = []
     for time, kind, args in events:
@@ -379,6 +409,10 @@ def check_packets(packets, frames, events, registers, results, report):
                      if kind == "core_reset" and args == ["assert"])
     excuses, long_stalls = build_excuses(events, frames)
     drains = drain_times(events)
+    overloaded = overload_starts(events)
+    link_latency = defaultdict(float)
+    link_latency_exempt = defaultdict(float)
+    delivered = defaultdict(dict)
 
     index_by_counter = {}
     index_by_payload = {}
@@ -473,11 +507,16 @@ def check_packets(packets, frames, events, registers, results, report):
                 indices.append(index)
 
                 delivered_times.append(sent.time)
+                delivered[link][index] = item
                 latency = (item.end - sent.time) / PS_PER_US
-                if any(a <= item.end and sent.time <= b for a, b in long_stalls):
+                # An overloaded link has no latency bound, it is only reported
+                if any(a <= item.end and sent.time <= b for a, b in long_stalls) or \
+                        (link in overloaded and sent.time >= overloaded[link]):
                     exempt_latencies.append(latency)
+                    link_latency_exempt[link] = max(link_latency_exempt[link], latency)
                 else:
                     latencies.append(latency)
+                    link_latency[link] = max(link_latency[link], latency)
                     results.check(latency <= LATENCY_BOUND_US,
                                   "link {} frame {:#x}: latency {:.1f} us".format(
                                       link, sent.counter, latency))
@@ -509,7 +548,18 @@ def check_packets(packets, frames, events, registers, results, report):
                             results.check(step == 2, "link {} seq {}: {} frames lost before it "
                                           "but seq step {}".format(link, item.seq, len(missing),
                                                                    step))
-                    elif number == 0 and step == 2:
+                    dropped = [k for k in range(previous_index + 1, index)
+                               if items[k].outcome == "rejected"]
+                    if dropped and not missing:
+                        if number > 0:
+                            results.check(False, "link {} seq {}: packet spans the uncorrectable "
+                                          "frame {:#x}".format(link, item.seq,
+                                                               items[dropped[0]].counter))
+                        elif not first_in_epoch:
+                            results.check(step == 2, "link {} seq {}: {} uncorrectable frames "
+                                          "before it but seq step {}".format(
+                                              link, item.seq, len(dropped), step))
+                    elif number == 0 and step == 2 and not missing:
                         reason = any(items[k].outcome in ("rejected", "miscorrected_idle")
                                      for k in range(previous_index + 1, index)) or \
                             excuses.overlaps(link, items[previous_index].time, items[index].time)
@@ -551,6 +601,9 @@ def check_packets(packets, frames, events, registers, results, report):
             results.check(any(p.error and p.end > time for p in packets),
                           "ECC double-bit injection at {} ps flagged no packet".format(time))
 
+    report["link_latency"] = link_latency
+    report["link_latency_exempt"] = link_latency_exempt
+    report["delivered"] = delivered
     report["latency_max"] = max(latencies) if latencies else None
     report["latency_exempt_max"] = max(exempt_latencies) if exempt_latencies else None
     report["words"] = len(latencies) + len(exempt_latencies)
@@ -641,6 +694,147 @@ def check_registers(events, packets, by_link, results, report):
                       "mac_error, uplink.log has {}".format(checker["flag"], flagged))
         report["checker"] = checker
         report["checker_packets"] = final_reads.get(0x0101)
+
+
+# Losses and read load per link
+
+def beats(n):
+    return -(-(42 + 28 * n) // 32)
+
+
+def link_losses(frames, delivered):
+    # From each link's first delivered frame on, so start-up is left out
+    losses = {}
+    for link in range(LINKS):
+        items = frames.get(link, [])
+        taken = delivered.get(link, {})
+        if not taken:
+            continue
+        window = range(min(taken) + 1, len(items))
+        lost = [k for k in window if items[k].data and k not in taken]
+        rejected = [k for k in window if items[k].outcome == "rejected"]
+        lost_rejected = sum(1 for k in lost if items[k].outcome == "rejected")
+        losses[link] = (len(lost), lost_rejected, len(lost) - lost_rejected, len(rejected))
+    return losses
+
+
+def check_gap_accounting(events, frames, results, report):
+    # Only links whose frames are dropped by a fixed pattern are accounted exactly
+    if not any(kind == "gap_pattern" for _, kind, _ in events):
+        return
+    reads = final_register_reads(events)
+    overloaded = overload_starts(events)
+    losses = report["losses"]
+    for link in range(LINKS):
+        if not results.check(link in losses, "link {}: no frame delivered".format(link)):
+            continue
+        lost, lost_rejected, lost_other, rejected = losses[link]
+        addresses = [link_register(link, offset) for offset in
+                     (LINK_UNCORRECTABLE_OFFSET, LINK_OVERFLOWS_OFFSET)]
+        if not results.check(all(address in reads for address in addresses),
+                             "link {}: LINK_UNCORRECTABLE or LINK_OVERFLOWS not read at the "
+                             "end".format(link)):
+            continue
+        uncorrectable, overflows = (reads[address] for address in addresses)
+        results.check(uncorrectable == rejected, "link {}: LINK_UNCORRECTABLE {}, {} "
+                      "uncorrectable frames sent in lock".format(link, uncorrectable, rejected))
+        results.check(lost_other == overflows, "link {}: {} frames lost besides its "
+                      "uncorrectable ones, LINK_OVERFLOWS {}".format(link, lost_other, overflows))
+        if link not in overloaded:
+            results.check(overflows == 0, "link {}: LINK_OVERFLOWS {} on a link the read side "
+                          "must keep up with".format(link, overflows))
+
+
+def read_port_summary(packets, events, frames, report):
+    locks = [time for time, kind, args in events if kind == "locked"]
+    quiet = [time for time, kind, args in events if kind == "quiet" and args == ["1"]]
+    reads = final_register_reads(events)
+    losses = report.get("losses", {})
+    lines = []
+    window = None
+    if locks and quiet and quiet[0] > locks[0]:
+        window = (locks[0], quiet[0])
+        cycles = (quiet[0] - locks[0]) / CORE_CYCLE_PS
+        inside = sorted((p for p in packets if not p.aborted and window[0] <= p.start < window[1]),
+                        key=lambda p: p.start_cycle)
+        idle = [after.start_cycle - before.end_cycle - 1 for before, after in zip(inside, inside[1:])]
+        busy = sum(-(-len(p.data) // 32) for p in inside)
+        if inside:
+            lines.append("read port from lock to the quiet phase: {} packets, {:.1f}% of {:.0f} "
+                         "cycles carry a beat, idle cycles per packet mean {:.2f}, max {}".format(
+                             len(inside), 100.0 * busy / cycles, cycles,
+                             sum(idle) / len(idle) if idle else 0.0, max(idle) if idle else 0))
+        load = defaultdict(float)
+        counts = defaultdict(list)
+        for item in inside:
+            if 0 <= item.link < LINKS:
+                load[item.link] += (beats(item.n) + 2) / cycles
+                counts[item.link].append(item.n)
+        if load:
+            lines.append("read load sum (B(n) + 2) per cycle: {:.3f} in all, ".format(
+                sum(load.values())) + " ".join("{}:{:.3f}".format(link, load[link])
+                                                for link in sorted(load)))
+    lines.append("link  lost  uncorr  other  overflows  latency_us  fifo_peak  packets  mean_n")
+    for link in range(LINKS):
+        lost, lost_rejected, lost_other, _ = losses.get(link, (0, 0, 0, 0))
+        latency = max(report.get("link_latency", {}).get(link, 0.0),
+                      report.get("link_latency_exempt", {}).get(link, 0.0))
+        exempt = report.get("link_latency_exempt", {}).get(link, 0.0) > \
+            report.get("link_latency", {}).get(link, 0.0)
+        sizes = counts.get(link, []) if window else []
+        lines.append("{:>4}  {:>4}  {:>6}  {:>5}  {:>9}  {:>9.1f}{}  {:>9}  {:>7}  {:>6}".format(
+            link, lost, lost_rejected, lost_other,
+            reads.get(link_register(link, LINK_OVERFLOWS_OFFSET), "-"), latency,
+            "*" if exempt else " ", reads.get(link_register(link, LINK_FIFO_PEAK_OFFSET), "-"),
+            len(sizes), "{:.1f}".format(sum(sizes) / len(sizes)) if sizes else "-"))
+    if any(report.get("link_latency_exempt", {}).values()):
+        lines.append("* latency outside the bound's allowance (long stall or read-side overload)")
+    report["links"] = lines
+
+
+# Clock stops placed against a FIFO write of link 0
+
+def check_stop_phases(events, frames, results, report):
+    phases = [(time, args) for time, kind, args in events if kind == "stop_phase"]
+    if not phases:
+        return
+    delivered = report.get("delivered", {})
+    lines = []
+    for time, args in phases:
+        k = int(args[0])
+        fields = dict(zip(args[1::2], args[2::2]))
+        try:
+            stop, restart = int(fields["stop_ps"]), int(fields["restart_ps"])
+            counter = int(fields["last_written"], 16)
+            first, last = (int(part) for part in fields["links"].split("-"))
+        except (KeyError, ValueError):
+            results.check(False, "stop_phase line unparsed: {}".format(" ".join(args)))
+            continue
+        items = frames.get(first, [])
+        index = next((i for i, item in enumerate(items) if item.data and item.counter == counter),
+                     None)
+        packet = delivered.get(first, {}).get(index)
+        if not results.check(packet is not None, "stop k={}: frame {:#x} of link {}, written "
+                             "into its FIFO before the stop, was never sent".format(
+                                 k, counter, first)):
+            continue
+        fates = []
+        for link in range(first, last + 1):
+            link_items = frames.get(link, [])
+            before = [i for i in delivered.get(link, {}) if link_items[i].time < stop]
+            if not before:
+                fates.append("{}: none".format(link))
+                continue
+            chosen = index if link == first else max(before)
+            item = delivered[link][chosen]
+            fates.append("{}: {:#x} {} {:.1f} us".format(
+                link, link_items[chosen].counter, "drained" if item.end < restart else "restart",
+                (item.end - link_items[chosen].time) / PS_PER_US))
+        lines.append("stop k={:>2}: {} rises after the write, {} rises and {} falls after the "
+                     "emulator stopped; last row written and its fate, {}".format(
+                         k, fields.get("rises_after_write"), fields.get("rises_after_stop"),
+                         fields.get("falls_after_stop"), ", ".join(fates)))
+    report["stop_phases"] = lines
 
 
 # Forwarded frames against the uplink
@@ -921,6 +1115,8 @@ def summary(report, packets, frames):
         lines.append("gigabit frames: " + ", ".join(
             "{} {}".format(k, v) for k, v in sorted(report["gigabit_frames"].items())))
     lines.extend(report.get("trace", []))
+    lines.extend(report.get("links", []))
+    lines.extend(report.get("stop_phases", []))
     return lines
 
 
@@ -951,12 +1147,16 @@ def main():
     by_link = check_packets(packets, frames, events, registers, results, report)
     check_idle_cycles(packets, events, results, report)
     check_registers(events, packets, by_link, results, report)
+    report["losses"] = link_losses(frames, report["delivered"])
+    check_gap_accounting(events, frames, results, report)
+    check_stop_phases(events, frames, results, report)
     for item in packets:
         item.link = packet_link(item, registers)
         item.seq_raw = int.from_bytes(item.data[18:20], "big") if len(item.data) >= 20 else -1
         item.total_length = int.from_bytes(item.data[16:18], "big") if len(item.data) >= 18 else -1
     check_forwarded(gigabit, packets, events, registers, results, report)
     check_trace(readbacks, packets, events, results, report)
+    read_port_summary(packets, events, frames, report)
 
     for line in summary(report, packets, frames):
         print(line)

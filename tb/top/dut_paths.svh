@@ -34,3 +34,11 @@
 `define BUS_STAGE_SPI `SLICE_PATH.u_register_bus.stage_spi
 `define BUS_STAGE_WRITE `SLICE_PATH.u_register_bus.stage_write
 `endif
+
+// Link 0 FIFO write side and the group A link clock, for clock stops placed against a write
+`ifndef GATE_LEVEL
+`define GROUP_A_LINK_CLK `TOP_PATH.grpa_link_clk
+`define LINK0_FIFO_WRITE `SLICE_PATH.lane[0].u_fifo.accept
+`define LINK0_FIFO_PAYLOAD `SLICE_PATH.lane[0].u_fifo.dec_payload
+`define LINK0_FIFO_WRITE_COUNT `SLICE_PATH.lane[0].u_fifo.write_count
+`endif

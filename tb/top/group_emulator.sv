@@ -16,6 +16,8 @@ module group_emulator #(
   localparam int MAX_SKEW_PS = 2400;
   localparam int RUNT_PS = 400;
   localparam longint NO_ERROR = 64'h7FFF_FFFF_FFFF;
+  // Symbols 33 to 35 hit, no code word lies within two symbols of any frame so hit
+  localparam line_t UNCORRECTABLE_MASK = 256'h2df76000000000;
 
   // Settings, written by the scenario before or during the run
   real ppm_offset = 0.0;
@@ -31,6 +33,14 @@ module group_emulator #(
   line_t pending_mask[4] = '{default: '0};
   bit stop_request = 0;
   longint stop_duration_ps = 0;
+
+  // Uncorrectable frames at fixed positions of every 64 frames
+  logic [63:0] gap_pattern[4] = '{default: '0};
+  int gap_position[4] = '{default: 0};
+  int gaps_sent[4] = '{default: 0};
+
+  // High from the withheld edge of a clock stop to the runt pulse
+  bit clock_stopped = 0;
 
   int skew_ps[16];
   longint unsigned random_state = SEED;
@@ -75,6 +85,14 @@ module group_emulator #(
       next_error[l] += error_distance();
     end
     next_error[l] -= 256;
+
+    if (gap_pattern[l] != 0) begin
+      if (gap_pattern[l][gap_position[l]]) begin
+        mask ^= UNCORRECTABLE_MASK;
+        gaps_sent[l]++;
+      end
+      gap_position[l] = (gap_position[l] + 1) % 64;
+    end
 
     // A dead transmitter drives every pair low, sync bits included
     if (dead[l]) mask = clean;
@@ -135,7 +153,9 @@ module group_emulator #(
       if (stop_request && fwd_clk == 1'b0) begin
         event_line($sformatf("clock_stop link %0d-%0d %0d %0d", FIRST_LINK, FIRST_LINK + 3,
                              $time, $time + stop_duration_ps));
+        clock_stopped = 1;
         #(stop_duration_ps);
+        clock_stopped = 0;
         fwd_clk = 1'b1;
         #(RUNT_PS);
         fwd_clk = 1'b0;
@@ -176,6 +196,12 @@ module group_emulator #(
 
   task automatic request_mask(int l, line_t mask);
     pending_mask[l - FIRST_LINK] = mask;
+  endtask
+
+  // The pattern starts at bit 0 with the next frame and repeats every 64 frames
+  task automatic set_gap_pattern(int l, logic [63:0] pattern);
+    gap_pattern[l - FIRST_LINK] = pattern;
+    gap_position[l - FIRST_LINK] = 0;
   endtask
 
   // Burst on one lane, lane bit start to start + length - 1
