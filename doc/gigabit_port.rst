@@ -18,7 +18,10 @@ Module              Clocks           Contains
 ==================  ===============  ==============================================
 gigabit_port        rgmii_rx,        the port: RGMII cells, receive MAC, receive
                     core, rgmii_tx   buffer, protocol engine, reply buffer,
-                                     transmit MAC, its registers and counters
+                                     transmit MAC, its registers and counters,
+                                     PHY reset counter
+mdio_master         core             clause 22 management frames, MDIO input
+                                     synchronizer
 rgmii_io            rgmii_rx,        IDDRX1F on RX_CTL and RXD, ODDRX1F on TX_CLK,
                     rgmii_tx         TX_CTL and TXD
 forward_path        core, rgmii_tx   filter, 16 KB forward FIFO with a packet
@@ -108,13 +111,169 @@ about one packet in twelve, so the link mask and the sampling count M must
 bring the rate down, for example M = 16 with all links selected. Packets
 that find too little room are counted as dropped.
 
+PHY management
+--------------
+
+Software reaches the PHY's registers through ``mdio_master``, which sends
+IEEE 802.3 clause 22 management frames on MDC and MDIO, and the port drives
+the PHY's reset pin. Both are in the core domain. A register access is one
+write of MDIO_COMMAND, which starts a frame, followed by reads of
+MDIO_STATUS until its busy bit clears. After a read frame, MDIO_STATUS also
+holds the data. The registers are in the register map of the interface
+specification.
+
+Frame
+~~~~~
+
+MDC runs at a twenty-fourth of the core clock (2.083 MHz) while a frame is
+sent and stays low otherwise. A frame has 64 bits, one per MDC period, sent
+most significant bit first:
+
+=========  =====  ========================  ===============================
+Bits       Field  Write                     Read
+=========  =====  ========================  ===============================
+0 to 31    PRE    ones                      ones
+32, 33     ST     01                        01
+34, 35     OP     01                        10
+36 to 40   PHYAD  MDIO_COMMAND bits 25:21   MDIO_COMMAND bits 25:21
+41 to 45   REGAD  MDIO_COMMAND bits 20:16   MDIO_COMMAND bits 20:16
+46, 47     TA     10                        released, the PHY drives bit 47
+                                            low
+48 to 63   DATA   MDIO_COMMAND bits 15:0    driven by the PHY
+=========  =====  ========================  ===============================
+
+A frame takes 64 MDC periods (30.72 us). The master then leaves MDC low and
+MDIO released for one more period before it takes the next command, so it
+is busy for 65 periods, which is 1,560 core cycles or 31.2 us (derived). A
+command written while the master is busy, in that idle period too, is
+ignored and sets the ignored flag.
+
+Outside a frame MDIO is released and a board pull-up holds it high. We
+assume 1.5 kohm. In a read the master releases MDIO after REGAD, and the
+PHY drives the second turnaround bit low and then the data. When no PHY
+answers the pull-up gives a one in the second turnaround bit, and the
+master reports no PHY with read data 0xFFFF. A write frame changes neither
+the read data nor the no-PHY bit.
+
+Timing
+~~~~~~
+
+Each MDC period is 24 core cycles, 12 low and then 12 high. The master
+changes MDIO 6 core cycles after MDC falls, in the middle of the low half,
+and the PHY samples it as MDC rises. A bit that the PHY drives is taken at
+the core clock edge that raises MDC. The pin passes a ``cell_sync2`` first,
+so the master sees the bit two cycles later.
+
+Sampling at the same edge that raises MDC is safe, because the PHY cannot
+change MDIO before MDC has left the FPGA and come back as data. That round
+trip contains at least the LVCMOS25 output and input buffers, 1.736 ns and
+0.826 ns at their fastest in the Project Trellis timing database (speed
+grade 8), against a flop hold of 0.232 ns in the same database.
+
+The table gives the first core cycle in which each event is seen at the
+pins, or by an MDIO_STATUS read that reaches the port in that cycle. Cycles
+are counted from the cycle of the MDIO_COMMAND write, which is cycle 0, and
+p is the bit number in the frame.
+
+=================================  ============================
+Event                              Cycle
+=================================  ============================
+busy set                           1
+MDIO driven with bit p             7 + 24p
+MDC high for bit p                 13 + 24p
+MDC low after bit p                25 + 24p
+MDIO released in a read            1,111 (bit 46)
+MDIO released after a write        1,543
+busy clear, read data and no PHY   1,561
+=================================  ============================
+
+The MDIO pin sampled for bit p of a read is its level at the clock edge
+between cycles 12 + 24p and 13 + 24p.
+
+The budget below holds the figures of IEEE 802.3 clause 22 (MDC in 22.2.2.13,
+MDIO timing in 22.3.4) against what the master gives. We assume up to 10 ns
+of board and I/O delay in each direction, which is taken from the margins.
+
+==================================  ============  ===========  ========
+Figure                              Required      Given        Margin
+==================================  ============  ===========  ========
+MDC period                          400 ns min    480 ns       80 ns
+MDC high time and low time          160 ns min    240 ns       80 ns
+MDIO setup to MDC rising, at PHY    10 ns min     120 ns       100 ns
+MDIO hold after MDC rising, at PHY  10 ns min     360 ns       340 ns
+PHY output after MDC rising         300 ns max    480 ns       160 ns
+Release to the sample of bit 47     -             600 ns       -
+==================================  ============  ===========  ========
+
+The given figures are derived from the 20 ns core clock period. The setup
+and hold margins allow 10 ns of skew between MDC and MDIO, and the PHY
+output margin allows 10 ns for MDC to reach the PHY and 10 ns for MDIO to
+come back. After a read releases MDIO, the pull-up must raise the line
+above the LVCMOS25 input threshold (1.7 V) by the time bit 47 is sampled
+if no PHY answers. With 1.5 kohm that takes 1.14 RC, so 600 ns are enough
+for up to about 350 pF on the line (derived, assumed pull-up).
+
+Software
+~~~~~~~~
+
+To read the link status of the PHY at address PHYAD, software reads PHY
+register 1 (BMSR):
+
+1. Write MDIO_COMMAND = (1 << 26) | (PHYAD << 21) | (1 << 16), for example
+   0x04210000 for PHYAD 1.
+2. Read MDIO_STATUS until bit 16 (busy) is clear.
+3. If bit 17 is set, no PHY answered. Otherwise bit 2 of the data is the
+   link status.
+
+The link status bit of BMSR is latched low, so the first read after a link
+loss returns 0 even if the link is back. Software reads it twice for the
+present state.
+
+To write a PHY register, software writes MDIO_COMMAND = (PHYAD << 21) |
+(REGAD << 16) | data and reads MDIO_STATUS until bit 16 is clear. For
+example, 0x00201340 writes 0x1340 to register 0 (BMCR) of PHYAD 1, which
+restarts auto-negotiation. A write frame has no answer from the PHY, so the
+no-PHY bit tells nothing about it.
+
+Software should read MDIO_STATUS once before its first command, which
+clears a stale ignored flag, and check bit 18 after each access if more than
+one master can send commands.
+
+PHY reset
+~~~~~~~~~
+
+PHY_RESET_N is low from power-on. A counter in the port starts when the cfg
+reset is released and keeps PHY_RESET_N low for exactly PHY_RESET_CYCLES
+core cycles more (a parameter of ``gigabit_port`` and ``fpga_top``, 500,000
+by default, which is 10 ms). Writing PHY_CONTROL with bit 0 set starts the
+same count again, so software gets a reset pulse of the same length.
+PHY_RESET_N falls in the second cycle after the write. Bit 0 of PHY_CONTROL
+and bit 19 of MDIO_STATUS read 1 while PHY_RESET_N is low.
+
+The pulse is timed in the port rather than held by the bit, because the
+gigabit port depends on the PHY. A host that set a level through the port
+could never clear it again. The reply to the request that starts the pulse
+is usually lost, since the PHY goes into reset before the reply is sent, and
+the port answers again once the PHY is out of reset and its link is up.
+
+The PHY figures are assumed, typical of a gigabit PHY, and must be checked
+against the PHY's data sheet. The PHY is assumed to need a reset pulse of at
+least 10 ms and to answer management frames 5 ms after PHY_RESET_N rises.
+Software must therefore wait 5 ms after MDIO_STATUS bit 19 clears before
+its first command.
+
+Only the power-on reset and a PHY_CONTROL write restart the counter. The
+port reset abandons a frame in progress (MDIO released, MDC low) and clears
+MDIO_STATUS bits 18 to 0, but it never touches PHY_RESET_N, so the PHY keeps
+its link and settings.
+
 Clock crossings
 ---------------
 
 The port and the forward path add crossings 20 to 28 of the crossing list
-in the clock and reset plan. Data read from a block RAM or a LUT RAM written
-in the other domain needs no bound of its own, because the pointer that
-makes it visible crosses after the write.
+in the clock and reset plan, and the MDIO input adds crossing 34. Data read
+from a block RAM or a LUT RAM written in the other domain needs no bound of
+its own, because the pointer that makes it visible crosses after the write.
 
 Sizes
 -----

@@ -341,6 +341,23 @@ Address    Name                 Access  Reset       Content
 0x0189     ARP_REPLIES          RO      0           ARP replies sent
 0x018A     TX_FRAMES            RO      0           frames sent, replies and forwarded
                                                     packets
+0x0190     MDIO_COMMAND         WO      -           starts a management frame if the
+                                                    master is idle: bits 15:0 write
+                                                    data, bits 20:16 REGAD, bits 25:21
+                                                    PHYAD, bit 26 read (1) or write
+                                                    (0). A write while the master is
+                                                    busy is ignored and sets
+                                                    MDIO_STATUS bit 18. Reads return 0.
+0x0191     MDIO_STATUS          RO      0x00080000  bits 15:0 data of the last
+                                                    completed read (0xFFFF when no PHY
+                                                    answered), bit 16 busy, bit 17 no
+                                                    PHY answered the last read, bit 18
+                                                    a command was ignored since the
+                                                    last read of this register, which
+                                                    clears it, bit 19 PHY_RESET_N low
+0x0192     PHY_CONTROL          RW      1           writing bit 0 set starts a PHY reset
+                                                    pulse of PHY_RESET_CYCLES. Bit 0
+                                                    reads 1 while PHY_RESET_N is low.
 0x01A0     TRACE_CONTROL        WO      0           self-clearing: bit 0 arm, bit 1
                                                     software trigger, bit 2 freeze now
 0x01A1     TRACE_STATUS         RO      0           bits 1:0 state (0 idle, 1 armed, 2
@@ -367,11 +384,32 @@ Address    Name                 Access  Reset       Content
                                                     bits 23:0
 =========  ===================  ======  ==========  ===================================
 
-The settings (FORWARD_SELECT, FORWARD_SAMPLE, PORT_* and the read-write
-TRACE_* registers) are cleared by the power-on reset only. The counters of
-the forward path and the gigabit port are cleared by the port reset, and the
-trace store's state, counters and FIFO by the trace reset. The trace
+The settings (FORWARD_SELECT, FORWARD_SAMPLE, PORT_* and the
+read-write TRACE_* registers) are cleared by the power-on reset only. The
+counters of the forward path and the gigabit port and MDIO_STATUS bits 18 to
+0 are cleared by the port reset, and the trace store's state, counters and
+FIFO by the trace reset. MDIO_STATUS bit 19 follows the PHY_RESET_N pin,
+which is low after power-on until the PHY reset count has run. The trace
 specification has the record format and the store's behaviour.
+
+A read of MDIO_STATUS clears bit 18. Because the register bus serves one
+access per cycle, two requests never reach MDIO_COMMAND or MDIO_STATUS in
+the same cycle. When the two masters request them together, the bus serves
+SPI first, with these outcomes:
+
+=================================  ============================================
+SPI request, host request          Outcome
+=================================  ============================================
+write MDIO_COMMAND, write          the SPI command starts a frame if the master
+MDIO_COMMAND                       is idle. The host command then finds it busy,
+                                   is ignored and sets bit 18.
+read MDIO_STATUS, read             SPI reads bit 18 and clears it, so the host
+MDIO_STATUS                        reads it clear.
+write MDIO_COMMAND, read           the host read sees the SPI command taken
+MDIO_STATUS                        (busy set) or ignored (bit 18 set).
+read MDIO_STATUS, write            the SPI read sees the status before the host
+MDIO_COMMAND                       command.
+=================================  ============================================
 
 Gigabit port
 ------------
@@ -449,6 +487,14 @@ comes to zero. The port keeps no history, so a repeated request runs again.
 One request is served at a time. A request that arrives meanwhile waits in
 the receive buffer, and one that finds the buffer full is dropped.
 
+PHY management
+~~~~~~~~~~~~~~
+
+MDC, MDIO and PHY_RESET_N carry IEEE 802.3 clause 22 management frames and
+the PHY's reset. The frame, its timing, the steps software takes and the PHY
+reset sequence are specified in the gigabit port and forward path document,
+section PHY management.
+
 Forwarded packets
 ~~~~~~~~~~~~~~~~~
 
@@ -482,6 +528,10 @@ Register requests while the core is in reset, every register read and
                   write of a request is answered with the busy bit. Trace
                   reads are still served, because the trace store has its
                   own reset.
+PHY management    in port reset MDC is low and MDIO released. A write of
+                  MDIO_COMMAND is dropped without setting the ignored flag,
+                  and MDIO_STATUS reads 0 apart from bit 19. PHY_RESET_N is
+                  driven by the power-on reset and PHY_CONTROL writes only.
 Trace record      ``trace_valid`` low while the core is in reset.
 port
 Trace store       in trace reset the store is idle, takes no records and

@@ -26,7 +26,9 @@ forward_path                core, rgmii_tx   filter, 16 KB forward FIFO, byte
                                              reader, register window
 gigabit_port                rgmii_rx, core,  RGMII cells, receive and transmit
                             rgmii_tx         MACs, buffers, protocol engine,
-                                             register window
+                                             register window, PHY reset counter
+mdio_master                 core             PHY management frames on MDC and
+                                             MDIO
 trace_store                 core, sdram      record filter and FIFO, trigger,
                                              SDRAM controller, readback, register
                                              window

@@ -2,10 +2,12 @@
 
 // FPGA prototype of the readout slice on the LFE5U-85F. The shell around the
 // slice holds the PLLs, the LVDS groups, the speed bridge with its forward path
-// and the gigabit port, and the trace store with the SDRAM controller. MDIO,
-// whose unit is not built yet, is held inactive.
+// and the gigabit port with the PHY's management and reset, and the trace store
+// with the SDRAM controller.
 
-module fpga_top (
+module fpga_top #(
+    parameter PHY_RESET_CYCLES = 500000
+) (
     // Board clock and reset
     input  wire        osc_25m,
     input  wire        reset_button_n,
@@ -43,6 +45,7 @@ module fpga_top (
     output wire [3:0]  rgmii_txd,
     output wire        mdc,
     inout  wire        mdio,
+    output wire        phy_reset_n,
 
     output wire [7:0]  led
 );
@@ -305,6 +308,9 @@ module fpga_top (
     wire       fwd_last;
     wire       fwd_ready;
 
+    wire       mdio_out;
+    wire       mdio_oe;
+
     forward_path forward (
         .core_clk          (core_clk),
         .cfg_rst_n         (shell_cfg_rst_n),
@@ -330,7 +336,7 @@ module fpga_top (
         .fwd_ready         (fwd_ready)
     );
 
-    gigabit_port port (
+    gigabit_port #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) port (
         .core_clk     (core_clk),
         .cfg_rst_n    (shell_cfg_rst_n),
         .port_rst_n   (port_rst_n),
@@ -341,6 +347,11 @@ module fpga_top (
         .rgmii_tx_clk (rgmii_tx_clk),
         .rgmii_tx_ctl (rgmii_tx_ctl),
         .rgmii_txd    (rgmii_txd),
+        .mdc          (mdc),
+        .mdio_out     (mdio_out),
+        .mdio_oe      (mdio_oe),
+        .mdio_in      (mdio),
+        .phy_reset_n  (phy_reset_n),
         .host_req     (host_req),
         .host_we      (host_we),
         .host_addr    (host_addr),
@@ -363,6 +374,8 @@ module fpga_top (
         .fwd_last     (fwd_last),
         .fwd_ready    (fwd_ready)
     );
+
+    assign mdio = mdio_oe ? mdio_out : 1'bz;
 
     // Trace store and SDRAM
 
@@ -403,21 +416,11 @@ module fpga_top (
 
     assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 32'bz;
 
-    // Management held idle
-
-    assign mdc          = 1'b0;
-    assign mdio         = 1'bz;
-
     // Status LEDs
 
     assign led = {&status_frame_lock[7:4], &status_frame_lock[3:0],
                   status_pll_locked, status_group_running,
                   core_pll_locked, ~status_core_in_reset};
-
-    // MDIO has no unit yet
-    // verilator lint_off UNUSEDSIGNAL
-    wire unused_inputs = mdio;
-    // verilator lint_on UNUSEDSIGNAL
 
 endmodule
 

@@ -18,7 +18,7 @@ PLAN = [
     (r"grpa_", {6}, {"LVDS"}),
     (r"grpb_", {3}, {"LVDS"}),
     (r"sdram_", {0, 1}, {"LVCMOS33"}),
-    (r"(rgmii_|mdc|mdio)", {2}, {"LVCMOS25"}),
+    (r"(rgmii_|mdc|mdio|phy_reset_n)", {2}, {"LVCMOS25"}),
     (r"osc_", {2}, {"LVCMOS25"}),
     (r"spi_", {7}, {"LVCMOS33"}),
     (r"(reset_|rst_|led)", {7}, {"LVCMOS33"}),

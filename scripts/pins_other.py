@@ -49,13 +49,13 @@ def bus(name, width):
 SDRAM = (["sdram_clk", "sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"]
          + bus("sdram_ba", 2) + bus("sdram_a", 13) + bus("sdram_dqm", 4) + bus("sdram_dq", 32))
 RGMII = (["rgmii_rx_clk", "rgmii_rx_ctl"] + bus("rgmii_rxd", 4)
-         + ["rgmii_tx_clk", "rgmii_tx_ctl"] + bus("rgmii_txd", 4) + ["mdc", "mdio"])
+         + ["rgmii_tx_clk", "rgmii_tx_ctl"] + bus("rgmii_txd", 4) + ["mdc", "mdio", "phy_reset_n"])
 CONTROL = ["spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "reset_button_n"] + bus("led", 8)
 
 # Interface groups: (title, ports, banks, fixed anchor)
 GROUPS = [
     ("Board clock", ["osc_25m"], [2], None),
-    ("RGMII and MDIO", RGMII, [2], "rgmii_rx_clk"),
+    ("RGMII, MDIO and PHY reset", RGMII, [2], "rgmii_rx_clk"),
     ("SPI, reset and LEDs", CONTROL, [7], "spi_sclk"),
     ("SDRAM", SDRAM, [0, 1], None),
 ]
@@ -123,7 +123,7 @@ def read_lpf(path):
 def top_ports(path):
     with open(path) as handle:
         text = handle.read()
-    header = re.search(r"module\s+fpga_top\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+fpga_top\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S)
     if header is None:
         fail(f"no fpga_top header in {path}")
     ports = []

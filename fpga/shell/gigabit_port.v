@@ -5,9 +5,12 @@
 // and register requests through the host master, and the transmit MAC sends
 // its replies ahead of the frames of the forward path. Trace read operations
 // go to the trace store instead of the register bus. The port's settings
-// and counters sit in the register window from 0x0180.
+// and counters sit in the register window from 0x0180, next to the PHY's
+// management master and its reset.
 
-module gigabit_port (
+module gigabit_port #(
+    parameter PHY_RESET_CYCLES = 500000
+) (
     input  wire        core_clk,
     input  wire        cfg_rst_n,
     input  wire        port_rst_n,
@@ -19,6 +22,12 @@ module gigabit_port (
     output wire        rgmii_tx_clk,
     output wire        rgmii_tx_ctl,
     output wire [3:0]  rgmii_txd,
+
+    output wire        mdc,
+    output wire        mdio_out,
+    output wire        mdio_oe,
+    input  wire        mdio_in,
+    output reg         phy_reset_n,
 
     output wire        host_req,
     output wire        host_we,
@@ -57,6 +66,9 @@ module gigabit_port (
     localparam [6:0] ADDR_REQUEST_ERRORS = 7'h08;
     localparam [6:0] ADDR_ARP_REPLIES    = 7'h09;
     localparam [6:0] ADDR_TX_FRAMES      = 7'h0A;
+    localparam [6:0] ADDR_MDIO_COMMAND   = 7'h10;
+    localparam [6:0] ADDR_MDIO_STATUS    = 7'h11;
+    localparam [6:0] ADDR_PHY_CONTROL    = 7'h12;
 
     // Port reset in the RGMII domains
     wire rx_rst_n;
@@ -108,14 +120,66 @@ module gigabit_port (
             port_udp <= 16'h4B51;
         end else if (reg_req && reg_we) begin
             case (reg_addr)
-                ADDR_MAC_HI: port_mac[47:32] <= reg_wdata[15:0];
-                ADDR_MAC_LO: port_mac[31:0]  <= reg_wdata;
-                ADDR_IP:     port_ip         <= reg_wdata;
-                ADDR_UDP:    port_udp        <= reg_wdata[15:0];
+                ADDR_MAC_HI:      port_mac[47:32] <= reg_wdata[15:0];
+                ADDR_MAC_LO:      port_mac[31:0]  <= reg_wdata;
+                ADDR_IP:          port_ip         <= reg_wdata;
+                ADDR_UDP:         port_udp        <= reg_wdata[15:0];
                 default: ;
             endcase
         end
     end
+
+    // PHY reset
+    //
+    // The count runs on the cfg reset rather than the port reset, because a
+    // port reset must leave the PHY and its link up. Software gets a timed
+    // pulse rather than a level, since a host that held the PHY in reset
+    // through the port itself could never release it.
+    localparam RESET_BITS = (PHY_RESET_CYCLES > 1) ? $clog2(PHY_RESET_CYCLES + 1) : 1;
+    localparam [31:0] RESET_CYCLES = PHY_RESET_CYCLES;
+    localparam [RESET_BITS-1:0] RESET_START = RESET_CYCLES[RESET_BITS-1:0];
+    localparam [RESET_BITS-1:0] RESET_ONE   = 1;
+
+    reg [RESET_BITS-1:0] phy_reset_count;
+
+    wire phy_reset_ending = phy_reset_count == RESET_ONE || phy_reset_count == {RESET_BITS{1'b0}};
+
+    wire phy_reset_request = reg_req && reg_we && reg_addr == ADDR_PHY_CONTROL && reg_wdata[0];
+
+    always @(posedge core_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            phy_reset_count <= RESET_START;
+            phy_reset_n     <= 1'b0;
+        end else begin
+            if (phy_reset_request)
+                phy_reset_count <= RESET_START;
+            else if (phy_reset_count != {RESET_BITS{1'b0}})
+                phy_reset_count <= phy_reset_count - RESET_ONE;
+            phy_reset_n <= phy_reset_ending && !phy_reset_request;
+        end
+    end
+
+    // PHY management
+    wire        mdio_busy;
+    wire        mdio_no_phy;
+    wire        mdio_ignored;
+    wire [15:0] mdio_read_data;
+
+    mdio_master management (
+        .clk           (core_clk),
+        .rst_n         (port_rst_n),
+        .command_write (reg_req && reg_we && reg_addr == ADDR_MDIO_COMMAND),
+        .command       (reg_wdata[26:0]),
+        .status_read   (reg_req && !reg_we && reg_addr == ADDR_MDIO_STATUS),
+        .busy          (mdio_busy),
+        .no_phy        (mdio_no_phy),
+        .ignored       (mdio_ignored),
+        .read_data     (mdio_read_data),
+        .mdc           (mdc),
+        .mdio_out      (mdio_out),
+        .mdio_oe       (mdio_oe),
+        .mdio_in       (mdio_in)
+    );
 
     // Receive MAC and buffer
     wire        buffer_read_enable;
@@ -253,6 +317,9 @@ module gigabit_port (
                     ADDR_REQUESTS:       read_select <= requests;
                     ADDR_REQUEST_ERRORS: read_select <= request_errors;
                     ADDR_ARP_REPLIES:    read_select <= arp_replies;
+                    ADDR_MDIO_STATUS:    read_select <= {12'd0, ~phy_reset_n, mdio_ignored, mdio_no_phy,
+                                                         mdio_busy, mdio_read_data};
+                    ADDR_PHY_CONTROL:    read_select <= {31'd0, ~phy_reset_n};
                     ADDR_RX_FRAMES: begin
                         read_select  <= counters_gray_sync[31:0];
                         read_is_gray <= 1'b1;

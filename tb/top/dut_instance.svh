@@ -40,6 +40,7 @@
     .rgmii_txd(rgmii_txd),
     .mdc(mdc),
     .mdio(mdio),
+    .phy_reset_n(phy_reset_n),
     .led(led)
   );
 
