@@ -62,6 +62,18 @@ The register bus is tapped too. Every host access is logged with its busy
 answer and its distance in cycles from the last core reset release, the
 cycles in which SPI and the host both ask for the bus are counted, and the
 time from SCLK 24 of every SPI read to the bus loading its data is measured.
+For the host_meetings scenario the tap also records the first cycle of every
+request (``spi_pending`` rising, ``host_req`` rising) and every completion
+of the access stage with its master and address. A cycle counts as a meeting
+when both masters wait for the grant, or when one waits while the other's
+access is in the stage.
+
+The host model can also send faulty frames: a wrong FCS, RX_ER set on one
+byte, a runt, a frame over 1,522 bytes, a frame to another MAC address, IPv4
+address or UDP port, and a malformed request. Each carries a well-formed
+write, or is an ARP request, so a frame the port takes by mistake shows as a
+write or an answer. The model counts what RX_FRAMES, RX_FCS_ERRORS, RX_DROPS
+and REQUEST_ERRORS must read.
 
 Logs
 ~~~~
@@ -118,8 +130,9 @@ Checks in the testbench
 * SDRAM: no error of the model, no DQ contention, at least one power-up
   sequence, and exactly two in the trace scenario.
 * Gigabit port counters at the end: RX_FCS_ERRORS, RX_DROPS and
-  REQUEST_ERRORS zero, and without a port reset RX_FRAMES, REQUESTS,
-  ARP_REPLIES and TX_FRAMES equal what the host sent and received.
+  REQUEST_ERRORS equal the faulty frames the host sent since the last port
+  reset (none outside rx_errors), and without a port reset RX_FRAMES,
+  REQUESTS, ARP_REPLIES and TX_FRAMES equal what the host sent and received.
   TRACE_MUX_LOST and TRACE_FIFO_LOST are zero.
 * Register values: reset values of every RW register, ID and VERSION, zero
   at unused addresses, writes to read-only registers ignored, the limits on
@@ -331,6 +344,38 @@ register reads.
        counting and the next requests and ARP are answered.
      - M4 at the top level, resets of the requirements (port reset, core
        reset at the host port)
+   * - host_meetings
+     - N = 147, clean links. Requests of two operations on one address, the
+       first of them meeting an SPI access and the second reading the
+       address back. Four kinds: SPI read against host write, SPI write
+       against host read, SPI write against host write (GROUP_LOCK_WAIT, and
+       TRACE_LEVEL in the shell window on every other round of six tries),
+       and reads of LINK_FRAMES by both. The SPI transaction is held before
+       SCLK 24 (read) or SCLK 64 (write) and released in mid-cycle so that
+       its request reaches the bus 2 cycles before to 2 cycles after the
+       host's first operation (offsets 0, -2, -1, 0, 1, 2 in turn). The host
+       request is predicted from the end of its frame. A kind stops after 40
+       tries once it has 40 meetings.
+     - The bus serves the earlier request first and SPI first when both ask
+       in one cycle, every read returns the value of that order, the write
+       served last is the one left, LINK_FRAMES reads rise by at most 8 (one
+       shadow copy) between the two masters, every reply comes once and
+       every SPI read meets its deadline. At least 30 meetings and 10
+       same-cycle requests of each kind, and 200 meeting cycles.
+     - M4 at the top level
+   * - rx_errors
+     - N = 147, clean links. Three rounds of eight faulty frames (wrong FCS,
+       RX_ER on byte 20, 40 or 60, runt of 46 or 63 bytes, 1,523, 1,600 or
+       2,000 bytes, wrong MAC, IPv4 address or UDP port, magic, count or
+       version wrong), each next to a good request: right before it in
+       rounds 0 and 2, right behind it in round 1. Every round ends with a
+       good request padded to 1,522 bytes.
+     - Every good request is answered and reads GROUP_LOCK_WAIT as the last
+       good write left it, so no write inside a faulty frame was made. No
+       faulty frame is answered. RX_FRAMES, RX_FCS_ERRORS, RX_DROPS,
+       REQUESTS, REQUEST_ERRORS, ARP_REPLIES and TX_FRAMES read exactly what
+       the host model counted, after every round.
+     - Receive errors of the gigabit port at the top level
    * - trace
      - All links in phase at full rate, N = 147, bit errors at 1e-4. Every
        record type stored, triggered by an uncorrectable frame (three
@@ -476,9 +521,12 @@ tb/top build`` on the design with the gigabit port, the forward path and the
 trace store, with ``+limit_us=8000``, and its run folder was checked with
 ``tb/scoreboard.py``. Every scenario except host_port was also run on the
 design before the last change to the register bus read mux and to the SDRAM
-controller, with the same counts. The wall times are of one run each, with up
-to six runs sharing the machine. The Verilator build itself
-takes 10 to 13 minutes, most of it in one C++ file of the flattened design.
+controller, with the same counts. The host_port, host_meetings and rx_errors
+rows come from later runs on the design of commit 0b1ac0e, with the testbench
+that adds the last two scenarios and ``+limit_us=6000``. The wall times are
+of one run each, with up to six runs sharing the machine. The Verilator build
+itself takes 10 to 13 minutes, most of it in one C++ file of the flattened
+design.
 
 ==============  ============  ============  =========  ======  ====================
 Scenario        Testbench     Scoreboard    Latency    Wall    Notes
@@ -491,9 +539,11 @@ short           0 of 59518    0 of 98091    68.7       479     1,498 frames
                                                                5 forwarded
                                                                frames, 64 trace
                                                                records
-host_port       1 of 181080   1 of 298781   68.7       907     one register bus
-                                                               fault, see Open
-                                                               misses
+host_port       0 of 181081   0 of 298781   68.7       901     673 packets, 4
+                                                               aborted
+host_meetings   0 of 88099    0 of 144735   67.2       581     203 tries, 160
+                                                               meetings
+rx_errors       0 of 26944    0 of 44769    67.1       410     24 faulty frames
 trace           0 of 224270   0 of 388523   67.4       1037    2,048 and 128
                                                                records read back
 s3_clock_stop   0 of 27733    0 of 46388    71.8       343
@@ -529,12 +579,54 @@ Cycles with SPI and the host both asking   12 in the eight rounds of 128
                                            16 in the whole run
 Longest SPI load time after SCLK 24        119.7 ns (limit 240 ns), 277
                                            SPI reads timed
-Operations answered busy                   14 over six core resets
+Operations answered busy                   12 over six core resets
 Closest host answer after a release        6 core cycles
 Forwarded frames, cut frames               13, 2 (one per port reset in
                                            a frame)
 Replies and ARP replies                    27, 2
 =========================================  ==============================
+
+In host_meetings the first operation's ``host_req`` was seen 538.1 to
+557.5 ns after the end of its request frame over the 16 calibration
+requests, so within one core period as the single crossing of the receive
+clock predicts, and ``spi_pending`` rose 3 core edges after an SCLK edge
+released in mid-cycle. Every one of the 203 tries met its aimed offset. A
+try counts as a meeting when its requests met in at least one cycle.
+
+=======================  =====  ==========  =========  ==========  =====  ========
+Kind                     Tries  Same cycle  SPI first  Host first  Apart  Meeting
+                                                                          cycles
+=======================  =====  ==========  =========  ==========  =====  ========
+SPI read, host write     48     16          12         12          8      72
+SPI write, host read     48     16          12         12          8      72
+SPI write, host write    48     16          12         12          8      72
+LINK_FRAMES by both      59     20          10         10          19     60
+All                      203    68          46         46          43     276
+=======================  =====  ==========  =========  ==========  =====  ========
+
+"SPI first" and "host first" are tries in which the other request arrived
+while the first one's access was in the stage. Of the 276 meeting cycles, 68
+had both masters waiting for the grant, 58 had SPI waiting for a host access
+and 150 had the host waiting for an SPI access, which includes the cycle
+after every same-cycle meeting. Offsets of two cycles meet only on the shell
+register, whose access stays two cycles in the stage. All 247 SPI reads of
+the run, 109 of them in the sweep, were loaded in time, the longest 117.4 ns
+after SCLK 24.
+
+rx_errors read the port counters before the faulty frames and after each
+round. Every value equals what the host model counted.
+
+==============  ======  =======  =======  =========
+Counter         Before  Round 0  Round 1  Round 2
+==============  ======  =======  =======  =========
+RX_FRAMES       8       21       34       47
+RX_FCS_ERRORS   0       2        4        6
+RX_DROPS        0       2        4        6
+REQUESTS        7       16       25       34
+REQUEST_ERRORS  0       1        2        3
+ARP_REPLIES     1       1        1        1
+TX_FRAMES       8       17       26       35
+==============  ======  =======  =======  =========
 
 The trace scenario gives the figures that the design review asked for at
 full load. All eight links ran in phase at full rate with bit errors at
@@ -600,19 +692,36 @@ checks were seen to fail on faulty testbench versions. The RGMII line
 checks, the reply and ARP byte comparisons, the DQ contention count and the
 SPI load time were not seen to fail.
 
+The checks of host_meetings and rx_errors were run on a testbench built
+with two faults planted in copies of the design: the register bus grants
+the host before SPI when both ask in one cycle, and the receive MAC counts a
+runt in RX_FCS_ERRORS instead of RX_DROPS. host_meetings failed 117 checks,
+all on its 68 same-cycle tries and none on the others: 68 on the order of
+service, 48 on a read value or the value left, and one on LINK_FRAMES
+reads that fell (``LINK_FRAMES read 4837 then 4829``). rx_errors failed 8,
+RX_FCS_ERRORS one above and RX_DROPS one below the model after every round
+and in the final reads.
+
 Open misses
 ~~~~~~~~~~~
 
-The host_port scenario fails one check on the register bus. An access that
-is granted in the last cycle before a core reset is asserted completes in
-the first cycle of the reset and is answered busy, but with its real read
-data (``request over soft reset 1: busy read 20 returned 4b444151``). The
-bus sets ``host_busy`` whenever the core is in reset at the answer, while
-its data and its write follow the reset state at the grant. The interface
-specification gives a busy answer zero read data and a dropped write, so a
-busy write answered this way may in fact have been made. We read this as a
-fault of the register bus (``host_busy`` should follow the rejection
-decided at the grant), not of the testbench.
+An earlier host_port run failed one check on the register bus, where an
+access granted in the last cycle before a core reset was answered busy with
+its real read data. The bus now takes its busy answer from the rejection
+decided at the grant, so such an access is answered without busy, with its
+data and with its write made, and the run on commit 0b1ac0e passes every
+check. The interface specification still does not say on which side of a
+reset such an access falls. The testbench accepts either answer in the
+first four cycles of a reset, as long as the busy bit, the data and the
+write agree.
+
+The interface specification gives the outcome of two requests only when
+they come in the same cycle. For a request that arrives while the other
+master's access is in the stage, host_meetings expects the access in the
+stage to finish first, which is how the registers and resets document
+describes the bus (one access stage, granted when it is free). The written
+pairs use GROUP_LOCK_WAIT and TRACE_LEVEL only, and no shell access that
+ends by the time-out meets an SPI request.
 
 A soft core reset is asserted only once the packet in flight has ended, as
 the interface specification says, and then lasts 18 cycles like a hard one.
@@ -628,9 +737,10 @@ only at SCLK edge 24. The gigabit port gets closer. Its operations follow
 each other every 9 to 10 core cycles, so an access lands within that many
 cycles of a release, and the host_port scenario moves the reset by one
 core cycle per try. The closest answer came 6 core cycles after a release,
-about 4 cycles after its grant. A request frame cannot be aimed better,
-because its operations start after the frame has crossed the receive
-buffer and been parsed.
+about 4 cycles after its grant. host_meetings shows that the first
+operation of a request can be placed to the cycle from the end of its
+frame, but host_port does not yet aim its requests at a reset release that
+way.
 
 A request whose preamble starts in the first receive cycle after a port
 reset ends is answered. A frame sent while the port reset is held is not
@@ -645,9 +755,9 @@ Not covered
 * The status byte of an access that starts while the spi reset is still
   held. The testbench starts its access once the reset has been released.
 * MDC and MDIO, whose unit is not built, are only checked to stay inactive.
-* Receive errors at the top level (bad FCS, RX_ER, short, long or
-  overflowing frames, request errors). The gigabit port unit testbench
-  covers them, and the top level only checks their counters stay zero.
+* Receive errors that rx_errors does not drive: a receive buffer too full
+  for the next frame (the gigabit port unit testbench drives it), RX_ER
+  outside a frame and a broken preamble.
 * The SDRAM board delays were run at 700 ps and 850 ps only, not swept over
   the 0.5 to 1 ns range.
 * ``make gate-sim`` has not been run with this testbench. It needs the new

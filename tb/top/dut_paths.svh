@@ -33,4 +33,6 @@
 `define BUS_STAGE_DONE `SLICE_PATH.u_register_bus.stage_done
 `define BUS_STAGE_SPI `SLICE_PATH.u_register_bus.stage_spi
 `define BUS_STAGE_WRITE `SLICE_PATH.u_register_bus.stage_write
+`define BUS_STAGE_VALID `SLICE_PATH.u_register_bus.stage_valid
+`define BUS_STAGE_ADDRESS `SLICE_PATH.u_register_bus.stage_address
 `endif

@@ -51,8 +51,12 @@ module rgmii_host (
   // Receive clock of the PHY, its own crystal and an arbitrary phase
   real rx_ppm = -180.0;
   real rx_phase_ns = 3.3;
-  logic [9:0] line[$];
-  logic [9:0] line_symbol = 10'd0;
+
+  // Line symbols are {last byte of a frame, RX_ER, RX_DV, data}
+  logic [10:0] line[$];
+  logic [10:0] line_symbol = 11'd0;
+  longint frame_end_ps = 0;
+  int frames_ended = 0;
 
   initial begin
     realtime next_edge;
@@ -75,7 +79,11 @@ module rgmii_host (
       rgmii_rx_clk = 1'b0;
       next_edge += quarter;
       #(next_edge - $realtime);
-      line_symbol = (line.size() > 0) ? line.pop_front() : 10'd0;
+      line_symbol = (line.size() > 0) ? line.pop_front() : 11'd0;
+      if (line_symbol[10]) begin
+        frame_end_ps = ps_of($realtime);
+        frames_ended++;
+      end
       rgmii_rx_ctl = line_symbol[8];
       rgmii_rxd = line_symbol[3:0];
       next_edge += quarter;
@@ -83,13 +91,18 @@ module rgmii_host (
     end
   end
 
-  // Preamble, SFD, frame padded to 60 bytes, FCS and a 12-byte gap
-  function automatic void line_send(bytes_t frame);
-    bytes_t data = with_fcs(padded(frame));
-    repeat (7) line.push_back({2'b01, 8'h55});
-    line.push_back({2'b01, 8'hD5});
-    foreach (data[i]) line.push_back({2'b01, data[i]});
-    repeat (12) line.push_back(10'd0);
+  // Preamble, SFD, the frame as given with its FCS, and a 12-byte gap. RX_ER is set
+  // on byte error_at of the frame.
+  function automatic void line_queue(bytes_t data, int error_at = -1);
+    repeat (7) line.push_back({3'b001, 8'h55});
+    line.push_back({3'b001, 8'hD5});
+    foreach (data[i]) line.push_back({i == data.size() - 1, i == error_at, 1'b1, data[i]});
+    repeat (12) line.push_back(11'd0);
+  endfunction
+
+  // A good frame, padded to 60 bytes or to length with the FCS
+  function automatic void line_send(bytes_t frame, int length = 0);
+    line_queue(with_fcs(padded(frame, length > 64 ? length - 4 : 60)));
     frames_sent++;
   endfunction
 
@@ -159,6 +172,9 @@ module rgmii_host (
   int frames_sent = 0;
   int arp_answered = 0;
   int replies_since_reset = 0;
+  int fcs_errors_sent = 0;
+  int drops_sent = 0;
+  int request_errors_sent = 0;
 
   always @(negedge port_rst_n) begin
     if ($realtime > 10_000.0) port_resets++;
@@ -167,6 +183,9 @@ module rgmii_host (
     frames_sent = 0;
     arp_answered = 0;
     replies_since_reset = 0;
+    fcs_errors_sent = 0;
+    drops_sent = 0;
+    request_errors_sent = 0;
   end
 
   function automatic operations_t reply_operations(bytes_t data);
@@ -193,10 +212,11 @@ module rgmii_host (
   // One request on the line and its reply. The reply must match the request in
   // every byte but the op code bits and the data, which go back to the caller.
   // With at_release set, the preamble starts in the first receive cycle after
-  // the port reset ends.
+  // the port reset ends. A nonzero length pads the request frame to that many bytes.
   task automatic transact(input operations_t operations, output operations_t answers,
                           output bit answered, input string name, input real timeout_us = 3000.0,
-                          input bit expect_answer = 1, input bit at_release = 0);
+                          input bit expect_answer = 1, input bit at_release = 0,
+                          input int length = 0);
     logic [15:0] tag;
     bytes_t frame;
     realtime deadline;
@@ -212,7 +232,7 @@ module rgmii_host (
       @(posedge rx_rst_n);
       event_line($sformatf("host_request_at_release %04h", tag));
     end
-    line_send(frame);
+    line_send(frame, length);
     event_line($sformatf("host_request %04h %s %0d ops", tag, name, operations.size()));
 
     deadline = $realtime + timeout_us * 1000.0;
@@ -314,10 +334,11 @@ module rgmii_host (
   endfunction
 
   task automatic run(input string name, output bit answered, input real timeout_us = 3000.0,
-                     input bit expect_answer = 1, input bit at_release = 0);
+                     input bit expect_answer = 1, input bit at_release = 0, input int length = 0);
     operations_t operations = pending;
     pending = {};
-    transact(operations, last_answers, answered, name, timeout_us, expect_answer, at_release);
+    transact(operations, last_answers, answered, name, timeout_us, expect_answer, at_release,
+             length);
   endtask
 
   function automatic int answer_count();
@@ -330,6 +351,73 @@ module rgmii_host (
 
   function automatic logic [31:0] answer_data(input int i);
     return last_answers[i].data;
+  endfunction
+
+  // Faulty frames. Each carries a well-formed write of value to address, or is an ARP
+  // request, so a frame the port wrongly takes shows as a write or an answer. The
+  // counts are what RX_FRAMES, RX_FCS_ERRORS, RX_DROPS and REQUEST_ERRORS must add.
+  function automatic void send_faulty(input string kind, input int variant,
+                                      input logic [15:0] address, input logic [31:0] value);
+    operations_t operations;
+    bytes_t frame, payload;
+    logic [15:0] tag = next_tag;
+    next_tag++;
+    operations.push_back(write_op(address, value));
+    payload = protocol_payload(tag, operations);
+    frame = request_frame(host, tag, operations);
+
+    case (kind)
+      "fcs": begin
+        line_queue(with_fcs(padded(frame), 32'h1 << (8 * variant + 3)));
+        fcs_errors_sent++;
+      end
+      "rx_er": begin
+        line_queue(with_fcs(padded(frame)), 20 + 20 * variant);
+        fcs_errors_sent++;
+      end
+
+      // An ARP request of 46 bytes, or a request cut to 63
+      "runt": begin
+        if (variant == 1)
+          line_queue(with_fcs(frame[0:58]));
+        else
+          line_queue(with_fcs(arp_frame(48'hFFFF_FFFF_FFFF, host.mac, host.ip, 48'd0, port_ip(),
+                                        16'h0001)));
+        drops_sent++;
+      end
+
+      // Padding after the IPv4 total length, which a request may carry
+      "oversize": begin
+        line_queue(with_fcs(padded(frame, (variant == 0 ? 1523 : variant == 1 ? 1600 : 2000) - 4)));
+        drops_sent++;
+      end
+
+      "wrong_mac": begin
+        line_send(udp_frame(port_mac() ^ 48'h1, host.mac, host.ip, port_ip(), host.port,
+                            port_udp(), 16'(tag * 3), 16'h0000, payload));
+      end
+      "wrong_ip": begin
+        line_send(udp_frame(port_mac(), host.mac, host.ip, port_ip() ^ 32'h1, host.port,
+                            port_udp(), 16'(tag * 3), 16'h0000, payload));
+      end
+      "wrong_port": begin
+        line_send(udp_frame(port_mac(), host.mac, host.ip, port_ip(), host.port,
+                            port_udp() ^ 16'h1, 16'(tag * 3), 16'h0000, payload));
+      end
+
+      // Magic 0x4B52, a count of two with one operation, or version 2
+      "malformed": begin
+        if (variant == 0) payload[1] = 8'h52;
+        else if (variant == 1) set16(payload, 6, 16'd2);
+        else payload[2] = 8'h02;
+        line_send(udp_frame(port_mac(), host.mac, host.ip, port_ip(), host.port, port_udp(),
+                            16'(tag * 3), 16'h0000, payload));
+        request_errors_sent++;
+      end
+
+      default: $fatal(1, "unknown faulty frame %s", kind);
+    endcase
+    event_line($sformatf("host_faulty %s %0d %04h", kind, variant, tag));
   endfunction
 
   // Line checks of the whole run

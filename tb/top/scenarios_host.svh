@@ -1,8 +1,502 @@
 // Host port scenarios
 
+// Register bus requests and completions, in core cycles
+typedef struct {
+  longint cycle;
+  longint time_ps;
+  bit spi;
+  bit write;
+  logic [15:0] address;
+} bus_record_t;
+
+longint bus_cycle = 0;
+longint bus_edge_ps = 0;
+bit bus_watch = 0;
+bus_record_t bus_rises[$];
+bus_record_t bus_completions[$];
+bit spi_pending_before = 0;
+bit host_req_before = 0;
+
+// Meeting cycles: both masters waiting for the grant, or one waiting while the
+// other is in the access stage
+int both_waiting_cycles = 0;
+int spi_waiting_cycles = 0;
+int host_waiting_cycles = 0;
+
+always @(posedge `CORE_CLK) begin
+  bit host_served, spi_served, host_waiting;
+  bus_record_t record;
+  bus_cycle++;
+  bus_edge_ps = $time;
+  host_served = `BUS_STAGE_VALID && !`BUS_STAGE_SPI;
+  spi_served = `BUS_STAGE_VALID && `BUS_STAGE_SPI;
+  host_waiting = `HOST_REQ && !`HOST_ACK && !host_served;
+  if (bus_watch) begin
+    record.cycle = bus_cycle;
+    record.time_ps = $time;
+    if (`BUS_SPI_PENDING && !spi_pending_before) begin
+      record.spi = 1;
+      record.write = 0;
+      record.address = 16'h0000;
+      bus_rises.push_back(record);
+    end
+    if (`HOST_REQ && !host_req_before) begin
+      record.spi = 0;
+      record.write = `HOST_WE;
+      record.address = `HOST_ADDR;
+      bus_rises.push_back(record);
+    end
+    if (`BUS_STAGE_DONE) begin
+      record.spi = `BUS_STAGE_SPI;
+      record.write = `BUS_STAGE_WRITE;
+      record.address = `BUS_STAGE_ADDRESS;
+      bus_completions.push_back(record);
+    end
+    if (`BUS_SPI_PENDING && host_waiting) both_waiting_cycles++;
+    else if (`BUS_SPI_PENDING && host_served) spi_waiting_cycles++;
+    else if (host_waiting && spi_served) host_waiting_cycles++;
+  end
+  spi_pending_before = `BUS_SPI_PENDING;
+  host_req_before = `HOST_REQ;
+end
+
+function automatic int meeting_cycles();
+  return both_waiting_cycles + spi_waiting_cycles + host_waiting_cycles;
+endfunction
+
+// Meetings on one address
+
+localparam int SPI_READ_HOST_WRITE = 0;
+localparam int SPI_WRITE_HOST_READ = 1;
+localparam int SPI_WRITE_HOST_WRITE = 2;
+localparam int COUNTER_READS = 3;
+localparam longint SPI_PERIOD_PS = 50_000;
+localparam longint CORE_PERIOD_PS = 20_000;
+
+function automatic string meeting_name(input int kind);
+  case (kind)
+    SPI_READ_HOST_WRITE: return "spi_read_host_write";
+    SPI_WRITE_HOST_READ: return "spi_write_host_read";
+    SPI_WRITE_HOST_WRITE: return "spi_write_host_write";
+    default: return "counter_reads";
+  endcase
+endfunction
+
+// Measured before the sweep. host_req of a request's first operation is seen at
+// the first core edge more than host_request_ps after the end of its frame, and
+// spi_pending spi_request_lag edges after the SCLK edge of an SPI request.
+longint host_request_ps = 0;
+int spi_request_lag = 0;
+longint host_frame_ps = 0;
+
+int meeting_tries[4];
+int meeting_same[4];
+int meeting_spi_first[4];
+int meeting_host_first[4];
+int meeting_apart[4];
+int meeting_kind_cycles[4];
+int meeting_count = 0;
+int meeting_late = 0;
+logic [31:0] meeting_value[logic [15:0]];
+
+function automatic int meetings_of(input int kind);
+  return meeting_same[kind] + meeting_spi_first[kind] + meeting_host_first[kind];
+endfunction
+
+// A paused SPI transaction goes on in the middle of a core cycle, so that its
+// request reaches the bus a fixed number of cycles later.
+task automatic spi_release_mid_cycle(output longint release_cycle);
+  wait (spi.paused);
+  @(posedge `CORE_CLK);
+  #(CORE_PERIOD_PS / 2);
+  release_cycle = bus_cycle;
+  spi.pause_release = 1;
+endtask
+
+function automatic bit first_rise(input bit spi_side, output bus_record_t record);
+  foreach (bus_rises[i])
+    if (bus_rises[i].spi == spi_side) begin
+      record = bus_rises[i];
+      return 1;
+    end
+  return 0;
+endfunction
+
+task automatic meeting_calibration();
+  int lags[$];
+  bit answered;
+  bus_record_t rise;
+
+  // Host: two reads per request, as in the sweep, the frames ending at every
+  // phase of the core clock. The receive clock crosses into the core at one
+  // edge, so the lags from the frame end to the edge that sees host_req must
+  // lie within one core period.
+  longint lag_min = 0, lag_max = 0;
+  for (int k = 0; k < 16; k++) begin
+    int ended = host.frames_ended;
+    longint queued_ps, lag;
+    #($urandom_range(19_999));
+    bus_rises = {};
+    host.add(OP_READ, ID);
+    host.add(OP_READ, ID);
+    queued_ps = $time;
+    fork
+      host.run("meeting calibration", answered);
+      begin
+        wait (host.frames_ended > ended);
+        host_frame_ps = $time - queued_ps;
+      end
+    join
+    if (first_rise(0, rise)) begin
+      lag = rise.time_ps - host.frame_end_ps;
+      if (lags.size() == 0 || lag < lag_min) lag_min = lag;
+      if (lags.size() == 0 || lag > lag_max) lag_max = lag;
+      lags.push_back(int'(lag));
+    end
+  end
+  check(lags.size() == 16 && lag_max - lag_min < CORE_PERIOD_PS,
+        $sformatf("host_req lag %0d to %0d ps after the frame end over %0d requests", lag_min,
+                  lag_max, lags.size()));
+  host_request_ps = (lag_min + lag_max - CORE_PERIOD_PS) / 2;
+  event_line($sformatf("meeting_calibration host_lag_ps min %0d max %0d frame_ps %0d",
+                       lag_min, lag_max, host_frame_ps));
+
+  // SPI: reads at SCLK 24 and writes at SCLK 64, which must give the same lag
+  lags = {};
+  for (int k = 0; k < 4; k++) begin
+    bit write = k % 2;
+    logic [31:0] data;
+    logic [7:0] status;
+    longint release_cycle;
+    bus_rises = {};
+    spi.pause_release = 0;
+    spi.pause_edge = write ? 64 : 24;
+    fork
+      if (write) spi.write(GROUP_LOCK_WAIT, meeting_value[GROUP_LOCK_WAIT], status);
+      else spi.read(GROUP_LOCK_WAIT, data, status);
+      spi_release_mid_cycle(release_cycle);
+    join
+    check(status == 8'hA5, $sformatf("calibration SPI access status %02h", status));
+    if (first_rise(1, rise)) lags.push_back(int'(rise.cycle - release_cycle));
+  end
+  lags.sort();
+  check(lags.size() == 4 && lags[0] == lags[lags.size() - 1],
+        $sformatf("SPI request lag not constant over %0d calibration accesses", lags.size()));
+  spi_request_lag = lags.size() > 0 ? lags[0] : 0;
+  event_line($sformatf("meeting_calibration spi_lag %0d", spi_request_lag));
+  check(host_request_ps > longint'(spi_request_lag + 4) * CORE_PERIOD_PS,
+        $sformatf("host lag of %0d ps leaves no room to aim an SPI request (lag %0d cycles)",
+                  host_request_ps, spi_request_lag));
+endtask
+
+// One SPI access and a host request of two operations on one address, the SPI
+// request aimed offset cycles after the host's first operation. The second host
+// operation reads the address back. Odd rounds of the sweep use a register of
+// the shell window, and the counter moves to the next link every round.
+task automatic meeting_try(input int kind, input int offset, input int round);
+  int index = meeting_count++;
+  bit shell = kind != COUNTER_READS && round % 2 == 1;
+  bit spi_write = kind == SPI_WRITE_HOST_READ || kind == SPI_WRITE_HOST_WRITE;
+  bit host_write = kind == SPI_READ_HOST_WRITE || kind == SPI_WRITE_HOST_WRITE;
+  int pause_edge = spi_write ? 64 : 24;
+  logic [15:0] address;
+  logic [31:0] spi_value, host_value, spi_data, value, expected_spi, expected_host;
+  logic [7:0] spi_status;
+  longint send_ps;
+  bit answered, late, spi_first, complete;
+  int cycles_before, delta, cycles;
+  bus_record_t spi_rises[$], host_rises[$], spi_done[$], host_done[$];
+  string name, relation;
+
+  address = kind == COUNTER_READS ? link_register(round % 8, LINK_FRAMES) :
+            shell ? TRACE_LEVEL : GROUP_LOCK_WAIT;
+  spi_value = shell ? 32'(2 * (index % 16)) : 32'h5A00_0000 | 32'(index);
+  host_value = shell ? 32'(2 * (index % 16) + 1) : 32'h4800_0000 | 32'(index);
+  name = $sformatf("meeting %0d %s", index, meeting_name(kind));
+
+  bus_rises = {};
+  bus_completions = {};
+  cycles_before = meeting_cycles();
+  late = 0;
+  spi.pause_release = 0;
+  spi.pause_edge = pause_edge;
+
+  // The request frame is queued so that it ends shortly before the SPI
+  // transaction reaches its pause.
+  send_ps = $time + (longint'(pause_edge) * SPI_PERIOD_PS - SPI_PERIOD_PS / 2) - host_frame_ps -
+            host_request_ps + longint'(spi_request_lag + 2) * CORE_PERIOD_PS + 200_000;
+  fork
+    if (spi_write) spi.write(address, spi_value, spi_status);
+    else spi.read(address, spi_data, spi_status);
+    begin
+      int ended;
+      longint target;
+      if (send_ps > $time) #(send_ps - $time);
+      if (host_write) host.add(OP_WRITE, address, host_value);
+      else host.add(OP_READ, address);
+      host.add(OP_READ, address);
+      ended = host.frames_ended;
+      fork
+        host.run(name, answered);
+        begin
+          wait (host.frames_ended > ended);
+          target = bus_cycle + (host.frame_end_ps + host_request_ps - bus_edge_ps) / CORE_PERIOD_PS +
+                   1 - spi_request_lag + offset;
+          wait (bus_cycle >= target);
+          #(CORE_PERIOD_PS / 2);
+          late = !spi.paused;
+          wait (spi.paused);
+          spi.pause_release = 1;
+        end
+      join
+    end
+  join
+  if (late) meeting_late++;
+
+  foreach (bus_rises[i])
+    if (bus_rises[i].spi) spi_rises.push_back(bus_rises[i]);
+    else host_rises.push_back(bus_rises[i]);
+  foreach (bus_completions[i])
+    if (bus_completions[i].spi) spi_done.push_back(bus_completions[i]);
+    else host_done.push_back(bus_completions[i]);
+  complete = answered && spi_rises.size() == 1 && host_rises.size() == 2 &&
+             spi_done.size() == 1 && host_done.size() == 2;
+  check(complete, $sformatf("%s: %0d and %0d requests, %0d and %0d completions of SPI and host",
+                            name, spi_rises.size(), host_rises.size(), spi_done.size(),
+                            host_done.size()));
+  if (!complete) return;
+  check(spi_done[0].address == address && spi_done[0].write == spi_write &&
+        host_done[0].address == address && host_done[0].write == host_write &&
+        host_done[1].address == address && !host_done[1].write,
+        $sformatf("%s: the bus served other accesses than those asked for", name));
+
+  // Order: the earlier request first, SPI first when both ask in one cycle
+  delta = int'(spi_rises[0].cycle - host_rises[0].cycle);
+  cycles = meeting_cycles() - cycles_before;
+  spi_first = delta <= 0;
+  check((spi_done[0].cycle < host_done[0].cycle) == spi_first,
+        $sformatf("%s: SPI request %0d cycles after the host request, served %s first", name, delta,
+                  spi_done[0].cycle < host_done[0].cycle ? "SPI" : "host"));
+  check(host_done[1].cycle > spi_done[0].cycle,
+        $sformatf("%s: the host read-back came before the SPI access", name));
+  if (delta == 0) begin
+    relation = "same_cycle";
+    meeting_same[kind]++;
+  end else if (cycles > 0) begin
+    relation = spi_first ? "spi_first" : "host_first";
+    if (spi_first) meeting_spi_first[kind]++;
+    else meeting_host_first[kind]++;
+  end else begin
+    relation = "apart";
+    meeting_apart[kind]++;
+  end
+  meeting_tries[kind]++;
+  meeting_kind_cycles[kind] += cycles;
+
+  // Answers
+  check(spi_status == 8'hA5, $sformatf("%s: SPI status %02h", name, spi_status));
+  check(host.answer_code(0) == (host_write ? 8'h82 : 8'h81) && host.answer_code(1) == 8'h81,
+        $sformatf("%s: op codes %02h %02h", name, host.answer_code(0), host.answer_code(1)));
+  check(host.replies.size() == 0, $sformatf("%s: %0d replies left over", name, host.replies.size()));
+
+  if (kind == COUNTER_READS) begin
+    logic [31:0] first, second, last;
+    first = spi_first ? spi_data : host.answer_data(0);
+    second = spi_first ? host.answer_data(0) : spi_data;
+    last = host.answer_data(1);
+
+    // One shadow copy every 64 link cycles holds 8 more frames
+    check(first != 0 && second >= first && second - first <= 8 && last >= second &&
+          last - second <= 8,
+          $sformatf("%s: LINK_FRAMES read %0d then %0d, then %0d", name, first, second, last));
+    event_line($sformatf("meeting %s %04h offset %0d delta %0d cycles %0d %s reads %0d %0d %0d",
+                         meeting_name(kind), address, offset, delta, cycles, relation, first,
+                         second, last));
+    return;
+  end
+
+  value = meeting_value[address];
+  expected_spi = 0;
+  expected_host = 0;
+  if (spi_first) begin
+    if (spi_write) value = spi_value;
+    else expected_spi = value;
+    if (host_write) value = host_value;
+    else expected_host = value;
+  end else begin
+    if (host_write) value = host_value;
+    else expected_host = value;
+    if (spi_write) value = spi_value;
+    else expected_spi = value;
+  end
+  if (!spi_write)
+    check(spi_data == expected_spi, $sformatf("%s (%s): SPI read %08h, expected %08h", name,
+                                               relation, spi_data, expected_spi));
+  check(host.answer_data(0) == (host_write ? host_value : expected_host),
+        $sformatf("%s (%s): host operation answered %08h, expected %08h", name, relation,
+                  host.answer_data(0), host_write ? host_value : expected_host));
+  check(host.answer_data(1) == value, $sformatf("%s (%s): %08h left in %04h, expected %08h", name,
+                                                relation, host.answer_data(1), address, value));
+  meeting_value[address] = host.answer_data(1);
+  event_line($sformatf("meeting %s %04h offset %0d delta %0d cycles %0d %s left %08h",
+                       meeting_name(kind), address, offset, delta, cycles, relation,
+                       host.answer_data(1)));
+endtask
+
+// The SPI request is swept from two cycles before to two cycles after the host's
+// first operation, with the same cycle twice in every six tries, until a kind has
+// 40 meetings and at least 40 tries.
+localparam int MEETING_OFFSETS[6] = '{0, -2, -1, 0, 1, 2};
+
+task automatic scenario_host_meetings();
+  int spi_reads_before;
+  logic [31:0] data;
+  spi.write_ok(PACKET_FRAMES, 147);
+  wait_locked(8'hFF, 600.0, "power-up");
+  spi.read_ok(GROUP_LOCK_WAIT, data);
+  meeting_value[GROUP_LOCK_WAIT] = data;
+  spi.read_ok(TRACE_LEVEL, data);
+  meeting_value[TRACE_LEVEL] = data;
+  spi_reads_before = spi_reads_timed;
+
+  bus_watch = 1;
+  meeting_calibration();
+  for (int kind = 0; kind < 4; kind++) begin
+    for (int k = 0; k < 150 && (k < 40 || meetings_of(kind) < 40); k++)
+      meeting_try(kind, MEETING_OFFSETS[k % 6], k / 6);
+    event_line($sformatf("host_meetings %s tries %0d same_cycle %0d spi_first %0d host_first %0d apart %0d cycles %0d",
+                         meeting_name(kind), meeting_tries[kind], meeting_same[kind],
+                         meeting_spi_first[kind], meeting_host_first[kind], meeting_apart[kind],
+                         meeting_kind_cycles[kind]));
+    check(meetings_of(kind) >= 30 && meeting_kind_cycles[kind] >= 30,
+          $sformatf("%s: %0d meetings in %0d cycles, 30 needed", meeting_name(kind),
+                    meetings_of(kind), meeting_kind_cycles[kind]));
+    check(meeting_same[kind] >= 10, $sformatf("%s: only %0d requests in the same cycle",
+                                             meeting_name(kind), meeting_same[kind]));
+  end
+  bus_watch = 0;
+
+  event_line($sformatf("host_meetings_total cycles %0d both_waiting %0d spi_waiting %0d host_waiting %0d late %0d spi_reads_timed %0d spi_load_max_ps %0d",
+                       meeting_cycles(), both_waiting_cycles, spi_waiting_cycles,
+                       host_waiting_cycles, meeting_late, spi_reads_timed - spi_reads_before,
+                       spi_latency_max_ps));
+  check(meeting_cycles() >= 200, $sformatf("only %0d cycles with both masters meeting",
+                                           meeting_cycles()));
+  check(meeting_late == 0, $sformatf("%0d SPI transactions reached their pause too late",
+                                     meeting_late));
+
+  spi.write_ok(GROUP_LOCK_WAIT, 256);
+  spi.write_ok(TRACE_LEVEL, 31);
+  spi.read_expect(GROUP_LOCK_WAIT, 256);
+endtask
+
+// Receive errors among good requests. Every good request reads GROUP_LOCK_WAIT,
+// which must still hold the last good write, and writes a new value.
+
+logic [31:0] rx_lock_wait;
+int rx_good_count = 0;
+
+task automatic rx_good_request(input string name, input int length = 0);
+  bit answered;
+  logic [31:0] value = 32'h0000_1000 + 32'(rx_good_count++);
+  host.add(OP_READ, GROUP_LOCK_WAIT);
+  host.add(OP_WRITE, GROUP_LOCK_WAIT, value);
+  host.run(name, answered, 3000.0, 1, 0, length);
+  if (answered) begin
+    check(host.answer_code(0) == 8'h81 && host.answer_data(0) == rx_lock_wait,
+          $sformatf("%s: GROUP_LOCK_WAIT read %02h %08h, last good write %08h", name,
+                    host.answer_code(0), host.answer_data(0), rx_lock_wait));
+    check(host.answer_code(1) == 8'h82, $sformatf("%s: write answered %02h", name,
+                                                  host.answer_code(1)));
+    rx_lock_wait = value;
+  end
+  check(host.replies.size() == 0 && host.arp_replies.size() == 0 && host.other_frames == 0,
+        $sformatf("%s: %0d replies, %0d ARP replies and %0d other frames not asked for", name,
+                  host.replies.size(), host.arp_replies.size(), host.other_frames));
+endtask
+
+task automatic rx_counters_expect(input string when);
+  logic [31:0] frames, fcs_errors, drops, requests, request_errors, arp, sent;
+  spi.read_ok(RX_FRAMES, frames);
+  spi.read_ok(RX_FCS_ERRORS, fcs_errors);
+  spi.read_ok(RX_DROPS, drops);
+  spi.read_ok(REQUESTS, requests);
+  spi.read_ok(REQUEST_ERRORS, request_errors);
+  spi.read_ok(ARP_REPLIES, arp);
+  spi.read_ok(TX_FRAMES, sent);
+  event_line($sformatf("rx_counters %s frames %0d fcs_errors %0d drops %0d requests %0d request_errors %0d arp_replies %0d tx_frames %0d",
+                       when, frames, fcs_errors, drops, requests, request_errors, arp, sent));
+  check(frames == host.frames_sent, $sformatf("RX_FRAMES %0d %s, expected %0d", frames, when,
+                                              host.frames_sent));
+  check(fcs_errors == host.fcs_errors_sent, $sformatf("RX_FCS_ERRORS %0d %s, expected %0d",
+                                                      fcs_errors, when, host.fcs_errors_sent));
+  check(drops == host.drops_sent, $sformatf("RX_DROPS %0d %s, expected %0d", drops, when,
+                                            host.drops_sent));
+  check(requests == host.replies_since_reset,
+        $sformatf("REQUESTS %0d %s, expected %0d", requests, when, host.replies_since_reset));
+  check(request_errors == host.request_errors_sent,
+        $sformatf("REQUEST_ERRORS %0d %s, expected %0d", request_errors, when,
+                  host.request_errors_sent));
+  check(arp == host.arp_answered, $sformatf("ARP_REPLIES %0d %s, expected %0d", arp, when,
+                                            host.arp_answered));
+  check(sent == host.replies_since_reset + host.arp_answered,
+        $sformatf("TX_FRAMES %0d %s, expected %0d", sent, when,
+                  host.replies_since_reset + host.arp_answered));
+endtask
+
+function automatic string rx_fault(input int k);
+  case (k)
+    0: return "fcs";
+    1: return "rx_er";
+    2: return "runt";
+    3: return "oversize";
+    4: return "wrong_mac";
+    5: return "wrong_ip";
+    6: return "wrong_port";
+    default: return "malformed";
+  endcase
+endfunction
+
+// Rounds 0 and 2 put each faulty frame right before a good request, round 1
+// right behind one. Each round ends with a good request of 1,522 bytes.
+task automatic scenario_rx_errors();
+  spi.write_ok(PACKET_FRAMES, 147);
+  wait_locked(8'hFF, 600.0, "power-up");
+  spi.read_ok(GROUP_LOCK_WAIT, rx_lock_wait);
+  rx_good_request("first request");
+  rx_counters_expect("before the faulty frames");
+
+  for (int round = 0; round < 3; round++) begin
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] bad_value = 32'hBAD0_0000 | 32'(16 * round + k);
+      string name = $sformatf("request by %s %0d", rx_fault(k), round);
+      if (round == 1)
+        fork
+          rx_good_request(name);
+          begin
+            wait (host.request_busy);
+            #1;
+            host.send_faulty(rx_fault(k), round, GROUP_LOCK_WAIT, bad_value);
+          end
+        join
+      else begin
+        host.send_faulty(rx_fault(k), round, GROUP_LOCK_WAIT, bad_value);
+        rx_good_request(name);
+      end
+    end
+    rx_good_request($sformatf("request of 1522 bytes %0d", round), 1522);
+    rx_counters_expect($sformatf("after round %0d", round));
+  end
+
+  spi.read_expect(GROUP_LOCK_WAIT, rx_lock_wait);
+  spi.write_ok(GROUP_LOCK_WAIT, 256);
+endtask
+
 task automatic run_host_scenario(input string name, output bit known);
   known = 1;
   case (name)
+    "host_meetings": scenario_host_meetings();
+    "rx_errors": scenario_rx_errors();
     default: known = 0;
   endcase
 endtask

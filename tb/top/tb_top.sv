@@ -508,9 +508,9 @@ module tb_top;
     spi.read_ok(TRACE_FIFO_LOST, data);
     check(data == 0, $sformatf("TRACE_FIFO_LOST %0d", data));
     spi.read_ok(TRACE_FIFO_PEAK, data);
-    spi.read_expect(RX_FCS_ERRORS, 0);
-    spi.read_expect(RX_DROPS, 0);
-    spi.read_expect(REQUEST_ERRORS, 0);
+    spi.read_expect(RX_FCS_ERRORS, host.fcs_errors_sent);
+    spi.read_expect(RX_DROPS, host.drops_sent);
+    spi.read_expect(REQUEST_ERRORS, host.request_errors_sent);
     if (host.port_resets == 0) begin
       spi.read_expect(RX_FRAMES, host.frames_sent);
       spi.read_expect(REQUESTS, host.replies_since_reset);
