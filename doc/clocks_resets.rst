@@ -131,12 +131,15 @@ cycles (1.28 us).
 3. ``link_drain`` is set for the four links. Each framer keeps taking the
    rows already written and closes its open packet once its FIFO is empty.
 4. The group stays in reset until its PLL has been locked for
-   GROUP_LOCK_WAIT and the link clock toggle runs again.
+   GROUP_LOCK_WAIT and the link clock toggle runs again. The lock timer runs
+   whenever the PLL is locked, not only during the restart, so a restart
+   requested through CONTROL while the PLL has long been locked ends the
+   hold at once.
 5. The group reset is released in the link domain and the gates reopen.
    The shell stops the edge clock (ECLKSYNCB STOP), resets CLKDIVF, restarts
-   the edge clock and starts the gear FIFO. The capture then sweeps the
-   DELAYF taps, hunts for lane lock and deskews, and the decoder reaches
-   frame lock.
+   the edge clock and starts the gear FIFO. The capture then hunts for lane
+   lock, sweeps the DELAYF taps across the eye, hunts again at the centre and
+   deskews, and the decoder reaches frame lock.
 6. The first data frame written after frame lock carries the resync tag, so
    the framer starts a new packet with it and its sequence number skips one
    value.

@@ -192,14 +192,19 @@ into core-domain shadows by a request and acknowledge handshake every 64
 link cycles, so a counter read is at most 2.6 us old.
 
 When both masters request in the same cycle, SPI is served first and the
-host access follows in the next free cycle. When both write the same address
+host access follows in the next free cycle. A request that arrives while
+the other master's access is being served waits until that access has
+finished, whichever master it belongs to, so SPI's priority only decides
+between requests that wait in the same cycle. When both write the same address
 in one cycle, the SPI write lands first and the host write overwrites it. A
 read and a write of the same address in one cycle return the old value to
 the reader if the reader is SPI, and the new value if the reader is the host.
 
 The host master holds ``host_req`` until a one-cycle ``host_ack``. A
 request served while the core is in reset returns ``host_busy`` high with
-zero data, and its write is dropped. The shell window must answer a
+zero data, and its write is dropped. The reset state counts at the grant. An
+access granted in the last cycle before a core reset is asserted completes
+as usual, with its read data and its write, and is not answered busy. The shell window must answer a
 ``shell_req`` strobe with ``shell_ack`` within 3 cycles, otherwise the bus
 returns zero.
 
@@ -261,7 +266,9 @@ Address    Name                 Access  Reset       Content
 0x0022+8L  LINK_UNCORRECTABLE   RO      0           link L: frames dropped as
                                                     uncorrectable
 0x0023+8L  LINK_LOCK_LOSSES     RO      0           link L: times frame lock was lost
-0x0024+8L  LINK_OVERFLOWS       RO      0           link L: frames dropped, FIFO full
+0x0024+8L  LINK_OVERFLOWS       RO      0           link L: frames dropped on a full
+                                                    FIFO and until 64 rows are free
+                                                    again
 0x0025+8L  LINK_PACKETS         RO      0           link L: packets closed
 0x0026+8L  LINK_FIFO_PEAK       RO      0           link L: FIFO high-water mark in rows
 0x0027+8L  LINK_STATUS          RO                  link L: bits 3:0 lane lock,
@@ -524,7 +531,7 @@ Gigabit port      in port reset, TX_EN stays low and received frames are
                   a bad frame. A request in progress is lost, and the host
                   must send it again. A frame whose preamble starts after
                   the reset ends is received.
-Register requests while the core is in reset, every register read and
+Host requests     while the core is in reset, every register read and
                   write of a request is answered with the busy bit. Trace
                   reads are still served, because the trace store has its
                   own reset.
