@@ -58,6 +58,39 @@ ps towards the memory and 850 ps back by default, ``+sdram_to_memory_ps=``
 and ``+sdram_to_fpga_ps=`` change them). DQ is a real tristate bus on both
 sides, and a cycle in which both ends drive it is counted as contention.
 
+PHY management model
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/models/mdio_phy.sv`` is the management side of a PHY, written from the
+clause 22 frame format (IEEE 802.3, 22.2.4.5). It has 32 registers and its
+own PHY address, samples MDIO as MDC rises, and takes a frame after a
+preamble of at least 32 ones and ST = 01. For a read of its address it
+drives the second turnaround bit low and then the 16 data bits, each a
+settable delay of 0 to 300 ns after MDC rises, and for a write it takes the
+data if TA is 10. Register 1 has a link status bit (bit 2) that the
+testbench sets and that latches low until the register is read. While its
+reset input is low the model answers nothing and goes back to its reset
+values, and after the reset it waits for the next preamble.
+
+The model counts an error for a bad ST or OP, a preamble shorter than 32
+ones, a write whose TA is not 10, the master's output enable high while the
+model drives MDIO, an MDC period under 400 ns, and an MDIO change by the
+master less than 10 ns before or after MDC rises. A real PHY keeps a cut
+frame open, because clause 22 lets MDC stop at any time. The model instead
+closes a frame when MDC has been still for 2 us and counts it as cut, so
+that a port reset in mid-frame shows as such rather than merging into the
+next frame.
+
+The gigabit port unit testbench puts two models on MDIO, at addresses 1
+and 9, with a pull-up, and a monitor on MDC, MDIO and the output enable.
+The monitor checks every MDC period (480 ns, 240 ns high and low), 64
+rising edges per frame, that MDIO changes 120 ns after MDC falls, that the
+master drives MDIO up to REGAD and through the data of a write only, that
+the events of a frame fall in the cycles of the timing table of the gigabit
+port document (PHY management, Timing) counted from the MDIO_COMMAND write,
+that MDC is low and MDIO released between frames and in port reset, and
+that frames are at least one idle MDC period apart.
+
 The register bus is tapped too. Every host access is logged with its busy
 answer and its distance in cycles from the last core reset release, the
 cycles in which SPI and the host both ask for the bus are counted, and the
@@ -98,8 +131,13 @@ Checks in the testbench
   and ``mac_error`` are zero before the last beat, no packet starts while
   the core is in reset, and valid drops inside a packet only during a core
   reset that followed a hard reset request.
-* MDC and MDIO, whose unit is not built, hold their inactive levels from
-  the end of the power-on reset to the end of the run.
+* MDC and MDIO: from the first release of the port reset to the end of the
+  run, MDC is low and the master's MDIO output enable (``dut.mdio_oe``) is
+  off outside management frames. A frame starts when MDIO is driven, at
+  most half an MDC period before the first rising edge, and ends one MDC
+  period after the last rising edge, and it may not run for more than 64
+  periods. What happens inside a frame is left to a PHY model, which the
+  top level does not have yet.
 * RGMII line: every frame has seven preamble bytes, the SFD, at least 64
   bytes and a good FCS, at least 12 idle bytes before it, TX_ER is never set
   and no frame starts in port reset. A bad frame is allowed only as the one
@@ -401,6 +439,54 @@ register reads.
      - Cases TB-1 and TB-2 of the slot protocol.
      - Every packet whole and sent once.
      - TB-1, TB-2
+   * - gigabit_port unit: mdio write and read
+     - ``make -C tb/unit/gigabit_port run``, after the port's own cases.
+       Writes and reads of both PHY models through register requests of the
+       host and through the bus, with the data 0x0000, 0xFFFF, 0xA5A5,
+       0x5A5A, 0x8001 and 0x7FFE and the models' output delay at 0 to 300 ns.
+     - One frame per command with its OP, PHYAD, REGAD and data, the data
+       stored by the addressed model only, read back with the no-PHY bit
+       clear, busy from the command to the end of the frame, MDIO_STATUS as
+       the host reads it.
+     - PHY management
+   * - gigabit_port unit: mdio link status
+     - Register 1 read eight times while the model's link goes down and up,
+       once across a 1 us drop.
+     - Bit 2 latched low until the register is read.
+     - PHY management
+   * - gigabit_port unit: mdio absent PHY
+     - Reads of addresses 20, 0 and 31, where no model sits, a write to
+       address 20, then a read of address 1.
+     - No-PHY bit and 0xFFFF, a write leaves both as they were, and the next
+       answered read clears the bit.
+     - PHY management
+   * - gigabit_port unit: mdio command while busy
+     - A second command 12 cycles after the first through the bus, two
+       commands in one request, a bus command while a host command runs,
+       four commands back to back.
+     - The second command makes no frame and sets bit 18, which the next
+       MDIO_STATUS read returns and clears. Frames at least one idle MDC
+       period apart.
+     - PHY management
+   * - gigabit_port unit: mdio PHY reset and PHY_CONTROL
+     - Power-on with PHY_RESET_CYCLES at its default of 500,000 (10 ms), the
+       port's own cases with their port resets meanwhile. PHY_CONTROL bit 0
+       set by the host and cleared through the bus, with a port reset and a
+       read of address 1 while it is set.
+     - PHY_RESET_N low from power-on and rising at the 500,000th core edge
+       after the cfg reset is released, MDIO_STATUS bit 19 while it is low,
+       PHY_CONTROL reads 0 after power-on, PHY_RESET_N follows bit 0, a PHY
+       held in reset gives no-PHY and 0xFFFF, a port reset leaves
+       PHY_RESET_N and PHY_CONTROL alone.
+     - PHY reset, resets of the requirements (port reset)
+   * - gigabit_port unit: mdio port reset
+     - Port reset after MDC rise 10, 40, 52 and 63 of a write and 47 and 56
+       of a read, each followed by a command 5 us later, and an
+       MDIO_COMMAND write in the first core cycle after a port reset.
+     - MDC low and MDIO released in the reset, MDIO_STATUS reads 0 after
+       it, both models see no complete frame and keep their registers, and
+       the next command works.
+     - Resets of the requirements (port reset)
    * - four-state (Icarus)
      - ``make -C tb/fourstate run``. ``fpga_top`` with its shell and the
        ECP5 models in four-state simulation. Group A replays the first 381
@@ -600,8 +686,111 @@ checks were seen to fail on faulty testbench versions. The RGMII line
 checks, the reply and ARP byte comparisons, the DQ contention count and the
 SPI load time were not seen to fail.
 
+PHY management
+~~~~~~~~~~~~~~
+
+The figures below come from ``make -C tb/unit/gigabit_port run`` with
+PHY_RESET_CYCLES at 500,000, on the working tree with ``mdio_master`` and
+the PHY reset of the gigabit port, before either was committed. The run
+covers about 21.8 ms of simulated time and took 3.3 minutes with its build
+on a shared machine. It ends with 2,722 passed and 5 failed. The five failures are the
+PHY_CONTROL mismatch under Open misses.
+
+=================================  ======  ======
+Case                               Checks  Failed
+=================================  ======  ======
+mdio power-on                      5       1
+mdio PHY reset count               2       0
+mdio write and read                249     0
+mdio link status                   50      0
+mdio absent PHY                    58      0
+mdio command while busy            84      0
+mdio PHY_CONTROL                   41      4
+mdio port reset                    81      0
+mdio pins                          5       0
+the port's other cases             2,152   0
+=================================  ======  ======
+
+The last row is derived, the total less the cases above it.
+
+The monitor timed 3,349 MDC periods in 49 complete and 6 cut frames, every
+one 480 ns, and every one of the 516 changes of MDIO came 120 ns after MDC
+fell. PHY_RESET_N rose at the 500,000th core edge after the cfg reset,
+10.000090 ms into the run. A second build with PHY_RESET_CYCLES at 3,000
+saw it rise at the 3,000th edge and ended with the same 2,722 passed and 5
+failed.
+
+Each check of the PHY model was seen to fail on a behavioural master in a
+scratch testbench, which sent a bad ST (00), OP 11 and 00, a write TA of
+01, a 31-bit preamble, a first TA bit of a read driven by the master, an
+MDC period of 398 ns, and MDIO changes 5 ns before and 5 ns after MDC rose.
+The same master gave no error for changes 11 ns before MDC rose and 5 ns
+after it fell, for a cut frame followed by a read, and for reads of an
+absent address. Copies of the port with one fault each were then run
+through the whole unit testbench. Each failed more checks than the five of
+the unchanged port, except the read bit taken at phase 4.
+
+=================================================  =======  ==================================
+Fault                                              Failed   First checks to fail
+=================================================  =======  ==================================
+MDC at core / 16 (phases 3, 7, 9 and 15)           69       the models' MDC period, busy time,
+                                                            event cycles
+write TA sent as 01                                44       the models' TA check
+MDIO driven through the first TA bit of a read     18       contention in the models, MDIO
+                                                            driven at MDC rise 47
+read bit taken at phase 4 (9 cycles early)         5        none, see below
+read bit taken at phase 3 (10 cycles early)        9        read data at 299 and 300 ns
+read bit taken at phase 14 (1 cycle late)          8        read data at 0 and 1 ns
+no-PHY taken from data bit 15                      15       no-PHY bit on 0xFFFF data
+ignored flag never cleared by a read               10       ignored flag after its read
+PHYAD and REGAD swapped                            60       frame fields
+MDIO enable kept through the port reset            12       MDIO released in the reset
+PHY reset count one cycle longer                   6        PHY_RESET_N rose at edge 500,001
+MDIO_STATUS bit 19 inverted                        65       bit 19 during the count
+=================================================  =======  ==================================
+
+The read bit taken at phase 4 samples the pin 300 ns after MDC rose, the
+moment at which a model with the longest delay changes it, and the
+simulation resolves that tie in the master's favour. It is a master with no
+margin to the 300 ns of the PHY rather than a failing one, so we count it
+as not caught. The top-level idle check was seen to fail in a scratch
+testbench on each of its faults (MDC high at the port reset release, more
+than 64 MDC periods, MDIO driven and released outside a frame, MDC without
+MDIO driven, MDIO driven 400 ns early and for 2 us outside a frame), and
+in s5_burst on a copy of ``mdio_master`` whose reset sets MDC high, with
+2 failed checks (``MDC 1 and MDIO enable 0 at the first port reset
+release``). On the design itself s5_burst passed with 9,894 testbench and
+16,082 scoreboard checks, and the short scenario with 59,518 and 98,091,
+none failed. The short scenario ran on a build from just before the last
+edit of the idle check, which only keeps it from reporting faults before the
+first port reset release.
+
 Open misses
 ~~~~~~~~~~~
+
+The PHY_CONTROL cases treat bit 0 as a level, reset to 0 by the cfg reset,
+that holds PHY_RESET_N low while it is set and reads back as written. The
+port instead starts a reset pulse of PHY_RESET_CYCLES when bit 0 is written
+as 1, and bit 0 reads 1 while PHY_RESET_N is low, as the gigabit port
+document (PHY management, PHY reset) and the register map now say. Five
+checks fail on that: PHY_CONTROL reads 1 during the power-on count, and
+after bit 0 is cleared PHY_RESET_N stays low, PHY_CONTROL still reads 1,
+MDIO_STATUS bit 19 stays set and address 1 answers no PHY. One of the two
+must change. The case then waits for the pulse to end, so the cases after
+it still run with the PHY out of reset.
+
+A real PHY keeps a frame open when MDC stops, so it takes the preamble of
+the next frame as the rest of a frame that a port reset cut. We ran the
+unit testbench once with the models' cut-frame timeout off. A reset in the
+preamble was harmless, but after a reset in PHYAD, in a write's data,
+before a write's last bit, in a read's TA or in a read's data, the command
+5 us later found no PHY (0xFFFF with bit 17), because too few ones were
+left of its preamble. The model rejected the cut write in PHYAD for its TA
+of 11, where a PHY that ignores TA would write 0xFFFF to register 31
+(derived). The write cut in its data was completed with ones (register 7
+became 0x0FFF), and a cut read left the model driving MDIO into the next
+preamble against the master. Only a frame that is never cut avoids
+this, for example if the port reset waited for the end of the frame.
 
 The host_port scenario fails one check on the register bus. An access that
 is granted in the last cycle before a core reset is asserted completes in
@@ -644,7 +833,16 @@ Not covered
   four-state Icarus run.
 * The status byte of an access that starts while the spi reset is still
   held. The testbench starts its access once the reset has been released.
-* MDC and MDIO, whose unit is not built, are only checked to stay inactive.
+* No top-level scenario sends a management frame, so MDC and MDIO are only
+  checked at their idle levels there. The frames are checked in the gigabit
+  port unit testbench.
+* An SPI read and a host read of MDIO_STATUS in the same cycle, whose
+  outcome the interface specification gives, are not driven. The unit
+  testbench reads MDIO_STATUS from both masters, but never in one cycle.
+* The PHY model answers as soon as PHY_RESET_N rises, so nothing checks
+  that software waits 5 ms before its first command. The pull-up's rise
+  time and the board delays are not simulated (the model sees the FPGA
+  pins with no delay).
 * Receive errors at the top level (bad FCS, RX_ER, short, long or
   overflowing frames, request errors). The gigabit port unit testbench
   covers them, and the top level only checks their counters stay zero.

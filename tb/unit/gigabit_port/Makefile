@@ -2,13 +2,15 @@
 
 REPO  := $(abspath ../../..)
 BUILD ?= $(REPO)/build/unit/gigabit_port
-RTL   ?= $(sort $(wildcard $(REPO)/fpga/shell/gigabit_*.v)) $(REPO)/fpga/shell/rgmii_io.v
+RTL   ?= $(sort $(wildcard $(REPO)/fpga/shell/gigabit_*.v)) $(REPO)/fpga/shell/rgmii_io.v \
+         $(REPO)/fpga/shell/mdio_master.v
 
 VERILATOR ?= /usr/local/bin/verilator
 SHELL     := /bin/bash
 
 BENCH   := tb_gigabit_port.sv
-HEADERS := frames.svh trace_responder.svh phy_transmit.svh monitors.svh stimulus.svh cases.svh
+HEADERS := frames.svh trace_responder.svh phy_transmit.svh monitors.svh stimulus.svh cases.svh mdio.svh
+MODELS  := $(REPO)/tb/models/mdio_phy.sv
 SUPPORT := $(REPO)/rtl/slice/register_bus.v \
            $(REPO)/fpga/cells/cell_sram_2p.v \
            $(REPO)/fpga/cells/cell_sync2.v \
@@ -20,6 +22,10 @@ SUPPORT := $(REPO)/rtl/slice/register_bus.v \
 # Extra run-time arguments, for example PLUSARGS=+rx_ppm=-300
 PLUSARGS ?=
 
+# PHY reset count of the port. Another value needs its own BUILD, because
+# the binary does not depend on it.
+PHY_RESET_CYCLES ?= 500000
+
 .PHONY: run lint mutant clean
 
 # Verilator's closing $finish line is dropped, so the count is the last line
@@ -28,10 +34,11 @@ run: $(BUILD)/obj/Vtb_gigabit_port
 	    | sed -u '/Verilog \$$finish$$/d' | tee $(BUILD)/run.log
 	@tail -n 1 $(BUILD)/run.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
 
-$(BUILD)/obj/Vtb_gigabit_port: $(BENCH) $(HEADERS) $(RTL) $(SUPPORT) Makefile
+$(BUILD)/obj/Vtb_gigabit_port: $(BENCH) $(HEADERS) $(MODELS) $(RTL) $(SUPPORT) Makefile
 	@mkdir -p $(BUILD)
 	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	    --top-module tb_gigabit_port -Mdir $(BUILD)/obj $(BENCH) $(RTL) $(SUPPORT) \
+	    --top-module tb_gigabit_port -GPHY_RESET_CYCLES=$(PHY_RESET_CYCLES) -Mdir $(BUILD)/obj \
+	    $(BENCH) $(MODELS) $(RTL) $(SUPPORT) \
 	    > $(BUILD)/verilator.log 2>&1 || { tail -40 $(BUILD)/verilator.log; exit 1; }
 
 lint:
@@ -42,7 +49,8 @@ lint:
 # of the CRC polynomial, and MUTANT_FILE=gigabit_rx.v
 # MUTANT_EDIT='s/d1522;/d1523;/' moves the length limit instead.
 # MUTANT_FILE=gigabit_engine.v MUTANT_EDIT='s/\(op_code == 8.h\)03/\107/'
-# moves the trace read to op code 0x07.
+# moves the trace read to op code 0x07, and MUTANT_FILE=mdio_master.v
+# MUTANT_EDIT='s/\(command\[25:16\], 2.\)b10,/\1b01,/' swaps the TA of a write.
 MUTANT_FILE ?= gigabit_crc.v
 MUTANT_EDIT ?= s/EDB8_8320/EDB8_8324/
 MUTANT      ?= $(BUILD)/mutant

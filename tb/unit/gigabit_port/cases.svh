@@ -757,6 +757,7 @@
         port_rst_n = 1'b1;
         repeat (200) @(posedge core_clk);
 
+        case_mdio_power_on();
         case_self_test();
         case_arp();
         case_requests();
@@ -768,6 +769,8 @@
         case_port_reset();
         case_trace_port_reset();
         case_clock_stop();
+        case_mdio_reset_count();
+        case_mdio();
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish(0);

@@ -2,7 +2,9 @@
 `timescale 1ns / 1ps
 `default_nettype none
 
-module tb_gigabit_port;
+module tb_gigabit_port #(
+    parameter int PHY_RESET_CYCLES = 500000
+);
 
     typedef byte unsigned bytes_t[$];
 
@@ -122,7 +124,13 @@ module tb_gigabit_port;
     logic       fwd_last = 1'b0;
     wire        fwd_ready;
 
-    gigabit_port dut (
+    wire        mdc;
+    wire        mdio_out;
+    wire        mdio_oe;
+    wire        mdio;
+    wire        phy_reset_n;
+
+    gigabit_port #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
         .core_clk     (core_clk),
         .cfg_rst_n    (cfg_rst_n),
         .port_rst_n   (port_rst_n),
@@ -133,6 +141,11 @@ module tb_gigabit_port;
         .rgmii_tx_clk (rgmii_tx_clk),
         .rgmii_tx_ctl (rgmii_tx_ctl),
         .rgmii_txd    (rgmii_txd),
+        .mdc          (mdc),
+        .mdio_out     (mdio_out),
+        .mdio_oe      (mdio_oe),
+        .mdio_in      (mdio),
+        .phy_reset_n  (phy_reset_n),
         .host_req     (host_req),
         .host_we      (host_we),
         .host_addr    (host_addr),
@@ -248,6 +261,7 @@ module tb_gigabit_port;
 `include "monitors.svh"
 `include "stimulus.svh"
 `include "cases.svh"
+`include "mdio.svh"
 
 endmodule
 

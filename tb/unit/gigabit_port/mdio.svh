@@ -1,0 +1,693 @@
+// PHY management: board, PHY models, pin monitor and cases
+
+    localparam logic [15:0] MDIO_COMMAND = 16'h0190;
+    localparam logic [15:0] MDIO_STATUS  = 16'h0191;
+    localparam logic [15:0] PHY_CONTROL  = 16'h0192;
+
+    localparam int STATUS_BUSY      = 16;
+    localparam int STATUS_NO_PHY    = 17;
+    localparam int STATUS_IGNORED   = 18;
+    localparam int STATUS_PHY_RESET = 19;
+
+    localparam logic [4:0] PHY_A = 5'd1;
+    localparam logic [4:0] PHY_B = 5'd9;
+
+    localparam realtime MDC_PERIOD = 480.0;
+    localparam realtime MDC_HALF   = 240.0;
+
+    // Board
+
+    pullup (mdio);
+    assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+    mdio_phy #(.ADDRESS(PHY_A)) phy_a (
+        .mdc       (mdc),
+        .mdio      (mdio),
+        .master_oe (mdio_oe),
+        .reset_n   (phy_reset_n)
+    );
+
+    mdio_phy #(.ADDRESS(PHY_B)) phy_b (
+        .mdc       (mdc),
+        .mdio      (mdio),
+        .master_oe (mdio_oe),
+        .reset_n   (phy_reset_n)
+    );
+
+    function automatic logic [31:0] read_command(input logic [4:0] phy, input logic [4:0] index);
+        return (32'd1 << 26) | (32'(phy) << 21) | (32'(index) << 16);
+    endfunction
+
+    function automatic logic [31:0] write_command(input logic [4:0] phy, input logic [4:0] index,
+                                                  input logic [15:0] data);
+        return (32'(phy) << 21) | (32'(index) << 16) | 32'(data);
+    endfunction
+
+    // Pin monitor
+
+    realtime mdc_rise = -1.0e9;
+    realtime mdc_fall = -1.0e9;
+    realtime frame_start = 0.0;
+    realtime previous_last_rise = -1.0e9;
+    realtime drive_start = -1.0e9;
+    bit      pin_frame = 1'b0;
+    int      frame_rises = 0;
+    logic [1:0] pin_op = 2'b00;
+    int      frame_starts = 0;
+    int      pin_frames = 0;
+    int      pin_cut_frames = 0;
+    int      mdc_periods = 0;
+    int      cut_periods = 0;
+    int      changes_seen = 0;
+    realtime change_offset = -1.0;
+    realtime frame_lengths[$];
+    int      pin_faults = 0;
+    bit      oe_before = 1'b0;
+
+    function automatic void pin_fault(input string text);
+        pin_faults++;
+        if (pin_faults <= 20)
+            $display("MDIO pins: %s at %0.3f us", text, $realtime / 1000.0);
+    endfunction
+
+    function automatic bit near(input realtime value, input realtime target);
+        return value > target - 0.01 && value < target + 0.01;
+    endfunction
+
+    // Cycle numbers of the frame against the MDIO_COMMAND write that started
+    // it, which is the last one before MDIO is driven. The tb reads the
+    // window before the edge, so the write's cycle began one period earlier.
+    realtime command_cycle = -1.0e9;
+    realtime frame_command = -1.0e9;
+    bit      frame_reset = 1'b0;
+    int      timed_frames = 0;
+
+    always @(posedge core_clk)
+        if (reg_req && reg_we && reg_addr == 7'h10)
+            command_cycle = $realtime - 20.0;
+
+    function automatic void check_cycle(input realtime event_time, input int cycle, input string what);
+        if (!frame_reset && !near(event_time - frame_command, 20.0 * cycle))
+            pin_fault($sformatf("%s in cycle %0.1f of the command, expected %0d", what,
+                                (event_time - frame_command) / 20.0, cycle));
+    endfunction
+
+    always @(posedge mdc) begin
+        realtime now;
+        now = $realtime;
+        if (!pin_frame) begin
+            if (now - previous_last_rise < 2.0 * MDC_PERIOD - 0.01)
+                pin_fault($sformatf("frame started %0.1f ns after the last MDC rise of the one before",
+                                    now - previous_last_rise));
+            if (mdio_oe && now - drive_start > MDC_HALF + 0.01)
+                pin_fault($sformatf("MDIO driven %0.1f ns before the first MDC rise", now - drive_start));
+            pin_frame = 1'b1;
+            frame_rises = 0;
+            frame_start = now;
+            frame_starts++;
+            check_cycle(now, 13, "first MDC rise");
+        end else begin
+            mdc_periods++;
+            if (!near(now - mdc_rise, MDC_PERIOD) || !near(now - mdc_fall, MDC_HALF))
+                pin_fault($sformatf("MDC period %0.1f ns, low %0.1f ns", now - mdc_rise, now - mdc_fall));
+        end
+        frame_rises++;
+        mdc_rise = now;
+
+        // The master drives up to REGAD, and through the data of a write only
+        if (frame_rises == 35)
+            pin_op[1] = mdio;
+        if (frame_rises == 36)
+            pin_op[0] = mdio;
+        if (frame_rises <= 46 && !mdio_oe)
+            pin_fault($sformatf("MDIO released at MDC rise %0d", frame_rises));
+        if (frame_rises > 46 && mdio_oe != (pin_op == 2'b01))
+            pin_fault($sformatf("MDIO %s at MDC rise %0d of OP %b", mdio_oe ? "driven" : "released",
+                                frame_rises, pin_op));
+        if (frame_rises == 65)
+            pin_fault("more than 64 MDC periods in a frame");
+    end
+
+    // A port reset may cut MDC and MDIO at any time
+    always @(negedge mdc) begin
+        if (pin_frame && port_rst_n && !near($realtime - mdc_rise, MDC_HALF))
+            pin_fault($sformatf("MDC high for %0.1f ns", $realtime - mdc_rise));
+        if (pin_frame && frame_rises == 64) begin
+            check_cycle($realtime, 1537, "last MDC fall");
+            if (!frame_reset)
+                timed_frames++;
+        end
+        mdc_fall = $realtime;
+    end
+
+    always @(posedge mdio_oe)
+        if (!pin_frame) begin
+            drive_start = $realtime;
+            frame_command = command_cycle;
+            frame_reset = 1'b0;
+            check_cycle(drive_start, 7, "MDIO driven");
+        end
+
+    always @(negedge mdio_oe)
+        if (!pin_frame)
+            pin_fault("MDIO driven and released outside a frame");
+        else if (frame_rises == 46 && pin_op == 2'b10)
+            check_cycle($realtime, 1111, "MDIO released in a read");
+        else if (frame_rises == 64 && pin_op == 2'b01)
+            check_cycle($realtime, 1543, "MDIO released after a write");
+
+    always @(negedge port_rst_n)
+        frame_reset = 1'b1;
+
+    // Every change the master makes comes the same time after MDC falls
+    always @(mdio_out or mdio_oe) begin
+        if (pin_frame && port_rst_n && (mdio_oe || oe_before)) begin
+            realtime offset;
+            offset = $realtime - mdc_fall;
+            changes_seen++;
+            if (mdc || mdc_fall < mdc_rise)
+                pin_fault("MDIO changed while MDC is high");
+            else if (change_offset < 0.0)
+                change_offset = offset;
+            else if (!near(offset, change_offset))
+                pin_fault($sformatf("MDIO changed %0.1f ns after MDC fell, %0.1f ns before", offset,
+                                    change_offset));
+        end
+        oe_before = mdio_oe;
+    end
+
+    // Frame end one period after the last rise, idle levels outside frames
+    int port_reset_edges = 0;
+
+    always @(posedge core_clk) begin
+        if (pin_frame && $realtime - mdc_rise > MDC_PERIOD + 1.0) begin
+            pin_frame = 1'b0;
+            previous_last_rise = mdc_rise;
+            if (frame_rises == 64) begin
+                pin_frames++;
+                frame_lengths.push_back(mdc_rise - frame_start);
+            end else begin
+                pin_cut_frames++;
+                cut_periods += frame_rises - 1;
+            end
+        end
+        if (!pin_frame) begin
+            if (mdc)
+                pin_fault("MDC high between frames");
+            if (mdio_oe && $realtime - drive_start > MDC_HALF + 1.0)
+                pin_fault("MDIO driven between frames");
+        end
+
+        port_reset_edges = port_rst_n ? 0 : port_reset_edges + 1;
+        if (port_reset_edges >= 2 && (mdc || mdio_oe))
+            pin_fault("MDC or MDIO active in port reset");
+    end
+
+    // PHY reset output
+
+    int      cfg_edges = 0;
+    int      phy_reset_rises = 0;
+    int      phy_reset_falls = 0;
+    int      phy_reset_first_rise = -1;
+
+    always @(posedge core_clk)
+        if (cfg_rst_n)
+            cfg_edges++;
+
+    always @(posedge phy_reset_n) begin
+        if (phy_reset_rises == 0)
+            phy_reset_first_rise = cfg_edges;
+        phy_reset_rises++;
+    end
+
+    always @(negedge phy_reset_n)
+        phy_reset_falls++;
+
+    // Command helpers
+
+    int          case_passed;
+    int          case_failed;
+    logic [15:0] mdio_tag = 16'h0C00;
+
+    function automatic void case_start();
+        case_passed = passed;
+        case_failed = failed;
+    endfunction
+
+    function automatic void case_end(input string name);
+        $display("%s: %0d checks, %0d failed", name, passed - case_passed + failed - case_failed,
+                 failed - case_failed);
+    endfunction
+
+    // Waits up to 200 us for the next frame to start on MDC
+    task automatic wait_frame(input int starts, input string name);
+        int cycles = 0;
+        while (frame_starts == starts && cycles < 10000) begin
+            @(posedge core_clk);
+            cycles++;
+        end
+        check(frame_starts == starts + 1, {name, ": one frame starts on MDC"});
+    endtask
+
+    // Polls MDIO_STATUS through the bus until busy clears. Busy must cover
+    // the frame and end within its idle period, allowing one poll.
+    bit ignored_first = 1'b0;
+    int ignored_later = 0;
+
+    task automatic mdio_wait(input string name, output logic [31:0] status);
+        int      polls = 0;
+        bit      busy_seen = 1'b0;
+        realtime cleared;
+        realtime started;
+        ignored_first = 1'b0;
+        ignored_later = 0;
+        do begin
+            bus_read(MDIO_STATUS, status);
+            polls++;
+            busy_seen |= status[STATUS_BUSY];
+            if (status[STATUS_IGNORED] && polls == 1)
+                ignored_first = 1'b1;
+            else if (status[STATUS_IGNORED])
+                ignored_later++;
+        end while (status[STATUS_BUSY] && polls < 1000);
+        cleared = $realtime;
+        started = frame_start;
+        check(busy_seen, {name, ": MDIO_STATUS busy while the frame runs"});
+        check(!status[STATUS_BUSY], {name, ": busy clears"});
+        check(cleared - started > 63.0 * MDC_PERIOD && cleared - started < 66.0 * MDC_PERIOD,
+              $sformatf("%s: busy cleared %0.3f us after the first MDC rise", name, (cleared - started) / 1000.0));
+        check(status[31:20] == 12'd0 && status[STATUS_PHY_RESET] == !phy_reset_n,
+              $sformatf("%s: MDIO_STATUS 0x%08h, bit 19 follows PHY_RESET_N and bits 31:20 are zero", name,
+                        status));
+    endtask
+
+    // Command through the bus, as from the SPI target
+    task automatic mdio_run(input logic [31:0] command, input string name, output logic [31:0] status);
+        int starts = frame_starts;
+        bus_write(MDIO_COMMAND, command);
+        wait_frame(starts, name);
+        mdio_wait(name, status);
+    endtask
+
+    // Command through a register request of the host
+    task automatic mdio_host_run(input logic [31:0] command, input string name, output logic [31:0] status);
+        int starts = frame_starts;
+        request(host_a, mdio_tag, {write_op(MDIO_COMMAND, command)}, name);
+        mdio_tag++;
+        wait_frame(starts, name);
+        mdio_wait(name, status);
+        check_transmit(name);
+    endtask
+
+    // MDIO_STATUS read by the host after a frame, with bit 18 already cleared
+    task automatic host_status(input logic [31:0] status, input string name);
+        registers[MDIO_STATUS] = status & ~(32'd1 << STATUS_IGNORED);
+        request(host_a, mdio_tag, {read_op(MDIO_STATUS)}, name);
+        mdio_tag++;
+        check_transmit(name);
+    endtask
+
+    // Last frame the PHY models decoded, and that both saw it. The frame
+    // must be over on the pins first.
+    task automatic check_last_frame(input int frames_before, input logic [1:0] op, input logic [4:0] phy,
+                                    input logic [4:0] index, input logic [15:0] data, input string name);
+        wait_pins_idle();
+        check(phy_a.frames == frames_before + 1 && phy_b.frames == phy_a.frames,
+              $sformatf("%s: one frame decoded (%0d and %0d after %0d)", name, phy_a.frames, phy_b.frames,
+                        frames_before));
+        check(phy_a.last_op == op && phy_a.last_phy == phy && phy_a.last_register == index &&
+              phy_a.last_data == data,
+              $sformatf("%s: frame OP %b PHY %0d register %0d data 0x%04h, expected %b %0d %0d 0x%04h", name,
+                        phy_a.last_op, phy_a.last_phy, phy_a.last_register, phy_a.last_data, op, phy, index,
+                        data));
+    endtask
+
+    task automatic wait_pins_idle();
+        for (int i = 0; i < 100 && pin_frame; i++)
+            @(posedge core_clk);
+    endtask
+
+    function automatic void check_models(input string name);
+        check(phy_a.errors == 0 && phy_b.errors == 0,
+              $sformatf("%s: PHY models report %0d and %0d errors", name, phy_a.errors, phy_b.errors));
+        check(pin_faults == 0, $sformatf("%s: %0d faults on MDC and MDIO", name, pin_faults));
+    endfunction
+
+    // Write and read of one register, with the expected read value
+    task automatic mdio_write_read(input logic [4:0] phy, input logic [4:0] index, input logic [15:0] data,
+                                   input realtime delay, input bit host, input string name);
+        logic [31:0] status;
+        int frames = phy_a.frames;
+        string label = $sformatf("%s, PHY %0d register %0d 0x%04h", name, phy, index, data);
+
+        if (host)
+            mdio_host_run(write_command(phy, index, data), {label, ", write"}, status);
+        else
+            mdio_run(write_command(phy, index, data), {label, ", write"}, status);
+        check_last_frame(frames, 2'b01, phy, index, data, {label, ", write"});
+        check(((phy == PHY_A) ? phy_a.registers[index] : phy_b.registers[index]) == data,
+              {label, ": stored by the PHY"});
+
+        phy_a.set_read_delay(delay);
+        phy_b.set_read_delay(delay);
+        frames = phy_a.frames;
+        if (host)
+            mdio_host_run(read_command(phy, index), {label, ", read"}, status);
+        else
+            mdio_run(read_command(phy, index), {label, ", read"}, status);
+        check_last_frame(frames, 2'b10, phy, index, data, {label, ", read"});
+        check(status[15:0] == data && !status[STATUS_NO_PHY],
+              $sformatf("%s: read back 0x%08h with PHY delay %0.0f ns", label, status, delay));
+    endtask
+
+    // Cases
+
+    task automatic case_mdio_power_on();
+        logic [31:0] value;
+        case_start();
+        check(!phy_reset_n, "PHY_RESET_N low at power-on");
+        bus_read(MDIO_STATUS, value);
+        check(value == (32'd1 << STATUS_PHY_RESET),
+              $sformatf("MDIO_STATUS 0x%08h during the PHY reset count, only bit 19 set", value));
+        bus_read(PHY_CONTROL, value);
+        check(value == 32'd0, $sformatf("PHY_CONTROL 0x%08h after power-on", value));
+        bus_read(MDIO_COMMAND, value);
+        check(value == 32'd0, $sformatf("MDIO_COMMAND reads 0x%08h", value));
+        check(!phy_reset_n, "PHY_RESET_N still low after the first register reads");
+        case_end("mdio power-on");
+    endtask
+
+    // Runs once every other case is done, so the count has seen port resets
+    task automatic case_mdio_reset_count();
+        logic [31:0] value;
+        case_start();
+        wait (phy_reset_rises > 0);
+        check(phy_reset_first_rise == PHY_RESET_CYCLES,
+              $sformatf("PHY_RESET_N rose at core edge %0d after the cfg reset, expected %0d",
+                        phy_reset_first_rise, PHY_RESET_CYCLES));
+        repeat (2) @(posedge core_clk);
+        bus_read(MDIO_STATUS, value);
+        check(value == 32'd0, $sformatf("MDIO_STATUS 0x%08h after the PHY reset count", value));
+        case_end("mdio PHY reset count");
+    endtask
+
+    task automatic case_mdio_registers();
+        logic [15:0] patterns[] = '{16'h0000, 16'hFFFF, 16'hA5A5, 16'h5A5A, 16'h8001, 16'h7FFE};
+        realtime     delays[] = '{0.0, 300.0, 150.0, 75.0, 299.0, 1.0};
+        case_start();
+        counters_sync();
+
+        // Host writes and reads, then the same through the bus
+        mdio_write_read(PHY_A, 5'd4, 16'h1234, 100.0, 1'b1, "host");
+        host_status(32'h0000_1234, "host reads MDIO_STATUS after the read");
+        foreach (patterns[i])
+            mdio_write_read(PHY_A, 5'(3 * i + 2), patterns[i], delays[i], 1'b0, "bus");
+        mdio_write_read(PHY_A, 5'd31, 16'hC3E1, 300.0, 1'b0, "bus");
+        mdio_write_read(PHY_B, 5'd0, 16'h0F0F, 0.0, 1'b1, "host, second PHY");
+        mdio_write_read(PHY_B, 5'd4, 16'h4321, 300.0, 1'b0, "bus, second PHY");
+        check(phy_a.registers[4] == 16'h1234 && phy_b.registers[4] == 16'h4321,
+              "each PHY keeps its own register 4");
+        check(phy_a.registers[0] == phy_a.default_value(0), "first PHY register 0 untouched");
+        phy_a.set_read_delay(100.0);
+        phy_b.set_read_delay(100.0);
+        check_models("PHY registers");
+        case_end("mdio write and read");
+    endtask
+
+    // Link status latches low until read, so software reads it twice
+    task automatic case_mdio_link();
+        logic [31:0] status;
+        logic [15:0] expected;
+        bit          plan_link[] = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1};
+        bit          plan_bit[]  = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1};
+        case_start();
+        foreach (plan_link[i]) begin
+            phy_a.link_up = plan_link[i];
+            expected = phy_a.STATUS_FIXED | (16'(plan_bit[i]) << 2);
+            mdio_run(read_command(PHY_A, 5'd1), $sformatf("register 1 read %0d", i), status);
+            check(status[15:0] == expected,
+                  $sformatf("register 1 read %0d with link %s: 0x%04h, expected 0x%04h", i,
+                            plan_link[i] ? "up" : "down", status[15:0], expected));
+        end
+
+        // A short drop between two reads is still seen
+        phy_a.link_up = 1'b0;
+        #1000;
+        phy_a.link_up = 1'b1;
+        mdio_run(read_command(PHY_A, 5'd1), "register 1 after a short link drop", status);
+        check(status[2] == 1'b0, "link drop between reads shows once");
+        mdio_run(read_command(PHY_A, 5'd1), "register 1 again", status);
+        check(status[2] == 1'b1, "link up on the second read");
+        check_models("link status");
+        case_end("mdio link status");
+    endtask
+
+    task automatic case_mdio_absent();
+        logic [31:0] status;
+        logic [4:0]  absent[] = '{5'd20, 5'd0, 5'd31};
+        int          frames;
+        case_start();
+        counters_sync();
+        foreach (absent[i]) begin
+            int reads_a = phy_a.reads;
+            int reads_b = phy_b.reads;
+            frames = phy_a.frames;
+            mdio_run(read_command(absent[i], 5'd2), $sformatf("read of absent PHY %0d", absent[i]), status);
+            check(status[15:0] == 16'hFFFF && status[STATUS_NO_PHY],
+                  $sformatf("absent PHY %0d: MDIO_STATUS 0x%08h, expected no PHY and 0xFFFF", absent[i], status));
+            check_last_frame(frames, 2'b10, absent[i], 5'd2, 16'hFFFF, $sformatf("read of absent PHY %0d", absent[i]));
+            check(phy_a.reads == reads_a && phy_b.reads == reads_b, "neither PHY answered");
+        end
+        host_status(status, "host reads the no-PHY status");
+
+        // A write leaves the last read's data and flag alone
+        frames = phy_a.frames;
+        mdio_run(write_command(5'd20, 5'd2, 16'h0101), "write to an absent PHY", status);
+        check(status[15:0] == 16'hFFFF && status[STATUS_NO_PHY],
+              $sformatf("MDIO_STATUS 0x%08h after a write, last read still 0xFFFF with no PHY", status));
+        mdio_run(read_command(PHY_A, 5'd4), "read of a present PHY after an absent one", status);
+        check(status[15:0] == phy_a.registers[4] && !status[STATUS_NO_PHY],
+              $sformatf("MDIO_STATUS 0x%08h, no-PHY flag cleared by a read that is answered", status));
+        check_models("absent PHY");
+        case_end("mdio absent PHY");
+    endtask
+
+    // A command while a frame is in progress is dropped and flagged once
+    task automatic case_mdio_busy();
+        logic [31:0] status;
+        logic [15:0] kept = phy_a.registers[6];
+        int          frames = phy_a.frames;
+        int          starts;
+        case_start();
+        counters_sync();
+
+        starts = frame_starts;
+        bus_write(MDIO_COMMAND, read_command(PHY_A, 5'd4));
+        bus_write(MDIO_COMMAND, write_command(PHY_A, 5'd6, ~kept));
+        wait_frame(starts, "command while busy, bus");
+        mdio_wait("command while busy, bus", status);
+        check(ignored_first && ignored_later == 0,
+              $sformatf("ignored flag on the first MDIO_STATUS read only (%b, %0d later)", ignored_first, ignored_later));
+        check(status[15:0] == phy_a.registers[4], "the first command ran");
+        #(3.0 * MDC_PERIOD);
+        check(phy_a.frames == frames + 1 && phy_a.registers[6] == kept && !pin_frame,
+              "the ignored write made no frame");
+        bus_read(MDIO_STATUS, status);
+        check(!status[STATUS_IGNORED], "ignored flag stays clear after its read");
+
+        // Two commands in one request, then a bus command while the host's runs
+        frames = phy_a.frames;
+        starts = frame_starts;
+        request(host_a, mdio_tag, {write_op(MDIO_COMMAND, read_command(PHY_A, 5'd2)),
+                                   write_op(MDIO_COMMAND, write_command(PHY_A, 5'd6, ~kept))},
+                "two commands in one request");
+        mdio_tag++;
+        wait_frame(starts, "two commands in one request");
+        mdio_wait("two commands in one request", status);
+        check(ignored_first && ignored_later == 0,
+              $sformatf("ignored flag after two commands in a request (%b, %0d later)", ignored_first, ignored_later));
+        wait_pins_idle();
+        check_transmit("two commands in one request");
+        check(phy_a.frames == frames + 1 && phy_a.registers[6] == kept, "second command of the request dropped");
+
+        frames = phy_a.frames;
+        starts = frame_starts;
+        request(host_a, mdio_tag, {write_op(MDIO_COMMAND, read_command(PHY_B, 5'd4))}, "host command");
+        mdio_tag++;
+        wait_frame(starts, "host command, then a bus command");
+        bus_write(MDIO_COMMAND, write_command(PHY_B, 5'd4, 16'h0000));
+        bus_read(MDIO_STATUS, status);
+        check(status[STATUS_IGNORED] && status[STATUS_BUSY],
+              $sformatf("bus command during a host command ignored, MDIO_STATUS 0x%08h", status));
+        mdio_wait("host command, then a bus command", status);
+        check(!ignored_first && ignored_later == 0, "ignored flag cleared by the read before");
+        host_status(status, "host reads MDIO_STATUS after the ignored command");
+        wait_pins_idle();
+        check(phy_a.frames == frames + 1 && phy_b.registers[4] == 16'h4321, "bus command during the host's dropped");
+
+        // Back to back as fast as the bus allows, one idle MDC period apart at least
+        frames = phy_a.frames;
+        for (int i = 0; i < 4; i++)
+            mdio_run(read_command(PHY_A, 5'd4), $sformatf("back-to-back command %0d", i), status);
+        wait_pins_idle();
+        check(phy_a.frames == frames + 4, "four back-to-back commands, four frames");
+        check_models("commands while busy");
+        case_end("mdio command while busy");
+    endtask
+
+    task automatic case_mdio_pins();
+        bit lengths_right = 1'b1;
+        case_start();
+        foreach (frame_lengths[i])
+            lengths_right &= near(frame_lengths[i], 63.0 * MDC_PERIOD);
+        $display("MDC: %0d periods in %0d frames, MDIO changes %0.1f ns after MDC falls (%0d changes)",
+                 mdc_periods, pin_frames, change_offset, changes_seen);
+        check(pin_frames > 40 && mdc_periods == 63 * pin_frames + cut_periods,
+              $sformatf("%0d complete and %0d cut frames, every MDC period timed", pin_frames, pin_cut_frames));
+        check(lengths_right && frame_lengths.size() == pin_frames,
+              "every complete frame has 64 MDC rises, 30.72 us of MDC");
+        check(near(change_offset, MDC_HALF / 2.0),
+              $sformatf("MDIO changes %0.1f ns after MDC falls, in the middle of the low half", change_offset));
+        check(timed_frames == pin_frames, $sformatf("%0d of %0d complete frames timed against their command",
+                                                    timed_frames, pin_frames));
+        check(pin_faults == 0, $sformatf("MDC at core / 24, 240 ns high and low, idle levels between frames (%0d faults)",
+                                        pin_faults));
+        case_end("mdio pins");
+    endtask
+
+    task automatic case_phy_control();
+        logic [31:0] status;
+        logic [31:0] value;
+        int          falls = phy_reset_falls;
+        int          rises = phy_reset_rises;
+        int          frames = phy_a.frames;
+        case_start();
+        counters_sync();
+        bus_read(MDIO_STATUS, status);
+
+        // Held in reset, the PHY does not answer
+        registers[PHY_CONTROL] = 32'd1;
+        request(host_a, mdio_tag, {write_op(PHY_CONTROL, 32'h0000_0001), read_op(PHY_CONTROL)},
+                "PHY_CONTROL bit 0 set by the host");
+        mdio_tag++;
+        check_transmit("PHY_CONTROL bit 0 set");
+        check(!phy_reset_n && phy_reset_falls == falls + 1, "PHY_RESET_N low with PHY_CONTROL bit 0 set");
+        bus_read(MDIO_STATUS, value);
+        check(value == (status | (32'd1 << STATUS_PHY_RESET)),
+              $sformatf("MDIO_STATUS 0x%08h, bit 19 set and the rest kept from 0x%08h", value, status));
+        mdio_run(read_command(PHY_A, 5'd4), "read of a PHY held in reset", status);
+        check(status[15:0] == 16'hFFFF && status[STATUS_NO_PHY] && status[STATUS_PHY_RESET],
+              $sformatf("PHY in reset: MDIO_STATUS 0x%08h, no PHY, 0xFFFF and bit 19", status));
+        wait_pins_idle();
+        check(phy_a.frames == frames, "the PHY in reset decodes no frame");
+
+        // A port reset leaves the PHY reset and PHY_CONTROL alone
+        port_reset(20);
+        bus_read(PHY_CONTROL, value);
+        check(value == 32'd1, $sformatf("PHY_CONTROL 0x%08h after a port reset", value));
+        bus_read(MDIO_STATUS, status);
+        check(status == (32'd1 << STATUS_PHY_RESET),
+              $sformatf("MDIO_STATUS 0x%08h after a port reset, only bit 19", status));
+        check(!phy_reset_n && phy_reset_rises == rises, "PHY_RESET_N held low through the port reset");
+
+        // Released again, with its registers at their defaults
+        bus_write(PHY_CONTROL, 32'hFFFF_FFFE);
+        registers[PHY_CONTROL] = 32'd0;
+        check(phy_reset_n && phy_reset_rises == rises + 1, "PHY_RESET_N high once bit 0 is clear");
+        bus_read(PHY_CONTROL, value);
+        check(value == 32'd0, $sformatf("PHY_CONTROL reads 0x%08h, only bit 0 is kept", value));
+        bus_read(MDIO_STATUS, status);
+        check(!status[STATUS_PHY_RESET], $sformatf("MDIO_STATUS 0x%08h, bit 19 clear", status));
+        mdio_run(read_command(PHY_A, 5'd4), "read after the PHY reset", status);
+        check(status[15:0] == phy_a.default_value(4) && !status[STATUS_NO_PHY],
+              $sformatf("PHY answers after its reset: 0x%08h", status));
+
+        // So that a failure here does not spread into the cases after it
+        for (int i = 0; i < PHY_RESET_CYCLES + 1000 && !phy_reset_n; i++)
+            @(posedge core_clk);
+        check_models("PHY_CONTROL");
+        case_end("mdio PHY_CONTROL");
+    endtask
+
+    // Port reset in mid-frame. The model closes the cut frame after 2 us
+    // without MDC, so the next command waits 5 us.
+    task automatic mdio_cut(input logic [31:0] command, input int rises, input realtime after_rise,
+                            input string name);
+        logic [31:0] status;
+        logic [4:0]  index = command[20:16];
+        logic [15:0] kept = phy_a.registers[index];
+        int          frames = phy_a.frames;
+        int          model_cuts = phy_a.cut_frames;
+        int          cuts = pin_cut_frames;
+        int          starts = frame_starts;
+        string       label = $sformatf("port reset %0.0f ns after MDC rise %0d, %s", after_rise, rises, name);
+
+        bus_write(MDIO_COMMAND, command);
+        wait (frame_starts == starts + 1 && frame_rises == rises);
+        #(after_rise);
+        port_reset(20);
+        check(!mdc && !mdio_oe, {label, ": MDC low and MDIO released after the reset"});
+        bus_read(MDIO_STATUS, status);
+        check(status == 32'd0, $sformatf("%s: MDIO_STATUS 0x%08h cleared", label, status));
+        #5000;
+        check(phy_a.frames == frames && phy_b.frames == frames, {label, ": the PHYs saw no complete frame"});
+        // A cut preamble is no frame to the PHY
+        check(phy_a.cut_frames == model_cuts + ((rises > 32) ? 1 : 0),
+              $sformatf("%s: the PHY counted %0d cut frames", label, phy_a.cut_frames - model_cuts));
+        check(pin_cut_frames == cuts + 1, {label, ": frame cut on the pins"});
+        check(phy_a.registers[index] == kept, {label, ": register unchanged"});
+
+        mdio_run(read_command(PHY_A, index), {label, ", next command"}, status);
+        check(status[15:0] == kept && !status[STATUS_NO_PHY],
+              $sformatf("%s: next command reads 0x%08h", label, status));
+    endtask
+
+    task automatic case_mdio_port_reset();
+        logic [31:0] status;
+        int          starts;
+        case_start();
+        counters_sync();
+
+        mdio_cut(write_command(PHY_A, 5'd7, 16'h0770), 10, 100.0, "write, in the preamble");
+        mdio_cut(write_command(PHY_A, 5'd7, 16'h0771), 40, 300.0, "write, in PHYAD");
+        mdio_cut(write_command(PHY_A, 5'd7, 16'h0772), 52, 100.0, "write, in the data");
+        mdio_cut(write_command(PHY_A, 5'd7, 16'h0773), 63, 300.0, "write, before its last rise");
+        mdio_cut(read_command(PHY_A, 5'd7), 47, 200.0, "read, in TA");
+        mdio_cut(read_command(PHY_A, 5'd7), 56, 300.0, "read, in the data");
+
+        // Command in the first core cycle after the reset. The bus puts the
+        // SPI request on the window three edges after the toggle.
+        starts = frame_starts;
+        first_cycle_requests = 0;
+        @(posedge core_clk);
+        #1;
+        port_rst_n = 1'b0;
+        repeat (10) @(posedge core_clk);
+        #1;
+        spi_request_write = 1'b1;
+        spi_request_address = MDIO_COMMAND;
+        spi_request_wdata = read_command(PHY_A, 5'd31);
+        spi_request_toggle = ~spi_request_toggle;
+        repeat (3) @(posedge core_clk);
+        #1;
+        port_rst_n = 1'b1;
+        counters_clear();
+        identification = 16'd0;
+        repeat (12) @(posedge core_clk);
+        check(first_cycle_requests == 1, "MDIO_COMMAND lands in the first core cycle after the port reset");
+        wait_frame(starts, "command in the first cycle after a port reset");
+        mdio_wait("command in the first cycle after a port reset", status);
+        check(status[15:0] == phy_a.registers[31], $sformatf("first-cycle command reads 0x%08h", status));
+        check_models("port reset in mid-frame");
+        case_end("mdio port reset");
+    endtask
+
+    task automatic case_mdio();
+        case_mdio_registers();
+        case_mdio_link();
+        case_mdio_absent();
+        case_mdio_busy();
+        case_phy_control();
+        case_mdio_port_reset();
+        case_mdio_pins();
+    endtask
