@@ -70,10 +70,11 @@ the URC PLL's lock) asserts every reset.
 ===========  =========  ====================  ========================================
 Reset        Clock      Asserted by           What it does alone
 ===========  =========  ====================  ========================================
-cfg          core       power-on only         register contents, reset_ctrl. It
+cfg          core       power-on only         register contents, reset_ctrl, the
+                                              MDIO master and its status. It
                                               holds PHY_RESET_N low and restarts
-                                              the PHY reset count, which nothing
-                                              else does.
+                                              the PHY reset count, which only a
+                                              PHY_CONTROL write does otherwise.
 core         core       power-on, CONTROL     empties every FIFO's read side, frees
                         bits 0 and 1          every slot, empties the ready queue and
                                               read pipeline, sets every sequence
@@ -93,10 +94,8 @@ port         core,      power-on, CONTROL     clears the gigabit port (MACs, buf
              rgmii_rx,  bit 6                 protocol engine, counters) and the
              rgmii_tx                         forward path with its FIFO. The port
                                               and forward settings keep their values.
-                                              The MDIO master abandons a frame in
-                                              progress (MDIO released, MDC low) and
-                                              clears its status. PHY_RESET_N and
-                                              its count are not touched.
+                                              The MDIO master, PHY_RESET_N and its
+                                              count are not touched.
 trace        core,      power-on, CONTROL     clears the trace store (state, record
              sdram      bit 7                 FIFO, counters) and restarts the SDRAM
                                               controller's power-up sequence. Its
@@ -208,7 +207,7 @@ No.     Signal                From, to          Synchronizer          Routed-del
 32      arm, trigger, stop    core, sdram       toggle, held data     data < 16 ns
 33      trace and cfg resets  core, sdram       cell_reset_sync       none, reset
 34      MDIO input            pin, core         cell_sync2            none, single bit,
-                                                                      sampled 11 core
+                                                                      sampled 9 core
                                                                       cycles after the
                                                                       PHY's 300 ns
                                                                       window closes

@@ -262,10 +262,12 @@ least 10 ms and to answer management frames 5 ms after PHY_RESET_N rises.
 Software must therefore wait 5 ms after MDIO_STATUS bit 19 clears before
 its first command.
 
-Only the power-on reset and a PHY_CONTROL write restart the counter. The
-port reset abandons a frame in progress (MDIO released, MDC low) and clears
-MDIO_STATUS bits 18 to 0, but it never touches PHY_RESET_N, so the PHY keeps
-its link and settings.
+Only the power-on reset and a PHY_CONTROL write restart the counter.
+``mdio_master`` and MDIO_STATUS are cleared by the cfg reset only, that is
+at power-on, when the PHY is reset as well. A port reset leaves a frame in
+progress to finish, because a PHY has no time-out. A frame cut in its data
+would leave the PHY waiting for the rest, and the ones of the next preamble
+would complete a cut write with wrong data.
 
 Clock crossings
 ---------------

@@ -393,8 +393,8 @@ Address    Name                 Access  Reset       Content
 
 The settings (FORWARD_SELECT, FORWARD_SAMPLE, PORT_* and the
 read-write TRACE_* registers) are cleared by the power-on reset only. The
-counters of the forward path and the gigabit port and MDIO_STATUS bits 18 to
-0 are cleared by the port reset, and the trace store's state, counters and
+counters of the forward path and the gigabit port are cleared by the port
+reset, MDIO_STATUS only at power-on, and the trace store's state, counters and
 FIFO by the trace reset. MDIO_STATUS bit 19 follows the PHY_RESET_N pin,
 which is low after power-on until the PHY reset count has run. The trace
 specification has the record format and the store's behaviour.
@@ -535,9 +535,8 @@ Host requests     while the core is in reset, every register read and
                   write of a request is answered with the busy bit. Trace
                   reads are still served, because the trace store has its
                   own reset.
-PHY management    in port reset MDC is low and MDIO released. A write of
-                  MDIO_COMMAND is dropped without setting the ignored flag,
-                  and MDIO_STATUS reads 0 apart from bit 19. PHY_RESET_N is
+PHY management    not touched by the port reset. A frame in progress
+                  finishes, and commands are taken as usual. PHY_RESET_N is
                   driven by the power-on reset and PHY_CONTROL writes only.
 Trace record      ``trace_valid`` low while the core is in reset.
 port

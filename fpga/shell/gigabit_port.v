@@ -160,6 +160,10 @@ module gigabit_port #(
     end
 
     // PHY management
+    //
+    // The master runs on the cfg reset. A PHY has no time-out, so a frame cut
+    // by a port reset would leave it mid-frame, and the next preamble would
+    // complete a cut write with ones.
     wire        mdio_busy;
     wire        mdio_no_phy;
     wire        mdio_ignored;
@@ -167,7 +171,7 @@ module gigabit_port #(
 
     mdio_master management (
         .clk           (core_clk),
-        .rst_n         (port_rst_n),
+        .rst_n         (cfg_rst_n),
         .command_write (reg_req && reg_we && reg_addr == ADDR_MDIO_COMMAND),
         .command       (reg_wdata[26:0]),
         .status_read   (reg_req && !reg_we && reg_addr == ADDR_MDIO_STATUS),
