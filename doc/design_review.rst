@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began,
 once for ordinary operation, once for limits, errors and mode changes and
 once for budgets. A second reading of the plan added three cases (R1 to
-R3). Each row names the test or run that covers it. A row stays open until
+R3). A review of the later changes (error isolation between links, rows
+stranded by a clock stop, PHY management and the block RAM cell) added
+R4 to R11. Each row names the test or run that covers it. A row stays open until
 that test exists and passes. Test results are those of the scenario runs
 and CI run recorded in ``runs/top_level_sims.md`` and the README.
 
@@ -147,11 +149,16 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - passed (four-state Icarus run of fpga_top, 232,612 checks; group reset cases)
 
    * - M9
-     - 512 x 36 memories need PDPW16KD, since DP16KD is at most 1K x 18.
+     - 512 x 36 memories need PDPW16KD, since DP16KD is at most 1K x 18 in
+       its true dual-port modes.
      - minor
-     - PDPW16KD in the SRAM wrapper.
-     - synthesis report
-     - passed (141 PDPW16KD, 72 for the buffer)
+     - 36-bit blocks in the SRAM wrapper. The wrapper now uses DP16KD in its
+       36-bit pseudo dual-port mode, with the pins and parameters of
+       Yosys's own mapping of an inferred 512 x 36 memory, so the order of
+       the two 18-bit halves is the one open-flow designs run with.
+     - synthesis report, ``make check-bram``
+     - passed (141 DP16KD, 72 for the buffer; every block matches Yosys's
+       mapping pin for pin, and a copy with the halves swapped fails)
 
    * - M10
      - SPI SCLK on bank 4 had no clock-capable pin.
@@ -193,3 +200,85 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - packet buffer unit testbench (case of the rates document), latency
        measured in every testbench run
      - passed (88.7 us against 139.9 us with the timer started at the FIFO output)
+
+   * - R4
+     - A link with frequent gaps has short packets, and its two slots wait
+       behind the full packets of the other links. At N = 320 with seven
+       full-rate links in phase, a link with 7 uncorrectable frames in 64,
+       spread, moves fewer frames per packet period than arrive, so its
+       FIFO fills and it loses frames, although the read port has room.
+     - serious
+     - None in this release. The loss is counted in LINK_OVERFLOWS and shown
+       as a gap, the other links lose nothing, and the rates document
+       derives the gap rate a link can keep. The fix is a per-link ring
+       with packet descriptors in place of the two fixed slots, which
+       changes the slot protocol and its Murphi models.
+     - top-level scenarios gap_one_spread_147, gap_one_spread_320,
+       gap_rate1_147, gap_rate1_320, gap_rate2_147, gap_rate2_320
+     - open (README known issues)
+
+   * - R5
+     - The planned overload cases were not overloads on this design, and
+       nothing tested a link at the specified rate.
+     - minor
+     - The rates document states the read load and the specified rate, and
+       scenarios at one and two gaps in 64 test it.
+     - gap_all_147, gap_all_320, gap_half_147, gap_half_320 and the
+       gap_rate scenarios
+     - see ``runs/top_level_sims.md``
+
+   * - R6
+     - The MAC ready-low allowance was derived for links without gaps. With
+       one link at 7 in 64 the read load plus the allowance exceeds the port.
+     - minor
+     - The rates document charges the allowance to what the read load
+       leaves.
+     - rates document, Frequent gaps
+     - closed by the specification
+
+   * - R7
+     - The overflow hysteresis drops frames at 449 to 511 rows too, which
+       the register text and the old checks called frames lost on a full
+       FIFO.
+     - minor
+     - Register text, link FIFO document and scoreboard say drops until 64
+       rows are free. The extra loss is at most one refill of 64 rows.
+     - link FIFO unit testbench (hysteresis cases), s4_long_stall
+     - passed
+
+   * - R8
+     - A PHY reset held by a register bit that the host set through the
+       gigabit port cuts the host off for good.
+     - minor
+     - PHY_CONTROL bit 0 starts a timed pulse of PHY_RESET_CYCLES instead.
+     - gigabit port unit testbench
+     - see the README
+
+   * - R9
+     - The MDIO sample point and its timing against the PHY's 300 ns output
+       delay were not specified.
+     - minor
+     - The gigabit port document gives the sample edge, the budget against
+       IEEE 802.3 clause 22 and the crossing row of the MDIO input.
+     - gigabit port unit testbench with the PHY model at 0 and 300 ns
+     - see the README
+
+   * - R10
+     - With the PHY reset, bank 2 uses 16 balls (15 RGMII and management
+       pins and the oscillator), not 15.
+     - minor
+     - Pin plan regenerated and checked.
+     - ``make check-pins``
+     - passed
+
+   * - R11
+     - Yosys's mapping never uses the block's output register, so matching
+       it settles the half order only for blocks without one. The packet
+       buffer's blocks use it.
+     - minor
+     - The output register is set on both ports, as nextpnr does when it
+       packs a PDPW16KD, and the half order through it stays a hardware
+       assumption.
+     - ``make check-bram`` (blocks without the register), README known
+       issues
+     - open for the output register path

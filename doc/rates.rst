@@ -103,7 +103,8 @@ Stalls longer than that, or more frequent than the read-side budget allows,
 are outside the bound.
 
 The derivation assumes that gaps are rare (one short packet per link in the
-window) and that link frame rates are within 200 ppm of 6.25 MHz. The
+window, see Frequent gaps below for more) and that link frame rates are
+within 200 ppm of 6.25 MHz. The
 testbench measures the largest word latency of every run.
 
 Example
@@ -119,6 +120,91 @@ closes at 2.2 + 64 = 66.2 us by its arrival time, behind the seven full
 packets that closed at 51.2 us, and is read by about 97 us, 95 us after its
 first frame arrived. A flush timer started when the row left the FIFO would
 have closed it only at 109.5 us and sent it at about 140 us.
+
+Frequent gaps
+-------------
+
+A link stays in frame lock with up to 7 uncorrectable frames in every block
+of 64 (link frame specification, Frame lock), and each of them closes the
+link's open packet. The derivation above counts one such short packet per
+link. This section states what a link with frequent gaps costs and what it
+keeps.
+
+A packet of n frames costs B(n) beats on the read port plus up to two lost
+cycles. We call the read load of a link the sum of B(n) + 2 over its
+packets, divided by the core cycles in which they arrive. A full-rate link
+without gaps has a load of 0.112 at N = 147 and 0.111 at N = 320. With g
+uncorrectable frames spread evenly over each block of 64, the packets hold
+(64 - g) / g frames, and the load is
+
+=====  ==============  ==========  ==========================================
+g      Packet frames   Load        Eight links at this rate
+=====  ==============  ==========  ==========================================
+1      63              0.115       0.922
+2      31              0.121       0.969
+3      20 and 21       0.125       1.000
+4      15              0.133       1.062
+7      8 and 9         0.152       1.219
+=====  ==============  ==========  ==========================================
+
+Bunched gaps cost much less. Seven uncorrectable frames in a row close one
+packet of 57 frames per block, a load of 0.105.
+
+The read side is not the only limit. Each link owns two slots, so it can
+hold at most two closed packets, whatever their size. When the other links
+close full packets together, as full-rate links in phase do, the read port
+is busy with them for 7 (B(N) + 2) cycles, 924 cycles at N = 147 and 1,988
+at N = 320. A link with short packets moves about three of them in that
+time (the one it is filling, one in the slot that its earlier packet frees
+at the head of the batch, and one more when a slot frees early), then both
+its slots wait behind the batch and its frames collect in its FIFO. After
+the batch it has only the write cycles that the seven live links leave,
+1 - 7 x 7/64 = 0.234 words per cycle, to catch up before the next batch.
+Per packet period 8N it can therefore move about 3n frames during the batch
+and 0.234 x 8/7 x (8N - 7 (B(N) + 2)) frames after it, against
+N (64 - g) / 64 frames that arrive.
+
+=====  ======================  ======================
+g      N = 147, moved, needed  N = 320, moved, needed
+=====  ======================  ======================
+1      256, 145                342, 315
+2      160, 142                246, 310
+3      128, 140                213, 305
+7      92, 131                 177, 285
+=====  ======================  ======================
+
+The estimate matches the top-level runs (``runs/top_level_sims.md``). With
+seven links at full rate and in phase, a link with one gap in 64 lost
+nothing at N = 147 and N = 320, one with two in 64 lost nothing at N = 147
+and lost 916 frames in its FIFO at N = 320, and one with 7 in 64 spread
+lost frames at both. With the 7 bunched it lost nothing.
+
+A link whose rate is above what it can move fills its FIFO and loses frames
+there. Once a frame finds the FIFO full, the FIFO drops every frame until
+64 rows are free again (link FIFO specification, Overflow). Every dropped
+frame is counted in LINK_OVERFLOWS, the next row written carries the
+overflow flag, so the packet closes and the sequence number steps by two,
+and no packet spans the loss. The link's words that are not lost can wait
+longer than 128 us. The other links are not affected, because the two slots
+also limit what the link can put in the ready queue ahead of them. At most
+two of its packets are ahead of any other packet, and the bound W above
+holds with its short-packet term taken twice.
+
+The specified gap rate, up to which a link keeps its own guarantee (nothing
+lost but its uncorrectable frames, every word within 128 us) whatever the
+other links carry, is therefore 2 in 64 frames at N = 147 and 1 in 64 at
+N = 320, spread over the block. Bunched gaps cost less, so the rate holds
+for them too. Links within the rate keep the guarantee whatever a link above
+its rate does, and eight links at 7 in 64 lost nothing but their
+uncorrectable frames, because none of them has full packets to wait behind.
+That case has no margin, though. The read pipeline lost no cycle between
+packets in those runs, so eight links at 7 in 64 needed exactly one beat
+per cycle, and with the two lost cycles that the budget allows they would
+not fit.
+The MAC ready-low allowance of the latency derivation comes out of the same
+read cycles, so with links near their gap rate it is smaller than the
+figures above by the extra load, 0.121 - 0.112 = 0.009 of the port per link
+at 2 in 64.
 
 Buffer and FIFO sizes
 ---------------------

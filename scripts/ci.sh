@@ -87,6 +87,7 @@ units_first=$!
 units_second=$!
 
 ( run_step pin_plan make check-pins
+  run_step block_ram_map make check-bram
   run_step planted_faults python3 scripts/mutants.py run
   run_step four_state make -C tb/fourstate run ) &
 checks=$!
@@ -99,7 +100,7 @@ wait $units_first $units_second $synthesis $checks
 for name in lint model_tests unit_frame_decoder unit_link_fifo unit_link_capture \
             unit_packet_buffer unit_packet_buffer_smoke unit_registers unit_speed_bridge \
             unit_emulator unit_forward_path unit_gigabit_port unit_trace_mux unit_trace_store \
-            top_short four_state synth pack pin_plan planted_faults; do
+            top_short four_state synth pack pin_plan block_ram_map planted_faults; do
     report "$name"
 done
 

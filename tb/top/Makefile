@@ -6,7 +6,7 @@ VERILATOR ?= /usr/local/bin/verilator
 PYTHON ?= python3
 SCENARIO ?= short
 # The trace scenario reads 2,048 records back through the gigabit port, which takes long
-ifeq ($(SCENARIO),trace)
+ifneq ($(filter trace stranded_rows,$(SCENARIO)),)
 LIMIT_US ?= 8000
 endif
 LIMIT_US ?= 4000

@@ -3,6 +3,8 @@
   // Uncorrectable frames per block of 64, bit p for frame p of the block
   localparam logic [63:0] SPREAD_GAPS = 64'h0040_2010_0804_0201;
   localparam logic [63:0] BUNCHED_GAPS = 64'h0000_0000_0000_007F;
+  localparam logic [63:0] ONE_GAP = 64'h0000_0000_0000_0001;
+  localparam logic [63:0] TWO_GAPS = 64'h0000_0001_0000_0001;
 
   // The gap scenarios run with every link in phase from the first frame, as full147 does.
   // The emulators read in_phase 1 ps into the run, before any scenario task starts.
@@ -166,6 +168,11 @@
       "gap_all_147": gap_traffic(147, 8'hFF, SPREAD_GAPS, 1, 1500.0);
       "gap_all_320": gap_traffic(320, 8'hFF, SPREAD_GAPS, 1, 1500.0);
       "gap_half_147": gap_traffic(147, 8'h33, SPREAD_GAPS, 1, 1500.0);
+      "gap_half_320": gap_traffic(320, 8'h33, SPREAD_GAPS, 1, 1500.0);
+      "gap_rate1_147": gap_traffic(147, 8'h20, ONE_GAP, 0, 1500.0);
+      "gap_rate1_320": gap_traffic(320, 8'h20, ONE_GAP, 0, 1500.0);
+      "gap_rate2_147": gap_traffic(147, 8'h20, TWO_GAPS, 0, 1500.0);
+      "gap_rate2_320": gap_traffic(320, 8'h20, TWO_GAPS, 0, 1500.0);
       "stranded_rows": scenario_stranded_rows();
       default: known = 0;
     endcase
