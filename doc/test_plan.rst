@@ -131,6 +131,44 @@ Checks in the testbench
   access at the end of a reset either 0xA5 with the right data or 0x5A with
   zero data.
 
+Accesses at a reset edge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset_edges scenarios place an access on the first clock edge at which
+a domain's logic is out of reset. That edge is found from the design's own
+reset net. A net released just after core edge R lets its logic work from
+edge R + 1, so the register bus must grant an access to the core at R + 1.
+The shell units sample the bus's one-cycle strobe one edge after the grant,
+so for the checker, port and trace domains the grant goes on R itself and
+the strobe is taken at R + 1.
+
+The testbench numbers the core edges from the start of the run and keeps
+the period of the last 256. The first SPI read and write of each run
+measure the delay from CS_n falling to the request toggle (1,175 ns for a
+read, 3,175 ns for a write) and the edges from the toggle to the grant
+(three). A first host request measures the engine's spacing of operations
+(9 cycles for a register read, 6 for an unknown op code). A reset that the
+host writes follows 40 reads of ID, so the grant of its CONTROL write is
+known from the first two grants about 7 us ahead, and the first reset of
+each domain in the run gives the distance from that grant to the release
+(20 edges for the core, checker, port and trace resets). The SPI
+transaction is then started so that its toggle falls in the middle of the
+core cycle three edges before the wanted grant. A host operation is placed
+by a run of unknown operations between the CONTROL write and it. A soft
+core reset is placed from the edge at which a 1,000-cycle BRIDGE_STALL
+pulled ready low and the beats left of the packet it froze. After every
+access the testbench checks that it reached its domain on exactly that
+edge and logs both edge numbers (``reset_edge landing`` lines of
+events.log). With ``+reset_edges_late_ps=`` every scheduled SPI start moves
+by that much.
+
+The spi domain has no free-running clock. Its first edge out of reset is
+SCLK 1 of the first transaction after the spi reset is released, which the
+testbench starts 1 ns after the release. The receive side of the gigabit
+port is placed with a request whose preamble is sampled at the first
+receive edge out of its reset, and a link group's port is its pairs, on
+which the emulator sends at every edge.
+
 Scoreboard checks
 ~~~~~~~~~~~~~~~~~
 
@@ -346,6 +384,79 @@ register reads.
        power-up with no error, and the slice and the gigabit port go on
        undisturbed.
      - M7, resets of the requirements (trace reset)
+   * - reset_edges_core
+     - N = 147, full rate, forwarding at M = 16. Three soft core resets,
+       each waiting behind a packet that a 1,000-cycle stall froze, a hard
+       one written over SPI in a packet, and four hard ones written by the
+       host. An SPI read and an SPI write at the first edge out of a soft
+       and of a hard reset, a host read there, and an SPI write granted in
+       the last cycle of a hard reset.
+     - Each access reaches the bus at its edge. The read gives 0x5A with
+       zero data or 0xA5 with ID, a write answered 0xA5 at the first edge
+       reads back, UPLINK_PACKETS equals the monitor after every reset, the
+       settings and STATUS hold, one packet aborted by the reset written in
+       a packet, and link counters, lock losses, CHECKER_PACKETS and
+       FORWARD_PACKETS go on. The write in the last cycle is logged only.
+     - Resets of the requirements (core)
+   * - reset_edges_checker
+     - As above, with BRIDGE_STALL at 2 low and 2,000 high cycles. A checker
+       reset over SPI, then two by the host with an SPI read of
+       CHECKER_PACKETS and an SPI write of BRIDGE_STALL taken by the bridge
+       at its first edge out of reset.
+     - CHECKER_PACKETS restarts, the read at the first edge gives 0xA5 and
+       0, the write reads back, no sequence or payload fault afterwards,
+       the slice and the port go on. BRIDGE_STALL after the reset is
+       logged.
+     - Resets of the requirements (checker)
+   * - reset_edges_group_a, reset_edges_group_b
+     - As above, one group restarted over SPI in traffic.
+     - The emulator is sending at the first link edge out of the group
+       reset, the group relocks, the other group keeps its running bit in
+       every core cycle and its lock bits, and loses no frame, LINK_FRAMES goes on counting
+       on all links, and lock losses of the other group do not move.
+     - Resets of the requirements (group A, group B)
+   * - reset_edges_spi
+     - As above. An spi reset over SPI with the next write starting as it
+       asserts, one written by the host that lands at SCLK 40 of an SPI
+       write, and one over SPI followed by a write. Each release is followed
+       by a transaction whose SCLK 1 is the first spi edge.
+     - The write started in the reset and the cut write are dropped, the
+       first transaction after every release is whole (0xA5 and the right
+       value, a write read back), the core and the links go on.
+     - Resets of the requirements (spi)
+   * - reset_edges_port
+     - As above. A port reset over SPI while a request of 128 reads is half
+       received and a forwarded frame is on the transmit line, then one by
+       the host with a request whose preamble starts in the first receive
+       cycle after the release and an SPI read of REQUESTS at the first core
+       edge.
+     - The cut request gets no reply, the cut frame is the only bad frame,
+       the counters read zero and the settings hold, TX_EN stays low in
+       reset, the request at the release is answered, REQUESTS reads 0 at
+       the first edge and 1 afterwards, the slice and checker go on.
+     - Resets of the requirements (port, rgmii_rx and rgmii_tx)
+   * - reset_edges_trace
+     - As above, capture armed. A trace reset over SPI while the host runs
+       64 trace reads, then one by the host with a trace read and an SPI
+       read of TRACE_STATUS at the store's first edge out of reset.
+     - Trace reads before the reset are served and after it busy with zero
+       data, TRACE_READ moves by the served ones only, the store is idle and
+       empty with its settings held, the first SDRAM command after each
+       reset is PRECHARGE with A10 and none comes in reset, the SDRAM model
+       sees one more power-up each time, the trace read at the first edge
+       is busy, TRACE_STATUS reads idle there.
+     - Resets of the requirements (trace, sdram)
+   * - reset_edges_power_on
+     - As above, capture armed, settings moved from their reset values. The
+       reset pin held low for 1 us while an SPI read, a request and a
+       forwarded frame are in progress. The first SPI transaction after the
+       spi release writes N, and a request starts in the first receive
+       cycle.
+     - The cut read returns zero data and the cut request no reply, every
+       setting and counter reads its reset value, the first write is taken,
+       the request is answered, both groups relock with sequence 0, the
+       SDRAM powers up again.
+     - Resets of the requirements (power-on)
    * - full147, full320
      - All links in phase and clean for 1.5 ms at N = 147 and N = 320.
      - Throughput, LINK_FIFO_PEAK, idle cycles between packets, largest
@@ -435,6 +546,9 @@ because its readback of 2,048 records takes about 1.7 ms of simulated time.
 path whose link mask is taken in reversed bit order and runs the short
 scenario, which forwards links 0 to 3 only. It passes only when the
 scoreboard reports failures.
+The reset_edges scenarios are not part of CI. A run with
+``+reset_edges_late_ps=50000`` on the binary starts every placed SPI access
+one SCLK period late and must fail its landing checks.
 ``make -C tb/top unit`` runs the emulator's own tests in
 ``tb/unit/emulator``. One checks the frame encoder, pattern and sync
 sequence against the model vectors in ``tests/cases/frames_line.txt``. The
@@ -600,6 +714,87 @@ checks were seen to fail on faulty testbench versions. The RGMII line
 checks, the reply and ARP byte comparisons, the DQ contention count and the
 SPI load time were not seen to fail.
 
+Reset edges
+~~~~~~~~~~~
+
+The eight reset_edges scenarios were run once each, side by side, with
+the testbench binary of ``make -C tb/top build`` on the design of 0b1ac0e,
+and each run folder was checked with ``tb/scoreboard.py``. Wall times are
+of up to nine runs sharing the machine.
+
+====================  ============  ============  =========  ========  ======
+Scenario              Testbench     Scoreboard    Latency    Run       Wall
+                      failed        failed        (us)       (us)      (s)
+====================  ============  ============  =========  ========  ======
+reset_edges_core      0 of 52365    0 of 80748    75.5       1,417     941
+reset_edges_checker   0 of 40451    0 of 67451    67.2       1,083     804
+reset_edges_group_a   0 of 30243    0 of 50527    69.0       1,045     765
+reset_edges_group_b   0 of 30014    0 of 50138    68.7       1,050     782
+reset_edges_spi       0 of 30645    0 of 51012    69.0       975       713
+reset_edges_port      0 of 36077    0 of 60400    67.4       1,023     759
+reset_edges_trace     0 of 64040    0 of 108175   68.9       1,351     888
+reset_edges_power_on  0 of 31139    0 of 51485    67.2       1,219     802
+====================  ============  ============  =========  ========  ======
+
+Every core, checker, port and trace reset requested through CONTROL was
+asserted 2 edges after the grant of its write, lasted 18 cycles and was
+released 20 edges after the grant.
+A soft core reset was released 19 edges after the end beat of the packet
+it waited for. The accesses reached their domains as below, where R is the
+release edge of the domain's reset net.
+
+===============  =====================  ==================  ========================
+Reset            Access                 Reached             Result
+===============  =====================  ==================  ========================
+soft core        SPI read of ID         bus grant R + 1     0x5A, data 0
+soft core        SPI write              bus grant R + 1     0xA5, reads back
+hard core        SPI read of ID         bus grant R + 1     0x5A, data 0, the bus
+                                                            loaded 0x4B444151
+hard core        SPI write              bus grant R + 1     0xA5, reads back
+hard core        host read of ID        bus grant R + 1     not busy, 0x4B444151
+hard core        SPI write              bus grant R         0xA5, dropped
+checker          SPI read of            strobe R + 1        0xA5, 0
+                 CHECKER_PACKETS
+checker          SPI write of           strobe R + 1        0xA5, reads back
+                 BRIDGE_STALL
+port             SPI read of REQUESTS   strobe R + 1        0xA5, 0
+port, rgmii_rx   request                preamble at the     answered
+                                        first receive edge
+trace            SPI read of            strobe R + 1        0xA5, idle, SDRAM not
+                 TRACE_STATUS                               ready
+trace            host trace read        store edge R + 1    busy, data 0
+spi              next transaction,      SCLK 1, CS_n 1 to   whole, 0xA5
+                 three times            4.1 ns after the
+                                        release
+power-on         SPI write of N         SCLK 1, CS_n 8.9    0xA5, reads back
+                                        ns after the spi
+                                        release
+power-on         request                preamble at the     answered
+                                        first receive edge
+===============  =====================  ==================  ========================
+
+A read whose SCLK 24 falls in a core reset gets status 0x5A and zero data,
+while the bus serves it out of reset. A write whose transaction began
+before a hard or soft reset reached the bus in the first cycle after it and
+was taken. After a trace reset the first SDRAM command at the pins was
+PRECHARGE with A10, 16 SDRAM clocks after the controller's reset was
+released (the decision ten cycles after the release, then the four-stage
+command pipeline and the output cell). After the power-on reset it came
+25,017 clocks after the release, once the 200 us wait had passed. Of the 64
+trace reads over the first trace reset, 8 were served and 56 answered busy.
+A group restart through CONTROL, with the group PLL locked throughout, held
+the group reset for 72 to 78 ns (the lock timer had long passed
+GROUP_LOCK_WAIT), and the group relocked 184 us (group A) and 189 us (group
+B) after the request. Both groups relocked 268 us after the power-on reset.
+The first transmit frame after a port reset began 360 and 229 transmit
+cycles after the release.
+
+The landing checks were seen to fail. reset_edges_core run with
+``+reset_edges_late_ps=50000`` failed five checks, one for every placed SPI
+access (``SPI read at a hard core reset release: access reached the core
+domain at edge 34672, 3 after its release at 34669``), and the scoreboard
+reported the same five.
+
 Open misses
 ~~~~~~~~~~~
 
@@ -622,15 +817,47 @@ operation takes about 9 cycles on the bus). The host_port scenario places
 its requests across six core resets instead, so some operations are served
 in reset and answered busy, and checks every one against the bus.
 
-The SPI access after a hard core reset reaches the register bus about 40
-core cycles after the reset ends, because an SPI read places its request
-only at SCLK edge 24. The gigabit port gets closer. Its operations follow
-each other every 9 to 10 core cycles, so an access lands within that many
-cycles of a release, and the host_port scenario moves the reset by one
-core cycle per try. The closest answer came 6 core cycles after a release,
-about 4 cycles after its grant. A request frame cannot be aimed better,
-because its operations start after the frame has crossed the receive
-buffer and been parsed.
+In the short scenario the SPI access after a core reset reaches the
+register bus about 40 core cycles after the reset ends, because the reset
+is written over SPI and an SPI read places its request only at SCLK edge
+24. The reset_edges_core scenario gets to the first cycle by starting the
+SPI transaction before a reset that the host writes, and it places a host
+operation there too. A request frame as a whole cannot be aimed, because
+its operations start after the frame has crossed the receive buffer and
+been parsed, but once they run they are evenly spaced.
+
+The interface specification leaves some outcomes of the reset_edges runs
+open, and they are logged rather than checked.
+
+* It gives the status byte as 0xA5 when the access is taken and 0x5A when
+  the core is in reset, but not at which point of the transaction the core
+  state counts. The registers and resets document takes it a few SCLK
+  periods before SCLK 24. A read whose SCLK 24 falls in the reset thus
+  returns 0x5A and zero data, although the bus served it out of reset.
+* An SPI write granted in the last cycle of a hard core reset was answered
+  0xA5 and dropped, and so was an SPI write cut at SCLK 40 by an spi reset.
+  The status byte leaves the target before the write reaches the bus, so
+  0xA5 cannot mean that the write was taken, as the interface
+  specification has it. The registers and resets document says the bus
+  drops such a write.
+* A transaction started while the spi reset is held, or cut by the
+  power-on reset, returns status 0x00 and its write is dropped. No status
+  is specified for these.
+* The checker reset cleared BRIDGE_STALL (2 low and 2,000 high cycles
+  before, 0 after). The register map gives its reset value but not the
+  reset that restores it.
+* A write that begins in a core reset cannot reach the bus after it. Its
+  status is chosen at SCLK 24, 40 SCLK periods (2 us) before its request
+  at SCLK 64, while a reset lasts 360 ns, so it is answered 0x5A and never
+  sent.
+* No master can reach the register bus in the first core cycle after the
+  power-on reset. The spi reset is held for at least 8 cycles after the
+  cfg reset and until CS_n is seen high (62 cycles in the run), and the
+  gigabit port is reset with the core.
+* Nothing can be waiting for the transmit side in its first cycle after a
+  port reset, because the engine and the forward path are reset with it.
+  The runs check that TX_EN stays low in reset and that the next frame is
+  whole.
 
 A request whose preamble starts in the first receive cycle after a port
 reset ends is answered. A frame sent while the port reset is held is not
@@ -642,8 +869,11 @@ Not covered
 
 * The simulation is two-state. Unknown values after reset are left to the
   four-state Icarus run.
-* The status byte of an access that starts while the spi reset is still
-  held. The testbench starts its access once the reset has been released.
+* The SDRAM model does not check the longest tRAS, so the row that a
+  power-on reset leaves open through the 200 us wait is not seen.
+* The reset_edges scenarios were each run once, at one phase of the
+  drifting clocks. The landing of each access is checked, its phase within
+  the target cycle is not varied.
 * MDC and MDIO, whose unit is not built, are only checked to stay inactive.
 * Receive errors at the top level (bad FCS, RX_ER, short, long or
   overflowing frames, request errors). The gigabit port unit testbench

@@ -34,3 +34,30 @@
 `define BUS_STAGE_SPI `SLICE_PATH.u_register_bus.stage_spi
 `define BUS_STAGE_WRITE `SLICE_PATH.u_register_bus.stage_write
 `endif
+
+// Reset nets, bus grants and shell strobes of the reset-edge scenarios
+`ifndef GATE_LEVEL
+`define CFG_RST_N `SLICE_PATH.cfg_rst_n
+`define CHECKER_RST_N `TOP_PATH.checker_rst_n
+`define PORT_TX_RST_N `TOP_PATH.port.tx_rst_n
+`define TX_CLOCK `TOP_PATH.rgmii_tx_clock
+`define SDRAM_CLOCK `TOP_PATH.sdram_clock
+`define SDRAM_RST_N `TOP_PATH.store.controller_rst_n
+`define GROUP_A_RST_N `TOP_PATH.grpa_rst_n
+`define GROUP_B_RST_N `TOP_PATH.grpb_rst_n
+`define GROUP_A_CLK `TOP_PATH.grpa_link_clk
+`define GROUP_B_CLK `TOP_PATH.grpb_link_clk
+`define GROUP_RUNNING `SLICE_PATH.group_running
+`define CORE_IN_RESET `SLICE_PATH.core_in_reset
+`define SPI_REQUEST_TOGGLE `SLICE_PATH.u_spi_target.request_toggle
+`define BUS_GRANT_SPI `SLICE_PATH.u_register_bus.grant_spi
+`define BUS_GRANT_HOST `SLICE_PATH.u_register_bus.grant_host
+`define BUS_GRANT_ADDRESS `SLICE_PATH.u_register_bus.grant_address
+`define BUS_GRANT_WRITE `SLICE_PATH.u_register_bus.grant_write
+`define BUS_STAGE_REJECT `SLICE_PATH.u_register_bus.stage_reject
+`define SHELL_REQ `TOP_PATH.shell_req
+`define SHELL_WE `TOP_PATH.shell_we
+`define SHELL_ADDR `TOP_PATH.shell_addr
+`define TRACE_READ_REQ `TOP_PATH.trace_read_req
+`define TRACE_READ_ACK `TOP_PATH.trace_read_ack
+`endif

@@ -24,7 +24,11 @@ module spi_master #(
   longint last_edge_ps = 0;
   longint paused_edge_ps = 0;
   longint address_edge_ps = 0;
+  longint select_ps = 0;
   bit busy = 0;
+
+  // CS_n high time after a transaction, which a scenario can shorten to the lag
+  longint deselect_ps = PERIOD_PS;
 
   initial begin
     sclk = 1'b0;
@@ -36,6 +40,7 @@ module spi_master #(
     wait (!busy);
     busy = 1;
     cs_n = 1'b0;
+    select_ps = $time;
     mosi = out_bits[63];
     #(PERIOD_PS / 2);
 
@@ -59,7 +64,7 @@ module spi_master #(
 
     cs_n = 1'b1;
     mosi = 1'b0;
-    #(PERIOD_PS);
+    #(deselect_ps);
     busy = 0;
   endtask
 
