@@ -65,6 +65,16 @@ and the read data is zero. A write takes effect after the last data bit.
 CS_n must go high between transactions, and a transaction cut short by CS_n
 going high is dropped.
 
+The status reports the core state as the target sees it a few SCLK periods
+before SCLK 24, when the address is complete. A read whose address
+completes during a core reset therefore returns 0x5A and zero data, even if
+its bus access would fall after the release. Because the status byte leaves
+before a write's data, 0xA5 means that the write was sent to the bus, not
+that it was made. A write whose bus access falls in a core reset that began
+after SCLK 24 is dropped by the bus, and the master sees it only by reading
+the register back. A transaction that starts while the spi reset is still
+held, or that a power-on reset cuts, returns status 0x00 and is dropped.
+
 A read's address is complete at the rising edge of SCLK 24 (counting from
 1), and the first read data bit must be driven at the falling edge after
 SCLK 32. At 20 MHz that leaves 8.5 periods, 425 ns or 21 core cycles. The
@@ -308,8 +318,9 @@ Address    Name                 Access  Reset       Content
                                                     bits 15:0
 =========  ===================  ======  ==========  ===================================
 
-The checker counters are cleared by the checker reset, which a core reset
-does not assert, so a test can watch the slice across a core reset. After a
+The checker counters and BRIDGE_STALL are cleared by the checker reset,
+which a core reset does not assert, so a test can watch the slice across a
+core reset. After a
 checker reset the checker takes the next packet of each link as the start of
 its sequence and frame count.
 

@@ -1435,8 +1435,10 @@ that the first operation of a request can be placed to the cycle from the
 end of its frame, but host_port does not yet aim its requests at a reset
 release that way.
 
-The interface specification leaves some outcomes of the reset_edges runs
-open, and they are logged rather than checked.
+Some outcomes of the reset_edges runs are logged rather than checked. The
+interface specification (SPI target, and the speed bridge registers) now
+states the first four as the design behaves, but no check of them was run
+after that.
 
 * It gives the status byte as 0xA5 when the access is taken and 0x5A when
   the core is in reset, but not at which point of the transaction the core

@@ -29,7 +29,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top +1364-2005ex
     -Wno-style -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
     $(addprefix -I,$(INCLUDES)) -I$(CURDIR) -I$(GIGABIT_UNIT)
 
-.PHONY: build run full unit planted clean
+.PHONY: build run full all-scenarios unit planted clean
 
 build: $(BUILD)/Vtb_top
 
@@ -61,6 +61,27 @@ full: build
 	    cat $(BUILD)/run/$$scenario/scoreboard.log; \
 	done; \
 	exit $$status
+
+# Every scenario of the test plan, a few at a time, each in its own run folder
+SCENARIOS := short s3_clock_stop s4_long_stall s5_burst s6_spi_reset m1_hard_reset m2_n_change \
+    m3_first_seq m8_group_reset dead_link full147 full320 host_port trace host_meetings rx_errors \
+    gap_one_spread_147 gap_one_spread_320 gap_one_bunched_147 gap_one_bunched_320 gap_all_147 \
+    gap_all_320 gap_half_147 gap_half_320 gap_rate1_147 gap_rate1_320 gap_rate2_147 \
+    gap_rate2_320 stranded_rows reset_edges_core reset_edges_checker reset_edges_group_a \
+    reset_edges_group_b reset_edges_spi reset_edges_port reset_edges_trace reset_edges_power_on
+PARALLEL ?= 8
+
+all-scenarios: build
+	@status=0; rm -f $(BUILD)/all_scenarios.txt; \
+	printf '%s\n' $(SCENARIOS) | xargs -P $(PARALLEL) -I{} sh -c \
+	    '$(MAKE) --no-print-directory run SCENARIO={} LIMIT_US=8000 > $(BUILD)/run_{}.out 2>&1; \
+	     echo "{} exit $$?" >> $(BUILD)/all_scenarios.txt' ; \
+	for scenario in $(SCENARIOS); do \
+	    line=$$(grep "^$$scenario exit" $(BUILD)/all_scenarios.txt | tail -n 1); \
+	    echo "$$line: $$(tail -n 1 $(BUILD)/run/$$scenario/scoreboard.log 2>/dev/null)"; \
+	    case "$$line" in *"exit 0") ;; *) status=1 ;; esac; \
+	done; \
+	rm -f $(BUILD)/all_scenarios.txt; exit $$status
 
 unit:
 	$(MAKE) -C ../unit/emulator run
