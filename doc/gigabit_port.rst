@@ -247,8 +247,9 @@ reset is released and keeps PHY_RESET_N low for exactly PHY_RESET_CYCLES
 core cycles more (a parameter of ``gigabit_port`` and ``fpga_top``, 500,000
 by default, which is 10 ms). Writing PHY_CONTROL with bit 0 set starts the
 same count again, so software gets a reset pulse of the same length.
-PHY_RESET_N falls in the second cycle after the write. Bit 0 of PHY_CONTROL
-and bit 19 of MDIO_STATUS read 1 while PHY_RESET_N is low.
+PHY_RESET_N falls in the first cycle after the write, counted as in the
+timing table above (the write in cycle 0). Bit 0 of PHY_CONTROL and bit 19
+of MDIO_STATUS read 1 while PHY_RESET_N is low.
 
 The pulse is timed in the port rather than held by the bit, because the
 gigabit port depends on the PHY. A host that set a level through the port

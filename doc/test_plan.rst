@@ -1143,7 +1143,7 @@ checks failed on a copy that sends 8 uncorrectable frames in 64 (20 lock
 losses of link 5 in 200 us, which also shows the unlock rule), on one that
 miscounts the frames sent uncorrectable, and on one whose write-count tap
 reads the Gray register (436 link 0 writes flagged).
-=======
+
 The checks of host_meetings and rx_errors were run on a testbench built
 with two faults planted in copies of the design: the register bus grants
 the host before SPI when both ask in one cycle, and the receive MAC counts a
