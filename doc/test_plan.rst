@@ -80,7 +80,7 @@ model drives MDIO, an MDC period under 400 ns, and an MDIO change by the
 master less than 10 ns before or after MDC rises. A real PHY keeps a cut
 frame open, because clause 22 lets MDC stop at any time. The model instead
 closes a frame when MDC has been still for 2 us and counts it as cut, so
-that a port reset in mid-frame shows as such rather than merging into the
+that a frame that stops early shows as such rather than merging into the
 next frame.
 
 The gigabit port unit testbench puts two models on MDIO, at addresses 1
@@ -90,8 +90,20 @@ rising edges per frame, that MDIO changes 120 ns after MDC falls, that the
 master drives MDIO up to REGAD and through the data of a write only, that
 the events of a frame fall in the cycles of the timing table of the gigabit
 port document (PHY management, Timing) counted from the MDIO_COMMAND write,
-that MDC is low and MDIO released between frames and in port reset, and
-that frames are at least one idle MDC period apart.
+that MDC is low and MDIO released between frames, and that frames are at
+least one idle MDC period apart. A port reset is no exception to any of
+these.
+
+A second monitor numbers the core cycles and notes the cycle of every access
+that reaches the port's register window, of every PHY_CONTROL write with bit
+0 set and of every edge of PHY_RESET_N. It checks that each read of
+PHY_CONTROL returns bit 0, and each read of MDIO_STATUS bit 19, set exactly
+when PHY_RESET_N was low in the cycle in which the read reached the port, and
+that PHY_CONTROL bits 31:1 read 0. The testbench can aim an SPI access at a
+given cycle, because the bus places it on the window three edges after its
+toggle. Two accesses to the window are at least three cycles apart, since
+the window answers in the second cycle after a request and the bus grants
+the next one only then.
 
 The register bus is tapped too. Every host access is logged with its busy
 answer and its distance in cycles from the last core reset release, the
@@ -639,23 +651,36 @@ register reads.
        period apart.
      - PHY management
    * - gigabit_port unit: mdio PHY reset and PHY_CONTROL
-     - Power-on with PHY_RESET_CYCLES at its default of 500,000 (10 ms), the
-       port's own cases with their port resets meanwhile. PHY_CONTROL bit 0
-       set by the host and cleared through the bus, with a port reset and a
-       read of address 1 while it is set.
+     - Power-on with PHY_RESET_CYCLES at its default of 500,000 (10 ms), a
+       write of 0xFFFFFFFE to PHY_CONTROL during the count, and the port's
+       own cases with their port resets meanwhile. Then a pulse started by a
+       bus write of 1, with a read of address 1, a write to address 9, a port
+       reset and writes of 0 and 0xFFFFFFFE inside it. A second pulse is
+       started by a host write of 0xFFFFFFFF and written again through the
+       bus in its last cycle. Reads of PHY_CONTROL and MDIO_STATUS are aimed
+       at the cycles around the end of each pulse. PHY_CONTROL is written
+       with 0 once the pulses are over.
      - PHY_RESET_N low from power-on and rising at the 500,000th core edge
-       after the cfg reset is released, MDIO_STATUS bit 19 while it is low,
-       PHY_CONTROL reads 0 after power-on, PHY_RESET_N follows bit 0, a PHY
-       held in reset gives no-PHY and 0xFFFF, a port reset leaves
-       PHY_RESET_N and PHY_CONTROL alone.
+       after the cfg reset is released. After a write with bit 0 set it
+       falls in the second cycle and stays low for exactly 500,000 cycles. A
+       write in the last cycle of a pulse restarts the count without a high
+       cycle in between. Writes with bit 0 clear and the port reset change
+       nothing. PHY_CONTROL and MDIO_STATUS bit 19 read as the window monitor
+       requires, in the last cycle of a pulse and the first one after it too.
+       A PHY held in reset gives no-PHY and 0xFFFF, decodes no frame and
+       answers with its register defaults afterwards.
      - PHY reset, resets of the requirements (port reset)
    * - gigabit_port unit: mdio port reset
      - Port reset after MDC rise 10, 40, 52 and 63 of a write and 47 and 56
-       of a read, each followed by a command 5 us later, and an
-       MDIO_COMMAND write in the first core cycle after a port reset.
-     - MDC low and MDIO released in the reset, MDIO_STATUS reads 0 after
-       it, both models see no complete frame and keep their registers, and
-       the next command works.
+       of a read. Each frame has a second command ignored before the reset
+       and is followed by a read of the same register. An MDIO_COMMAND write
+       while the port reset is held, and one in the first core cycle after a
+       port reset.
+     - Every frame runs to its end in the cycles of the timing table, and
+       both models decode it whole. MDIO_STATUS read after the reset still
+       holds busy, the ignored flag and the data and no-PHY bit of the last
+       read. The write is stored, the read returns the register, and the
+       next command works. A command in the port reset starts its frame.
      - Resets of the requirements (port reset)
    * - four-state (Icarus)
      - ``make -C tb/fourstate run``. ``fpga_top`` with its shell and the
@@ -1099,36 +1124,52 @@ per stop were not seen to fail.
 PHY management
 ~~~~~~~~~~~~~~
 
-The figures below come from ``make -C tb/unit/gigabit_port run`` with
-PHY_RESET_CYCLES at 500,000, on the working tree with ``mdio_master`` and
-the PHY reset of the gigabit port, before either was committed. The run
-covers about 21.8 ms of simulated time and took 3.3 minutes with its build
-on a shared machine. It ends with 2,722 passed and 5 failed. The five failures are the
-PHY_CONTROL mismatch under Open misses.
+The PHY_CONTROL and port reset cases follow the PHY reset pulse and the
+port reset of the gigabit port document (PHY management, PHY reset). The
+figures below come from ``make -C tb/unit/gigabit_port run`` with
+PHY_RESET_CYCLES at 500,000, on commit bf4b25d with the testbench of the
+working tree. The run covers 42.1 ms of simulated time and took 14.7
+minutes with its build on a heavily loaded shared machine. It ends with
+2,804 passed and 1 failed. The failure is the fall of PHY_RESET_N under Open misses. The
+columns on the right are the same commit with the cases as they were
+before, which expected bit 0 of PHY_CONTROL to be a level and a port reset
+to cut the frame in progress.
 
-=================================  ======  ======
-Case                               Checks  Failed
-=================================  ======  ======
-mdio power-on                      5       1
-mdio PHY reset count               2       0
-mdio write and read                249     0
-mdio link status                   50      0
-mdio absent PHY                    58      0
-mdio command while busy            84      0
-mdio PHY_CONTROL                   41      4
-mdio port reset                    81      0
-mdio pins                          5       0
-the port's other cases             2,152   0
-=================================  ======  ======
+=================================  ======  ======  =======  =======
+Case                               Checks  Failed  Before   Failed
+                                                   checks   before
+=================================  ======  ======  =======  =======
+mdio power-on                      5       0       5        1
+mdio PHY reset count               3       0       2        0
+mdio write and read                249     0       249      0
+mdio link status                   50      0       50       0
+mdio absent PHY                    58      0       58       0
+mdio command while busy            84      0       84       0
+mdio PHY_CONTROL                   93      1       41       5
+mdio port reset                    105     0       81       45
+mdio pins                          6       0       5        2
+the port's other cases             2,152   0       2,152    0
+=================================  ======  ======  =======  =======
 
 The last row is derived, the total less the cases above it.
 
-The monitor timed 3,349 MDC periods in 49 complete and 6 cut frames, every
-one 480 ns, and every one of the 516 changes of MDIO came 120 ns after MDC
-fell. PHY_RESET_N rose at the 500,000th core edge after the cfg reset,
-10.000090 ms into the run. A second build with PHY_RESET_CYCLES at 3,000
-saw it rise at the 3,000th edge and ended with the same 2,722 passed and 5
-failed.
+The monitor timed 3,843 MDC periods in 61 complete frames, none cut, every
+one 480 ns, and every one of the 635 changes of MDIO came 120 ns after MDC
+fell. The frames with a port reset inside them kept every event in its
+cycle of the timing table. The window monitor saw 6,849 reads of
+PHY_CONTROL and MDIO_STATUS, each with the PHY reset bit that the pin
+required. PHY_RESET_N rose at the 500,000th core edge after the cfg reset.
+After the bus write of PHY_CONTROL it was low from cycle 1 to cycle
+500,000, counting the cycle of the write at the port as cycle 0, and the
+write in the last cycle of the host's pulse moved its end to 500,001
+cycles after that write, with no high cycle in between.
+
+The PHY_CONTROL case needs a count of at least 10,000 cycles, because two
+management frames and a port reset run inside its first pulse, and it
+fails on a shorter one. A build with PHY_RESET_CYCLES at 3,000 saw the
+power-on rise at the 3,000th edge and passed every other case, and the
+PHY_CONTROL case failed 10 of its 93 checks, nine of them because the
+pulse was over before its accesses.
 
 Each check of the PHY model was seen to fail on a behavioural master in a
 scratch testbench, which sent a bad ST (00), OP 11 and 00, a write TA of
@@ -1137,8 +1178,10 @@ MDC period of 398 ns, and MDIO changes 5 ns before and 5 ns after MDC rose.
 The same master gave no error for changes 11 ns before MDC rose and 5 ns
 after it fell, for a cut frame followed by a read, and for reads of an
 absent address. Copies of the port with one fault each were then run
-through the whole unit testbench. Each failed more checks than the five of
-the unchanged port, except the read bit taken at phase 4.
+through the whole unit testbench, as it was before the PHY_CONTROL and port
+reset cases were rewritten and while the master was still on the port
+reset. Each failed more checks than the five of the unchanged port, except
+the read bit taken at phase 4.
 
 =================================================  =======  ==================================
 Fault                                              Failed   First checks to fail
@@ -1175,32 +1218,39 @@ none failed. The short scenario ran on a build from just before the last
 edit of the idle check, which only keeps it from reporting faults before the
 first port reset release.
 
+The rewritten cases were run with ``make -C tb/unit/gigabit_port mutant`` on
+four copies of ``gigabit_port.v`` with one fault each, on the same commit.
+Each run failed, and the counts below include the one failure of the
+unchanged port.
+
+==============================================  ======  ========================================
+Fault                                           Failed  First new checks to fail
+==============================================  ======  ========================================
+pulse of a PHY_CONTROL write one cycle short    6       ``PHY_RESET_N low for 499999 cycles``,
+                                                        the read in the last cycle of the pulse
+``mdio_master`` on the port reset again         57      MDIO_STATUS after the port reset in the
+                                                        pulse, then 53 in mdio port reset and 2
+                                                        in mdio pins
+write in a pulse does not restart the count     4       PHY_RESET_N high before the restarted
+                                                        end, 499,999 cycles early
+PHY_CONTROL bit 0 read as a count above 1       4       the read in the last cycle of the pulse,
+                                                        and the window monitor (1 of 6,849 reads)
+==============================================  ======  ========================================
+
 Open misses
 ~~~~~~~~~~~
 
-The PHY_CONTROL cases treat bit 0 as a level, reset to 0 by the cfg reset,
-that holds PHY_RESET_N low while it is set and reads back as written. The
-port instead starts a reset pulse of PHY_RESET_CYCLES when bit 0 is written
-as 1, and bit 0 reads 1 while PHY_RESET_N is low, as the gigabit port
-document (PHY management, PHY reset) and the register map now say. Five
-checks fail on that: PHY_CONTROL reads 1 during the power-on count, and
-after bit 0 is cleared PHY_RESET_N stays low, PHY_CONTROL still reads 1,
-MDIO_STATUS bit 19 stays set and address 1 answers no PHY. One of the two
-must change. The case then waits for the pulse to end, so the cases after
-it still run with the PHY out of reset.
-
-A real PHY keeps a frame open when MDC stops, so it takes the preamble of
-the next frame as the rest of a frame that a port reset cut. We ran the
-unit testbench once with the models' cut-frame timeout off. A reset in the
-preamble was harmless, but after a reset in PHYAD, in a write's data,
-before a write's last bit, in a read's TA or in a read's data, the command
-5 us later found no PHY (0xFFFF with bit 17), because too few ones were
-left of its preamble. The model rejected the cut write in PHYAD for its TA
-of 11, where a PHY that ignores TA would write 0xFFFF to register 31
-(derived). The write cut in its data was completed with ones (register 7
-became 0x0FFF), and a cut read left the model driving MDIO into the next
-preamble against the master. Only a frame that is never cut avoids
-this, for example if the port reset waited for the end of the frame.
+PHY_RESET_N falls in the first cycle after a PHY_CONTROL write, where the
+gigabit port document (PHY management, PHY reset) gives the second. The
+cycles are counted as in the timing table of the same section, from the
+cycle in which the write reaches the port, which is cycle 0. One check
+fails on that (``PHY_RESET_N low from cycle 1 after the PHY_CONTROL write,
+expected 2``). The pulse has the specified length, so it also ends one
+cycle earlier than the text implies. Counted from the cycle in which the
+register bus grants the write, one cycle earlier, the port matches the
+text. Either the text or the port must change. The other pulse checks
+measure from the fall that the bus write gave, so this one difference is
+reported once.
 
 An earlier host_port run failed one check on the register bus, where an
 access granted in the last cycle before a core reset was answered busy with
@@ -1275,6 +1325,17 @@ Not covered
 * An SPI read and a host read of MDIO_STATUS in the same cycle, whose
   outcome the interface specification gives, are not driven. The unit
   testbench reads MDIO_STATUS from both masters, but never in one cycle.
+* No read reaches PHY_CONTROL or MDIO_STATUS in the cycles just after
+  the write that starts a pulse. The bus cannot place an access less than
+  three cycles after the write, and the first read of the case comes 12
+  cycles after it (derived). Around the end of a pulse PHY_CONTROL is read
+  in the last cycle and in the first one after it, MDIO_STATUS in its
+  fourth-last cycle and in the fourth cycle after it.
+* The RGMII side of the testbench does not follow PHY_RESET_N, so the
+  reply to the request that starts a pulse arrives, where a real PHY would
+  usually lose it.
+* A PHY_CONTROL write during a management frame, and writes of
+  PHY_CONTROL by both masters in one cycle, are not driven.
 * The PHY model answers as soon as PHY_RESET_N rises, so nothing checks
   that software waits 5 ms before its first command. The pull-up's rise
   time and the board delays are not simulated (the model sees the FPGA

@@ -79,7 +79,6 @@
     // window before the edge, so the write's cycle began one period earlier.
     realtime command_cycle = -1.0e9;
     realtime frame_command = -1.0e9;
-    bit      frame_reset = 1'b0;
     int      timed_frames = 0;
 
     always @(posedge core_clk)
@@ -87,7 +86,7 @@
             command_cycle = $realtime - 20.0;
 
     function automatic void check_cycle(input realtime event_time, input int cycle, input string what);
-        if (!frame_reset && !near(event_time - frame_command, 20.0 * cycle))
+        if (!near(event_time - frame_command, 20.0 * cycle))
             pin_fault($sformatf("%s in cycle %0.1f of the command, expected %0d", what,
                                 (event_time - frame_command) / 20.0, cycle));
     endfunction
@@ -128,14 +127,12 @@
             pin_fault("more than 64 MDC periods in a frame");
     end
 
-    // A port reset may cut MDC and MDIO at any time
     always @(negedge mdc) begin
-        if (pin_frame && port_rst_n && !near($realtime - mdc_rise, MDC_HALF))
+        if (pin_frame && !near($realtime - mdc_rise, MDC_HALF))
             pin_fault($sformatf("MDC high for %0.1f ns", $realtime - mdc_rise));
         if (pin_frame && frame_rises == 64) begin
             check_cycle($realtime, 1537, "last MDC fall");
-            if (!frame_reset)
-                timed_frames++;
+            timed_frames++;
         end
         mdc_fall = $realtime;
     end
@@ -144,7 +141,6 @@
         if (!pin_frame) begin
             drive_start = $realtime;
             frame_command = command_cycle;
-            frame_reset = 1'b0;
             check_cycle(drive_start, 7, "MDIO driven");
         end
 
@@ -156,12 +152,9 @@
         else if (frame_rises == 64 && pin_op == 2'b01)
             check_cycle($realtime, 1543, "MDIO released after a write");
 
-    always @(negedge port_rst_n)
-        frame_reset = 1'b1;
-
     // Every change the master makes comes the same time after MDC falls
     always @(mdio_out or mdio_oe) begin
-        if (pin_frame && port_rst_n && (mdio_oe || oe_before)) begin
+        if (pin_frame && (mdio_oe || oe_before)) begin
             realtime offset;
             offset = $realtime - mdc_fall;
             changes_seen++;
@@ -177,8 +170,6 @@
     end
 
     // Frame end one period after the last rise, idle levels outside frames
-    int port_reset_edges = 0;
-
     always @(posedge core_clk) begin
         if (pin_frame && $realtime - mdc_rise > MDC_PERIOD + 1.0) begin
             pin_frame = 1'b0;
@@ -197,10 +188,6 @@
             if (mdio_oe && $realtime - drive_start > MDC_HALF + 1.0)
                 pin_fault("MDIO driven between frames");
         end
-
-        port_reset_edges = port_rst_n ? 0 : port_reset_edges + 1;
-        if (port_reset_edges >= 2 && (mdc || mdio_oe))
-            pin_fault("MDC or MDIO active in port reset");
     end
 
     // PHY reset output
@@ -222,6 +209,105 @@
 
     always @(negedge phy_reset_n)
         phy_reset_falls++;
+
+    // Window accesses by core cycle
+    //
+    // Cycle c is the one that the edge with core_cycle == c ends, so the
+    // block sees the window and the pin as they were during that cycle. A
+    // read of PHY_CONTROL or MDIO_STATUS must return bit 0 or bit 19 set
+    // exactly when PHY_RESET_N was low in the cycle the read reached the port.
+    typedef struct {
+        int         cycle;
+        bit         write;
+        logic [6:0] address;
+        bit         reset_low;
+    } window_access_t;
+
+    int             core_cycle = 0;
+    window_access_t window_accesses[$];
+    int             last_access_cycle[logic [6:0]];
+    int             control_write_cycle = -1;
+    int             phy_reset_fall_cycle = -1;
+    int             phy_reset_rise_cycle = -1;
+    bit             phy_reset_was_low = 1'b1;
+    bit             reset_answers[int];
+    int             reset_reads = 0;
+    int             reset_read_errors = 0;
+    int             control_upper_bits = 0;
+
+    always @(posedge core_clk) begin
+        if (reg_ack && window_accesses.size() > 0) begin
+            window_access_t access;
+            access = window_accesses.pop_front();
+            if (!access.write && (access.address == 7'h11 || access.address == 7'h12)) begin
+                bit value;
+                value = (access.address == 7'h12) ? reg_rdata[0] : reg_rdata[STATUS_PHY_RESET];
+                reset_reads++;
+                reset_answers[access.cycle] = value;
+                if (value != access.reset_low) begin
+                    reset_read_errors++;
+                    if (reset_read_errors <= 10)
+                        $display("read of 0x%04h in cycle %0d returned 0x%08h with PHY_RESET_N %b",
+                                 16'h0180 | 16'(access.address), access.cycle, reg_rdata, !access.reset_low);
+                end
+                if (access.address == 7'h12 && reg_rdata[31:1] != 31'd0)
+                    control_upper_bits++;
+            end
+        end
+
+        if (reg_req) begin
+            window_accesses.push_back('{core_cycle, reg_we, reg_addr, !phy_reset_n});
+            last_access_cycle[reg_addr] = core_cycle;
+            if (reg_we && reg_addr == 7'h12 && reg_wdata[0])
+                control_write_cycle = core_cycle;
+        end
+
+        if (phy_reset_n == phy_reset_was_low) begin
+            if (phy_reset_n)
+                phy_reset_rise_cycle = core_cycle;
+            else
+                phy_reset_fall_cycle = core_cycle;
+        end
+        phy_reset_was_low = !phy_reset_n;
+        core_cycle++;
+    end
+
+    // Returns just after the edge that starts the cycle
+    task automatic wait_cycle(input int cycle);
+        @(posedge core_clk);
+        #1;
+        if (core_cycle < cycle)
+            repeat (cycle - core_cycle) @(posedge core_clk);
+        #1;
+    endtask
+
+    // Bus access that reaches the window in a given cycle. The bus puts an
+    // SPI request on the window three edges after its toggle. The task
+    // returns once that cycle is over, so the next aimed access can come
+    // four cycles later. The answer is taken from the monitor above, two
+    // cycles after the access.
+    task automatic bus_access_at(input bit write, input logic [15:0] address, input logic [31:0] value,
+                                 input int cycle, input string name);
+        #1;
+        check(core_cycle <= cycle - 3, $sformatf("%s: aimed at cycle %0d from cycle %0d", name, cycle,
+                                                 core_cycle));
+        if (core_cycle < cycle - 3)
+            repeat (cycle - 3 - core_cycle) @(posedge core_clk);
+        #1;
+        spi_request_write = write;
+        spi_request_address = address;
+        spi_request_wdata = value;
+        spi_request_toggle = ~spi_request_toggle;
+        repeat (4) @(posedge core_clk);
+        #1;
+        check(last_access_cycle.exists(address[6:0]) && last_access_cycle[address[6:0]] == cycle,
+              $sformatf("%s: 0x%04h reached in cycle %0d", name, address, cycle));
+    endtask
+
+    // Answer of an aimed read of PHY_CONTROL or MDIO_STATUS
+    function automatic bit reset_answer(input int cycle, input bit expected);
+        return reset_answers.exists(cycle) && reset_answers[cycle] == expected;
+    endfunction
 
     // Command helpers
 
@@ -370,10 +456,13 @@
         check(value == (32'd1 << STATUS_PHY_RESET),
               $sformatf("MDIO_STATUS 0x%08h during the PHY reset count, only bit 19 set", value));
         bus_read(PHY_CONTROL, value);
-        check(value == 32'd0, $sformatf("PHY_CONTROL 0x%08h after power-on", value));
+        check(value == 32'd1, $sformatf("PHY_CONTROL 0x%08h during the PHY reset count", value));
         bus_read(MDIO_COMMAND, value);
         check(value == 32'd0, $sformatf("MDIO_COMMAND reads 0x%08h", value));
-        check(!phy_reset_n, "PHY_RESET_N still low after the first register reads");
+
+        // Bit 0 clear, so the count runs on undisturbed
+        bus_write(PHY_CONTROL, 32'hFFFF_FFFE);
+        check(!phy_reset_n && phy_reset_falls == 0, "PHY_RESET_N still low after the first register accesses");
         case_end("mdio power-on");
     endtask
 
@@ -388,6 +477,8 @@
         repeat (2) @(posedge core_clk);
         bus_read(MDIO_STATUS, value);
         check(value == 32'd0, $sformatf("MDIO_STATUS 0x%08h after the PHY reset count", value));
+        bus_read(PHY_CONTROL, value);
+        check(value == 32'd0, $sformatf("PHY_CONTROL 0x%08h after the PHY reset count", value));
         case_end("mdio PHY reset count");
     endtask
 
@@ -542,7 +633,7 @@
             lengths_right &= near(frame_lengths[i], 63.0 * MDC_PERIOD);
         $display("MDC: %0d periods in %0d frames, MDIO changes %0.1f ns after MDC falls (%0d changes)",
                  mdc_periods, pin_frames, change_offset, changes_seen);
-        check(pin_frames > 40 && mdc_periods == 63 * pin_frames + cut_periods,
+        check(pin_frames > 40 && pin_cut_frames == 0 && mdc_periods == 63 * pin_frames + cut_periods,
               $sformatf("%0d complete and %0d cut frames, every MDC period timed", pin_frames, pin_cut_frames));
         check(lengths_right && frame_lengths.size() == pin_frames,
               "every complete frame has 64 MDC rises, 30.72 us of MDC");
@@ -552,93 +643,198 @@
                                                     timed_frames, pin_frames));
         check(pin_faults == 0, $sformatf("MDC at core / 24, 240 ns high and low, idle levels between frames (%0d faults)",
                                         pin_faults));
+        $display("PHY_CONTROL and MDIO_STATUS: %0d reads of the PHY reset bit", reset_reads);
+        check(reset_reads > 1000 && reset_read_errors == 0 && control_upper_bits == 0,
+              $sformatf("PHY_CONTROL bit 0 and MDIO_STATUS bit 19 follow PHY_RESET_N in every read (%0d of %0d wrong)",
+                        reset_read_errors, reset_reads));
+        $display("PHY management cases end at %0.3f ms", $realtime / 1.0e6);
         case_end("mdio pins");
     endtask
 
+    // PHY_RESET_N falls in the second cycle after the PHY_CONTROL write
+    localparam int PHY_RESET_FALL = 2;
+
     task automatic case_phy_control();
         logic [31:0] status;
+        logic [31:0] earlier;
         logic [31:0] value;
         int          falls = phy_reset_falls;
         int          rises = phy_reset_rises;
-        int          frames = phy_a.frames;
+        int          reads = reset_reads;
+        int          read_errors = reset_read_errors;
+        int          frames;
+        int          write_cycle;
+        int          fall_delay;
+        int          end_cycle;
         case_start();
         counters_sync();
-        bus_read(MDIO_STATUS, status);
 
-        // Held in reset, the PHY does not answer
-        registers[PHY_CONTROL] = 32'd1;
-        request(host_a, mdio_tag, {write_op(PHY_CONTROL, 32'h0000_0001), read_op(PHY_CONTROL)},
-                "PHY_CONTROL bit 0 set by the host");
-        mdio_tag++;
-        check_transmit("PHY_CONTROL bit 0 set");
-        check(!phy_reset_n && phy_reset_falls == falls + 1, "PHY_RESET_N low with PHY_CONTROL bit 0 set");
+        // Two management frames and a port reset run inside the first pulse
+        check(PHY_RESET_CYCLES >= 10000,
+              $sformatf("PHY_RESET_CYCLES of %0d holds the accesses made in a pulse", PHY_RESET_CYCLES));
+
+        // Registers off their defaults, so that the PHY reset shows
+        mdio_run(write_command(PHY_A, 5'd4, 16'h0440), "PHY 1 register 4 before the PHY reset", status);
+        mdio_run(write_command(PHY_B, 5'd4, 16'h0990), "PHY 9 register 4 before the PHY reset", status);
+        check(phy_a.registers[4] == 16'h0440 && phy_b.registers[4] == 16'h0990, "both PHYs took register 4");
+        bus_read(MDIO_STATUS, earlier);
+
+        // Pulse started through the bus
+        write_cycle = core_cycle + 20;
+        bus_access_at(1'b1, PHY_CONTROL, 32'h0000_0001, write_cycle, "PHY_CONTROL bit 0 written");
+        wait_cycle(write_cycle + 8);
+        check(control_write_cycle == write_cycle && phy_reset_falls == falls + 1 && !phy_reset_n,
+              "PHY_RESET_N falls after a PHY_CONTROL write with bit 0 set");
+        fall_delay = phy_reset_fall_cycle - write_cycle;
+        check(fall_delay == PHY_RESET_FALL,
+              $sformatf("PHY_RESET_N low from cycle %0d after the PHY_CONTROL write, expected %0d", fall_delay,
+                        PHY_RESET_FALL));
+        end_cycle = phy_reset_fall_cycle + PHY_RESET_CYCLES;
+
         bus_read(MDIO_STATUS, value);
-        check(value == (status | (32'd1 << STATUS_PHY_RESET)),
-              $sformatf("MDIO_STATUS 0x%08h, bit 19 set and the rest kept from 0x%08h", value, status));
+        check(value == ((earlier & ~(32'd1 << STATUS_IGNORED)) | (32'd1 << STATUS_PHY_RESET)),
+              $sformatf("MDIO_STATUS 0x%08h in the pulse, bit 19 set and the rest kept from 0x%08h", value, earlier));
+        bus_read(PHY_CONTROL, value);
+        check(value == 32'd1, $sformatf("PHY_CONTROL 0x%08h in the pulse", value));
+
+        // Held in reset, neither PHY answers or takes a write
+        frames = phy_a.frames;
         mdio_run(read_command(PHY_A, 5'd4), "read of a PHY held in reset", status);
         check(status[15:0] == 16'hFFFF && status[STATUS_NO_PHY] && status[STATUS_PHY_RESET],
               $sformatf("PHY in reset: MDIO_STATUS 0x%08h, no PHY, 0xFFFF and bit 19", status));
+        mdio_run(write_command(PHY_B, 5'd5, 16'h0550), "write to a PHY held in reset", status);
+        check(status[15:0] == 16'hFFFF && status[STATUS_NO_PHY],
+              $sformatf("MDIO_STATUS 0x%08h after the write, no-PHY read kept", status));
         wait_pins_idle();
-        check(phy_a.frames == frames, "the PHY in reset decodes no frame");
+        check(phy_a.frames == frames && phy_b.frames == frames, "neither PHY in reset decodes a frame");
+        check(phy_a.registers[4] == phy_a.default_value(4) && phy_b.registers[4] == phy_b.default_value(4) &&
+              phy_b.registers[5] == phy_b.default_value(5),
+              "both PHYs at their register defaults, the write in reset not taken");
 
-        // A port reset leaves the PHY reset and PHY_CONTROL alone
+        // A port reset leaves the pulse and MDIO_STATUS alone
+        bus_read(MDIO_STATUS, earlier);
         port_reset(20);
+        bus_read(MDIO_STATUS, value);
+        check(value == (earlier & ~(32'd1 << STATUS_IGNORED)),
+              $sformatf("MDIO_STATUS 0x%08h after a port reset, 0x%08h before it", value, earlier));
         bus_read(PHY_CONTROL, value);
         check(value == 32'd1, $sformatf("PHY_CONTROL 0x%08h after a port reset", value));
-        bus_read(MDIO_STATUS, status);
-        check(status == (32'd1 << STATUS_PHY_RESET),
-              $sformatf("MDIO_STATUS 0x%08h after a port reset, only bit 19", status));
         check(!phy_reset_n && phy_reset_rises == rises, "PHY_RESET_N held low through the port reset");
 
-        // Released again, with its registers at their defaults
+        // Bit 0 written as 0 does nothing
+        bus_write(PHY_CONTROL, 32'h0000_0000);
         bus_write(PHY_CONTROL, 32'hFFFF_FFFE);
+        check(!phy_reset_n && phy_reset_falls == falls + 1 && phy_reset_rises == rises,
+              "PHY_CONTROL written with bit 0 clear leaves the pulse running");
+
+        // Last cycle of the pulse, and four cycles after it
+        bus_access_at(1'b0, PHY_CONTROL, 32'd0, end_cycle - 1, "PHY_CONTROL in the last cycle of the pulse");
+        bus_access_at(1'b0, MDIO_STATUS, 32'd0, end_cycle + 3, "MDIO_STATUS after the pulse");
+        wait_cycle(end_cycle + 8);
+        check(phy_reset_rises == rises + 1 && phy_reset_rise_cycle - phy_reset_fall_cycle == PHY_RESET_CYCLES,
+              $sformatf("PHY_RESET_N low for %0d cycles, expected %0d", phy_reset_rise_cycle - phy_reset_fall_cycle,
+                        PHY_RESET_CYCLES));
+        check(reset_answer(end_cycle - 1, 1'b1) && reset_answer(end_cycle + 3, 1'b0),
+              "PHY_CONTROL reads 1 in the last cycle of the pulse, MDIO_STATUS bit 19 reads 0 after it");
+
+        // Both PHYs answer again, from their defaults
+        mdio_run(read_command(PHY_A, 5'd4), "PHY 1 after the PHY reset", status);
+        check(status[15:0] == phy_a.default_value(4) && !status[STATUS_NO_PHY] && !status[STATUS_PHY_RESET],
+              $sformatf("PHY 1 answers after its reset: 0x%08h", status));
+        mdio_run(read_command(PHY_B, 5'd5), "PHY 9 after the PHY reset", status);
+        check(status[15:0] == phy_b.default_value(5) && !status[STATUS_NO_PHY],
+              $sformatf("PHY 9 answers after its reset: 0x%08h", status));
+
+        // Pulse started by the host with every bit set, then written again
+        // in its last cycle, which must hold PHY_RESET_N low without a gap
+        registers[PHY_CONTROL] = 32'd1;
+        request(host_a, mdio_tag, {write_op(PHY_CONTROL, 32'hFFFF_FFFF), read_op(PHY_CONTROL)},
+                "PHY_CONTROL written by the host");
+        mdio_tag++;
+        check_transmit("PHY_CONTROL written by the host");
         registers[PHY_CONTROL] = 32'd0;
-        check(phy_reset_n && phy_reset_rises == rises + 1, "PHY_RESET_N high once bit 0 is clear");
+        check(phy_reset_falls == falls + 2 && phy_reset_fall_cycle - control_write_cycle == fall_delay,
+              $sformatf("host write: PHY_RESET_N low from cycle %0d after the write, %0d after the bus write",
+                        phy_reset_fall_cycle - control_write_cycle, fall_delay));
+        end_cycle = phy_reset_fall_cycle + PHY_RESET_CYCLES;
+        bus_access_at(1'b1, PHY_CONTROL, 32'h0000_0001, end_cycle - 1, "PHY_CONTROL written in the last cycle");
+        end_cycle = end_cycle - 1 + fall_delay + PHY_RESET_CYCLES;
+        wait_cycle(end_cycle - 8);
+        check(!phy_reset_n && phy_reset_rises == rises + 1 && phy_reset_falls == falls + 2,
+              "PHY_RESET_N still low, the second write restarted the count");
+        bus_access_at(1'b0, MDIO_STATUS, 32'd0, end_cycle - 4, "MDIO_STATUS before the end of the restarted pulse");
+        bus_access_at(1'b0, PHY_CONTROL, 32'd0, end_cycle, "PHY_CONTROL in the first cycle after it");
+        wait_cycle(end_cycle + 8);
+        check(phy_reset_rises == rises + 2 && phy_reset_rise_cycle == end_cycle,
+              $sformatf("restarted pulse ends in cycle %0d, expected %0d", phy_reset_rise_cycle, end_cycle));
+        check(reset_answer(end_cycle - 4, 1'b1) && reset_answer(end_cycle, 1'b0),
+              "MDIO_STATUS bit 19 reads 1 before the end, PHY_CONTROL reads 0 in the first cycle after it");
+
+        // Outside a pulse too
+        bus_write(PHY_CONTROL, 32'h0000_0000);
+        repeat (100) @(posedge core_clk);
+        check(phy_reset_n && phy_reset_falls == falls + 2, "PHY_CONTROL written as 0 starts no pulse");
         bus_read(PHY_CONTROL, value);
-        check(value == 32'd0, $sformatf("PHY_CONTROL reads 0x%08h, only bit 0 is kept", value));
-        bus_read(MDIO_STATUS, status);
-        check(!status[STATUS_PHY_RESET], $sformatf("MDIO_STATUS 0x%08h, bit 19 clear", status));
-        mdio_run(read_command(PHY_A, 5'd4), "read after the PHY reset", status);
+        check(value == 32'd0, $sformatf("PHY_CONTROL reads 0x%08h after the pulses", value));
+
+        check(reset_reads - reads >= 20 && reset_read_errors == read_errors && control_upper_bits == 0,
+              $sformatf("%0d reads of PHY_CONTROL and MDIO_STATUS, bit 0 and bit 19 set exactly while PHY_RESET_N was low, %0d not",
+                        reset_reads - reads, reset_read_errors - read_errors));
+        mdio_run(read_command(PHY_A, 5'd4), "read after the PHY resets", status);
         check(status[15:0] == phy_a.default_value(4) && !status[STATUS_NO_PHY],
-              $sformatf("PHY answers after its reset: 0x%08h", status));
+              $sformatf("read after the PHY resets: 0x%08h", status));
 
         // So that a failure here does not spread into the cases after it
-        for (int i = 0; i < PHY_RESET_CYCLES + 1000 && !phy_reset_n; i++)
+        for (int i = 0; i < 2 * PHY_RESET_CYCLES + 1000 && !phy_reset_n; i++)
             @(posedge core_clk);
         check_models("PHY_CONTROL");
         case_end("mdio PHY_CONTROL");
     endtask
 
-    // Port reset in mid-frame. The model closes the cut frame after 2 us
-    // without MDC, so the next command waits 5 us.
-    task automatic mdio_cut(input logic [31:0] command, input int rises, input realtime after_rise,
-                            input string name);
+    // Port reset in mid-frame. A command ignored before the reset sets bit
+    // 18, and the reset must keep it with the rest of MDIO_STATUS.
+    task automatic mdio_reset_in_frame(input logic [31:0] command, input int rises, input realtime after_rise,
+                                       input string name);
+        logic [31:0] earlier;
+        logic [31:0] during;
+        logic [31:0] expected;
         logic [31:0] status;
         logic [4:0]  index = command[20:16];
-        logic [15:0] kept = phy_a.registers[index];
+        bit          read = command[26];
+        logic [15:0] data = read ? phy_a.registers[index] : command[15:0];
         int          frames = phy_a.frames;
-        int          model_cuts = phy_a.cut_frames;
+        int          model_cuts = phy_a.cut_frames + phy_b.cut_frames;
+        int          whole = pin_frames;
         int          cuts = pin_cut_frames;
         int          starts = frame_starts;
         string       label = $sformatf("port reset %0.0f ns after MDC rise %0d, %s", after_rise, rises, name);
 
+        bus_read(MDIO_STATUS, earlier);
         bus_write(MDIO_COMMAND, command);
+        bus_write(MDIO_COMMAND, read_command(PHY_B, 5'd2));
         wait (frame_starts == starts + 1 && frame_rises == rises);
         #(after_rise);
         port_reset(20);
-        check(!mdc && !mdio_oe, {label, ": MDC low and MDIO released after the reset"});
-        bus_read(MDIO_STATUS, status);
-        check(status == 32'd0, $sformatf("%s: MDIO_STATUS 0x%08h cleared", label, status));
-        #5000;
-        check(phy_a.frames == frames && phy_b.frames == frames, {label, ": the PHYs saw no complete frame"});
-        // A cut preamble is no frame to the PHY
-        check(phy_a.cut_frames == model_cuts + ((rises > 32) ? 1 : 0),
-              $sformatf("%s: the PHY counted %0d cut frames", label, phy_a.cut_frames - model_cuts));
-        check(pin_cut_frames == cuts + 1, {label, ": frame cut on the pins"});
-        check(phy_a.registers[index] == kept, {label, ": register unchanged"});
+
+        bus_read(MDIO_STATUS, during);
+        expected = {12'd0, 1'b0, 1'b1, earlier[STATUS_NO_PHY], 1'b1, earlier[15:0]};
+        check(during == expected, $sformatf("%s: MDIO_STATUS 0x%08h after the reset, expected 0x%08h", label,
+                                            during, expected));
+        mdio_wait(label, status);
+        check_last_frame(frames, read ? 2'b10 : 2'b01, PHY_A, index, data, label);
+        check(pin_frames == whole + 1 && pin_cut_frames == cuts &&
+              phy_a.cut_frames + phy_b.cut_frames == model_cuts && frame_starts == starts + 1,
+              {label, ": one whole frame on the pins and in both PHYs"});
+        if (read)
+            check(status[15:0] == data && !status[STATUS_NO_PHY],
+                  $sformatf("%s: read data 0x%08h", label, status));
+        else
+            check(status[15:0] == earlier[15:0] && status[STATUS_NO_PHY] == earlier[STATUS_NO_PHY] &&
+                  phy_a.registers[index] == data,
+                  $sformatf("%s: written, MDIO_STATUS 0x%08h keeps the last read", label, status));
 
         mdio_run(read_command(PHY_A, index), {label, ", next command"}, status);
-        check(status[15:0] == kept && !status[STATUS_NO_PHY],
+        check(status[15:0] == data && !status[STATUS_NO_PHY],
               $sformatf("%s: next command reads 0x%08h", label, status));
     endtask
 
@@ -648,12 +844,28 @@
         case_start();
         counters_sync();
 
-        mdio_cut(write_command(PHY_A, 5'd7, 16'h0770), 10, 100.0, "write, in the preamble");
-        mdio_cut(write_command(PHY_A, 5'd7, 16'h0771), 40, 300.0, "write, in PHYAD");
-        mdio_cut(write_command(PHY_A, 5'd7, 16'h0772), 52, 100.0, "write, in the data");
-        mdio_cut(write_command(PHY_A, 5'd7, 16'h0773), 63, 300.0, "write, before its last rise");
-        mdio_cut(read_command(PHY_A, 5'd7), 47, 200.0, "read, in TA");
-        mdio_cut(read_command(PHY_A, 5'd7), 56, 300.0, "read, in the data");
+        mdio_reset_in_frame(write_command(PHY_A, 5'd7, 16'h0770), 10, 100.0, "write, in the preamble");
+        mdio_reset_in_frame(write_command(PHY_A, 5'd7, 16'h0771), 40, 300.0, "write, in PHYAD");
+        mdio_reset_in_frame(write_command(PHY_A, 5'd7, 16'h0772), 52, 100.0, "write, in the data");
+        mdio_reset_in_frame(write_command(PHY_A, 5'd7, 16'h0773), 63, 300.0, "write, before its last rise");
+        mdio_reset_in_frame(read_command(PHY_A, 5'd7), 47, 200.0, "read, in TA");
+        mdio_reset_in_frame(read_command(PHY_A, 5'd7), 56, 300.0, "read, in the data");
+
+        // Command while the port reset is held
+        starts = frame_starts;
+        @(posedge core_clk);
+        #1;
+        port_rst_n = 1'b0;
+        bus_write(MDIO_COMMAND, read_command(PHY_B, 5'd4));
+        repeat (10) @(posedge core_clk);
+        check(frame_starts == starts + 1 && !port_rst_n, "command taken in the port reset, frame started");
+        #1;
+        port_rst_n = 1'b1;
+        counters_clear();
+        identification = 16'd0;
+        mdio_wait("command in the port reset", status);
+        check(status[15:0] == phy_b.registers[4] && !status[STATUS_NO_PHY],
+              $sformatf("command in the port reset reads 0x%08h", status));
 
         // Command in the first core cycle after the reset. The bus puts the
         // SPI request on the window three edges after the toggle.
