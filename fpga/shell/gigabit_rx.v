@@ -103,8 +103,19 @@ module gigabit_rx (
     reg  [9:0]  write_address;
     reg  [31:0] write_word;
 
-    wire        length_bad = too_long || (byte_count < MIN_LENGTH);
-    wire        frame_good = frame_room && !length_bad && !frame_error && (crc == CRC_RESIDUE);
+    // The FCS and length verdicts are registered. Both inputs stand still
+    // from the last byte of a frame, so in CHECK, a cycle later, the
+    // registers hold the frame's own verdicts, and the 32-bit compare is off
+    // the commit path.
+    reg         length_bad;
+    reg         crc_good;
+
+    always @(posedge rx_clk) begin
+        length_bad <= too_long || (byte_count < MIN_LENGTH);
+        crc_good   <= crc == CRC_RESIDUE;
+    end
+
+    wire        frame_good = frame_room && !length_bad && !frame_error && crc_good;
     wire [8:0]  frame_words = byte_count[10:2] + ((byte_count[1:0] == 2'd3) ? 9'd3 : 9'd2);
 
     reg  [31:0] frames;

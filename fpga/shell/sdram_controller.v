@@ -78,6 +78,7 @@ module sdram_controller (
     reg [14:0] power_count;
     reg [3:0]  refreshes_left;
     reg [4:0]  wait_count;
+    reg        wait_over;
     reg [9:0]  refresh_timer;
     reg        refresh_due;
     reg        row_open;
@@ -132,7 +133,7 @@ module sdram_controller (
     // tWR asks for two cycles after the last word before a precharge, so a
     // precharge right after a write burst waits one cycle more. A refresh
     // can fall due between an activate and its access, so tRAS is counted.
-    wire run_free      = phase == RUN && wait_count == 5'd0;
+    wire run_free      = phase == RUN && wait_over;
     wire close_row     = run_free && row_open && (refresh_due || (access && !row_hit));
     wire precharge_now = close_row && !recent_write && active_wait == 3'd0;
     wire refresh_now   = run_free && refresh_due && !row_open;
@@ -151,6 +152,7 @@ module sdram_controller (
             power_count    <= POWER_UP_CYCLES - 15'd1;
             refreshes_left <= 4'd8;
             wait_count     <= AFTER_RESET - 5'd1;
+            wait_over      <= (AFTER_RESET - 5'd1) == 5'd0;
             refresh_timer  <= REFRESH_CYCLES - 10'd1;
             refresh_due    <= 1'b0;
             row_open       <= 1'b0;
@@ -171,14 +173,17 @@ module sdram_controller (
             read_start    <= read_now;
             write_start   <= write_now;
 
-            if (wait_count != 5'd0)
+            // wait_over keeps the decision off the count's compare
+            if (!wait_over) begin
                 wait_count <= wait_count - 5'd1;
+                wait_over  <= wait_count == 5'd1;
+            end
             if (active_wait != 3'd0)
                 active_wait <= active_wait - 3'd1;
 
             case (phase)
                 RESET_PRECHARGE: begin
-                    if (wait_count == 5'd0) begin
+                    if (wait_over) begin
                         if (initialised) begin
                             command_first <= COMMAND_PRECHARGE;
                             address_first <= 13'h0400;
@@ -198,13 +203,15 @@ module sdram_controller (
                     command_first <= COMMAND_PRECHARGE;
                     address_first <= 13'h0400;
                     wait_count    <= AFTER_PRECHARGE - 5'd1;
+                    wait_over     <= (AFTER_PRECHARGE - 5'd1) == 5'd0;
                     phase         <= INIT_REFRESH;
                 end
 
                 INIT_REFRESH: begin
-                    if (wait_count == 5'd0) begin
+                    if (wait_over) begin
                         command_first  <= COMMAND_REFRESH;
                         wait_count     <= AFTER_REFRESH - 5'd1;
+                        wait_over      <= (AFTER_REFRESH - 5'd1) == 5'd0;
                         refreshes_left <= refreshes_left - 4'd1;
                         if (refreshes_left == 4'd1)
                             phase <= INIT_MODE;
@@ -212,10 +219,11 @@ module sdram_controller (
                 end
 
                 INIT_MODE: begin
-                    if (wait_count == 5'd0) begin
+                    if (wait_over) begin
                         command_first <= COMMAND_MODE;
                         address_first <= MODE_VALUE;
                         wait_count    <= AFTER_MODE - 5'd1;
+                        wait_over     <= (AFTER_MODE - 5'd1) == 5'd0;
                         phase         <= RUN;
                         ready         <= 1'b1;
                     end
@@ -236,12 +244,14 @@ module sdram_controller (
                         command_first <= COMMAND_PRECHARGE;
                         address_first <= 13'h0400;
                         wait_count    <= AFTER_PRECHARGE - 5'd1;
+                        wait_over     <= (AFTER_PRECHARGE - 5'd1) == 5'd0;
                         row_open      <= 1'b0;
                     end
 
                     if (refresh_now) begin
                         command_first <= COMMAND_REFRESH;
                         wait_count    <= AFTER_REFRESH - 5'd1;
+                        wait_over     <= (AFTER_REFRESH - 5'd1) == 5'd0;
                         refresh_due   <= 1'b0;
                     end
 
@@ -250,6 +260,7 @@ module sdram_controller (
                         bank_first    <= target_bank;
                         address_first <= target_row;
                         wait_count    <= AFTER_ACTIVE - 5'd1;
+                        wait_over     <= (AFTER_ACTIVE - 5'd1) == 5'd0;
                         active_wait   <= ACTIVE_TO_PRECHARGE - 3'd1;
                         row_open      <= 1'b1;
                         open_bank     <= target_bank;
@@ -261,6 +272,7 @@ module sdram_controller (
                         bank_first    <= target_bank;
                         address_first <= target_column;
                         wait_count    <= (read_now ? AFTER_READ : AFTER_WRITE) - 5'd1;
+                        wait_over     <= ((read_now ? AFTER_READ : AFTER_WRITE) - 5'd1) == 5'd0;
                     end
                 end
             endcase
