@@ -77,6 +77,22 @@ write, or is an ARP request, so a frame the port takes by mistake shows as a
 write or an answer. The model counts what RX_FRAMES, RX_FCS_ERRORS, RX_DROPS
 and REQUEST_ERRORS must read.
 
+MDC, MDIO and PHY_RESET_N go to the clause 22 PHY model of ``tb/models``
+(``mdio_phy``) at PHY address 1, with a pull-up on MDIO as on the board, and
+PHY_RESET_N drives the model's reset. ``fpga_top`` is built here with
+PHY_RESET_CYCLES at 5,000 core cycles (100 us) instead of 500,000, because
+the full 10 ms count is run in the gigabit port unit testbench and would add
+10 ms of simulated time to every scenario, several times the length of most
+of them. A netlist keeps the count it was synthesized with. The model
+answers as soon as its reset ends, so the testbench does not wait the 5 ms
+that software must allow after a PHY reset.
+
+The testbench also taps the cfg reset, the shell register window and the
+busy flag of ``mdio_master`` inside ``fpga_top`` and counts core clock edges
+from power-on. Every edge of PHY_RESET_N, every write of MDIO_COMMAND and
+PHY_CONTROL that reaches the gigabit port and the busy time of every command
+are thus known to the cycle.
+
 Logs
 ~~~~
 
@@ -113,8 +129,14 @@ Checks in the testbench
   and ``mac_error`` are zero before the last beat, no packet starts while
   the core is in reset, and valid drops inside a packet only during a core
   reset that followed a hard reset request.
-* MDC and MDIO, whose unit is not built, hold their inactive levels from
-  the end of the power-on reset to the end of the run.
+* MDC and MDIO: from the first release of the port reset to the end of the
+  run, MDC is low and the master's MDIO output enable (``dut.mdio_oe``) is
+  off outside management frames. A frame starts when MDIO is driven, at
+  most half an MDC period before the first rising edge, and ends one MDC
+  period after the last rising edge, and it may not run for more than 64
+  periods. Inside a frame the PHY model checks the frame format and the pin
+  timing. Only phy_management sends frames, and it fails on any error or
+  cut frame that the model counted.
 * RGMII line: every frame has seven preamble bytes, the SFD, at least 64
   bytes and a good FCS, at least 12 idle bytes before it, TX_ER is never set
   and no frame starts in port reset. A bad frame is allowed only as the one
@@ -407,6 +429,34 @@ register reads.
        REQUESTS, REQUEST_ERRORS, ARP_REPLIES and TX_FRAMES read exactly what
        the host model counted, after every round.
      - Receive errors of the gigabit port at the top level
+   * - phy_management
+     - N = 147, clean links. After lock, accesses made with the software
+       steps of the gigabit port document, through SPI and through register
+       requests of the host: a write of BMCR (0x00201340) by SPI and of
+       register 4 (0x0DE1) by the host, each read back by both masters, the
+       link status read twice with the model's link down and twice again
+       after it came back, a read of PHYAD 20 and a write to it, a command of
+       each master while a command of the other runs, and a PHY_CONTROL
+       pulse written by SPI, with a read of the PHY while it is held in
+       reset. BMCR and the link status are read again after the pulse.
+     - PHY_RESET_N is low from power-on and rises exactly PHY_RESET_CYCLES
+       core edges after the cfg reset release. After the PHY_CONTROL write
+       it falls at the edge at which the port takes the write and stays low
+       for exactly PHY_RESET_CYCLES, while MDIO_STATUS bit 19 and
+       PHY_CONTROL bit 0 read 1, and both read 0 after it. Every command
+       the port takes keeps the master busy from cycle 1 for 1,560 cycles,
+       and the model takes one frame with its OP, PHYAD, REGAD, TA and data.
+       MDIO_STATUS reads exactly the data, busy and no-PHY bits of the
+       interface specification. The link status reads 0 and 0 while the
+       link is down, and 0 and 1 after it came back. PHYAD 20 gives no-PHY
+       and 0xFFFF, and the write to it keeps both. A command written while
+       the other master's command runs makes no frame and sets bit 18, which
+       the next MDIO_STATUS read of either master returns and clears. The
+       PHY in reset gives no-PHY and 0xFFFF, and after the pulse its
+       registers are back at their reset values. The model counts no error
+       and no cut frame.
+     - PHY management and PHY reset of the gigabit port document at the top
+       level, outside CI
    * - trace
      - All links in phase at full rate, N = 147, bit errors at 1e-4. Every
        record type stored, triggered by an uncorrectable frame (three
@@ -603,6 +653,8 @@ The trace scenario runs with a time limit of 8,000 us instead of 4,000 us,
 because its readback of 2,048 records takes about 1.7 ms of simulated time.
 stranded_rows takes about 4.3 ms and needs the same limit, given as
 ``make -C tb/top run SCENARIO=stranded_rows LIMIT_US=8000``.
+phy_management is not run in CI. It is run with ``make -C tb/top run
+SCENARIO=phy_management``.
 ``make -C tb/top planted`` builds the testbench on a copy of the forward
 path whose link mask is taken in reversed bit order and runs the short
 scenario, which forwards links 0 to 3 only. It passes only when the
@@ -754,6 +806,53 @@ REQUEST_ERRORS  0       1        2        3
 ARP_REPLIES     1       1        1        1
 TX_FRAMES       8       17       26       35
 ==============  ======  =======  =======  =========
+
+phy_management was run once on the design of commit 274171f with the
+testbench binary of ``make -C tb/top build`` and the default limit of
+4,000 us. It passed all 73,214 testbench checks, 420 of them in the
+scenario's own steps, and all 122,658 scoreboard checks, in 11 minutes of
+wall time. The short scenario, run once with the same binary, still passes,
+so its idle checks on MDC and MDIO hold with the PHY model on the pins.
+
+=========================================  ===================================
+Figure                                     phy_management
+=========================================  ===================================
+PHY_RESET_N high after the cfg reset       5,000 core cycles (99.998 us)
+release
+PHY_RESET_N low after the PHY_CONTROL      5,000 core cycles (100.003 us),
+write                                      falling at the edge at which the
+                                           port took the write
+Reads with PHY_RESET_N low                 18 (MDIO_STATUS and PHY_CONTROL
+                                           in turn), each reading 1
+MDIO_COMMAND writes                        20, 18 taken and 2 ignored
+Frames seen by the model                   17 (13 reads and 2 writes of its
+                                           own, one read and one write of
+                                           PHYAD 20), the read made while the
+                                           PHY was held in reset not seen
+Busy time of every command taken           1,560 cycles from cycle 1
+Model errors and cut frames                0 and 0
+=========================================  ===================================
+
+The times in microseconds differ from 100 us by the drift of the board
+oscillator at that moment. The checks were seen to fail on two testbenches
+built with planted faults. In the first, the model sits at PHY address 2
+and ``fpga_top`` gets PHY_RESET_CYCLES one above what the testbench expects.
+That run failed 39 checks. PHY_RESET_N rose 5,001 core edges after the cfg
+release and a PHY_CONTROL pulse lasted 5,001 cycles, every read of PHYAD 1
+came back as no PHY with TA 11 in the model, the link status and the reads
+with a command ignored gave 0xFFFF, and the writes left the model's
+registers at their reset values. In the second, ``mdio_master`` sends TA 01
+in a write and never sets the ignored flag, the gigabit port no longer holds
+PHY_RESET_N high in the cycle that takes a PHY_CONTROL write, and the
+testbench expects a busy time of 1,561 cycles. That run also failed 39
+checks. The model counted 3 errors (TA 01 in each write), the pulse fell one
+edge after the write and lasted 4,999 cycles, every busy time was reported
+as 1,560 cycles, and the MDIO_STATUS reads after an ignored command lacked
+bit 18 (0x0003FFFF where 0x0007FFFF was expected). The checks that
+PHY_RESET_N is low at power-on and never moves before the release, the
+reads of bit 19 and PHY_CONTROL while it is low, the busy bit in the first
+poll, the count of writes reaching the port and the cut-frame count were
+not seen to fail.
 
 The trace scenario gives the figures that the design review asked for at
 full load. All eight links ran in phase at full rate with bit errors at
@@ -1080,7 +1179,11 @@ Not covered
   four-state Icarus run.
 * The status byte of an access that starts while the spi reset is still
   held. The testbench starts its access once the reset has been released.
-* MDC and MDIO, whose unit is not built, are only checked to stay inactive.
+* PHY management at the top level: a port reset in a frame, requests of
+  both masters on MDIO_COMMAND and MDIO_STATUS in one cycle (the outcomes
+  table of the interface specification), a PHY_CONTROL pulse written by the
+  host, whose reply a real PHY would lose, and the full count of 500,000
+  cycles, which the gigabit port unit testbench runs.
 * Receive errors that rx_errors does not drive: a receive buffer too full
   for the next frame (the gigabit port unit testbench drives it), RX_ER
   outside a frame and a broken preamble.

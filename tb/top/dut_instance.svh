@@ -5,13 +5,23 @@
   wire [12:0] sdram_a;
   wire [3:0] sdram_dqm;
   wire [31:0] sdram_dq;
-  wire rgmii_tx_clk, rgmii_tx_ctl, mdc, mdio;
+  wire rgmii_tx_clk, rgmii_tx_ctl, mdc, mdio, phy_reset_n;
   wire [3:0] rgmii_txd;
   wire rgmii_rx_clk, rgmii_rx_ctl;
   wire [3:0] rgmii_rxd;
   wire [7:0] led;
 
+  // The PHY reset count is cut to 100 us here, because the full 10 ms is run in the gigabit
+  // port unit testbench. A netlist keeps the count it was synthesized with.
+`ifdef GATE_LEVEL
+  localparam int PHY_RESET_CYCLES = 500_000;
+
   fpga_top dut (
+`else
+  localparam int PHY_RESET_CYCLES = 5_000;
+
+  fpga_top #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
+`endif
     .osc_25m(osc_25m),
     .reset_button_n(reset_button_n),
     .grpa_fwd_clk(grpa_fwd_clk),

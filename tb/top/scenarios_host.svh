@@ -492,11 +492,408 @@ task automatic scenario_rx_errors();
   spi.write_ok(GROUP_LOCK_WAIT, 256);
 endtask
 
+// PHY management
+
+localparam logic [15:0] MDIO_COMMAND = 16'h0190;
+localparam logic [15:0] MDIO_STATUS = 16'h0191;
+localparam logic [15:0] PHY_CONTROL = 16'h0192;
+localparam int MDIO_BUSY = 16;
+localparam int MDIO_NO_PHY = 17;
+localparam int MDIO_IGNORED = 18;
+localparam int MDIO_PHY_RESET = 19;
+localparam logic [4:0] ABSENT_ADDRESS = 5'd20;
+
+// Busy from cycle 1 to cycle 1,560 of a command, 65 MDC periods of 24 core cycles
+localparam int MDIO_BUSY_CYCLES = 1560;
+
+`ifndef CFG_RST_N
+`define CFG_RST_N `TOP_PATH.shell_cfg_rst_n
+`define SHELL_REQ `TOP_PATH.shell_req
+`define SHELL_WE `TOP_PATH.shell_we
+`define SHELL_ADDR `TOP_PATH.shell_addr
+`define SHELL_WDATA `TOP_PATH.shell_wdata
+`define MDIO_MASTER_BUSY `TOP_PATH.port.mdio_busy
+`endif
+
+// Own counts, because the rest of the testbench checks meanwhile too
+int phy_checks_passed = 0;
+int phy_checks_failed = 0;
+
+function automatic void phy_check(input bit condition, input string what);
+  if (condition) phy_checks_passed++;
+  else phy_checks_failed++;
+  check(condition, what);
+endfunction
+
+// PHY_RESET_N, port writes and the master's busy flag, counted in core edges from
+// power-on. A write sampled at edge k reaches the port in the cycle that edge k ends.
+typedef struct {
+  longint edge_index;
+  longint time_ps;
+  bit level;
+} pin_edge_t;
+
+typedef struct {
+  longint first;
+  int length;
+} busy_run_t;
+
+longint phy_edge = 0;
+longint cfg_release_edge = -1;
+longint cfg_release_ps = 0;
+bit phy_reset_at_start;
+bit cfg_reset_at_start;
+pin_edge_t phy_reset_edges[$];
+longint phy_control_writes[$];
+longint mdio_command_writes[$];
+busy_run_t mdio_busy_runs[$];
+busy_run_t mdio_busy_now = busy_run_t'{0, 0};
+
+initial begin
+  #1;
+  phy_reset_at_start = phy_reset_n;
+  cfg_reset_at_start = `CFG_RST_N;
+end
+
+always @(posedge `CORE_CLK) begin
+  phy_edge++;
+  if (`SHELL_REQ && `SHELL_WE && `SHELL_ADDR == PHY_CONTROL[7:0] && `SHELL_WDATA[0])
+    phy_control_writes.push_back(phy_edge);
+  if (`SHELL_REQ && `SHELL_WE && `SHELL_ADDR == MDIO_COMMAND[7:0])
+    mdio_command_writes.push_back(phy_edge);
+  if (`MDIO_MASTER_BUSY) begin
+    if (mdio_busy_now.length == 0) mdio_busy_now.first = phy_edge;
+    mdio_busy_now.length++;
+  end else if (mdio_busy_now.length > 0) begin
+    mdio_busy_runs.push_back(mdio_busy_now);
+    mdio_busy_now.length = 0;
+  end
+end
+
+always @(posedge `CFG_RST_N)
+  if (cfg_release_edge < 0) begin
+    cfg_release_edge = phy_edge;
+    cfg_release_ps = $time;
+  end
+
+always @(phy_reset_n)
+  if ($time > 0) begin
+    phy_reset_edges.push_back(pin_edge_t'{phy_edge, $time, phy_reset_n});
+    event_line($sformatf("phy_reset_n %0d edge %0d", phy_reset_n, phy_edge));
+  end
+
+task automatic phy_read_expect(input logic [15:0] address, input logic [31:0] expected);
+  logic [31:0] data;
+  spi.read_ok(address, data);
+  phy_check(data == expected, $sformatf("SPI read of %04h gave %08h, expected %08h", address, data,
+                                        expected));
+endtask
+
+function automatic logic [31:0] mdio_read_command(input logic [4:0] address,
+                                                  input logic [4:0] index);
+  return {5'd0, 1'b1, address, index, 16'd0};
+endfunction
+
+function automatic logic [31:0] mdio_write_command(input logic [4:0] address,
+                                                   input logic [4:0] index,
+                                                   input logic [15:0] data);
+  return {5'd0, 1'b0, address, index, data};
+endfunction
+
+task automatic mdio_command_write(input bit host_side, input logic [31:0] command);
+  if (host_side) host_write_ok(MDIO_COMMAND, command);
+  else spi.write_ok(MDIO_COMMAND, command);
+endtask
+
+task automatic mdio_status_read(input bit host_side, output logic [31:0] status);
+  if (host_side) begin
+    bit busy;
+    host.read(MDIO_STATUS, status, busy, "host read of MDIO_STATUS");
+    phy_check(!busy, "host read of MDIO_STATUS answered busy");
+  end else
+    spi.read_ok(MDIO_STATUS, status);
+endtask
+
+// The master's busy run that follows a command written at edge command_edge
+function automatic void check_busy_run(input int run, input longint command_edge,
+                                       input string name);
+  if (run >= mdio_busy_runs.size()) begin
+    phy_check(0, $sformatf("%s: the MDIO master never went busy", name));
+    return;
+  end
+  phy_check(mdio_busy_runs[run].first - command_edge == 1 &&
+        mdio_busy_runs[run].length == MDIO_BUSY_CYCLES,
+        $sformatf("%s: busy from cycle %0d for %0d cycles, expected 1 and %0d", name,
+                  mdio_busy_runs[run].first - command_edge, mdio_busy_runs[run].length,
+                  MDIO_BUSY_CYCLES));
+endfunction
+
+// The frame the PHY model took last, against the command and the data read back
+function automatic void check_phy_frame(input logic [31:0] command, input logic [15:0] data,
+                                        input string name);
+  bit read = command[26];
+  bit answered = read && command[25:21] == PHY_ADDRESS;
+  phy_check(phy.last_op == (read ? 2'b10 : 2'b01) && phy.last_phy == command[25:21] &&
+        phy.last_register == command[20:16] &&
+        phy.last_turnaround == (read && !answered ? 2'b11 : 2'b10) &&
+        phy.last_data == (read ? data : command[15:0]),
+        $sformatf("%s: PHY saw OP %b PHYAD %0d REGAD %0d TA %b data %04h", name, phy.last_op,
+                  phy.last_phy, phy.last_register, phy.last_turnaround, phy.last_data));
+endfunction
+
+// One access the way software makes it, through SPI or the host: the command, then
+// MDIO_STATUS until busy clears. phy_frames is what the model must count (0 while in
+// reset).
+int mdio_accesses = 0;
+int mdio_polls = 0;
+
+task automatic mdio_access(input bit host_side, input logic [31:0] command, input string name,
+                           output logic [31:0] status, input int phy_frames = 1);
+  int frames_before = phy.frames;
+  int runs_before = mdio_busy_runs.size();
+  int commands_before = mdio_command_writes.size();
+  int polls = 0;
+  longint deadline;
+  string master = "spi";
+  if (host_side) master = "host";
+  mdio_command_write(host_side, command);
+  deadline = $time + 100 * US;
+  do begin
+    mdio_status_read(host_side, status);
+    polls++;
+    if (polls == 1)
+      phy_check(status[MDIO_BUSY], $sformatf("%s: MDIO_STATUS %08h after the command", name, status));
+    phy_check(!status[MDIO_IGNORED], $sformatf("%s: ignored flag in MDIO_STATUS %08h", name, status));
+  end while (status[MDIO_BUSY] && $time < deadline);
+  phy_check(!status[MDIO_BUSY], $sformatf("%s: still busy 100 us after the command", name));
+  mdio_accesses++;
+  mdio_polls += polls;
+
+  phy_check(mdio_command_writes.size() == commands_before + 1,
+        $sformatf("%s: %0d MDIO_COMMAND writes reached the port", name,
+                  mdio_command_writes.size() - commands_before));
+  if (mdio_command_writes.size() > commands_before)
+    check_busy_run(runs_before, mdio_command_writes[commands_before], name);
+  phy_check(phy.frames == frames_before + phy_frames,
+        $sformatf("%s: the PHY took %0d frames, expected %0d", name, phy.frames - frames_before,
+                  phy_frames));
+  if (phy_frames > 0) check_phy_frame(command, status[15:0], name);
+  event_line($sformatf("mdio_access %s %s command %08h status %08h polls %0d", master, name,
+                       command, status, polls));
+endtask
+
+task automatic mdio_access_expect(input bit host_side, input logic [31:0] command,
+                                  input logic [31:0] expected, input string name);
+  logic [31:0] status;
+  mdio_access(host_side, command, name, status);
+  phy_check(status == expected, $sformatf("%s: MDIO_STATUS %08h, expected %08h", name, status,
+                                      expected));
+endtask
+
+// Register 1 read twice, the second read giving the present link state
+task automatic phy_link_status(output bit first, output bit link, input string name);
+  logic [31:0] status;
+  logic [15:0] fixed = phy.STATUS_FIXED;
+  for (int k = 0; k < 2; k++) begin
+    mdio_access(0, 32'h0400_0000 | (32'(PHY_ADDRESS) << 21) | (32'd1 << 16),
+                $sformatf("%s, read %0d", name, k + 1), status);
+    phy_check(!status[MDIO_NO_PHY] && (status[15:0] & ~16'h0004) == fixed,
+          $sformatf("%s: register 1 read %08h", name, status));
+    if (k == 0) first = status[2];
+  end
+  link = status[2];
+  event_line($sformatf("phy_link_status %s first %0d second %0d", name, first, link));
+endtask
+
+// PHY_RESET_N low from power-on, rising exactly PHY_RESET_CYCLES edges after the cfg release
+task automatic phy_power_on_reset();
+  phy_check(!cfg_reset_at_start && !phy_reset_at_start,
+        $sformatf("cfg reset %b and PHY_RESET_N %b at power-on", cfg_reset_at_start,
+                  phy_reset_at_start));
+  phy_check(cfg_release_edge >= 0, "the cfg reset was never released");
+  phy_check(phy_reset_edges.size() == 1 && phy_reset_edges[0].level,
+        $sformatf("PHY_RESET_N changed %0d times before the first PHY_CONTROL write",
+                  phy_reset_edges.size()));
+  if (phy_reset_edges.size() > 0 && cfg_release_edge >= 0) begin
+    pin_edge_t rise = phy_reset_edges[0];
+    phy_check(rise.edge_index - cfg_release_edge == PHY_RESET_CYCLES,
+          $sformatf("PHY_RESET_N rose %0d core edges after the cfg reset release, expected %0d",
+                    rise.edge_index - cfg_release_edge, PHY_RESET_CYCLES));
+    event_line($sformatf("phy_reset_power_on cycles %0d time_ps %0d", rise.edge_index -
+                         cfg_release_edge, rise.time_ps - cfg_release_ps));
+    $display("tb_top phy_management: PHY_RESET_N high %0d core cycles (%0.4f us) after the cfg reset release",
+             rise.edge_index - cfg_release_edge, real'(rise.time_ps - cfg_release_ps) / real'(US));
+  end
+endtask
+
+// PHY_CONTROL pulse through SPI, with a read of the PHY while it is held in reset
+task automatic phy_control_pulse();
+  int edges_before = phy_reset_edges.size();
+  int writes_before = phy_control_writes.size();
+  int low_reads = 0;
+  logic [31:0] status, control;
+
+  spi.write_ok(PHY_CONTROL, 32'h1);
+  mdio_access(0, mdio_read_command(PHY_ADDRESS, 0), "read in PHY reset", status, 0);
+  phy_check(status == 32'h000A_FFFF, $sformatf("read in PHY reset: MDIO_STATUS %08h", status));
+
+  // A read counts only if the pin was still low when it ended
+  while (phy_reset_n === 1'b0) begin
+    spi.read_ok(MDIO_STATUS, status);
+    if (phy_reset_n === 1'b0) begin
+      phy_check(status[MDIO_PHY_RESET], $sformatf("MDIO_STATUS %08h in PHY reset", status));
+      low_reads++;
+    end
+    spi.read_ok(PHY_CONTROL, control);
+    if (phy_reset_n === 1'b0) begin
+      phy_check(control == 32'h1, $sformatf("PHY_CONTROL %08h in PHY reset", control));
+      low_reads++;
+    end
+  end
+  phy_check(low_reads >= 10, $sformatf("only %0d reads in PHY reset", low_reads));
+  phy_read_expect(MDIO_STATUS, 32'h0002_FFFF);
+  phy_read_expect(PHY_CONTROL, 32'h0);
+
+  phy_check(phy_control_writes.size() == writes_before + 1,
+        $sformatf("%0d PHY_CONTROL writes reached the port", phy_control_writes.size() -
+                                                              writes_before));
+  phy_check(phy_reset_edges.size() == edges_before + 2,
+        $sformatf("PHY_RESET_N changed %0d times after the PHY_CONTROL write",
+                  phy_reset_edges.size() - edges_before));
+  if (phy_reset_edges.size() == edges_before + 2 && phy_control_writes.size() > writes_before) begin
+    pin_edge_t fall = phy_reset_edges[edges_before];
+    pin_edge_t rise = phy_reset_edges[edges_before + 1];
+    longint write_edge = phy_control_writes[writes_before];
+    phy_check(!fall.level && rise.level && fall.edge_index == write_edge,
+          $sformatf("PHY_RESET_N fell at edge %0d, the port took the write at edge %0d",
+                    fall.edge_index, write_edge));
+    phy_check(rise.edge_index - fall.edge_index == PHY_RESET_CYCLES,
+          $sformatf("PHY_RESET_N low for %0d core cycles after a PHY_CONTROL write, expected %0d",
+                    rise.edge_index - fall.edge_index, PHY_RESET_CYCLES));
+    event_line($sformatf("phy_reset_pulse cycles %0d time_ps %0d low_reads %0d",
+                         rise.edge_index - fall.edge_index, rise.time_ps - fall.time_ps,
+                         low_reads));
+    $display("tb_top phy_management: PHY_CONTROL pulse held PHY_RESET_N low %0d core cycles (%0.4f us)",
+             rise.edge_index - fall.edge_index, real'(rise.time_ps - fall.time_ps) / real'(US));
+  end
+endtask
+
+task automatic scenario_phy_management();
+  logic [31:0] status;
+  bit first, link;
+  int frames_before, writes_before, runs_before, commands_before;
+
+  spi.write_ok(PACKET_FRAMES, 147);
+  wait_locked(8'hFF, 600.0, "power-up");
+  phy_power_on_reset();
+  phy_read_expect(MDIO_STATUS, 32'h0);
+  phy_read_expect(PHY_CONTROL, 32'h0);
+
+  // Write and read back through both masters, each reading what the other wrote
+  mdio_access_expect(0, 32'h0020_1340, 32'h0, "SPI write of BMCR");
+  phy_check(phy.registers[0] == 16'h1340, $sformatf("BMCR %04h after the SPI write", phy.registers[0]));
+  mdio_access_expect(0, mdio_read_command(PHY_ADDRESS, 0), 32'h1340, "SPI read of BMCR");
+  mdio_access_expect(1, mdio_write_command(PHY_ADDRESS, 4, 16'h0DE1), 32'h1340,
+                     "host write of register 4");
+  phy_check(phy.registers[4] == 16'h0DE1, $sformatf("register 4 %04h after the host write",
+                                               phy.registers[4]));
+  mdio_access_expect(1, mdio_read_command(PHY_ADDRESS, 4), 32'h0DE1, "host read of register 4");
+  mdio_access_expect(1, mdio_read_command(PHY_ADDRESS, 0), 32'h1340, "host read of BMCR");
+  mdio_access_expect(0, mdio_read_command(PHY_ADDRESS, 4), 32'h0DE1, "SPI read of register 4");
+
+  // Link down, then up again. The first read after the loss still gives 0.
+  phy.link_up = 0;
+  phy_link_status(first, link, "link down");
+  phy_check(!first && !link, $sformatf("link down read as %0d then %0d", first, link));
+  phy.link_up = 1;
+  phy_link_status(first, link, "link up");
+  phy_check(!first && link, $sformatf("link up after a loss read as %0d then %0d", first, link));
+
+  // Absent PHY. A write frame leaves the no-PHY bit and the data alone.
+  writes_before = phy.writes;
+  mdio_access_expect(0, mdio_read_command(ABSENT_ADDRESS, 1), 32'h0002_FFFF, "read of PHYAD 20");
+  mdio_access_expect(0, mdio_write_command(ABSENT_ADDRESS, 0, 16'h1234), 32'h0002_FFFF,
+                     "write to PHYAD 20");
+  phy_check(phy.writes == writes_before && phy.registers[0] == 16'h1340,
+        $sformatf("write to PHYAD 20 taken by PHYAD 1 (BMCR %04h)", phy.registers[0]));
+
+  // SPI command running, host command ignored. The host's status read clears the flag.
+  frames_before = phy.frames;
+  runs_before = mdio_busy_runs.size();
+  commands_before = mdio_command_writes.size();
+  spi.write_ok(MDIO_COMMAND, mdio_read_command(PHY_ADDRESS, 0));
+  host_write_ok(MDIO_COMMAND, mdio_write_command(PHY_ADDRESS, 0, 16'hBEEF));
+  mdio_status_read(1, status);
+  phy_check(status == 32'h0007_FFFF, $sformatf("host read MDIO_STATUS %08h after its ignored command",
+                                          status));
+  do begin
+    spi.read_ok(MDIO_STATUS, status);
+    phy_check(!status[MDIO_IGNORED], $sformatf("SPI read MDIO_STATUS %08h after the host read",
+                                           status));
+  end while (status[MDIO_BUSY]);
+  phy_check(status == 32'h0000_1340, $sformatf("SPI read of BMCR with a host command ignored: %08h",
+                                          status));
+  phy_check(phy.frames == frames_before + 1 && phy.registers[0] == 16'h1340,
+        $sformatf("%0d frames and BMCR %04h after a command ignored", phy.frames - frames_before,
+                  phy.registers[0]));
+  phy_check(mdio_command_writes.size() == commands_before + 2 &&
+        mdio_busy_runs.size() == runs_before + 1,
+        $sformatf("%0d MDIO_COMMAND writes and %0d busy runs, expected 2 and 1",
+                  mdio_command_writes.size() - commands_before,
+                  mdio_busy_runs.size() - runs_before));
+  if (mdio_command_writes.size() > commands_before)
+    check_busy_run(runs_before, mdio_command_writes[commands_before], "SPI command, host ignored");
+  check_phy_frame(mdio_read_command(PHY_ADDRESS, 0), status[15:0], "SPI command, host ignored");
+
+  // Host command running, SPI command ignored
+  frames_before = phy.frames;
+  runs_before = mdio_busy_runs.size();
+  commands_before = mdio_command_writes.size();
+  host_write_ok(MDIO_COMMAND, mdio_read_command(PHY_ADDRESS, 4));
+  spi.write_ok(MDIO_COMMAND, mdio_write_command(PHY_ADDRESS, 4, 16'h0000));
+  phy_read_expect(MDIO_STATUS, 32'h0005_1340);
+  phy_read_expect(MDIO_STATUS, 32'h0001_1340);
+  do begin
+    mdio_status_read(1, status);
+    phy_check(!status[MDIO_IGNORED], $sformatf("host read MDIO_STATUS %08h after the SPI read",
+                                           status));
+  end while (status[MDIO_BUSY]);
+  phy_check(status == 32'h0000_0DE1, $sformatf("host read of register 4 with an SPI command ignored: %08h",
+                                          status));
+  phy_check(phy.frames == frames_before + 1 && phy.registers[4] == 16'h0DE1,
+        $sformatf("%0d frames and register 4 %04h after a command ignored",
+                  phy.frames - frames_before, phy.registers[4]));
+  phy_check(mdio_command_writes.size() == commands_before + 2 &&
+        mdio_busy_runs.size() == runs_before + 1,
+        $sformatf("%0d MDIO_COMMAND writes and %0d busy runs, expected 2 and 1",
+                  mdio_command_writes.size() - commands_before,
+                  mdio_busy_runs.size() - runs_before));
+  if (mdio_command_writes.size() > commands_before)
+    check_busy_run(runs_before, mdio_command_writes[commands_before], "host command, SPI ignored");
+  check_phy_frame(mdio_read_command(PHY_ADDRESS, 4), status[15:0], "host command, SPI ignored");
+
+  // The pulse resets the PHY's registers, and its link status latches low again
+  phy_control_pulse();
+  mdio_access_expect(0, mdio_read_command(PHY_ADDRESS, 0), 32'(phy.default_value(0)),
+                     "read of BMCR after the PHY reset");
+  phy_link_status(first, link, "after the PHY reset");
+  phy_check(!first && link, $sformatf("link after the PHY reset read as %0d then %0d", first, link));
+
+  event_line($sformatf("phy_management accesses %0d polls %0d frames %0d reads %0d writes %0d cut %0d errors %0d",
+                       mdio_accesses, mdio_polls, phy.frames, phy.reads, phy.writes,
+                       phy.cut_frames, phy.errors));
+  phy_check(phy.errors == 0, $sformatf("the PHY model counted %0d errors", phy.errors));
+  phy_check(phy.cut_frames == 0, $sformatf("the PHY model saw %0d cut frames", phy.cut_frames));
+  $display("tb_top phy_management: %0d PHY management checks passed, %0d failed, %0d frames",
+           phy_checks_passed, phy_checks_failed, phy.frames);
+endtask
+
 task automatic run_host_scenario(input string name, output bit known);
   known = 1;
   case (name)
     "host_meetings": scenario_host_meetings();
     "rx_errors": scenario_rx_errors();
+    "phy_management": scenario_phy_management();
     default: known = 0;
   endcase
 endtask

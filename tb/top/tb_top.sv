@@ -122,6 +122,7 @@ module tb_top;
   spi_master spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
   `include "dut_instance.svh"
+  `include "phy_board.svh"
 
   bit hard_reset_pending = 0;
 
