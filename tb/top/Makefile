@@ -18,7 +18,7 @@ DESIGN := $(shell find $(REPO)/rtl $(REPO)/fpga $(REPO)/tb/models -path $(REPO)/
     -o -name '*.v' -print 2>/dev/null | sort) $(EXTRA_SOURCES)
 INCLUDES := $(sort $(dir $(DESIGN) $(shell find $(REPO)/rtl $(REPO)/fpga -name '*.vh' 2>/dev/null)))
 TESTBENCH := frame_pkg.sv log_pkg.sv group_emulator.sv spi_master.sv mac_monitor.sv rgmii_host.sv \
-    $(REPO)/tb/models/sdram_model.sv sdram_board.sv tb_top.sv
+    $(REPO)/tb/models/sdram_model.sv sdram_board.sv $(REPO)/tb/models/mdio_phy.sv tb_top.sv
 # The gigabit port's unit testbench lends its frame builders and PHY transmit monitor
 GIGABIT_UNIT := $(REPO)/tb/unit/gigabit_port
 HEADERS := $(wildcard *.svh) $(GIGABIT_UNIT)/frames.svh $(GIGABIT_UNIT)/phy_transmit.svh
@@ -68,7 +68,8 @@ SCENARIOS := short s3_clock_stop s4_long_stall s5_burst s6_spi_reset m1_hard_res
     gap_one_spread_147 gap_one_spread_320 gap_one_bunched_147 gap_one_bunched_320 gap_all_147 \
     gap_all_320 gap_half_147 gap_half_320 gap_rate1_147 gap_rate1_320 gap_rate2_147 \
     gap_rate2_320 stranded_rows reset_edges_core reset_edges_checker reset_edges_group_a \
-    reset_edges_group_b reset_edges_spi reset_edges_port reset_edges_trace reset_edges_power_on
+    reset_edges_group_b reset_edges_spi reset_edges_port reset_edges_trace reset_edges_power_on \
+    phy_management
 PARALLEL ?= 8
 
 all-scenarios: build
