@@ -506,12 +506,23 @@ localparam logic [4:0] ABSENT_ADDRESS = 5'd20;
 // Busy from cycle 1 to cycle 1,560 of a command, 65 MDC periods of 24 core cycles
 localparam int MDIO_BUSY_CYCLES = 1560;
 
-`ifndef CFG_RST_N
-`define CFG_RST_N `TOP_PATH.shell_cfg_rst_n
+// Taps of the shell window, each defined here unless dut_paths.svh has it
+`ifndef PORT_CFG_RST_N
+`define PORT_CFG_RST_N `TOP_PATH.shell_cfg_rst_n
+`endif
+`ifndef SHELL_REQ
 `define SHELL_REQ `TOP_PATH.shell_req
+`endif
+`ifndef SHELL_WE
 `define SHELL_WE `TOP_PATH.shell_we
+`endif
+`ifndef SHELL_ADDR
 `define SHELL_ADDR `TOP_PATH.shell_addr
+`endif
+`ifndef SHELL_WDATA
 `define SHELL_WDATA `TOP_PATH.shell_wdata
+`endif
+`ifndef MDIO_MASTER_BUSY
 `define MDIO_MASTER_BUSY `TOP_PATH.port.mdio_busy
 `endif
 
@@ -539,7 +550,7 @@ typedef struct {
 } busy_run_t;
 
 longint phy_edge = 0;
-longint cfg_release_edge = -1;
+longint phy_cfg_release_edge = -1;
 longint cfg_release_ps = 0;
 bit phy_reset_at_start;
 bit cfg_reset_at_start;
@@ -552,7 +563,7 @@ busy_run_t mdio_busy_now = busy_run_t'{0, 0};
 initial begin
   #1;
   phy_reset_at_start = phy_reset_n;
-  cfg_reset_at_start = `CFG_RST_N;
+  cfg_reset_at_start = `PORT_CFG_RST_N;
 end
 
 always @(posedge `CORE_CLK) begin
@@ -570,9 +581,9 @@ always @(posedge `CORE_CLK) begin
   end
 end
 
-always @(posedge `CFG_RST_N)
-  if (cfg_release_edge < 0) begin
-    cfg_release_edge = phy_edge;
+always @(posedge `PORT_CFG_RST_N)
+  if (phy_cfg_release_edge < 0) begin
+    phy_cfg_release_edge = phy_edge;
     cfg_release_ps = $time;
   end
 
@@ -710,19 +721,19 @@ task automatic phy_power_on_reset();
   phy_check(!cfg_reset_at_start && !phy_reset_at_start,
         $sformatf("cfg reset %b and PHY_RESET_N %b at power-on", cfg_reset_at_start,
                   phy_reset_at_start));
-  phy_check(cfg_release_edge >= 0, "the cfg reset was never released");
+  phy_check(phy_cfg_release_edge >= 0, "the cfg reset was never released");
   phy_check(phy_reset_edges.size() == 1 && phy_reset_edges[0].level,
         $sformatf("PHY_RESET_N changed %0d times before the first PHY_CONTROL write",
                   phy_reset_edges.size()));
-  if (phy_reset_edges.size() > 0 && cfg_release_edge >= 0) begin
+  if (phy_reset_edges.size() > 0 && phy_cfg_release_edge >= 0) begin
     pin_edge_t rise = phy_reset_edges[0];
-    phy_check(rise.edge_index - cfg_release_edge == PHY_RESET_CYCLES,
+    phy_check(rise.edge_index - phy_cfg_release_edge == PHY_RESET_CYCLES,
           $sformatf("PHY_RESET_N rose %0d core edges after the cfg reset release, expected %0d",
-                    rise.edge_index - cfg_release_edge, PHY_RESET_CYCLES));
+                    rise.edge_index - phy_cfg_release_edge, PHY_RESET_CYCLES));
     event_line($sformatf("phy_reset_power_on cycles %0d time_ps %0d", rise.edge_index -
-                         cfg_release_edge, rise.time_ps - cfg_release_ps));
+                         phy_cfg_release_edge, rise.time_ps - cfg_release_ps));
     $display("tb_top phy_management: PHY_RESET_N high %0d core cycles (%0.4f us) after the cfg reset release",
-             rise.edge_index - cfg_release_edge, real'(rise.time_ps - cfg_release_ps) / real'(US));
+             rise.edge_index - phy_cfg_release_edge, real'(rise.time_ps - cfg_release_ps) / real'(US));
   end
 endtask
 
