@@ -17,7 +17,7 @@
 //
 // SPREAD marks an instance whose blocks are placed apart from each other and
 // share their write address with other instances (the packet buffer's
-// banks). Each block then registers its own write address, enable and data. The
+// banks). Each block then registers its own write address and enable. The
 // chip macro has no use for it, nor for COLLISION.
 module cell_sram_2p #(
     parameter WIDTH      = 36,
@@ -57,9 +57,9 @@ module cell_sram_2p #(
     endgenerate
 
     // Write side
-    // A spread instance leaves the shared word, address and enable unused.
-    // verilator lint_off UNUSEDSIGNAL
+    // A spread instance leaves the shared address and enable unused.
     wire [PADDED-1:0] write_word;
+    // verilator lint_off UNUSEDSIGNAL
     wire              write_enable;
     wire [8:0]        write_address;
     // verilator lint_on UNUSEDSIGNAL
@@ -99,7 +99,7 @@ module cell_sram_2p #(
     genvar column;
     generate
         for (column = 0; column < COLUMNS; column = column + 1) begin : ram
-            wire [35:0] data_in;
+            wire [35:0] data_in = write_word[36*column +: 36];
             wire [35:0] data_out;
             wire [8:0]  read_row = rd_addr;
 
@@ -108,29 +108,23 @@ module cell_sram_2p #(
 
             // The block writes on the falling edge, and one address register
             // driving all 72 blocks of the packet buffer missed that half
-            // cycle on one seed (runs/routing_closure.md), as did one write
-            // data register shared by the nine banks later
-            // (runs/units_complete_pnr.md). A spread instance gives every
-            // block its own copies, kept apart in synthesis.
+            // cycle on one seed (runs/routing_closure.md). A spread instance
+            // gives every block its own copy, kept apart in synthesis.
             if (SPREAD != 0 && !DIRECT) begin : local_write
-                reg        local_enable;
-                reg [8:0]  local_address;
-                reg [35:0] local_word;
+                reg       local_enable;
+                reg [8:0] local_address;
 
                 (* keep *)
                 always @(posedge wr_clk) begin
                     local_enable  <= wr_en;
                     local_address <= wr_addr;
-                    local_word    <= padded_data[36*column +: 36];
                 end
 
                 assign block_write = local_enable;
                 assign write_row   = local_address;
-                assign data_in     = local_word;
             end else begin : shared_write
                 assign block_write = write_enable;
                 assign write_row   = write_address;
-                assign data_in     = write_word[36*column +: 36];
             end
 
             // Port A writes through its byte enables with WEA and CEA held
