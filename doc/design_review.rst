@@ -7,8 +7,10 @@ once for budgets. A second reading of the plan added three cases (R1 to
 R3). A review of the later changes (error isolation between links, rows
 stranded by a clock stop, PHY management and the block RAM cell) added
 R4 to R11. Each row names the test or run that covers it. A row stays open until
-that test exists and passes. Test results are those of the scenario runs
-and CI run recorded in ``runs/top_level_sims.md`` and the README.
+that test exists and passes. Every status below comes from a run of the
+design as it is now, or as it was at the commit named, where later commits
+did not touch the unit concerned (``runs/top_level_sims.md``,
+``runs/units_complete_pnr.md`` and the CI run of the README).
 
 .. list-table::
    :header-rows: 1
@@ -27,11 +29,11 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - A group PLL at LLC and LRC makes the edge and link clocks, CLKDIVF /2
        makes the gear clock, and a gear-to-link FIFO crosses between them.
      - full-size place and route (clock report), testbench start-up
-     - passed: every scenario starts both groups, and the routed design meets
-       the link and gear clocks of each group on all four seeds, with the
-       shell units too. The edge clocks are placed on their dedicated
-       routing, which nextpnr gives no figure (runs/routing_closure.md,
-       runs/shell_integration.md).
+     - passed: every scenario starts both groups (runs of ebb59b9 and
+       e1d388d in ``runs/top_level_sims.md``), and the routed design meets
+       the link and gear clocks of each group on every seed of runs G and
+       K (``runs/units_complete_pnr.md``). The edge clocks are placed on
+       their dedicated routing, which nextpnr gives no figure.
 
    * - S2
      - At N = 147 the read side has 17 spare cycles per packet, not 38. A
@@ -41,7 +43,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
        with at most two lost cycles, MAC ready-low charged to the same
        budget.
      - full147 and full320 testbench runs
-     - passed
+     - passed (full147 at ebb59b9, full320 at e1d388d)
 
    * - S3
      - A forwarded clock that stops and restarts with a runt edge leaves
@@ -50,7 +52,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - Group monitor on PLL lock and link clock toggle, drain, group held in
        reset until the PLL is locked, full start-up again.
      - testbench s3_clock_stop
-     - passed
+     - passed (s3_clock_stop at e1d388d, stranded_rows at ebb59b9)
 
    * - S4
      - A full link FIFO drops frames and lock markers, and packets span the
@@ -59,7 +61,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - Sticky flags merged into the next row written, drop counter, close
        before a tagged row, sequence skip.
      - testbench s4_long_stall
-     - passed
+     - passed (s4_long_stall at ebb59b9)
 
    * - S5
      - A self-synchronous descrambler carries an uncorrectable frame's errors
@@ -69,7 +71,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
        frame counted and shown as a gap.
      - model vectors with t + 1 errors before a clean frame, testbench
        s5_burst
-     - passed
+     - passed (model vectors in CI, s5_burst at e1d388d)
 
    * - S6
      - After an spi reset alone the first transaction loses two bits because
@@ -78,7 +80,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - Shift logic held in reset while CS_n is high, spi reset released only
        while CS_n is high.
      - testbench s6_spi_reset, register unit testbench
-     - passed
+     - passed (s6_spi_reset and reset_edges_spi at e1d388d)
 
    * - M1
      - A hard core reset in mid-packet leaves the MAC with an open frame.
@@ -86,7 +88,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - Soft reset waits for the end beat, hard reset drops valid and the MAC
        aborts, checker has its own reset.
      - testbench m1_hard_reset
-     - passed
+     - passed (m1_hard_reset at e1d388d, reset_edges_core at ebb59b9)
 
    * - M2
      - Lowering N below the open packet's frame count makes an equality test
@@ -94,24 +96,24 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - minor
      - N latched at open, close at N or more, N limited to 147 to 320.
      - testbench m2_n_change
-     - passed
+     - passed (m2_n_change at e1d388d)
 
    * - M3
      - The first sequence number after start-up was 0 or 1.
      - minor
      - 0 after every core reset, skip only after the link has sent a packet.
      - testbench m3_first_seq, model tests
-     - passed
+     - passed (m3_first_seq at e1d388d)
 
    * - M4
      - An SPI read can miss its deadline while the host master holds the bus.
      - minor
      - SPI priority, every register a core-domain flop, deadline derived.
-     - register unit testbench (simultaneous access), top-level scenario
-       host_port
-     - passed in the register unit testbench, and at the top level: 16
-       cycles in which SPI and gigabit requests met on the bus, 277 SPI reads
-       timed, the longest loaded 119.7 ns after SCLK 24 (240 ns allowed)
+     - register unit testbench (simultaneous access), top-level scenarios
+       host_port and host_meetings
+     - passed: 276 cycles in which SPI and host requests met on the bus,
+       68 of them in one cycle, every SPI read in time (longest 117.4 ns
+       of 240), host_meetings at ebb59b9
 
    * - M5
      - The MAC port carries 12.8 Gb/s against a 15.625 Gb/s line, so a MAC
@@ -127,7 +129,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - minor
      - Ready-low allowance derived in the rates document.
      - testbench latency measured with stalls inside the allowance
-     - passed (short scenario, largest latency 77.8 us)
+     - passed (short at ebb59b9, largest latency within the bound)
 
    * - M7
      - One trace record per write grant exceeds the record stream.
@@ -136,8 +138,8 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
        record counter.
      - top-level scenario trace (full-rate traffic with bit errors, every
        record type stored), trace store unit testbench (sustained stream)
-     - passed: no record lost in the mux or the record FIFO, FIFO peak 6
-       records at the top level and 10 to 17 in the unit testbench
+     - passed: no record lost in the mux or the record FIFO (trace at
+       ebb59b9)
 
    * - M8
      - The FIFO write pointers had no reset, and an asynchronous group reset
@@ -146,7 +148,8 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - Power-on reset clears the pointers, gate closed before the group
        reset.
      - four-state Icarus run, testbench m8_group_reset, FIFO unit testbench
-     - passed (four-state Icarus run of fpga_top, 232,612 checks; group reset cases)
+     - passed (four-state Icarus run of fpga_top in CI, m8_group_reset at
+       e1d388d, link FIFO unit testbench)
 
    * - M9
      - 512 x 36 memories need PDPW16KD, since DP16KD is at most 1K x 18 in
@@ -165,9 +168,8 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - minor
      - SPI in bank 7 with SCLK on PCLKT7_0.
      - pin plan, place and route
-     - passed: pin plan check, and the routed design meets the SPI clock
-       (76.41 MHz against 20 MHz on the committed seed 3 of the whole
-       design), runs/shell_integration.md
+     - passed: pin plan check in CI, and the routed design meets the SPI
+       clock on every seed of run K (``runs/units_complete_pnr.md``)
 
    * - R1
      - A transmitter in reset drives all pairs low with its clock running.
@@ -178,7 +180,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
        every lane-constant frame at least three symbols from every code
        word.
      - model test of the seed property, testbench dead_link
-     - passed
+     - passed (dead_link at e1d388d)
 
    * - R2
      - An asynchronous group reset reaches the decoder's row-valid flop at
@@ -189,7 +191,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
        clock is dead), and only then is the group reset asserted.
      - FIFO unit testbench (group reset with the gate closed), testbench
        m8_group_reset
-     - passed
+     - passed (link FIFO unit testbench in CI, m8_group_reset at e1d388d)
 
    * - R3
      - A flush timer started when the row leaves the FIFO ignores the time
@@ -199,7 +201,8 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
        arrival, largest FLUSH_TIME derived.
      - packet buffer unit testbench (case of the rates document), latency
        measured in every testbench run
-     - passed (88.7 us against 139.9 us with the timer started at the FIFO output)
+     - passed (packet buffer unit testbench in CI; latency measured in every
+       run)
 
    * - R4
      - A link with frequent gaps has short packets, and its two slots wait
@@ -225,7 +228,8 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
        scenarios at one and two gaps in 64 test it.
      - gap_all_147, gap_all_320, gap_half_147, gap_half_320 and the
        gap_rate scenarios
-     - see ``runs/top_level_sims.md``
+     - passed: gap_all and gap_half lose only what is specified, and the
+       gap_rate scenarios confirm the rate (``runs/top_level_sims.md``)
 
    * - R6
      - The MAC ready-low allowance was derived for links without gaps. With
@@ -244,7 +248,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - Register text, link FIFO document and scoreboard say drops until 64
        rows are free. The extra loss is at most one refill of 64 rows.
      - link FIFO unit testbench (hysteresis cases), s4_long_stall
-     - passed
+     - passed (link FIFO unit testbench, s4_long_stall at ebb59b9)
 
    * - R8
      - A PHY reset held by a register bit that the host set through the
@@ -252,7 +256,8 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - minor
      - PHY_CONTROL bit 0 starts a timed pulse of PHY_RESET_CYCLES instead.
      - gigabit port unit testbench
-     - see the README
+     - passed (gigabit port unit testbench, 2,805 checks at 58e387d;
+       phy_management at e1d388d)
 
    * - R9
      - The MDIO sample point and its timing against the PHY's 300 ns output
@@ -261,7 +266,7 @@ and CI run recorded in ``runs/top_level_sims.md`` and the README.
      - The gigabit port document gives the sample edge, the budget against
        IEEE 802.3 clause 22 and the crossing row of the MDIO input.
      - gigabit port unit testbench with the PHY model at 0 and 300 ns
-     - see the README
+     - passed (gigabit port unit testbench, PHY model at 0 and 300 ns)
 
    * - R10
      - With the PHY reset, bank 2 uses 16 balls (15 RGMII and management

@@ -12,20 +12,20 @@ puts it around the blocks and the I/O it connects to.
 Block RAM sites
 ---------------
 
-===  ===================================================  =======  ======
-Row  Blocks                                               Sites    Used
-===  ===================================================  =======  ======
-22   packet buffer columns 4 to 7                         0 to 43  36
-     trace record FIFO, in the first two gaps             0 to 43  2
-     forward FIFO, side by side                           44 to 51 8
-46   packet buffer columns 0 to 3                         0 to 51  36
-     gigabit receive and reply buffers, in the last       0 to 51  3
+===  ===================================================  ========  =======
+Row  Blocks                                               Sites     Used
+===  ===================================================  ========  =======
+22   packet buffer columns 4 to 7                         0 to 43   36
+     trace record FIFO, in the first two gaps             0 to 43   2
+     forward FIFO, side by side                           44 to 51  8
+46   packet buffer columns 0 to 3                         0 to 51   36
+     gigabit receive and reply buffers, in the last       0 to 51   3
      three gaps
-70   FIFOs of links 2 and 3, and of links 6 and 7         0 to 20  14 + 14
+70   FIFOs of links 2 and 3, and of links 6 and 7         0 to 20   14 + 14
                                                           31 to 51
-82   FIFOs of links 0 and 1, and of links 4 and 5         0 to 20  14 + 14
+82   FIFOs of links 0 and 1, and of links 4 and 5         0 to 20   14 + 14
                                                           31 to 51
-===  ===================================================  =======  ======
+===  ===================================================  ========  =======
 
 Sites are counted from the left (X = 4) in each row. A buffer column is
 the nine blocks, one per bank, that hold the same 36 bits of every stored

@@ -15,58 +15,64 @@ wrappers and the shell around it are FPGA specific.
 
 All units of the requirements' table are built: the main path for all
 eight links at full width, the speed bridge with its forward path, the
-gigabit port with the host register protocol, and the trace unit with its
-SDRAM controller. They sit inside the real FPGA top level and run under the
-self-checking top-level testbench, which now also drives an RGMII host and
-an SDRAM model. The later header change is not started, and PHY management
-(MDIO) is not built. Place and route of the whole design routes on all four
-seeds, and meets every clock, hold included, on the committed seed (3) and
-on seed 4; seeds 1 and 2 miss rgmii_tx and the core clock
-(`runs/shell_integration.md`). Figures below name the
-commit and the run that made them.
+gigabit port with the host register protocol and PHY management (MDIO and
+the PHY reset), and the trace unit with its SDRAM controller. They sit
+inside the real FPGA top level and run under the self-checking top-level
+testbench, which drives the links, an RGMII host, a clause 22 PHY model and
+an SDRAM model. The later header change is not started. A link with
+frequent uncorrectable frames next to full-rate links loses frames of its
+own above the specified gap rate, while the other links lose nothing
+(known issue 2). Place and route of the whole design (run K, c1d045e) routes on all four seeds and meets every clock, hold included, on the committed seed (3) and on seed 4; seeds 1 and 2 miss sdram, and seed 2 also rgmii_tx (`runs/units_complete_pnr.md`). Figures below name the commit and the run
+that made them.
 
 | Item | Result | Source |
 |---|---|---|
-| Specification and model | link frame, packets, buffer, interface and host protocol, trace, clocks and resets, floorplan; 60 model tests pass | CI run at 50b6f6f (model unchanged since) |
+| Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan; 60 model tests pass | CI run at e1d388d (model unchanged since 50b6f6f) |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
-| Top-level testbench | 14 scenarios pass, among them host_port (gigabit register requests, forwarding, port resets) and trace (full-load capture, trigger, readback); scoreboard byte for byte against the model and the uplink | `runs/top_level_sims.md`, commit 6187c2a |
-| Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready | `runs/top_level_sims.md`, commit 197b6a3 |
-| Largest word latency | 114.9 us at most over all scenarios (bound 128 us), 77.3 us at full rate; words held by the 138 us stall of `s4_long_stall`, beyond the allowance, took up to 166.8 us | `runs/top_level_sims.md`, commit 197b6a3 |
-| Unit testbenches | all pass: decoder 4,859 vectors, FIFO, capture, packet buffer, speed bridge, registers 106, emulator, forward path 251, gigabit port 2,150, trace mux 83, trace store 175 with the SDRAM model's own 35 | runs at 6187c2a (trace store) and dd63167 (the others) |
-| Review findings M4 and M7 | M4: SPI and gigabit reads meeting on the bus at the top level, every SPI read in time (longest 119.7 ns of 240); M7: full-load trace run with no record lost in the mux or the record FIFO, FIFO peak 6 records (10 to 17 in the unit testbench) | scenarios `host_port` and `trace`, `doc/design_review.rst` |
-| Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, runs at dd63167 |
-| CI | 20 steps, 20 passed, 18.7 min (the top-level scenario with its build 18.1 min of it) | clean clone of bf4b538, empty HOME; an earlier clone of 3052842 failed the gigabit unit testbench, which no longer built, fixed in 65620af |
-| Four-state run | no unknown control output after reset, 232,612 checks | run at dd63167 |
+| Top-level testbench | 38 scenarios; 35 pass, among them phy_management, host_meetings, rx_errors, stranded_rows, the gap-rate runs at the specified rate and the eight reset_edges runs, and 3 fail as listed misses (gap_one_spread_147, gap_one_spread_320, gap_rate2_320, known issue 2); scoreboard byte for byte against the model and the uplink, frame-lock bound asserted in each | `runs/top_level_sims.md` |
+| Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready | `runs/top_level_sims.md`, full147 at ebb59b9 and full320 at e1d388d |
+| Largest word latency | 113.5 us at most over the passing scenarios (bound 128 us, s4_long_stall outside its stall), 68.5 and 77.3 us at full rate; words held by the stall of s4_long_stall, beyond the allowance, took up to 173.0 us, and those of a link above its gap rate up to 174.5 us (gap_one_spread_320) | `runs/top_level_sims.md` |
+| Frequent gaps | with seven full-rate links in phase, a link with 1 uncorrectable frame in 64 loses nothing else at N = 147 and 320 and one with 2 in 64 at N = 147 (the specified rate); above it (2 in 64 at N = 320, 7 in 64 spread) its FIFO overflows, every loss counted and shown as a gap, and the other seven links lose nothing and stay within 74 us | gap scenarios at 341101a and ebb59b9, `doc/rates.rst` |
+| Rows stranded by a clock stop | the last row written before each of ten stops (k = -1 to 8 link cycles after a write) reached the uplink 3.8 to 12.5 us after the stop | stranded_rows at ebb59b9 |
+| Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, among them SPI reads and writes reaching the bus in the first core cycle after a hard reset; 8 scenarios pass | reset_edges scenarios at ebb59b9, e1d388d and c1d045e (`runs/top_level_sims.md`) |
+| Host port | 276 cycles in which SPI and host requests met on the register bus, 68 of them in one cycle, same-address reads and writes both ways, every outcome as specified; bad-FCS, RX_ER, runt, oversize and wrong-address frames counted exactly and never answered | host_meetings and rx_errors at ebb59b9 |
+| Frame-lock time | bound of 1,180 us (probability 1 - 1e-6) derived and asserted in every scenario; longest measured 315.3 us at start-up, 196.2 us after a restart | `doc/capture.rst`, capture unit testbench (19 of 19) |
+| Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI |
+| Unit testbenches | all pass: decoder 4,859 vectors, link FIFO 1,460,356 (clock stops, hysteresis, DP16KD model), capture 19, packet buffer 165 and smoke 66, speed bridge, registers 106, emulator, forward path 251, gigabit port 2,805 (with PHY management and the 10 ms PHY reset), trace mux 83, trace store 175 with the SDRAM model's own 35 | CI at e1d388d, and runs at ebb59b9 (packet buffer, trace store) and 58e387d (gigabit port) |
+| Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open | `doc/design_review.rst` |
+| Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, CI |
+| CI | 21 steps, 21 passed, 29.7 min on a clean clone of e1d388d while 15 scenario runs and place and route shared the machine; CI2_SENTENCE | clean clone, empty HOME |
+| Four-state run | no unknown control output after reset, 232,613 checks (group A partly locking, RGMII, SDRAM and MDIO pins not driven, known issue 5) | CI |
 | Line coverage | 97.07% of the 1,536 lines Verilator counts at e35f818, before the shell units existed; not measured since | `make coverage` at e35f818 |
 | Netlist smoke test | passed at 077e817; `make gate-sim` does not build now (known issue 5) | `make gate-sim` at 077e817 |
-| Synthesis | 30,212 LUT4, 2,797 CCU2C, 307 LUT RAM blocks, 38,685 FF, 141 PDPW16KD | `make synth` at 6187c2a |
-| Place and route | routed on all four seeds; seeds 3 (committed) and 4 meet every clock with no hold violation and pack their bitstreams: core 60.58 and 58.03 MHz against 50, link clocks 73.75 MHz or more against 50, gear clocks 192.90 MHz or more against 100, rgmii_rx 131.75 and rgmii_tx 145.20 MHz or more against 125, sdram 131.10 MHz or more against 125, SPI 76.41 MHz or more against 20; seed 1 misses rgmii_tx (121.79 MHz) and seed 2 the core (40.95 MHz) | `runs/shell_integration.md`, commit 6187c2a |
-| Clock crossings | 20 of 20 rows within their bounds on seeds 3 and 4: seven Gray and synchronizer rows by name, and every routed hop between two clocks by its clock pair, where an unlisted pair fails | `scripts/check_crossings.py` on the routed seeds |
-| SPI pin timing | budget with its assumed figures marked (`doc/interface.rst`); 8 checks pass on each of the four seeds of e35f818, smallest margin 1.37 ns (MOSI setup, seed 4), and 8 of 8 on seeds 3 and 4 of 6187c2a, smallest margin 2.877 ns | `make check-io` |
+| Synthesis | 30,440 LUT4, 2,860 CCU2C, 307 LUT RAM blocks, 39,162 FF, 141 DP16KD | `make synth` at ebb59b9 |
+| Place and route | run K at c1d045e: routed on all four seeds; seeds 3 (committed) and 4 meet every clock with no hold violation and pack their bitstreams: core 60.66 and 65.36 MHz against 50, link clocks 73.45 MHz or more against 50, gear clocks 166.47 MHz or more against 100, rgmii_rx 136.61 and 150.58, rgmii_tx 147.93 and 143.25, sdram 131.15 and 134.92 MHz against 125, SPI 93.18 and 83.49 MHz against 20; seed 1 misses sdram (119.63 MHz), seed 2 rgmii_tx (124.41) and sdram (120.03) | `runs/units_complete_pnr.md` |
+| Clock crossings | 20 of 20 rows within their bounds on seeds 3 and 4 of run K: Gray and synchronizer rows by name, and every routed hop between two clocks by its clock pair, where an unlisted pair fails. The MDIO input (row 34) and CS_n are pin inputs with no clock pair and are not checked by the script | `scripts/check_crossings.py` on the routed seeds |
+| SPI pin timing | budget with its assumed figures marked (`doc/interface.rst`); 8 of 8 checks pass on seeds 3 and 4 of run K | `make check-io` |
 
 Sizes by unit against the requirements' table (`make unit-luts` at
-dd63167, Yosys without flattening, 36,945 LUTs in all; a CCU2C counts as
+341101a, Yosys without flattening, 37,345 LUTs in all; a CCU2C counts as
 two LUTs, and the 307 LUT RAM blocks are counted apart):
 
 | Unit | Count | LUTs | Table | LUT RAM | FFs | RAMs | Table |
 |---|---|---|---|---|---|---|---|
 | LVDS capture, alignment and deskew (with group shells) | 8 | 4,094 | 4,800 | 120 | 8,122 | 0 | 0 |
 | Frame decoder and Reed-Solomon correction | 8 | 10,536 | 19,200 | 0 | 7,776 | 0 | 0 |
-| Mixed-width clock-crossing FIFO | 8 | 1,760 | 3,200 | 0 | 5,760 | 56 | 56 |
+| Mixed-width clock-crossing FIFO | 8 | 1,992 | 3,200 | 0 | 3,672 | 56 | 56 |
 | Packet assembly and ECC buffer manager | 1 | 7,232 | 5,000 | 23 | 9,479 | 72 | 72 |
 | Header builder | 1 | 487 | 3,000 | 0 | 212 | 0 | 0 |
 | Read pipeline, MAC port, speed bridge and forward path | 1 | 5,481 | 4,000 | 152 | 2,871 | 8 | 10 |
-| Gigabit MAC with register and readback protocol | 1 | 2,498 | 3,000 | 0 | 1,709 | 3 | 4 |
-| Trace trigger, filters and SDRAM controller (with the record mux) | 1 | 1,634 | 2,500 | 12 | 2,182 | 2 | 8 |
-| SPI port, registers, clock and reset wrappers | 1 | 3,223 | 1,500 | 0 | 3,585 | 0 | 0 |
-| Total | | 36,945 | 46,200 | 307 | 41,696 | 141 | 150 |
+| Gigabit MAC with register and readback protocol, PHY management | 1 | 2,690 | 3,000 | 0 | 1,815 | 3 | 4 |
+| Trace trigger, filters and SDRAM controller (with the record mux) | 1 | 1,628 | 2,500 | 12 | 2,234 | 2 | 8 |
+| SPI port, registers, clock and reset wrappers | 1 | 3,205 | 1,500 | 0 | 3,585 | 0 | 0 |
+| Total | | 37,345 | 46,200 | 307 | 39,766 | 141 | 150 |
 
 The documents in `doc/` are the specification:
 
 | Document | Content |
 |---|---|
 | `link_frame.rst` | frame, code, scrambler, lanes, lock rules, emulator pattern |
-| `rates.rst` | rates, read-side budget, 128 us latency bound, sizes |
+| `rates.rst` | rates, read-side budget, 128 us latency bound, frequent gaps and the specified gap rate, sizes |
 | `packet.rst` | packet format, sequence rules, buffer, SECDED, slots, read pipeline |
 | `slot_protocol.rst` | what the Murphi models of the slot protocol check and decided |
 | `interface.rst` | MAC client port, SPI target, register bus, register map, gigabit port protocol |
@@ -74,9 +80,9 @@ The documents in `doc/` are the specification:
 | `floorplan.rst` | block RAM sites and where each unit is placed |
 | `pins.rst` | pin and bank plan (generated) |
 | `units.rst` | hierarchy, cells and unit boundaries |
-| `gigabit_port.rst` | gigabit port and forward path: structure, buffers, forward filter |
+| `gigabit_port.rst` | gigabit port and forward path: structure, buffers, forward filter, PHY management |
 | `trace.rst` | trace records, record mux, trace store, SDRAM controller, readback |
-| `capture.rst`, `frame_decoder.rst`, `link_fifo.rst`, `packet_buffer.rst`, `registers_and_resets.rst`, `speed_bridge.rst` | how each unit works |
+| `capture.rst` (with the frame-lock time), `frame_decoder.rst`, `link_fifo.rst`, `packet_buffer.rst`, `registers_and_resets.rst`, `speed_bridge.rst` | how each unit works |
 | `correction_statistics.rst` | uncorrectable and miscorrected frame rates (generated) |
 | `test_plan.rst` | top-level scenarios and what they check |
 | `design_review.rst` | review findings with their covering tests |
@@ -90,8 +96,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs Verilator lint, the model's pytest suite, every unit testbench, the
 short top-level scenario against the Python reference model, the four-state
 Icarus run, Yosys synthesis of the whole design, nextpnr packing for the
-LFE5U-85F, the pin plan check and the planted-fault runs, and ends with one
-summary line. The synthesis, the unit testbenches (in two groups) and the
+LFE5U-85F, the pin plan check, the block RAM mapping check and the
+planted-fault runs, and ends with one summary line. The synthesis, the unit testbenches (in two groups) and the
 other checks run beside the top-level scenario.
 `.ci/run` installs pytest and numpy with pip and falls back to Debian's
 packages for any missing tool.
@@ -103,12 +109,14 @@ packages for any missing tool.
 | `make full-pnr-seeds` | place and route on four seeds, two at a time, and the summary of all four (clocks, hold, routed, bitstream) |
 | `make coverage` | line coverage of ten top-level scenarios, fails under 90% (about 20 min) |
 | `make gate-sim` | the short scenario on the synthesized netlist (does not build at present, known issue 5) |
+| `make check-bram` | every block RAM of the SRAM wrapper against Yosys's own mapping of an inferred 512 x 36 memory, and a planted half swap that must fail |
 | `make unit-luts` | synthesis without flattening and the size of each unit against the requirements' table |
 | `make check-io` | the SPI pin timing budget on the four seeds' routed reports |
 | `make full-sim` | full-length simulations at N = 147 and N = 320 |
 | `make full` | `make full-sim` and `make full-pnr-seeds` |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make -C tb/top run SCENARIO=name` | one top-level scenario (see `doc/test_plan.rst`) |
+| `make -C tb/top all-scenarios` | every top-level scenario, eight at a time, with one result line each (about an hour) |
 | `make -C tb/top planted` | the short scenario on a copy with a planted forward-path fault, which must fail |
 | `python3 scripts/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 | `python3 scripts/correction_stats.py` | regenerates `doc/correction_statistics.rst` |
@@ -126,91 +134,113 @@ folder; stages are redone when the content of their inputs changes.
 | `fpga` | FPGA top, cell wrappers, shell (group I/O, core PLL, speed bridge, forward path, gigabit port, trace store and SDRAM controller), pin constraints |
 | `model` | Python reference model of the codec and packet stream, with tests |
 | `formal/murphi` | Murphi models of the slot protocol |
-| `tb` | top-level testbench, scoreboard, unit testbenches, ECP5 primitive models, SDRAM model |
+| `tb` | top-level testbench, scoreboard, unit testbenches, ECP5 primitive models, SDRAM and PHY management models |
 | `tests/cases` | vectors and inputs the project generates |
 | `flow`, `scripts` | synthesis and place-and-route flow, generators and checks |
 | `runs` | records of the runs that decided something |
 
 ## Known issues
 
-Parts not built yet:
+Part not built yet:
 
-1. The PHY management port (MDC, MDIO) is not built, so the PHY must come
-   up in RGMII internal-delay mode by its own straps, and there is no PHY
-   reset pin. MDC is held low and MDIO released.
-2. The later header change (bunch-crossing counter and per-link correction
+1. The later header change (bunch-crossing counter and per-link correction
    counts) is not started.
 
 Misses and weaknesses:
 
+2. A link with frequent gaps next to full-rate links loses frames of its
+   own (review finding R4). Its short packets can take only its two slots,
+   which wait behind the other links' full packets, so above the specified
+   gap rate of the rates document (2 uncorrectable frames in 64 at N = 147,
+   1 in 64 at N = 320, spread) its FIFO fills with the other links at full
+   rate and in phase. Three top-level scenarios fail on that and stay in as
+   misses: gap_one_spread_147 (link 5 loses 509 frames in its FIFO besides
+   its 1,026 uncorrectable ones, 8 scoreboard checks fail),
+   gap_one_spread_320 (2,822 frames, 4,074 checks) and gap_rate2_320 (916
+   frames, 17 checks). In every gap run the other links lose nothing and
+   stay within 128 us, and every loss is counted in LINK_OVERFLOWS and
+   shows as a sequence gap. The fix is a per-link ring with packet
+   descriptors in place of the two fixed slots, which changes the slot
+   protocol and its Murphi models. Eight links at 7 in 64 fit only because
+   the read pipeline loses no cycle between packets, where the budget
+   allows two.
 3. nextpnr has no constraints on the I/O. The SPI pins are checked against
-   a budget built from the routed delays and assumed figures, with a MOSI
-   setup margin of 2.877 ns on the committed seed of 6187c2a (1.37 ns on
-   seed 4 of e35f818). The RGMII pins have no budget. Their IDDRX1F cells are
-   clocked from RX_CLK through the global network, whose insertion delay
-   nextpnr does not report, so whether the PHY's internal delay is enough
-   or a DELAYF is needed on RXD is not known. The SDRAM read capture edge is
-   derived from assumed figures in the trace specification (Pin timing), not
-   from routed delays. The 200 MHz edge clocks of the capture get no figure.
-   Hold is nextpnr's own min-delay analysis of the one speed-grade model.
+   a budget built from the routed delays and assumed figures. The RGMII pins
+   have no budget: their IDDRX1F cells are clocked from RX_CLK through the
+   global network, whose insertion delay nextpnr does not report, so
+   whether the PHY's internal delay is enough or a DELAYF is needed on RXD
+   is not known. The SDRAM read capture edge and the MDIO budget rest on
+   assumed figures in the trace and gigabit port documents, not on routed
+   delays. The 200 MHz edge clocks of the capture get no figure. Hold is
+   nextpnr's own min-delay analysis of the one speed-grade model.
 4. Per-unit LUT counts above the requirements' table (see Status): packet
    assembly and ECC buffer manager 7,232 against 5,000 (the 9-way bank
    select alone is 1,762, the framers' staging rings about 1,530), read side
    with the speed bridge and forward path 5,481 against 4,000 (the bridge
-   3,362, the forward path 542), registers, SPI and resets 3,223 against
-   1,500 (the per-link register words 1,400 and the register bus 1,017).
-   Building with Yosys's wide-function muxes (without -nowidelut) raised the
-   LUT4 count, and the one-hot read mux saved 144 LUTs; neither closes the
-   gap. The whole design is 36,945 of 46,200 LUTs and 141 of 150 block RAMs.
-5. Release checks not run: the four place-and-route seeds, coverage and the
-   netlist smoke test have not been run from a clean checkout. Line coverage
-   was last measured at e35f818, before the shell units existed, and the
-   register unit testbench (Icarus) is not part of it. `make gate-sim` does
-   not build at present, because `tb/gate/gate_paths.svh` lacks the taps
-   that the top-level testbench now reads (port, trace and SDRAM signals).
-   The four-state Icarus run brings group A's links only partly into frame
-   lock, leaves group B's pairs low and does not drive the RGMII or SDRAM
-   pins.
-6. The SPI cannot make an access in the first cycle after a hard core reset
-   (the reset lasts 18 cycles and an SPI read reaches the bus at SCLK 24).
-   The register unit testbench makes that access through the host port.
-7. Hardware facts that simulation cannot settle and that the models assume:
-   which IDDRX2F output is the earliest bit, the IDDRX1F and ODDRX1F
+   3,362, the forward path 542), registers, SPI and resets 3,205 against
+   1,500 (the per-link register words 1,400 and the register bus 999).
+   The whole design is 37,345 of 46,200 LUTs and 141 of 150 block RAMs.
+5. Release checks not run: coverage, the netlist smoke test and the four
+   place-and-route seeds have not been run from a clean checkout. Line
+   coverage was last measured at e35f818, before the shell units existed.
+   `make gate-sim` does not build: `tb/gate/gate_paths.svh` lacks the taps
+   that the top-level testbench now reads, and `tb/gate/yosys_cells.sv`
+   would take Yosys's empty DP16KD declaration before the model. The
+   four-state Icarus run brings group A's links only partly into frame
+   lock, leaves group B's pairs low and drives neither the RGMII, the SDRAM
+   nor the MDIO pins.
+6. Hardware facts that simulation cannot settle and that the models assume:
+   which IDDRX2F output is the earliest bit (Yosys has only a black box, and
+   the Trellis database only the connections), the IDDRX1F and ODDRX1F
    conventions of the gigabit and SDRAM pins, the DELAYF step (25 ps) and
-   control behaviour, the CPHASE convention of the PLLs, the SDRAM timing
-   figures, and the order of the two 18-bit halves of a 36-bit PDPW16KD
-   read port, where Yosys's own memory mapping and nextpnr's pin mapping
-   disagree. All 141 block RAMs depend on the last one.
-8. The Murphi models are cut down to finish in five minutes (one-place
+   control behaviour, the SDRAM timing figures, and the PHY figures (reset
+   pulse, management timing). The order of the two 18-bit halves of a block
+   RAM follows Yosys's own mapping of an inferred 512 x 36 memory for the 58
+   blocks without an output register (`make check-bram`). The other 83
+   (packet buffer, forward FIFO, gigabit and trace buffers) use the output
+   register, which that mapping never uses, so their half order through it
+   is still an assumption. For the PLLs, Trellis's ecppll and our instances
+   differ on which CPHASE is zero phase. The design depends only on the
+   phase of the SDRAM pin clock against the controller clock, two outputs
+   with the same divider, where both conventions give the same 4 ns.
+7. The Murphi models are cut down to finish in five minutes (one-place
    mailboxes, short packets, no core reset in the cycle model) and check no
    liveness property; whether a slot could be freed one stage earlier is
    undecided (`doc/slot_protocol.rst`).
-9. The latency bound is derived for rare gaps. A link that sends a gap on
-   every row closes one-frame packets faster than the read side can send
-   them, and its FIFO overflows (seen in the packet buffer unit testbench).
-10. A row written just before a link clock stops becomes visible to the
-    core only when the clock runs again, after the group restart. It is a
-    good frame and keeps its order, but its packet leaves late.
-11. Lane lock after start-up or a group restart takes 230 to 430 us in the
-    capture testbench and about 270 us in the top-level testbench. No
-    specification figure bounds it yet.
-12. Out of context, the packet buffer reached 64.45 MHz against the 67 MHz
-    that a unit should reach alone, and the forward path only placed with
-    HeAP (the static placer did not converge on it alone).
-13. The trace corrections records are exact only while a link's counts
+8. Frame lock is bounded at 1,180 us from a start-up or group restart with
+   probability 1 - 1e-6 (capture specification, Start-up time), and every
+   top-level scenario asserts it. Two properties of the capture make the
+   tail long. A lane that has not been centred yet repeats a failed hunt
+   round without limit whenever some position had 12 right predictions in
+   a row. About 3e-4 of the lanes end their eye sweep a few taps past an
+   edge and lock on the neighbouring bit there, against the capture
+   document's statement that the tap lands at least 32 taps from an edge.
+9. Out of context, the packet buffer reached 64.45 MHz against the 67 MHz
+   that a unit should reach alone, and the forward path only placed with
+   HeAP (the static placer did not converge on it alone).
+10. The trace corrections records are exact only while a link's counts
     grow by less than 256 between two copies, which the slice guarantees
     (16 and 8 at most). Above the specified record rates a corrections
     record can wait longer than about 40 cycles; the unit testbench checks
     the bound only at the specified rates.
-14. A power-on reset from the reset pin or the PLL lock while the SDRAM is
+11. A power-on reset from the reset pin or the PLL lock while the SDRAM is
     running leaves its open row open through the 200 us wait, longer than
     tRAS allows. A trace reset precharges first.
-15. Two of the four seeds miss a clock: seed 1 rgmii_tx (121.79 MHz, the
-    forward path's byte select into its byte multiplexer) and seed 2 the
-    core (40.95 MHz, one packet buffer write-data net routed over 11.69 ns).
-    The committed seed moved from 1 to 3 with the shell units
-    (`runs/shell_integration.md`). Only the static placer routes the whole
-    design; HeAP's placements left router2 stuck.
-16. In `host_port` the SPI and gigabit masters met on the bus in 12 cycles
-    only, and no receive errors are driven at the top level (they are in
-    the gigabit port's unit testbench).
+12. Software must wait 5 ms after the PHY reset before its first management
+    frame (an assumed PHY figure); the port does not enforce it. The reply
+    to a host request that starts a PHY reset pulse is usually lost, since
+    the PHY goes into reset before it is sent.
+13. Some outcomes of the reset-edge runs are logged, not checked (test plan,
+    Open misses), and each reset-edge scenario ran at one phase of the
+    drifting clocks only. host_port still aims its requests at a reset
+    release by moving the reset one cycle per try.
+14. Two of the four seeds of run K miss a clock. Seeds 1 and 2 miss sdram
+    (119.63 and 120.03 MHz) on the trace capture's synchronized reset into
+    one SDRAM controller flop placed 61 columns away, and seed 2 misses
+    rgmii_tx (124.41 MHz) on the forward path's byte multiplexer. The
+    packet buffer's shared write-data register, which failed the core on
+    seed 2 of runs F and I, passed on all four seeds of run K, but per-block
+    copies, the fix tried in run J, left router2 unable to route
+    (`runs/units_complete_pnr.md`).
+15. The clean-clone CI run took 29.7 min while other runs loaded the
+    machine, above the twenty-minute aim; CI2_KNOWN

@@ -1,4 +1,4 @@
-# Top-level simulations at commit 197b6a3
+# Top-level simulations
 
 Every scenario of the test plan was run on the whole `fpga_top` with the
 Verilator 5.046 testbench and checked by the scoreboard against the Python
@@ -114,3 +114,72 @@ correctly. full147 and full320 still deliver 11.20 Gb/s with FIFO peaks of
 The simulations are two-state, so unknown values after reset are not
 checked here. Receive errors on the gigabit port are driven only in its
 unit testbench. MDIO is not built.
+
+## Runs with PHY management, error isolation and reset edges
+
+The scenarios below were run on three builds of the testbench, each of one
+commit, with `make -C tb/top run SCENARIO=<name> LIMIT_US=8000` or
+`make -C tb/top all-scenarios`. The design changed between them only in
+ways that do not touch the slice's data path: ebb59b9 registered the
+receive MAC's verdicts and the SDRAM controller's wait flag, e1d388d gave the
+packet buffer's SRAM wrappers per-block write-data copies, and c1d045e took
+those out again. One scenario, reset_edges_trace, ran on c1d045e.
+
+| Scenario | Commit | Testbench checks | Scoreboard checks | Packets | Notes |
+|---|---|---|---|---|---|
+| short | ebb59b9 | 58,315 / 0 | 96,043 / 0 | 185 (1 aborted) | |
+| s4_long_stall | ebb59b9 | 26,023 / 0 | 25,462 / 0 | 77 | |
+| full147 | ebb59b9 | 134,783 / 0 | 230,204 / 0 | 520 | |
+| host_port | ebb59b9 | 181,115 / 0 | 298,757 / 0 | 673 (4 aborted) | |
+| trace | ebb59b9 | 225,532 / 0 | 390,679 / 0 | 851 | |
+| host_meetings | ebb59b9 | 88,107 / 0 | 144,735 / 0 | 327 | 276 meeting cycles, 68 in one cycle |
+| rx_errors | ebb59b9 | 26,952 / 0 | 44,769 / 0 | 103 | every receive counter exact |
+| gap_one_spread_147 | ebb59b9 | 135,788 / 0 | 232,050 / 8 | 1,423 | miss: link 5 loses 509 frames in its FIFO |
+| gap_rate1_320 | ebb59b9 | 134,450 / 0 | 229,395 / 0 | 358 | |
+| gap_rate2_147 | ebb59b9 | 135,162 / 0 | 231,059 / 0 | 749 | |
+| gap_rate2_320 | ebb59b9 | 133,072 / 0 | 227,111 / 17 | 487 | miss: link 5 loses 916 frames in its FIFO |
+| stranded_rows | ebb59b9 | 186,432 / 0 | 317,071 / 0 | 735 | last rows drained 3.8 to 12.5 us after each stop |
+| reset_edges_core | ebb59b9 | 52,361 / 0 | 80,745 / 0 | 182 (5 aborted) | SPI read and write at the first core edge after a hard reset |
+| reset_edges_port | ebb59b9 | 36,075 / 0 | 60,397 / 0 | 136 | |
+| phy_management | e1d388d | 73,214 / 0 | 122,658 / 0 | 276 | 420 PHY management checks, 17 frames, no model error |
+| reset_edges_checker | e1d388d | 40,451 / 0 | 67,451 / 0 | 152 | |
+| reset_edges_group_a | e1d388d | 30,243 / 0 | 50,527 / 0 | 117 | |
+| reset_edges_group_b | e1d388d | 30,014 / 0 | 50,138 / 0 | 116 | |
+| reset_edges_spi | e1d388d | 30,637 / 0 | 51,000 / 0 | 116 | |
+| reset_edges_power_on | e1d388d | 31,186 / 0 | 51,566 / 0 | 118 (1 aborted) | |
+| reset_edges_trace | c1d045e | 64,040 / 0 | 108,175 / 0 | 244 | |
+| full320 | e1d388d | 134,303 / 0 | 228,941 / 0 | 240 | |
+| m1_hard_reset | e1d388d | 19,675 / 0 | 32,724 / 0 | 38 (1 aborted) | |
+| m2_n_change | e1d388d | 31,933 / 0 | 53,804 / 0 | 78 | |
+| m3_first_seq | e1d388d | 15,329 / 0 | 23,661 / 0 | 51 | |
+| m8_group_reset | e1d388d | 23,455 / 0 | 39,155 / 0 | 91 | |
+| s3_clock_stop | e1d388d | 27,741 / 0 | 46,382 / 0 | 105 | |
+| s5_burst | e1d388d | 9,902 / 0 | 16,082 / 0 | 39 | |
+| s6_spi_reset | e1d388d | 10,275 / 0 | 16,598 / 0 | 22 | |
+| dead_link | e1d388d | 18,594 / 0 | 30,921 / 0 | 71 | |
+
+The other gap scenarios ran on 341101a, with the scenarios that 8b1237a
+committed. gap_one_bunched_147 and _320, gap_all_147 and _320,
+gap_half_147 and _320 (the gap links overloaded by design, every loss
+counted) and gap_rate1_147 passed, and gap_one_spread_320 failed as a miss
+(2,822 frames lost by link 5). The three gap runs repeated at ebb59b9 gave
+the same figures as on 341101a.
+
+Per link, the gap runs give:
+
+| Scenario | Gap links | Lost besides uncorrectable frames | Largest latency, other links | FIFO peak, other links |
+|---|---|---|---|---|
+| gap_one_spread_147 | 5 | 509 | 68.5 us | 2 |
+| gap_one_spread_320 | 5 | 2,822 | 73.7 us | 2 |
+| gap_one_bunched_147 and _320 | 5 | 0 | 68.5 and 73.7 us | 2 |
+| gap_rate1_147 and _320 | 5 | 0 | 68.5 and 73.9 us | 2 |
+| gap_rate2_147 | 5 | 0 | 68.5 us | 2 |
+| gap_rate2_320 | 5 | 916 | 74.2 us | 2 |
+| gap_half_147 | 0, 1, 4, 5 | 29, 66, 0, 19 | 67.4 us | 2 |
+| gap_half_320 | 0, 1, 4, 5 | 1,284, 1,317, 1,300, 1,297 | 72.4 us | 2 |
+| gap_all_147 and _320 | all | 0 | - | 57 to 80 rows on the gap links |
+
+Every loss besides the uncorrectable frames equals the link's
+LINK_OVERFLOWS, closes the packet and steps the sequence number by two. The
+longest time to frame lock in all these runs was 315.3 us, against the
+bound of 1,180 us.
