@@ -13,16 +13,19 @@ wrappers and the shell around it are FPGA specific.
 
 ## Status
 
-All units of the requirements' table are built: the main path for all
-eight links at full width, the speed bridge with its forward path, the
-gigabit port with the host register protocol and PHY management (MDIO and
-the PHY reset), and the trace unit with its SDRAM controller. They sit
-inside the real FPGA top level and run under the self-checking top-level
-testbench, which drives the links, an RGMII host, a clause 22 PHY model and
-an SDRAM model. The later header change is not started. A link with
-frequent uncorrectable frames next to full-rate links loses frames of its
-own above the specified gap rate, while the other links lose nothing
-(known issue 2). Place and route of the whole design (run K, c1d045e) routes on all four seeds and meets every clock, hold included, on the committed seed (3) and on seed 4; seeds 1 and 2 miss sdram, and seed 2 also rgmii_tx (`runs/units_complete_pnr.md`). Figures below name the commit and the run
+All units of the requirements' table are built: the main path for all eight
+links at full width, the speed bridge with its forward path, the gigabit
+port with the host register protocol and PHY management (MDIO and the PHY
+reset), and the trace unit with its SDRAM controller. They sit inside the
+real FPGA top level and run under the self-checking top-level testbench,
+which drives the links, an RGMII host, a clause 22 PHY model and an SDRAM
+model. The later header change is not started. A link with frequent
+uncorrectable frames next to full-rate links loses frames of its own above
+the specified gap rate, while the other links lose nothing (known issue 2).
+Place and route of the whole design (run K, c1d045e) routes on all four
+seeds and meets every clock, hold included, on the committed seed (3) and on
+seed 4; seeds 1 and 2 miss sdram, and seed 2 also rgmii_tx
+(`runs/units_complete_pnr.md`). Figures below name the commit and the run
 that made them.
 
 | Item | Result | Source |
@@ -41,7 +44,7 @@ that made them.
 | Unit testbenches | all pass: decoder 4,859 vectors, link FIFO 1,460,356 (clock stops, hysteresis, DP16KD model), capture 19, packet buffer 165 and smoke 66, speed bridge, registers 106, emulator, forward path 251, gigabit port 2,805 (with PHY management and the 10 ms PHY reset), trace mux 83, trace store 175 with the SDRAM model's own 35 | CI at e1d388d, and runs at ebb59b9 (packet buffer, trace store) and 58e387d (gigabit port) |
 | Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open | `doc/design_review.rst` |
 | Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, CI |
-| CI | 21 steps, 21 passed, 29.7 min on a clean clone of e1d388d while 15 scenario runs and place and route shared the machine; CI2_SENTENCE | clean clone, empty HOME |
+| CI | 21 steps, 21 passed, 24.1 min on a clean clone of c1d045e with an empty HOME and the machine otherwise nearly idle; the top-level scenario with its Verilator build took 23.6 min of it (known issue 15); an earlier clone of e1d388d also passed 21 of 21 in 29.7 min while other runs loaded the machine | clean clone, empty HOME |
 | Four-state run | no unknown control output after reset, 232,613 checks (group A partly locking, RGMII, SDRAM and MDIO pins not driven, known issue 5) | CI |
 | Line coverage | 97.07% of the 1,536 lines Verilator counts at e35f818, before the shell units existed; not measured since | `make coverage` at e35f818 |
 | Netlist smoke test | passed at 077e817; `make gate-sim` does not build now (known issue 5) | `make gate-sim` at 077e817 |
@@ -242,5 +245,14 @@ Misses and weaknesses:
     seed 2 of runs F and I, passed on all four seeds of run K, but per-block
     copies, the fix tried in run J, left router2 unable to route
     (`runs/units_complete_pnr.md`).
-15. The clean-clone CI run took 29.7 min while other runs loaded the
-    machine, above the twenty-minute aim; CI2_KNOWN
+15. CI takes 24.1 min on a clean clone (c1d045e), above the twenty-minute
+    aim. The top-level testbench's build is the long pole: Verilator inlines
+    every task a scenario calls into the process that calls it. The
+    built-in scenarios have a process each, but the scenarios of each group
+    file share their group's process, and the host group's (host_meetings,
+    rx_errors, phy_management) becomes one very large C++ function; the
+    build took about 13 minutes beside the other CI steps. A trial build
+    with one process per scenario still left phy_management's alone at
+    about 117,000 lines. The next step is a build for CI with only the
+    short scenario, or SPI and host accesses served by one process that the
+    scenarios signal, as the reset-edge scenarios do.
