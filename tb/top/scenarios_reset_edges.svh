@@ -517,7 +517,7 @@
     control_edge = host_grant_edges[host_first_grant] + longint'(LEAD_READS * host_op_period);
   endtask
 
-  // The lead reads and the CONTROL write of an answered request
+  // The leading reads and the CONTROL write of an answered request
   function automatic void check_host_control(input string name, input longint predicted);
     int index = host_first_grant + LEAD_READS;
     check(index < host_grant_edges.size() && host_grant_edges[index] == predicted &&

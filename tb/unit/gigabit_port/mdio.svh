@@ -309,7 +309,7 @@
         return reset_answers.exists(cycle) && reset_answers[cycle] == expected;
     endfunction
 
-    // Command helpers
+    // Command tasks
 
     int          case_passed;
     int          case_failed;
