@@ -59,48 +59,60 @@ report() {
 
 rm -f build/ci/*.status build/ci/*.seconds
 
-# Synthesis with packing, the unit testbenches in two groups and the other
-# checks run beside the top-level scenario, which takes longest. Every result
-# is reported in list order.
-( run_step synth make synth
-  if [ "$(cat build/ci/synth.status)" = 0 ]; then
-      run_step pack make pack
-  else
-      echo "not run, synthesis failed" > build/ci/pack.log; echo 1 > build/ci/pack.status
-  fi ) &
-synthesis=$!
+# Steps run a few at a time, the longest first, and every result is reported in
+# list order. Packing follows synthesis inside one job.
+synth_and_pack() {
+    run_step synth make synth
+    if [ "$(cat build/ci/synth.status)" = 0 ]; then
+        run_step pack make pack
+    else
+        echo "not run, synthesis failed" > build/ci/pack.log; echo 1 > build/ci/pack.status
+    fi
+}
 
-( run_step unit_frame_decoder make -C tb/unit/frame_decoder run
-  run_step unit_link_fifo make -C tb/unit/link_fifo run
-  run_step unit_link_capture make -C tb/unit/link_capture run
-  run_step unit_packet_buffer make -C tb/unit/packet_buffer run
-  run_step unit_packet_buffer_smoke make -C tb/unit/packet_buffer/smoke run
-  run_step unit_registers make -C tb/unit/registers run ) &
-units_first=$!
-
-( run_step unit_speed_bridge make -C tb/unit/speed_bridge run
-  run_step unit_emulator make -C tb/unit/emulator run
-  run_step unit_forward_path make -C tb/unit/forward_path run
-  run_step unit_gigabit_port make -C tb/unit/gigabit_port run
-  run_step unit_trace_mux make -C tb/unit/trace_mux run
-  run_step unit_trace_store make -C tb/unit/trace_store run ) &
-units_second=$!
-
-( run_step pin_plan make check-pins
-  run_step block_ram_map make check-bram
-  run_step planted_faults python3 scripts/mutants.py run
-  run_step four_state make -C tb/fourstate run ) &
-checks=$!
-
-run_step lint make lint
-run_step model_tests python3 -m pytest -q model/tests
-run_step top_short make -C tb/top run SCENARIO=short
-wait $units_first $units_second $synthesis $checks
+JOBS=${CI_JOBS:-6}
+queue=(
+    "top_short|make -C tb/top run SCENARIO=short SHORT_ONLY=1"
+    "planted_faults|python3 scripts/mutants.py run --jobs 3"
+    "synth_pack|synth_and_pack"
+    "unit_gigabit_port|make -C tb/unit/gigabit_port run"
+    "unit_emulator|make -C tb/unit/emulator run"
+    "unit_trace_store|make -C tb/unit/trace_store run"
+    "unit_link_capture|make -C tb/unit/link_capture run"
+    "unit_forward_path|make -C tb/unit/forward_path run"
+    "unit_packet_buffer|make -C tb/unit/packet_buffer run"
+    "four_state|make -C tb/fourstate run"
+    "unit_speed_bridge|make -C tb/unit/speed_bridge run"
+    "unit_trace_mux|make -C tb/unit/trace_mux run"
+    "unit_packet_buffer_smoke|make -C tb/unit/packet_buffer/smoke run"
+    "lint|make lint"
+    "unit_link_fifo|make -C tb/unit/link_fifo run"
+    "unit_frame_decoder|make -C tb/unit/frame_decoder run"
+    "top_sources|make -C tb/top check-sources"
+    "model_tests|python3 -m pytest -q model/tests"
+    "pin_plan|make check-pins"
+    "block_ram_map|make check-bram"
+    "unit_registers|make -C tb/unit/registers run"
+)
+for entry in "${queue[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
+        wait -n
+    done
+    name=${entry%%|*}
+    command=${entry#*|}
+    if [ "$name" = synth_pack ]; then
+        synth_and_pack &
+    else
+        # shellcheck disable=SC2086
+        run_step "$name" $command &
+    fi
+done
+wait
 
 for name in lint model_tests unit_frame_decoder unit_link_fifo unit_link_capture \
             unit_packet_buffer unit_packet_buffer_smoke unit_registers unit_speed_bridge \
             unit_emulator unit_forward_path unit_gigabit_port unit_trace_mux unit_trace_store \
-            top_short four_state synth pack pin_plan block_ram_map planted_faults; do
+            top_short top_sources four_state synth pack pin_plan block_ram_map planted_faults; do
     report "$name"
 done
 

@@ -9,6 +9,7 @@ row must be edited by hand to follow the rewritten line.
 """
 
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -235,38 +236,48 @@ def run(args):
         return 1
     work = os.path.join(ROOT, "build", "mutants")
     os.makedirs(work, exist_ok=True)
-    caught = escaped = 0
+    chosen = []
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
         if row["status"] == "equivalent":
             print(f"{row['id']}: listed as equivalent ({row['note']}), not run")
             continue
-        tree = os.path.join(work, row["id"])
-        copy_tree(tree)
-        try:
-            faulty = apply_fault(row, tree)
-        except RuntimeError as error:
-            print(f"{row['id']}: FAIL, {error}")
-            escaped += 1
-            continue
-        started = time.time()
-        log = os.path.join(work, row["id"] + ".log")
-        with open(log, "w") as handle:
-            result = subprocess.run(row["check"], shell=True, cwd=tree, stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=args.timeout)
-        seconds = time.time() - started
-        if result.returncode != 0:
-            print(f"{row['id']}: caught by '{row['check']}' in {seconds:.0f} s "
-                  f"({row['operator']} in {row['file']}: {faulty.strip()})")
-            caught += 1
-        else:
-            print(f"{row['id']}: ESCAPED '{row['check']}' ({row['operator']} in "
-                  f"{row['file']}: {faulty.strip()}), log {log}")
-            escaped += 1
-        shutil.rmtree(tree)
+        chosen.append(row)
+
+    # Each fault runs in a copy of its own, so several can run at once
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda row: run_fault(row, work, args.timeout), chosen))
+    caught = sum(1 for ok, _ in results if ok)
+    escaped = len(results) - caught
+    for _, message in results:
+        print(message)
     print(f"{caught} passed, {escaped} failed")
     return 1 if escaped else 0
+
+
+def run_fault(row, work, timeout):
+    tree = os.path.join(work, row["id"])
+    copy_tree(tree)
+    try:
+        faulty = apply_fault(row, tree)
+    except RuntimeError as error:
+        return False, f"{row['id']}: FAIL, {error}"
+    started = time.time()
+    log = os.path.join(work, row["id"] + ".log")
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(row["check"], shell=True, cwd=tree, stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return False, f"{row['id']}: FAIL, '{row['check']}' timed out after {timeout} s, log {log}"
+    seconds = time.time() - started
+    if result.returncode == 0:
+        return False, (f"{row['id']}: ESCAPED '{row['check']}' ({row['operator']} in "
+                       f"{row['file']}: {faulty.strip()}), log {log}")
+    shutil.rmtree(tree)
+    return True, (f"{row['id']}: caught by '{row['check']}' in {seconds:.0f} s "
+                  f"({row['operator']} in {row['file']}: {faulty.strip()})")
 
 
 def main():
@@ -279,6 +290,7 @@ def main():
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run", help="apply each fault to a copy and run its check")
     run_parser.add_argument("--timeout", type=int, default=1800)
+    run_parser.add_argument("--jobs", type=int, default=1, help="faults run at once")
     run_parser.add_argument("only", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":

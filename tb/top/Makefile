@@ -1,7 +1,14 @@
 # Top-level testbench: build with Verilator, run a scenario, check it with the scoreboard
 
 REPO := $(abspath ../..)
+# SHORT_ONLY=1 builds the short scenario alone, in a folder of its own
+ifeq ($(SHORT_ONLY),1)
+BUILD := $(REPO)/build/tb_top_short
+SCENARIO_DEFINES := +define+TB_SHORT_ONLY
+else
 BUILD := $(REPO)/build/tb_top
+SCENARIO_DEFINES :=
+endif
 VERILATOR ?= /usr/local/bin/verilator
 PYTHON ?= python3
 SCENARIO ?= short
@@ -26,10 +33,10 @@ HEADERS := $(wildcard *.svh) $(GIGABIT_UNIT)/frames.svh $(GIGABIT_UNIT)/phy_tran
 # Design files are Verilog-2005 and are read as such. Their lint runs elsewhere, so warnings
 # here do not stop the build.
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top +1364-2005ext+v -Wno-fatal -Wno-lint \
-    -Wno-style -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
+    -Wno-style -Wno-TIMESCALEMOD --x-assign unique --x-initial unique $(SCENARIO_DEFINES) \
     $(addprefix -I,$(INCLUDES)) -I$(CURDIR) -I$(GIGABIT_UNIT)
 
-.PHONY: build run full all-scenarios unit planted clean
+.PHONY: build run full all-scenarios unit planted check-sources clean
 
 build: $(BUILD)/Vtb_top
 
@@ -39,6 +46,12 @@ $(BUILD)/Vtb_top: $(TESTBENCH) $(HEADERS) $(DESIGN)
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj -o Vtb_top $(TESTBENCH) $(DESIGN) \
 	    > $(BUILD)/verilator.log 2>&1 || { tail -40 $(BUILD)/verilator.log; exit 1; }
 	cp $(BUILD)/obj/Vtb_top $@.new && mv -f $@.new $@
+
+# Every scenario elaborated, without the C++ build, for a short-only build to stand beside
+check-sources:
+	$(VERILATOR) --lint-only --timing --top-module tb_top +1364-2005ext+v -Wno-fatal -Wno-lint \
+	    -Wno-style -Wno-TIMESCALEMOD $(addprefix -I,$(INCLUDES)) -I$(CURDIR) -I$(GIGABIT_UNIT) \
+	    $(TESTBENCH) $(DESIGN)
 
 # The scoreboard runs even after a failed simulation, so its findings are seen too
 run: build

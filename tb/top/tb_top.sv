@@ -1306,10 +1306,13 @@ module tb_top;
                     sdram.memory.power_up_sequences));
   endtask
 
-  // Scenario groups
+  // Scenario groups. A build with TB_SHORT_ONLY defined has the short scenario alone,
+  // which CI runs, and compiles in a fraction of the time.
+`ifndef TB_SHORT_ONLY
   `include "scenarios_link_errors.svh"
   `include "scenarios_reset_edges.svh"
   `include "scenarios_host.svh"
+`endif
 
   // Run
 
@@ -1323,9 +1326,15 @@ module tb_top;
   bit scenario_finished;
   int scenario_declines;
 
+`ifdef TB_SHORT_ONLY
+  localparam string BUILT_IN = " short ";
+  localparam int GROUPS = 0;
+`else
   localparam string BUILT_IN = {" short s3_clock_stop s4_long_stall s5_burst s6_spi_reset",
                                 " m1_hard_reset m2_n_change m3_first_seq m8_group_reset",
                                 " dead_link full147 full320 host_port trace "};
+  localparam int GROUPS = 3;
+`endif
 
   function automatic bit built_in(string name);
     string key = {" ", name, " "};
@@ -1344,6 +1353,7 @@ module tb_top;
   end
 
   `SCENARIO("short", scenario_short())
+`ifndef TB_SHORT_ONLY
   `SCENARIO("s3_clock_stop", scenario_s3_clock_stop())
   `SCENARIO("s4_long_stall", scenario_s4_long_stall())
   `SCENARIO("s5_burst", scenario_s5_burst())
@@ -1382,6 +1392,7 @@ module tb_top;
     if (known) scenario_finished = 1;
     else scenario_declines++;
   end
+`endif
 
   initial begin
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "short";
@@ -1421,7 +1432,7 @@ module tb_top;
 
     // Groups decline a name they do not know at once
     #1;
-    if (!built_in(scenario) && scenario_declines == 3) $fatal(1, "unknown scenario %s", scenario);
+    if (!built_in(scenario) && scenario_declines == GROUPS) $fatal(1, "unknown scenario %s", scenario);
     wait (scenario_finished);
 
     // Quiet links let the flush timer close every open packet
