@@ -4,24 +4,46 @@ Clock and reset plan
 Clocks
 ------
 
-===========  ==========  ==================================  =========================
-Clock        Frequency   Source                              Logic
-===========  ==========  ==================================  =========================
-core         50 MHz      URC PLL CLKOP from the 25 MHz       slice core, registers,
-                         board oscillator                    speed bridge
-rgmii_tx     125 MHz     URC PLL CLKOS                       gigabit transmit
-sdram        125 MHz     URC PLL CLKOS2, CLKOS3 shifted      SDRAM controller and
-                         for the SDRAM clock pin             clock pin
-rgmii_rx     125 MHz     PHY receive clock, PCLKT2_0         gigabit receive
-A edge       200 MHz     LLC PLL CLKOP, ECLKSYNCB            IDDRX2F only
-B edge       200 MHz     LRC PLL CLKOP, ECLKSYNCB            IDDRX2F only
-A gear       100 MHz     CLKDIVF /2 of the A edge clock      IDDRX2F output, gear FIFO
-B gear       100 MHz     CLKDIVF /2 of the B edge clock      IDDRX2F output, gear FIFO
-A link       50 MHz      LLC PLL CLKOS                       capture, decoders, FIFO
-                                                             write side of links 0-3
-B link       50 MHz      LRC PLL CLKOS                       the same for links 4-7
-spi          <= 20 MHz   SPI master, PCLKT7_0                SPI shift logic
-===========  ==========  ==================================  =========================
+===========  ==========  ==============================  =============  ==============================
+Clock        Frequency   Source                          Network        Logic
+===========  ==========  ==============================  =============  ==============================
+core         50 MHz      URC PLL CLKOP from the 25 MHz   global         slice core and registers,
+                         board oscillator                               speed bridge, forward path up
+                                                                        to its FIFO, protocol engine
+                                                                        and registers of the gigabit
+                                                                        port, MDIO master, core side
+                                                                        of the trace store
+rgmii_tx     125 MHz     URC PLL CLKOS                   global         transmit MAC and reply buffer
+                                                                        read side, forward path byte
+                                                                        reader, TX_CLK pin
+sdram        125 MHz     URC PLL CLKOS2                  global         SDRAM controller and its I/O
+                                                                        cells, trace capture, record
+                                                                        FIFO read side
+sdram pin    125 MHz     URC PLL CLKOS3, 4 ns after      global         the ODDRX1F of the SDRAM clock
+                         sdram                                          pin only
+rgmii_rx     125 MHz     PHY receive clock, PCLKT2_0     global         receive MAC, receive buffer
+                                                                        write side
+A edge       200 MHz     LLC PLL CLKOP, ECLKSYNCB        bank 6 ECLK0   IDDRX2F only
+B edge       200 MHz     LRC PLL CLKOP, ECLKSYNCB        bank 3 ECLK0   IDDRX2F only
+A gear       100 MHz     CLKDIVF /2 of the A edge clock  global         IDDRX2F output, gear FIFO
+                                                                        write side
+B gear       100 MHz     CLKDIVF /2 of the B edge clock  global         IDDRX2F output, gear FIFO
+                                                                        write side
+A link       50 MHz      LLC PLL CLKOS                   global         start-up sequence and gear
+                                                                        FIFO read side, capture,
+                                                                        decoders, FIFO write side of
+                                                                        links 0-3
+B link       50 MHz      LRC PLL CLKOS                   global         the same for links 4-7
+spi          <= 20 MHz   SPI master, PCLKT7_0            global         SPI shift logic
+===========  ==========  ==============================  =============  ==============================
+
+The networks are those that nextpnr chose in run K (commit c1d045e, seed 3):
+ten clocks on the global network (10 of the 56 DCCA) and each edge clock on
+the edge clock of its own bank. The 25 MHz oscillator and the two forwarded
+200 MHz clocks only feed PLL inputs. Two clocks leave the device, each
+through an ODDRX1F: TX_CLK from rgmii_tx and the SDRAM clock from sdram
+pin. MDC is not a clock of the design. It is a core-domain flop that the
+MDIO master toggles at 2.083 MHz during a frame.
 
 The emulator forwards a 200 MHz clock with each group, edge-aligned with
 its data. The group PLL locks to it and makes the edge and link clocks from
@@ -64,32 +86,50 @@ Resets
 ------
 
 Each domain has its own reset with asynchronous assertion and synchronous
-release through ``cell_reset_sync``. The power-on reset (the reset pin, and
-the URC PLL's lock) asserts every reset.
+release through ``cell_reset_sync``. The spi reset is the exception, as
+described below. The power-on reset (the reset pin, and the URC PLL's lock)
+asserts every reset.
 
 ===========  =========  ====================  ========================================
 Reset        Clock      Asserted by           What it does alone
 ===========  =========  ====================  ========================================
-cfg          core       power-on only         register contents, reset_ctrl, the
-                                              MDIO master and its status. It
-                                              holds PHY_RESET_N low and restarts
-                                              the PHY reset count, which only a
-                                              PHY_CONTROL write does otherwise.
+cfg          core       power-on only         register contents of the slice and the
+                                              shell units (forward, port and trace
+                                              settings, TRACE_READ), the register
+                                              bus, reset_ctrl, the core time count,
+                                              the trace mux's cycle count, the core
+                                              side of the link FIFO pointers and of
+                                              the counter copies, the MDIO master
+                                              and its status. It holds PHY_RESET_N
+                                              low and restarts the PHY reset count,
+                                              which only a PHY_CONTROL write does
+                                              otherwise.
 core         core       power-on, CONTROL     empties every FIFO's read side, frees
                         bits 0 and 1          every slot, empties the ready queue and
                                               read pipeline, sets every sequence
                                               number to 0, drops mac_valid, clears
-                                              the core-domain counters. Registers and
-                                              link groups keep running.
+                                              the trace mux with its waiting records
+                                              and the core-domain counters. Registers
+                                              and link groups keep running.
 checker      core       power-on, CONTROL     clears the checker's counters and its
-                        bit 4                 expected sequence and frame counts
+                        bit 4                 expected sequence and frame counts. The
+                                              bridge holds ``mac_ready`` low during
+                                              the reset and for 8 cycles after it,
+                                              while it clears its counter RAM.
 group A, B   link       power-on, group       clears capture and decoder state, so
                         restart               the lanes hunt again and the shell
                                               repeats its start-up sequence. The FIFO
                                               write pointer, sticky flags and link
                                               counters keep their values.
-spi          spi        power-on, CONTROL     clears the SPI shift logic. It is
-                        bit 5                 released only while CS_n is high.
+group        link       power-on only         clears the link FIFO write side (write
+power-on                                      pointer, sticky flags, LINK_OVERFLOWS),
+A, B                                          the decoder's counters, the source side
+                                              of the counter copies and the link
+                                              clock toggle, which must keep running
+                                              while the group reset is held
+spi          spi, no    power-on, CONTROL     clears the SPI shift logic and the
+             synchro-   bit 5                 request toggle. It is released only
+             nizer                            while CS_n is high.
 port         core,      power-on, CONTROL     clears the gigabit port (MACs, buffers,
              rgmii_rx,  bit 6                 protocol engine, counters) and the
              rgmii_tx                         forward path with its FIFO. The port
@@ -100,7 +140,48 @@ trace        core,      power-on, CONTROL     clears the trace store (state, rec
              sdram      bit 7                 FIFO, counters) and restarts the SDRAM
                                               controller's power-up sequence. Its
                                               settings keep their values.
+sdram        sdram      power-on only         clears the controller's record that the
+power-on                                      SDRAM has been set up, so that only a
+                                              trace reset after set-up precharges
+                                              every bank before the power-up wait
 ===========  =========  ====================  ========================================
+
+The synchronizers are listed below. Each is a ``cell_reset_sync`` that
+releases two edges of its clock after its input rises. The core-domain
+resets other than cfg are requested by a core-domain flop, which holds the
+request for 16 cycles, so they last 18 cycles in all (registers and resets,
+Domain resets).
+
+===========  =========  ========================================================
+Reset        Clock      Synchronizer instances, and the input they release
+===========  =========  ========================================================
+cfg          core       ``reset_ctrl.u_cfg_sync``, the power-on reset
+core         core       ``reset_ctrl.u_core_sync``, power-on and the core request
+checker      core       ``reset_ctrl.u_checker_sync``, power-on and the request
+port         core       ``reset_ctrl.u_port_sync``, power-on and the request
+             rgmii_rx   ``port.rx_reset``, the core-domain port reset
+             rgmii_tx   ``port.tx_reset`` and ``forward.tx_reset_sync``, the same
+trace        core       ``reset_ctrl.u_trace_sync``, power-on and the request
+             sdram      ``store.fifo_reset_sync``, ``store.capture_reset_sync``
+                        and ``store.controller_reset_sync``, the core-domain
+                        trace reset. There is one for each block, because a
+                        single net to all three did not meet 125 MHz.
+sdram        sdram      ``store.sdram_power_sync``, the cfg reset
+power-on
+group A, B   link       ``reset_ctrl.group[g].u_group_sync``, power-on and the
+                        group's hold flag
+group        link       ``reset_ctrl.group[g].u_link_por_sync``, the power-on
+power-on                reset
+A, B
+gear side    gear       ``group_io.run_sync`` (two flops), the start-up
+                        sequence's run request. CLKDIVF and the IDDRX2F cells
+                        take their reset from that sequence while the edge clock
+                        is stopped (LVDS capture, Start-up sequence).
+spi          spi        none. ``reset_ctrl`` holds the request in the core
+                        domain and drops it only in a cycle where CS_n,
+                        synchronized by ``u_cs_sync``, is high. The shift logic
+                        takes the spi reset AND NOT CS_n.
+===========  =========  ========================================================
 
 A soft core reset first holds the uplink (no new packet starts), waits for
 the end beat of the packet in flight and then asserts the core reset. A

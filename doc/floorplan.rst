@@ -2,12 +2,19 @@ Floorplan
 =========
 
 The LFE5U-85F has its 208 block RAM sites in four rows (Y = 22, 46, 70 and
-82 in nextpnr's grid of 127 by 95), 52 sites to a row at a pitch of two
-columns. The slice uses 128 of them and the shell 13. Every block of the
-slice uses both ports at the full 36 bits, so each brings about 100 signals
-into two columns of its row. We therefore fix the site of every block and
-leave a fifth to a third of the sites of each stretch the slice uses empty. The logic is left to the placer, which
-puts it around the blocks and the I/O it connects to.
+82 in nextpnr's grid of 127 by 95, with Y = 0 at the top edge), 52 sites to
+a row at a pitch of about two columns. The slice uses 128 of them and the
+shell 13. Every block of the slice uses both ports at the full 36 bits, so
+each brings about 100 signals into two columns of its row. We therefore fix
+the site of every block and leave a fifth to a third of the sites of each
+stretch the slice uses empty. The logic is left to the placer, which puts
+it around the blocks and the I/O it connects to.
+
+The figures on this page come from run K (commit c1d045e) on seed 3, the
+committed seed: the block, pin and PLL positions from its nextpnr log, and
+the unit regions from its placement dump (``placement.json``, written by
+``make pnr`` before routing). Only the block RAM sites are the same on
+every seed, and the logic moves from seed to seed.
 
 Block RAM sites
 ---------------
@@ -27,22 +34,70 @@ Row  Blocks                                               Sites     Used
                                                           31 to 51
 ===  ===================================================  ========  =======
 
-Sites are counted from the left (X = 4) in each row. A buffer column is
-the nine blocks, one per bank, that hold the same 36 bits of every stored
-word (bits 36c to 36c + 35 of column c). Its blocks are placed next to each
-other, so the write data of those 36 bits and the OR that selects the bank
-on the read side stay within one stretch of one row. The blocks of one
-link FIFO are also neighbours. Group B's FIFOs are placed from the right
-edge inwards, mirroring group A's.
+Sites are counted from the left (X = 4) in each row, and the last site of
+a row is at X = 120. A buffer column is the nine blocks, one per bank, that
+hold the same 36 bits of every stored word (bits 36c to 36c + 35 of column
+c). Its blocks are placed next to each other, so the write data of those 36
+bits and the OR that selects the bank on the read side stay within one
+stretch of one row. The blocks of one link FIFO are also neighbours. Group
+B's FIFOs are placed from the right edge inwards, mirroring group A's.
+
+In run K the forward FIFO sits at X = 105 to 120 of row 22, the trace
+record FIFO at X = 8 and 22 of row 22, and the gigabit buffers at X = 102,
+111 and 118 of row 46.
+
+Pins and PLLs
+-------------
 
 Both LVDS groups enter between rows 68 and 92, group A on the left edge
-(bank 6) and group B on the right edge (bank 3). Their capture and decoder
-logic fills the lower corners, and the FIFOs take the two lower EBR rows on
-their own group's side, with the middle of those rows left empty. The
-buffer takes the two upper rows, where the framers, packer, ECC and read
-logic, the speed bridge and the register bus are placed between them.
-The top fifth of the device is left to the trace store's SDRAM controller
-and the gigabit port, whose pins are on the top and upper right edges.
+(bank 6, X = 0) and group B on the right edge (bank 3, X = 126), and their
+PLLs sit in the lower corners (X = 2 and 124, Y = 94). The SDRAM pins are on
+the top edge (Y = 0) between X = 6 and 85. The RGMII pins are on the right
+edge at Y = 32 to 41, and the URC PLL, which makes the core, rgmii_tx and
+sdram clocks, in the upper right corner (X = 125, Y = 4). The SPI pins are
+on the left edge at Y = 38 to 44.
+
+Where the logic is placed
+-------------------------
+
+The table gives the region that holds the middle 80% of each unit's cells
+in both directions (10th to 90th percentile of X and of Y) in run K,
+counting the cells of the placement dump whose names lie in the unit.
+
+=============================  ======  =========  =========
+Unit                           Cells   X          Y
+=============================  ======  =========  =========
+group A capture and decoders   16,247  5 to 45    51 to 90
+group B capture and decoders   16,241  76 to 121  51 to 91
+link FIFOs 0 to 3              2,876   16 to 54   49 to 84
+link FIFOs 4 to 7              2,460   68 to 112  51 to 85
+framers                        6,706   25 to 98   65 to 80
+packer                         2,337   50 to 73   59 to 75
+buffer RAM wrapper             3,438   18 to 98   21 to 47
+read pipeline and header       2,647   45 to 90   17 to 35
+MAC port                       1,804   63 to 94   17 to 30
+register bus                   2,818   36 to 91   38 to 52
+reset_ctrl                     2,405   47 to 86   28 to 47
+SPI target                     75      87 to 93   39 to 47
+trace mux                      1,527   27 to 53   27 to 44
+speed bridge                   4,917   61 to 104  7 to 31
+forward path                   1,151   70 to 115  20 to 27
+gigabit port                   2,808   97 to 119  29 to 50
+trace store                    2,257   23 to 46   15 to 30
+=============================  ======  =========  =========
+
+The capture and decoder logic of each group fills its lower corner, next to
+its pins, and the link FIFOs take the two lower block RAM rows on their own
+group's side, with the middle of those rows left empty. The framers and the
+packer sit in that middle, between the two groups and just above the FIFO
+rows, because they take the rows of all eight FIFOs. The buffer's write
+data and bank select run along rows 46 and 22, and the read side goes
+upwards from there. The read pipeline, the MAC port and the speed bridge
+fill the top of the device right of the middle, and the forward path lies
+beside its FIFO at the right end of row 22. The gigabit port sits on the
+right edge beside the RGMII pins, and the trace store in the upper left,
+under the SDRAM pins and beside its record FIFO. The register bus and
+reset_ctrl are in the centre, between the buffer rows.
 
 The shell's 13 blocks are fixed as well. Left to the placer, the forward
 FIFO's eight blocks were spread over 83 columns of row 22, so its 125 MHz
@@ -53,6 +108,24 @@ port, the trace record FIFO near the SDRAM pins at the left of the top edge,
 and the gigabit buffers at the right end of row 46, the row nearest the
 RGMII pins.
 
+Note that the SPI target is placed beside the register bus, about 90
+columns from its pins on the left edge. The SPI pin budget, which counts
+that route, passed on seeds 3 and 4 of run K.
+
+Placement picture
+-----------------
+
+``runs/units_complete_placement.png`` shows run K, seed 3, at four pixels
+per grid tile, X to the right and Y downwards, so the top edge of the
+device is at the top. Each tile takes the colour of the unit with the most
+cells in it: link FIFOs teal, group A capture and decoders red, group B
+blue, packet buffer green, speed bridge orange, register bus, reset_ctrl
+and SPI target purple, and every other unit (forward path, gigabit port,
+trace store, trace mux) grey.
+
+.. image:: ../runs/units_complete_placement.png
+   :alt: Placement of run K, seed 3, coloured by unit
+
 Tools
 -----
 
@@ -60,5 +133,5 @@ Tools
 and sets the site of every block. It stops the run if the device does not
 have the four rows of 52 sites, if a block RAM belongs to no known unit, or
 if the counts differ from 56 FIFO and 72 buffer blocks and 8 forward, 3 port
-and 2 trace blocks. The routed result and the placement picture are in the
-run records.
+and 2 trace blocks. ``make pnr`` draws the placement picture of each run
+with ``scripts/placement_png.py``.

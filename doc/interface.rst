@@ -5,6 +5,80 @@ This is what the slice shows at its ports and registers. The pin plan is in
 the pin and bank plan, and the link frame and packet format have their own
 documents.
 
+Device pins
+-----------
+
+Every port of the FPGA top level is listed here with what is seen on it.
+Balls, banks and I/O standards are in the pin and bank plan. Where the
+timing at the pin is given elsewhere, the table names the section. The last
+column gives the pin's state while the logic behind it is in reset.
+
+================  ======  ===============================  ===========================  =====================
+Port              Dir     Function                         Timing at the pin            In reset
+================  ======  ===============================  ===========================  =====================
+osc_25m           in      25 MHz board oscillator,         reference of the URC PLL     -
+                          the only reference of the core,  (clock and reset plan,
+                          rgmii_tx and sdram clocks        Clocks)
+reset_button_n    in      low asserts the power-on reset   asynchronous, no timing      -
+                          at once. It is released two
+                          core edges after the pin is
+                          high and the URC PLL is locked
+grpa_fwd_clk,     in      200 MHz clock forwarded with     link frame specification     the group PLL keeps
+grpb_fwd_clk      LVDS    each group, edge-aligned with    (Lanes), LVDS capture        locking to it
+                          its data                         (Group shell)
+grpa_pair[15:0],  in      400 Mb/s per pair, one bit per   link frame specification     ignored while the
+grpb_pair[15:0]   LVDS    edge of the forwarded clock.     (Lanes), LVDS capture        group is in reset
+                          Pairs 4L to 4L + 3 of a group    (Eye centring, Deskew).
+                          carry lanes 0 to 3 of its link   Pair-to-pair skew up to
+                          L (links 0 to 3 in group A,      one bit (2.5 ns) is
+                          4 to 7 in group B)               absorbed
+spi_sclk,         in      SPI target, mode 0, up to        SPI target, Pin timing       shift logic held in
+spi_cs_n,                 20 MHz                           budget below                 reset while CS_n is
+spi_mosi                                                                                high
+spi_miso          out     SPI read data, driven only       SPI target, Pin timing       released (high
+                          while CS_n is low                budget below                 impedance) while
+                                                                                        CS_n is high, low
+                                                                                        in bytes 0 to 2
+sdram_clk         out     125 MHz SDRAM clock, 4 ns after  trace specification (SDRAM   runs whenever the
+                          the command and data outputs     controller, Pin timing)      URC PLL runs
+sdram_cke,        out     16M x 32 SDR SDRAM, CAS          trace specification (SDRAM   power-on and trace
+sdram_cs_n,               latency 3, bursts of 8, written  controller, Pin timing),     reset: CKE low,
+sdram_ras_n,              and read by the trace store      assumed figures              CS_n high (command
+sdram_cas_n,                                                                            inhibit), DQM high,
+sdram_we_n,                                                                             DQ released
+sdram_ba[1:0],
+sdram_a[12:0],
+sdram_dqm[3:0]
+sdram_dq[31:0]    inout   SDRAM data                       as above                     released
+rgmii_rx_clk,     in      RGMII receive, 1000 Mb/s. The    Gigabit port below. No       ignored while the
+rgmii_rx_ctl,             PHY delays RX_CLK into the       budget from routed delays    port is in reset
+rgmii_rxd[3:0]            data eye                         (README, known issues)
+rgmii_tx_clk,     out     RGMII transmit, 125 MHz clock    Gigabit port below           TX_CTL and TXD low,
+rgmii_tx_ctl,             edge-aligned with the data, the                               TX_CLK runs
+rgmii_txd[3:0]            PHY adds the delay
+mdc, mdio         out,    IEEE 802.3 clause 22             gigabit port and forward     power-on: MDC low,
+                  inout   management, MDC at 2.083 MHz     path document, PHY           MDIO released. Not
+                          during a frame and low           management (Timing)          touched by the port
+                          otherwise. MDIO needs a board                                 reset
+                          pull-up
+phy_reset_n       out     PHY reset, low for               PHY management below         low from power-on
+                          PHY_RESET_CYCLES core cycles                                  until the count has
+                          (10 ms) after power-on and                                    run
+                          after a PHY_CONTROL write
+led[7:0]          out     status, high when true, from     none, static                 see below
+                          ``led[0]``: core out of reset,
+                          URC PLL locked, group A
+                          running, group B running,
+                          group A PLL locked, group B
+                          PLL locked, all links of group
+                          A in frame lock, all links of
+                          group B in frame lock
+================  ======  ===============================  ===========================  =====================
+
+The LEDs follow STATUS (register map below) and the URC PLL lock, so after
+power-on ``led[1]`` rises with the lock, ``led[0]`` once the core reset is
+released, and the group LEDs as each group comes up.
+
 MAC client port
 ---------------
 
@@ -62,13 +136,19 @@ The command byte is 0x02 for a write and 0x03 for a read. Any other command
 is ignored and returns zeros. The status byte is 0xA5 when the access is
 taken and 0x5A when the core is in reset, in which case a write is dropped
 and the read data is zero. A write takes effect after the last data bit.
-CS_n must go high between transactions, and a transaction cut short by CS_n
-going high is dropped.
+CS_n must go high between transactions. A write cut short by CS_n going
+high is dropped. A read is handed to the bus at SCLK 24, so a read cut
+after SCLK 24 is still made on the bus, with its side effect (the only
+register with one is MDIO_STATUS, whose read clears bit 18). SCLK edges
+after the 64th are ignored and MISO stays low for them.
 
 The status reports the core state as the target sees it a few SCLK periods
 before SCLK 24, when the address is complete. A read whose address
 completes during a core reset therefore returns 0x5A and zero data, even if
-its bus access would fall after the release. Because the status byte leaves
+its bus access would fall after the release. That access is still made, so
+a read of MDIO_STATUS answered 0x5A can clear bit 18 all the same. The
+other way round, a read answered 0xA5 whose bus access falls in a core
+reset that began after SCLK 24 returns zero data. Because the status byte leaves
 before a write's data, 0xA5 means that the write was sent to the bus, not
 that it was made. A write whose bus access falls in a core reset that began
 after SCLK 24 is dropped by the bus, and the master sees it only by reading
@@ -196,8 +276,16 @@ Register bus
 
 Registers are 32 bits wide at 16-bit word addresses and live on one
 core-domain bus with two masters, the SPI target and the host protocol of
-the gigabit port. Every register is a core-domain flop, so every access
-takes the same two cycles. Counters of the link clock domains are copied
+the gigabit port. Every register of the slice is a core-domain flop, and an
+access to it completes at the clock edge after its grant. An access to the
+shell window (0x0100 to 0x01FF) completes when the shell answers, two edges
+after the grant for the forward path, the trace store and the speed bridge
+(three when a counter update of the bridge takes its RAM port in that
+cycle) and three for the gigabit port. Without an answer it ends four
+edges after the grant with zero read data, and its write is lost. That is
+the outcome of every access to 0x01C0 to 0x01FF, where no register lies,
+and of every access to the speed bridge (0x0100 to 0x015F) while the
+checker reset is asserted. Counters of the link clock domains are copied
 into core-domain shadows by a request and acknowledge handshake every 64
 link cycles, so a counter read is at most 2.6 us old.
 
@@ -214,16 +302,16 @@ The host master holds ``host_req`` until a one-cycle ``host_ack``. A
 request served while the core is in reset returns ``host_busy`` high with
 zero data, and its write is dropped. The reset state counts at the grant. An
 access granted in the last cycle before a core reset is asserted completes
-as usual, with its read data and its write, and is not answered busy. The shell window must answer a
-``shell_req`` strobe with ``shell_ack`` within 3 cycles, otherwise the bus
-returns zero.
+as usual, with its read data and its write, and is not answered busy.
 
 Register map
 ~~~~~~~~~~~~
 
 Counters are 32 bits, count up, wrap, and are cleared only by the reset of
-the domain that counts them. Writes to read-only registers are ignored.
-Reads of unused addresses return zero.
+the domain that counts them (TRACE_STORED is also cleared by an arm).
+Writes to read-only registers are ignored. Reads of unused addresses and of
+write-only registers return zero. A register marked live follows the
+hardware and has no reset value of its own.
 
 =========  ===================  ======  ==========  ===================================
 Address    Name                 Access  Reset       Content
@@ -239,7 +327,7 @@ Address    Name                 Access  Reset       Content
                                                     bit 5 spi reset,
                                                     bit 6 port reset,
                                                     bit 7 trace reset
-0x0003     STATUS               RO                  bit 0 core in reset,
+0x0003     STATUS               RO      live        bit 0 core in reset,
                                                     bit 1 group A running,
                                                     bit 2 group B running,
                                                     bit 3 group A PLL locked,
@@ -281,17 +369,20 @@ Address    Name                 Access  Reset       Content
                                                     again
 0x0025+8L  LINK_PACKETS         RO      0           link L: packets closed
 0x0026+8L  LINK_FIFO_PEAK       RO      0           link L: FIFO high-water mark in rows
-0x0027+8L  LINK_STATUS          RO                  link L: bits 3:0 lane lock,
+0x0027+8L  LINK_STATUS          RO      live        link L: bits 3:0 lane lock,
                                                     bit 4 aligned, bit 5 frame lock
 0x01xx     shell registers      RW                  0x0100 to 0x01FF, speed bridge and
                                                     checker, passed to the shell's
                                                     register window
 =========  ===================  ======  ==========  ===================================
 
+A CONTROL request acts from the second cycle after its access completes,
+and what each reset does is in the clock and reset plan (Resets).
+
 The link counters count in the link clock domain and are cleared by the
 power-on reset only, so they survive a group restart. LINK_PACKETS,
-LINK_FIFO_PEAK and the buffer and uplink counters are core-domain and are
-cleared by a core reset.
+LINK_FIFO_PEAK, TRACE_MUX_LOST and the buffer and uplink counters are
+core-domain and are cleared by a core reset.
 
 Shell registers
 ~~~~~~~~~~~~~~~
@@ -301,7 +392,8 @@ Address    Name                 Access  Reset       Content
 =========  ===================  ======  ==========  ===================================
 0x0100     BRIDGE_STALL         RW      0           bits 15:0 cycles of ready low,
                                                     bits 31:16 cycles of ready high, 0
-                                                    holds ready high
+                                                    holds ready high. A write restarts
+                                                    the pattern with its low phase
 0x0101     CHECKER_PACKETS      RO      0           packets checked, all links
 0x0110+8L  CHECK_GOOD           RO      0           link L: packets without fault
 0x0111+8L  CHECK_HEADER_ERRORS  RO      0           link L: header field or length
@@ -336,7 +428,9 @@ Address    Name                 Access  Reset       Content
                                                     faulty only, 3 none)
 0x0161     FORWARD_SAMPLE       RW      1           bits 15:0 M, one packet of every M
                                                     whose link passes the mask is
-                                                    taken, 0 acts as 1
+                                                    taken, 0 acts as 1. A write
+                                                    restarts the count, so the next
+                                                    such packet is taken
 0x0162     FORWARD_PACKETS      RO      0           packets handed to the gigabit port
 0x0163     FORWARD_DROPS        RO      0           packets taken that found too little
                                                     room, or ran past their length
@@ -390,11 +484,14 @@ Address    Name                 Access  Reset       Content
                                                     1,024 to 8,388,608 (bits 9:0 read
                                                     as zero, written values limited)
 0x01A7     TRACE_POST           RW      0x1000      records stored after the trigger
-                                                    record, less than TRACE_SIZE
+                                                    record, bits 22:0 (a larger value
+                                                    is stored as 0x7FFFFF). A value of
+                                                    TRACE_SIZE or more acts as
+                                                    TRACE_SIZE - 1 at the next arm
 0x01A8     TRACE_WRITE          RO      0           record address of the next write
 0x01A9     TRACE_TRIGGER_AT     RO      0           record address of the trigger record
 0x01AA     TRACE_STORED         RO      0           records stored since the store was
-                                                    armed
+                                                    armed, cleared by each arm
 0x01AB     TRACE_FIFO_LOST      RO      0           records lost with the record FIFO
                                                     full
 0x01AC     TRACE_FIFO_PEAK      RO      0           record FIFO high-water mark
@@ -409,6 +506,15 @@ reset, MDIO_STATUS only at power-on, and the trace store's state, counters and
 FIFO by the trace reset. MDIO_STATUS bit 19 follows the PHY_RESET_N pin,
 which is low after power-on until the PHY reset count has run. The trace
 specification has the record format and the store's behaviour.
+
+TRACE_STATUS, TRACE_WRITE, TRACE_TRIGGER_AT and TRACE_STORED are read from
+a copy that the sdram domain renews through a toggle handshake, so a read
+shows the store at most about 100 ns earlier (derived from the two
+synchronizer stages each way). A read less than about 200 ns (10 core
+cycles) after a TRACE_CONTROL write can therefore still show the state from
+before the write. The RGMII counters cross in Gray code and are two or
+three core cycles old when read. The forward path's counters can leave out
+the events of their last six cycles, which a later read includes.
 
 A read of MDIO_STATUS clears bit 18. Because the register bus serves one
 access per cycle, two requests never reach MDIO_COMMAND or MDIO_STATUS in
@@ -450,7 +556,10 @@ hardware type 1, protocol type    broadcast address or the port's MAC
 operation 1) for PORT_IP
 IPv4 to the port's MAC and        register request, see below
 PORT_IP, UDP to PORT_UDP
-Any other frame                   ignored, counted in RX_FRAMES only
+Any other frame                   ignored, counted in RX_FRAMES only,
+                                  and in REQUEST_ERRORS if it is
+                                  IPv4 for a request with a wrong
+                                  payload (see below)
 ================================  ==========================================
 
 An IPv4 frame is taken as a request only with version 4, header length 5,
@@ -483,7 +592,8 @@ A trace read ignores the address and returns the SDRAM word at TRACE_READ,
 which then moves on by one (see the trace specification).
 
 A payload with another magic, version, count or length is a request error.
-It is counted and gets no reply. The operations of a good request run in
+It is counted and gets no reply. The status byte and the reserved byte of
+each operation are not checked, and the reply echoes them. The operations of a good request run in
 order, one bus access each, and the reply has the same layout with every
 operation echoed. Its data field holds the read data, or the write data for
 a write. Its op code byte has these bits added:
@@ -501,7 +611,10 @@ The reply goes to the request's source MAC, IPv4 address and UDP port, from
 the port's MAC, PORT_IP and PORT_UDP. Its IPv4 header has DSCP 0, the DF
 flag, TTL 64, protocol 17 and an identification that counts replies from 0
 after a port reset. Its UDP checksum is computed, and sent as 0xFFFF when it
-comes to zero. The port keeps no history, so a repeated request runs again.
+comes to zero. The port keeps no history, so a repeated request runs again. The reply
+header is written after the last operation, so a request that writes
+PORT_MAC_HI, PORT_MAC_LO, PORT_IP or PORT_UDP is answered from the new
+value.
 One request is served at a time. A request that arrives meanwhile waits in
 the receive buffer, and one that finds the buffer full is dropped.
 
@@ -536,16 +649,26 @@ SPI target        status 0x5A while the core is in reset, writes dropped. The
                   shift logic is held in reset while CS_n is high, and the
                   spi reset is released only while CS_n is high.
 Register bus      the host master gets a busy answer while the core is in
-                  reset.
+                  reset, and no shell strobe is raised. The reset state is
+                  taken at the grant.
+Speed bridge      in checker reset, ``mac_ready`` is low, BRIDGE_STALL is 0
+                  and accesses to 0x0100 to 0x015F get no answer, so the
+                  bus ends them after four cycles with zero data and a
+                  write is lost. For eight cycles after the release
+                  ``mac_ready`` stays low and the counters read zero while
+                  they are cleared.
 Gigabit port      in port reset, TX_EN stays low and received frames are
                   ignored. A frame cut by the reset is seen by the host as
                   a bad frame. A request in progress is lost, and the host
                   must send it again. A frame whose preamble starts after
-                  the reset ends is received.
+                  the reset ends is received. The forward FIFO and its
+                  queue are emptied.
 Host requests     while the core is in reset, every register read and
                   write of a request is answered with the busy bit. Trace
                   reads are still served, because the trace store has its
-                  own reset.
+                  own reset. A request that writes CONTROL bit 6 resets
+                  the port under itself, so it gets no reply and its later
+                  operations are not run.
 PHY management    not touched by the port reset. A frame in progress
                   finishes, and commands are taken as usual. PHY_RESET_N is
                   driven by the power-on reset and PHY_CONTROL writes only.
@@ -553,7 +676,222 @@ Trace record      ``trace_valid`` low while the core is in reset.
 port
 Trace store       in trace reset the store is idle, takes no records and
                   answers trace reads busy. The SDRAM controller starts
-                  again with its power-up sequence.
+                  again with its power-up sequence, and trace reads are
+                  answered busy until TRACE_STATUS bit 4 is set, more than
+                  200 us after the release.
+SDRAM pins        in power-on and trace reset CKE is low, the command is
+                  inhibit and DQM high, and DQ is released.
 Link pairs        a group in reset ignores its pairs. The frames it misses
                   show as a sequence gap after restart.
 ================  ==========================================================
+
+The table below gives the first transfer that each port accepts after its
+reset is released, counting core cycles from the first one in which the
+reset is no longer asserted.
+
+================  ==========================================================
+Reset             First transfer accepted
+================  ==========================================================
+core              a register access granted in the first cycle. The first
+                  FIFO row is taken in the second cycle, and a packet
+                  starts on the MAC client port once it is closed.
+checker           a register access to the speed bridge in the first cycle,
+                  the first beat on the MAC client port in the ninth.
+port              a register access in the first cycle (the port's
+                  registers are on the power-on reset). The protocol engine
+                  takes its first frame from the eighth cycle, and the
+                  receive MAC takes a frame whose preamble starts after the
+                  line has been idle once after the release.
+trace             a TRACE_CONTROL write in the first cycle. An arm is taken
+                  at once, but records are written only once the SDRAM is
+                  ready (TRACE_STATUS bit 4), and those that find the record
+                  FIFO full before then are lost and counted in
+                  TRACE_FIFO_LOST, so software should arm only after bit 4
+                  is set.
+spi               the first transaction whose CS_n falls after the release.
+                  One that begins less than about 60 ns before it can be cut
+                  (registers and resets, SPI reset).
+group A, B        frames once the group's links are back in frame lock,
+                  within the bound of the LVDS capture specification
+                  (Start-up time).
+power-on          all of the above once the cfg reset is released. The PHY
+                  answers management frames no earlier than 5 ms after
+                  PHY_RESET_N rises, 15 ms after the release (assumed PHY
+                  figures, gigabit port and forward path document, PHY
+                  reset).
+================  ==========================================================
+
+Where requests meet
+-------------------
+
+This section gives the outcome wherever two requests can meet on one
+address or resource, or says that their order is free. Outcomes given
+earlier in this document are listed again only by name.
+
+Register bus masters
+~~~~~~~~~~~~~~~~~~~~
+
+=====================================  =========================================
+Requests                               Outcome
+=====================================  =========================================
+SPI and host in one cycle, any         SPI first, the host access in the next
+addresses                              free cycle (Register bus)
+one master while the other's access    waits until that access completes,
+is in the stage                        whichever master it belongs to
+both write one address in one cycle    the host value remains
+read and write of one address in one   SPI reads the old value and the host the
+cycle                                  new one
+MDIO_COMMAND and MDIO_STATUS from      the table under the register map
+both masters
+an access and a core reset             the core state at the grant decides, and
+                                       an SPI status decided before SCLK 24 can
+                                       disagree with it (SPI target)
+a host request and a port reset        an access already granted completes on
+                                       the bus, with its write, but its answer
+                                       and the rest of the request are lost
+an SPI transaction and the spi reset   the transaction is lost if the reset is
+                                       asserted during it, or if its CS_n
+                                       falls less than about 60 ns before the
+                                       release
+=====================================  =========================================
+
+Register writes and the hardware
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  =========================================
+Register and what meets it             Outcome
+=====================================  =========================================
+CONTROL, several bits in one write     each request is taken. Bits 0 and 1
+                                       together act as a hard reset.
+CONTROL, a reset already in progress   a checker, port, trace or spi request
+                                       restarts that reset's count, so the
+                                       reset lasts 18 cycles from the last
+                                       write. A hard reset takes over a soft
+                                       one that is waiting. A soft request
+                                       while a core reset waits or runs, a
+                                       hard one during the 16 request cycles,
+                                       and a group restart while that group
+                                       is closing or held are ignored.
+PACKET_FRAMES and open packets         each link takes N when it opens a
+                                       packet, so the write applies to the next
+                                       packet of every link
+FLUSH_TIME and open packets            compared with each open packet's age in
+                                       every cycle, so it applies at once
+GROUP_LOCK_WAIT and a group in hold    compared with the lock timer in every
+                                       cycle. A value below the time already
+                                       locked ends the hold at once.
+header registers (0x0008 to 0x000F)    a packet takes its checksums at close
+and queued packets                     and its header fields at read-out.
+                                       Packets closed before a write of an
+                                       IPv4 or UDP field and sent after it
+                                       carry the new field with the old
+                                       checksums, which the checker counts as
+                                       checksum faults. A packet whose header
+                                       bytes were read out before a write of
+                                       any header register and checked after
+                                       it also counts as a header fault. Set
+                                       these registers before the links come
+                                       up.
+ECC_INJECT and buffer writes           a write sets a flag that the next buffer
+                                       word written after it takes, whichever
+                                       link writes it. Several writes before
+                                       that word inject once. Bits 0 and 1
+                                       together inject a double-bit error.
+MDIO_COMMAND and a frame in progress   ignored, sets MDIO_STATUS bit 18
+MDIO_STATUS bit 18, set and read       never in one cycle, because the bus
+                                       serves one access per cycle
+PHY_CONTROL and a pulse in progress    bit 0 set starts the full count again
+BRIDGE_STALL and the stall pattern     the pattern restarts with its low phase
+                                       in the next cycle
+FORWARD_SAMPLE and the sampling count  the write clears the count, and the next
+                                       packet that passes the mask is taken. A
+                                       packet counted in the cycle of the write
+                                       is decided by the old count.
+FORWARD_SELECT and packets in flight   the link mask is applied at beat 1 of
+                                       each packet and the result filter when
+                                       its result arrives
+PORT_MAC_HI, PORT_MAC_LO, PORT_IP,     a frame being parsed is compared with
+PORT_UDP and frames in progress        whichever value each field meets, so
+                                       the order is free for it. The reply to
+                                       the request that writes them uses the
+                                       new value.
+TRACE_CONTROL, several bits in one     arm, then trigger, then freeze. Arm with
+write                                  trigger marks the first record stored
+                                       after the arm, arm with freeze leaves
+                                       the store frozen.
+TRACE_CONTROL and the store state      a trigger is taken only while armed,
+                                       and only when TRACE_TRIGGER bit 0 is
+                                       set. A freeze is taken while armed or
+                                       triggered. An arm is taken in any
+                                       state. A record that meets an arm or
+                                       a freeze in the sdram domain is not
+                                       stored.
+TRACE_MASK, TRACE_TRIGGER,             apply to each record as it enters the
+TRACE_LEVEL and records                record FIFO. Records already in the FIFO
+                                       keep their trigger flag.
+TRACE_BASE, TRACE_SIZE, TRACE_POST     taken at the next arm
+TRACE_READ and a trace read            a write in the cycle of a trace read's
+                                       answer wins. The answered word is the
+                                       one at the old address, and the
+                                       increment is lost.
+=====================================  =========================================
+
+Counters and their resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter is cleared by the asynchronous assertion of its reset, which wins
+over any event in that cycle. Events while the reset is asserted are not
+counted, and one in the first cycle after the release is. A counter read
+shows a copy where its counter lies in another clock domain (link counters
+at most 2.6 us old, RGMII counters two or three core cycles, trace store
+counts about 100 ns), and a read of a FORWARD_* counter can leave out its
+last six cycles of events. A read of a speed bridge counter that meets the
+counter's update waits one cycle and returns the updated value. The speed
+bridge counters read zero for eight cycles after the checker reset. A read
+of a FORWARD_* counter during the port reset returns zero. TRACE_STORED
+and TRACE_WRITE are set by an arm, and a record that meets the arm is not
+counted.
+
+Trace readback and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDRAM controller serves a refresh first, then a read burst, then a
+write burst. A trace read is answered from a one-block read buffer, which
+a write burst to that block invalidates, so every word returned is the
+SDRAM's content when its block was read, and a word written after that is
+returned by the first read of the block after the write burst. Records
+still in the record FIFO are not visible. For a word that the capture is
+writing while it is read, whether the old or the new content is returned
+is free. Reads take SDRAM cycles from the capture, and records that then
+find the record FIFO full are lost and counted in TRACE_FIFO_LOST. Reads
+are therefore meant for a frozen or idle store.
+
+A trace read that meets a trace reset is answered busy and TRACE_READ does
+not move. A trace read in flight when the port reset is asserted is still
+answered, into the reset engine, and TRACE_READ moves on by one. If the
+host's next trace read is already waiting, it receives that word, so no
+word is skipped. Otherwise the word is skipped.
+
+The eight links and the packet buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer's write port takes one row per cycle. Links that request in the
+same cycle are granted round robin, starting after the link granted last,
+so each waits at most seven cycles. Each link owns two slots, so no link
+takes space from another, and a link whose FIFO fills loses frames of its
+own only (LINK_OVERFLOWS). Packets close one per cycle and leave on the
+MAC client port in the order they closed, whole and never interleaved.
+Packets of one link therefore keep their sequence order.
+
+The forward path and the gigabit port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a frame boundary the transmit MAC takes a waiting reply before a waiting
+forwarded packet. A frame is never cut for another, so a reply can wait for
+a forwarded packet of up to 9,006 bytes, about 72 us with its preamble and
+gap (derived), and forwarded packets wait while replies are sent. Packets
+that meanwhile find too little room in the forward FIFO are counted in
+FORWARD_DROPS. A packet whose checker result is lost to a checker reset is
+decided after eight cycles without it. It is sent and counted in
+FORWARD_PACKETS if the result filter is 0 (any), and counted in
+FORWARD_FILTERED otherwise.

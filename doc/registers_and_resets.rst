@@ -24,6 +24,10 @@ core        CONTROL bit 0 or 1             request for 16 cycles, released 2
                                            cycles later, so STATUS bit 0 is high
                                            for 18 cycles
 checker     CONTROL bit 4                  16 cycles plus 2
+port        CONTROL bit 6                  16 cycles plus 2, released in the
+                                           core and both RGMII domains
+trace       CONTROL bit 7                  16 cycles plus 2, released in the
+                                           core and sdram domains
 group A, B  restart sequence below         from step 2 until the PLL has been
                                            stable for GROUP_LOCK_WAIT
 spi         CONTROL bit 5                  at least 8 cycles, then until CS_n is
@@ -36,8 +40,10 @@ so every domain stays in reset until the core clock is good.
 Soft and hard core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A hard reset asserts the core request in the cycle after the CONTROL write
-completes. A soft reset first raises ``uplink_hold``, so no new packet
+The CONTROL write loads a one-cycle pulse at the edge where it completes,
+and the request flops follow that pulse, so a hard reset asserts the core
+request, and with it the core reset, in the second cycle after the cycle in
+which the write completes. A soft reset first raises ``uplink_hold``, so no new packet
 starts, and then waits for a cycle in which ``mac_in_packet`` and
 ``mac_valid`` are both low, but not before 4 cycles have passed. The extra
 ``mac_valid`` term covers a start beat that was already shown when the hold
@@ -120,7 +126,8 @@ SCLK edge      Action
 rising 8       command byte latched
 rising 24      address latched, status chosen (0xA5, or 0x5A if the core
                is in reset, 0x00 for an unknown command). A read flips
-               the request toggle with its address held.
+               the request toggle with its address held, whatever its
+               status, so a read answered 0x5A still reaches the bus.
 falling 24-31  status byte driven
 falling 32     read data taken from the bus's held register, bit 31 driven
 rising 64      a write with status 0xA5 flips the request toggle with its
@@ -163,11 +170,16 @@ Shell window
 Addresses 0x0100 to 0x01FF go to the shell. ``shell_req`` is a one-cycle
 strobe with ``shell_we``, ``shell_addr`` and ``shell_wdata``, raised in the
 cycle after the grant. The shell answers with a one-cycle ``shell_ack`` and
-``shell_rdata`` within 3 cycles of the strobe. A shell that answers in the
-strobe's own cycle keeps the access at two cycles. Without an answer the
-access ends after 4 cycles with zero read data, so a missing shell cannot
-stall the bus or break the SPI deadline. No strobe is raised while the core
-is in reset.
+``shell_rdata`` within 3 cycles of the strobe. The forward path, the trace
+store and the speed bridge answer in the cycle after the strobe (the bridge
+one cycle later when its counter update holds the RAM port), and the
+gigabit port two cycles after it, because it decodes its Gray counters in a
+second cycle. Without an answer the access ends after 4 cycles with zero
+read data, so a missing shell cannot stall the bus or break the SPI
+deadline. Addresses 0x01C0 to 0x01FF have no responder and always end
+that way, and so does the speed bridge's part of the window while the
+checker reset holds the bridge. No strobe is raised while the core is in
+reset.
 
 Counters and status
 ~~~~~~~~~~~~~~~~~~~
