@@ -93,7 +93,7 @@ $(FLOW)/fpga_top.bit: $(FLOW)/pnr.stamp
 
 pnr: $(FLOW)/fpga_top.bit
 
-# Four seeds, two at a time
+# Four seeds at once
 
 $(FLOW)/seed_%/pnr.stamp: $(FLOW)/fpga_top.json FORCE
 	@flow/stamp.sh $@ $(PNR_INPUTS) $(FLOW)/tools.txt
@@ -102,7 +102,7 @@ $(FLOW)/seed_%/fpga_top.bit: $(FLOW)/seed_%/pnr.stamp
 	flow/pnr.sh $* $(FLOW)/seed_$*
 
 full-pnr-seeds:
-	-$(MAKE) -j2 -k $(foreach seed,$(SEEDS),$(FLOW)/seed_$(seed)/fpga_top.bit)
+	-$(MAKE) -j4 -k $(foreach seed,$(SEEDS),$(FLOW)/seed_$(seed)/fpga_top.bit)
 	python3 flow/seed_summary.py $(foreach seed,$(SEEDS),$(FLOW)/seed_$(seed))
 
 # Checks and test suites

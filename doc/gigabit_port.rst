@@ -106,6 +106,14 @@ reset in mid-packet) is given up after eight cycles. The reader on rgmii_tx
 steps over packets without the keep bit and sends the others byte by byte to
 the transmit MAC, which takes one byte every cycle once the first is taken.
 
+The reader picks a byte out of the 32 of a FIFO word in two registered
+steps, because a 32-way multiplexer between the eight block RAMs and the
+output register missed 125 MHz on one seed of run K (8.04 ns). The first
+step takes one lane out of each group of four, the second one group out of
+eight. The first step runs a byte ahead, so a packet's first byte comes one
+cycle later than with a single step, and the next word is read as byte 29
+goes out rather than byte 30.
+
 At the uplink's full rate of 11.2 Gb/s of payload the gigabit line carries
 about one packet in twelve, so the link mask and the sampling count M must
 bring the rate down, for example M = 16 with all links selected. Packets

@@ -374,9 +374,8 @@ module forward_path (
     reg        read_start;
     reg        skip_wait;
     reg        load_wait;
+    reg        prime;
     reg        first_load;
-    reg  [4:0] byte_index;
-    reg  [31:0] byte_select;
 
     wire       word_last   = read_word[261];
     wire [4:0] word_empty  = read_word[260:256];
@@ -389,14 +388,17 @@ module forward_path (
     wire       skip_check  = skipping && !skip_wait;
     wire       finish      = (skip_check && word_last) || (taken && fwd_last);
 
-    // The RAM output register gives a word two cycles after its read, so a
-    // skipped packet is stepped through one word every other cycle, and while
-    // a packet is sent the next word is read as byte 30 of the current one is
-    // loaded. It then arrives just after byte 31, which relies on the port
-    // holding fwd_ready high from the first byte to the last. The first read
-    // waits a cycle after the queue check to keep that compare off the path to
-    // the eight blocks.
-    assign read_enable = read_start || (!word_last && (skip_check || (advance && byte_select[30])));
+    // Bytes pass two stages. The pick stage takes, for each group of four lanes,
+    // the lane of the next byte, and the output stage then chooses among the
+    // eight groups, so neither stage is a 32-way multiplexer. The pick stage runs
+    // one byte ahead, which is why a packet's first word waits a cycle more
+    // (prime) and why the next word is read as byte 29 goes out: it arrives as
+    // byte 31 does, when the pick stage wants its byte 0. Both rely on the port
+    // holding fwd_ready high from the first byte to the last.
+    reg        pick_load_read;
+    wire       pick_load = prime || advance;
+
+    assign read_enable = read_start || (!word_last && (skip_check || (advance && pick_load_read)));
 
     wire [4:0] queue_read_next = queue_read + 5'd1;
 
@@ -409,6 +411,7 @@ module forward_path (
             read_start      <= 1'b0;
             skip_wait       <= 1'b0;
             load_wait       <= 1'b0;
+            prime           <= 1'b0;
             first_load      <= 1'b0;
             read_address    <= 10'd0;
             free_gray       <= 10'd0;
@@ -418,7 +421,8 @@ module forward_path (
             read_start <= begin_next;
             skip_wait  <= begin_next || read_start || skip_check;
             load_wait  <= read_start && sending;
-            first_load <= load_wait;
+            prime      <= load_wait;
+            first_load <= prime;
             if (begin_next) begin
                 skipping <= !packet_keep;
                 sending  <= packet_keep;
@@ -444,29 +448,64 @@ module forward_path (
             else if (taken && fwd_last)
                 fwd_valid <= 1'b0;
             if (advance)
-                fwd_last <= word_last && byte_index == ~word_empty;
+                fwd_last <= pick_last;
         end
     end
 
-    // Byte select, a one-hot ring so that the byte multiplexer is an AND-OR tree.
-    // It needs no reset because nothing advances it before the next packet begins.
+    // Pick stage state, one-hot rings for the lane in the group and for the
+    // group. It needs no reset because nothing loads it before the next packet
+    // begins.
+    reg  [4:0]  pick_index;
+    reg  [3:0]  pick_lane;
+    reg  [7:0]  pick_group;
+    reg  [63:0] pick_bytes;
+    reg  [7:0]  pick_bytes_group;
+    reg         pick_last;
+
     always @(posedge tx_clk) begin
         if (begin_next) begin
-            byte_index  <= 5'd0;
-            byte_select <= 32'd1;
-        end else if (advance) begin
-            byte_index  <= byte_index + 5'd1;
-            byte_select <= {byte_select[30:0], byte_select[31]};
+            pick_index     <= 5'd0;
+            pick_lane      <= 4'b0001;
+            pick_group     <= 8'd1;
+            pick_load_read <= 1'b0;
+        end else if (pick_load) begin
+            pick_index     <= pick_index + 5'd1;
+            pick_lane      <= {pick_lane[2:0], pick_lane[3]};
+            if (pick_lane[3])
+                pick_group <= {pick_group[6:0], pick_group[7]};
+            pick_load_read <= pick_index == 5'd29;
         end
     end
 
-    reg [7:0] selected_byte;
+    reg [63:0] lane_choice;
+    integer group;
     integer lane;
 
     always @(*) begin
+        lane_choice = 64'd0;
+        for (group = 0; group < 8; group = group + 1)
+            for (lane = 0; lane < 4; lane = lane + 1)
+                lane_choice[8 * group +: 8] = lane_choice[8 * group +: 8]
+                    | (read_word[255 - 8 * (4 * group + lane) -: 8] & {8{pick_lane[lane]}});
+    end
+
+    always @(posedge tx_clk) begin
+        if (pick_load) begin
+            pick_bytes       <= lane_choice;
+            pick_bytes_group <= pick_group;
+            pick_last        <= word_last && pick_index == ~word_empty;
+        end
+    end
+
+    // Output stage
+    reg [7:0] selected_byte;
+    integer out_group;
+
+    always @(*) begin
         selected_byte = 8'd0;
-        for (lane = 0; lane < 32; lane = lane + 1)
-            selected_byte = selected_byte | (read_word[255 - 8 * lane -: 8] & {8{byte_select[lane]}});
+        for (out_group = 0; out_group < 8; out_group = out_group + 1)
+            selected_byte = selected_byte
+                | (pick_bytes[8 * out_group +: 8] & {8{pick_bytes_group[out_group]}});
     end
 
     always @(posedge tx_clk) begin

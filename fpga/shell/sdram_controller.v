@@ -322,8 +322,11 @@ module sdram_controller (
     // Write data
     // Word j of a burst is taken from write_data 2 + j cycles after
     // write_start and sits in data_out with the WRITE and the seven cycles
-    // after it. DQ is driven from the cycle after the first word enters the
-    // I/O cell to the cycle after the last one leaves it.
+    // after it. DQ is driven from the cycle in which the first word enters the
+    // I/O cell to the cycle after the last one leaves it. The enable leaves a
+    // fabric flop and reaches the pads about 4.3 ns after the edge, so it
+    // rises a cycle before word 0 is on the pins. A READ is never closer than
+    // 20 cycles before a WRITE, so the SDRAM has long released DQ by then.
     reg [2:0]  write_track;
     reg [2:0]  words_left;
     reg        word_window;
@@ -349,7 +352,7 @@ module sdram_controller (
                 words_left <= words_left - 3'd1;
             word_window <= word_load;
             window_late <= word_window;
-            sdram_dq_oe <= word_window || window_late;
+            sdram_dq_oe <= word_load || word_window || window_late;
 
             // DQM is low for reads and high before the SDRAM is ready, which
             // also masks the rest of a burst cut short by the trace reset.

@@ -66,12 +66,15 @@ run: build
 	    test "$$(cat sim.status)" = 0 -a "$$(cat scoreboard.status)" = 0
 
 full: build
-	status=0; \
+	@printf '%s\n' full147 full320 | xargs -P 2 -I{} sh -c \
+	    '$(MAKE) --no-print-directory run SCENARIO={} LIMIT_US=6000 > $(BUILD)/run_{}.out 2>&1; \
+	     echo $$? > $(BUILD)/run_{}.status'
+	@status=0; \
 	for scenario in full147 full320; do \
-	    $(MAKE) --no-print-directory run SCENARIO=$$scenario LIMIT_US=6000 > /dev/null 2>&1 || status=1; \
 	    echo "== $$scenario"; \
 	    grep -E "^tb_top|CHECK FAILED|Fatal" $(BUILD)/run/$$scenario/sim.log | head -5; \
 	    cat $(BUILD)/run/$$scenario/scoreboard.log; \
+	    test "$$(cat $(BUILD)/run_$$scenario.status)" = 0 || status=1; \
 	done; \
 	exit $$status
 
