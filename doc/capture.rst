@@ -394,3 +394,79 @@ data pairs are the pairs of the bank nearest the PLL corner whose true (A or
 C) and complement sides have no clock, PLL or VREF function, so PCLKT6_0 and
 PCLKT3_0 stay free as the fallback clock inputs. Every port is the true side
 with IO_TYPE LVDS. ``--check`` compares the committed file with the database.
+
+Pin timing budget
+-----------------
+
+Each pair reaches its IDDRX2F through the pad and the DELAYF of its own I/O
+cell, and the edge clock reaches every IDDRX2F of the bank from ECLKSYNCB on
+the bank's edge clock tree. nextpnr reports neither path in full. It gives
+the hop from the DELAYF output to the IDDRX2F as a fixed delay and starts
+every clock at the register. This matters less than it would for a source
+synchronous port with a fixed sample point, because the sweep puts each
+pair's sample in its own eye. The phase of the edge clock against the data,
+and any difference between two pairs, is taken up by the tap and the bit
+slip. The budget therefore checks that the tap range and step can do this,
+and times the rest from the routed report. Both groups are checked alike.
+
+==========================================  ===============  ==========================
+Figure                                      Value            Source
+==========================================  ===============  ==========================
+Bit time                                    2.5 ns           derived, a quarter of the
+                                                             gear clock period in the
+                                                             report
+DELAYF tap step and tap count               as stated there  assumed, under Eye
+                                                             centring
+Tap range                                   3.2 ns           derived
+Pair skew on the board                      2.5 ns           assumed, the limit in the
+                                                             requirements
+Jitter of a pair against the sampling       0.25 ns          assumed
+clock, peak to peak
+IDDRX2F setup and hold against ECLK         0.284, 0.098 ns  assumed, Project Trellis
+                                                             timing database, speed
+                                                             grade 8
+Clock skew between two I/O cells of one     0.3 ns           assumed
+bank, PLL output phase error included
+Eye at the IDDRX2F                          1.868 ns         derived, bit time less
+                                                             jitter, setup and hold
+Link period                                 20 ns            derived, link clock
+                                                             constraint in the report
+DELAYF output to IDDRX2F, spread over       per run          routed
+the 16 pairs of the group
+Latest arrival of LOADN, MOVE, DIRECTION    per run          routed
+and the IDDRX2F reset at the I/O cells,
+of the CLKDIVF reset and of ECLKSYNCB STOP
+==========================================  ===============  ==========================
+
+The eye takes about 75 taps. After a sweep the tap is centred on the part of
+the eye inside the range. Eye centring shows that this part ends at least 32
+taps from the tap for an eye that holds tap 64. A lane whose start tap sat on
+an edge is different. Its tap moved by 32, and the eye that holds the new tap
+can start up to one bit less one eye (0.632 ns) after the old edge and run
+past the end of the range. Its visible part is then 3.2 / 2 - 0.632 =
+0.968 ns wide, and the centred tap lands 0.484 ns (19 taps) from its nearer
+edge. That is the worst case, and the check takes it.
+
+The lanes of a link line up in the deskew, which waits up to three link
+cycles for the last lane. A lane's bit slip can take up to one link cycle
+of that, and the rest must hold the board skew, a whole tap range, the
+routed spread and the edge clock skew. The controls from the link clock must
+settle within one link cycle, because DIRECTION must be stable a cycle
+before MOVE rises and the shell sequence changes one control per step.
+
+==================================  ==========================================  ============
+Check                               Margin                                      Without
+                                                                                routed terms
+==================================  ==========================================  ============
+LVDS A tap range against a bit      tap range less bit time                     0.700 ns
+LVDS A eye against eight taps       eye less the sweep's run of eight taps      1.668 ns
+LVDS A centred tap to eye edge      worst centring less half a tap              0.471 ns
+LVDS A lane skew in deskew          three link periods less one, board skew,    34.000 ns
+                                    tap range, edge clock skew and routed
+                                    spread
+LVDS A controls in a link cycle     link period less the latest routed control  20.000 ns
+==================================  ==========================================  ============
+
+The last column is derived from the figures above. ``make check-io``
+subtracts the routed terms of each run and fails on a negative margin or on
+a missing pair, control or clock in the report.

@@ -270,6 +270,118 @@ progress to finish, because a PHY has no time-out. A frame cut in its data
 would leave the PHY waiting for the rest, and the ones of the next preamble
 would complete a cut write with wrong data.
 
+Pin timing budget
+-----------------
+
+The PHY is assumed to run in RGMII-ID mode, with its receive and transmit
+delays both on, as the start of this document says. Every RGMII data and
+control pin then has an I/O register in its own cell, IDDRX1F on the
+receive side and ODDRX1F on the transmit side, clocked from a primary clock
+network. nextpnr reports the paths from those registers into the fabric and
+from the fabric into them, but not the pad to register hop inside the cell
+or the clock network, so those come from the figures below.
+
+=============================================  ===============  ===========================
+Figure                                         Value            Source
+=============================================  ===============  ===========================
+PHY RXD and RX_CTL valid before and after      1.2 ns each      assumed, RGMII
+each RX_CLK edge at its pins                                    specification version 2.0,
+                                                                PHY with internal delay
+TXD and TX_CTL change the PHY accepts either   0.5 ns           assumed, TskewT of the
+side of a TX_CLK edge at its pins                               same specification
+Trace mismatch, RX_CLK or TX_CLK against       0.1 ns           assumed
+its data
+Board trace, MDC and MDIO                      0 to 1.0 ns      assumed
+LVCMOS25 input buffer, PAD to PADDI            0.826 to 0.876   Project Trellis timing
+                                               ns               database, speed grade 8
+LVCMOS25 output buffer, PADDO to PAD           1.736 to 1.766   same database
+                                               ns
+LVCMOS25 output enable, PADDT to PAD           1.940 ns max     same database
+IDDRX1F setup and hold                         0.305, 0.197 ns  same database
+IDDRX1F clock to RXDATA                        0.281 ns         same database
+ODDRX1F clock to output                        0.739 to 0.743   same database
+                                               ns
+ODDRX1F data setup                             0.113 ns         same database (OREG mode,
+                                                                the only one listed)
+RX_CLK insertion, input buffer to IDDRX1F      0 to 4.0 ns      assumed, the SCLK bound of
+                                                                the interface
+                                                                specification (Pin timing
+                                                                budget)
+Clock skew between two I/O cells of a bank     as stated there  assumed, stated in the
+                                                                LVDS capture document
+                                                                (Pin timing budget)
+Arrivals at the I/O registers, the MDIO and    per run          routed
+MDC pads and the MDIO synchronizer
+=============================================  ===============  ===========================
+
+Receive
+~~~~~~~
+
+RX_CLK enters on PCLKT2_0 and reaches the IDDRX1F cells after its input
+buffer and the insertion of the primary clock network, while RXD only passes
+its input buffer. The PHY has already centred the clock, so every
+nanosecond of insertion comes off the hold time. With the insertion bound
+above, the hold check fails by 3.147 ns (derived), and it passes only for
+an insertion of at most 0.853 ns (derived), which nothing here bounds. A
+DELAYF in front of each RXD and RX_CTL IDDRX1F is
+therefore needed, set to delay the data by about the clock insertion. The
+setup check has 0.745 ns (derived) plus the insertion, so it can give up
+some of it.
+
+Transmit
+~~~~~~~~
+
+TX_CLK leaves through an ODDRX1F with D0 high and D1 low, and TXD and
+TX_CTL through ODDRX1F cells on the same clock, so the clock edge and the
+data change leave together. The insertion cancels except for the skew
+between the cells. The TX_CLK cell has constant inputs and so no routed
+path, and the report cannot show where it was placed.
+
+Management pins
+~~~~~~~~~~~~~~~
+
+MDC and MDIO leave from core flops in the fabric, and MDIO also through the
+fabric's output enable, so their routed arrivals at the pads enter the
+checks. The PHY figures are those of the Timing table above. The read
+sample is the MDIO synchronizer's first flop, which takes the pad through
+fabric routing.
+
+==================================  ==========================================  ============
+Check                               Margin                                      Without
+                                                                                routed terms
+==================================  ==========================================  ============
+RGMII RX setup at IDDRX1F           PHY valid time before the edge, less        0.745 ns
+                                    trace mismatch, buffer difference and
+                                    setup, plus the least insertion
+RGMII RX hold at IDDRX1F            PHY valid time after the edge, less trace   -3.147 ns
+                                    mismatch, buffer difference, the largest
+                                    insertion and hold
+RGMII RX IDDRX1F to flops           RX_CLK period less the latest arrival       8.000 ns
+RGMII TX late data at the PHY       PHY allowance less the ODDRX1F and buffer   0.066 ns
+                                    spreads, clock skew and trace mismatch
+RGMII TX early data at the PHY      as for late data                            0.066 ns
+RGMII TX flops to ODDRX1F           TX_CLK period less the latest arrival and   7.887 ns
+                                    setup
+MDIO MDC high and low time          12 core periods less 160 ns                 80.000 ns
+MDIO setup at the PHY               6 core periods, plus MDC's earliest and     108.796 ns
+                                    less MDIO's latest way to the PHY (the
+                                    later of data and enable), less 10 ns
+MDIO hold at the PHY                18 core periods, plus MDIO's earliest and   348.970 ns
+                                    less MDC's latest way to the PHY, less
+                                    10 ns
+MDIO read sample setup              24 core periods less MDC's latest way to    175.358 ns
+                                    the PHY, 300 ns and MDIO's way back
+MDIO read sample hold               MDC's earliest way to the PHY and MDIO's    2.330 ns
+                                    earliest way back, less the flop hold
+==================================  ==========================================  ============
+
+The last column is derived from the figures above, with each way to or from
+a pad counting its buffer and trace but not its routed arrival, and MDIO's
+latest way taking the output enable buffer. ``make
+check-io`` adds the routed terms of each run and fails on a negative margin
+or on a register or pad missing from the report. The RGMII receive hold
+fails in every run until the data is delayed.
+
 Clock crossings
 ---------------
 

@@ -177,6 +177,84 @@ data with 1.4 ns to spare on either side. The figures are assumed ones
 grade 8 buffer delays of the SPI pin budget), and the routed delays from the
 I/O cells to the pins are not checked yet.
 
+Pin timing budget
+~~~~~~~~~~~~~~~~~
+
+The estimate above leaves out the ODDRX1F clock to output delay, the
+IDDRX1F setup and hold and the skew between the two clocks, and it takes DQ
+to be driven whenever its data is on the pins. The budget adds all four. The
+SDRAM clock pin leaves through an ODDRX1F on sdram_pin_clock half a period
+after the outputs, so the two ODDRX1F delays and buffers cancel except for
+their spread, and the clock skew figure covers both the difference between
+the two primary clock networks and the PLL's output phase error.
+
+==============================================  ===============  ===========================
+Figure                                          Value            Source
+==============================================  ===============  ===========================
+tAC at CL 3, most                               5.4 ns           assumed, the 143 MHz part
+                                                                 of the table above
+tOH, least                                      2.7 ns           assumed, same part
+tIS for commands, addresses, DQ and DQM         1.5 ns           assumed, same part
+tIH for the same                                0.8 ns           assumed, same part
+SDRAM clock pin after the outputs               half a period    derived, PLL phases in the
+                                                                 clock and reset plan
+Read capture edge                               4 periods after  derived, from the read
+                                                the READ leaves  pipeline of the controller
+LVCMOS33 buffers and board traces               as stated there  assumed, interface
+                                                                 specification (Pin timing
+                                                                 budget)
+ODDRX1F and IDDRX1F delays, setup and hold      as stated there  assumed, gigabit port
+                                                                 document (Pin timing
+                                                                 budget)
+Clock skew between two I/O cells of a bank      as stated there  assumed, LVDS capture
+                                                                 document (Pin timing
+                                                                 budget)
+Arrival of the DQ output enable at the pads,    per run          routed
+of every output at its ODDRX1F and of the
+read data at its first flops
+==============================================  ===============  ===========================
+
+The DQ output enable is not an I/O register. ``sdram_dq_oe`` is a fabric
+flop, and a LUT drives each pad's T input from it. The enable rises at the
+same sdram clock edge that puts word 0 of a burst on the pins, and the
+SDRAM takes word 0 with the WRITE half a period later. For word 0 to meet
+tIS, the enable must reach the pads within 1.216 ns of that edge (derived),
+clock to output and routing together, which a fabric path does not. The
+write data setup check therefore fails, and word 0 of every burst can be
+taken from a bus that is not yet driven. Raising the enable one cycle
+earlier, or registering it in the I/O cell (0.763 ns clock to output in the
+timing database, which leaves 0.453 ns), would meet it.
+
+The read capture has 0.089 ns of setup margin (derived). It rests on the
+assumed clock skew and traces, so a board with longer SDRAM traces needs the
+capture edge checked again.
+
+==================================  ==========================================  ============
+Check                               Margin                                      Without
+                                                                                routed terms
+==================================  ==========================================  ============
+SDRAM command setup                 half a period less clock skew, ODDRX1F      0.822 ns
+                                    and buffer spread, trace and tIS
+SDRAM command hold                  half a period less the same and tIH         1.522 ns
+SDRAM write data setup              as command setup, with word 0 valid only    1.216 ns
+                                    once the routed enable and its buffer
+                                    have reached the pad
+SDRAM write data hold               as command hold                             1.522 ns
+SDRAM read capture setup            4 periods less half a period, skew, the     0.089 ns
+                                    clock's way out, 2 periods, tAC, the
+                                    data's way back and IDDRX1F setup
+SDRAM read capture hold             half a period, the clock's way out, 3       1.682 ns
+                                    periods, tOH and the data's way back,
+                                    less 4 periods, skew and IDDRX1F hold
+SDRAM flops to ODDRX1F              period less the latest arrival and setup    7.887 ns
+SDRAM IDDRX1F to flops              period less the latest arrival              8.000 ns
+==================================  ==========================================  ============
+
+The last column is derived from the figures above. ``make check-io``
+subtracts the routed terms of each run and fails on a negative margin or on
+an SDRAM pin missing from the report. The write data setup fails in every
+run until the enable changes.
+
 Readback
 --------
 

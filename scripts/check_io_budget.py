@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Check the SPI pin timing budget against routed nextpnr reports."""
+"""Check the pin timing budget of every external interface against routed nextpnr reports."""
 
 import argparse
 import json
 import math
 import sys
 
-# Assumed figures in ns, from the interface specification, SPI target,
-# "Pin timing budget". Each value is stated there once.
+# Assumed figures in ns. The SPI ones are stated in the interface
+# specification, "Pin timing budget". The others are stated in the pin timing
+# budgets of the LVDS capture, gigabit port and trace capture documents.
 ASSUMED = {
     "sclk_low": 22.5,            # master SCLK low time, at least
     "sclk_high": 22.5,           # master SCLK high time, at least
@@ -24,9 +25,52 @@ ASSUMED = {
     "output_buffer_min": 1.819,  # LVCMOS33 PADDO to PAD
     "output_buffer_max": 2.193,
     "enable_buffer_max": 2.542,  # LVCMOS33 PADDT to PAD
-    "insertion_min": 0.0,        # PCLKT7_0 to the flop clock pins
+    "insertion_min": 0.0,        # primary clock insertion, clock input or PLL output to a register
     "insertion_max": 4.0,
     "flop_hold": 0.232,          # slice flop DI, M, CE and LSR hold, largest
+
+    # Trellis timing database, speed grade 8
+    "lvcmos25_input_min": 0.826,
+    "lvcmos25_input_max": 0.876,
+    "lvcmos25_output_min": 1.736,
+    "lvcmos25_output_max": 1.766,
+    "lvcmos25_enable_max": 1.940,
+    "oddr_output_min": 0.739,    # ODDRX1F CLK to IOLDO
+    "oddr_output_max": 0.743,
+    "oddr_setup": 0.113,         # TXDATA setup, given for OREG only
+    "iddr_setup": 0.305,         # IDDRX1F DI
+    "iddr_hold": 0.197,
+    "iddr_output": 0.281,        # IDDRX1F CLK to RXDATA
+    "iddrx2_setup": 0.284,       # IDDRX2F DI against ECLK
+    "iddrx2_hold": 0.098,
+
+    # Clock networks
+    "bank_clock_skew": 0.3,      # two I/O cells of one bank, PLL output phase error included
+
+    # LVDS capture
+    "delay_taps": 128,
+    "delay_step": 0.025,
+    "pair_skew": 2.5,            # board, between any two pairs of a group
+    "lvds_jitter": 0.25,         # data against sampling clock, peak to peak
+
+    # RGMII, PHY with internal delays on
+    "rgmii_rx_before": 1.2,      # RXD valid before RX_CLK at the PHY pins
+    "rgmii_rx_after": 1.2,       # RXD valid after RX_CLK at the PHY pins
+    "rgmii_tx_skew": 0.5,        # TXD change allowed either side of TX_CLK at the PHY pins
+    "rgmii_trace_mismatch": 0.1, # clock against data trace
+
+    # MDIO, IEEE 802.3 clause 22
+    "mdc_high_low": 160.0,
+    "mdio_setup": 10.0,
+    "mdio_hold": 10.0,
+    "mdio_output_max": 300.0,
+    "mdio_output_min": 0.0,
+
+    # SDRAM, 143 MHz part at CL 3
+    "sdram_tac": 5.4,
+    "sdram_toh": 2.7,
+    "sdram_tis": 1.5,
+    "sdram_tih": 0.8,
 }
 
 SCLK_NET = "spi_sclk"
@@ -180,8 +224,7 @@ def routed_figures(report):
     return figures
 
 
-def checks(routed):
-    assumed = ASSUMED
+def checks(routed, assumed=ASSUMED):
     rise, fall = routed["rise"], routed["fall"]
     miso_low, miso_high = routed["miso"]
 
@@ -270,54 +313,429 @@ def checks(routed):
     ]
 
 
-def report_one(path, show_terms):
+class Routed:
+    """Arrival times at register and pad pins, as nextpnr reports them."""
+
+    def __init__(self, report):
+        self.report = report
+        self.sinks = {}
+        self.drivers = {}
+        for net in report["detailed_net_timings"]:
+            launch = net.get("event")
+            for endpoint in net["endpoints"]:
+                cell, port = endpoint.get("cell"), endpoint.get("port")
+                if not isinstance(cell, str) or not isinstance(port, str):
+                    raise ReportError(f"net {net.get('net')!r} has an endpoint without cell or port")
+                entry = (launch, endpoint.get("event"), delay_pair(endpoint, f"{cell} {port}"))
+                self.sinks.setdefault((cell, port), []).append(entry)
+                self.drivers.setdefault((net.get("driver"), net.get("port")), []).append((cell, port) + entry)
+
+    def period(self, clock):
+        constraint = self.report["fmax"].get(f"$glbnet${clock}", {})
+        if not isinstance(constraint, dict):
+            raise ReportError(f"no fmax entry for {clock}")
+        frequency = constraint.get("constraint")
+        if isinstance(frequency, bool) or not isinstance(frequency, (int, float)) or not frequency > 0:
+            raise ReportError(f"no frequency constraint for {clock}")
+        return 1000.0 / frequency
+
+    def arrival(self, cell, port, launch):
+        """Earliest and latest arrival at a pin from one launch clock."""
+        entries = [entry for entry in self.sinks.get((cell, port), []) if entry[0] == launch]
+        if not entries:
+            raise ReportError(f"no routed path from {launch} into {cell} {port}")
+        return min(entry[2][0] for entry in entries), max(entry[2][1] for entry in entries)
+
+    def worst(self, pins, launch):
+        """Earliest and latest arrival over pins, with the pins that set them."""
+        early = late = None
+        for cell, port in pins:
+            low, high = self.arrival(cell, port, launch)
+            if early is None or low < early[0]:
+                early = (low, f"{cell} {port}")
+            if late is None or high > late[0]:
+                late = (high, f"{cell} {port}")
+        return early, late
+
+    def driven(self, cell, port, launch):
+        """Latest arrival at any register fed from one driver pin."""
+        entries = [entry for entry in self.drivers.get((cell, port), []) if entry[2] == launch]
+        if not entries:
+            raise ReportError(f"no routed path from {cell} {port}")
+        worst = max(entries, key=lambda entry: entry[4][1])
+        return worst[4][1], f"{worst[0]} {worst[1]}"
+
+
+def event(clock, edge="posedge"):
+    return f"{edge} $glbnet${clock}"
+
+
+def io_cell(pad):
+    return f"{pad}$tr_io$IOL"
+
+
+# LVDS capture
+
+def lvds_checks(routed, assumed, group):
+    side = group.lower()
+    gear = f"group_{side}.gear_clk"
+    link = f"grp{side}_link_clk"
+    pairs = [io_cell(f"grp{side}_pair[{index}]") for index in range(16)]
+
+    bit = routed.period(gear) / 4
+    link_period = routed.period(link)
+    step = assumed["delay_step"]
+    span = assumed["delay_taps"] * step
+    eye = bit - assumed["lvds_jitter"] - assumed["iddrx2_setup"] - assumed["iddrx2_hold"]
+
+    # DELAYF output into its IDDRX2F, the only routed part of the data path
+    inputs = [routed.arrival(pair, "DI", event(gear)) for pair in pairs]
+    spread = max(high for _, high in inputs) - min(low for low, _ in inputs)
+
+    # Controls from the link clock into the I/O cells and the edge clock cells
+    controls = [(pair, port) for pair in pairs for port in ("LOADN", "MOVE", "DIRECTION", "LSR")]
+    controls += [(f"group_{side}.gear_divider", "RST"), (f"group_{side}.edge_sync", "STOP")]
+    _, (control_late, control_pin) = routed.worst(controls, event(link))
+
+    # The sweep centres the tap on the part of the eye inside the range. The
+    # worst cases are an eye that ends or starts at the start tap (a quarter of
+    # the range each side) and, after a tap move, the next eye cut by the end
+    # of the range.
+    centred = min(eye / 2, span / 4, (span / 2 - (bit - eye)) / 2)
+
+    return [
+        (f"LVDS {group} tap range against a bit", [
+            ("DELAYF range", span, "assumed"),
+            ("bit time, gear period / 4", -bit, "derived"),
+        ]),
+        (f"LVDS {group} eye against eight taps", [
+            ("bit time", bit, "derived"),
+            ("jitter", -assumed["lvds_jitter"], "assumed"),
+            ("IDDRX2F setup and hold", -assumed["iddrx2_setup"] - assumed["iddrx2_hold"], "assumed"),
+            ("run of eight good taps", -8 * step, "assumed"),
+        ]),
+        (f"LVDS {group} centred tap to eye edge", [
+            (f"worst centring, eye {eye:.3f} ns", centred, "derived"),
+            ("half a tap", -step / 2, "assumed"),
+        ]),
+        (f"LVDS {group} lane skew in deskew", [
+            ("deskew window, 3 link cycles", 3 * link_period, "derived"),
+            ("bit slip offset, up to a link cycle", -link_period, "derived"),
+            ("pair skew on the board", -assumed["pair_skew"], "assumed"),
+            ("DELAYF range", -span, "assumed"),
+            ("DELAYF to IDDRX2F spread", -spread, "routed"),
+            ("edge clock skew in the bank", -assumed["bank_clock_skew"], "assumed"),
+        ]),
+        (f"LVDS {group} controls in a link cycle", [
+            ("link period", link_period, "derived"),
+            (f"latest control ({control_pin})", -control_late, "routed"),
+        ]),
+    ]
+
+
+# RGMII
+
+RX_PINS = [(io_cell(f"rgmii_rxd[{index}]"), port) for index in range(4) for port in ("RXDATA0", "RXDATA1")]
+RX_PINS.append((io_cell("rgmii_rx_ctl"), "RXDATA0"))
+TX_PINS = [(io_cell(f"rgmii_txd[{index}]"), port) for index in range(4) for port in ("TXDATA0", "TXDATA1")]
+TX_PINS += [(io_cell("rgmii_tx_ctl"), "TXDATA0"), (io_cell("rgmii_tx_ctl"), "TXDATA1")]
+
+
+def rgmii_checks(routed, assumed):
+    rx_clock = "rgmii_rx_clk$TRELLIS_IO_IN"
+    tx_clock = "rgmii_tx_clock"
+    rx_period = routed.period(rx_clock)
+    tx_period = routed.period(tx_clock)
+
+    # Every receive bit leaves an IDDRX1F in its I/O cell, so the pad to
+    # register path is the cell's own
+    rx_late, rx_pin = max(routed.driven(cell, port, event(rx_clock)) for cell, port in RX_PINS)
+    _, (tx_late, tx_pin) = routed.worst(TX_PINS, event(tx_clock))
+
+    buffer_spread = assumed["lvcmos25_output_max"] - assumed["lvcmos25_output_min"]
+    oddr_spread = assumed["oddr_output_max"] - assumed["oddr_output_min"]
+    tx_skew = [
+        ("ODDRX1F clock to output spread", -oddr_spread, "assumed"),
+        ("LVCMOS25 output buffer spread", -buffer_spread, "assumed"),
+        ("clock skew in the bank", -assumed["bank_clock_skew"], "assumed"),
+        ("TX_CLK and TXD trace mismatch", -assumed["rgmii_trace_mismatch"], "assumed"),
+    ]
+
+    return [
+        ("RGMII RX setup at IDDRX1F", [
+            ("PHY RXD valid before RX_CLK", assumed["rgmii_rx_before"], "assumed"),
+            ("RX_CLK and RXD trace mismatch", -assumed["rgmii_trace_mismatch"], "assumed"),
+            ("RXD input buffer", -assumed["lvcmos25_input_max"], "assumed"),
+            ("RX_CLK input buffer", assumed["lvcmos25_input_min"], "assumed"),
+            ("RX_CLK insertion", assumed["insertion_min"], "assumed"),
+            ("IDDRX1F setup", -assumed["iddr_setup"], "assumed"),
+        ]),
+        ("RGMII RX hold at IDDRX1F", [
+            ("PHY RXD valid after RX_CLK", assumed["rgmii_rx_after"], "assumed"),
+            ("RX_CLK and RXD trace mismatch", -assumed["rgmii_trace_mismatch"], "assumed"),
+            ("RXD input buffer", assumed["lvcmos25_input_min"], "assumed"),
+            ("RX_CLK input buffer", -assumed["lvcmos25_input_max"], "assumed"),
+            ("RX_CLK insertion", -assumed["insertion_max"], "assumed"),
+            ("IDDRX1F hold", -assumed["iddr_hold"], "assumed"),
+        ]),
+        ("RGMII RX IDDRX1F to flops", [
+            ("RX_CLK period", rx_period, "derived"),
+            (f"latest arrival ({rx_pin})", -rx_late, "routed"),
+        ]),
+        ("RGMII TX late data at the PHY", [
+            ("PHY allows change after TX_CLK", assumed["rgmii_tx_skew"], "assumed"),
+        ] + tx_skew),
+        ("RGMII TX early data at the PHY", [
+            ("PHY allows change before TX_CLK", assumed["rgmii_tx_skew"], "assumed"),
+        ] + tx_skew),
+        ("RGMII TX flops to ODDRX1F", [
+            ("TX_CLK period", tx_period, "derived"),
+            (f"latest arrival ({tx_pin})", -tx_late, "routed"),
+            ("ODDRX1F setup", -assumed["oddr_setup"], "assumed"),
+        ]),
+    ]
+
+
+# MDIO
+
+def mdio_checks(routed, assumed):
+    core = "core_clk"
+    period = routed.period(core)
+    launch = event(core)
+
+    clock_low, clock_high = routed.arrival("mdc$tr_io", "I", launch)
+    data_low, data_high = routed.arrival("mdio$tr_io", "I", launch)
+    enable_low, enable_high = routed.arrival("mdio$tr_io", "T", launch)
+    sample_low, sample_high = routed.arrival("port.management.input_sync.cdc_stage1_TRELLIS_FF_Q", "M", "<async>")
+
+    # MDIO leaves on its data or its enable, whichever is later. The enable
+    # buffer is never faster than the data buffer, so the early side takes
+    # the data buffer for both.
+    if enable_high + assumed["lvcmos25_enable_max"] > data_high + assumed["lvcmos25_output_max"]:
+        mdio_late = [("MDIO enable launch, latest", -enable_high, "routed"),
+                     ("LVCMOS25 output enable", -assumed["lvcmos25_enable_max"], "assumed")]
+    else:
+        mdio_late = [("MDIO data launch, latest", -data_high, "routed"),
+                     ("LVCMOS25 output buffer", -assumed["lvcmos25_output_max"], "assumed")]
+    mdio_late.append(("MDIO trace", -assumed["trace_max"], "assumed"))
+    mdio_early = [("MDIO launch, earliest", min(data_low, enable_low), "routed"),
+                  ("LVCMOS25 output buffer", assumed["lvcmos25_output_min"], "assumed"),
+                  ("MDIO trace", assumed["trace_min"], "assumed")]
+    mdc_early = [("MDC launch, earliest", clock_low, "routed"),
+                 ("LVCMOS25 output buffer", assumed["lvcmos25_output_min"], "assumed"),
+                 ("MDC trace", assumed["trace_min"], "assumed")]
+    mdc_late = [("MDC launch, latest", -clock_high, "routed"),
+                ("LVCMOS25 output buffer", -assumed["lvcmos25_output_max"], "assumed"),
+                ("MDC trace", -assumed["trace_max"], "assumed")]
+
+    return [
+        ("MDIO MDC high and low time", [
+            ("half of 24 core periods", 12 * period, "derived"),
+            ("clause 22 MDC high or low time", -assumed["mdc_high_low"], "assumed"),
+        ]),
+        ("MDIO setup at the PHY", [
+            ("MDIO change to MDC rising, 6 core periods", 6 * period, "derived"),
+        ] + mdc_early + mdio_late + [
+            ("PHY setup", -assumed["mdio_setup"], "assumed"),
+        ]),
+        ("MDIO hold at the PHY", [
+            ("MDC rising to MDIO change, 18 core periods", 18 * period, "derived"),
+        ] + mdio_early + mdc_late + [
+            ("PHY hold", -assumed["mdio_hold"], "assumed"),
+        ]),
+        ("MDIO read sample setup", [
+            ("MDC period, 24 core periods", 24 * period, "derived"),
+        ] + mdc_late + [
+            ("PHY output delay", -assumed["mdio_output_max"], "assumed"),
+            ("MDIO trace", -assumed["trace_max"], "assumed"),
+            ("MDIO input buffer", -assumed["lvcmos25_input_max"], "assumed"),
+            ("pad to synchronizer", -sample_high, "routed"),
+        ]),
+        ("MDIO read sample hold", mdc_early + [
+            ("PHY output delay", assumed["mdio_output_min"], "assumed"),
+            ("MDIO trace", assumed["trace_min"], "assumed"),
+            ("MDIO input buffer", assumed["lvcmos25_input_min"], "assumed"),
+            ("pad to synchronizer", sample_low, "routed"),
+            ("flop hold", -assumed["flop_hold"], "assumed"),
+        ]),
+    ]
+
+
+# SDRAM
+
+SDRAM_COMMAND = ["sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"]
+SDRAM_COMMAND += [f"sdram_ba[{index}]" for index in range(2)] + [f"sdram_a[{index}]" for index in range(13)]
+SDRAM_DATA = [f"sdram_dq[{index}]" for index in range(32)]
+SDRAM_MASK = [f"sdram_dqm[{index}]" for index in range(4)]
+
+
+def sdram_checks(routed, assumed):
+    clock = "sdram_clock"
+    period = routed.period(clock)
+    launch = event(clock)
+
+    outputs = [(io_cell(pad), port) for pad in SDRAM_COMMAND + SDRAM_MASK + SDRAM_DATA
+               for port in ("TXDATA0", "TXDATA1")]
+    _, (output_late, output_pin) = routed.worst(outputs, launch)
+    read_late, read_pin = max(routed.driven(io_cell(pad), "RXDATA0", launch) for pad in SDRAM_DATA)
+    _, (enable_late, enable_pin) = routed.worst([(f"{pad}$tr_io", "T") for pad in SDRAM_DATA], launch)
+
+    # Every output and the SDRAM clock pin leave through ODDRX1F, the clock pin
+    # half a period after the others, so one figure serves both. The SDRAM
+    # samples at the clock pin edge.
+    pin_offset = period / 2
+    pin_early = assumed["oddr_output_min"] + assumed["output_buffer_min"] + assumed["trace_min"]
+    pin_late = assumed["oddr_output_max"] + assumed["output_buffer_max"] + assumed["trace_max"]
+
+    return [
+        ("SDRAM command setup", [
+            ("clock pin half a period later", pin_offset, "derived"),
+            ("clock skew in the bank", -assumed["bank_clock_skew"], "assumed"),
+            ("clock launch to the SDRAM, earliest", pin_early, "assumed"),
+            ("command launch to the SDRAM, latest", -pin_late, "assumed"),
+            ("SDRAM tIS", -assumed["sdram_tis"], "assumed"),
+        ]),
+        ("SDRAM command hold", [
+            ("next change half a period later", period - pin_offset, "derived"),
+            ("clock skew in the bank", -assumed["bank_clock_skew"], "assumed"),
+            ("command launch to the SDRAM, earliest", pin_early, "assumed"),
+            ("clock launch to the SDRAM, latest", -pin_late, "assumed"),
+            ("SDRAM tIH", -assumed["sdram_tih"], "assumed"),
+        ]),
+        ("SDRAM write data setup", [
+            ("clock pin half a period later", pin_offset, "derived"),
+            ("clock skew in the bank", -assumed["bank_clock_skew"], "assumed"),
+            ("clock launch to the SDRAM, earliest", pin_early, "assumed"),
+            (f"DQ enable of word 0 ({enable_pin})", -enable_late, "routed"),
+            ("LVCMOS33 output enable", -assumed["enable_buffer_max"], "assumed"),
+            ("DQ trace", -assumed["trace_max"], "assumed"),
+            ("SDRAM tIS", -assumed["sdram_tis"], "assumed"),
+        ]),
+        ("SDRAM write data hold", [
+            ("next change half a period later", period - pin_offset, "derived"),
+            ("clock skew in the bank", -assumed["bank_clock_skew"], "assumed"),
+            ("data launch to the SDRAM, earliest", pin_early, "assumed"),
+            ("clock launch to the SDRAM, latest", -pin_late, "assumed"),
+            ("SDRAM tIH", -assumed["sdram_tih"], "assumed"),
+        ]),
+        ("SDRAM read capture setup", [
+            ("capture edge, 4 periods after the READ", 4 * period, "derived"),
+            ("clock pin half a period later", -pin_offset, "derived"),
+            ("clock skew in the bank", -assumed["bank_clock_skew"], "assumed"),
+            ("clock launch to the SDRAM, latest", -pin_late, "assumed"),
+            ("CL 3, word 0 after the second edge", -2 * period, "derived"),
+            ("SDRAM tAC", -assumed["sdram_tac"], "assumed"),
+            ("DQ trace", -assumed["trace_max"], "assumed"),
+            ("DQ input buffer", -assumed["input_buffer_max"], "assumed"),
+            ("IDDRX1F setup", -assumed["iddr_setup"], "assumed"),
+        ]),
+        ("SDRAM read capture hold", [
+            ("clock pin half a period later", pin_offset, "derived"),
+            ("clock skew in the bank", -assumed["bank_clock_skew"], "assumed"),
+            ("clock launch to the SDRAM, earliest", pin_early, "assumed"),
+            ("word 0 held to the third edge", 3 * period, "derived"),
+            ("SDRAM tOH", assumed["sdram_toh"], "assumed"),
+            ("DQ trace", assumed["trace_min"], "assumed"),
+            ("DQ input buffer", assumed["input_buffer_min"], "assumed"),
+            ("capture edge, 4 periods after the READ", -4 * period, "derived"),
+            ("IDDRX1F hold", -assumed["iddr_hold"], "assumed"),
+        ]),
+        ("SDRAM flops to ODDRX1F", [
+            ("sdram period", period, "derived"),
+            (f"latest arrival ({output_pin})", -output_late, "routed"),
+            ("ODDRX1F setup", -assumed["oddr_setup"], "assumed"),
+        ]),
+        ("SDRAM IDDRX1F to flops", [
+            ("sdram period", period, "derived"),
+            (f"latest arrival ({read_pin})", -read_late, "routed"),
+        ]),
+    ]
+
+
+INTERFACES = [
+    ("LVDS A", lambda routed, assumed: lvds_checks(routed, assumed, "A")),
+    ("LVDS B", lambda routed, assumed: lvds_checks(routed, assumed, "B")),
+    ("RGMII", rgmii_checks),
+    ("MDIO", mdio_checks),
+    ("SDRAM", sdram_checks),
+]
+
+
+def evaluate(report, assumed=ASSUMED):
+    """Rows of (name, margin or None, terms, error) for one loaded report."""
+    rows = []
+    try:
+        spi = checks(routed_figures(report), assumed)
+    except ReportError as error:
+        rows.append(("SPI", None, [], str(error)))
+    else:
+        rows += [(name, sum(value for _, value, _ in terms), terms, None) for name, terms in spi]
+
+    try:
+        routed = Routed(report)
+    except ReportError as error:
+        return rows + [(name, None, [], str(error)) for name, _ in INTERFACES]
+    for interface, build in INTERFACES:
+        try:
+            found = build(routed, assumed)
+        except ReportError as error:
+            rows.append((interface, None, [], str(error)))
+            continue
+        rows += [(name, sum(value for _, value, _ in terms), terms, None) for name, terms in found]
+    return rows
+
+
+def report_one(path, show_terms, assumed):
     print(f"report {path}")
     try:
         report = load(path)
-        routed = routed_figures(report)
     except ReportError as error:
         print(f"  FAIL, {error}")
         return 0, 1
 
-    for pad, delays in routed["direct"].items():
-        if delays:
-            print(f"  {pad}: {len(delays)} SCLK flops fed straight from the pad, "
-                  f"{min(low for _, low, _ in delays):.3f} to {max(high for _, _, high in delays):.3f} ns")
-        else:
-            print(f"  {pad}: no SCLK flop fed straight from the pad")
-    for name in ("rise", "fall"):
-        worst = routed[name]
-        print(f"  worst pad path into SCLK {name}: {worst['arrival']:.3f} ns from {worst['pad']} "
-              f"into {worst['sink']}, setup {worst['setup']:.3f} ns")
-    print(f"  MISO flop to buffer {routed['miso'][0]:.3f} to {routed['miso'][1]:.3f} ns, "
-          f"CS_n pad to MISO enable {routed['enable'][1]:.3f} ns")
-
     passed = failed = 0
-    print(f"  {'check':30} {'margin ns':>10}  result")
-    for name, terms in checks(routed):
-        margin = sum(value for _, value, _ in terms)
+    print(f"  {'check':36} {'margin ns':>10}  result")
+    for name, margin, terms, error in evaluate(report, assumed):
+        if error is not None:
+            failed += 1
+            print(f"  {name:36} {'-':>10}  FAIL, {error}")
+            continue
         if margin >= 0:
             passed += 1
             result = "pass"
         else:
             failed += 1
             result = "FAIL"
-        print(f"  {name:30} {margin:10.3f}  {result}")
+        print(f"  {name:36} {margin:10.3f}  {result}")
         if show_terms:
             for label, value, source in terms:
-                print(f"      {label:40} {value:+8.3f}  {source}")
+                print(f"      {label:52} {value:+9.3f}  {source}")
     return passed, failed
+
+
+def override(text):
+    name, _, value = text.partition("=")
+    if name not in ASSUMED:
+        raise argparse.ArgumentTypeError(f"no assumed figure {name!r}")
+    try:
+        return name, float(value)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text!r} is not NAME=NUMBER")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reports", nargs="+", help="nextpnr --report files written with --detailed-timing-report")
     parser.add_argument("--terms", action="store_true", help="print every term of every check")
+    parser.add_argument("--assume", type=override, action="append", default=[], metavar="NAME=NS",
+                        help="replace one assumed figure, for trying a board or part")
     args = parser.parse_args()
+    assumed = dict(ASSUMED)
+    assumed.update(args.assume)
 
     passed = failed = 0
     for path in args.reports:
-        ok, bad = report_one(path, args.terms)
+        ok, bad = report_one(path, args.terms, assumed)
         passed += ok
         failed += bad
     print(f"{passed} passed, {failed} failed")
