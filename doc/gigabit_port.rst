@@ -328,13 +328,19 @@ Receive
 RX_CLK enters on PCLKT2_0 and reaches the IDDRX1F cells after its input
 buffer and the insertion of the primary clock network, while RXD only passes
 its input buffer. The PHY has already centred the clock, so every
-nanosecond of insertion comes off the hold time. With the insertion bound
-above, the hold check fails by 3.147 ns (derived), and it passes only for
-an insertion of at most 0.853 ns (derived), which nothing here bounds. A
-DELAYF in front of each RXD and RX_CTL IDDRX1F is
-therefore needed, set to delay the data by about the clock insertion. The
-setup check has 0.745 ns (derived) plus the insertion, so it can give up
-some of it.
+nanosecond of insertion comes off the hold time, and nothing here bounds the
+insertion more tightly than the 0 to 4.0 ns above. Without a delay on the
+data the hold check fails by 3.147 ns (derived, run K).
+
+So RXD and RX_CTL each pass a DELAYF before their IDDRX1F, all five set
+together by RX_DELAY (interface specification, register map). The cells
+load 64 taps (about 1.6 ns, assumed step) at the cfg reset, which suits an
+insertion of about 0.9 to 2.5 ns (derived). On a board the delay is tuned
+once over SPI: software steps RX_DELAY through its range while the host
+sends frames, notes the taps at which RX_FRAMES counts and RX_FCS_ERRORS
+does not, and sets the middle of that range. Setup and hold then share one
+window, and the budget checks that window and that the 128 taps reach both
+ends of the insertion range.
 
 Transmit
 ~~~~~~~~
@@ -358,12 +364,15 @@ fabric routing.
 Check                               Margin                                      Without
                                                                                 routed terms
 ==================================  ==========================================  ============
-RGMII RX setup at IDDRX1F           PHY valid time before the edge, less        0.745 ns
-                                    trace mismatch, buffer difference and
+RGMII RX window after tuning        half the PHY window, less trace mismatch,   0.786 ns
+                                    both buffer spreads, half of IDDRX1F setup
+                                    and hold, and half a delay step
+RGMII RX delay range, largest       PHY valid time after the edge, plus 127     0.028 ns
+insertion                           taps, less trace mismatch, buffer
+                                    difference, the largest insertion and hold
+RGMII RX delay range, smallest      PHY valid time before the edge at tap 0,    0.745 ns
+insertion                           less trace mismatch, buffer difference and
                                     setup, plus the least insertion
-RGMII RX hold at IDDRX1F            PHY valid time after the edge, less trace   -3.147 ns
-                                    mismatch, buffer difference, the largest
-                                    insertion and hold
 RGMII RX IDDRX1F to flops           RX_CLK period less the latest arrival       8.000 ns
 RGMII TX late data at the PHY       PHY allowance less the ODDRX1F and buffer   0.066 ns
                                     spreads, clock skew and trace mismatch
@@ -387,8 +396,9 @@ The last column is derived from the figures above, with each way to or from
 a pad counting its buffer and trace but not its routed arrival, and MDIO's
 latest way taking the output enable buffer. ``make
 check-io`` adds the routed terms of each run and fails on a negative margin
-or on a register or pad missing from the report. The RGMII receive hold
-fails in every run until the data is delayed.
+or on a register or pad missing from the report. The DELAYF's own delay at
+tap 0 is taken as nothing (assumed), so a real one moves the tuned setting
+and eats into the 0.028 ns of the largest-insertion row.
 
 Clock crossings
 ---------------

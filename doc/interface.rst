@@ -50,9 +50,9 @@ sdram_ba[1:0],
 sdram_a[12:0],
 sdram_dqm[3:0]
 sdram_dq[31:0]    inout   SDRAM data                       as above                     released
-rgmii_rx_clk,     in      RGMII receive, 1000 Mb/s. The    Gigabit port below. No       ignored while the
-rgmii_rx_ctl,             PHY delays RX_CLK into the       budget from routed delays    port is in reset
-rgmii_rxd[3:0]            data eye                         (README, known issues)
+rgmii_rx_clk,     in      RGMII receive, 1000 Mb/s. The    Gigabit port below, and its  ignored while the
+rgmii_rx_ctl,             PHY delays RX_CLK into the       pin timing budget. The data  port is in reset
+rgmii_rxd[3:0]            data eye                         delay is set by RX_DELAY
 rgmii_tx_clk,     out     RGMII transmit, 125 MHz clock    Gigabit port below           TX_CTL and TXD low,
 rgmii_tx_ctl,             edge-aligned with the data, the                               TX_CLK runs
 rgmii_txd[3:0]            PHY adds the delay
@@ -470,6 +470,13 @@ Address    Name                 Access  Reset       Content
 0x0192     PHY_CONTROL          RW      1           writing bit 0 set starts a PHY reset
                                                     pulse of PHY_RESET_CYCLES. Bit 0
                                                     reads 1 while PHY_RESET_N is low.
+0x0193     RX_DELAY             RW      0x4040      bits 6:0 receive data delay in
+                                                    DELAYF taps (RXD and RX_CTL), bits
+                                                    14:8 taps the cells have now, bit
+                                                    16 still moving. The cells step
+                                                    one tap every four core cycles
+                                                    until they match. Cleared by the
+                                                    cfg reset only.
 0x01A0     TRACE_CONTROL        WO      0           self-clearing: bit 0 arm, bit 1
                                                     software trigger, bit 2 freeze now
 0x01A1     TRACE_STATUS         RO      0           bits 1:0 state (0 idle, 1 armed, 2
@@ -801,6 +808,10 @@ MDIO_COMMAND and a frame in progress   ignored, sets MDIO_STATUS bit 18
 MDIO_STATUS bit 18, set and read       never in one cycle, because the bus
                                        serves one access per cycle
 PHY_CONTROL and a pulse in progress    bit 0 set starts the full count again
+RX_DELAY and a move in progress        the cells head for the new value from
+                                       the tap they have reached. Frames
+                                       received while the taps move can fail
+                                       their FCS.
 BRIDGE_STALL and the stall pattern     the pattern restarts with its low phase
                                        in the next cycle
 FORWARD_SAMPLE and the sampling count  the write clears the count, and the next

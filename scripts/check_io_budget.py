@@ -53,7 +53,9 @@ ASSUMED = {
     "pair_skew": 2.5,            # board, between any two pairs of a group
     "lvds_jitter": 0.25,         # data against sampling clock, peak to peak
 
-    # RGMII, PHY with internal delays on
+    # RGMII, PHY with internal delays on. The receive DELAYFs share the LVDS
+    # step, and their delay at tap 0 is taken as nothing.
+    "rgmii_rx_taps": 128,
     "rgmii_rx_before": 1.2,      # RXD valid before RX_CLK at the PHY pins
     "rgmii_rx_after": 1.2,       # RXD valid after RX_CLK at the PHY pins
     "rgmii_tx_skew": 0.5,        # TXD change allowed either side of TX_CLK at the PHY pins
@@ -462,21 +464,35 @@ def rgmii_checks(routed, assumed):
     ]
 
     return [
-        ("RGMII RX setup at IDDRX1F", [
+        # The DELAYFs on RXD and RX_CTL are tuned against the unknown RX_CLK
+        # insertion. Setup and hold then share one window, whose worst side
+        # after tuning to the nearest tap is half of what is left of it.
+        ("RGMII RX window after tuning", [
+            ("PHY RXD valid before and after RX_CLK, half",
+             (assumed["rgmii_rx_before"] + assumed["rgmii_rx_after"]) / 2, "assumed"),
+            ("RX_CLK and RXD trace mismatch", -assumed["rgmii_trace_mismatch"], "assumed"),
+            ("input buffer spread, RXD and RX_CLK",
+             -(assumed["lvcmos25_input_max"] - assumed["lvcmos25_input_min"]), "assumed"),
+            ("IDDRX1F setup and hold, half", -(assumed["iddr_setup"] + assumed["iddr_hold"]) / 2,
+             "assumed"),
+            ("one delay step, half", -assumed["delay_step"] / 2, "assumed"),
+        ]),
+        ("RGMII RX delay range, largest insertion", [
+            ("PHY RXD valid after RX_CLK", assumed["rgmii_rx_after"], "assumed"),
+            ("RX_CLK and RXD trace mismatch", -assumed["rgmii_trace_mismatch"], "assumed"),
+            ("RXD input buffer", assumed["lvcmos25_input_min"], "assumed"),
+            ("largest data delay", (assumed["rgmii_rx_taps"] - 1) * assumed["delay_step"], "assumed"),
+            ("RX_CLK input buffer", -assumed["lvcmos25_input_max"], "assumed"),
+            ("RX_CLK insertion", -assumed["insertion_max"], "assumed"),
+            ("IDDRX1F hold", -assumed["iddr_hold"], "assumed"),
+        ]),
+        ("RGMII RX delay range, smallest insertion", [
             ("PHY RXD valid before RX_CLK", assumed["rgmii_rx_before"], "assumed"),
             ("RX_CLK and RXD trace mismatch", -assumed["rgmii_trace_mismatch"], "assumed"),
             ("RXD input buffer", -assumed["lvcmos25_input_max"], "assumed"),
             ("RX_CLK input buffer", assumed["lvcmos25_input_min"], "assumed"),
             ("RX_CLK insertion", assumed["insertion_min"], "assumed"),
             ("IDDRX1F setup", -assumed["iddr_setup"], "assumed"),
-        ]),
-        ("RGMII RX hold at IDDRX1F", [
-            ("PHY RXD valid after RX_CLK", assumed["rgmii_rx_after"], "assumed"),
-            ("RX_CLK and RXD trace mismatch", -assumed["rgmii_trace_mismatch"], "assumed"),
-            ("RXD input buffer", assumed["lvcmos25_input_min"], "assumed"),
-            ("RX_CLK input buffer", -assumed["lvcmos25_input_max"], "assumed"),
-            ("RX_CLK insertion", -assumed["insertion_max"], "assumed"),
-            ("IDDRX1F hold", -assumed["iddr_hold"], "assumed"),
         ]),
         ("RGMII RX IDDRX1F to flops", [
             ("RX_CLK period", rx_period, "derived"),
@@ -606,6 +622,7 @@ def sdram_checks(routed, assumed):
             ("clock pin half a period later", pin_offset, "derived"),
             ("clock skew in the bank", -assumed["bank_clock_skew"], "assumed"),
             ("clock launch to the SDRAM, earliest", pin_early, "assumed"),
+            ("DQ enable raised a cycle before word 0", period, "derived"),
             (f"DQ enable of word 0 ({enable_pin})", -enable_late, "routed"),
             ("LVCMOS33 output enable", -assumed["enable_buffer_max"], "assumed"),
             ("DQ trace", -assumed["trace_max"], "assumed"),

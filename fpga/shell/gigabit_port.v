@@ -9,7 +9,9 @@
 // management master and its reset.
 
 module gigabit_port #(
-    parameter PHY_RESET_CYCLES = 500000
+    parameter PHY_RESET_CYCLES = 500000,
+    // Receive data delay after the cfg reset, 64 taps of about 25 ps
+    parameter RX_DELAY_TAPS = 64
 ) (
     input  wire        core_clk,
     input  wire        cfg_rst_n,
@@ -69,6 +71,7 @@ module gigabit_port #(
     localparam [6:0] ADDR_MDIO_COMMAND   = 7'h10;
     localparam [6:0] ADDR_MDIO_STATUS    = 7'h11;
     localparam [6:0] ADDR_PHY_CONTROL    = 7'h12;
+    localparam [6:0] ADDR_RX_DELAY       = 7'h13;
 
     // Port reset in the RGMII domains
     wire rx_rst_n;
@@ -93,10 +96,19 @@ module gigabit_port #(
     wire       tx_enable;
     wire [7:0] tx_data;
 
-    rgmii_io pins (
+    wire rx_delay_loadn;
+    wire rx_delay_move;
+    wire rx_delay_direction;
+
+    rgmii_io #(
+        .RX_DELAY_TAPS (RX_DELAY_TAPS)
+    ) pins (
         .rgmii_rx_clk (rgmii_rx_clk),
         .rgmii_rx_ctl (rgmii_rx_ctl),
         .rgmii_rxd    (rgmii_rxd),
+        .rx_delay_loadn     (rx_delay_loadn),
+        .rx_delay_move      (rx_delay_move),
+        .rx_delay_direction (rx_delay_direction),
         .rx_valid     (rx_valid),
         .rx_error     (rx_error),
         .rx_data      (rx_data),
@@ -158,6 +170,51 @@ module gigabit_port #(
             phy_reset_n <= phy_reset_ending && !phy_reset_request;
         end
     end
+
+    // Receive delay
+    //
+    // RX_DELAY holds the tap count that the five receive DELAYFs should have.
+    // After the cfg reset the cells load RX_DELAY_TAPS, and from then on we
+    // step them one tap every four cycles until they match, with DIRECTION
+    // settled a cycle before each MOVE pulse. Like the PHY settings, it runs
+    // on the cfg reset so that a port reset keeps the tuned delay.
+    reg [6:0] rx_delay_target;
+    reg [6:0] rx_delay_taps;
+    reg [1:0] rx_delay_phase;
+    reg       rx_delay_load;
+    reg       rx_delay_step;
+    reg       rx_delay_down;
+
+    wire rx_delay_write = reg_req && reg_we && reg_addr == ADDR_RX_DELAY;
+
+    always @(posedge core_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            rx_delay_target <= RX_DELAY_TAPS[6:0];
+            rx_delay_taps   <= RX_DELAY_TAPS[6:0];
+            rx_delay_phase  <= 2'd0;
+            rx_delay_load   <= 1'b1;
+            rx_delay_step   <= 1'b0;
+            rx_delay_down   <= 1'b0;
+        end else begin
+            rx_delay_load <= 1'b0;
+            rx_delay_step <= 1'b0;
+            if (rx_delay_write)
+                rx_delay_target <= reg_wdata[6:0];
+            rx_delay_phase <= rx_delay_phase + 2'd1;
+            case (rx_delay_phase)
+                2'd0: rx_delay_down <= rx_delay_target < rx_delay_taps;
+                2'd1: if (rx_delay_target != rx_delay_taps) begin
+                          rx_delay_step <= 1'b1;
+                          rx_delay_taps <= rx_delay_down ? rx_delay_taps - 7'd1 : rx_delay_taps + 7'd1;
+                      end
+                default: ;
+            endcase
+        end
+    end
+
+    assign rx_delay_loadn     = !rx_delay_load;
+    assign rx_delay_move      = rx_delay_step;
+    assign rx_delay_direction = rx_delay_down;
 
     // PHY management
     //
@@ -324,6 +381,8 @@ module gigabit_port #(
                     ADDR_MDIO_STATUS:    read_select <= {12'd0, ~phy_reset_n, mdio_ignored, mdio_no_phy,
                                                          mdio_busy, mdio_read_data};
                     ADDR_PHY_CONTROL:    read_select <= {31'd0, ~phy_reset_n};
+                    ADDR_RX_DELAY:       read_select <= {15'd0, rx_delay_target != rx_delay_taps,
+                                                         1'b0, rx_delay_taps, 1'b0, rx_delay_target};
                     ADDR_RX_FRAMES: begin
                         read_select  <= counters_gray_sync[31:0];
                         read_is_gray <= 1'b1;

@@ -16,7 +16,7 @@ SUPPORT := $(REPO)/rtl/slice/register_bus.v \
            $(REPO)/fpga/cells/cell_sync2.v \
            $(REPO)/fpga/cells/cell_reset_sync.v \
            $(REPO)/tb/models/DP16KD.v \
-           $(REPO)/tb/models/IDDRX1F.v \
+           $(REPO)/tb/models/IDDRX1F.v $(REPO)/tb/models/DELAYF.v \
            $(REPO)/tb/models/ODDRX1F.v
 
 # Extra run-time arguments, for example PLUSARGS=+rx_ppm=-300
