@@ -155,15 +155,18 @@ Clock crossings
 ---------------
 
 Every crossing is asynchronous. nextpnr does not time paths between
-unrelated clocks and ignores false-path constraints, so each crossing's
-routed delay is checked against the bound below after place and route. Row 1
-has a second bound, on the row data, which is not a routed-delay check and is
-described after the table.
+unrelated clocks and ignores false-path constraints, so the crossings are
+found in the synthesized netlist and their routed delays are checked against
+the bounds below after place and route. ``scripts/check_crossings.py`` does
+both and is run by the place-and-route flow on every seed.
 
 ======  ====================  ================  ====================  ===================
 No.     Signal                From, to          Synchronizer          Routed-delay bound
 ======  ====================  ================  ====================  ===================
-1       FIFO write pointer    link, core        Gray, cell_sync2      skew < 20 ns
+1       FIFO write pointer    link, core        Gray, cell_sync2      skew < 20 ns, and
+        and row data                                                  row write < 40 ns,
+                                                                      not shown by the
+                                                                      routed data
 2       FIFO read pointer     core, link        Gray, cell_sync2      skew < 20 ns
 3       core time count       core, link        Gray, cell_sync2      skew < 20 ns
 4       write gate            core, link        cell_sync2            none, single bit
@@ -174,15 +177,20 @@ No.     Signal                From, to          Synchronizer          Routed-del
 9       group PLL lock        async, core       cell_sync2            none, single bit
 10      group reset           core, link        cell_reset_sync       none, reset
 11      gear FIFO pointers    gear, link        Gray, two flops       skew < 10 ns
+        and data
 12      SPI request           spi, core         toggle, held data     data < 40 ns
 13      SPI read data         core, spi         held data             data < 135 ns
-14      SPI reset release     core, spi         CS_n gated            none, reset
-15      ECLKSYNCB, CLKDIVF    link, edge, gear  shell sequence        none, static
-16      core in reset         core, spi         cell_sync2            none, single bit
+14      SPI reset release     core and CS_n     CS_n gated            none, reset
+        and CS_n              pin, spi
+15      ECLKSYNCB, CLKDIVF,   link, edge, gear  shell sequence, gear  none, static
+        IDDRX2F reset, gear                     start through two
+        start                                   flops
+16      core in reset         core, spi         cell_sync2 after an   none, single bit
+                                                OR, see below
 17      CS_n                  spi pin, core     cell_sync2            none, single bit
 18      DELAYF controls       link, DELAYF      none, static steps    none, one step
-                                                                      settles before
-                                                                      the next
+                                                (MOVE hazard, see     settles before
+                                                below)                the next
 19      DELAYF CFLAG          DELAYF, link      two flops             none, single bit
 20      receive buffer        rgmii_rx, core    Gray, cell_sync2      skew < 8 ns
         committed pointer
@@ -195,15 +203,15 @@ No.     Signal                From, to          Synchronizer          Routed-del
 26      forward FIFO read     rgmii_tx, core    Gray, cell_sync2      skew < 8 ns
         pointer
 27      forward descriptor    core, rgmii_tx    Gray, cell_sync2      skew < 20 ns
-        queue pointers
+        queue pointers        and back
 28      port reset            core, rgmii_rx,   cell_reset_sync       none, reset
                               rgmii_tx
 29      record FIFO pointers  core, sdram and   Gray, cell_sync2      skew < 8 ns
                               back
 30      readback request and  core, sdram and   toggle, held data     data < 16 ns
         data                  back
-31      store state, write    sdram, core       toggle, held data     data < 16 ns
-        address, counters
+31      store state, write    sdram, core and   toggle, held data     data < 16 ns
+        address, counters     back
 32      arm, trigger, stop    core, sdram       toggle, held data     data < 16 ns
 33      trace and cfg resets  core, sdram       cell_reset_sync       none, reset
 34      MDIO input            pin, core         cell_sync2            none, single bit,
@@ -211,16 +219,130 @@ No.     Signal                From, to          Synchronizer          Routed-del
                                                                       cycles after the
                                                                       PHY's 300 ns
                                                                       window closes
+35      power-on reset        reset pin and     cell_reset_sync       none, reset
+                              URC PLL lock,
+                              core and link
+36      group PLL lock in     async, link       two flops             none, single bit
+        the shell
+37      PHY reset             core, PHY pin     flop straight to the  none, 10 ms pulse
+                                                pin
 ======  ====================  ================  ====================  ===================
 
-The block RAM of a link FIFO writes a row at the same link clock edge that
-moves the Gray write pointer of row 1, so the row data crosses with the
-pointer. The core reads the row for the first time at the third core edge
-after it samples the new pointer, at least 60 ns after the link edge. We
-require the block's write to be complete within 40 ns of that edge, keeping
-one core period in hand. The write inputs are timed by nextpnr in the link
-clock domain like any register input and the clock skew between the Gray
-register and the block lies within one global network. The block's internal
-write time is not reported by nextpnr and is assumed to be a few
-nanoseconds. The bound is derived in the Link FIFO and cells description
-(Latency) and is not checked from the routed delays.
+Finding the crossings
+~~~~~~~~~~~~~~~~~~~~~
+
+The script follows the input cone of every flop, block RAM, LUT RAM, DELAYF,
+ECLKSYNCB, CLKDIVF and PLL control pin of ``build/flow/fpga_top.json`` back
+through LUTs and carry cells to the flops, memories, PLL lock outputs and
+pins that feed it. An input whose cone holds a source of another clock is a
+crossing, and so is a block RAM whose write and read clocks differ. Pins of
+the source-synchronous interfaces (LVDS pairs, RGMII receive, SDRAM DQ,
+MOSI) belong to their interface budgets and are left out. Every other input
+pin is a source of its own, and an output pin is a crossing when its cone
+mixes clocks or when, as with PHY_RESET_N, the device behind it has no clock
+of ours.
+
+Each crossing is matched to a row by its clocks and by the names of its
+source and its destination. A crossing that matches no row fails, and so
+does a row that matches nothing. Synthesis loses the names of some
+registers, for example the held SPI request fields, so a flop also answers
+to the registers of the always block that produced it. The 37 rows cover
+3,117 crossing inputs, 2,186 of them held data bits (scan of the netlist
+that ``make synth`` writes from the sources routed in run K).
+
+Each matched crossing must have the structure of its scheme:
+
+=================  ============================================================
+Scheme             What the script asserts
+=================  ============================================================
+cell_sync2, two    the first flop is fed straight from one flop of the source
+flops, Gray        clock, and its only load is the named second flop, which
+                   has no enable
+toggle, handshake  the toggle as above, and held data reaches the destination
+                   only from the hold registers that the row names
+cell_reset_sync    the crossing enters the reset pins of a chain of two or more
+                   flops whose first flop loads a constant
+static controls    the control pin is driven by a flop, straight or through an
+                   inverter, so it cannot glitch
+=================  ============================================================
+
+The script does not check that a Gray register counts in Gray code, or that
+held data stays still while its toggle crosses. The unit testbenches cover
+both. ``scripts/crossing_faults.py`` shows that the check fails on bad
+input. It gives one record FIFO pointer bit an arrival of 9 ns in a copy of
+a routed report and removes the second flop of the MDIO input synchronizer
+in a copy of the netlist, and it fails unless rows 29 and 34 pass on the
+real inputs and fail on the copies.
+
+Routed delays
+~~~~~~~~~~~~~
+
+For each crossing input the script takes the arrival time that nextpnr
+reports in its detailed net timings. It runs from the launching clock edge
+and holds the clock-to-out, the logic and the routing, but no clock
+insertion delay. A skew bound is checked on the largest arrival into the
+first synchronizer flops of the row, which is larger than the skew between
+any two of its bits. A data bound is checked on the largest arrival into
+the destination flops of the held data. The figures of rows without a bound
+are printed but not checked.
+
+nextpnr lists the arrival at an input once for every clock that reaches it
+and does not say which figure belongs to which clock. An input reached both
+from its own clock and across a crossing (a held-data flop with an enable of
+its own domain, for example) is therefore taken at the larger of its
+figures, which can only overstate the crossing.
+
+Some of the bounds cannot be shown from the routed data:
+
+* Row 1 also needs the block RAM write of a FIFO row to be complete within
+  40 ns of the link clock edge that moves the Gray pointer. The core reads
+  the row for the first time at the third core edge after it samples the new
+  pointer, at least 60 ns after the link edge, and the bound keeps one core
+  period in hand. The write inputs are timed by nextpnr in the link domain
+  like any register input, but the block's internal write time is not
+  reported and is assumed to be a few nanoseconds. The bound is derived in
+  the Link FIFO and cells description (Latency).
+* The data of the memories of rows 20, 22, 27 and 29 becomes visible only
+  through a pointer or toggle that moves after the write, so it needs no
+  bound of its own.
+* The gear FIFO of row 11 writes its LUT RAM at the gear edge that moves the
+  Gray pointer, as the link FIFO does. The link side reads an entry two link
+  edges after the pointer crosses at the earliest, which leaves at least
+  20 ns for a LUT RAM write of about a nanosecond (assumed). nextpnr reports
+  the read path from the write clock, and the table gives it no bound.
+* Row 34 depends on the PHY's output delay and the board, which are in the
+  MDIO timing budget of the gigabit port description. The routed path from
+  the pin to the first synchronizer flop is printed.
+
+Notes on single rows
+~~~~~~~~~~~~~~~~~~~~
+
+Row 16 synchronizes ``core_in_reset``, the OR of ``core_request`` and the
+inverted core reset. The two inputs never move in opposite directions. The
+core reset falls within nanoseconds after ``core_request`` rises and rises
+two cycles after it falls, so the OR cannot glitch and the script allows the
+logic in front of this synchronizer.
+
+Row 18 has a hazard. ``delay_move`` is decoded as ``move_phase == 2`` from
+the two-bit step counter, so when the counter wraps from 3 to 0 a LUT output
+can pulse high if bit 0 falls before bit 1. A pulse on MOVE can step the
+delay line once more. The check fails on the 32 MOVE pins until MOVE comes
+straight from a flop.
+
+The 36-bit block RAMs with an output register (forward FIFO, reply buffer
+and record FIFO) drive OCEA from the read clock, because the low half of a
+read leaves on port A's pins. nextpnr's lowering of the 36-bit primitive
+does the same, but its timing model takes OCEA on CLKA, the write clock, and
+so reports 11 arrivals across clocks there (run K, every seed). The script takes OCEA on the
+read clock and prints these as a note. No tool on the machine settles which
+clock the low half's output register uses in this mode.
+
+Row 35 is the power-on reset. ``reset_button_n`` and the URC PLL lock are
+combined and reach the reset synchronizers of the cfg reset and of each
+group's link clock directly, and those of the core, checker, port and trace
+resets through the AND with their request flops. The group PLL lock also
+passes two plain flops in the shell (row 36), which hold the group's start-up
+sequence until the PLL is locked.
+
+Row 37 is the PHY reset pin. PHY_RESET_N comes straight from a core flop, so
+it cannot glitch, and the PHY sees only the 10 ms pulse.

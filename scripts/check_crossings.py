@@ -1,158 +1,223 @@
 #!/usr/bin/env python3
-"""Check the routed delays of the clock crossings against the bounds of the crossing list.
+"""Check every clock crossing of the crossing list against a routed nextpnr report.
 
-nextpnr does not time paths between unrelated clocks, so the crossing
-paths are taken from the detailed net timings of its JSON report. A bound
-is checked against the routed net delay (largest corner) of each hop from
-a flop of one clock into logic of another. Synchronizer and Gray stages are
-found by name, and every hop is also checked by its clock pair, so a
-crossing missing from the list fails. Source clock-to-out and the clock
-insertion delays are not included; each bound is many times the figures
-found, which covers them.
+The crossings and their synchronizers come from scan_crossings.py. Each
+crossing input is looked up in the report's detailed net timings, where
+nextpnr gives the arrival time from the launching clock edge, and the
+largest arrival of a row is held against the row's skew or data bound.
 """
 
 import argparse
 import json
+import os
 import re
 import sys
+from collections import defaultdict
 
-# Crossing list rows checked by name: name, driver pattern, endpoint pattern,
-# bound in ns (None: single bits). Synchronizer and Gray stages keep their
-# register names through synthesis.
-CROSSINGS = [
-    ("1-2 FIFO pointers, Gray", None, r"u_fifo\.(free|write)_sync\.cdc_stage1", 20.0),
-    ("3 core time count, Gray", None, r"u_fifo\.time_sync\.cdc_stage1", 20.0),
-    ("11 gear FIFO pointer, Gray", None, r"group_[ab]\..*write_gray_meta", 10.0),
-    ("20-21 receive buffer, Gray", None, r"port\.(engine\.commit|receive\.read)_sync\.cdc_stage1", 8.0),
-    ("24-25 port counters, Gray", None, r"port\.counter_sync\.cdc_stage1", 8.0),
-    ("26-27 forward pointers, Gray", None, r"forward\.(free|queue|resolved)_sync\.cdc_stage1", 8.0),
-    ("29 record FIFO pointers, Gray", None, r"store\.fifo\.(read|write)_sync\.cdc_stage1", 8.0),
-    ("single-bit synchronizers", None, r"cdc_(reset_)?stage1", None),
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_crossings  # noqa: E402
+
+# Clock names of the report as the crossing table names them
+REPORT_CLOCKS = [
+    (r"\$glbnet\$core_clk$", "core"),
+    (r"\$glbnet\$grpa_link_clk$", "A link"),
+    (r"\$glbnet\$grpb_link_clk$", "B link"),
+    (r"\$glbnet\$group_a\.gear_clk$", "A gear"),
+    (r"\$glbnet\$group_b\.gear_clk$", "B gear"),
+    (r"\$glbnet\$spi_sclk\$TRELLIS_IO_IN$", "spi"),
+    (r"\$glbnet\$rgmii_rx_clk\$TRELLIS_IO_IN$", "rgmii_rx"),
+    (r"\$glbnet\$rgmii_tx_clock$", "rgmii_tx"),
+    (r"\$glbnet\$sdram_clock$", "sdram"),
+    (r"^<async>$", "async"),
 ]
 
-# Every routed hop from a flop of one clock into logic of another, by clock
-# pair, against the largest bound of the crossings of the list between them.
-# Held data loses its register names in synthesis, so it is found by the
-# launch and capture clocks that nextpnr gives each hop. A pair that is not
-# here is an unlisted crossing and fails. Pads (<async>) are the pin budgets'.
-DOMAINS = [
-    ("link", r"grp[ab]_link_clk"),
-    ("gear", r"group_[ab]\.gear_clk"),
-    ("core", r"core_clk"),
-    ("spi", r"spi_sclk"),
-    ("rgmii_rx", r"rgmii_rx_clk"),
-    ("rgmii_tx", r"rgmii_tx_clock"),
-    ("sdram", r"sdram_clock"),
-]
-PAIRS = [
-    ("link", "core", 40.0, "1, 5 to 8"),
-    ("core", "link", 20.0, "2 to 4, 10"),
-    ("gear", "link", 10.0, "11"),
-    ("link", "gear", 10.0, "11"),
-    ("spi", "core", 40.0, "12, 17"),
-    ("core", "spi", 135.0, "13, 14, 16"),
-    ("rgmii_rx", "core", 8.0, "20, 24"),
-    ("core", "rgmii_rx", 8.0, "21, 28"),
-    ("core", "rgmii_tx", 20.0, "22, 27, 28"),
-    ("rgmii_tx", "core", 8.0, "23, 25, 26"),
-    ("core", "sdram", 16.0, "29, 30, 32, 33"),
-    ("sdram", "core", 16.0, "29 to 31"),
-]
+# Report ports of a netlist port: a flop's data input is DI or M once packed
+REPORT_PORTS = {"DI": ("DI", "M")}
 
 
-def domain(event):
-    """Domain of a nextpnr timing event such as 'posedge $glbnet$core_clk'"""
-    if not event or "<async>" in event:
-        return None
-    for name, pattern in DOMAINS:
-        if re.search(pattern, event):
+def report_domain(event):
+    for pattern, name in REPORT_CLOCKS:
+        if re.search(pattern, event or ""):
             return name
-    return "unknown clock " + event.split()[-1]
+    return None
+
+
+capture_domains = defaultdict(set)
+
+
+def load_report(path):
+    """Arrivals by (cell, port), each (largest delay in ns, launch clock of the net)"""
+    try:
+        report = json.load(open(path))
+    except (OSError, ValueError) as error:
+        return None, f"cannot read {path}: {error}"
+    nets = report.get("detailed_net_timings")
+    if not nets:
+        return None, "the report has no detailed_net_timings section"
+    arrivals = defaultdict(list)
+    capture_domains.clear()
+    for net in nets:
+        launch = report_domain(net.get("event"))
+        for endpoint in net.get("endpoints", []):
+            delay = endpoint.get("delay")
+            if isinstance(delay, list):
+                delay = max(delay)
+            if not isinstance(delay, (int, float)) or "cell" not in endpoint or "port" not in endpoint:
+                return None, f"unreadable endpoint in net {net.get('net', '?')}: {endpoint}"
+            arrivals[(endpoint["cell"], endpoint["port"])].append((float(delay), launch, net.get("net", "?")))
+            capture_domains[(endpoint["cell"], endpoint["port"])].add(report_domain(endpoint.get("event")))
+    return arrivals, None
+
+
+def pad_of(netlist, cell):
+    """Pin behind a DELAYF or an input DDR cell, whose I/O logic nextpnr names after the pin"""
+    for _ in range(2):
+        port = "A" if netlist.cells[cell]["type"] == "DELAYF" else "D"
+        bit = netlist.bit(cell, port)
+        if bit in netlist.pin_of:
+            return netlist.pin_of[bit]
+        if bit not in netlist.driver:
+            return None
+        cell = netlist.driver[bit][0]
+    return None
+
+
+def sink_ports(netlist, crossing):
+    """Report (cell, port) names of one crossing input"""
+    if crossing.kind == "pin":
+        return [(f"{crossing.sink}$tr_io", "I"), (f"{crossing.sink}$tr_io", "T")]
+    if netlist.cells[crossing.sink]["type"] in ("DELAYF", "IDDRX2F", "IDDRX1F"):
+        pad = pad_of(netlist, crossing.sink)
+        port = "LSR" if crossing.port == "RST" else crossing.port
+        return [(f"{pad}$tr_io$IOL", port)] if pad else []
+    return [(crossing.sink, port) for port in REPORT_PORTS.get(crossing.port, (crossing.port,))]
+
+
+def instance_of(name):
+    """Synchronizer instance of a first-stage flop, to group the bits of one bus"""
+    return re.sub(r"(\.cdc_stage1|_meta|\.cflag_sync|\.lock_sync).*$", r"\1", name)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", help="nextpnr --report file written with --detailed-timing-report")
+    parser.add_argument("--netlist", default="build/flow/fpga_top.json",
+                        help="the synthesized netlist that was placed and routed")
+    parser.add_argument("--table", default="doc/clocks_resets.rst")
     args = parser.parse_args()
 
-    try:
-        report = json.load(open(args.report))
-    except (OSError, ValueError) as error:
-        print(f"cannot read {args.report}: {error}")
-        print("0 passed, 1 failed")
+    arrivals, error = load_report(args.report)
+    if error:
+        print(error)
+        print("0 rows checked, 1 failed")
         return 1
-    nets = report.get("detailed_net_timings")
-    if not nets:
-        print("the report has no detailed_net_timings section")
-        print("0 passed, 1 failed")
-        return 1
+    netlist, table, matched, failures = scan_crossings.scan(args.netlist, args.table)
 
-    passed = failed = 0
-    print(f"{'crossing':32} {'paths':>6} {'largest ns':>11} {'bound ns':>9}  result")
-    for name, driver_pattern, endpoint_pattern, bound in CROSSINGS:
+    print(f"{'row':>4}  {'signal':30} {'inputs':>6} {'largest ns':>10} {'skew ns':>8} {'bound':>14}  result")
+    failed_rows = set()
+    for number in sorted(table):
+        kind, bound = scan_crossings.parse_bound(table[number]["bound"])
+        items = matched.get(number, [])
+        checked = {"skew": ("sync",), "data": ("held",)}.get(kind, ("sync", "held", "reset", "static", "gated"))
         delays = []
-        for net in nets:
-            if driver_pattern and not re.search(driver_pattern, net.get("driver", "")):
+        missing = []
+        mixed = 0
+        seen = set()
+        for crossing, _, entry in items:
+            if entry["scheme"] not in checked or entry["scheme"] == "memory":
                 continue
-            for endpoint in net.get("endpoints", []):
-                if endpoint_pattern and not re.search(endpoint_pattern, endpoint.get("cell", "")):
-                    continue
-                delay = endpoint.get("delay")
-                delay = max(delay) if isinstance(delay, list) else delay
-                if delay is None:
-                    continue
-                delays.append((delay, net.get("net", "?"), endpoint.get("cell", "?")))
-        if not delays:
-            print(f"{name:32} {0:>6} {'-':>11} {bound if bound else '-':>9}  FAIL, no path found")
-            failed += 1
-            continue
-        worst = max(delays)
-        if bound is None:
-            result = "reported"
-            passed += 1
-        elif worst[0] < bound:
-            result = "pass"
-            passed += 1
+            key = (crossing.sink, crossing.port)
+            if key in seen:
+                continue
+            seen.add(key)
+            found = [item for port in sink_ports(netlist, crossing) for item in arrivals.get(port, [])]
+            if not found:
+                missing.append(crossing)
+                continue
+            # nextpnr lists one arrival per launch clock without naming it, so
+            # an input also reached from another clock is taken at its largest.
+            if crossing.kind != "pin" and len(netlist.domains(netlist.bit(crossing.sink, crossing.port))) > 1:
+                mixed += 1
+            label = netlist.label(netlist.bit(crossing.sink, "Q")) if crossing.kind == "data" \
+                and crossing.sink in netlist.cells else f"{crossing.sink}.{crossing.port}"
+            delays.append((max(item[0] for item in found), label))
+        result = []
+        largest = max(delays)[0] if delays else None
+        skew = None
+        if kind == "skew" and delays:
+            groups = defaultdict(list)
+            for delay, label in delays:
+                groups[instance_of(label)].append(delay)
+            skew = max(max(group) - min(group) for group in groups.values())
+        if missing and (bound is not None):
+            failed_rows.add(number)
+            example = missing[0]
+            result.append(f"FAIL, {len(missing)} inputs not in the report (e.g. {example.sink}.{example.port})")
+        elif bound is not None and not delays:
+            failed_rows.add(number)
+            result.append("FAIL, no routed figure for the bound")
+        elif bound is not None and largest >= bound:
+            failed_rows.add(number)
+            worst = max(delays)
+            result.append(f"FAIL, {worst[1]} at {worst[0]:.2f} ns")
+        elif bound is not None:
+            result.append("pass")
         else:
-            result = f"FAIL, {worst[1]} into {worst[2]}"
-            failed += 1
-        print(f"{name:32} {len(delays):>6} {worst[0]:>11.2f} {bound if bound else '-':>9}  {result}")
-    hops = {}
-    for net in nets:
-        source = domain(net.get("event"))
-        if source is None:
+            result.append("reported")
+            if missing:
+                result.append(f"{len(missing)} inputs without an arrival")
+        if mixed:
+            result.append(f"{mixed} reached from two clocks")
+        if any(entry["scheme"] == "memory" for _, _, entry in items):
+            result.append("block RAM data not a routed check")
+        bound_text = f"{kind} < {bound:g}" if bound is not None else "none"
+        largest_text = "-" if largest is None else f"{largest:.2f}"
+        skew_text = "-" if skew is None else f"{skew:.2f}"
+        print(f"{number:>4}  {table[number]['signal'][:30]:30} {len(delays):>6} {largest_text:>10} "
+              f"{skew_text:>8} {bound_text:>14}  {', '.join(result)}")
+
+    # Both sides must describe the same design: every arrival that nextpnr
+    # times between two clocks must belong to a crossing of the scan.
+    sinks = set()
+    for items in matched.values():
+        for crossing, _, _ in items:
+            if crossing.kind != "memory":
+                sinks.update(sink_ports(netlist, crossing))
+    unknown = defaultdict(list)
+    output_enables = 0
+    for (cell, port), found in arrivals.items():
+        if (cell, port) in sinks:
             continue
-        for endpoint in net.get("endpoints", []):
-            sink = domain(endpoint.get("event"))
-            if sink is None or sink == source:
-                continue
-            delay = endpoint.get("delay")
-            delay = max(delay) if isinstance(delay, list) else delay
-            if delay is None:
-                continue
-            hops.setdefault((source, sink), []).append((delay, net.get("net", "?"), endpoint.get("cell", "?")))
-    listed = {(source, sink): (bound, rows) for source, sink, bound, rows in PAIRS}
-    for (source, sink), found in sorted(hops.items()):
-        worst = max(found)
-        name = f"{source} to {sink}"
-        if (source, sink) not in listed:
-            print(f"{name:32} {len(found):>6} {worst[0]:>11.2f} {'-':>9}  FAIL, unlisted crossing, "
-                  f"{worst[1]} into {worst[2]}")
-            failed += 1
+        capture = capture_domains.get((cell, port), set())
+        launches = {launch for _, launch, _ in found}
+        if not launches - capture - {None, "async"} or not capture - {None, "async"}:
             continue
-        bound, rows = listed[(source, sink)]
-        if worst[0] < bound:
-            print(f"{name:32} {len(found):>6} {worst[0]:>11.2f} {bound:>9}  pass (crossings {rows})")
-            passed += 1
-        else:
-            print(f"{name:32} {len(found):>6} {worst[0]:>11.2f} {bound:>9}  FAIL, {worst[1]} into {worst[2]}")
-            failed += 1
-    for source, sink, bound, rows in PAIRS:
-        if (source, sink) not in hops:
-            print(f"{source + ' to ' + sink:32} {0:>6} {'-':>11} {bound:>9}  FAIL, no path found")
-            failed += 1
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+        # The 36-bit block RAM mode reads through port B but leaves the low
+        # half on port A's pins, and nextpnr times OCEA against the write clock.
+        if cell in netlist.cells and netlist.cells[cell]["type"] == "DP16KD" and port == "OCEA" \
+                and scan_crossings.pseudo_dual_port(netlist, cell):
+            output_enables += 1
+            continue
+        unknown[(cell, port)] = found
+    if output_enables:
+        print(f"note: {output_enables} block RAM OCEA pins of the 36-bit mode are timed by nextpnr "
+              f"against the write clock; the scan takes them on the read clock")
+    for (cell, port), found in sorted(unknown.items())[:20]:
+        failures.append(f"nextpnr times {cell}.{port} from another clock ({found[0][2]}), "
+                        f"but the scan found no crossing there")
+    if len(unknown) > 20:
+        failures.append(f"... and {len(unknown) - 20} more inputs timed from another clock")
+    missing_cells = {cell for cell, _ in arrivals if "$" not in cell and cell not in netlist.cells}
+    if len(missing_cells) > 0.01 * len(arrivals):
+        failures.append(f"{len(missing_cells)} cells of the report are not in {args.netlist}, "
+                        f"so the netlist is not the one that was routed")
+
+    scan_crossings.print_failures(failures)
+    scan_rows = {int(m.group(1)) for m in (re.match(r"^row (\d+):", f) for f in failures) if m}
+    bad = failed_rows | scan_rows
+    other = [f for f in failures if not re.match(r"^row \d+:", f)]
+    print(f"{len(table)} rows checked, {len(bad)} failed, {len(other)} other failures")
+    return 1 if bad or other else 0
 
 
 if __name__ == "__main__":
