@@ -21,7 +21,7 @@ SYNTH_INPUTS := $(RTL) $(CELLS) $(SHELL_V) fpga/fpga_top.v $(EXTRA_SOURCES) \
                 flow/synth.ys flow/synth.sh
 PACK_INPUTS  := $(FLOW)/fpga_top.json $(LPF) flow/pack.sh
 PNR_INPUTS   := $(FLOW)/fpga_top.json $(LPF) flow/pnr.sh scripts/floorplan.py scripts/dump_placement.py \
-                scripts/placement_png.py scripts/check_crossings.py scripts/check_io_budget.py
+                scripts/placement_png.py
 
 .PHONY: lint synth pack pnr full-pnr-seeds FORCE
 .SECONDARY:

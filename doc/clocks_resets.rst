@@ -270,8 +270,8 @@ No.     Signal                From, to          Synchronizer          Routed-del
                                                 OR, see below
 17      CS_n                  spi pin, core     cell_sync2            none, single bit
 18      DELAYF controls       link, DELAYF      none, static steps    none, one step
-                                                (MOVE hazard, see     settles before
-                                                below)                the next
+                                                from flops            settles before
+                                                                      the next
 19      DELAYF CFLAG          DELAYF, link      two flops             none, single bit
 20      receive buffer        rgmii_rx, core    Gray, cell_sync2      skew < 8 ns
         committed pointer
@@ -307,6 +307,9 @@ No.     Signal                From, to          Synchronizer          Routed-del
         the shell
 37      PHY reset             core, PHY pin     flop straight to the  none, 10 ms pulse
                                                 pin
+38      RGMII receive DELAYF  core, DELAYF      none, static steps    none, one step
+        controls                                from flops            in four core
+                                                                      cycles
 ======  ====================  ================  ====================  ===================
 
 Finding the crossings
@@ -404,11 +407,11 @@ core reset falls within nanoseconds after ``core_request`` rises and rises
 two cycles after it falls, so the OR cannot glitch and the script allows the
 logic in front of this synchronizer.
 
-Row 18 has a hazard. ``delay_move`` is decoded as ``move_phase == 2`` from
-the two-bit step counter, so when the counter wraps from 3 to 0 a LUT output
-can pulse high if bit 0 falls before bit 1. A pulse on MOVE can step the
-delay line once more. The check fails on the 32 MOVE pins until MOVE comes
-straight from a flop.
+Row 18 had a hazard, which the scan found. ``delay_move`` was decoded as
+``move_phase == 2`` from the two-bit step counter, so when the counter
+wrapped from 3 to 0 a LUT output could pulse high if bit 0 fell before
+bit 1, and a pulse on MOVE steps the delay line once more. MOVE now leaves
+a flop of its own, set while the counter is 1, which gives the same pulse.
 
 The 36-bit block RAMs with an output register (forward FIFO, reply buffer
 and record FIFO) drive OCEA from the read clock, because the low half of a
@@ -427,3 +430,9 @@ sequence until the PLL is locked.
 
 Row 37 is the PHY reset pin. PHY_RESET_N comes straight from a core flop, so
 it cannot glitch, and the PHY sees only the 10 ms pulse.
+
+Row 38 is the receive delay of the gigabit port. The five DELAYFs of RXD
+and RX_CTL sit in the RX_CLK input path, and their controls come from core
+flops (LOADN through an inverter). A step changes the data delay by one tap
+while frames may arrive, and a frame received during a move can fail its
+FCS, which the interface specification allows.

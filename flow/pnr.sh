@@ -25,5 +25,10 @@ PLACEMENT_JSON="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --spe
 
 ecppack --compress "$out/fpga_top.config" "$out/fpga_top.bit"
 python3 scripts/placement_png.py "$out/placement.json" "$out/placement.png"
-python3 scripts/check_crossings.py "$out/pnr_report.json"
-python3 scripts/check_io_budget.py "$out/pnr_report.json"
+
+# Both checks run even if the first fails, and either failure fails the run
+status=0
+python3 scripts/check_crossings.py --netlist "$netlist" "$out/pnr_report.json" > "$out/crossings.txt" 2>&1 || status=1
+python3 scripts/check_io_budget.py "$out/pnr_report.json" > "$out/io_budget.txt" 2>&1 || status=1
+tail -n 3 "$out/crossings.txt" "$out/io_budget.txt"
+exit $status

@@ -524,6 +524,7 @@ ROWS = {
     36: [dict(frm="PLL lock", to=LINK, source=r"^group_[ab]\.pll\.LOCK$", sink=r"^group_[ab]\.lock_sync\[0\]$",
               second=r"^group_[ab]\.lock_sync", scheme="sync")],
     37: [dict(frm="core", to="pin phy_reset_n", source=r"^port\.phy_reset_n$", scheme="static")],
+    38: [dict(frm="core", to="DELAYF", source=r"^port\.(pins\.)?rx_delay_", scheme="static")],
 }
 
 

@@ -134,8 +134,11 @@ module link_capture #(
 
             // Tap mover
             // One step per request. DIRECTION is set at least a cycle
-            // before MOVE rises and held until it falls.
+            // before MOVE rises and held until it falls. MOVE leaves a flop,
+            // because a decode of move_phase could pulse as it wraps from 3
+            // to 0 and step the delay line once more.
             reg  [1:0] move_phase;
+            reg        move_pulse;
             reg        move_down;
             reg        step;
             reg        load_tap;
@@ -152,6 +155,7 @@ module link_capture #(
             always @(posedge link_clk or negedge link_rst_n) begin
                 if (!link_rst_n) begin
                     move_phase <= 2'd0;
+                    move_pulse <= 1'b0;
                     move_down <= 1'b0;
                     step <= 1'b0;
                     load_tap <= 1'b0;
@@ -162,11 +166,12 @@ module link_capture #(
                         move_down <= direction_value;
                     if (step || move_phase != 2'd0)
                         move_phase <= move_phase + 2'd1;
+                    move_pulse <= move_phase == 2'd1;
                 end
             end
 
             assign delay_loadn[lane] = !load_tap;
-            assign delay_move[lane] = move_phase == 2'd2;
+            assign delay_move[lane] = move_pulse;
             assign delay_direction[lane] = move_down;
 
             // Predictor and lock flag, written when served
