@@ -17,13 +17,15 @@
 //
 // SPREAD marks an instance whose blocks are placed apart from each other and
 // share their write address with other instances (the packet buffer's
-// banks). Each block then registers its own write address and enable. The
-// chip macro has no use for it, nor for COLLISION.
+// banks). Each block then registers its own write address and enable. With
+// STAGED_DATA, wr_data comes from a cell_sram_stage and is not registered
+// again. The chip macro has no use for any of these, nor for COLLISION.
 module cell_sram_2p #(
-    parameter WIDTH      = 36,
-    parameter OUTPUT_REG = 0,
-    parameter SPREAD     = 0,
-    parameter COLLISION  = "OLD_WORD"
+    parameter WIDTH       = 36,
+    parameter OUTPUT_REG  = 0,
+    parameter SPREAD      = 0,
+    parameter STAGED_DATA = 0,
+    parameter COLLISION   = "OLD_WORD"
 ) (
     input  wire             wr_clk,
     input  wire             wr_en,
@@ -80,7 +82,7 @@ module cell_sram_2p #(
                 address <= wr_addr;
             end
 
-            assign write_word    = word;
+            assign write_word    = STAGED_DATA ? padded_data : word;
             assign write_enable  = enable;
             assign write_address = address;
         end

@@ -64,6 +64,12 @@ module sdram_controller (
     localparam [4:0] AFTER_READ      = 5'd20;  // the last word is in read_data 19 cycles after the READ
     localparam [4:0] AFTER_RESET     = 5'd10;  // a burst cut by the reset, and tWR
 
+    // Loads of the wait count after a READ or WRITE. Written out rather than
+    // as a subtraction after the choice, which Yosys kept as an adder on the
+    // decision path (7.8 ns of 8 in run L).
+    localparam [4:0] READ_WAIT  = AFTER_READ - 5'd1;
+    localparam [4:0] WRITE_WAIT = AFTER_WRITE - 5'd1;
+
     localparam [14:0] POWER_UP_CYCLES = 15'd25000;  // 200 us
     localparam [9:0]  REFRESH_CYCLES  = 10'd960;
 
@@ -271,8 +277,8 @@ module sdram_controller (
                         command_first <= read_now ? COMMAND_READ : COMMAND_WRITE;
                         bank_first    <= target_bank;
                         address_first <= target_column;
-                        wait_count    <= (read_now ? AFTER_READ : AFTER_WRITE) - 5'd1;
-                        wait_over     <= ((read_now ? AFTER_READ : AFTER_WRITE) - 5'd1) == 5'd0;
+                        wait_count    <= read_now ? READ_WAIT : WRITE_WAIT;
+                        wait_over     <= 1'b0;
                     end
                 end
             endcase

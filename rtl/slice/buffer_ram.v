@@ -15,23 +15,42 @@ module buffer_ram (
     output reg  [287:0] read_word
 );
 
-    localparam BANKS = 9;
+    localparam BANKS  = 9;
+    localparam GROUPS = 3;
 
     wire [BANKS*288-1:0] bank_data;
+
+    // Write data, one stage cell per three banks
+    wire [GROUPS*288-1:0] staged_data;
+
+    genvar group;
+
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : write_stages
+            cell_sram_stage #(
+                .WIDTH (288)
+            ) u_stage (
+                .clk (clk),
+                .d   (write_data),
+                .q   (staged_data[288*group +: 288])
+            );
+        end
+    endgenerate
 
     genvar bank;
 
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : banks
             cell_sram_2p #(
-                .WIDTH      (288),
-                .OUTPUT_REG (1),
-                .SPREAD     (1)
+                .WIDTH       (288),
+                .OUTPUT_REG  (1),
+                .SPREAD      (1),
+                .STAGED_DATA (1)
             ) u_sram (
                 .wr_clk  (clk),
                 .wr_en   (write_valid && (write_address[12:9] == bank)),
                 .wr_addr (write_address[8:0]),
-                .wr_data (write_data),
+                .wr_data (staged_data[288*(bank/(BANKS/GROUPS)) +: 288]),
                 .rd_clk  (clk),
                 .rd_en   (read_valid && (read_address[12:9] == bank)),
                 .rd_addr (read_address[8:0]),

@@ -15,7 +15,7 @@ CASES ?= full_rate_147 full_rate_320 frames_latched_up frames_latched_down gap_s
 RTL := $(addprefix $(RTL_DIR)/, packet_buffer.v packet_framer.v word_packer.v write_arbiter.v \
         secded_encode.v secded_decode.v buffer_ram.v slot_table.v header_builder.v \
         ready_queue.v buffer_read.v mac_port.v)
-CELLS := $(REPO)/fpga/cells/cell_sram_2p.v $(REPO)/tb/models/DP16KD.v
+CELLS := $(REPO)/fpga/cells/cell_sram_2p.v $(REPO)/fpga/cells/cell_sram_stage.v $(REPO)/tb/models/DP16KD.v
 TESTBENCH := tb_packet_buffer.sv
 SIMULATOR := $(BUILD)/Vtb_packet_buffer
 

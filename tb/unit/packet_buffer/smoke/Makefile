@@ -7,7 +7,7 @@ VERILATOR ?= /usr/local/bin/verilator
 RTL := $(addprefix $(REPO)/rtl/slice/, packet_buffer.v packet_framer.v word_packer.v \
         write_arbiter.v secded_encode.v secded_decode.v buffer_ram.v slot_table.v \
         header_builder.v ready_queue.v buffer_read.v mac_port.v)
-CELLS := $(REPO)/fpga/cells/cell_sram_2p.v $(REPO)/tb/models/DP16KD.v
+CELLS := $(REPO)/fpga/cells/cell_sram_2p.v $(REPO)/fpga/cells/cell_sram_stage.v $(REPO)/tb/models/DP16KD.v
 SOURCES := $(RTL) $(CELLS) tb_packet_buffer_smoke.sv
 
 .PHONY: run build cases clean
