@@ -125,11 +125,13 @@ Cycle  Work
 3      check bytes, error injection, word address 288s + w
 4      write register drives ``cell_sram_2p``, close at the slot
        table
-5      EBR write from the cell's own write register
+5      EBR write, on the falling edge, from the write-data
+       stage (one ``cell_sram_stage`` per three banks) and the
+       block's own address and enable registers
 =====  ========================================================
 
 The close travels with the last word and reaches the slot table in cycle
-4 after the grant, while that word is in the cell's write register. The
+4 after the grant, while that word is in the write-data stage. The
 close therefore follows the write of its last word, and every word of a
 packet is in the RAM before the packet can be read.
 

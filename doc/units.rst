@@ -76,7 +76,15 @@ cell_sram_2p           ``#(WIDTH, OUTPUT_REG, COLLISION)``, 512 words.
                        old word. COLLISION = "NEVER" states that the two
                        ports never meet on one address, which lets the
                        prototype write without fabric registers. Mapped to
-                       ceil(WIDTH / 36) DP16KD.
+                       ceil(WIDTH / 36) DP16KD. SPREAD and STAGED_DATA
+                       only steer the prototype's registers (below).
+cell_sram_stage        ``#(WIDTH)``, ``clk, d, q``. The write data of a
+                       group of ``cell_sram_2p`` with STAGED_DATA = 1. A
+                       wire in the chip. The prototype registers it, in
+                       place of the wrapper's own data register, so that
+                       the packet buffer's nine banks get three copies of
+                       their shared write data, one per three banks, where
+                       Yosys would merge nine identical registers into one.
 cell_sync2             ``#(WIDTH)``, ``clk, d, q``. Two flops per bit,
                        no reset.
 cell_reset_sync        ``clk, rst_in_n, rst_out_n``. Asserts at once,
