@@ -839,24 +839,71 @@ register reads.
        next command works. A command in the port reset starts its frame.
      - Resets of the requirements (port reset)
    * - four-state (Icarus)
-     - ``make -C tb/fourstate run``. ``fpga_top`` with its shell and the
-       ECP5 models in four-state simulation. Group A replays the first 381
-       frames of ``tests/cases/frames_line.txt`` on its four links and
-       group B pairs are held low. GROUP_LOCK_WAIT is set to 2 and
-       FLUSH_TIME to 1, an ID read follows the power-on reset, and a hard
-       core reset (CONTROL bit 1) is written in traffic and followed by
-       another ID read. About 162 us of simulated time.
-     - From the first release of each domain's reset, no X or Z at every
-       falling clock edge on the MAC port flags, ``mac_ready``,
-       ``spi_miso_oe``, ``checker_rst_n``, the register bus handshakes,
-       the status outputs, each group's ``rst_n`` and DELAYF controls, and
-       every FPGA output pin. MISO is checked while CS_n is low,
-       ``mac_data`` on valid beats, and the MAC port flags also 1 ps after
-       every change. SDRAM DQ and MDIO are released, so they may float but
-       must never be X. The last run gave 232,612 passed and 0 failed in
-       about 100 s. ``make -C tb/fourstate planted`` runs the same test
-       on a copy of ``mac_port.v`` without the reset of its FIFO write
-       pointer and passes only if that run reports failures.
+     - ``make -C tb/fourstate run`` in CI, ``make -C tb/fourstate release``
+       at a release. ``fpga_top`` with its shell and the ECP5 models in
+       four-state simulation, PHY_RESET_CYCLES cut to 5,000 (100 us). Both
+       groups replay the first 381 frames of ``tests/cases/frames_line.txt``,
+       each link a quarter frame behind the one before. Group A launches
+       every pair 50 ps after its forwarded clock edge. Group B runs 400 ppm
+       slow, starts 8.5 frames further into the file and launches pair p
+       50 + 45p ps after the edge. The PHY side has a free-running 125 MHz
+       RX_CLK with an idle line, MDIO has its pull-up, and an SDRAM model
+       drives eight known words (CL 3) after every READ and leaves DQ
+       floating otherwise. GROUP_LOCK_WAIT is set to 2 and FLUSH_TIME to 1,
+       the trace store is armed for every record type with TRACE_POST 64,
+       and an ID read follows. When the PHY reset ends, one host request
+       with a trace read and an ID read comes in over RGMII, and its trace
+       read is answered busy during the SDRAM's power-up wait. A hard core
+       reset (CONTROL bit 1) is then written in traffic and followed by
+       another ID read. The CI run ends at 152 us. The release run waits
+       first for frame lock on all eight links, then freezes the trace with
+       a software trigger and sends the request again, so that its trace
+       read reaches the SDRAM, and ends at 274 us.
+     - From the first release of the core reset (1.64 us after the reset
+       button) to the end, every output and inout port of ``fpga_top`` is
+       checked 1 ps after each falling core clock edge and, apart from the
+       two clock outputs, 1 ps after each change, together with the MISO, MDIO and DQ output enables, the MAC port
+       flags, ``mac_ready``, the register bus handshakes, the status outputs
+       and ``mac_data`` on valid beats. Each must be 0 or 1. MISO and MDIO
+       may float while released, and MISO must be 0 or 1 at every SCLK
+       rising edge with CS_n low. DQ must float while nobody drives it,
+       carry the model's words on reads and never be driven from both ends.
+       What the FPGA drives on DQ is data, so it must be known only in the
+       lanes that DQM enables at each write word, and other unknown words
+       are counted. Each group's ``rst_n``, DELAYF controls, ECLKSYNCB STOP
+       and CLKDIVF RST are checked at each falling link clock edge from the
+       first release of the group reset, and ``checker_rst_n`` from its own
+       first release. ``tb/fourstate/check_ports.py`` then fails unless
+       every output and inout port of ``fpga_top`` has checks and no
+       unknown, and unless ``fpga_top`` and the pin plan list the same
+       ports. The release run also needs frame lock on all eight links
+       within 1,180 us of the group resets, the trace frozen with the SDRAM
+       ready, both requests answered and an SDRAM read.
+
+       On the design at 7f4598a the CI run gave 380,704 checks passed and
+       0 failed, 140,502 of them on the 18 output and inout ports, in 114
+       to 181 s of wall time on a shared machine. Five links (2, 3, 4, 5
+       and 7) are in frame lock by its end. In the release run group A's
+       links reached frame lock 124 to 193 us after their group reset and
+       group B's 114 to 175 us after theirs, so all eight were locked at
+       199.6 us. That run gave 734,072 checks passed and 0 failed, 256,472
+       of them on the ports, in 597 to 637 s, 265 s of it up to the last
+       lock. Because each simulated microsecond after lock costs several
+       seconds, the release run stays out of CI. Its SDRAM model saw 17
+       write bursts and one read burst, and two replies left on TX.
+
+       The FPGA drives DQ unknown at one SDRAM clock edge, the one before
+       the first write burst. There ``sdram_dq_oe`` is already high while
+       the I/O cells still hold the unknown read data of the empty record
+       FIFO, because the enable leads the data by one cycle. The SDRAM
+       takes no data at that edge.
+
+       ``make -j3 -C tb/fourstate planted`` passes only if three planted
+       faults are caught. A copy of ``mac_port.v`` without the reset of
+       its FIFO write pointer must fail the run, and a copy of
+       ``gigabit_port.v`` without the reset of its PHY reset counter must
+       fail it on ``phy_reset_n``. ``check_ports.py`` must fail on a copy
+       of ``fpga_top.v`` with an extra output port that no check covers.
      - Unknown outputs after reset
 
 Running
