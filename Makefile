@@ -143,6 +143,12 @@ full-sim:
 
 full: full-sim full-pnr-seeds
 
+# Every release run and check from this checkout, with one summary
+.PHONY: release
+
+release:
+	scripts/release.sh
+
 # Outside CI: line coverage, the smoke test on the synthesized netlist, sizes by unit
 include flow/coverage.mk
 include flow/gate.mk

@@ -395,8 +395,14 @@ module forward_path (
     // (prime) and why the next word is read as byte 29 goes out: it arrives as
     // byte 31 does, when the pick stage wants its byte 0. Both rely on the port
     // holding fwd_ready high from the first byte to the last.
-    reg        pick_load_read;
-    wire       pick_load = prime || advance;
+    reg         pick_load_read;
+    reg  [4:0]  pick_index;
+    reg  [3:0]  pick_lane;
+    reg  [7:0]  pick_group;
+    reg  [63:0] pick_bytes;
+    reg  [7:0]  pick_bytes_group;
+    reg         pick_last;
+    wire        pick_load = prime || advance;
 
     assign read_enable = read_start || (!word_last && (skip_check || (advance && pick_load_read)));
 
@@ -455,13 +461,6 @@ module forward_path (
     // Pick stage state, one-hot rings for the lane in the group and for the
     // group. It needs no reset because nothing loads it before the next packet
     // begins.
-    reg  [4:0]  pick_index;
-    reg  [3:0]  pick_lane;
-    reg  [7:0]  pick_group;
-    reg  [63:0] pick_bytes;
-    reg  [7:0]  pick_bytes_group;
-    reg         pick_last;
-
     always @(posedge tx_clk) begin
         if (begin_next) begin
             pick_index     <= 5'd0;
