@@ -900,17 +900,42 @@ parse. A second figure with the unit testbenches merged in is printed for
 reference only.
 
 ``make gate-sim`` writes the synthesized netlist of ``fpga_top`` as
-Verilog and runs the short scenario on it, with Yosys's own models of the
-fabric cells and the project's models of the primitives that Yosys has only
-as black boxes (PDPW16KD, IDDRX2F, DELAYF, EHXPLLL, ECLKSYNCB, CLKDIVF).
-The testbench's internal taps become the flattened names of the netlist
-(``GATE_LEVEL``). Where synthesis merged a tapped signal into LUTs, it is
-rebuilt from named registers or taken from the inputs of the LUT that
-drives the port's take strobe, and a check in every cycle stops the run if
-valid and ready no longer give that strobe. The scoreboard then runs
-exactly as on the RTL. ``make gate-sim-planted`` ties one bit of the MAC
+Verilog and runs the short scenario on it, in a testbench built with that
+scenario alone. The fabric cells run on Yosys's own models, read where Yosys
+installed them. DP16KD, IDDRX1F, IDDRX2F, ODDRX1F, DELAYF, EHXPLLL,
+ECLKSYNCB and CLKDIVF, which Yosys has only as empty declarations, run on
+the project's models, the same ones as in the RTL simulations. The
+testbench's internal taps become names of the flattened netlist
+(``GATE_LEVEL``), and the build stops, naming the net, when a tap is
+missing, constant or driven by no cell. The last case does occur, because
+synthesis leaves some register names on wires that nothing drives (bit 3 of
+both port FIFO pointers, for example). Where synthesis merged a tapped
+signal into LUTs, it is rebuilt from driven nets (``spi_rst_n`` from
+``spi_hold``, ``mac_empty`` from the head word while valid is high) or, for
+valid and ready of the MAC port, taken from the two inputs of the LUT that
+drives the bridge's take strobe. A check in every cycle stops the run if
+valid and ready no longer give that strobe, or if ready is high while the
+bridge clears its counters. No register bus signal keeps a driven name, so
+the checks of host accesses against the core reset, the SPI load time and
+the count of bus meetings run on the RTL only. The scoreboard then runs
+exactly as on the RTL. ``make gate-sim-planted`` ties bit 100 of the MAC
 data high in a copy of the netlist, and its run must fail in the
 scoreboard. The run has no delays, so it shows nothing about timing.
+
+Both targets were run once on the netlist that ``make synth`` wrote for the
+design of commit 7f4598a (30,486 LUT4, 36,858 TRELLIS_FF, 141 DP16KD). The
+two Verilator builds ran side by side with three jobs each on a loaded
+machine and took about 22 minutes each. The planted copy passed every
+testbench check and failed in the scoreboard on packet headers, on 3,889
+payload words that match no frame sent and on the frames thus missing.
+
+=========  ============  ==============  ========  ======
+Netlist    Testbench     Scoreboard      Packets   Run
+           failed        failed                    (s)
+=========  ============  ==============  ========  ======
+as built   0 of 58105    0 of 96043      185       662
+planted    0 of 58105    9927 of 96043   185       660
+=========  ============  ==============  ========  ======
 
 Results
 -------

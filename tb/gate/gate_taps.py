@@ -11,15 +11,23 @@ TAKE = "bridge.take"
 READY_SOURCE = "bridge.clearing"
 VALID_SOURCE = "slice.u_packet_buffer.u_port.write_pointer"
 
+# Nets that gate_paths.svh reads in place in fpga_top
+DIRECT = ["core_clk", "mac_data", "mac_start", "mac_end", "mac_error", "port_rst_n",
+          "trace_rst_n", "sdram_dq_oe", "mdio_oe"]
+
 # Taps that keep their own name through synthesis
 NAMED = {
     "clk": "core_clk",
     "core_rst_n": "slice.core_rst_n",
     "spi_hold": "slice.u_reset_ctrl.spi_hold",
+    "port_rx_rst_n": "port.rx_rst_n",
     "port_taken": PORT_TAKEN,
-    "write_pointer": "slice.u_packet_buffer.u_port.write_pointer",
-    "read_pointer": "slice.u_packet_buffer.u_port.read_pointer",
-    "head": "slice.u_packet_buffer.u_port.head",
+    "clearing": READY_SOURCE,
+}
+
+# Taps on part of a net: port, net, high and low bit
+PARTS = {
+    "head_empty": ("slice.u_packet_buffer.u_port.head", 5, 1),
 }
 
 
@@ -45,13 +53,25 @@ class Netlist:
                 if direction == "output":
                     for bit in cell["connections"][port]:
                         self.driver[bit] = name
+        self.inputs = {bit for port in module["ports"].values() if port["direction"] != "output"
+                       for bit in port["bits"]}
 
-    def bits(self, name):
+    def bits(self, name, high=None, low=None):
         if name not in self.netnames:
             raise TapError(f"net {name} is not in the netlist")
         bits = self.netnames[name]["bits"]
+        if high is not None:
+            if high >= len(bits):
+                raise TapError(f"net {name} has no bit {high}")
+            bits = bits[low:high + 1]
         if any(isinstance(bit, str) for bit in bits):
             raise TapError(f"net {name} has constant bits")
+        # Synthesis can leave a register's name on a wire that nothing drives
+        # any more, which would read as a constant in simulation.
+        floating = [index + (low or 0) for index, bit in enumerate(bits)
+                    if bit not in self.driver and bit not in self.inputs]
+        if floating:
+            raise TapError(f"net {name} has no driver on bits {floating}")
         return bits
 
     def reference(self, bit):
@@ -104,6 +124,8 @@ def main():
 
     try:
         netlist = Netlist(args.json)
+        for name in DIRECT:
+            netlist.bits(name)
         if netlist.bits(TAKE) != netlist.bits(PORT_TAKEN):
             raise TapError(f"{TAKE} and {PORT_TAKEN} are different nets")
         first, second = lut_and_inputs(netlist, netlist.bits(TAKE)[0])
@@ -118,6 +140,8 @@ def main():
             raise TapError("both inputs of the take gate look alike")
 
         connections = {port: f"\\{name} " for port, name in NAMED.items() if netlist.bits(name)}
+        connections.update({port: f"\\{name} [{high}:{low}]" for port, (name, high, low) in PARTS.items()
+                            if netlist.bits(name, high, low)})
         connections.update({port: netlist.reference(bit) for port, bit in roles.items()})
     except (TapError, OSError, KeyError, ValueError) as error:
         print(f"gate_taps: {error}", file=sys.stderr)

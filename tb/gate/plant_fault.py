@@ -48,6 +48,9 @@ def main():
                 if bit == victim:
                     bits[index] = spare if output else args.value
                     readers += 0 if output else 1
+    if readers == 0:
+        print(f"plant_fault: no cell reads {args.net}[{args.bit}]", file=sys.stderr)
+        return 1
     for name in module["netnames"].values():
         name["bits"] = [args.value if bit == victim else bit for bit in name["bits"]]
 

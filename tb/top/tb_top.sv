@@ -188,6 +188,8 @@ module tb_top;
   int core_high_cycles = 0;
   localparam longint SPI_LOAD_LIMIT_PS = 240_000;
 
+  // The netlist keeps none of the register bus names, so these checks run on the RTL alone
+`ifndef GATE_LEVEL
   always @(posedge `CORE_CLK) begin
     if (`HOST_ACK) begin
       host_access_t access;
@@ -226,6 +228,7 @@ module tb_top;
             $sformatf("SPI read data loaded %0d ps after SCLK 24", latency));
     end
   end
+`endif
 
   // Port and trace reset edges
   always @(`PORT_RST_N) event_line($sformatf("port_reset %s", `PORT_RST_N ? "release" : "assert"));
@@ -952,6 +955,7 @@ module tb_top;
       GROUP_LOCK_WAIT, MAC_DST_LO, IP_SRC, UDP_PORTS, PORT_IP, FORWARD_SAMPLE, TRACE_LEVEL,
       TRACE_SIZE};
 
+`ifndef GATE_LEVEL
   // SPI reads start while the gigabit port runs its operations, at a random phase
   task automatic host_spi_meetings(int rounds);
     int meetings_before = bus_meetings;
@@ -1113,6 +1117,7 @@ module tb_top;
           $sformatf("no host access within 8 cycles of a core reset release (closest %0d)",
                     closest_release));
   endtask
+`endif
 
   // Port counters straight after a port reset, before anything new is sent
   task automatic check_port_cleared(input string what, input int forward_limit);
@@ -1230,6 +1235,7 @@ module tb_top;
     forward_settings(32'h0, 16);
   endtask
 
+`ifndef GATE_LEVEL
   task automatic scenario_host_port();
     spi.write_ok(PACKET_FRAMES, 147);
     wait_locked(8'hFF, 600.0, "power-up");
@@ -1253,6 +1259,7 @@ module tb_top;
     port_resets_in_traffic();
     wait_us(40.0);
   endtask
+`endif
 
   // Every record type, full rate in phase with bit errors, trigger on an uncorrectable frame
   localparam logic [15:0] ALL_RECORDS = 16'h803E;
