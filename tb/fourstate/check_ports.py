@@ -6,7 +6,8 @@ import re
 import sys
 
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire|reg)?\s*(?:\[[^\]]+\])?\s*(\w+)\s*,?\s*(//.*)?$")
-PIN_ROW = re.compile(r"^[A-Z]+[0-9]+\s+(\w+)(?:\[\d+\])?\s+\S+\s+\S+\s*$")
+# A port row of the pin plan: port, direction, ball, then further columns
+PIN_ROW = re.compile(r"^(\w+)(?:\[\d+\])?\s+(?:in|out|inout)\s+[A-Z]+[0-9]+\s")
 CHECKED = re.compile(r"^checked (\w+) (\d+) unknown (\d+)$")
 
 
