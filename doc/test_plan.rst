@@ -838,6 +838,30 @@ register reads.
        read. The write is stored, the read returns the register, and the
        next command works. A command in the port reset starts its frame.
      - Resets of the requirements (port reset)
+   * - gigabit_port unit: receive delay
+     - ``make -C tb/unit/gigabit_port run``, and ``+rx_delay_only`` runs
+       these cases alone. RX_DELAY is read after the cfg reset and again
+       after the port's other cases. It is then moved from rest up and
+       down, to 0 and to 127 (written as 0xFFFFFFFF), by 3 taps each way
+       with the write placed in each of four consecutive cycles, and by
+       writes that turn a move round or take it further. Port resets come
+       at rest and in a move, a write in the first core cycle after a port
+       reset, and a cfg reset in a move. Frames are sent at 0, 40, 70, 90
+       and 120 taps, and one frame while the taps move from 70 to 90.
+     - RX_DELAY reads 0x00004040 and all five DELAYF cells hold 64 taps
+       after each cfg reset. Every read holds the target, the taps the
+       cells had in the cycle it reached the port and bit 16 set exactly
+       while they differ, and two reads in one move are as many taps apart
+       as the four-cycle steps between them give. The cells move together,
+       one tap toward the target every four cycles, so a move of N taps
+       ends 4(N-1)+1 to 4N+1 cycles after the write reached the port. Only
+       a step seen in the cycle after a write may still be one of the old
+       move. A port reset changes neither register nor cells. Frames at 0,
+       40 and 70 taps are answered and counted in RX_FRAMES only, those at
+       90 and 120 taps are neither answered nor counted in RX_FRAMES, and
+       the frame across the border counts in RX_FCS_ERRORS.
+     - Receive delay (gigabit port document, Receive), resets of the
+       requirements (port reset, cfg reset)
    * - four-state (Icarus)
      - ``make -C tb/fourstate run``. ``fpga_top`` with its shell and the
        ECP5 models in four-state simulation. Group A replays the first 381
@@ -1428,6 +1452,85 @@ release``). On the design itself s5_burst passed with 9,894 testbench and
 none failed. The short scenario ran on a build from just before the last
 edit of the idle check, which only keeps it from reporting faults before the
 first port reset release.
+
+Receive delay
+~~~~~~~~~~~~~
+
+The receive delay cases follow the RX_DELAY row of the register map, its row
+among the register writes that meet the hardware, and the receive part of
+the pin timing budget in the gigabit port document. The unit testbench's
+PHY changes RXD and RX_CTL a quarter period before each RX_CLK edge (2 ns
+less 200 ppm) and the DELAYF model adds 25 ps a tap (assumed step), so
+frames are taken up to 79 taps and the change reaches the edge at 80 taps
+(derived). The frames of the cases are sent at least 10 taps away from that
+border.
+
+``make -C tb/unit/gigabit_port run`` on commit 0cfea9d with the testbench of
+the working tree ended with 3,624 passed and 7 failed. The run took 99 s
+once built, and the build about three minutes, on the shared machine. The
+receive delay cases made 830 of the checks and all 7 failures, and
+``+rx_delay_only`` runs them alone in under 2 s, which is about what they
+add to the run. The port's other cases passed with 2,801 checks, where the
+run before these cases made 2,805. The read of RX_DELAY at power-on moves
+the later traffic by 260 ns, and we did not trace which checks that
+changed.
+
+Every failure is a step away from the target. A write that lowers RX_DELAY
+and reaches the port in one phase of the four-cycle step period (cycle 4k+1
+of the testbench's count) first moves the cells one tap up, so the move
+takes two more steps and 8 more cycles::
+
+  RX_DELAY down 3 taps to 58, write in cycle 4k+1: cells went from 61 to 62 in cycle 2104263, target 58 written in cycle 2104261
+  FAIL RX_DELAY down 3 taps to 58, write in cycle 4k+1: 5 steps from 61 to 58
+  FAIL RX_DELAY down 3 taps to 58, write in cycle 4k+1: 3 taps in 18 cycles from the write, expected 9 to 13
+
+The move from 40 to 0 of the sweep and the write in the first cycle after
+a port reset landed in the same phase and failed in the same way. The
+direction of a step is taken from the target one cycle before the step, so
+a write that comes in between is stepped with the direction of the old
+target, which is up when the cells are at rest. The moves up and the
+writes in the other three phases were right. The failure stays until the
+port is fixed.
+
+Frames at 90 and 120 taps were neither answered nor counted in RX_FRAMES,
+and not in RX_FCS_ERRORS or RX_DROPS either. Past the border every sample
+takes the half cycle before it, so the receive MAC sees the nibbles one
+place late, finds no SFD after the preamble and drops the frame uncounted.
+The gigabit port document does not say how a broken preamble is counted, so
+the cases only print those two counts. The frame whose taps crossed the
+border in its data was counted in RX_FCS_ERRORS.
+
+``make -C tb/unit/gigabit_port planted-rx-delay`` runs these cases alone on
+copies of the port with one planted fault each, from the list in
+``planted_rx_delay.txt``. The port as it stands fails 7 checks, so a fault
+counts as caught only when its run fails a check that the run of the
+unchanged port passes. The counts below are such checks.
+
+=============================================  ======  ============================================
+Fault                                          New     First new checks to fail
+                                               failed
+=============================================  ======  ============================================
+RX_DELAY_TAPS 60 instead of 64                 7       RX_DELAY 0x00003c3c after the cfg reset,
+                                                       cells at 60
+phase counter of three bits (a step every      73      127 taps in 1,010 cycles, expected 505 to
+eight cycles)                                          509, and the taps field between reads
+RX_DELAY on the port reset                     16      RX_DELAY 0x00004040 after a port reset, cells
+                                                       not loaded at the cfg reset
+a write during a move ignored                  21      the move from 120 turned to 20 ends at 120
+bit 16 set while the taps match                110     the first read of every move
+LOADN of the cells held high                   2       cells at 20 as the cfg reset is asserted
+                                                       and after it
+MOVE of the five cells tied low                105     requests answered and counted at 90 and
+                                                       120 taps, and every move
+=============================================  ======  ============================================
+
+The list also holds MOVE tied low on RX_CTL alone and DIRECTION inverted.
+They were not run to the end on this testbench.
+
+Not checked: an RX_DELAY access in the first cycle after a cfg reset (the
+register bus is on the same reset), writes of RX_DELAY by both masters in
+one cycle, frames within two taps of the border, a real DELAYF's own delay
+at tap 0 and its step, and unknown values (the run is two-state).
 
 Reset edges
 ~~~~~~~~~~~

@@ -9,7 +9,8 @@ VERILATOR ?= /usr/local/bin/verilator
 SHELL     := /bin/bash
 
 BENCH   := tb_gigabit_port.sv
-HEADERS := frames.svh trace_responder.svh phy_transmit.svh monitors.svh stimulus.svh cases.svh mdio.svh
+HEADERS := frames.svh trace_responder.svh phy_transmit.svh monitors.svh stimulus.svh cases.svh mdio.svh \
+           rx_delay.svh
 MODELS  := $(REPO)/tb/models/mdio_phy.sv
 SUPPORT := $(REPO)/rtl/slice/register_bus.v \
            $(REPO)/fpga/cells/cell_sram_2p.v \
@@ -26,7 +27,7 @@ PLUSARGS ?=
 # the binary does not depend on it.
 PHY_RESET_CYCLES ?= 500000
 
-.PHONY: run lint mutant clean
+.PHONY: run lint mutant planted-rx-delay clean
 
 # Verilator's closing $finish line is dropped, so the count is the last line
 run: $(BUILD)/obj/Vtb_gigabit_port
@@ -68,6 +69,34 @@ mutant:
 	@! cmp -s $(REPO)/fpga/shell/$(MUTANT_FILE) $(MUTANT)/$(MUTANT_FILE) || { echo "fault not planted"; exit 1; }
 	! $(MAKE) --no-print-directory run BUILD=$(MUTANT)/build \
 	    RTL="$(addprefix $(MUTANT)/,$(notdir $(RTL)))"
+
+# Planted faults of the receive delay, listed in planted_rx_delay.txt and
+# each run with +rx_delay_only. The unchanged port is run first, and a fault
+# counts as caught only when its run has a FAIL line that the unchanged run
+# lacks, so a known failure of the port cannot hide a missed fault.
+PLANTED := $(BUILD)/planted_rx_delay
+
+planted-rx-delay: $(BUILD)/obj/Vtb_gigabit_port
+	@rm -rf $(PLANTED)
+	@mkdir -p $(PLANTED)
+	-$(BUILD)/obj/Vtb_gigabit_port +verilator+quiet +rx_delay_only > $(PLANTED)/unchanged.log
+	@grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(PLANTED)/unchanged.log || { echo "unchanged run did not finish"; exit 1; }
+	@sed -n 's/^\(FAIL .*\) (t = .*/\1/p' $(PLANTED)/unchanged.log | sort -u > $(PLANTED)/unchanged.fail
+	@index=0; missed=0; \
+	while read -r file edit; do \
+	    case "$$file" in ''|'#'*) continue ;; esac; \
+	    index=$$((index + 1)); folder=$(PLANTED)/$$index; \
+	    $(MAKE) --no-print-directory mutant MUTANT=$$folder MUTANT_FILE=$$file MUTANT_EDIT="$$edit" \
+	        PLUSARGS=+rx_delay_only > $$folder.log 2>&1; \
+	    sed -n 's/^\(FAIL .*\) (t = .*/\1/p' $$folder/build/run.log 2>/dev/null | sort -u \
+	        | comm -23 - $(PLANTED)/unchanged.fail > $$folder.new; \
+	    if [ -s $$folder.new ] && grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $$folder/build/run.log; then \
+	        echo "fault $$index, $$file $$edit: $$(wc -l < $$folder.new) new failing checks, first: $$(head -n 1 $$folder.new)"; \
+	    else \
+	        echo "fault $$index, $$file $$edit: not caught"; missed=$$((missed + 1)); \
+	    fi; \
+	done < planted_rx_delay.txt; \
+	echo "$$((index - missed)) of $$index planted receive delay faults caught"; [ $$index -gt 0 ] && [ $$missed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)

@@ -757,7 +757,16 @@
         port_rst_n = 1'b1;
         repeat (200) @(posedge core_clk);
 
+        // +rx_delay_only runs the receive delay cases alone
+        if ($test$plusargs("rx_delay_only")) begin
+            case_rx_delay_power_on();
+            case_rx_delay();
+            $display("%0d passed, %0d failed", passed, failed);
+            $finish(0);
+        end
+
         case_mdio_power_on();
+        case_rx_delay_power_on();
         case_self_test();
         case_arp();
         case_requests();
@@ -771,6 +780,7 @@
         case_clock_stop();
         case_mdio_reset_count();
         case_mdio();
+        case_rx_delay();
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish(0);

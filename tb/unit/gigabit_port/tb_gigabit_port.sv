@@ -262,6 +262,7 @@ module tb_gigabit_port #(
 `include "stimulus.svh"
 `include "cases.svh"
 `include "mdio.svh"
+`include "rx_delay.svh"
 
 endmodule
 
