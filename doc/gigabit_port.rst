@@ -47,7 +47,10 @@ inside it. Otherwise the write pointer goes back to the frame's start. A
 frame that finds fewer than 382 words free at its start is not written, so
 the receive side never has to drop a frame half way. A frame counts in
 RX_DROPS if it found no room or its length is out of range, otherwise in
-RX_FCS_ERRORS if its FCS or RX_ER is wrong, otherwise in RX_FRAMES.
+RX_FCS_ERRORS if its FCS or RX_ER is wrong, otherwise in RX_FRAMES. A
+burst of RX_DV in which no SFD follows the preamble is not a frame and
+counts nowhere, which is what a receive delay far off the eye gives (the
+bytes are then sampled half a cycle late and the SFD is never seen).
 
 The committed pointer and the read pointer cross as Gray codes, and each is
 published one word per cycle towards its target, so a Gray code changes one

@@ -177,20 +177,25 @@ module gigabit_port #(
     // After the cfg reset the cells load RX_DELAY_TAPS, and from then on we
     // step them one tap every four cycles until they match, with DIRECTION
     // settled a cycle before each MOVE pulse. Like the PHY settings, it runs
-    // on the cfg reset so that a port reset keeps the tuned delay.
+    // on the cfg reset so that a port reset keeps the tuned delay. Each step
+    // uses the target taken with its direction, so a write between the two
+    // never steps the wrong way.
     reg [6:0] rx_delay_target;
     reg [6:0] rx_delay_taps;
+    reg [6:0] rx_delay_goal;
     reg [1:0] rx_delay_phase;
     reg       rx_delay_load;
     reg       rx_delay_step;
     reg       rx_delay_down;
 
-    wire rx_delay_write = reg_req && reg_we && reg_addr == ADDR_RX_DELAY;
+    wire       rx_delay_write = reg_req && reg_we && reg_addr == ADDR_RX_DELAY;
+    wire [6:0] rx_delay_next  = rx_delay_write ? reg_wdata[6:0] : rx_delay_target;
 
     always @(posedge core_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             rx_delay_target <= RX_DELAY_TAPS[6:0];
             rx_delay_taps   <= RX_DELAY_TAPS[6:0];
+            rx_delay_goal   <= RX_DELAY_TAPS[6:0];
             rx_delay_phase  <= 2'd0;
             rx_delay_load   <= 1'b1;
             rx_delay_step   <= 1'b0;
@@ -202,8 +207,11 @@ module gigabit_port #(
                 rx_delay_target <= reg_wdata[6:0];
             rx_delay_phase <= rx_delay_phase + 2'd1;
             case (rx_delay_phase)
-                2'd0: rx_delay_down <= rx_delay_target < rx_delay_taps;
-                2'd1: if (rx_delay_target != rx_delay_taps) begin
+                2'd0: begin
+                          rx_delay_goal <= rx_delay_next;
+                          rx_delay_down <= rx_delay_next < rx_delay_taps;
+                      end
+                2'd1: if (rx_delay_goal != rx_delay_taps) begin
                           rx_delay_step <= 1'b1;
                           rx_delay_taps <= rx_delay_down ? rx_delay_taps - 7'd1 : rx_delay_taps + 7'd1;
                       end

@@ -24,7 +24,7 @@ DESIGN := $(NETLIST) $(BIND) $(CURDIR)/gate_taps.sv $(CURDIR)/yosys_cells.sv $(M
 # RTL, and with the short scenario alone, the only one whose taps the netlist provides
 TOP_HEADERS := $(wildcard $(REPO)/tb/top/*.svh) $(REPO)/tb/unit/gigabit_port/frames.svh \
                $(REPO)/tb/unit/gigabit_port/phy_transmit.svh $(CURDIR)/gate_paths.svh
-TOP_MAKE := $(MAKE) --no-print-directory -C $(REPO)/tb/top BUILD=$(BUILD)/tb JOBS=$(JOBS) SHORT_ONLY=1 \
+TOP_MAKE := $(MAKE) --no-print-directory -C $(REPO)/tb/top BUILD=$(BUILD)/tb JOBS=$(JOBS) SHORT_ONLY=1 OPTIMIZE= \
             DESIGN="$(DESIGN)" HEADERS="$(TOP_HEADERS)" \
             VERILATOR="$(VERILATOR) +define+GATE_LEVEL -I$(YOSYS_DATA) -I$(YOSYS_DATA)/ecp5"
 

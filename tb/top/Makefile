@@ -1,10 +1,13 @@
 # Top-level testbench: build with Verilator, run a scenario, check it with the scoreboard
 
 REPO := $(abspath ../..)
-# SHORT_ONLY=1 builds the short scenario alone, in a folder of its own
+# SHORT_ONLY=1 builds the short scenario alone, in a folder of its own, and
+# with -O2 unless OPTIMIZE says otherwise, which ran the scenario in 288 s
+# against 420 s for 8 s more of build
 ifeq ($(SHORT_ONLY),1)
 BUILD := $(REPO)/build/tb_top_short
 SCENARIO_DEFINES := +define+TB_SHORT_ONLY
+OPTIMIZE ?= -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O1
 else
 BUILD := $(REPO)/build/tb_top
 SCENARIO_DEFINES :=
@@ -33,7 +36,7 @@ HEADERS := $(wildcard *.svh) $(GIGABIT_UNIT)/frames.svh $(GIGABIT_UNIT)/phy_tran
 # Design files are Verilog-2005 and are read as such. Their lint runs elsewhere, so warnings
 # here do not stop the build.
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top +1364-2005ext+v -Wno-fatal -Wno-lint \
-    -Wno-style -Wno-TIMESCALEMOD --x-assign unique --x-initial unique $(SCENARIO_DEFINES) \
+    -Wno-style -Wno-TIMESCALEMOD --x-assign unique --x-initial unique $(SCENARIO_DEFINES) $(OPTIMIZE) \
     $(addprefix -I,$(INCLUDES)) -I$(CURDIR) -I$(GIGABIT_UNIT)
 
 .PHONY: build run full all-scenarios unit planted check-sources clean
