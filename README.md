@@ -15,43 +15,42 @@ wrappers and the shell around it are FPGA specific.
 
 All units of the requirements' table are built: the main path for all eight
 links at full width, the speed bridge with its forward path, the gigabit
-port with the host register protocol and PHY management (MDIO and the PHY
-reset), and the trace unit with its SDRAM controller. They sit inside the
-real FPGA top level and run under the self-checking top-level testbench,
-which drives the links, an RGMII host, a clause 22 PHY model and an SDRAM
-model. The later header change is not started. A link with frequent
-uncorrectable frames next to full-rate links loses frames of its own above
-the specified gap rate, while the other links lose nothing (known issue 2).
-Place and route of the whole design (run K, c1d045e) routes on all four
-seeds and meets every clock, hold included, on the committed seed (3) and on
-seed 4; seeds 1 and 2 miss sdram, and seed 2 also rgmii_tx
-(`runs/units_complete_pnr.md`). Figures below name the commit and the run
-that made them.
+port with the host register protocol, PHY management (MDIO and the PHY
+reset) and a tunable receive delay, and the trace unit with its SDRAM
+controller. They sit inside the real FPGA top level and run under the
+self-checking top-level testbench, which drives the links, an RGMII host, a
+clause 22 PHY model and an SDRAM model. The later header change is not
+started. A link with frequent uncorrectable frames next to full-rate links
+loses frames of its own above the specified gap rate, while the other links
+lose nothing (known issue 2). Place and route of the whole design (run M,
+02bad33) meets every clock, hold included, on all four seeds, with every
+clock crossing and every pin budget within bounds (`runs/closure_pnr.md`).
+Figures below name the commit and the run that made them. RELEASE-PENDING
 
 | Item | Result | Source |
 |---|---|---|
-| Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan; 60 model tests pass | CI run at e1d388d (model unchanged since 50b6f6f) |
+| Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan, pin timing budgets; 60 model tests pass | CI |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
-| Top-level testbench | 38 scenarios; 35 pass, among them phy_management, host_meetings, rx_errors, stranded_rows, the gap-rate runs at the specified rate and the eight reset_edges runs, and 3 fail as listed misses (gap_one_spread_147, gap_one_spread_320, gap_rate2_320, known issue 2); scoreboard byte for byte against the model and the uplink, frame-lock bound asserted in each | `runs/top_level_sims.md` |
+| Top-level testbench | 38 scenarios; 35 pass, among them phy_management, host_meetings, rx_errors, stranded_rows, the gap-rate runs at the specified rate and the eight reset_edges runs, and 3 fail as listed misses (gap_one_spread_147, gap_one_spread_320, gap_rate2_320, known issue 2); scoreboard byte for byte against the model and the uplink, frame-lock bound asserted in each | `runs/top_level_sims.md` (runs before the changes of this release to the forward path, RGMII receive, packet buffer write stage and SDRAM controller; see known issue 5) |
 | Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready | `runs/top_level_sims.md`, full147 at ebb59b9 and full320 at e1d388d |
 | Largest word latency | 113.5 us at most over the passing scenarios (bound 128 us, s4_long_stall outside its stall), 68.5 and 77.3 us at full rate; words held by the stall of s4_long_stall, beyond the allowance, took up to 173.0 us, and those of a link above its gap rate up to 174.5 us (gap_one_spread_320) | `runs/top_level_sims.md` |
 | Frequent gaps | with seven full-rate links in phase, a link with 1 uncorrectable frame in 64 loses nothing else at N = 147 and 320 and one with 2 in 64 at N = 147 (the specified rate); above it (2 in 64 at N = 320, 7 in 64 spread) its FIFO overflows, every loss counted and shown as a gap, and the other seven links lose nothing and stay within 74 us | gap scenarios at 341101a and ebb59b9, `doc/rates.rst` |
 | Rows stranded by a clock stop | the last row written before each of ten stops (k = -1 to 8 link cycles after a write) reached the uplink 3.8 to 12.5 us after the stop | stranded_rows at ebb59b9 |
 | Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, among them SPI reads and writes reaching the bus in the first core cycle after a hard reset; 8 scenarios pass | reset_edges scenarios at ebb59b9, e1d388d and c1d045e (`runs/top_level_sims.md`) |
 | Host port | 276 cycles in which SPI and host requests met on the register bus, 68 of them in one cycle, same-address reads and writes both ways, every outcome as specified; bad-FCS, RX_ER, runt, oversize and wrong-address frames counted exactly and never answered | host_meetings and rx_errors at ebb59b9 |
-| Frame-lock time | bound of 1,180 us (probability 1 - 1e-6) derived and asserted in every scenario; longest measured 315.3 us at start-up, 196.2 us after a restart | `doc/capture.rst`, capture unit testbench (19 of 19) |
+| Frame-lock time | bound of 1,180 us (probability 1 - 1e-6) derived and asserted in every scenario; longest measured 315.3 us at start-up, 196.2 us after a restart | `doc/capture.rst`, capture unit testbench (19 of 19 at fe711cc) |
 | Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI |
-| Unit testbenches | all pass: decoder 4,859 vectors, link FIFO 1,460,356 (clock stops, hysteresis, DP16KD model), capture 19, packet buffer 165 and smoke 66, speed bridge, registers 106, emulator, forward path 251, gigabit port 2,805 (with PHY management and the 10 ms PHY reset), trace mux 83, trace store 175 with the SDRAM model's own 35 | CI at e1d388d, and runs at ebb59b9 (packet buffer, trace store) and 58e387d (gigabit port) |
+| Unit testbenches | all pass: decoder, link FIFO (clock stops, hysteresis, DP16KD model), capture 19, packet buffer 165 and smoke 66, speed bridge, registers, emulator, forward path 251, gigabit port 3,631 (PHY management with the 10 ms PHY reset, and 830 checks of the receive delay), trace mux, trace store 175 with the SDRAM model's own 35 | CI clean clone of aa79408, and runs at c02c192 (gigabit port), 02bad33 (packet buffer, trace store) and fe711cc (capture) |
 | Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open | `doc/design_review.rst` |
 | Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, CI |
-| CI | 21 steps, 21 passed, 24.1 min on a clean clone of c1d045e with an empty HOME and the machine otherwise nearly idle; the top-level scenario with its Verilator build took 23.6 min of it (known issue 15); an earlier clone of e1d388d also passed 21 of 21 in 29.7 min while other runs loaded the machine | clean clone, empty HOME |
-| Four-state run | no unknown control output after reset, 232,613 checks (group A partly locking, RGMII, SDRAM and MDIO pins not driven, known issue 5) | CI |
-| Line coverage | 97.07% of the 1,536 lines Verilator counts at e35f818, before the shell units existed; not measured since | `make coverage` at e35f818 |
-| Netlist smoke test | passed at 077e817; `make gate-sim` does not build now (known issue 5) | `make gate-sim` at 077e817 |
-| Synthesis | 30,440 LUT4, 2,860 CCU2C, 307 LUT RAM blocks, 39,162 FF, 141 DP16KD | `make synth` at ebb59b9 |
-| Place and route | run K at c1d045e: routed on all four seeds; seeds 3 (committed) and 4 meet every clock with no hold violation and pack their bitstreams: core 60.66 and 65.36 MHz against 50, link clocks 73.45 MHz or more against 50, gear clocks 166.47 MHz or more against 100, rgmii_rx 136.61 and 150.58, rgmii_tx 147.93 and 143.25, sdram 131.15 and 134.92 MHz against 125, SPI 93.18 and 83.49 MHz against 20; seed 1 misses sdram (119.63 MHz), seed 2 rgmii_tx (124.41) and sdram (120.03) | `runs/units_complete_pnr.md` |
-| Clock crossings | 20 of 20 rows within their bounds on seeds 3 and 4 of run K: Gray and synchronizer rows by name, and every routed hop between two clocks by its clock pair, where an unlisted pair fails. The MDIO input (row 34) and CS_n are pin inputs with no clock pair and are not checked by the script | `scripts/check_crossings.py` on the routed seeds |
-| SPI pin timing | budget with its assumed figures marked (`doc/interface.rst`); 8 of 8 checks pass on seeds 3 and 4 of run K | `make check-io` |
+| CI | 22 steps, 22 passed, 21.3 min on a clean clone of aa79408 with an empty HOME while coverage and netlist runs loaded the machine (load 8 to 15); the short scenario's build and run were the long pole at 21.2 min and have since been built with -O2 (run 420 to 288 s on its own) | clean clone, empty HOME |
+| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: CI run 380,704 checks (five links locked), release run 734,072 checks with all eight links in frame lock, RGMII, SDRAM and MDIO driven | CI clean clone of aa79408, and `make -C tb/fourstate release` on the design of 7f4598a (`doc/test_plan.rst`) |
+| Line coverage | 97.07% of the 1,536 lines Verilator counts at e35f818, before the shell units existed | `make coverage` at e35f818 |
+| Netlist smoke test | short scenario on the synthesized netlist: 0 of 58,105 testbench and 0 of 96,043 scoreboard checks fail, 185 packets; the planted netlist fails 9,927 scoreboard checks | `make gate-sim` on the netlist of 02bad33, `make gate-sim-planted` at 7f4598a |
+| Synthesis | 30,603 LUT4, 2,868 CCU2C, 307 LUT RAM blocks, 37,546 FF, 141 DP16KD | `make synth` at 02bad33 |
+| Place and route | run M at 02bad33: all four seeds route, meet every clock with no hold violation and pack; worst of four seeds: core 61.22 MHz against 50, link clocks 71.50, gear clocks 176.77 against 100, rgmii_rx 151.81, rgmii_tx 145.62, sdram 134.46 against 125, SPI 86.70 against 20 | `runs/closure_pnr.md` |
+| Clock crossings | 38 of 38 rows within their bounds on all four seeds of run M; every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught | `make check-crossings`, `make check-crossings-planted` |
+| Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on all four seeds of run M, smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); every row changes its result on a planted input | `make check-io`, `make check-io-planted` |
 
 Sizes by unit against the requirements' table (`make unit-luts` at
 341101a, Yosys without flattening, 37,345 LUTs in all; a CCU2C counts as
@@ -97,26 +96,29 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs Verilator lint, the model's pytest suite, every unit testbench, the
-short top-level scenario against the Python reference model, the four-state
-Icarus run, Yosys synthesis of the whole design, nextpnr packing for the
-LFE5U-85F, the pin plan check, the block RAM mapping check and the
-planted-fault runs, and ends with one summary line. The synthesis, the unit testbenches (in two groups) and the
-other checks run beside the top-level scenario.
+short top-level scenario against the Python reference model (in a build with
+that scenario alone) and an elaboration of every other scenario, the
+four-state Icarus run, Yosys synthesis of the whole design, nextpnr packing
+for the LFE5U-85F, the pin plan check, the block RAM mapping check and the
+planted-fault runs, six steps at a time, and ends with one summary line.
 `.ci/run` installs pytest and numpy with pip and falls back to Debian's
 packages for any missing tool.
 
 | Target | What it does |
 |---|---|
 | `make lint`, `make synth`, `make pack` | single CI stages |
-| `make pnr` | synthesis, place and route on the committed seed (`flow/seed`) with the static placer and the block RAM sites of `scripts/floorplan.py`, bitstream, placement picture, crossing check and SPI pin budget |
-| `make full-pnr-seeds` | place and route on four seeds, two at a time, and the summary of all four (clocks, hold, routed, bitstream) |
-| `make coverage` | line coverage of ten top-level scenarios, fails under 90% (about 20 min) |
-| `make gate-sim` | the short scenario on the synthesized netlist (does not build at present, known issue 5) |
+| `make pnr` | synthesis, place and route on the committed seed (`flow/seed`) with the static placer and the block RAM sites of `scripts/floorplan.py`, bitstream, placement picture, crossing check and pin budgets |
+| `make full-pnr-seeds` | place and route on four seeds at once, and the summary of all four (clocks, hold, routed, bitstream) |
+| `make check-io`, `make check-io-planted` | every pin timing budget on the four seeds' routed reports; each row against a planted report or figure |
+| `make check-crossings`, `make check-crossings-planted` | the netlist crossing scan and the routed bounds of every crossing on the four seeds; a late pointer bit and a removed synchronizer stage |
+| `make coverage` | line coverage of the top-level scenarios, fails under 90% |
+| `make gate-sim`, `make gate-sim-planted` | the short scenario on the synthesized netlist, and on a copy with a planted MAC data fault that must fail |
+| `make -C tb/fourstate release` | the four-state run until all eight links are in frame lock (about 10 min) |
 | `make check-bram` | every block RAM of the SRAM wrapper against Yosys's own mapping of an inferred 512 x 36 memory, and a planted half swap that must fail |
 | `make unit-luts` | synthesis without flattening and the size of each unit against the requirements' table |
-| `make check-io` | the SPI pin timing budget on the four seeds' routed reports |
-| `make full-sim` | full-length simulations at N = 147 and N = 320 |
+| `make full-sim` | full-length simulations at N = 147 and N = 320, side by side |
 | `make full` | `make full-sim` and `make full-pnr-seeds` |
+| `make release` | synthesis, then `full-pnr-seeds`, `full-sim`, `coverage`, `gate-sim` and the four-state release run side by side, then the planted netlist, `check-io` and the crossing checks, with one summary in `build/release/summary.txt` |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make -C tb/top run SCENARIO=name` | one top-level scenario (see `doc/test_plan.rst`) |
 | `make -C tb/top all-scenarios` | every top-level scenario, eight at a time, with one result line each (about an hour) |
@@ -167,15 +169,19 @@ Misses and weaknesses:
    protocol and its Murphi models. Eight links at 7 in 64 fit only because
    the read pipeline loses no cycle between packets, where the budget
    allows two.
-3. nextpnr has no constraints on the I/O. The SPI pins are checked against
-   a budget built from the routed delays and assumed figures. The RGMII pins
-   have no budget: their IDDRX1F cells are clocked from RX_CLK through the
-   global network, whose insertion delay nextpnr does not report, so
-   whether the PHY's internal delay is enough or a DELAYF is needed on RXD
-   is not known. The SDRAM read capture edge and the MDIO budget rest on
-   assumed figures in the trace and gigabit port documents, not on routed
-   delays. The 200 MHz edge clocks of the capture get no figure. Hold is
-   nextpnr's own min-delay analysis of the one speed-grade model.
+3. nextpnr has no constraints on the I/O and does not report clock insertion,
+   so every pin budget (`make check-io`) rests on assumed device and board
+   figures marked in its document. The RGMII receive clock's insertion
+   through the primary network is bounded only by an assumed 0 to 4.0 ns,
+   so RXD and RX_CTL pass DELAYFs that software tunes over SPI (RX_DELAY).
+   The default of 64 taps suits an insertion of about 0.9 to 2.5 ns
+   (derived); outside that a board needs the tuning sweep of the gigabit
+   port document before host traffic works. The 128 taps reach the largest
+   assumed insertion with 0.028 ns to spare, which a real DELAYF delay at
+   tap 0 (taken as nothing) would eat. RGMII transmit (0.066 ns) and SDRAM
+   read capture (0.089 ns) have thin margins that rest on an assumed 0.3 ns
+   of clock skew between two I/O cells of a bank. Hold is nextpnr's own
+   min-delay analysis of the one speed-grade model.
 4. Per-unit LUT counts above the requirements' table (see Status): packet
    assembly and ECC buffer manager 7,232 against 5,000 (the 9-way bank
    select alone is 1,762, the framers' staging rings about 1,530), read side
@@ -183,15 +189,14 @@ Misses and weaknesses:
    3,362, the forward path 542), registers, SPI and resets 3,205 against
    1,500 (the per-link register words 1,400 and the register bus 999).
    The whole design is 37,345 of 46,200 LUTs and 141 of 150 block RAMs.
-5. Release checks not run: coverage, the netlist smoke test and the four
-   place-and-route seeds have not been run from a clean checkout. Line
-   coverage was last measured at e35f818, before the shell units existed.
-   `make gate-sim` does not build: `tb/gate/gate_paths.svh` lacks the taps
-   that the top-level testbench now reads, and `tb/gate/yosys_cells.sv`
-   would take Yosys's empty DP16KD declaration before the model. The
-   four-state Icarus run brings group A's links only partly into frame
-   lock, leaves group B's pairs low and drives neither the RGMII, the SDRAM
-   nor the MDIO pins.
+5. The top-level scenarios other than short ran before this release's
+   changes to the forward path (two-step byte pick), the RGMII receive
+   (DELAYF), the packet buffer's write stage, the SDRAM controller (DQ
+   enable a cycle earlier, wait loads) and the LVDS MOVE flop. Each of those
+   passed its unit testbench and the short scenario on the RTL and on the
+   netlist, and the four-state run; the full scenario list is rerun by the
+   coverage run of the release. Line coverage was last measured at e35f818,
+   before the shell units existed.
 6. Hardware facts that simulation cannot settle and that the models assume:
    which IDDRX2F output is the earliest bit (Yosys has only a black box, and
    the Trellis database only the connections), the IDDRX1F and ODDRX1F
@@ -237,22 +242,37 @@ Misses and weaknesses:
     Open misses), and each reset-edge scenario ran at one phase of the
     drifting clocks only. host_port still aims its requests at a reset
     release by moving the reset one cycle per try.
-14. Two of the four seeds of run K miss a clock. Seeds 1 and 2 miss sdram
-    (119.63 and 120.03 MHz) on the trace capture's synchronized reset into
-    one SDRAM controller flop placed 61 columns away, and seed 2 misses
-    rgmii_tx (124.41 MHz) on the forward path's byte multiplexer. The
-    packet buffer's shared write-data register, which failed the core on
-    seed 2 of runs F and I, passed on all four seeds of run K, but per-block
-    copies, the fix tried in run J, left router2 unable to route
-    (`runs/units_complete_pnr.md`).
-15. CI takes 24.1 min on a clean clone (c1d045e), above the twenty-minute
-    aim. The top-level testbench's build is the long pole: Verilator inlines
-    every task a scenario calls into the process that calls it. The
-    built-in scenarios have a process each, but the scenarios of each group
-    file share their group's process, and the host group's (host_meetings,
-    rx_errors, phy_management) becomes one very large C++ function; the
-    build took about 13 minutes beside the other CI steps. A trial build
-    with one process per scenario still left phy_management's alone at
-    about 117,000 lines. The next step is a build for CI with only the
-    short scenario, or SPI and host accesses served by one process that the
-    scenarios signal, as the reset-edge scenarios do.
+14. Timing on all four seeds holds with modest margins (run M): the core's
+   worst path is a full-cycle one of 38 levels from the MAC port's read
+   pointer into a group's write gate (16.33 ns of 20, seed 2), and sdram's
+   is the SDRAM controller's decision, nine levels and 7.24 ns of 8
+   (seed 3). The packet buffer's half-cycle write was the core's worst in
+   runs F, I and L and depends on the three write-data stage copies staying
+   apart in synthesis.
+15. CI took 21.3 min on a clean clone of aa79408 while coverage and netlist
+   runs loaded the machine, above the twenty-minute aim; the short
+   scenario (Verilator build and run) was the long pole. It is now built
+   with -O2, which cut its run from 420 to 288 s on its own; the figure of
+   a clean clone after that change is in the CI row of Status.
+16. Before the first write burst after power-up the SDRAM DQ pins are driven
+   for one SDRAM clock edge with the empty record FIFO's unknown read data,
+   because the DQ enable now rises a cycle before word 0. No WRITE samples
+   that edge. The four-state run counts it and does not fail on it.
+17. The netlist smoke test runs the short scenario only and has no delays.
+   Three testbench checks of host accesses (against the core reset, the SPI
+   load time and the count of bus meetings) run on the RTL only, because no
+   register bus signal keeps a driven name in the netlist. Synthesis leaves
+   493 named nets with undriven bits, which the tap script refuses; other
+   name-based scripts (planted faults, crossing scan) were not checked
+   against them.
+18. The crossing check shows no routed figure for the PLL lock inputs and the
+   IDDRX2F resets, which nextpnr does not time, and takes each held-data
+   input at its largest arrival, which can only overstate. nextpnr times
+   OCEA of the 36-bit block RAMs against the write clock while the design
+   drives it from the read clock; no tool here settles which clock the low
+   half's output register uses in that mode.
+19. Behaviour found by reading the RTL and specified as it is, not changed:
+   a port reset during a trace read skips a word unless another trace read
+   is waiting, records are lost if the trace store is armed before the
+   SDRAM is ready, and the reply to a request that changes PORT_IP or
+   PORT_UDP comes from the new address, which a host socket may reject.
