@@ -12,7 +12,8 @@ SHELL_V := $(sort $(wildcard fpga/shell/*.v))
 MODELS  := $(sort $(wildcard tb/models/*.v))
 LPF     := fpga/pins/lvds.lpf fpga/pins/other.lpf
 SEED    := $(shell cat flow/seed)
-SEEDS   := $(SEED) $(shell expr $(SEED) + 1) $(shell expr $(SEED) + 2) $(shell expr $(SEED) + 3)
+# The committed seed first, then the other three of seeds 1 to 4
+SEEDS   := $(SEED) $(filter-out $(SEED),1 2 3 4)
 
 # Stand-ins for units that are not in the tree yet, never committed
 EXTRA_SOURCES ?=

@@ -21,17 +21,19 @@ run_step() {
     echo $((SECONDS - start)) > "$out/$name.seconds"
 }
 
-# Synthesis alone, because every later step reads its netlist
+# Synthesis alone, because every later step reads its netlist. The steps
+# after it call targets that do not check the synthesis stamp again, so that
+# no two of them rewrite it at once.
 run_step synth make synth
 
 if [ "$(cat $out/synth.status)" = 0 ]; then
     run_step pnr_seeds make full-pnr-seeds &
     run_step full_sim make full-sim &
     run_step coverage make coverage &
-    run_step gate_sim make gate-sim &
+    run_step gate_sim make -C tb/gate run &
     run_step four_state make -C tb/fourstate release &
     wait
-    run_step gate_sim_planted make gate-sim-planted
+    run_step gate_sim_planted make -C tb/gate planted
     run_step check_io make check-io
     run_step check_io_planted make check-io-planted
     run_step crossings make check-crossings
