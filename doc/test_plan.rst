@@ -1558,25 +1558,27 @@ takes two more steps and 8 more cycles::
 
 The move from 40 to 0 of the sweep and the write in the first cycle after
 a port reset landed in the same phase and failed in the same way. The
-direction of a step is taken from the target one cycle before the step, so
-a write that comes in between is stepped with the direction of the old
-target, which is up when the cells are at rest. The moves up and the
-writes in the other three phases were right. The failure stays until the
-port is fixed.
+direction of a step was taken from the target one cycle before the step,
+so a write that came in between was stepped with the direction of the old
+target, which is up when the cells are at rest. The moves up and the writes
+in the other three phases were right. The port now takes the target
+together with the direction and steps toward that one, and a write in that
+cycle is taken at once. On commit c02c192 the whole unit testbench passes,
+3,631 checks with none failed.
 
 Frames at 90 and 120 taps were neither answered nor counted in RX_FRAMES,
 and not in RX_FCS_ERRORS or RX_DROPS either. Past the border every sample
 takes the half cycle before it, so the receive MAC sees the nibbles one
 place late, finds no SFD after the preamble and drops the frame uncounted.
-The gigabit port document does not say how a broken preamble is counted, so
-the cases only print those two counts. The frame whose taps crossed the
+The gigabit port document now says that such a burst counts nowhere, and
+the cases print the two counts. The frame whose taps crossed the
 border in its data was counted in RX_FCS_ERRORS.
 
 ``make -C tb/unit/gigabit_port planted-rx-delay`` runs these cases alone on
 copies of the port with one planted fault each, from the list in
-``planted_rx_delay.txt``. The port as it stands fails 7 checks, so a fault
-counts as caught only when its run fails a check that the run of the
-unchanged port passes. The counts below are such checks.
+``planted_rx_delay.txt``. A fault counts as caught only when its run fails
+a check that the run of the unchanged port passes, which mattered while the
+port itself failed 7 checks. The counts below are such checks.
 
 =============================================  ======  ============================================
 Fault                                          New     First new checks to fail
