@@ -890,14 +890,49 @@ Coverage and the netlist smoke test
 -----------------------------------
 
 ``make coverage`` builds the testbench with Verilator's line coverage and
-runs every scenario except full147 and full320, five at a time. It merges
-the data with ``verilator_coverage`` and reports, for each file of the RTL
-(``rtl/slice``, ``fpga/cells``, ``fpga/shell`` and ``fpga_top``), the lines
-that Verilator counts, which are the lines of procedural blocks and their
-branches. The run fails when a scenario fails, when the top-level figure is
-under 90%, or when a coverage file is missing or has a line it cannot
-parse. A second figure with the unit testbenches merged in is printed for
-reference only.
+runs every scenario of the list in ``tb/top/Makefile`` except full147 and
+full320, five at a time with ``+limit_us=8000``, stranded_rows and the gap
+scenarios first because they are the longest. A scenario counts as run when
+its simulation ends with status 0. Verilator writes the coverage file only
+then, and the testbench ends with ``$fatal`` on a time-out or on a failed
+check of its own, so such a run stops ``make coverage``. The scoreboard's
+result is listed for each scenario but does not stop it, because the three
+gap runs that are known misses fail only there and still cover their lines.
+
+``scripts/coverage_report.py`` merges the data with ``verilator_coverage``
+and counts, for each RTL file (``rtl/slice``, ``fpga/cells``,
+``fpga/shell`` and ``fpga_top.v``), the lines that Verilator instruments,
+which are the lines of procedural blocks and their branches. It fails when
+an RTL file is missing from the build's own file list, when a file with a
+procedural block has no data, when a coverage file is missing or has a line
+it cannot parse, and when the top-level figure is under 90%. Files with
+continuous assignments only have no lines to count (``cell_clock_gate``,
+``core_clocking``, ``rgmii_io``, ``secded_encode`` and ``secded_decode``).
+Lines are left out by one rule only. A function whose every call sits in a
+parameter declaration is evaluated at elaboration and can never run, so its
+lines are not counted, and the report lists them (``secded_columns``,
+``scrambler_sequence`` and ``inverse_table``, 38 lines). A line so excluded
+that a run reaches fails the report. A second figure with eleven unit
+testbenches merged in is printed for reference only. ``make -C tb/coverage
+selftest`` runs the report on seven bad inputs made from the short
+scenario's data, and each must fail in the expected way.
+
+The register_map scenario was added for coverage. It reads every address
+from 0x0000 to 0x01FF and six above it through the gigabit port, and the
+unused addresses at the edges of every window over SPI, and compares each
+value with the register map: constants, reset values, zero at unused
+addresses, LINK_STATUS and STATUS with every link locked, and zero fault
+counts of the checker. Settings are written by one master and read back by
+the other, among them the limits and the zero bits of TRACE_BASE and
+TRACE_SIZE, and every address is read again after the writes and after the
+reset values are restored. IP_DST is changed before the first packet, since
+the bridge checks each header against the settings of the moment. The
+gigabit port is moved to a new MAC address, IPv4 address and UDP port over
+SPI and back, with an ARP request and reads through the port at each, and
+an armed trace store is stopped with TRACE_CONTROL bit 2 and must take no
+more records.
+
+COVERAGE_RESULTS
 
 ``make gate-sim`` writes the synthesized netlist of ``fpga_top`` as
 Verilog and runs the short scenario on it, with Yosys's own models of the

@@ -5,13 +5,26 @@ BUILD := $(REPO)/build/coverage
 VERILATOR ?= verilator
 PYTHON ?= python3
 JOBS ?= 5
+MINIMUM ?= 90
 REPORT := $(PYTHON) $(REPO)/scripts/coverage_report.py --root $(REPO)
 
-# Every scenario of tb_top except full147 and full320, which take about ten minutes each
-SCENARIOS ?= short s3_clock_stop s4_long_stall s5_burst s6_spi_reset m1_hard_reset \
-             m2_n_change m3_first_seq m8_group_reset dead_link
+# Every scenario of the top-level Makefile except full147 and full320, which take about
+# ten minutes each. The list is read from that Makefile's own database, so a scenario
+# added there is run here too. The longest runs (stranded_rows, about 4 ms of simulated
+# time, and the gap runs, about 2 ms) start first, so that the last ones to finish are short.
+TOP_SCENARIOS := $(shell cd $(REPO)/tb/top && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+    $(MAKE) --no-print-directory -pq build 2>/dev/null | sed -n 's/^SCENARIOS := //p')
+LONG_SCENARIOS := stranded_rows gap_%
+RUN_SCENARIOS := $(filter-out full147 full320,$(TOP_SCENARIOS))
+SCENARIOS ?= $(filter $(LONG_SCENARIOS),$(RUN_SCENARIOS)) $(filter-out $(LONG_SCENARIOS),$(RUN_SCENARIOS))
+
+# The testbench stops itself at LIMIT_US of simulated time. RUN_SECONDS of wall time
+# catches a run that hangs without advancing it.
+LIMIT_US ?= 8000
+RUN_SECONDS ?= 7200
 
 TOP_DATA := $(foreach scenario,$(SCENARIOS),$(BUILD)/top/run/$(scenario)/coverage.dat)
+TOP_SOURCES := $(BUILD)/top/obj/Vtb_top__verFiles.dat
 TOP_MAKE := $(MAKE) --no-print-directory -C $(REPO)/tb/top BUILD=$(BUILD)/top \
             VERILATOR="$(VERILATOR) --coverage-line"
 
@@ -20,25 +33,43 @@ TOP_MAKE := $(MAKE) --no-print-directory -C $(REPO)/tb/top BUILD=$(BUILD)/top \
 coverage: top units
 	$(MAKE) --no-print-directory report
 
-# The figure with the units is for reference, and only the top-level figure must reach 90%
+# The figure with the units is for reference, and only the top-level figure must reach MINIMUM
 report:
 	$(REPORT) --title "Top-level and unit testbenches" --minimum 0 \
+	    --sources $(TOP_SOURCES) $(UNIT_SOURCES) \
 	    --info $(BUILD)/with_units.info --output $(BUILD)/with_units.txt \
 	    $(TOP_DATA) $(UNIT_DATA)
-	$(REPORT) --title "Top-level testbench" --regions 20 \
+	$(REPORT) --title "Top-level testbench, $(words $(SCENARIOS)) scenarios" --regions 20 \
+	    --minimum $(MINIMUM) --sources $(TOP_SOURCES) \
 	    --info $(BUILD)/top.info --output $(BUILD)/top.txt $(TOP_DATA)
 
 # Top-level scenarios
+# A run counts when the simulation ended with status 0. Verilator writes the coverage
+# file only then, and the testbench ends with $fatal on a time-out or a failed check of
+# its own. Scoreboard results are listed but do not stop the report, because the
+# known misses of the gap scenarios fail there and still cover their lines.
 
 top:
+	@test -n "$(SCENARIOS)" || { echo "no scenario list in tb/top/Makefile"; exit 1; }
 	$(TOP_MAKE) build JOBS=$(JOBS)
+	rm -rf $(BUILD)/logs
 	mkdir -p $(BUILD)/logs
-	rm -f $(TOP_DATA) $(BUILD)/logs/top_status.txt
 	printf '%s\n' $(SCENARIOS) | xargs -P $(JOBS) -I{} sh -c \
-	    '$(TOP_MAKE) run SCENARIO={} LIMIT_US=6000 > $(BUILD)/logs/{}.log 2>&1; \
-	     echo "{} $$?" >> $(BUILD)/logs/top_status.txt'
-	sort $(BUILD)/logs/top_status.txt
-	@! grep -v " 0$$" $(BUILD)/logs/top_status.txt > /dev/null || { echo "a scenario failed"; exit 1; }
+	    'timeout $(RUN_SECONDS) $(TOP_MAKE) run SCENARIO={} LIMIT_US=$(LIMIT_US) \
+	        > $(BUILD)/logs/{}.log 2>&1; echo "{} $$?" >> $(BUILD)/logs/exit_codes.txt'
+	@status=0; \
+	for scenario in $(SCENARIOS); do \
+	    run=$(BUILD)/top/run/$$scenario; \
+	    simulation=$$(cat $$run/sim.status 2>/dev/null || echo none); \
+	    scoreboard=$$(tail -n 1 $$run/scoreboard.log 2>/dev/null); \
+	    checks=$$(grep -h "^tb_top $$scenario: .* checks passed" $$run/sim.log 2>/dev/null | cut -d: -f2-); \
+	    if [ "$$simulation" = 0 ] && [ -s $$run/coverage.dat ]; then result=ran; \
+	    else result=FAILED; status=1; fi; \
+	    printf '%-22s %-6s simulation %-4s testbench%s, scoreboard %s\n' $$scenario $$result \
+	        "$$simulation" "$${checks:- none}" "$${scoreboard:-none}"; \
+	done | tee $(BUILD)/logs/scenarios.txt; \
+	! grep -q " FAILED " $(BUILD)/logs/scenarios.txt || \
+	    { echo "a scenario did not run to its end, see $(BUILD)/logs"; exit 1; }
 
 # Unit testbenches
 # The register testbench is left out. It is written for Icarus, and its
@@ -63,11 +94,19 @@ PACKET_BUFFER_CASES := full_rate_147 full_rate_320 frames_latched_up frames_latc
 LINK_FIFO_CASES := nominal_a:1:20000:20000:300:20000 nominal_b:2:20000:20000:300:20000 \
     core_slow:3:20000:150000:300:8000 link_slow:4:150000:20000:300:8000
 
+# Shell units whose own Makefiles build them, with the coverage flag added
+SHELL_UNITS := forward_path gigabit_port trace_mux trace_store
+
 UNIT_RUNS := frame_decoder $(foreach case,$(LINK_FIFO_CASES),link_fifo_$(firstword $(subst :, ,$(case)))) \
     link_capture $(addprefix packet_buffer_,$(PACKET_BUFFER_CASES)) packet_buffer_smoke secded \
-    speed_bridge
+    speed_bridge $(SHELL_UNITS)
 UNIT_DATA := $(foreach run,$(UNIT_RUNS),$(UNIT)/data/$(run).dat)
+UNIT_SOURCES := $(foreach build,frame_decoder link_fifo link_capture packet_buffer smoke secded \
+    speed_bridge $(addsuffix /obj,$(SHELL_UNITS)),$(UNIT)/$(build)/*__verFiles.dat)
 COVERAGE_FILE = +verilator+coverage+file+$(UNIT)/data/$(1).dat
+# The last count line of a shell unit's log must show passes and no failure
+UNIT_PASSED = grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(UNIT)/logs/$(1).log | tail -n 1 | \
+    grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || { tail -n 5 $(UNIT)/logs/$(1).log; exit 1; }
 
 units:
 	rm -rf $(UNIT)/data
@@ -133,24 +172,65 @@ units:
 	$(UNIT)/speed_bridge/Vtb_speed_bridge +model=$(UNIT)/model_packets.txt \
 	    $(call COVERAGE_FILE,speed_bridge) > $(UNIT)/logs/speed_bridge.log 2>&1
 
-# The report must fail on a missing file, an unparsable line and a total under
-# 90%. The bad inputs are copies of the short scenario's data.
+	$(MAKE) --no-print-directory -C $(UNIT_TB)/forward_path build BUILD=$(UNIT)/forward_path \
+	    VERILATOR="$(VERILATOR) --coverage-line" > $(UNIT)/logs/forward_path_build.log 2>&1
+	$(UNIT)/forward_path/obj/Vtb_forward_path +verilator+seed+1 +verilator+quiet \
+	    $(call COVERAGE_FILE,forward_path) > $(UNIT)/logs/forward_path.log 2>&1
+	@$(call UNIT_PASSED,forward_path)
+
+	$(MAKE) --no-print-directory -C $(UNIT_TB)/gigabit_port $(UNIT)/gigabit_port/obj/Vtb_gigabit_port \
+	    BUILD=$(UNIT)/gigabit_port VERILATOR="$(VERILATOR) --coverage-line" \
+	    > $(UNIT)/logs/gigabit_port_build.log 2>&1
+	$(UNIT)/gigabit_port/obj/Vtb_gigabit_port +verilator+quiet \
+	    $(call COVERAGE_FILE,gigabit_port) > $(UNIT)/logs/gigabit_port.log 2>&1
+	@$(call UNIT_PASSED,gigabit_port)
+
+	$(MAKE) --no-print-directory -C $(UNIT_TB)/trace_mux build BUILD=$(UNIT)/trace_mux \
+	    VERILATOR="$(VERILATOR) --coverage-line" > $(UNIT)/logs/trace_mux_build.log 2>&1
+	$(UNIT)/trace_mux/obj/Vtb_trace_mux +verilator+seed+1 +verilator+quiet \
+	    $(call COVERAGE_FILE,trace_mux) > $(UNIT)/logs/trace_mux.log 2>&1
+	@$(call UNIT_PASSED,trace_mux)
+
+	$(MAKE) --no-print-directory -C $(UNIT_TB)/trace_store $(UNIT)/trace_store/obj/Vtb_trace_store \
+	    BUILD=$(UNIT)/trace_store VERILATOR="$(VERILATOR) --coverage-line" \
+	    > $(UNIT)/logs/trace_store_build.log 2>&1
+	$(UNIT)/trace_store/obj/Vtb_trace_store +verilator+quiet \
+	    $(call COVERAGE_FILE,trace_store) > $(UNIT)/logs/trace_store.log 2>&1
+	@$(call UNIT_PASSED,trace_store)
+
+# The report must fail on a missing coverage file, an unparsable line, an RTL file
+# that the build did not read or that has no data, an excluded line that was reached,
+# and a total under the minimum.
+# The bad inputs are copies of the short scenario's data and source list.
 SELFTEST := $(BUILD)/selftest
 SHORT_DATA := $(BUILD)/top/run/short/coverage.dat
 
 selftest:
 	@test -s $(SHORT_DATA) || { echo "run the short scenario first ($(SHORT_DATA))"; exit 1; }
+	@test -s $(TOP_SOURCES) || { echo "build the top-level testbench first ($(TOP_SOURCES))"; exit 1; }
 	rm -rf $(SELFTEST)
 	mkdir -p $(SELFTEST)
 	sed '5s/.*/C broken line/' $(SHORT_DATA) > $(SELFTEST)/unparsable.dat
 	awk 'NR > 1 && NR % 3 == 0 { sub(/ [0-9]+$$/, " 0") } { print }' $(SHORT_DATA) > $(SELFTEST)/low.dat
-	$(REPORT) --info $(SELFTEST)/good.info $(SHORT_DATA) > $(SELFTEST)/good.log
+	grep -v "mdio_master.v" $(SHORT_DATA) > $(SELFTEST)/no_mdio.dat
+	grep -v "trace_fifo.v" $(TOP_SOURCES) > $(SELFTEST)/no_trace_fifo.dat
+	awk '/secded_columns.vh/ { sub(/ [0-9]+$$/, " 1") } { print }' $(SHORT_DATA) > $(SELFTEST)/reached.dat
+	$(REPORT) --sources $(TOP_SOURCES) --info $(SELFTEST)/good.info $(SHORT_DATA) \
+	    --minimum 50 > $(SELFTEST)/good.log
 	tail -n 1 $(SELFTEST)/good.log
-	$(REPORT) --info $(SELFTEST)/missing.info $(SHORT_DATA) $(SELFTEST)/absent.dat; test $$? -eq 2
-	$(REPORT) --info $(SELFTEST)/unparsable.info $(SELFTEST)/unparsable.dat; test $$? -eq 2
-	$(REPORT) --info $(SELFTEST)/low.info $(SELFTEST)/low.dat > $(SELFTEST)/low.log; \
-	    status=$$?; tail -n 1 $(SELFTEST)/low.log; test $$status -eq 1
-	@echo "coverage report self-test: 4 of 4 as expected"
+	$(REPORT) --sources $(TOP_SOURCES) --info $(SELFTEST)/missing.info $(SHORT_DATA) \
+	    $(SELFTEST)/absent.dat; test $$? -eq 2
+	$(REPORT) --sources $(TOP_SOURCES) --info $(SELFTEST)/unparsable.info \
+	    $(SELFTEST)/unparsable.dat; test $$? -eq 2
+	$(REPORT) --sources $(TOP_SOURCES) --info $(SELFTEST)/no_mdio.info \
+	    $(SELFTEST)/no_mdio.dat; test $$? -eq 2
+	$(REPORT) --sources $(SELFTEST)/no_trace_fifo.dat --info $(SELFTEST)/no_trace_fifo.info \
+	    $(SHORT_DATA); test $$? -eq 2
+	$(REPORT) --sources $(TOP_SOURCES) --info $(SELFTEST)/reached.info \
+	    $(SELFTEST)/reached.dat; test $$? -eq 2
+	$(REPORT) --sources $(TOP_SOURCES) --info $(SELFTEST)/low.info $(SELFTEST)/low.dat \
+	    > $(SELFTEST)/low.log; status=$$?; tail -n 1 $(SELFTEST)/low.log; test $$status -eq 1
+	@echo "coverage report self-test: 7 of 7 as expected"
 
 clean:
 	rm -rf $(BUILD)

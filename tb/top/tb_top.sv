@@ -1312,6 +1312,7 @@ module tb_top;
   `include "scenarios_link_errors.svh"
   `include "scenarios_reset_edges.svh"
   `include "scenarios_host.svh"
+  `include "scenarios_coverage.svh"
 `endif
 
   // Run
@@ -1333,7 +1334,7 @@ module tb_top;
   localparam string BUILT_IN = {" short s3_clock_stop s4_long_stall s5_burst s6_spi_reset",
                                 " m1_hard_reset m2_n_change m3_first_seq m8_group_reset",
                                 " dead_link full147 full320 host_port trace "};
-  localparam int GROUPS = 3;
+  localparam int GROUPS = 4;
 `endif
 
   function automatic bit built_in(string name);
@@ -1389,6 +1390,14 @@ module tb_top;
     bit known;
     wait (scenario_started);
     run_host_scenario(scenario, known);
+    if (known) scenario_finished = 1;
+    else scenario_declines++;
+  end
+
+  initial begin
+    bit known;
+    wait (scenario_started);
+    run_coverage_scenario(scenario, known);
     if (known) scenario_finished = 1;
     else scenario_declines++;
   end
