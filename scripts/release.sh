@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Every release run from one checkout: synthesis first, then the place and
 # route seeds beside the full-length simulations, coverage, the netlist smoke
-# test and the four-state run, then the checks on the routed reports. Keeps
+# test and the four-state run, then the coverage report's self-test, the
+# planted netlist faults and the checks on the routed reports. Keeps
 # going after a failure and prints one summary, as scripts/ci.sh does.
 set -u
 cd "$(dirname "$0")/.."
@@ -33,6 +34,7 @@ if [ "$(cat $out/synth.status)" = 0 ]; then
     run_step gate_sim make -C tb/gate run &
     run_step four_state make -C tb/fourstate release &
     wait
+    run_step coverage_selftest make -C tb/coverage selftest
     run_step gate_sim_planted make -C tb/gate planted
     run_step check_io make check-io
     run_step check_io_planted make check-io-planted
@@ -41,7 +43,7 @@ if [ "$(cat $out/synth.status)" = 0 ]; then
 fi
 
 status=0
-for name in synth pnr_seeds full_sim coverage gate_sim gate_sim_planted four_state \
+for name in synth pnr_seeds full_sim coverage coverage_selftest gate_sim gate_sim_planted four_state \
             check_io check_io_planted crossings crossings_planted; do
     result=$(cat "$out/$name.status" 2>/dev/null || echo "not run")
     seconds=$(cat "$out/$name.seconds" 2>/dev/null || echo 0)
