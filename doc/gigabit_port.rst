@@ -115,7 +115,13 @@ output register missed 125 MHz on one seed of run K (8.04 ns). The first
 step takes one lane out of each group of four, the second one group out of
 eight. The first step runs a byte ahead, so a packet's first byte comes one
 cycle later than with a single step, and the next word is read as byte 29
-goes out rather than byte 30.
+goes out rather than byte 30. Whether the next byte taken reads a word is
+kept in a flop of its own, computed from the next values of the pick stage
+and of the output flags, so a taken byte reaches the FIFO's read enable
+through two levels of logic. The read enable missed 125 MHz by a few
+picoseconds on one seed of the first release run (8.00 ns through five
+levels), and the lockstep run of ``tb/lockstep`` shows the reader unchanged
+cycle for cycle.
 
 At the uplink's full rate of 11.2 Gb/s of payload the gigabit line carries
 about one packet in twelve, so the link mask and the sampling count M must

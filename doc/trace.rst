@@ -136,6 +136,16 @@ ends, so that no row stays open through the wait (longer than tRAS allows),
 and the wait is counted from that precharge. Then it gives an auto refresh every
 7.68 us (960 cycles), which covers 8,192 rows in 63 ms.
 
+Each command is decided in one cycle from nine flops: the running phase,
+the end of the wait, a refresh due, an open row, the two requests, a row
+hit, a write just before and the end of tRAS. The requests, the block they
+name and the row compare are registered a cycle before the decision, the
+read request choosing the block ahead of the register as it does in the
+decision. The decision took eleven levels of logic and missed 125 MHz on
+one seed of the first release run (8.54 ns). The lockstep run of
+``tb/lockstep`` shows the controller unchanged cycle for cycle against that
+version.
+
 Writes keep their row open and go burst after burst along it, so only row
 changes, refreshes and reads cost cycles. The bus carries 4 Gb/s. A burst
 of eight words can start every eleven cycles, because the controller decides

@@ -165,10 +165,12 @@ CASES = [
     ("SDRAM write data hold", "tIH 2.5 ns", None, {"sdram_tih": 2.5}),
     ("SDRAM read capture setup", "tAC 6.0 ns", None, {"sdram_tac": 6.0}),
     ("SDRAM read capture hold", "tOH 0.5 ns", None, {"sdram_toh": 0.5}),
-    ("SDRAM flops to ODDRX1F", "sdram_a[4] TXDATA1 6 ns later",
-     raise_at(iol("sdram_a[4]"), "TXDATA1", 6.0), {}),
-    ("SDRAM IDDRX1F to flops", "sdram_dq[17] RXDATA0 6 ns later",
-     raise_from(iol("sdram_dq[17]"), "RXDATA0", 6.0), {}),
+    # A whole sdram clock period later fails on any route, where 6 ns did
+    # not on a route with 3.4 ns to spare on another pin
+    ("SDRAM flops to ODDRX1F", "sdram_a[4] TXDATA1 8 ns later",
+     raise_at(iol("sdram_a[4]"), "TXDATA1", 8.0), {}),
+    ("SDRAM IDDRX1F to flops", "sdram_dq[17] RXDATA0 8 ns later",
+     raise_from(iol("sdram_dq[17]"), "RXDATA0", 8.0), {}),
     ("LVDS B", "no routed DI into grpb_pair[5]", without_endpoint(iol("grpb_pair[5]"), "DI"), {}),
     ("RGMII", "no net from rgmii_rxd[3] RXDATA1", without_driver(iol("rgmii_rxd[3]"), "RXDATA1"), {}),
     ("MDIO", "no net into the MDC pad", without_endpoint("mdc$tr_io", "I"), {}),

@@ -404,7 +404,19 @@ module forward_path (
     reg         pick_last;
     wire        pick_load = prime || advance;
 
-    assign read_enable = read_start || (!word_last && (skip_check || (advance && pick_load_read)));
+    // read_armed is pick_load_read && fwd_valid && !fwd_last, kept as a flop
+    // of its own from the next values of the three, so that a taken byte
+    // reaches the read enable through two levels of logic and not through
+    // advance first: advance && pick_load_read is then
+    // (first_load && pick_load_read) || (read_armed && fwd_ready).
+    reg         read_armed;
+    wire        pick_load_read_next = begin_next ? 1'b0
+                                    : pick_load ? pick_index == 5'd29 : pick_load_read;
+    wire        fwd_valid_next      = first_load || (fwd_valid && !(taken && fwd_last));
+    wire        fwd_last_next       = advance ? pick_last : fwd_last;
+
+    assign read_enable = read_start || (!word_last && (skip_check || (first_load && pick_load_read)
+                                                       || (read_armed && fwd_ready)));
 
     wire [4:0] queue_read_next = queue_read + 5'd1;
 
@@ -423,7 +435,9 @@ module forward_path (
             free_gray       <= 10'd0;
             fwd_valid       <= 1'b0;
             fwd_last        <= 1'b0;
+            read_armed      <= 1'b0;
         end else begin
+            read_armed <= pick_load_read_next && fwd_valid_next && !fwd_last_next;
             read_start <= begin_next;
             skip_wait  <= begin_next || read_start || skip_check;
             load_wait  <= read_start && sending;

@@ -109,39 +109,42 @@ module sdram_controller (
     // Decision
     // A block is 8 words: bank in bits 20:19, row in 18:6, column in 5:0.
     // The decision sees the requests and blocks one cycle late, registered
-    // together with the row compares made from them, so the compares are not
-    // on the decision path and every input of a decision is of one cycle.
-    // A command that changes the open row waits at least two cycles, so the
-    // compares have caught up before the next decision.
+    // together with the row compare made from them. A read request wins the
+    // choice of block before the register, as it does in the decision, so
+    // neither the compares nor the choice are on the decision path and every
+    // input of a decision is of one cycle. A command that changes the open
+    // row waits at least two cycles, so the compare has caught up before the
+    // next decision.
     reg         read_pending_request;
     reg         write_pending_request;
-    reg  [20:0] read_target;
-    reg  [20:0] write_target;
-    reg         read_row_hit;
-    reg         write_row_hit;
+    reg  [20:0] target_block;
+    reg         row_hit;
 
     always @(posedge clk) begin
         read_pending_request  <= read_request;
         write_pending_request <= write_request;
-        read_target           <= read_block;
-        write_target          <= write_block;
-        read_row_hit          <= row_open && open_bank == read_block[20:19] && open_row == read_block[18:6];
-        write_row_hit         <= row_open && open_bank == write_block[20:19] && open_row == write_block[18:6];
+        target_block          <= read_request ? read_block : write_block;
+        row_hit               <= row_open && (read_request
+            ? open_bank == read_block[20:19] && open_row == read_block[18:6]
+            : open_bank == write_block[20:19] && open_row == write_block[18:6]);
     end
 
-    wire [20:0] target_block  = read_pending_request ? read_target : write_target;
     wire [1:0]  target_bank   = target_block[20:19];
     wire [12:0] target_row    = target_block[18:6];
     wire [12:0] target_column = {4'd0, target_block[5:0], 3'd0};
-    wire        row_hit       = read_pending_request ? read_row_hit : write_row_hit;
     wire        access        = read_pending_request || write_pending_request;
+
+    // running is phase == RUN and active_done is active_wait == 0, each kept
+    // as a flop of its own, so that the decision starts from nine flops.
+    reg running;
+    reg active_done;
 
     // tWR asks for two cycles after the last word before a precharge, so a
     // precharge right after a write burst waits one cycle more. A refresh
     // can fall due between an activate and its access, so tRAS is counted.
-    wire run_free      = phase == RUN && wait_over;
+    wire run_free      = running && wait_over;
     wire close_row     = run_free && row_open && (refresh_due || (access && !row_hit));
-    wire precharge_now = close_row && !recent_write && active_wait == 3'd0;
+    wire precharge_now = close_row && !recent_write && active_done;
     wire refresh_now   = run_free && refresh_due && !row_open;
     wire activate_now  = run_free && !refresh_due && access && !row_open;
     wire read_now      = run_free && !refresh_due && read_pending_request && row_hit;
@@ -155,6 +158,7 @@ module sdram_controller (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase          <= RESET_PRECHARGE;
+            running        <= 1'b0;
             power_count    <= POWER_UP_CYCLES - 15'd1;
             refreshes_left <= 4'd8;
             wait_count     <= AFTER_RESET - 5'd1;
@@ -166,6 +170,7 @@ module sdram_controller (
             open_row       <= 13'd0;
             recent_write   <= 1'b0;
             active_wait    <= 3'd0;
+            active_done    <= 1'b1;
             ready          <= 1'b0;
             read_start     <= 1'b0;
             write_start    <= 1'b0;
@@ -184,8 +189,10 @@ module sdram_controller (
                 wait_count <= wait_count - 5'd1;
                 wait_over  <= wait_count == 5'd1;
             end
-            if (active_wait != 3'd0)
+            if (!active_done) begin
                 active_wait <= active_wait - 3'd1;
+                active_done <= active_wait == 3'd1;
+            end
 
             case (phase)
                 RESET_PRECHARGE: begin
@@ -231,6 +238,7 @@ module sdram_controller (
                         wait_count    <= AFTER_MODE - 5'd1;
                         wait_over     <= (AFTER_MODE - 5'd1) == 5'd0;
                         phase         <= RUN;
+                        running       <= 1'b1;
                         ready         <= 1'b1;
                     end
                 end
@@ -268,6 +276,7 @@ module sdram_controller (
                         wait_count    <= AFTER_ACTIVE - 5'd1;
                         wait_over     <= (AFTER_ACTIVE - 5'd1) == 5'd0;
                         active_wait   <= ACTIVE_TO_PRECHARGE - 3'd1;
+                        active_done   <= (ACTIVE_TO_PRECHARGE - 3'd1) == 3'd0;
                         row_open      <= 1'b1;
                         open_bank     <= target_bank;
                         open_row      <= target_row;
