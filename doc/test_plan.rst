@@ -1003,7 +1003,41 @@ SPI and back, with an ARP request and reads through the port at each, and
 an armed trace store is stopped with TRACE_CONTROL bit 2 and must take no
 more records.
 
-COVERAGE_RESULTS
+The release run at commit 3f1d7c5 (``make release`` in a clean clone) ran
+all 37 scenarios to their end, five at a time beside the other release
+steps, in 3.6 hours, and the self-test failed all seven bad inputs as
+expected. 34 scenarios passed every check. The three known misses failed
+only in the scoreboard (gap_one_spread_147 8 checks, gap_one_spread_320
+4,074 and gap_rate2_320 17).
+
+=============================  ======  =======  =======
+Figure                         Lines   Covered  Percent
+=============================  ======  =======  =======
+Top level, 37 scenarios        2,971   2,940    99.0%
+With 11 unit testbenches       2,971   2,960    99.6%
+=============================  ======  =======  =======
+
+Six files are under 100% at the top level: link_capture 92.6% (the
+largest gaps, lines 411 to 415 and 325 to 328), group_io 95.7%,
+gigabit_port 96.7%, gigabit_rx 98.1%, trace_mux 98.5% and trace_store
+99.1%. 38 lines are excluded by the rule above (``scrambler_sequence``,
+``inverse_table`` and ``secded_columns``). The SDRAM controller and the
+forward path changed after that commit. Their coverage on the new RTL was
+not measured.
+
+``make -C tb/lockstep`` runs the SDRAM controller and the forward path
+beside their versions at commit 3f1d7c5, taken from git history, on the
+same random inputs, and compares every output in every cycle. The SDRAM run
+covers 3 million cycles with held requests over a few rows, random read
+data and rare resets (34,996 READ, 89,972 WRITE, 64,631 ACTIVE and 2,868
+REFRESH commands). The forward path run covers 30 ms of core time with
+random packets, checker results, register writes, port readiness and
+resets, and forwards 506 packets (133,383 bytes), most packets being
+dropped for want of room. Both show 0 mismatches at 1fa15af. ``make -C
+tb/lockstep planted`` changes one line of each unit, and both give
+mismatches (101,161 and 84,293). Dropping ``!fwd_last_next`` from the
+forward path's ``read_armed`` gave none, since ``!word_last`` masks that
+term. The runs show equal behaviour only as far as the random inputs reach.
 
 ``make gate-sim`` writes the synthesized netlist of ``fpga_top`` as
 Verilog and runs the short scenario on it, in a testbench built with that

@@ -22,35 +22,40 @@ self-checking top-level testbench, which drives the links, an RGMII host, a
 clause 22 PHY model and an SDRAM model. The later header change is not
 started. A link with frequent uncorrectable frames next to full-rate links
 loses frames of its own above the specified gap rate, while the other links
-lose nothing (known issue 2). Place and route of the whole design (run M,
-02bad33) meets every clock, hold included, on all four seeds, with every
-clock crossing and every pin budget within bounds (`runs/closure_pnr.md`).
-Figures below name the commit and the run that made them. RELEASE-PENDING
+lose nothing (known issue 2). Place and route of the whole design (run O,
+1fa15af) meets every clock, hold included, on all four seeds, with every
+clock crossing and every pin budget within bounds. The release runs are in
+`runs/release_1_0.md`: run N is `make release` from a clean clone of
+3f1d7c5, whose two seed misses led to the SDRAM decision and forward read
+enable restructuring of 1fa15af, and run O is the four seeds of 1fa15af.
+The simulations of run N were not repeated on 1fa15af (known issue 5).
+Figures below name the commit and the run that made them.
 
 | Item | Result | Source |
 |---|---|---|
 | Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan, pin timing budgets; 60 model tests pass | CI |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
-| Top-level testbench | 38 scenarios; 35 pass, among them phy_management, host_meetings, rx_errors, stranded_rows, the gap-rate runs at the specified rate and the eight reset_edges runs, and 3 fail as listed misses (gap_one_spread_147, gap_one_spread_320, gap_rate2_320, known issue 2); scoreboard byte for byte against the model and the uplink, frame-lock bound asserted in each | `runs/top_level_sims.md` (runs before the changes of this release to the forward path, RGMII receive, packet buffer write stage and SDRAM controller; see known issue 5) |
-| Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready | `runs/top_level_sims.md`, full147 at ebb59b9 and full320 at e1d388d |
-| Largest word latency | 113.5 us at most over the passing scenarios (bound 128 us, s4_long_stall outside its stall), 68.5 and 77.3 us at full rate; words held by the stall of s4_long_stall, beyond the allowance, took up to 173.0 us, and those of a link above its gap rate up to 174.5 us (gap_one_spread_320) | `runs/top_level_sims.md` |
+| Top-level testbench | 39 scenarios; 36 pass with no failed check, among them register_map, phy_management, host_meetings, rx_errors, stranded_rows, the gap-rate runs at the specified rate and the eight reset_edges runs, and 3 fail in the scoreboard as listed misses (gap_one_spread_147 8 checks, gap_one_spread_320 4,074, gap_rate2_320 17; known issue 2); scoreboard byte for byte against the model and the uplink, frame-lock bound asserted in each | run N at 3f1d7c5: full147 and full320, and the other 37 in the coverage step (`runs/release_1_0.md`) |
+| Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready; 0 of 134,783 and 0 of 134,303 testbench checks and 0 of 230,204 and 0 of 228,941 scoreboard checks fail | run N at 3f1d7c5 |
+| Largest word latency | 113.5 us at most over the passing scenarios (bound 128 us, s4_long_stall outside its stall), 68.5 and 77.3 us at full rate; words of a link above its gap rate took up to 174.5 us (gap_one_spread_320) | run N at 3f1d7c5; the stall allowance of s4_long_stall in `runs/top_level_sims.md` |
 | Frequent gaps | with seven full-rate links in phase, a link with 1 uncorrectable frame in 64 loses nothing else at N = 147 and 320 and one with 2 in 64 at N = 147 (the specified rate); above it (2 in 64 at N = 320, 7 in 64 spread) its FIFO overflows, every loss counted and shown as a gap, and the other seven links lose nothing and stay within 74 us | gap scenarios at 341101a and ebb59b9, `doc/rates.rst` |
 | Rows stranded by a clock stop | the last row written before each of ten stops (k = -1 to 8 link cycles after a write) reached the uplink 3.8 to 12.5 us after the stop | stranded_rows at ebb59b9 |
 | Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, among them SPI reads and writes reaching the bus in the first core cycle after a hard reset; 8 scenarios pass | reset_edges scenarios at ebb59b9, e1d388d and c1d045e (`runs/top_level_sims.md`) |
 | Host port | 276 cycles in which SPI and host requests met on the register bus, 68 of them in one cycle, same-address reads and writes both ways, every outcome as specified; bad-FCS, RX_ER, runt, oversize and wrong-address frames counted exactly and never answered | host_meetings and rx_errors at ebb59b9 |
 | Frame-lock time | bound of 1,180 us (probability 1 - 1e-6) derived and asserted in every scenario; longest measured 315.3 us at start-up, 196.2 us after a restart | `doc/capture.rst`, capture unit testbench (19 of 19 at fe711cc) |
 | Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI |
-| Unit testbenches | all pass: decoder, link FIFO (clock stops, hysteresis, DP16KD model), capture 19, packet buffer 165 and smoke 66, speed bridge, registers, emulator, forward path 251, gigabit port 3,631 (PHY management with the 10 ms PHY reset, and 830 checks of the receive delay), trace mux, trace store 175 with the SDRAM model's own 35 | CI clean clone of aa79408, and runs at c02c192 (gigabit port), 02bad33 (packet buffer, trace store) and fe711cc (capture) |
+| Unit testbenches | all pass: decoder, link FIFO (clock stops, hysteresis, DP16KD model), capture 19, packet buffer 165 and smoke 66, speed bridge, registers, emulator, forward path 251 (also at 1fa15af), gigabit port 3,631 (PHY management with the 10 ms PHY reset, and 830 checks of the receive delay), trace mux, trace store 175 with the SDRAM model's own 35 (also at 1fa15af) | CI clean clone of aa79408, and runs at c02c192 (gigabit port), 02bad33 (packet buffer, trace store) and fe711cc (capture) |
 | Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open | `doc/design_review.rst` |
 | Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, CI |
-| CI | 22 steps, 22 passed, 21.3 min on a clean clone of aa79408 with an empty HOME while coverage and netlist runs loaded the machine (load 8 to 15); the short scenario's build and run were the long pole at 21.2 min and have since been built with -O2 (run 420 to 288 s on its own) | clean clone, empty HOME |
-| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: CI run 380,704 checks (five links locked), release run 734,072 checks with all eight links in frame lock, RGMII, SDRAM and MDIO driven | CI clean clone of aa79408, and `make -C tb/fourstate release` on the design of 7f4598a (`doc/test_plan.rst`) |
-| Line coverage | 97.07% of the 1,536 lines Verilator counts at e35f818, before the shell units existed | `make coverage` at e35f818 |
-| Netlist smoke test | short scenario on the synthesized netlist: 0 of 58,105 testbench and 0 of 96,043 scoreboard checks fail, 185 packets; the planted netlist fails 9,927 scoreboard checks | `make gate-sim` on the netlist of 02bad33, `make gate-sim-planted` at 7f4598a |
-| Synthesis | 30,603 LUT4, 2,868 CCU2C, 307 LUT RAM blocks, 37,546 FF, 141 DP16KD | `make synth` at 02bad33 |
-| Place and route | run M at 02bad33: all four seeds route, meet every clock with no hold violation and pack; worst of four seeds: core 61.22 MHz against 50, link clocks 71.50, gear clocks 176.77 against 100, rgmii_rx 151.81, rgmii_tx 145.62, sdram 134.46 against 125, SPI 86.70 against 20 | `runs/closure_pnr.md` |
-| Clock crossings | 38 of 38 rows within their bounds on all four seeds of run M; every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught | `make check-crossings`, `make check-crossings-planted` |
-| Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on all four seeds of run M, smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); every row changes its result on a planted input | `make check-io`, `make check-io-planted` |
+| CI | 22 steps, 22 passed, 8.9 min on a clean clone of e1324fe with an empty HOME on a quiet machine, and 22 of 22 in 11.2 min on a clean clone of 1fa15af with one check-io and crossing run beside it | clean clone, empty HOME |
+| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: release run 734,051 checks, 0 failed, with all eight links in frame lock and RGMII, SDRAM and MDIO driven (SDRAM DQ unknown outside write words at 2 SDRAM clock edges, known issue 16); CI runs a shorter one | run N at 3f1d7c5 |
+| Line coverage | 99.0% of the 2,971 lines Verilator counts over all RTL files at the top level (37 scenarios), 99.6% with 11 unit testbenches merged; the report's self-test fails 7 of 7 bad inputs | run N at 3f1d7c5 |
+| Lockstep runs | SDRAM controller and forward path of 1fa15af against those of 3f1d7c5 on the same random inputs: 0 mismatches (3 M cycles; 506 packets); a planted line in each gives mismatches | `make -C tb/lockstep`, `make -C tb/lockstep planted` at 1fa15af |
+| Netlist smoke test | short scenario on the synthesized netlist: 0 of 58,105 testbench and 0 of 96,043 scoreboard checks fail, 185 packets; the planted netlist fails 9,927 scoreboard checks | run N at 3f1d7c5 |
+| Synthesis | 30,553 LUT4, 2,869 CCU2C, 307 LUT RAM blocks, 37,532 FF, 141 DP16KD | run O at 1fa15af |
+| Place and route | run O at 1fa15af: all four seeds route, meet every clock with no hold violation and pack; worst of four seeds: core 58.12 MHz against 50, link clocks 70.66, gear clocks 157.58 against 100, rgmii_rx 134.95, rgmii_tx 147.86, sdram 127.39 against 125, SPI 82.97 against 20. Run N at 3f1d7c5 missed sdram on seed 2 and rgmii_tx on seed 4 | `runs/release_1_0.md` |
+| Clock crossings | 38 of 38 rows within their bounds on all four seeds of runs N and O; every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught | `make check-crossings`, `make check-crossings-planted` |
+| Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on all four seeds of runs N and O, smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); 36 of 36 planted inputs caught on run O's committed seed (run N missed one, since fixed) | `make check-io`, `make check-io-planted` |
 
 Sizes by unit against the requirements' table (`make unit-luts` at
 341101a, Yosys without flattening, 37,345 LUTs in all; a CCU2C counts as
@@ -111,14 +116,15 @@ packages for any missing tool.
 | `make full-pnr-seeds` | place and route on four seeds at once, and the summary of all four (clocks, hold, routed, bitstream) |
 | `make check-io`, `make check-io-planted` | every pin timing budget on the four seeds' routed reports; each row against a planted report or figure |
 | `make check-crossings`, `make check-crossings-planted` | the netlist crossing scan and the routed bounds of every crossing on the four seeds; a late pointer bit and a removed synchronizer stage |
-| `make coverage` | line coverage of the top-level scenarios, fails under 90% |
+| `make coverage` | line coverage over all RTL files from every top-level scenario except full147 and full320 (five at a time; 3.6 h in the release run beside its other steps) and from the unit testbenches; fails under 90% at the top level or when a scenario does not run to its end; `make -C tb/coverage selftest` runs the report on 7 bad inputs |
+| `make -C tb/lockstep`, `make -C tb/lockstep planted` | the SDRAM controller and the forward path against their versions at 3f1d7c5 (from git history) on the same random inputs; a planted line in each must give mismatches |
 | `make gate-sim`, `make gate-sim-planted` | the short scenario on the synthesized netlist, and on a copy with a planted MAC data fault that must fail |
 | `make -C tb/fourstate release` | the four-state run until all eight links are in frame lock (about 10 min) |
 | `make check-bram` | every block RAM of the SRAM wrapper against Yosys's own mapping of an inferred 512 x 36 memory, and a planted half swap that must fail |
 | `make unit-luts` | synthesis without flattening and the size of each unit against the requirements' table |
 | `make full-sim` | full-length simulations at N = 147 and N = 320, side by side |
 | `make full` | `make full-sim` and `make full-pnr-seeds` |
-| `make release` | synthesis, then `full-pnr-seeds`, `full-sim`, `coverage`, `gate-sim` and the four-state release run side by side, then the planted netlist, `check-io` and the crossing checks, with one summary in `build/release/summary.txt` |
+| `make release` | synthesis, then `full-pnr-seeds`, `full-sim`, `coverage`, `gate-sim` and the four-state release run side by side, then the coverage report's self-test, the planted netlist, `check-io` and the crossing checks, with one summary in `build/release/summary.txt` |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make -C tb/top run SCENARIO=name` | one top-level scenario (see `doc/test_plan.rst`) |
 | `make -C tb/top all-scenarios` | every top-level scenario, eight at a time, with one result line each (about an hour) |
@@ -189,14 +195,14 @@ Misses and weaknesses:
    3,362, the forward path 542), registers, SPI and resets 3,205 against
    1,500 (the per-link register words 1,400 and the register bus 999).
    The whole design is 37,345 of 46,200 LUTs and 141 of 150 block RAMs.
-5. The top-level scenarios other than short ran before this release's
-   changes to the forward path (two-step byte pick), the RGMII receive
-   (DELAYF), the packet buffer's write stage, the SDRAM controller (DQ
-   enable a cycle earlier, wait loads) and the LVDS MOVE flop. Each of those
-   passed its unit testbench and the short scenario on the RTL and on the
-   netlist, and the four-state run; the full scenario list is rerun by the
-   coverage run of the release. Line coverage was last measured at e35f818,
-   before the shell units existed.
+5. The release simulations (run N: full147, full320, the 37 scenarios of the
+   coverage step, the netlist smoke test and the four-state run) ran on
+   3f1d7c5. The SDRAM controller's decision and the forward path's read
+   enable were restructured after it (1fa15af) to meet timing on all four
+   seeds. Both units pass their unit testbenches on 1fa15af and run cycle
+   for cycle as at 3f1d7c5 in the lockstep runs, which reach only what
+   their random inputs reach; the release steps themselves were not
+   repeated on 1fa15af from a clean checkout.
 6. Hardware facts that simulation cannot settle and that the models assume:
    which IDDRX2F output is the earliest bit (Yosys has only a black box, and
    the Trellis database only the connections), the IDDRX1F and ODDRX1F
@@ -242,22 +248,22 @@ Misses and weaknesses:
     Open misses), and each reset-edge scenario ran at one phase of the
     drifting clocks only. host_port still aims its requests at a reset
     release by moving the reset one cycle per try.
-14. Timing on all four seeds holds with modest margins (run M): the core's
-   worst path is a full-cycle one of 38 levels from the MAC port's read
-   pointer into a group's write gate (16.33 ns of 20, seed 2), and sdram's
-   is the SDRAM controller's decision, nine levels and 7.24 ns of 8
-   (seed 3). The packet buffer's half-cycle write was the core's worst in
-   runs F, I and L and depends on the three write-data stage copies staying
-   apart in synthesis.
-15. CI took 21.3 min on a clean clone of aa79408 while coverage and netlist
-   runs loaded the machine, above the twenty-minute aim; the short
-   scenario (Verilator build and run) was the long pole. It is now built
-   with -O2, which cut its run from 420 to 288 s on its own; the figure of
-   a clean clone after that change is in the CI row of Status.
+14. Timing on all four seeds holds with modest margins (run O): sdram's
+    worst is 127.39 MHz against 125 on seed 2, through the trace capture's
+    read event logic (three levels, 6.91 ns of routing), and the core's
+    58.12 MHz against 50 on seed 3. The packet buffer's half-cycle write was
+    the core's worst in runs F, I and L and depends on the three write-data
+    stage copies staying apart in synthesis. Seed 3 of run O took 531
+    router2 iterations to resolve its last overused wires, against 100 to
+    178 for the other seeds.
+15. CI's wall time depends on the machine's load: 8.9 min on a quiet machine
+    (clean clone of e1324fe), 11.2 min for 1fa15af, 21.3 min for an earlier
+    commit while coverage and netlist runs loaded the machine (load 8 to 15).
 16. Before the first write burst after power-up the SDRAM DQ pins are driven
-   for one SDRAM clock edge with the empty record FIFO's unknown read data,
-   because the DQ enable now rises a cycle before word 0. No WRITE samples
-   that edge. The four-state run counts it and does not fail on it.
+    for one SDRAM clock edge with the empty record FIFO's unknown read data,
+    because the DQ enable rises a cycle before word 0. No WRITE samples
+    that edge. The four-state run counts such edges (2 in the release run,
+    which has a power-up and a core reset request) and does not fail on them.
 17. The netlist smoke test runs the short scenario only and has no delays.
    Three testbench checks of host accesses (against the core reset, the SPI
    load time and the count of bus meetings) run on the RTL only, because no
