@@ -57,22 +57,22 @@ Figures below name the commit and the run that made them.
 | Clock crossings | 38 of 38 rows within their bounds on all four seeds of runs N and O; every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught | `make check-crossings`, `make check-crossings-planted` |
 | Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on all four seeds of runs N and O, smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); 36 of 36 planted inputs caught on run O's committed seed (run N missed one, since fixed) | `make check-io`, `make check-io-planted` |
 
-Sizes by unit against the requirements' table (`make unit-luts` at
-341101a, Yosys without flattening, 37,345 LUTs in all; a CCU2C counts as
+Sizes by unit against the requirements' table (`make unit-luts` on the
+design files of c2a5bdd, Yosys without flattening, 37,458 LUTs in all; a CCU2C counts as
 two LUTs, and the 307 LUT RAM blocks are counted apart):
 
 | Unit | Count | LUTs | Table | LUT RAM | FFs | RAMs | Table |
 |---|---|---|---|---|---|---|---|
-| LVDS capture, alignment and deskew (with group shells) | 8 | 4,094 | 4,800 | 120 | 8,122 | 0 | 0 |
-| Frame decoder and Reed-Solomon correction | 8 | 10,536 | 19,200 | 0 | 7,776 | 0 | 0 |
+| LVDS capture, alignment and deskew (with group shells) | 8 | 4,038 | 4,800 | 120 | 8,154 | 0 | 0 |
+| Frame decoder and Reed-Solomon correction | 8 | 10,568 | 19,200 | 0 | 7,776 | 0 | 0 |
 | Mixed-width clock-crossing FIFO | 8 | 1,992 | 3,200 | 0 | 3,672 | 56 | 56 |
-| Packet assembly and ECC buffer manager | 1 | 7,232 | 5,000 | 23 | 9,479 | 72 | 72 |
+| Packet assembly and ECC buffer manager | 1 | 7,232 | 5,000 | 23 | 7,751 | 72 | 72 |
 | Header builder | 1 | 487 | 3,000 | 0 | 212 | 0 | 0 |
-| Read pipeline, MAC port, speed bridge and forward path | 1 | 5,481 | 4,000 | 152 | 2,871 | 8 | 10 |
-| Gigabit MAC with register and readback protocol, PHY management | 1 | 2,690 | 3,000 | 0 | 1,815 | 3 | 4 |
-| Trace trigger, filters and SDRAM controller (with the record mux) | 1 | 1,628 | 2,500 | 12 | 2,234 | 2 | 8 |
+| Read pipeline, MAC port, speed bridge and forward path | 1 | 5,544 | 4,000 | 152 | 2,927 | 8 | 10 |
+| Gigabit MAC with register and readback protocol, PHY management | 1 | 2,759 | 3,000 | 0 | 1,843 | 3 | 4 |
+| Trace trigger, filters and SDRAM controller (with the record mux) | 1 | 1,633 | 2,500 | 12 | 2,213 | 2 | 8 |
 | SPI port, registers, clock and reset wrappers | 1 | 3,205 | 1,500 | 0 | 3,585 | 0 | 0 |
-| Total | | 37,345 | 46,200 | 307 | 39,766 | 141 | 150 |
+| Total | | 37,458 | 46,200 | 307 | 38,133 | 141 | 150 |
 
 The documents in `doc/` are the specification:
 
@@ -190,11 +190,12 @@ Misses and weaknesses:
    min-delay analysis of the one speed-grade model.
 4. Per-unit LUT counts above the requirements' table (see Status): packet
    assembly and ECC buffer manager 7,232 against 5,000 (the 9-way bank
-   select alone is 1,762, the framers' staging rings about 1,530), read side
-   with the speed bridge and forward path 5,481 against 4,000 (the bridge
-   3,362, the forward path 542), registers, SPI and resets 3,205 against
-   1,500 (the per-link register words 1,400 and the register bus 999).
-   The whole design is 37,345 of 46,200 LUTs and 141 of 150 block RAMs.
+   select alone is 1,762, the eight framers 2,695), read side with the
+   speed bridge and forward path 5,544 against 4,000 (the bridge 3,362, the
+   forward path 605), registers, SPI and resets 3,205 against 1,500 (the
+   per-link register words 1,400 and the register bus 999). The whole
+   design is 37,458 of 46,200 LUTs and 141 of 150 block RAMs (`make
+   unit-luts` on the design files of c2a5bdd).
 5. The release simulations (run N: full147, full320, the 37 scenarios of the
    coverage step, the netlist smoke test and the four-state run) ran on
    3f1d7c5. The SDRAM controller's decision and the forward path's read
