@@ -10,11 +10,12 @@ the site of every block and leave a fifth to a third of the sites of each
 stretch the slice uses empty. The logic is left to the placer, which puts
 it around the blocks and the I/O it connects to.
 
-The figures on this page come from run K (commit c1d045e) on seed 3, the
-committed seed: the block, pin and PLL positions from its nextpnr log, and
-the unit regions from its placement dump (``placement.json``, written by
-``make pnr`` before routing). Only the block RAM sites are the same on
-every seed, and the logic moves from seed to seed.
+The figures on this page come from the release run (run P, commit c2a5bdd)
+on seed 3, the committed seed: the block, pin and PLL positions and the
+unit regions from its placement dump (``placement.json``, written by ``make
+pnr`` before routing), read by ``scripts/unit_regions.py``. Only the block
+RAM sites and the pins are the same on every seed, and the logic moves from
+seed to seed.
 
 Block RAM sites
 ---------------
@@ -42,7 +43,7 @@ bits and the OR that selects the bank on the read side stay within one
 stretch of one row. The blocks of one link FIFO are also neighbours. Group
 B's FIFOs are placed from the right edge inwards, mirroring group A's.
 
-In run K the forward FIFO sits at X = 105 to 120 of row 22, the trace
+In run P the forward FIFO sits at X = 105 to 120 of row 22, the trace
 record FIFO at X = 8 and 22 of row 22, and the gigabit buffers at X = 102,
 111 and 118 of row 46.
 
@@ -53,7 +54,8 @@ Both LVDS groups enter between rows 68 and 92, group A on the left edge
 (bank 6, X = 0) and group B on the right edge (bank 3, X = 126), and their
 PLLs sit in the lower corners (X = 2 and 124, Y = 94). The SDRAM pins are on
 the top edge (Y = 0) between X = 6 and 85. The RGMII pins are on the right
-edge at Y = 32 to 41, and the URC PLL, which makes the core, rgmii_tx and
+edge at Y = 32 to 44 (the receive clock at 44), MDC and MDIO at Y = 32 and
+the PHY reset at Y = 29, and the URC PLL, which makes the core, rgmii_tx and
 sdram clocks, in the upper right corner (X = 125, Y = 4). The SPI pins are
 on the left edge at Y = 38 to 44.
 
@@ -61,30 +63,32 @@ Where the logic is placed
 -------------------------
 
 The table gives the region that holds the middle 80% of each unit's cells
-in both directions (10th to 90th percentile of X and of Y) in run K,
-counting the cells of the placement dump whose names lie in the unit.
+in both directions (10th to 90th percentile of X and of Y, nearest rank)
+in run P, counting the cells of the placement dump whose names lie in the
+unit; ``scripts/unit_regions.py`` prints the table. The 4,622 of 77,936
+cells that nextpnr names after a net or a port belong to no unit.
 
-=============================  ======  =========  =========
-Unit                           Cells   X          Y
-=============================  ======  =========  =========
-group A capture and decoders   16,247  5 to 45    51 to 90
-group B capture and decoders   16,241  76 to 121  51 to 91
-link FIFOs 0 to 3              2,876   16 to 54   49 to 84
-link FIFOs 4 to 7              2,460   68 to 112  51 to 85
-framers                        6,706   25 to 98   65 to 80
-packer                         2,337   50 to 73   59 to 75
-buffer RAM wrapper             3,438   18 to 98   21 to 47
-read pipeline and header       2,647   45 to 90   17 to 35
-MAC port                       1,804   63 to 94   17 to 30
-register bus                   2,818   36 to 91   38 to 52
-reset_ctrl                     2,405   47 to 86   28 to 47
-SPI target                     75      87 to 93   39 to 47
-trace mux                      1,527   27 to 53   27 to 44
-speed bridge                   4,917   61 to 104  7 to 31
-forward path                   1,151   70 to 115  20 to 27
-gigabit port                   2,808   97 to 119  29 to 50
-trace store                    2,257   23 to 46   15 to 30
-=============================  ======  =========  =========
+============================  ======  =========  ========
+Unit                          Cells   X          Y
+============================  ======  =========  ========
+group A capture and decoders  16,046  5 to 45    48 to 90
+group B capture and decoders  16,035  75 to 121  52 to 90
+link FIFOs 0 to 3             2,981   11 to 52   50 to 86
+link FIFOs 4 to 7             2,672   69 to 113  52 to 85
+framers                       6,018   26 to 97   64 to 80
+packer                        3,139   38 to 89   56 to 76
+buffer RAM wrapper            4,017   17 to 97   21 to 47
+read pipeline and header      2,370   47 to 86   18 to 35
+MAC port                      1,706   59 to 88   18 to 36
+register bus                  2,930   34 to 89   37 to 52
+reset_ctrl                    2,292   58 to 82   28 to 42
+SPI target                    75      85 to 92   37 to 47
+trace mux                     1,288   31 to 61   24 to 45
+speed bridge                  5,015   56 to 103  7 to 18
+forward path                  1,330   92 to 116  20 to 27
+gigabit port                  3,048   95 to 119  29 to 50
+trace store                   2,352   26 to 45   8 to 25
+============================  ======  =========  ========
 
 The capture and decoder logic of each group fills its lower corner, next to
 its pins, and the link FIFOs take the two lower block RAM rows on their own
@@ -110,12 +114,12 @@ RGMII pins.
 
 Note that the SPI target is placed beside the register bus, about 90
 columns from its pins on the left edge. The SPI pin budget, which counts
-that route, passed on seeds 3 and 4 of run K.
+that route, passes on all four seeds of run P.
 
 Placement picture
 -----------------
 
-``runs/units_complete_placement.png`` shows run K, seed 3, at four pixels
+``runs/release_placement.png`` shows run P, seed 3, at four pixels
 per grid tile, X to the right and Y downwards, so the top edge of the
 device is at the top. Each tile takes the colour of the unit with the most
 cells in it: link FIFOs teal, group A capture and decoders red, group B
@@ -123,8 +127,8 @@ blue, packet buffer green, speed bridge orange, register bus, reset_ctrl
 and SPI target purple, and every other unit (forward path, gigabit port,
 trace store, trace mux) grey.
 
-.. image:: ../runs/units_complete_placement.png
-   :alt: Placement of run K, seed 3, coloured by unit
+.. image:: ../runs/release_placement.png
+   :alt: Placement of run P, seed 3, coloured by unit
 
 Tools
 -----
@@ -134,4 +138,7 @@ and sets the site of every block. It stops the run if the device does not
 have the four rows of 52 sites, if a block RAM belongs to no known unit, or
 if the counts differ from 56 FIFO and 72 buffer blocks and 8 forward, 3 port
 and 2 trace blocks. ``make pnr`` draws the placement picture of each run
-with ``scripts/placement_png.py``.
+with ``scripts/placement_png.py``. ``scripts/unit_regions.py`` prints the
+table of unit regions above from a placement dump; it stops when the dump is
+missing or empty, when a unit has no cell, or when a shell buffer has no
+block RAM in it.

@@ -1003,18 +1003,19 @@ SPI and back, with an ARP request and reads through the port at each, and
 an armed trace store is stopped with TRACE_CONTROL bit 2 and must take no
 more records.
 
-The release run at commit 3f1d7c5 (``make release`` in a clean clone) ran
-all 37 scenarios to their end, five at a time beside the other release
-steps, in 3.6 hours, and the self-test failed all seven bad inputs as
-expected. 34 scenarios passed every check. The three known misses failed
+The release run at commit c2a5bdd (run P, ``make release`` in a clean
+clone) ran all 37 scenarios to their end, five at a time beside the other
+release steps, in 2.2 hours, and the self-test failed all seven bad inputs
+as expected. 34 scenarios passed every check. The three known misses failed
 only in the scoreboard (gap_one_spread_147 8 checks, gap_one_spread_320
-4,074 and gap_rate2_320 17).
+4,074 and gap_rate2_320 17), with the counts of the earlier release run at
+3f1d7c5 (run N).
 
 =============================  ======  =======  =======
 Figure                         Lines   Covered  Percent
 =============================  ======  =======  =======
-Top level, 37 scenarios        2,971   2,940    99.0%
-With 11 unit testbenches       2,971   2,960    99.6%
+Top level, 37 scenarios        2,977   2,946    99.0%
+With 11 unit testbenches       2,977   2,966    99.6%
 =============================  ======  =======  =======
 
 Six files are under 100% at the top level: link_capture 92.6% (the
@@ -1022,8 +1023,8 @@ largest gaps, lines 411 to 415 and 325 to 328), group_io 95.7%,
 gigabit_port 96.7%, gigabit_rx 98.1%, trace_mux 98.5% and trace_store
 99.1%. 38 lines are excluded by the rule above (``scrambler_sequence``,
 ``inverse_table`` and ``secded_columns``). The SDRAM controller and the
-forward path changed after that commit. Their coverage on the new RTL was
-not measured.
+forward path, restructured after 3f1d7c5, are covered in full. Run N
+counted 2,971 lines (2,940 covered) on the RTL of 3f1d7c5.
 
 ``make -C tb/lockstep`` runs the SDRAM controller and the forward path
 beside their versions at commit 3f1d7c5, taken from git history, on the

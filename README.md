@@ -22,22 +22,24 @@ self-checking top-level testbench, which drives the links, an RGMII host, a
 clause 22 PHY model and an SDRAM model. The later header change is not
 started. A link with frequent uncorrectable frames next to full-rate links
 loses frames of its own above the specified gap rate, while the other links
-lose nothing (known issue 2). Place and route of the whole design (run O,
-1fa15af) meets every clock, hold included, on all four seeds, with every
+lose nothing (known issue 2). Release 1.0 is commit c2a5bdd: `make
+release` from a clean clone of it (run P) passed every step, and its place
+and route meets every clock, hold included, on all four seeds, with every
 clock crossing and every pin budget within bounds. The release runs are in
 `runs/release_1_0.md`: run N is `make release` from a clean clone of
 3f1d7c5, whose two seed misses led to the SDRAM decision and forward read
-enable restructuring of 1fa15af, and run O is the four seeds of 1fa15af.
-The simulations of run N were not repeated on 1fa15af (known issue 5).
-Figures below name the commit and the run that made them.
+enable restructuring of 1fa15af; run O is the four seeds of 1fa15af; run P
+is the release run. Later commits change documents and scripts outside the
+release steps only. Figures below name the commit and the run that made
+them.
 
 | Item | Result | Source |
 |---|---|---|
 | Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan, pin timing budgets; 60 model tests pass | CI |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
-| Top-level testbench | 39 scenarios; 36 pass with no failed check, among them register_map, phy_management, host_meetings, rx_errors, stranded_rows, the gap-rate runs at the specified rate and the eight reset_edges runs, and 3 fail in the scoreboard as listed misses (gap_one_spread_147 8 checks, gap_one_spread_320 4,074, gap_rate2_320 17; known issue 2); scoreboard byte for byte against the model and the uplink, frame-lock bound asserted in each | run N at 3f1d7c5: full147 and full320, and the other 37 in the coverage step (`runs/release_1_0.md`) |
-| Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready; 0 of 134,783 and 0 of 134,303 testbench checks and 0 of 230,204 and 0 of 228,941 scoreboard checks fail | run N at 3f1d7c5 |
-| Largest word latency | 113.5 us at most over the passing scenarios (bound 128 us, s4_long_stall outside its stall), 68.5 and 77.3 us at full rate; words of a link above its gap rate took up to 174.5 us (gap_one_spread_320) | run N at 3f1d7c5; the stall allowance of s4_long_stall in `runs/top_level_sims.md` |
+| Top-level testbench | 39 scenarios; 36 pass with no failed check, among them register_map, phy_management, host_meetings, rx_errors, stranded_rows, the gap-rate runs at the specified rate and the eight reset_edges runs, and 3 fail in the scoreboard as listed misses (gap_one_spread_147 8 checks, gap_one_spread_320 4,074, gap_rate2_320 17; known issue 2); scoreboard byte for byte against the model and the uplink, frame-lock bound asserted in each | run P at c2a5bdd: full147 and full320, and the other 37 in the coverage step (`runs/release_1_0.md`) |
+| Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready; 0 of 134,783 and 0 of 134,303 testbench checks and 0 of 230,204 and 0 of 228,941 scoreboard checks fail | run P at c2a5bdd |
+| Largest word latency | 113.5 us at most over the passing scenarios (bound 128 us, s4_long_stall outside its stall), 68.5 and 77.3 us at full rate; words of a link above its gap rate took up to 174.5 us (gap_one_spread_320) | run P at c2a5bdd; the stall allowance of s4_long_stall in `runs/top_level_sims.md` |
 | Frequent gaps | with seven full-rate links in phase, a link with 1 uncorrectable frame in 64 loses nothing else at N = 147 and 320 and one with 2 in 64 at N = 147 (the specified rate); above it (2 in 64 at N = 320, 7 in 64 spread) its FIFO overflows, every loss counted and shown as a gap, and the other seven links lose nothing and stay within 74 us | gap scenarios at 341101a and ebb59b9, `doc/rates.rst` |
 | Rows stranded by a clock stop | the last row written before each of ten stops (k = -1 to 8 link cycles after a write) reached the uplink 3.8 to 12.5 us after the stop | stranded_rows at ebb59b9 |
 | Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, among them SPI reads and writes reaching the bus in the first core cycle after a hard reset; 8 scenarios pass | reset_edges scenarios at ebb59b9, e1d388d and c1d045e (`runs/top_level_sims.md`) |
@@ -48,14 +50,14 @@ Figures below name the commit and the run that made them.
 | Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open | `doc/design_review.rst` |
 | Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, CI |
 | CI | 22 steps, 22 passed, 8.9 min on a clean clone of e1324fe with an empty HOME on a quiet machine, and 22 of 22 in 11.2 min on a clean clone of 1fa15af with one check-io and crossing run beside it | clean clone, empty HOME |
-| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: release run 734,051 checks, 0 failed, with all eight links in frame lock and RGMII, SDRAM and MDIO driven (SDRAM DQ unknown outside write words at 2 SDRAM clock edges, known issue 16); CI runs a shorter one | run N at 3f1d7c5 |
-| Line coverage | 99.0% of the 2,971 lines Verilator counts over all RTL files at the top level (37 scenarios), 99.6% with 11 unit testbenches merged; the report's self-test fails 7 of 7 bad inputs | run N at 3f1d7c5 |
+| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: release run 734,051 checks, 0 failed, with all eight links in frame lock and RGMII, SDRAM and MDIO driven (SDRAM DQ unknown outside write words at 2 SDRAM clock edges, known issue 15); CI runs a shorter one | run P at c2a5bdd |
+| Line coverage | 99.0% of the 2,977 lines Verilator counts over all RTL files at the top level (2,946 covered, 37 scenarios), 99.6% with 11 unit testbenches merged; the report's self-test fails 7 of 7 bad inputs | run P at c2a5bdd |
 | Lockstep runs | SDRAM controller and forward path of 1fa15af against those of 3f1d7c5 on the same random inputs: 0 mismatches (3 M cycles; 506 packets); a planted line in each gives mismatches | `make -C tb/lockstep`, `make -C tb/lockstep planted` at 1fa15af |
-| Netlist smoke test | short scenario on the synthesized netlist: 0 of 58,105 testbench and 0 of 96,043 scoreboard checks fail, 185 packets; the planted netlist fails 9,927 scoreboard checks | run N at 3f1d7c5 |
-| Synthesis | 30,553 LUT4, 2,869 CCU2C, 307 LUT RAM blocks, 37,532 FF, 141 DP16KD | run O at 1fa15af |
-| Place and route | run O at 1fa15af: all four seeds route, meet every clock with no hold violation and pack; worst of four seeds: core 58.12 MHz against 50, link clocks 70.66, gear clocks 157.58 against 100, rgmii_rx 134.95, rgmii_tx 147.86, sdram 127.39 against 125, SPI 82.97 against 20. Run N at 3f1d7c5 missed sdram on seed 2 and rgmii_tx on seed 4 | `runs/release_1_0.md` |
-| Clock crossings | 38 of 38 rows within their bounds on all four seeds of runs N and O; every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught | `make check-crossings`, `make check-crossings-planted` |
-| Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on all four seeds of runs N and O, smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); 36 of 36 planted inputs caught on run O's committed seed (run N missed one, since fixed) | `make check-io`, `make check-io-planted` |
+| Netlist smoke test | short scenario on the synthesized netlist: 0 of 58,105 testbench and 0 of 96,043 scoreboard checks fail, 185 packets; the planted netlist fails 9,927 scoreboard checks | run P at c2a5bdd |
+| Synthesis | 30,553 LUT4, 2,869 CCU2C, 307 LUT RAM blocks, 37,532 FF, 141 DP16KD; placed 39,717 of 83,640 TRELLIS_COMB, 120 of 365 I/O | run P at c2a5bdd (the same as run O) |
+| Place and route | run P at c2a5bdd: all four seeds route, meet every clock with no hold violation and pack, with the figures of run O at 1fa15af, whose netlist and placement it repeats; worst of four seeds: core 58.12 MHz against 50, link clocks 70.66, gear clocks 157.58 against 100, rgmii_rx 134.95, rgmii_tx 147.86, sdram 127.39 against 125, SPI 82.97 against 20. Run N at 3f1d7c5 missed sdram on seed 2 and rgmii_tx on seed 4 | `runs/release_1_0.md` |
+| Clock crossings | 38 of 38 rows within their bounds on all four seeds of runs N, O and P; every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught | `make check-crossings`, `make check-crossings-planted` |
+| Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on all four seeds of runs N, O and P, smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); 36 of 36 planted inputs caught on the committed seed of runs O and P (run N missed one, since fixed) | `make check-io`, `make check-io-planted` |
 
 Sizes by unit against the requirements' table (`make unit-luts` on the
 design files of c2a5bdd, Yosys without flattening, 37,458 LUTs in all; a CCU2C counts as
@@ -114,9 +116,10 @@ packages for any missing tool.
 | `make lint`, `make synth`, `make pack` | single CI stages |
 | `make pnr` | synthesis, place and route on the committed seed (`flow/seed`) with the static placer and the block RAM sites of `scripts/floorplan.py`, bitstream, placement picture, crossing check and pin budgets |
 | `make full-pnr-seeds` | place and route on four seeds at once, and the summary of all four (clocks, hold, routed, bitstream) |
+| `python3 scripts/unit_regions.py build/flow/seed_3/placement.json` | the floorplan document's table of unit regions from a placement dump |
 | `make check-io`, `make check-io-planted` | every pin timing budget on the four seeds' routed reports; each row against a planted report or figure |
 | `make check-crossings`, `make check-crossings-planted` | the netlist crossing scan and the routed bounds of every crossing on the four seeds; a late pointer bit and a removed synchronizer stage |
-| `make coverage` | line coverage over all RTL files from every top-level scenario except full147 and full320 (five at a time; 3.6 h in the release run beside its other steps) and from the unit testbenches; fails under 90% at the top level or when a scenario does not run to its end; `make -C tb/coverage selftest` runs the report on 7 bad inputs |
+| `make coverage` | line coverage over all RTL files from every top-level scenario except full147 and full320 (five at a time; 2.2 h in release run P beside its other steps) and from the unit testbenches; fails under 90% at the top level or when a scenario does not run to its end; `make -C tb/coverage selftest` runs the report on 7 bad inputs |
 | `make -C tb/lockstep`, `make -C tb/lockstep planted` | the SDRAM controller and the forward path against their versions at 3f1d7c5 (from git history) on the same random inputs; a planted line in each must give mismatches |
 | `make gate-sim`, `make gate-sim-planted` | the short scenario on the synthesized netlist, and on a copy with a planted MAC data fault that must fail |
 | `make -C tb/fourstate release` | the four-state run until all eight links are in frame lock (about 10 min) |
@@ -124,7 +127,7 @@ packages for any missing tool.
 | `make unit-luts` | synthesis without flattening and the size of each unit against the requirements' table |
 | `make full-sim` | full-length simulations at N = 147 and N = 320, side by side |
 | `make full` | `make full-sim` and `make full-pnr-seeds` |
-| `make release` | synthesis, then `full-pnr-seeds`, `full-sim`, `coverage`, `gate-sim` and the four-state release run side by side, then the coverage report's self-test, the planted netlist, `check-io` and the crossing checks, with one summary in `build/release/summary.txt` |
+| `make release` | synthesis, then `full-pnr-seeds`, `full-sim`, `coverage`, `gate-sim` and the four-state release run side by side, then the coverage report's self-test, the planted netlist, `check-io` and the crossing checks, with one summary in `build/release/summary.txt` (148 min in run P on 15 cores) |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make -C tb/top run SCENARIO=name` | one top-level scenario (see `doc/test_plan.rst`) |
 | `make -C tb/top all-scenarios` | every top-level scenario, eight at a time, with one result line each (about an hour) |
@@ -196,15 +199,7 @@ Misses and weaknesses:
    per-link register words 1,400 and the register bus 999). The whole
    design is 37,458 of 46,200 LUTs and 141 of 150 block RAMs (`make
    unit-luts` on the design files of c2a5bdd).
-5. The release simulations (run N: full147, full320, the 37 scenarios of the
-   coverage step, the netlist smoke test and the four-state run) ran on
-   3f1d7c5. The SDRAM controller's decision and the forward path's read
-   enable were restructured after it (1fa15af) to meet timing on all four
-   seeds. Both units pass their unit testbenches on 1fa15af and run cycle
-   for cycle as at 3f1d7c5 in the lockstep runs, which reach only what
-   their random inputs reach; the release steps themselves were not
-   repeated on 1fa15af from a clean checkout.
-6. Hardware facts that simulation cannot settle and that the models assume:
+5. Hardware facts that simulation cannot settle and that the models assume:
    which IDDRX2F output is the earliest bit (Yosys has only a black box, and
    the Trellis database only the connections), the IDDRX1F and ODDRX1F
    conventions of the gigabit and SDRAM pins, the DELAYF step (25 ps) and
@@ -218,11 +213,11 @@ Misses and weaknesses:
    differ on which CPHASE is zero phase. The design depends only on the
    phase of the SDRAM pin clock against the controller clock, two outputs
    with the same divider, where both conventions give the same 4 ns.
-7. The Murphi models are cut down to finish in five minutes (one-place
+6. The Murphi models are cut down to finish in five minutes (one-place
    mailboxes, short packets, no core reset in the cycle model) and check no
    liveness property; whether a slot could be freed one stage earlier is
    undecided (`doc/slot_protocol.rst`).
-8. Frame lock is bounded at 1,180 us from a start-up or group restart with
+7. Frame lock is bounded at 1,180 us from a start-up or group restart with
    probability 1 - 1e-6 (capture specification, Start-up time), and every
    top-level scenario asserts it. Two properties of the capture make the
    tail long. A lane that has not been centred yet repeats a failed hunt
@@ -230,26 +225,26 @@ Misses and weaknesses:
    a row. About 3e-4 of the lanes end their eye sweep a few taps past an
    edge and lock on the neighbouring bit there, against the capture
    document's statement that the tap lands at least 32 taps from an edge.
-9. Out of context, the packet buffer reached 64.45 MHz against the 67 MHz
+8. Out of context, the packet buffer reached 64.45 MHz against the 67 MHz
    that a unit should reach alone, and the forward path only placed with
    HeAP (the static placer did not converge on it alone).
-10. The trace corrections records are exact only while a link's counts
+9. The trace corrections records are exact only while a link's counts
     grow by less than 256 between two copies, which the slice guarantees
     (16 and 8 at most). Above the specified record rates a corrections
     record can wait longer than about 40 cycles; the unit testbench checks
     the bound only at the specified rates.
-11. A power-on reset from the reset pin or the PLL lock while the SDRAM is
+10. A power-on reset from the reset pin or the PLL lock while the SDRAM is
     running leaves its open row open through the 200 us wait, longer than
     tRAS allows. A trace reset precharges first.
-12. Software must wait 5 ms after the PHY reset before its first management
+11. Software must wait 5 ms after the PHY reset before its first management
     frame (an assumed PHY figure); the port does not enforce it. The reply
     to a host request that starts a PHY reset pulse is usually lost, since
     the PHY goes into reset before it is sent.
-13. Some outcomes of the reset-edge runs are logged, not checked (test plan,
+12. Some outcomes of the reset-edge runs are logged, not checked (test plan,
     Open misses), and each reset-edge scenario ran at one phase of the
     drifting clocks only. host_port still aims its requests at a reset
     release by moving the reset one cycle per try.
-14. Timing on all four seeds holds with modest margins (run O): sdram's
+13. Timing on all four seeds holds with modest margins (runs O and P): sdram's
     worst is 127.39 MHz against 125 on seed 2, through the trace capture's
     read event logic (three levels, 6.91 ns of routing), and the core's
     58.12 MHz against 50 on seed 3. The packet buffer's half-cycle write was
@@ -257,28 +252,28 @@ Misses and weaknesses:
     stage copies staying apart in synthesis. Seed 3 of run O took 531
     router2 iterations to resolve its last overused wires, against 100 to
     178 for the other seeds.
-15. CI's wall time depends on the machine's load: 8.9 min on a quiet machine
+14. CI's wall time depends on the machine's load: 8.9 min on a quiet machine
     (clean clone of e1324fe), 11.2 min for 1fa15af, 21.3 min for an earlier
     commit while coverage and netlist runs loaded the machine (load 8 to 15).
-16. Before the first write burst after power-up the SDRAM DQ pins are driven
+15. Before the first write burst after power-up the SDRAM DQ pins are driven
     for one SDRAM clock edge with the empty record FIFO's unknown read data,
     because the DQ enable rises a cycle before word 0. No WRITE samples
     that edge. The four-state run counts such edges (2 in the release run,
     which has a power-up and a core reset request) and does not fail on them.
-17. The netlist smoke test runs the short scenario only and has no delays.
+16. The netlist smoke test runs the short scenario only and has no delays.
    Three testbench checks of host accesses (against the core reset, the SPI
    load time and the count of bus meetings) run on the RTL only, because no
    register bus signal keeps a driven name in the netlist. Synthesis leaves
    493 named nets with undriven bits, which the tap script refuses; other
    name-based scripts (planted faults, crossing scan) were not checked
    against them.
-18. The crossing check shows no routed figure for the PLL lock inputs and the
+17. The crossing check shows no routed figure for the PLL lock inputs and the
    IDDRX2F resets, which nextpnr does not time, and takes each held-data
    input at its largest arrival, which can only overstate. nextpnr times
    OCEA of the 36-bit block RAMs against the write clock while the design
    drives it from the read clock; no tool here settles which clock the low
    half's output register uses in that mode.
-19. Behaviour found by reading the RTL and specified as it is, not changed:
+18. Behaviour found by reading the RTL and specified as it is, not changed:
    a port reset during a trace read skips a word unless another trace read
    is waiting, records are lost if the trace store is armed before the
    SDRAM is ready, and the reply to a request that changes PORT_IP or

@@ -1,16 +1,65 @@
 # Release 1.0 runs
 
-Two runs decided this release.
+Three runs decided this release. Run P is the release run: release 1.0 is
+commit c2a5bdd.
 
 | Run | Commit | What ran | Result |
 |---|---|---|---|
 | N | 3f1d7c5 | `make release` in a clean clone with an empty HOME: synthesis, four place-and-route seeds, full147 and full320, coverage over 37 scenarios and 11 unit testbenches, the coverage report's self-test, the netlist smoke test and its planted copy, the four-state run, `make check-io` and its planted inputs, the crossing check and its planted faults | every step passed except two: seeds 2 and 4 missed a clock, and one planted pin input was not caught |
 | O | 1fa15af | `make synth` and `make full-pnr-seeds` in the working checkout, whose design and flow files are those of 1fa15af; the unit testbenches of the two changed units; `make -C tb/lockstep` and `make -C tb/lockstep planted`; `make check-io-planted` and `make check-crossings-planted` on its seeds | all four seeds meet every clock with no hold violation and pack; crossings 38 of 38 and pin budgets 38 of 38 on every seed |
+| P | c2a5bdd | `make release` in a clean clone with an empty HOME, the same steps as run N | every step passed |
 
-Both use nextpnr-ecp5 0.11.1 with the static placer and router2 through
-`flow/pnr.sh`. Run O's design differs from run N's in two files only, and
-the lockstep runs show both units cycle for cycle unchanged against run N's
-versions (below). The simulations of run N were not repeated on 1fa15af.
+All three use nextpnr-ecp5 0.11.1 with the static placer and router2
+through `flow/pnr.sh`. Run O's design differs from run N's in two files
+only, and the lockstep runs show both units cycle for cycle unchanged
+against run N's versions (below). The design and flow files of c2a5bdd are
+those of 1fa15af; the commits between them change records and documents.
+
+## Run P, the release
+
+`make release` in a clean clone of c2a5bdd with an empty HOME, on a machine
+of 15 cores with nothing else running for most of it (a CI run of a later
+commit, which changes only a unit-size script and the README, ran beside
+its coverage step for 7 minutes). 148 minutes in all; every step passed:
+
+| Step | Result | Wall (s) |
+|---|---|---|
+| synthesis | 30,553 LUT4, 2,869 CCU2C, 307 TRELLIS_DPR16X4, 37,532 TRELLIS_FF, 141 DP16KD, as run O | 173 |
+| place and route, four seeds | all four route, meet every clock with no hold violation and pack; every clock figure equal to run O's (table below) and the committed seed's placement picture the same file as run O's | 1,155 |
+| full147, full320 | 0 of 134,783 and 0 of 134,303 testbench checks fail, 0 of 230,204 and 0 of 228,941 scoreboard checks; 11.20 Gb/s of payload; largest word latency 68.5 and 77.3 us; no idle cycle between packets with a packet ready; longest frame lock 236.4 us | 1,225 |
+| coverage | 37 scenarios each ran to its end; 98.96% of 2,977 lines at the top level (2,946 covered), 99.6% with the unit testbenches (2,966) | 7,813 |
+| coverage self-test | 7 of 7 bad inputs fail as expected | 2 |
+| netlist smoke test | short scenario on the netlist: 0 of 58,105 testbench and 0 of 96,043 scoreboard checks fail, 185 packets | 982 |
+| planted netlist | 9,927 of 96,043 scoreboard checks fail | 827 |
+| four-state run | 734,051 checks, 0 failed; 18 output and inout ports of 30 with 256,454 checks; SDRAM DQ driven unknown outside write words at 2 SDRAM clock edges (known issue 15) | 336 |
+| `make check-io` | 38 of 38 rows pass on each of the four seeds (152 of 152) | 3 |
+| `make check-io-planted` | 36 of 36 planted inputs caught | 16 |
+| crossing check | 38 of 38 rows within bounds on each of the four seeds | 26 |
+| crossing check, planted | 2 of 2 faults caught | 25 |
+
+The simulations give the figures of run N to the check, so the
+restructured SDRAM controller and forward path changed no count that the
+testbenches, the scoreboard or the four-state run keep. The scenario
+results of the coverage step: 34 scenarios pass with no failed check, and
+the three known misses fail only in the scoreboard with run N's counts
+(gap_one_spread_147 8, gap_one_spread_320 4,074 and gap_rate2_320 17 failed
+checks). The largest word latency over the passing scenarios is 113.5 us
+(s4_long_stall, 173.0 us across the stall outside its allowance); the
+misses reach 112.4, 123.4 and 174.5 us.
+
+    gap_one_spread_320     ran    simulation 0    testbench 130208 checks passed, 0 failed, 908 packets, 0 aborted, scoreboard 218092 passed, 4074 failed
+    register_map           ran    simulation 0    testbench 82904 checks passed, 0 failed, 141 packets, 0 aborted, scoreboard 132342 passed, 0 failed
+    Total                                2977     2946    99.0%
+    total 98.96% of 2977 lines, minimum 90%: pass
+
+The coverage count grew from run N's 2,971 lines to 2,977 with the new
+SDRAM controller and forward path, both at 100%. The files under 100% are
+those of run N, with the same figures: link_capture 92.6%, group_io 95.7%,
+gigabit_port 96.7%, gigabit_rx 98.1%, trace_mux 98.5% and trace_store
+99.1%.
+
+The coverage step took 2.2 hours against run N's 3.6, five scenarios at a
+time; run N shared the machine with other work.
 
 ## Run N, release steps
 
@@ -23,7 +72,7 @@ versions (below). The simulations of run N were not repeated on 1fa15af.
 | coverage self-test | 7 of 7 bad inputs fail as expected | 4 |
 | netlist smoke test | short scenario on the netlist: 0 of 58,105 testbench and 0 of 96,043 scoreboard checks fail, 185 packets | 1,696 |
 | planted netlist | 9,927 of 96,043 scoreboard checks fail | 1,612 |
-| four-state run | 734,051 checks, 0 failed; 18 output and inout ports of 30 with 256,454 checks; SDRAM DQ driven unknown outside write words at 2 SDRAM clock edges (known issue 16) | 825 |
+| four-state run | 734,051 checks, 0 failed; 18 output and inout ports of 30 with 256,454 checks; SDRAM DQ driven unknown outside write words at 2 SDRAM clock edges (known issue 15) | 825 |
 | `make check-io` | 38 of 38 rows pass on the committed seed | 7 |
 | `make check-io-planted` | 35 of 36 planted inputs caught, 1 missed (below) | 35 |
 | crossing check | 38 of 38 rows within bounds | 57 |
@@ -133,10 +182,11 @@ converged.
 
 ## Not run or not checked
 
-- The full release (`make release`) was not run from a clean checkout of
-  1fa15af. The simulations, coverage, netlist and four-state figures are run
-  N's, on the RTL of 3f1d7c5, which the lockstep runs tie to 1fa15af for the
-  two changed units only as far as their random inputs reach.
-- Run O ran in the working checkout, not in a clean clone, and its netlist
-  smoke test was not rebuilt.
-- sdram keeps little room on seed 2 of run O (127.39 MHz against 125).
+- Run O ran in the working checkout, not in a clean clone; run P repeats
+  its synthesis and seeds from a clean clone with the same figures.
+- sdram keeps little room on seed 2 of runs O and P (127.39 MHz against
+  125).
+- The netlist smoke test runs the short scenario only, without delays
+  (known issue 16).
+- The release run does not run the unit testbenches outside the coverage
+  step, the Murphi models or the CI steps; CI runs those on every commit.
