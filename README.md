@@ -49,7 +49,7 @@ them.
 | Unit testbenches | all pass: decoder, link FIFO (clock stops, hysteresis, DP16KD model), capture 19, packet buffer 165 and smoke 66, speed bridge, registers, emulator, forward path 251 (also at 1fa15af), gigabit port 3,631 (PHY management with the 10 ms PHY reset, and 830 checks of the receive delay), trace mux, trace store 175 with the SDRAM model's own 35 (also at 1fa15af) | CI clean clone of aa79408, and runs at c02c192 (gigabit port), 02bad33 (packet buffer, trace store) and fe711cc (capture) |
 | Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open | `doc/design_review.rst` |
 | Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, CI |
-| CI | 22 steps, 22 passed, 8.9 min on a clean clone of e1324fe with an empty HOME on a quiet machine, and 22 of 22 in 11.2 min on a clean clone of 1fa15af with one check-io and crossing run beside it | clean clone, empty HOME |
+| CI | 22 steps, 22 passed, 4.3 min on a clean clone of d836f47 with an empty HOME on a quiet machine of 15 cores, and 22 of 22 in 6.6 min on a clean clone of 5357046 beside the coverage step of run P | clean clone, empty HOME |
 | Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: release run 734,051 checks, 0 failed, with all eight links in frame lock and RGMII, SDRAM and MDIO driven (SDRAM DQ unknown outside write words at 2 SDRAM clock edges, known issue 15); CI runs a shorter one | run P at c2a5bdd |
 | Line coverage | 99.0% of the 2,977 lines Verilator counts over all RTL files at the top level (2,946 covered, 37 scenarios), 99.6% with 11 unit testbenches merged; the report's self-test fails 7 of 7 bad inputs | run P at c2a5bdd |
 | Lockstep runs | SDRAM controller and forward path of 1fa15af against those of 3f1d7c5 on the same random inputs: 0 mismatches (3 M cycles; 506 packets); a planted line in each gives mismatches | `make -C tb/lockstep`, `make -C tb/lockstep planted` at 1fa15af |
@@ -252,9 +252,11 @@ Misses and weaknesses:
     stage copies staying apart in synthesis. Seed 3 of run O took 531
     router2 iterations to resolve its last overused wires, against 100 to
     178 for the other seeds.
-14. CI's wall time depends on the machine's load: 8.9 min on a quiet machine
-    (clean clone of e1324fe), 11.2 min for 1fa15af, 21.3 min for an earlier
-    commit while coverage and netlist runs loaded the machine (load 8 to 15).
+14. CI's wall time depends on the machine: 4.3 min for d836f47 and 6.6 min
+    for 5357046 beside five coverage simulations, on a machine of 15 cores;
+    8.9 min for e1324fe and 21.3 min for an earlier commit while coverage
+    and netlist runs loaded the machine (load 8 to 15), on an earlier
+    machine.
 15. Before the first write burst after power-up the SDRAM DQ pins are driven
     for one SDRAM clock edge with the empty record FIFO's unknown read data,
     because the DQ enable rises a cycle before word 0. No WRITE samples
