@@ -148,12 +148,21 @@ completes during a core reset therefore returns 0x5A and zero data, even if
 its bus access would fall after the release. That access is still made, so
 a read of MDIO_STATUS answered 0x5A can clear bit 18 all the same. The
 other way round, a read answered 0xA5 whose bus access falls in a core
-reset that began after SCLK 24 returns zero data. Because the status byte leaves
-before a write's data, 0xA5 means that the write was sent to the bus, not
-that it was made. A write whose bus access falls in a core reset that began
-after SCLK 24 is dropped by the bus, and the master sees it only by reading
-the register back. A transaction that starts while the spi reset is still
-held, or that a power-on reset cuts, returns status 0x00 and is dropped.
+reset that began after SCLK 24 returns zero data. A transaction that
+starts while the spi reset is still held, or that a power-on reset cuts,
+returns status 0x00 and is dropped.
+
+The status byte leaves before a write's data, so 0xA5 means only that the
+write was sent to the bus. A write whose bus access falls in a core reset
+that began after SCLK 24 is dropped by the bus. Software learns the outcome
+of its writes from two counters. Every write that reaches SCLK 64 is
+counted once, in SPI_WRITES when the bus made it and in SPI_WRITES_DROPPED
+when it was not made, either because it was answered 0x5A or because the
+core was in reset at its bus grant. A write cut before SCLK 64 counts in
+neither, and reads count in neither. A master that reads SPI_WRITES before
+and after a write therefore knows whether the write was made. Both counters
+are cleared by the power-on reset only, so a write dropped in a core reset
+is still counted.
 
 A read's address is complete at the rising edge of SCLK 24 (counting from
 1), and the first read data bit must be driven at the falling edge after
@@ -359,6 +368,10 @@ Address    Name                 Access  Reset       Content
 0x0013     UPLINK_PACKETS       RO      0           packets sent on the MAC port
 0x0014     UPLINK_STALLS        RO      0           cycles with valid high and ready low
 0x0015     TRACE_MUX_LOST       RO      0           trace records lost in the record mux
+0x0016     SPI_WRITES           RO      0           SPI writes made on the register
+                                                    bus, wraps at 2^32
+0x0017     SPI_WRITES_DROPPED   RO      0           SPI writes that reached SCLK 64
+                                                    and were not made, wraps at 2^32
 0x0020+8L  LINK_FRAMES          RO      0           link L: data frames written to FIFO
 0x0021+8L  LINK_CORRECTED       RO      0           link L: symbols corrected
 0x0022+8L  LINK_UNCORRECTABLE   RO      0           link L: frames dropped as
@@ -652,7 +665,8 @@ Port              Behaviour in reset
 ================  ==========================================================
 MAC client port   ``mac_valid`` low. A soft core reset waits for the end beat
                   of the packet in flight, a hard core reset does not.
-SPI target        status 0x5A while the core is in reset, writes dropped. The
+SPI target        status 0x5A while the core is in reset, writes dropped and
+                  counted in SPI_WRITES_DROPPED. The
                   shift logic is held in reset while CS_n is high, and the
                   spi reset is released only while CS_n is high.
 Register bus      the host master gets a busy answer while the core is in

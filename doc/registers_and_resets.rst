@@ -130,16 +130,21 @@ rising 24      address latched, status chosen (0xA5, or 0x5A if the core
                status, so a read answered 0x5A still reaches the bus.
 falling 24-31  status byte driven
 falling 32     read data taken from the bus's held register, bit 31 driven
-rising 64      a write with status 0xA5 flips the request toggle with its
-               address and data held
+rising 64      a write flips the request toggle with its address and data
+               held, marked as dropped when its status is 0x5A
 =============  ============================================================
 
 The core-in-reset flag reaches the SCLK domain through ``cell_sync2``
 clocked by SCLK, which has had more than 20 edges by SCLK 24. The status is
 therefore the core state a few SCLK periods before SCLK 24. When the status
-is 0x5A the read data is forced to zero, and a write is never sent. If the
-core enters reset between SCLK 24 and the access, the bus itself drops the
-write and returns zero. The request toggle and its held fields are cleared
+is 0x5A the read data is forced to zero, and a write is sent marked as
+dropped. The bus passes a marked write through its stage like one granted
+in reset, with no register or shell strobe, and counts it in
+SPI_WRITES_DROPPED. If the core enters reset between SCLK 24 and the
+access, the bus itself drops the write, returns zero and counts the drop in
+the same way. Every other SPI write that completes in the stage counts in
+SPI_WRITES. The two counters sit on the cfg reset with the bus, not on the
+core reset. The request toggle and its held fields are cleared
 by the spi reset only. Clearing them on CS_n would flip the toggle at the
 end of every transaction.
 

@@ -328,6 +328,7 @@ module readout_slice (
 
     wire        spi_request_toggle;
     wire        spi_request_write;
+    wire        spi_request_drop;
     wire [15:0] spi_request_address;
     wire [31:0] spi_request_wdata;
     wire [31:0] spi_read_data;
@@ -342,6 +343,7 @@ module readout_slice (
         .core_in_reset   (core_in_reset),
         .request_toggle  (spi_request_toggle),
         .request_write   (spi_request_write),
+        .request_drop    (spi_request_drop),
         .request_address (spi_request_address),
         .request_wdata   (spi_request_wdata),
         .read_data       (spi_read_data)
@@ -373,6 +375,7 @@ module readout_slice (
         .spi_in_reset        (spi_in_reset),
         .spi_request_toggle  (spi_request_toggle),
         .spi_request_write   (spi_request_write),
+        .spi_request_drop    (spi_request_drop),
         .spi_request_address (spi_request_address),
         .spi_request_wdata   (spi_request_wdata),
         .spi_read_data       (spi_read_data),

@@ -5,6 +5,7 @@
 // SPI first, and completes one cycle later, or when the shell window answers.
 // A request can be granted in the cycle its predecessor completes, so requests
 // that meet in one cycle are served one after the other in SPI, host order.
+// Every SPI write that reaches the bus is counted as made or as dropped.
 
 module register_bus (
     input  wire          core_clk,
@@ -14,6 +15,7 @@ module register_bus (
 
     input  wire          spi_request_toggle,
     input  wire          spi_request_write,
+    input  wire          spi_request_drop,
     input  wire [15:0]   spi_request_address,
     input  wire [31:0]   spi_request_wdata,
     output reg  [31:0]   spi_read_data,
@@ -102,6 +104,9 @@ module register_bus (
     wire [31:0] grant_wdata   = grant_spi ? spi_request_wdata   : host_wdata;
     wire        grant_shell   = (grant_address[15:8] == 8'h01);
 
+    // A write answered 0x5A goes through the stage like one granted in reset
+    wire        grant_reject  = core_in_reset || (grant_spi && spi_request_drop);
+
     always @(posedge core_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             spi_toggle_last <= 1'b0;
@@ -129,12 +134,12 @@ module register_bus (
                 stage_valid   <= 1'b1;
                 stage_spi     <= grant_spi;
                 stage_write   <= grant_write;
-                stage_reject  <= core_in_reset;
+                stage_reject  <= grant_reject;
                 stage_shell   <= grant_shell;
                 stage_address <= grant_address;
                 stage_wdata   <= grant_wdata;
                 stage_wait    <= 2'd0;
-                if (grant_shell && !core_in_reset) begin
+                if (grant_shell && !grant_reject) begin
                     shell_req   <= 1'b1;
                     shell_we    <= grant_write;
                     shell_addr  <= grant_address[7:0];
@@ -183,6 +188,28 @@ module register_bus (
                                frame_locks,
                                3'd0, group_pll_locked, group_running, core_in_reset};
 
+    // SPI write counters
+    //
+    // These sit on the cfg reset with the rest of the bus, never on the core
+    // reset, because a write dropped in a core reset must still be counted.
+
+    reg [31:0] spi_writes;
+    reg [31:0] spi_writes_dropped;
+
+    wire spi_write_end = stage_done && stage_spi && stage_write;
+
+    always @(posedge core_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            spi_writes         <= 32'd0;
+            spi_writes_dropped <= 32'd0;
+        end else if (spi_write_end) begin
+            if (stage_reject)
+                spi_writes_dropped <= spi_writes_dropped + 32'd1;
+            else
+                spi_writes <= spi_writes + 32'd1;
+        end
+    end
+
     reg [32*32-1:0] base_words;
 
     always @(*) begin
@@ -206,6 +233,8 @@ module register_bus (
         base_words[32 * 5'h13 +: 32] = uplink_packets;
         base_words[32 * 5'h14 +: 32] = uplink_stalls;
         base_words[32 * 5'h15 +: 32] = trace_mux_lost;
+        base_words[32 * 5'h16 +: 32] = spi_writes;
+        base_words[32 * 5'h17 +: 32] = spi_writes_dropped;
     end
 
     reg [31:0] read_word;

@@ -4,7 +4,8 @@
 // and is held in reset while CS_n is high. A read is handed to the register bus
 // at SCLK 24 and a write at SCLK 64, each as a toggle with held fields, and the
 // read data is taken from the bus's held register at the falling edge after
-// SCLK 32.
+// SCLK 32. A write answered 0x5A is handed over too, marked as dropped, so the
+// bus can count it.
 
 module spi_target (
     input  wire        spi_sclk,
@@ -18,6 +19,7 @@ module spi_target (
 
     output reg         request_toggle,
     output reg         request_write,
+    output reg         request_drop,
     output reg  [15:0] request_address,
     output reg  [31:0] request_wdata,
     input  wire [31:0] read_data
@@ -84,18 +86,21 @@ module spi_target (
         if (!spi_rst_n) begin
             request_toggle  <= 1'b0;
             request_write   <= 1'b0;
+            request_drop    <= 1'b0;
             request_address <= 16'd0;
             request_wdata   <= 32'd0;
         end else if (!spi_cs_n) begin
             if (bit_count == 7'd23 && command == COMMAND_READ) begin
                 request_toggle  <= ~request_toggle;
                 request_write   <= 1'b0;
+                request_drop    <= 1'b0;
                 request_address <= mosi_word[15:0];
             end
 
-            if (bit_count == 7'd63 && command == COMMAND_WRITE && status == STATUS_TAKEN) begin
+            if (bit_count == 7'd63 && command == COMMAND_WRITE) begin
                 request_toggle  <= ~request_toggle;
                 request_write   <= 1'b1;
+                request_drop    <= (status == STATUS_RESET);
                 request_address <= address;
                 request_wdata   <= mosi_word;
             end

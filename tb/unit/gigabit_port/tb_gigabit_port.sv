@@ -199,6 +199,7 @@ module tb_gigabit_port #(
         .spi_in_reset        (1'b0),
         .spi_request_toggle  (spi_request_toggle),
         .spi_request_write   (spi_request_write),
+        .spi_request_drop    (1'b0),
         .spi_request_address (spi_request_address),
         .spi_request_wdata   (spi_request_wdata),
         .spi_read_data       (spi_read_data),

@@ -126,6 +126,7 @@ module tb_registers;
 
     wire        request_toggle;
     wire        request_write;
+    wire        request_drop;
     wire [15:0] request_address;
     wire [31:0] request_wdata;
     wire [31:0] spi_read_data;
@@ -189,6 +190,7 @@ module tb_registers;
         .core_in_reset   (core_in_reset),
         .request_toggle  (request_toggle),
         .request_write   (request_write),
+        .request_drop    (request_drop),
         .request_address (request_address),
         .request_wdata   (request_wdata),
         .read_data       (spi_read_data)
@@ -228,6 +230,7 @@ module tb_registers;
         .spi_in_reset        (spi_in_reset),
         .spi_request_toggle  (request_toggle),
         .spi_request_write   (request_write),
+        .spi_request_drop    (request_drop),
         .spi_request_address (request_address),
         .spi_request_wdata   (request_wdata),
         .spi_read_data       (spi_read_data),
