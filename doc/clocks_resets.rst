@@ -232,6 +232,62 @@ LVDS capture document derives under Start-up time. A restart caused by a lost
 lock or a stopped clock counts from the moment the PLL is locked and the
 link clock runs again.
 
+Bunch-crossing counter
+----------------------
+
+Release 2 adds a 32-bit bunch-crossing counter in the core domain. The RTL
+does not build it yet. The counter advances in the same core cycle as the
+core time count, once in 8 core cycles, and holds one value through each
+frame period: 6.25 MHz on the prototype and 40 MHz, the bunch-crossing
+rate, in the chip. The framer numbers each FIFO row with the counter's
+value in the period of the row's arrival stamp (packet specification,
+Release 2 format). BX_COUNT reads the counter in one 32-bit access, and
+a read is always whole.
+
+The core time count that crosses to the link side grows from 12 to 13 bits
+and steps once per frame period instead of once in two. Its Gray code still
+changes one bit per step, and row 3 of the crossing list keeps its bound.
+
+============  ==============================================================
+Event         Counter, clear state and rows in the FIFOs
+============  ==============================================================
+cfg reset     clears the core time count, the counter, BX_BEFORE_CLEAR and
+              a waiting clear
+core reset    holds the counter at 0. It advances again at the first frame
+              period boundary after the reset ends. The period in which
+              the reset ends reads 0. A waiting clear is dropped and
+              BX_BEFORE_CLEAR reads 0. Every row written before the reset
+              or while it lasts is discarded with its stamp and its
+              uncorrectable count. The core time count runs on.
+BX_CONTROL    at the next frame period boundary the counter restarts at 0
+clear         and BX_BEFORE_CLEAR takes its last value. Rows already in the
+              FIFOs keep their old numbering, and an open packet closes
+              before the first row stamped after the clear. Sequence
+              numbers, the FIFOs and the core time count are not touched.
+============  ==============================================================
+
+The core keeps the core time count of the period in which the counter
+restarted, after a core reset or a clear, for 4,096 frame periods
+(655.36 us). By then each row stamped before the restart has been taken or
+discarded as stale (Link FIFO and cells, Stale rows), and comparing stamps
+with that period modulo 8,192 is no longer needed. A clear requested within
+that time waits until it has passed, and BX_CONTROL bit 0 reads 1 while it
+waits. Each clear also makes a trace record.
+
+Stamp lag
+~~~~~~~~~
+
+A row's stamp can only be late. From the core edge at which ``core_time``
+moves, the Gray register takes one core period, the route to the first
+synchronizer flop less than 20 ns (row 3 below), and the two synchronizer
+stages and the write that stores the stamp up to three link periods. With
+both clocks near 50 MHz the stamp is therefore less than 100 ns late,
+below the 160 ns frame period, and a row's stamp is the period of its write
+or the one before. The testbench takes each row's crossing from the stamp
+that the link side held at the write and needs no tolerance for the lag.
+The speed bridge allows for it when it compares crossings with the
+emulator's frame count (Speed bridge and packet checker, Release 2 checks).
+
 Clock crossings
 ---------------
 

@@ -6,8 +6,10 @@ once for ordinary operation, once for limits, errors and mode changes and
 once for budgets. A second reading of the plan added three cases (R1 to
 R3). A review of the later changes (error isolation between links, rows
 stranded by a clock stop, PHY management and the block RAM cell) added
-R4 to R11. Each row names the test or run that covers it. A row stays open until
-that test exists and passes. Every status below comes from a run of the
+R4 to R11. A review of release 2, the slice header with the bunch crossing
+and correction counts, added T1 to T10. Release 2 is specified but not
+built yet. Each row names the test or run that covers it. A row stays open
+until that test exists and passes. Every status below comes from a run of the
 design as it is now, or as it was at the commit named, where later commits
 did not touch the unit concerned (``runs/top_level_sims.md``,
 ``runs/units_complete_pnr.md`` and the CI run of the README).
@@ -287,3 +289,129 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - ``make check-bram`` (blocks without the register), README known
        issues
      - open for the output register path
+
+   * - T1
+     - Crossings count frame slots. A link sends 50 data frames, then 1,000
+       idle frames and then data. Its next packet starts about 1,050
+       crossings on, where a rule of "previous first crossing plus frame
+       count" expects 50. At 50% occupancy every packet fails.
+     - serious
+     - The slice header carries the span. The bridge checks that a first
+       crossing is at or past the previous packet's last, and that its advance
+       matches the emulator's frame count, which counts frame slots,
+       within 2 + d / 2,048 periods.
+     - top-level scenario with idle frames between data frames, bridge unit
+       case with a planted wrong crossing
+     - not built: no release-2 RTL, bridge or scenario yet, and the
+       testbench emulator still counts data frames only
+
+   * - T2
+     - A BX_CONTROL clear at count 10,000,000 in full-rate traffic at
+       N = 147. A row written 296 frames before the clear and opened after
+       it would be numbered 4,294,967,000, and each link's next packet
+       fails the advance rule.
+     - serious
+     - A row keeps the numbering in force at its write (BX_BEFORE_CLEAR and
+       the restart period are kept for 4,096 periods, and a second clear
+       waits), a packet closes before the first row of the new numbering,
+       the bridge restarts on ``bx_restart``, and each clear makes a trace
+       record.
+     - scenarios with a clear in full-rate traffic and during a MAC stall,
+       every header compared with the model; model test of the close at a
+       clear
+     - open: the model test passes (model suite at this commit), the
+       scenarios are not written
+
+   * - T3
+     - After a MAC stall of 100 ms at N = 320 the head row is about 625,000
+       periods old, but its age is known modulo 8,192 only. Its crossing
+       comes out too high by a multiple of 8,192.
+     - serious
+     - The framer discards head rows at an age of 3,072 periods, counts them
+       in STALE_ROWS and skips a sequence number. The ages it computes then
+       stay below half the stamp's range.
+     - scenario with a stall longer than 1.31 ms checking STALE_ROWS, the
+       sequence gap and the crossings; model test of the discard
+     - open: the model test passes (model suite at this commit), the
+       scenario is not written
+
+   * - T4
+     - With the link clock 100 ppm off the core, a stamp reads c or c - 1
+       depending on the synchronizer, and copies of cumulative counters
+       depend on the copy phase. A scoreboard that knows the header only as
+       a range fails most correct packets and their checksums.
+     - serious
+     - The testbench takes each row's crossing from the stamp that the link
+       side held at the write, the counts are per-packet sums from the
+       tags, and the stamp lag is bounded below 100 ns in the clock and
+       reset plan.
+     - every top-level scenario comparing bytes 42 to 53 and the checksum
+       exactly, a planted off-by-one crossing that must fail; model tests of
+       the layout and the checksum
+     - open: the model tests pass (model suite at this commit), the
+       scoreboard change and the planted case are not built
+
+   * - T5
+     - Counts copied at close run ahead of the packet. At N = 320 with a
+       60 us MAC stall about 375 later rows wait in the FIFO with their
+       corrections already in the copy, and a quiet link's flush wait adds
+       up to about 390 frames more.
+     - serious
+     - Per-packet counts summed from the tags, and the uncorrectable frames
+       before the packet counted into the next row's tag (bits 14:6,
+       saturating at 511). The cumulative totals stay in the link
+       registers.
+     - scenarios with errors during a flush wait and during a MAC stall,
+       counts compared with the model; model tests of the fields and the
+       saturating count
+     - open: the model tests pass (model suite at this commit), the
+       scenarios are not written
+
+   * - T6
+     - A rule that counts never decrease rejects a correct wrap and passes
+       a frozen copy.
+     - minor
+     - Removed with the cumulative counts (T5).
+     - the scenarios of T5
+     - not run
+
+   * - T7
+     - The plan left the link side and FIFO unchanged, but the tag and the
+       width of the core time count change.
+     - minor
+     - The link FIFO document specifies the release-2 tag and the 13-bit
+       count, and their unit tests and the crossing bound are rerun.
+     - link FIFO and decoder unit testbenches, crossing check on all four
+       seeds
+     - not run: the RTL still builds release 1
+
+   * - T8
+     - A trigger on a span that starts at the first crossing misses events
+       in a packet's tail, between packets and across the wrap.
+     - minor
+     - Trigger source 4 fires on the first crossing record whose last
+       crossing is at or past TRACE_BX, modulo 2^32 within half the range.
+     - trace store unit or top-level case with TRACE_BX in a packet's tail,
+       in a gap between packets and across a clear
+     - not built
+
+   * - T9
+     - At N = 147 with uncorrectable frames at positions 0 and 4 of every
+       64, packets of 3 and 59 frames take 63 of the link's 64 read cycles
+       with the longer header. Almost no ready-low allowance is left.
+     - minor
+     - The rates document (Release 2, Gap rates) states the allowance at
+       the gap limit, 8 cycles in 512 with eight links at that pattern.
+     - gap_rate scenarios at the specified rates with the new header
+     - open: the allowance is derived, the scenarios have not run on
+       release 2
+
+   * - T10
+     - A link's last packet before a core reset had sequence 65,535 and the
+       first after it has 0. The bridge then applies the advance rule to a
+       cleared counter.
+     - minor
+     - The slice drives ``bx_restart`` after a core reset, and the bridge
+       restarts each link's crossing expectation on it.
+     - reset_edges_core and m1_hard_reset with the new checks
+     - not built

@@ -326,7 +326,8 @@ hardware and has no reset value of its own.
 Address    Name                 Access  Reset       Content
 =========  ===================  ======  ==========  ===================================
 0x0000     ID                   RO      0x4B444151  constant
-0x0001     VERSION              RO      0x00010000  major, minor
+0x0001     VERSION              RO      0x00010000  major, minor, 0x00020000 once
+                                                    release 2 is built
 0x0002     CONTROL              WO      0           reset requests, self-clearing:
                                                     bit 0 soft core reset,
                                                     bit 1 hard core reset,
@@ -372,6 +373,19 @@ Address    Name                 Access  Reset       Content
                                                     bus, wraps at 2^32
 0x0017     SPI_WRITES_DROPPED   RO      0           SPI writes that reached SCLK 64
                                                     and were not made, wraps at 2^32
+0x0018     BX_CONTROL           RW      0           release 2. Bit 0 written as one
+                                                    clears the bunch-crossing counter
+                                                    at the next frame period boundary
+                                                    that is at least 4,096 periods
+                                                    after its last restart. Bit 0
+                                                    reads one while the clear waits
+0x0019     BX_COUNT             RO      live        release 2. The bunch-crossing
+                                                    counter
+0x001A     BX_BEFORE_CLEAR      RO      0           release 2. The counter's value in
+                                                    the last frame period before the
+                                                    last clear
+0x001B     STALE_ROWS           RO      0           release 2. FIFO rows of all links
+                                                    discarded at the stale age
 0x0020+8L  LINK_FRAMES          RO      0           link L: data frames written to FIFO
 0x0021+8L  LINK_CORRECTED       RO      0           link L: symbols corrected
 0x0022+8L  LINK_UNCORRECTABLE   RO      0           link L: frames dropped as
@@ -397,6 +411,27 @@ power-on reset only, so they survive a group restart. LINK_PACKETS,
 LINK_FIFO_PEAK, TRACE_MUX_LOST and the buffer and uplink counters are
 core-domain and are cleared by a core reset.
 
+Bunch-crossing registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+BX_CONTROL, BX_COUNT, BX_BEFORE_CLEAR, STALE_ROWS, TRACE_BX and
+CHECK_CROSSING_ERR come with release 2. Until then their addresses read
+zero like any unused address. What the counter and a clear do is in the
+clock and reset plan (Bunch-crossing counter).
+
+A read of BX_COUNT returns the counter in the cycle of the access, whole,
+because the register is one 32-bit word. A clear that waits is not repeated
+by a second write of bit 0, and writing bit 0 as zero does nothing. When
+both masters write BX_CONTROL bit 0 in the same cycle, one clear results.
+A core reset drops a waiting clear and clears BX_COUNT, BX_BEFORE_CLEAR and
+STALE_ROWS. No access reaches them while it lasts, because the bus answers
+busy.
+
+The slice tells the shell when the counter restarts with ``bx_restart``, a
+one-cycle core-domain output. It is high in the first cycle after a core
+reset ends and in the first cycle of the frame period that a clear sets to
+0. The speed bridge uses it to restart its crossing checks.
+
 Shell registers
 ~~~~~~~~~~~~~~~
 
@@ -421,6 +456,8 @@ Address    Name                 Access  Reset       Content
 0x0117+8L  CHECK_LAST_SEQUENCE  RO      0           link L: bits 15:0 last sequence
                                                     number, bits 31:16 last frame count
                                                     bits 15:0
+0x0150+L   CHECK_CROSSING_ERR   RO      0           release 2. Link L: packets whose
+                                                    slice header breaks a crossing rule
 =========  ===================  ======  ==========  ===================================
 
 The checker counters and BRIDGE_STALL are cleared by the checker reset,
@@ -496,7 +533,8 @@ Address    Name                 Access  Reset       Content
                                                     triggered, 3 frozen), bit 4 SDRAM
                                                     ready
 0x01A2     TRACE_MASK           RW      0           bit t stores records of type t
-0x01A3     TRACE_TRIGGER        RW      0           bits 3:0 trigger sources
+0x01A3     TRACE_TRIGGER        RW      0           bits 3:0 trigger sources, bits
+                                                    4:0 in release 2
 0x01A4     TRACE_LEVEL          RW      31          bits 4:0 FIFO level that triggers
 0x01A5     TRACE_BASE           RW      0           first record address of the region,
                                                     bits 22:10 (bits 9:0 read as zero)
@@ -517,6 +555,8 @@ Address    Name                 Access  Reset       Content
 0x01AC     TRACE_FIFO_PEAK      RO      0           record FIFO high-water mark
 0x01AD     TRACE_READ           RW      0           word address of the next trace read,
                                                     bits 23:0
+0x01AE     TRACE_BX             RW      0           release 2. Crossing at which
+                                                    trigger source 4 fires
 =========  ===================  ======  ==========  ===================================
 
 The settings (FORWARD_SELECT, FORWARD_SAMPLE, PORT_* and the

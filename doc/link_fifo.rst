@@ -212,6 +212,69 @@ register, as it does from ``reset_ctrl`` through ``cell_reset_sync``, except
 when ``rd_por_n`` is asserted with it. A take attempted in the first core
 cycle after the reset ends finds ``row_valid`` low and is ignored.
 
+Release 2
+---------
+
+Release 2 widens the core time count and uses the tag's reserved bits for
+the packet's slice header (packet specification, Release 2 format). The RTL
+does not build it yet. The RAM, the pointers and the write gate do not
+change.
+
+Release 2 tag
+~~~~~~~~~~~~~
+
+==========  =============================================================
+Tag bits    Content
+==========  =============================================================
+5:0         as in release 1
+14:6        uncorrectable frames dropped since the last row written,
+            saturating at 511
+27:15       arrival stamp, the 13-bit core time count as the link side
+            last saw it
+==========  =============================================================
+
+The core time count now steps once per frame period (8 core cycles,
+0.16 us) and still wraps after 1.31 ms. ``core_time`` and its Gray code
+become 13 bits wide. Bits 27:16 of the tag keep the 0.32 us units of
+release 1. The flush rule reads them as before, and only the crossing
+rebuild uses bit 15.
+
+The uncorrectable count works like the sticky flags. Each
+``ev_uncorrectable`` adds one, up to 511. The write that carries the count
+clears it, and an event in the same cycle as a write goes into that row.
+While the link side sees the write gate closed the count ignores its
+event and keeps its value, and ``wr_por_n`` clears it. Tag bit 2 is set
+whenever the count is not zero.
+
+The stamp lags the time of the write by less than one frame period, as the
+clock and reset plan derives (Bunch-crossing counter). A row's stamp is
+therefore the period of its write or the one before it.
+
+Stale rows
+~~~~~~~~~~
+
+A row's age is known only modulo the 8,192 periods of the stamp. After a
+MAC stall of 100 ms at N = 320 the head row would be about 625,000 periods
+old, and its crossing would come out too high by a multiple of 8,192
+periods (1.31 ms). The
+framer therefore checks its head row in each core cycle. When the row's
+age (core time count minus stamp, modulo 8,192) reaches 3,072 frame
+periods (491.52 us), the framer closes the link's open packet, if any, and
+takes the row without writing it. It discards each following row whose age
+has also reached 3,072, one per cycle, and counts them in STALE_ROWS. The
+next row it keeps opens a packet whose sequence number skips one value, as
+after an overflow. A row that is taken into a packet in the cycle in which
+its age reaches 3,072 is kept.
+
+Rows behind the head are younger than the head, and the check discards a
+row per cycle while rows age by one period in 8 cycles. The framer
+therefore takes no row aged 3,072 periods or more. With the stamp lag, the
+ages it computes stay below 3,073 periods, less than half of the stamp's
+range (4,096), and the crossings it rebuilds are exact. Such rows are far past the 128 us
+bound already, and they only occur after a stall long enough to fill the
+FIFO. The rows that a discard frees go back to the write side like rows
+taken into a packet.
+
 Counter handshake
 -----------------
 
@@ -247,7 +310,8 @@ Row  Signal              Why the bound holds                    Bound
 2    freed count, Gray   as row 1, the source is the core       skew < 20 ns
                          clock and the link side reads it
 3    core time, Gray     as row 2 (the code moves only every    skew < 20 ns
-                         16 core cycles, so this is loose)
+                         16 core cycles, 8 in release 2, so
+                         this is loose)
 4    write gate          single bit                             none
 5    gate acknowledge    single bit                             none
 6    counter handshake   the hold register is loaded two        data < 40 ns

@@ -4,7 +4,10 @@ Packets and the packet buffer
 Each packet carries frames of one link. Its payload is a whole number n of
 28-byte payload words (1 <= n <= N, where N is the packet length register)
 after a 42-byte header, so the Ethernet frame handed to the MAC is
-42 + 28n bytes long without its FCS.
+42 + 28n bytes long without its FCS. This is release 1 of the format, the
+one that the RTL builds. Release 2 adds a 12-byte slice header with the
+packet's bunch crossing and correction counts (Release 2 format below). The
+RTL does not build it yet.
 
 Packet format
 -------------
@@ -272,3 +275,126 @@ the interface specification.
 
 An uncorrectable buffer word anywhere in the packet sets the error flag on
 the packet's last beat, so the MAC ends the frame with a bad FCS.
+
+Release 2 format
+----------------
+
+Release 2 places a 12-byte slice header between the UDP-Lite header and the
+first payload word. It tells the event builder which bunch crossings a
+packet holds and how hard the link's decoder had to work for them, without
+looking into the payload. The buffer, the slots and the sequence rules do
+not change. The packet model builds either format and stays on release 1
+until the RTL changes.
+
+Slice header
+~~~~~~~~~~~~
+
+Bytes 0 to 41 keep the fields of release 1 except for three values, and all
+fields stay big-endian.
+
+=======  ======  ======================  =====================================
+Offset   Bytes   Field                   Value
+=======  ======  ======================  =====================================
+16       2       total length            40 + 28n
+38       2       checksum coverage       20
+40       2       checksum                UDP-Lite checksum over the pseudo-
+                                         header and bytes 34 to 53
+42       4       first crossing          crossing of the packet's first row
+46       2       crossing span           crossing of the last row minus that
+                                         of the first, modulo 2^32
+48       2       symbols corrected       sum of tag bits 5:4 over the
+                                         packet's rows
+50       2       frames corrected        rows of the packet whose tag bits
+                                         5:4 are not zero
+52       2       dropped before          uncorrectable count in the tag of
+                                         the packet's first row, 0 to 511
+54       28n     payload                 as in release 1
+=======  ======  ======================  =====================================
+
+The crossing of a row is the value that the bunch-crossing counter had in
+the frame period whose core time count equals the row's arrival stamp (the
+clock and reset plan, Bunch-crossing counter, and Link FIFO and cells,
+Release 2 tag). It counts frame slots, not data frames. On a full-rate
+link a packet of n frames has a span of n - 1, give or take one period,
+because the link and core clocks are not locked. On a link that sends 50 data frames,
+then 1,000 idle frames and then data again, the packet flushed after the
+first 50 has a span of 49, and the next packet's first crossing is about
+1,050 past the first packet's.
+
+The counts belong to the packet. An uncorrectable frame sets tag bit 2 of
+the next row written, and that row opens a new packet. Only a packet's
+first row can therefore carry a count of dropped frames. The count saturates
+at 511, the range of its tag field. The cumulative totals stay in
+LINK_CORRECTED and LINK_UNCORRECTABLE.
+
+The UDP-Lite checksum now covers the slice header. The pseudo-header carries
+the source and destination addresses, the word 0x0088 and the UDP-Lite
+length 20 + 28n, and the sum runs over bytes 34 to 53 with the checksum
+field at zero. It still depends on header fields alone and is computed at
+close, so no payload byte passes through the header builder. A result of
+0x0000 is sent as 0xFFFF, as before.
+
+Sizes
+~~~~~
+
+=====  ===============  ===========  ==================  ===========
+N      Ethernet frame   IPv4 packet  Frame with FCS      Beats
+=====  ===============  ===========  ==================  ===========
+147    4,170            4,156        4,174               131
+320    9,014            9,000        9,018               282
+=====  ===============  ===========  ==================  ===========
+
+At N = 320 the IPv4 packet fills the 9,000-byte MTU, and no further header
+field would fit. The read-side budget at these sizes is in the rates
+document (Release 2).
+
+Framer
+~~~~~~
+
+The framer rebuilds the 32-bit crossings from the counter's present value
+and the age of a row in frame periods, which it takes from the 13-bit
+arrival stamp. The first crossing is rebuilt when the packet opens and the
+last one each time a row joins. Two rules keep the result exact:
+
+* A row keeps the numbering in force when it was written. The core keeps
+  the counter's last value before the most recent BX_CONTROL clear
+  (BX_BEFORE_CLEAR) and the core time count of the period in which the
+  count restarted at zero. A row stamped before the clear is numbered
+  BX_BEFORE_CLEAR minus the periods from its stamp to the last period
+  before the clear.
+* After a core reset the counter restarts from 0, and a row stamped in a
+  frame period that overlaps the reset is numbered 0. Only rows written
+  within a period of the reset's end can be delivered with such a stamp.
+
+A packet never mixes two numberings. Besides the close rules of release 1,
+a packet closes before a row stamped after a BX_CONTROL clear when its
+first row was stamped before it. That row opens the next packet with the
+next sequence number and no skip, because nothing was lost. A head row that
+reaches the stale age is discarded as described in the link FIFO document
+(Stale rows), and the next row kept opens a packet that skips a sequence
+number.
+
+Slot table and read pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot table entry grows by the 96 bits of the slice header, written by
+the framer and read by the merge stage.
+
+==================  ======  ===============================================
+Field               Bits    Written
+==================  ======  ===============================================
+first_crossing      32      at open
+span                16      at close
+symbols_corrected   16      at close
+frames_corrected    16      at close
+dropped_before      16      at open
+==================  ======  ===============================================
+
+The checksums are still written within 4 cycles of close and now include
+these fields. Stored words do not change: stored word w still holds payload
+bytes 32w to 32w + 31. The read pipeline sends ceil((54 + 28n) / 32)
+beats. Beat 0 holds header bytes 0 to 31, beat 1 holds header bytes 32 to 53
+and payload bytes 0 to 9, and every later beat k holds payload bytes
+32k - 54 to 32k - 23. The merge stage therefore keeps the last 22 bytes of
+the previous stored word and takes the first 10 of the new one, where
+release 1 keeps 10 and takes 22.

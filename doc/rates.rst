@@ -221,3 +221,102 @@ Link FIFO, 512 rows               82 us of one link at full rate, more than
 Core time count, 12 bits          wraps after 1.31 ms, far beyond the
                                   largest legal FLUSH_TIME
 ================================  =========================================
+
+Release 2
+---------
+
+Release 2 adds a 12-byte slice header to each packet (packet
+specification, Release 2 format). A packet of N frames then takes
+B2(N) = ceil((54 + 28N) / 32) beats. Everything else in this section
+follows the derivations above with B2 in place of B. None of it has been
+run yet, because the RTL still builds release 1.
+
+=====  ======  ======  =========================  ==========================
+N      B2(N)   Spare   Read time incl. 2 lost     Ready low allowed at full
+                       cycles                     rate, cycles in 8N
+=====  ======  ======  =========================  ==========================
+147    131     16      2.66 us                    112 in 1,176 (9.5%)
+200    177     23      3.58 us                    168 in 1,600 (10.5%)
+320    282     38      5.68 us                    288 in 2,560 (11.3%)
+=====  ======  ======  =========================  ==========================
+
+The header costs a beat only where a release-1 packet leaves fewer than 12
+bytes unused in its last beat, which at N = 147 (2 bytes unused) takes one
+spare cycle of the 17. At N = 320 the
+packet still fits 282 beats. A batch of eight full packets is read in
+21.3 us at N = 147 and 45.4 us at N = 320, still faster than a link fills
+its next packet (23.5 us and 51.2 us).
+
+Word latency
+~~~~~~~~~~~~
+
+The latency bound is set at N = 320, where neither the read time of a full
+packet nor that of a one-frame packet (B2(1) = 3 beats) changes. W therefore
+stays at 46.14 us, a quiet link's first word leaves within F + 52.8 us, the
+largest FLUSH_TIME stays 234, and the default of 200 leaves 11.2 us of MAC
+ready-low time inside 128 us. At N = 147 the same terms give
+W <= 7 x (2.66 + 0.10) + 2.66 = 21.98 us and L = F + 25.6 us. The
+smallest packet does not set the bound.
+
+Gap rates
+~~~~~~~~~
+
+With the longer header, the read load of a link with g uncorrectable frames
+spread evenly over every block of 64 becomes:
+
+=====  ==============  ==========  ==========================================
+g      Packet frames   Load        Eight links at this rate
+=====  ==============  ==========  ==========================================
+0      147             0.113       0.905
+0      320             0.111       0.888
+1      63              0.115       0.922
+2      31              0.121       0.969
+3      20 and 21       0.131       1.047
+7      8 and 9         0.152       1.219
+=====  ==============  ==========  ==========================================
+
+Only g = 3 changes, and it was already above the specified rate. The
+estimate of what a link with short packets moves beside seven full-rate
+links in phase gives, as moved and needed frames per packet period, 255
+and 145 for g = 1, 159 and 142 for g = 2 and 127 and 140 for g = 3 at
+N = 147, and the same figures as release 1 at N = 320. The specified gap
+rates therefore stay 2 uncorrectable frames in 64 at N = 147 and 1 in 64 at
+N = 320.
+
+The MAC ready-low allowance is what the read load leaves of the port, and
+at the gap limit little is left. The worst placement of two gaps in a block
+of 64 is not the even one. With uncorrectable frames at positions 0 and 4,
+the packets hold 3 and 59 frames and take 7 and 56 read cycles, 63 of the 64
+that the link's share of the port gives it. One gap in 64 takes 59.
+
+=====  ===============================  =====================  ====================
+N      Links                            Read load              Ready low allowed
+=====  ===============================  =====================  ====================
+147    seven at full rate, one at 2     7 x 0.113 + 0.123      8.5% of the cycles
+       in 64 placed at 0 and 4          = 0.915
+147    eight at 2 in 64 placed at 0     8 x 63 / 512 = 0.984   8 cycles in 512
+       and 4                                                   (1.6%)
+320    seven at full rate, one at 1     7 x 0.111 + 0.115      10.8% of the cycles
+       in 64                            = 0.892
+320    eight at 1 in 64                 8 x 59 / 512 = 0.922   40 cycles in 512
+                                                               (7.8%)
+=====  ===============================  =====================  ====================
+
+The allowance is taken over a block of 64 frame periods (512 core cycles),
+and a stall must also fit the 11.2 us of the latency bound. A MAC that holds
+ready low longer, or more often, lets the FIFOs grow as described above.
+
+Sizes
+~~~~~
+
+================================  =========================================
+Size                              Derivation
+================================  =========================================
+Core time count, 13 bits          one frame period (0.16 us) a step, wraps
+                                  after 1.31 ms as before
+Stale age, 3,072 frame periods    491.52 us, below half the count's range
+                                  (655.36 us) and far past 128 us
+Bunch-crossing counter, 32 bits   wraps after 687 s on the prototype and
+                                  107 s in the chip
+Slot table entry, 96 more bits    the five fields of the slice header
+================================  =========================================

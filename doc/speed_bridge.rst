@@ -142,6 +142,81 @@ of a packet that started before the release are ignored until the next
 start beat, and the first packet of each link after it is taken as the start
 of that link's sequence number and frame count.
 
+Release 2 checks
+----------------
+
+With release 2 the bridge checks each packet's slice header as well
+(packet specification, Release 2 format). None of this is built yet.
+
+Since 54 is also 2 modulo 4, the window of beat 1 holds header units in
+positions 0 to 5 and units 0 and 1 of word 0 in positions 6 and 7. The
+phase p of beat 1 becomes 1 instead of 4. The length check expects
+54 + 28n received bytes, a total length of 40 + 28n and a checksum coverage
+of 20, and the UDP-Lite checksum is recomputed over the pseudo-header and
+bytes 34 to 53 (CHECK_CHECKSUM_ERR).
+
+The crossing checks compare crossings, which count frame slots, with the
+emulator's frame counter. They need an emulator whose counter advances on
+each frame slot, idle frames included. The emulator pattern of the link
+frame specification counts data frames only and must change with release
+2 (the packet model's emulator has both modes). For a link the bridge keeps
+the first and last crossing and the frame count of the first word of its
+previous packet. For the new packet, with first crossing X, span S and
+first and last word counts F and F_end, it checks:
+
+=====================  =====================================================
+Check                  Rule, all differences modulo 2^32
+=====================  =====================================================
+span                   \|S - (F_end - F)\| <= D(F_end - F)
+order                  X - (previous X + previous S) lies in 0 to 2^31 - 1
+advance, after a       \|(X - previous X) - (F - previous F)\| <= D(F -
+sequence step of one   previous F)
+advance, after a       (X - previous X) >= (F - previous F) - D(F -
+step of two            previous F)
+=====================  =====================================================
+
+A packet that fails any of them is counted once in CHECK_CROSSING_ERR of
+its link. The order check allows a first crossing equal to the previous
+packet's last, because two consecutive frames share a crossing whenever the
+link clock has gained a whole frame period on the core clock. After a step of two the crossing may run ahead of the count,
+because the emulator's clock may have stopped while the core's ran. Only
+the lower limit is checked then.
+
+The tolerance is D(d) = 2 + floor(d / 2,048) frame periods. Two crossings
+are each rounded down to a whole period, and each stamp lags its write by
+less than a period (clock and reset plan, Stamp lag), which gives less than
+two periods between them. Over d slots the link and core clocks drift apart
+by d times their frequency difference. The link frame rate is within
+200 ppm of 6.25 MHz (rates document, Word latency), and we assume the board
+oscillator within 50 ppm, which keeps the difference below 250 ppm. The term
+d / 2,048 allows 488 ppm and needs only a shift. The advance check therefore
+catches any crossing that is 3 or more periods off over an advance below
+2,048 slots, and any error of a multiple of the stamp's 8,192 periods over
+advances below about 16 million slots (2.7 s). An error of one period is
+left to the testbench scoreboard, which compares the header bytes
+exactly. Advances of 2^31 slots (343 s) or more are not checked correctly.
+
+The first packet of a link after the checker reset, or after
+``bx_restart`` (a core reset or a BX_CONTROL clear, interface
+specification, Bunch-crossing registers), gets the span check only and
+starts the link's crossing expectation. So does the first packet after a
+sequence fault.
+
+Inside a packet the frame count no longer runs on by exactly one per word,
+because idle slots between data frames advance it. A word must be past the
+previous word of its packet (by 1 to 2^31 - 1), and after a step of one the
+first word must be past the previous packet's last word. A word lost in
+mid-packet therefore no longer shows as a payload error, since it looks like
+an idle slot. The slice never loses a word without closing its packet, and
+the scoreboard compares the payload with the model.
+
+=========  ===================  ======  ====================================
+Offset     Name                 Access  Content
+=========  ===================  ======  ====================================
+0x50+L     CHECK_CROSSING_ERR   RO      link L, packets that failed a
+                                        crossing check
+=========  ===================  ======  ====================================
+
 Verification
 ------------
 

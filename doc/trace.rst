@@ -93,6 +93,37 @@ trace_record     64     out   the record
 The port has no back-pressure. A core reset clears the mux and its waiting
 records, but not the cycle count.
 
+Release 2 records
+~~~~~~~~~~~~~~~~~
+
+Release 2 adds two record types for the bunch-crossing counter. The RTL
+does not build them yet.
+
+=====  ===========  ===================================================  ===================
+Type   Name         Content                                              When
+=====  ===========  ===================================================  ===================
+6      crossing     bits 59:57 link, bits 47:32 crossing span, bits      each packet's start
+                    31:0 first crossing, as in the packet's slice        beat on the MAC
+                    header. No timestamp.                                port
+7      clear        bits 31:0 the counter's last value before the        first cycle of the
+                    clear (BX_BEFORE_CLEAR)                              period that a
+                                                                         BX_CONTROL clear
+                                                                         sets to 0
+=====  ===========  ===================================================  ===================
+
+A crossing record needs 51 bits for its link, first crossing and span,
+more than a body holds. It therefore uses the timestamp's bits and
+carries no time of its own. The host gives it the time of the latest header
+record of the same link before it, which was made at the same start beat.
+That needs header records in TRACE_MASK too. In the mux, crossing and clear records
+come after header records and before corrections. The priority is lost,
+time, header, crossing, clear, corrections, grants and FIFO levels. A core
+reset makes no clear record, since it clears the mux.
+
+Crossing records add one record per packet, about 0.007 per cycle at
+N = 147, and the sources make about 0.28 records per cycle against the 0.5
+that the stream carries.
+
 Trace store
 -----------
 
@@ -117,10 +148,25 @@ Bit       Trigger source in TRACE_TRIGGER
 1         a corrections record with uncorrectable frames
 2         a FIFO levels record with a level of TRACE_LEVEL or more
 3         a lost record
+4         release 2: a crossing record whose last crossing (first
+          crossing plus span, modulo 2^32) is at or past TRACE_BX
 ========  ===========================================================
 
 Only records that pass TRACE_MASK can trigger, except the software trigger,
 which marks the next record stored.
+
+Source 4 takes a last crossing c as at or past TRACE_BX when
+(c - TRACE_BX) modulo 2^32 is below 2^31. We compare the last crossing
+rather than the first, so that a crossing in a packet's tail or in a pause
+between two packets fires on the packet that holds it or on the next one.
+For example, with TRACE_BX = 1,000,000 a packet with first crossing 999,900
+and span 146 ends at 1,000,046 and fires. The compare works across the wrap
+of the counter. Like the other sources it acts only while the store is armed,
+and the first crossing record at or past TRACE_BX after an arm is the trigger
+record. A store armed after that crossing has passed therefore triggers on
+the next crossing record. After a BX_CONTROL clear the new numbering is
+compared in the same way, and rows written before the clear keep their old
+numbers.
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~

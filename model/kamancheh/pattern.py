@@ -27,15 +27,22 @@ def check(link, word):
 
 
 class Emulator:
-    """One emulator link: data frames count, idle frames do not."""
+    """One emulator link: data frames count, idle frames only with count_idle.
 
-    def __init__(self, link):
+    The release-2 crossing check of the speed bridge needs a counter that
+    advances on every frame slot (count_idle=True).
+    """
+
+    def __init__(self, link, count_idle=False):
         self.link = link
         self.counter = 0
+        self.count_idle = count_idle
 
     def next_frame(self, data=True):
         """(payload, control) of the next frame."""
         if not data:
+            if self.count_idle:
+                self.counter = (self.counter + 1) & 0xFFFFFFFF
             return 0, 0
         word = payload(self.link, self.counter)
         self.counter = (self.counter + 1) & 0xFFFFFFFF
