@@ -531,7 +531,12 @@ Address    Name                 Access  Reset       Content
                                                     software trigger, bit 2 freeze now
 0x01A1     TRACE_STATUS         RO      0           bits 1:0 state (0 idle, 1 armed, 2
                                                     triggered, 3 frozen), bit 4 SDRAM
-                                                    ready
+                                                    ready, bit 5 arm refused. An arm
+                                                    written while bit 4 reads 0 is
+                                                    refused and sets bit 5, and the
+                                                    store stays idle. Bit 5 is
+                                                    cleared by the next arm that is
+                                                    taken and by the trace reset
 0x01A2     TRACE_MASK           RW      0           bit t stores records of type t
 0x01A3     TRACE_TRIGGER        RW      0           bits 3:0 trigger sources, bits
                                                     4:0 in release 2
@@ -763,12 +768,10 @@ port              a register access in the first cycle (the port's
                   takes its first frame from the eighth cycle, and the
                   receive MAC takes a frame whose preamble starts after the
                   line has been idle once after the release.
-trace             a TRACE_CONTROL write in the first cycle. An arm is taken
-                  at once, but records are written only once the SDRAM is
-                  ready (TRACE_STATUS bit 4), and those that find the record
-                  FIFO full before then are lost and counted in
-                  TRACE_FIFO_LOST, so software should arm only after bit 4
-                  is set.
+trace             a TRACE_CONTROL write in the first cycle. The SDRAM is
+                  not ready then (TRACE_STATUS bit 4), so an arm is refused
+                  and sets TRACE_STATUS bit 5, and software arms again once
+                  bit 4 is set.
 spi               the first transaction whose CS_n falls after the release.
                   One that begins less than about 60 ns before it can be cut
                   (registers and resets, SPI reset).
@@ -888,9 +891,10 @@ TRACE_CONTROL and the store state      a trigger is taken only while armed,
                                        and only when TRACE_TRIGGER bit 0 is
                                        set. A freeze is taken while armed or
                                        triggered. An arm is taken in any
-                                       state. A record that meets an arm or
-                                       a freeze in the sdram domain is not
-                                       stored.
+                                       state once the SDRAM is ready and
+                                       refused before. A record that meets
+                                       an arm or a freeze in the sdram
+                                       domain is not stored.
 TRACE_MASK, TRACE_TRIGGER,             apply to each record as it enters the
 TRACE_LEVEL and records                record FIFO. Records already in the FIFO
                                        keep their trigger flag.

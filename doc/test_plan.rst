@@ -874,15 +874,17 @@ register reads.
        RX_CLK with an idle line, MDIO has its pull-up, and an SDRAM model
        drives eight known words (CL 3) after every READ and leaves DQ
        floating otherwise. GROUP_LOCK_WAIT is set to 2 and FLUSH_TIME to 1,
-       the trace store is armed for every record type with TRACE_POST 64,
-       and an ID read follows. When the PHY reset ends, one host request
+       the trace store is set for every record type with TRACE_POST 64 and
+       armed, which it refuses during the SDRAM's power-up wait, and an ID
+       read follows. When the PHY reset ends, one host request
        with a trace read and an ID read comes in over RGMII, and its trace
        read is answered busy during the SDRAM's power-up wait. A hard core
        reset (CONTROL bit 1) is then written in traffic and followed by
        another ID read. The CI run ends at 152 us. The release run waits
-       first for frame lock on all eight links, then freezes the trace with
-       a software trigger and sends the request again, so that its trace
-       read reaches the SDRAM, and ends at 274 us.
+       first for frame lock on all eight links and for TRACE_STATUS bit 4,
+       arms the store again, freezes the trace with a software trigger and
+       sends the request again, so that its trace read reaches the SDRAM,
+       and ends at 286 us.
      - From the first release of the core reset (1.64 us after the reset
        button) to the end, every output and inout port of ``fpga_top`` is
        checked 1 ps after each falling core clock edge and, apart from the
@@ -892,17 +894,18 @@ register reads.
        may float while released, and MISO must be 0 or 1 at every SCLK
        rising edge with CS_n low. DQ must float while nobody drives it,
        carry the model's words on reads and never be driven from both ends.
-       What the FPGA drives on DQ is data, so it must be known only in the
-       lanes that DQM enables at each write word, and other unknown words
-       are counted. Each group's ``rst_n``, DELAYF controls, ECLKSYNCB STOP
+       At every SDRAM clock edge at which the FPGA drives DQ, all 32 bits
+       must be known, in masked lanes and at the edges on either side of a
+       burst too, and every write word must be driven. Each group's ``rst_n``, DELAYF controls, ECLKSYNCB STOP
        and CLKDIVF RST are checked at each falling link clock edge from the
        first release of the group reset, and ``checker_rst_n`` from its own
        first release. ``tb/fourstate/check_ports.py`` then fails unless
        every output and inout port of ``fpga_top`` has checks and no
        unknown, and unless ``fpga_top`` and the pin plan list the same
        ports. The release run also needs frame lock on all eight links
-       within 1,180 us of the group resets, the trace frozen with the SDRAM
-       ready, both requests answered and an SDRAM read.
+       within 1,180 us of the group resets, the SDRAM ready by 400 us, the
+       trace frozen with the SDRAM ready, both requests answered and an
+       SDRAM read.
 
        On the design at 7f4598a the CI run gave 380,704 checks passed and
        0 failed, 140,502 of them on the 18 output and inout ports, in 114
@@ -916,11 +919,17 @@ register reads.
        seconds, the release run stays out of CI. Its SDRAM model saw 17
        write bursts and one read burst, and two replies left on TX.
 
-       The FPGA drives DQ unknown at one SDRAM clock edge, the one before
-       the first write burst. There ``sdram_dq_oe`` is already high while
-       the I/O cells still hold the unknown read data of the empty record
-       FIFO, because the enable leads the data by one cycle. The SDRAM
-       takes no data at that edge.
+       At commit XXHASHXX the release run gave 770,922 checks
+       passed and 0 failed, 270,960 of them on the ports, in 342 s. The
+       SDRAM model saw 32 write bursts and one read burst, and DQ was driven
+       and known at 320 SDRAM clock edges, ten for each burst.
+
+       ``make -C tb/fourstate planted-dq`` runs the release run on a copy of
+       ``trace_capture.v`` whose write data is the record FIFO's output
+       before the first read too. DQ then carries that unknown output at
+       the two edges before the first burst, where the enable is already
+       up, and the run must fail on ``sdram_dq``. At this change it gave
+       770,920 checks passed and 2 failed, both on ``sdram_dq``.
 
        ``make -j3 -C tb/fourstate planted`` passes only if three planted
        faults are caught. A copy of ``mac_port.v`` without the reset of
@@ -1039,6 +1048,27 @@ tb/lockstep planted`` changes one line of each unit, and both give
 mismatches (101,161 and 84,293). Dropping ``!fwd_last_next`` from the
 forward path's ``read_armed`` gave none, since ``!word_last`` masks that
 term. The runs show equal behaviour only as far as the random inputs reach.
+
+``make -C tb/lockstep capture`` does the same for the trace capture, whose
+buffer hit became a flop after 9a46568, against its version there. Each
+side has its own record FIFO and SDRAM controller and gets the same random
+records in bursts and pauses, arm, trigger and freeze commands over one or
+two pages, trace reads aimed at the region's first blocks, random read data
+and rare trace and power-on resets. Every output of the capture, the FIFO
+and the controller is compared in every cycle, with two exceptions. The
+write data must be zero until a record has reached the FIFO's output
+register after a reset and equal to the reference's after that, and DQ is
+compared in the lanes that DQM enables at each write word. At commit XXHASHXX,
+3 million cycles gave 4,524 WRITE and 13,493 READ commands,
+39,266 answers, 459,116 records read from the FIFO, 36,022 words written
+and 0 mismatches. The planted copy, whose hit ignores a write burst to the
+buffered block, gave 343 mismatches, and ``make -C tb/lockstep planted``
+now needs all three units to differ. The DP16KD model reports 12 read and
+write collisions on rows 0 and 1 of the record FIFO, alike in both copies
+and each within 40 ns of a trace reset. The testbench's reset lasts one
+sdram cycle, shorter than the FIFO's pointer synchronizers, whose stages
+have no reset, so the read side briefly sees the old write pointer. The
+trace reset of the design lasts 16 core cycles, which flushes them.
 
 ``make gate-sim`` writes the synthesized netlist of ``fpga_top`` as
 Verilog and runs the short scenario on it, in a testbench built with that

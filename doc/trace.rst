@@ -168,6 +168,25 @@ the next crossing record. After a BX_CONTROL clear the new numbering is
 compared in the same way, and rows written before the clear keep their old
 numbers.
 
+Arming before the SDRAM is ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store can only be armed once the SDRAM is ready, which is about 200 us
+after the power-on or trace reset (TRACE_STATUS bit 4). An arm written while
+bit 4 reads 0 is refused. The store stays idle and takes no records, so
+TRACE_STORED and TRACE_FIFO_LOST stay 0, and TRACE_STATUS bit 5 (arm
+refused) is set. A trigger or freeze written together with a refused arm has
+no effect, because the store is idle. Bit 5 stays set until an arm is taken
+or the trace reset clears it.
+
+The decision is made in the core domain on the held copy of the store state,
+so it uses bit 4 exactly as a read of TRACE_STATUS in the same cycle would
+return it. That copy is up to about 100 ns behind the controller, so an arm
+written just after the SDRAM became ready can still be refused. Software
+that has read bit 4 as 1 can arm at once, since bit 4 only falls again with
+a trace or power-on reset. For example, a host that arms right after a trace
+reset reads TRACE_STATUS 0x20 and must arm again once it reads 0x30.
+
 SDRAM controller
 ~~~~~~~~~~~~~~~~
 
@@ -191,6 +210,16 @@ decision. The decision took eleven levels of logic and missed 125 MHz on
 one seed of the first release run (8.54 ns). The lockstep run of
 ``tb/lockstep`` shows the controller unchanged cycle for cycle against that
 version.
+
+DQ is driven from the cycle before word 0 of a write burst to the cycle
+after word 7 (see Pin timing budget). At those two edges, and in the words
+of slots that are masked, DQ carries whatever the capture offers as write
+data, which is the record FIFO's output. That output is unknown until the
+first record has been read from the FIFO, so the capture gives zero as write
+data from the power-on or trace reset until a record has reached the FIFO's
+output register. DQ is therefore never driven with unknown bits, also in the
+first burst after power-up and in a burst whose slots are all masked by an
+arm or freeze that meets its start.
 
 Writes keep their row open and go burst after burst along it, so only row
 changes, refreshes and reads cost cycles. The bus carries 4 Gb/s. A burst
@@ -271,15 +300,11 @@ read data at its first flops
 ==============================================  ===============  ===========================
 
 The DQ output enable is not an I/O register. ``sdram_dq_oe`` is a fabric
-flop, and a LUT drives each pad's T input from it. The enable rises at the
-same sdram clock edge that puts word 0 of a burst on the pins, and the
-SDRAM takes word 0 with the WRITE half a period later. For word 0 to meet
-tIS, the enable must reach the pads within 1.216 ns of that edge (derived),
-clock to output and routing together, which a fabric path does not. The
-write data setup check therefore fails, and word 0 of every burst can be
-taken from a bus that is not yet driven. Raising the enable one cycle
-earlier, or registering it in the I/O cell (0.763 ns clock to output in the
-timing database, which leaves 0.453 ns), would meet it.
+flop, and a LUT drives each pad's T input from it, which takes about 4.3 ns
+from the edge. The enable therefore rises one cycle before the edge that
+puts word 0 on the pins and falls one cycle after word 7 has left, so the
+write data setup has a whole extra period for the enable's routed delay and
+buffer.
 
 The read capture has 0.089 ns of setup margin (derived). It rests on the
 assumed clock skew and traces, so a board with longer SDRAM traces needs the
@@ -292,9 +317,10 @@ Check                               Margin                                      
 SDRAM command setup                 half a period less clock skew, ODDRX1F      0.822 ns
                                     and buffer spread, trace and tIS
 SDRAM command hold                  half a period less the same and tIH         1.522 ns
-SDRAM write data setup              as command setup, with word 0 valid only    1.216 ns
-                                    once the routed enable and its buffer
-                                    have reached the pad
+SDRAM write data setup              as command setup, with word 0 valid only    9.216 ns
+                                    once the enable, raised a period
+                                    earlier, and its buffer have reached the
+                                    pad
 SDRAM write data hold               as command hold                             1.522 ns
 SDRAM read capture setup            4 periods less half a period, skew, the     0.089 ns
                                     clock's way out, 2 periods, tAC, the
@@ -308,8 +334,7 @@ SDRAM IDDRX1F to flops              period less the latest arrival              
 
 The last column is derived from the figures above. ``make check-io``
 subtracts the routed terms of each run and fails on a negative margin or on
-an SDRAM pin missing from the report. The write data setup fails in every
-run until the enable changes.
+an SDRAM pin missing from the report.
 
 Readback
 --------

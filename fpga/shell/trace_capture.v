@@ -116,7 +116,13 @@ module trace_capture (
 
     wire region_end = write_address[9:0] == 10'h3FF && write_address[22:10] == region_last;
 
-    assign write_data = word_phase[0] ? fifo_data[31:0] : fifo_data[63:32];
+    // The FIFO output register holds no record until the first read after
+    // power-up, and a burst whose slots are all masked (an arm or freeze just
+    // before write_start) would put its unknown bits on DQ. write_data is
+    // therefore zero until a record has reached that register.
+    reg fifo_loaded;
+
+    assign write_data = !fifo_loaded ? 32'd0 : word_phase[0] ? fifo_data[31:0] : fifo_data[63:32];
     assign write_mask = word_phase[0] ? !slot_kept : !keep;
 
     always @(posedge clk or negedge rst_n) begin
@@ -131,6 +137,7 @@ module trace_capture (
             word_active  <= 2'd0;
             slot_kept    <= 1'b0;
             read_late    <= 1'b0;
+            fifo_loaded  <= 1'b0;
         end else begin
             if (write_start) begin
                 pop_active <= 1'b1;
@@ -149,6 +156,7 @@ module trace_capture (
             word_phase   <= word_active[1] ? word_phase + 3'd1 : 3'd0;
             slot_kept    <= keep;
             read_late    <= fifo_read;
+            fifo_loaded  <= fifo_loaded || read_late;
         end
     end
 
@@ -246,16 +254,21 @@ module trace_capture (
 
     wire read_event = read_sdram != read_seen;
 
-    // The block compare is registered, because its result fans out to the
-    // held answer, which sits beside its core-side reader. It is stale for the
-    // cycle after the pending address or the buffered block changes, and no
-    // hit or SDRAM read is decided in that cycle.
-    reg  block_match;
+    // No hit or SDRAM read is decided in the cycle after the pending address
+    // or the buffered block changes.
     reg  match_stale;
-    wire buffer_hit = read_pending && buffer_valid && !buffer_filling && block_match && !match_stale;
 
-    always @(posedge clk)
-        block_match <= (buffer_block == pending_address[23:3]);
+    // The hit is a flop loaded from the next values of its terms. It drives
+    // the held answer beside its core-side reader as well as the pending flag
+    // here. As a gate it was placed between the two, and the path crossed
+    // the device twice in one cycle.
+    reg  buffer_hit;
+    wire fill_done     = read_valid && fill_index == 3'd7;
+    wire block_written = write_start && write_block == buffer_block;
+    wire hit_next      = read_pending && !buffer_hit && !read_event && !read_start
+                      && (buffer_valid || fill_done) && !block_written
+                      && !(buffer_filling && !fill_done)
+                      && buffer_block == pending_address[23:3];
 
     assign read_block = pending_address[23:3];
 
@@ -267,6 +280,7 @@ module trace_capture (
         if (!rst_n) begin
             read_seen       <= 1'b0;
             match_stale     <= 1'b1;
+            buffer_hit      <= 1'b0;
             read_request    <= 1'b0;
             read_pending    <= 1'b0;
             read_issued     <= 1'b0;
@@ -280,6 +294,7 @@ module trace_capture (
         end else begin
             read_seen    <= read_sdram;
             match_stale  <= read_event || read_start;
+            buffer_hit   <= hit_next;
             read_request <= read_pending && !buffer_hit && !match_stale && !read_issued && !read_start
                          && sdram_ready;
             if (read_event) begin

@@ -145,13 +145,25 @@ module trace_store (
     // Control
     // The software trigger is passed on only when it is a trigger source.
     // Region and post count travel with every command and are taken at arm.
+    // An arm is refused while the held copy shows the SDRAM not ready, the
+    // same bit 4 that a read of TRACE_STATUS returns in that cycle. The store
+    // is idle then, so a trigger or freeze in the same write does nothing.
     reg        control_toggle;
     reg [2:0]  control_command;
     reg [12:0] control_base;
     reg [13:0] control_size;
     reg [22:0] control_post;
+    reg        arm_refused;
 
-    wire [2:0] command = {reg_wdata[2], reg_wdata[1] && trigger_sources[0], reg_wdata[0]};
+    wire       arm_write = control_write && reg_wdata[0];
+    wire [2:0] command   = {reg_wdata[2], reg_wdata[1] && trigger_sources[0], reg_wdata[0] && sdram_ready};
+
+    always @(posedge core_clk or negedge trace_rst_n) begin
+        if (!trace_rst_n)
+            arm_refused <= 1'b0;
+        else if (arm_write)
+            arm_refused <= !sdram_ready;
+    end
 
     always @(posedge core_clk or negedge trace_rst_n) begin
         if (!trace_rst_n) begin
@@ -300,7 +312,7 @@ module trace_store (
     always @(posedge core_clk) begin
         if (reg_req && !reg_we) begin
             case (reg_addr)
-                5'h01:   reg_rdata <= {27'd0, sdram_ready, 2'd0, store_state};
+                5'h01:   reg_rdata <= {26'd0, arm_refused, sdram_ready, 2'd0, store_state};
                 5'h02:   reg_rdata <= {16'd0, mask};
                 5'h03:   reg_rdata <= {28'd0, trigger_sources};
                 5'h04:   reg_rdata <= {27'd0, trigger_level};

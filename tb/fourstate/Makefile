@@ -26,7 +26,7 @@ IVERILOG_FLAGS := -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array \
 # output port. A crash, a time-out or a missing summary fails.
 SUMMARY := ^[0-9]+ passed, [0-9]+ failed$$
 
-.PHONY: build run release planted planted-mac planted-phy planted-ports clean
+.PHONY: build run release planted planted-mac planted-phy planted-ports planted-dq clean
 
 build: $(BUILD)/tb_fourstate.vvp
 
@@ -110,6 +110,29 @@ planted-ports: run
 	cat $(BUILD)/planted_ports/check.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL output spare_out was not checked' $(BUILD)/planted_ports/check.log; \
 	then echo "planted port caught"; else echo "planted port not caught (exit $$status)"; exit 1; fi
+
+# The trace capture with its write data taken from the record FIFO output
+# before the first read, so the edge before the first burst carries the
+# unread block RAM output. The CI run ends inside the SDRAM's power-up wait,
+# so this needs the release run (about 10 min).
+planted-dq: tb_fourstate.v
+	mkdir -p $(BUILD)/planted_dq
+	sed "s/assign write_data = !fifo_loaded ? 32'd0 : /assign write_data = /" \
+	    $(REPO)/fpga/shell/trace_capture.v > $(BUILD)/planted_dq/trace_capture.v
+	@test "$$(diff $(REPO)/fpga/shell/trace_capture.v $(BUILD)/planted_dq/trace_capture.v | grep -c '^<')" = 1 || \
+	    { echo "fault not planted as one changed line"; exit 1; }
+	$(IVERILOG) $(IVERILOG_FLAGS) -o $(BUILD)/planted_dq/tb_fourstate.vvp tb_fourstate.v \
+	    $(filter-out $(REPO)/fpga/shell/trace_capture.v,$(DESIGN)) $(BUILD)/planted_dq/trace_capture.v \
+	    > $(BUILD)/planted_dq/iverilog.log 2>&1 || { cat $(BUILD)/planted_dq/iverilog.log; exit 1; }
+	cd $(BUILD)/planted_dq && { timeout $(RELEASE_WALL_LIMIT) $(VVP) -n tb_fourstate.vvp +release > run.log 2>&1; true; }
+	@grep -E '^(FAIL|sdram_dq unknown)' $(BUILD)/planted_dq/run.log | head -n 5
+	@grep -E '$(SUMMARY)' $(BUILD)/planted_dq/run.log | tail -n 1
+	@grep -E '$(SUMMARY)' $(BUILD)/planted_dq/run.log | tail -n 1 | \
+	    grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
+	    { echo "planted fault planted_dq was not caught"; exit 1; }
+	@grep -Eq '^checked sdram_dq [0-9]+ unknown [1-9][0-9]*$$' $(BUILD)/planted_dq/run.log || \
+	    { echo "planted fault planted_dq not caught on sdram_dq"; exit 1; }
+	@echo "planted fault caught: sdram_dq before the first write burst"
 
 clean:
 	rm -rf $(BUILD)

@@ -708,29 +708,33 @@ module tb_fourstate;
     end
 
     // SDRAM write data
-    // Every write word must be known in the lanes that DQM enables, at the
-    // edge where the SDRAM takes it. Unknown words that the FPGA drives at
-    // other edges are only counted.
+    // At every SDRAM clock edge while the FPGA drives DQ, all 32 bits must be
+    // known, masked lanes and the edges around a burst included. A write word
+    // must also be driven and known in the lanes that DQM enables.
 
     reg [2:0] write_left = 3'd0;
     reg       write_word = 1'b0;
     reg       write_unknown;
     integer   lane;
-    integer   dq_unknown_edges = 0;
+    integer   dq_driven_edges = 0;
 
     always @(posedge sdram_clk) begin
         write_word = write_left != 3'd0 ||
             sdram_cke === 1'b1 && {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} === 4'b0100;
         write_left = write_left != 3'd0 ? write_left - 3'd1 : write_word ? 3'd7 : 3'd0;
 
-        if (core_armed && write_word) begin
+        if (core_armed && (write_word || dut.sdram_dq_oe === 1'b1)) begin
             write_unknown = 1'b0;
             for (lane = 0; lane < 4; lane = lane + 1)
-                if (sdram_dqm[lane] !== 1'b1 && ^sdram_dq[8 * lane +: 8] === 1'bx)
+                if ((dut.sdram_dq_oe === 1'b1 || sdram_dqm[lane] !== 1'b1) &&
+                    ^sdram_dq[8 * lane +: 8] === 1'bx)
                     write_unknown = 1'b1;
+            if (write_unknown && reported < 20)
+                $display("sdram_dq unknown at the SDRAM clock edge at %0t ps: write word %b, enable %b, DQ %h",
+                         $time, write_word, dut.sdram_dq_oe, sdram_dq);
             check_signal(P_SDRAM_DQ, !write_unknown);
-        end else if (core_armed && dut.sdram_dq_oe === 1'b1 && ^sdram_dq === 1'bx) begin
-            dq_unknown_edges = dq_unknown_edges + 1;
+            if (dut.sdram_dq_oe === 1'b1)
+                dq_driven_edges = dq_driven_edges + 1;
         end
     end
 
@@ -829,6 +833,17 @@ module tb_fourstate;
             check(dut.status_frame_lock === 8'hFF, "frame lock of all eight links within 1,180 us");
             $display("frame lock %b at %0t ps", dut.status_frame_lock, $time);
 
+            // The first arm came during the SDRAM's power-up wait and was
+            // refused, so the store is armed again once the SDRAM is ready.
+            spi_read(TRACE_STATUS, "TRACE_STATUS read status");
+            while (spi_data[4] !== 1'b1 && $time < 400_000_000) begin
+                #2_000_000;
+                spi_read(TRACE_STATUS, "TRACE_STATUS read status");
+            end
+            check(spi_data[4] === 1'b1, "SDRAM ready by 400 us");
+            $display("SDRAM ready, TRACE_STATUS %h at %0t ps", spi_data, $time);
+            spi_write(TRACE_CONTROL, 32'd1, "TRACE_CONTROL arm status");
+
             // Freeze the trace and read a word of it back over the gigabit port
             spi_write(TRACE_CONTROL, 32'd2, "TRACE_CONTROL trigger status");
             #20_000_000;
@@ -868,8 +883,8 @@ module tb_fourstate;
                  passed - passed_before_reset, failed - failed_before_reset, packets);
         $display("phy_reset_n %b, led %b, %0d transmit frames, %0d SDRAM write bursts, %0d read bursts",
                  phy_reset_n, led, tx_frames, sdram_writes, sdram_reads);
-        $display("SDRAM DQ driven unknown outside write words at %0d SDRAM clock edges",
-                 dq_unknown_edges);
+        $display("SDRAM DQ driven at %0d SDRAM clock edges, each checked for unknown bits",
+                 dq_driven_edges);
         for (index = 0; index < SIGNALS; index = index + 1)
             $display("checked %0s %0d unknown %0d", signal_name[index], signal_checks[index],
                      signal_fails[index]);
