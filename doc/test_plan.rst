@@ -919,7 +919,7 @@ register reads.
        seconds, the release run stays out of CI. Its SDRAM model saw 17
        write bursts and one read burst, and two replies left on TX.
 
-       At commit XXHASHXX the release run gave 770,922 checks
+       At commit 944e6a3 the release run gave 770,922 checks
        passed and 0 failed, 270,960 of them on the ports, in 342 s. The
        SDRAM model saw 32 write bursts and one read burst, and DQ was driven
        and known at 320 SDRAM clock edges, ten for each burst.
@@ -1058,7 +1058,7 @@ and rare trace and power-on resets. Every output of the capture, the FIFO
 and the controller is compared in every cycle, with two exceptions. The
 write data must be zero until a record has reached the FIFO's output
 register after a reset and equal to the reference's after that, and DQ is
-compared in the lanes that DQM enables at each write word. At commit XXHASHXX,
+compared in the lanes that DQM enables at each write word. At commit 944e6a3,
 3 million cycles gave 4,524 WRITE and 13,493 READ commands,
 39,266 answers, 459,116 records read from the FIFO, 36,022 words written
 and 0 mismatches. The planted copy, whose hit ignores a write burst to the

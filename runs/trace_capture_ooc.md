@@ -13,7 +13,7 @@ We made `buffer_hit` a flop. It is loaded from the next values of its terms
 (`hit_next`): the pending flag, the buffer valid and filling flags, the block
 compare and the stale cycle after a new read or a read start. Both loads now
 hang off one flop, and the levels sit in front of it, next to their own
-terms. `make -C tb/lockstep capture` runs commit XXHASHXX against
+terms. `make -C tb/lockstep capture` runs commit 944e6a3 against
 the capture of 9a46568 on 3 million cycles of the same random records,
 commands, read data and resets: 4,524 WRITE, 13,493 READ, 39,266 answers, 0
 mismatches. The planted copy, whose hit ignores a write burst to the
