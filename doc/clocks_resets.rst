@@ -334,15 +334,16 @@ No.     Signal                From, to          Synchronizer          Routed-del
 21      receive buffer read   core, rgmii_rx    Gray, cell_sync2      skew < 8 ns
         pointer
 22      reply handshake       core, rgmii_tx    toggle, held data     data < 16 ns
-23      reply done            rgmii_tx, core    toggle                none, single bit
+23      reply done and sent   rgmii_tx, core    toggle                none, single bits
 24      receive counters      rgmii_rx, core    Gray, cell_sync2      skew < 8 ns
 25      transmit counter      rgmii_tx, core    Gray, cell_sync2      skew < 8 ns
 26      forward FIFO read     rgmii_tx, core    Gray, cell_sync2      skew < 8 ns
         pointer
 27      forward descriptor    core, rgmii_tx    Gray, cell_sync2      skew < 20 ns
         queue pointers        and back
-28      port reset            core, rgmii_rx,   cell_reset_sync       none, reset
-                              rgmii_tx
+28      port reset, and cfg   core, rgmii_rx,   cell_reset_sync       none, reset
+        reset of the reply    rgmii_tx
+        sent toggle
 29      record FIFO pointers  core, sdram and   Gray, cell_sync2      skew < 8 ns
                               back
 30      readback request and  core, sdram and   toggle, held data     data < 16 ns

@@ -73,6 +73,14 @@ The frame is then handed to the transmit side with its length through a
 request and acknowledge handshake. The engine takes the next frame only
 when the reply buffer is free again, so one reply is in flight at a time.
 
+The reply's source MAC, IPv4 address and UDP port are copied from the
+request's destination fields as they are parsed (96 flops), not read from
+PORT_MAC_HI, PORT_MAC_LO, PORT_IP and PORT_UDP when the header is written.
+A request was only taken if those fields matched the settings, so the copy
+is the address the host sent to, even when the request itself changes the
+settings. ARP replies still take the settings when their header is
+written.
+
 Transmit side
 ~~~~~~~~~~~~~
 
@@ -81,6 +89,30 @@ reply before a waiting forwarded packet. It sends seven bytes of 0x55, the
 SFD, the frame, zeros up to 60 bytes, the FCS, and then at least 12 idle
 bytes. A frame is sent without a pause once it has started, because both
 sources hold the whole frame before they offer it.
+
+The transmit side reports two things back to the core. The done toggle,
+which frees the reply buffer, flips when the last FCS byte is sequenced.
+The sent toggle flips two tx_clk edges later, at the edge where the
+ODDRX1F cells take that byte, and it is cleared only by the cfg reset
+(synchronized into rgmii_tx), so it survives a port reset. A port reset
+that comes before that edge also clears the output register that would
+have flipped it, and the TXD cells then take zeros. The sent toggle is
+therefore an exact record of whether a reply left the port, which the core
+uses in two places:
+
+* Trace reads. The port tells the trace store when the reply of the request
+  in service has left (``trace_release``), and when a port reset cut a
+  request before that (``trace_rewind``). The trace store section of the
+  trace specification (Readback) says what the store does with them.
+* PHY reset. A pulse asked for during a request waits for the reply (PHY
+  reset below).
+
+Because the toggle crosses through a synchronizer, a reply that left just
+before a port reset is seen in the core up to three cycles after the reset
+was asserted. The port therefore decides whether a request was cut in the
+fifth cycle after the port reset ends, and signals the rewind in the sixth.
+The engine takes no frame for eight cycles after the reset, so the rewind
+always comes before the next request's first trace read.
 
 Forward path
 ~~~~~~~~~~~~
@@ -163,7 +195,9 @@ A frame takes 64 MDC periods (30.72 us). The master then leaves MDC low and
 MDIO released for one more period before it takes the next command, so it
 is busy for 65 periods, which is 1,560 core cycles or 31.2 us (derived). A
 command written while the master is busy, in that idle period too, is
-ignored and sets the ignored flag.
+ignored and sets the ignored flag. The same holds while the port keeps the
+master on hold around a PHY reset (PHY reset below), and MDIO_STATUS bit 16
+then reads set as well.
 
 Outside a frame MDIO is released and a board pull-up holds it high. We
 assume 1.5 kohm. In a read the master releases MDIO after REGAD, and the
@@ -254,38 +288,51 @@ no-PHY bit tells nothing about it.
 
 Software should read MDIO_STATUS once before its first command, which
 clears a stale ignored flag, and check bit 18 after each access if more than
-one master can send commands.
+one master can send commands. Polling bit 16 before a command also covers
+the wait after a PHY reset, because bit 16 stays set until the PHY can
+answer.
 
 PHY reset
 ~~~~~~~~~
 
-PHY_RESET_N is low from power-on. A counter in the port starts when the cfg
-reset is released and keeps PHY_RESET_N low for exactly PHY_RESET_CYCLES
-core cycles more (a parameter of ``gigabit_port`` and ``fpga_top``, 500,000
-by default, which is 10 ms). Writing PHY_CONTROL with bit 0 set starts the
-same count again, so software gets a reset pulse of the same length.
-PHY_RESET_N falls in the first cycle after the write, counted as in the
-timing table above (the write in cycle 0). Bit 0 of PHY_CONTROL and bit 19
-of MDIO_STATUS read 1 while PHY_RESET_N is low.
+PHY_RESET_N and the hold on the management master come from one down
+counter in the port, on the cfg reset. It is loaded with PHY_RESET_CYCLES +
+PHY_WAIT_CYCLES (750,000, so 20 bits) at the cfg reset and whenever a pulse
+starts. PHY_RESET_N is driven low until the count has fallen to
+PHY_WAIT_CYCLES + 1, and the hold stays on until it reaches 1. One counter
+and two comparisons keep the logic shallow, and the interface specification
+(Gigabit port, PHY management) gives the cycles that result. Both counts are
+parameters of ``gigabit_port`` and ``fpga_top``, so a testbench can shorten
+them.
 
 The pulse is timed in the port rather than held by the bit, because the
 gigabit port depends on the PHY. A host that set a level through the port
-could never clear it again. The reply to the request that starts the pulse
-is usually lost, since the PHY goes into reset before the reply is sent, and
-the port answers again once the PHY is out of reset and its link is up.
+could never clear it again. A PHY_CONTROL write that arrives while a host
+request is being served does not start the pulse at once, because the PHY
+would then drop that request's reply. It sets a pending flag, which
+PHY_CONTROL bit 0 reads back, and the pulse starts once the port has seen
+the sent toggle of that request's reply and a further 64 cycles (1.28 us)
+have passed. Without those cycles, a reply that writes PHY_CONTROL could
+still be cut on the line or lost inside the PHY. We assume that the PHY puts
+the last byte of a frame on the line well within 1.28 us of taking it from
+RGMII. A write over SPI while no request is served starts the pulse at
+once.
 
 The PHY figures are assumed, typical of a gigabit PHY, and must be checked
 against the PHY's data sheet. The PHY is assumed to need a reset pulse of at
-least 10 ms and to answer management frames 5 ms after PHY_RESET_N rises.
-Software must therefore wait 5 ms after MDIO_STATUS bit 19 clears before
-its first command.
+least 10 ms and to answer management frames 5 ms after PHY_RESET_N rises,
+which is what PHY_RESET_CYCLES and PHY_WAIT_CYCLES give at 50 MHz. Commands
+written during the pulse or the wait are refused, so software only has to
+poll MDIO_STATUS bit 16 before its first command after a PHY reset.
 
 Only the power-on reset and a PHY_CONTROL write restart the counter.
 ``mdio_master`` and MDIO_STATUS are cleared by the cfg reset only, that is
 at power-on, when the PHY is reset as well. A port reset leaves a frame in
 progress to finish, because a PHY has no time-out. A frame cut in its data
 would leave the PHY waiting for the rest, and the ones of the next preamble
-would complete a cut write with wrong data.
+would complete a cut write with wrong data. A frame that is running when a
+pulse starts finishes for the same reason, although the PHY in reset does
+not hear it.
 
 Pin timing budget
 -----------------
@@ -413,7 +460,9 @@ Clock crossings
 ---------------
 
 The port and the forward path add crossings 20 to 28 of the crossing list
-in the clock and reset plan, and the MDIO input adds crossing 34. Data read
+in the clock and reset plan, and the MDIO input adds crossing 34. The sent
+toggle shares the done toggle's synchronizer (crossing 23), and its cfg
+reset synchronizer in rgmii_tx sits with the port reset's (crossing 28). Data read
 from a block RAM or a LUT RAM written in the other domain needs no bound of
 its own, because the pointer that makes it visible crosses after the write.
 

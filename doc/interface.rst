@@ -503,23 +503,29 @@ Address    Name                 Access  Reset       Content
 0x0189     ARP_REPLIES          RO      0           ARP replies sent
 0x018A     TX_FRAMES            RO      0           frames sent, replies and forwarded
                                                     packets
-0x0190     MDIO_COMMAND         WO      -           starts a management frame if the
-                                                    master is idle: bits 15:0 write
-                                                    data, bits 20:16 REGAD, bits 25:21
-                                                    PHYAD, bit 26 read (1) or write
-                                                    (0). A write while the master is
-                                                    busy is ignored and sets
+0x0190     MDIO_COMMAND         WO      -           starts a management frame if
+                                                    MDIO_STATUS bit 16 is clear: bits
+                                                    15:0 write data, bits 20:16 REGAD,
+                                                    bits 25:21 PHYAD, bit 26 read (1)
+                                                    or write (0). A write while bit 16
+                                                    is set is ignored and sets
                                                     MDIO_STATUS bit 18. Reads return 0.
-0x0191     MDIO_STATUS          RO      0x00080000  bits 15:0 data of the last
+0x0191     MDIO_STATUS          RO      0x00090000  bits 15:0 data of the last
                                                     completed read (0xFFFF when no PHY
-                                                    answered), bit 16 busy, bit 17 no
-                                                    PHY answered the last read, bit 18
-                                                    a command was ignored since the
-                                                    last read of this register, which
+                                                    answered), bit 16 busy (a frame
+                                                    runs, or a PHY reset pulse or the
+                                                    wait after it), bit 17 no PHY
+                                                    answered the last read, bit 18 a
+                                                    command was ignored since the last
+                                                    read of this register, which
                                                     clears it, bit 19 PHY_RESET_N low
 0x0192     PHY_CONTROL          RW      1           writing bit 0 set starts a PHY reset
-                                                    pulse of PHY_RESET_CYCLES. Bit 0
-                                                    reads 1 while PHY_RESET_N is low.
+                                                    pulse of PHY_RESET_CYCLES, at once
+                                                    or after the reply of the host
+                                                    request being served (PHY
+                                                    management below). Bit 0 reads 1
+                                                    from the write until the pulse
+                                                    ends.
 0x0193     RX_DELAY             RW      0x4040      bits 6:0 receive data delay in
                                                     DELAYF taps (RXD and RX_CTL), bits
                                                     14:8 taps the cells have now, bit
@@ -569,8 +575,10 @@ read-write TRACE_* registers) are cleared by the power-on reset only. The
 counters of the forward path and the gigabit port are cleared by the port
 reset, MDIO_STATUS only at power-on, and the trace store's state, counters and
 FIFO by the trace reset. MDIO_STATUS bit 19 follows the PHY_RESET_N pin,
-which is low after power-on until the PHY reset count has run. The trace
-specification has the record format and the store's behaviour.
+which is low after power-on until the PHY reset count has run, and bit 16 is
+set from the start of every PHY reset pulse until PHY_WAIT_CYCLES core
+cycles after PHY_RESET_N rises. The trace specification has the record
+format and the store's behaviour.
 
 TRACE_STATUS, TRACE_WRITE, TRACE_TRIGGER_AT and TRACE_STORED are read from
 a copy that the sdram domain renews through a toggle handshake, so a read
@@ -672,24 +680,59 @@ Bit    Meaning
 5      unknown op code, no access was made and the data is zero
 =====  =======================================================================
 
-The reply goes to the request's source MAC, IPv4 address and UDP port, from
-the port's MAC, PORT_IP and PORT_UDP. Its IPv4 header has DSCP 0, the DF
-flag, TTL 64, protocol 17 and an identification that counts replies from 0
-after a port reset. Its UDP checksum is computed, and sent as 0xFFFF when it
-comes to zero. The port keeps no history, so a repeated request runs again. The reply
-header is written after the last operation, so a request that writes
-PORT_MAC_HI, PORT_MAC_LO, PORT_IP or PORT_UDP is answered from the new
-value.
-One request is served at a time. A request that arrives meanwhile waits in
-the receive buffer, and one that finds the buffer full is dropped.
+The reply goes to the request's source MAC, IPv4 address and UDP port. It is
+sent from the destination MAC, IPv4 address and UDP port of the request,
+which are the values of PORT_MAC_HI, PORT_MAC_LO, PORT_IP and PORT_UDP that
+the request matched when it arrived. A request that writes one of these
+registers is therefore answered from the old address, and the next request
+must be sent to the new one. An ARP reply always carries the settings of the
+moment. The IPv4 header of a reply has DSCP 0, the DF flag, TTL 64, protocol
+17 and an identification that counts replies from 0 after a port reset. Its
+UDP checksum is computed, and sent as 0xFFFF when it comes to zero. The port
+keeps no history, so a repeated request runs again.
+
+One request is served at a time, from the cycle after the port has checked
+it (at least two cycles before its first operation reaches the register
+bus) until the last byte of its reply has been taken by the TXD output
+cells. A request that arrives meanwhile waits in the receive buffer, and one
+that finds the buffer full is dropped. A reply has left the port once its
+last byte is in the TXD output cells, and in the rest of this document a
+reply that has left means exactly that.
 
 PHY management
 ~~~~~~~~~~~~~~
 
 MDC, MDIO and PHY_RESET_N carry IEEE 802.3 clause 22 management frames and
-the PHY's reset. The frame, its timing, the steps software takes and the PHY
-reset sequence are specified in the gigabit port and forward path document,
-section PHY management.
+the PHY's reset. The frame, its timing and the steps software takes are
+specified in the gigabit port and forward path document, section PHY
+management.
+
+PHY_RESET_N is low from power-on until PHY_RESET_CYCLES core cycles after
+the cfg reset is released. A PHY_CONTROL write with bit 0 set starts a pulse
+of the same length. PHY_RESET_CYCLES is 500,000 (10 ms) and
+PHY_WAIT_CYCLES is 250,000 (5 ms), and a testbench may set both lower. The
+pulse starts as follows:
+
+* If no host request is being served, PHY_RESET_N is low from the first
+  cycle after the write (the write in cycle 0), and a write during a pulse
+  restarts the full count from that cycle.
+* If a host request is being served, as it always is for a write that comes
+  in a host request, the pulse waits until that request's reply has left.
+  PHY_RESET_N falls at the 67th or 68th core clock edge after the edge at
+  which the TXD output cells take the reply's last byte (about 1.35 us), so that
+  the PHY has put the reply on the line (an assumed PHY figure). If a port
+  reset asserted in cycle a cuts the request, PHY_RESET_N is low from cycle
+  a + 65.
+
+Bit 0 of PHY_CONTROL reads 1 from the cycle after the write until the last
+cycle in which PHY_RESET_N is low. MDIO_STATUS bit 16 (busy) is set from the
+first cycle in which PHY_RESET_N is low until PHY_WAIT_CYCLES cycles after
+it rises. If PHY_RESET_N is first high in cycle r, bit 16 reads clear from
+cycle r + PHY_WAIT_CYCLES on, unless a frame is running. An MDIO_COMMAND
+write that reaches the port while bit 16 is set, in the first cycle of the
+pulse too, is ignored and sets bit 18, as it is during a frame. A frame that
+was already running when the pulse started is sent to its end, and the PHY
+in reset does not answer it.
 
 Forwarded packets
 ~~~~~~~~~~~~~~~~~
@@ -734,10 +777,17 @@ Host requests     while the core is in reset, every register read and
                   reads are still served, because the trace store has its
                   own reset. A request that writes CONTROL bit 6 resets
                   the port under itself, so it gets no reply and its later
-                  operations are not run.
+                  operations are not run. A port reset that cuts a request
+                  before its reply has left sets TRACE_READ back to the
+                  first word that the request's trace reads returned
+                  (Trace readback and capture below).
 PHY management    not touched by the port reset. A frame in progress
-                  finishes, and commands are taken as usual. PHY_RESET_N is
-                  driven by the power-on reset and PHY_CONTROL writes only.
+                  finishes, and commands are taken as usual unless a PHY
+                  reset pulse or its wait runs. PHY_RESET_N is driven by
+                  the power-on reset and PHY_CONTROL writes only. A pulse
+                  that waits for the reply of a request that the port
+                  reset cuts starts all the same (Gigabit port, PHY
+                  management).
 Trace record      ``trace_valid`` low while the core is in reset.
 port
 Trace store       in trace reset the store is idle, takes no records and
@@ -778,11 +828,11 @@ spi               the first transaction whose CS_n falls after the release.
 group A, B        frames once the group's links are back in frame lock,
                   within the bound of the LVDS capture specification
                   (Start-up time).
-power-on          all of the above once the cfg reset is released. The PHY
-                  answers management frames no earlier than 5 ms after
-                  PHY_RESET_N rises, 15 ms after the release (assumed PHY
-                  figures, gigabit port and forward path document, PHY
-                  reset).
+power-on          all of the above once the cfg reset is released, except
+                  MDIO_COMMAND. PHY_RESET_N rises after PHY_RESET_CYCLES
+                  and the first management command is taken
+                  PHY_WAIT_CYCLES later (10 ms and 5 ms, Gigabit port,
+                  PHY management).
 ================  ==========================================================
 
 Where requests meet
@@ -812,7 +862,10 @@ an access and a core reset             the core state at the grant decides, and
                                        disagree with it (SPI target)
 a host request and a port reset        an access already granted completes on
                                        the bus, with its write, but its answer
-                                       and the rest of the request are lost
+                                       and the rest of the request are lost.
+                                       Its trace reads are given back and a
+                                       PHY_CONTROL write of it still starts a
+                                       pulse (rows below).
 an SPI transaction and the spi reset   the transaction is lost if the reset is
                                        asserted during it, or if its CS_n
                                        falls less than about 60 ns before the
@@ -862,9 +915,25 @@ ECC_INJECT and buffer writes           a write sets a flag that the next buffer
                                        that word inject once. Bits 0 and 1
                                        together inject a double-bit error.
 MDIO_COMMAND and a frame in progress   ignored, sets MDIO_STATUS bit 18
+MDIO_COMMAND and a PHY reset pulse or  ignored, sets MDIO_STATUS bit 18, from
+the wait after it                      the first cycle with PHY_RESET_N low
+                                       until bit 16 clears. A command in the
+                                       cycle before the pulse starts its frame,
+                                       which runs to its end.
+MDIO_COMMAND and a pulse that waits    taken as usual, because bit 16 is set
+for a reply                            only once the pulse starts
 MDIO_STATUS bit 18, set and read       never in one cycle, because the bus
                                        serves one access per cycle
-PHY_CONTROL and a pulse in progress    bit 0 set starts the full count again
+PHY_CONTROL and a pulse in progress    bit 0 set starts the full count again,
+                                       at once or after the reply of the host
+                                       request being served, and the pulse
+                                       runs on until then
+PHY_CONTROL and a host request         bit 0 set, from either master, starts
+being served                           the pulse once the request's reply has
+                                       left, or after a port reset that cuts
+                                       it (Gigabit port, PHY management).
+                                       Further writes before then start one
+                                       pulse.
 RX_DELAY and a move in progress        the cells head for the new value from
                                        the tap they have reached. Frames
                                        received while the taps move can fail
@@ -881,8 +950,10 @@ FORWARD_SELECT and packets in flight   the link mask is applied at beat 1 of
 PORT_MAC_HI, PORT_MAC_LO, PORT_IP,     a frame being parsed is compared with
 PORT_UDP and frames in progress        whichever value each field meets, so
                                        the order is free for it. The reply to
-                                       the request that writes them uses the
-                                       new value.
+                                       a request, the one that writes them
+                                       too, is sent from the addresses the
+                                       request matched. An ARP reply uses the
+                                       values at the time it is written.
 TRACE_CONTROL, several bits in one     arm, then trigger, then freeze. Arm with
 write                                  trigger marks the first record stored
                                        after the arm, arm with freeze leaves
@@ -903,6 +974,15 @@ TRACE_READ and a trace read            a write in the cycle of a trace read's
                                        answer wins. The answered word is the
                                        one at the old address, and the
                                        increment is lost.
+TRACE_READ and a port reset            a request cut before its reply has
+                                       left gives its trace words back
+                                       (Trace readback and capture). A write
+                                       between its first trace read and the
+                                       give-back moves the point given back
+                                       to the first trace read answered after
+                                       the write, or cancels it if none
+                                       follows. A write in the cycle of the
+                                       give-back wins.
 =====================================  =========================================
 
 Counters and their resets
@@ -936,10 +1016,28 @@ find the record FIFO full are lost and counted in TRACE_FIFO_LOST. Reads
 are therefore meant for a frozen or idle store.
 
 A trace read that meets a trace reset is answered busy and TRACE_READ does
-not move. A trace read in flight when the port reset is asserted is still
-answered, into the reset engine, and TRACE_READ moves on by one. If the
-host's next trace read is already waiting, it receives that word, so no
-word is skipped. Otherwise the word is skipped.
+not move.
+
+A port reset can cut a request before its reply has left, and its trace
+words are then lost with the reply. The port therefore gives them back:
+TRACE_READ is set to the address that the request's first trace read
+returned, so the host's next request reads the same words again and no
+record word is skipped. For example, a request of 128 trace reads starting
+at TRACE_READ = 0x1000 that is cut while its reply is being sent leaves
+TRACE_READ at 0x1000, even though the store had moved it to 0x1080. If the
+reply had left before the reset, TRACE_READ stays at 0x1080. A trace read
+still in flight at the reset changes nothing. If its answer comes before
+TRACE_READ is set back, the increment is undone with the others, and if it
+comes later it is dropped and the port's next trace read waits for it. A
+request whose trace reads were all answered busy, or that has none, leaves
+TRACE_READ alone.
+
+TRACE_READ is set back at the end of the sixth cycle after the port reset
+is released (counting as in the table of first transfers), so a read of it
+granted in the seventh cycle or later returns the address given back. The
+port takes no frame before the eighth cycle. The outcome is decided by the
+reply alone: a reply whose last byte was in the TXD output cells before the
+reset was asserted has left.
 
 The eight links and the packet buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

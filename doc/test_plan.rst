@@ -97,9 +97,10 @@ these.
 A second monitor numbers the core cycles and notes the cycle of every access
 that reaches the port's register window, of every PHY_CONTROL write with bit
 0 set and of every edge of PHY_RESET_N. It checks that each read of
-PHY_CONTROL returns bit 0, and each read of MDIO_STATUS bit 19, set exactly
-when PHY_RESET_N was low in the cycle in which the read reached the port, and
-that PHY_CONTROL bits 31:1 read 0. The testbench can aim an SPI access at a
+MDIO_STATUS bit 19 returns 1 exactly when PHY_RESET_N was low in the cycle in
+which the read reached the port, that each read of PHY_CONTROL bit 0 does so
+too or returns 1 while a write with bit 0 set waits for its pulse, and that
+PHY_CONTROL bits 31:1 read 0. The testbench can aim an SPI access at a
 given cycle, because the bus places it on the window three edges after its
 toggle. Two accesses to the window are at least three cycles apart, since
 the window answers in the second cycle after a request and the bus grants
@@ -128,9 +129,8 @@ PHY_RESET_N drives the model's reset. ``fpga_top`` is built here with
 PHY_RESET_CYCLES at 5,000 core cycles (100 us) instead of 500,000, because
 the full 10 ms count is run in the gigabit port unit testbench and would add
 10 ms of simulated time to every scenario, several times the length of most
-of them. A netlist keeps the count it was synthesized with. The model
-answers as soon as its reset ends, so the testbench does not wait the 5 ms
-that software must allow after a PHY reset.
+of them. PHY_WAIT_CYCLES is cut to 2,500 (50 us) for the same reason. A
+netlist keeps the counts it was synthesized with.
 
 The testbench also taps the cfg reset, the shell register window and the
 busy flag of ``mdio_master`` inside ``fpga_top`` and counts core clock edges
@@ -520,7 +520,7 @@ register reads.
        link status read twice with the model's link down and twice again
        after it came back, a read of PHYAD 20 and a write to it, a command of
        each master while a command of the other runs, and a PHY_CONTROL
-       pulse written by SPI, with a read of the PHY while it is held in
+       pulse written by SPI, with a read command while the PHY is held in
        reset. BMCR and the link status are read again after the pulse.
      - PHY_RESET_N is low from power-on and rises exactly PHY_RESET_CYCLES
        core edges after the cfg reset release. After the PHY_CONTROL write
@@ -534,10 +534,11 @@ register reads.
        link is down, and 0 and 1 after it came back. PHYAD 20 gives no-PHY
        and 0xFFFF, and the write to it keeps both. A command written while
        the other master's command runs makes no frame and sets bit 18, which
-       the next MDIO_STATUS read of either master returns and clears. The
-       PHY in reset gives no-PHY and 0xFFFF, and after the pulse its
-       registers are back at their reset values. The model counts no error
-       and no cut frame.
+       the next MDIO_STATUS read of either master returns and clears. A
+       command in the PHY reset is refused with bits 16 and 18 and makes no
+       frame, bit 16 clears no earlier than PHY_WAIT_CYCLES after the rise,
+       and after the pulse the PHY's registers are back at their reset
+       values. The model counts no error and no cut frame.
      - PHY management and PHY reset of the gigabit port document at the top
        level, outside CI
    * - trace
@@ -817,14 +818,17 @@ register reads.
        at the cycles around the end of each pulse. PHY_CONTROL is written
        with 0 once the pulses are over.
      - PHY_RESET_N low from power-on and rising at the 500,000th core edge
-       after the cfg reset is released. After a write with bit 0 set it
-       falls in the second cycle and stays low for exactly 500,000 cycles. A
-       write in the last cycle of a pulse restarts the count without a high
-       cycle in between. Writes with bit 0 clear and the port reset change
-       nothing. PHY_CONTROL and MDIO_STATUS bit 19 read as the window monitor
+       after the cfg reset is released, with MDIO_STATUS busy until the wait
+       of 250,000 cycles has run. After a bus write with bit 0 set it falls
+       in the second cycle and stays low for exactly 500,000 cycles. The
+       host's write starts its pulse only after the reply. A write in the
+       last cycle of a pulse restarts the count without a high cycle in
+       between. Writes with bit 0 clear and the port reset change nothing.
+       PHY_CONTROL and MDIO_STATUS bit 19 read as the window monitor
        requires, in the last cycle of a pulse and the first one after it too.
-       A PHY held in reset gives no-PHY and 0xFFFF, decodes no frame and
-       answers with its register defaults afterwards.
+       Commands during a pulse are refused with bits 16 and 18, no frame
+       starts, and the PHYs answer with their register defaults after the
+       wait.
      - PHY reset, resets of the requirements (port reset)
    * - gigabit_port unit: mdio port reset
      - Port reset after MDC rise 10, 40, 52 and 63 of a write and 47 and 56

@@ -354,10 +354,25 @@ trace_read_ack             in    core  one cycle, data valid with it
 trace_read_data[31:0]      in    core  the word
 trace_read_busy            in    core  with the ack: the SDRAM is not ready, the
                                        data is zero and TRACE_READ did not move
+trace_release              out   core  one cycle: the reply of the request in
+                                       service has left the port
+trace_rewind               out   core  one cycle: a port reset cut that request
+                                       before its reply left
 =========================  ====  ====  ==========================================
 
 A trace read operation that is answered busy gets bit 6 in its reply, as a
 register access does while the core is in reset.
+
+The words a request reads are only delivered once its reply has left, so
+the store keeps a mark for the request in service. The first trace read
+answered with data after a release, a rewind or a TRACE_READ write stores
+its address in the mark. ``trace_release`` clears the mark. ``trace_rewind``
+loads TRACE_READ from the mark, if there is one, and clears it. A read still
+waiting for the SDRAM at the rewind is dropped when its answer comes, and
+the port's next read waits for that. TRACE_READ writes come first, then the
+rewind, then the increment of an answer. The mark lives in the core domain
+beside TRACE_READ, on the cfg reset, so a trace reset leaves it alone. The
+interface specification (Trace readback and capture) gives the outcomes.
 
 Clock crossings
 ---------------

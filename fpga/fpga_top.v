@@ -6,7 +6,8 @@
 // with the SDRAM controller.
 
 module fpga_top #(
-    parameter PHY_RESET_CYCLES = 500000
+    parameter PHY_RESET_CYCLES = 500000,
+    parameter PHY_WAIT_CYCLES  = 250000
 ) (
     // Board clock and reset
     input  wire        osc_25m,
@@ -302,6 +303,8 @@ module fpga_top #(
     wire        trace_read_ack;
     wire [31:0] trace_read_data;
     wire        trace_read_busy;
+    wire        trace_release;
+    wire        trace_rewind;
 
     wire       fwd_valid;
     wire [7:0] fwd_data;
@@ -336,7 +339,10 @@ module fpga_top #(
         .fwd_ready         (fwd_ready)
     );
 
-    gigabit_port #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) port (
+    gigabit_port #(
+        .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+        .PHY_WAIT_CYCLES  (PHY_WAIT_CYCLES)
+    ) port (
         .core_clk     (core_clk),
         .cfg_rst_n    (shell_cfg_rst_n),
         .port_rst_n   (port_rst_n),
@@ -363,6 +369,8 @@ module fpga_top #(
         .trace_read_ack  (trace_read_ack),
         .trace_read_data (trace_read_data),
         .trace_read_busy (trace_read_busy),
+        .trace_release   (trace_release),
+        .trace_rewind    (trace_rewind),
         .reg_req      (port_req),
         .reg_we       (shell_we),
         .reg_addr     (shell_addr[6:0]),
@@ -400,6 +408,8 @@ module fpga_top #(
         .trace_read_ack  (trace_read_ack),
         .trace_read_data (trace_read_data),
         .trace_read_busy (trace_read_busy),
+        .trace_release   (trace_release),
+        .trace_rewind    (trace_rewind),
         .sdram_clk       (sdram_clk),
         .sdram_cke       (sdram_cke),
         .sdram_cs_n      (sdram_cs_n),

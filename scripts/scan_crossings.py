@@ -501,7 +501,7 @@ ROWS = {
          dict(frm="rgmii_tx", to="core", sink=r"^forward\.queue_sync\.cdc_stage1", scheme="sync"),
          dict(frm="core", to="rgmii_tx", source=r"^forward\.keeps\.", scheme="held"),
          dict(frm="core", to="rgmii_tx", sink=r"^forward\.fifo_ram\.ram\[\d+\]\.block$", scheme="memory")],
-    28: [dict(frm="core", to=r"rgmii_(rx|tx)", sink=r"^port\.(rx|tx)_reset\.cdc_reset_stage[12]$|"
+    28: [dict(frm="core", to=r"rgmii_(rx|tx)", sink=r"^port\.(rx|tx|tx_cfg)_reset\.cdc_reset_stage[12]$|"
               r"^forward\.tx_reset_sync\.cdc_reset_stage[12]$", scheme="reset")],
     29: [dict(frm="core|sdram", to="core|sdram", sink=r"^store\.fifo\.(read|write)_sync\.cdc_stage1", scheme="sync"),
          dict(frm="core", to="sdram", sink=r"^store\.fifo\.ram\.ram\[\d+\]\.block$", scheme="memory")],

@@ -5,7 +5,9 @@
 // words, and answers an ARP request for PORT_IP or runs a register request
 // operation by operation through the host master. Reply words go to the reply
 // buffer as they are known, the header last, with both checksums summed on the
-// way, and the finished reply is handed to the transmit side by a toggle.
+// way, and the finished reply is handed to the transmit side by a toggle. A
+// request is answered from the addresses in its own header, which matched the
+// settings when it was parsed, and an ARP reply from the settings of the moment.
 
 module gigabit_engine (
     input  wire        core_clk,
@@ -40,6 +42,9 @@ module gigabit_engine (
     output reg         reply_toggle,
     output reg  [10:0] reply_length,
     input  wire        reply_done_toggle,
+    input  wire        reply_sent_toggle,
+    output wire        reply_sent_sync,
+    output reg         request_start,
 
     output reg  [31:0] requests,
     output reg  [31:0] request_errors,
@@ -73,10 +78,10 @@ module gigabit_engine (
 
     wire reply_done_sync;
 
-    cell_sync2 #(.WIDTH(1)) done_sync (
+    cell_sync2 #(.WIDTH(2)) done_sync (
         .clk (core_clk),
-        .d   (reply_done_toggle),
-        .q   (reply_done_sync)
+        .d   ({reply_sent_toggle, reply_done_toggle}),
+        .q   ({reply_sent_sync, reply_done_sync})
     );
 
     function [10:0] gray_to_binary(input [10:0] gray);
@@ -143,6 +148,9 @@ module gigabit_engine (
     reg         port_mine;
     reg         magic_ok;
     reg  [47:0] peer_mac;
+    reg  [47:0] own_mac;
+    reg  [31:0] own_ip;
+    reg  [15:0] own_udp;
     reg  [31:0] peer_ip;
     reg  [15:0] peer_port;
     reg  [15:0] ip_total_length;
@@ -221,8 +229,9 @@ module gigabit_engine (
         case ({is_arp, header_step})
             5'h00, 5'h10: begin header_high = 16'd0;            header_low = peer_mac[47:32]; end
             5'h01, 5'h11: begin header_high = peer_mac[31:16];  header_low = peer_mac[15:0];  end
-            5'h02, 5'h12: begin header_high = port_mac[47:32];  header_low = port_mac[31:16]; end
-            5'h03:        begin header_high = port_mac[15:0];   header_low = 16'h0800;        end
+            5'h02:        begin header_high = own_mac[47:32];   header_low = own_mac[31:16];  end
+            5'h12:        begin header_high = port_mac[47:32];  header_low = port_mac[31:16]; end
+            5'h03:        begin header_high = own_mac[15:0];    header_low = 16'h0800;        end
             5'h13:        begin header_high = port_mac[15:0];   header_low = 16'h0806;        end
             5'h04:        begin header_high = 16'h4500;         header_low = ip_needed[15:0]; end
             5'h14:        begin header_high = 16'h0001;         header_low = 16'h0800;        end
@@ -230,11 +239,11 @@ module gigabit_engine (
             5'h15:        begin header_high = 16'h0604;         header_low = 16'h0002;        end
             5'h06:        begin header_high = 16'h4011;         header_low = 16'h0000;        end
             5'h16:        begin header_high = port_mac[47:32];  header_low = port_mac[31:16]; end
-            5'h07:        begin header_high = port_ip[31:16];   header_low = port_ip[15:0];   end
+            5'h07:        begin header_high = own_ip[31:16];    header_low = own_ip[15:0];    end
             5'h17:        begin header_high = port_mac[15:0];   header_low = port_ip[31:16];  end
             5'h08:        begin header_high = peer_ip[31:16];   header_low = peer_ip[15:0];   end
             5'h18:        begin header_high = port_ip[15:0];    header_low = peer_mac[47:32]; end
-            5'h09:        begin header_high = port_udp;         header_low = peer_port;       end
+            5'h09:        begin header_high = own_udp;          header_low = peer_port;       end
             5'h19:        begin header_high = peer_mac[31:16];  header_low = peer_mac[15:0];  end
             // The checksum field carries the UDP length of the pseudo-header
             // until the final word, so that one write sums both.
@@ -285,6 +294,9 @@ module gigabit_engine (
             port_mine           <= 1'b0;
             magic_ok            <= 1'b0;
             peer_mac            <= 48'd0;
+            own_mac             <= 48'd0;
+            own_ip              <= 32'd0;
+            own_udp             <= 16'd0;
             peer_ip             <= 32'd0;
             peer_port           <= 16'd0;
             ip_total_length     <= 16'd0;
@@ -296,6 +308,7 @@ module gigabit_engine (
             op_busy             <= 1'b0;
             host_req            <= 1'b0;
             trace_read_req      <= 1'b0;
+            request_start       <= 1'b0;
             host_we             <= 1'b0;
             host_addr           <= 16'd0;
             host_wdata          <= 32'd0;
@@ -316,6 +329,7 @@ module gigabit_engine (
             sum_to_ip          <= 1'b0;
             sum_to_udp         <= 1'b0;
             sum_fold           <= 1'b0;
+            request_start      <= 1'b0;
             data_valid         <= buffer_read_enable;
             data_word          <= fetch_word;
 
@@ -341,10 +355,12 @@ module gigabit_engine (
                             4'd1: begin
                                 dst_high_mine      <= (buffer_read_data[15:0] == port_mac[47:32]);
                                 dst_high_broadcast <= (buffer_read_data[15:0] == 16'hFFFF);
+                                own_mac[47:32]     <= buffer_read_data[15:0];
                             end
                             4'd2: begin
                                 dst_mine      <= dst_high_mine && (buffer_read_data == port_mac[31:0]);
                                 dst_broadcast <= dst_high_broadcast && (buffer_read_data == 32'hFFFF_FFFF);
+                                own_mac[31:0] <= buffer_read_data;
                             end
                             4'd3: peer_mac[47:16] <= buffer_read_data;
                             4'd4: begin
@@ -375,12 +391,14 @@ module gigabit_engine (
                                 end
                             4'd9: begin
                                 ip_header_ok <= ip_header_ok && (buffer_read_data == port_ip);
+                                own_ip       <= buffer_read_data;
                                 if (is_arp)
                                     peer_ip[15:0] <= buffer_read_data[31:16];
                             end
                             4'd10: begin
                                 peer_port <= buffer_read_data[31:16];
                                 port_mine <= (buffer_read_data[15:0] == port_udp);
+                                own_udp   <= buffer_read_data[15:0];
                             end
                             4'd11: begin
                                 udp_length <= buffer_read_data[31:16];
@@ -414,8 +432,10 @@ module gigabit_engine (
                     header_step <= 4'd0;
                     if (arp_request)
                         state <= HEADER;
-                    else if (ip_request && request_good)
-                        state <= OP_FETCH;
+                    else if (ip_request && request_good) begin
+                        state         <= OP_FETCH;
+                        request_start <= 1'b1;
+                    end
                     else begin
                         state <= FINISH;
                         if (ip_request)

@@ -6,10 +6,12 @@
 // its replies ahead of the frames of the forward path. Trace read operations
 // go to the trace store instead of the register bus. The port's settings
 // and counters sit in the register window from 0x0180, next to the PHY's
-// management master and its reset.
+// management master and its reset, which waits for a reply in flight.
 
 module gigabit_port #(
     parameter PHY_RESET_CYCLES = 500000,
+    // Management frames are refused for this long after PHY_RESET_N rises
+    parameter PHY_WAIT_CYCLES = 250000,
     // Receive data delay after the cfg reset, 64 taps of about 25 ps
     parameter RX_DELAY_TAPS = 64
 ) (
@@ -43,6 +45,8 @@ module gigabit_port #(
     input  wire        trace_read_ack,
     input  wire [31:0] trace_read_data,
     input  wire        trace_read_busy,
+    output reg         trace_release,
+    output reg         trace_rewind,
 
     input  wire        reg_req,
     input  wire        reg_we,
@@ -87,6 +91,14 @@ module gigabit_port #(
         .clk       (tx_clk),
         .rst_in_n  (port_rst_n),
         .rst_out_n (tx_rst_n)
+    );
+
+    wire tx_cfg_rst_n;
+
+    cell_reset_sync tx_cfg_reset (
+        .clk       (tx_clk),
+        .rst_in_n  (cfg_rst_n),
+        .rst_out_n (tx_cfg_rst_n)
     );
 
     // Pins
@@ -141,33 +153,117 @@ module gigabit_port #(
         end
     end
 
+    // Request in service
+    //
+    // A request is served from the engine's decision until its reply's last
+    // byte has gone to the ODDRX1F cells, which the sent toggle reports. A
+    // port reset ends it too, but the toggle of a reply that left just before
+    // the reset can still be on its way, so we settle a cut request only in
+    // the fifth cycle after the reset. The engine takes no frame until the
+    // eighth, so the rewind reaches the trace store before any new read.
+    wire request_start;
+    wire reply_sent_sync;
+    reg  port_alive;
+    reg  sent_previous;
+    reg  serving;
+    reg  cut;
+    reg  [3:0] reset_history;
+
+    wire reply_left = reply_sent_sync != sent_previous;
+
+    always @(posedge core_clk or negedge port_rst_n) begin
+        if (!port_rst_n)
+            port_alive <= 1'b0;
+        else
+            port_alive <= 1'b1;
+    end
+
+    always @(posedge core_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            sent_previous <= 1'b0;
+            serving       <= 1'b0;
+            cut           <= 1'b0;
+            reset_history <= 4'd0;
+            trace_release <= 1'b0;
+            trace_rewind  <= 1'b0;
+        end else begin
+            sent_previous <= reply_sent_sync;
+            reset_history <= {reset_history[2:0], !port_alive};
+
+            if (!port_alive)
+                serving <= 1'b0;
+            else if (request_start)
+                serving <= 1'b1;
+            else if (reply_left)
+                serving <= 1'b0;
+
+            if (!port_alive && serving && !reply_left)
+                cut <= 1'b1;
+            else if (reply_left || trace_rewind)
+                cut <= 1'b0;
+
+            trace_release <= reply_left;
+            trace_rewind  <= cut && !reply_left && reset_history[3] && !reset_history[2];
+        end
+    end
+
     // PHY reset
     //
     // The count runs on the cfg reset rather than the port reset, because a
     // port reset must leave the PHY and its link up. Software gets a timed
     // pulse rather than a level, since a host that held the PHY in reset
-    // through the port itself could never release it.
-    localparam RESET_BITS = (PHY_RESET_CYCLES > 1) ? $clog2(PHY_RESET_CYCLES + 1) : 1;
-    localparam [31:0] RESET_CYCLES = PHY_RESET_CYCLES;
-    localparam [RESET_BITS-1:0] RESET_START = RESET_CYCLES[RESET_BITS-1:0];
-    localparam [RESET_BITS-1:0] RESET_ONE   = 1;
+    // through the port itself could never release it. One count covers the
+    // pulse and the wait after it, during which MDIO commands are refused.
+    localparam [31:0] PHY_TOTAL   = PHY_RESET_CYCLES + PHY_WAIT_CYCLES;
+    localparam        PHY_BITS    = (PHY_TOTAL > 1) ? $clog2(PHY_TOTAL + 1) : 1;
+    localparam [31:0] PHY_RISE    = PHY_WAIT_CYCLES + 1;
+    localparam [PHY_BITS-1:0] PHY_START   = PHY_TOTAL[PHY_BITS-1:0];
+    localparam [PHY_BITS-1:0] PHY_RELEASE = PHY_RISE[PHY_BITS-1:0];
+    localparam [PHY_BITS-1:0] PHY_ONE     = 1;
 
-    reg [RESET_BITS-1:0] phy_reset_count;
+    // The PHY is assumed to pass a frame from RGMII to the line in well under
+    // this many core cycles (1.28 us), so a reply is on the wire before a
+    // pulse that waited for it begins.
+    localparam [5:0] PHY_GUARD = 6'd63;
 
-    wire phy_reset_ending = phy_reset_count == RESET_ONE || phy_reset_count == {RESET_BITS{1'b0}};
+    reg [PHY_BITS-1:0] phy_count;
+    reg                phy_hold;
+    reg                phy_pending;
+    reg [5:0]          phy_guard;
 
-    wire phy_reset_request = reg_req && reg_we && reg_addr == ADDR_PHY_CONTROL && reg_wdata[0];
+    wire phy_control_write = reg_req && reg_we && reg_addr == ADDR_PHY_CONTROL && reg_wdata[0];
+    wire phy_guard_end     = phy_pending && !serving && phy_guard == 6'd0;
+    wire phy_start         = (phy_control_write && !serving) || phy_guard_end;
 
+    // Pulse deferred behind a request
     always @(posedge core_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
-            phy_reset_count <= RESET_START;
-            phy_reset_n     <= 1'b0;
+            phy_pending <= 1'b0;
+            phy_guard   <= PHY_GUARD;
+        end else if (phy_control_write) begin
+            phy_pending <= serving;
+            phy_guard   <= PHY_GUARD;
+        end else if (phy_pending && !serving) begin
+            phy_pending <= !phy_guard_end;
+            phy_guard   <= phy_guard - 6'd1;
+        end
+    end
+
+    // Pulse and wait
+    always @(posedge core_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            phy_count   <= PHY_START;
+            phy_reset_n <= 1'b0;
+            phy_hold    <= 1'b1;
+        end else if (phy_start) begin
+            phy_count   <= PHY_START;
+            phy_reset_n <= 1'b0;
+            phy_hold    <= 1'b1;
         end else begin
-            if (phy_reset_request)
-                phy_reset_count <= RESET_START;
-            else if (phy_reset_count != {RESET_BITS{1'b0}})
-                phy_reset_count <= phy_reset_count - RESET_ONE;
-            phy_reset_n <= phy_reset_ending && !phy_reset_request;
+            if (phy_count != {PHY_BITS{1'b0}})
+                phy_count <= phy_count - PHY_ONE;
+            phy_reset_n <= phy_count <= PHY_RELEASE;
+            phy_hold    <= phy_count > PHY_ONE;
         end
     end
 
@@ -228,7 +324,8 @@ module gigabit_port #(
     //
     // The master runs on the cfg reset. A PHY has no time-out, so a frame cut
     // by a port reset would leave it mid-frame, and the next preamble would
-    // complete a cut write with ones.
+    // complete a cut write with ones. A frame already running when a pulse
+    // starts is left to finish for the same reason.
     wire        mdio_busy;
     wire        mdio_no_phy;
     wire        mdio_ignored;
@@ -239,6 +336,7 @@ module gigabit_port #(
         .rst_n         (cfg_rst_n),
         .command_write (reg_req && reg_we && reg_addr == ADDR_MDIO_COMMAND),
         .command       (reg_wdata[26:0]),
+        .hold          (phy_hold),
         .status_read   (reg_req && !reg_we && reg_addr == ADDR_MDIO_STATUS),
         .busy          (mdio_busy),
         .no_phy        (mdio_no_phy),
@@ -284,6 +382,7 @@ module gigabit_port #(
     wire        reply_toggle;
     wire [10:0] reply_length;
     wire        reply_done_toggle;
+    wire        reply_sent_toggle;
     wire [31:0] requests;
     wire [31:0] request_errors;
     wire [31:0] arp_replies;
@@ -316,6 +415,9 @@ module gigabit_port #(
         .reply_toggle        (reply_toggle),
         .reply_length        (reply_length),
         .reply_done_toggle   (reply_done_toggle),
+        .reply_sent_toggle   (reply_sent_toggle),
+        .reply_sent_sync     (reply_sent_sync),
+        .request_start       (request_start),
         .requests            (requests),
         .request_errors      (request_errors),
         .arp_replies         (arp_replies)
@@ -327,6 +429,7 @@ module gigabit_port #(
     gigabit_tx transmit (
         .tx_clk              (tx_clk),
         .tx_rst_n            (tx_rst_n),
+        .tx_cfg_rst_n        (tx_cfg_rst_n),
         .core_clk            (core_clk),
         .reply_write_enable  (reply_write_enable),
         .reply_write_address (reply_write_address),
@@ -334,6 +437,7 @@ module gigabit_port #(
         .reply_toggle        (reply_toggle),
         .reply_length        (reply_length),
         .reply_done_toggle   (reply_done_toggle),
+        .reply_sent_toggle   (reply_sent_toggle),
         .fwd_valid           (fwd_valid),
         .fwd_data            (fwd_data),
         .fwd_last            (fwd_last),
@@ -387,8 +491,8 @@ module gigabit_port #(
                     ADDR_REQUEST_ERRORS: read_select <= request_errors;
                     ADDR_ARP_REPLIES:    read_select <= arp_replies;
                     ADDR_MDIO_STATUS:    read_select <= {12'd0, ~phy_reset_n, mdio_ignored, mdio_no_phy,
-                                                         mdio_busy, mdio_read_data};
-                    ADDR_PHY_CONTROL:    read_select <= {31'd0, ~phy_reset_n};
+                                                         mdio_busy || phy_hold, mdio_read_data};
+                    ADDR_PHY_CONTROL:    read_select <= {31'd0, phy_pending || !phy_reset_n};
                     ADDR_RX_DELAY:       read_select <= {15'd0, rx_delay_target != rx_delay_taps,
                                                          1'b0, rx_delay_taps, 1'b0, rx_delay_target};
                     ADDR_RX_FRAMES: begin

@@ -9,6 +9,7 @@
 module gigabit_tx (
     input  wire        tx_clk,
     input  wire        tx_rst_n,
+    input  wire        tx_cfg_rst_n,
 
     input  wire        core_clk,
     input  wire        reply_write_enable,
@@ -17,6 +18,7 @@ module gigabit_tx (
     input  wire        reply_toggle,
     input  wire [10:0] reply_length,
     output reg         reply_done_toggle,
+    output reg         reply_sent_toggle,
 
     input  wire        fwd_valid,
     input  wire [7:0]  fwd_data,
@@ -83,6 +85,7 @@ module gigabit_tx (
     reg         token_start;
     reg         token_crc;
     reg         token_fcs;
+    reg         token_last;
 
     reg  [7:0]  reply_byte;
 
@@ -119,6 +122,7 @@ module gigabit_tx (
             token_start       <= 1'b0;
             token_crc         <= 1'b0;
             token_fcs         <= 1'b0;
+            token_last        <= 1'b0;
         end else begin
             lane_early   <= fetch_index[1:0];
             lane         <= lane_early;
@@ -129,6 +133,7 @@ module gigabit_tx (
             token_start  <= 1'b0;
             token_crc    <= 1'b0;
             token_fcs    <= 1'b0;
+            token_last   <= 1'b0;
 
             case (state)
                 GAP: begin
@@ -192,6 +197,7 @@ module gigabit_tx (
                         state      <= GAP;
                         step_count <= 4'd0;
                         frames     <= frames + 32'd1;
+                        token_last <= source_reply;
                         if (source_reply)
                             reply_done_toggle <= request_seen;
                     end
@@ -203,6 +209,7 @@ module gigabit_tx (
     // Output stage and FCS
     wire [31:0] crc_next;
     reg  [31:0] crc;
+    reg         output_last;
 
     gigabit_crc crc_step (
         .crc  (crc),
@@ -212,12 +219,14 @@ module gigabit_tx (
 
     always @(posedge tx_clk or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
-            crc       <= 32'hFFFF_FFFF;
-            tx_enable <= 1'b0;
-            tx_data   <= 8'd0;
+            crc         <= 32'hFFFF_FFFF;
+            tx_enable   <= 1'b0;
+            tx_data     <= 8'd0;
+            output_last <= 1'b0;
         end else begin
-            tx_enable <= token_enable;
-            tx_data   <= token_fcs ? ~crc[7:0] : token_byte;
+            tx_enable   <= token_enable;
+            tx_data     <= token_fcs ? ~crc[7:0] : token_byte;
+            output_last <= token_last;
             if (token_start)
                 crc <= 32'hFFFF_FFFF;
             else if (token_crc)
@@ -225,6 +234,19 @@ module gigabit_tx (
             else if (token_fcs)
                 crc <= {8'd0, crc[31:8]};
         end
+    end
+
+    // Reply sent
+    //
+    // The toggle flips at the edge where the ODDRX1F cells take a reply's last
+    // byte, and only the power-on reset clears it. A port reset that lands
+    // before that edge clears output_last and tx_data together, so the toggle
+    // tells the core exactly whether the whole reply reached TXD.
+    always @(posedge tx_clk or negedge tx_cfg_rst_n) begin
+        if (!tx_cfg_rst_n)
+            reply_sent_toggle <= 1'b0;
+        else if (output_last)
+            reply_sent_toggle <= !reply_sent_toggle;
     end
 
 endmodule

@@ -4,7 +4,8 @@
 // of 64 MDC periods at a twenty-fourth of the core clock, followed by one idle
 // period, and the master stays busy for both. MDIO changes in the middle of
 // MDC low and a read bit is taken as MDC rises. A read whose second
-// turnaround bit comes back high found no PHY and reports 0xFFFF.
+// turnaround bit comes back high found no PHY and reports 0xFFFF. While hold
+// is high, around a PHY reset, commands are refused as if it were busy.
 
 module mdio_master (
     input  wire        clk,
@@ -12,6 +13,7 @@ module mdio_master (
 
     input  wire        command_write,
     input  wire [26:0] command,
+    input  wire        hold,
     input  wire        status_read,
     output reg         busy,
     output reg         no_phy,
@@ -49,7 +51,8 @@ module mdio_master (
     reg [31:0] frame_bits;
     reg [16:0] sample;
 
-    wire start      = command_write && !busy;
+    wire refused    = busy || hold;
+    wire start      = command_write && !refused;
     wire in_frame   = busy && bit_index != BIT_IDLE;
     wire period_end = busy && phase == PHASE_LAST;
     wire frame_end  = period_end && bit_index == BIT_IDLE;
@@ -113,7 +116,7 @@ module mdio_master (
                 read_data <= sample[16] ? 16'hFFFF : sample[15:0];
             end
 
-            if (command_write && busy)
+            if (command_write && refused)
                 ignored <= 1'b1;
             else if (status_read)
                 ignored <= 1'b0;

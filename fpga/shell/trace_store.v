@@ -28,6 +28,8 @@ module trace_store (
     output reg         trace_read_ack,
     output reg  [31:0] trace_read_data,
     output reg         trace_read_busy,
+    input  wire        trace_release,
+    input  wire        trace_rewind,
 
     output wire        sdram_clk,
     output wire        sdram_cke,
@@ -73,6 +75,8 @@ module trace_store (
     reg [13:0] size_pages;
     reg [22:0] post_records;
     reg [23:0] read_address;
+    reg [23:0] mark_address;
+    reg        mark_valid;
 
     wire register_write = reg_req && reg_we;
     wire control_write  = register_write && reg_addr == 5'h00;
@@ -84,6 +88,8 @@ module trace_store (
     wire [13:0] size_value = size_large ? 14'h2000 : size_small ? 14'd1 : {1'b0, reg_wdata[22:10]};
 
     wire        answer_now;
+    wire        deliver;
+    reg  [23:0] read_held;
 
     always @(posedge core_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
@@ -94,6 +100,8 @@ module trace_store (
             size_pages      <= 14'h2000;
             post_records    <= 23'h001000;
             read_address    <= 24'd0;
+            mark_address    <= 24'd0;
+            mark_valid      <= 1'b0;
         end else begin
             if (register_write) begin
                 case (reg_addr)
@@ -110,8 +118,19 @@ module trace_store (
             // A register write meeting a trace read's answer wins
             if (read_write)
                 read_address <= reg_wdata[23:0];
-            else if (answer_now)
+            else if (trace_rewind && mark_valid)
+                read_address <= mark_address;
+            else if (deliver)
                 read_address <= read_address + 24'd1;
+
+            // First word of the request in service, given back if the port
+            // loses the request before its reply has left
+            if (read_write || trace_release || trace_rewind)
+                mark_valid <= 1'b0;
+            else if (deliver && !mark_valid) begin
+                mark_valid   <= 1'b1;
+                mark_address <= read_held;
+            end
         end
     end
 
@@ -254,8 +273,8 @@ module trace_store (
     // The answer logic runs on the power-on reset, so a request in trace
     // reset or before the SDRAM is ready is answered busy at once.
     reg        read_toggle;
-    reg [23:0] read_held;
     reg        read_waiting;
+    reg        read_dropped;
     reg        answer_seen;
     wire       answer_toggle;
     wire [31:0] answer_data;
@@ -270,11 +289,16 @@ module trace_store (
 
     assign answer_now = read_waiting && answer_core != answer_seen;
 
+    // The answer to a read of a request that the port has lost is dropped,
+    // and the port's next read waits for it.
+    assign deliver = answer_now && !read_dropped && !trace_rewind;
+
     always @(posedge core_clk or negedge trace_rst_n) begin
         if (!trace_rst_n) begin
             read_toggle  <= 1'b0;
             read_held    <= 24'd0;
             read_waiting <= 1'b0;
+            read_dropped <= 1'b0;
             answer_seen  <= 1'b0;
         end else begin
             if (send_now) begin
@@ -284,8 +308,10 @@ module trace_store (
             end
             if (answer_now) begin
                 read_waiting <= 1'b0;
+                read_dropped <= 1'b0;
                 answer_seen  <= answer_core;
-            end
+            end else if (trace_rewind && read_waiting)
+                read_dropped <= 1'b1;
         end
     end
 
@@ -295,9 +321,9 @@ module trace_store (
             trace_read_busy <= 1'b0;
             trace_read_data <= 32'd0;
         end else begin
-            trace_read_ack  <= busy_now || answer_now;
+            trace_read_ack  <= busy_now || deliver;
             trace_read_busy <= busy_now;
-            trace_read_data <= answer_now ? answer_data : 32'd0;
+            trace_read_data <= deliver ? answer_data : 32'd0;
         end
     end
 

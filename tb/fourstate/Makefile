@@ -94,7 +94,7 @@ planted-mac: tb_fourstate.v
 # gigabit_port with the reset of its PHY reset counter removed, which must
 # leave phy_reset_n unknown
 planted-phy: tb_fourstate.v
-	$(call plant,planted_phy,$(REPO)/fpga/shell/gigabit_port.v,0$(COMMA)/phy_reset_count <= RESET_START;/{//d})
+	$(call plant,planted_phy,$(REPO)/fpga/shell/gigabit_port.v,0$(COMMA)/phy_count   <= PHY_START;/{//d})
 	@grep -q '^FAIL phy_reset_n ' $(BUILD)/planted_phy/run.log || \
 	    { echo "planted fault planted_phy not caught on phy_reset_n"; exit 1; }
 	@echo "planted fault caught: phy_reset_n"

@@ -11,16 +11,19 @@
   wire [3:0] rgmii_rxd;
   wire [7:0] led;
 
-  // The PHY reset count is cut to 100 us here, because the full 10 ms is run in the gigabit
-  // port unit testbench. A netlist keeps the count it was synthesized with.
+  // The PHY reset count and the wait after it are cut to 100 us and 50 us here, because the
+  // full 10 ms and 5 ms are run in the gigabit port unit testbench. A netlist keeps the counts
+  // it was synthesized with.
 `ifdef GATE_LEVEL
   localparam int PHY_RESET_CYCLES = 500_000;
+  localparam int PHY_WAIT_CYCLES = 250_000;
 
   fpga_top dut (
 `else
   localparam int PHY_RESET_CYCLES = 5_000;
+  localparam int PHY_WAIT_CYCLES = 2_500;
 
-  fpga_top #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
+  fpga_top #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES), .PHY_WAIT_CYCLES(PHY_WAIT_CYCLES)) dut (
 `endif
     .osc_25m(osc_25m),
     .reset_button_n(reset_button_n),

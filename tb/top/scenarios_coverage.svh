@@ -145,8 +145,7 @@ task automatic map_read_expect(input bit by_host, input logic [15:0] address,
 endtask
 
 // The gigabit port moved to a new MAC, IPv4 address and UDP port. The settings are written
-// over SPI, since a host write of them gets its reply from the new address, and the host
-// model follows each write.
+// over SPI, and the host model follows each write.
 task automatic map_port_address(input logic [47:0] mac, input logic [31:0] ip,
                                 input logic [15:0] udp, input string name);
   logic [15:0] addresses[4] = '{PORT_MAC_HI, PORT_MAC_LO, PORT_IP, PORT_UDP};

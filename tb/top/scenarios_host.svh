@@ -737,16 +737,23 @@ task automatic phy_power_on_reset();
   end
 endtask
 
-// PHY_CONTROL pulse through SPI, with a read of the PHY while it is held in reset
+// PHY_CONTROL pulse through SPI, with a read of the PHY while it is held in reset,
+// which the port refuses
 task automatic phy_control_pulse();
   int edges_before = phy_reset_edges.size();
   int writes_before = phy_control_writes.size();
+  int frames_before = phy.frames;
+  int runs_before = mdio_busy_runs.size();
   int low_reads = 0;
-  logic [31:0] status, control;
+  logic [31:0] status, control, last_status;
 
+  spi.read_ok(MDIO_STATUS, last_status);
   spi.write_ok(PHY_CONTROL, 32'h1);
-  mdio_access(0, mdio_read_command(PHY_ADDRESS, 0), "read in PHY reset", status, 0);
-  phy_check(status == 32'h000A_FFFF, $sformatf("read in PHY reset: MDIO_STATUS %08h", status));
+  spi.write_ok(MDIO_COMMAND, mdio_read_command(PHY_ADDRESS, 0));
+  spi.read_ok(MDIO_STATUS, status);
+  phy_check(status == (last_status | 32'h000D_0000),
+        $sformatf("command in PHY reset: MDIO_STATUS %08h, expected busy, ignored and bit 19 over %08h",
+                  status, last_status));
 
   // A read counts only if the pin was still low when it ended
   while (phy_reset_n === 1'b0) begin
@@ -762,8 +769,22 @@ task automatic phy_control_pulse();
     end
   end
   phy_check(low_reads >= 10, $sformatf("only %0d reads in PHY reset", low_reads));
-  phy_read_expect(MDIO_STATUS, 32'h0002_FFFF);
+  phy_read_expect(MDIO_STATUS, 32'h0001_0000 | last_status);
   phy_read_expect(PHY_CONTROL, 32'h0);
+  phy_check(phy.frames == frames_before && mdio_busy_runs.size() == runs_before,
+        $sformatf("%0d frames and %0d busy runs from the command in PHY reset",
+                  phy.frames - frames_before, mdio_busy_runs.size() - runs_before));
+
+  // Commands are refused until PHY_WAIT_CYCLES after the rise
+  do spi.read_ok(MDIO_STATUS, status);
+  while (status[MDIO_BUSY] && phy_reset_edges.size() == edges_before + 2 &&
+         phy_edge - phy_reset_edges[edges_before + 1].edge_index < PHY_WAIT_CYCLES + 100);
+  phy_check(status == last_status, $sformatf("MDIO_STATUS %08h after the wait, expected %08h", status,
+                                           last_status));
+  if (phy_reset_edges.size() == edges_before + 2)
+    phy_check(phy_edge - phy_reset_edges[edges_before + 1].edge_index >= PHY_WAIT_CYCLES,
+          $sformatf("MDIO_STATUS busy clear %0d core edges after PHY_RESET_N rose, expected %0d or more",
+                    phy_edge - phy_reset_edges[edges_before + 1].edge_index, PHY_WAIT_CYCLES));
 
   phy_check(phy_control_writes.size() == writes_before + 1,
         $sformatf("%0d PHY_CONTROL writes reached the port", phy_control_writes.size() -

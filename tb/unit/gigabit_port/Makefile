@@ -54,9 +54,9 @@ lint:
 # MUTANT_EDIT='s/\(command\[25:16\], 2.\)b10,/\1b01,/' swaps the TA of a write.
 # MUTANT_FILE=gigabit_port.v MUTANT_EDIT='s/\.rst_n         (cfg_rst_n),/.rst_n         (port_rst_n),/'
 # puts the MDIO master back on the port reset, and MUTANT_FILE=gigabit_port.v
-# MUTANT_EDIT='s/^\(                phy_reset_count <= RESET_START\);/\1 - RESET_ONE;/'
-# makes the pulse of a PHY_CONTROL write one cycle short. Runs side by side
-# need a MUTANT folder each.
+# MUTANT_EDIT='s/phy_count <= PHY_RELEASE;/phy_count < PHY_RELEASE;/'
+# makes every PHY reset pulse one cycle long. Runs side by side need a MUTANT
+# folder each.
 MUTANT_FILE ?= gigabit_crc.v
 MUTANT_EDIT ?= s/EDB8_8320/EDB8_8324/
 MUTANT      ?= $(BUILD)/mutant

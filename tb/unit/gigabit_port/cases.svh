@@ -70,7 +70,7 @@
         // PORT_UDP, then the old port is another port
         old_port = port_udp();
         ops = {write_op(PORT_UDP, 32'h0000_5A5A), read_op(PORT_UDP)};
-        request(host_a, 16'h0005, ops, "write and read of PORT_UDP, reply from the new port");
+        request(host_a, 16'h0005, ops, "write and read of PORT_UDP, reply from the old port");
         ops = {read_op(PORT_UDP), read_op(PORT_IP), read_op(PORT_MAC_HI), read_op(PORT_MAC_LO)};
         request(host_b, 16'h0006, ops, "request to the new PORT_UDP");
         frame = request_frame(host_a, 16'h0007, ops);
@@ -252,8 +252,8 @@
         check(trace_requests >= count, $sformatf("%s: trace request %0d raised within 2 ms", name, count));
     endtask
 
-    // Port reset while a trace read waits for its ack. The stand-in still
-    // answers the cut request, and the reads it answers move its pointer on.
+    // Port reset while a trace read waits for its ack. The port's rewind
+    // puts the stand-in's pointer back on the first word of the cut request.
     task automatic case_trace_port_reset();
         operations_t lost = {trace_op(16'h0000), trace_op(16'h0000), trace_op(16'h0000)};
         operations_t ops = {trace_op(16'h0000), read_op(16'h0000), trace_op(16'h0001), read_op(PORT_IP),
@@ -261,16 +261,15 @@
 
         counters_sync();
 
-        // The late ack comes after the reset ends, while the next request is on the line
+        // The late ack would come after the reset ends, while the next request
+        // is on the line. The rewind drops it and gives back the first word.
         trace_delay = 40;
         line_send(request_frame(host_a, 16'h0A01, lost));
         wait_trace_requests(2, "ack after the port reset");
         port_reset(10);
         trace_delay = 0;
-        trace_model_pointer += 2;
         expected_order = {expected_order, "t"};
         expected_trace_transfers += 1;
-        expected_trace_unclaimed += 1;
         repeat (3) @(posedge rgmii_rx_clk);
         request(host_a, 16'h0A02, ops, "request received during the late trace ack");
         check_transmit("trace ack after the port reset");
@@ -282,7 +281,6 @@
         wait_trace_requests(1, "ack in the port reset");
         port_reset(60);
         trace_delay = 0;
-        trace_model_pointer += 1;
         expected_trace_unclaimed += 1;
         repeat (3) @(posedge rgmii_rx_clk);
         request(host_b, 16'h0A04, ops, "first request after a trace ack in the reset");

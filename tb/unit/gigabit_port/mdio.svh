@@ -221,6 +221,7 @@
         bit         write;
         logic [6:0] address;
         bit         reset_low;
+        bit         control_waiting;
     } window_access_t;
 
     int             core_cycle = 0;
@@ -230,6 +231,7 @@
     int             phy_reset_fall_cycle = -1;
     int             phy_reset_rise_cycle = -1;
     bit             phy_reset_was_low = 1'b1;
+    bit             control_waiting = 1'b0;
     bit             reset_answers[int];
     int             reset_reads = 0;
     int             reset_read_errors = 0;
@@ -241,10 +243,12 @@
             access = window_accesses.pop_front();
             if (!access.write && (access.address == 7'h11 || access.address == 7'h12)) begin
                 bit value;
+                bit expected;
                 value = (access.address == 7'h12) ? reg_rdata[0] : reg_rdata[STATUS_PHY_RESET];
+                expected = access.reset_low || (access.address == 7'h12 && access.control_waiting);
                 reset_reads++;
                 reset_answers[access.cycle] = value;
-                if (value != access.reset_low) begin
+                if (value != expected) begin
                     reset_read_errors++;
                     if (reset_read_errors <= 10)
                         $display("read of 0x%04h in cycle %0d returned 0x%08h with PHY_RESET_N %b",
@@ -255,11 +259,16 @@
             end
         end
 
+        // A PHY_CONTROL write waits from the next cycle until PHY_RESET_N is low
+        if (!phy_reset_n)
+            control_waiting = 1'b0;
         if (reg_req) begin
-            window_accesses.push_back('{core_cycle, reg_we, reg_addr, !phy_reset_n});
+            window_accesses.push_back('{core_cycle, reg_we, reg_addr, !phy_reset_n, control_waiting});
             last_access_cycle[reg_addr] = core_cycle;
-            if (reg_we && reg_addr == 7'h12 && reg_wdata[0])
+            if (reg_we && reg_addr == 7'h12 && reg_wdata[0]) begin
                 control_write_cycle = core_cycle;
+                control_waiting = 1'b1;
+            end
         end
 
         if (phy_reset_n == phy_reset_was_low) begin
@@ -453,8 +462,8 @@
         case_start();
         check(!phy_reset_n, "PHY_RESET_N low at power-on");
         bus_read(MDIO_STATUS, value);
-        check(value == (32'd1 << STATUS_PHY_RESET),
-              $sformatf("MDIO_STATUS 0x%08h during the PHY reset count, only bit 19 set", value));
+        check(value == ((32'd1 << STATUS_PHY_RESET) | (32'd1 << STATUS_BUSY)),
+              $sformatf("MDIO_STATUS 0x%08h during the PHY reset count, only bits 19 and 16 set", value));
         bus_read(PHY_CONTROL, value);
         check(value == 32'd1, $sformatf("PHY_CONTROL 0x%08h during the PHY reset count", value));
         bus_read(MDIO_COMMAND, value);
@@ -476,9 +485,13 @@
                         phy_reset_first_rise, PHY_RESET_CYCLES));
         repeat (2) @(posedge core_clk);
         bus_read(MDIO_STATUS, value);
-        check(value == 32'd0, $sformatf("MDIO_STATUS 0x%08h after the PHY reset count", value));
+        check(value == (32'd1 << STATUS_BUSY),
+              $sformatf("MDIO_STATUS 0x%08h after the PHY reset count, busy through the wait", value));
         bus_read(PHY_CONTROL, value);
         check(value == 32'd0, $sformatf("PHY_CONTROL 0x%08h after the PHY reset count", value));
+        wait_cycle(phy_reset_rise_cycle + PHY_WAIT_CYCLES + 2);
+        bus_read(MDIO_STATUS, value);
+        check(value == 32'd0, $sformatf("MDIO_STATUS 0x%08h after the wait", value));
         case_end("mdio PHY reset count");
     endtask
 
@@ -663,6 +676,7 @@
         int          reads = reset_reads;
         int          read_errors = reset_read_errors;
         int          frames;
+        int          starts;
         int          write_cycle;
         int          fall_delay;
         int          end_cycle;
@@ -692,19 +706,25 @@
         end_cycle = phy_reset_fall_cycle + PHY_RESET_CYCLES;
 
         bus_read(MDIO_STATUS, value);
-        check(value == ((earlier & ~(32'd1 << STATUS_IGNORED)) | (32'd1 << STATUS_PHY_RESET)),
-              $sformatf("MDIO_STATUS 0x%08h in the pulse, bit 19 set and the rest kept from 0x%08h", value, earlier));
+        check(value == ((earlier & ~(32'd1 << STATUS_IGNORED)) | (32'd1 << STATUS_PHY_RESET) | (32'd1 << STATUS_BUSY)),
+              $sformatf("MDIO_STATUS 0x%08h in the pulse, bits 19 and 16 set and the rest kept from 0x%08h", value,
+                        earlier));
         bus_read(PHY_CONTROL, value);
         check(value == 32'd1, $sformatf("PHY_CONTROL 0x%08h in the pulse", value));
 
-        // Held in reset, neither PHY answers or takes a write
+        // Held in reset, commands are refused and neither PHY sees a frame
         frames = phy_a.frames;
-        mdio_run(read_command(PHY_A, 5'd4), "read of a PHY held in reset", status);
-        check(status[15:0] == 16'hFFFF && status[STATUS_NO_PHY] && status[STATUS_PHY_RESET],
-              $sformatf("PHY in reset: MDIO_STATUS 0x%08h, no PHY, 0xFFFF and bit 19", status));
-        mdio_run(write_command(PHY_B, 5'd5, 16'h0550), "write to a PHY held in reset", status);
-        check(status[15:0] == 16'hFFFF && status[STATUS_NO_PHY],
-              $sformatf("MDIO_STATUS 0x%08h after the write, no-PHY read kept", status));
+        starts = frame_starts;
+        bus_write(MDIO_COMMAND, read_command(PHY_A, 5'd4));
+        bus_read(MDIO_STATUS, status);
+        check(status == ((earlier & ~(32'd1 << STATUS_IGNORED)) | 32'h000D_0000),
+              $sformatf("read command in PHY reset: MDIO_STATUS 0x%08h, busy, ignored and bit 19", status));
+        bus_write(MDIO_COMMAND, write_command(PHY_B, 5'd5, 16'h0550));
+        bus_read(MDIO_STATUS, status);
+        check(status == ((earlier & ~(32'd1 << STATUS_IGNORED)) | 32'h000D_0000),
+              $sformatf("write command in PHY reset: MDIO_STATUS 0x%08h, busy, ignored and bit 19", status));
+        repeat (100) @(posedge core_clk);
+        check(frame_starts == starts, "no frame starts on MDC in the PHY reset");
         wait_pins_idle();
         check(phy_a.frames == frames && phy_b.frames == frames, "neither PHY in reset decodes a frame");
         check(phy_a.registers[4] == phy_a.default_value(4) && phy_b.registers[4] == phy_b.default_value(4) &&
@@ -737,7 +757,8 @@
         check(reset_answer(end_cycle - 1, 1'b1) && reset_answer(end_cycle + 3, 1'b0),
               "PHY_CONTROL reads 1 in the last cycle of the pulse, MDIO_STATUS bit 19 reads 0 after it");
 
-        // Both PHYs answer again, from their defaults
+        // Both PHYs answer again, from their defaults, once the wait has run
+        wait_cycle(phy_reset_rise_cycle + PHY_WAIT_CYCLES + 2);
         mdio_run(read_command(PHY_A, 5'd4), "PHY 1 after the PHY reset", status);
         check(status[15:0] == phy_a.default_value(4) && !status[STATUS_NO_PHY] && !status[STATUS_PHY_RESET],
               $sformatf("PHY 1 answers after its reset: 0x%08h", status));
@@ -753,8 +774,8 @@
         mdio_tag++;
         check_transmit("PHY_CONTROL written by the host");
         registers[PHY_CONTROL] = 32'd0;
-        check(phy_reset_falls == falls + 2 && phy_reset_fall_cycle - control_write_cycle == fall_delay,
-              $sformatf("host write: PHY_RESET_N low from cycle %0d after the write, %0d after the bus write",
+        check(phy_reset_falls == falls + 2 && phy_reset_fall_cycle - control_write_cycle > fall_delay,
+              $sformatf("host write: PHY_RESET_N low from cycle %0d after the write, later than %0d after a bus write",
                         phy_reset_fall_cycle - control_write_cycle, fall_delay));
         end_cycle = phy_reset_fall_cycle + PHY_RESET_CYCLES;
         bus_access_at(1'b1, PHY_CONTROL, 32'h0000_0001, end_cycle - 1, "PHY_CONTROL written in the last cycle");
@@ -780,6 +801,7 @@
         check(reset_reads - reads >= 20 && reset_read_errors == read_errors && control_upper_bits == 0,
               $sformatf("%0d reads of PHY_CONTROL and MDIO_STATUS, bit 0 and bit 19 set exactly while PHY_RESET_N was low, %0d not",
                         reset_reads - reads, reset_read_errors - read_errors));
+        wait_cycle(phy_reset_rise_cycle + PHY_WAIT_CYCLES + 2);
         mdio_run(read_command(PHY_A, 5'd4), "read after the PHY resets", status);
         check(status[15:0] == phy_a.default_value(4) && !status[STATUS_NO_PHY],
               $sformatf("read after the PHY resets: 0x%08h", status));

@@ -145,8 +145,14 @@
     task automatic request(input host_t host, input logic [15:0] tag, input operations_t operations,
                            input string name);
         bytes_t frame = request_frame(host, tag, operations);
+        logic [47:0] own_mac = port_mac();
+        logic [31:0] own_ip = port_ip();
+        logic [15:0] own_udp = port_udp();
         operations_t answers = run_operations(operations, core_reset_model);
-        expect_frame(reply_frame(host, tag, answers, identification), name);
+
+        // The reply comes from the address the request was sent to
+        expect_frame(udp_frame(host.mac, own_mac, own_ip, host.ip, own_udp, host.port, identification,
+                               16'h4000, protocol_payload(tag, answers)), name);
         identification++;
         counters[RX_FRAMES]++;
         counters[REQUESTS]++;
@@ -242,9 +248,10 @@
         check(trace_transfers == expected_trace_transfers && trace_unclaimed == expected_trace_unclaimed,
               $sformatf("%s: %0d trace reads taken and %0d acks left untaken, expected %0d and %0d", name,
                         trace_transfers, trace_unclaimed, expected_trace_transfers, expected_trace_unclaimed));
-        check(trace_protocol_errors == 0 && trace_requests == trace_transfers + trace_unclaimed,
-              $sformatf("%s: trace_read_req held until its trace_read_ack (%0d dropped early, %0d requests for %0d acks)",
-                        name, trace_protocol_errors, trace_requests, trace_transfers + trace_unclaimed));
+        check(trace_protocol_errors == 0 && trace_requests == trace_transfers + trace_unclaimed + trace_dropped,
+              $sformatf("%s: trace_read_req held until its trace_read_ack (%0d dropped early, %0d requests for %0d acks and %0d dropped)",
+                        name, trace_protocol_errors, trace_requests, trace_transfers + trace_unclaimed,
+                        trace_dropped));
         check(trace_requests_in_reset == 0, $sformatf("%s: trace_read_req low in port reset", name));
         check(trace_busy_plan.size() == 0,
               $sformatf("%s: %0d planned trace answers not asked for", name, trace_busy_plan.size()));

@@ -3,7 +3,8 @@
 `default_nettype none
 
 module tb_gigabit_port #(
-    parameter int PHY_RESET_CYCLES = 500000
+    parameter int PHY_RESET_CYCLES = 500000,
+    parameter int PHY_WAIT_CYCLES = 250000
 );
 
     typedef byte unsigned bytes_t[$];
@@ -118,6 +119,8 @@ module tb_gigabit_port #(
     logic       trace_read_ack = 1'b0;
     logic [31:0] trace_read_data = 32'd0;
     logic       trace_read_busy = 1'b0;
+    wire        trace_release;
+    wire        trace_rewind;
 
     logic       fwd_valid = 1'b0;
     logic [7:0] fwd_data = 8'd0;
@@ -130,7 +133,10 @@ module tb_gigabit_port #(
     wire        mdio;
     wire        phy_reset_n;
 
-    gigabit_port #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
+    gigabit_port #(
+        .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+        .PHY_WAIT_CYCLES  (PHY_WAIT_CYCLES)
+    ) dut (
         .core_clk     (core_clk),
         .cfg_rst_n    (cfg_rst_n),
         .port_rst_n   (port_rst_n),
@@ -157,6 +163,8 @@ module tb_gigabit_port #(
         .trace_read_ack  (trace_read_ack),
         .trace_read_data (trace_read_data),
         .trace_read_busy (trace_read_busy),
+        .trace_release   (trace_release),
+        .trace_rewind    (trace_rewind),
         .reg_req      (reg_req),
         .reg_we       (reg_we),
         .reg_addr     (reg_addr),

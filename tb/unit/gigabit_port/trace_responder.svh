@@ -17,6 +17,13 @@
     bit          trace_cut = 1'b0;
     int          trace_remaining = 0;
 
+    // Mark of the request in service, given back on trace_rewind as the
+    // store does. A read still waiting at the rewind gets no ack.
+    logic [31:0] trace_mark = TRACE_START;
+    bit          trace_mark_valid = 1'b0;
+    bit          trace_dropping = 1'b0;
+    int          trace_dropped = 0;
+
     // Model side
     typedef enum { TRACE_BUSY_NONE, TRACE_BUSY_ALL, TRACE_BUSY_ALTERNATE } trace_busy_t;
 
@@ -73,14 +80,37 @@
                 trace_remaining--;
         end
 
+        if (trace_release)
+            trace_mark_valid = 1'b0;
+        if (trace_rewind) begin
+            if (trace_mark_valid)
+                trace_pointer = trace_mark;
+            trace_mark_valid = 1'b0;
+            if (trace_pending)
+                trace_dropping = 1'b1;
+        end
+
         // Data and busy carry noise outside the ack cycle
-        if (trace_pending && !trace_read_ack && trace_remaining == 0) begin
+        if (trace_pending && !trace_read_ack && trace_dropping && (trace_remaining == 0 || trace_rewind)) begin
+            trace_dropped++;
+            trace_pending = 1'b0;
+            trace_cut = 1'b0;
+            trace_dropping = 1'b0;
+            trace_read_ack  <= 1'b0;
+            trace_read_busy <= 1'($urandom);
+            trace_read_data <= $urandom;
+        end else if (trace_pending && !trace_read_ack && trace_remaining == 0) begin
             busy = (trace_busy_plan.size() > 0) ? trace_busy_plan.pop_front() : 1'b0;
             trace_read_ack  <= 1'b1;
             trace_read_busy <= busy;
             trace_read_data <= busy ? 32'd0 : trace_word(trace_pointer);
-            if (!busy)
+            if (!busy) begin
+                if (!trace_mark_valid) begin
+                    trace_mark = trace_pointer;
+                    trace_mark_valid = 1'b1;
+                end
                 trace_pointer++;
+            end
         end else begin
             trace_read_ack  <= 1'b0;
             trace_read_busy <= 1'($urandom);
@@ -95,6 +125,7 @@
         trace_unclaimed = 0;
         trace_protocol_errors = 0;
         trace_requests_in_reset = 0;
+        trace_dropped = 0;
         expected_trace_transfers = 0;
         expected_trace_unclaimed = 0;
         operation_log = "";

@@ -53,6 +53,8 @@ module tb_trace_store;
     wire         trace_read_ack;
     wire  [31:0] trace_read_data;
     wire         trace_read_busy;
+    logic        trace_release = 1'b0;
+    logic        trace_rewind = 1'b0;
 
     wire         pin_clk;
     wire         pin_cke;
@@ -85,6 +87,8 @@ module tb_trace_store;
         .trace_read_ack  (trace_read_ack),
         .trace_read_data (trace_read_data),
         .trace_read_busy (trace_read_busy),
+        .trace_release   (trace_release),
+        .trace_rewind    (trace_rewind),
         .sdram_clk       (pin_clk),
         .sdram_cke       (pin_cke),
         .sdram_cs_n      (pin_cs_n),

@@ -236,10 +236,10 @@ Misses and weaknesses:
 10. A power-on reset from the reset pin or the PLL lock while the SDRAM is
     running leaves its open row open through the 200 us wait, longer than
     tRAS allows. A trace reset precharges first.
-11. Software must wait 5 ms after the PHY reset before its first management
-    frame (an assumed PHY figure); the port does not enforce it. The reply
-    to a host request that starts a PHY reset pulse is usually lost, since
-    the PHY goes into reset before it is sent.
+11. The PHY reset timing rests on assumed PHY figures: the port refuses
+    management commands for 5 ms after PHY_RESET_N rises, and a pulse asked
+    for in a host request starts about 1.35 us after the reply has left, on
+    the assumption that the PHY has put the reply on the line by then.
 12. Some outcomes of the reset-edge runs are logged, not checked (test plan,
     Open misses), and each reset-edge scenario ran at one phase of the
     drifting clocks only. host_port still aims its requests at a reset
@@ -276,7 +276,4 @@ Misses and weaknesses:
    drives it from the read clock; no tool here settles which clock the low
    half's output register uses in that mode.
 18. Behaviour found by reading the RTL and specified as it is, not changed:
-   a port reset during a trace read skips a word unless another trace read
-   is waiting, records are lost if the trace store is armed before the
-   SDRAM is ready, and the reply to a request that changes PORT_IP or
-   PORT_UDP comes from the new address, which a host socket may reject.
+   records are lost if the trace store is armed before the SDRAM is ready.
