@@ -556,6 +556,21 @@ register reads.
        power-up with no error, and the slice and the gigabit port go on
        undisturbed.
      - M7, resets of the requirements (trace reset)
+   * - trace_port_reset
+     - N = 147, clean links. Every record type stored, a software trigger
+       with TRACE_POST 200, and 128 words read back from the word of the
+       record 63 before the trigger as a reference. Three requests of 128
+       trace reads from that word are each cut by a port reset written over
+       SPI. The write is held before SCLK 64 and released after the first
+       trace read is answered, after 40 are answered, and 3 us into the
+       reply on TXD. A request of 16 trace reads that is answered whole is
+       then followed by a port reset.
+     - The cut requests get no reply. After each cut TRACE_READ reads the
+       word address that the cut request started at, and the next request
+       of 8 trace reads returns the first 8 reference words. After the
+       whole reply TRACE_READ stays 16 words on.
+     - Trace reads and the port reset (interface specification, Trace
+       readback and capture), outside CI
    * - reset_edges_core
      - N = 147, full rate, forwarding at M = 16. Three soft core resets,
        each waiting behind a packet that a 1,000-cycle stall froze, a hard
@@ -778,6 +793,32 @@ register reads.
        message per collision. Every unmodelled instance stops the run and
        names its setting, and a legal one runs to the end.
      - block RAM cell
+   * - gigabit_port unit: reply address
+     - ``make -C tb/unit/gigabit_port run``. Requests that write PORT_IP,
+       PORT_UDP, both halves of PORT_MAC, and all four at once, each with
+       reads of the settings it writes. ARP requests for the old and the
+       new PORT_IP after the first, a request and an ARP request to the new
+       address after the last, and the settings written back over the bus.
+       The PORT_UDP step of the register request case follows the same
+       rule.
+     - Every reply comes from the MAC, IPv4 address and UDP port that its
+       request was sent to, byte for byte with both checksums, while its
+       reads return the new values. ARP is answered for the new PORT_IP
+       only, from the new MAC, and the next request to the new address is
+       answered from it.
+     - Register requests, PORT_* settings and frames in progress
+       (interface specification)
+   * - trace_store unit: arm before the SDRAM is ready
+     - ``make -C tb/unit/trace_store run``. TRACE_CONTROL bit 0 written
+       about 5 us after power-on, 700 records of every type at the full rate, a
+       trace reset, a second arm before the SDRAM is ready, and a third arm
+       once TRACE_STATUS bit 4 is set, followed by a freeze.
+     - TRACE_STATUS reads 0x20 (idle, not ready, arm refused) after each
+       early arm and after the records, 0 after the trace reset and 0x30
+       once the SDRAM is ready. TRACE_STORED, TRACE_FIFO_LOST,
+       TRACE_FIFO_PEAK and TRACE_WRITE stay 0. The arm once ready is taken
+       (0x11) and clears bit 5.
+     - Trace store arm, resets of the requirements (trace reset)
    * - gigabit_port unit: mdio write and read
      - ``make -C tb/unit/gigabit_port run``, after the port's own cases.
        Writes and reads of both PHY models through register requests of the
@@ -808,27 +849,35 @@ register reads.
        period apart.
      - PHY management
    * - gigabit_port unit: mdio PHY reset and PHY_CONTROL
-     - Power-on with PHY_RESET_CYCLES at its default of 500,000 (10 ms), a
-       write of 0xFFFFFFFE to PHY_CONTROL during the count, and the port's
-       own cases with their port resets meanwhile. Then a pulse started by a
-       bus write of 1, with a read of address 1, a write to address 9, a port
-       reset and writes of 0 and 0xFFFFFFFE inside it. A second pulse is
-       started by a host write of 0xFFFFFFFF and written again through the
-       bus in its last cycle. Reads of PHY_CONTROL and MDIO_STATUS are aimed
-       at the cycles around the end of each pulse. PHY_CONTROL is written
-       with 0 once the pulses are over.
+     - Power-on with PHY_RESET_CYCLES at its default of 500,000 (10 ms),
+       an MDIO_COMMAND write and a write of 0xFFFFFFFE to PHY_CONTROL
+       during the count, and the port's own cases with their port resets
+       meanwhile. Then a pulse started by a bus write of 1, with a bus
+       command, a host command, a port reset and writes of 0 and 0xFFFFFFFE
+       inside it. A second pulse is started by a host write of 0xFFFFFFFF
+       and written again through the bus in its last cycle. A third is
+       started by a bus write while the engine serves a host request of 64
+       reads. After the power-on count and after the first and third
+       pulses a command is written in the wake, and MDIO_STATUS is read 3
+       cycles before and 2 cycles after its end, 250,000 cycles after
+       PHY_RESET_N rose. Reads of PHY_CONTROL and MDIO_STATUS are aimed at
+       the cycles around the end of each pulse. PHY_CONTROL is written with
+       0 once the pulses are over.
      - PHY_RESET_N low from power-on and rising at the 500,000th core edge
-       after the cfg reset is released, with MDIO_STATUS busy until the wait
-       of 250,000 cycles has run. After a bus write with bit 0 set it falls
-       in the second cycle and stays low for exactly 500,000 cycles. The
-       host's write starts its pulse only after the reply. A write in the
-       last cycle of a pulse restarts the count without a high cycle in
-       between. Writes with bit 0 clear and the port reset change nothing.
-       PHY_CONTROL and MDIO_STATUS bit 19 read as the window monitor
-       requires, in the last cycle of a pulse and the first one after it too.
-       Commands during a pulse are refused with bits 16 and 18, no frame
-       starts, and the PHYs answer with their register defaults after the
-       wait.
+       after the cfg reset is released. After a bus write with bit 0 set
+       it falls in the first cycle after the write and stays low for
+       exactly 500,000 cycles. After a host write, and after a bus write
+       while a request is served, it falls only after the last byte of
+       that request's reply has left TXD. A write in the last cycle of a
+       pulse restarts the count without a high cycle in between. Writes
+       with bit 0 clear and the port reset change nothing. MDIO_STATUS
+       reads busy in every read during a pulse and its wake and idle after
+       the wake, and a command in the count, a pulse or the wake makes no
+       frame and sets bit 18. PHY_CONTROL bit 0 reads 1 from the write to
+       the end of the pulse and MDIO_STATUS bit 19 exactly while
+       PHY_RESET_N is low, in the last cycle of a pulse and the first one
+       after it too. Both PHYs answer with their register defaults after a
+       pulse.
      - PHY reset, resets of the requirements (port reset)
    * - gigabit_port unit: mdio port reset
      - Port reset after MDC rise 10, 40, 52 and 63 of a write and 47 and 56
@@ -954,8 +1003,8 @@ The trace scenario runs with a time limit of 8,000 us instead of 4,000 us,
 because its readback of 2,048 records takes about 1.7 ms of simulated time.
 stranded_rows takes about 4.3 ms and needs the same limit, given as
 ``make -C tb/top run SCENARIO=stranded_rows LIMIT_US=8000``.
-phy_management is not run in CI. It is run with ``make -C tb/top run
-SCENARIO=phy_management``.
+phy_management and trace_port_reset are not run in CI. Each is run with
+``make -C tb/top run SCENARIO=name``.
 ``make -C tb/top planted`` builds the testbench on a copy of the forward
 path whose link mask is taken in reversed bit order and runs the short
 scenario, which forwards links 0 to 3 only. It passes only when the
@@ -1810,6 +1859,94 @@ PHY_CONTROL bit 0 read as a count above 1       4       the read in the last cyc
                                                         and the window monitor (1 of 6,849 reads)
 ==============================================  ======  ========================================
 
+Reply address, PHY wait and trace rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five rules of the interface specification are checked by the cases above:
+a port reset that cuts a request before its reply has left sets TRACE_READ
+back to the request's first trace read (trace_port_reset), a reply comes
+from the address its request was sent to while ARP follows the settings of
+the moment (reply address), MDIO stays busy from the start of a PHY reset
+pulse until 250,000 cycles after PHY_RESET_N rises, with commands ignored
+and PHY_CONTROL bit 0 set from the write, a pulse written in a host request
+starts only after that request's reply has left TXD, and an arm before the
+SDRAM is ready is refused (arm before the SDRAM is ready). The mdio PHY
+reset and PHY_CONTROL case was rewritten for the third and fourth rules, and
+the PORT_UDP step of the register request case follows the second.
+
+Each case was first run on the design of commit 9a46568, which has none of
+the rules, and then on the design with them, this change (uncommitted).
+The rewind of TRACE_READ and the refused arm are two versions of
+``trace_store.v`` that are not merged yet, so the arm case was run on the
+store with the refused arm and the other cases on the store with the
+rewind. On the store with the rewind, which has no refused arm, the arm case
+fails the same 7 checks as on 9a46568, so the two versions must be merged
+before it passes in the tree.
+
+=============================  ====================  ====================
+Run                            Design of 9a46568     With the rules
+=============================  ====================  ====================
+gigabit_port unit              3,866 passed,         3,894 passed,
+                               26 failed             0 failed
+trace_store unit               180 passed, 7 failed  187 passed, 0 failed
+trace_port_reset testbench     52,250 passed,        52,239 passed,
+                               29 failed             0 failed
+trace_port_reset scoreboard    88,235 passed,        88,172 passed,
+                               29 failed             0 failed
+=============================  ====================  ====================
+
+On the design of 9a46568 every rule showed its old behaviour. A few of the
+failing lines:
+
+::
+
+  FAIL PORT_IP written by a request: PORT_IP written, reply from the old
+    IPv4 address, byte 24 (IPv4 checksum) is 0x59, expected 0xa5
+  FAIL command in the power-on PHY reset ignored, MDIO_STATUS 0x00090000
+  FAIL power-on: MDIO_STATUS 0x0000a43c 249997 cycles after PHY_RESET_N
+    rose, busy expected
+  FAIL host write: reply 0x0c0a received whole before PHY_RESET_N fell
+  FAIL bus write during a host request: reply 0x0c0b received whole
+    before PHY_RESET_N fell
+  FAIL refused arm, TRACE_FIFO_LOST: 0xbc, expected 0x0
+  CHECK FAILED: port reset among the trace reads: TRACE_READ 264 after
+    the port reset, the cut request started at 224
+
+The checks that the old design passed were each seen to fail on a scratch
+copy of its testbench with a wrong expectation, run on the design of
+9a46568. In the trace store that covers the trace reset clearing bit 5, the
+taken arm (0x11, then 0x13 frozen), TRACE_STORED and the FIFO_LOST of the
+taken arm, and the bench's own premise that the SDRAM is still not ready
+after the refused arm's records. In the gigabit port it covers the ARP
+replies for the new address, the MDIO_STATUS reads after bit 18 was
+cleared, the wake checks starting before the wake ends, the idle read
+after the wake, the PHY_CONTROL expectation of the window monitor, the bus
+write landing in a served request, PHY_CONTROL after that write, the pulse
+length after a served request, PHY 9's register default and the order of
+reply and pulse once the reply had come. That run failed 17 checks more
+than the 26 of the unchanged testbench on the same design, and every wrong
+expectation was among them.
+The following checks were not seen to fail: the requests to the new port
+address and after the settings were written back, the host command in a
+pulse, and in trace_port_reset the repeated reference read, the missing
+reply of each cut request, the line state at each reset and TRACE_READ
+after a whole reply.
+
+In the gigabit port run with the rules, the power-on rise came in cycle
+500,005 of the monitor and the wake checks started 14 cycles later, so
+the power-on wake was checked whole. It covered 67 ms of simulated time.
+In trace_port_reset the three cuts came with 1, 40 and all 128 trace reads
+answered, the last 3 us into the reply, and the scenario ran in 6.5
+minutes once built. The scoreboard's failures on 9a46568 are the
+testbench's own, and its uplink checks passed in both runs.
+
+The same build with the rules also ran host_port (181,115 testbench and
+298,757 scoreboard checks), reset_edges_port (36,077 and 60,400) and
+reset_edges_trace (64,040 and 108,175), none failed. phy_management and
+the other scenarios were not run with the rules. phy_management still
+expects a management read in a PHY reset pulse, and its wake at the top
+level would take the full 250,000 cycles unless the testbench shortens it.
+
 Open misses
 ~~~~~~~~~~~
 
@@ -1922,8 +2059,8 @@ Not covered
 * PHY management at the top level: a port reset in a frame, requests of
   both masters on MDIO_COMMAND and MDIO_STATUS in one cycle (the outcomes
   table of the interface specification), a PHY_CONTROL pulse written by the
-  host, whose reply a real PHY would lose, and the full count of 500,000
-  cycles, which the gigabit port unit testbench runs.
+  host, and the full count of 500,000 cycles and the wake of 250,000 after
+  it, which the gigabit port unit testbench runs.
 * An SPI read and a host read of MDIO_STATUS in the same cycle are not
   driven in the unit testbench either. It reads MDIO_STATUS from both
   masters, but never in one cycle.
@@ -1933,15 +2070,21 @@ Not covered
   cycles after it (derived). Around the end of a pulse PHY_CONTROL is read
   in the last cycle and in the first one after it, MDIO_STATUS in its
   fourth-last cycle and in the fourth cycle after it.
-* The RGMII side of the testbench does not follow PHY_RESET_N, so the
-  reply to the request that starts a pulse arrives, where a real PHY would
-  usually lose it.
+* The end of the wake is checked to within two cycles either side, because
+  the specification gives its length but not the cycle in which busy
+  clears.
+* The RGMII side of the unit testbench does not follow PHY_RESET_N. It
+  checks that a reply has left TXD before the pulse starts, not the PHY's
+  own delay from TXD to the line.
 * A PHY_CONTROL write during a management frame, and writes of
   PHY_CONTROL by both masters in one cycle, are not driven.
-* The PHY model answers as soon as PHY_RESET_N rises, so nothing checks
-  that software waits 5 ms before its first command. The pull-up's rise
-  time and the board delays are not simulated (the model sees the FPGA
-  pins with no delay).
+* The PHY model answers as soon as PHY_RESET_N rises. The port's wake
+  keeps commands from it for 5 ms, and the pull-up's rise time and the
+  board delays are not simulated (the model sees the FPGA pins with no
+  delay).
+* A port reset cuts trace reads at three points only (after the first
+  answered read, after 40, and in the reply). A cut with a trace read in
+  flight at the reset is not aimed at.
 * Receive errors that rx_errors does not drive: a receive buffer too full
   for the next frame (the gigabit port unit testbench drives it), RX_ER
   outside a frame and a broken preamble.

@@ -88,7 +88,7 @@ SCENARIOS := short s3_clock_stop s4_long_stall s5_burst s6_spi_reset m1_hard_res
     gap_all_320 gap_half_147 gap_half_320 gap_rate1_147 gap_rate1_320 gap_rate2_147 \
     gap_rate2_320 stranded_rows reset_edges_core reset_edges_checker reset_edges_group_a \
     reset_edges_group_b reset_edges_spi reset_edges_port reset_edges_trace reset_edges_power_on \
-    phy_management register_map
+    phy_management register_map trace_port_reset
 PARALLEL ?= 8
 
 all-scenarios: build

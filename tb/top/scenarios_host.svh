@@ -920,12 +920,126 @@ task automatic scenario_phy_management();
            phy_checks_passed, phy_checks_failed, phy.frames);
 endtask
 
+// Trace reads cut by a port reset before their reply has left the port. TRACE_READ must
+// go back to the word the request's first trace read returned, so the next request
+// reads on from there.
+int trace_read_acks = 0;
+
+always @(posedge `CORE_CLK)
+  if (`TRACE_READ_REQ && `TRACE_READ_ACK) trace_read_acks++;
+
+task automatic trace_words(input int count, input string name, output logic [31:0] words[$]);
+  bit answered;
+  words = {};
+  repeat (count) host.add(OP_TRACE, 16'h0000);
+  host.run(name, answered);
+  for (int i = 0; answered && i < host.answer_count(); i++) begin
+    check(host.answer_code(i) == 8'h83, $sformatf("%s: trace read %0d answered with op code %02h", name, i,
+                                                  host.answer_code(i)));
+    words.push_back(host.answer_data(i));
+  end
+  check(words.size() == count, $sformatf("%s: %0d of %0d trace words", name, words.size(), count));
+endtask
+
+// The reset is released after some trace reads have been answered, or once the reply has
+// been on the line for a while
+task automatic trace_read_cut(input logic [31:0] start, input int acks, input real on_line_us,
+                              input logic [31:0] reference[$], input string name);
+  logic [31:0] words[$];
+  logic [31:0] pointer;
+  int acks_before;
+  bit answered;
+
+  spi.write_ok(TRACE_READ, start);
+  acks_before = trace_read_acks;
+  spi.pause_release = 0;
+  spi.pause_edge = 64;
+  fork
+    begin
+      wait (spi.paused);
+      if (on_line_us > 0.0) begin
+        wait (host.phy_in_frame);
+        wait_us(on_line_us);
+        check(host.phy_in_frame, $sformatf("%s: reply ended before the port reset", name));
+        host.bad_allowed++;
+      end else begin
+        wait (trace_read_acks >= acks_before + acks);
+        check(!host.phy_in_frame, $sformatf("%s: a frame is on the line at the port reset", name));
+      end
+      event_line($sformatf("trace_read_cut %s acks %0d", name, trace_read_acks - acks_before));
+      spi.pause_release = 1;
+    end
+    begin
+      event_line($sformatf("port_reset_request %s", name));
+      spi.write_ok(CONTROL, PORT_RESET);
+    end
+    begin
+      wait (spi.paused);
+      repeat (128) host.add(OP_TRACE, 16'h0000);
+      host.run(name, answered, 100.0, 0);
+      check(!answered, $sformatf("%s: the reply of the cut request arrived whole", name));
+    end
+  join
+  wait (`PORT_RST_N === 1'b1);
+
+  spi.read_ok(TRACE_READ, pointer);
+  check(pointer == start, $sformatf("%s: TRACE_READ %0d after the port reset, the cut request started at %0d",
+                                    name, pointer, start));
+  trace_words(8, {name, ", next request"}, words);
+  for (int i = 0; i < words.size(); i++)
+    check(words[i] == reference[i], $sformatf("%s: next request word %0d is %08h, expected %08h (word %0d)",
+                                              name, i, words[i], reference[i], start + i));
+  spi.read_expect(TRACE_READ, start + 8);
+endtask
+
+task automatic scenario_trace_port_reset();
+  logic [31:0] trigger_at, start, pointer;
+  logic [31:0] reference[$];
+  logic [31:0] words[$];
+
+  spi.write_ok(PACKET_FRAMES, 147);
+  wait_locked(8'hFF, 600.0, "power-up");
+  wait_sdram_ready(100.0, "power-up");
+  trace_arm(ALL_RECORDS, 4'b0001, 200);
+  wait_us(20.0);
+  spi.write_ok(TRACE_CONTROL, 32'h2);
+  wait_trace_state(TRACE_FROZEN, 100.0, "a software trigger");
+  trace_frozen_registers(200, trigger_at);
+
+  // Reference words of the frozen store, which no later read changes
+  start = 2 * (trigger_at - 63);
+  spi.write_ok(TRACE_READ, start);
+  trace_words(128, "reference words", reference);
+  spi.read_expect(TRACE_READ, start + 128);
+  trace_words(8, "reference words again", words);
+  spi.write_ok(TRACE_READ, start);
+  trace_words(8, "reference words repeated", words);
+  for (int i = 0; i < words.size(); i++)
+    check(words[i] == reference[i], $sformatf("repeated read word %0d is %08h, first read %08h", i, words[i],
+                                              reference[i]));
+
+  trace_read_cut(start, 1, 0.0, reference, "port reset after the first trace read");
+  trace_read_cut(start, 40, 0.0, reference, "port reset among the trace reads");
+  trace_read_cut(start, 0, 3.0, reference, "port reset while the reply is on the line");
+
+  // A reply that has left whole keeps its reads
+  spi.write_ok(TRACE_READ, start);
+  trace_words(16, "request answered before a port reset", words);
+  event_line("port_reset_request after a whole reply");
+  spi.write_ok(CONTROL, PORT_RESET);
+  wait (`PORT_RST_N === 1'b1);
+  spi.read_ok(TRACE_READ, pointer);
+  check(pointer == start + 16, $sformatf("TRACE_READ %0d after a port reset that followed a whole reply, expected %0d",
+                                         pointer, start + 16));
+endtask
+
 task automatic run_host_scenario(input string name, output bit known);
   known = 1;
   case (name)
     "host_meetings": scenario_host_meetings();
     "rx_errors": scenario_rx_errors();
     "phy_management": scenario_phy_management();
+    "trace_port_reset": scenario_trace_port_reset();
     default: known = 0;
   endcase
 endtask

@@ -70,7 +70,7 @@
         // PORT_UDP, then the old port is another port
         old_port = port_udp();
         ops = {write_op(PORT_UDP, 32'h0000_5A5A), read_op(PORT_UDP)};
-        request(host_a, 16'h0005, ops, "write and read of PORT_UDP, reply from the old port");
+        request_from_arrival(host_a, 16'h0005, ops, "write and read of PORT_UDP, reply from the old port");
         ops = {read_op(PORT_UDP), read_op(PORT_IP), read_op(PORT_MAC_HI), read_op(PORT_MAC_LO)};
         request(host_b, 16'h0006, ops, "request to the new PORT_UDP");
         frame = request_frame(host_a, 16'h0007, ops);
@@ -179,6 +179,86 @@
         end
         check_transmit("UDP checksum 0xFFFF");
         check_counters("register requests");
+    endtask
+
+    // A request answered from the address it was sent to, whatever it writes
+    task automatic request_from_arrival(input host_t host, input logic [15:0] tag, input operations_t operations,
+                                        input string name);
+        logic [31:0] arrival[logic [15:0]];
+        logic [31:0] after[logic [15:0]];
+        bytes_t      frame = request_frame(host, tag, operations);
+        operations_t answers;
+        for (logic [15:0] address = PORT_MAC_HI; address <= PORT_UDP; address++)
+            arrival[address] = registers[address];
+        answers = run_operations(operations, core_reset_model);
+        for (logic [15:0] address = PORT_MAC_HI; address <= PORT_UDP; address++) begin
+            after[address] = registers[address];
+            registers[address] = arrival[address];
+        end
+        expect_frame(reply_frame(host, tag, answers, identification), name);
+        for (logic [15:0] address = PORT_MAC_HI; address <= PORT_UDP; address++)
+            registers[address] = after[address];
+        identification++;
+        counters[RX_FRAMES]++;
+        counters[REQUESTS]++;
+        line_send(frame);
+    endtask
+
+    // Reply address against PORT_* writes in the request
+
+    task automatic case_reply_address();
+        logic [31:0] saved[logic [15:0]];
+        logic [31:0] old_ip;
+        operations_t ops;
+
+        counters_sync();
+        for (logic [15:0] address = PORT_MAC_HI; address <= PORT_UDP; address++)
+            saved[address] = registers[address];
+
+        old_ip = port_ip();
+        ops = {read_op(16'h0000), write_op(PORT_IP, 32'h0A0B_0C0D), read_op(PORT_IP)};
+        request_from_arrival(host_a, 16'h0D01, ops, "PORT_IP written, reply from the old IPv4 address");
+        check_transmit("PORT_IP written by a request");
+
+        // ARP follows the settings as they are now
+        line_send(arp_frame(48'hFFFF_FFFF_FFFF, host_b.mac, host_b.ip, 48'd0, old_ip, 16'd1));
+        counters[RX_FRAMES]++;
+        line_send(arp_frame(48'hFFFF_FFFF_FFFF, host_b.mac, host_b.ip, 48'd0, port_ip(), 16'd1));
+        expect_frame(padded(arp_frame(host_b.mac, port_mac(), port_ip(), host_b.mac, host_b.ip, 16'd2)),
+                     "ARP reply for the new PORT_IP");
+        counters[RX_FRAMES]++;
+        counters[ARP_REPLIES]++;
+        check_transmit("ARP after PORT_IP written by a request");
+
+        ops = {write_op(PORT_UDP, 32'h0000_7A7B), read_op(PORT_UDP), read_op(16'h0001)};
+        request_from_arrival(host_b, 16'h0D02, ops, "PORT_UDP written, reply from the old UDP port");
+        ops = {write_op(PORT_MAC_LO, 32'h3344_5566), write_op(PORT_MAC_HI, 32'h0000_0A22), read_op(PORT_MAC_HI)};
+        request_from_arrival(host_a, 16'h0D03, ops, "PORT_MAC written, reply from the old MAC");
+        check_transmit("PORT_UDP and PORT_MAC written by requests");
+
+        // All four in one request, and the next request to the new address
+        ops = {write_op(PORT_IP, 32'hC0A8_0B21), write_op(PORT_MAC_HI, 32'h0000_0C00),
+               write_op(PORT_MAC_LO, 32'h0000_00C1), write_op(PORT_UDP, 32'h0000_5151),
+               read_op(PORT_IP), read_op(PORT_UDP)};
+        request_from_arrival(host_b, 16'h0D04, ops, "every PORT_* setting written, reply from the old address");
+        request(host_a, 16'h0D05, {read_op(PORT_MAC_LO), read_op(16'h0000)}, "request to the new address");
+        check_transmit("every setting written by a request");
+
+        line_send(arp_frame(48'hFFFF_FFFF_FFFF, host_a.mac, host_a.ip, 48'd0, port_ip(), 16'd1));
+        expect_frame(padded(arp_frame(host_a.mac, port_mac(), port_ip(), host_a.mac, host_a.ip, 16'd2)),
+                     "ARP reply from the new MAC and PORT_IP");
+        counters[RX_FRAMES]++;
+        counters[ARP_REPLIES]++;
+        check_transmit("ARP after every setting written");
+
+        // Settings written by the other master take effect at once
+        bus_write(PORT_IP, saved[PORT_IP]);
+        bus_write(PORT_MAC_HI, saved[PORT_MAC_HI]);
+        bus_write(PORT_MAC_LO, saved[PORT_MAC_LO]);
+        bus_write(PORT_UDP, saved[PORT_UDP]);
+        request(host_a, 16'h0D06, {read_op(PORT_IP)}, "request after the settings were put back");
+        check_transmit("settings put back");
+        check_counters("reply address");
     endtask
 
     // Trace reads
@@ -768,6 +848,7 @@
         case_self_test();
         case_arp();
         case_requests();
+        case_reply_address();
         case_trace_reads();
         case_request_errors();
         case_receive();

@@ -12,6 +12,11 @@
     localparam logic [4:0] PHY_A = 5'd1;
     localparam logic [4:0] PHY_B = 5'd9;
 
+    // MDIO stays busy for this many core cycles after PHY_RESET_N rises. The
+    // wake boundary is checked to within WAKE_SLACK cycles either side.
+    localparam int PHY_WAKE_CYCLES = 250000;
+    localparam int WAKE_SLACK      = 2;
+
     localparam realtime MDC_PERIOD = 480.0;
     localparam realtime MDC_HALF   = 240.0;
 
@@ -207,8 +212,12 @@
         phy_reset_rises++;
     end
 
-    always @(negedge phy_reset_n)
+    realtime phy_reset_fall_time = 0.0;
+
+    always @(negedge phy_reset_n) begin
         phy_reset_falls++;
+        phy_reset_fall_time = $realtime;
+    end
 
     // Window accesses by core cycle
     //
@@ -221,7 +230,8 @@
         bit         write;
         logic [6:0] address;
         bit         reset_low;
-        bit         control_waiting;
+        bit         control_set;
+        bit         waking;
     } window_access_t;
 
     int             core_cycle = 0;
@@ -231,11 +241,20 @@
     int             phy_reset_fall_cycle = -1;
     int             phy_reset_rise_cycle = -1;
     bit             phy_reset_was_low = 1'b1;
-    bit             control_waiting = 1'b0;
     bit             reset_answers[int];
     int             reset_reads = 0;
     int             reset_read_errors = 0;
     int             control_upper_bits = 0;
+    bit             control_pending = 1'b0;
+    logic [31:0]    status_answers[int];
+    int             wake_reads = 0;
+    int             wake_busy_errors = 0;
+
+    // MDIO must read busy while PHY_RESET_N is low and for the wake after it
+    function automatic bit waking_now();
+        return !phy_reset_n ||
+               (phy_reset_rise_cycle >= 0 && core_cycle - phy_reset_rise_cycle < PHY_WAKE_CYCLES - WAKE_SLACK);
+    endfunction
 
     always @(posedge core_clk) begin
         if (reg_ack && window_accesses.size() > 0) begin
@@ -243,33 +262,46 @@
             access = window_accesses.pop_front();
             if (!access.write && (access.address == 7'h11 || access.address == 7'h12)) begin
                 bit value;
-                bit expected;
+                bit wanted;
                 value = (access.address == 7'h12) ? reg_rdata[0] : reg_rdata[STATUS_PHY_RESET];
-                expected = access.reset_low || (access.address == 7'h12 && access.control_waiting);
+                wanted = (access.address == 7'h12) ? access.control_set : access.reset_low;
                 reset_reads++;
                 reset_answers[access.cycle] = value;
-                if (value != expected) begin
+                if (access.address == 7'h11) begin
+                    status_answers[access.cycle] = reg_rdata;
+                    if (access.waking) begin
+                        wake_reads++;
+                        if (!reg_rdata[STATUS_BUSY]) begin
+                            wake_busy_errors++;
+                            if (wake_busy_errors <= 10)
+                                $display("MDIO_STATUS 0x%08h in cycle %0d, not busy in a PHY reset or its wake",
+                                         reg_rdata, access.cycle);
+                        end
+                    end
+                end
+                if (value != wanted) begin
                     reset_read_errors++;
                     if (reset_read_errors <= 10)
-                        $display("read of 0x%04h in cycle %0d returned 0x%08h with PHY_RESET_N %b",
-                                 16'h0180 | 16'(access.address), access.cycle, reg_rdata, !access.reset_low);
+                        $display("read of 0x%04h in cycle %0d returned 0x%08h with PHY_RESET_N %b, pulse written %b",
+                                 16'h0180 | 16'(access.address), access.cycle, reg_rdata, !access.reset_low,
+                                 access.control_set);
                 end
                 if (access.address == 7'h12 && reg_rdata[31:1] != 31'd0)
                     control_upper_bits++;
             end
         end
 
-        // A PHY_CONTROL write waits from the next cycle until PHY_RESET_N is low
-        if (!phy_reset_n)
-            control_waiting = 1'b0;
         if (reg_req) begin
-            window_accesses.push_back('{core_cycle, reg_we, reg_addr, !phy_reset_n, control_waiting});
+            window_accesses.push_back('{core_cycle, reg_we, reg_addr, !phy_reset_n,
+                                        !phy_reset_n || control_pending, waking_now()});
             last_access_cycle[reg_addr] = core_cycle;
             if (reg_we && reg_addr == 7'h12 && reg_wdata[0]) begin
                 control_write_cycle = core_cycle;
-                control_waiting = 1'b1;
+                control_pending = 1'b1;
             end
         end
+        if (!phy_reset_n)
+            control_pending = 1'b0;
 
         if (phy_reset_n == phy_reset_was_low) begin
             if (phy_reset_n)
@@ -459,20 +491,71 @@
 
     task automatic case_mdio_power_on();
         logic [31:0] value;
+        int          starts = frame_starts;
         case_start();
         check(!phy_reset_n, "PHY_RESET_N low at power-on");
         bus_read(MDIO_STATUS, value);
         check(value == ((32'd1 << STATUS_PHY_RESET) | (32'd1 << STATUS_BUSY)),
-              $sformatf("MDIO_STATUS 0x%08h during the PHY reset count, only bits 19 and 16 set", value));
+              $sformatf("MDIO_STATUS 0x%08h during the PHY reset count, bits 19 and 16 set", value));
         bus_read(PHY_CONTROL, value);
         check(value == 32'd1, $sformatf("PHY_CONTROL 0x%08h during the PHY reset count", value));
         bus_read(MDIO_COMMAND, value);
         check(value == 32'd0, $sformatf("MDIO_COMMAND reads 0x%08h", value));
 
+        // A command in the power-on count is ignored
+        bus_write(MDIO_COMMAND, read_command(PHY_A, 5'd2));
+        bus_read(MDIO_STATUS, value);
+        check(value == ((32'd1 << STATUS_PHY_RESET) | (32'd1 << STATUS_IGNORED) | (32'd1 << STATUS_BUSY)),
+              $sformatf("command in the power-on PHY reset ignored, MDIO_STATUS 0x%08h", value));
+        bus_read(MDIO_STATUS, value);
+        check(value == ((32'd1 << STATUS_PHY_RESET) | (32'd1 << STATUS_BUSY)),
+              $sformatf("MDIO_STATUS 0x%08h after the read that clears bit 18", value));
+        #(3.0 * MDC_PERIOD);
+        check(frame_starts == starts, "no management frame in the power-on PHY reset");
+
         // Bit 0 clear, so the count runs on undisturbed
         bus_write(PHY_CONTROL, 32'hFFFF_FFFE);
         check(!phy_reset_n && phy_reset_falls == 0, "PHY_RESET_N still low after the first register accesses");
         case_end("mdio power-on");
+    endtask
+
+    // Wake after PHY_RESET_N rises. A command in it is ignored, and busy
+    // clears PHY_WAKE_CYCLES after the rise.
+    task automatic check_wake_end(input string name);
+        logic [31:0] value;
+        int          starts;
+        int          wake_end;
+        bit          in_time;
+
+        wait (phy_reset_n);
+        @(posedge core_clk);
+        #1;
+        starts = frame_starts;
+        wake_end = phy_reset_rise_cycle + PHY_WAKE_CYCLES;
+        in_time = core_cycle < wake_end - WAKE_SLACK - 200;
+        $display("%s: PHY_RESET_N rose in cycle %0d, wake checks from cycle %0d", name, phy_reset_rise_cycle,
+                 core_cycle);
+        check(in_time, $sformatf("%s: wake checks start in cycle %0d, before the wake ends in cycle %0d", name,
+                                 core_cycle, wake_end));
+        if (!in_time)
+            return;
+
+        bus_write(MDIO_COMMAND, read_command(PHY_A, 5'd4));
+        bus_read(MDIO_STATUS, value);
+        check(value[STATUS_BUSY] && value[STATUS_IGNORED] && !value[STATUS_PHY_RESET],
+              $sformatf("%s: command in the wake ignored, MDIO_STATUS 0x%08h", name, value));
+        bus_access_at(1'b0, MDIO_STATUS, 32'd0, wake_end - WAKE_SLACK - 1, {name, ": MDIO_STATUS late in the wake"});
+        bus_access_at(1'b0, MDIO_STATUS, 32'd0, wake_end + WAKE_SLACK, {name, ": MDIO_STATUS after the wake"});
+        wait_cycle(wake_end + WAKE_SLACK + 4);
+        value = status_answers.exists(wake_end - WAKE_SLACK - 1) ? status_answers[wake_end - WAKE_SLACK - 1] : 32'd0;
+        check(value[STATUS_BUSY],
+              $sformatf("%s: MDIO_STATUS 0x%08h %0d cycles after PHY_RESET_N rose, busy expected", name, value,
+                        PHY_WAKE_CYCLES - WAKE_SLACK - 1));
+        value = status_answers.exists(wake_end + WAKE_SLACK) ? status_answers[wake_end + WAKE_SLACK] : 32'hFFFF_FFFF;
+        check(!value[STATUS_BUSY] && !value[STATUS_IGNORED] && !value[STATUS_PHY_RESET],
+              $sformatf("%s: MDIO_STATUS 0x%08h %0d cycles after PHY_RESET_N rose, idle expected", name, value,
+                        PHY_WAKE_CYCLES + WAKE_SLACK));
+        check(frame_starts == starts, $sformatf("%s: no management frame in the wake", name));
     endtask
 
     // Runs once every other case is done, so the count has seen port resets
@@ -483,15 +566,11 @@
         check(phy_reset_first_rise == PHY_RESET_CYCLES,
               $sformatf("PHY_RESET_N rose at core edge %0d after the cfg reset, expected %0d",
                         phy_reset_first_rise, PHY_RESET_CYCLES));
-        repeat (2) @(posedge core_clk);
-        bus_read(MDIO_STATUS, value);
-        check(value == (32'd1 << STATUS_BUSY),
-              $sformatf("MDIO_STATUS 0x%08h after the PHY reset count, busy through the wait", value));
         bus_read(PHY_CONTROL, value);
         check(value == 32'd0, $sformatf("PHY_CONTROL 0x%08h after the PHY reset count", value));
-        wait_cycle(phy_reset_rise_cycle + PHY_WAIT_CYCLES + 2);
+        check_wake_end("power-on");
         bus_read(MDIO_STATUS, value);
-        check(value == 32'd0, $sformatf("MDIO_STATUS 0x%08h after the wait", value));
+        check(value == 32'd0, $sformatf("MDIO_STATUS 0x%08h after the PHY reset count and its wake", value));
         case_end("mdio PHY reset count");
     endtask
 
@@ -658,28 +737,59 @@
                                         pin_faults));
         $display("PHY_CONTROL and MDIO_STATUS: %0d reads of the PHY reset bit", reset_reads);
         check(reset_reads > 1000 && reset_read_errors == 0 && control_upper_bits == 0,
-              $sformatf("PHY_CONTROL bit 0 and MDIO_STATUS bit 19 follow PHY_RESET_N in every read (%0d of %0d wrong)",
+              $sformatf("PHY_CONTROL bit 0 from a pulse write to the pulse end and MDIO_STATUS bit 19 with PHY_RESET_N in every read (%0d of %0d wrong)",
                         reset_read_errors, reset_reads));
+        check(wake_reads > 10 && wake_busy_errors == 0,
+              $sformatf("MDIO_STATUS busy in every read during a PHY reset or its wake (%0d of %0d not)",
+                        wake_busy_errors, wake_reads));
         $display("PHY management cases end at %0.3f ms", $realtime / 1.0e6);
         case_end("mdio pins");
     endtask
 
-    // PHY_RESET_N falls in the first cycle after the PHY_CONTROL write
+    // PHY_RESET_N falls in the first cycle after a PHY_CONTROL write over the bus
     localparam int PHY_RESET_FALL = 1;
+
+    // Waits up to 200 us for PHY_RESET_N to have fallen a number of times
+    task automatic wait_falls(input int count, input string name);
+        for (int i = 0; i < 10000 && phy_reset_falls < count; i++)
+            @(posedge core_clk);
+        check(phy_reset_falls == count, $sformatf("%s: PHY_RESET_N falls within 200 us", name));
+    endtask
+
+    // The reply with a tag left the port before PHY_RESET_N fell. The PHY
+    // monitor stamps a frame 6 ns after the TX_CLK edge that ends its last byte.
+    function automatic void check_reply_first(input logic [15:0] tag, input string name);
+        bit      found = 1'b0;
+        realtime last_byte = 0.0;
+        foreach (received[i])
+            if (received[i].data.size() >= 48 && get16(received[i].data, 46) == tag) begin
+                found = 1'b1;
+                last_byte = received[i].stop - 6.0;
+            end
+        check(found, $sformatf("%s: reply 0x%04h received whole before PHY_RESET_N fell", name, tag));
+        if (found)
+            check(phy_reset_fall_time >= last_byte,
+                  $sformatf("%s: last reply byte at TXD until %0.3f us, PHY_RESET_N fell at %0.3f us", name,
+                            last_byte / 1000.0, phy_reset_fall_time / 1000.0));
+    endfunction
 
     task automatic case_phy_control();
         logic [31:0] status;
         logic [31:0] earlier;
+        logic [31:0] kept;
         logic [31:0] value;
         int          falls = phy_reset_falls;
         int          rises = phy_reset_rises;
         int          reads = reset_reads;
         int          read_errors = reset_read_errors;
+        int          busy_errors = wake_busy_errors;
         int          frames;
         int          starts;
         int          write_cycle;
         int          fall_delay;
         int          end_cycle;
+        logic [15:0] tag;
+        operations_t reads_64;
         case_start();
         counters_sync();
 
@@ -692,8 +802,9 @@
         mdio_run(write_command(PHY_B, 5'd4, 16'h0990), "PHY 9 register 4 before the PHY reset", status);
         check(phy_a.registers[4] == 16'h0440 && phy_b.registers[4] == 16'h0990, "both PHYs took register 4");
         bus_read(MDIO_STATUS, earlier);
+        kept = earlier & ~(32'd1 << STATUS_IGNORED);
 
-        // Pulse started through the bus
+        // Pulse started through the bus, at once
         write_cycle = core_cycle + 20;
         bus_access_at(1'b1, PHY_CONTROL, 32'h0000_0001, write_cycle, "PHY_CONTROL bit 0 written");
         wait_cycle(write_cycle + 8);
@@ -706,30 +817,31 @@
         end_cycle = phy_reset_fall_cycle + PHY_RESET_CYCLES;
 
         bus_read(MDIO_STATUS, value);
-        check(value == ((earlier & ~(32'd1 << STATUS_IGNORED)) | (32'd1 << STATUS_PHY_RESET) | (32'd1 << STATUS_BUSY)),
+        check(value == (kept | (32'd1 << STATUS_PHY_RESET) | (32'd1 << STATUS_BUSY)),
               $sformatf("MDIO_STATUS 0x%08h in the pulse, bits 19 and 16 set and the rest kept from 0x%08h", value,
                         earlier));
         bus_read(PHY_CONTROL, value);
         check(value == 32'd1, $sformatf("PHY_CONTROL 0x%08h in the pulse", value));
 
-        // Held in reset, commands are refused and neither PHY sees a frame
+        // Commands in the pulse are ignored, from either master
         frames = phy_a.frames;
         starts = frame_starts;
         bus_write(MDIO_COMMAND, read_command(PHY_A, 5'd4));
-        bus_read(MDIO_STATUS, status);
-        check(status == ((earlier & ~(32'd1 << STATUS_IGNORED)) | 32'h000D_0000),
-              $sformatf("read command in PHY reset: MDIO_STATUS 0x%08h, busy, ignored and bit 19", status));
-        bus_write(MDIO_COMMAND, write_command(PHY_B, 5'd5, 16'h0550));
-        bus_read(MDIO_STATUS, status);
-        check(status == ((earlier & ~(32'd1 << STATUS_IGNORED)) | 32'h000D_0000),
-              $sformatf("write command in PHY reset: MDIO_STATUS 0x%08h, busy, ignored and bit 19", status));
-        repeat (100) @(posedge core_clk);
-        check(frame_starts == starts, "no frame starts on MDC in the PHY reset");
-        wait_pins_idle();
-        check(phy_a.frames == frames && phy_b.frames == frames, "neither PHY in reset decodes a frame");
-        check(phy_a.registers[4] == phy_a.default_value(4) && phy_b.registers[4] == phy_b.default_value(4) &&
-              phy_b.registers[5] == phy_b.default_value(5),
-              "both PHYs at their register defaults, the write in reset not taken");
+        bus_read(MDIO_STATUS, value);
+        check(value == (kept | (32'd1 << STATUS_PHY_RESET) | (32'd1 << STATUS_IGNORED) | (32'd1 << STATUS_BUSY)),
+              $sformatf("bus command in the PHY reset ignored, MDIO_STATUS 0x%08h", value));
+        registers[MDIO_STATUS] = kept | (32'd1 << STATUS_PHY_RESET) | (32'd1 << STATUS_IGNORED) |
+                                 (32'd1 << STATUS_BUSY);
+        request(host_a, mdio_tag, {write_op(MDIO_COMMAND, write_command(PHY_B, 5'd5, 16'h0550)),
+                                   read_op(MDIO_STATUS)}, "host command in the PHY reset");
+        mdio_tag++;
+        check_transmit("host command in the PHY reset");
+        #(3.0 * MDC_PERIOD);
+        check(frame_starts == starts && phy_a.frames == frames && phy_b.frames == frames,
+              "no management frame in the PHY reset");
+        bus_read(MDIO_STATUS, value);
+        check(value == (kept | (32'd1 << STATUS_PHY_RESET) | (32'd1 << STATUS_BUSY)),
+              $sformatf("MDIO_STATUS 0x%08h after the host's read cleared bit 18", value));
 
         // A port reset leaves the pulse and MDIO_STATUS alone
         bus_read(MDIO_STATUS, earlier);
@@ -756,30 +868,35 @@
                         PHY_RESET_CYCLES));
         check(reset_answer(end_cycle - 1, 1'b1) && reset_answer(end_cycle + 3, 1'b0),
               "PHY_CONTROL reads 1 in the last cycle of the pulse, MDIO_STATUS bit 19 reads 0 after it");
+        check(status_answers.exists(end_cycle + 3) && status_answers[end_cycle + 3][STATUS_BUSY],
+              "MDIO_STATUS busy in the first cycles after the pulse");
+        check_wake_end("PHY_CONTROL over the bus");
 
-        // Both PHYs answer again, from their defaults, once the wait has run
-        wait_cycle(phy_reset_rise_cycle + PHY_WAIT_CYCLES + 2);
+        // Both PHYs answer again, from their defaults, and took nothing in reset
         mdio_run(read_command(PHY_A, 5'd4), "PHY 1 after the PHY reset", status);
         check(status[15:0] == phy_a.default_value(4) && !status[STATUS_NO_PHY] && !status[STATUS_PHY_RESET],
               $sformatf("PHY 1 answers after its reset: 0x%08h", status));
         mdio_run(read_command(PHY_B, 5'd5), "PHY 9 after the PHY reset", status);
         check(status[15:0] == phy_b.default_value(5) && !status[STATUS_NO_PHY],
               $sformatf("PHY 9 answers after its reset: 0x%08h", status));
+        check(phy_b.registers[4] == phy_b.default_value(4), "PHY 9 register 4 back at its default");
 
-        // Pulse started by the host with every bit set, then written again
-        // in its last cycle, which must hold PHY_RESET_N low without a gap
+        // Pulse started by the host with every bit set. Its reply must leave
+        // before PHY_RESET_N falls, and PHY_CONTROL reads 1 from the write.
         registers[PHY_CONTROL] = 32'd1;
-        request(host_a, mdio_tag, {write_op(PHY_CONTROL, 32'hFFFF_FFFF), read_op(PHY_CONTROL)},
+        tag = mdio_tag;
+        request(host_a, tag, {write_op(PHY_CONTROL, 32'hFFFF_FFFF), read_op(PHY_CONTROL)},
                 "PHY_CONTROL written by the host");
         mdio_tag++;
+        wait_falls(falls + 2, "host write");
+        check_reply_first(tag, "host write");
         check_transmit("PHY_CONTROL written by the host");
         registers[PHY_CONTROL] = 32'd0;
-        check(phy_reset_falls == falls + 2 && phy_reset_fall_cycle - control_write_cycle > fall_delay,
-              $sformatf("host write: PHY_RESET_N low from cycle %0d after the write, later than %0d after a bus write",
-                        phy_reset_fall_cycle - control_write_cycle, fall_delay));
         end_cycle = phy_reset_fall_cycle + PHY_RESET_CYCLES;
+
+        // Written again in its last cycle, which must hold PHY_RESET_N low without a gap
         bus_access_at(1'b1, PHY_CONTROL, 32'h0000_0001, end_cycle - 1, "PHY_CONTROL written in the last cycle");
-        end_cycle = end_cycle - 1 + fall_delay + PHY_RESET_CYCLES;
+        end_cycle = end_cycle - 1 + PHY_RESET_FALL + PHY_RESET_CYCLES;
         wait_cycle(end_cycle - 8);
         check(!phy_reset_n && phy_reset_rises == rises + 1 && phy_reset_falls == falls + 2,
               "PHY_RESET_N still low, the second write restarted the count");
@@ -798,17 +915,38 @@
         bus_read(PHY_CONTROL, value);
         check(value == 32'd0, $sformatf("PHY_CONTROL reads 0x%08h after the pulses", value));
 
+        // Written over the bus while a host request is served, so the pulse
+        // waits for that request's reply
+        for (int i = 0; i < 64; i++)
+            reads_64.push_back(read_op(16'h0000));
+        tag = mdio_tag;
+        request(host_b, tag, reads_64, "request served while PHY_CONTROL is written over the bus");
+        mdio_tag++;
+        for (int i = 0; i < 10000 && host_log.size() < 8; i++)
+            @(posedge core_clk);
+        check(host_log.size() >= 8 && host_log.size() < 64, "bus write lands while the host request is served");
+        bus_write(PHY_CONTROL, 32'h0000_0001);
+        bus_read(PHY_CONTROL, value);
+        check(value == 32'd1, $sformatf("PHY_CONTROL 0x%08h after the bus write, before or in the pulse", value));
+        wait_falls(falls + 3, "bus write during a host request");
+        check_reply_first(tag, "bus write during a host request");
+        check_transmit("PHY_CONTROL written over the bus during a host request");
+        wait (phy_reset_n);
+        wait_cycle(core_cycle + 1);
+        check(phy_reset_rise_cycle - phy_reset_fall_cycle == PHY_RESET_CYCLES,
+              $sformatf("pulse after a served request low for %0d cycles, expected %0d",
+                        phy_reset_rise_cycle - phy_reset_fall_cycle, PHY_RESET_CYCLES));
+        check_wake_end("PHY_CONTROL over the bus during a host request");
+
         check(reset_reads - reads >= 20 && reset_read_errors == read_errors && control_upper_bits == 0,
-              $sformatf("%0d reads of PHY_CONTROL and MDIO_STATUS, bit 0 and bit 19 set exactly while PHY_RESET_N was low, %0d not",
+              $sformatf("%0d reads of PHY_CONTROL and MDIO_STATUS, bit 0 set from the write to the end of the pulse and bit 19 while PHY_RESET_N was low, %0d not",
                         reset_reads - reads, reset_read_errors - read_errors));
-        wait_cycle(phy_reset_rise_cycle + PHY_WAIT_CYCLES + 2);
+        check(wake_busy_errors == busy_errors,
+              $sformatf("MDIO_STATUS busy in every read during a pulse or its wake, %0d not", wake_busy_errors - busy_errors));
         mdio_run(read_command(PHY_A, 5'd4), "read after the PHY resets", status);
         check(status[15:0] == phy_a.default_value(4) && !status[STATUS_NO_PHY],
               $sformatf("read after the PHY resets: 0x%08h", status));
 
-        // So that a failure here does not spread into the cases after it
-        for (int i = 0; i < 2 * PHY_RESET_CYCLES + 1000 && !phy_reset_n; i++)
-            @(posedge core_clk);
         check_models("PHY_CONTROL");
         case_end("mdio PHY_CONTROL");
     endtask

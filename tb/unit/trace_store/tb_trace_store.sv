@@ -770,13 +770,58 @@ module tb_trace_store;
         expect_register(STORED, 0, "TRACE_STORED ignores writes");
     endtask
 
+    // Arm before the SDRAM is ready
+    // A refused arm leaves the store idle and raises TRACE_STATUS bit 5, which
+    // only a taken arm or a trace reset clears. The records sent meanwhile
+    // would overflow the record FIFO if the store had taken them.
+    task automatic arm_refused;
+        logic [31:0] status;
+        write_register(MASK, 32'hFFFF);
+        write_register(CONTROL, 32'h1);
+        wait_us(2);
+        expect_register(STATUS, 32'h20, "arm before ready refused, TRACE_STATUS idle with bit 5");
+        stream(700, 16'hFFFF, 1);
+        wait_us(2);
+        read_register(STATUS, status);
+        check(status[4] == 1'b0, "SDRAM still not ready after the refused arm and its records");
+        check_value(status, 32'h20, "TRACE_STATUS after 700 records at a refused arm");
+        expect_register(STORED, 0, "refused arm, TRACE_STORED");
+        expect_register(FIFO_LOST, 0, "refused arm, TRACE_FIFO_LOST");
+        expect_register(FIFO_PEAK, 0, "refused arm, TRACE_FIFO_PEAK (idle store took no record)");
+        expect_register(WRITE_AT, 0, "refused arm, TRACE_WRITE");
+
+        // A trace reset clears the flag and restarts the power-up wait
+        trace_rst_n = 1'b0;
+        cycles(7);
+        trace_rst_n = 1'b1;
+        released = $realtime;
+        cycles(10);
+        expect_register(STATUS, 0, "trace reset clears the arm refused flag");
+
+        // Refused again, then left for the first taken arm to clear
+        write_register(CONTROL, 32'h1);
+        wait_us(2);
+        expect_register(STATUS, 32'h20, "second arm before ready refused");
+    endtask
+
+    // The first arm taken after a refused one clears bit 5
+    task automatic arm_after_refused;
+        expect_register(STATUS, 32'h30, "ready, the refused arm still flagged");
+        write_register(CONTROL, 32'h1);
+        wait_us(2);
+        expect_register(STATUS, 32'h11, "arm taken once ready, arm refused flag cleared");
+        write_register(CONTROL, 32'h4);
+        wait_us(2);
+        expect_register(STATUS, 32'h13, "frozen after the taken arm");
+        expect_register(FIFO_LOST, 0, "taken arm after a refused one, TRACE_FIFO_LOST");
+    endtask
+
     // Power-up
     task automatic power_up;
         wait_ready("power-up", released);
         check(sdram.power_up_sequences == 1, "one power-up sequence");
         check(sdram.cas_latency == 3 && sdram.burst_length == 8 && !sdram.interleaved,
               "mode register CL 3, burst length 8, sequential");
-        expect_register(STATUS, 32'h10, "TRACE_STATUS idle and ready");
         check_model("power-up");
     endtask
 
@@ -1069,7 +1114,9 @@ module tb_trace_store;
         reset_values;
         busy_before_ready;
         limits;
+        arm_refused;
         power_up;
+        arm_after_refused;
         mask_and_wrap;
         corrections_trigger;
         levels_trigger;
