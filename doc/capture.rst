@@ -97,14 +97,18 @@ A hunt round is 64 slips and takes about 90 us, because each wrong position
 costs its seven seed frames and one or two predictions. If no position gave
 12 right predictions in a row during the round, the start tap is taken to sit
 on an edge and the tap moves by 32, up and down in turn, after which the eye
-is swept again. A round with such a run is simply repeated.
+is swept again. A round with such a run is repeated at the same tap.
 
-A centred lane (one whose tap was set by a sweep) repeats up to two failed
-rounds at its tap as well, and moves the tap only on the third. The reason is
-that a line error in the seed or in the first eight predictions at the right
-position still loses the round, and a needless tap move costs a new sweep and
-a further hunt, about 150 us. A centred tap that really sits on an edge
-therefore costs three rounds (about 270 us) before the eye is swept again.
+A centred lane (one whose tap was set by a sweep) repeats failed rounds at
+its tap as well, with or without such a run. The reason is that a line error
+in the seed or in the first eight predictions at the right position still
+loses the round, and a needless tap move costs a new sweep and a further
+hunt, about 150 us.
+
+Repeats are limited. The third failed round in a row at one tap always moves
+the tap by 32, whether the lane is centred or not, so a lane spends at most
+three rounds (about 270 us) at a tap that sits on an edge. The count of
+failed rounds starts over at every tap move, lock and restart.
 
 Eye centring
 ------------
@@ -119,23 +123,89 @@ first lock of a lane we sweep as follows.
 
 1. Step the tap up by one. Skip two frames so that the samples taken at the
    old tap have left the pipeline, then compare the next sync bit with the
-   prediction. A wrong bit is checked once more on the same tap, and two
-   wrong bits in a row mark the upper edge. The end stop (CFLAG) also ends
-   this sweep.
-2. Step down through the upper edge, then keep stepping down and count the
-   good taps. An error before eight good taps in a row restarts the count,
-   because the up sweep can stop inside the edge's jitter zone. Two wrong
-   bits in a row after that mark the lower edge, and the end stop also ends
-   the sweep.
-3. Walk up by half the good taps and hunt again. The lane reports lock only
-   after this second hunt.
+   prediction. A tap whose first bit is right is left at once unless an error
+   is pending, otherwise it is checked once more on the next frame. The
+   fourth wrong bit since the last 12 right bits in a row marks the upper
+   edge. The end stop (CFLAG) also ends this sweep.
+2. Step down in the same way from where the up sweep ended and count every
+   tap. The down sweep first crosses the code bits above the upper edge, so
+   its error count starts only after 24 right bits in a row. The fourth wrong
+   bit after that marks the lower edge, and the end stop also ends the sweep.
+3. Place the tap as in the table below and hunt again. The lane reports lock
+   only after this second hunt.
 
-A tap costs three frames (480 ns), so a full eye of 100 taps takes about
-50 us. When the eye crosses an end of the range we centre on its visible
-part. The visible part contains tap 64, so the tap still lands at least
-32 taps (about 800 ps) from the nearer edge, where a fully visible eye gives
-about 50 taps. The predictor free-runs during the sweep, and the two-error
-rule keeps an isolated line error from being taken for an edge.
+With both edges seen the tap goes to the middle. When the eye runs past an
+end of the range only one edge is seen, and the tap goes 64 taps inside it.
+Where 64 taps inside would leave the range, it goes 36 taps the other way,
+into the eye of the neighbouring bit, to which the second hunt then slips.
+In the table, g is the number of taps stepped down from the top of the
+sweep.
+
+===========================================  ==========  ===================
+Sweep                                        g           Tap moves
+===========================================  ==========  ===================
+both edges seen                              any         up by g / 2
+upper end stop, lower edge seen              64 or more  up by 64
+upper end stop, lower edge seen              below 64    down by 36
+lower end stop (tap 0)                       64 or more  up by g - 64
+lower end stop (tap 0)                       below 64    up by g + 36
+===========================================  ==========  ===================
+
+A down sweep whose count never started has found no eye. That follows a
+lock on a wrong position (see Start-up time), and the lane then stays
+uncentred, so it is swept again after its next lock.
+
+A tap costs three frames (480 ns) when its first bit is right and no error is
+pending, and four otherwise, so a full eye of 100 taps takes about 50 us. The predictor free-runs during
+the sweep.
+
+Placement margin
+~~~~~~~~~~~~~~~~
+
+We take the edges of an eye to be the taps at which the sampling clock meets
+a bit boundary of the pair, jitter aside. They lie 100 taps apart. With the
+jitter of the testbenches (up to 40 ps either way between pair and sampling
+clock at the top level, about 60 ps in the capture testbench) a tap more than
+3 taps inside an edge samples the sync bit cleanly, and a tap more than 3
+taps outside samples a code bit of the neighbouring position. We assume
+scrambled code bits, so each such check is wrong with probability 1/2. The
+tap must land at least 32 taps from the nearer edge.
+
+Let o be the number of code taps that an edge search crosses beyond the 3
+jitter taps before its fourth wrong bit, so that a sweep ends between 3 taps
+inside an edge and 3 + o taps outside it. Working through the table:
+
+* Both edges seen. The middle is at most (6 + o) / 2 + 1/2 taps from the
+  middle of the eye, which lies 50 taps from each edge, so both edges stay
+  32 taps away while the lower search has o of 29 or less and the upper one
+  30 or less.
+* One edge seen, tap 64 inside it. The tap is at least 61 - o taps from that
+  edge and at least 33 from the far edge, 100 taps away.
+* One edge seen, tap 36 beyond it. The tap is at least 33 taps from that
+  edge and at least 61 - o from the far edge of the neighbouring bit.
+
+Every case therefore holds when no search crosses more than 29 code taps.
+Over code taps the error count is a small Markov chain (4 error states, a
+run of up to 12 right bits, one or two checks per tap), and it gives
+P(o > 29) = 5.5e-9 and P(o > 30) = 2.4e-9, so a lane misses the 32 taps
+with at most 8e-9 from this cause.
+
+The other ways to miss are far smaller:
+
+* Line errors ending a search inside the eye need four wrong bits, each
+  within 12 checks of the one before. At a bit error rate of 1e-4 and at
+  most 380 checks per sweep that is below 1e-10.
+* The down sweep starting its count on code bits above the upper edge needs
+  24 right bits in a row there, after an up sweep that crossed at least 18
+  code taps, which is below 1e-12.
+* A lock on a wrong position (2^-25 per visit, 1.9e-6 per round) ends as a
+  centred lane only if its down sweep meets 24 right code bits in a row,
+  at most 7.6e-6, so below 1e-10.
+
+A lane thus misses with at most 8e-9, and a start of 32 lanes with at most
+2.6e-7, inside the 1 - 1e-6 that the start-up time is also given for. A
+lower jitter only narrows the zone near each edge, and a bit error rate of
+0 removes the line error terms.
 
 The sweep assumes the DELAYF controls behave as follows. These are our
 reading of Lattice's documentation and must be confirmed on hardware.
@@ -168,9 +238,11 @@ Lane controller
 The four lanes of a link share one lane controller, which serves one lane per
 link cycle in turn. A lane has at most one sync candidate every 8 cycles and
 waits at most 4 cycles for service, so nothing is lost. The per-lane state
-(25 bits) is kept in distributed RAM, and the bit slip, tap mover, predictor
-and lock flag stay with each lane. This keeps a link at about 510 LUTs
-instead of about 840 with one controller per lane.
+(31 bits) is kept in distributed RAM, and the bit slip, tap mover, predictor
+and lock flag stay with each lane. This kept a link at about 510 LUTs instead
+of about 840 with one controller per lane, and the sweep of Eye centring
+brings it to 560 (Yosys synth_ecp5 -nowidelut of the unit alone, counting a
+CCU2C or a DPR16X4 as two LUTs, on the design of this change, uncommitted).
 
 Start-up time
 -------------
@@ -192,18 +264,11 @@ the time, cost at most 64 frames each with a second seed, and the eight
 offset wraps add one frame. A round therefore takes at most
 680 + 128 + 1 = 809 frames.
 
-The eye sweep checks one tap every 3 frames and visits at most 64 taps on the
-way up and 128 on the way down. Beyond the eye the sample is a code bit, and
-a wrong bit is checked once more, so a tap there costs at most two checks.
-Two wrong bits in a row come only once in four taps, which is why the sweep
-often runs on to an end stop and measured sweeps take up to 90 us. With the
-jitter of the testbenches (up to 40 ps either way between pair and sampling
-clock at the top level, about 60 ps in the capture testbench) at least 95 of
-the 100 taps of a bit sample the sync bit cleanly. At most 64 taps of the
-range can then lie beyond the eye on a side that is checked twice, so a
-sweep takes at most 64 + 128 + 64 = 256 checks. The longest sweeps start
-near one edge with the other edge outside the range. Each line error inside
-the eye adds one check.
+The first eye sweep starts at tap 64 or 96 and visits at most 63 taps on the
+way up and 127 on the way down, at no more than 4 frames a tap, whatever the
+line errors. A later sweep can start at any tap and visits at most 254 taps
+(1,016 frames). The walk to the placed tap is at most 99 steps (g + 36 with g
+below 64).
 
 ======================  ============================================  ======  =========
 Step                    Count                                         Frames  Time
@@ -211,94 +276,86 @@ Step                    Count                                         Frames  Ti
 Walk to tap 64          64 steps of 8 link cycles, while the shell    65      10.4 us
                         sequence runs
 First lock              one round                                     809     129.5 us
-Eye sweep               256 checks of 3 frames                        768     122.9 us
-Walk to the centre      at most 64 steps                              64      10.2 us
+Eye sweep               190 taps of at most 4 frames                  760     121.6 us
+Walk to the tap         at most 99 steps                              99      15.8 us
 Second lock             7 seed frames, 25 predictions, one wait       33      5.3 us
 Deskew                  first frame of the last lane, 3-cycle window  2       0.3 us
 Frame lock              4 frames and 17 decoder cycles, 4 frames      10      1.6 us
                         more after one uncorrectable frame
-Total                                                                 1,751   280.2 us
+Total                                                                 1,778   284.5 us
 ======================  ============================================  ======  =========
 
 Extra rounds have three causes.
 
 * A line error in the seed or in the first eight predictions at the right
   position loses the visit. That is 15 of its 32 frames, so at a bit error
-  rate p a visit is lost with probability 15p (1.5e-3 at 1e-4). In the first
-  hunt the round then ends without a promising run and the tap moves by 32
-  (32 frames). In the second hunt the round is repeated.
-* When tap 64 samples inside the jitter of an edge, the sync bit is wrong at
-  a rate e of up to 25%. The round fails unless one visit gets its 25
-  predictions through, and an uncentred lane repeats it, with no limit,
-  whenever some position had 12 right predictions in a row. The worst rate
-  is about 5%, where a round locks with probability 0.21 and is repeated
-  with probability 0.17. Otherwise the tap moves to 96, which is clean
-  because it lies 32 taps from the edge.
-* A sweep can end above the eye when, on its way down through the code bits
-  beyond the upper edge, it meets eight right bits in a row. That happens to
-  about 3e-4 of the lanes, from (3/4)^9 for an overshoot of nine taps and
-  2^-8 for the run. The tap is then centred a few taps past the edge, where
-  the neighbouring position carries the sync bit, and the second hunt slips
-  to it within a round. With random code bits a wrong position can also pass
-  25 predictions (2^-25 per visit), which costs a round and a short sweep.
+  rate p a visit is lost with probability l = 15p (1.5e-3 at 1e-4). In the
+  first hunt the round then ends without a promising run and the tap moves
+  by 32 (32 frames). In the second hunt the round is repeated.
+* When the start tap samples inside the jitter of an edge, the sync bit is
+  wrong at a rate of up to 25% and a round can fail even with a run of 12.
+  The lane then spends at most three rounds at that tap (Lane lock) and
+  moves it by 32, to a tap that is clean because it lies 32 taps from the
+  edge. With skews drawn uniformly over a bit, as both testbenches draw
+  them, a lane fails one, two or three rounds at tap 64 with probabilities
+  1.5e-2, 1.3e-3 and 1.7e-4.
+* With random code bits a wrong position passes 25 predictions with
+  probability 2^-25 per visit, or 1.9e-6 per round. Its sweep finds no eye,
+  the lane stays uncentred and hunts again from the tap that the sweep left,
+  which can sit on an edge, and then sweeps again.
 
-For pair skews drawn uniformly over one bit, as both testbenches draw them,
-the second cause gives a lane k or more extra rounds with the probabilities
-below.
+We bound every lane at once, for any skew, by taking the start tap to sit on
+the worst point of an edge. Let b be the number of lost visits and w the
+number of locks on a wrong position. A lane then meets at most 1 + b + w
+taps on an edge, each for at most three rounds, and 1 + b + w rounds at
+clean taps, so it needs at most 4 + 4(b + w) rounds, 1 + 2b + w tap moves
+and 1 + w sweeps. Every lost visit needs a round at a clean tap to fail, so
+b reaches 3 with at most 4 l^3 = 1.4e-8, and w reaches 1 with at most
+12 x 1.9e-6 = 2.2e-5 over twelve rounds. Together, b + w exceeds 2 or w
+reaches 2 with about 1.4e-8, within the 3e-8 per lane that gives 1 - 1e-6
+for a start of 32 lanes. The bound therefore allows 12 rounds, 5 tap moves and 2 sweeps
+with their walks.
 
-===========  ======  ======  ======  ======  ======  ======  ======  ======
-k            1       2       3       4       5       6       7       8
-===========  ======  ======  ======  ======  ======  ======  ======  ======
-Probability  1.5e-2  1.3e-3  1.7e-4  2.3e-5  3.5e-6  5.5e-7  8.7e-8  1.4e-8
-===========  ======  ======  ======  ======  ======  ======  ======  ======
-
-A start of 32 lanes stays within its bound with probability 1 - 1e-6 when
-each lane exceeds it with at most 3e-8. Any mix of causes that needs eight
-extra rounds stays below that (1.4e-8 from the start tap alone, 1.3e-10 for
-a lost visit on top of seven), so the bound allows seven extra rounds and one
-tap move. Line errors at 1e-4 do not move it, because even two lost visits in
-one lane (2.3e-6) fit in the seven. The 496 wrong positions of eight rounds
-exceed 4,731 frames with probability 1e-8, so the hunt takes at most
-4,731 + 8 x 128 + 8 = 5,763 frames in place of the 809 of one round. The tap
-move and three line errors in the sweep add 32 + 9 frames.
+The 744 wrong positions of twelve rounds exceed 7,016 frames with
+probability 1e-8, so the hunt takes at most 7,016 + 12 x 128 + 12 = 8,564
+frames in place of the 809 of one round. The tap moves add 5 x 32 frames and
+the second sweep and walk 1,016 + 99.
 
 ==========================================  ======  ======  =========
 Case                                        Rounds  Frames  Time
 ==========================================  ======  ======  =========
-No extra round                              1       1,751   280.2 us
-1 - 1e-6 per start, bit error rate 0 to     8       6,746   1,080 us
-1e-4
-1 - 1e-6 with one pair at the worst point   10      8,148   1,304 us
-of an edge
+No extra round                              1       1,778   284.5 us
+1 - 1e-6 per start, any skew, bit error     12      10,808  1,730 us
+rate 0 to 1e-4
 ==========================================  ======  ======  =========
 
-A pair at the worst point repeats a round with probability 0.17 every time,
-so it needs nine extra rounds. The system simulations need start-up and
-restart well under 1 ms, which the bound at 1 - 1e-6 does not give, and the
-repeats at the start tap are the reason.
+The system simulations need start-up and restart well under 1 ms, which the
+bound at 1 - 1e-6 does not give. Most of it comes from a start tap on an
+edge combined with two rare events, each of which can send the lane back to
+such a tap.
 
 A group restart adds the close step (at most 64 core cycles, 1.3 us), the
 hold of GROUP_LOCK_WAIT + 1 ticks (82.2 us at the default of 256) and two
 link cycles for the reset release. Frame lock of the group's links therefore
-follows a restart request within 1,165 us. The lock timer also runs outside
+follows a restart request within 1,815 us. The lock timer also runs outside
 the hold, so a restart requested through CONTROL on a group whose PLL has
 been locked for longer than GROUP_LOCK_WAIT leaves the hold at once and is
 82 us faster. A relock request on centred lanes needs only the second lock,
 33 frames (5.3 us), and a round more for each lost visit.
 
-The top-level testbench must see every link in frame lock within 1,180 us of
-``power_on_release`` and within 1,180 us of a ``group_restart`` request. The
+The top-level testbench must see every link in frame lock within 1,830 us of
+``power_on_release`` and within 1,830 us of a ``group_restart`` request. The
 first adds the hold (82.2 us) and 5 us for the core PLL, the configuration
-reset and the first link clock toggle to the 1,080 us bound. The second adds
-3.3 us for the CONTROL write to the 1,165 us of a restart. Both add 9 us for
+reset and the first link clock toggle to the 1,730 us bound. The second adds
+3.3 us for the CONTROL write to the 1,815 us of a restart. Both add 9 us for
 the STATUS poll, which reads every 5.3 us. The two figures cover the power-up of every scenario (bit error rate
 0 or 1e-4, emulator clocks within 200 ppm, jitter up to 40 ps either way,
 skew up to 2.4 ns) and the restarts requested in ``short`` and
-``m8_group_reset``. After the clock stop of ``s3_clock_stop`` the 1,180 us
+``m8_group_reset``. After the clock stop of ``s3_clock_stop`` the 1,830 us
 count from the return of the clock, because the hold starts only once the
 PLL is locked again. The present waits of 600 us are shorter, and a start
-overruns them when a lane needs about four extra rounds (2.3e-5 per lane,
-under 1e-3 per start).
+overruns them when a lane needs three extra rounds (1.7e-4 per lane with
+uniform skews, about 5e-3 per start).
 
 With the frames file of the capture testbench, lane 1 of every link meets a
 sync bit error every 64 frames. A visit is then lost with probability 15/64.
@@ -306,11 +363,11 @@ After a lost visit in a repeated round the next one is lost with probability
 0.43, because it follows 570 frames later, give or take 13, and the error
 comes back every 64 frames. Eighteen lost visits cover 1 - 1e-6 per start for
 the four lanes (4 x 0.23 x 0.43^17 = 5.5e-7). A lost visit costs a round and,
-in the first hunt, a tap move. After three in a row a centred lane moves its
-tap and needs another round, sweep, walk and second lock (809 + 804 + 64 + 33
-frames, with 12 repeated checks in the sweep). A loss thus costs at most
-809 + (32 + 1,710) / 3 = 1,390 frames, and the capture aligns within
-1,777 + 18 x 1,390 = 26,797 frames (4.3 ms).
+in the first hunt, a tap move. After three in a row a lane moves its tap, and
+a centred one then needs another round, sweep, walk and second lock
+(809 + 760 + 99 + 33 frames). A loss thus costs at most
+809 + (32 + 1,701) / 3 = 1,387 frames, and the capture aligns within
+1,778 + 18 x 1,387 = 26,744 frames (4.3 ms).
 
 Measurements
 ~~~~~~~~~~~~
@@ -325,9 +382,9 @@ seed outside the regression can fail.
 The testbench also checks every lane of the start-up and of the restart
 against the steps above, for what that lane went through. Counted from the
 release, a lane must lock within 98 frames plus 1,677 for each sweep (a
-round, the sweep with 12 repeated checks, and the walk to the centre), 809
-for each failed round and for a centred lane that slipped, and 32 for each
-tap move. Every link must align within 2 frames of its slowest lane. The last
+round, 804 for the sweep and 64 for the walk, which together cover the
+760 + 99 of Start-up time), 809 for each failed round and for a centred lane
+that slipped, and 32 for each tap move. Every link must align within 2 frames of its slowest lane. The last
 column below gives the largest share of its bound that a lane used, at
 start-up and at the restart.
 
@@ -369,7 +426,7 @@ repeated. Its eye was later measured from tap 54 upwards. Lanes without an
 extra round took at most 202 us of their 284 us.
 
 The top-level testbench at the same commit gave the times below, from its
-event log, against 1,180 us.
+event log, against the bound of 1,180 us that held at that commit.
 
 ==================  =====================================  =========
 Scenario            Event                                  Frame lock
@@ -382,6 +439,40 @@ Scenario            Event                                  Frame lock
 ``short``           ``group_restart`` of group B           196.2 us
 ``s3_clock_stop``   return of the clock after 10 us        266.7 us
 ==================  =====================================  =========
+
+The sweep of Eye centring and the limit on repeated rounds were run on the
+design of this change (uncommitted). The capture testbench gave the results
+below. Every lane that locked did so within its own bound, but three checks
+failed.
+
+=======  ====  ==============  ============  =======================================
+Frames   Seed  Start-up        Clock stop    Failed checks
+=======  ====  ==============  ============  =======================================
+file     1     324.7 us        282.1 us      startup_lock_bound
+file     2     over 500 us     284.9 us      startup_aligned, startup_lock_bound,
+                                             startup_frames
+file     3     263.4 us        218.3 us      restart_lock_bound
+PRBS-7   1     232.5 us        170.4 us      none
+=======  ====  ==============  ============  =======================================
+
+With seed 2, lane 1 of link 0 carries the file's sync errors. It lost two
+visits before its first lock and one more at its placed tap, and locked
+549.4 us after the release, past the 500 us test limit but within its own
+bound of 812.2 us. Three lost visits in a row come to about 4% of these
+lanes (0.23 x 0.43^2), and with the sweep of this change they can be enough
+to pass 500 us. The lock bound checks of seeds 1 and 3 fail on link 2, whose
+alignment falls within the last poll of the testbench (every 100 ns) before
+the check. Its time is recorded on the falling link clock edge, so the check
+still finds none and counts the link late, although the lane that it waited
+for locked at 324.6 us (bound 553.2 us) and 218.2 us (bound 552.4 us).
+
+At the top level, ``short`` took 315.3 us to frame lock at power-up and
+159.3 us after its restart of group B, and ``m8_group_reset`` 257.5 us and
+190.9 us after its restart of group A, all against 1,830 us, with 58,281 and
+23,247 checks passed and none failed. The power-up figures equal those of
+0b1ac0e, which the 5.3 us step of the STATUS poll allows. No case here
+forces a run past an edge or a lock on a wrong position, so the placement
+margin above is derived and not measured.
 
 Pins
 ----

@@ -227,7 +227,7 @@ cycles (1.28 us).
 The other group is never touched.
 
 At the default GROUP_LOCK_WAIT the group's links are back in frame lock
-within 1,165 us of the restart request, with probability 1 - 1e-6, as the
+within 1,815 us of the restart request, with probability 1 - 1e-6, as the
 LVDS capture document derives under Start-up time. A restart caused by a lost
 lock or a stopped clock counts from the moment the PLL is locked and the
 link clock runs again.

@@ -956,7 +956,7 @@ register reads.
        every output and inout port of ``fpga_top`` has checks and no
        unknown, and unless ``fpga_top`` and the pin plan list the same
        ports. The release run also needs frame lock on all eight links
-       within 1,180 us of the group resets, the SDRAM ready by 400 us, the
+       within 1,830 us of the group resets, the SDRAM ready by 400 us, the
        trace frozen with the SDRAM ready, both requests answered and an
        SDRAM read.
 

@@ -3,9 +3,11 @@
 // Word alignment, lane lock, eye centring and deskew of one link's four
 // lanes. Each lane hunts for the PRBS-7 sync bit over the 64 bit positions of
 // a frame, and after its first lock sweeps its DELAYF tap up and down until
-// sync errors appear, parks the tap halfway between the two edges and locks
-// again. Locked lanes are matched by their PRBS-7 state within a window of
-// three link cycles and emitted as one 252-bit code word per frame.
+// sync errors appear, parks the tap halfway between the two edges (or a fixed
+// distance from the only edge found when the eye runs past an end of the
+// range) and locks again. Locked lanes are matched by their PRBS-7 state
+// within a window of three link cycles and emitted as one 252-bit code word
+// per frame.
 
 module link_capture #(
     parameter START_TAP = 64,
@@ -36,6 +38,12 @@ module link_capture #(
     localparam [2:0] SWEEP_UP   = 3'd4;
     localparam [2:0] SWEEP_DOWN = 3'd5;
     localparam [2:0] LOCKED     = 3'd6;
+
+    // Sweep edge test
+    localparam [4:0] CLEAR_RUN        = 5'd12;
+    localparam [4:0] ARM_RUN          = 5'd24;
+    localparam [6:0] LONE_EDGE_OFFSET = 7'd64;
+    localparam [6:0] NEIGHBOUR_OFFSET = 7'd36;
 
     // Shared controller outputs, applied to the lane being served
     reg  [1:0]   serve;
@@ -208,20 +216,24 @@ module link_capture #(
     // lane not yet served since reset reads as all zeros (LOAD).
     //
     // span counts taps. While walking it holds the steps still to go, in
-    // the down sweep 127 - span is the number of good taps seen so far, and
-    // in the hunt it counts down the slips left in the round.
-    // count holds the seed and lock counts in the hunt, the settling frames
-    // in a sweep and the block position once locked.
-    reg  [24:0] lane_context [0:3];
+    // the down sweep 127 - span is the number of taps stepped since the top
+    // of the up sweep, and in the hunt it counts down the slips left in the
+    // round.
+    // count holds the seed and lock counts in the hunt, the frames on the
+    // current tap in a sweep and the block position once locked.
+    // error_count counts wrong sync bits both in a sweep and once locked.
+    reg  [30:0] lane_context [0:3];
     reg  [3:0]  fresh;
-    wire [24:0] current = fresh[serve] ? 25'd0 : lane_context[serve];
-    wire [2:0]  state = current[24:22];
-    wire [5:0]  count = current[21:16];
-    wire [1:0]  error_count = current[15:14];
-    wire [6:0]  span = current[13:7];
-    wire        centred = current[6];
-    wire        retry_down = current[5];
-    wire        suspect = current[4];
+    wire [30:0] current = fresh[serve] ? 31'd0 : lane_context[serve];
+    wire [2:0]  state = current[30:28];
+    wire [5:0]  count = current[27:22];
+    wire [1:0]  error_count = current[21:20];
+    wire [6:0]  span = current[19:13];
+    wire [4:0]  right_run = current[12:8];
+    wire        centred = current[7];
+    wire        retry_down = current[6];
+    wire        armed = current[5];
+    wire        clipped = current[4];
     wire        promising = current[3];
     wire        reseeded = current[2];
     wire [1:0]  failed_rounds = current[1:0];
@@ -237,12 +249,23 @@ module link_capture #(
     wire        predicted = prbs[5] ^ prbs[6];
     wire        right = sync_bit == predicted;
     wire        seed_zero = {prbs[5:0], sync_bit} == 7'd0;
+    wire        sweeping = state == SWEEP_UP || state == SWEEP_DOWN;
     wire        settled_tick = tick && mover_idle;
-    wire        check_tap = settled_tick && count == SETTLE_FRAMES[5:0];
-    // verilator lint_off UNUSEDSIGNAL
-    // bit 0 is dropped by the halving
-    wire [7:0]  good_taps = {1'b0, ~span} + {7'd0, !right};
-    // verilator lint_on UNUSEDSIGNAL
+    wire        check_tap = settled_tick && count >= SETTLE_FRAMES[5:0];
+
+    // Edge test
+    // The fourth wrong sync bit since the last twelve right ones in a row
+    // marks an edge, because line errors must not end the sweep inside the
+    // eye while a code bit is wrong only half the time. A tap gets a second
+    // check whenever its first is wrong or an error is pending, which halves
+    // the taps that the sweep runs past an edge. The down sweep starts the
+    // count only after 24 right sync bits in a row, so that the code bits
+    // above the upper edge cannot end it.
+    wire        last_check = check_tap && (count != SETTLE_FRAMES[5:0] || (right && error_count == 2'd0));
+    wire        counting = state == SWEEP_UP || armed;
+    wire        edge_seen = check_tap && counting && !right && error_count == 2'd3;
+    wire [6:0]  taps_seen = ~span;
+    wire        wide = taps_seen[6];
 
     wire        restart = (restart_active || !stream_ok) && state != LOAD && state != WALK;
 
@@ -260,7 +283,10 @@ module link_capture #(
     reg  [1:0]  error_next;
     reg         centred_next;
     reg         retry_next;
-    reg         suspect_next;
+    reg         error_clear;
+    reg  [4:0]  right_run_next;
+    reg         armed_next;
+    reg         clipped_next;
     reg         promising_next;
     reg         reseed;
     reg         reseeded_next;
@@ -342,39 +368,49 @@ module link_capture #(
             SWEEP_UP: begin
                 if (settled_tick)
                     count_up = 1'b1;
-                if (check_tap) begin
+                if (edge_seen || (check_tap && end_stop)) begin
                     count_clear = 1'b1;
                     span_load = 1'b1;
-                    if ((!right && suspect) || end_stop) begin
-                        direction_load = 1'b1;
-                        direction_value = 1'b1;
-                        next_step = !right;
-                        next_state = SWEEP_DOWN;
-                    end else begin
-                        next_step = right;
-                    end
+                    span_value = 7'd126;
+                    direction_load = 1'b1;
+                    direction_value = 1'b1;
+                    next_step = 1'b1;
+                    next_state = SWEEP_DOWN;
+                end else if (last_check) begin
+                    count_clear = 1'b1;
+                    next_step = 1'b1;
                 end
             end
 
             SWEEP_DOWN: begin
                 if (settled_tick)
                     count_up = 1'b1;
-                if (check_tap) begin
+                if (edge_seen || (check_tap && (end_stop || span == 7'd0))) begin
                     count_clear = 1'b1;
-                    // The upper edge is a few taps wide and the up sweep may
-                    // stop early in it. An error before eight good taps in a
-                    // row restarts the count, so only the lower edge ends
-                    // the sweep.
-                    if ((!right && suspect && span < 7'd120) || end_stop || span == 7'd0) begin
-                        span_load = 1'b1;
-                        span_value = good_taps[7:1];
-                        direction_load = 1'b1;
-                        next_state = WALK;
+                    span_load = 1'b1;
+                    direction_load = 1'b1;
+                    next_state = WALK;
+
+                    // Tap placement
+                    // With both edges seen the tap goes to the middle. When
+                    // the eye runs past an end of the range, the tap goes
+                    // 64 taps inside the edge that was seen, or 36 taps
+                    // beyond it into the neighbouring eye if 64 do not fit.
+                    // A down sweep that never armed found no eye, which
+                    // follows a lock on a wrong position, so the lane stays
+                    // uncentred and sweeps again after its next lock.
+                    if (!edge_seen) begin
+                        span_value = wide ? taps_seen - LONE_EDGE_OFFSET : taps_seen + NEIGHBOUR_OFFSET;
+                    end else if (clipped) begin
+                        span_value = wide ? LONE_EDGE_OFFSET : NEIGHBOUR_OFFSET;
+                        direction_value = !wide;
                     end else begin
-                        span_load = !right && span >= 7'd120;
-                        span_down = right;
-                        next_step = right || span >= 7'd120;
+                        span_value = {1'b0, taps_seen[6:1]};
                     end
+                end else if (last_check) begin
+                    count_clear = 1'b1;
+                    span_down = 1'b1;
+                    next_step = 1'b1;
                 end
             end
 
@@ -395,12 +431,13 @@ module link_capture #(
         // After a round of 64 slips without a lock the tap moves by a
         // quarter of its range, alternately up and down, since the start tap
         // may sit on an edge of the eye. A round in which some position gave
-        // twelve right predictions in a row is repeated instead. A centred
-        // lane repeats up to two failed rounds as well, because a line error
-        // in the seed or the first eight predictions at the right position
-        // loses the round, and a needless tap move costs a new eye sweep.
+        // twelve right predictions in a row is repeated instead, and so is
+        // every failed round of a centred lane, because a line error in the
+        // seed or the first eight predictions at the right position loses
+        // the round and a needless tap move costs a new eye sweep. The third
+        // failed round in a row at one tap always moves the tap.
         round_end = slip && span == 7'd0;
-        tap_retry = round_end && !promising && (!centred || failed_rounds == 2'd2);
+        tap_retry = round_end && ((!promising && !centred) || failed_rounds == 2'd2);
 
         if (slip) begin
             span_down = 1'b1;
@@ -438,12 +475,36 @@ module link_capture #(
         else
             span_next = span;
 
-        if (state != LOCKED || (tick && count == 6'd63))
+        if (state == LOCKED)
+            error_clear = tick && count == 6'd63;
+        else
+            error_clear = !sweeping || next_state != state || (check_tap && right && right_run == CLEAR_RUN - 5'd1);
+
+        if (error_clear)
             error_next = 2'd0;
-        else if (tick && !right)
+        else if (state == LOCKED ? tick && !right : check_tap && counting && !right)
             error_next = error_count + 2'd1;
         else
             error_next = error_count;
+
+        // The run may wrap after 32 right bits. Both tests on it are
+        // equalities whose effect has already been made by then.
+        if (!sweeping || next_state != state)
+            right_run_next = 5'd0;
+        else if (check_tap && !right)
+            right_run_next = 5'd0;
+        else if (check_tap)
+            right_run_next = right_run + 5'd1;
+        else
+            right_run_next = right_run;
+
+        armed_next = state == SWEEP_DOWN && next_state == SWEEP_DOWN &&
+                     (armed || (check_tap && right && right_run == ARM_RUN - 5'd1));
+
+        if (state == SWEEP_UP)
+            clipped_next = !edge_seen;
+        else
+            clipped_next = clipped && state == SWEEP_DOWN;
 
         centred_next = centred;
         retry_next = retry_down;
@@ -451,17 +512,8 @@ module link_capture #(
             centred_next = 1'b0;
             retry_next = !retry_down;
         end else if (state == SWEEP_DOWN && next_state == WALK) begin
-            centred_next = 1'b1;
+            centred_next = armed;
         end
-
-        // A single wrong sync bit in a sweep is checked again on the same
-        // tap, so a line error is not taken for an edge
-        if (state != SWEEP_UP && state != SWEEP_DOWN)
-            suspect_next = 1'b0;
-        else if (check_tap)
-            suspect_next = !right && !suspect && !(state == SWEEP_DOWN && span >= 7'd120);
-        else
-            suspect_next = suspect;
 
         if (!hunting || round_end)
             promising_next = 1'b0;
@@ -477,7 +529,7 @@ module link_capture #(
         else
             reseeded_next = reseeded;
 
-        if (!hunting || restart || tap_retry || (round_end && promising))
+        if (!hunting || restart || tap_retry)
             failed_next = 2'd0;
         else if (round_end)
             failed_next = failed_rounds + 2'd1;
@@ -486,8 +538,8 @@ module link_capture #(
     end
 
     always @(posedge link_clk) begin
-        lane_context[serve] <= {next_state, count_next, error_next, span_next, centred_next, retry_next, suspect_next,
-                                promising_next, reseeded_next, failed_next};
+        lane_context[serve] <= {next_state, count_next, error_next, span_next, right_run_next, centred_next, retry_next,
+                                armed_next, clipped_next, promising_next, reseeded_next, failed_next};
     end
 
     always @(posedge link_clk or negedge link_rst_n) begin

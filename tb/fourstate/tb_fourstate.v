@@ -25,10 +25,10 @@ module tb_fourstate;
     localparam PHY_RESET_CYCLES = 5000;
 
     // The CI run ends about 152 us in. The release run (+release) waits for
-    // frame lock on all eight links, within the capture's 1,180 us bound.
+    // frame lock on all eight links, within the capture's 1,830 us bound.
     localparam [63:0] LIMIT_PS         = 64'd180_000_000;
-    localparam [63:0] RELEASE_LIMIT_PS = 64'd1_500_000_000;
-    localparam [63:0] LOCK_BOUND_PS    = 64'd1_180_000_000;
+    localparam [63:0] RELEASE_LIMIT_PS = 64'd2_100_000_000;
+    localparam [63:0] LOCK_BOUND_PS    = 64'd1_830_000_000;
 
     reg release_run;
     initial release_run = $test$plusargs("release");
@@ -830,7 +830,7 @@ module tb_fourstate;
             // Frame lock on all eight links
             while (dut.status_frame_lock !== 8'hFF && $time < lock_deadline)
                 #100_000;
-            check(dut.status_frame_lock === 8'hFF, "frame lock of all eight links within 1,180 us");
+            check(dut.status_frame_lock === 8'hFF, "frame lock of all eight links within 1,830 us");
             $display("frame lock %b at %0t ps", dut.status_frame_lock, $time);
 
             // The first arm came during the SDRAM's power-up wait and was

@@ -259,11 +259,11 @@ module tb_top;
   endfunction
 
   // Frame lock bound of the LVDS capture specification (Start-up time): every link of a group
-  // is in frame lock within 1,180 us of a start-up or a group restart, with probability
+  // is in frame lock within 1,830 us of a start-up or a group restart, with probability
   // 1 - 1e-6. A link's bound starts at the reset pin's release, a group restart request, the
   // return of a stopped clock or of a dead transmitter, and is checked at the first wait for
   // its lock after that.
-  localparam real LOCK_BOUND_US = 1180.0;
+  localparam real LOCK_BOUND_US = 1830.0;
   bit lock_armed[8];
   longint lock_since[8];
   real lock_longest_us;
