@@ -162,7 +162,19 @@ core was in reset at its bus grant. A write cut before SCLK 64 counts in
 neither, and reads count in neither. A master that reads SPI_WRITES before
 and after a write therefore knows whether the write was made. Both counters
 are cleared by the power-on reset only, so a write dropped in a core reset
-is still counted.
+is still counted. A write counts as made when it passes the bus out of
+reset, whatever its address, so writes to a read-only or unused address and
+shell writes that the window ends with its time-out count in SPI_WRITES.
+
+The status byte is chosen once, before SCLK 24, and nothing later changes
+it. A write that an spi reset cuts after its status byte has left keeps
+that status (0xA5 in the usual case), is not made and counts in neither
+counter. The core-in-reset flag reaches the SCLK domain through two flops,
+so when SCLK 24 falls within three SCLK periods (150 ns at 20 MHz) of the
+start or end of a core reset either status can come back. The read data
+and the write's outcome then follow the rules above for the status
+returned and for where the bus access falls, and the counters say whether
+the write was made.
 
 A read's address is complete at the rising edge of SCLK 24 (counting from
 1), and the first read data bit must be driven at the falling edge after

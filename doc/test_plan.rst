@@ -245,6 +245,43 @@ edge and logs both edge numbers (``reset_edge landing`` lines of
 events.log). With ``+reset_edges_late_ps=`` every scheduled SPI start moves
 by that much.
 
+Every reset_edges scenario also runs under the names ``<scenario>_phase1``
+and ``<scenario>_phase2``, which move the placed accesses and the other
+clocks against the reset by fractions of a cycle. The resets themselves
+stay on the same core edges, because they follow from the grants.
+
+=====================================  =======  =======  =======
+Setting                                Phase 0  Phase 1  Phase 2
+=====================================  =======  =======  =======
+SPI toggle in its core cycle           1/2      1/4      3/4
+Group A emulator start (ns)            0        7.1      14.2
+Group B emulator start (ns)            0        12.3     24.6
+PHY receive clock start (ns)           3.3      6.2      9.1
+CS_n after an spi release (ns)         1        7        13
+spi reset in the cut write (ns)        0        13       26
+Reset pin after the cut read (ns)      0        7.3      14.6
+=====================================  =======  =======  =======
+
+The emulator and receive clock starts carry over to every later edge, so
+the link clocks (20 ns) and the receive clock (8 ns) meet each reset at a
+different point of their cycle. The spi reset row moves the reset within
+the SCLK period of edge 40 of the write it cuts, and the last row moves the
+power-on reset against the core clock.
+
+The status byte of an SPI access is checked against where its SCLK 24 fell.
+When SCLK 24 lies in a core reset and at least three SCLK periods (150 ns)
+after its assertion, the target saw the reset throughout the status window,
+and the access must be answered 0x5A. When it lies before the assertion, or
+three periods or more after the release, it must be answered 0xA5. A
+placement between the two fails the check, because the interface
+specification leaves that status open. After each SPI write of a reset case
+and at the end of every run, SPI_WRITES and SPI_WRITES_DROPPED are read and
+compared with the testbench's own count. The SPI master counts every whole
+write by its status byte since the last power-on reset. A write answered
+0xA5 that the scenario placed in the last cycle of a core reset moves to
+the dropped count, and one answered 0xA5 and then cut by an spi reset leaves
+both counts.
+
 The spi domain has no free-running clock. Its first edge out of reset is
 SCLK 1 of the first transaction after the spi reset is released, which the
 testbench starts 1 ns after the release. The receive side of the gigabit
@@ -460,10 +497,15 @@ register reads.
        port, with SPI reads started at a random delay of up to 4 us after the
        port's operations begin (about 80 SPI reads). Writes of each master
        read back by the other. Forwarding of all links at M = 16 for 200 us,
-       then the faulty-only filter for 120 us. Two soft and four hard core
-       resets, each written while a request of 64 ID reads and 64
-       TRACE_LEVEL writes runs on the bus, one core cycle later each time.
-       A port reset 3 us into a
+       then the faulty-only filter for 120 us. Two soft core resets, each
+       written while a request of 64 ID reads and 64 TRACE_LEVEL writes
+       runs on the bus, one core cycle later each time, and four hard ones
+       aimed at such a request. For these the CONTROL write waits at SCLK
+       64 until the request frame has ended, and then goes on so that the
+       request's second operation is granted at the last edge of the reset
+       and one, two and three edges after it. The first operation's cycle
+       is predicted from the end of the frame with the calibration of
+       host_meetings. A port reset 3 us into a
        reply of 128 reads, one followed by a request whose preamble starts
        in the first receive cycle after the release, and one 10 us into a
        forwarded frame.
@@ -473,7 +515,10 @@ register reads.
        data and its write is dropped (TRACE_LEVEL keeps the last write
        answered without busy), the busy bits follow the bus, at least six
        operations are busy, and a host access lands within 8 cycles of a
-       core reset release. FORWARD_FILTERED grows by the packets taken
+       core reset release. In the aimed requests the CONTROL write and both
+       first operations are granted at their predicted edges, the first
+       operation is busy and the second is busy only when granted in the
+       reset. FORWARD_FILTERED grows by the packets taken
        under the filter and FORWARD_DROPS stays zero. After a port reset
        the cut reply is lost, the host sees at most the cut frame, the port
        counters read zero (one forwarded frame allowed), the checker keeps
@@ -574,26 +619,30 @@ register reads.
    * - reset_edges_core
      - N = 147, full rate, forwarding at M = 16. Three soft core resets,
        each waiting behind a packet that a 1,000-cycle stall froze, a hard
-       one written over SPI in a packet, and four hard ones written by the
+       one written over SPI in a packet, and five hard ones written by the
        host. An SPI read and an SPI write at the first edge out of a soft
-       and of a hard reset, a host read there, and an SPI write granted in
-       the last cycle of a hard reset.
-     - Each access reaches the bus at its edge. The read gives 0x5A with
-       zero data or 0xA5 with ID, a write answered 0xA5 at the first edge
-       reads back, UPLINK_PACKETS equals the monitor after every reset, the
-       settings and STATUS hold, one packet aborted by the reset written in
-       a packet, and link counters, lock losses, CHECKER_PACKETS and
-       FORWARD_PACKETS go on. The write in the last cycle is logged only.
+       and of a hard reset, a host read there, an SPI write granted in the
+       last cycle of a hard reset, and an SPI write started where the read
+       at the first edge starts, so that its SCLK 24 falls in the reset.
+     - Each access reaches the bus at its edge. The reads, whose SCLK 24
+       falls in the reset, give 0x5A and zero data while the bus loads ID
+       for them. The writes at the first edge are answered 0xA5 and read
+       back, the one granted in the last cycle is answered 0xA5 and dropped,
+       and the one with SCLK 24 in the reset is answered 0x5A and dropped.
+       SPI_WRITES and SPI_WRITES_DROPPED follow after each write.
+       UPLINK_PACKETS equals the monitor after every reset, the settings
+       and STATUS hold, one packet is aborted by the reset written in a
+       packet, and link counters, lock losses, CHECKER_PACKETS and
+       FORWARD_PACKETS go on.
      - Resets of the requirements (core)
    * - reset_edges_checker
      - As above, with BRIDGE_STALL at 2 low and 2,000 high cycles. A checker
        reset over SPI, then two by the host with an SPI read of
        CHECKER_PACKETS and an SPI write of BRIDGE_STALL taken by the bridge
        at its first edge out of reset.
-     - CHECKER_PACKETS restarts, the read at the first edge gives 0xA5 and
-       0, the write reads back, no sequence or payload fault afterwards,
-       the slice and the port go on. BRIDGE_STALL after the reset is
-       logged.
+     - CHECKER_PACKETS restarts and BRIDGE_STALL reads 0 after the reset,
+       the read at the first edge gives 0xA5 and 0, the write reads back, no
+       sequence or payload fault afterwards, the slice and the port go on.
      - Resets of the requirements (checker)
    * - reset_edges_group_a, reset_edges_group_b
      - As above, one group restarted over SPI in traffic.
@@ -607,9 +656,12 @@ register reads.
        asserts, one written by the host that lands at SCLK 40 of an SPI
        write, and one over SPI followed by a write. Each release is followed
        by a transaction whose SCLK 1 is the first spi edge.
-     - The write started in the reset and the cut write are dropped, the
-       first transaction after every release is whole (0xA5 and the right
-       value, a write read back), the core and the links go on.
+     - The write started in the reset is answered 0x00, the write cut at
+       SCLK 40 is answered 0xA5 (its status left before the cut), both are
+       dropped and counted in neither SPI write counter. The first
+       transaction after every release is whole (0xA5 and the right value,
+       a write read back and counted as made), the core and the links go
+       on.
      - Resets of the requirements (spi)
    * - reset_edges_port
      - As above. A port reset over SPI while a request of 128 reads is half
@@ -639,10 +691,11 @@ register reads.
        forwarded frame are in progress. The first SPI transaction after the
        spi release writes N, and a request starts in the first receive
        cycle.
-     - The cut read returns zero data and the cut request no reply, every
-       setting and counter reads its reset value, the first write is taken,
-       the request is answered, both groups relock with sequence 0, the
-       SDRAM powers up again.
+     - The cut read returns status 0x00 and zero data and the cut request
+       no reply, every setting and counter reads its reset value, the first
+       write is taken and is the only one in SPI_WRITES, with
+       SPI_WRITES_DROPPED at 0, the request is answered, both groups relock
+       with sequence 0, the SDRAM powers up again.
      - Resets of the requirements (power-on)
    * - full147, full320
      - All links in phase and clean for 1.5 ms at N = 147 and N = 320.
@@ -1009,9 +1062,11 @@ phy_management and trace_port_reset are not run in CI. Each is run with
 path whose link mask is taken in reversed bit order and runs the short
 scenario, which forwards links 0 to 3 only. It passes only when the
 scoreboard reports failures.
-The reset_edges scenarios are not part of CI. A run with
-``+reset_edges_late_ps=50000`` on the binary starts every placed SPI access
-one SCLK period late and must fail its landing checks.
+The reset_edges scenarios are not part of CI. Their 24 runs, eight
+scenarios at three phases, are in the scenario list of ``tb/top/Makefile``,
+so ``make coverage`` and ``make -C tb/top all-scenarios`` run them all. A
+run with ``+reset_edges_late_ps=50000`` on the binary starts every placed
+SPI access one SCLK period late and must fail its landing checks.
 ``make -C tb/top unit`` runs the emulator's own tests in
 ``tb/unit/emulator``. One checks the frame encoder, pattern and sync
 sequence against the model vectors in ``tests/cases/frames_line.txt``. The
@@ -1054,8 +1109,12 @@ The register_map scenario was added for coverage. It reads every address
 from 0x0000 to 0x01FF and six above it through the gigabit port, and the
 unused addresses at the edges of every window over SPI, and compares each
 value with the register map: constants, reset values, zero at unused
-addresses, LINK_STATUS and STATUS with every link locked, and zero fault
-counts of the checker. Settings are written by one master and read back by
+addresses, LINK_STATUS and STATUS with every link locked, zero fault
+counts of the checker, and SPI_WRITES and SPI_WRITES_DROPPED against the
+SPI master's own count of writes answered 0xA5 and 0x5A since power-on
+(the scenario has no core or spi reset, so every write answered 0xA5 is
+made). The counters are also read over SPI around one more SPI write and
+after host writes to them, which must change nothing. Settings are written by one master and read back by
 the other, among them the limits and the zero bits of TRACE_BASE and
 TRACE_SIZE, and every address is read again after the writes and after the
 reset values are restored. IP_DST is changed before the first packet, since
@@ -1875,13 +1934,9 @@ reset and PHY_CONTROL case was rewritten for the third and fourth rules, and
 the PORT_UDP step of the register request case follows the second.
 
 Each case was first run on the design of commit 9a46568, which has none of
-the rules, and then on the design with them, this change (uncommitted).
-The rewind of TRACE_READ and the refused arm are two versions of
-``trace_store.v`` that are not merged yet, so the arm case was run on the
-store with the refused arm and the other cases on the store with the
-rewind. On the store with the rewind, which has no refused arm, the arm case
-fails the same 7 checks as on 9a46568, so the two versions must be merged
-before it passes in the tree.
+the rules, and then on the design with them. The unit cases ran on commit
+9656c9c. The top-level scenario ran on the same RTL files, with the rewind
+of TRACE_READ, before they were committed.
 
 =============================  ====================  ====================
 Run                            Design of 9a46568     With the rules
@@ -1942,10 +1997,149 @@ testbench's own, and its uplink checks passed in both runs.
 
 The same build with the rules also ran host_port (181,115 testbench and
 298,757 scoreboard checks), reset_edges_port (36,077 and 60,400) and
-reset_edges_trace (64,040 and 108,175), none failed. phy_management and
-the other scenarios were not run with the rules. phy_management still
-expects a management read in a PHY reset pulse, and its wake at the top
-level would take the full 250,000 cycles unless the testbench shortens it.
+reset_edges_trace (64,040 and 108,175), none failed. phy_management
+expects every command in a PHY reset pulse or its wait to be refused, and
+the top-level testbench shortens the wait to 2,500 cycles.
+
+Reset edges at three phases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 24 reset_edges runs, register_map and host_port were run with the
+testbench of this commit on the design of 9a46568, three at a time beside
+other work on the machine, and each run folder was checked with
+``tb/scoreboard.py``. Binary A was built before the aimed hard resets of
+host_port were added and is otherwise the same testbench as binary B.
+
+===========================  ================  =================  ========  ======
+Scenario                     Testbench         Scoreboard         Wall      Binary
+                             failed            failed             (s)
+===========================  ================  =================  ========  ======
+reset_edges_core             0 of 59302        0 of 91816         475       A
+reset_edges_core_phase1      0 of 59253        0 of 91673         456       B
+reset_edges_core_phase2      0 of 58703        0 of 90777         480       B
+reset_edges_checker          0 of 41035        0 of 68442         342       A
+reset_edges_checker_phase1   0 of 40997        0 of 68385         336       B
+reset_edges_checker_phase2   0 of 40573        0 of 67627         350       B
+reset_edges_group_a          0 of 30830        0 of 51531         334       B
+reset_edges_group_a_phase1   0 of 30522        0 of 51029         323       B
+reset_edges_group_a_phase2   0 of 29885        0 of 49896         317       B
+reset_edges_group_b          0 of 30607        0 of 51142         332       B
+reset_edges_group_b_phase1   0 of 30432        0 of 50842         326       B
+reset_edges_group_b_phase2   0 of 30895        0 of 51606         324       B
+reset_edges_spi              0 of 31256        0 of 52015         294       A
+reset_edges_spi_phase1       0 of 31210        0 of 51941         297       B
+reset_edges_spi_phase2       0 of 30784        0 of 51185         309       B
+reset_edges_port             0 of 36666        0 of 61404         323       A
+reset_edges_port_phase1      0 of 32672        0 of 54553         307       B
+reset_edges_port_phase2      0 of 36242        0 of 60652         321       B
+reset_edges_trace            0 of 64631        0 of 109181        409       A
+reset_edges_trace_phase1     0 of 64585        0 of 109123        414       B
+reset_edges_trace_phase2     0 of 64163        0 of 108341        413       B
+reset_edges_power_on         0 of 31772        0 of 52552         385       A
+reset_edges_power_on_phase1  0 of 35765        0 of 59626         385       B
+reset_edges_power_on_phase2  0 of 31311        0 of 51750         407       B
+register_map                 0 of 85083        0 of 136014        502       B
+host_port                    0 of 186724       0 of 308536        873       B
+===========================  ================  =================  ========  ======
+
+At every phase the placed accesses reached their domains on the aimed
+edges, as in the earlier runs. In reset_edges_core the reads placed at the
+first edge out of a soft or hard core reset had their SCLK 24 330 ns
+(phase 0), 325 ns (phase 1) and 335 ns (phase 2) after the reset
+asserted, 30, 35 and 25 ns before its release. Each was answered
+0x5A with zero data, and the bus loaded ID into its held register one edge
+after the release. The writes at the first edge had their SCLK 24 about
+1.67 us before the reset and were answered 0xA5 and made. The write granted
+in the last cycle was answered 0xA5 and dropped, and the write started
+where the read starts was answered 0x5A and dropped. SPI_WRITES and
+SPI_WRITES_DROPPED read 26 and 2 at the end of every reset_edges_core run,
+equal to the testbench's count. In reset_edges_spi the write started in the
+spi reset was answered 0x00 and the write cut at SCLK 40 was answered
+0xA5, and neither moved a counter. BRIDGE_STALL read 0 after the checker
+reset, the read cut by the power-on reset returned status 0x00, and after
+the power-on reset SPI_WRITES read 1 with the one write made since the
+release.
+
+In host_port the calibration found the first operation's ``host_req``
+539.4 to 557.5 ns after the end of its frame, a read period of 9 cycles
+and an SPI grant 3 edges after a release in mid-cycle. The four aimed
+requests had their second operation granted 0, 1, 2 and 3 edges after the
+release, as aimed, with the CONTROL write and the first operation on their
+predicted edges. 9 operations were answered busy over the six resets, and
+the closest host answer came 3 cycles after a release.
+
+The new checks were seen to fail. A copy of the testbench with every new
+expectation changed (binary B's sources with 15 edits) was built and run
+on reset_edges_core, reset_edges_spi, reset_edges_power_on,
+reset_edges_checker, register_map and host_port, each stopped once its last
+planted failure was logged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Expectation changed
+     - Run
+     - Failing line
+   * - read with SCLK 24 in a reset answered 0xA5
+     - reset_edges_core
+     - ``SPI read at a soft core reset release: SCLK 24 in reset 1, status 5a, data 00000000, bus loaded 4b444151``, and the same at the hard reset
+   * - write at the first edge answered 0x5A
+     - reset_edges_core
+     - ``SPI write at a soft core reset release: SCLK 24 in reset 0, status a5``, and at the hard reset and the last cycle
+   * - write in the last cycle reads back 301
+     - reset_edges_core
+     - ``SPI write in the last cycle of a hard core reset: SPI write granted in the reset, GROUP_LOCK_WAIT reads 256``
+   * - write in the last cycle left as made
+     - reset_edges_core
+     - ``SPI_WRITES 25 and SPI_WRITES_DROPPED 1, expected 26 and 0``, and at the end of the run
+   * - write with SCLK 24 in a reset answered 0xA5, and reads back 302
+     - reset_edges_core
+     - ``SPI write with SCLK 24 in a hard core reset: SCLK 24 in reset 1, status 5a``, then ``write answered 5a, GROUP_LOCK_WAIT reads 256``
+   * - write cut by the spi reset answered 0x00
+     - reset_edges_spi
+     - ``write cut by the spi reset: status a5``
+   * - cut write left as made
+     - reset_edges_spi
+     - ``write cut by an spi reset: SPI_WRITES 12 and SPI_WRITES_DROPPED 0, expected 13 and 0``
+   * - BRIDGE_STALL keeps 0x07D00002
+     - reset_edges_checker
+     - ``checker reset alone: BRIDGE_STALL 00000000 after the checker reset``
+   * - read cut by the power-on reset answered 0xA5
+     - reset_edges_power_on
+     - ``SPI read cut by the power-on reset returned status 00 data 00000000``
+   * - two writes since the power-on release
+     - reset_edges_power_on
+     - ``power-on: 1 writes answered 0xA5 and 0 answered 0x5A since the release``
+   * - SPI_WRITES and SPI_WRITES_DROPPED one above the count
+     - register_map
+     - ``host read of 0016 gave 00000008, the map gives 00000009``, the same for 0017 and over SPI
+   * - second operation aimed one edge later
+     - host_port
+     - ``request over hard reset 2: second operation granted 0 edges after the release, aimed 0`` (the message gives the true aim), and at the other three
+   * - second operation busy when granted one edge after the release
+     - host_port
+     - ``request over hard reset 3: first two operations answered c1 82``
+
+Two lines changed after these runs. The message of the last-cycle data
+check now shows the status and the expected value, and a register_map check
+that SPI_WRITES is not zero was taken out, since the comparison with the
+count covers it and no planted expectation made it fail.
+
+In the register unit testbench, both counters are read by the host after
+every case and compared with the testbench's own count of whole SPI writes
+by status byte. The cases are three writes made (to a register, to ID and to
+a shell register), a write answered 0x5A, a write granted in a core reset,
+writes cut at SCLK 60 and 63, reads and an unknown command, host writes to
+both counters, and a second power-on reset, after which both read 0 and
+the first write counts. ``make -C tb/unit/registers run`` passes 125 checks.
+Twelve copies with one expectation changed each failed, each on its own
+check: the granted write not moved to the dropped count (3 checks failed),
+the 0x5A write not counted (5), writes cut before SCLK 64 counted (5), the
+count kept over the power-on reset (2), and one check each for the three
+writes made, both counters read over SPI, the count before the power-on
+reset, the status of the write granted in reset, of the first write after
+the power-on reset, the spi release after it, and the write cut at SCLK 63.
 
 Open misses
 ~~~~~~~~~~~
@@ -1985,35 +2179,19 @@ operation there too. A request frame as a whole cannot be aimed, because
 its operations start after the frame has crossed the receive buffer and
 been parsed, but once they run they are evenly spaced. host_meetings shows
 that the first operation of a request can be placed to the cycle from the
-end of its frame, but host_port does not yet aim its requests at a reset
-release that way.
+end of its frame, and host_port aims its four hard core resets at a request
+that way.
 
-Some outcomes of the reset_edges runs are logged rather than checked. The
-interface specification (SPI target, and the speed bridge registers) now
-states the first four as the design behaves, but no check of them was run
-after that.
+The reset_edges outcomes that earlier runs only logged are now checked
+against the interface specification (SPI target, and the speed bridge
+registers). These are the status byte and data of an SPI read whose SCLK 24
+falls in a core reset, the SPI writes granted in the last cycle of a hard
+core reset, cut by an spi reset or started with SCLK 24 in a core reset
+(each against SPI_WRITES and SPI_WRITES_DROPPED), the status 0x00 of a
+transaction started in the spi reset or cut by the power-on reset, and
+BRIDGE_STALL after a checker reset. Two statements of the earlier list
+cannot be checked at a port:
 
-* It gives the status byte as 0xA5 when the access is taken and 0x5A when
-  the core is in reset, but not at which point of the transaction the core
-  state counts. The registers and resets document takes it a few SCLK
-  periods before SCLK 24. A read whose SCLK 24 falls in the reset thus
-  returns 0x5A and zero data, although the bus served it out of reset.
-* An SPI write granted in the last cycle of a hard core reset was answered
-  0xA5 and dropped, and so was an SPI write cut at SCLK 40 by an spi reset.
-  The status byte leaves the target before the write reaches the bus, so
-  0xA5 cannot mean that the write was taken, as the interface
-  specification has it. The registers and resets document says the bus
-  drops such a write.
-* A transaction started while the spi reset is held, or cut by the
-  power-on reset, returns status 0x00 and its write is dropped. No status
-  is specified for these.
-* The checker reset cleared BRIDGE_STALL (2 low and 2,000 high cycles
-  before, 0 after). The register map gives its reset value but not the
-  reset that restores it.
-* A write that begins in a core reset cannot reach the bus after it. Its
-  status is chosen at SCLK 24, 40 SCLK periods (2 us) before its request
-  at SCLK 64, while a reset lasts 360 ns, so it is answered 0x5A and never
-  sent.
 * No master can reach the register bus in the first core cycle after the
   power-on reset. The spi reset is held for at least 8 cycles after the
   cfg reset and until CS_n is seen high (62 cycles in the run), and the
@@ -2022,6 +2200,17 @@ after that.
   port reset, because the engine and the forward path are reset with it.
   The runs check that TX_EN stays low in reset and that the next frame is
   whole.
+
+Three outcomes that these runs meet were first left open by the interface
+specification, and its SPI target section now states them. A write that an
+spi reset cuts after its status byte has left keeps its status (0xA5 in
+the runs) and counts in neither counter. A write to a read-only register
+or a shell write that ends by the time-out counts as made. The power-on
+checks of every scenario write ID and ECC_CORRECTED, and the runs pass with
+them counted in SPI_WRITES. The unit testbench writes no register that
+times out. When SCLK 24 falls within three SCLK periods of a core reset
+edge, either status can come back. No placement of the runs falls there,
+and a check fails if one does, so that window itself is not exercised.
 
 A request whose preamble starts in the first receive cycle after a port
 reset ends is answered. A frame sent while the port reset is held is not
@@ -2053,9 +2242,16 @@ Not covered
   four-state Icarus run.
 * The SDRAM model does not check the longest tRAS, so the row that a
   power-on reset leaves open through the 200 us wait is not seen.
-* The reset_edges scenarios were each run once, at one phase of the
-  drifting clocks. The landing of each access is checked, its phase within
-  the target cycle is not varied.
+* No scenario places an SPI read answered 0xA5 whose bus access falls in
+  a core reset that began after its SCLK 24, which the interface
+  specification answers with zero data. The register unit testbench
+  drops such a write at the bus but does not read this way either.
+* The reset_edges scenarios run at three phases (Accesses at a reset
+  edge), not over a sweep. The SPI toggle takes three points of its core
+  cycle, the rgmii_tx and sdram clocks come from the core PLL and keep
+  their phase to the core in every variant, and the SCLK edges keep their
+  phase to the toggle. The receive side of a port reset and the link side
+  of a group restart are moved only through the start of their clocks.
 * PHY management at the top level: a port reset in a frame, requests of
   both masters on MDIO_COMMAND and MDIO_STATUS in one cycle (the outcomes
   table of the interface specification), a PHY_CONTROL pulse written by the

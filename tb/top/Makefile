@@ -81,14 +81,16 @@ full: build
 	done; \
 	exit $$status
 
-# Every scenario of the test plan, a few at a time, each in its own run folder
+# Every scenario of the test plan, a few at a time, each in its own run folder. Each
+# reset-edge scenario runs at three phases of the emulator and receive clocks.
+RESET_EDGES_BASE := reset_edges_core reset_edges_checker reset_edges_group_a reset_edges_group_b \
+    reset_edges_spi reset_edges_port reset_edges_trace reset_edges_power_on
+RESET_EDGES := $(foreach scenario,$(RESET_EDGES_BASE),$(scenario) $(scenario)_phase1 $(scenario)_phase2)
 SCENARIOS := short s3_clock_stop s4_long_stall s5_burst s6_spi_reset m1_hard_reset m2_n_change \
     m3_first_seq m8_group_reset dead_link full147 full320 host_port trace host_meetings rx_errors \
     gap_one_spread_147 gap_one_spread_320 gap_one_bunched_147 gap_one_bunched_320 gap_all_147 \
     gap_all_320 gap_half_147 gap_half_320 gap_rate1_147 gap_rate1_320 gap_rate2_147 \
-    gap_rate2_320 stranded_rows reset_edges_core reset_edges_checker reset_edges_group_a \
-    reset_edges_group_b reset_edges_spi reset_edges_port reset_edges_trace reset_edges_power_on \
-    phy_management register_map trace_port_reset
+    gap_rate2_320 stranded_rows $(RESET_EDGES) phy_management register_map trace_port_reset
 PARALLEL ?= 8
 
 all-scenarios: build

@@ -25,6 +25,7 @@ module group_emulator #(
   real drift_period_ps = 400.0e6;
   real error_rate = 0.0;
   real jitter_ps = 20.0;
+  longint start_delay_ps = 0;
   bit in_phase = 0;
   bit quiet[4] = '{default: 0};
   bit dead[4] = '{default: 0};
@@ -128,6 +129,7 @@ module group_emulator #(
     fwd_clk = 0;
     pair = '0;
     #1;
+    if (start_delay_ps > 0) #(start_delay_ps);
 
     // Static skew per pair, the largest on pair 5
     for (int i = 0; i < 16; i++) begin

@@ -65,7 +65,9 @@ module rgmii_host (
     rgmii_rx_ctl = 1'b0;
     rgmii_rxd = 4'd0;
     void'($value$plusargs("rx_ppm=%f", rx_ppm));
-    #(rx_phase_ns);
+    // A scenario sets the phase at time 0, so it is read a picosecond later
+    #0.001;
+    #(rx_phase_ns - 0.001);
     next_edge = $realtime;
     forever begin
       quarter = 2.0 / (1.0 + rx_ppm * 1.0e-6);

@@ -45,6 +45,9 @@ function automatic void map_expected(input logic [15:0] address, output logic [3
       // RX_DELAY: target and taps both at the 64 of the cfg reset, not moving
       COVERAGE_RX_DELAY: value = 32'h0000_4040;
       ARP_REPLIES: value = host.arp_answered;
+      // No core reset and no spi reset here, so every whole SPI write answered 0xA5 was made
+      SPI_WRITES: value = spi.writes_taken;
+      SPI_WRITES_DROPPED: value = spi.writes_refused;
       TRACE_STATUS: begin
         value = TRACE_IDLE;
         mask = 32'h3;
@@ -100,7 +103,7 @@ task automatic map_sweep(input string name);
 endtask
 
 // Unused addresses at the edges of every window, read over SPI
-localparam logic [15:0] MAP_UNUSED[20] = '{16'h0007, 16'h0016, 16'h001F, 16'h0060, 16'h00FF,
+localparam logic [15:0] MAP_UNUSED[20] = '{16'h0007, 16'h0018, 16'h001F, 16'h0060, 16'h00FF,
     16'h0102, 16'h010F, 16'h0150, 16'h015F, 16'h0165, 16'h017F, 16'h018B, 16'h018F, 16'h0194,
     16'h019F, 16'h01AE, 16'h01BF, 16'h01C0, 16'h01FF, 16'hFFFF};
 
@@ -178,6 +181,21 @@ task automatic scenario_register_map();
     map_check(MAP_UNUSED[k], data, "SPI");
   end
   spi.read_expect(MDIO_COMMAND, 0);
+
+  // The SPI write counters over SPI, around one more write
+  spi.read_ok(SPI_WRITES, data);
+  map_check(SPI_WRITES, data, "SPI");
+  spi.read_ok(SPI_WRITES_DROPPED, data);
+  map_check(SPI_WRITES_DROPPED, data, "SPI");
+  spi.write_ok(GROUP_LOCK_WAIT, 256);
+  spi.read_ok(SPI_WRITES, data);
+  map_check(SPI_WRITES, data, "SPI");
+  host_write_ok(SPI_WRITES, 32'h0);
+  host_write_ok(SPI_WRITES_DROPPED, 32'h0);
+  spi.read_ok(SPI_WRITES, data);
+  map_check(SPI_WRITES, data, "SPI");
+  spi.read_ok(SPI_WRITES_DROPPED, data);
+  map_check(SPI_WRITES_DROPPED, data, "SPI");
 
   foreach (MAP_WRITES[k]) begin
     map_write(MAP_WRITES[k].by_host, MAP_WRITES[k].address, MAP_WRITES[k].value);

@@ -1033,6 +1033,109 @@ task automatic scenario_trace_port_reset();
                                          pointer, start + 16));
 endtask
 
+// Hard core resets aimed at a long request of ID reads and TRACE_LEVEL writes, placed
+// the way the meeting tries place their first operation. The CONTROL write waits at
+// SCLK 64 until the request frame has ended, and goes on when the first operation's
+// cycle is known, so that the reset is released offset + 1 edges before the grant of
+// the second operation. The first operation falls in the reset.
+localparam int HARD_RELEASE_EDGES = 20;
+int aim_read_period = 0;
+int aim_spi_grant_lag = 0;
+
+task automatic host_aim_calibration();
+  int first;
+  bit answered;
+  logic [7:0] status;
+  logic [31:0] data;
+  longint release_cycle;
+
+  bus_watch = 1;
+  meeting_value[GROUP_LOCK_WAIT] = 256;
+  meeting_calibration();
+
+  first = host_grant_edges.size();
+  host.add(OP_READ, ID);
+  host.add(OP_WRITE, TRACE_LEVEL, 31);
+  host.run("aim calibration", answered);
+  check(answered && host_grant_edges.size() == first + 2, "aim calibration request not served");
+  if (host_grant_edges.size() >= first + 2)
+    aim_read_period = int'(host_grant_edges[first + 1] - host_grant_edges[first]);
+
+  spi.pause_release = 0;
+  spi.pause_edge = 24;
+  fork
+    spi.read(ID, data, status);
+    spi_release_mid_cycle(release_cycle);
+  join
+  wait_us(0.2);
+  aim_spi_grant_lag = int'(spi_grant_edge - release_cycle);
+  bus_watch = 0;
+  bus_rises = {};
+  bus_completions = {};
+  event_line($sformatf("host_aim_calibration read_period %0d spi_grant_lag %0d host_request_ps %0d",
+                       aim_read_period, aim_spi_grant_lag, host_request_ps));
+  check(aim_read_period > 0 && aim_spi_grant_lag > 0,
+        $sformatf("aim calibration: read period %0d, SPI grant lag %0d", aim_read_period,
+                  aim_spi_grant_lag));
+endtask
+
+task automatic aimed_hard_reset(input int offset, input string name, output int release_distance);
+  int first = host_grant_edges.size();
+  int ended;
+  longint predicted_first, predicted_control, release_cycle;
+  bit late = 0;
+  release_distance = -1;
+
+  fork
+    begin
+      event_line("core_reset_request hard");
+      spi.write_ok(CONTROL, HARD_CORE_RESET);
+    end
+    begin
+      wait (spi.paused);
+      ended = host.frames_ended;
+      fork
+        long_request_over_reset(name, release_distance);
+        begin
+          wait (host.frames_ended > ended);
+          predicted_first = bus_cycle + (host.frame_end_ps + host_request_ps - bus_edge_ps) /
+                            CORE_PERIOD_PS + 1;
+          predicted_control = predicted_first + aim_read_period - HARD_RELEASE_EDGES - 1 - offset;
+          release_cycle = predicted_control - aim_spi_grant_lag;
+          wait (bus_cycle >= release_cycle);
+          #(CORE_PERIOD_PS / 2);
+          late = !spi.paused || bus_cycle != release_cycle;
+          spi.pause_release = 1;
+        end
+      join
+    end
+  join
+
+  // The CONTROL write, the release and both operations where they were aimed
+  begin
+    longint first_grant = host_grant_edges.size() > first ? host_grant_edges[first] : -1;
+    longint second_grant = host_grant_edges.size() > first + 1 ? host_grant_edges[first + 1] : -1;
+    longint index = second_grant - release_edge[CORE];
+    event_line($sformatf("host_aim %s offset %0d predicted_first %0d first_grant %0d control_predicted %0d control_grant %0d release_edge %0d second_grant %0d index %0d late %0d",
+                         name, offset, predicted_first, first_grant, predicted_control,
+                         control_grant_edge, release_edge[CORE], second_grant, index, late));
+    check(!late && first_grant == predicted_first && control_grant_edge == predicted_control &&
+          release_edge[CORE] - control_grant_edge == HARD_RELEASE_EDGES &&
+          second_grant == predicted_first + aim_read_period && index == offset + 1,
+          $sformatf("%s: second operation granted %0d edges after the release, aimed %0d (first %0d, predicted %0d, CONTROL %0d, predicted %0d, late %0d)",
+                    name, index, offset + 1, first_grant, predicted_first, control_grant_edge,
+                    predicted_control, late));
+
+    // The reset state counts at the grant, so the first operation is busy and the second
+    // only when granted at the last edge in reset
+    if (host.answer_count() >= 2)
+      check(host.answer_code(0) == 8'hC1 && host.answer_code(1) == (offset < 0 ? 8'hC2 : 8'h82),
+            $sformatf("%s: first two operations answered %02h %02h", name, host.answer_code(0),
+                      host.answer_code(1)));
+    else check(0, $sformatf("%s: request not answered", name));
+  end
+endtask
+
 task automatic run_host_scenario(input string name, output bit known);
   known = 1;
   case (name)

@@ -442,14 +442,24 @@
                          spi_read_delay_ps, spi_write_delay_ps, spi_sync_edges, spi_late_ps));
   endtask
 
+  // Where the toggle of a placed SPI access falls in its core cycle, by scenario phase
+  function automatic real toggle_fraction();
+    case (scenario_phase)
+      1: return 0.25;
+      2: return 0.75;
+      default: return 0.5;
+    endcase
+  endfunction
+
   // An SPI access started so that the bus grants its request at core edge target. The
-  // toggle is placed in the middle of the core cycle that many edges ahead.
+  // toggle is placed in the core cycle that many edges ahead. With at_address set, a
+  // write starts where a read for that edge would, so that its SCLK 24 falls there.
   task automatic spi_access_at(input longint target, input bit write, input logic [15:0] address,
                                input logic [31:0] value, output logic [7:0] status,
-                               output logic [31:0] data);
+                               output logic [31:0] data, input bit at_address = 0);
     longint start_ps;
-    start_ps = edge_ps(target - spi_sync_edges) + longint'(edge_period_ps / 2.0) -
-               (write ? spi_write_delay_ps : spi_read_delay_ps) + spi_late_ps;
+    start_ps = edge_ps(target - spi_sync_edges) + longint'(edge_period_ps * toggle_fraction()) -
+               (write && !at_address ? spi_write_delay_ps : spi_read_delay_ps) + spi_late_ps;
     check(start_ps > $time, $sformatf("SPI access for core edge %0d cannot start in time", target));
     if (start_ps > $time) #(start_ps - $time);
     data = 32'd0;
@@ -680,12 +690,84 @@
   endtask
 
   task automatic reset_edges_end();
+    check_write_counters("end of the scenario");
     for (int g = 0; g < 2; g++)
       check(running_drops[g] == 0, $sformatf("group %0d stopped running for %0d core cycles",
                                              g, running_drops[g]));
     edge_running_status();
     wait_us(40.0);
   endtask
+
+  // SPI write outcomes that the status byte does not tell: writes answered 0xA5 that the
+  // bus dropped in a core reset, and writes answered 0xA5 that an spi reset cut
+  int writes_bus_dropped = 0;
+  int writes_cut = 0;
+
+  always @(negedge reset_button_n) begin
+    writes_bus_dropped = 0;
+    writes_cut = 0;
+  end
+
+  task automatic check_write_counters(input string name);
+    logic [31:0] made, dropped;
+    int expected_made, expected_dropped;
+    edge_read_ok(SPI_WRITES, made);
+    edge_read_ok(SPI_WRITES_DROPPED, dropped);
+    expected_made = spi.writes_taken - writes_bus_dropped - writes_cut;
+    expected_dropped = spi.writes_refused + writes_bus_dropped;
+    event_line($sformatf("reset_edge spi_writes %s made %0d dropped %0d expected %0d %0d",
+                         name, made, dropped, expected_made, expected_dropped));
+    check(made == expected_made && dropped == expected_dropped,
+          $sformatf("%s: SPI_WRITES %0d and SPI_WRITES_DROPPED %0d, expected %0d and %0d", name,
+                    made, dropped, expected_made, expected_dropped));
+  endtask
+
+  // Where SCLK 24 of the last SPI transaction fell against the last core reset. The
+  // target sees the core state a few SCLK periods before SCLK 24, so 1 means the state
+  // seen in the three periods before it was in reset throughout, 0 out of reset
+  // throughout, and -1 that the placement leaves the status open.
+  localparam longint STATUS_WINDOW_PS = 150_000;
+
+  function automatic int address_in_core_reset();
+    longint at = spi.address_edge_ps;
+    if (core_release_ps > core_assert_ps && at - STATUS_WINDOW_PS >= core_assert_ps &&
+        at <= core_release_ps)
+      return 1;
+    if (at < core_assert_ps || at - STATUS_WINDOW_PS >= core_release_ps) return 0;
+    return -1;
+  endfunction
+
+  // A read whose SCLK 24 falls in a core reset is answered 0x5A with zero data, and the
+  // bus still makes its access
+  function automatic void check_read_in_reset(input string name, input logic [7:0] status,
+                                              input logic [31:0] data);
+    logic [31:0] loaded = `SLICE_PATH.u_register_bus.spi_read_data;
+    int placed = address_in_core_reset();
+    event_line($sformatf("reset_edge status_rule %s address_edge_ps %0d core_assert_ps %0d core_release_ps %0d in_reset %0d status %02h data %08h bus_loaded %08h",
+                         name, spi.address_edge_ps, core_assert_ps, core_release_ps, placed, status,
+                         data, loaded));
+    check(placed == 1 && status == 8'h5A && data == 0 && loaded == ID_VALUE,
+          $sformatf("%s: SCLK 24 in reset %0d, status %02h, data %08h, bus loaded %08h", name,
+                    placed, status, data, loaded));
+  endfunction
+
+  // A write whose SCLK 24 falls in a core reset is answered 0x5A and dropped
+  function automatic void check_write_in_reset(input string name, input logic [7:0] status);
+    int placed = address_in_core_reset();
+    event_line($sformatf("reset_edge status_rule %s address_edge_ps %0d core_assert_ps %0d core_release_ps %0d in_reset %0d status %02h",
+                         name, spi.address_edge_ps, core_assert_ps, core_release_ps, placed, status));
+    check(placed == 1 && status == 8'h5A,
+          $sformatf("%s: SCLK 24 in reset %0d, status %02h", name, placed, status));
+  endfunction
+
+  // A write whose SCLK 24 came before the reset is answered 0xA5
+  function automatic void check_write_before_reset(input string name, input logic [7:0] status);
+    int placed = address_in_core_reset();
+    event_line($sformatf("reset_edge status_rule %s address_edge_ps %0d core_assert_ps %0d in_reset %0d status %02h",
+                         name, spi.address_edge_ps, core_assert_ps, placed, status));
+    check(placed == 0 && status == 8'hA5,
+          $sformatf("%s: SCLK 24 in reset %0d, status %02h", name, placed, status));
+  endfunction
 
   // Core, soft reset. BRIDGE_STALL holds ready low for STALL_LOW cycles, so the packet
   // in flight freezes, and the release follows from the edge at which ready fell and
@@ -718,15 +800,16 @@
         spi_access_at(predicted + 1, 0, ID, 0, status, data);
         event_line($sformatf("reset_edge access %s spi_read status %02h data %08h", name, status,
                              data));
-        check((status == 8'h5A && data == 0) || (status == 8'hA5 && data == ID_VALUE),
-              $sformatf("%s: SPI read status %02h data %08h", name, status, data));
+        check_read_in_reset(name, status, data);
       end else begin
         spi_access_at(predicted + 1, 1, GROUP_LOCK_WAIT, 300, status, data);
+        check_write_before_reset(name, status);
         edge_read_ok(GROUP_LOCK_WAIT, data);
         event_line($sformatf("reset_edge access %s spi_write status %02h read_back %0d", name,
                              status, data));
-        check((status == 8'hA5 && data == 300) || (status == 8'h5A && data == 256),
-              $sformatf("%s: SPI write status %02h, GROUP_LOCK_WAIT reads %0d", name, status, data));
+        check(data == 300, $sformatf("%s: SPI write granted out of reset, GROUP_LOCK_WAIT reads %0d",
+                                     name, data));
+        check_write_counters(name);
         edge_write_ok(GROUP_LOCK_WAIT, 256);
       end
       wait_release(CORE, mark);
@@ -779,7 +862,8 @@
   endtask
 
   // Core, hard reset written by the host. access: 1 SPI read at the first edge out of
-  // reset, 2 SPI write there, 3 host read there, 4 SPI write at the last edge in reset.
+  // reset, 2 SPI write there, 3 host read there, 4 SPI write at the last edge in reset,
+  // 5 SPI write whose SCLK 24 falls where the read's does.
   task automatic hard_reset_by_host(input string name, input int access);
     longint mark, control_edge, release_point;
     int unknown;
@@ -800,24 +884,33 @@
         spi_access_at(release_point + 1, 0, ID, 0, status, data);
         event_line($sformatf("reset_edge access %s spi_read status %02h data %08h", name, status,
                              data));
-        // The bus serves the read out of reset, while the status was chosen in it
-        event_line($sformatf("reset_edge bus %s spi_read_data %08h", name,
-                             `SLICE_PATH.u_register_bus.spi_read_data));
-        check((status == 8'h5A && data == 0) || (status == 8'hA5 && data == ID_VALUE),
-              $sformatf("%s: SPI read status %02h data %08h", name, status, data));
+        check_read_in_reset(name, status, data);
       end
       2, 4: begin
         logic [31:0] value = access == 2 ? 300 : 301;
         spi_access_at(access == 2 ? release_point + 1 : release_point, 1, GROUP_LOCK_WAIT, value, status,
                       data);
+        check_write_before_reset(name, status);
+        // Granted in the last cycle of the reset, the write is dropped by the bus
+        if (access == 4 && status == 8'hA5) writes_bus_dropped++;
         edge_read_ok(GROUP_LOCK_WAIT, data);
         event_line($sformatf("reset_edge access %s spi_write status %02h read_back %0d", name,
                              status, data));
-        if (access == 2)
-          check((status == 8'hA5 && data == 300) || (status == 8'h5A && data == 256),
-                $sformatf("%s: SPI write status %02h, GROUP_LOCK_WAIT reads %0d", name, status,
-                          data));
+        check(data == (access == 2 ? 300 : 256),
+              $sformatf("%s: SPI write answered %02h, GROUP_LOCK_WAIT reads %0d, expected %0d",
+                        name, status, data, access == 2 ? 300 : 256));
+        check_write_counters(name);
         edge_write_ok(GROUP_LOCK_WAIT, 256);
+      end
+      5: begin
+        spi_access_at(release_point + 1, 1, GROUP_LOCK_WAIT, 302, status, data, 1);
+        check_write_in_reset(name, status);
+        edge_read_ok(GROUP_LOCK_WAIT, data);
+        event_line($sformatf("reset_edge access %s spi_write status %02h read_back %0d", name,
+                             status, data));
+        check(data == 256, $sformatf("%s: write answered %02h, GROUP_LOCK_WAIT reads %0d", name,
+                                     status, data));
+        check_write_counters(name);
       end
       default: ;
     endcase
@@ -856,13 +949,14 @@
   task automatic scenario_reset_edges_core();
     string soft_names[3] = '{"soft core reset alone", "SPI read at a soft core reset release",
                              "SPI write at a soft core reset release"};
-    string hard_names[4] = '{"SPI read at a hard core reset release",
+    string hard_names[5] = '{"SPI read at a hard core reset release",
                              "SPI write at a hard core reset release",
                              "host read at a hard core reset release",
-                             "SPI write in the last cycle of a hard core reset"};
+                             "SPI write in the last cycle of a hard core reset",
+                             "SPI write with SCLK 24 in a hard core reset"};
     for (int k = 0; k < 3; k++) soft_reset_case(soft_names[k], k);
     hard_reset_mid_packet("hard core reset in a packet");
-    for (int k = 0; k < 4; k++) hard_reset_by_host(hard_names[k], k + 1);
+    for (int k = 0; k < 5; k++) hard_reset_by_host(hard_names[k], k + 1);
   endtask
 
   // Checker reset. access: 0 alone over SPI, 1 SPI read of CHECKER_PACKETS at the first
@@ -882,6 +976,7 @@
       check(data <= 3, $sformatf("%s: CHECKER_PACKETS %0d after the reset", name, data));
       edge_read_ok(BRIDGE_STALL, stall);
       event_line($sformatf("reset_edge checker_kept %s bridge_stall %08h", name, stall));
+      check(stall == 0, $sformatf("%s: BRIDGE_STALL %08h after the checker reset", name, stall));
     end else begin
       event_line("checker_reset");
       host_control_request(name, CHECKER_RESET, 0, 0, 0, 3000.0, 1, control_edge);
@@ -982,7 +1077,7 @@
     logic [31:0] data;
     longint select_ps;
     wait (spi_release_edge > mark && spi_assert_edge > mark && `SPI_RST_N === 1'b1);
-    #1000;
+    #(1000 + 6000 * scenario_phase);
     check(spi_edges_since_release == 0 && spi_release_cs_n == 1'b1,
           $sformatf("%s: %0d SCLK edges before the transaction, CS_n %0d at the release", name,
                     spi_edges_since_release, spi_release_cs_n));
@@ -1016,6 +1111,7 @@
           "spi reset over SPI did not assert before SCLK 1 of the next transaction");
     check(status == 8'h00, $sformatf("write started as the spi reset asserts: status %02h", status));
     spi_first_transaction("spi reset over SPI", mark, 0, GROUP_LOCK_WAIT, 256);
+    check_write_counters("write started in the spi reset");
     wait_us(5.0);
     check_keepers("spi reset over SPI", 8'h00, 0, 0, 0);
 
@@ -1023,16 +1119,23 @@
     mark = edge_count;
     event_line("spi_reset_request");
     host_control_request("spi reset in an SPI write", SPI_RESET, 0, 0, 0, 3000.0, 1, control_edge);
-    start_ps = edge_ps(control_edge + assert_offset) - spi_write_delay_ps + 24 * 50_000;
+    start_ps = edge_ps(control_edge + assert_offset) - spi_write_delay_ps + 24 * 50_000 +
+               13_000 * scenario_phase;
     if (start_ps > $time) #(start_ps - $time);
     spi.deselect_ps = 0;
     edge_write(GROUP_LOCK_WAIT, 150, status);
     spi.deselect_ps = 50_000;
     event_line($sformatf("reset_edge spi_reset by the host cut_write_status %02h select_to_assert_ps %0d",
                          status, edge_ps(spi_assert_edge) - spi.select_ps));
-    check(spi_assert_edge > mark && spi.select_ps < edge_ps(spi_assert_edge),
-          "spi reset requested by the host did not land inside the SPI write");
+    check(spi_assert_edge > mark && spi.select_ps < edge_ps(spi_assert_edge) &&
+          edge_ps(spi_assert_edge) < spi.select_ps + 63 * 50_000 &&
+          edge_ps(spi_assert_edge) > spi.address_edge_ps + 8 * 50_000,
+          "spi reset requested by the host did not land between SCLK 32 and SCLK 64 of the SPI write");
+    // The status byte left before the cut, so a write answered 0xA5 counts in neither counter
+    check(status == 8'hA5, $sformatf("write cut by the spi reset: status %02h", status));
+    if (status == 8'hA5) writes_cut++;
     spi_first_transaction("spi reset in an SPI write", mark, 0, GROUP_LOCK_WAIT, 256);
+    check_write_counters("write cut by an spi reset");
     host_finish(host_request_answered);
     check_host_control("spi reset in an SPI write", control_edge);
     wait_us(5.0);
@@ -1042,6 +1145,7 @@
     mark = edge_count;
     edge_write_ok(CONTROL, SPI_RESET);
     spi_first_transaction("write after a spi reset", mark, 1, GROUP_LOCK_WAIT, 300);
+    check_write_counters("write after a spi reset");
     edge_write_ok(GROUP_LOCK_WAIT, 256);
     wait_us(5.0);
     check_keepers("write after a spi reset", 8'h00, 0, 0, 0);
@@ -1304,8 +1408,9 @@
         edge_read(ID, cut_data, cut_status);
         event_line($sformatf("reset_edge power_on cut_spi_read status %02h data %08h", cut_status,
                              cut_data));
-        check(cut_data == 0, $sformatf("SPI read cut by the power-on reset returned %08h",
-                                       cut_data));
+        check(cut_status == 8'h00 && cut_data == 0,
+              $sformatf("SPI read cut by the power-on reset returned status %02h data %08h",
+                        cut_status, cut_data));
       end
       begin
         repeat (16) host.add(OP_READ, VERSION);
@@ -1316,7 +1421,7 @@
         host_start("request at the power-on release", 500.0, 1, 1);
       end
       begin
-        wait_us(1.0);
+        #(1_000_000 + 7_300 * scenario_phase);
         event_line($sformatf("reset_edge power_on lines rx_symbols_left %0d tx_in_frame %0d",
                              host.line.size(), host.phy_in_frame));
         check(host.line.size() > 0 && host.phy_in_frame,
@@ -1349,7 +1454,12 @@
             $sformatf("request at the power-on release read %08h %08h", host.answer_data(0), data));
     end
 
-    // Every setting and counter back at its reset value
+    // Every setting and counter back at its reset value, the SPI write counters with the
+    // one write since the release
+    check_write_counters("after the power-on reset");
+    check(spi.writes_taken == 1 && spi.writes_refused == 0,
+          $sformatf("power-on: %0d writes answered 0xA5 and %0d answered 0x5A since the release",
+                    spi.writes_taken, spi.writes_refused));
     edge_read_expect(GROUP_LOCK_WAIT, 256);
     edge_read_expect(TRACE_LEVEL, 31);
     edge_read_expect(TRACE_MASK, 0);
@@ -1386,7 +1496,7 @@
     longint grant, select_ps;
     wait (`SPI_RST_N === 1'b0);
     wait (spi_release_edge > spi_assert_edge && `SPI_RST_N === 1'b1);
-    #1000;
+    #(1000 + 6000 * scenario_phase);
     check(spi_edges_since_release == 0 && spi_release_cs_n == 1'b1,
           $sformatf("power-on: %0d SCLK edges before the first transaction, CS_n %0d at the release",
                     spi_edges_since_release, spi_release_cs_n));
@@ -1407,7 +1517,9 @@
     known = name.len() > 12 && name.substr(0, 11) == "reset_edges_";
     if (!known) return;
     reset_edges_start();
-    case (name)
+    event_line($sformatf("reset_edge phase %0d toggle_fraction %0.2f", scenario_phase,
+                         toggle_fraction()));
+    case (scenario_base)
       "reset_edges_core": scenario_reset_edges_core();
       "reset_edges_checker": scenario_reset_edges_checker();
       "reset_edges_group_a": scenario_reset_edges_group(0);

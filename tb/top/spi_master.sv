@@ -30,6 +30,10 @@ module spi_master #(
   // CS_n high time after a transaction, which a scenario can shorten to the lag
   longint deselect_ps = PERIOD_PS;
 
+  // Whole writes by their status byte since the last power-on, which the testbench clears
+  int writes_taken = 0;
+  int writes_refused = 0;
+
   initial begin
     sclk = 1'b0;
     cs_n = 1'b1;
@@ -94,6 +98,8 @@ module spi_master #(
     logic [63:0] in_bits;
     transfer({WRITE, address, 8'h00, data}, in_bits);
     status = in_bits[39:32];
+    if (status == TAKEN) writes_taken++;
+    if (status == IN_RESET) writes_refused++;
     event_line($sformatf("spi_write %04h %08h %02h %0d", address, data, status, last_edge_ps));
     check(in_bits[63:40] == 0, $sformatf("SPI write %04h: MISO bytes 0 to 2 %06h", address,
                                          in_bits[63:40]));

@@ -33,6 +33,8 @@ module tb_top;
   localparam logic [15:0] CHECKER_PACKETS = 16'h0101;
 
   localparam logic [15:0] TRACE_MUX_LOST = 16'h0015;
+  localparam logic [15:0] SPI_WRITES = 16'h0016;
+  localparam logic [15:0] SPI_WRITES_DROPPED = 16'h0017;
 
   // Forward path, gigabit port and trace store
   localparam logic [15:0] FORWARD_SELECT = 16'h0160;
@@ -277,6 +279,12 @@ module tb_top;
   endfunction
 
   always @(posedge reset_button_n) start_lock_bound(8'hFF);
+
+  // The SPI write counters start again with every power-on reset
+  always @(negedge reset_button_n) begin
+    spi.writes_taken = 0;
+    spi.writes_refused = 0;
+  end
 
   function automatic void check_lock_bound(logic [7:0] links, string what);
     for (int l = 0; l < 8; l++)
@@ -1076,18 +1084,29 @@ module tb_top;
     event_line($sformatf("host_release_distance %s %0d", name, release_distance));
   endtask
 
-  // Two soft and four hard core resets, each written while a long request runs, one
-  // core cycle later each time. The soft reset waits for the end beat of the packet
-  // in flight, so it lands up to one packet later.
+  // Two soft and four hard core resets, each written while a long request runs. The
+  // soft reset waits for the end beat of the packet in flight, so it lands up to one
+  // packet later, one core cycle later each time. The hard ones are aimed so that the
+  // request's second operation is granted at the last edge in reset, and one, two and
+  // three edges after it.
   int closest_release = 1000;
 
   task automatic host_in_core_reset();
     int distance;
+`ifndef TB_SHORT_ONLY
+    host_aim_calibration();
+`endif
     for (int shift = 0; shift < 6; shift++) begin
       bit hard = shift >= 2;
       hard_reset_pending = hard;
       spi.pause_release = 0;
       spi.pause_edge = 64;
+`ifndef TB_SHORT_ONLY
+      if (hard) begin
+        aimed_hard_reset(shift - 3, $sformatf("request over hard reset %0d", shift), distance);
+        if (distance >= 0 && distance < closest_release) closest_release = distance;
+      end else
+`endif
       fork
         begin
           wait (spi.paused);
@@ -1313,6 +1332,22 @@ module tb_top;
                     sdram.memory.power_up_sequences));
   endtask
 
+  // A name ending in _phase1 or _phase2 runs its scenario with the emulators and the PHY
+  // receive clock started later by fractions of their periods
+  int scenario_phase = 0;
+  string scenario_base;
+
+  function automatic void split_phase(input string name);
+    int length = name.len();
+    scenario_base = name;
+    scenario_phase = 0;
+    if (length > 7 && name.substr(length - 7, length - 2) == "_phase" &&
+        name[length - 1] inside {"1", "2"}) begin
+      scenario_base = name.substr(0, length - 8);
+      scenario_phase = name[length - 1] - "0";
+    end
+  endfunction
+
   // Scenario groups. A build with TB_SHORT_ONLY defined has the short scenario alone,
   // which CI runs, and compiles in a fraction of the time.
 `ifndef TB_SHORT_ONLY
@@ -1421,6 +1456,15 @@ module tb_top;
     if (sent_fd == 0 || uplink_fd == 0 || events_fd == 0 || gigabit_fd == 0 || trace_fd == 0)
       $fatal(1, "cannot open the logs in %s", run_dir);
     event_line($sformatf("scenario %s", scenario));
+
+    split_phase(scenario);
+    emulator_a.start_delay_ps = 7_100 * scenario_phase;
+    emulator_b.start_delay_ps = 12_300 * scenario_phase;
+    host.rx_phase_ns = 3.3 + 2.9 * real'(scenario_phase);
+    if (scenario_phase != 0)
+      event_line($sformatf("phase %0d emulator_a_delay_ps %0d emulator_b_delay_ps %0d rx_phase_ns %0.1f",
+                           scenario_phase, emulator_a.start_delay_ps, emulator_b.start_delay_ps,
+                           host.rx_phase_ns));
 
     // Full-length runs have clean links in phase
     if (scenario == "full147" || scenario == "full320" || scenario == "trace") begin

@@ -284,6 +284,10 @@ module tb_registers;
     // MISO must be stable from the falling edge after SCLK 32 until SCLK 33
     reg [31:0] read_data_at_deadline;
 
+    // Whole SPI writes by their status byte, cleared with the power-on reset
+    integer writes_answered_taken = 0;
+    integer writes_answered_reset = 0;
+
     task spi_transfer;
         input [7:0]  command;
         input [15:0] address;
@@ -321,6 +325,12 @@ module tb_registers;
             #100;
             spi_status = in_word[39:32];
             spi_data   = in_word[31:0];
+            if (command == 8'h02 && stop_after == 64) begin
+                if (spi_status == 8'hA5)
+                    writes_answered_taken = writes_answered_taken + 1;
+                else if (spi_status == 8'h5A)
+                    writes_answered_reset = writes_answered_reset + 1;
+            end
         end
     endtask
 
@@ -375,6 +385,36 @@ module tb_registers;
         end
     endtask
 
+    // SPI write counters, read by the host so that no SPI transaction is added.
+    // bus_drops counts the writes answered 0xA5 that the bus dropped in a core reset.
+
+    reg [31:0] spi_writes_read;
+    reg [31:0] spi_dropped_read;
+    integer    bus_drops = 0;
+
+    task read_write_counters;
+        begin
+            host_access(1'b0, 16'h0016, 32'd0);
+            spi_writes_read = host_result;
+            host_access(1'b0, 16'h0017, 32'd0);
+            spi_dropped_read = host_result;
+        end
+    endtask
+
+    task check_write_counters;
+        input [511:0] name;
+        begin
+            read_write_counters;
+            check(spi_writes_read == writes_answered_taken - bus_drops &&
+                  spi_dropped_read == writes_answered_reset + bus_drops, name);
+            if (spi_writes_read != writes_answered_taken - bus_drops ||
+                spi_dropped_read != writes_answered_reset + bus_drops)
+                $display("     SPI_WRITES %0d SPI_WRITES_DROPPED %0d, expected %0d and %0d",
+                         spi_writes_read, spi_dropped_read, writes_answered_taken - bus_drops,
+                         writes_answered_reset + bus_drops);
+        end
+    endtask
+
     // Reset values
 
     task check_reset_values;
@@ -414,6 +454,7 @@ module tb_registers;
         check(!host_busy, "host not busy after power-on");
 
         check_reset_values;
+        check_write_counters("SPI write counters zero after power-on");
 
         // Status and counters
         spi_read(16'h0003);
@@ -456,10 +497,30 @@ module tb_registers;
         spi_write(16'h0000, 32'h12345678); spi_read(16'h0000); check(spi_data == 32'h4B444151, "ID ignores writes");
         spi_write(16'h0100, 32'hA1B2C3D4); spi_read(16'h0100); check(spi_data == 32'hA1B2C3D4, "shell register write over SPI");
         spi_transfer(8'h07, 16'h0000, 32'd0, 64); check(spi_status == 8'h00 && spi_data == 32'd0, "unknown command returns zeros");
+        check_write_counters("whole writes counted as made, reads and other commands not");
+
+        // Writes made
+        read_write_counters;
+        before_value = spi_writes_read;
+        wait_count = spi_dropped_read;
+        spi_write(16'h000A, 32'h0000_0003);
+        spi_write(16'h0000, 32'h0);
+        spi_write(16'h0100, 32'h0000_0100);
+        read_write_counters;
+        check(spi_writes_read == before_value + 3 && spi_dropped_read == wait_count,
+              "three writes made, to a register, to ID and to a shell register");
+        spi_read(16'h0016); check(spi_data == spi_writes_read, "SPI_WRITES read over SPI");
+        spi_read(16'h0017); check(spi_data == spi_dropped_read, "SPI_WRITES_DROPPED read over SPI");
+        host_access(1'b1, 16'h0016, 32'h0);
+        host_access(1'b1, 16'h0017, 32'h0);
+        check_write_counters("SPI write counters read-only, host writes not counted");
 
         // Cut-short write is dropped
         spi_transfer(8'h02, 16'h000C, 32'h11111111, 60);
         spi_read(16'h000C); check(spi_data == 32'hC0A80A02, "cut-short write dropped");
+        spi_transfer(8'h02, 16'h000C, 32'h11111111, 63);
+        spi_read(16'h000C); check(spi_data == 32'hC0A80A02, "write cut at SCLK 63 dropped");
+        check_write_counters("writes cut before SCLK 64 counted in neither");
 
         // Host access
         host_access(1'b1, 16'h000D, 32'h0A000001);
@@ -591,6 +652,8 @@ module tb_registers;
         check(spi_status == 8'h5A, "status 0x5A in core reset (write)");
         wait (core_rst_n);
         spi_read(16'h000D); check(spi_data == 32'h0A000001, "write dropped in core reset");
+        check(writes_answered_reset == 1, "one write answered 0x5A so far");
+        check_write_counters("write answered 0x5A counted as dropped after the core reset");
         fork
             spi_read(16'h0000);
             begin
@@ -611,8 +674,11 @@ module tb_registers;
                 host_access(1'b1, 16'h0002, 32'h2);
             end
         join
+        check(spi_status == 8'hA5, "write granted in core reset answered 0xA5");
+        bus_drops = bus_drops + 1;
         wait (core_rst_n);
         spi_read(16'h000D); check(spi_data == 32'h0D0D0D0D, "write arriving in core reset dropped by the bus");
+        check_write_counters("write granted in core reset counted as dropped");
 
         // Checker reset alone
         host_access(1'b1, 16'h0002, 32'h10);
@@ -665,6 +731,7 @@ module tb_registers;
         wait (spi_rst_n);
         check(spi_cs_n, "spi reset released with CS_n high");
         spi_read(16'h0001); check(spi_data == 32'h00010000, "access after spi reset with CS_n low");
+        check_write_counters("write counters kept over spi, checker, port and trace resets");
 
         // Group restart on request
         host_access(1'b1, 16'h0006, 32'd4);
@@ -709,6 +776,22 @@ module tb_registers;
         link_clock_run[0] = 1'b1;
         wait (group_running[0]);
         check(group_clock_alive[0], "group A runs again with its clock");
+
+        // Power-on reset clears both SPI write counters
+        check_write_counters("SPI write counters before the power-on reset");
+        check(spi_writes_read > 20 && spi_dropped_read == 2, "counts before the power-on reset");
+        @(negedge core_clk) por_n = 1'b0;
+        core_cycles(4);
+        por_n = 1'b1;
+        writes_answered_taken = 0;
+        writes_answered_reset = 0;
+        bus_drops = 0;
+        core_cycles(20);
+        check(cfg_rst_n && core_rst_n && spi_rst_n, "resets released after the second power-on");
+        check_write_counters("SPI write counters cleared by the power-on reset");
+        spi_write(16'h0006, 32'd256);
+        check(spi_status == 8'hA5, "first write after the second power-on taken");
+        check_write_counters("first write after the power-on reset counted");
 
         #1000;
         $display("%0d passed, %0d failed", passed, failed);

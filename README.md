@@ -119,7 +119,7 @@ packages for any missing tool.
 | `python3 scripts/unit_regions.py build/flow/seed_3/placement.json` | the floorplan document's table of unit regions from a placement dump |
 | `make check-io`, `make check-io-planted` | every pin timing budget on the four seeds' routed reports; each row against a planted report or figure |
 | `make check-crossings`, `make check-crossings-planted` | the netlist crossing scan and the routed bounds of every crossing on the four seeds; a late pointer bit and a removed synchronizer stage |
-| `make coverage` | line coverage over all RTL files from every top-level scenario except full147 and full320 (five at a time; 2.2 h in release run P beside its other steps) and from the unit testbenches; fails under 90% at the top level or when a scenario does not run to its end; `make -C tb/coverage selftest` runs the report on 7 bad inputs |
+| `make coverage` | line coverage over all RTL files from every top-level scenario except full147 and full320 (five at a time; 2.2 h in release run P beside its other steps, before the 16 phase runs of the reset-edge scenarios were added) and from the unit testbenches; fails under 90% at the top level or when a scenario does not run to its end; `make -C tb/coverage selftest` runs the report on 7 bad inputs |
 | `make -C tb/lockstep`, `make -C tb/lockstep planted` | the SDRAM controller and the forward path against their versions at 3f1d7c5 (from git history) on the same random inputs; a planted line in each must give mismatches |
 | `make gate-sim`, `make gate-sim-planted` | the short scenario on the synthesized netlist, and on a copy with a planted MAC data fault that must fail |
 | `make -C tb/fourstate release` | the four-state run until all eight links are in frame lock (about 10 min) |
@@ -130,7 +130,7 @@ packages for any missing tool.
 | `make release` | synthesis, then `full-pnr-seeds`, `full-sim`, `coverage`, `gate-sim` and the four-state release run side by side, then the coverage report's self-test, the planted netlist, `check-io` and the crossing checks, with one summary in `build/release/summary.txt` (148 min in run P on 15 cores) |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make -C tb/top run SCENARIO=name` | one top-level scenario (see `doc/test_plan.rst`) |
-| `make -C tb/top all-scenarios` | every top-level scenario, eight at a time, with one result line each (about an hour) |
+| `make -C tb/top all-scenarios` | every top-level scenario, eight at a time, with one result line each (about an hour before each reset-edge scenario ran at three phases, which adds 16 runs of 5 to 8 min) |
 | `make -C tb/top planted` | the short scenario on a copy with a planted forward-path fault, which must fail |
 | `python3 scripts/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 | `python3 scripts/correction_stats.py` | regenerates `doc/correction_statistics.rst` |
@@ -240,10 +240,12 @@ Misses and weaknesses:
     management commands for 5 ms after PHY_RESET_N rises, and a pulse asked
     for in a host request starts about 1.35 us after the reply has left, on
     the assumption that the PHY has put the reply on the line by then.
-12. Some outcomes of the reset-edge runs are logged, not checked (test plan,
-    Open misses), and each reset-edge scenario ran at one phase of the
-    drifting clocks only. host_port still aims its requests at a reset
-    release by moving the reset one cycle per try.
+12. Each reset-edge scenario runs at three fixed phases of the other clocks
+    (the SPI toggle at three points of its core cycle, the emulators, the
+    PHY receive clock and the reset pin shifted), not over a sweep, and the
+    rgmii_tx and sdram clocks keep their phase to the core in every
+    variant. No run places SCLK 24 within 150 ns of a core reset edge,
+    where the interface specification allows either status.
 13. Timing on all four seeds holds with modest margins (runs O and P): sdram's
     worst is 127.39 MHz against 125 on seed 2, through the trace capture's
     read event logic (three levels, 6.91 ns of routing), and the core's
