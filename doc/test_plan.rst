@@ -872,6 +872,46 @@ register reads.
        TRACE_FIFO_PEAK and TRACE_WRITE stay 0. The arm once ready is taken
        (0x11) and clears bit 5.
      - Trace store arm, resets of the requirements (trace reset)
+   * - link_capture unit: forced overshoot
+     - ``make -C tb/unit/link_capture forced``, random code bits and no
+       line errors. Pair 0 gets a skew that puts the upper edge of the eye
+       at the start tap near tap 98. The code bit sent just before each of
+       its sync bits is set from the tap. While the tap moves up it equals
+       the sync bit from the upper edge to ten taps past the first tap that
+       samples that code bit cleanly, and differs above. On the first pass
+       down it equals the sync bit on the top eight of those taps and
+       differs on the three below them.
+     - At least eight taps past the edge gave the sync bit on the way down.
+       Every lane locks within the frame-lock bound, 200 frames per link
+       arrive unchanged, and pair 0 ends in the eye of its start tap at
+       least 32 taps from both modelled edges. A modelled eye is the range
+       of taps at which every edge clock edge samples the same bit, from
+       the measured range of the sampling phase against the serializer, the
+       pair skew, 20 ps of data jitter either way and 25 ps per tap.
+     - Eye centring
+   * - link_capture unit: random starts
+     - ``make -C tb/unit/link_capture random`` (two starts, in CI) and
+       ``random-long`` (three seeds of 70 starts, outside CI). Each start
+       holds the group in reset, draws all 16 pair skews from 0 to 2.5 ns
+       and releases it. Line errors at 1e-4 hit every bit.
+     - Every lane ends at least 32 taps from the nearer clean edge of its
+       modelled eye, which for an eye that crosses an end of the range lies
+       beyond that end, and at least 32 taps from the nearer bit boundary,
+       the middle of the jitter zone. Every lane and
+       link locks within the start-up bound at 1 - 1e-6 (1,730 us), and 20
+       frames per link arrive unchanged. One line per lane gives its tap,
+       eye, both distances, failed rounds, tap moves and lock time, and the
+       best distance that any tap of the range would give, and a summary
+       line ends the run.
+     - Eye centring, Start-up time
+   * - link_capture unit: repeated rounds
+     - ``make -C tb/unit/link_capture rounds``. Every bit of pair 0 carries
+       its frame's sync bit, and the whole word is inverted in every 24th
+       frame. Each position then gives up to 16 right predictions but never
+       25, so every round of the hunt fails with a run of 12.
+     - The tap leaves the start tap after at most the specified number of
+       repeated rounds.
+     - Lane lock
    * - gigabit_port unit: mdio write and read
      - ``make -C tb/unit/gigabit_port run``, after the port's own cases.
        Writes and reads of both PHY models through register requests of the

@@ -12,26 +12,68 @@ SOURCES := $(MODELS) \
            transport_delay.sv \
            tb_link_capture.sv
 
-.PHONY: run regress run-icarus models lint clean
+.PHONY: run sequence forced rounds random random-long regress run-icarus models lint clean
 
 # FRAMES= (empty) selects the PRBS-7 generator with random code bits
 PLUSARGS = +seed=$(SEED) $(if $(FRAMES),+frames=$(FRAMES))
+BINARY   = $(BUILD)/verilator/tb_link_capture
 
-run: $(BUILD)/verilator/tb_link_capture
+# Eye centring cases, with random code bits. The lock bound is the
+# start-up time at 1 - 1e-6 per start of the capture specification.
+STARTS        ?= 2
+LONG_STARTS   ?= 70
+BER           ?= 1e-4
+LOCK_BOUND_US ?= 1730
+RANDOM_ARGS   = +case=random +ber=$(BER) +lock_bound_us=$(LOCK_BOUND_US)
+
+run: $(BINARY)
+	status=0; \
+	for case in sequence forced rounds random; do \
+	    $(MAKE) --no-print-directory $$case || status=1; \
+	done; \
+	exit $$status
+
+sequence: $(BINARY)
 	cd $(BUILD) && ./verilator/tb_link_capture $(PLUSARGS) > run.log; \
 	    status=$$?; cat run.log; exit $$status
 
-regress: $(BUILD)/verilator/tb_link_capture
+forced: $(BINARY)
+	cd $(BUILD) && ./verilator/tb_link_capture +seed=$(SEED) +case=forced +lock_bound_us=$(LOCK_BOUND_US) > forced.log; \
+	    status=$$?; cat forced.log; exit $$status
+
+rounds: $(BINARY)
+	cd $(BUILD) && ./verilator/tb_link_capture +seed=$(SEED) +case=rounds > rounds.log; \
+	    status=$$?; cat rounds.log; exit $$status
+
+random: $(BINARY)
+	cd $(BUILD) && ./verilator/tb_link_capture +seed=$(SEED) $(RANDOM_ARGS) +starts=$(STARTS) > random.log; \
+	    status=$$?; cat random.log; exit $$status
+
+# Three seeds side by side, LONG_STARTS starts of 16 lanes each
+random-long: $(BINARY)
+	cd $(BUILD) && for seed in 1 2 3; do \
+	    ( ./verilator/tb_link_capture +seed=$$seed $(RANDOM_ARGS) +starts=$(LONG_STARTS) > random_long_seed$$seed.log 2>&1; \
+	      echo $$? > random_long_seed$$seed.status ) & \
+	done; \
+	wait; \
 	status=0; \
 	for seed in 1 2 3; do \
-	    $(MAKE) --no-print-directory run SEED=$$seed > $(BUILD)/regress_seed$$seed.log 2>&1 || status=1; \
+	    grep -E "^random summary|^FAIL|CLOSE|LATE" random_long_seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	    [ "$$(cat random_long_seed$$seed.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+regress: $(BINARY)
+	status=0; \
+	for seed in 1 2 3; do \
+	    $(MAKE) --no-print-directory sequence SEED=$$seed > $(BUILD)/regress_seed$$seed.log 2>&1 || status=1; \
 	    grep -E "^FAIL|passed" $(BUILD)/regress_seed$$seed.log | sed "s/^/frames, seed $$seed: /"; \
 	done; \
-	$(MAKE) --no-print-directory run SEED=1 FRAMES= > $(BUILD)/regress_prbs.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory sequence SEED=1 FRAMES= > $(BUILD)/regress_prbs.log 2>&1 || status=1; \
 	grep -E "^FAIL|passed" $(BUILD)/regress_prbs.log | sed "s/^/PRBS-7, seed 1: /"; \
 	exit $$status
 
-$(BUILD)/verilator/tb_link_capture: $(SOURCES)
+$(BINARY): $(SOURCES)
 	mkdir -p $(BUILD)/verilator
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -j 2 --top-module tb_link_capture --Mdir $(BUILD)/verilator -o tb_link_capture \

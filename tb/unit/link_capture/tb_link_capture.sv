@@ -10,13 +10,23 @@ module tb_link_capture;
     localparam integer JITTER_PS = 20;
     localparam integer BASE_DELAY_PS = 100;
     localparam time   LOCK_WAIT_PS = 2000000;
-    localparam time   ALIGN_LIMIT_PS = 500000000;
+    // Alignment waits run to the start-up bound at 1 - 1e-6 of the capture
+    // specification, since a lane that loses three visits passes 500 us
+    localparam time   ALIGN_LIMIT_PS = 1730000000;
+
+    // Eye centring cases
+    localparam real    TAP_PS = 25.0;
+    localparam real    TAP_TOP = 127.0;
+    localparam real    EDGE_MARGIN_TAPS = 32.0;
+    localparam integer FORCED_PAIR = 0;
+    localparam integer START_TAP = 64;
+    localparam integer ROUND_LIMIT = 2;
 
     integer seed;
     integer passed;
     integer failed;
 
-    task check(input integer condition, input [8*48-1:0] name, input [8*64-1:0] detail);
+    task check(input integer condition, input [8*48-1:0] name, input [8*160-1:0] detail);
         begin
             if (condition) begin
                 passed = passed + 1;
@@ -111,11 +121,12 @@ module tb_link_capture;
 
     // Group restart, as the core does it
     reg  group_hold_n;
+    reg  start_hold;
     reg  [1:0] release_sync;
     time lock_since;
 
-    always @(posedge link_clk or negedge group_hold_n) begin
-        if (!group_hold_n)
+    always @(posedge link_clk or negedge group_hold_n or posedge start_hold) begin
+        if (!group_hold_n || start_hold)
             release_sync <= 2'b00;
         else
             release_sync <= {release_sync[0], 1'b1};
@@ -125,6 +136,7 @@ module tb_link_capture;
 
     initial begin
         group_hold_n = 1'b0;
+        start_hold = 1'b0;
         lock_since = 0;
         forever begin
             wait (pll_lock === 1'b1);
@@ -156,6 +168,22 @@ module tb_link_capture;
     string       text_line;
     reg  [8*256-1:0] frames_path;
     integer      use_file;
+
+    // Line errors
+    // The distance to the next flipped bit is drawn from the geometric
+    // distribution, which is much cheaper than a draw for every bit.
+    real    bit_error_rate;
+    integer sync_error_period;
+    integer error_seed;
+    integer error_distance [0:3];
+
+    function integer error_gap(input integer dummy);
+        real uniform;
+        begin
+            uniform = (1.0 + {$random(error_seed)} % 1000000) / 1000000.0;
+            error_gap = 1 + $rtoi($floor($ln(uniform) / $ln(1.0 - bit_error_rate)));
+        end
+    endfunction
 
     function [63:0] random_word(input integer dummy);
         begin
@@ -191,11 +219,183 @@ module tb_link_capture;
                     frame[255 - 64 * lane] = !frame[255 - 64 * lane];
                     invert_sync[4 * index + lane] = invert_sync[4 * index + lane] - 1;
                 end
+            if (sync_error_period > 0 && index == FORCED_PAIR / 4)
+                frame[255 - 64 * (FORCED_PAIR % 4) -: 64] = {64{sync ^ (frame_count[index] % sync_error_period == 0)}};
+            if (bit_error_rate > 0.0) begin
+                while (error_distance[index] < 256) begin
+                    frame[255 - error_distance[index]] = !frame[255 - error_distance[index]];
+                    error_distance[index] = error_distance[index] + error_gap(0);
+                end
+                error_distance[index] = error_distance[index] - 256;
+            end
             current_frame[index] = frame;
             sent[index][frame_count[index] % 256] = frame;
             frame_count[index] = frame_count[index] + 1;
         end
     endtask
+
+    // Eye model
+    // The edge clock edges are timed against the serializer's bit starts,
+    // which gives the range of the sampling phase. With the pair skew, the
+    // data jitter and the tap step this places every eye in tap units,
+    // without looking at the capture logic.
+
+    string  case_name;
+    real    last_bit_start;
+    real    sample_phase;
+    real    phase_first;
+    real    phase_low;
+    real    phase_high;
+    integer phase_count;
+
+    initial begin
+        last_bit_start = 0.0;
+        phase_count = 0;
+        phase_first = 0.0;
+        phase_low = 0.0;
+        phase_high = 0.0;
+    end
+
+    always @(dut_io.edge_clk) begin
+        if (pll_lock === 1'b1 && group_hold_n === 1'b1) begin
+            sample_phase = $realtime - last_bit_start - BASE_DELAY_PS;
+            sample_phase = sample_phase - UI_PS * $floor(sample_phase / UI_PS);
+            if (phase_count == 0) begin
+                phase_first = sample_phase;
+                phase_low = sample_phase;
+                phase_high = sample_phase;
+            end else begin
+                if (sample_phase - phase_first > UI_PS / 2.0)
+                    sample_phase = sample_phase - UI_PS;
+                else if (sample_phase - phase_first < -UI_PS / 2.0)
+                    sample_phase = sample_phase + UI_PS;
+                if (sample_phase < phase_low)
+                    phase_low = sample_phase;
+                if (sample_phase > phase_high)
+                    phase_high = sample_phase;
+            end
+            phase_count = phase_count + 1;
+        end
+    end
+
+    // Bit offset 0 is the bit that a zero tap samples. A larger tap delays
+    // the data, so the eye of the previous bit (offset - 1) lies above.
+    function real eye_low(input integer pin, input integer bit_offset);
+        begin
+            eye_low = (phase_high - pair_skew[pin] + JITTER_PS - (bit_offset + 1) * UI_PS) / TAP_PS;
+        end
+    endfunction
+
+    function real eye_high(input integer pin, input integer bit_offset);
+        begin
+            eye_high = (phase_low - pair_skew[pin] - JITTER_PS - bit_offset * UI_PS) / TAP_PS;
+        end
+    endfunction
+
+    // Signed distance of a tap from the nearer clean edge of the eye it sits
+    // in. An eye that crosses an end of the tap range keeps its edge beyond
+    // that end, because the range end is not where the sampled bit changes.
+    // A tap between two eyes gets a negative distance.
+    task automatic eye_distance(input integer pin, input integer tap, output integer offset,
+                                output real low, output real high, output real distance);
+        integer m;
+        real    edge_low;
+        real    edge_high;
+        real    nearer;
+        begin
+            offset = 99;
+            low = 0.0;
+            high = 0.0;
+            distance = -1000.0;
+            for (m = -4; m <= 4; m = m + 1) begin
+                edge_low = eye_low(pin, m);
+                edge_high = eye_high(pin, m);
+                if (edge_high >= 0.0 && edge_low <= TAP_TOP) begin
+                    nearer = (tap - edge_low < edge_high - tap) ? tap - edge_low : edge_high - tap;
+                    if (nearer > distance) begin
+                        offset = m;
+                        low = edge_low;
+                        high = edge_high;
+                        distance = nearer;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Distance from the nearer bit boundary of the pair, with no jitter and
+    // no range end, as the placement margin of the capture document counts it
+    function real boundary_distance(input integer pin, input integer tap);
+        integer m;
+        real    middle;
+        real    low;
+        real    high;
+        real    nearer;
+        begin
+            middle = (phase_low + phase_high) / 2.0;
+            boundary_distance = -1000.0;
+            for (m = -4; m <= 4; m = m + 1) begin
+                low = (middle - pair_skew[pin] - (m + 1) * UI_PS) / TAP_PS;
+                high = (middle - pair_skew[pin] - m * UI_PS) / TAP_PS;
+                nearer = (tap - low < high - tap) ? tap - low : high - tap;
+                if (nearer > boundary_distance)
+                    boundary_distance = nearer;
+            end
+        end
+    endfunction
+
+    // Forced neighbour bit
+    // On one pair the code bit sent just before the sync bit (bit 63 of the
+    // previous frame) is set from the tap. Going up it equals the sync bit
+    // from the upper edge to ten taps past the clean neighbour, and differs
+    // above, so the up pass overshoots. On the first pass down it equals the
+    // sync bit on the top eight of those taps and differs on the three below.
+    integer force_stage;
+    real    forced_edge;
+    integer forced_neighbour;
+    integer forced_offset;
+    reg [127:0] forced_taps;
+    wire [31:0] lane_tap [0:15];
+
+    initial begin
+        force_stage = 0;
+        forced_taps = 128'd0;
+    end
+
+    task force_neighbour(input integer dummy);
+        integer tap;
+        integer link_number;
+        integer lane_number;
+        integer level;
+        reg     next_sync;
+        begin
+            tap = lane_tap[FORCED_PAIR];
+            link_number = FORCED_PAIR / 4;
+            lane_number = FORCED_PAIR % 4;
+            level = 0;
+            if (force_stage == 1 && tap > forced_edge)
+                level = (tap <= forced_neighbour + 10) ? 1 : 2;
+            else if (force_stage == 2 && tap >= forced_neighbour + 3)
+                level = 1;
+            else if (force_stage == 2 && tap >= forced_neighbour)
+                level = 2;
+            if (level != 0) begin
+                next_sync = sync_state[link_number][5] ^ sync_state[link_number][6];
+                current_frame[link_number][192 - 64 * lane_number] = (level == 1) ? next_sync : !next_sync;
+                sent[link_number][(frame_count[link_number] - 1) % 256][192 - 64 * lane_number] =
+                    current_frame[link_number][192 - 64 * lane_number];
+                if (force_stage == 2 && level == 1)
+                    forced_taps[tap] = 1'b1;
+            end
+        end
+    endtask
+
+    always @(posedge link_clk) begin
+        if (force_stage == 1 && delay_direction[FORCED_PAIR] === 1'b1 && lane_tap[FORCED_PAIR] > forced_edge)
+            force_stage = 2;
+        else if (force_stage == 2 && delay_direction[FORCED_PAIR] === 1'b0)
+            force_stage = 3;
+    end
 
     // Serializer
     // Bit n of the line starts at t(n). The clock rises at even n, so it is
@@ -260,11 +460,14 @@ module tb_link_capture;
                     next_frame(index);
             end
 
+            last_bit_start = $realtime;
             clock_delay = BASE_DELAY_PS + JITTER_PS / 2 + jitter(0);
             clock_ideal = (bit_number % 2 == 0);
             for (index = 0; index < 16; index = index + 1) begin
                 position = (bit_number + link_offset[index / 4]) % 64;
                 pair_delay[index] = BASE_DELAY_PS + pair_skew[index] + jitter(0);
+                if (index == FORCED_PAIR && position == 63 && force_stage != 0)
+                    force_neighbour(0);
                 pair_ideal[index] = current_frame[index / 4][255 - 64 * (index % 4) - position];
             end
 
@@ -330,7 +533,7 @@ module tb_link_capture;
     integer count_before [0:3];
     integer ok;
     reg [3:0] aligned_last;
-    reg [8*64-1:0] detail;
+    reg [8*160-1:0] detail;
 
     always @(posedge link_clk) begin
         for (link_index = 0; link_index < 4; link_index = link_index + 1)
@@ -383,6 +586,12 @@ module tb_link_capture;
         aligned_last = 4'd0;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("case=%s", case_name))
+            case_name = "sequence";
+        if (!$value$plusargs("ber=%f", bit_error_rate))
+            bit_error_rate = 0.0;
+        error_seed = seed + 1000;
+        sync_error_period = 0;
         for (index = 0; index < 4; index = index + 1) begin
             frame_count[index] = 0;
             sync_state[index] = 7'h7f - index;
@@ -392,6 +601,8 @@ module tb_link_capture;
             frames_checked[index] = 0;
             aligned_drops[index] = 0;
         end
+        for (index = 0; index < 4; index = index + 1)
+            error_distance[index] = bit_error_rate > 0.0 ? error_gap(0) - 1 : 0;
         for (index = 0; index < 16; index = index + 1) begin
             pair_skew[index] = {$random(seed)} % 2501;
             $display("pair %0d skew %0d ps", index, pair_skew[index]);
@@ -435,6 +646,24 @@ module tb_link_capture;
         end
         if (!use_file)
             $display("frames from the PRBS-7 generator");
+
+        if (case_name != "sequence") begin
+            if (case_name == "forced")
+                run_forced;
+            else if (case_name == "random")
+                run_random;
+            else if (case_name == "rounds")
+                run_rounds;
+            else
+                check(0, "case", "unknown case, expected sequence, forced, random or rounds");
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0)
+                $fatal(1, "link_capture testbench failed");
+            $finish;
+            // The run stops only once this block waits, so it must not run on
+            // into the sequence
+            #1;
+        end
 
         // Start-up
         wait (rst_n === 1'b1);
@@ -562,6 +791,7 @@ module tb_link_capture;
     integer lane_sweeps [0:15];
     integer lane_slipped [0:15];
     time    lane_lock_time [0:15];
+    integer lane_lock_tap [0:15];
     time    link_align_time [0:3];
     integer align_link;
 
@@ -595,8 +825,10 @@ module tb_link_capture;
                         lane_sweeps[pin] = lane_sweeps[pin] + 1;
                     if (served && capture[pin / 4].dut.slip === 1'b1 && capture[pin / 4].dut.centred === 1'b1)
                         lane_slipped[pin] = 1;
-                    if (lane_locked[pin / 4][pin % 4] === 1'b1)
+                    if (lane_locked[pin / 4][pin % 4] === 1'b1) begin
                         lane_lock_time[pin] = $time;
+                        lane_lock_tap[pin] = lane_tap[pin];
+                    end
                 end
             end
         end
@@ -618,6 +850,10 @@ module tb_link_capture;
         integer p;
         integer l;
         begin
+            // The alignment times are taken on the falling edge, which may not
+            // have come yet when the caller saw the last link align
+            @(negedge link_clk);
+            #(1000);
             late = 0;
             longest = 0;
             for (p = 0; p < 16; p = p + 1) begin
@@ -648,6 +884,309 @@ module tb_link_capture;
         end
     endtask
 
+    // Eye centring cases
+    generate
+        for (pin = 0; pin < 16; pin = pin + 1) begin : tap_probe
+            assign lane_tap[pin] = dut_io.lane_input[pin].delay.tap;
+        end
+    endgenerate
+
+    integer forced_top;
+    integer forced_bottom;
+
+    always @(posedge link_clk) begin
+        if (force_stage == 1 || force_stage == 2)
+            if (lane_tap[FORCED_PAIR] > forced_top)
+                forced_top = lane_tap[FORCED_PAIR];
+        if (force_stage == 2 && lane_tap[FORCED_PAIR] < forced_bottom)
+            forced_bottom = lane_tap[FORCED_PAIR];
+    end
+
+    function time lock_bound_ps(input integer dummy);
+        integer bound_us;
+        begin
+            if (!$value$plusargs("lock_bound_us=%d", bound_us))
+                bound_us = 1730;
+            lock_bound_ps = bound_us * 64'd1000000;
+        end
+    endfunction
+
+    function integer all_lanes_locked(input integer dummy);
+        begin
+            all_lanes_locked = {lane_locked[3], lane_locked[2], lane_locked[1], lane_locked[0]} === 16'hffff
+                               && cap_aligned === 4'b1111;
+        end
+    endfunction
+
+    task wait_all_locked(input time limit);
+        begin
+            while (!all_lanes_locked(0) && $time - release_time < limit)
+                #(100000);
+        end
+    endtask
+
+    // Put the upper edge of the eye at the start tap near tap 98, so an
+    // overshoot of the up pass fits below the end stop
+    task automatic place_forced_eye(input integer dummy);
+        real target_skew;
+        begin
+            target_skew = phase_low - JITTER_PS - 98.5 * TAP_PS;
+            target_skew = target_skew - UI_PS * $floor(target_skew / UI_PS);
+            pair_skew[FORCED_PAIR] = $rtoi(target_skew);
+        end
+    endtask
+
+    // Repeated rounds
+    // Every bit of one lane carries its frame's sync bit, inverted in every
+    // 24th frame. A visit then reaches 16 right predictions after a second
+    // seed but never 25, so every round fails with a run of 12 and only the
+    // round limit can move the tap. A visit costs up to 48 frames, and its
+    // slip can lose one more.
+    task automatic run_rounds;
+        integer limit_rounds;
+        integer rounds;
+        time    hunt_start;
+        time    round_time;
+        begin
+            if (!$value$plusargs("round_limit=%d", limit_rounds))
+                limit_rounds = ROUND_LIMIT;
+            round_time = FRAME_PS * 64 * 49;
+            wait (rst_n === 1'b1);
+            #(4000000);
+            place_forced_eye(0);
+            sync_error_period = 24;
+
+            wait (lane_tap[FORCED_PAIR] == START_TAP);
+            hunt_start = $time;
+            while (lane_tap[FORCED_PAIR] == START_TAP && $time - hunt_start < (limit_rounds + 2) * round_time)
+                #(100000);
+            rounds = lane_rounds[FORCED_PAIR];
+            $display("rounds pair %0d: skew %0d ps, tap %0d after %0d us at tap %0d, %0d failed rounds, limit %0d repeated rounds",
+                     FORCED_PAIR, pair_skew[FORCED_PAIR], lane_tap[FORCED_PAIR], ($time - hunt_start) / 1000000,
+                     START_TAP, rounds, limit_rounds);
+            $sformat(detail, "tap %0d after %0d failed rounds in %0d us, bound %0d rounds of %0d us",
+                     lane_tap[FORCED_PAIR], rounds, ($time - hunt_start) / 1000000, limit_rounds + 1, round_time / 1000000);
+            check(lane_tap[FORCED_PAIR] != START_TAP && rounds <= limit_rounds + 1
+                  && $time - hunt_start <= (limit_rounds + 1) * round_time, "rounds_limit", detail);
+        end
+    endtask
+
+    task automatic run_forced;
+        real    low;
+        real    high;
+        real    distance;
+        integer offset;
+        integer start_offset;
+        integer taps_seen;
+        integer tap;
+        integer p;
+        time    limit;
+        begin
+            limit = lock_bound_ps(0);
+            forced_top = 0;
+            forced_bottom = 127;
+            wait (rst_n === 1'b1);
+            #(4000000);
+
+            place_forced_eye(0);
+            eye_distance(FORCED_PAIR, START_TAP, forced_offset, low, high, distance);
+            forced_edge = eye_high(FORCED_PAIR, forced_offset);
+            forced_neighbour = $rtoi($floor(eye_low(FORCED_PAIR, forced_offset - 1))) + 1;
+            force_stage = 1;
+            $display("forced pair %0d: skew %0d ps, sampling phase %.1f to %.1f ps, eye %.1f to %.1f, neighbour clean from tap %0d",
+                     FORCED_PAIR, pair_skew[FORCED_PAIR], phase_low, phase_high, low, forced_edge, forced_neighbour);
+
+            wait_all_locked(limit);
+            $sformat(detail, "%0d of 16 lanes locked and %0d of 4 links aligned %0d ns after the release",
+                     $countones({lane_locked[3], lane_locked[2], lane_locked[1], lane_locked[0]}), $countones(cap_aligned),
+                     ($time - release_time) / 1000);
+            check(all_lanes_locked(0), "forced_locked", detail);
+
+            taps_seen = 0;
+            for (tap = 0; tap < 128; tap = tap + 1)
+                if (forced_taps[tap])
+                    taps_seen = taps_seen + 1;
+            $sformat(detail, "%0d taps past the edge gave the sync bit going down, pass from tap %0d down to %0d",
+                     taps_seen, forced_top, forced_bottom);
+            check(taps_seen >= 8, "forced_overshoot", detail);
+
+            mark_counts;
+            run_frames(200);
+            checked_since(least);
+            $sformat(detail, "%0d frames per link at least, %0d mismatches", least, mismatches);
+            check(least >= 190 && mismatches == 0, "forced_frames", detail);
+
+            eye_distance(FORCED_PAIR, START_TAP, start_offset, low, high, distance);
+            tap = lane_tap[FORCED_PAIR];
+            eye_distance(FORCED_PAIR, tap, offset, low, high, distance);
+            $sformat(detail, "tap %0d (%0d at lock), eye %.1f to %.1f, %.1f taps from the nearer edge, %.1f from the nearer bit boundary",
+                     tap, lane_lock_tap[FORCED_PAIR], low, high, distance, boundary_distance(FORCED_PAIR, tap));
+            check(offset == start_offset && distance >= EDGE_MARGIN_TAPS, "forced_centre", detail);
+            $sformat(detail, "bit offset %0d at the final tap, %0d at the start tap", offset, start_offset);
+            check(offset == start_offset, "forced_same_bit", detail);
+
+            for (p = 0; p < 16; p = p + 1)
+                report_lane(0, p);
+        end
+    endtask
+
+    // Lane results of the random starts
+    integer lanes_seen;
+    integer lanes_close;
+    integer lanes_unreachable;
+    integer lanes_near_boundary;
+    real    least_boundary;
+    integer lanes_late;
+    integer links_late;
+    real    least_distance;
+    integer least_start;
+    integer least_pair;
+    time    longest_lock;
+    integer most_rounds;
+
+    initial begin
+        lanes_seen = 0;
+        lanes_close = 0;
+        lanes_unreachable = 0;
+        lanes_near_boundary = 0;
+        least_boundary = 1000.0;
+        lanes_late = 0;
+        least_distance = 1000.0;
+        longest_lock = 0;
+        most_rounds = 0;
+    end
+
+    task automatic report_lane(input integer start, input integer p);
+        real    low;
+        real    high;
+        real    distance;
+        integer offset;
+        integer tap;
+        integer other_tap;
+        real    best;
+        real    boundary;
+        time    lock_time;
+        reg [8*24-1:0] flags;
+        begin
+            // Best distance any tap of the range could give this skew
+            best = -1000.0;
+            for (other_tap = 0; other_tap < 128; other_tap = other_tap + 1) begin
+                eye_distance(p, other_tap, offset, low, high, distance);
+                if (distance > best)
+                    best = distance;
+            end
+
+            tap = lane_lock_time[p] == 0 ? lane_tap[p] : lane_lock_tap[p];
+            eye_distance(p, tap, offset, low, high, distance);
+            boundary = boundary_distance(p, tap);
+            if (boundary < least_boundary)
+                least_boundary = boundary;
+            if (boundary < EDGE_MARGIN_TAPS)
+                lanes_near_boundary = lanes_near_boundary + 1;
+            lock_time = lane_lock_time[p] == 0 ? 0 : lane_lock_time[p] - release_time;
+            flags = "";
+            lanes_seen = lanes_seen + 1;
+            if (distance < EDGE_MARGIN_TAPS) begin
+                lanes_close = lanes_close + 1;
+                flags = " CLOSE";
+                if (best < EDGE_MARGIN_TAPS)
+                    lanes_unreachable = lanes_unreachable + 1;
+            end
+            if (lane_lock_time[p] == 0 || lock_time > lock_bound_ps(0)) begin
+                lanes_late = lanes_late + 1;
+                flags = {flags, " LATE"};
+            end
+            if (lanes_seen == 1 || distance < least_distance) begin
+                least_distance = distance;
+                least_start = start;
+                least_pair = p;
+            end
+            if (lock_time > longest_lock)
+                longest_lock = lock_time;
+            if (lane_rounds[p] > most_rounds)
+                most_rounds = lane_rounds[p];
+            $display("start %0d pair %0d: skew %0d ps, tap %0d, eye %.1f to %.1f, %.1f taps from the edge, %.1f from the bit boundary, %0d failed rounds, %0d tap moves, %0d sweeps, locked %.1f us, best tap %.1f taps from the edge%0s",
+                     start, p, pair_skew[p], tap, low, high, distance, boundary, lane_rounds[p], lane_moves[p], lane_sweeps[p],
+                     lane_lock_time[p] == 0 ? -1.0 : lock_time / 1.0e6, best, flags);
+        end
+    endtask
+
+    task automatic run_random;
+        integer starts;
+        integer start;
+        integer p;
+        integer l;
+        integer frame_faults;
+        integer mismatches_before;
+        time    limit;
+        begin
+            if (!$value$plusargs("starts=%d", starts))
+                starts = 2;
+            limit = lock_bound_ps(0);
+            lanes_seen = 0;
+            lanes_close = 0;
+            lanes_unreachable = 0;
+            lanes_near_boundary = 0;
+            least_boundary = 1000.0;
+            lanes_late = 0;
+            links_late = 0;
+            least_distance = 1000.0;
+            least_start = 0;
+            least_pair = 0;
+            longest_lock = 0;
+            most_rounds = 0;
+            frame_faults = 0;
+            $display("random starts: %0d, bit error rate %.1e, lock bound %0d us", starts, bit_error_rate, limit / 1000000);
+
+            for (start = 0; start < starts; start = start + 1) begin
+                // New skews while the group is held in reset
+                if (start > 0) begin
+                    @(posedge link_clk);
+                    #(1000);
+                    start_hold = 1'b1;
+                    for (p = 0; p < 16; p = p + 1)
+                        pair_skew[p] = {$random(seed)} % 2501;
+                    repeat (4) @(posedge link_clk);
+                    #(1000);
+                    start_hold = 1'b0;
+                end
+                wait (rst_n === 1'b1);
+                #(1000);
+
+                wait_all_locked(limit + 64'd100000000);
+                mismatches_before = mismatches;
+                mark_counts;
+                run_frames(20);
+                checked_since(least);
+                if (least < 15 || mismatches != mismatches_before)
+                    frame_faults = frame_faults + 1;
+
+                for (p = 0; p < 16; p = p + 1)
+                    report_lane(start, p);
+                for (l = 0; l < 4; l = l + 1)
+                    if (link_align_time[l] == 0 || link_align_time[l] - release_time > limit) begin
+                        links_late = links_late + 1;
+                        $display("start %0d link %0d: not aligned within the bound", start, l);
+                    end
+            end
+
+            $display("sampling phase %.1f to %.1f ps after the bit start, %0d edge clock edges",
+                     phase_low, phase_high, phase_count);
+            $display("random summary: %0d starts, %0d lanes, minimum distance %.1f taps (start %0d pair %0d), %0d lanes under %0.0f taps (%0d where no tap of the range reaches it), %0d lanes under %0.0f taps from a bit boundary (least %.1f), longest lock %.1f us, %0d lanes and %0d links over %0d us, most failed rounds %0d, %0d starts with frame faults",
+                     starts, lanes_seen, least_distance, least_start, least_pair, lanes_close, EDGE_MARGIN_TAPS, lanes_unreachable,
+                     lanes_near_boundary, EDGE_MARGIN_TAPS, least_boundary,
+                     longest_lock / 1.0e6, lanes_late, links_late, limit / 1000000, most_rounds, frame_faults);
+            $sformat(detail, "%0d of %0d lanes under 32 taps from a clean eye edge", lanes_close, lanes_seen);
+            check(lanes_seen == 16 * starts && lanes_close == 0, "random_distance", detail);
+            $sformat(detail, "%0d of %0d lanes under 32 taps from a bit boundary", lanes_near_boundary, lanes_seen);
+            check(lanes_seen == 16 * starts && lanes_near_boundary == 0, "random_boundary", detail);
+            $sformat(detail, "%0d lanes and %0d links over the lock bound", lanes_late, links_late);
+            check(lanes_late == 0 && links_late == 0, "random_lock_bound", detail);
+            $sformat(detail, "%0d starts with missing or wrong frames", frame_faults);
+            check(frame_faults == 0, "random_frames", detail);
+        end
+    endtask
+
     // Lane trace
     generate
         for (pin = 0; pin < 16; pin = pin + 1) begin : trace
@@ -664,9 +1203,20 @@ module tb_link_capture;
     endgenerate
 
     // Watchdog
+    time watchdog_ps;
+    integer watchdog_starts;
+
     initial begin
-        #(64'd3000000000);
-        $display("FAIL watchdog simulation ran past 3 ms");
+        watchdog_ps = 64'd3000000000;
+        if ($test$plusargs("case=rounds"))
+            watchdog_ps = 64'd20000000000;
+        if ($test$plusargs("case=random")) begin
+            if (!$value$plusargs("starts=%d", watchdog_starts))
+                watchdog_starts = 2;
+            watchdog_ps = (watchdog_starts + 2) * 64'd1500000000;
+        end
+        #(watchdog_ps);
+        $display("FAIL watchdog simulation ran past %0d us", watchdog_ps / 1000000);
         $display("%0d passed, %0d failed", passed, failed + 1);
         $fatal(1, "link_capture testbench timed out");
     end
