@@ -123,9 +123,11 @@ FIFO's read enable into the block RAM's CEB (7.29 ns, 5.38 ns of routing).
 
 ## Placement picture
 
-`runs/trace_capture_ooc_placement.png` is the placement of seed 1 after.
-`scripts/placement_png.py` colours only units of the full design, so every
-cell is grey, and its grid ends at the largest column and row used.
+No picture is kept of these runs. `scripts/placement_png.py` colours only
+units of the full design, so every cell of the out-of-context placement
+came out grey. The placement of the full design with this change is
+`runs/robustness_placement.png` (run Q, `runs/robustness_pnr.md`), where
+all four seeds were routed and checked.
 
 ## Not run or not checked
 
