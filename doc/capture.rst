@@ -242,7 +242,7 @@ waits at most 4 cycles for service, so nothing is lost. The per-lane state
 and lock flag stay with each lane. This kept a link at about 510 LUTs instead
 of about 840 with one controller per lane, and the sweep of Eye centring
 brings it to 560 (Yosys synth_ecp5 -nowidelut of the unit alone, counting a
-CCU2C or a DPR16X4 as two LUTs, on the design of this change, uncommitted).
+CCU2C or a DPR16X4 as two LUTs, on the design of commit 5339fbb).
 
 Start-up time
 -------------
@@ -441,30 +441,26 @@ Scenario            Event                                  Frame lock
 ==================  =====================================  =========
 
 The sweep of Eye centring and the limit on repeated rounds were run on the
-design of this change (uncommitted). The capture testbench gave the results
-below. Every lane that locked did so within its own bound, but three checks
-failed.
+design of commit 5339fbb with the capture testbench of commit f6cadcf
+(``make -C tb/unit/link_capture regress``), which passes every check.
 
-=======  ====  ==============  ============  =======================================
-Frames   Seed  Start-up        Clock stop    Failed checks
-=======  ====  ==============  ============  =======================================
-file     1     324.7 us        282.1 us      startup_lock_bound
-file     2     over 500 us     284.9 us      startup_aligned, startup_lock_bound,
-                                             startup_frames
-file     3     263.4 us        218.3 us      restart_lock_bound
-PRBS-7   1     232.5 us        170.4 us      none
-=======  ====  ==============  ============  =======================================
+=======  ====  ==============  ============
+Frames   Seed  Start-up        Clock stop
+=======  ====  ==============  ============
+file     1     324.7 us        282.1 us
+file     2     549.5 us        208.4 us
+file     3     263.4 us        218.3 us
+PRBS-7   1     232.5 us        170.4 us
+=======  ====  ==============  ============
 
 With seed 2, lane 1 of link 0 carries the file's sync errors. It lost two
 visits before its first lock and one more at its placed tap, and locked
-549.4 us after the release, past the 500 us test limit but within its own
-bound of 812.2 us. Three lost visits in a row come to about 4% of these
-lanes (0.23 x 0.43^2), and with the sweep of this change they can be enough
-to pass 500 us. The lock bound checks of seeds 1 and 3 fail on link 2, whose
-alignment falls within the last poll of the testbench (every 100 ns) before
-the check. Its time is recorded on the falling link clock edge, so the check
-still finds none and counts the link late, although the lane that it waited
-for locked at 324.6 us (bound 553.2 us) and 218.2 us (bound 552.4 us).
+549.4 us after the release, within its own bound of 812.2 us. Three lost
+visits in a row come to about 4% of these lanes (0.23 x 0.43^2). A first
+run of this testbench stopped its alignment waits at 500 us, and it also
+read the link alignment times in the poll before the falling link clock
+edge that records them, so it counted a link late that was not. The waits
+now run to the 1,730 us bound and the check waits for that edge.
 
 At the top level, ``short`` took 315.3 us to frame lock at power-up and
 159.3 us after its restart of group B, and ``m8_group_reset`` 257.5 us and

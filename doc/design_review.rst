@@ -258,8 +258,9 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - minor
      - PHY_CONTROL bit 0 starts a timed pulse of PHY_RESET_CYCLES instead.
      - gigabit port unit testbench
-     - passed (gigabit port unit testbench, 2,805 checks at 58e387d;
-       phy_management at e1d388d)
+     - passed (gigabit port unit testbench, 3,894 checks at a45845c, with
+       MDIO held through the pulse and its 5 ms wait; phy_management at
+       f6cadcf)
 
    * - R9
      - The MDIO sample point and its timing against the PHY's 300 ns output

@@ -1074,8 +1074,8 @@ register reads.
        ``trace_capture.v`` whose write data is the record FIFO's output
        before the first read too. DQ then carries that unknown output at
        the two edges before the first burst, where the enable is already
-       up, and the run must fail on ``sdram_dq``. At this change it gave
-       770,920 checks passed and 2 failed, both on ``sdram_dq``.
+       up, and the run must fail on ``sdram_dq``. At commit a45845c it
+       gave 955,943 checks passed and 2 failed, both on ``sdram_dq``.
 
        ``make -j3 -C tb/fourstate planted`` passes only if three planted
        faults are caught. A copy of ``mac_port.v`` without the reset of

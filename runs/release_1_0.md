@@ -31,7 +31,7 @@ its coverage step for 7 minutes). 148 minutes in all; every step passed:
 | coverage self-test | 7 of 7 bad inputs fail as expected | 2 |
 | netlist smoke test | short scenario on the netlist: 0 of 58,105 testbench and 0 of 96,043 scoreboard checks fail, 185 packets | 982 |
 | planted netlist | 9,927 of 96,043 scoreboard checks fail | 827 |
-| four-state run | 734,051 checks, 0 failed; 18 output and inout ports of 30 with 256,454 checks; SDRAM DQ driven unknown outside write words at 2 SDRAM clock edges (known issue 15) | 336 |
+| four-state run | 734,051 checks, 0 failed; 18 output and inout ports of 30 with 256,454 checks; SDRAM DQ driven unknown outside write words at 2 SDRAM clock edges (a known issue at c2a5bdd, fixed in 944e6a3) | 336 |
 | `make check-io` | 38 of 38 rows pass on each of the four seeds (152 of 152) | 3 |
 | `make check-io-planted` | 36 of 36 planted inputs caught | 16 |
 | crossing check | 38 of 38 rows within bounds on each of the four seeds | 26 |
@@ -72,7 +72,7 @@ time; run N shared the machine with other work.
 | coverage self-test | 7 of 7 bad inputs fail as expected | 4 |
 | netlist smoke test | short scenario on the netlist: 0 of 58,105 testbench and 0 of 96,043 scoreboard checks fail, 185 packets | 1,696 |
 | planted netlist | 9,927 of 96,043 scoreboard checks fail | 1,612 |
-| four-state run | 734,051 checks, 0 failed; 18 output and inout ports of 30 with 256,454 checks; SDRAM DQ driven unknown outside write words at 2 SDRAM clock edges (known issue 15) | 825 |
+| four-state run | 734,051 checks, 0 failed; 18 output and inout ports of 30 with 256,454 checks; SDRAM DQ driven unknown outside write words at 2 SDRAM clock edges (a known issue at c2a5bdd, fixed in 944e6a3) | 825 |
 | `make check-io` | 38 of 38 rows pass on the committed seed | 7 |
 | `make check-io-planted` | 35 of 36 planted inputs caught, 1 missed (below) | 35 |
 | crossing check | 38 of 38 rows within bounds | 57 |
@@ -187,6 +187,6 @@ converged.
 - sdram keeps little room on seed 2 of runs O and P (127.39 MHz against
   125).
 - The netlist smoke test runs the short scenario only, without delays
-  (known issue 16).
+  (README known issues).
 - The release run does not run the unit testbenches outside the coverage
   step, the Murphi models or the CI steps; CI runs those on every commit.
