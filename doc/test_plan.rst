@@ -2181,6 +2181,21 @@ writes made, both counters read over SPI, the count before the power-on
 reset, the status of the write granted in reset, of the first write after
 the power-on reset, the spi release after it, and the write cut at SCLK 63.
 
+All scenarios at f6cadcf
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -C tb/top all-scenarios`` ran the 56 scenario runs of commit f6cadcf,
+eight at a time, in about 70 minutes with its build. 53 passed every
+testbench and scoreboard check, among them full147 (134,304 and 229,358
+checks), full320 (133,828 and 228,137), register_map, phy_management,
+trace_port_reset, host_port, host_meetings, stranded_rows and the 24
+reset_edges runs. The three known misses failed in the scoreboard only:
+gap_one_spread_147 (10 checks, 514 frames of link 5 lost on overflow),
+gap_one_spread_320 (4,029 checks, 2,992 frames) and gap_rate2_320 (13
+checks, 701 frames). The longest time to frame lock was 315.3 us against
+the bound of 1,830 us, and the largest word latency of a passing scenario
+97.4 us (m1_hard_reset).
+
 Open misses
 ~~~~~~~~~~~
 
@@ -2267,10 +2282,12 @@ full-rate links, which the read-side budget of the rates specification does
 not count. gap_half_147 passes only because its gap links are marked as
 overloaded, and they showed the same behaviour.
 
-stranded_rows fails at k = 0 and 8, and on links 1 and 3 at three other
-stops, with rows that leave 141.5 to 142.3 us after they were sent. A row
-written on the last link edge before a clock stop is announced to the core
-only when the clock runs again.
+stranded_rows failed on the design of 0b1ac0e at k = 0 and 8, and on links
+1 and 3 at three other stops, with rows that left 141.5 to 142.3 us after
+they were sent, because a row written on the last link edge before a clock
+stop was announced to the core only when the clock ran again. Since ebb59b9
+those rows reach the uplink 3.8 to 12.5 us after the stop, and the scenario
+passes in the all-scenarios run at f6cadcf.
 
 gap_all_147 and gap_all_320 did not overload the read side, so they show
 the accounting of overflows only with zero counts.

@@ -137,7 +137,7 @@ packages for any missing tool.
 | `make release` | synthesis, then `full-pnr-seeds`, `full-sim`, `coverage`, `gate-sim` and the four-state release run side by side, then the coverage report's self-test, the planted netlist, `check-io` and the crossing checks, with one summary in `build/release/summary.txt` (148 min in run P on 15 cores) |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make -C tb/top run SCENARIO=name` | one top-level scenario (see `doc/test_plan.rst`) |
-| `make -C tb/top all-scenarios` | every top-level scenario, eight at a time, with one result line each (about an hour before each reset-edge scenario ran at three phases, which adds 16 runs of 5 to 8 min) |
+| `make -C tb/top all-scenarios` | every top-level scenario, eight at a time, with one result line each (56 runs in about 70 min at f6cadcf) |
 | `make -C tb/top planted` | the short scenario on a copy with a planted forward-path fault, which must fail |
 | `python3 scripts/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 | `python3 scripts/correction_stats.py` | regenerates `doc/correction_statistics.rst` |
