@@ -52,7 +52,7 @@ say so. Figures below name the commit and the run that made them.
 | Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, each scenario at three phases of the other clocks; the status byte, data and outcome of every SPI access at a reset edge checked against the interface specification, SPI writes against SPI_WRITES and SPI_WRITES_DROPPED; 24 runs pass, and each new check failed once on a wrong expectation | all-scenarios at f6cadcf, planted expectations in `doc/test_plan.rst` |
 | Host port | 276 cycles in which SPI and host requests met on the register bus, 68 of them in one cycle, same-address reads and writes both ways, every outcome as specified; bad-FCS, RX_ER, runt, oversize and wrong-address frames counted exactly and never answered; replies from the address a request was sent to; a port reset that cuts trace reads gives their words back (trace_port_reset); host_port aims four hard core resets at its requests | host_meetings and rx_errors at ebb59b9 (cycle counts), all-scenarios at f6cadcf |
 | Frame-lock time | bound of 1,830 us (probability 1 - 1e-6, any skew) derived and asserted in every scenario; every lane's tap at least 33.7 taps from its modelled eye edges over 3,360 random starts, longest lock 464.9 us; a forced overshoot beyond the upper edge and a round limit pass, and the release-1.0 sweep fails all three | `doc/capture.rst`, `runs/capture_eye_centring.md` (capture unit testbench at f6cadcf) |
-| Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI | 22 steps, 22 passed, 6.1 min on a clean clone of a45845c with an empty HOME beside eight top-level simulations on a machine of 15 cores | clean clone, empty HOME |
+| Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI | 22 steps, 22 passed, 4.6 min on a clean clone of 52ad863 with an empty HOME on a quiet machine of 15 cores, and 22 of 22 in 6.1 min on a clean clone of a45845c beside eight top-level simulations | clean clone, empty HOME |
 | Unit testbenches | all pass: decoder, link FIFO (clock stops, hysteresis, DP16KD model), capture (sequence 19, forced overshoot 5, round limit 1, random starts 4; `regress` with three frame-file seeds and PRBS-7), packet buffer 165 and smoke 66, speed bridge 37, registers 125, emulator, forward path 251, gigabit port 3,894 (reply address, PHY wait, pulse after the reply, and 830 checks of the receive delay), trace mux 83, trace store 187 with the SDRAM model's own 35 | CI clean clone of a45845c; capture `regress` at f6cadcf |
 | Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open, and T1 to T10 of release 2 are open or not built | `doc/design_review.rst` |
 | Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, CI at a45845c |
@@ -280,8 +280,9 @@ Misses and weaknesses:
     apart in synthesis. Seed 3 of run O took 531 router2 iterations to
     resolve its last overused wires, against 100 to 178 for the other seeds.
 14. CI's wall time depends on the machine: 4.3 min for d836f47 and 6.6 min
-    for 5357046 beside five coverage simulations, 6.1 min for a45845c
-    beside eight top-level simulations, on a machine of 15 cores;
+    for 5357046 beside five coverage simulations, 4.6 min for 52ad863 and
+    6.1 min for a45845c beside eight top-level simulations, on a machine of
+    15 cores;
     8.9 min for e1324fe and 21.3 min for an earlier commit while coverage
     and netlist runs loaded the machine (load 8 to 15), on an earlier
     machine.
