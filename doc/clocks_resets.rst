@@ -235,18 +235,21 @@ link clock runs again.
 Bunch-crossing counter
 ----------------------
 
-Release 2 adds a 32-bit bunch-crossing counter in the core domain. The RTL
-does not build it yet. The counter advances in the same core cycle as the
-core time count, once in 8 core cycles, and holds one value through each
-frame period: 6.25 MHz on the prototype and 40 MHz, the bunch-crossing
-rate, in the chip. The framer numbers each FIFO row with the counter's
+``bx_counter`` (instance ``u_bx_counter`` of ``readout_slice``) keeps a
+32-bit bunch-crossing count in the core domain. It advances in the same
+core cycle as the core time count, once in 8 core cycles, and holds one
+value through each frame period: 6.25 MHz on the prototype and 40 MHz, the
+bunch-crossing rate, in the chip. We call the clock edge at which both
+counts step a frame period boundary. ``frame_tick`` is high in the last
+cycle of each period. The framer numbers each FIFO row with the counter's
 value in the period of the row's arrival stamp (packet specification,
-Release 2 format). BX_COUNT reads the counter in one 32-bit access, and
-a read is always whole.
+Release 2 format). BX_COUNT reads the counter in one 32-bit access, and a
+read is always whole.
 
-The core time count that crosses to the link side grows from 12 to 13 bits
-and steps once per frame period instead of once in two. Its Gray code still
-changes one bit per step, and row 3 of the crossing list keeps its bound.
+The core time count that crosses to the link side is 13 bits wide and
+steps once per frame period. ``reset_ctrl`` keeps its own tick of 16 cycles
+for its timers. The Gray code still changes one bit per step, and row 3 of
+the crossing list keeps its bound.
 
 ============  ==============================================================
 Event         Counter, clear state and rows in the FIFOs
@@ -259,8 +262,8 @@ core reset    holds the counter at 0. It advances again at the first frame
               BX_BEFORE_CLEAR reads 0. Every row written before the reset
               or while it lasts is discarded with its stamp and its
               uncorrectable count. The core time count runs on.
-BX_CONTROL    at the next frame period boundary the counter restarts at 0
-clear         and BX_BEFORE_CLEAR takes its last value. Rows already in the
+BX_CONTROL    at a frame period boundary the counter restarts at 0 and
+clear         BX_BEFORE_CLEAR takes its last value. Rows already in the
               FIFOs keep their old numbering, and an open packet closes
               before the first row stamped after the clear. Sequence
               numbers, the FIFOs and the core time count are not touched.
@@ -270,9 +273,69 @@ The core keeps the core time count of the period in which the counter
 restarted, after a core reset or a clear, for 4,096 frame periods
 (655.36 us). By then each row stamped before the restart has been taken or
 discarded as stale (Link FIFO and cells, Stale rows), and comparing stamps
-with that period modulo 8,192 is no longer needed. A clear requested within
-that time waits until it has passed, and BX_CONTROL bit 0 reads 1 while it
-waits. Each clear also makes a trace record.
+with that period modulo 8,192 is no longer needed. If R is the core time
+count of the restart period, ``bx_restart_recent`` is 1 from the restart
+through period R + 4,095 and falls at the boundary into period R + 4,096.
+A clear requested before then waits, and the earliest boundary that can
+serve it is that same boundary. BX_CONTROL bit 0 reads 1 while the clear
+waits.
+
+A write of BX_CONTROL with bit 0 set that completes on the register bus in
+cycle k reads back as waiting from cycle k + 1. The clear is served at the
+end of the first cycle from k + 2 on that ends a frame period and lies
+outside the window. A write that arrives while a clear waits does nothing,
+and that includes a write in the cycle whose boundary serves the clear.
+When both masters write bit 0 in the same cycle, the bus serves them in
+consecutive cycles, and one clear results even when a boundary falls
+between them. Each clear makes a trace record (Trace capture, Release 2
+records), and a core reset makes none.
+
+For example, take a core reset that ends in the period whose core time
+count is 8,000. The counter reads 0 in that period and 4,095 in period
+12,095, which the 13-bit count shows as 3,903. A clear written 100 periods
+after the reset waits until the boundary into period 12,096. From there
+BX_COUNT reads 0, BX_BEFORE_CLEAR reads 4,095 and ``bx_restart_time`` is
+3,904.
+
+=================  =====  ====  =================================================
+Signal             Width  Dir   Meaning
+=================  =====  ====  =================================================
+clk                1      in    core clock
+cfg_rst_n          1      in    cfg reset, for the restart period register
+rst_n              1      in    core reset, asynchronous, released by
+                                ``cell_reset_sync``
+frame_tick         1      in    last cycle of a frame period
+core_time          13     in    core time count
+clear_request      1      in    one-cycle request from a BX_CONTROL write, in
+                                the cycle after the access completes
+bx_count           32     out   the counter. It steps at every boundary and is
+                                0 from a core reset to the first boundary after
+                                it ends, and in the period that a clear begins.
+bx_before_clear    32     out   the count in the last period before the last
+                                clear, loaded at the boundary that serves it,
+                                and 0 after a core reset (BX_BEFORE_CLEAR)
+bx_restart_time    13     out   core time count of the restart period. After a
+                                core reset it is the live ``core_time`` until
+                                the first cycle after the reset has passed and
+                                is then held. A clear loads it at the boundary
+                                that serves it.
+bx_restart_recent  1      out   1 from a restart through period R + 4,095, and
+                                1 during a core reset
+bx_restart         1      out   high for one cycle in the first cycle after a
+                                core reset ends. It is low while the core
+                                reset lasts.
+bx_cleared         1      out   high for one cycle in the first cycle of the
+                                period that a clear sets to 0
+clear_waiting      1      out   a clear waits
+=================  =====  ====  =================================================
+
+Every output comes straight from a core-domain flop except two.
+``bx_restart_time`` passes a multiplexer that selects the live count until
+the first cycle after a core reset has passed, and ``bx_restart`` is the
+released core reset ANDed with a flop that is low in the first cycle after
+the reset. A read of BX_CONTROL bit 0 returns
+``clear_waiting`` ORed with the bus's request flop, so a read in the cycle
+after the write already shows the clear as waiting.
 
 Stamp lag
 ~~~~~~~~~
@@ -406,6 +469,12 @@ cell_reset_sync    the crossing enters the reset pins of a chain of two or more
 static controls    the control pin is driven by a flop, straight or through an
                    inverter, so it cannot glitch
 =================  ============================================================
+
+Row 3 also has a width. Every synchronizer of the core time count must
+have exactly 13 first-stage flops, one for each bit of the Gray code, so a
+netlist with a narrower count or with a bit lost in synthesis fails the row.
+Yosys merges the identical time synchronizers of the four FIFOs of one
+link group, so the scan finds one of them per group.
 
 The script does not check that a Gray register counts in Gray code, or that
 held data stays still while its toggle crosses. The unit testbenches cover

@@ -7,8 +7,8 @@ once for budgets. A second reading of the plan added three cases (R1 to
 R3). A review of the later changes (error isolation between links, rows
 stranded by a clock stop, PHY management and the block RAM cell) added
 R4 to R11. A review of release 2, the slice header with the bunch crossing
-and correction counts, added T1 to T10. Release 2 is specified but not
-built yet. Each row names the test or run that covers it. A row stays open
+and correction counts, added T1 to T10. Release 2 is built, and the status
+of T1 to T10 comes from the runs at commit R2COMMIT. Each row names the test or run that covers it. A row stays open
 until that test exists and passes. Every status below comes from a run of the
 design as it is now, or as it was at the commit named, where later commits
 did not touch the unit concerned (``runs/top_level_sims.md``,
@@ -303,8 +303,10 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
        within 2 + d / 2,048 periods.
      - top-level scenario with idle frames between data frames, bridge unit
        case with a planted wrong crossing
-     - not built: no release-2 RTL, bridge or scenario yet, and the
-       testbench emulator still counts data frames only
+     - covered: t1_idle_frames (span 49, first crossings 1,050 apart, no
+       crossing fault on any link) (pass at R2COMMIT); the bridge unit
+       testbench's T1 case and a planted wrong crossing after it, which is
+       flagged
 
    * - T2
      - A BX_CONTROL clear at count 10,000,000 in full-rate traffic at
@@ -315,13 +317,16 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - A row keeps the numbering in force at its write (BX_BEFORE_CLEAR and
        the restart period are kept for 4,096 periods, and a second clear
        waits), a packet closes before the first row of the new numbering,
-       the bridge restarts on ``bx_restart``, and each clear makes a trace
-       record.
+       the bridge restarts each link at its first packet of the new
+       numbering (``mac_renumbered``), and each clear makes a trace record.
      - scenarios with a clear in full-rate traffic and during a MAC stall,
        every header compared with the model; model test of the close at a
        clear
-     - open: the model test passes (model suite at this commit), the
-       scenarios are not written
+     - covered: t2_clear_full_rate and t2_clear_stall, every header compared
+       with the model (both pass at R2COMMIT). The bridge restarts on
+       ``mac_renumbered``, the mark of each link's first packet in the new
+       numbering, because packets of the old numbering can leave after the
+       clear
 
    * - T3
      - After a MAC stall of 100 ms at N = 320 the head row is about 625,000
@@ -333,8 +338,9 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
        stay below half the stamp's range.
      - scenario with a stall longer than 1.31 ms checking STALE_ROWS, the
        sequence gap and the crossings; model test of the discard
-     - open: the model test passes (model suite at this commit), the
-       scenario is not written
+     - covered: t3_stale (2 ms stall, STALE_ROWS 12,288, every header exact)
+       (pass at R2COMMIT), and the packet buffer unit case of a stale discard;
+       planted-stale (discard off) fails the scoreboard and the bridge
 
    * - T4
      - With the link clock 100 ppm off the core, a stamp reads c or c - 1
@@ -349,8 +355,11 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - every top-level scenario comparing bytes 42 to 53 and the checksum
        exactly, a planted off-by-one crossing that must fail; model tests of
        the layout and the checksum
-     - open: the model tests pass (model suite at this commit), the
-       scoreboard change and the planted case are not built
+     - covered: every top-level scenario compares the 54 header bytes with the
+       model, the expected crossing taken from the stamp the link side held at
+       the write; planted-crossing (a constant off by one) fails every header
+       in the scoreboard, and the bridge, whose tolerance is 2 periods, counts
+       nothing for it, as its specification says
 
    * - T5
      - Counts copied at close run ahead of the packet. At N = 320 with a
@@ -365,8 +374,9 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - scenarios with errors during a flush wait and during a MAC stall,
        counts compared with the model; model tests of the fields and the
        saturating count
-     - open: the model tests pass (model suite at this commit), the
-       scenarios are not written
+     - covered: t5_counts (counts during a flush wait and a stall, compared
+       with the model) (pass at R2COMMIT); planted-count fails the scoreboard
+       and the bridge's checksum check
 
    * - T6
      - A rule that counts never decrease rejects a correct wrap and passes
@@ -374,7 +384,8 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - minor
      - Removed with the cumulative counts (T5).
      - the scenarios of T5
-     - not run
+     - covered by the scenarios of T5, which compare the per-packet counts
+       exactly
 
    * - T7
      - The plan left the link side and FIFO unchanged, but the tag and the
@@ -384,7 +395,9 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
        count, and their unit tests and the crossing bound are rerun.
      - link FIFO and decoder unit testbenches, crossing check on all four
        seeds
-     - not run: the RTL still builds release 1
+     - covered: link FIFO unit testbench (tag, 13-bit stamp, lag), decoder unit
+       testbench rerun; the crossing check passed 38 of 38 rows with the 13-bit
+       count on seeds 1 to 3 of run V, and seed 4 did not route
 
    * - T8
      - A trigger on a span that starts at the first crossing misses events
@@ -394,7 +407,9 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
        crossing is at or past TRACE_BX, modulo 2^32 within half the range.
      - trace store unit or top-level case with TRACE_BX in a packet's tail,
        in a gap between packets and across a clear
-     - not built
+     - covered: t8_trace_bx (TRACE_BX in a tail, in a gap and across a clear)
+       (pass at R2COMMIT), and the trace store unit testbench (tail, gap, wrap,
+       equal, passed before the arm, masked)
 
    * - T9
      - At N = 147 with uncorrectable frames at positions 0 and 4 of every
@@ -404,8 +419,8 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - The rates document (Release 2, Gap rates) states the allowance at
        the gap limit, 8 cycles in 512 with eight links at that pattern.
      - gap_rate scenarios at the specified rates with the new header
-     - open: the allowance is derived, the scenarios have not run on
-       release 2
+     - covered: gap_rate1_147, gap_rate1_320 and gap_rate2_147 pass with the
+       new header; gap_rate2_320 fails as in release 1 (R4) (at R2COMMIT)
 
    * - T10
      - A link's last packet before a core reset had sequence 65,535 and the
@@ -415,4 +430,8 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - The slice drives ``bx_restart`` after a core reset, and the bridge
        restarts each link's crossing expectation on it.
      - reset_edges_core and m1_hard_reset with the new checks
-     - not built
+     - covered: reset_edges_core and m1_hard_reset with the bridge's crossing
+       checks, no crossing fault after a core reset (reset_edges_core passes at
+       R2COMMIT; m1_hard_reset and reset_edges_core at phases 1 and 2 fail only
+       on TRACE_MUX_LOST, README known issue 17); the bridge unit testbench's
+       case of sequence 65,535 then 0

@@ -130,6 +130,18 @@ the 16-entry queue to rgmii_tx has a free entry, otherwise it counts as
 dropped at beat 1. The end beat carries its end flag and empty count in the
 FIFO word.
 
+The largest packet is the one of N = 320 words, a 9,014-byte Ethernet frame
+that goes out as 9,018 bytes with its FCS (packet specification, Release 2
+format). It takes ceil(9,014 / 32) = 282 beats, which the reservation gets
+from its total length of 9,000 as 281 + 1 + 0. The FIFO of 512 beats
+therefore holds one such packet with 230 beats to spare, enough for a
+packet of up to 260 words behind it, and it holds three packets of N = 147
+(131 beats each) at once. A reservation above 512 beats is refused, and no
+packet of the format reaches it. The transmit MAC counts a frame's bytes in
+14 bits (up to 16,383) and sends the bytes as the reader gives them, so
+nothing else on the transmit side depends on the length. The receive buffer
+takes register requests only, up to 1,522 bytes, and is not affected.
+
 The checker's result comes three cycles after the framed end beat, in packet
 order, so the next packet can already be written behind its predecessor
 while that one waits for its result. The result filter then sets the keep

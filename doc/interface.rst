@@ -96,6 +96,9 @@ mac_start        1      out   first beat of a packet
 mac_end          1      out   last beat of a packet
 mac_empty        5      out   unused bytes at the low end of the last beat
 mac_error        1      out   on the last beat, the packet is damaged
+mac_renumbered   1      out   on the start beat, the packet is its link's first
+                              in a new crossing numbering (Bunch-crossing
+                              registers)
 ===============  =====  ====  ===================================================
 
 * While ``mac_valid`` is high and ``mac_ready`` low, every output holds its
@@ -103,16 +106,17 @@ mac_error        1      out   on the last beat, the packet is damaged
 * ``mac_valid`` stays high from the start beat to the end beat of a packet
   unless ``mac_ready`` is low. The only exception is a hard core reset, which
   drops ``mac_valid`` in mid-packet. The MAC must then abort the frame.
-* ``mac_empty`` and ``mac_error`` are zero on every beat but the last.
+* ``mac_empty`` and ``mac_error`` are zero on every beat but the last, and
+  ``mac_renumbered`` on every beat but the start beat.
 * Packets are never interleaved, and the port starts no packet while the core
   is in reset.
 * The port carries 12.8 Gb/s at most (81.92 Gb/s in the chip) while the MAC
   line runs at 15.625 Gb/s (100 Gb/s). A MAC that starts sending as soon as
   it has the first beat runs dry inside a large frame, so it must hold at
-  least 1.7 kB of a 9,002-byte frame before it starts. For a frame of B bytes
+  least 1.7 kB of a 9,014-byte frame before it starts. For a frame of B bytes
   the line needs B / 15.625 Gb/s and the port B / 12.8 Gb/s, so the MAC must
-  buffer B (1 - 12.8 / 15.625) = 0.181 B bytes, which is 1,628 bytes for
-  B = 9,002. The slice adds no gap inside a packet, so this holds for a MAC
+  buffer B (1 - 12.8 / 15.625) = 0.181 B bytes, which is 1,630 bytes for
+  B = 9,014. The slice adds no gap inside a packet, so this holds for a MAC
   that stalls the port only at packet boundaries.
 
 SPI target
@@ -338,8 +342,7 @@ hardware and has no reset value of its own.
 Address    Name                 Access  Reset       Content
 =========  ===================  ======  ==========  ===================================
 0x0000     ID                   RO      0x4B444151  constant
-0x0001     VERSION              RO      0x00010000  major, minor, 0x00020000 once
-                                                    release 2 is built
+0x0001     VERSION              RO      0x00020000  major, minor
 0x0002     CONTROL              WO      0           reset requests, self-clearing:
                                                     bit 0 soft core reset,
                                                     bit 1 hard core reset,
@@ -385,19 +388,19 @@ Address    Name                 Access  Reset       Content
                                                     bus, wraps at 2^32
 0x0017     SPI_WRITES_DROPPED   RO      0           SPI writes that reached SCLK 64
                                                     and were not made, wraps at 2^32
-0x0018     BX_CONTROL           RW      0           release 2. Bit 0 written as one
-                                                    clears the bunch-crossing counter
-                                                    at the next frame period boundary
-                                                    that is at least 4,096 periods
-                                                    after its last restart. Bit 0
-                                                    reads one while the clear waits
-0x0019     BX_COUNT             RO      live        release 2. The bunch-crossing
-                                                    counter
-0x001A     BX_BEFORE_CLEAR      RO      0           release 2. The counter's value in
-                                                    the last frame period before the
-                                                    last clear
-0x001B     STALE_ROWS           RO      0           release 2. FIFO rows of all links
-                                                    discarded at the stale age
+0x0018     BX_CONTROL           RW      0           bit 0 written as one clears the
+                                                    bunch-crossing counter at the next
+                                                    frame period boundary that is at
+                                                    least 4,096 periods after its
+                                                    last restart. Bit 0 reads one
+                                                    while the clear waits, and the
+                                                    other bits read zero
+0x0019     BX_COUNT             RO      live        the bunch-crossing counter
+0x001A     BX_BEFORE_CLEAR      RO      0           the counter's value in the last
+                                                    frame period before the last
+                                                    clear
+0x001B     STALE_ROWS           RO      0           FIFO rows of all links discarded
+                                                    at the stale age
 0x0020+8L  LINK_FRAMES          RO      0           link L: data frames written to FIFO
 0x0021+8L  LINK_CORRECTED       RO      0           link L: symbols corrected
 0x0022+8L  LINK_UNCORRECTABLE   RO      0           link L: frames dropped as
@@ -426,23 +429,30 @@ core-domain and are cleared by a core reset.
 Bunch-crossing registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-BX_CONTROL, BX_COUNT, BX_BEFORE_CLEAR, STALE_ROWS, TRACE_BX and
-CHECK_CROSSING_ERR come with release 2. Until then their addresses read
-zero like any unused address. What the counter and a clear do is in the
-clock and reset plan (Bunch-crossing counter).
+BX_CONTROL, BX_COUNT, BX_BEFORE_CLEAR and STALE_ROWS are slice registers
+of release 2, and TRACE_BX and CHECK_CROSSING_ERR belong to the shell. What
+the counter and a clear do, cycle by cycle, is in the clock and reset plan
+(Bunch-crossing counter).
 
-A read of BX_COUNT returns the counter in the cycle of the access, whole,
-because the register is one 32-bit word. A clear that waits is not repeated
-by a second write of bit 0, and writing bit 0 as zero does nothing. When
-both masters write BX_CONTROL bit 0 in the same cycle, one clear results.
+A read of BX_COUNT returns the counter in the cycle in which the access
+completes, whole, because the register is one 32-bit word. A write of
+BX_CONTROL bit 0 reads back as waiting from the next cycle. A clear that
+waits is not repeated by a second write of bit 0, and writing bit 0 as zero
+does nothing. When both masters write BX_CONTROL bit 0 in the same cycle,
+one clear results.
 A core reset drops a waiting clear and clears BX_COUNT, BX_BEFORE_CLEAR and
 STALE_ROWS. No access reaches them while it lasts, because the bus answers
 busy.
 
-The slice tells the shell when the counter restarts with ``bx_restart``, a
-one-cycle core-domain output. It is high in the first cycle after a core
-reset ends and in the first cycle of the frame period that a clear sets to
-0. The speed bridge uses it to restart its crossing checks.
+The slice tells the shell when a core reset has restarted the counter with
+``bx_restart``, a one-cycle core-domain output that is high in the first
+cycle after the core reset ends. A clear is shown per link instead, by
+``mac_renumbered`` on the MAC client port. It is valid with the start beat
+and is 1 on the first packet of a link whose first row was stamped after
+the clear (and on each link's first packet after a core reset). Packets of
+rows stamped before the clear can still leave after it, so the time of the
+clear does not tell the bridge which numbering a packet carries. The speed
+bridge uses both to restart its crossing checks.
 
 Shell registers
 ~~~~~~~~~~~~~~~
@@ -466,17 +476,17 @@ Address    Name                 Access  Reset       Content
                                                     the emulator pattern
 0x0116+8L  CHECK_ERROR_FLAG     RO      0           link L: packets with mac_error
 0x0117+8L  CHECK_LAST_SEQUENCE  RO      0           link L: bits 15:0 last sequence
-                                                    number, bits 31:16 last frame count
-                                                    bits 15:0
-0x0150+L   CHECK_CROSSING_ERR   RO      0           release 2. Link L: packets whose
-                                                    slice header breaks a crossing rule
+                                                    number, bits 31:16 frame count of
+                                                    the last word, bits 15:0
+0x0150+L   CHECK_CROSSING_ERR   RO      0           link L: packets whose slice
+                                                    header breaks a crossing rule
 =========  ===================  ======  ==========  ===================================
 
 The checker counters and BRIDGE_STALL are cleared by the checker reset,
 which a core reset does not assert, so a test can watch the slice across a
 core reset. After a
 checker reset the checker takes the next packet of each link as the start of
-its sequence and frame count.
+its sequence, frame count and crossings.
 
 The shell window is split by address. 0x0100 to 0x015F belong to the speed
 bridge, 0x0160 to 0x017F to the forward path, 0x0180 to 0x019F to the
@@ -556,8 +566,7 @@ Address    Name                 Access  Reset       Content
                                                     cleared by the next arm that is
                                                     taken and by the trace reset
 0x01A2     TRACE_MASK           RW      0           bit t stores records of type t
-0x01A3     TRACE_TRIGGER        RW      0           bits 3:0 trigger sources, bits
-                                                    4:0 in release 2
+0x01A3     TRACE_TRIGGER        RW      0           bits 4:0 trigger sources
 0x01A4     TRACE_LEVEL          RW      31          bits 4:0 FIFO level that triggers
 0x01A5     TRACE_BASE           RW      0           first record address of the region,
                                                     bits 22:10 (bits 9:0 read as zero)
@@ -578,7 +587,7 @@ Address    Name                 Access  Reset       Content
 0x01AC     TRACE_FIFO_PEAK      RO      0           record FIFO high-water mark
 0x01AD     TRACE_READ           RW      0           word address of the next trace read,
                                                     bits 23:0
-0x01AE     TRACE_BX             RW      0           release 2. Crossing at which
+0x01AE     TRACE_BX             RW      0           crossing at or past which
                                                     trigger source 4 fires
 =========  ===================  ======  ==========  ===================================
 
@@ -750,7 +759,7 @@ Forwarded packets
 ~~~~~~~~~~~~~~~~~
 
 A forwarded packet is sent exactly as it left the MAC client port, from the
-destination MAC to its last payload byte, followed by its FCS. Up to 9,006
+destination MAC to its last payload byte, followed by its FCS. Up to 9,018
 bytes with the FCS, it is a jumbo frame, so the host's interface must accept
 a 9,000-byte MTU. A reply waiting at a frame boundary goes before a waiting
 forwarded packet.
@@ -979,7 +988,7 @@ TRACE_CONTROL and the store state      a trigger is taken only while armed,
                                        an arm or a freeze in the sdram
                                        domain is not stored.
 TRACE_MASK, TRACE_TRIGGER,             apply to each record as it enters the
-TRACE_LEVEL and records                record FIFO. Records already in the FIFO
+TRACE_LEVEL, TRACE_BX and records      record FIFO. Records already in the FIFO
                                        keep their trigger flag.
 TRACE_BASE, TRACE_SIZE, TRACE_POST     taken at the next arm
 TRACE_READ and a trace read            a write in the cycle of a trace read's
@@ -1067,7 +1076,7 @@ The forward path and the gigabit port
 
 At a frame boundary the transmit MAC takes a waiting reply before a waiting
 forwarded packet. A frame is never cut for another, so a reply can wait for
-a forwarded packet of up to 9,006 bytes, about 72 us with its preamble and
+a forwarded packet of up to 9,018 bytes, about 72 us with its preamble and
 gap (derived), and forwarded packets wait while replies are sent. Packets
 that meanwhile find too little room in the forward FIFO are counted in
 FORWARD_DROPS. A packet whose checker result is lost to a checker reset is

@@ -31,7 +31,7 @@ rd_por_n           1      in    power-on reset, released in the core domain
                                 (the cfg reset)
 rd_rst_n           1      in    core reset
 gate_open          1      in    write gate from ``reset_ctrl``, core domain
-core_time          12     in    binary core time count, core domain
+core_time          13     in    binary core time count, core domain
 row_valid          1      out   a row is at the head
 row_payload        224    out   the head row's payload
 row_tag            28     out   the head row's tag
@@ -48,22 +48,31 @@ gate is open and the FIFO takes frames (see Overflow below). The block RAM
 writes the row at that same edge, and the write count and its Gray code move
 on with it. Its tag is built in the same cycle:
 
-* bit 0 is ``dec_resync``,
-* bits 1 to 3 are the sticky flags (lock loss, uncorrectable drop, overflow),
-  each ORed with its event in the same cycle,
-* bits 5:4 are ``dec_corrected`` and bits 15:6 are zero,
-* bits 27:16 are the arrival time, the core time count as the link side last
-  saw it.
+==========  =============================================================
+Tag bits    Content
+==========  =============================================================
+0           ``dec_resync``
+3:1         sticky flags (lock loss, uncorrectable drop, overflow), each
+            ORed with its event in the same cycle
+5:4         ``dec_corrected``
+14:6        uncorrectable frames dropped since the last row written,
+            saturating at 511
+27:15       arrival stamp, the 13-bit core time count as the link side
+            last saw it (``arrival_time``)
+==========  =============================================================
 
-The flags are cleared by the write that carries them. An event that comes in
-the same cycle as a write goes into that row, so a gap never shows later than
-the row that follows it.
+The flags and the uncorrectable count are cleared by the write that carries
+them. An event that comes in the same cycle as a write goes into that row,
+so a gap never shows later than the row that follows it. The count moves
+with the uncorrectable flag, so tag bit 2 is set exactly when bits 14:6 are
+not zero. For example, three uncorrectable frames between two data frames
+give the second row bit 2 set and a count of 3.
 
-The core time count arrives as a 12-bit Gray code, registered in the core
-domain from ``core_time`` and passed through ``cell_sync2``. It changes only
-every 16 core cycles, so the synchronized value is at most one step old when
-the clocks are equal (the testbench allows up to three steps for its slow
-link case).
+The core time count arrives as a 13-bit Gray code, registered in the core
+domain from ``core_time`` and passed through ``cell_sync2``. It changes once
+per frame period (8 core cycles, 0.16 us), so the synchronized value is at
+most one step old when the clocks are equal. Bits 27:16 of the tag are the
+0.32 us arrival time of release 1, which the flush rule reads as before.
 
 Overflow
 --------
@@ -180,7 +189,8 @@ gate closed, it looks at none of its decoder inputs:
   group is being restarted and the resync tag of the first frame after
   relock marks the gap,
 * ``ev_lock_loss`` and ``ev_uncorrectable`` are ignored,
-* the sticky flags keep what they held when the gate closed.
+* the sticky flags and the uncorrectable count keep what they held when the
+  gate closed.
 
 Once ``gate_ack`` is low in the core, the link side takes no further write,
 so the decoder can be reset asynchronously without reaching the write count,
@@ -193,8 +203,9 @@ Resets
 ==========  =================================================================
 Reset       What it does in the FIFO
 ==========  =================================================================
-wr_por_n    clears the write count, its Gray register, the sticky flags and
-            ``overflow_count``. Only the power-on reset asserts it.
+wr_por_n    clears the write count, its Gray register, the sticky flags, the
+            uncorrectable count and ``overflow_count``. Only the power-on
+            reset asserts it.
 rd_por_n    clears the fetch, take and freed counts and the synchronized
             write count. Only the power-on reset asserts it, together with
             ``rd_rst_n``.
@@ -215,36 +226,19 @@ cycle after the reset ends finds ``row_valid`` low and is ignored.
 Release 2
 ---------
 
-Release 2 widens the core time count and uses the tag's reserved bits for
-the packet's slice header (packet specification, Release 2 format). The RTL
-does not build it yet. The RAM, the pointers and the write gate do not
-change.
+Release 2 widens the core time count and fills the tag's reserved bits for
+the packet's slice header (packet specification, Release 2 format). The
+tag above is the release-2 tag. The RAM, the pointers and the write gate
+are those of release 1.
 
 Release 2 tag
 ~~~~~~~~~~~~~
 
-==========  =============================================================
-Tag bits    Content
-==========  =============================================================
-5:0         as in release 1
-14:6        uncorrectable frames dropped since the last row written,
-            saturating at 511
-27:15       arrival stamp, the 13-bit core time count as the link side
-            last saw it
-==========  =============================================================
-
-The core time count now steps once per frame period (8 core cycles,
-0.16 us) and still wraps after 1.31 ms. ``core_time`` and its Gray code
-become 13 bits wide. Bits 27:16 of the tag keep the 0.32 us units of
-release 1. The flush rule reads them as before, and only the crossing
-rebuild uses bit 15.
-
-The uncorrectable count works like the sticky flags. Each
-``ev_uncorrectable`` adds one, up to 511. The write that carries the count
-clears it, and an event in the same cycle as a write goes into that row.
-While the link side sees the write gate closed the count ignores its
-event and keeps its value, and ``wr_por_n`` clears it. Tag bit 2 is set
-whenever the count is not zero.
+The core time count steps once per frame period and still wraps after
+1.31 ms, so ``core_time``, its Gray code and ``arrival_time`` are 13 bits
+wide. Only the crossing rebuild uses tag bit 15. The testbench probes
+``accept`` (a row is written at this link clock edge) and ``arrival_time``
+(the stamp written into bits 27:15 at that edge) keep their names.
 
 The stamp lags the time of the write by less than one frame period, as the
 clock and reset plan derives (Bunch-crossing counter). A row's stamp is
@@ -256,24 +250,26 @@ Stale rows
 A row's age is known only modulo the 8,192 periods of the stamp. After a
 MAC stall of 100 ms at N = 320 the head row would be about 625,000 periods
 old, and its crossing would come out too high by a multiple of 8,192
-periods (1.31 ms). The
-framer therefore checks its head row in each core cycle. When the row's
-age (core time count minus stamp, modulo 8,192) reaches 3,072 frame
-periods (491.52 us), the framer closes the link's open packet, if any, and
-takes the row without writing it. It discards each following row whose age
-has also reached 3,072, one per cycle, and counts them in STALE_ROWS. The
-next row it keeps opens a packet whose sequence number skips one value, as
-after an overflow. A row that is taken into a packet in the cycle in which
-its age reaches 3,072 is kept.
+periods (1.31 ms). The framer therefore checks its head row in each core
+cycle. When the row's age (core time count minus stamp, modulo 8,192)
+reaches 3,072 frame periods (491.52 us), the framer closes the link's open
+packet, if any, and takes the row without writing it. It discards each
+following row whose age has also reached 3,072, at most one every two
+cycles, because the check uses the age registered in the cycle before, and
+counts them in STALE_ROWS. The next row it keeps opens a packet whose
+sequence number skips one value, as after an overflow. A row that is taken
+into a packet in the cycle in which its age reaches 3,072 is kept.
 
 Rows behind the head are younger than the head, and the check discards a
-row per cycle while rows age by one period in 8 cycles. The framer
-therefore takes no row aged 3,072 periods or more. With the stamp lag, the
-ages it computes stay below 3,073 periods, less than half of the stamp's
-range (4,096), and the crossings it rebuilds are exact. Such rows are far past the 128 us
-bound already, and they only occur after a stall long enough to fill the
-FIFO. The rows that a discard frees go back to the write side like rows
-taken into a packet.
+row every two cycles while rows age by one period in 8 cycles. A row that
+reaches the head right after a kept row is taken unchecked, but it is no
+older than that row was a cycle before. The framer therefore takes no row
+older than 3,072 periods. With the stamp lag, the ages it computes stay
+below 3,073 periods, less than half of the stamp's range (4,096), and the
+crossings it rebuilds are exact. Such rows are far past the 128 us bound
+already, and they only occur after a stall long enough to fill the FIFO.
+The rows that a discard frees go back to the write side like rows taken
+into a packet.
 
 Counter handshake
 -----------------
@@ -309,9 +305,9 @@ Row  Signal              Why the bound holds                    Bound
                          the pointer is sampled (Latency)
 2    freed count, Gray   as row 1, the source is the core       skew < 20 ns
                          clock and the link side reads it
-3    core time, Gray     as row 2 (the code moves only every    skew < 20 ns
-                         16 core cycles, 8 in release 2, so
-                         this is loose)
+3    core time, Gray     as row 2 (the 13-bit code moves only   skew < 20 ns
+                         every 8 core cycles, so this is
+                         loose)
 4    write gate          single bit                             none
 5    gate acknowledge    single bit                             none
 6    counter handshake   the hold register is loaded two        data < 40 ns
@@ -351,8 +347,9 @@ Name pattern                        Flops
 
 Yosys names the flops after their register with ``_TRELLIS_FF_Q`` and an
 index appended, for example ``free_sync.cdc_stage1_TRELLIS_FF_Q_3``. The
-registers are marked ``keep`` and ``async_reg``, so Yosys does not merge or
-remove them.
+registers are marked ``keep`` and ``async_reg``, so Yosys does not remove
+them. It does merge the core time synchronizers of the four FIFOs of a
+link group, which have the same input and clock, into one.
 
 Prototype cells
 ---------------

@@ -188,8 +188,13 @@ Emulator payload
 
 The emulator fills each data frame's payload with a pattern that a checker
 can verify word by word. The frame counter starts at 0 when the emulator's
-link leaves reset and advances by one per data frame sent. Idle frames do not
-advance it.
+link leaves reset and advances by one in every frame slot, idle frames
+included. An idle frame still carries P = 0, so its count is never seen on
+the line. The count therefore tells the checker how many frame slots passed
+between two data frames, which is what the bunch-crossing number of a packet
+counts (packet specification, Release 2 format). For example, a link that
+sends frames 0 to 49 as data and then 1,000 idle frames sends its next data
+frame with count 1,050.
 
 ================  =====================================================
 Payload bits      Content

@@ -4,10 +4,9 @@ Packets and the packet buffer
 Each packet carries frames of one link. Its payload is a whole number n of
 28-byte payload words (1 <= n <= N, where N is the packet length register)
 after a 42-byte header, so the Ethernet frame handed to the MAC is
-42 + 28n bytes long without its FCS. This is release 1 of the format, the
-one that the RTL builds. Release 2 adds a 12-byte slice header with the
-packet's bunch crossing and correction counts (Release 2 format below). The
-RTL does not build it yet.
+42 + 28n bytes long without its FCS. This is release 1 of the format.
+Release 2 adds a 12-byte slice header with the packet's bunch crossing and
+correction counts (Release 2 format below), and the RTL builds release 2.
 
 Packet format
 -------------
@@ -283,8 +282,7 @@ Release 2 places a 12-byte slice header between the UDP-Lite header and the
 first payload word. It tells the event builder which bunch crossings a
 packet holds and how hard the link's decoder had to work for them, without
 looking into the payload. The buffer, the slots and the sequence rules do
-not change. The packet model builds either format and stays on release 1
-until the RTL changes.
+not change. The packet model builds either format.
 
 Slice header
 ~~~~~~~~~~~~
@@ -351,43 +349,90 @@ document (Release 2).
 Framer
 ~~~~~~
 
-The framer rebuilds the 32-bit crossings from the counter's present value
-and the age of a row in frame periods, which it takes from the 13-bit
-arrival stamp. The first crossing is rebuilt when the packet opens and the
-last one each time a row joins. Two rules keep the result exact:
+The 32-bit crossing of the packet's first row is rebuilt from the
+counter's present value and the row's age in frame periods, which comes
+from the 13-bit arrival stamp. The framer keeps the stamps of the first and
+the last row taken, and the packet buffer rebuilds the first crossing once
+for all links, in the packer stages after the close grant, so the counter
+does not have to reach every framer. The span is the last stamp minus the
+first, modulo 8,192. This equals the difference of the two crossings because both
+rows of a packet share one numbering (see below) and lie less than 4,096
+periods apart. Each row is at most 3,072 periods old when it is taken. A
+packet stays open past FLUSH_TIME (at most 468 periods) only while a row is
+waiting, and its at most 329 rows are then taken within a few cycles each.
+
+Two rules keep the crossing exact:
 
 * A row keeps the numbering in force when it was written. The core keeps
   the counter's last value before the most recent BX_CONTROL clear
   (BX_BEFORE_CLEAR) and the core time count of the period in which the
-  count restarted at zero. A row stamped before the clear is numbered
+  count restarted at zero. A row stamped before the restart is numbered
   BX_BEFORE_CLEAR minus the periods from its stamp to the last period
-  before the clear.
+  before the restart.
 * After a core reset the counter restarts from 0, and a row stamped in a
   frame period that overlaps the reset is numbered 0. Only rows written
   within a period of the reset's end can be delivered with such a stamp.
 
+For a row with stamp s, the restart period r and the core time count t, the
+packet buffer computes:
+
+==================================================  ==========================================
+Condition                                           Crossing
+==================================================  ==========================================
+restart in the last 4,096 periods and               BX_BEFORE_CLEAR - ((r - 1 - s) mod 8,192)
+(r - s) mod 8,192 is 1 to 4,096
+otherwise                                           BX_COUNT - ((t - s) mod 8,192)
+==================================================  ==========================================
+
+Both results stay the same while the counter and the core time count step
+together, so the rebuild can be done at close, long after the row was
+taken. At close the first row is less than 3,400 periods old (3,072 at the
+take and at most 329 rows after it), so its age modulo 8,192 is exact, and
+no two restarts can lie between its stamp and the close, because a clear
+waits 4,096 periods after the last restart.
+
 A packet never mixes two numberings. Besides the close rules of release 1,
-a packet closes before a row stamped after a BX_CONTROL clear when its
-first row was stamped before it. That row opens the next packet with the
-next sequence number and no skip, because nothing was lost. A head row that
-reaches the stale age is discarded as described in the link FIFO document
-(Stale rows), and the next row kept opens a packet that skips a sequence
-number.
+a packet closes before a row stamped after the counter's last restart (a
+BX_CONTROL clear or the end of a core reset) when its first row was stamped
+before it. That row opens the next packet with the next sequence number and
+no skip, because nothing was lost.
+
+The first packet of each link whose first row was stamped after a restart
+leaves with ``mac_renumbered`` set on its start beat (interface
+specification, MAC client port). Packets of rows stamped before a clear can
+still leave after it, so the mark, not the time of the clear, tells the
+speed bridge where a link's new numbering begins. Each framer keeps a flag
+that a core reset and each clear set, and the first packet it opens on a
+row stamped after the restart takes the flag into its slot and clears it.
+
+A head row whose age (core time count minus stamp, modulo 8,192) has reached
+3,072 periods closes the link's open packet, if any, and is taken without
+being written. It is counted in STALE_ROWS, and the next row kept opens a
+packet whose sequence number skips one value, as after an overflow. The
+check uses the age registered in the cycle before, so a row in its first
+cycle at the head is not yet checked. Such a row is taken only if the row
+before it was not stale, and is then at most 3,072 periods old like every
+row kept. A stale row is discarded after one cycle at the head, so the
+framer discards at most one row every two cycles, still four times as fast
+as rows age. A row taken into a packet in the cycle in which its age reaches
+3,072 is kept.
 
 Slot table and read pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slot table entry grows by the 96 bits of the slice header, written by
-the framer and read by the merge stage.
+Each slot table entry grows by the fields of the slice header. They are
+built by the framer, written into the entry with the checksums and read by
+the merge stage. A slot holds at most 329 rows, so the entry keeps only the
+bits that can be set, and the header pads each field with zeros to 16 bits.
 
 ==================  ======  ===============================================
-Field               Bits    Written
+Field               Bits    Built by the framer
 ==================  ======  ===============================================
-first_crossing      32      at open
-span                16      at close
-symbols_corrected   16      at close
-frames_corrected    16      at close
-dropped_before      16      at open
+first_crossing      32      within two cycles of open
+span                13      at close, from the first and last stamps
+symbols_corrected   10      as rows join, at most 2 x 329 = 658
+frames_corrected    9       as rows join, at most 329
+dropped_before      9       at open, from tag bits 14:6 of the first row
 ==================  ======  ===============================================
 
 The checksums are still written within 4 cycles of close and now include

@@ -13,7 +13,8 @@ buffer RAM, the slot table and the ready queue.
 ==================  ======================================================
 Module              Work
 ==================  ======================================================
-packet_framer (x8)  close rules, residue of the last row, slot choice
+packet_framer (x8)  close rules, residue of the last row, slot choice,
+                    slice header fields, stale rows
 write_arbiter       round-robin grant of the write port
 word_packer         merge of the granted link and 32-bit chunk rotation
 secded_encode       four check bytes of a 256-bit word
@@ -84,7 +85,9 @@ grants, and one more when n is a multiple of 8, because the close then has
 no partial word to carry. At full rate each link brings one row every 8
 core cycles, so the port load is 129 / 147 = 87.8% at N = 147 and
 281 / 320 = 87.8% at N = 320. One link alone can be granted in 7 cycles of
-every 8, because only its residue loads skip the port.
+every 8, because only its residue loads skip the port. The slice header
+costs it one more cycle per packet, because no row joins in the cycle after
+open (Slice header fields below).
 
 Close rules
 ~~~~~~~~~~~
@@ -100,7 +103,13 @@ first of these holds:
   the next packet,
 * no row is waiting and the core time count minus the first row's arrival
   time, modulo 4,096, is at least FLUSH_TIME,
-* no row is waiting and ``link_drain`` is high.
+* no row is waiting and ``link_drain`` is high,
+* the head row is stale, or it was stamped after the last restart of the
+  bunch-crossing counter while the first row was stamped before it (Slice
+  header fields below).
+
+The flush rule takes ``core_time[12:1]`` and tag bits 27:16, so it keeps the
+0.32 us units of FLUSH_TIME.
 
 A row waiting in the FIFO stops the flush and drain closes in the same
 cycle, so a row that becomes visible as the flush time passes still joins
@@ -108,6 +117,74 @@ the packet. The flush and drain terms do not enter the arbiter request,
 which keeps the framer-to-arbiter path short. After the close decision the
 framer waits for one more grant, which writes the last partial word if
 there is one and carries the close into the write pipeline.
+
+Slice header fields
+~~~~~~~~~~~~~~~~~~~
+
+Each framer builds the fields of its open packet beside the packing
+logic, and the packet buffer turns the first stamp into the first crossing
+after the close. None of the new arithmetic sits on the request, grant and take path.
+It works from registered stamps and feeds only registers, and the take rules
+see its results one cycle later.
+
+==================  ==================================================
+Field               How the framer builds it
+==================  ==================================================
+first_crossing      the first row's stamp is kept at open. The packet
+                    buffer registers the base (BX_COUNT or
+                    BX_BEFORE_CLEAR) and the periods to subtract two
+                    cycles after the close grant and their difference
+                    one cycle later
+span                stamp of the last row kept minus the first stamp,
+                    13 bits
+symbols_corrected   tag bits 5:4 of every row kept, added one cycle
+                    after the take
+frames_corrected    one for every row kept whose tag bits 5:4 are not
+                    zero, added with the symbols
+dropped_before      tag bits 14:6 of the row that opens the packet
+==================  ==================================================
+
+The close request waits until the first row's numbering is registered (it
+decides the numbering mark and the close at a restart), which delays the
+close of a one-row packet by one cycle at most. The sums of a row are
+complete two cycles after its take, and the close grant comes no earlier.
+
+The head row is checked in every cycle against the stale age and against
+the last restart of the bunch-crossing counter, and both results are
+registered. They describe the head only if no row was taken in the cycle
+before, which a third flag records. This relies on the FIFO changing its
+head row only through a take or after ``row_valid`` was low for a cycle.
+The rules follow from that:
+
+* A checked head that is stale is taken without being written
+  (``stale``), and the open packet, if any, closes. The residue keeps its
+  bytes because it loads only rows that are kept.
+* An unchecked head may open or join a packet if the row before it was not
+  stale. Its stamp is not older than that row's, so it is at most 3,072
+  periods old.
+* When the open packet's first row was stamped before the last restart, an
+  unchecked head waits one cycle. A checked head stamped after the restart
+  closes the packet and then opens the next one.
+* No row joins in the cycle after open, because the first row's numbering
+  is registered only then.
+
+A stale row is followed by one unchecked cycle, so the framer discards at
+most one row every two cycles. The packet buffer counts the discards of all
+links in ``stale_rows`` (STALE_ROWS), which the core reset clears.
+
+The framer's fields (first stamp, span, the two correction counts and the
+dropped count, 54 bits) leave it after the close grant. A new packet can
+open in the cycle after that grant at the earliest, and its fields change
+one edge later, so the packet buffer reads the granted link's fields in
+that cycle through an 8-to-1 mux. In the next stage it rebuilds the first
+crossing from the stamp (Framer in the packet specification): one stage
+selects the base and the periods back, and the next subtracts them. The
+73 bits then follow the close through the packer stages in plain
+registers, with no reset and no enable, and reach the header builder beside
+the slot table's closed stage, together with their 16-bit sum. A first
+version rebuilt the crossing in every framer, which took the 64 bits of
+BX_COUNT and BX_BEFORE_CLEAR to all eight framers, and none of four place
+and route seeds routed (the record of the release 2 place and route).
 
 Write arbiter and pipeline
 --------------------------
@@ -152,17 +229,27 @@ three cycles.
 =====  ===============================================================
 Cycle  Work
 =====  ===============================================================
-0      close, slot READY, sequence number taken
-1      total length 28 + 28n and both sums, with the register parts
+0      close, slot READY, sequence number taken, slice header fields
+       and their sum beside it
+1      total length 40 + 28n and both sums, with the register parts
        of the sums added in advance
 2      folded and complemented checksums, beat count and empty bytes
 3      table entry written and slot pushed into the ready queue
 =====  ===============================================================
 
+The UDP-Lite sum takes the pseudo-header, the coverage of 20, the UDP-Lite
+length 20 + 28n, the source and destination ports and the sum of the slice
+header fields, which was formed one cycle before from the 16-bit words of
+bytes 42 to 53.
+
 The table entry (length, beats, words, sequence number, both checksums and
 the empty byte count of the last beat) is kept in a 16-entry LUT RAM
 indexed by slot. The read pipeline reads it from the ready queue head
-without a wait state. A zero UDP-Lite checksum is sent as 0xFFFF.
+without a wait state. The slice header fields (73 bits) are written into a
+second LUT RAM at the same time. The merge stage reads them by slot when a
+start beat arrives and holds them for beat 1. The slot is freed one cycle
+later at the earliest, and the entry is only rewritten at a later close.
+A zero UDP-Lite checksum is sent as 0xFFFF.
 
 Read pipeline
 -------------
@@ -175,15 +262,16 @@ ram            1, 2    address to the addressed bank, EBR read and
                        output register
 select         3       one of nine banks, one-hot AND-OR, registered
 correct        4       SECDED correction and detection, registered
-merge          5       header or 10-byte shifted payload, written into
+merge          5       header or 22-byte shifted payload, written into
                        the output FIFO at the end of the cycle
 port           6       beat at the head of the output FIFO
 =============  ======  =================================================
 
 A beat issued in cycle 0 can therefore be taken by the MAC in cycle 6 at
 the earliest. Beat 0 reads no word, beat k (1 to W) reads stored word
-k - 1, and the merge stage keeps the last 10 bytes of each word for the
-next beat. The beat that read a slot's last word frees the slot in its
+k - 1, and the merge stage keeps the last 22 bytes of each word for the
+next beat. Beat 1 is header bytes 32 to 53 and the first 10 bytes of stored
+word 0. The beat that read a slot's last word frees the slot in its
 correct stage, the cycle after the word left the RAM output register, and
 the slot reads FREE from the next cycle on.
 
@@ -201,9 +289,9 @@ is popped in the next and its beat 0 is issued in the one after.
 
 With ``mac_ready`` held high, a beat is taken 6 cycles after it was
 issued, so at most 6 beats are outstanding and the credit of 8 never stops
-the issue stage. The port therefore sends B(N) beats per packet back to
-back, and the read side keeps all N - B(N) spare cycles of "Rates and
-sizes" (Read-side budget) for MAC stalls, 17 at N = 147.
+the issue stage. The port therefore sends B2(N) beats per packet back to
+back, and the read side keeps all N - B2(N) spare cycles of "Rates and
+sizes" (Release 2) for MAC stalls, 16 at N = 147 and 38 at N = 320.
 
 Ready low
 ~~~~~~~~~

@@ -228,8 +228,10 @@ Release 2
 Release 2 adds a 12-byte slice header to each packet (packet
 specification, Release 2 format). A packet of N frames then takes
 B2(N) = ceil((54 + 28N) / 32) beats. Everything else in this section
-follows the derivations above with B2 in place of B. None of it has been
-run yet, because the RTL still builds release 1.
+follows the derivations above with B2 in place of B. The RTL sends B2(N)
+beats per packet, one per cycle, and still starts the next packet in the
+cycle after the last beat, so the spare cycles below hold for it. The
+full-length runs have not yet been repeated on release 2.
 
 =====  ======  ======  =========================  ==========================
 N      B2(N)   Spare   Read time incl. 2 lost     Ready low allowed at full

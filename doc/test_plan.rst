@@ -5,7 +5,7 @@ The top-level testbench drives ``fpga_top`` through its pins, the way the
 emulator boards and the SPI host drive the prototype, and a Python
 scoreboard checks every packet that leaves the MAC client port against the
 model. Each run is one scenario, picked with ``+scenario=``, and writes
-three logs into its run folder. The scoreboard reads only those logs.
+its logs into its run folder. The scoreboard reads only those logs.
 
 Testbench
 ---------
@@ -24,8 +24,9 @@ with seed 0x0047, the lane mapping and the PRBS-7 sync bit, started from
 seven ones on every link. Unless a scenario asks for links in phase, every
 link starts at a random bit of its frame. A scenario can make a link quiet
 (idle frames), apply any 256-bit error mask to its next frame, set a
-random bit error rate, make frames uncorrectable at fixed positions of
-every 64 frames (the three-symbol mask of s5_burst), stop a group's
+random bit error rate, make a link partly occupied (a run of data frames
+and then a run of idle frames, repeated), make frames uncorrectable at
+fixed positions of every 64 frames (the three-symbol mask of s5_burst), stop a group's
 forwarded clock in mid-frame and restart it with a 400 ps runt pulse, or
 make a transmitter dead (all lanes low, sync bits included, while its clock
 runs). A dead frame is logged as
@@ -143,28 +144,36 @@ Logs
 
 All times are in ps of simulated time.
 
-===========  ===============================================================
-Log          One line per
-===========  ===============================================================
-sent.log     frame sent: time of its first bit, link, ``D`` (data) or ``I``
-             (idle), frame counter, 256-bit error mask as 64 hex digits.
-             The mask is lanes 0 to 3 side by side, lane bit 0 of lane 0
-             first, and is zero for a clean frame.
-uplink.log   packet on the MAC port: time of the start beat and of the end
-             beat, core cycle of both, ``mac_error``, ``ok`` or ``aborted``
-             (valid dropped by a hard core reset), packet bytes as hex
-events.log   power-on, register accesses with their status, core, port and
-             trace reset edges, stalls and ``mac_ready`` edges, clock stops,
-             group restarts, dead-link intervals, lock waits, host requests
-             and replies, forward and trace settings, SDRAM model counts,
-             gap patterns and overload marks, clock stops placed against a
-             FIFO write, failed checks
-gigabit.log  frame sent by the gigabit port: time of its first and last
-             byte, ``reply``, ``arp``, ``forward``, ``other`` or ``bad``
-             (with the reason), frame bytes without the FCS as hex
-trace.log    trace record read back: readback number, record address,
-             the 64-bit record as hex
-===========  ===============================================================
+============  ===============================================================
+Log           One line per
+============  ===============================================================
+sent.log      frame sent: time of its first bit, link, ``D`` (data) or ``I``
+              (idle), frame counter, 256-bit error mask as 64 hex digits.
+              The mask is lanes 0 to 3 side by side, lane bit 0 of lane 0
+              first, and is zero for a clean frame.
+uplink.log    packet on the MAC port: time of the start beat and of the end
+              beat, core cycle of both, ``mac_error``, ``ok`` or ``aborted``
+              (valid dropped by a hard core reset), packet bytes as hex
+events.log    power-on, register accesses with their status, core, port and
+              trace reset edges, stalls and ``mac_ready`` edges, clock stops,
+              group restarts, dead-link intervals, lock waits, host requests
+              and replies, forward and trace settings, SDRAM model counts,
+              gap patterns and overload marks, clock stops placed against a
+              FIFO write, failed checks
+gigabit.log   frame sent by the gigabit port: time of its first and last
+              byte, ``reply``, ``arp``, ``forward``, ``other`` or ``bad``
+              (with the reason), frame bytes without the FCS as hex
+trace.log     trace record read back: readback number, record address,
+              the 64-bit record as hex
+crossing.log  frame period (``P``): the core edge at which it ended, its
+              core time count and the bunch-crossing counter's value in its
+              last cycle. FIFO write (``R``): time of the link clock edge,
+              link, the 13-bit stamp written with the row and the row's
+              224-bit payload. Both come from taps on ``core_time``,
+              ``u_bx_counter.bx_count`` and each link's ``u_fifo`` (``accept``,
+              ``arrival_time``, ``dec_payload``), so the file stays empty on a
+              netlist
+============  ===============================================================
 
 Checks in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,8 +305,9 @@ Scoreboard checks
 model, so it knows for each frame whether the slice must correct it, drop
 it, or pass on a miscorrected payload. Then, per link and per packet:
 
-* the 42 header bytes equal the model header for the link, n, sequence
-  number and register settings in force at the start beat,
+* the 54 header bytes equal the model's release-2 header for the link, n,
+  sequence number and register settings in force at the start beat, with
+  the slice header of the rules below,
 * every payload word is a frame that was sent and that the model accepts,
   with its payload as the model decodes it, in send order and never twice,
 * frames missing between two words are allowed only at a packet boundary
@@ -320,8 +330,9 @@ it, or pass on a miscorrected payload. Then, per link and per packet:
   write, at most once per write, and such a write that no core reset
   cancelled must flag a packet,
 * the latency of every word, from the send time of its frame to the end beat
-  of its packet, is at most 128 us, except for frames that overlap a stall
-  the scenario marks as longer than the allowance and frames of a link that
+  of its packet, is at most 128 us, except for frames sent from the start
+  of a stall that the scenario marks as longer than the allowance until the
+  MAC port first idles after it, and frames of a link that
   the scenario marks as overloaded, whose latency is reported only,
 * a packet closed at its full N, whose last frame was sent more than 5 us
   before the previous packet ended and with no ready-low time in between,
@@ -362,6 +373,65 @@ gives the link clock edges after the write and after the emulator stopped,
 and where the last row of each link of the group went (``drained`` when its
 packet ended before the forwarded clock returned).
 
+The expected slice header comes from the testbench, not from the design's
+arithmetic. The crossing of a row is the counter's value in the frame
+period of its stamp, and crossing.log has both. The write time of a row
+picks the period in force at that link clock edge and the one before, and
+the stamp must name one of them, so the stamp lag bound of the clock and
+reset plan is checked on every row. The words of each packet are matched
+to the rows of their link in FIFO order, and a row that no packet takes was
+discarded. For every packet:
+
+* the first crossing is the crossing of its first row and the span the
+  crossing of its last row minus that,
+* symbols corrected and frames corrected are summed over its frames from
+  the model decoder's count of corrected symbols in each,
+* dropped before is the number of frames that the model rejects between
+  the row written before the packet's first row and that row, at most 511,
+* all its rows belong to one numbering, which the counter starts anew in
+  the last period of every run of zeros (the period in which a core reset
+  ends, or the period that a clear sets to 0),
+* it may close below N when a restart of the counter lies between its first
+  frame and its end beat.
+
+The dropped-before count is exact unless the link may have been out of
+frame lock between the two rows (start-up, a core reset, a group restart, a
+clock stop, a dead link or a lock loss), since the decoder counts nothing
+then. For those packets, and for the first packet of a link, the count
+must not exceed the frames rejected. The header, the UDP-Lite checksum
+included, is then built by the model (format RELEASE_2) and compared byte
+for byte.
+
+The counter history is checked too:
+
+* each period the counter advances by one or restarts at 0, and it reads 0
+  for more than one period only in a core reset,
+* every restart outside a core reset is a clear, there are as many clears
+  as the scenario asked for, and each comes at least 4,096 periods after
+  the last restart and no more than three periods after the later of its
+  request and that limit,
+* BX_BEFORE_CLEAR, read after each clear and at the end, equals the
+  counter's value in the period before the last clear (0 when there was
+  none since the last core reset), and BX_COUNT at the end lies among the
+  values of the last 40 periods,
+* STALE_ROWS at the end equals the rows written since the last core reset
+  that no packet took,
+* CHECK_CROSSING_ERR reads 0 on every link at the end, which the testbench
+  checks as well.
+
+A netlist keeps none of these taps, so on it crossing.log stays empty and
+``events.log`` says so (``crossing_taps none``). The scoreboard then checks
+the span of each packet against the emulator's frame counts by the bridge's
+rule (within 2 + d / 2,048 periods over d frame slots), takes the first
+crossing and span as received, and checks the other header bytes and the
+checksum as on the RTL. Dropped-before counts are exact only where no frame
+that the model accepts is missing between two packets, because rows that
+never left cannot be seen. This is the weakest check we run, and the RTL
+runs carry the exact one.
+
+In full320 at least one forwarded frame must be a 9,014-byte frame with an
+IPv4 total length of 9,000 that equals an uplink packet.
+
 For each trace readback, against the TRACE_MASK and trigger in force:
 
 * every record has a known type whose TRACE_MASK bit is set, and the bits
@@ -378,6 +448,14 @@ For each trace readback, against the TRACE_MASK and trigger in force:
   of consecutive uplink packets, aborted ones included, and their stamps
   differ from the packets' start-beat cycles by one constant (one cycle of
   spread allowed),
+* each crossing record carries the link, first crossing and span of the
+  packet of the header record of its link before it, and each clear record
+  the counter's value before a clear of the run,
+* with trigger source 4 alone, the record at TRACE_TRIGGER_AT is a crossing
+  record whose last crossing is at or past TRACE_BX, no crossing record
+  read before it is, and TRACE_BX fell where the scenario aimed it (in the
+  tail of the trigger packet, between two packets of its link, or with a
+  clear record before the trigger),
 * for each link, the grants between the first and the last header record
   match the grants its packets in between took (ceil(7n / 8), one more when
   n is a multiple of 8) within one packet's grants plus 8, because a
@@ -396,7 +474,9 @@ group restart, clock stop     from the event to the poll that sees the group
 dead link                     from the start to the poll that sees the link
                               locked again
 long stall                    from the stall to 100 us after it ends, the
-                              time to read all 16 slots (16 x 5.68 us)
+                              time to read all 16 slots (16 x 5.68 us), or
+                              until the MAC port first idles for more than
+                              16 cycles after it ends, if that is later
 lock loss                     80 us after the eighth rejected frame or the
                               fourth sync error within 64 frames
 read-side overload            from the overload mark to the end of the run,
@@ -415,7 +495,11 @@ of the reset-value checks above (the forward path and trace store settings
 and counters among them), sends one ARP request and reads a few registers
 through the gigabit port while the links lock, and ends with all links quiet
 for 150 us, so the flush timer closes every open packet before the final
-register reads.
+register reads. Those reads include CHECK_CROSSING_ERR of every link, which
+must be 0, BX_COUNT, BX_BEFORE_CLEAR, STALE_ROWS and BX_CONTROL, and
+VERSION must read 0x00020000 wherever it is read. The gap_rate scenarios
+at the specified rates (2 in 64 at N = 147, 1 in 64 at N = 320) cover T9
+with the longer header.
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +555,9 @@ register reads.
    * - m1_hard_reset
      - N = 320, hard core reset written so that it lands inside a packet.
      - Exactly one aborted packet, sequence 0 after the reset, no packet
-       starts in reset.
-     - M1
+       starts in reset, and no crossing fault in the bridge after the
+       counter's restart.
+     - M1, T10
    * - m2_n_change
      - N lowered from 320 to 147 and raised back to 320 while packets are
        open.
@@ -633,8 +718,9 @@ register reads.
        UPLINK_PACKETS equals the monitor after every reset, the settings
        and STATUS hold, one packet is aborted by the reset written in a
        packet, and link counters, lock losses, CHECKER_PACKETS and
-       FORWARD_PACKETS go on.
-     - Resets of the requirements (core)
+       FORWARD_PACKETS go on. The bridge restarts its crossing checks at
+       each core reset and counts no crossing fault.
+     - Resets of the requirements (core), T10
    * - reset_edges_checker
      - As above, with BRIDGE_STALL at 2 low and 2,000 high cycles. A checker
        reset over SPI, then two by the host with an SPI read of
@@ -698,10 +784,65 @@ register reads.
        with sequence 0, the SDRAM powers up again.
      - Resets of the requirements (power-on)
    * - full147, full320
-     - All links in phase and clean for 1.5 ms at N = 147 and N = 320.
-     - Throughput, LINK_FIFO_PEAK, idle cycles between packets, largest
-       word latency.
+     - All links in phase and clean for 1.5 ms at N = 147 and N = 320. At
+       N = 320 every link is forwarded at M = 32 during the traffic.
+     - Throughput of 11.20 Gb/s, LINK_FIFO_PEAK, idle cycles between
+       packets, largest word latency within 128 us. At N = 320 a forwarded
+       frame of 9,014 bytes (IPv4 9,000) equals its uplink packet.
      - S2, outside CI
+   * - t1_idle_frames
+     - N = 147. From frame lock, link 2 sends 50 data frames and then 1,000
+       idle frames, link 5 200 and 37, and link 7 one and three, repeated
+       for 1.2 ms. The other links run at full rate.
+     - Every slice header byte for byte, so the first crossings follow the
+       idle slots (link 2's packets start about 1,050 crossings apart), and
+       CHECK_CROSSING_ERR stays 0 on every link.
+     - T1
+   * - t2_clear_full_rate
+     - N = 147, all links in phase at full rate, bit errors at 1e-4. A
+       BX_CONTROL clear 50 us after lock, which waits for the 4,096-period
+       hold, and 40 us after it a second clear written twice, 3 us apart,
+       while it waits.
+     - One clear per request, each in the period the rule gives, with
+       BX_BEFORE_CLEAR equal to the counter before it. Rows written before a
+       clear keep the old numbers, no packet mixes numberings, and the
+       bridge counts no crossing fault.
+     - T2
+   * - t2_clear_stall
+     - N = 320. Once the counter has run 4,200 periods, ready is held low
+       for 3,000 cycles (60 us) and a clear lands 20 us into the stall, so
+       rows of both numberings wait in the FIFOs and slots.
+     - As t2_clear_full_rate. The latency across the stall is reported,
+       not bounded.
+     - T2
+   * - t3_stale
+     - N = 320. Ready held low for 2 ms (BRIDGE_STALL 0x0000FFFF), longer
+       than the stamp's range of 1.31 ms, then released.
+     - STALE_ROWS is not zero after the stall and equals the rows that
+       never left, every packet after a discard steps its sequence number
+       by two, and every crossing is exact.
+     - T3
+   * - t5_counts
+     - N = 320, bit errors at 1e-4. Link 3 sends 30 data frames and 600
+       idle ones. In four of its flush waits it gets idle frames with one
+       and two corrected symbols and one to four uncorrectable idle frames,
+       and corrected data frames after each wait. Then ready is held low
+       for 60 us while links 1 and 6 get corrected frames and, on link 6,
+       uncorrectable ones.
+     - Symbols corrected, frames corrected and dropped before equal the
+       model's in every packet. Corrected idle frames are in no packet, and
+       uncorrectable ones count in the next packet only.
+     - T5, T6
+   * - t8_trace_bx
+     - N = 147. Three captures with trigger source 4 alone (records of type
+       4 to 7, TRACE_POST 16). With links 0 and 4 only, TRACE_BX above the
+       counter and a clear, so only the new numbering reaches it. With all
+       links, TRACE_BX 600 periods ahead. With link 2 alone sending 50 and
+       idling 1,000, TRACE_BX 300 periods into an idle run.
+     - The trigger is the first crossing record at or past TRACE_BX, in the
+       tail of its packet, after the gap, and after the clear record. Every
+       crossing record equals the header of its packet.
+     - T8
    * - gap_one_spread_147, gap_one_spread_320, gap_one_bunched_147,
        gap_one_bunched_320
      - All links in phase at full rate, N = 147 or 320. From frame lock on,
@@ -1107,6 +1248,41 @@ scenarios at three phases, are in the scenario list of ``tb/top/Makefile``,
 so ``make coverage`` and ``make -C tb/top all-scenarios`` run them all. A
 run with ``+reset_edges_late_ps=50000`` on the binary starts every placed
 SPI access one SCLK period late and must fail its landing checks.
+``make -C tb/top release2-scenarios`` runs the slice header scenarios
+(t1_idle_frames to t8_trace_bx) with the gap_rate runs, reset_edges_core,
+m1_hard_reset, full147, full320 and short, PARALLEL at a time. t3_stale and
+t8_trace_bx run with the 8,000 us limit. ``make -C tb/top
+scoreboard-selftest RUN_DIR=folder`` gives the scoreboard seven bad copies
+of a finished run folder (a first crossing one too high, a symbols
+corrected count one too high under the old checksum, a row stamp two
+periods late, crossing.log without periods or missing, events.log without
+its taps line, STALE_ROWS read one too high), and each must fail.
+
+``make -C tb/top planted-release2`` plants three slice header faults, each
+in a copy of one RTL file under ``build/planted_release2``, and runs one
+scenario on a testbench built with the short and slice header scenarios
+only (``RELEASE2_ONLY=1``). Each target passes only if its run fails where
+it should.
+
+==================  ====================================  ==============  ==================================
+Target              Fault                                 Scenario        Must fail
+==================  ====================================  ==============  ==================================
+planted-crossing    the packet buffer sees BX_COUNT + 1   t1_idle_frames  the scoreboard's header bytes
+planted-count       symbols corrected one too high on     t5_counts       the header bytes, and the bridge's
+                    the way out, checksum over the true                   checksum count
+                    value
+planted-stale       no stale discard                      t3_stale        the header bytes or STALE_ROWS,
+                                                                          and CHECK_CROSSING_ERR
+==================  ====================================  ==============  ==================================
+
+A crossing one too high on every packet leaves every difference between
+crossings as it was, and the bridge checks only differences after a
+restart, so planted-crossing reports the bridge's counts without needing
+them. The scoreboard is what catches an error of one period, as the speed
+bridge document says. ``tb/top/plant_release2.py`` fails when its pattern
+is not found exactly once, so a fault that could not be planted never
+passes.
+
 ``make -C tb/top unit`` runs the emulator's own tests in
 ``tb/unit/emulator``. One checks the frame encoder, pattern and sync
 sequence against the model vectors in ``tests/cases/frames_line.txt``. The
@@ -2181,6 +2357,158 @@ writes made, both counters read over SPI, the count before the power-on
 reset, the status of the write granted in reset, of the first write after
 the power-on reset, the spi release after it, and the write cut at SCLK 63.
 
+Release 2 runs
+~~~~~~~~~~~~~~
+
+``make -C tb/top all-scenarios PARALLEL=8`` ran 56 scenario runs of commit
+R2COMMIT. The six release-2 scenarios were left out of that target's list
+by a definition order in the Makefile, since fixed, and ran on their own
+beside it with ``make -C tb/top run SCENARIO=... LIMIT_US=8000``. Of the
+62 runs 48 pass and 14 fail. A run passes when neither the
+testbench nor the scoreboard has a failed check.
+
+===========================  =====================  =====================  ======
+Scenario                     Testbench              Scoreboard             Result
+===========================  =====================  =====================  ======
+short                        58,509 of 58,510       97,070 of 97,071       fail
+s3_clock_stop                27,832 of 27,832       46,703 of 46,703       pass
+s4_long_stall                26,426 of 26,426       23,457 of 23,457       pass
+s5_burst                     9,893 of 9,893         16,109 of 16,109       pass
+s6_spi_reset                 10,218 of 10,218       16,532 of 16,532       pass
+m1_hard_reset                19,741 of 19,742       33,025 of 33,026       fail
+m2_n_change                  31,932 of 31,932       54,043 of 54,043       pass
+m3_first_seq                 15,401 of 15,402       23,861 of 23,862       fail
+m8_group_reset               23,460 of 23,460       39,304 of 39,304       pass
+dead_link                    18,653 of 18,653       31,129 of 31,129       pass
+full147                      135,383 of 135,383     231,980 of 231,980     pass
+full320                      135,039 of 135,039     231,372 of 231,372     pass
+host_port                    190,836 of 190,838     317,044 of 317,047     fail
+trace                        226,321 of 226,321     393,488 of 393,488     pass
+host_meetings                88,682 of 88,682       146,244 of 146,244     pass
+rx_errors                    27,077 of 27,077       45,130 of 45,130       pass
+gap_one_spread_147           136,066 of 136,066     237,992 of 238,004     fail
+gap_one_spread_320           129,301 of 129,302     220,908 of 224,888     fail
+gap_one_bunched_147          133,872 of 133,872     230,075 of 230,075     pass
+gap_one_bunched_320          132,560 of 132,560     227,763 of 227,763     pass
+gap_all_147                  151,689 of 151,690     233,990 of 233,991     fail
+gap_all_320                  151,689 of 151,690     233,990 of 233,991     fail
+gap_half_147                 143,523 of 143,524     233,010 of 233,011     fail
+gap_half_320                 132,153 of 132,154     215,533 of 215,534     fail
+gap_rate1_147                135,344 of 135,344     232,721 of 232,721     pass
+gap_rate1_320                134,032 of 134,032     230,409 of 230,409     pass
+gap_rate2_147                135,636 of 135,636     234,018 of 234,018     pass
+gap_rate2_320                133,058 of 133,058     229,460 of 229,473     fail
+stranded_rows                188,886 of 188,887     322,555 of 322,556     fail
+reset_edges_core             49,312 of 49,312       75,999 of 75,999       pass
+reset_edges_core_phase1      50,167 of 50,168       77,202 of 77,203       fail
+reset_edges_core_phase2      50,150 of 50,151       77,214 of 77,215       fail
+reset_edges_checker          41,214 of 41,214       68,985 of 68,985       pass
+reset_edges_checker_phase1   41,256 of 41,256       69,056 of 69,056       pass
+reset_edges_checker_phase2   40,820 of 40,820       68,250 of 68,250       pass
+reset_edges_group_a          30,414 of 30,414       51,029 of 51,029       pass
+reset_edges_group_a_phase1   31,848 of 31,848       53,459 of 53,459       pass
+reset_edges_group_a_phase2   34,782 of 34,782       58,508 of 58,508       pass
+reset_edges_group_b          31,456 of 31,456       52,782 of 52,782       pass
+reset_edges_group_b_phase1   31,186 of 31,186       52,300 of 52,300       pass
+reset_edges_group_b_phase2   30,140 of 30,140       50,499 of 50,499       pass
+reset_edges_spi              31,359 of 31,359       52,368 of 52,368       pass
+reset_edges_spi_phase1       31,421 of 31,421       52,440 of 52,440       pass
+reset_edges_spi_phase2       30,951 of 30,951       51,612 of 51,612       pass
+reset_edges_port             32,895 of 32,895       55,120 of 55,120       pass
+reset_edges_port_phase1      36,875 of 36,875       61,940 of 61,940       pass
+reset_edges_port_phase2      36,459 of 36,459       61,200 of 61,200       pass
+reset_edges_trace            64,982 of 64,982       110,178 of 110,178     pass
+reset_edges_trace_phase1     65,046 of 65,046       110,221 of 110,221     pass
+reset_edges_trace_phase2     64,568 of 64,568       109,365 of 109,365     pass
+reset_edges_power_on         35,935 of 35,935       59,939 of 59,939       pass
+reset_edges_power_on_phase1  32,057 of 32,057       53,250 of 53,250       pass
+reset_edges_power_on_phase2  35,716 of 35,716       59,533 of 59,533       pass
+phy_management               77,822 of 77,822       130,976 of 130,976     pass
+register_map                 85,772 of 85,772       137,854 of 137,854     pass
+trace_port_reset             52,686 of 52,686       89,246 of 89,246       pass
+t1_idle_frames               88,004 of 88,004       150,709 of 150,709     pass
+t2_clear_full_rate           107,282 of 107,282     183,074 of 183,074     pass
+t2_clear_stall               63,965 of 63,965       90,824 of 90,824       pass
+t3_stale                     140,974 of 140,974     48,952 of 48,952       pass
+t5_counts                    59,854 of 59,854       86,223 of 86,223       pass
+t8_trace_bx                  83,128 of 83,128       141,253 of 141,253     pass
+===========================  =====================  =====================  ======
+
+full147 and full320 delivered 11.20 Gb/s with the largest word latency at
+67.3 us and 81.3 us, and in full320 the forwarded frames of 9,014 bytes
+(IPv4 total length 9,000) equalled their uplink packets. The gap_rate runs
+at the specified rates pass with the longer header (T9), apart from
+gap_rate2_320, which fails as in release 1 (known miss of R4).
+
+TRACE_MUX_LOST is not 0 at the end of short and m1_hard_reset (4 each),
+m3_first_seq (1), host_port (5), the gap_all runs (392 each), gap_half_147
+(6), gap_half_320 (23), gap_one_spread_320 (1), stranded_rows (1) and
+reset_edges_core at phases 1 and 2 (1 and 5), where release 1 read 0.
+Each packet start now makes a header and a crossing record, and a run of
+short packets makes more records than the stream carries (trace
+specification, Release 2 records). This is the only failed check of
+short, m1_hard_reset, m3_first_seq, stranded_rows, the two reset_edges_core
+runs and the gap_half and gap_all runs. Every
+slice header check of those runs passed.
+
+host_port also fails one other testbench check: in the window with the
+faulty-only forward filter, FORWARD_PACKETS grew by 2, so the bridge judged
+two packets faulty (link 4's packet of sequence 36, first crossing 6,523,
+span 146, and one more), whose headers the scoreboard found exact. The
+scoreboard's sampling check then fails on the same link. The cause has not
+been found.
+
+In t1_idle_frames the packets of link 2 hold 50 frames with a span of 49,
+and their first crossings lie 1,050 apart (1,049 once, where the link and
+core clocks slipped by a period), which is the case of the T1 finding. The
+bridge counted no crossing fault on any link. t2_clear_full_rate saw two
+clears, each exactly 4,096 periods after the last restart, and the second
+of them was written twice and made one clear. In t2_clear_stall the clear
+came 20 us into the stall, and every header of the rows that waited
+across it matched. t3_stale held ready low for 2 ms. STALE_ROWS read
+12,288, 1,536 rows per link, which equals the rows that the FIFOs took and
+never sent, every header was exact and the bridge counted no crossing
+fault. In t5_counts the packets that carry a dropped-before count and the
+correction counts all matched the model, and corrected idle frames in the
+flush waits were in no packet. t8_trace_bx set TRACE_BX across a clear
+(4,400), in a tail (6,722) and in a gap (7,843), and each trigger record
+was the one the trace specification names.
+
+The scoreboard first failed t3_stale on word latencies of up to 164 us and
+on frames lost after the 100 us allowance. A stall that fills every FIFO
+at N = 320 leaves all 16 slots and 4,096 rows, 164 us of port time, which
+the read side works off at its 11% spare, so frames sent just after the
+stall wait behind that backlog. The latency bound only holds for stalls
+within the allowance, and the scoreboard exempts frames sent until the MAC
+port first idles after a long stall (Scoreboard checks). t8_trace_bx first
+failed in the testbench because, with link 2 alone sending, the 16 records
+after the gap trigger did not come within the 400 us it waited. That was a
+fault of the scenario, which now sends on every link once the store has
+triggered.
+
+The planted faults ran on the RTL of R2COMMIT with ``make -C tb/top
+planted-release2``.
+
+==================  ===============================================  ===========
+Target              What failed                                      Result
+==================  ===============================================  ===========
+planted-crossing    scoreboard headers on every packet, bridge       caught
+                    crossing faults 0 of 348 packets
+planted-count       scoreboard headers on every packet, bridge       caught
+                    checksum faults 111 of 111 packets
+planted-stale       headers 8,192 periods off, STALE_ROWS 0,         caught
+                    bridge crossing faults 16
+==================  ===============================================  ===========
+
+An earlier version of planted-count stopped the target although the fault
+was caught, because its check read a scoreboard line printed only among
+the first 40 failures. The bridge counts are now part of the summary line,
+and the target passes. ``tb/top/scoreboard_selftest.py`` on the short run made the
+scoreboard fail all seven bad copies. The target still reports a failure
+there, because the short run itself fails one check. ``make -C tb/top unit`` passed (encoder 400 checks, group emulator
+2,793), and a copy of the emulator whose counter skips idle frames failed
+558 of its checks.
+
 All scenarios at f6cadcf
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2198,6 +2526,11 @@ the bound of 1,830 us, and the largest word latency of a passing scenario
 
 Open misses
 ~~~~~~~~~~~
+
+The runs that fail at R2COMMIT are listed under Release 2 runs: the trace
+record losses, host_port's two packets judged faulty, and the misses of
+R4 (gap_one_spread_147, gap_one_spread_320, gap_rate2_320). ``make
+gate-sim`` has not been run on release 2.
 
 An earlier host_port run failed one check on the register bus, where an
 access granted in the last cycle before a core reset was answered busy with
@@ -2343,6 +2676,17 @@ Not covered
   outside a frame and a broken preamble.
 * The SDRAM board delays were run at 700 ps and 850 ps only, not swept over
   the 0.5 to 1 ns range.
+* On a netlist the slice header is checked only as far as the bridge's
+  span rule and the checksum over the received crossings go (Scoreboard
+  checks), because the counter and FIFO taps have no names there.
+* The dropped-before count is only bounded for the first packet of a link
+  and across a possible lock loss or core reset, where the testbench cannot
+  tell which rejected frames the decoder counted.
+* The trace trigger check sees only the records read back. A crossing
+  record at or past TRACE_BX before the first record read would go
+  unnoticed, so each capture reads back from well before its trigger.
+* A core reset with a clear waiting, and clears written by both masters in
+  one cycle, are not driven.
 * ``make gate-sim`` has not been run with this testbench. It needs the new
   taps (``PORT_RST_N``, ``PORT_RX_RST_N``, ``TRACE_RST_N``, ``SDRAM_DQ_OE``,
   the host master and register bus signals) defined for the netlist.

@@ -96,8 +96,7 @@ records, but not the cycle count.
 Release 2 records
 ~~~~~~~~~~~~~~~~~
 
-Release 2 adds two record types for the bunch-crossing counter. The RTL
-does not build them yet.
+Release 2 adds two record types for the bunch-crossing counter.
 
 =====  ===========  ===================================================  ===================
 Type   Name         Content                                              When
@@ -106,8 +105,8 @@ Type   Name         Content                                              When
                     31:0 first crossing, as in the packet's slice        beat on the MAC
                     header. No timestamp.                                port
 7      clear        bits 31:0 the counter's last value before the        first cycle of the
-                    clear (BX_BEFORE_CLEAR)                              period that a
-                                                                         BX_CONTROL clear
+                    clear (BX_BEFORE_CLEAR), stamped with that first     period that a
+                    cycle                                                BX_CONTROL clear
                                                                          sets to 0
 =====  ===========  ===================================================  ===================
 
@@ -115,14 +114,41 @@ A crossing record needs 51 bits for its link, first crossing and span,
 more than a body holds. It therefore uses the timestamp's bits and
 carries no time of its own. The host gives it the time of the latest header
 record of the same link before it, which was made at the same start beat.
-That needs header records in TRACE_MASK too. In the mux, crossing and clear records
-come after header records and before corrections. The priority is lost,
-time, header, crossing, clear, corrections, grants and FIFO levels. A core
-reset makes no clear record, since it clears the mux.
+That needs header records in TRACE_MASK too.
+
+The header source of the mux takes the link at the start beat, as for the
+header record. The first crossing and the span are bytes 42 to 47 of the
+frame, bytes 10 to 15 of the beat after the start beat, so the mux makes
+the crossing record when that beat is taken (``mac_valid`` and
+``mac_ready`` both high). That is one cycle after the header record when
+the port does not stall. The clear record is made from ``bx_cleared`` and
+``bx_before_clear`` of the counter. A core reset makes no clear record,
+since it clears the mux.
+
+Crossing and clear records each keep one record waiting like the other
+sources, and a record made while the last one of its type still waits is
+lost and counted. They come after grant records and before FIFO levels,
+so the priority is lost, time, header, corrections, grants, crossing, clear
+and FIFO levels. A grant record is made every 8 cycles and is lost if the
+next one comes before it has left. With the crossing records placed right
+behind the header records, a header and its crossing record one cycle
+later held a waiting grant record past its window, and the mux unit
+testbench lost grant records at full load (3 in 30,000 cycles, 244 in
+about 2 million). Behind the grants a crossing record waits instead, and
+it is only lost if its link's next packet starts before it leaves. Up to six records can now be lost in one cycle, and the
+lost record still cannot reach its limit of 65,535 within 1,024 cycles.
 
 Crossing records add one record per packet, about 0.007 per cycle at
 N = 147, and the sources make about 0.28 records per cycle against the 0.5
 that the stream carries.
+
+That is an average. A burst of short packets, such as the drain of eight
+open packets, starts a packet every few cycles, and each start makes a
+header and a crossing record, more than the stream carries. Records are
+then lost and counted. The short and m1_hard_reset top-level scenarios read
+TRACE_MUX_LOST 4 where release 1 read 0. Which records were lost has not
+been traced. A waiting queue for the crossing source would keep them, and
+it is not built.
 
 Trace store
 -----------
@@ -148,15 +174,17 @@ Bit       Trigger source in TRACE_TRIGGER
 1         a corrections record with uncorrectable frames
 2         a FIFO levels record with a level of TRACE_LEVEL or more
 3         a lost record
-4         release 2: a crossing record whose last crossing (first
-          crossing plus span, modulo 2^32) is at or past TRACE_BX
+4         a crossing record whose last crossing (first crossing plus
+          span, modulo 2^32) is at or past TRACE_BX
 ========  ===========================================================
 
 Only records that pass TRACE_MASK can trigger, except the software trigger,
 which marks the next record stored.
 
 Source 4 takes a last crossing c as at or past TRACE_BX when
-(c - TRACE_BX) modulo 2^32 is below 2^31. We compare the last crossing
+(c - TRACE_BX) modulo 2^32 is below 2^31. The store adds the span to bits
+31:0 of the record and subtracts TRACE_BX as the record enters, in the
+same cycle as the other sources. We compare the last crossing
 rather than the first, so that a crossing in a packet's tail or in a pause
 between two packets fires on the packet that holds it or on the next one.
 For example, with TRACE_BX = 1,000,000 a packet with first crossing 999,900

@@ -129,6 +129,7 @@ module fpga_top #(
     wire         mac_end;
     wire [4:0]   mac_empty;
     wire         mac_error;
+    wire         mac_renumbered;
 
     wire         shell_req;
     wire         shell_we;
@@ -158,6 +159,7 @@ module fpga_top #(
     wire [1:0]   status_group_running;
     wire [1:0]   status_pll_locked;
     wire [7:0]   status_frame_lock;
+    wire         bx_restart;
 
     wire         host_req;
     wire         host_we;
@@ -200,6 +202,7 @@ module fpga_top #(
         .mac_end              (mac_end),
         .mac_empty            (mac_empty),
         .mac_error            (mac_error),
+        .mac_renumbered       (mac_renumbered),
         .host_req             (host_req),
         .host_we              (host_we),
         .host_addr            (host_addr),
@@ -230,7 +233,8 @@ module fpga_top #(
         .status_core_in_reset (status_core_in_reset),
         .status_group_running (status_group_running),
         .status_pll_locked    (status_pll_locked),
-        .status_frame_lock    (status_frame_lock)
+        .status_frame_lock    (status_frame_lock),
+        .bx_restart           (bx_restart)
     );
 
     assign spi_miso = spi_miso_oe ? spi_miso_out : 1'bz;
@@ -267,6 +271,7 @@ module fpga_top #(
     speed_bridge bridge (
         .clk               (core_clk),
         .rst_n             (checker_rst_n),
+        .bx_restart        (bx_restart),
         .mac_valid         (mac_valid),
         .mac_ready         (mac_ready),
         .mac_data          (mac_data),
@@ -274,6 +279,7 @@ module fpga_top #(
         .mac_end           (mac_end),
         .mac_empty         (mac_empty),
         .mac_error         (mac_error),
+        .mac_renumbered    (mac_renumbered),
         .tap_valid         (tap_valid),
         .tap_data          (tap_data),
         .tap_start         (tap_start),

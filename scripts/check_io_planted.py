@@ -155,7 +155,9 @@ CASES = [
     ("MDIO hold at the PHY", "MDC 350 ns later", raise_at("mdc$tr_io", "I", 350.0), {}),
     ("MDIO read sample setup", "MDIO pad to synchronizer 180 ns",
      raise_at("port.management.input_sync.cdc_stage1_TRELLIS_FF_Q", "M", 180.0), {}),
-    ("MDIO read sample hold", "flop hold 6 ns", None, {"flop_hold": 6.0}),
+    # A core period fails on any route, where 6 ns did not on seed 3 of run V,
+    # whose early terms of this check add up to 6.3 ns
+    ("MDIO read sample hold", "flop hold 20 ns", None, {"flop_hold": 20.0}),
     ("SDRAM command setup", "tIS 2.5 ns", None, {"sdram_tis": 2.5}),
     ("SDRAM command hold", "tIH 2.5 ns", None, {"sdram_tih": 2.5}),
     ("SDRAM write data setup", "DQ enable 14 ns after the edge",

@@ -236,7 +236,8 @@ FRAMES_LINK = 5
 
 def frames_line_cases(seed=0x5EED0004, count=400):
     generator = random.Random(seed)
-    emulator = pattern.Emulator(FRAMES_LINK)
+    # These line vectors predate the slot-counting emulator and are kept
+    emulator = pattern.Emulator(FRAMES_LINK, count_idle=False)
     sync = frame.sync_bits(count)
     lines = []
     uncorrectable_left = 6

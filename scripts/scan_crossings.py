@@ -451,14 +451,15 @@ def parse_bound(text):
 # Names are regular expressions searched in every name of the net at the
 # port, in the cell name, and in "src:FILE" and "reg:FILE.REGISTER" of a
 # flop. "unless" excludes sources by name, "second" names the second flop of
-# a synchronizer when it is not cdc_stage2, and "logic" allows logic in front
-# of the first flop.
+# a synchronizer when it is not cdc_stage2, "logic" allows logic in front
+# of the first flop, and "width" is the number of first-stage bits that every
+# synchronizer of the entry must have.
 LINK = r"[AB] link"
 ROWS = {
     1: [dict(frm=LINK, to="core", sink=r"u_fifo\.write_sync\.cdc_stage1", scheme="sync"),
         dict(frm=LINK, to="core", sink=r"u_fifo\.rows\.ram\[\d+\]\.block", scheme="memory")],
     2: [dict(frm="core", to=LINK, sink=r"u_fifo\.free_sync\.cdc_stage1", scheme="sync")],
-    3: [dict(frm="core", to=LINK, sink=r"u_fifo\.time_sync\.cdc_stage1", scheme="sync")],
+    3: [dict(frm="core", to=LINK, sink=r"u_fifo\.time_sync\.cdc_stage1", scheme="sync", width=13)],
     4: [dict(frm="core", to=LINK, sink=r"u_fifo\.gate_sync\.cdc_stage1", scheme="sync")],
     5: [dict(frm=LINK, to="core", source=r"u_fifo\.gate_sync\.", sink=r"u_monitor_sync\.cdc_stage1", scheme="sync")],
     6: [dict(frm=LINK, to="core", sink=r"u_counter_shadow\.request_sync\.cdc_stage1", scheme="sync"),
@@ -602,11 +603,14 @@ def check_structure(netlist, number, items):
     for crossing, source, entry in items:
         by_sink[(crossing.sink, crossing.port, entry["scheme"])].append((crossing, source, entry))
     reset_groups = defaultdict(list)
+    widths = defaultdict(set)
     for (sink, port, scheme), group in sorted(by_sink.items()):
         crossing, _, entry = group[0]
         sources = [source for _, source, _ in group]
         name = netlist.label(netlist.bit(sink, "Q")) if sink in netlist.cells and \
             netlist.cells[sink]["type"] == "TRELLIS_FF" else sink
+        if entry.get("width"):
+            widths[(id(entry), re.sub(r"\[\d+\]$", "", name))].add(name)
         if scheme == "sync":
             if crossing.kind != "data":
                 faults.append(f"{name}: the crossing enters its {port} pin, not its data input")
@@ -634,6 +638,10 @@ def check_structure(netlist, number, items):
                 faults.append(f"{name}: the crossing enters its {port} pin, not its reset")
                 continue
             reset_groups[(netlist.bit(sink, "LSR"), crossing.to_domain)].append(sink)
+    expected = {id(entry): entry["width"] for _, _, entry in items if entry.get("width")}
+    for (key, instance), names in sorted(widths.items()):
+        if len(names) != expected[key]:
+            faults.append(f"{instance}: {len(names)} bits, the row needs {expected[key]}")
     for lsr, sinks in reset_groups.items():
         constant = [s for s in sinks if not isinstance(netlist.bit(s, "DI"), int)]
         chained = [s for s in sinks if isinstance(netlist.bit(s, "DI"), int)

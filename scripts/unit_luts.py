@@ -59,6 +59,7 @@ SUBTREES = [
     ("slice.u_packet_buffer.u_queue", PACKET),
 
     ("slice.u_packet_buffer.u_header", HEADER),
+    ("slice.u_bx_counter", HEADER),
 
     ("slice.u_packet_buffer.u_read", READ_SIDE),
     ("slice.u_packet_buffer.u_port", READ_SIDE),

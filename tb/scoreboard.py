@@ -25,6 +25,10 @@ RELOCK_US = 80.0
 # After a long stall a link can wait for all 16 slots to be read (16 x 5.68 us) before
 # its FIFO drains, so overflow drops go on for up to this long after ready returns
 OVERFLOW_SETTLE_US = 100.0
+# A stall that filled every FIFO leaves 16 slots and 4,096 rows, 164 us of port time at
+# N = 320, which the read side works off at its spare rate. Until the port first idles
+# after such a stall, frames wait behind that backlog and may overflow.
+BACKLOG_IDLE_CYCLES = 16
 READY_MARGIN_US = 5.0
 FLUSH_MARGIN_US = 3.0
 
@@ -41,6 +45,17 @@ LINK_UNCORRECTABLE_OFFSET = 2
 LINK_OVERFLOWS_OFFSET = 4
 LINK_PACKETS_OFFSET = 5
 LINK_FIFO_PEAK_OFFSET = 6
+BX_COUNT = 0x0019
+BX_BEFORE_CLEAR = 0x001A
+STALE_ROWS = 0x001B
+CHECK_CROSSING_ERR = 0x0150
+TRACE_BX = 0x01AE
+
+# Release 2 packets
+HEADER_BYTES = packet.FORMAT_HEADER_BYTES[packet.RELEASE_2]
+DROPPED_LIMIT = packet.DROPPED_LIMIT
+PERIOD_PS = 8 * CORE_CYCLE_PS
+RESTART_HOLD_PERIODS = 4096
 FORWARD_SELECT = 0x0160
 FORWARD_SAMPLE = 0x0161
 FORWARD_PACKETS = 0x0162
@@ -49,7 +64,7 @@ FORWARD_FILTERED = 0x0164
 
 # Trace records
 RECORD_TYPES = {1: "grants", 2: "FIFO levels", 3: "corrections", 4: "header", 5: "time",
-                15: "lost"}
+                6: "crossing", 7: "clear", 15: "lost"}
 PERIOD = 1 << 20
 # A waiting record can leave a few cycles after one of higher priority stamped later
 RECORD_ORDER_SLACK = 64
@@ -69,6 +84,7 @@ class Sent:
     outcome: str = "clean"      # clean, corrected, rejected, miscorrected, phantom
     delivered_payload: int = None
     sync_errors: int = 0
+    symbols: int = 0
 
 
 @dataclass
@@ -86,6 +102,9 @@ class Packet:
     seq: int = -1
     epoch: int = 0
     words: list = field(default_factory=list)
+    indices: list = field(default_factory=list)
+    rows: list = None
+    numbering: int = None
 
 
 class Results:
@@ -225,6 +244,7 @@ def decode_sent(item):
         item.delivered_payload = payload if item.data else None
         return
     result = frame.decode_line(frame.encode_line(payload, control) ^ code_mask)
+    item.symbols = result.corrected if result.status == frame.STATUS_ACCEPTED else 0
     if result.status != frame.STATUS_ACCEPTED:
         item.outcome = "rejected"
     elif result.payload == payload and result.control == control:
@@ -404,10 +424,28 @@ def drain_times(events):
 
 # Checks
 
-def check_packets(packets, frames, events, registers, results, report):
+def backlog_cleared(packets, after):
+    """Start of the first idle spell of the MAC port after a time, or None."""
+    ordered = sorted((p for p in packets if p.start > after), key=lambda p: p.start_cycle)
+    for before, following in zip(ordered, ordered[1:]):
+        if following.start_cycle - before.end_cycle - 1 > BACKLOG_IDLE_CYCLES:
+            return before.end
+    return ordered[-1].end if ordered else None
+
+
+def check_packets(packets, frames, events, registers, results, report, history):
     asserts = sorted(time for time, kind, args in events
                      if kind == "core_reset" and args == ["assert"])
     excuses, long_stalls = build_excuses(events, frames)
+    # Frames sent until the backlog of a long stall is gone are not held to the bound
+    drained_stalls = []
+    for start, end in long_stalls:
+        cleared = backlog_cleared(packets, end) or 1 << 62
+        drained_stalls.append((start, max(end, cleared)))
+        excuses.add(range(LINKS), end, cleared, "stall backlog")
+    long_stalls = drained_stalls
+    report["backlogs"] = [(end, cleared) for (_, end), (_, cleared) in
+                          zip(build_excuses(events, frames)[1], drained_stalls)]
     drains = drain_times(events)
     overloaded = overload_starts(events)
     link_latency = defaultdict(float)
@@ -435,10 +473,11 @@ def check_packets(packets, frames, events, registers, results, report):
         if item.aborted:
             continue
         data = item.data
-        if not results.check(len(data) >= 70 and (len(data) - 42) % 28 == 0,
+        if not results.check(len(data) >= HEADER_BYTES + 28 and
+                             (len(data) - HEADER_BYTES) % 28 == 0,
                              "packet at {} ps has {} bytes".format(item.start, len(data))):
             continue
-        item.n = (len(data) - 42) // 28
+        item.n = (len(data) - HEADER_BYTES) // 28
         item.seq = int.from_bytes(data[18:20], "big")
         settings = registers.settings(item.start)
         source_port = int.from_bytes(data[34:36], "big")
@@ -447,11 +486,9 @@ def check_packets(packets, frames, events, registers, results, report):
                 item.start, source_port)):
             continue
 
-        expected = packet.header(item.link, item.n, item.seq, settings)
-        results.check(data[:42] == expected,
-                      "link {} seq {} at {} ps: header {} expected {}".format(
-                          item.link, item.seq, item.start, data[:42].hex(), expected.hex()))
-        item.words = [int.from_bytes(data[42 + 28 * k:70 + 28 * k], "big") for k in range(item.n)]
+        item.settings = settings
+        item.words = [int.from_bytes(data[HEADER_BYTES + 28 * k:HEADER_BYTES + 28 * (k + 1)], "big")
+                      for k in range(item.n)]
 
         if item.error:
             ok = bool(injections_left) and injections_left[0] < item.end
@@ -500,6 +537,7 @@ def check_packets(packets, frames, events, registers, results, report):
                                      "frame sent".format(link, item.seq, word_number, hex(word))):
                     continue
                 sent = items[index]
+                item.indices.append(index)
                 if sent.delivered_payload != word and not item.error:
                     results.check(False, "link {} seq {} word {}: frame {:#x} was {} by the model "
                                   "and must not appear like this".format(
@@ -585,6 +623,8 @@ def check_packets(packets, frames, events, registers, results, report):
                         following is not None and (following.seq - item.seq) & 0xFFFF == 2,
                         next_data is None or next_data.time - first_sent >= flush - us(FLUSH_MARGIN_US),
                         any(first_sent <= time <= item.end and link in links for time, links in drains),
+                        history is not None and any(first_sent <= time <= item.end
+                                                    for time in history.restart_times()),
                     ]
                     results.check(any(reasons), "link {} seq {}: closed at {} frames, N {}, with "
                                   "no gap, flush or drain".format(link, item.seq, item.n,
@@ -617,6 +657,344 @@ def check_packets(packets, frames, events, registers, results, report):
         report["steady"] = (words * 224 / ((end - start) / PS_PER_US) / 1000.0,
                             (end - start) / PS_PER_US)
     return by_link
+
+
+# Bunch-crossing history and FIFO writes (crossing.log)
+
+@dataclass
+class Row:
+    time: int
+    link: int
+    stamp: int
+    payload: int
+    crossing: int = None
+    numbering: int = None
+    sent: int = None
+    used: bool = False
+
+
+class History:
+    """Counter value of every frame period, and the rows each link FIFO took."""
+
+    def __init__(self, path, events):
+        self.ends = []
+        self.times = []
+        self.counts = []
+        self.rows = defaultdict(list)
+        for number, text in enumerate(read_lines(path), 1):
+            fields = text.split()
+            try:
+                if fields[0] == "P" and len(fields) == 4:
+                    self.ends.append(int(fields[1]))
+                    self.times.append(int(fields[2]))
+                    self.counts.append(int(fields[3]))
+                elif fields[0] == "R" and len(fields) == 5 and len(fields[4]) == 56:
+                    row = Row(int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4], 16))
+                    if not 0 <= row.link < LINKS:
+                        raise ValueError
+                    self.rows[row.link].append(row)
+                else:
+                    raise ValueError
+            except (ValueError, IndexError):
+                raise LogError("crossing.log line {} unparsed: {}".format(number, text[:120]))
+        if not self.ends:
+            raise LogError("crossing.log has no frame period")
+
+        # Restarts: the last period of a run that reads 0, which after a core reset is
+        # the period in which the reset ends. A row stamped in an earlier period of the
+        # run keeps the numbering before it, as a row stamped before a clear does.
+        windows = core_reset_windows(events)
+        self.restarts = []
+        self.numbering = []
+        for k, count in enumerate(self.counts):
+            if count == 0 and (k + 1 == len(self.counts) or self.counts[k + 1] != 0):
+                start = self.ends[k - 1] if k else self.ends[0] - PERIOD_PS
+                by_reset = any(a <= self.ends[k] and start <= b + 2 * PERIOD_PS for a, b in windows)
+                self.restarts.append((k, start, "core reset" if by_reset or k == 0 else "clear"))
+            self.numbering.append(len(self.restarts))
+
+    def restart_times(self):
+        return [start for k, start, _ in self.restarts if k > 0]
+
+    def count_before(self, k):
+        return self.counts[k - 1] if k > 0 else 0
+
+    def period_of(self, time):
+        """Index of the period in force at time, None after the last recorded one."""
+        k = bisect.bisect_right(self.ends, time)
+        return k if k < len(self.ends) else None
+
+    def resolve(self, row):
+        """Crossing of a row: the counter in the period of its stamp, which must be the
+        period of the write or the one before it."""
+        k = self.period_of(row.time)
+        if k is None:
+            return False
+        for candidate in (k, k - 1):
+            if candidate >= 0 and self.times[candidate] == row.stamp:
+                row.crossing = self.counts[candidate]
+                row.numbering = self.numbering[candidate]
+                return True
+        return False
+
+
+def core_reset_windows(events):
+    # A release with no assert before it ends the power-on reset
+    windows = []
+    start = 0
+    for time, kind, args in events:
+        if kind == "core_reset" and args == ["assert"]:
+            start = time
+        elif kind == "core_reset" and args == ["release"] and start is not None:
+            windows.append((start, time))
+            start = None
+    if start is not None:
+        windows.append((start, 1 << 62))
+    return windows
+
+
+def sent_index(link, payload, index_by_counter, index_by_payload, items):
+    counter = pattern.check(link, payload)
+    index = index_by_counter.get((link, counter)) if counter is not None else None
+    if index is None or items[index].delivered_payload != payload:
+        index = index_by_payload.get((link, payload), index)
+    return index
+
+
+def check_counter_history(history, events, results, report):
+    # Every period advances the counter by one, or restarts it
+    steps_bad = [k for k in range(1, len(history.counts))
+                 if history.counts[k] not in (0, (history.counts[k - 1] + 1) & 0xFFFFFFFF)]
+    results.check(not steps_bad, "counter does not advance by one per period at {}".format(
+        ", ".join("{} ps ({} after {})".format(history.ends[k], history.counts[k],
+                                               history.counts[k - 1]) for k in steps_bad[:4])))
+    windows = core_reset_windows(events)
+    held = [k for k in range(1, len(history.counts))
+            if history.counts[k] == 0 and history.counts[k - 1] == 0 and
+            not any(a <= history.ends[k - 1] <= b + 2 * PERIOD_PS for a, b in windows)]
+    results.check(not held, "counter held at 0 outside a core reset at {} ps".format(
+        [history.ends[k] for k in held[:4]]))
+
+    # Clears against their requests and the 4,096-period hold
+    requests = [time for time, kind, args in events if kind == "bx_clear_request"]
+    clears = [(k, start) for k, start, kind in history.restarts if kind == "clear"]
+    results.check(len(clears) == len(requests), "{} clears in the counter history, {} requested".format(
+        len(clears), len(requests)))
+    # A clear lands at the first period boundary after its write that is at least 4,096
+    # periods after the last restart. The request line is logged at the end of the SPI
+    # write, after the register took it.
+    previous = None
+    lines = []
+    for k, start, kind in history.restarts:
+        if kind == "clear" and previous is not None:
+            held = k - previous[0]
+            results.check(held >= RESTART_HOLD_PERIODS, "clear at {} ps only {} periods after the "
+                          "last restart".format(start, held))
+            asked = [time for time in requests if time <= start + 2 * PERIOD_PS]
+            due = max(asked[-1] if asked else 1 << 62,
+                      previous[1] + RESTART_HOLD_PERIODS * PERIOD_PS)
+            results.check(bool(asked) and start <= due + 3 * PERIOD_PS, "clear at {} ps, due by {} "
+                          "ps after its request".format(start, due))
+            lines.append("clear at {:.2f} us, {} periods after the last restart, counter was "
+                         "{}".format(start / PS_PER_US, held, history.count_before(k)))
+        previous = (k, start)
+    done = [(time, int(args[0])) for time, kind, args in events if kind == "bx_clear_done"]
+    for time, value in done:
+        last = [k for k, start in clears if start <= time]
+        results.check(bool(last) and history.count_before(last[-1]) == value,
+                      "BX_BEFORE_CLEAR read {} after a clear, the counter was {} before it".format(
+                          value, history.count_before(last[-1]) if last else "-"))
+
+    # Register reads at the end
+    reads = final_register_reads(events)
+    windows_end = max((b for _, b in windows), default=0)
+    if results.check(BX_BEFORE_CLEAR in reads and BX_COUNT in reads,
+                     "BX_COUNT or BX_BEFORE_CLEAR not read at the end"):
+        after = [k for k, start in clears if start > windows_end]
+        expected = history.count_before(after[-1]) if after else 0
+        results.check(reads[BX_BEFORE_CLEAR] == expected, "BX_BEFORE_CLEAR reads {} at the end, "
+                      "expected {}".format(reads[BX_BEFORE_CLEAR], expected))
+        read_time = max(time for time, kind, args in events
+                        if kind == "spi_read" and int(args[0], 16) == BX_COUNT)
+        k = history.period_of(read_time)
+        recent = set(history.counts[max(0, (k or len(history.counts)) - 40):
+                                    (k or len(history.counts)) + 1])
+        results.check(reads[BX_COUNT] in recent, "BX_COUNT reads {} at the end, the counter held "
+                      "{} to {} in the 6 us before".format(reads[BX_COUNT], min(recent), max(recent)))
+    report["clears"] = lines
+
+
+def row_sent_indices(history, frames, index_by_counter, index_by_payload, results):
+    for link, rows in history.rows.items():
+        items = frames.get(link, [])
+        unknown = []
+        for row in rows:
+            row.sent = sent_index(link, row.payload, index_by_counter, index_by_payload, items)
+            if row.sent is None:
+                unknown.append(row)
+        results.check(not unknown, "link {}: {} FIFO rows are no frame that was sent, the first at "
+                      "{} ps".format(link, len(unknown), unknown[0].time if unknown else None))
+
+
+# Reasons for which a link may be out of frame lock, when its decoder counts nothing
+LOCK_REASONS = ("start-up", "core reset", "group restart", "clock stop", "dead link",
+                "frame unlock", "lane unlock")
+
+
+def lock_excused(excuses, link, start, end):
+    return any(a <= end and start <= b and why in LOCK_REASONS
+               for a, b, why in excuses.windows[link])
+
+
+def check_slice_headers(by_link, frames, events, history, results, report):
+    """Bytes 0 to 53 of every packet against the model's release-2 header."""
+    index_by_counter, index_by_payload = frame_indexes(frames)
+    excuses, _ = build_excuses(events, frames)
+    windows = core_reset_windows(events)
+    if history is not None:
+        row_sent_indices(history, frames, index_by_counter, index_by_payload, results)
+        unresolved = 0
+        for rows in history.rows.values():
+            for row in rows:
+                if not history.resolve(row):
+                    unresolved += 1
+                    if unresolved <= 4:
+                        results.check(False, "link {} row at {} ps: stamp {} is neither the period of "
+                                      "its write nor the one before".format(row.link, row.time, row.stamp))
+        results.check(unresolved == 0, "{} rows with a stamp outside the lag bound".format(unresolved))
+    exact = bounded = 0
+    for link in range(LINKS):
+        items = frames.get(link, [])
+        rejected_before = [0]
+        for item in items:
+            rejected_before.append(rejected_before[-1] + (item.outcome == "rejected"))
+        rows = history.rows.get(link, []) if history is not None else []
+        payload_rows = defaultdict(list)
+        for number, row in enumerate(rows):
+            payload_rows[row.payload].append(number)
+        cursor = 0
+        previous = None
+        for item in sorted(by_link.get(link, []), key=lambda p: p.start):
+            where = "link {} seq {} at {} ps".format(link, item.seq, item.start)
+            if not results.check(len(item.indices) == item.n, where + ": slice header not checked, "
+                                 "{} of {} words matched no frame".format(item.n - len(item.indices),
+                                                                          item.n)):
+                previous = item
+                continue
+
+            # Rows of the packet, in FIFO order
+            if history is not None:
+                members = []
+                for word in item.words:
+                    numbers = payload_rows.get(word, [])
+                    position = bisect.bisect_left(numbers, cursor)
+                    if position < len(numbers):
+                        number = numbers[position]
+                    elif item.error and cursor < len(rows) and \
+                            bin(rows[cursor].payload ^ word).count("1") <= 2:
+                        number = cursor
+                    else:
+                        number = None
+                    if number is None:
+                        break
+                    members.append(number)
+                    cursor = number + 1
+                if not results.check(len(members) == item.n, where + ": a word matches no FIFO row "
+                                     "after the rows of the packet before"):
+                    previous = item
+                    continue
+                item.rows = [rows[number] for number in members]
+                for row in item.rows:
+                    row.used = True
+                numberings = {row.numbering for row in item.rows}
+                results.check(len(numberings) == 1, where + ": rows of {} counter numberings".format(
+                    len(numberings)))
+                item.numbering = item.rows[0].numbering
+                if not results.check(None not in numberings, where + ": a row has no crossing"):
+                    previous = item
+                    continue
+                first_row = members[0]
+                earlier = rows[first_row - 1].sent if first_row > 0 else None
+                crossings = [row.crossing for row in item.rows]
+            else:
+                earlier = previous.indices[-1] if previous is not None else None
+                crossings = None
+
+            # Uncorrectable frames since the row written before this packet's first. The
+            # count is exact unless the link may have been out of lock meanwhile, or, with
+            # no taps, rows may have been written that never left.
+            first_sent = item.indices[0]
+            start = earlier + 1 if earlier is not None else 0
+            dropped = rejected_before[first_sent] - rejected_before[start]
+            loose = earlier is None or earlier >= first_sent
+            if not loose:
+                since = items[earlier].time
+                loose = lock_excused(excuses, link, since, items[first_sent].time) or \
+                    any(a <= items[first_sent].time and since <= b for a, b in windows)
+                if history is None:
+                    loose |= any(items[k].data and items[k].outcome in ("clean", "corrected")
+                                 for k in range(start, first_sent))
+            received = packet.SliceHeader(*[int.from_bytes(item.data[a:b], "big") for a, b in
+                                            ((42, 46), (46, 48), (48, 50), (50, 52), (52, 54))])
+            if loose:
+                results.check(received.dropped_before <= min(dropped, DROPPED_LIMIT),
+                              where + ": {} uncorrectable frames counted before it, at most {} "
+                              "were sent".format(received.dropped_before, dropped))
+                dropped = received.dropped_before
+                bounded += 1
+            else:
+                exact += 1
+
+            symbols = [items[index].symbols for index in item.indices]
+            if crossings is None:
+                # No taps in a netlist: the crossings are held to the bridge's span rule only
+                slots = (items[item.indices[-1]].counter - items[first_sent].counter) & 0xFFFFFFFF
+                results.check(abs(received.span - slots) <= 2 + slots // 2048,
+                              where + ": span {} over {} frame slots".format(received.span, slots))
+                first, span = received.first_crossing, received.span
+            else:
+                first = crossings[0]
+                span = (crossings[-1] - crossings[0]) & 0xFFFFFFFF
+                results.check(span < 1 << 16, where + ": span {} does not fit".format(span))
+                span &= 0xFFFF
+            expected = packet.SliceHeader(first_crossing=first, span=span,
+                                          symbols_corrected=sum(symbols),
+                                          frames_corrected=sum(1 for count in symbols if count),
+                                          dropped_before=min(dropped, DROPPED_LIMIT))
+            header = packet.header(link, item.n, item.seq, item.settings, packet.RELEASE_2, expected)
+            results.check(item.data[:HEADER_BYTES] == header,
+                          where + ": header {} expected {}".format(
+                              item.data[:HEADER_BYTES].hex(), header.hex()))
+            previous = item
+    report["slice_headers"] = (exact, bounded, history is not None)
+
+
+def check_stale_rows(history, events, results, report):
+    if history is None:
+        return
+    windows = core_reset_windows(events)
+    last_release = max((b for _, b in windows), default=-1)
+    dropped = defaultdict(int)
+    for link, rows in history.rows.items():
+        dropped[link] = sum(1 for row in rows if not row.used and row.time > last_release)
+    reads = final_register_reads(events)
+    if results.check(STALE_ROWS in reads, "STALE_ROWS not read at the end"):
+        results.check(reads[STALE_ROWS] == sum(dropped.values()), "STALE_ROWS reads {}, {} rows "
+                      "written since the last core reset never left".format(
+                          reads[STALE_ROWS], sum(dropped.values())))
+    report["stale"] = (reads.get(STALE_ROWS), dict(dropped))
+
+
+def frame_indexes(frames):
+    index_by_counter = {}
+    index_by_payload = {}
+    for link, items in frames.items():
+        for index, item in enumerate(items):
+            if item.data:
+                index_by_counter[(link, item.counter)] = index
+            if item.outcome in ("miscorrected", "phantom"):
+                index_by_payload[(link, item.delivered_payload)] = index
+    return index_by_counter, index_by_payload
 
 
 def check_idle_cycles(packets, events, results, report):
@@ -692,6 +1070,11 @@ def check_registers(events, packets, by_link, results, report):
         flagged = sum(1 for p in packets if p.error and not p.aborted)
         results.check(checker["flag"] == flagged, "bridge checker counted {} packets with "
                       "mac_error, uplink.log has {}".format(checker["flag"], flagged))
+    crossing_reads = [final_reads.get(CHECK_CROSSING_ERR + link) for link in range(LINKS)]
+    if results.check(None not in crossing_reads, "CHECK_CROSSING_ERR not read at the end"):
+        report["crossing_faults"] = sum(crossing_reads)
+        results.check(not any(crossing_reads), "bridge checker counted crossing faults {}".format(
+            crossing_reads))
         report["checker"] = checker
         report["checker_packets"] = final_reads.get(0x0101)
 
@@ -699,7 +1082,7 @@ def check_registers(events, packets, by_link, results, report):
 # Losses and read load per link
 
 def beats(n):
-    return -(-(42 + 28 * n) // 32)
+    return -(-(HEADER_BYTES + 28 * n) // 32)
 
 
 def link_losses(frames, delivered):
@@ -922,6 +1305,14 @@ def check_forwarded(gigabit, packets, events, registers, results, report):
             results.check(final_reads[FORWARD_FILTERED] == 0, "FORWARD_FILTERED reads {} with "
                           "no result filter set".format(final_reads[FORWARD_FILTERED]))
     report["forwarded"] = len(forwards)
+
+    # At N = 320 an IPv4 packet of exactly the 9,000-byte MTU must reach the gigabit port
+    scenario = next((args[0] for _, kind, args in events if kind == "scenario"), "")
+    largest = [frame for frame in forwards if len(frame.data) == HEADER_BYTES + 28 * 320 and
+               int.from_bytes(frame.data[16:18], "big") == 9000 and frame.data in by_data]
+    if scenario == "full320":
+        results.check(bool(largest), "no 9,000-byte IPv4 packet forwarded to the gigabit port")
+    report["forwarded_mtu"] = len(largest)
     report["gigabit_frames"] = defaultdict(int)
     for frame in gigabit:
         report["gigabit_frames"][frame.kind] += 1
@@ -933,8 +1324,11 @@ def grants_of_packet(n):
     return -(-7 * n // 8) + (1 if n % 8 == 0 else 0)
 
 
-def check_trace(readbacks, packets, events, results, report):
+def check_trace(readbacks, packets, events, results, report, history=None):
     arms = [(time, args) for time, kind, args in events if kind == "trace_arm"]
+    trace_bx = [(time, args) for time, kind, args in events if kind == "trace_bx"]
+    clears_before = {history.count_before(k) for k, _, kind in history.restarts
+                     if kind == "clear"} if history is not None else None
     frozen = [(time, args) for time, kind, args in events if kind == "trace_frozen"]
     listed = [(time, args) for time, kind, args in events if kind == "trace_readback"]
     results.check(len(listed) == len(readbacks), "{} readbacks in events.log, {} in trace.log".format(
@@ -960,6 +1354,7 @@ def check_trace(readbacks, packets, events, results, report):
         kinds = defaultdict(int)
         unwrapped = []
         running = None
+        header_time = {}
         for address, value in records:
             kind, stamp, body = value >> 60, value >> 40 & (PERIOD - 1), value & ((1 << 40) - 1)
             kinds[RECORD_TYPES.get(kind, "unknown")] += 1
@@ -968,8 +1363,18 @@ def check_trace(readbacks, packets, events, results, report):
             results.check(mask >> kind & 1, where + ": type {} not in TRACE_MASK {:#x}".format(
                 kind, mask))
             unused = {1: body >> 32, 3: body >> 32 & 0x1F, 4: body >> 32 & 0x1F, 5: body >> 28,
-                      15: body >> 16}.get(kind, 0)
+                      6: value >> 48 & 0x1FF, 7: body >> 32, 15: body >> 16}.get(kind, 0)
             results.check(unused == 0, where + ": bits outside the fields set")
+            if kind == 7 and clears_before is not None:
+                results.check(body in clears_before, where + ": clear record of {}, no clear "
+                              "left the counter there".format(body))
+            # A crossing record has no stamp, it takes the time of its link's header record
+            if kind == 6:
+                link = value >> 57 & 7
+                results.check(link in header_time, where + ": no header record of link {} "
+                              "before it".format(link))
+                unwrapped.append((address, kind, header_time.get(link), value))
+                continue
             if kind == 1:
                 codes = [body >> 4 * k & 0xF for k in range(8)]
                 results.check(stamp % 8 == 7 and all(c == 0 or c >= 8 for c in codes) and any(codes),
@@ -985,12 +1390,16 @@ def check_trace(readbacks, packets, events, results, report):
                 full = min((base + stamp + shift for shift in (-PERIOD, 0, PERIOD)),
                            key=lambda candidate: abs(candidate - running))
             running = full if running is None else max(running, full)
+            if kind == 4:
+                header_time[body >> 37 & 7] = full
             unwrapped.append((address, kind, full, body))
 
         # Order: never back by more than the mux can hold a record, and each source rising
         latest = defaultdict(lambda: -1)
         highest = -1
         for address, kind, full, body in unwrapped:
+            if kind == 6:
+                continue
             source = (kind, body >> 37 & 7) if kind == 3 else kind
             results.check(full >= highest - RECORD_ORDER_SLACK, "{} record {}: stamp {} after {}".format(
                 name, address, full, highest))
@@ -1016,12 +1425,13 @@ def check_trace(readbacks, packets, events, results, report):
                               "frame".format(name, trigger_at, kind, body))
 
         # Headers against the uplink packets, in order and with one cycle offset
-        headers = [(full, body >> 37 & 7, body >> 16 & 0xFFFF, body & 0xFFFF)
-                   for _, kind, full, body in unwrapped if kind == 4]
+        headers = [(address, full, body >> 37 & 7, body >> 16 & 0xFFFF, body & 0xFFFF)
+                   for address, kind, full, body in unwrapped if kind == 4]
         position = None
         offsets = set()
         matched = []
-        for full, link, seq, length in headers:
+        header_packet = {}
+        for address, full, link, seq, length in headers:
             def fits(item):
                 return packet_link_of(item) == link and item.seq_raw == seq and \
                     item.total_length == length
@@ -1040,13 +1450,34 @@ def check_trace(readbacks, packets, events, results, report):
             item = ordered[position]
             offsets.add((item.start_cycle - full) % PERIOD)
             matched.append((full, item))
+            header_packet[address] = item
+
+        # Crossing records against the slice header of the packet of their header record
+        latest = {}
+        crossings = []
+        for address, kind, full, value in unwrapped:
+            if kind == 4:
+                latest[value >> 37 & 7] = address
+            elif kind == 6:
+                link = value >> 57 & 7
+                item = header_packet.get(latest.get(link))
+                crossing, span = value & 0xFFFFFFFF, value >> 32 & 0xFFFF
+                crossings.append((address, link, crossing, span, item))
+                if item is not None:
+                    results.check(item.data[42:48] == crossing.to_bytes(4, "big") +
+                                  span.to_bytes(2, "big"),
+                                  "{} record {}: crossing {} span {}, the packet of link {} seq {} "
+                                  "carries {}".format(name, address, crossing, span, link, item.seq,
+                                                      item.data[42:48].hex()))
+        check_crossing_trigger(name, time, trace_bx, trigger, trigger_at, crossings, unwrapped,
+                               first, results, report)
         if len(offsets) > 1:
             spread = sorted(offsets)
             results.check(spread[-1] - spread[0] <= 1, "{}: header stamps and start beats differ "
                           "by {} cycles".format(name, spread))
 
         # Grants of each link between the first and the last header, against the packets
-        if len(matched) >= 2:
+        if len(matched) >= 2 and mask >> 1 & 1:
             low, high = matched[0][0], matched[-1][0]
             grants = defaultdict(int)
             for _, kind, full, body in unwrapped:
@@ -1068,6 +1499,53 @@ def check_trace(readbacks, packets, events, results, report):
             name, count, first, len(matched), ", ".join(
                 "{} {}".format(k, v) for k, v in sorted(kinds.items()))))
     report["trace"] = summaries
+
+
+def at_or_past(crossing, target):
+    return (crossing - target) & 0xFFFFFFFF < 1 << 31
+
+
+def check_crossing_trigger(name, time, trace_bx, trigger, trigger_at, crossings, unwrapped,
+                           first_address, results, report):
+    """Trigger source 4 alone: the first crossing record at or past TRACE_BX since the arm."""
+    if not trigger & 0x10 or trigger & 0xF:
+        return
+    settings = [args for t, args in trace_bx if t < time]
+    if not results.check(bool(settings), "{}: crossing trigger with no trace_bx line".format(name)):
+        return
+    case, target = settings[-1][0], int(settings[-1][1])
+    trigger_record = [c for c in crossings if c[0] == trigger_at]
+    if not results.check(bool(trigger_record), "{}: record {} at TRACE_TRIGGER_AT is not a crossing "
+                         "record".format(name, trigger_at)):
+        return
+    _, link, first, span, item = trigger_record[0]
+    last = (first + span) & 0xFFFFFFFF
+    results.check(at_or_past(last, target), "{}: trigger record ends at crossing {}, before TRACE_BX "
+                  "{}".format(name, last, target))
+    # Only the records read back are seen, from first_address on
+    early = [c for c in crossings if c[0] < trigger_at and at_or_past((c[2] + c[3]) & 0xFFFFFFFF, target)]
+    results.check(not early, "{}: crossing record {} reached TRACE_BX {} before the trigger".format(
+        name, early[0][0] if early else None, target))
+
+    # Where TRACE_BX fell, against what the scenario aimed at
+    before = [c for c in crossings if c[0] < trigger_at and c[1] == link]
+    if case == "tail":
+        where = first < target <= last if first <= last else True
+        results.check(where, "{}: TRACE_BX {} not in the tail of the trigger packet ({} to {})".format(
+            name, target, first, last))
+    elif case == "gap":
+        previous_last = (before[-1][2] + before[-1][3]) & 0xFFFFFFFF if before else None
+        results.check(previous_last is not None and not at_or_past(previous_last, target) and
+                      at_or_past(first, target) and first != target,
+                      "{}: TRACE_BX {} not between the packets {} and {} of link {}".format(
+                          name, target, previous_last, first, link))
+    elif case == "across_clear":
+        clear_records = [address for address, kind, _, _ in unwrapped
+                         if kind == 7 and address < trigger_at]
+        results.check(bool(clear_records), "{}: no clear record before the trigger".format(name))
+    report.setdefault("trace_bx", []).append("{}: TRACE_BX {} ({}), trigger link {} crossings {} to {}, "
+                                          "records read from {}".format(
+                                              name, target, case, link, first, last, first_address))
 
 
 def packet_link_of(item):
@@ -1093,6 +1571,10 @@ def summary(report, packets, frames):
     if report.get("latency_max") is not None:
         lines.append("largest word latency {:.1f} us (bound {:.0f} us)".format(
             report["latency_max"], LATENCY_BOUND_US))
+    for end, cleared in report.get("backlogs", []):
+        lines.append("long stall ended at {:.1f} us, port first idle at {}".format(
+            end / PS_PER_US, "{:.1f} us".format(cleared / PS_PER_US) if cleared < 1 << 61
+            else "no time before the end"))
     if report.get("latency_exempt_max") is not None:
         lines.append("largest latency across a stall outside the allowance {:.1f} us".format(
             report["latency_exempt_max"]))
@@ -1107,14 +1589,32 @@ def summary(report, packets, frames):
         lines.append("LINK_FIFO_PEAK " + " ".join(
             "{}:{}".format(link, peak) for link, peak in sorted(report["fifo_peaks"].items())))
     if report.get("checker"):
-        lines.append("bridge checker: {} packets, payload faults {}, mac_error {}".format(
-            report["checker_packets"], report["checker"]["payload"], report["checker"]["flag"]))
+        lines.append("bridge checker: {} packets, header faults {}, checksum faults {}, crossing "
+                     "faults {}, payload faults {}, mac_error {}".format(
+                         report["checker_packets"], report["checker"]["header"],
+                         report["checker"]["checksum"], report.get("crossing_faults", "-"),
+                         report["checker"]["payload"], report["checker"]["flag"]))
     lines.append("ECC double-bit injections {}, packets with mac_error {}".format(
         report.get("injections", 0), report.get("error_packets", 0)))
+    if report.get("forwarded_mtu"):
+        lines.append("forwarded frames of 9,014 bytes (IPv4 9,000): {}".format(report["forwarded_mtu"]))
     if report.get("gigabit_frames"):
         lines.append("gigabit frames: " + ", ".join(
             "{} {}".format(k, v) for k, v in sorted(report["gigabit_frames"].items())))
+    if report.get("slice_headers"):
+        exact, bounded, taps = report["slice_headers"]
+        lines.append("slice headers: crossings {}, uncorrectable counts exact in {} packets and "
+                     "bounded in {} (first packet or possible lock loss before it)".format(
+                         "from the taps" if taps else "held to the span rule only (no taps)",
+                         exact, bounded))
+    if report.get("stale"):
+        value, per_link = report["stale"]
+        lines.append("STALE_ROWS {}, rows that never left per link {}".format(
+            value, " ".join("{}:{}".format(link, count) for link, count in sorted(per_link.items())
+                            if count) or "none"))
+    lines.extend(report.get("clears", []))
     lines.extend(report.get("trace", []))
+    lines.extend(report.get("trace_bx", []))
     lines.extend(report.get("links", []))
     lines.extend(report.get("stop_phases", []))
     return lines
@@ -1133,6 +1633,10 @@ def main():
         events = parse_events(arguments.run_dir / "events.log")
         gigabit = parse_gigabit(arguments.run_dir / "gigabit.log")
         readbacks = parse_trace(arguments.run_dir / "trace.log")
+        taps = [args for _, kind, args in events if kind == "crossing_taps"]
+        if taps not in ([["rtl"]], [["none"]]):
+            raise LogError("events.log does not say whether the crossing taps exist")
+        history = History(arguments.run_dir / "crossing.log", events) if taps == [["rtl"]] else None
     except LogError as error:
         results.check(False, str(error))
         print("{} passed, {} failed".format(results.passed, results.failed))
@@ -1144,7 +1648,11 @@ def main():
     registers = Registers(events)
 
     results.check(bool(packets), "uplink.log holds no packet")
-    by_link = check_packets(packets, frames, events, registers, results, report)
+    by_link = check_packets(packets, frames, events, registers, results, report, history)
+    check_slice_headers(by_link, frames, events, history, results, report)
+    check_stale_rows(history, events, results, report)
+    if history is not None:
+        check_counter_history(history, events, results, report)
     check_idle_cycles(packets, events, results, report)
     check_registers(events, packets, by_link, results, report)
     report["losses"] = link_losses(frames, report["delivered"])
@@ -1155,7 +1663,7 @@ def main():
         item.seq_raw = int.from_bytes(item.data[18:20], "big") if len(item.data) >= 20 else -1
         item.total_length = int.from_bytes(item.data[16:18], "big") if len(item.data) >= 18 else -1
     check_forwarded(gigabit, packets, events, registers, results, report)
-    check_trace(readbacks, packets, events, results, report)
+    check_trace(readbacks, packets, events, results, report, history)
     read_port_summary(packets, events, frames, report)
 
     for line in summary(report, packets, frames):

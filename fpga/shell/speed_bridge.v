@@ -2,15 +2,17 @@
 
 // Speed bridge of the prototype shell. It takes every beat of the slice's MAC
 // client port and checks each packet in a five-stage pipeline: header fields
-// and checksums from beats 0 and 1, the link's sequence number, and every
-// 28-byte payload word against the emulator pattern, seen through a window
-// shifted by two bytes so that words start on 4-byte units. Per-link results
-// are added to counters in a LUT RAM, and ready follows BRIDGE_STALL. The
-// framed beats and each packet's result also go to the forward path.
+// and checksums from beats 0 and 1, the link's sequence number and crossings
+// against its previous packet, and every 28-byte payload word against the
+// emulator pattern, seen through a window shifted by two bytes so that words
+// start on 4-byte units. Per-link results are added to counters in a LUT RAM,
+// and ready follows BRIDGE_STALL. The framed beats and each packet's result
+// also go to the forward path.
 
 module speed_bridge (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         bx_restart,
 
     input  wire         mac_valid,
     output wire         mac_ready,
@@ -19,6 +21,7 @@ module speed_bridge (
     input  wire         mac_end,
     input  wire [4:0]   mac_empty,
     input  wire         mac_error,
+    input  wire         mac_renumbered,
 
     output wire         tap_valid,
     output wire [255:0] tap_data,
@@ -148,6 +151,7 @@ module speed_bridge (
     reg         s1_end;
     reg [4:0]   s1_empty;
     reg         s1_error;
+    reg         s1_renumbered;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -163,6 +167,7 @@ module speed_bridge (
             s1_end   <= mac_end;
             s1_empty <= mac_empty;
             s1_error <= mac_error;
+            s1_renumbered <= mac_renumbered;
         end
     end
 
@@ -187,7 +192,7 @@ module speed_bridge (
             if (s1_index != 12'hFFF)
                 beat_count <= s1_index + 12'd1;
             if (s1_start)
-                next_phase <= 3'd4;
+                next_phase <= 3'd1;
             else if (next_phase == 3'd6)
                 next_phase <= 3'd0;
             else
@@ -211,12 +216,14 @@ module speed_bridge (
     wire beat1_fault = s1_data[255:240] != cfg_ip_dst[15:0]
                     || port_offset[15:3] != 13'd0
                     || s1_data[223:208] != cfg_udp_dst_port
-                    || s1_data[207:192] != 16'h0008;
+                    || s1_data[207:192] != 16'h0014;
 
     wire [15:0] udp_length = s1_data[127:112] - 16'd20;
 
     wire [17:0] address_sum = {2'b00, s1_data[47:32]} + {2'b00, s1_data[31:16]}
                             + {2'b00, s1_data[15:0]};
+
+    reg        s2_beat1;
 
     reg        header_fault;
     reg [15:0] total_length;
@@ -226,6 +233,10 @@ module speed_bridge (
     reg [19:0] ip_sum;
     reg [19:0] udp_sum;
     reg [2:0]  link;
+    reg [31:0] first_crossing;
+    reg [15:0] crossing_span;
+    reg [18:0] slice_sum;
+    reg        renumbered;
 
     always @(posedge clk) begin
         if (s1_beat0) begin
@@ -237,6 +248,7 @@ module speed_bridge (
                              + {4'd0, s1_data[127:112]} + {4'd0, s1_data[111:96]}
                              + {4'd0, s1_data[95:80]} + {4'd0, s1_data[79:64]};
             udp_sum         <= {2'b00, address_sum} + {4'd0, udp_length} + 20'h00088;
+            renumbered      <= s1_renumbered;
         end
         if (s1_beat1) begin
             header_fault <= header_fault || beat1_fault;
@@ -244,10 +256,21 @@ module speed_bridge (
             ip_sum       <= ip_sum + {4'd0, s1_data[255:240]};
             udp_sum      <= udp_sum + {4'd0, s1_data[255:240]} + {4'd0, s1_data[239:224]}
                           + {4'd0, s1_data[223:208]} + {4'd0, s1_data[207:192]};
+            first_crossing <= s1_data[175:144];
+            crossing_span  <= s1_data[143:128];
+            slice_sum      <= {3'b000, s1_data[175:160]} + {3'b000, s1_data[159:144]}
+                            + {3'b000, s1_data[143:128]} + {3'b000, s1_data[127:112]}
+                            + {3'b000, s1_data[111:96]} + {3'b000, s1_data[95:80]};
             // An out-of-range port is a header fault, and the packet is then
             // counted on the link named in its first payload word.
-            link         <= (port_offset[15:3] == 13'd0) ? port_offset[2:0] : s1_data[138:136];
+            link         <= (port_offset[15:3] == 13'd0) ? port_offset[2:0] : s1_data[42:40];
         end
+
+        // Slice header words join the UDP-Lite sum a cycle later to keep the
+        // beat-1 adder short. A packet ending on beat 1 misses them, but it
+        // is a length fault anyway.
+        if (s2_beat1 && !s1_beat0)
+            udp_sum <= udp_sum + {1'b0, slice_sum};
     end
 
     // Stage 2: two-byte shifted window, sequence check, packet tail
@@ -255,7 +278,6 @@ module speed_bridge (
     reg         s2_in;
     reg         s2_start;
     reg         s2_end;
-    reg         s2_beat1;
     reg         s2_payload;
     reg [255:16] s2_data;
     reg [15:0]  s2_previous;
@@ -294,7 +316,6 @@ module speed_bridge (
     end
 
     wire [255:0] window = {s2_previous, s2_data[255:16]};
-    wire [31:0]  link_pattern = {4{5'b00000, link}};
 
     reg [255:0] keyed;
     integer position;
@@ -309,46 +330,113 @@ module speed_bridge (
     // and on the last beat only those inside the bytes received.
     wire [5:0] last_bytes = 6'd34 - {1'b0, s2_empty};
     wire [3:0] valid_units = (s2_end && last_bytes < 6'd32) ? {1'b0, last_bytes[4:2]} : 4'd8;
-    wire [3:0] first_unit  = s2_beat1 ? 4'd3 : 4'd0;
+    wire [3:0] first_unit  = s2_beat1 ? 4'd6 : 4'd0;
 
-    // Per-link state: sequence number and next frame count
-    reg [47:0] link_state [0:7];
-    reg [7:0]  link_seen;
+    // Frame counts of the words that start in this window. Word B starts at
+    // position 7 - phase, and at phase 0 word A starts at position 0 as well.
+    wire [2:0]  start_position = 3'd7 - s2_phase;
+    wire [31:0] start_count    = window[255 - 32 * start_position -: 32];
+    wire [31:0] head_count     = window[255:224];
 
-    wire [47:0] state_word = link_state[link];
-    wire [15:0] last_sequence = state_word[47:32];
-    wire [31:0] expected_frame = state_word[31:0];
+    // Per-link state of the previous packet
+    reg [143:0] link_state [0:7];
+    reg [7:0]   link_seen;
+    reg [7:0]   crossing_known;
+
+    wire [143:0] state_word             = link_state[link];
+    wire [15:0]  last_sequence          = state_word[143:128];
+    wire [31:0]  last_frame             = state_word[127:96];
+    wire [31:0]  previous_first         = state_word[95:64];
+    wire [31:0]  previous_crossing      = state_word[63:32];
+    wire [31:0]  previous_last_crossing = state_word[31:0];
 
     wire [15:0] sequence_step  = sequence_number - last_sequence;
     wire        step_normal    = link_seen[link] && sequence_step == 16'd1;
     wire        step_gap       = link_seen[link] && sequence_step == 16'd2;
     wire        step_error     = link_seen[link] && !step_normal && !step_gap;
 
-    // Word 0 gives its frame count twice, in unit 0 and through the filler of
-    // unit 2, so a fault in either one is told apart from a jump in the count.
-    wire [31:0] first_frame   = window[159:128];
-    wire [31:0] filler_frame  = {keyed[87:64], keyed[95:88]} ^ link_pattern;
-    wire        first_agrees  = first_frame == filler_frame;
-    wire [31:0] frame_advance = first_frame - expected_frame;
-    wire        frame_jump    = (step_normal && first_frame != expected_frame)
-                             || (step_gap && first_agrees && frame_advance > 32'h7FFF_FFFF);
-    wire [31:0] start_frame   = (step_normal && !first_agrees) ? expected_frame : first_frame;
+    // Every word must be past the word before it by 1 to 2^31 - 1. The first
+    // word of a packet is compared with the last word of the link's previous
+    // packet after a step of one or two.
+    function ahead(input [31:0] difference);
+        ahead = difference != 32'd0 && !difference[31];
+    endfunction
+
+    reg  [31:0] s3_start_count;
+    reg  [31:0] first_count;
+
+    wire [31:0] previous_word = s2_beat1 ? last_frame
+                              : (s2_phase == 3'd0) ? head_count : s3_start_count;
+    wire        start_behind  = s2_beat1 ? (step_normal || step_gap) && !ahead(start_count - last_frame)
+                                         : !ahead(start_count - previous_word);
+    wire        head_behind   = s2_phase == 3'd0 && !ahead(head_count - s3_start_count);
+
+    // Distance from the first word, for the span check at the end beat
+    wire [31:0] start_distance = start_count - first_count;
+    wire [31:0] head_distance  = head_count - first_count;
+
+    // Crossing rules against the previous packet, in three steps from beat 1
+    // to the end beat. A packet of three beats reaches its end beat two
+    // cycles after beat 1, which is just in time.
+    wire crossing_rules = crossing_known[link] && !renumbered && !bx_restart
+                       && (step_normal || step_gap);
 
     reg        s3_step_gap;
     reg        s3_step_error;
-    reg        s3_frame_jump;
+    reg        rules_on;
+    reg        rules_two_sided;
+    reg        order_behind;
+    reg [31:0] crossing_advance;
+    reg [31:0] frame_advance;
+    reg        packet_restarted;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s3_step_gap   <= 1'b0;
             s3_step_error <= 1'b0;
-            s3_frame_jump <= 1'b0;
         end else if (s2_beat1) begin
             s3_step_gap   <= step_gap;
             s3_step_error <= step_error;
-            s3_frame_jump <= frame_jump;
         end
     end
+
+    always @(posedge clk) begin
+        if (s2_beat1) begin
+            rules_on         <= crossing_rules;
+            rules_two_sided  <= step_normal;
+            order_behind     <= first_crossing - previous_last_crossing > 32'h7FFF_FFFF;
+            crossing_advance <= first_crossing - previous_crossing;
+            frame_advance    <= start_count - previous_first;
+            first_count      <= start_count;
+        end
+    end
+
+    // Any bx_restart from beat 1 to the end beat keeps the packet from
+    // starting an expectation, since its crossings may be of either count.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            packet_restarted <= 1'b0;
+        else if (s2_beat1)
+            packet_restarted <= bx_restart;
+        else if (bx_restart)
+            packet_restarted <= 1'b1;
+    end
+
+    reg        s3_first;
+    reg [31:0] advance_error;
+    reg [31:0] advance_limit;
+
+    always @(posedge clk) begin
+        if (s3_first) begin
+            advance_error <= crossing_advance - frame_advance;
+            advance_limit <= {11'd0, frame_advance[31:11]} + 32'd2;
+        end
+    end
+
+    wire advance_low  = advance_error + advance_limit > 32'h7FFF_FFFF;
+    wire advance_high = advance_limit - advance_error > 32'h7FFF_FFFF;
+    wire crossing_rule_fault = rules_on && (order_behind || advance_low
+                                         || (rules_two_sided && advance_high));
 
     // Packet tail, taken with the end beat
 
@@ -356,12 +444,16 @@ module speed_bridge (
 
     reg         s3_start;
     reg         s3_end;
-    reg         s3_first;
     reg         s3_payload;
     reg [255:0] s3_keyed;
     reg [2:0]   s3_phase;
     reg [3:0]   s3_valid_units;
     reg [3:0]   s3_first_unit;
+    reg [31:0]  s3_head_count;
+    reg         s3_start_behind;
+    reg         s3_head_behind;
+    reg [31:0]  s3_start_distance;
+    reg [31:0]  s3_head_distance;
     reg         tail_linked;
     reg         tail_fault;
     reg         tail_checksum_fault;
@@ -369,6 +461,9 @@ module speed_bridge (
     reg [2:0]   tail_link;
     reg [15:0]  tail_sequence;
     reg [15:0]  tail_length;
+    reg [31:0]  tail_crossing;
+    reg [31:0]  tail_last_crossing;
+    reg [15:0]  tail_span;
 
     wire [15:0] ip_expected  = ~fold(ip_sum);
     wire [15:0] udp_folded   = ~fold(udp_sum);
@@ -390,10 +485,16 @@ module speed_bridge (
 
     always @(posedge clk) begin
         if (s2_in) begin
-            s3_keyed       <= keyed;
-            s3_phase       <= s2_phase;
-            s3_valid_units <= valid_units;
-            s3_first_unit  <= first_unit;
+            s3_keyed          <= keyed;
+            s3_phase          <= s2_phase;
+            s3_valid_units    <= valid_units;
+            s3_first_unit     <= first_unit;
+            s3_start_count    <= start_count;
+            s3_head_count     <= head_count;
+            s3_start_behind   <= start_behind;
+            s3_head_behind    <= head_behind;
+            s3_start_distance <= s2_beat1 ? 32'd0 : start_distance;
+            s3_head_distance  <= head_distance;
         end
         if (s2_end) begin
             tail_linked         <= !s2_start;
@@ -404,14 +505,19 @@ module speed_bridge (
             tail_link           <= link;
             tail_sequence       <= sequence_number;
             tail_length         <= total_length;
+            tail_crossing       <= first_crossing;
+            tail_last_crossing  <= first_crossing + {16'd0, crossing_span};
+            tail_span           <= crossing_span;
         end
     end
 
     // Stage 3: payload word check
 
-    reg [31:0] frame_a;
-    reg [31:0] frame_b;
+    reg [31:0] word_count;
+    reg [31:0] word_distance;
 
+    wire [31:0] frame_a     = (s3_phase == 3'd0) ? s3_head_count : word_count;
+    wire [31:0] frame_b     = s3_start_count;
     wire [31:0] link_word   = {4{5'b00000, link}};
     wire [31:0] base_b      = rotate8(frame_b ^ link_word);
     wire [31:0] step_ab     = rotate8(frame_a ^ frame_b);
@@ -425,6 +531,7 @@ module speed_bridge (
     reg [2:0]  unit_index;
     integer slot;
 
+    // Unit 0 is the word's own frame count, so only the order checks cover it
     always @(*) begin
         for (slot = 0; slot < 8; slot = slot + 1) begin
             unit       = s3_keyed[255 - 32 * slot -: 32];
@@ -433,7 +540,7 @@ module speed_bridge (
             unit_valid[slot] = slot[3:0] < s3_valid_units && slot[3:0] >= s3_first_unit;
             difference = unit ^ base_b ^ (in_word_a[slot] ? step_ab : 32'd0);
             if (unit_index == 3'd0)
-                mismatch[slot] = unit != ((slot == 0) ? frame_a : frame_b);
+                mismatch[slot] = 1'b0;
             else if (unit_index == 3'd1)
                 mismatch[slot] = unit[31:24] != {5'b00000, link} || difference[23:0] != 24'd0;
             else
@@ -445,8 +552,12 @@ module speed_bridge (
     reg [15:0]  packet_words;
     reg [15:0]  packet_errors;
 
-    wire error_a   = word_carry || |(mismatch & unit_valid & in_word_a);
-    wire error_b   = |(mismatch & unit_valid & ~in_word_a);
+    wire head_seen  = s3_phase == 3'd0 && unit_valid[0];
+    wire start_seen = unit_valid[split];
+
+    wire error_a   = word_carry || |(mismatch & unit_valid & in_word_a)
+                  || (s3_phase == 3'd0 && s3_head_behind);
+    wire error_b   = |(mismatch & unit_valid & ~in_word_a) || s3_start_behind;
     wire done_a    = !s3_first && unit_valid[split - 3'd1];
     wire done_b    = s3_phase == 3'd6 && unit_valid[7];
     wire [1:0] words_now  = {1'b0, done_a} + {1'b0, done_b};
@@ -454,16 +565,17 @@ module speed_bridge (
 
     wire [15:0] words_total  = packet_words + {14'd0, words_now};
     wire [15:0] errors_total = packet_errors + {14'd0, errors_now};
-    wire [31:0] frame_next   = done_b ? frame_b + 32'd1 : frame_b;
-    wire [15:0] frame_last   = done_b ? frame_b[15:0] : frame_a[15:0];
+
+    // Count and distance of the last word whose unit 0 has arrived
+    wire [31:0] count_next    = start_seen ? s3_start_count
+                              : head_seen ? s3_head_count : word_count;
+    wire [31:0] distance_next = start_seen ? s3_start_distance
+                              : head_seen ? s3_head_distance : word_distance;
 
     always @(posedge clk) begin
-        if (s2_beat1) begin
-            frame_a <= start_frame;
-            frame_b <= start_frame;
-        end else if (s3_payload) begin
-            frame_a <= frame_next;
-            frame_b <= frame_next + 32'd1;
+        if (s3_payload) begin
+            word_count    <= count_next;
+            word_distance <= distance_next;
         end
     end
 
@@ -477,7 +589,7 @@ module speed_bridge (
             packet_words  <= 16'd0;
             packet_errors <= 16'd0;
         end else if (s3_payload) begin
-            word_carry    <= (s3_phase != 3'd6) && (error_b || (s3_first && s3_frame_jump));
+            word_carry    <= (s3_phase != 3'd6) && error_b;
             packet_words  <= words_total;
             packet_errors <= errors_total;
         end
@@ -487,13 +599,25 @@ module speed_bridge (
     // beat 1 can reach stage 2 and read it.
     always @(posedge clk)
         if (s3_end && tail_linked)
-            link_state[tail_link] <= {tail_sequence, frame_next};
+            link_state[tail_link] <= {tail_sequence, count_next, first_count, tail_crossing,
+                                      tail_last_crossing};
 
+    // A core reset restarts the crossing count and empties the slice, so no
+    // link keeps an expectation across bx_restart. A clear is seen per link
+    // instead (mac_renumbered), because packets of the old numbering can
+    // still leave the slice after it.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            link_seen <= 8'd0;
-        else if (s3_end && tail_linked)
-            link_seen[tail_link] <= 1'b1;
+        if (!rst_n) begin
+            link_seen      <= 8'd0;
+            crossing_known <= 8'd0;
+        end else begin
+            if (s3_end && tail_linked)
+                link_seen[tail_link] <= 1'b1;
+            if (bx_restart)
+                crossing_known <= 8'd0;
+            else if (s3_end && tail_linked)
+                crossing_known[tail_link] <= !packet_restarted;
+        end
     end
 
     // Stage 4: packet result
@@ -510,6 +634,9 @@ module speed_bridge (
     reg [15:0] s4_errors;
     reg [15:0] s4_length;
     reg [31:0] s4_last;
+    reg        s4_rule_fault;
+    reg [15:0] s4_span;
+    reg [31:0] s4_distance;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -530,17 +657,28 @@ module speed_bridge (
             s4_words          <= words_total;
             s4_errors         <= errors_total;
             s4_length         <= tail_length;
-            s4_last           <= {frame_last, tail_sequence};
+            s4_last           <= {count_next[15:0], tail_sequence};
+            s4_rule_fault     <= crossing_rule_fault;
+            s4_span           <= tail_span;
+            s4_distance       <= distance_next;
         end
     end
 
-    wire [15:0] words_length = {s4_words[10:0], 5'd0} - {s4_words[13:0], 2'd0} + 16'd28;
+    wire [15:0] words_length = {s4_words[10:0], 5'd0} - {s4_words[13:0], 2'd0} + 16'd40;
     wire        length_fault = s4_words == 16'd0 || s4_words[15:11] != 5'd0
                             || s4_length != words_length;
     wire        header_bad   = s4_header_fault || length_fault;
     wire        payload_bad  = s4_errors != 16'd0;
+
+    // Span against the frame count advance over the packet, within D(d)
+    wire [31:0] span_error = {16'd0, s4_span} - s4_distance;
+    wire [31:0] span_limit = {11'd0, s4_distance[31:11]} + 32'd2;
+    wire        span_low   = span_error + span_limit > 32'h7FFF_FFFF;
+    wire        span_high  = span_limit - span_error > 32'h7FFF_FFFF;
+    wire        crossing_bad = s4_words != 16'd0 && (s4_rule_fault || span_low || span_high);
+
     wire        packet_good  = !header_bad && !s4_checksum_fault && !s4_sequence_error
-                            && !payload_bad && !s4_error;
+                            && !payload_bad && !s4_error && !crossing_bad;
 
     // Packets as framed here and their results, for the forward path
     assign tap_valid    = s1_in;
@@ -556,6 +694,7 @@ module speed_bridge (
     reg         s5_valid;
     reg [2:0]   s5_link;
     reg [6:0]   s5_counts;
+    reg         s5_crossing;
     reg [15:0]  s5_errors;
     reg [31:0]  s5_last;
     reg [31:0]  checker_packets;
@@ -576,24 +715,29 @@ module speed_bridge (
             s5_link   <= s4_link;
             s5_counts <= {s4_error, 1'b0, s4_sequence_error, s4_gap, s4_checksum_fault,
                           header_bad, packet_good};
-            s5_errors <= s4_errors;
-            s5_last   <= s4_last;
+            s5_errors   <= s4_errors;
+            s5_last     <= s4_last;
+            s5_crossing <= crossing_bad;
         end
     end
 
-    // Counters of one link side by side, field f in bits 32f + 31 to 32f.
-    // The single read port serves stage 5 first and register reads otherwise,
-    // which is never two cycles running because a linked packet has two beats.
-    reg  [255:0] counters [0:7];
+    // Counters of one link side by side, field f in bits 32f + 31 to 32f,
+    // with CHECK_CROSSING_ERR as field 8. The single read port serves stage 5
+    // first and register reads otherwise, which is never two cycles running
+    // because a linked packet has two beats.
+    reg  [287:0] counters [0:7];
     reg          read_pending;
     reg  [7:0]   pending_address;
 
     wire [7:0]   read_address    = read_pending ? pending_address : shell_addr;
     wire [5:0]   read_offset     = read_address[5:0] - 6'h10;
-    wire [2:0]   counter_address = s5_valid ? s5_link : read_offset[5:3];
-    wire [255:0] counter_word    = counters[counter_address];
+    wire         read_crossing   = read_address[7:3] == 5'b01010;
+    wire [2:0]   read_link       = read_crossing ? read_address[2:0] : read_offset[5:3];
+    wire [3:0]   read_field      = read_crossing ? 4'd8 : {1'b0, read_offset[2:0]};
+    wire [2:0]   counter_address = s5_valid ? s5_link : read_link;
+    wire [287:0] counter_word    = counters[counter_address];
 
-    reg  [255:0] counter_update;
+    reg  [287:0] counter_update;
     integer field;
 
     always @(*) begin
@@ -601,11 +745,12 @@ module speed_bridge (
             counter_update[32 * field +: 32] = counter_word[32 * field +: 32]
                 + ((field == 5) ? {16'd0, s5_errors} : {31'd0, s5_counts[field]});
         counter_update[255:224] = s5_last;
+        counter_update[287:256] = counter_word[287:256] + {31'd0, s5_crossing};
     end
 
     always @(posedge clk) begin
         if (clearing)
-            counters[clear_link] <= 256'd0;
+            counters[clear_link] <= 288'd0;
         else if (s5_valid)
             counters[s5_link] <= counter_update;
     end
@@ -613,7 +758,7 @@ module speed_bridge (
     // Register window
 
     wire read_now     = (read_pending || read_request) && !s5_valid;
-    wire read_counter = read_address >= 8'h10 && read_address < 8'h50;
+    wire read_counter = (read_address >= 8'h10 && read_address < 8'h50) || read_crossing;
 
     reg [31:0] read_value;
 
@@ -624,7 +769,7 @@ module speed_bridge (
         else if (read_address == ADDR_PACKETS)
             read_value = checker_packets;
         else if (read_counter && !clearing)
-            read_value = counter_word[32 * read_offset[2:0] +: 32];
+            read_value = counter_word[32 * read_field +: 32];
     end
 
     always @(posedge clk or negedge rst_n) begin

@@ -69,7 +69,8 @@ module trace_store (
 
     // Settings
     reg [15:0] mask;
-    reg [3:0]  trigger_sources;
+    reg [4:0]  trigger_sources;
+    reg [31:0] trigger_crossing;
     reg [4:0]  trigger_level;
     reg [12:0] base_page;
     reg [13:0] size_pages;
@@ -94,7 +95,8 @@ module trace_store (
     always @(posedge core_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             mask            <= 16'd0;
-            trigger_sources <= 4'd0;
+            trigger_sources <= 5'd0;
+            trigger_crossing <= 32'd0;
             trigger_level   <= 5'd31;
             base_page       <= 13'd0;
             size_pages      <= 14'h2000;
@@ -106,11 +108,12 @@ module trace_store (
             if (register_write) begin
                 case (reg_addr)
                     5'h02: mask            <= reg_wdata[15:0];
-                    5'h03: trigger_sources <= reg_wdata[3:0];
+                    5'h03: trigger_sources <= reg_wdata[4:0];
                     5'h04: trigger_level   <= reg_wdata[4:0];
                     5'h05: base_page       <= reg_wdata[22:10];
                     5'h06: size_pages      <= size_value;
                     5'h07: post_records    <= (reg_wdata[31:23] != 9'd0) ? 23'h7FFFFF : reg_wdata[22:0];
+                    5'h0E: trigger_crossing <= reg_wdata;
                     default: ;
                 endcase
             end
@@ -227,9 +230,14 @@ module trace_store (
                 level_reached = 1'b1;
     end
 
+    // Last crossing of a crossing record at or past TRACE_BX, modulo 2^32
+    wire [31:0] last_crossing   = record[31:0] + {16'd0, record[47:32]};
+    wire        crossing_passed = last_crossing - trigger_crossing < 32'h8000_0000;
+
     wire record_flag = (trigger_sources[1] && record_type == 4'd3 && record[15:0] != 16'd0)
                     || (trigger_sources[2] && record_type == 4'd2 && level_reached)
-                    || (trigger_sources[3] && record_type == 4'd15);
+                    || (trigger_sources[3] && record_type == 4'd15)
+                    || (trigger_sources[4] && record_type == 4'd6 && crossing_passed);
 
     // Record FIFO
     wire        fifo_full;
@@ -340,7 +348,7 @@ module trace_store (
             case (reg_addr)
                 5'h01:   reg_rdata <= {26'd0, arm_refused, sdram_ready, 2'd0, store_state};
                 5'h02:   reg_rdata <= {16'd0, mask};
-                5'h03:   reg_rdata <= {28'd0, trigger_sources};
+                5'h03:   reg_rdata <= {27'd0, trigger_sources};
                 5'h04:   reg_rdata <= {27'd0, trigger_level};
                 5'h05:   reg_rdata <= {9'd0, base_page, 10'd0};
                 5'h06:   reg_rdata <= {8'd0, size_pages, 10'd0};
@@ -351,6 +359,7 @@ module trace_store (
                 5'h0B:   reg_rdata <= fifo_lost;
                 5'h0C:   reg_rdata <= {22'd0, fifo_peak};
                 5'h0D:   reg_rdata <= {8'd0, read_address};
+                5'h0E:   reg_rdata <= trigger_crossing;
                 default: reg_rdata <= 32'd0;
             endcase
         end else begin

@@ -33,7 +33,8 @@ Decisions where the specification leaves a gap:
 * A slot holds at most 329 frames (ceil(28 x 329 / 32) = 288 words), which
   only matters for N above 320.
 
-Release 1 is the format that the RTL builds and stays the default. Release 2
+The RTL builds release 2. Release 1 stays the default here, because the
+header vectors of tests/cases were written in it. Release 2
 adds the 12-byte slice header and needs each row's crossing and its count of
 uncorrectable frames dropped before it. Its framer also closes a packet
 before a row of another crossing numbering (epoch, one per BX_CONTROL clear)

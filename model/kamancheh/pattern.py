@@ -27,13 +27,13 @@ def check(link, word):
 
 
 class Emulator:
-    """One emulator link: data frames count, idle frames only with count_idle.
+    """One emulator link whose counter advances on every frame slot.
 
-    The release-2 crossing check of the speed bridge needs a counter that
-    advances on every frame slot (count_idle=True).
+    count_idle=False counts data frames only, as release 1 did. The committed
+    line vectors of tests/cases were written that way and are kept as they are.
     """
 
-    def __init__(self, link, count_idle=False):
+    def __init__(self, link, count_idle=True):
         self.link = link
         self.counter = 0
         self.count_idle = count_idle

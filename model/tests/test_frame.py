@@ -120,10 +120,10 @@ def test_emulator_pattern_hand_example():
     assert word & 0xFFFFFF == (0x12345678 ^ 0xB54CDA56 ^ 0x05050505) >> 8
 
 
-def test_emulator_counts_data_frames_only():
+def test_emulator_counts_every_frame_slot():
     emulator = pattern.Emulator(3)
     frames = [emulator.next_frame(data) for data in (True, False, True, True)]
     assert frames[1] == (0, 0)
-    assert [pattern.check(3, word) for word, control in frames if control] == [0, 1, 2]
+    assert [pattern.check(3, word) for word, control in frames if control] == [0, 2, 3]
     assert pattern.check(4, frames[0][0]) is None
     assert pattern.check(3, frames[0][0] ^ 1) is None

@@ -161,10 +161,10 @@ def test_stale_rows_discarded_as_gap():
     assert [p.seq for p in packets] == [0, 1, 2]
 
 
-def test_emulator_counts_idle_slots_on_request():
+def test_emulator_counts_idle_slots_by_default():
     from kamancheh import pattern
-    slots = pattern.Emulator(6, count_idle=True)
-    data = pattern.Emulator(6)
+    slots = pattern.Emulator(6)
+    data = pattern.Emulator(6, count_idle=False)
     for emulator in (slots, data):
         emulator.next_frame()
         emulator.next_frame(data=False)

@@ -4,7 +4,7 @@
 // ready packet and sends one beat per cycle while the output FIFO has room
 // for it and for every beat still in flight. Each beat then passes the RAM
 // (two cycles), bank select, SECDED correction and the merge stage, which
-// puts the header and the 10-byte shift of the payload into the beat. The
+// puts the header and the 22-byte shift of the payload into the beat. The
 // next packet starts in the cycle after the last beat of the current one.
 
 module buffer_read (
@@ -29,8 +29,11 @@ module buffer_read (
     output wire [15:0]  header_sequence,
     output wire [15:0]  header_ip_checksum,
     output wire [15:0]  header_udp_checksum,
+    output wire [3:0]   header_slot,
+    input  wire [72:0]  slot_slice,
+    output reg  [72:0]  header_slice,
     input  wire [255:0] header_first,
-    input  wire [79:0]  header_second,
+    input  wire [175:0] header_second,
 
     input  wire         port_taken,
     output wire         beat_valid,
@@ -178,16 +181,25 @@ module buffer_read (
     assign header_ip_checksum  = merge_control[36:21];
     assign header_udp_checksum = merge_control[20:5];
 
-    reg [79:0] tail;
-    reg        damaged;
+    // The slice header is read by slot while the start beat is in the merge
+    // stage. The slot is freed one cycle later at the earliest, and its
+    // entry is rewritten only at the next close, long after.
+    assign header_slot = merge_control[73:70];
+
+    always @(posedge clk)
+        if (merge_valid && merge_start)
+            header_slice <= slot_slice;
+
+    reg [175:0] tail;
+    reg         damaged;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tail    <= 80'd0;
+            tail    <= 176'd0;
             damaged <= 1'b0;
         end else if (merge_valid) begin
             if (merge_word)
-                tail <= corrected_data[79:0];
+                tail <= corrected_data[175:0];
             damaged <= !merge_start && (damaged || merge_damaged);
         end
     end
@@ -196,11 +208,11 @@ module buffer_read (
         if (merge_start)
             beat_data = header_first;
         else if (merge_second)
-            beat_data = {header_second, corrected_data[255:80]};
+            beat_data = {header_second, corrected_data[255:176]};
         else if (merge_word)
-            beat_data = {tail, corrected_data[255:80]};
+            beat_data = {tail, corrected_data[255:176]};
         else
-            beat_data = {tail, 176'd0};
+            beat_data = {tail, 80'd0};
     end
 
     assign beat_valid = merge_valid;

@@ -2,9 +2,9 @@
 
 // Header builder. At close it works out the packet's lengths and both
 // checksums in three cycles, ready for the slot table entry. On read-out it
-// lays out the 42 header bytes from that entry and the header registers.
-// Both checksums cover header fields only (UDP-Lite coverage 8), so the
-// payload never has to pass through here.
+// lays out the 54 header bytes from that entry, the slice header fields and
+// the header registers. Both checksums cover header fields only (UDP-Lite
+// coverage 20), so the payload never has to pass through here.
 
 module header_builder (
     input  wire         clk,
@@ -25,6 +25,7 @@ module header_builder (
     input  wire [8:0]   closed_frames,
     input  wire [8:0]   closed_words,
     input  wire [15:0]  closed_sequence,
+    input  wire [18:0]  closed_slice_sum,
 
     output reg          entry_valid,
     output reg  [3:0]   entry_slot,
@@ -35,8 +36,9 @@ module header_builder (
     input  wire [15:0]  header_sequence,
     input  wire [15:0]  header_ip_checksum,
     input  wire [15:0]  header_udp_checksum,
+    input  wire [72:0]  header_slice,
     output wire [255:0] header_first,
-    output wire [79:0]  header_second
+    output wire [175:0] header_second
 );
 
     // Register-only parts of the two sums
@@ -54,7 +56,7 @@ module header_builder (
         end else begin
             ip_base  <= 19'h04500 + {11'd0, ip_dscp, 2'b00} + 19'h04000 + {3'd0, ip_ttl, 8'h88}
                       + address_sum;
-            udp_base <= address_sum + 19'h00088 + {3'd0, udp_dst_port} + 19'h00008;
+            udp_base <= address_sum + 19'h00088 + {3'd0, udp_dst_port} + 19'h00014;
         end
     end
 
@@ -62,8 +64,8 @@ module header_builder (
 
     wire [13:0] payload_bytes = {closed_frames, 4'd0} + {1'b0, closed_frames, 3'd0}
                               + {2'b0, closed_frames, 2'd0};
-    wire [13:0] total_length   = payload_bytes + 14'd28;
-    wire [13:0] udplite_length = payload_bytes + 14'd8;
+    wire [13:0] total_length   = payload_bytes + 14'd40;
+    wire [13:0] udplite_length = payload_bytes + 14'd20;
     wire [15:0] source_port    = udp_base_port + {13'd0, closed_link};
 
     reg        sum_valid;
@@ -87,7 +89,8 @@ module header_builder (
         sum_sequence <= closed_sequence;
         sum_length   <= total_length;
         ip_sum       <= {1'b0, ip_base} + {6'd0, total_length} + {4'd0, closed_sequence};
-        udp_sum      <= {1'b0, udp_base} + {6'd0, udplite_length} + {4'd0, source_port};
+        udp_sum      <= {1'b0, udp_base} + {6'd0, udplite_length} + {4'd0, source_port}
+                      + {1'b0, closed_slice_sum};
     end
 
     // Fold and complement
@@ -113,12 +116,12 @@ module header_builder (
     end
 
     always @(posedge clk) begin
-        entry_slot <= sum_slot;
-        entry      <= {sum_length, beats, sum_words, sum_sequence, ip_checksum,
-                       udp_checksum, empty};
+        entry_slot  <= sum_slot;
+        entry       <= {sum_length, beats, sum_words, sum_sequence, ip_checksum,
+                        udp_checksum, empty};
     end
 
-    // Header bytes 0 to 31 and 32 to 41
+    // Header bytes 0 to 31 and 32 to 53
 
     wire [15:0] header_port = udp_base_port + {13'd0, header_link};
 
@@ -126,8 +129,16 @@ module header_builder (
                            2'b00, header_length, header_sequence, 16'h4000, ip_ttl,
                            8'd136, header_ip_checksum, ip_src, ip_dst[31:16]};
 
-    assign header_second = {ip_dst[15:0], header_port, udp_dst_port, 16'd8,
-                            header_udp_checksum};
+    wire [31:0] first_crossing    = header_slice[72:41];
+    wire [12:0] span              = header_slice[40:28];
+    wire [9:0]  symbols_corrected = header_slice[27:18];
+    wire [8:0]  frames_corrected  = header_slice[17:9];
+    wire [8:0]  dropped_before    = header_slice[8:0];
+
+    assign header_second = {ip_dst[15:0], header_port, udp_dst_port, 16'd20,
+                            header_udp_checksum, first_crossing, 3'd0, span,
+                            6'd0, symbols_corrected, 7'd0, frames_corrected,
+                            7'd0, dropped_before};
 
 endmodule
 

@@ -1,7 +1,8 @@
 `default_nettype none
 
 // Clock-crossing FIFO of one link, 512 rows of 224 payload bits and a 28-bit tag.
-// The link side writes decoded frames with their tag, keeps sticky gap flags and
+// The link side writes decoded frames with their tag (gap flags, the count of
+// uncorrectable frames since the last row and the 13-bit arrival stamp), keeps
 // an overflow counter, and after an overflow drops frames until 64 rows are free
 // again. Pointers cross as Gray codes through cell_sync2, and the core side
 // prefetches rows from the RAM into a show-ahead head register so one row can be
@@ -26,7 +27,7 @@ module link_fifo (
     input  wire         rd_por_n,
     input  wire         rd_rst_n,
     input  wire         gate_open,
-    input  wire [11:0]  core_time,
+    input  wire [12:0]  core_time,
     output wire         row_valid,
     output wire [223:0] row_payload,
     output wire [27:0]  row_tag,
@@ -45,36 +46,36 @@ module link_fifo (
         end
     endfunction
 
-    function [11:0] gray_to_binary12;
-        input [11:0] gray;
+    function [12:0] gray_to_binary13;
+        input [12:0] gray;
         integer bit_index;
         begin
-            gray_to_binary12[11] = gray[11];
-            for (bit_index = 10; bit_index >= 0; bit_index = bit_index - 1)
-                gray_to_binary12[bit_index] = gray_to_binary12[bit_index + 1] ^ gray[bit_index];
+            gray_to_binary13[12] = gray[12];
+            for (bit_index = 11; bit_index >= 0; bit_index = bit_index - 1)
+                gray_to_binary13[bit_index] = gray_to_binary13[bit_index + 1] ^ gray[bit_index];
         end
     endfunction
 
     // Crossing registers
     reg  [9:0]  write_gray;
     reg  [9:0]  free_gray;
-    reg  [11:0] time_gray;
+    reg  [12:0] time_gray;
 
     // Link side synchronizers
     wire        gate_link;
     wire [9:0]  free_gray_link;
-    wire [11:0] time_gray_link;
+    wire [12:0] time_gray_link;
 
     cell_sync2 #(.WIDTH(1))  gate_sync (.clk(wr_clk), .d(gate_open), .q(gate_link));
     cell_sync2 #(.WIDTH(10)) free_sync (.clk(wr_clk), .d(free_gray), .q(free_gray_link));
-    cell_sync2 #(.WIDTH(12)) time_sync (.clk(wr_clk), .d(time_gray), .q(time_gray_link));
+    cell_sync2 #(.WIDTH(13)) time_sync (.clk(wr_clk), .d(time_gray), .q(time_gray_link));
 
     assign gate_ack = gate_link;
 
-    reg [11:0] arrival_time;
+    reg [12:0] arrival_time;
 
     always @(posedge wr_clk)
-        arrival_time <= gray_to_binary12(time_gray_link);
+        arrival_time <= gray_to_binary13(time_gray_link);
 
     // Full test against the freed-row pointer. The Gray register always holds
     // the write count's own code, so it serves the test directly.
@@ -125,6 +126,22 @@ module link_fifo (
             gap_flags <= row_flags | {drop, 2'b00};
     end
 
+    // Uncorrectable frames since the last row, saturating at 511. It moves
+    // with the uncorrectable flag, so tag bit 2 is set exactly when the count
+    // in the same row is not zero.
+    reg  [8:0] uncorrectable_count;
+    wire [8:0] row_uncorrectable = uncorrectable_count +
+                                   {8'd0, uncorrectable_event & (uncorrectable_count != 9'd511)};
+
+    always @(posedge wr_clk or negedge wr_por_n) begin
+        if (!wr_por_n)
+            uncorrectable_count <= 9'd0;
+        else if (accept)
+            uncorrectable_count <= 9'd0;
+        else
+            uncorrectable_count <= row_uncorrectable;
+    end
+
     always @(posedge wr_clk or negedge wr_por_n) begin
         if (!wr_por_n)
             overflow_count <= 32'd0;
@@ -147,8 +164,8 @@ module link_fifo (
         end
     end
 
-    wire [27:0] write_tag = {arrival_time, 10'd0, dec_corrected, row_flags[2], row_flags[1],
-                             row_flags[0], dec_resync};
+    wire [27:0] write_tag = {arrival_time, row_uncorrectable, dec_corrected, row_flags[2],
+                             row_flags[1], row_flags[0], dec_resync};
 
     // Row RAM
     wire         ram_read;

@@ -13,6 +13,7 @@ module mac_port (
     input  wire         beat_end,
     input  wire [4:0]   beat_empty,
     input  wire         beat_error,
+    input  wire         beat_renumbered,
     output wire         port_taken,
 
     output wire         mac_valid,
@@ -22,6 +23,7 @@ module mac_port (
     output wire         mac_end,
     output wire [4:0]   mac_empty,
     output wire         mac_error,
+    output wire         mac_renumbered,
     output reg          mac_in_packet,
 
     output reg  [31:0]  uplink_packets,
@@ -29,15 +31,16 @@ module mac_port (
 );
 
     // Eight beats, enough for the pipeline to run at full rate
-    reg [263:0] beats [0:7];
+    reg [264:0] beats [0:7];
     reg [3:0]   write_pointer;
     reg [3:0]   read_pointer;
 
     always @(posedge clk)
         if (beat_valid)
-            beats[write_pointer[2:0]] <= {beat_data, beat_start, beat_end, beat_empty, beat_error};
+            beats[write_pointer[2:0]] <= {beat_renumbered, beat_data, beat_start, beat_end,
+                                          beat_empty, beat_error};
 
-    wire [263:0] head = beats[read_pointer[2:0]];
+    wire [264:0] head = beats[read_pointer[2:0]];
 
     // The flags are forced low while the FIFO is empty, so they are never
     // unknown after a reset, before the FIFO memory was first written.
@@ -48,6 +51,7 @@ module mac_port (
     assign mac_end   = present && head[6];
     assign mac_empty = present ? head[5:1] : 5'd0;
     assign mac_error = present && head[0];
+    assign mac_renumbered = present && head[264];
 
     // Port gate
     // uplink_hold keeps a start beat back, unless it is already shown and

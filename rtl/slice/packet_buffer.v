@@ -5,7 +5,8 @@
 // arbiter, so one 256-bit word with its SECDED check bytes can be written
 // every cycle into the 4,608-word buffer. Closed packets get their sequence
 // number and checksums, wait in the ready queue and are read out oldest
-// first, corrected and given their header, onto the MAC client port.
+// first, corrected and given their header, onto the MAC client port. The
+// slice header fields of a packet travel with its close through the packer.
 
 module packet_buffer (
     input  wire            clk,
@@ -20,7 +21,12 @@ module packet_buffer (
     input  wire [7:0]      link_drain,
     input  wire            uplink_hold,
     output wire            mac_in_packet,
-    input  wire [11:0]     core_time,
+    input  wire [12:0]     core_time,
+    input  wire [31:0]     bx_count,
+    input  wire [31:0]     bx_before_clear,
+    input  wire [12:0]     bx_restart_time,
+    input  wire            bx_restart_recent,
+    input  wire            bx_cleared,
 
     input  wire [8:0]      packet_frames,
     input  wire [11:0]     flush_time,
@@ -42,12 +48,14 @@ module packet_buffer (
     output wire            mac_end,
     output wire [4:0]      mac_empty,
     output wire            mac_error,
+    output wire            mac_renumbered,
 
     output reg  [31:0]     ecc_corrected,
     output reg  [31:0]     ecc_uncorrectable,
     output wire [31:0]     uplink_packets,
     output wire [31:0]     uplink_stalls,
     output reg  [8*32-1:0] link_packets,
+    output reg  [31:0]     stale_rows,
 
     output wire            grant,
     output wire [2:0]      grant_link,
@@ -76,9 +84,12 @@ module packet_buffer (
     wire [7:0]           open_slot;
     wire [7:0]           request;
     wire [7:0]           grants;
+    wire [7:0]           stale;
     wire [8*256-1:0]     stage_ring;
     wire [8*3-1:0]       stage_rotate;
     wire [8*CONTROL-1:0] stage_control;
+    wire [8*54-1:0]      slice_fields;
+    wire [7:0]           renumbered;
 
     genvar link;
 
@@ -87,25 +98,31 @@ module packet_buffer (
             packet_framer #(
                 .LINK (link)
             ) u_framer (
-                .clk           (clk),
-                .rst_n         (rst_n),
-                .running       (running),
-                .row_valid     (row_valid[link]),
-                .row_payload   (row_payload[224*link +: 224]),
-                .row_tag       (row_tag[28*link +: 28]),
-                .row_take      (row_take[link]),
-                .link_drain    (link_drain[link]),
-                .core_time     (core_time),
-                .packet_frames (packet_frames),
-                .flush_time    (flush_time),
-                .slot_free     (slot_free[2*link +: 2]),
-                .open          (open[link]),
-                .open_slot     (open_slot[link]),
-                .request       (request[link]),
-                .grant         (grants[link]),
-                .stage_ring    (stage_ring[256*link +: 256]),
-                .stage_rotate  (stage_rotate[3*link +: 3]),
-                .stage_control (stage_control[CONTROL*link +: CONTROL])
+                .clk               (clk),
+                .rst_n             (rst_n),
+                .running           (running),
+                .row_valid         (row_valid[link]),
+                .row_payload       (row_payload[224*link +: 224]),
+                .row_tag           (row_tag[28*link +: 28]),
+                .row_take          (row_take[link]),
+                .stale             (stale[link]),
+                .link_drain        (link_drain[link]),
+                .core_time         (core_time),
+                .packet_frames     (packet_frames),
+                .flush_time        (flush_time),
+                .bx_restart_time   (bx_restart_time),
+                .bx_restart_recent (bx_restart_recent),
+                .bx_cleared        (bx_cleared),
+                .slot_free         (slot_free[2*link +: 2]),
+                .open              (open[link]),
+                .open_slot         (open_slot[link]),
+                .request           (request[link]),
+                .grant             (grants[link]),
+                .stage_ring        (stage_ring[256*link +: 256]),
+                .stage_rotate      (stage_rotate[3*link +: 3]),
+                .stage_control     (stage_control[CONTROL*link +: CONTROL]),
+                .slice_fields      (slice_fields[54*link +: 54]),
+                .renumbered        (renumbered[link])
             );
         end
     endgenerate
@@ -146,6 +163,40 @@ module packet_buffer (
     wire [8:0] packed_frames = packed_control[9:1];
     wire       packed_gap    = packed_control[0];
 
+    // Slice header fields of a close
+    // They are read from the framer in the cycle after its close grant and
+    // follow the close through the packer stages.
+
+    // The first crossing is rebuilt here from the first row's stamp, once
+    // for all links, so the counter does not have to reach every framer.
+    // The stamp is less than 3,400 periods old at close (stale age, then at
+    // most N rows), and at most one restart can lie between stamp and close.
+
+    reg [2:0]  slice_link;
+    reg [53:0] ring_slice;
+    reg        ring_renumbered;
+    reg [31:0] crossing_base;
+    reg [12:0] crossing_back;
+    reg [40:0] packed_counts;
+    reg        packed_renumbered;
+
+    wire [12:0] ring_stamp  = ring_slice[53:41];
+    wire [12:0] ring_age    = core_time - ring_stamp;
+    wire [12:0] ring_offset = bx_restart_time - 13'd1 - ring_stamp;
+    wire        ring_before = bx_restart_recent && (ring_offset < 13'd4096);
+
+    always @(posedge clk) begin
+        slice_link        <= grant_link;
+        ring_slice        <= slice_fields[54*slice_link +: 54];
+        ring_renumbered   <= renumbered[slice_link];
+        crossing_base     <= ring_before ? bx_before_clear : bx_count;
+        crossing_back     <= ring_before ? ring_offset : ring_age;
+        packed_counts     <= ring_slice[40:0];
+        packed_renumbered <= ring_renumbered;
+    end
+
+    wire [72:0] packed_slice = {crossing_base - {19'd0, crossing_back}, packed_counts};
+
     // Encode and error injection
 
     wire [31:0] check;
@@ -175,6 +226,8 @@ module packet_buffer (
     reg [8:0]   close_frames;
     reg [8:0]   close_words;
     reg         close_gap;
+    reg [72:0]  close_slice;
+    reg         close_renumbered;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -198,6 +251,8 @@ module packet_buffer (
         close_frames  <= packed_frames;
         close_words   <= packed_index + {8'd0, packed_write};
         close_gap     <= packed_gap;
+        close_slice   <= packed_slice;
+        close_renumbered <= packed_renumbered;
     end
 
     // Buffer
@@ -250,18 +305,31 @@ module packet_buffer (
         .closed_sequence (closed_sequence)
     );
 
+    // Sum of the slice header fields, beside the slot table's closed stage
+
+    reg [18:0] closed_slice_sum;
+
+    wire [18:0] slice_sum = {3'd0, close_slice[72:57]} + {3'd0, close_slice[56:41]}
+                          + {6'd0, close_slice[40:28]} + {9'd0, close_slice[27:18]}
+                          + {10'd0, close_slice[17:9]} + {10'd0, close_slice[8:0]};
+
+    always @(posedge clk)
+        closed_slice_sum <= slice_sum;
+
     // Header fields and ready queue
 
     wire         entry_valid;
     wire [3:0]   entry_slot;
     wire [84:0]  entry;
+    wire [3:0]   header_slot;
+    wire [72:0]  header_slice;
     wire [2:0]   header_link;
     wire [13:0]  header_length;
     wire [15:0]  header_sequence;
     wire [15:0]  header_ip_checksum;
     wire [15:0]  header_udp_checksum;
     wire [255:0] header_first;
-    wire [79:0]  header_second;
+    wire [175:0] header_second;
 
     header_builder u_header (
         .clk                 (clk),
@@ -280,6 +348,7 @@ module packet_buffer (
         .closed_frames       (closed_frames),
         .closed_words        (closed_words),
         .closed_sequence     (closed_sequence),
+        .closed_slice_sum    (closed_slice_sum),
         .entry_valid         (entry_valid),
         .entry_slot          (entry_slot),
         .entry               (entry),
@@ -288,16 +357,33 @@ module packet_buffer (
         .header_sequence     (header_sequence),
         .header_ip_checksum  (header_ip_checksum),
         .header_udp_checksum (header_udp_checksum),
+        .header_slice        (header_slice),
         .header_first        (header_first),
         .header_second       (header_second)
     );
 
-    // Slot table fields written with the checksums, read when the packet starts
+    // Slot table fields written with the checksums, read when the packet
+    // starts. The slice header is written at close and read when the start
+    // beat reaches the merge stage.
     reg [84:0] fields [0:15];
+    reg [72:0] slot_slices [0:15];
 
     always @(posedge clk)
         if (entry_valid)
             fields[entry_slot] <= entry;
+
+    always @(posedge clk)
+        if (close)
+            slot_slices[{close_link, close_slot}] <= close_slice;
+
+    // Numbering marks by slot, written at close and read with the start beat
+    reg [15:0] slot_renumbered;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            slot_renumbered <= 16'd0;
+        else if (close)
+            slot_renumbered[{close_link, close_slot}] <= close_renumbered;
 
     wire queue_ready;
 
@@ -341,6 +427,9 @@ module packet_buffer (
         .header_sequence     (header_sequence),
         .header_ip_checksum  (header_ip_checksum),
         .header_udp_checksum (header_udp_checksum),
+        .header_slot         (header_slot),
+        .slot_slice          (slot_slices[header_slot]),
+        .header_slice        (header_slice),
         .header_first        (header_first),
         .header_second       (header_second),
         .port_taken          (port_taken),
@@ -364,6 +453,7 @@ module packet_buffer (
         .beat_end       (beat_end),
         .beat_empty     (beat_empty),
         .beat_error     (beat_error),
+        .beat_renumbered (beat_start && slot_renumbered[header_slot]),
         .port_taken     (port_taken),
         .mac_valid      (mac_valid),
         .mac_ready      (mac_ready),
@@ -372,6 +462,7 @@ module packet_buffer (
         .mac_end        (mac_end),
         .mac_empty      (mac_empty),
         .mac_error      (mac_error),
+        .mac_renumbered (mac_renumbered),
         .mac_in_packet  (mac_in_packet),
         .uplink_packets (uplink_packets),
         .uplink_stalls  (uplink_stalls)
@@ -380,6 +471,26 @@ module packet_buffer (
     // Counters
 
     integer counter;
+    integer stale_link;
+
+    reg [7:0] discarded;
+    reg [3:0] discard_count;
+
+    always @* begin
+        discard_count = 4'd0;
+        for (stale_link = 0; stale_link < 8; stale_link = stale_link + 1)
+            discard_count = discard_count + {3'd0, discarded[stale_link]};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            discarded  <= 8'd0;
+            stale_rows <= 32'd0;
+        end else begin
+            discarded  <= stale;
+            stale_rows <= stale_rows + {28'd0, discard_count};
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

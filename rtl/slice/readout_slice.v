@@ -47,6 +47,7 @@ module readout_slice (
     output wire         mac_end,
     output wire [4:0]   mac_empty,
     output wire         mac_error,
+    output wire         mac_renumbered,
 
     // Host register master
     input  wire         host_req,
@@ -88,7 +89,10 @@ module readout_slice (
     output wire         status_core_in_reset,
     output wire [1:0]   status_group_running,
     output wire [1:0]   status_pll_locked,
-    output wire [7:0]   status_frame_lock
+    output wire [7:0]   status_frame_lock,
+
+    // Bunch-crossing counter restart, for the uplink checker
+    output wire         bx_restart
 );
 
     // Group buses, group A in the low half
@@ -130,21 +134,23 @@ module readout_slice (
     wire [7:0]  control_pulse;
     wire [31:0] group_lock_wait;
 
-    // Core time count, 0.32 us units
+    // Core time count, one step per frame period of 8 cycles. reset_ctrl
+    // keeps its own tick of 16 cycles (0.32 us).
 
     reg  [3:0]  time_prescale;
-    reg  [11:0] core_time;
+    reg  [12:0] core_time;
 
-    wire time_tick = (time_prescale == 4'd15);
+    wire frame_tick = (time_prescale[2:0] == 3'd7);
+    wire time_tick  = (time_prescale == 4'd15);
 
     always @(posedge core_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             time_prescale <= 4'd0;
-            core_time     <= 12'd0;
+            core_time     <= 13'd0;
         end else begin
             time_prescale <= time_prescale + 4'd1;
-            if (time_tick)
-                core_time <= core_time + 12'd1;
+            if (frame_tick)
+                core_time <= core_time + 13'd1;
         end
     end
 
@@ -324,6 +330,32 @@ module readout_slice (
         end
     endgenerate
 
+    // Bunch-crossing counter
+
+    wire        bx_clear_request;
+    wire        bx_clear_waiting;
+    wire [31:0] bx_count;
+    wire [31:0] bx_before_clear;
+    wire [12:0] bx_restart_time;
+    wire        bx_restart_recent;
+    wire        bx_cleared;
+
+    bx_counter u_bx_counter (
+        .clk               (core_clk),
+        .cfg_rst_n         (cfg_rst_n),
+        .rst_n             (core_rst_n),
+        .frame_tick        (frame_tick),
+        .core_time         (core_time),
+        .clear_request     (bx_clear_request),
+        .bx_count          (bx_count),
+        .bx_before_clear   (bx_before_clear),
+        .bx_restart_time   (bx_restart_time),
+        .bx_restart_recent (bx_restart_recent),
+        .bx_restart        (bx_restart),
+        .bx_cleared        (bx_cleared),
+        .clear_waiting     (bx_clear_waiting)
+    );
+
     // SPI target
 
     wire        spi_request_toggle;
@@ -367,6 +399,7 @@ module readout_slice (
     wire [31:0]  uplink_stalls;
     wire [31:0]  trace_mux_lost;
     wire [255:0] link_packets;
+    wire [31:0]  stale_rows;
 
     register_bus u_register_bus (
         .core_clk            (core_clk),
@@ -404,6 +437,7 @@ module readout_slice (
         .udp_ports           (udp_ports),
         .ip_ttl              (ip_ttl),
         .ip_dscp             (ip_dscp),
+        .bx_clear_request    (bx_clear_request),
         .group_running       (group_running),
         .group_pll_locked    (group_pll_locked),
         .group_clock_alive   (group_clock_alive),
@@ -413,6 +447,10 @@ module readout_slice (
         .uplink_packets      (uplink_packets),
         .uplink_stalls       (uplink_stalls),
         .trace_mux_lost      (trace_mux_lost),
+        .bx_clear_waiting    (bx_clear_waiting),
+        .bx_count            (bx_count),
+        .bx_before_clear     (bx_before_clear),
+        .stale_rows          (stale_rows),
         .link_packets        (link_packets),
         .link_word_select    (link_word_select),
         .link_words          (link_words)
@@ -439,6 +477,11 @@ module readout_slice (
         .link_drain        (link_drain),
         .uplink_hold       (uplink_hold),
         .core_time         (core_time),
+        .bx_count          (bx_count),
+        .bx_before_clear   (bx_before_clear),
+        .bx_restart_time   (bx_restart_time),
+        .bx_restart_recent (bx_restart_recent),
+        .bx_cleared        (bx_cleared),
         .packet_frames     (packet_frames),
         .flush_time        (flush_time),
         .mac_dst           (mac_dst),
@@ -458,12 +501,14 @@ module readout_slice (
         .mac_end           (mac_end),
         .mac_empty         (mac_empty),
         .mac_error         (mac_error),
+        .mac_renumbered    (mac_renumbered),
         .mac_in_packet     (mac_in_packet),
         .ecc_corrected     (ecc_corrected),
         .ecc_uncorrectable (ecc_uncorrectable),
         .uplink_packets    (uplink_packets),
         .uplink_stalls     (uplink_stalls),
         .link_packets      (link_packets),
+        .stale_rows        (stale_rows),
         .grant             (grant_valid),
         .grant_link        (grant_link),
         .packet_closed     (packet_closed),
@@ -479,6 +524,10 @@ module readout_slice (
     wire [2:0]  header_link;
     wire [15:0] header_sequence;
     wire [15:0] header_length;
+    wire        crossing_valid;
+    wire [2:0]  crossing_link;
+    wire [31:0] crossing_first;
+    wire [15:0] crossing_span;
 
     trace_header_source u_trace_header (
         .clk             (core_clk),
@@ -492,7 +541,11 @@ module readout_slice (
         .header_valid    (header_valid),
         .header_link     (header_link),
         .header_sequence (header_sequence),
-        .header_length   (header_length)
+        .header_length   (header_length),
+        .crossing_valid  (crossing_valid),
+        .crossing_link   (crossing_link),
+        .crossing_first  (crossing_first),
+        .crossing_span   (crossing_span)
     );
 
     // Corrected symbols and uncorrectable frames are words 1 and 2 of each
@@ -522,6 +575,12 @@ module readout_slice (
         .header_link     (header_link),
         .header_sequence (header_sequence),
         .header_length   (header_length),
+        .crossing_valid  (crossing_valid),
+        .crossing_link   (crossing_link),
+        .crossing_first  (crossing_first),
+        .crossing_span   (crossing_span),
+        .clear_valid     (bx_cleared),
+        .clear_before    (bx_before_clear),
         .trace_valid     (trace_valid),
         .trace_record    (trace_record),
         .mux_lost        (trace_mux_lost)

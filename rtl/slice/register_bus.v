@@ -47,6 +47,7 @@ module register_bus (
     output reg  [31:0]   udp_ports,
     output reg  [7:0]    ip_ttl,
     output reg  [5:0]    ip_dscp,
+    output reg           bx_clear_request,
 
     input  wire [1:0]    group_running,
     input  wire [1:0]    group_pll_locked,
@@ -57,13 +58,17 @@ module register_bus (
     input  wire [31:0]   uplink_packets,
     input  wire [31:0]   uplink_stalls,
     input  wire [31:0]   trace_mux_lost,
+    input  wire          bx_clear_waiting,
+    input  wire [31:0]   bx_count,
+    input  wire [31:0]   bx_before_clear,
+    input  wire [31:0]   stale_rows,
     input  wire [255:0]  link_packets,
     output reg  [2:0]    link_word_select,
     input  wire [255:0]  link_words
 );
 
     localparam [31:0] ID_VALUE      = 32'h4B44_4151;
-    localparam [31:0] VERSION_VALUE = 32'h0001_0000;
+    localparam [31:0] VERSION_VALUE = 32'h0002_0000;
     localparam [1:0]  SHELL_LIMIT   = 2'd3;
 
     // SPI request crossing
@@ -235,6 +240,12 @@ module register_bus (
         base_words[32 * 5'h15 +: 32] = trace_mux_lost;
         base_words[32 * 5'h16 +: 32] = spi_writes;
         base_words[32 * 5'h17 +: 32] = spi_writes_dropped;
+        // A clear written in the last access waits from the next cycle, but
+        // already reads as waiting.
+        base_words[32 * 5'h18 +: 32] = {31'd0, bx_clear_waiting | bx_clear_request};
+        base_words[32 * 5'h19 +: 32] = bx_count;
+        base_words[32 * 5'h1A +: 32] = bx_before_clear;
+        base_words[32 * 5'h1B +: 32] = stale_rows;
     end
 
     reg [31:0] read_word;
@@ -273,6 +284,7 @@ module register_bus (
             udp_ports       <= 32'hC000_0FA0;
             ip_ttl          <= 8'h40;
             ip_dscp         <= 6'd0;
+            bx_clear_request <= 1'b0;
         end else begin
             host_ack      <= complete && !stage_spi;
             // With the acknowledge, busy tells whether this access was turned
@@ -281,6 +293,7 @@ module register_bus (
             host_busy     <= (complete && !stage_spi) ? stage_reject : core_in_reset;
             control_pulse <= 8'd0;
             ecc_inject    <= 2'd0;
+            bx_clear_request <= 1'b0;
 
             if (complete && !stage_spi)
                 host_rdata <= stage_write ? 32'd0 : answer;
@@ -306,6 +319,7 @@ module register_bus (
                     5'h0E: udp_ports            <= stage_wdata;
                     5'h0F: {ip_dscp, ip_ttl}    <= stage_wdata[13:0];
                     5'h10: ecc_inject           <= stage_wdata[1:0];
+                    5'h18: bx_clear_request     <= stage_wdata[0];
                     default: ;
                 endcase
         end

@@ -1,10 +1,10 @@
 `default_nettype none
 
-// Trace record mux. Six sources (lost, time, header, corrections, grants and
-// FIFO levels, in that order of priority) each build their 64-bit record and
-// keep one of them waiting. The mux sends the waiting record of the highest
-// priority at most every second cycle, and a record made while its source
-// still has one waiting is lost and counted.
+// Trace record mux. Eight sources (lost, time, header, corrections, grants,
+// crossing, clear and FIFO levels, in that order of priority) each build
+// their 64-bit record and keep one of them waiting. The mux sends the
+// waiting record of the highest priority at most every second cycle, and a
+// record made while its source still has one waiting is lost and counted.
 
 module trace_mux (
     input  wire         clk,
@@ -21,6 +21,12 @@ module trace_mux (
     input  wire [2:0]   header_link,
     input  wire [15:0]  header_sequence,
     input  wire [15:0]  header_length,
+    input  wire         crossing_valid,
+    input  wire [2:0]   crossing_link,
+    input  wire [31:0]  crossing_first,
+    input  wire [15:0]  crossing_span,
+    input  wire         clear_valid,
+    input  wire [31:0]  clear_before,
 
     output reg          trace_valid,
     output reg  [63:0]  trace_record,
@@ -32,6 +38,8 @@ module trace_mux (
     localparam [3:0] TYPE_CORRECTIONS = 4'd3;
     localparam [3:0] TYPE_HEADER      = 4'd4;
     localparam [3:0] TYPE_TIME        = 4'd5;
+    localparam [3:0] TYPE_CROSSING    = 4'd6;
+    localparam [3:0] TYPE_CLEAR       = 4'd7;
     localparam [3:0] TYPE_LOST        = 4'd15;
 
     // Cycle count
@@ -59,20 +67,29 @@ module trace_mux (
     reg  pending_lost;
     reg  pending_time;
     reg  pending_header;
+    reg  pending_crossing;
+    reg  pending_clear;
     reg  pending_corrections;
     reg  pending_grants;
     reg  pending_levels;
     reg  sending;
 
+    wire free_time        = !sending && !pending_lost;
+    wire free_header      = free_time && !pending_time;
+    wire free_corrections = free_header && !pending_header;
+    wire free_grants      = free_corrections && !pending_corrections;
+    wire free_crossing    = free_grants && !pending_grants;
+    wire free_clear       = free_crossing && !pending_crossing;
+    wire free_levels      = free_clear && !pending_clear;
+
     wire grant_lost        = !sending && pending_lost;
-    wire grant_time        = !sending && !pending_lost && pending_time;
-    wire grant_header      = !sending && !pending_lost && !pending_time && pending_header;
-    wire grant_corrections = !sending && !pending_lost && !pending_time && !pending_header &&
-                             pending_corrections;
-    wire grant_grants      = !sending && !pending_lost && !pending_time && !pending_header &&
-                             !pending_corrections && pending_grants;
-    wire grant_levels      = !sending && !pending_lost && !pending_time && !pending_header &&
-                             !pending_corrections && !pending_grants && pending_levels;
+    wire grant_time        = free_time && pending_time;
+    wire grant_header      = free_header && pending_header;
+    wire grant_crossing    = free_crossing && pending_crossing;
+    wire grant_clear       = free_clear && pending_clear;
+    wire grant_corrections = free_corrections && pending_corrections;
+    wire grant_grants      = free_grants && pending_grants;
+    wire grant_levels      = free_levels && pending_levels;
 
     // Grants, one 4-bit code per cycle
 
@@ -128,17 +145,20 @@ module trace_mux (
     );
 
     // Losses
-    // The lost record is made at most every 1,024 cycles and at most four
+    // The lost record is made at most every 1,024 cycles and at most six
     // records are lost per cycle, so its count never reaches 65,535. Losses
     // in the cycle of a lost record go into the next one.
 
-    wire lost_grants = make_grants  && pending_grants && !grant_grants;
-    wire lost_levels = make_levels  && pending_levels && !grant_levels;
-    wire lost_header = header_valid && pending_header && !grant_header;
-    wire lost_time   = time_due     && pending_time   && !grant_time;
+    wire lost_grants   = make_grants    && pending_grants   && !grant_grants;
+    wire lost_levels   = make_levels    && pending_levels   && !grant_levels;
+    wire lost_header   = header_valid   && pending_header   && !grant_header;
+    wire lost_time     = time_due       && pending_time     && !grant_time;
+    wire lost_crossing = crossing_valid && pending_crossing && !grant_crossing;
+    wire lost_clear    = clear_valid    && pending_clear    && !grant_clear;
 
     wire [2:0] lost_now = {2'd0, lost_grants} + {2'd0, lost_levels} +
-                          {2'd0, lost_header} + {2'd0, lost_time};
+                          {2'd0, lost_header} + {2'd0, lost_time} +
+                          {2'd0, lost_crossing} + {2'd0, lost_clear};
 
     reg  [15:0] lost_count;
     wire [15:0] lost_total = lost_count + {13'd0, lost_now};
@@ -160,6 +180,8 @@ module trace_mux (
             pending_lost        <= 1'b0;
             pending_time        <= 1'b0;
             pending_header      <= 1'b0;
+            pending_crossing    <= 1'b0;
+            pending_clear       <= 1'b0;
             pending_corrections <= 1'b0;
             pending_grants      <= 1'b0;
             pending_levels      <= 1'b0;
@@ -168,11 +190,13 @@ module trace_mux (
             pending_lost        <= make_lost        || (pending_lost        && !grant_lost);
             pending_time        <= time_due         || (pending_time        && !grant_time);
             pending_header      <= header_valid     || (pending_header      && !grant_header);
+            pending_crossing    <= crossing_valid   || (pending_crossing    && !grant_crossing);
+            pending_clear       <= clear_valid      || (pending_clear       && !grant_clear);
             pending_corrections <= make_corrections || (pending_corrections && !grant_corrections);
             pending_grants      <= make_grants      || (pending_grants      && !grant_grants);
             pending_levels      <= make_levels      || (pending_levels      && !grant_levels);
-            sending             <= grant_lost || grant_time || grant_header || grant_corrections ||
-                                   grant_grants || grant_levels;
+            sending             <= grant_lost || grant_time || grant_header || grant_crossing ||
+                                   grant_clear || grant_corrections || grant_grants || grant_levels;
         end
 
     // Waiting records, loaded only into a free slot
@@ -181,6 +205,9 @@ module trace_mux (
     reg [15:0] lost_body;
     reg [19:0] header_stamp;
     reg [34:0] header_body;
+    reg [50:0] crossing_body;
+    reg [19:0] clear_stamp;
+    reg [31:0] clear_body;
     reg [19:0] corrections_stamp;
     reg [34:0] corrections_body;
     reg [16:0] grants_stamp;
@@ -196,6 +223,12 @@ module trace_mux (
         if (header_valid && (!pending_header || grant_header)) begin
             header_stamp <= now;
             header_body  <= {header_link, header_sequence, header_length};
+        end
+        if (crossing_valid && (!pending_crossing || grant_crossing))
+            crossing_body <= {crossing_link, crossing_span, crossing_first};
+        if (clear_valid && (!pending_clear || grant_clear)) begin
+            clear_stamp <= now;
+            clear_body  <= clear_before;
         end
         if (make_corrections) begin
             corrections_stamp <= corrections_time;
@@ -214,12 +247,15 @@ module trace_mux (
 
     // Send stage
     // Every source has its own send register that holds zero unless the
-    // source is granted, so the record port is an OR of the six. The time
+    // source is granted, so the record port is an OR of the eight. The time
     // record takes the live count, because bits 47:20 stay put while it waits.
+    // The crossing record fills the timestamp field with its link and span.
 
     reg [63:0] send_lost;
     reg [63:0] send_time;
     reg [63:0] send_header;
+    reg [63:0] send_crossing;
+    reg [63:0] send_clear;
     reg [63:0] send_corrections;
     reg [63:0] send_grants;
     reg [63:0] send_levels;
@@ -230,6 +266,9 @@ module trace_mux (
         send_header      <= grant_header ?
                             {TYPE_HEADER, header_stamp, header_body[34:32], 5'd0, header_body[31:0]} :
                             64'd0;
+        send_crossing    <= grant_crossing ?
+                            {TYPE_CROSSING, crossing_body[50:48], 9'd0, crossing_body[47:0]} : 64'd0;
+        send_clear       <= grant_clear ? {TYPE_CLEAR, clear_stamp, 8'd0, clear_body} : 64'd0;
         send_corrections <= grant_corrections ?
                             {TYPE_CORRECTIONS, corrections_stamp, corrections_body[34:32], 5'd0,
                              corrections_body[31:0]} :
@@ -247,8 +286,8 @@ module trace_mux (
             trace_record <= 64'd0;
         end else begin
             trace_valid  <= sending;
-            trace_record <= send_lost | send_time | send_header | send_corrections |
-                            send_grants | send_levels;
+            trace_record <= send_lost | send_time | send_header | send_crossing | send_clear |
+                            send_corrections | send_grants | send_levels;
         end
 
 endmodule
@@ -395,10 +434,11 @@ module trace_corrections (
 
 endmodule
 
-// Header source. The MAC client port shows the sequence number and IPv4
-// total length in the start beat but not the link, so the links of closed
-// packets are kept in close order, which is the order in which the packets
-// start on the port.
+// Header and crossing source. The MAC client port shows the sequence number
+// and IPv4 total length in the start beat but not the link, so the links of
+// closed packets are kept in close order, which is the order in which the
+// packets start on the port. The first crossing and the span (bytes 42 to 47)
+// come in the beat taken after the start beat.
 
 module trace_header_source (
     input  wire         clk,
@@ -415,7 +455,12 @@ module trace_header_source (
     output wire         header_valid,
     output wire [2:0]   header_link,
     output wire [15:0]  header_sequence,
-    output wire [15:0]  header_length
+    output wire [15:0]  header_length,
+
+    output wire         crossing_valid,
+    output reg  [2:0]   crossing_link,
+    output wire [31:0]  crossing_first,
+    output wire [15:0]  crossing_span
 );
 
     // Closed packets whose start beat has not been taken are at most the 16
@@ -426,7 +471,9 @@ module trace_header_source (
     reg [4:0] write_pointer;
     reg [4:0] read_pointer;
 
-    assign header_valid = mac_valid && mac_ready && mac_start;
+    wire beat = mac_valid && mac_ready;
+
+    assign header_valid = beat && mac_start;
 
     always @(posedge clk)
         if (packet_closed)
@@ -448,8 +495,26 @@ module trace_header_source (
     assign header_length   = mac_data[127:112];
     assign header_sequence = mac_data[111:96];
 
+    // Second beat
+    reg second_beat;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            second_beat <= 1'b0;
+        else if (beat)
+            second_beat <= mac_start;
+
+    always @(posedge clk)
+        if (header_valid)
+            crossing_link <= header_link;
+
+    // Bytes 42 to 47 of the frame, bytes 10 to 15 of the second beat
+    assign crossing_valid = beat && second_beat;
+    assign crossing_first = mac_data[175:144];
+    assign crossing_span  = mac_data[143:128];
+
     // verilator lint_off UNUSEDSIGNAL
-    wire unused_data = ^{mac_data[255:128], mac_data[95:0]};
+    wire unused_data = ^{mac_data[255:176], mac_data[95:0]};
     // verilator lint_on UNUSEDSIGNAL
 
 endmodule

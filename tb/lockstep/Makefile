@@ -54,7 +54,7 @@ capture:
 
 forward:
 	$(call lockstep,forward,$(REFERENCE),forward_path,$(SHELL_DIR)/forward_path.v $(CELLS),forward)
-	grep -Eq "^forward lockstep: [1-9][0-9]* bytes, [1-9][0-9]* packets sent, 0 mismatches$$" \
+	grep -Eq "^forward lockstep: [1-9][0-9]* bytes, [1-9][0-9]* packets sent, [1-9][0-9]* started and [1-9][0-9]* sent above 9,002 bytes, 0 mismatches$$" \
 	    $(BUILD)/forward/run.log
 
 # One changed line in each unit: the tRAS count ends a cycle early, a hit

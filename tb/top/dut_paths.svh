@@ -71,3 +71,10 @@
 `define TRACE_READ_REQ `TOP_PATH.trace_read_req
 `define TRACE_READ_ACK `TOP_PATH.trace_read_ack
 `endif
+
+// Bunch-crossing counter, core time count and each link FIFO's write side
+`ifndef GATE_LEVEL
+`define BX_COUNT_TAP `SLICE_PATH.u_bx_counter.bx_count
+`define CORE_TIME_TAP `SLICE_PATH.core_time
+`define LANE_FIFO(link) `SLICE_PATH.lane[link].u_fifo
+`endif

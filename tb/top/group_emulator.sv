@@ -30,6 +30,11 @@ module group_emulator #(
   bit quiet[4] = '{default: 0};
   bit dead[4] = '{default: 0};
 
+  // Partly occupied link: data_run data frames, then idle_run idle frames, repeated
+  int data_run[4] = '{default: 0};
+  int idle_run[4] = '{default: 0};
+  int run_position[4] = '{default: 0};
+
   // Requests taken at the next frame start of a link
   line_t pending_mask[4] = '{default: '0};
   bit stop_request = 0;
@@ -72,7 +77,12 @@ module group_emulator #(
     line_t clean, mask;
     bit data;
 
-    data = !quiet[l] || dead[l];
+    data = !quiet[l];
+    if (idle_run[l] > 0) begin
+      data &= run_position[l] < data_run[l];
+      run_position[l] = (run_position[l] + 1) % (data_run[l] + idle_run[l]);
+    end
+    data |= dead[l];
     payload = data ? pattern_payload(FIRST_LINK + l, counter[l]) : '0;
     control = data ? 4'h1 : 4'h0;
     clean = encode_line(payload, control, sync_window[l][6]);
@@ -102,7 +112,7 @@ module group_emulator #(
     if (sent_fd != 0)
       $fdisplay(sent_fd, "%0d %0d %s %08h %064h", $time, FIRST_LINK + l, data ? "D" : "I",
                 counter[l], mask);
-    if (data) counter[l]++;
+    counter[l]++;
     frames_sent[l]++;
   endfunction
 
@@ -204,6 +214,13 @@ module group_emulator #(
   task automatic set_gap_pattern(int l, logic [63:0] pattern);
     gap_pattern[l - FIRST_LINK] = pattern;
     gap_position[l - FIRST_LINK] = 0;
+  endtask
+
+  // The pattern starts with its data frames at the next frame, 0 idle frames ends it
+  task automatic set_occupancy(int l, int data_frames, int idle_frames);
+    data_run[l - FIRST_LINK] = data_frames;
+    idle_run[l - FIRST_LINK] = idle_frames;
+    run_position[l - FIRST_LINK] = 0;
   endtask
 
   // Burst on one lane, lane bit start to start + length - 1

@@ -9,6 +9,7 @@ package log_pkg;
   int events_fd = 0;
   int gigabit_fd = 0;
   int trace_fd = 0;
+  int crossing_fd = 0;
   int check_errors = 0;
   int check_passes = 0;
 

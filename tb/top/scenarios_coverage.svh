@@ -56,7 +56,7 @@ function automatic void map_expected(input logic [15:0] address, output logic [3
       TRACE_SIZE: value = 32'h0080_0000;
       TRACE_POST: value = 32'h1000;
       CONTROL, ECC_INJECT, TRACE_CONTROL, UPLINK_PACKETS, CHECKER_PACKETS, RX_FRAMES, REQUESTS,
-      TX_FRAMES:
+      TX_FRAMES, BX_COUNT:
         mask = 32'd0;
       default: ;
     endcase
@@ -103,9 +103,9 @@ task automatic map_sweep(input string name);
 endtask
 
 // Unused addresses at the edges of every window, read over SPI
-localparam logic [15:0] MAP_UNUSED[20] = '{16'h0007, 16'h0018, 16'h001F, 16'h0060, 16'h00FF,
-    16'h0102, 16'h010F, 16'h0150, 16'h015F, 16'h0165, 16'h017F, 16'h018B, 16'h018F, 16'h0194,
-    16'h019F, 16'h01AE, 16'h01BF, 16'h01C0, 16'h01FF, 16'hFFFF};
+localparam logic [15:0] MAP_UNUSED[20] = '{16'h0007, 16'h001C, 16'h001F, 16'h0060, 16'h00FF,
+    16'h0102, 16'h010F, 16'h0158, 16'h015F, 16'h0165, 16'h017F, 16'h018B, 16'h018F, 16'h0194,
+    16'h019F, 16'h01AF, 16'h01BF, 16'h01C0, 16'h01FF, 16'hFFFF};
 
 // Settings written by one master and read back by the other. The forward settings are
 // written over SPI, because the scoreboard follows SPI writes, and with an empty link
@@ -118,12 +118,13 @@ typedef struct packed {
   logic [31:0] mask;
 } map_write_t;
 
-localparam map_write_t MAP_WRITES[13] = '{
+localparam map_write_t MAP_WRITES[14] = '{
   '{GROUP_LOCK_WAIT, 1, 32'h0000_0123, 32'h0000_0123, 32'hFFFF_FFFF},
   '{FORWARD_SAMPLE, 0, 32'hFFFF_0005, 32'h0000_0005, 32'h0000_FFFF},
   '{FORWARD_SELECT, 0, 32'h0000_0300, 32'h0000_0300, 32'h0000_03FF},
   '{TRACE_MASK, 1, 32'h0000_1234, 32'h0000_1234, 32'h0000_FFFF},
-  '{TRACE_TRIGGER, 1, 32'h0000_000F, 32'h0000_000F, 32'h0000_000F},
+  '{TRACE_TRIGGER, 1, 32'h0000_001F, 32'h0000_001F, 32'h0000_001F},
+  '{TRACE_BX, 0, 32'h8000_0001, 32'h8000_0001, 32'hFFFF_FFFF},
   '{TRACE_LEVEL, 1, 32'h0000_0007, 32'h0000_0007, 32'h0000_001F},
   '{TRACE_POST, 1, 32'h0000_0123, 32'h0000_0123, 32'h007F_FFFF},
   '{TRACE_READ, 1, 32'h00AB_CDEF, 32'h00AB_CDEF, 32'h00FF_FFFF},

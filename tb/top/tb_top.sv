@@ -36,6 +36,13 @@ module tb_top;
   localparam logic [15:0] SPI_WRITES = 16'h0016;
   localparam logic [15:0] SPI_WRITES_DROPPED = 16'h0017;
 
+  // Bunch-crossing registers and the bridge's crossing check
+  localparam logic [15:0] BX_CONTROL = 16'h0018;
+  localparam logic [15:0] BX_COUNT = 16'h0019;
+  localparam logic [15:0] BX_BEFORE_CLEAR = 16'h001A;
+  localparam logic [15:0] STALE_ROWS = 16'h001B;
+  localparam logic [15:0] CHECK_CROSSING_ERR = 16'h0150;
+
   // Forward path, gigabit port and trace store
   localparam logic [15:0] FORWARD_SELECT = 16'h0160;
   localparam logic [15:0] FORWARD_SAMPLE = 16'h0161;
@@ -67,6 +74,7 @@ module tb_top;
   localparam logic [15:0] TRACE_FIFO_LOST = 16'h01AB;
   localparam logic [15:0] TRACE_FIFO_PEAK = 16'h01AC;
   localparam logic [15:0] TRACE_READ = 16'h01AD;
+  localparam logic [15:0] TRACE_BX = 16'h01AE;
 
   localparam logic [7:0] OP_READ = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h02;
@@ -76,7 +84,7 @@ module tb_top;
   localparam logic [15:0] CHECKER_OFFSETS[4] = '{16'h1, 16'h2, 16'h5, 16'h6};
 
   localparam logic [31:0] ID_VALUE = 32'h4B444151;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020000;
 
   // Per-link registers, offsets from LINK_BASE + 8L
   localparam int LINK_FRAMES = 0;
@@ -166,6 +174,43 @@ module tb_top;
       event_line("core_reset assert");
     end
   end
+
+  // Counter history and FIFO writes. The scoreboard numbers each row with the counter's
+  // value in the period of its stamp, which is the value in that period's last core cycle.
+`ifdef BX_COUNT_TAP
+  logic [12:0] period_time = '0;
+  logic [31:0] period_count = '0;
+  bit period_seen = 0;
+  longint period_edge_ps = 0;
+
+  // A new count is seen one edge after the edge that made it, which is logged as the
+  // period's end
+  always @(posedge `CORE_CLK) begin
+    if (`CFG_RST_N === 1'b1 && !$isunknown({`CORE_TIME_TAP, `BX_COUNT_TAP})) begin
+      if (period_seen && `CORE_TIME_TAP != period_time && crossing_fd != 0)
+        $fdisplay(crossing_fd, "P %0d %0d %0d", period_edge_ps, period_time, period_count);
+      period_time = `CORE_TIME_TAP;
+      period_count = `BX_COUNT_TAP;
+      period_seen = 1;
+    end
+    period_edge_ps = $time;
+  end
+
+`define ROW_TAP(link) \
+  always @(posedge `LANE_FIFO(link).wr_clk) \
+    if (`LANE_FIFO(link).accept === 1'b1 && crossing_fd != 0) \
+      $fdisplay(crossing_fd, "R %0d %0d %0d %056h", $time, link, \
+                `LANE_FIFO(link).arrival_time, `LANE_FIFO(link).dec_payload);
+
+  `ROW_TAP(0)
+  `ROW_TAP(1)
+  `ROW_TAP(2)
+  `ROW_TAP(3)
+  `ROW_TAP(4)
+  `ROW_TAP(5)
+  `ROW_TAP(6)
+  `ROW_TAP(7)
+`endif
 
   // Unused interfaces stay quiet
   `include "idle_pins.svh"
@@ -544,6 +589,36 @@ module tb_top;
     spi.read_ok(CHECKER_PACKETS, data);
     for (int l = 0; l < 8; l++)
       foreach (CHECKER_OFFSETS[k]) spi.read_ok(16'h0110 + 16'(8 * l) + CHECKER_OFFSETS[k], data);
+    for (int l = 0; l < 8; l++) begin
+      spi.read_ok(CHECK_CROSSING_ERR + 16'(l), data);
+      check(data == 0, $sformatf("CHECK_CROSSING_ERR of link %0d reads %0d", l, data));
+    end
+  endtask
+
+  // Counter registers at the end, compared with the history by the scoreboard
+  task automatic read_crossing_registers();
+    logic [31:0] data;
+    spi.read_ok(BX_COUNT, data);
+    spi.read_ok(BX_BEFORE_CLEAR, data);
+    spi.read_ok(STALE_ROWS, data);
+    spi.read_expect(BX_CONTROL, 0, 32'h1);
+  endtask
+
+  // A clear waits up to 4,096 periods (655 us) after the counter's last restart
+  task automatic bx_clear(input string why);
+    logic [31:0] control, last_count;
+    longint deadline;
+    spi.write_ok(BX_CONTROL, 32'h1);
+    event_line($sformatf("bx_clear_request %s", why));
+    deadline = $time + 700 * US;
+    forever begin
+      spi.read_ok(BX_CONTROL, control);
+      if (!control[0] || $time > deadline) break;
+      wait_us(2.0);
+    end
+    check(!control[0], "BX_CONTROL bit 0 still set 700 us after a clear was written");
+    spi.read_ok(BX_BEFORE_CLEAR, last_count);
+    event_line($sformatf("bx_clear_done %0d", last_count));
   endtask
 
   // Forward and gigabit port counters at the end, the scoreboard compares the forward ones
@@ -810,12 +885,15 @@ module tb_top;
     wait_us(50.0);
   endtask
 
+  // At N = 320 every 32nd packet goes out of the gigabit port as a 9,018-byte frame
   task automatic scenario_full(int n, real traffic_us);
     emulator_a.in_phase = 1;
     emulator_b.in_phase = 1;
     spi.write_ok(PACKET_FRAMES, n);
     wait_locked(8'hFF, 600.0, "power-up");
+    if (n == 320) forward_settings(32'hFF, 32);
     wait_us(traffic_us);
+    if (n == 320) forward_settings(32'h0, 32);
   endtask
 
   // Gigabit port and trace store
@@ -863,7 +941,7 @@ module tb_top;
     end
   endtask
 
-  task automatic trace_arm(input logic [15:0] mask, input logic [3:0] trigger, input int post);
+  task automatic trace_arm(input logic [15:0] mask, input logic [4:0] trigger, input int post);
     spi.write_ok(TRACE_MASK, mask);
     spi.write_ok(TRACE_TRIGGER, trigger);
     spi.write_ok(TRACE_POST, post);
@@ -1281,7 +1359,7 @@ module tb_top;
 `endif
 
   // Every record type, full rate in phase with bit errors, trigger on an uncorrectable frame
-  localparam logic [15:0] ALL_RECORDS = 16'h803E;
+  localparam logic [15:0] ALL_RECORDS = 16'h80FE;
 
   task automatic scenario_trace();
     logic [31:0] trigger_at, data;
@@ -1349,12 +1427,20 @@ module tb_top;
   endfunction
 
   // Scenario groups. A build with TB_SHORT_ONLY defined has the short scenario alone,
-  // which CI runs, and compiles in a fraction of the time.
+  // which CI runs, and compiles in a fraction of the time. TB_WITH_RELEASE2 adds the
+  // slice header scenarios to it, for the planted faults.
 `ifndef TB_SHORT_ONLY
   `include "scenarios_link_errors.svh"
   `include "scenarios_reset_edges.svh"
   `include "scenarios_host.svh"
   `include "scenarios_coverage.svh"
+  `define TB_RELEASE2_GROUP
+`endif
+`ifdef TB_WITH_RELEASE2
+  `define TB_RELEASE2_GROUP
+`endif
+`ifdef TB_RELEASE2_GROUP
+  `include "scenarios_release2.svh"
 `endif
 
   // Run
@@ -1371,12 +1457,16 @@ module tb_top;
 
 `ifdef TB_SHORT_ONLY
   localparam string BUILT_IN = " short ";
+`ifdef TB_WITH_RELEASE2
+  localparam int GROUPS = 1;
+`else
   localparam int GROUPS = 0;
+`endif
 `else
   localparam string BUILT_IN = {" short s3_clock_stop s4_long_stall s5_burst s6_spi_reset",
                                 " m1_hard_reset m2_n_change m3_first_seq m8_group_reset",
                                 " dead_link full147 full320 host_port trace "};
-  localparam int GROUPS = 4;
+  localparam int GROUPS = 5;
 `endif
 
   function automatic bit built_in(string name);
@@ -1445,6 +1535,16 @@ module tb_top;
   end
 `endif
 
+`ifdef TB_RELEASE2_GROUP
+  initial begin
+    bit known;
+    wait (scenario_started);
+    run_release2_scenario(scenario, known);
+    if (known) scenario_finished = 1;
+    else scenario_declines++;
+  end
+`endif
+
   initial begin
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "short";
     if (!$value$plusargs("run_dir=%s", run_dir)) run_dir = ".";
@@ -1453,9 +1553,16 @@ module tb_top;
     events_fd = $fopen({run_dir, "/events.log"}, "w");
     gigabit_fd = $fopen({run_dir, "/gigabit.log"}, "w");
     trace_fd = $fopen({run_dir, "/trace.log"}, "w");
-    if (sent_fd == 0 || uplink_fd == 0 || events_fd == 0 || gigabit_fd == 0 || trace_fd == 0)
+    crossing_fd = $fopen({run_dir, "/crossing.log"}, "w");
+    if (sent_fd == 0 || uplink_fd == 0 || events_fd == 0 || gigabit_fd == 0 || trace_fd == 0 ||
+        crossing_fd == 0)
       $fatal(1, "cannot open the logs in %s", run_dir);
     event_line($sformatf("scenario %s", scenario));
+`ifdef BX_COUNT_TAP
+    event_line("crossing_taps rtl");
+`else
+    event_line("crossing_taps none");
+`endif
 
     split_phase(scenario);
     emulator_a.start_delay_ps = 7_100 * scenario_phase;
@@ -1502,6 +1609,7 @@ module tb_top;
     check_uplink_counters();
     read_link_registers(scenario == "full147" || scenario == "full320");
     read_checker_registers();
+    read_crossing_registers();
     read_port_registers();
     host.final_checks();
     sdram.final_checks();
@@ -1518,6 +1626,8 @@ module tb_top;
     $fclose(events_fd);
     $fclose(gigabit_fd);
     $fclose(trace_fd);
+    $fclose(crossing_fd);
+    crossing_fd = 0;
     if (check_errors != 0) $fatal(1, "testbench checks failed");
     $finish;
   end

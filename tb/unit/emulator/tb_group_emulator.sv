@@ -69,7 +69,7 @@ module tb_group_emulator;
                received, sent);
     end
     sync_window[l] = sync_step(sync_window[l]);
-    if (data) counter[l]++;
+    counter[l]++;
     frame_number[l]++;
   endfunction
 

@@ -13,7 +13,7 @@ SIMULATOR := $(BUILD)/obj/Vtb_forward_path
 
 SHELL := /bin/bash
 
-.PHONY: run build lint mutant clean
+.PHONY: run build lint mutant planted clean
 
 # The summary line comes last, and a run that ends without one counts as a failure
 run: $(SIMULATOR)
@@ -28,9 +28,12 @@ run: $(SIMULATOR)
 
 build: $(SIMULATOR)
 
+# Functions are split only above 40,000 statements, because Verilator 5.046
+# loses the join variable of a fork when it splits the stimulus at the
+# default size, and the C++ does not compile
 $(SIMULATOR): $(RTL) $(CELLS) $(BENCH) Makefile
 	@mkdir -p $(BUILD)
-	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing -j 2 --output-split-cfuncs 40000 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module tb_forward_path -Mdir $(BUILD)/obj $(BENCH) $(RTL) $(CELLS) \
 	    > $(BUILD)/verilator.log 2>&1 || { tail -40 $(BUILD)/verilator.log; echo "0 passed, 1 failed"; exit 1; }
 
@@ -53,6 +56,25 @@ mutant:
 	@! cmp -s $(RTL) $(BUILD)/mutant/forward_path.v || { echo "fault not planted"; exit 1; }
 	@diff $(RTL) $(BUILD)/mutant/forward_path.v || true
 	! $(MAKE) --no-print-directory run BUILD=$(BUILD)/mutant RTL=$(BUILD)/mutant/forward_path.v
+
+# A planted expectation must make the run fail on its checks: the 231-beat
+# packet behind a 320-word one taken as fitting, and the release-1 limit of
+# 9,002 bytes on the forwarded frames
+PLANTS := occupancy release1_limit
+
+planted: $(SIMULATOR)
+	@caught=0; \
+	for plant in $(PLANTS); do \
+	    log=$(BUILD)/planted_$$plant.log; \
+	    $(SIMULATOR) +verilator+seed+$(SEED) +verilator+quiet +plant=$$plant > $$log 2>&1; status=$$?; \
+	    summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	    if [ $$status -ne 0 ] && [[ "$$summary" =~ ^[0-9]+\ passed,\ [1-9][0-9]*\ failed$$ ]] && ! grep -q time-out $$log; then \
+	        echo "$$plant: caught, $$summary, first $$(grep -m 1 '^FAIL' $$log)"; caught=$$((caught + 1)); \
+	    else \
+	        echo "$$plant: not caught (exit $$status, $${summary:-no summary})"; \
+	    fi; \
+	done; \
+	echo "$$caught of $(words $(PLANTS)) planted expectations caught"; [ $$caught -eq $(words $(PLANTS)) ]
 
 clean:
 	rm -rf $(BUILD)

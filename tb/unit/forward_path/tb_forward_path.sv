@@ -6,7 +6,12 @@ module tb_forward_path;
 
     localparam logic [15:0] BASE_PORT  = 16'hC000;
     localparam int          FIFO_BEATS = 512;
-    localparam int          JUMBO      = 9002;
+    // Largest frame without its FCS: N = 320 behind the 54-byte header
+    localparam int          JUMBO      = 9014;
+
+    // A planted expectation (+plant=name) must make the run fail
+    string plant = "";
+    int    frame_limit = JUMBO;
 
     localparam logic [4:0] SELECT = 5'h00, SAMPLE = 5'h01, PACKETS = 5'h02, DROPS = 5'h03,
                            FILTERED = 5'h04;
@@ -506,8 +511,8 @@ module tb_forward_path;
                     fwd_ready <= 1'b0;
                     gap_left = $urandom_range(gap_max, gap_min);
                     lazy_left = -1;
-                end else if (frame.size() >= JUMBO) begin
-                    note(stream_faults, "frame longer than 9,002 bytes");
+                end else if (frame.size() >= frame_limit) begin
+                    note(stream_faults, $sformatf("frame longer than %0d bytes", frame_limit));
                     frame.delete();
                     in_frame = 1'b0;
                     fwd_ready <= 1'b0;
@@ -600,7 +605,7 @@ module tb_forward_path;
         if (choice < 75)
             return $urandom_range(1600, 121);
         if (choice < 92)
-            return $urandom_range(8999, 1601);
+            return $urandom_range(JUMBO - 1, 1601);
         return JUMBO;
     endfunction
 
@@ -755,8 +760,58 @@ module tb_forward_path;
     Packet       held;
     int          first;
 
+    // Occupancy of the forward FIFO with the largest packets, the sink stopped
+    task automatic occupancy();
+        // A packet of 320 words reserves 282 beats and leaves 230 of the 512
+        for (int beats = 230; beats <= 231; beats++) begin
+            open_phase();
+            sink_stopped = 1'b1;
+            idle(50);
+            send(JUMBO, 2, 1'b1);
+            if (beats == 230) begin
+                send(beats * 32 - 4, 3, 1'b1);
+                held = make(60, 4, 1'b1);
+                held.fate = NEVER;
+                must_count = 2;
+                drop_count = 1;
+            end else begin
+                held = make(beats * 32 - 4, 3, 1'b1);
+                if (plant != "occupancy") begin
+                    held.fate = NEVER;
+                    must_count = 1;
+                    drop_count = 1;
+                end
+            end
+            tap(held);
+            idle(200);
+            if (beats == 230)
+                close_exact("a 9,014-byte packet and 230 beats fill the FIFO, one beat more drops");
+            else
+                close_exact("a 9,014-byte packet and 231 beats overfill the FIFO, the second drops");
+        end
+
+        // Three packets of 147 words (4,170 bytes, 131 beats) fit, a fourth drops
+        open_phase();
+        sink_stopped = 1'b1;
+        idle(50);
+        for (int n = 0; n < 3; n++)
+            send(54 + 28 * 147, n, 1'b1);
+        held = make(54 + 28 * 147, 3, 1'b1);
+        if (plant != "occupancy") begin
+            held.fate = NEVER;
+            must_count = 3;
+            drop_count = 1;
+        end
+        tap(held);
+        idle(200);
+        close_exact("three packets of 147 words fill the FIFO, a fourth drops");
+    endtask
+
     initial begin
         trace = $test$plusargs("trace");
+        void'($value$plusargs("plant=%s", plant));
+        if (plant == "release1_limit")
+            frame_limit = 9002;
 
         // Power-on
         idle(5);
@@ -796,9 +851,9 @@ module tb_forward_path;
         open_phase();
         for (int size = 60; size < 92; size++)
             send(size, size % 8, 1'b1);
-        for (int size = 9002 - 31; size <= 9002; size += 3)
+        for (int size = 8971; size <= JUMBO; size += (size < 9000) ? 3 : 1)
             send(size, size % 8, 1'b1);
-        close_exact("sizes 60 to 91 and 8,971 to 9,002 bytes");
+        close_exact("sizes 60 to 91 and 8,971 to 9,014 bytes");
 
         open_phase();
         beat_gap_percent = 25;
@@ -1014,6 +1069,8 @@ module tb_forward_path;
         tap(held);
         idle(200);
         close_exact("second jumbo packet drops behind a stopped sink");
+
+        occupancy();
 
         open_phase();
         sink_stopped = 1'b1;

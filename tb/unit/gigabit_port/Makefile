@@ -27,7 +27,7 @@ PLUSARGS ?=
 # the binary does not depend on it.
 PHY_RESET_CYCLES ?= 500000
 
-.PHONY: run lint mutant planted-rx-delay clean
+.PHONY: run lint mutant planted-rx-delay planted-limit clean
 
 # Verilator's closing $finish line is dropped, so the count is the last line
 run: $(BUILD)/obj/Vtb_gigabit_port
@@ -97,6 +97,15 @@ planted-rx-delay: $(BUILD)/obj/Vtb_gigabit_port
 	    fi; \
 	done < planted_rx_delay.txt; \
 	echo "$$((index - missed)) of $$index planted receive delay faults caught"; [ $$index -gt 0 ] && [ $$missed -eq 0 ]
+
+# The release-1 line size of 9,006 bytes planted as the expected largest
+# forwarded frame must fail that check alone
+planted-limit: $(BUILD)/obj/Vtb_gigabit_port
+	-$(BUILD)/obj/Vtb_gigabit_port +verilator+quiet +plant_release1_limit > $(BUILD)/planted_limit.log 2>&1
+	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/planted_limit.log | tail -n 1
+	@test "$$(grep -c '^FAIL' $(BUILD)/planted_limit.log)" -eq 1 && \
+	    grep -q '^FAIL largest forwarded frame sent whole' $(BUILD)/planted_limit.log && \
+	    echo "planted release-1 limit caught" || { echo "planted release-1 limit not caught"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)

@@ -641,18 +641,25 @@
     // Forwarded frames
 
     task automatic case_forward();
-        int sizes[] = '{60, 61, 64, 127, 1500, 1522, 2000, 9002, 60, 333};
+        int sizes[] = '{60, 61, 64, 127, 1500, 1522, 2000, 9002, 60, 333, 9014, 9014, 9003, 61};
         bytes_t frame;
         operations_t ops = {read_op(16'h0001)};
+        int largest_expected;
 
         counters_sync();
 
+        // The largest packet of 320 words is 9,014 bytes, 9,018 on the line with its FCS
+        largest_line_frame = 0;
         foreach (sizes[i]) begin
             frame = random_bytes(sizes[i]);
             forward(frame);
             expect_frame(frame, $sformatf("forwarded frame of %0d bytes", sizes[i]), 1'b1);
         end
         check_transmit("forwarded frames");
+        largest_expected = $test$plusargs("plant_release1_limit") ? 9006 : 9018;
+        check(largest_line_frame == largest_expected,
+              $sformatf("largest forwarded frame sent whole with its FCS: %0d bytes, expected %0d",
+                        largest_line_frame, largest_expected));
 
         // A reply ready during a long forwarded frame goes before the next one
         frame = random_bytes(3000);

@@ -11,6 +11,7 @@
     int        gap_violations = 0;
     int        tx_error_cycles = 0;
     int        starts_in_reset = 0;
+    int        largest_line_frame = 0;
 
     bytes_t  phy_bytes;
     bit      phy_in_frame = 1'b0;
@@ -41,6 +42,8 @@
         end
 
         if (reason == "") begin
+            if (size > largest_line_frame)
+                largest_line_frame = size;
             frame.data = body;
             frame.start = phy_start;
             frame.stop = $realtime;

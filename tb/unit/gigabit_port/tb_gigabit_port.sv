@@ -11,7 +11,7 @@ module tb_gigabit_port #(
 
     // Defaults of the register map
     localparam logic [31:0] ID_VALUE      = 32'h4B44_4151;
-    localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+    localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
     localparam logic [31:0] STATUS_VALUE  = 32'h0003_FF1E;
 
     localparam logic [15:0] PORT_MAC_HI   = 16'h0180;
@@ -236,6 +236,7 @@ module tb_gigabit_port #(
         .udp_ports           (),
         .ip_ttl              (),
         .ip_dscp             (),
+        .bx_clear_request    (),
         .group_running       (2'b11),
         .group_pll_locked    (2'b11),
         .group_clock_alive   (2'b11),
@@ -245,6 +246,10 @@ module tb_gigabit_port #(
         .uplink_packets      (32'd0),
         .uplink_stalls       (32'd0),
         .trace_mux_lost      (32'd0),
+        .bx_clear_waiting    (1'b0),
+        .bx_count            (32'd0),
+        .bx_before_clear     (32'd0),
+        .stale_rows          (32'd0),
         .link_packets        (256'd0),
         .link_word_select    (),
         .link_words          (256'd0)

@@ -17,7 +17,7 @@ CASES := nominal_a:1:20000:20000:300:20000 \
          core_slow:3:20000:150000:300:8000 \
          link_slow:4:150000:20000:300:8000
 
-.PHONY: run only icarus lint model planted_model old_stop planted_hysteresis sram_map ooc clean
+.PHONY: run only icarus lint model planted_model old_stop planted_hysteresis planted_tag sram_map ooc clean
 
 $(BUILD)/obj/Vtb_link_fifo: $(RTL) $(MODEL) $(BENCH)
 	mkdir -p $(BUILD)
@@ -181,6 +181,31 @@ planted_hysteresis:
 	        > $$folder/run.log 2>&1 && code=0 || code=$$?; \
 	    if [ $$code -ne 0 ] && grep -q '^hysteresis.*checks failed' $$folder/run.log; then \
 	        echo "fault $$index: caught, $$(grep -E '^[0-9]+ passed' $$folder/run.log), $$(grep -m 1 '^FAIL' $$folder/run.log)"; \
+	    else \
+	        echo "fault $$index: not caught"; status=1; \
+	    fi; \
+	done; exit $$status
+
+# The release-2 tag checks on copies of link_fifo with one fault each, run as
+# nominal_a, every one of which must fail: no saturation at 511, a count left
+# by the power-on reset, events counted with the gate closed, a stamp one
+# period late, and bits 27:16 that are not the 0.32 us time
+TAG_FAULTS := '/uncorrectable_event \& (uncorrectable_count != 9.d511)/s/ \& (uncorrectable_count != 9.d511)//' \
+              '0,/uncorrectable_count <= 9.d0;/s//uncorrectable_count <= 9'"'"'d5;/' \
+              's/uncorrectable_event \& (uncorrectable_count/ev_uncorrectable \& (uncorrectable_count/' \
+              's/arrival_time <= gray_to_binary13(time_gray_link);/arrival_time <= gray_to_binary13(time_gray_link) - 13'"'"'d1;/' \
+              's/write_tag = {arrival_time,/write_tag = {1'"'"'b0, arrival_time[11:0],/'
+
+planted_tag:
+	@status=0; index=0; \
+	for fault in $(TAG_FAULTS); do \
+	    index=$$((index + 1)); folder=$(BUILD)/planted_tag/$$index; mkdir -p $$folder; \
+	    sed "$$fault" $(FIFO_RTL) > $$folder/link_fifo.v; \
+	    if cmp -s $(FIFO_RTL) $$folder/link_fifo.v; then echo "fault $$index: not found in link_fifo.v"; status=1; continue; fi; \
+	    $(MAKE) --no-print-directory run BUILD=$$folder FIFO_RTL=$$folder/link_fifo.v \
+	        CASES=nominal_a:1:20000:20000:300:20000 > $$folder/run.log 2>&1 && code=0 || code=$$?; \
+	    if [ $$code -ne 0 ] && grep -q '^FAIL' $$folder/nominal_a.log; then \
+	        echo "fault $$index: caught, $$(grep -E '^[0-9]+ passed' $$folder/nominal_a.log), $$(grep -m 1 '^FAIL' $$folder/nominal_a.log | cut -c1-110)"; \
 	    else \
 	        echo "fault $$index: not caught"; status=1; \
 	    fi; \

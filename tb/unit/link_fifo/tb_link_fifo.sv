@@ -103,7 +103,7 @@ module tb_link_fifo;
     logic         rd_por_n = 1'b0;
     logic         rd_rst_n = 1'b0;
     logic         gate_open = 1'b1;
-    logic [11:0]  core_time = '0;
+    logic [12:0]  core_time = '0;
     wire          row_valid;
     wire  [223:0] row_payload;
     wire  [27:0]  row_tag;
@@ -157,20 +157,33 @@ module tb_link_fifo;
     // Reference queue
     logic [223:0] expected[$];
     longint       expected_at[$];
-    logic [11:0]  expected_time[$];
-    logic [15:0]  expected_tag[$];
+    logic [12:0]  expected_time[$];
+    logic [12:0]  expected_stamp[$];
+    logic [14:0]  expected_tag[$];
     int           expected_slack[$];
 
     function automatic void drop_head();
         void'(expected.pop_front());
         void'(expected_at.pop_front());
         void'(expected_time.pop_front());
+        void'(expected_stamp.pop_front());
         void'(expected_tag.pop_front());
         void'(expected_slack.pop_front());
+    endfunction
+
+    function automatic void clear_reference();
+        expected.delete();
+        expected_at.delete();
+        expected_time.delete();
+        expected_stamp.delete();
+        expected_tag.delete();
+        expected_slack.delete();
     endfunction
     longint pop_times[$];
     int     serial = 0;
     bit [2:0] flags_expected = 3'b000;
+    int     count_expected = 0;
+    bit     judging = 1'b1;
     int     accepted = 0;
     int     dropped = 0;
     int     ignored = 0;
@@ -203,6 +216,28 @@ module tb_link_fifo;
     int     stop_cases = 0;
     longint stop_latency_max = 0;
 
+    // Stamps. The core time count steps every 8 core cycles, and the time at
+    // which each value ended is kept to measure how late a stamp is. The
+    // release-1 count of 16 core cycles runs beside it.
+    localparam int PERIOD_CYCLES = 8;
+    longint      value_ended [8192];
+    logic [11:0] units_at [8192];
+    logic [11:0] release1_time = '0;
+    longint      stamp_lag_max = 0;
+    int          stamps_checked = 0;
+    int          count_rows[$];
+    logic [27:0] last_tag = '0;
+    int          dropped_before_power_on = 0;
+
+    initial begin
+        value_ended[0] = 0;
+        units_at[0] = '0;
+    end
+
+    function automatic longint stamp_lag_limit();
+        return longint'(rd_period) + 3 * longint'(wr_period);
+    endfunction
+
     // Link side stimulus state
     bit  link_driver_on = 1'b0;
     bit  glitching = 1'b0;
@@ -210,11 +245,13 @@ module tb_link_fifo;
     int  event_percent_x10 = 10;
     bit  force_write = 1'b0;
     bit  force_resync = 1'b0;
+    bit  force_uncorrectable = 1'b0;
     bit  pending_valid = 1'b0;
     bit  pending_write, pending_gate, pending_resync, pending_lock_loss, pending_uncorrectable;
     logic [1:0]   pending_corrected;
     logic [223:0] pending_payload;
-    logic [11:0]  pending_time;
+    logic [12:0]  pending_time;
+    logic [12:0]  pending_stamp;
     logic [31:0]  overflow_before;
     longint       last_edge = 0;
 
@@ -239,7 +276,24 @@ module tb_link_fifo;
     always @(posedge wr_clk) last_edge = $time;
 
     function automatic int time_lag_limit();
-        return (4 * wr_period + 3 * rd_period) / (16 * rd_period) + 1;
+        return (4 * wr_period + 3 * rd_period) / (PERIOD_CYCLES * rd_period) + 1;
+    endfunction
+
+    // How late the stamp of a write at this edge is, from the core time count
+    // in force at the edge and the time its stamp's value ended
+    function automatic void check_stamp_lag(input longint edge_time, input logic [12:0] stamp);
+        longint lag = (stamp == core_time) ? 0 : edge_time - value_ended[stamp];
+        if (edge_time - resumed_at < 4 * wr_period)
+            return;
+        stamps_checked++;
+        if (lag > stamp_lag_max)
+            stamp_lag_max = lag;
+        check(lag >= 0 && lag < stamp_lag_limit(),
+              $sformatf("stamp %0d at a write %0d ps after its period ended, bound %0d ps",
+                        stamp, lag, stamp_lag_limit()));
+        if (stamp_lag_limit() <= PERIOD_CYCLES * rd_period)
+            check(lag < PERIOD_CYCLES * rd_period,
+                  $sformatf("stamp %0d late by %0d ps, a frame period or more", stamp, lag));
     endfunction
 
     // Drop legitimacy. The link side can see as held every row not yet taken
@@ -272,17 +326,22 @@ module tb_link_fifo;
     // does not hold back the reference
     always @(posedge wr_clk) begin
         #1;
-        if (pending_valid) begin
+        if (pending_valid && judging) begin
             if (!pending_gate) begin
                 check(overflow_count == overflow_before, "overflow counted while the gate is closed");
                 if (pending_write)
                     ignored++;
             end else begin
                 bit [2:0] merged;
+                int       count;
                 merged = flags_expected | {1'b0, pending_uncorrectable, pending_lock_loss};
+                count  = count_expected + int'(pending_uncorrectable);
+                if (count > 511)
+                    count = 511;
                 if (pending_write && overflow_count == overflow_before + 1) begin
                     dropped++;
                     flags_expected = merged | 3'b100;
+                    count_expected = count;
                     check_drop(last_edge);
                     dropping = 1'b1;
                 end else if (pending_write) begin
@@ -301,22 +360,26 @@ module tb_link_fifo;
                         probe_serial = pending_payload[31:0];
                         probe_time   = last_edge;
                     end
+                    check_stamp_lag(last_edge, pending_stamp);
                     expected.push_back(pending_payload);
                     expected_at.push_back(last_edge);
                     expected_time.push_back(pending_time);
-                    expected_tag.push_back({10'd0, pending_corrected, merged, pending_resync});
+                    expected_stamp.push_back(pending_stamp);
+                    expected_tag.push_back({9'(count), pending_corrected, merged, pending_resync});
                     // The link side sees the core time again only a few edges after a stop
                     expected_slack.push_back(last_edge - resumed_at < 4 * wr_period
-                                             ? int'((resumed_at - stopped_at) / (16 * rd_period)) + 2 : 0);
+                                             ? int'((resumed_at - stopped_at) / (PERIOD_CYCLES * rd_period)) + 2 : 0);
                     if (stop_recording) begin
                         stop_rows.push_back(pending_payload[31:0]);
                         stop_written.push_back(last_edge);
                     end
                     accepted++;
                     flags_expected = 3'b000;
+                    count_expected = 0;
                 end else begin
                     check(overflow_count == overflow_before, "overflow counted without a write");
                     flags_expected = merged;
+                    count_expected = count;
                 end
             end
         end
@@ -330,7 +393,7 @@ module tb_link_fifo;
             dec_resync       = force_resync || chance(20);
             dec_corrected    = 2'(random32() % 3);
             ev_lock_loss     = chance(event_percent_x10);
-            ev_uncorrectable = chance(event_percent_x10);
+            ev_uncorrectable = force_uncorrectable || chance(event_percent_x10);
             for (int word = 0; word < 7; word++)
                 dec_payload[32*word +: 32] = random32();
             dec_payload[31:0] = serial;
@@ -347,6 +410,7 @@ module tb_link_fifo;
             pending_corrected     = dec_corrected;
             pending_payload       = dec_payload;
             pending_time          = core_time;
+            pending_stamp         = dut.arrival_time;
         end else if (!glitching) begin
             dec_write        = 1'b0;
             ev_lock_loss     = 1'b0;
@@ -378,15 +442,21 @@ module tb_link_fifo;
     always @(negedge rd_clk) begin
         core_cycles++;
         if (core_cycles % 16 == 0)
-            core_time = core_time + 12'd1;
+            release1_time = release1_time + 12'd1;
+        if (core_cycles % PERIOD_CYCLES == 0) begin
+            value_ended[core_time] = $time;
+            core_time = core_time + 13'd1;
+            units_at[core_time] = release1_time;
+        end
         core_counter = core_counter + 32'd1;
     end
 
     // Row check
     function automatic void check_row(input logic [223:0] payload, input logic [27:0] tag);
         logic [223:0] head;
-        logic [15:0]  head_tag;
-        logic [11:0]  head_time;
+        logic [14:0]  head_tag;
+        logic [12:0]  head_time;
+        logic [12:0]  head_stamp;
         logic [223:0] item;
         int   lag;
         int   slack;
@@ -420,13 +490,25 @@ module tb_link_fifo;
         head      = expected[0];
         head_tag  = expected_tag[0];
         head_time = expected_time[0];
+        head_stamp = expected_stamp[0];
         slack     = expected_slack[0];
         drop_head();
         check(payload == head,
               $sformatf("payload of row %0d, got row %0d", head[31:0], payload[31:0]));
-        check(tag[15:0] == head_tag,
-              $sformatf("tag of row %0d is %h, expected %h", head[31:0], tag[15:0], head_tag));
-        lag = int'(12'(head_time - tag[27:16]));
+        check(tag[14:0] == head_tag,
+              $sformatf("tag of row %0d is %h, expected %h", head[31:0], tag[14:0], head_tag));
+        check(tag[2] == (tag[14:6] != 9'd0),
+              $sformatf("tag bit 2 of row %0d is %b with an uncorrectable count of %0d", head[31:0],
+                        tag[2], tag[14:6]));
+        check(tag[27:15] == head_stamp,
+              $sformatf("stamp of row %0d is %0d, the link side held %0d", head[31:0], tag[27:15], head_stamp));
+        check(tag[27:16] == units_at[tag[27:15]],
+              $sformatf("bits 27:16 of row %0d are %0d, the 0.32 us count was %0d", head[31:0], tag[27:16],
+                        units_at[tag[27:15]]));
+        if (tag[14:6] != 9'd0)
+            count_rows.push_back(int'(tag[14:6]));
+        last_tag = tag;
+        lag = int'(13'(head_time - tag[27:15]));
         check(lag >= 0 && lag <= time_lag_limit() + slack,
               $sformatf("arrival time of row %0d lags by %0d", head[31:0], lag));
         if (tag[3])
@@ -755,6 +837,120 @@ module tb_link_fifo;
             $display("%s: %0d checks failed", name, failed - failed_before);
     endtask
 
+    function automatic bit count_seen(input int value);
+        foreach (count_rows[i])
+            if (count_rows[i] == value)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // Uncorrectable count: saturation, an event in the write's own cycle and
+    // events while the gate is closed
+    task automatic count_case();
+        int failed_before = failed;
+        settle();
+        count_rows.delete();
+        event_percent_x10 = 0;
+        link_cycles(4);
+
+        // 600 events, the last with the write
+        force_uncorrectable = 1'b1;
+        link_cycles(599);
+        force_write = 1'b1;
+        link_cycles(1);
+        force_uncorrectable = 1'b0;
+        link_cycles(20);
+
+        // 300 events, then a write with none
+        force_uncorrectable = 1'b1;
+        link_cycles(299);
+        force_write = 1'b1;
+        link_cycles(1);
+        force_uncorrectable = 1'b0;
+        link_cycles(4);
+        force_write = 1'b1;
+        link_cycles(20);
+
+        // 5 events with the gate open, 100 with it closed
+        force_uncorrectable = 1'b1;
+        link_cycles(5);
+        force_uncorrectable = 1'b0;
+        set_gate(1'b0);
+        wait_gate(1'b0);
+        link_cycles(4);
+        force_uncorrectable = 1'b1;
+        link_cycles(100);
+        force_uncorrectable = 1'b0;
+        set_gate(1'b1);
+        wait_gate(1'b1);
+        link_cycles(4);
+        force_write = 1'b1;
+        link_cycles(20);
+
+        settle();
+        check(count_seen(511), "no row with the count saturated at 511");
+        check(count_seen(300), "no row with a count of 300");
+        check(count_rows.size() == 3 && count_rows[2] == 5,
+              $sformatf("%0d rows with counts, the last %0d, expected 3 ending in 5", count_rows.size(),
+                        (count_rows.size() != 0) ? count_rows[count_rows.size() - 1] : -1));
+        if (failed != failed_before)
+            $display("uncorrectable count: %0d checks failed", failed - failed_before);
+    endtask
+
+    // A second power-on reset with an uncorrectable count held, and a write
+    // in the first link cycle after it
+    task automatic power_on_case();
+        int failed_before = failed;
+        int accepted_before;
+        int popped_before;
+        settle();
+        event_percent_x10 = 0;
+        force_uncorrectable = 1'b1;
+        link_cycles(40);
+        force_uncorrectable = 1'b0;
+        link_cycles(4);
+        check(count_expected >= 39, $sformatf("count of %0d before the power-on reset", count_expected));
+
+        judging = 1'b0;
+        @(posedge rd_clk);
+        #1;
+        wr_por_n = 1'b0;
+        rd_por_n = 1'b0;
+        rd_rst_n = 1'b0;
+        core_cycles_wait(10);
+        link_cycles(10);
+        clear_reference();
+        flags_expected = 3'b000;
+        count_expected = 0;
+        dropping = 1'b0;
+        dropped_before_power_on += dropped;
+        dropped = 0;
+        shadow_last = '0;
+        counter_seen = 1'b0;
+        accepted_before = accepted;
+
+        @(posedge wr_clk);
+        #1;
+        wr_por_n = 1'b1;
+        judging = 1'b1;
+        force_write = 1'b1;
+        @(posedge rd_clk);
+        #1;
+        rd_por_n = 1'b1;
+        rd_rst_n = 1'b1;
+        reset_released_at = $time;
+        first_cycle_take = 1'b1;
+        popped_before = popped;
+        link_cycles(40);
+        check(accepted == accepted_before + 1, "write in the first link cycle after the second power-on lost");
+        for (int guard = 0; guard < 2000 && popped == popped_before; guard++)
+            @(posedge wr_clk);
+        check(expected.size() == 0 && last_tag[14:6] == 9'd0 && !last_tag[2],
+              $sformatf("row after the power-on reset has tag %h", last_tag[14:0]));
+        if (failed != failed_before)
+            $display("power-on with a count held: %0d checks failed", failed - failed_before);
+    endtask
+
     initial begin
         string       only;
         logic [9:0]  pointer_before;
@@ -869,6 +1065,9 @@ module tb_link_fifo;
             take_percent_x10 = 1000;
             write_percent_x10 = 800;
             link_cycles(3000);
+
+            count_case();
+            power_on_case();
         end
 
         // Link clock stops around a write
@@ -900,7 +1099,10 @@ module tb_link_fifo;
         check(counter_updates > 10, "counter handshake made too few copies");
 
         $display("rows accepted %0d, taken %0d, discarded by core reset %0d, dropped full %0d, ignored with gate closed %0d, with gap flags %0d",
-                 accepted, popped, discarded, dropped, ignored, flagged_rows);
+                 accepted, popped, discarded, dropped + dropped_before_power_on, ignored, flagged_rows);
+        $display("stamps checked %0d, latest %0d ps after its period ended (bound %0d ps, frame period %0d ps)",
+                 stamps_checked, stamp_lag_max, stamp_lag_limit(), PERIOD_CYCLES * rd_period);
+        check(stamps_checked > 1000, "too few stamps checked");
         $display("write to row_valid latency over %0d idle rows: %0d to %0d ps", latency_samples, latency_min, latency_max);
         $display("clock stop cases %0d, longest write to head during a stop %0d ps", stop_cases, stop_latency_max);
         $display("hysteresis resumes %0d, rows with the overflow flag %0d", resumes, overflow_flag_rows);

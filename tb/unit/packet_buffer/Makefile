@@ -10,7 +10,8 @@ JOBS ?= 2
 CASES ?= full_rate_147 full_rate_320 frames_latched_up frames_latched_down gap_sequence \
          gap_after_reset flush_idle flush_minimum flush_wrap flush_waiting_row link_drain \
          ecc_single ecc_double ready_low_long ready_toggle random_mix soft_reset hard_reset \
-         sequence_wrap close_before_last_word early_free
+         sequence_wrap close_before_last_word early_free partial_occupancy corrections \
+         dropped_count clear_mid_packet clear_in_fifo stale_discard reset_stamp_before
 
 RTL := $(addprefix $(RTL_DIR)/, packet_buffer.v packet_framer.v word_packer.v write_arbiter.v \
         secded_encode.v secded_decode.v buffer_ram.v slot_table.v header_builder.v \

@@ -17,8 +17,11 @@ TIME_MODULUS = 4096
 GAP_BITS = 0xF
 SLOT_FRAMES = 329
 CYCLE_US = 0.02
-HEADER_BYTES = 42
+HEADER_BYTES = 54
 WORD_BYTES = 28
+PERIOD_CYCLES = 8
+STAMP_MODULUS = 8192
+STALE_AGE = 3072
 
 LATENCY_BOUND = 6400
 IDLE_LIMIT = 2
@@ -40,11 +43,31 @@ class Row:
     write: int
     tag: int
     payload: int
+    crossing: int
+    numbering: int
     take: int = None
 
     @property
     def arrival(self):
         return self.tag >> 16
+
+    @property
+    def stamp(self):
+        return self.tag >> 15
+
+    @property
+    def dropped(self):
+        return (self.tag >> 6) & 0x1FF
+
+    def age(self, cycle):
+        return (cycle // PERIOD_CYCLES - self.stamp) % STAMP_MODULUS
+
+    def discard(self, head):
+        """Whether the take of this row, at the head since cycle head, is a
+        stale discard. The framer judges the age registered in the cycle
+        before, so a row in its first cycle at the head is never discarded."""
+        return (self.take is not None and self.take - 1 >= head
+                and self.age(self.take - 1) >= STALE_AGE)
 
 
 @dataclass
@@ -54,6 +77,7 @@ class Sent:
     data: bytearray = field(default_factory=bytearray)
     cycles: list = field(default_factory=list)
     error: bool = False
+    renumbered: bool = False
 
     @property
     def link(self):
@@ -66,13 +90,21 @@ class Sent:
         if len(self.data) < 18:
             return None
         total = int.from_bytes(self.data[16:18], "big")
-        return (total - 28) // WORD_BYTES
+        return (total - 40) // WORD_BYTES
 
     @property
     def sequence(self):
         if len(self.data) < 20:
             return None
         return int.from_bytes(self.data[18:20], "big")
+
+    def field(self, name):
+        """A slice header field: first_crossing, span, symbols, corrected_frames, dropped."""
+        start, size = {"first_crossing": (42, 4), "span": (46, 2), "symbols": (48, 2),
+                       "corrected_frames": (50, 2), "dropped": (52, 2)}[name]
+        if len(self.data) < start + size:
+            return None
+        return int.from_bytes(self.data[start:start + size], "big")
 
 
 @dataclass
@@ -83,6 +115,9 @@ class Epoch:
     takes: dict = field(default_factory=lambda: {link: [] for link in range(LINKS)})
     sent: list = field(default_factory=list)
     closes: list = field(default_factory=list)
+    stale: int = 0
+    expected_stale: int = 0
+    numbering: int = 0
 
     def holds(self, cycle):
         return cycle >= self.first and (self.last is None or cycle <= self.last)
@@ -124,6 +159,8 @@ class Run:
         self.expects = []
         self.overflows = 0
         self.holds = []
+        self.clears = []
+        self.restarts = []
         self.parse(path)
 
     def epoch_at(self, cycle):
@@ -139,6 +176,7 @@ class Run:
         beats = []
         closes = []
         aborts = []
+        stale = []
         for number, line in enumerate(path.read_text().splitlines(), 1):
             fields = line.split()
             if not fields:
@@ -166,16 +204,24 @@ class Run:
                         current.last = int(fields[1]) - 1
                     current = None
                 elif kind == "release":
-                    current = Epoch(int(fields[1]))
+                    current = Epoch(int(fields[1]), numbering=int(fields[2]))
                     self.epochs.append(current)
                 elif kind == "row":
                     rows.append((int(fields[2]), Row(int(fields[1]), int(fields[3]),
-                                                     int(fields[4], 16), int(fields[5], 16))))
+                                                     int(fields[4], 16), int(fields[5], 16),
+                                                     int(fields[6]), int(fields[7]))))
+                elif kind == "stale":
+                    stale.append((int(fields[1]), int(fields[2])))
+                elif kind == "clear":
+                    self.clears.append(int(fields[1]))
+                elif kind == "restart":
+                    self.restarts.append(tuple(int(value) for value in fields[1:4]))
                 elif kind == "take":
                     takes.append((int(fields[1]), int(fields[2])))
                 elif kind == "beat":
                     beats.append((int(fields[1]), fields[2] == "1", fields[3] == "1",
-                                  fields[4] == "1", int(fields[5]), bytes.fromhex(fields[6])))
+                                  fields[4] == "1", int(fields[5]), bytes.fromhex(fields[6]),
+                                  fields[7] == "1"))
                 elif kind == "close":
                     closes.append(tuple(int(value) for value in fields[1:5]))
                 elif kind == "abort":
@@ -186,12 +232,12 @@ class Run:
                     self.levels.append((int(fields[1]), [int(value) for value in fields[2:10]]))
                 elif kind == "counters":
                     values = [int(value) for value in fields[2:]]
-                    if len(values) != 13:
+                    if len(values) != 14:
                         raise ValueError("counters line")
                     self.counters = dict(cycle=int(fields[1]), ecc_corrected=values[0],
                                          ecc_uncorrectable=values[1], uplink_packets=values[2],
                                          uplink_stalls=values[3], stalls_seen=values[4],
-                                         link_packets=values[5:13])
+                                         link_packets=values[5:13], stale_rows=values[13])
                 elif kind == "expect":
                     self.expects.append(fields[1:])
                 elif kind == "fail":
@@ -226,12 +272,12 @@ class Run:
         # Packets on the MAC port; a packet cut by a core reset is dropped
         current_packet = None
         abort_points = sorted(aborts)
-        for cycle, start, end, error, empty, data in beats:
+        for cycle, start, end, error, empty, data, renumbered in beats:
             while abort_points and abort_points[0] <= cycle:
                 abort_points.pop(0)
                 current_packet = None
             if start:
-                current_packet = Sent(cycle)
+                current_packet = Sent(cycle, renumbered=renumbered)
             if current_packet is None:
                 continue
             current_packet.data += data
@@ -251,6 +297,13 @@ class Run:
             if epoch is None:
                 raise LogError(f"{path.name}: close at {cycle} outside every epoch")
             epoch.closes.append((cycle, link, frames, sequence))
+
+        # STALE_ROWS as last seen in each epoch
+        for cycle, value in stale:
+            epoch = self.epoch_at(cycle)
+            if epoch is None:
+                raise LogError(f"{path.name}: STALE_ROWS change at {cycle} outside every epoch")
+            epoch.stale = value
 
 
 def closes_between(run, link, arrival, start, end):
@@ -276,35 +329,57 @@ def closes_between(run, link, arrival, start, end):
 
 
 def cut_link(run, link, rows):
-    """Packets of one link as row index lists, following the close rules.
+    """Packets of one link as (row indices, follows a stale discard), the
+    number of rows discarded as stale, whether every row was cut, and the
+    kept rows taken older than the stale age.
 
     A packet opens when its first row is taken, which is when the unit
     found a FREE slot for it. A row waits at the FIFO head up to and
     including the cycle in which it is taken, so the flush and drain rules
     can fire only from the next cycle until the next row becomes visible.
-    Cutting stops at a first row that was never taken, because nothing
-    after it can be checked."""
+    A packet also closes before a row of another crossing numbering and
+    before a stale discard. Cutting stops at a first row that was never
+    taken, because nothing after it can be checked."""
     packets = []
+    discarded = 0
+    old_kept = []
+    after_discard = False
+    heads = []
+    for index, row in enumerate(rows):
+        previous = rows[index - 1].take if index else None
+        heads.append(row.visible if previous is None else max(row.visible, previous + 1))
+
+    def is_discarded(index):
+        return rows[index].discard(heads[index])
+
     index = 0
     while index < len(rows):
         first = rows[index]
         if first.take is None:
-            return packets, False
+            return packets, discarded, False, old_kept
+        if is_discarded(index):
+            discarded += 1
+            after_discard = True
+            index += 1
+            continue
         limit = min(run.frames.at(first.take), SLOT_FRAMES)
         members = [index]
         free_from = first.take + 1
         index += 1
         while index < len(rows) and len(members) < limit:
             row = rows[index]
-            if row.tag & GAP_BITS:
+            if row.tag & GAP_BITS or row.numbering != first.numbering or is_discarded(index):
                 break
             if closes_between(run, link, first.arrival, free_from, row.visible):
                 break
             members.append(index)
             free_from = max(free_from, (row.take if row.take is not None else row.visible) + 1)
             index += 1
-        packets.append(members)
-    return packets, True
+        packets.append((members, after_discard))
+        after_discard = False
+        old_kept += [(rows[member].take, rows[member].age(rows[member].take)) for member in members
+                     if rows[member].take is not None and rows[member].age(rows[member].take) > STALE_AGE]
+    return packets, discarded, True, old_kept
 
 
 @dataclass
@@ -313,6 +388,7 @@ class Expected:
     sequence: int
     rows: list
     data: bytes
+    renumbered: bool = False
 
 
 class Checker:
@@ -350,6 +426,7 @@ class Checker:
     def check_packets(self, name, run):
         problems = []
         order_problems = []
+        mark_problems = []
         expected_by_epoch = []
         latency = []
         flagged = 0
@@ -359,17 +436,38 @@ class Checker:
             final = index == len(run.epochs) - 1
             expected = {}
             complete = {}
+
+            epoch.expected_stale = 0
+
             for link in range(LINKS):
                 rows = epoch.rows[link]
-                cuts, complete[link] = cut_link(run, link, rows)
+                cuts, discarded, complete[link], old_kept = cut_link(run, link, rows)
+                epoch.expected_stale += discarded
+                if old_kept:
+                    problems.append(f"epoch {index} link {link}: {len(old_kept)} rows kept older than "
+                                    f"the stale age, first at cycle {old_kept[0][0]} aged {old_kept[0][1]}")
                 counter = packet.SequenceCounter()
                 expected[link] = []
-                for members in cuts:
+                # The first packet on a row of a numbering newer than the last
+                # marked one carries mac_renumbered
+                marked = epoch.numbering - 1
+                for members, after_discard in cuts:
                     member_rows = [rows[member] for member in members]
-                    sequence = counter.take(bool(member_rows[0].tag & GAP_BITS))
-                    data = packet.packet_bytes(link, sequence, [row.payload for row in member_rows],
-                                               run.settings)
-                    expected[link].append(Expected(link, sequence, member_rows, data))
+                    sequence = counter.take(bool(member_rows[0].tag & GAP_BITS) or after_discard)
+                    model_rows = [packet.Row(row.payload, tag=row.tag & 0x3F, crossing=row.crossing,
+                                             dropped=row.dropped) for row in member_rows]
+                    try:
+                        fields = packet.packet_slice_header(model_rows)
+                        data = packet.packet_bytes(link, sequence, [row.payload for row in member_rows],
+                                                   run.settings, packet.RELEASE_2, fields)
+                    except ValueError as error:
+                        problems.append(f"epoch {index} link {link}: model refuses packet "
+                                        f"{len(expected[link])}: {error}")
+                        data = b""
+                    renumbered = member_rows[0].numbering > marked
+                    if renumbered:
+                        marked = member_rows[0].numbering
+                    expected[link].append(Expected(link, sequence, member_rows, data, renumbered))
                 if final and len(epoch.takes[link]) != len(rows):
                     problems.append(f"epoch {index} link {link}: {len(rows) - len(epoch.takes[link])} "
                                     f"rows never taken")
@@ -396,6 +494,10 @@ class Checker:
                 elif bytes(sent.data) != want.data:
                     problems.append(f"epoch {index} link {link} packet {slot}: "
                                     f"{self.describe(bytes(sent.data), want)}")
+                if sent.renumbered != want.renumbered:
+                    mark_problems.append(f"epoch {index} link {link} packet {slot} (sequence "
+                                         f"{want.sequence}): mac_renumbered {int(sent.renumbered)}, "
+                                         f"expected {int(want.renumbered)}")
                 for row_index, row in enumerate(want.rows):
                     last_byte = HEADER_BYTES + WORD_BYTES * (row_index + 1) - 1
                     beat = last_byte // 32
@@ -431,6 +533,7 @@ class Checker:
             problems.append(f"{flagged} packets with mac_error and no double-bit injection")
         self.record(f"{name}.packets", not problems, "; ".join(problems[:4]))
         self.record(f"{name}.order", not order_problems, "; ".join(order_problems[:4]))
+        self.record(f"{name}.renumbered", not mark_problems, "; ".join(mark_problems[:4]))
         self.check_counters(name, run)
 
         if latency:
@@ -445,7 +548,7 @@ class Checker:
             return f"{len(got)} bytes, expected {len(want.data)} ({len(want.rows)} frames, " \
                    f"sequence {want.sequence})"
         first = next(i for i in range(len(got)) if got[i] != want.data[i])
-        where = "header" if first < HEADER_BYTES else "payload"
+        where = "header" if first < 42 else "slice header" if first < HEADER_BYTES else "payload"
         return f"{where} byte {first} is {got[first]:02x}, expected {want.data[first]:02x}"
 
     @staticmethod
@@ -480,6 +583,9 @@ class Checker:
             if counters["link_packets"][link] != closed:
                 problems.append(f"LINK_PACKETS {link} is {counters['link_packets'][link]}, "
                                 f"{closed} closed")
+        if counters["stale_rows"] != epoch.expected_stale or epoch.stale != counters["stale_rows"]:
+            problems.append(f"STALE_ROWS {counters['stale_rows']} (last change {epoch.stale}), "
+                            f"{epoch.expected_stale} rows taken at the stale age")
         singles = sum(1 for cycle, kind in run.injects if kind == "single" and epoch.holds(cycle))
         doubles = sum(1 for cycle, kind in run.injects if kind == "double" and epoch.holds(cycle))
         if counters["ecc_corrected"] != singles:
@@ -501,6 +607,50 @@ class Checker:
                     sent = [item for item in run.epochs[epoch_index].sent if item.link == link]
                     got = [item.frames if kind == "frames" else item.sequence for item in sent]
                     self.record(label, got == want, f"got {got[:12]}, expected {want[:12]}")
+                elif kind in ("span", "first_crossing", "symbols", "corrected_frames", "dropped"):
+                    epoch_index, link = int(expect[1]), int(expect[2])
+                    want = [int(value) for value in expect[3:]]
+                    label = f"{name}.{kind}.link{link}.epoch{epoch_index}"
+                    got = [item.field(kind) for item in run.epochs[epoch_index].sent if item.link == link]
+                    ok = len(got) == len(want) and all(value < 0 or value == seen
+                                                       for value, seen in zip(want, got))
+                    self.record(label, ok, f"got {got[:12]}, expected {want[:12]} (-1 any)")
+                elif kind == "first_step":
+                    epoch_index, link = int(expect[1]), int(expect[2])
+                    want = [int(value) for value in expect[3:]]
+                    label = f"{name}.first_step.link{link}.epoch{epoch_index}"
+                    firsts = [item.field("first_crossing") for item in run.epochs[epoch_index].sent
+                              if item.link == link]
+                    got = [(after - before) % (1 << 32) for before, after in zip(firsts, firsts[1:])]
+                    self.record(label, got == want, f"got {got[:12]}, expected {want[:12]}")
+                elif kind == "beats":
+                    frames, beats, size = (int(value) for value in expect[1:4])
+                    label = f"{name}.beats.n{frames}"
+                    sized = [item for epoch in run.epochs for item in epoch.sent if item.frames == frames]
+                    wrong = [(len(item.cycles), len(item.data)) for item in sized
+                             if len(item.cycles) != beats or len(item.data) != size]
+                    self.record(label, bool(sized) and not wrong,
+                                f"{len(sized)} packets of {frames} frames, {len(wrong)} not {beats} "
+                                f"beats and {size} bytes {wrong[:3]}")
+                elif kind == "stale_min":
+                    label = f"{name}.stale_min"
+                    value = run.counters["stale_rows"] if run.counters else None
+                    self.record(label, value is not None and value >= int(expect[1]),
+                                f"STALE_ROWS {value}, at least {expect[1]} wanted")
+                elif kind == "skips":
+                    epoch_index, link, count = (int(value) for value in expect[1:4])
+                    label = f"{name}.skips.link{link}.epoch{epoch_index}"
+                    numbers = [item.sequence for item in run.epochs[epoch_index].sent if item.link == link]
+                    steps = [(after - before) % 65536 for before, after in zip(numbers, numbers[1:])]
+                    skips = sum(1 for step in steps if step == 2)
+                    others = [step for step in steps if step not in (1, 2)]
+                    self.record(label, skips == count and not others and len(numbers) > 1,
+                                f"{skips} steps of two, expected {count}, other steps {others[:4]}, "
+                                f"{len(numbers)} packets")
+                elif kind == "restarts":
+                    label = f"{name}.restarts"
+                    self.record(label, len(run.restarts) == int(expect[1]),
+                                f"{len(run.restarts)} clears took effect, expected {expect[1]}")
                 elif kind == "wraps":
                     epoch_index, link = int(expect[1]), int(expect[2])
                     label = f"{name}.wraps.link{link}"
@@ -699,6 +849,40 @@ def self_test(folder):
     def add_fail(lines):
         return lines + ["fail 0 planted"]
 
+    def crossing_off(lines):
+        rows = [index for index, line in enumerate(lines) if line.startswith("row ")]
+        index = rows[0]
+        fields = lines[index].split()
+        fields[6] = str(int(fields[6]) + 1)
+        lines[index] = " ".join(fields)
+        return lines
+
+    def numbering_lost(lines):
+        if not any(line.startswith("row ") and line.split()[7] != "0" for line in lines):
+            raise LogError("no row in a later numbering")
+        return [" ".join(line.split()[:7] + ["0"]) if line.startswith("row ") else line
+                for line in lines]
+
+    def stale_count(lines):
+        for index, line in enumerate(lines):
+            if line.startswith("counters "):
+                fields = line.split()
+                fields[-1] = str(int(fields[-1]) - 1)
+                lines[index] = " ".join(fields)
+                return lines
+        raise LogError("no counters record")
+
+    def slice_byte(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if fields[0] == "beat" and fields[2] == "0" and index > len(lines) // 2:
+                previous = lines[index - 1].split()
+                if previous[0] == "beat" and previous[2] == "1":
+                    fields[6] = f"{int(fields[6][20:22], 16) ^ 1:02x}".join([fields[6][:20], fields[6][22:]])
+                    lines[index] = " ".join(fields)
+                    return lines
+        raise LogError("no beat after a start beat")
+
     def cut_end(lines):
         return [line for line in lines if not line.startswith("end ")]
 
@@ -713,6 +897,10 @@ def self_test(folder):
         ("ecc_single", ecc_count, "counter"),
         ("link_drain", late_close, "close_after_take"),
         ("flush_idle", add_fail, "protocol"),
+        ("clear_mid_packet", crossing_off, "packets"),
+        ("clear_mid_packet", numbering_lost, "order"),
+        ("stale_discard", stale_count, "counters"),
+        ("corrections", slice_byte, "packets"),
         ("flush_idle", cut_end, "run"),
     ]
     caught = 0

@@ -48,7 +48,7 @@ plant gap_skip slot_table.v \
 
 # Flush timer started at the open instead of the row's arrival time
 plant flush_from_open packet_framer.v \
-    'first_arrival <= row_tag\[27:16\];' 'first_arrival <= core_time;' \
+    'first_stamp <= stamp;' 'first_stamp <= core_time;' \
     "flush_waiting_row" "latency.link7.row328"
 
 # Output FIFO advances without ready
@@ -64,7 +64,7 @@ plant error_flag mac_port.v \
 # Start beat tracking without ready
 plant in_packet mac_port.v \
     'else if (port_taken \&\& mac_start)' 'else if (mac_start)' \
-    "ready_low_long" "mac_in_packet is"
+    "ready_low_long ready_toggle" "mac_in_packet is"
 
 # uplink_hold ignored
 plant hold_ignored mac_port.v \
@@ -94,8 +94,29 @@ plant empty_early mac_port.v \
 
 # Open without a row
 plant open_empty packet_framer.v \
-    'IDLE) \&\& row_valid \&\& (slot_free' 'IDLE) \&\& (slot_free' \
+    'IDLE) \&\& row_valid \&\& !head_stale' 'IDLE) \&\& !head_stale' \
     "flush_idle" "with no row"
+
+# First crossing one too high
+plant crossing_off packet_framer.v \
+    'first_crossing <= crossing_base - {19.d0, crossing_back};' \
+    "first_crossing <= crossing_base - {19'd0, crossing_back} + 32'd1;" \
+    "partial_occupancy" "partial_occupancy.packets"
+
+# Rows stamped in the period before a restart counted as after it
+plant restart_offset packet_framer.v \
+    'first_offset = bx_restart_time - 13.d1 - first_stamp;' 'first_offset = bx_restart_time - first_stamp;' \
+    "clear_in_fifo" "clear_in_fifo.packets"
+
+# Stale age raised above the specification's 3,072 periods
+plant stale_age packet_framer.v \
+    'STALE_AGE = 13.d3072;' "STALE_AGE = 13'd3100;" \
+    "stale_discard" "stale_discard.counters"
+
+# UDP-Lite checksum coverage of release 1
+plant coverage_8 header_builder.v \
+    "16'd20," "16'd8," \
+    "corrections" "corrections.packets"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

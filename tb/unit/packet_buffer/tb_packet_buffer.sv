@@ -9,9 +9,14 @@ module tb_packet_buffer;
     localparam int CROSSING     = 3;
     localparam int LEVEL_WINDOW = 256;
 
+    // Bunch-crossing counter
+    localparam int PERIOD_CYCLES = 8;
+    localparam int RECENT_PERIODS = 4096;
+
     typedef struct {
         longint       write;
         longint       visible;
+        int           lag;
         logic [27:0]  tag;
         logic [223:0] payload;
     } row_t;
@@ -29,7 +34,12 @@ module tb_packet_buffer;
     logic [8*10-1:0]    row_level         = '0;
     logic [7:0]         link_drain        = '0;
     logic               uplink_hold       = 1'b0;
-    logic [11:0]        core_time         = '0;
+    logic [12:0]        core_time         = '0;
+    logic [31:0]        bx_count          = '0;
+    logic [31:0]        bx_before_clear   = '0;
+    logic [12:0]        bx_restart_time   = '0;
+    logic               bx_restart_recent = 1'b0;
+    logic               bx_cleared        = 1'b0;
     logic [8:0]         packet_frames     = 9'd320;
     logic [11:0]        flush_time        = 12'd200;
     logic [47:0]        mac_dst           = 48'h0002_0000_0001;
@@ -63,6 +73,8 @@ module tb_packet_buffer;
     wire  [2:0]         closed_link;
     wire  [8:0]         closed_frames;
     wire  [15:0]        closed_sequence;
+    wire  [31:0]        stale_rows;
+    wire                mac_renumbered;
 
     packet_buffer dut (.*);
 
@@ -100,6 +112,23 @@ module tb_packet_buffer;
 
     wire [262:0] shown_beat = {mac_data, mac_start, mac_end, mac_empty, mac_error};
 
+    // Counter model. The inputs of the next cycle are worked out at each
+    // edge, and the value of every frame period is kept, so that a row's
+    // crossing is looked up by its stamp.
+    logic [31:0] bx_value        = '0;
+    logic [31:0] bx_before       = '0;
+    longint      restart_period  = 0;
+    longint      release_cycle   = 0;
+    bit          clear_waiting   = 1'b0;
+    int          numbering       = 0;
+    bit          cleared_next    = 1'b0;
+    bit          counter_in_reset = 1'b0;
+    int          numbering_base  = 0;
+    int          stamp_lag_max   = 0;
+    logic [31:0] stale_last      = '0;
+    logic [31:0] period_count [longint];
+    int          period_numbering [longint];
+
     int burst_left  = 0;
     bit burst_ready = 1'b1;
 
@@ -122,7 +151,8 @@ module tb_packet_buffer;
 
     function automatic void check_counters_clear(longint at);
         bit clear = (ecc_corrected == 0) && (ecc_uncorrectable == 0) &&
-                    (uplink_packets == 0) && (uplink_stalls == 0) && (link_packets == '0);
+                    (uplink_packets == 0) && (uplink_stalls == 0) && (link_packets == '0) &&
+                    (stale_rows == 0);
         if (!clear)
             fail(at, "counters not cleared by core reset");
     endfunction
@@ -165,7 +195,7 @@ module tb_packet_buffer;
             stalls    = 0;
         end else begin
             if (was_reset) begin
-                note($sformatf("release %0d", cycle));
+                note($sformatf("release %0d %0d", cycle, numbering));
                 check_counters_clear(cycle);
             end
 
@@ -185,8 +215,8 @@ module tb_packet_buffer;
                     fail(cycle, "beat outside a packet");
                 if (mac_start && uplink_hold && !(held && held_beat[6]))
                     fail(cycle, "packet started during uplink_hold");
-                note($sformatf("beat %0d %0b %0b %0b %0d %064h", cycle, mac_start, mac_end,
-                               mac_error, mac_empty, mac_data));
+                note($sformatf("beat %0d %0b %0b %0b %0d %064h %0b", cycle, mac_start, mac_end,
+                               mac_error, mac_empty, mac_data, mac_start && mac_renumbered));
                 if (mac_start)
                     in_packet = 1'b1;
                 if (mac_end)
@@ -219,21 +249,70 @@ module tb_packet_buffer;
                 level_max[link] = 0;
         end
 
-        // Rows that become visible next cycle
+        // Stale discards
+        if (rst_n && stale_rows != stale_last)
+            note($sformatf("stale %0d %0d", cycle, stale_rows));
+        stale_last = rst_n ? stale_rows : '0;
+
+        // Counter in the next cycle. A core reset holds it at 0, and the
+        // period in which the reset ends reads 0 as well. The end of a core
+        // reset starts a numbering like a clear.
+        cleared_next = 1'b0;
+        if (!rst_n) begin
+            if (!counter_in_reset)
+                numbering_base = numbering;
+            counter_in_reset = 1'b1;
+            numbering      = numbering_base + 1;
+            bx_value       = '0;
+            bx_before      = '0;
+            clear_waiting  = 1'b0;
+            restart_period = (cycle + 1) / PERIOD_CYCLES;
+            release_cycle  = cycle + 1;
+            period_count[cycle / PERIOD_CYCLES] = '0;
+        end else begin
+            counter_in_reset = 1'b0;
+            if ((cycle + 1) % PERIOD_CYCLES == 0) begin
+                if (clear_waiting && (cycle + 1) / PERIOD_CYCLES - restart_period >= RECENT_PERIODS) begin
+                    bx_before      = bx_value;
+                    bx_value       = '0;
+                    clear_waiting  = 1'b0;
+                    restart_period = (cycle + 1) / PERIOD_CYCLES;
+                    numbering++;
+                    cleared_next = 1'b1;
+                    note($sformatf("restart %0d %0d %0d", cycle + 1, bx_before, numbering));
+                end else begin
+                    bx_value++;
+                end
+            end
+        end
+        if (!rst_n)
+            period_numbering[cycle / PERIOD_CYCLES] = numbering_base;
+        period_count[(cycle + 1) / PERIOD_CYCLES]     = bx_value;
+        period_numbering[(cycle + 1) / PERIOD_CYCLES] = numbering;
+
+        // Rows that become visible next cycle. The stamp is the period of
+        // the write or, with a lag, the one before it.
         for (int link = 0; link < LINKS; link++) begin
             while (pending[link].size() != 0 && pending[link][0].visible <= cycle + 1) begin
+                longint stamp;
                 row = pending[link].pop_front();
+                if (row.write < release_cycle + PERIOD_CYCLES)
+                    row.lag = 0;
+                stamp = (row.write - row.lag) / PERIOD_CYCLES;
                 if (row.visible < cycle + 1) begin
                     fail(cycle, $sformatf("row of link %0d scheduled in the past", link));
                 end else if (fifo[link].size() >= FIFO_ROWS) begin
                     sticky[link][3] = 1'b1;
                     note($sformatf("overflow %0d %0d", row.visible, link));
+                end else if (!period_count.exists(stamp)) begin
+                    fail(cycle, $sformatf("no counter value for the stamp of a row of link %0d", link));
                 end else begin
-                    row.tag[3:0] = row.tag[3:0] | sticky[link];
+                    row.tag[27:15] = 13'(stamp);
+                    row.tag[3:0]   = row.tag[3:0] | sticky[link];
                     sticky[link] = '0;
                     fifo[link].push_back(row);
-                    note($sformatf("row %0d %0d %0d %07h %056h", row.visible, link, row.write,
-                                   row.tag, row.payload));
+                    note($sformatf("row %0d %0d %0d %07h %056h %0d %0d", row.visible, link, row.write,
+                                   row.tag, row.payload, period_count[stamp], period_numbering[stamp]));
                 end
             end
         end
@@ -245,7 +324,12 @@ module tb_packet_buffer;
             row_tag[28*link +: 28]    <= (size != 0) ? fifo[link][0].tag : '0;
             row_level[10*link +: 10]  <= 10'((size > 1023) ? 1023 : size);
         end
-        core_time <= 12'((cycle + 1) >> 4);
+        core_time         <= 13'((cycle + 1) / PERIOD_CYCLES);
+        bx_count          <= bx_value;
+        bx_before_clear   <= bx_before;
+        bx_restart_time   <= 13'(restart_period);
+        bx_restart_recent <= ((cycle + 1) / PERIOD_CYCLES - restart_period) < RECENT_PERIODS;
+        bx_cleared        <= cleared_next;
         mac_ready <= next_ready(cycle + 1);
         cycle     <= cycle + 1;
     end
@@ -271,12 +355,19 @@ module tb_packet_buffer;
         return payload;
     endfunction
 
-    // Row written into the link FIFO at cycle write, visible CROSSING cycles later
-    task automatic add_row(int link, longint write, logic [15:0] bits = '0, int arrival = -1);
+    // Row written into the link FIFO at cycle write, visible CROSSING cycles
+    // later. Bits 5:0 of the tag are given, the uncorrectable count goes into
+    // bits 14:6 and the stamp is added when the row is shown.
+    task automatic add_row(int link, longint write, logic [5:0] bits = '0, int dropped = 0);
         row_t row;
+        if (bits[2] && dropped == 0)
+            dropped = 1;
+        if (dropped != 0)
+            bits[2] = 1'b1;
         row.write   = write;
         row.visible = write + CROSSING;
-        row.tag     = {(arrival >= 0) ? 12'(arrival) : 12'(write >> 4), bits};
+        row.lag     = $urandom_range(stamp_lag_max);
+        row.tag     = {13'd0, 9'((dropped > 511) ? 511 : dropped), bits};
         row.payload = make_payload(link);
         if (row.visible <= cycle)
             fail(cycle, "testbench scheduled a row in the past");
@@ -314,6 +405,13 @@ module tb_packet_buffer;
         ecc_inject_double = 1'b0;
     endtask
 
+    // A clear waits in the model until 4,096 periods have passed since the
+    // last restart, as BX_CONTROL does
+    task automatic request_clear();
+        clear_waiting = 1'b1;
+        note($sformatf("clear %0d", cycle));
+    endtask
+
     task automatic expect_list(string what, int epoch, int link, int values[$]);
         string text = $sformatf("expect %s %0d %0d", what, epoch, link);
         foreach (values[index])
@@ -331,7 +429,7 @@ module tb_packet_buffer;
     endtask
 
     // Core resets. The row of the first cycle after the reset goes to link 0.
-    task automatic core_reset(bit hard, int length, longint wait_limit, logic [15:0] bits = '0);
+    task automatic core_reset(bit hard, int length, longint wait_limit, logic [5:0] bits = '0);
         longint limit = cycle + wait_limit;
         if (!hard) begin
             uplink_hold = 1'b1;
@@ -373,11 +471,11 @@ module tb_packet_buffer;
         end
         if (busy)
             fail(cycle, "time limit reached with traffic left");
-        note($sformatf("counters %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle,
+        note($sformatf("counters %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle,
                        ecc_corrected, ecc_uncorrectable, uplink_packets, uplink_stalls, stalls,
                        link_packets[31:0], link_packets[63:32], link_packets[95:64],
                        link_packets[127:96], link_packets[159:128], link_packets[191:160],
-                       link_packets[223:192], link_packets[255:224]));
+                       link_packets[223:192], link_packets[255:224], stale_rows));
         note($sformatf("end %0d", cycle));
         $fclose(log_file);
         $finish;
@@ -395,6 +493,7 @@ module tb_packet_buffer;
                 sizes.push_back(frames);
             expect_list("frames", 0, link, sizes);
         end
+        note($sformatf("expect beats %0d %0d %0d", frames, (54 + 28 * frames + 31) / 32, 54 + 28 * frames));
         note("expect perf");
         note("expect latency_bound");
         finish_case(200 + 8 * frames * packets + 20000);
@@ -421,13 +520,13 @@ module tb_packet_buffer;
         longint at = 200;
         start_case(147, 200);
         for (int index = 0; index < 273; index++) begin
-            logic [15:0] bits = '0;
+            logic [5:0] bits = '0;
             case (index)
-                50:  bits = 16'h0002;
-                81:  bits = 16'h000C;
-                102: bits = 16'h0001;
-                113: bits = 16'h0008;
-                default: if (index % 7 == 3) bits = 16'(1 + index % 2) << 4;
+                50:  bits = 6'h02;
+                81:  bits = 6'h0C;
+                102: bits = 6'h01;
+                113: bits = 6'h08;
+                default: if (index % 7 == 3) bits = 6'(1 + index % 2) << 4;
             endcase
             add_row(2, at, bits);
             at += 8;
@@ -440,15 +539,15 @@ module tb_packet_buffer;
     // No skip for a gap on the first packet after a core reset
     task automatic case_gap_after_reset();
         start_case(147, 200);
-        add_row(5, 200, 16'h0001);
+        add_row(5, 200, 6'h01);
         add_stream(5, 208, 8, 19);
         add_stream(0, 200, 8, 167);
         wait_cycle(5200);
         while (cycle - last_activity < 200)
             step();
-        core_reset(1'b1, 6, 0, 16'h0002);
+        core_reset(1'b1, 6, 0, 6'h02);
         add_stream(0, cycle + 5, 8, 29);
-        add_row(0, cycle + 5 + 8 * 29, 16'h0004);
+        add_row(0, cycle + 5 + 8 * 29, 6'h04);
         add_stream(0, cycle + 13 + 8 * 29, 8, 9);
         expect_list("frames", 0, 0, '{147, 20});
         expect_list("seq", 0, 0, '{0, 1});
@@ -513,10 +612,10 @@ module tb_packet_buffer;
         add_stream(7, base + 7, 8, 320);
         start = base + 7 + 320 * 8;
         add_row(7, start);
-        add_row(7, start + 50, 16'h0004);
+        add_row(7, start + 50, 6'h04);
         add_stream(7, start + 58, 8, 6);
         gap_row = start + 110;
-        add_row(7, gap_row, 16'h0004);
+        add_row(7, gap_row, 6'h04);
         add_stream(7, gap_row + 8, 8, 2);
         expect_list("frames", 0, 7, '{320, 1, 7, 3});
         expect_list("seq", 0, 7, '{0, 1, 3, 5});
@@ -601,12 +700,12 @@ module tb_packet_buffer;
             at[link] = 200 + link;
         for (int index = 0; index < 900; index++) begin
             for (int link = 0; link < LINKS; link++) begin
-                logic [15:0] bits = '0;
+                logic [5:0] bits = '0;
                 int chance = $urandom_range(999);
                 if (chance < 8)
-                    bits = 16'(1 << $urandom_range(3));
+                    bits = 6'(1 << $urandom_range(3));
                 else if (chance < 100)
-                    bits = 16'($urandom_range(2)) << 4;
+                    bits = 6'($urandom_range(2)) << 4;
                 add_row(link, at[link], bits);
                 at[link] += ($urandom_range(99) < 90) ? 8 + $urandom_range(8) : 200 + $urandom_range(900);
             end
@@ -621,7 +720,7 @@ module tb_packet_buffer;
         start_case(147, 200);
         for (int link = 1; link < LINKS; link++)
             for (int index = 0; index < 600; index++)
-                add_row(link, 200 + 8 * index, (index % 4 == 3) ? 16'h0002 : 16'h0000);
+                add_row(link, 200 + 8 * index, (index % 4 == 3) ? 6'h02 : 6'h00);
         add_stream(0, 200, 8, 300);
         wait_cycle(3000);
         if (!hard) begin
@@ -645,7 +744,7 @@ module tb_packet_buffer;
         start_case(147, 200);
         add_stream(6, 200, 8, 148);
         for (int index = 0; index < 33000; index++)
-            add_row(6, 1400 + 10 * index, 16'h0002);
+            add_row(6, 1400 + 10 * index, 6'h02);
         note("expect wraps 0 6");
         finish_case(400000);
     endtask
@@ -677,15 +776,144 @@ module tb_packet_buffer;
         ready_mode = 4;
         add_stream(2, 200, 8, 3000);
         for (int index = 0; index < 2000; index++) begin
-            add_row(0, at, ($urandom_range(99) < 40) ? 16'h0004 : 16'h0000);
+            add_row(0, at, ($urandom_range(99) < 40) ? 6'h04 : 6'h00);
             at += 8 + $urandom_range(4);
         end
         finish_case(100000);
     endtask
 
+    // Links with data in some frame slots only. The crossing counts slots, so
+    // a packet spans more crossings than it has frames.
+    task automatic case_partial_occupancy();
+        stamp_lag_max = 0;
+        start_case(147, 200);
+        add_stream(2, 200, 8, 50);
+        add_stream(2, 200 + 8 * 1050, 8, 147);
+        add_stream(4, 204, 16, 2 * 147);
+        add_stream(5, 205, 24, 100);
+        expect_list("frames", 0, 2, '{50, 147});
+        expect_list("span", 0, 2, '{49, 146});
+        expect_list("first_step", 0, 2, '{1050});
+        expect_list("frames", 0, 4, '{147, 147});
+        expect_list("span", 0, 4, '{292, 292});
+        expect_list("frames", 0, 5, '{100});
+        expect_list("span", 0, 5, '{297});
+        finish_case(40000);
+    endtask
+
+    // Corrected symbols 0, 1, 2 in turn on link 1 and 2 on every row of link 3
+    task automatic case_corrections();
+        start_case(147, 200);
+        for (int index = 0; index < 2 * 147; index++) begin
+            add_row(1, 200 + 8 * index, 6'(index % 3) << 4);
+            add_row(3, 203 + 8 * index, 6'h20);
+        end
+        expect_list("symbols", 0, 1, '{147, 147});
+        expect_list("corrected_frames", 0, 1, '{98, 98});
+        expect_list("symbols", 0, 3, '{294, 294});
+        expect_list("corrected_frames", 0, 3, '{147, 147});
+        finish_case(20000);
+    endtask
+
+    // Gap rows carrying uncorrectable counts, the last one beyond the field
+    task automatic case_dropped_count();
+        longint at = 200;
+        int counts[4] = '{1, 300, 511, 1000};
+        start_case(147, 200);
+        add_stream(0, at, 8, 30);
+        at += 8 * 30;
+        foreach (counts[index]) begin
+            add_row(0, at, 6'h00, counts[index]);
+            add_stream(0, at + 8, 8, 20);
+            at += 8 * 21;
+        end
+        expect_list("frames", 0, 0, '{30, 21, 21, 21, 21});
+        expect_list("seq", 0, 0, '{0, 2, 4, 6, 8});
+        expect_list("dropped", 0, 0, '{0, 1, 300, 511, 511});
+        finish_case(20000);
+    endtask
+
+    // A clear between two rows of an open packet. The clear is asked for at
+    // once and waits for 4,096 periods after the reset, then splits link 3's
+    // rows 100 and 101 and the rows of the half-occupied link 5.
+    task automatic case_clear_mid_packet();
+        longint boundary;
+        stamp_lag_max = 0;
+        start_case(320, 200);
+        step(10);
+        request_clear();
+        boundary = (restart_period + RECENT_PERIODS) * PERIOD_CYCLES;
+        add_stream(3, boundary - 8 * 100, 8, 400);
+        add_stream(5, boundary - 16 * 40 + 4, 16, 80);
+        expect_list("frames", 0, 3, '{100, 300});
+        expect_list("seq", 0, 3, '{0, 1});
+        expect_list("first_crossing", 0, 3, '{-1, 0});
+        expect_list("frames", 0, 5, '{40, 40});
+        expect_list("seq", 0, 5, '{0, 1});
+        finish_case(boundary + 20000);
+    endtask
+
+    // A clear while rows of every link wait in their FIFOs behind a MAC
+    // stall, then a hard core reset and more traffic
+    task automatic case_clear_in_fifo();
+        longint boundary;
+        start_case(147, 200);
+        step(10);
+        request_clear();
+        boundary = (restart_period + RECENT_PERIODS) * PERIOD_CYCLES;
+        for (int link = 0; link < LINKS; link++)
+            add_stream(link, boundary - 4000 + link, 8, 1500);
+        wait_cycle(boundary - 1500);
+        ready_mode = 3;
+        wait_cycle(boundary + 1500);
+        ready_mode = 0;
+        wait_cycle(boundary + 8 * 1500);
+        core_reset(1'b1, 20, 0);
+        add_stream(0, cycle + 8, 8, 200);
+        add_stream(2, cycle + 12, 8, 200);
+        note("expect restarts 1");
+        finish_case(boundary + 8 * 1500 + 20000);
+    endtask
+
+    // A MAC stall long enough for head rows to reach the stale age. Link 0
+    // fills its FIFO and overflows, link 2 is slow and link 4 idle.
+    task automatic case_stale_discard();
+        start_case(147, 200);
+        add_stream(0, 200, 8, 6000);
+        add_stream(2, 202, 64, 800);
+        add_stream(4, 204, 8, 200);
+        wait_cycle(4000);
+        ready_mode = 3;
+        wait_cycle(4000 + 32000);
+        ready_mode = 0;
+        note("expect stale_min 400");
+        note("expect skips 0 2 1");
+        finish_case(80000);
+    endtask
+
+    // A core reset that ends one cycle into a period, so the row written in
+    // its last cycles is stamped in the period before the restart. That row
+    // is numbered 0 and closes alone, and the next packet carries the mark.
+    task automatic case_reset_stamp_before();
+        start_case(147, 200);
+        add_stream(0, 200, 8, 100);
+        add_stream(3, 204, 8, 100);
+        wait_cycle(2000);
+        while (cycle % PERIOD_CYCLES != 1)
+            step();
+        core_reset(1'b1, 8, 0);
+        add_stream(0, cycle + 5, 8, 30);
+        expect_list("frames", 1, 0, '{1, 30});
+        expect_list("seq", 1, 0, '{0, 1});
+        expect_list("first_crossing", 1, 0, '{0, 0});
+        finish_case(20000);
+    endtask
+
     initial begin
         string path;
         int    seed = 1;
+        string timed_cases[$] = '{"flush_idle", "flush_minimum", "flush_wrap", "flush_waiting_row",
+                                  "link_drain", "close_before_last_word"};
 
         if (!$value$plusargs("case=%s", case_name))
             case_name = "none";
@@ -704,6 +932,12 @@ module tb_packet_buffer;
             sticky[link]    = '0;
             level_max[link] = 0;
         end
+
+        // Cases with timed close windows keep every stamp in its write's period
+        stamp_lag_max = 4;
+        foreach (timed_cases[index])
+            if (case_name == timed_cases[index])
+                stamp_lag_max = 0;
 
         step();
         case (case_name)
@@ -728,6 +962,13 @@ module tb_packet_buffer;
             "sequence_wrap":        case_sequence_wrap();
             "close_before_last_word": case_close_before_last_word();
             "early_free":           case_early_free();
+            "partial_occupancy":    case_partial_occupancy();
+            "corrections":          case_corrections();
+            "dropped_count":        case_dropped_count();
+            "clear_mid_packet":     case_clear_mid_packet();
+            "clear_in_fifo":        case_clear_in_fifo();
+            "stale_discard":        case_stale_discard();
+            "reset_stamp_before":   case_reset_stamp_before();
             default: begin
                 fail(cycle, {"unknown case ", case_name});
                 $fclose(log_file);

@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 `default_nettype none
 
-// Smoke test of reset_ctrl, spi_target and register_bus
+// Smoke test of reset_ctrl, spi_target, register_bus and bx_counter
 module tb_registers;
 
     integer passed = 0;
@@ -50,6 +50,20 @@ module tb_registers;
             prescale <= prescale + 4'd1;
 
     wire time_tick = (prescale == 4'd15);
+
+    // Core time count, one step per frame period of 8 core cycles
+    reg [2:0]  period_phase;
+    reg [12:0] core_time;
+
+    always @(posedge core_clk or negedge cfg_rst_n)
+        if (!cfg_rst_n) begin
+            period_phase <= 3'd0;
+            core_time    <= 13'd0;
+        end else begin
+            period_phase <= period_phase + 3'd1;
+            if (period_phase == 3'd7)
+                core_time <= core_time + 13'd1;
+        end
 
     // SPI pins
 
@@ -223,6 +237,34 @@ module tb_registers;
         end
     endgenerate
 
+    // Bunch-crossing counter
+
+    wire        bx_clear_request;
+    wire [31:0] bx_count;
+    wire [31:0] bx_before_clear;
+    wire [12:0] bx_restart_time;
+    wire        bx_restart_recent;
+    wire        bx_restart;
+    wire        bx_cleared;
+    wire        clear_waiting;
+    wire [31:0] stale_rows = 32'h0005_A1E0;
+
+    bx_counter dut_bx (
+        .clk               (core_clk),
+        .cfg_rst_n         (cfg_rst_n),
+        .rst_n             (core_rst_n),
+        .frame_tick        (period_phase == 3'd7),
+        .core_time         (core_time),
+        .clear_request     (bx_clear_request),
+        .bx_count          (bx_count),
+        .bx_before_clear   (bx_before_clear),
+        .bx_restart_time   (bx_restart_time),
+        .bx_restart_recent (bx_restart_recent),
+        .bx_restart        (bx_restart),
+        .bx_cleared        (bx_cleared),
+        .clear_waiting     (clear_waiting)
+    );
+
     register_bus dut_bus (
         .core_clk            (core_clk),
         .cfg_rst_n           (cfg_rst_n),
@@ -271,8 +313,102 @@ module tb_registers;
         .trace_mux_lost      (32'h0000_0E15),
         .link_packets        (link_packets),
         .link_word_select    (link_word_select),
-        .link_words          (link_words)
+        .link_words          (link_words),
+        .bx_clear_request    (bx_clear_request),
+        .bx_clear_waiting    (clear_waiting),
+        .bx_count            (bx_count),
+        .bx_before_clear     (bx_before_clear),
+        .stale_rows          (stale_rows)
     );
+
+    // Counter monitor. Every cycle after the cfg reset the counter is held
+    // against the rules of the clock and reset plan: 0 in a core reset and
+    // in the period in which it ends, one step with each step of the core
+    // time count, and a clear only in the first cycle of a period at least
+    // 4,096 periods after the last restart.
+    integer    period_count = 0;
+    integer    restart_period = 0;
+    integer    clear_period = -1;
+    integer    clears_seen = 0;
+    integer    restarts_seen = 0;
+    integer    bx_cycles = 0;
+    integer    bx_failures = 0;
+    reg [31:0] bx_last = 32'd0;
+    reg [31:0] before_at_clear = 32'd0;
+    reg [12:0] time_last = 13'd0;
+    reg        reset_last = 1'b1;
+    reg        restart_last = 1'b0;
+
+    task bx_rule;
+        input         condition;
+        input [511:0] name;
+        begin
+            if (!condition) begin
+                bx_failures = bx_failures + 1;
+                if (bx_failures <= 20)
+                    $display("FAIL %0s at %0t ns (bx_count %0d, period %0d, phase %0d)", name, $time / 1000,
+                             bx_count, period_count, period_phase);
+            end
+        end
+    endtask
+
+    always @(negedge core_clk) begin
+        if (!cfg_rst_n) begin
+            period_count   = 0;
+            restart_period = 0;
+            reset_last     = 1'b1;
+            restart_last   = 1'b0;
+            time_last      = 13'd0;
+            bx_last        = 32'd0;
+        end else begin
+            bx_cycles = bx_cycles + 1;
+            if (core_time != time_last)
+                period_count = period_count + 1;
+            if (!core_rst_n) begin
+                if (reset_last)
+                    bx_rule(bx_count == 0 && bx_before_clear == 0 && !clear_waiting,
+                            "counter, BX_BEFORE_CLEAR or a waiting clear kept in a core reset");
+                bx_rule(!bx_cleared, "bx_cleared in a core reset");
+                reset_last = 1'b1;
+                restart_last = 1'b0;
+            end else begin
+                if (reset_last) begin
+                    bx_rule(bx_restart, "no bx_restart in the first cycle after a core reset");
+                    bx_rule(bx_count == 0 && bx_before_clear == 0, "counter not 0 after a core reset");
+                    bx_rule(!bx_cleared, "bx_cleared after a core reset");
+                    restart_period = period_count;
+                    restarts_seen  = restarts_seen + 1;
+                    restart_last   = 1'b1;
+                end else if (bx_cleared) begin
+                    bx_rule(period_phase == 3'd0, "clear outside the first cycle of a period");
+                    bx_rule(period_count - restart_period >= 4096, "clear less than 4,096 periods after a restart");
+                    bx_rule(bx_count == 0 && bx_before_clear == bx_last,
+                            "clear without 0 and the last value in BX_BEFORE_CLEAR");
+                    bx_rule(!bx_restart, "bx_restart at a clear");
+                    before_at_clear = bx_last;
+                    restart_period  = period_count;
+                    clear_period    = period_count;
+                    clears_seen     = clears_seen + 1;
+                    restart_last    = 1'b1;
+                end else begin
+                    bx_rule(!bx_restart, "bx_restart outside the first cycle after a core reset");
+                    if (core_time != time_last)
+                        bx_rule(bx_count == bx_last + 32'd1, "counter missed a step of the core time count");
+                    else
+                        bx_rule(bx_count == bx_last, "counter moved between steps of the core time count");
+                    if (!restart_last)
+                        bx_rule(bx_restart_time == restart_period[12:0],
+                                "bx_restart_time is not the period of the last restart");
+                    restart_last = 1'b0;
+                end
+                bx_rule(bx_restart_recent == (period_count - restart_period < 4096),
+                        "bx_restart_recent outside the 4,096 periods after the last restart");
+                reset_last = 1'b0;
+            end
+            time_last = core_time;
+            bx_last   = bx_count;
+        end
+    end
 
     // SPI master, mode 0 at 20 MHz
 
@@ -420,7 +556,7 @@ module tb_registers;
     task check_reset_values;
         begin
             spi_read(16'h0000); check(spi_status == 8'hA5 && spi_data == 32'h4B444151, "ID");
-            spi_read(16'h0001); check(spi_data == 32'h00010000, "VERSION");
+            spi_read(16'h0001); check(spi_data == 32'h00020000, "VERSION");
             spi_read(16'h0002); check(spi_data == 32'd0, "CONTROL reads zero");
             spi_read(16'h0004); check(spi_data == 32'd320, "PACKET_FRAMES reset");
             spi_read(16'h0005); check(spi_data == 32'd200, "FLUSH_TIME reset");
@@ -434,6 +570,79 @@ module tb_registers;
             spi_read(16'h000E); check(spi_data == 32'hC0000FA0, "UDP_PORTS reset");
             spi_read(16'h000F); check(spi_data == 32'h00000040, "IP_TTL_DSCP reset");
             spi_read(16'h0010); check(spi_data == 32'd0, "ECC_INJECT reads zero");
+        end
+    endtask
+
+    // Bunch-crossing registers
+
+    reg [31:0] count_low;
+    reg [31:0] count_high;
+    reg [31:0] first_read;
+    integer    clears_before;
+    integer    clear_due;
+    integer    meet_phase;
+    reg [7:0]  meet_phases = 8'd0;
+
+    task wait_period;
+        input integer period;
+        input [2:0]   phase;
+        begin
+            while (period_count < period || period_phase != phase)
+                @(negedge core_clk);
+        end
+    endtask
+
+    task read_count;
+        begin
+            count_low = bx_count;
+            host_access(1'b0, 16'h0019, 32'd0);
+            count_high = bx_count;
+        end
+    endtask
+
+    task hard_reset;
+        begin
+            host_access(1'b1, 16'h0002, 32'h2);
+            wait (!core_rst_n);
+            wait (core_rst_n);
+            core_cycles(2);
+        end
+    endtask
+
+    // A BX_CONTROL write over SPI met by one from the host in the same
+    // cycle. The SPI transfer starts at a chosen phase of the frame period,
+    // which sets the phase at which the two writes meet.
+    task meet_clear;
+        input [2:0] start_phase;
+        integer guard;
+        begin
+            wait_period(restart_period + 4097, start_phase);
+            clears_before = clears_seen;
+            fork
+                spi_write(16'h0018, 32'h1);
+                begin
+                    wait (dut_bus.spi_pending);
+                    @(negedge core_clk);
+                    meet_phase = period_phase;
+                    host_req = 1'b1; host_we = 1'b1; host_addr = 16'h0018; host_wdata = 32'h1;
+                    check(dut_bus.spi_pending, "host and SPI meet in one cycle on BX_CONTROL");
+                    @(posedge core_clk);
+                    while (!host_ack) @(posedge core_clk);
+                    @(negedge core_clk) host_req = 1'b0;
+                end
+            join
+            guard = 0;
+            while (clears_seen == clears_before && guard < 40) begin
+                @(posedge core_clk);
+                guard = guard + 1;
+            end
+            core_cycles(16);
+            meet_phases[meet_phase] = 1'b1;
+            if (clears_seen != clears_before + 1 || clear_waiting)
+                $display("     writes met at phase %0d of the period: %0d clears, clear_waiting %b",
+                         meet_phase, clears_seen - clears_before, clear_waiting);
+            check(clears_seen == clears_before + 1 && !clear_waiting,
+                  "BX_CONTROL written by both masters in one cycle gives one clear");
         end
     endtask
 
@@ -730,7 +939,7 @@ module tb_registers;
         join
         wait (spi_rst_n);
         check(spi_cs_n, "spi reset released with CS_n high");
-        spi_read(16'h0001); check(spi_data == 32'h00010000, "access after spi reset with CS_n low");
+        spi_read(16'h0001); check(spi_data == 32'h00020000, "access after spi reset with CS_n low");
         check_write_counters("write counters kept over spi, checker, port and trace resets");
 
         // Group restart on request
@@ -777,6 +986,87 @@ module tb_registers;
         wait (group_running[0]);
         check(group_clock_alive[0], "group A runs again with its clock");
 
+        // BX_CONTROL after a hard core reset: the clear waits 4,096 periods,
+        // and a second write or a write of zero does not change it
+        hard_reset;
+        host_access(1'b0, 16'h0018, 32'd0);
+        check(host_result == 32'd0, "BX_CONTROL reads 0 with no clear waiting");
+        wait_period(restart_period + 100, 3'd2);
+        clears_before = clears_seen;
+        clear_due = restart_period + 4096;
+        host_access(1'b1, 16'h0018, 32'h1);
+        host_access(1'b0, 16'h0018, 32'd0);
+        check(host_result == 32'd1, "BX_CONTROL bit 0 reads 1 while the clear waits");
+        spi_read(16'h0018); check(spi_data == 32'd1, "BX_CONTROL over SPI while the clear waits");
+        core_cycles(1000);
+        host_access(1'b1, 16'h0018, 32'h1);
+        host_access(1'b1, 16'h0018, 32'h0);
+        host_access(1'b0, 16'h0018, 32'd0);
+        check(host_result == 32'd1, "a write of zero leaves the waiting clear");
+        while (clears_seen == clears_before && period_count < clear_due + 10)
+            @(posedge core_clk);
+        check(clears_seen == clears_before + 1 && clear_period == clear_due,
+              "clear in the first period 4,096 periods after the reset");
+        core_cycles(4);
+        check(!clear_waiting, "a second write while the clear waited left another clear");
+        host_access(1'b0, 16'h0018, 32'd0);
+        check(host_result == 32'd0, "BX_CONTROL reads 0 after the clear");
+        host_access(1'b0, 16'h001A, 32'd0);
+        check(host_result == before_at_clear && before_at_clear >= 32'd4095,
+              "BX_BEFORE_CLEAR holds the last value before the clear");
+
+        // BX_COUNT read whole, 100 steps in 800 cycles
+        wait_period(period_count + 2, 3'd3);
+        read_count;
+        check(host_result >= count_low && host_result <= count_high, "BX_COUNT reads the counter");
+        first_read = host_result;
+        wait_period(period_count + 100, 3'd3);
+        read_count;
+        check(host_result - first_read == 32'd100, "BX_COUNT advances once per 8 core cycles");
+        spi_read(16'h0019);
+        check(spi_data >= first_read + 32'd100 && spi_data <= bx_count, "BX_COUNT over SPI");
+
+        // Read-only registers and the addresses beside them
+        host_access(1'b1, 16'h0019, 32'hFFFFFFFF);
+        host_access(1'b1, 16'h001A, 32'h12345678);
+        host_access(1'b1, 16'h001B, 32'h12345678);
+        host_access(1'b1, 16'h001C, 32'h12345678);
+        host_access(1'b0, 16'h001A, 32'd0);
+        check(host_result == before_at_clear, "BX_BEFORE_CLEAR ignores writes");
+        host_access(1'b0, 16'h001B, 32'd0);
+        check(host_result == stale_rows, "STALE_ROWS");
+        spi_read(16'h001B); check(spi_data == stale_rows, "STALE_ROWS over SPI");
+        host_access(1'b0, 16'h001C, 32'd0); check(host_result == 32'd0, "0x001C reads zero");
+        host_access(1'b0, 16'h001D, 32'd0); check(host_result == 32'd0, "0x001D reads zero");
+        host_access(1'b0, 16'h001E, 32'd0); check(host_result == 32'd0, "0x001E reads zero");
+        host_access(1'b0, 16'h001F, 32'd0); check(host_result == 32'd0, "0x001F reads zero");
+
+        // A clear waits after a clear too, and a core reset drops it
+        clears_before = clears_seen;
+        clear_due = restart_period + 4096;
+        host_access(1'b1, 16'h0018, 32'h1);
+        host_access(1'b0, 16'h0018, 32'd0);
+        check(host_result == 32'd1, "a clear right after a clear waits");
+        wait_period(clear_due - 100, 3'd0);
+        hard_reset;
+        check(!clear_waiting, "a core reset kept the waiting clear");
+        host_access(1'b0, 16'h0018, 32'd0); check(host_result == 32'd0, "BX_CONTROL reads 0 after a core reset");
+        host_access(1'b0, 16'h001A, 32'd0); check(host_result == 32'd0, "BX_BEFORE_CLEAR reads 0 after a core reset");
+        read_count;
+        check(host_result >= count_low && host_result <= count_high && host_result < 32'd5,
+              "BX_COUNT restarts after a core reset");
+        wait_period(clear_due + 10, 3'd0);
+        check(clears_seen == clears_before, "a clear dropped by a core reset took place");
+
+        // Both masters in one cycle, at every phase of the period
+        for (wait_count = 0; wait_count < 8; wait_count = wait_count + 1)
+            meet_clear(wait_count);
+        $display("BX_CONTROL writes met at phases %b of the frame period", meet_phases);
+        check(meet_phases == 8'hFF, "the two writes met at every phase of the period");
+        $display("counter checked in %0d cycles, %0d restarts, %0d clears", bx_cycles, restarts_seen, clears_seen);
+        check(bx_failures == 0, "counter rules held in every cycle");
+        check(bx_cycles > 300000, "counter watched over too few cycles");
+
         // Power-on reset clears both SPI write counters
         check_write_counters("SPI write counters before the power-on reset");
         check(spi_writes_read > 20 && spi_dropped_read == 2, "counts before the power-on reset");
@@ -792,6 +1082,11 @@ module tb_registers;
         spi_write(16'h0006, 32'd256);
         check(spi_status == 8'hA5, "first write after the second power-on taken");
         check_write_counters("first write after the power-on reset counted");
+        host_access(1'b0, 16'h001A, 32'd0); check(host_result == 32'd0, "BX_BEFORE_CLEAR cleared by the power-on reset");
+        read_count;
+        check(host_result >= count_low && host_result <= count_high && host_result < 32'd100,
+              "BX_COUNT cleared by the power-on reset");
+        check(bx_failures == 0, "counter rules held after the power-on reset");
 
         #1000;
         $display("%0d passed, %0d failed", passed, failed);
@@ -799,7 +1094,7 @@ module tb_registers;
     end
 
     initial begin
-        #5_000_000;
+        #15_000_000;
         $display("time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;

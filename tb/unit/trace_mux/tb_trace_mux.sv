@@ -8,13 +8,14 @@ module tb_trace_mux;
     localparam int UNKNOWN = -99;
 
     // Model slots in priority order below the lost record
-    localparam int SLOTS = 5;
-    localparam int TIME_SLOT = 0, HEADER_SLOT = 1, CORRECTIONS_SLOT = 2, GRANTS_SLOT = 3, LEVELS_SLOT = 4;
+    localparam int SLOTS = 7;
+    localparam int TIME_SLOT = 0, HEADER_SLOT = 1, CORRECTIONS_SLOT = 2, GRANTS_SLOT = 3,
+                   CROSSING_SLOT = 4, CLEAR_SLOT = 5, LEVELS_SLOT = 6;
 
     // Timing choices that the specification leaves open, learned per run
     localparam int P_LATENCY      = 0;   // one per slot, cycles from timestamp to the port when idle
-    localparam int P_REFILL       = 5;   // one per slot, a record arriving as its slot is sent is kept
-    localparam int PARAMS         = 10;
+    localparam int P_REFILL       = 7;   // one per slot, a record arriving as its slot is sent is kept
+    localparam int PARAMS         = 14;
 
     // Counter copies, and the largest steps between two of them
     localparam int     SYMBOL_STEP = 16;
@@ -31,6 +32,8 @@ module tb_trace_mux;
         case (slot)
             TIME_SLOT:        return "time";
             HEADER_SLOT:      return "header";
+            CROSSING_SLOT:    return "crossing";
+            CLEAR_SLOT:       return "clear";
             CORRECTIONS_SLOT: return "corrections";
             GRANTS_SLOT:      return "grants";
             default:          return "levels";
@@ -41,6 +44,8 @@ module tb_trace_mux;
         case (slot)
             TIME_SLOT:        return 4'd5;
             HEADER_SLOT:      return 4'd4;
+            CROSSING_SLOT:    return 4'd6;
+            CLEAR_SLOT:       return 4'd7;
             CORRECTIONS_SLOT: return 4'd3;
             GRANTS_SLOT:      return 4'd1;
             default:          return 4'd2;
@@ -81,6 +86,12 @@ module tb_trace_mux;
     logic [2:0]   header_link = '0;
     logic [15:0]  header_sequence = '0;
     logic [15:0]  header_length = '0;
+    logic         crossing_valid = 1'b0;
+    logic [2:0]   crossing_link = '0;
+    logic [31:0]  crossing_first = '0;
+    logic [15:0]  crossing_span = '0;
+    logic         bx_cleared = 1'b0;
+    logic [31:0]  bx_before_clear = '0;
     wire          trace_valid;
     wire  [63:0]  trace_record;
     wire  [31:0]  mux_lost;
@@ -99,6 +110,12 @@ module tb_trace_mux;
         .header_link     (header_link),
         .header_sequence (header_sequence),
         .header_length   (header_length),
+        .crossing_valid  (crossing_valid),
+        .crossing_link   (crossing_link),
+        .crossing_first  (crossing_first),
+        .crossing_span   (crossing_span),
+        .clear_valid     (bx_cleared),
+        .clear_before    (bx_before_clear),
         .trace_valid     (trace_valid),
         .trace_record    (trace_record),
         .mux_lost        (mux_lost)
@@ -128,6 +145,10 @@ module tb_trace_mux;
     longint      now;
     bit          now_header;
     logic [39:0] now_header_body;
+    bit          now_crossing;
+    logic [63:0] now_crossing_record;
+    bit          now_clear;
+    logic [39:0] now_clear_body;
     logic [7:0]  now_update;
     bit          now_valid;
     logic [63:0] now_record;
@@ -243,9 +264,13 @@ module tb_trace_mux;
         endfunction
 
         function void launch(input int slot, input longint stamp_cycle, input logic [39:0] body);
-            flight_time.push_back(stamp_cycle + longint'(choice[P_LATENCY + slot]));
+            launch_record(slot, stamp_cycle, make_record(slot_type(slot), stamp_cycle, body));
+        endfunction
+
+        function void launch_record(input int slot, input longint made, input logic [63:0] record);
+            flight_time.push_back(made + longint'(choice[P_LATENCY + slot]));
             flight_slot.push_back(slot);
-            flight_record.push_back(make_record(slot_type(slot), stamp_cycle, body));
+            flight_record.push_back(record);
         endfunction
 
         function void lose(input longint when);
@@ -448,6 +473,19 @@ module tb_trace_mux;
                 launch(HEADER_SLOT, now, now_header_body);
             end
 
+            // A crossing record has no timestamp, its link takes bits 59:57
+            if (now_crossing) begin
+                if (ask(P_LATENCY + CROSSING_SLOT, 1, 4))
+                    return 1'b1;
+                launch_record(CROSSING_SLOT, now, now_crossing_record);
+            end
+
+            if (now_clear) begin
+                if (ask(P_LATENCY + CLEAR_SLOT, 1, 4))
+                    return 1'b1;
+                launch(CLEAR_SLOT, now, now_clear_body);
+            end
+
             if (now % 8 == 7 && grant_codes(now) != 0) begin
                 if (ask(P_LATENCY + GRANTS_SLOT, 1, 4))
                     return 1'b1;
@@ -631,6 +669,8 @@ module tb_trace_mux;
             4'd3:  return record[36:32] == 0 && record[31:24] == 0 && record[15:8] == 0;
             4'd4:  return record[36:32] == 0;
             4'd5:  return record[59:40] == 0 && record[39:28] == 0;
+            4'd6:  return record[56:48] == 0;
+            4'd7:  return record[39:32] == 0;
             4'd15: return record[39:16] == 0;
             default: return 1'b0;
         endcase
@@ -654,6 +694,10 @@ module tb_trace_mux;
         port_kind[slot] = trace_record[63:60];
         now_header = rst_n && header_valid;
         now_header_body = {header_link, 5'd0, header_sequence, header_length};
+        now_crossing = rst_n && crossing_valid;
+        now_crossing_record = {4'd6, crossing_link, 9'd0, crossing_span, crossing_first};
+        now_clear = rst_n && bx_cleared;
+        now_clear_body = {8'd0, bx_before_clear};
         now_update = rst_n ? counter_update : 8'd0;
         for (int l = 0; l < 8; l++) begin
             copy_symbols[l][slot] = corrected[32 * l +: 32];
@@ -731,6 +775,15 @@ module tb_trace_mux;
     logic [31:0] frames[8];
     logic [15:0] sequence_number[8];
 
+    // Each header brings a crossing in the next cycle, as the beat after the
+    // start beat does. Clears come every clear_period cycles when it is set.
+    bit          crossing_due = 1'b0;
+    int          crossing_due_link = 0;
+    int          clear_period = 0;
+    int          clear_countdown = 0;
+    logic [63:0] last_crossing;
+    longint      last_clear_cycle;
+
     // Counter copy strobes. Random strobes may come in any cycle once their
     // link may strobe again. Periodic strobes follow the slice, where the four
     // links of a group share one link clock and copy every 64 link cycles.
@@ -795,13 +848,42 @@ module tb_trace_mux;
         header_valid = 1'b1;
         header_link = 3'(chosen);
         header_sequence = sequence_number[chosen];
-        header_length = 16'($urandom_range(8988, 4000));
+        header_length = 16'($urandom_range(9000, 4156));
         sequence_number[chosen]++;
+        crossing_due = 1'b1;
+        crossing_due_link = chosen;
+    endtask
+
+    task automatic crossing_now(input int link);
+        crossing_valid = 1'b1;
+        crossing_link = 3'(link);
+        crossing_first = $urandom;
+        crossing_span = 16'($urandom_range(700, 146));
+        last_crossing = {4'd6, 3'(link), 9'd0, crossing_span, crossing_first};
+    endtask
+
+    task automatic clear_now();
+        bx_cleared = 1'b1;
+        bx_before_clear = $urandom;
+        last_clear_cycle = cycle;
     endtask
 
     task automatic drive();
         header_valid = 1'b0;
         counter_update = '0;
+        crossing_valid = 1'b0;
+        bx_cleared = 1'b0;
+        if (crossing_due) begin
+            crossing_now(crossing_due_link);
+            crossing_due = 1'b0;
+        end
+        if (clear_period > 0) begin
+            if (clear_countdown <= 0) begin
+                clear_now();
+                clear_countdown = clear_period;
+            end
+            clear_countdown--;
+        end
         grant_valid = ($urandom_range(99) < grant_percent);
         grant_link = 3'($urandom_range(7));
 
@@ -841,6 +923,7 @@ module tb_trace_mux;
         header_period = 0;
         update_percent = 0;
         update_periodic = 1'b0;
+        clear_period = 0;
     endfunction
 
     function automatic void full_load();
@@ -848,6 +931,9 @@ module tb_trace_mux;
         header_percent = 0;
         header_period = 150;
         update_percent = 0;
+        // A clear at most every 4,096 frame periods
+        clear_period = 32768;
+        clear_countdown = 4000;
         start_periodic();
         zero_step_percent = 30;
         largest_step_percent = 20;
@@ -1013,6 +1099,77 @@ module tb_trace_mux;
         close("isolated sources");
         forget();
 
+        // Crossing and clear records alone. The crossing record carries the
+        // link, span and first crossing and no time, the clear record the
+        // counter's last value and the time of the clear.
+        @(posedge clk);
+        #1;
+        drive();
+        header_now(5);
+        cycles(20);
+        begin
+            int crossings = 0;
+            foreach (seen_record[i])
+                crossings += (seen_record[i] === last_crossing);
+            check(crossings == 1 && count_type(4'd6) == 1 && count_type(4'd4) == 1,
+                  "one crossing record with its link, span and first crossing");
+        end
+        @(posedge clk);
+        #1;
+        drive();
+        clear_now();
+        cycles(20);
+        begin
+            int clears = 0;
+            foreach (seen_record[i])
+                clears += (seen_record[i] === make_record(4'd7, last_clear_cycle, {8'd0, bx_before_clear}));
+            check(clears == 1 && count_type(4'd7) == 1, "one clear record with BX_BEFORE_CLEAR and its time");
+        end
+        close("crossing and clear records");
+        forget();
+
+        // Every source at once. Eight corrections and a grant record first,
+        // then a header, its crossing one cycle later and a clear. The grant
+        // record waits behind the header and must still leave before the
+        // crossing, which leaves before the clear.
+        settle_links();
+        cycle_with(1'b0, 8'hFF);
+        cycles(150);
+        while (cycle % 1024 < 200 || cycle % 1024 > 400 || cycle % 8 != 3)
+            cycles(1);
+        forget();
+        grant_percent = 100;
+        @(posedge clk);
+        #1;
+        drive();
+        for (int l = 0; l < 8; l++)
+            update_link(l);
+        cycles(1);
+        grant_percent = 0;
+        cycles(2);
+        header_now(2);
+        clear_now();
+        cycles(60);
+        begin
+            int first_crossing = -1, first_clear = -1, last_correction = -1, last_grant = -1, header_at = -1;
+            foreach (seen_record[i]) begin
+                case (seen_record[i][63:60])
+                    4'd6: if (first_crossing < 0) first_crossing = i;
+                    4'd7: if (first_clear < 0) first_clear = i;
+                    4'd3: last_correction = i;
+                    4'd1: last_grant = i;
+                    4'd4: if (header_at < 0) header_at = i;
+                    default: ;
+                endcase
+            end
+            check(header_at >= 0 && first_crossing > header_at && first_clear > first_crossing &&
+                  last_grant >= 0 && first_crossing > last_grant,
+                  $sformatf("crossing after the header and the waiting grant record, clear after the crossing (header %0d, grants to %0d, crossing %0d, clear %0d, corrections to %0d)",
+                            header_at, last_grant, first_crossing, first_clear, last_correction));
+        end
+        close("priority");
+        forget();
+
         // Grant records
         grant_percent = 100;
         cycles(200);
@@ -1089,9 +1246,12 @@ module tb_trace_mux;
         cycles(30000);
         quiet();
         cycles(150);
-        check(mux_lost == lost_before && count_type(4'd15) == 0, "full load: no record lost");
+        check(mux_lost == lost_before && count_type(4'd15) == 0,
+              $sformatf("full load: no record lost (%0d lost, %0d grant records sent)",
+                        mux_lost - lost_before, count_type(4'd1)));
         check(count_type(4'd1) > 3000 && count_type(4'd3) > 1500 && count_type(4'd4) > 150 &&
-              count_type(4'd2) >= 28, "full load: every source seen");
+              count_type(4'd2) >= 28 && count_type(4'd7) >= 1, "full load: every source seen");
+        check(count_type(4'd6) == count_type(4'd4), "full load: a crossing record for every header record");
         check(sums_match(), "full load: corrections add up to the counter steps");
         close("full load");
         forget();
@@ -1128,9 +1288,41 @@ module tb_trace_mux;
         quiet();
         cycles(1200);
         check(count_type(4'd15) >= 5, "overload: lost records sent");
+        check(count_type(4'd6) < count_type(4'd4), "overload: crossing records lost behind headers");
         check(sums_match(), "overload: corrections add up to the counter steps");
         close("overload");
         bound_applies = 1'b1;
+        forget();
+
+        // A clear pulse inside a core reset makes no record, one in the first
+        // cycle after it does
+        settle_links();
+        forget();
+        @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        drive();
+        clear_now();
+        cycles(3);
+        @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        drive();
+        cycles(30);
+        check(count_type(4'd7) == 0, "no clear record from a core reset");
+        @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        drive();
+        cycles(2);
+        @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        drive();
+        clear_now();
+        cycles(30);
+        check(count_type(4'd7) == 1, "clear in the first cycle after a core reset recorded");
+        close("clear and core reset");
         forget();
 
         // Core resets in mid-traffic, with events in the first cycle after each
@@ -1139,7 +1331,9 @@ module tb_trace_mux;
             full_load();
             update_periodic = 1'b0;
             grant_percent = 60 + 5 * i;
-            header_percent = 10;
+            // Every header brings a crossing record, so 5% keeps the records
+            // above corrections at the 10% of release 1
+            header_percent = 5;
             header_period = 0;
             update_percent = 10;
             cycles($urandom_range(3000, 50));
@@ -1175,11 +1369,14 @@ module tb_trace_mux;
                 end
             check(times == 2 && right, "time records at 2^20 and 2^21 carry bits 47:20 of the count");
         end
-        check(count_type(4'd15) == 0, "time records at full load: no record lost");
+        check(count_type(4'd15) == 0, $sformatf("time records at full load: no record lost (%0d lost records)",
+                                                count_type(4'd15)));
         check(sums_match(), "time records: corrections add up to the counter steps");
         close("time records");
 
         $display("%0d readings at most alive, choices of the best:", readings_peak);
+        $display("  latency crossing %0d clear %0d", readings[0].choice[P_LATENCY + CROSSING_SLOT],
+                 readings[0].choice[P_LATENCY + CLEAR_SLOT]);
         $display("  latency time %0d header %0d corrections %0d grants %0d levels %0d, lost latencies %b",
                  readings[0].choice[P_LATENCY + TIME_SLOT], readings[0].choice[P_LATENCY + HEADER_SLOT],
                  readings[0].choice[P_LATENCY + CORRECTIONS_SLOT], readings[0].choice[P_LATENCY + GRANTS_SLOT],

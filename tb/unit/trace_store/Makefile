@@ -27,7 +27,7 @@ FLAGS   := --binary --timing -j 4 --output-split-cfuncs 0 --output-split 0 -Wno-
 PLUSARGS ?=
 DEFINES  ?=
 
-.PHONY: run model lint mutant clean
+.PHONY: run model lint mutant planted clean
 
 # Verilator's closing lines after $finish or $fatal are dropped, so the count
 # is the last line. The exit code still comes from the simulation.
@@ -73,6 +73,25 @@ mutant:
 	@! cmp -s $(REPO)/fpga/shell/$(MUTANT_FILE) $(BUILD)/mutant/$(MUTANT_FILE) || { echo "fault not planted"; exit 1; }
 	! $(MAKE) --no-print-directory run BUILD=$(BUILD)/mutant/build \
 	    RTL="$(addprefix $(BUILD)/mutant/,$(notdir $(RTL)))"
+
+# A planted expectation of trigger source 4 must make the run fail on its
+# checks: the first crossing compared instead of the last, a crossing 2^31
+# past TRACE_BX taken as at or past it, and masked crossing records firing
+PLANTS := first_crossing half_range masked
+
+planted: $(BUILD)/obj/Vtb_trace_store
+	@caught=0; \
+	for plant in $(PLANTS); do \
+	    log=$(BUILD)/planted_$$plant.log; \
+	    $(BUILD)/obj/Vtb_trace_store +verilator+quiet +plant=$$plant > $$log 2>&1; status=$$?; \
+	    summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	    if [ $$status -ne 0 ] && [[ "$$summary" =~ ^[0-9]+\ passed,\ [1-9][0-9]*\ failed$$ ]] && ! grep -q time-out $$log; then \
+	        echo "$$plant: caught, $$summary, first $$(grep -m 1 '^FAIL' $$log)"; caught=$$((caught + 1)); \
+	    else \
+	        echo "$$plant: not caught (exit $$status, $${summary:-no summary})"; \
+	    fi; \
+	done; \
+	echo "$$caught of $(words $(PLANTS)) planted expectations caught"; [ $$caught -eq $(words $(PLANTS)) ]
 
 clean:
 	rm -rf $(BUILD)

@@ -8,9 +8,12 @@ module tb_trace_store;
     localparam logic [4:0] CONTROL = 5'h00, STATUS = 5'h01, MASK = 5'h02, TRIGGER = 5'h03,
                            LEVEL = 5'h04, BASE = 5'h05, SIZE = 5'h06, POST = 5'h07,
                            WRITE_AT = 5'h08, TRIGGER_AT = 5'h09, STORED = 5'h0A,
-                           FIFO_LOST = 5'h0B, FIFO_PEAK = 5'h0C, READ_AT = 5'h0D;
+                           FIFO_LOST = 5'h0B, FIFO_PEAK = 5'h0C, READ_AT = 5'h0D, BX = 5'h0E;
 
     localparam int ARMED = 1, TRIGGERED = 2, FROZEN = 3;
+
+    // A planted expectation (+plant=name) must make the run fail
+    string plant = "";
 
     // Clocks
     // The sdram clock runs 250 ppm slow against the core, from an arbitrary
@@ -314,6 +317,7 @@ module tb_trace_store;
     // Bits 59:40 carry a running number, so every record of a run differs.
 
     logic [19:0] record_number = 20'd1;
+    logic [31:0] trace_bx = 32'd0;
     logic [4:0]  quiet_level = 5'd20;
     logic [63:0] sent [$];
     bit          capturing = 1'b0;
@@ -340,7 +344,19 @@ module tb_trace_store;
             4'd15: body = {24'd0, 16'($urandom_range(65535, 1))};
             default: ;
         endcase
+        if (record_type == 4'd6) begin
+            // The running number takes the span's upper byte, and the first
+            // crossing is placed so that the last one lies behind TRACE_BX
+            logic [15:0] span = {record_number[7:0], body[39:32]};
+            body[31:0] = trace_bx - 32'(span) - 32'd1 - 32'($urandom_range(1000000));
+        end
         return {record_type, record_number, body};
+    endfunction
+
+    // A crossing record of a packet with the given first crossing and span.
+    // The running number fills bits 59:48, which the store does not look at.
+    function automatic logic [63:0] crossing_record(input logic [31:0] first, input logic [15:0] span);
+        return {4'd6, record_number[11:0], span, first};
     endfunction
 
     // Records that fire trigger sources 1, 2 and 3
@@ -413,7 +429,15 @@ module tb_trace_store;
     int          expected_trigger;
     int          expected_state;
 
-    function automatic bit fires(input logic [63:0] record, input logic [3:0] sources, input logic [4:0] level);
+    // Source 4: a crossing record whose last crossing, first plus span, is
+    // at or past TRACE_BX modulo 2^32
+    function automatic bit crossing_due(input logic [63:0] record);
+        logic [31:0] last = record[31:0] + ((plant == "first_crossing") ? 32'd0 : 32'(record[47:32]));
+        logic [31:0] behind = (plant == "half_range") ? 32'h8000_0000 : 32'h7FFF_FFFF;
+        return last - trace_bx <= behind;
+    endfunction
+
+    function automatic bit fires(input logic [63:0] record, input logic [4:0] sources, input logic [4:0] level);
         logic [3:0] record_type = record[63:60];
         bit high_level = 1'b0;
         for (int l = 0; l < 8; l++)
@@ -421,10 +445,11 @@ module tb_trace_store;
                 high_level = 1'b1;
         return (sources[1] && record_type == 4'd3 && record[15:0] != 16'd0)
             || (sources[2] && record_type == 4'd2 && high_level)
-            || (sources[3] && record_type == 4'd15);
+            || (sources[3] && record_type == 4'd15)
+            || (sources[4] && record_type == 4'd6 && crossing_due(record));
     endfunction
 
-    function automatic void predict(input logic [15:0] mask, input logic [3:0] sources, input logic [4:0] level,
+    function automatic void predict(input logic [15:0] mask, input logic [4:0] sources, input logic [4:0] level,
                                     input int post);
         expected.delete();
         expected_trigger = -1;
@@ -432,8 +457,13 @@ module tb_trace_store;
         foreach (sent[i]) begin
             if (expected_state == FROZEN)
                 break;
-            if (!mask[sent[i][63:60]])
+            if (!mask[sent[i][63:60]]) begin
+                if (plant == "masked" && expected_trigger < 0 && fires(sent[i], sources, level)) begin
+                    expected_trigger = expected.size();
+                    expected_state = TRIGGERED;
+                end
                 continue;
+            end
             expected.push_back(sent[i]);
             if (expected_trigger < 0 && (fires(sent[i], sources, level)
                                          || (sources[0] && software_mark >= 0 && i >= software_mark))) begin
@@ -452,12 +482,12 @@ module tb_trace_store;
     logic [31:0] size_setting = 32'h800000;
 
     task automatic setup(input logic [31:0] base, input logic [31:0] size, input logic [31:0] post,
-                         input logic [15:0] mask, input logic [3:0] sources, input logic [4:0] level);
+                         input logic [15:0] mask, input logic [4:0] sources, input logic [4:0] level);
         write_register(BASE, base);
         write_register(SIZE, size);
         write_register(POST, post);
         write_register(MASK, {16'd0, mask});
-        write_register(TRIGGER, {28'd0, sources});
+        write_register(TRIGGER, {27'd0, sources});
         write_register(LEVEL, {27'd0, level});
         base_setting = base;
         size_setting = size;
@@ -577,7 +607,7 @@ module tb_trace_store;
     endtask
 
     // Region, trigger and counters after a capture
-    task automatic check_capture(input string name, input logic [15:0] mask, input logic [3:0] sources,
+    task automatic check_capture(input string name, input logic [15:0] mask, input logic [4:0] sources,
                                  input logic [4:0] level, input int post);
         logic [31:0] status;
         int count;
@@ -719,7 +749,8 @@ module tb_trace_store;
         expect_register(FIFO_LOST, 0, "TRACE_FIFO_LOST reset value");
         expect_register(FIFO_PEAK, 0, "TRACE_FIFO_PEAK reset value");
         expect_register(READ_AT, 0, "TRACE_READ reset value");
-        for (int address = 5'h0E; address < 32; address++)
+        expect_register(BX, 0, "TRACE_BX reset value");
+        for (int address = 5'h0F; address < 32; address++)
             expect_register(5'(address), 0, $sformatf("unused address 0x%0h reads zero", 12'h1A0 + address));
     endtask
 
@@ -760,6 +791,11 @@ module tb_trace_store;
         expect_register(MASK, 32'hFFFF, "TRACE_MASK written");
         write_register(TRIGGER, 32'hF);
         expect_register(TRIGGER, 32'hF, "TRACE_TRIGGER written");
+        write_register(TRIGGER, 32'h1F);
+        expect_register(TRIGGER, 32'h1F, "TRACE_TRIGGER bits 4:0 written");
+        write_register(BX, 32'hDEAD_BEEF);
+        expect_register(BX, 32'hDEAD_BEEF, "TRACE_BX written");
+        write_register(BX, 32'h0);
         write_register(LEVEL, 32'h7);
         expect_register(LEVEL, 32'h7, "TRACE_LEVEL written");
         write_register(READ_AT, 32'hABCDEF);
@@ -931,6 +967,75 @@ module tb_trace_store;
         check_capture("software trigger", 16'b1000_0000_0001_0110, 4'b1111, 5'd31, 300);
     endtask
 
+    // Crossing trigger. The crossings of the records that must not fire are
+    // sent first, then the record that must fire, each between records of
+    // every type. With fire clear the last record must not fire either.
+    logic [31:0] crossing_base = 32'h4000;
+
+    task automatic crossing_capture(input string name, input logic [31:0] bx, input logic [31:0] firsts[$],
+                                    input logic [15:0] spans[$], input logic [31:0] first, input logic [15:0] span,
+                                    input bit fire = 1'b1, input logic [15:0] mask = 16'hFFFF,
+                                    input logic [4:0] sources = 5'b10000, input int lead = 200,
+                                    input bit before_arm = 1'b0);
+        logic [63:0] intended;
+        bit as_intended;
+        setup(crossing_base, 32'h400, 40, mask, sources, 5'd31);
+        write_register(BX, bx);
+        trace_bx = bx;
+        crossing_base += 32'h400;
+        // Records sent before the arm must have left the record FIFO by then
+        if (before_arm) begin
+            foreach (firsts[i]) begin
+                send(crossing_record(firsts[i], spans[i]));
+                stream(10, 16'hFFFF);
+            end
+            wait_us(5);
+        end
+        arm;
+        stream(lead, 16'hFFFF);
+        if (!before_arm)
+            foreach (firsts[i]) begin
+                send(crossing_record(firsts[i], spans[i]));
+                stream(20, 16'hFFFF);
+            end
+        intended = crossing_record(first, span);
+        send(intended);
+        stream(100, 16'hFFFF);
+        drain;
+        if (!fire)
+            freeze_now;
+        predict(mask, sources, 5'd31, 40);
+        as_intended = fire ? expected_trigger >= 0 && expected[expected_trigger] == intended : expected_trigger < 0;
+        check(as_intended || plant != "", {name, ": expectation of the case"});
+        check_capture(name, mask, sources, 5'd31, 40);
+    endtask
+
+    task automatic crossing_trigger;
+        crossing_capture("TRACE_BX in a packet's tail", 32'd1_000_000, '{32'd999_000, 32'd999_853}, '{16'd146, 16'd146},
+                         32'd999_900, 16'd146);
+        crossing_capture("TRACE_BX between two packets", 32'd2_000_000, '{32'd1_999_800}, '{16'd190},
+                         32'd2_000_500, 16'd146);
+        crossing_capture("last crossing across the counter's wrap", 32'hFFFF_FF00, '{32'hFFFF_FE00}, '{16'h80},
+                         32'hFFFF_FFF0, 16'h20);
+        crossing_capture("TRACE_BX just after the wrap, last crossing equal", 32'h10,
+                         '{32'hFFFF_FF00, 32'h0}, '{16'hF0, 16'hF}, 32'h8, 16'h8);
+        crossing_capture("last crossing 2^31 - 1 past TRACE_BX fires, 2^31 past does not", 32'd5000,
+                         '{32'd5000 + 32'h8000_0000 - 32'd100}, '{16'd100}, 32'd5000 + 32'h8000_0000 - 32'd101, 16'd100);
+        crossing_capture("TRACE_BX passed before the arm, next crossing record", 32'd100,
+                         '{32'd1000, 32'd2000}, '{16'd10, 16'd10}, 32'd5_000_000, 16'd3, .lead(0), .before_arm(1'b1));
+        crossing_capture("TRACE_BX passed before the arm, next crossing record after others", 32'd100,
+                         '{32'd1000}, '{16'd10}, 32'd3000, 16'd0, .before_arm(1'b1));
+        // Across a BX_CONTROL clear: packets of rows stamped before it keep
+        // their old, larger numbers and are at or past a TRACE_BX of the new
+        // numbering, so the first of them fires
+        crossing_capture("across a clear, a packet of the old numbering past TRACE_BX of the new one", 32'd100,
+                         '{32'hFFFF_FF00}, '{16'd10}, 32'd10_000_000, 16'd146);
+        crossing_capture("crossing records masked by TRACE_MASK do not trigger", 32'd100, '{}, '{},
+                         32'd5_000_000, 16'd3, .fire(1'b0), .mask(16'hFFBF));
+        crossing_capture("source 4 off", 32'd100, '{}, '{}, 32'd5_000_000, 16'd3, .fire(1'b0),
+                         .sources(5'b00111));
+    endtask
+
     // Sustained stream at one record every second cycle
     task automatic sustained_stream;
         setup(32'h10000, 32'h10000, 32'h1000, 16'hFFFF, 4'b0000, 5'd31);
@@ -983,6 +1088,8 @@ module tb_trace_store;
     task automatic reset_in_burst;
         setup(32'h2C00, 32'h400, 32'h100, 16'h003E, 4'b0010, 5'd21);
         write_register(READ_AT, 32'h1234);
+        write_register(BX, 32'h8765_4321);
+        trace_bx = 32'h8765_4321;
         settings = '{32'h003E, 32'h2, 32'd21, 32'h2C00, 32'h400, 32'h100, 32'h1234};
         arm;
         fork
@@ -1023,6 +1130,7 @@ module tb_trace_store;
         expect_register(SIZE, settings[4], "trace reset keeps TRACE_SIZE");
         expect_register(POST, settings[5], "trace reset keeps TRACE_POST");
         expect_register(READ_AT, settings[6], "trace reset keeps TRACE_READ");
+        expect_register(BX, 32'h8765_4321, "trace reset keeps TRACE_BX");
         read_data.delete();
         read_busy.delete();
         trace_reads(2);
@@ -1110,6 +1218,9 @@ module tb_trace_store;
     endtask
 
     initial begin
+        void'($value$plusargs("plant=%s", plant));
+        if (plant != "")
+            $display("planted expectation: %s", plant);
         power_on;
         reset_values;
         busy_before_ready;
@@ -1122,6 +1233,7 @@ module tb_trace_store;
         levels_trigger;
         lost_trigger;
         software_trigger_capture;
+        crossing_trigger;
         sustained_stream;
         interleaved_readback;
         reset_in_burst;

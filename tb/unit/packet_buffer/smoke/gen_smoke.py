@@ -29,10 +29,13 @@ def link_rows(link, generator):
             tag = 0x2
         if link == 6 and index in (4, 5):
             tag = 0x8
-        rows.append(packet.Row(generator.getrandbits(224), tag, 0))
+        rows.append(packet.Row(generator.getrandbits(224), tag, 0, crossing=0))
 
+    # The testbench's counter equals the frame period count, so a row's
+    # crossing is its stamp
     for arrival in (400, 402, 440):
-        rows.append(packet.Row(generator.getrandbits(224), 0, arrival + link))
+        rows.append(packet.Row(generator.getrandbits(224), 0, arrival + link,
+                               crossing=2 * (arrival + link)))
     return rows
 
 
@@ -44,7 +47,8 @@ def main():
 
     generator = random.Random(147)
     rows = {link: link_rows(link, generator) for link in range(8)}
-    expected = packet.reference_packets(rows, SETTINGS, PACKET_FRAMES, FLUSH_TIME)
+    expected = packet.reference_packets(rows, SETTINGS, PACKET_FRAMES, FLUSH_TIME,
+                                        release=packet.RELEASE_2)
 
     with open(arguments.output / "settings.txt", "w") as settings:
         s = SETTINGS
@@ -55,7 +59,7 @@ def main():
     with open(arguments.output / "rows.txt", "w") as listing:
         for link, link_list in rows.items():
             for row in link_list:
-                listing.write(f"{link} {row.visible:x} {row.tag_word:07x} {row.payload:056x}\n")
+                listing.write(f"{link} {row.visible:x} {row.tag_word_release2:07x} {row.payload:056x}\n")
 
     count = 0
     with open(arguments.output / "expected.txt", "w") as listing:

@@ -109,7 +109,9 @@ module tb_packet_buffer_smoke;
     logic [7:0]       link_drain = 8'd0;
     logic             uplink_hold = 1'b0;
     wire              mac_in_packet;
-    logic [11:0]      core_time;
+    logic [12:0]      core_time;
+    logic [31:0]      bx_count;
+    wire  [31:0]      stale_rows;
     logic             inject_single = 1'b0;
     logic             inject_double = 1'b0;
 
@@ -146,6 +148,13 @@ module tb_packet_buffer_smoke;
         .uplink_hold       (uplink_hold),
         .mac_in_packet     (mac_in_packet),
         .core_time         (core_time),
+        .bx_count          (bx_count),
+        .bx_before_clear   (32'd0),
+        .bx_restart_time   (13'd0),
+        .bx_restart_recent (1'b1),
+        .bx_cleared        (1'b0),
+        .mac_renumbered    (),
+        .stale_rows        (stale_rows),
         .packet_frames     (packet_frames),
         .flush_time        (flush_time),
         .mac_dst           (mac_dst),
@@ -191,7 +200,8 @@ module tb_packet_buffer_smoke;
     always @(negedge clk) begin
         if (rst_n)
             cycle++;
-        core_time <= 12'((cycle >> 4) & 4095);
+        core_time <= 13'((cycle >> 3) & 8191);
+        bx_count  <= 32'(cycle >> 3);
 
         for (int link = 0; link < 8; link++) begin
             if (taken[link] && rst_n) begin
@@ -261,7 +271,7 @@ module tb_packet_buffer_smoke;
         void'(sequence_queue[link].pop_front());
         if (damaged) begin
             error_packets++;
-            check(received.len() == expected.len() && received.substr(0, 83) == expected.substr(0, 83),
+            check(received.len() == expected.len() && received.substr(0, 107) == expected.substr(0, 107),
                   $sformatf("link %0d packet with mac_error has a wrong header or length", link));
         end else begin
             check(received == expected, $sformatf("link %0d packet %0d differs\n  got      %s\n  expected %s",
@@ -292,6 +302,7 @@ module tb_packet_buffer_smoke;
         check(ecc_uncorrectable == 32'd1, $sformatf("ECC_UNCORRECTABLE %0d", ecc_uncorrectable));
         check(error_packets == 1, $sformatf("%0d packets with mac_error", error_packets));
         check(!mac_in_packet, "mac_in_packet still high at the end");
+        check(stale_rows == 32'd0, $sformatf("STALE_ROWS %0d", stale_rows));
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

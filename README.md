@@ -21,67 +21,74 @@ controller. They sit inside the real FPGA top level and run under the
 self-checking top-level testbench, which drives the links, an RGMII host, a
 clause 22 PHY model and an SDRAM model. A link with frequent uncorrectable
 frames next to full-rate links loses frames of its own above the specified
-gap rate, while the other links lose nothing (known issue 2). Release 2,
-the slice header with the bunch crossing and correction counts, is
-specified and modelled but not built (known issue 1).
+gap rate, while the other links lose nothing (known issue 2).
+
+Release 2 is built. Every packet carries a 12-byte slice header at bytes 42
+to 53 with the bunch crossing of its first frame, the span to its last
+frame, the symbols and frames corrected in it and the uncorrectable frames
+dropped just before it. The slice has the 32-bit bunch-crossing counter with
+BX_CONTROL, BX_COUNT, BX_BEFORE_CLEAR and STALE_ROWS, the link FIFOs carry
+the 13-bit stamp and the uncorrectable count in their tags, the framers
+discard stale rows and close at a restart of the numbering, the trace has
+crossing and clear records and trigger source 4 (TRACE_BX), and the speed
+bridge checks every slice header and its crossings (CHECK_CROSSING_ERR). An
+N = 320 packet is 9,000 IPv4 bytes, 9,018 bytes with FCS on the gigabit
+port. Release 2 is not closed: its place and route meets every clock on
+three seeds of four (known issue 1), bursts of short packets lose trace
+records (known issue 17), and the release steps after synthesis (coverage,
+the netlist smoke test, the four-state release run) have not been repeated
+on it.
 
 Release 1.0 is commit c2a5bdd: `make release` from a clean clone of it (run
 P) passed every step, and its place and route meets every clock, hold
 included, on all four seeds, with every clock crossing and every pin budget
-within bounds (`runs/release_1_0.md`, with runs N and O before it). The RTL
-has changed since then. The SPI target counts every write as made or
-dropped (SPI_WRITES, SPI_WRITES_DROPPED), the trace capture never drives
-SDRAM DQ unknown, registers its buffer hit and refuses an arm before the
-SDRAM is ready, the gigabit port replies from the address a request was
-sent to, gives back trace words that a port reset cut, and holds MDIO
-through a PHY reset pulse and 5 ms after it, and the capture's eye sweep
-lands every lane 32 taps from its eye's edges. Run Q is the four seeds of
-that RTL (`runs/robustness_pnr.md`). The release steps that have not been
-repeated on it (full-length runs, coverage) keep their figures of run P and
-say so. Figures below name the commit and the run that made them.
+within bounds (`runs/release_1_0.md`, with runs N and O before it). Run Q
+(`runs/robustness_pnr.md`) is the four seeds of the robustness fixes after
+it, and runs R to V (`runs/release_2_pnr.md`) those of release 2. Figures
+below name the commit and the run that made them.
 
 | Item | Result | Source |
 |---|---|---|
-| Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan, pin timing budgets, and the release-2 slice header; 73 model tests pass, 13 of them on the release-2 format | CI at a45845c |
+| Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan, pin timing budgets, and the release-2 slice header, counter, stamp, stale rows and crossing checks; the model builds release 2 byte for byte and its emulator counts every frame slot; 73 model tests pass | CI at R2COMMIT |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
-| Top-level testbench | 56 scenario runs; 53 pass with no failed check, among them register_map, phy_management, trace_port_reset, host_port, host_meetings, rx_errors, stranded_rows, the gap-rate runs at the specified rate and the 24 reset_edges runs, and 3 fail in the scoreboard as listed misses (gap_one_spread_147 10 checks, gap_one_spread_320 4,029, gap_rate2_320 13; known issue 2); scoreboard byte for byte against the model and the uplink, frame-lock bound asserted in each (longest 315.3 us) | `make -C tb/top all-scenarios` at f6cadcf |
-| Full rate, N = 147 and 320 | 11.20 Gb/s of payload, FIFO peak 2 rows, no idle cycle between packets when the next is ready; 0 of 134,304 and 0 of 133,828 testbench checks and 0 of 229,358 and 0 of 228,137 scoreboard checks fail | all-scenarios at f6cadcf (run P at c2a5bdd gave the same rates) |
-| Largest word latency | 97.4 us at most over the passing scenarios (m1_hard_reset; bound 128 us, s4_long_stall outside its stall), 67.2 and 78.9 us at full rate; words of a link above its gap rate took up to 180.7 us (gap_one_spread_320) | all-scenarios at f6cadcf; the stall allowance of s4_long_stall in `runs/top_level_sims.md` |
-| Frequent gaps | with seven full-rate links in phase, a link with 1 uncorrectable frame in 64 loses nothing else at N = 147 and 320 and one with 2 in 64 at N = 147 (the specified rate); above it (2 in 64 at N = 320, 7 in 64 spread) its FIFO overflows, every loss counted and shown as a gap, and the other seven links lose nothing and stay within 74 us | gap scenarios at 341101a and ebb59b9, `doc/rates.rst` |
-| Rows stranded by a clock stop | the last row written before each of ten stops (k = -1 to 8 link cycles after a write) reached the uplink 3.8 to 12.5 us after the stop; stranded_rows passes again at f6cadcf | stranded_rows at ebb59b9 (figures) and f6cadcf |
-| Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, each scenario at three phases of the other clocks; the status byte, data and outcome of every SPI access at a reset edge checked against the interface specification, SPI writes against SPI_WRITES and SPI_WRITES_DROPPED; 24 runs pass, and each new check failed once on a wrong expectation | all-scenarios at f6cadcf, planted expectations in `doc/test_plan.rst` |
-| Host port | 276 cycles in which SPI and host requests met on the register bus, 68 of them in one cycle, same-address reads and writes both ways, every outcome as specified; bad-FCS, RX_ER, runt, oversize and wrong-address frames counted exactly and never answered; replies from the address a request was sent to; a port reset that cuts trace reads gives their words back (trace_port_reset); host_port aims four hard core resets at its requests | host_meetings and rx_errors at ebb59b9 (cycle counts), all-scenarios at f6cadcf |
+| Top-level testbench | 62 scenario runs; 48 pass with no failed check, among them the six release-2 scenarios (t1_idle_frames, t2_clear_full_rate, t2_clear_stall, t3_stale, t5_counts, t8_trace_bx), full147, full320, register_map, phy_management, trace, trace_port_reset, host_meetings, rx_errors, the gap_rate runs at the specified rates and 22 of the 24 reset_edges runs. 14 fail: ten only on TRACE_MUX_LOST (short, m1_hard_reset, m3_first_seq, stranded_rows, reset_edges_core at phases 1 and 2, gap_all_147 and 320, gap_half_147 and 320; known issue 17), host_port on TRACE_MUX_LOST and on two packets the bridge judged faulty (known issue 21), and the three misses of known issue 2 (gap_one_spread_147 12 scoreboard checks, gap_one_spread_320 3,980, gap_rate2_320 13). The scoreboard compares all 54 header bytes with the model, each row's crossing taken from the stamp the link side wrote; frame-lock bound asserted in each (longest 315.5 us) | `make -C tb/top all-scenarios` and the six release-2 scenarios at R2COMMIT, `doc/test_plan.rst` (Release 2 runs) |
+| Full rate, N = 147 and 320 | 11.20 Gb/s of payload with the 54-byte header; 0 of 135,383 and 0 of 135,039 testbench checks and 0 of 231,980 and 0 of 231,372 scoreboard checks fail; at N = 320 the forwarded 9,014-byte frames (IPv4 total length 9,000) equal their uplink packets | all-scenarios at R2COMMIT |
+| Largest word latency | 83.7 us at most over the passing scenarios (reset_edges_core; bound 128 us), 67.3 and 81.3 us at full rate; 97.3 us in m1_hard_reset, which fails on TRACE_MUX_LOST only; words of a link above its gap rate took up to 180.7 us (gap_one_spread_320); frames after a stall beyond the allowance are exempt until the port idles (known issue 19) | all-scenarios at R2COMMIT |
+| Frequent gaps | with seven full-rate links in phase, a link with 1 uncorrectable frame in 64 loses nothing else at N = 147 and 320 and one with 2 in 64 at N = 147 (the specified rate), also with the longer release-2 header; above it (2 in 64 at N = 320, 7 in 64 spread) its FIFO overflows, every loss counted and shown as a gap, and the other seven links lose nothing | gap scenarios at R2COMMIT, `doc/rates.rst` |
+| Rows stranded by a clock stop | the last row written before each of ten stops (k = -1 to 8 link cycles after a write) reached the uplink; stranded_rows passes every scoreboard check at R2COMMIT and fails only on TRACE_MUX_LOST 1 (known issue 17); the figures of 3.8 to 12.5 us after the stop are of ebb59b9 | stranded_rows at R2COMMIT and ebb59b9 |
+| Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, each scenario at three phases of the other clocks; the status byte, data and outcome of every SPI access at a reset edge checked against the interface specification; 22 of 24 runs pass, and reset_edges_core at phases 1 and 2 fail only on TRACE_MUX_LOST (1 and 5) | all-scenarios at R2COMMIT |
+| Host port | host_meetings (SPI and host requests meeting on the register bus, every outcome as specified) and rx_errors pass; host_port fails TRACE_MUX_LOST 5 and one forward check, where the bridge judged two packets faulty whose headers the scoreboard found exact (known issue 21) | all-scenarios at R2COMMIT |
 | Frame-lock time | bound of 1,830 us (probability 1 - 1e-6, any skew) derived and asserted in every scenario; every lane's tap at least 33.7 taps from its modelled eye edges over 3,360 random starts, longest lock 464.9 us; a forced overshoot beyond the upper edge and a round limit pass, and the release-1.0 sweep fails all three | `doc/capture.rst`, `runs/capture_eye_centring.md` (capture unit testbench at f6cadcf) |
-| Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI | 22 steps, 22 passed, 4.6 min on a clean clone of 52ad863 with an empty HOME on a quiet machine of 15 cores, and 22 of 22 in 6.1 min on a clean clone of a45845c beside eight top-level simulations | clean clone, empty HOME |
-| Unit testbenches | all pass: decoder, link FIFO (clock stops, hysteresis, DP16KD model), capture (sequence 19, forced overshoot 5, round limit 1, random starts 4; `regress` with three frame-file seeds and PRBS-7), packet buffer 165 and smoke 66, speed bridge 37, registers 125, emulator, forward path 251, gigabit port 3,894 (reply address, PHY wait, pulse after the reply, and 830 checks of the receive delay), trace mux 83, trace store 187 with the SDRAM model's own 35 | CI clean clone of a45845c; capture `regress` at f6cadcf |
-| Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open, and T1 to T10 of release 2 are open or not built | `doc/design_review.rst` |
-| Planted faults | 6 of 6 caught (one in the LVDS constraints); a seventh, in the gigabit engine's reset value, is equivalent and listed as such | `tests/mutants.tsv`, CI at a45845c |
+| Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI | 22 steps, 21 passed and 1 failing as a listed miss (top_short, known issue 17), 14.5 min on a clean clone of the release-2 tree with an empty HOME beside eight top-level simulations on a machine of 15 cores | clean clone, empty HOME |
+| Unit testbenches | all pass at R2COMMIT: decoder 4,859, link FIFO 1,740,485 (with the release-2 tag, stamp and lag; four-state 247,994), capture, packet buffer 255 in 28 cases against the model's release-2 packets (crossings, spans, counts, a clear, a stale discard, a core reset), its log self-test 15 of 15 and planted faults 15 of 15, smoke 67, speed bridge 163 (every crossing rule at and one past its tolerance), registers 171, emulator, forward path 266 (9,014-byte frames), gigabit port 3,903, trace mux 1,152, trace store 278 (trigger source 4) | CI at R2COMMIT; the figures of the unit testbenches at R2COMMIT |
+| Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open, and T1 to T10 are covered by the release-2 scenarios and unit testbenches, T7 with seed 4 unrouted | `doc/design_review.rst` |
+| Planted faults | 8 of 8 caught (one in the LVDS constraints, F8 in the framer's close rule, F9 in the bunch-crossing counter's reset); F6, in the gigabit engine's reset value, is equivalent and listed as such; planted-crossing, planted-count and planted-stale at the top level each fail the scoreboard, the last two the bridge as well | `tests/mutants.tsv`, CI at R2COMMIT, `doc/test_plan.rst` |
 | CI | 22 steps, 22 passed, 4.3 min on a clean clone of d836f47 with an empty HOME on a quiet machine of 15 cores, and 22 of 22 in 6.6 min on a clean clone of 5357046 beside the coverage step of run P | clean clone, empty HOME |
-| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: release run 955,945 checks, 0 failed, with all eight links in frame lock and RGMII, SDRAM and MDIO driven; SDRAM DQ driven and checked at 310 SDRAM clock edges, and the planted write data before the first burst fails 2 checks; CI runs a shorter one | `make -C tb/fourstate release` and `planted-dq` at a45845c |
-| Line coverage | 99.0% of the 2,977 lines Verilator counts over all RTL files at the top level (2,946 covered, 37 scenarios), 99.6% with 11 unit testbenches merged; the report's self-test fails 7 of 7 bad inputs; not measured on the RTL after release 1.0 | run P at c2a5bdd |
-| Lockstep runs | SDRAM controller and forward path against those of 3f1d7c5, and the trace capture against that of 9a46568, on the same random inputs: 0 mismatches (3 M cycles each; 506 packets); a planted line in each gives mismatches (101,161, 343 and 84,293) | `make -C tb/lockstep`, `make -C tb/lockstep planted` at a45845c |
-| Netlist smoke test | short scenario on the synthesized netlist: 0 of 58,071 testbench and 0 of 95,974 scoreboard checks fail, 185 packets; the planted netlist fails 9,924 scoreboard checks | `make gate-sim` and `make gate-sim-planted` at a45845c |
-| Synthesis | 31,076 LUT4, 2,945 CCU2C, 315 LUT RAM blocks, 37,750 FF, 141 DP16KD; placed 40,520 of 83,640 TRELLIS_COMB, 120 of 365 I/O | run Q at the RTL of 5339fbb |
-| Place and route | run Q at the RTL of 5339fbb: all four seeds route, meet every clock with no hold violation and pack; worst of four seeds: core 57.91 MHz against 50, link clocks 63.71, gear clocks 171.14 against 100, rgmii_rx 127.98, rgmii_tx 150.01, sdram 135.24 against 125, SPI 85.25 against 20. Release 1.0 (run P at c2a5bdd) had sdram at 127.39 | `runs/robustness_pnr.md`, `runs/release_1_0.md` |
-| Clock crossings | 38 of 38 rows within their bounds on all four seeds of run Q (and of runs N, O and P before it); every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught | `make check-crossings-planted` at a45845c, the check of each seed in run Q |
-| Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on all four seeds of run Q (and of runs N, O and P), smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); 36 of 36 planted inputs caught on the committed seed of run Q | `make check-io-planted` at a45845c, the check of each seed in run Q |
+| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: CI's run at R2COMMIT 384,097 checks, 0 failed; the release run (955,945 checks with DQ checked, and planted-dq) was last made at a45845c on release 1 | CI at R2COMMIT, `make -C tb/fourstate release` at a45845c |
+| Line coverage | not measured on release 2; 99.0% of the 2,977 lines Verilator counts at the top level and 99.6% with 11 unit testbenches merged on release 1.0 | run P at c2a5bdd |
+| Lockstep runs | SDRAM controller and forward path against those of 3f1d7c5, and the trace capture against that of 9a46568, on the same random inputs: 0 mismatches (forward path 287 packets, 34 of them above 9,002 bytes); a planted line in each gives mismatches (101,161, 343 and 520,189) | `make -C tb/lockstep`, `make -C tb/lockstep planted` on the RTL of R2COMMIT |
+| Netlist smoke test | not run on release 2 (known issue 18); on release 1 the short scenario on the synthesized netlist failed 0 of 58,071 testbench and 0 of 95,974 scoreboard checks, and the planted netlist 9,924 | `make gate-sim` at a45845c |
+| Synthesis | 32,578 LUT4, 3,639 CCU2C, 367 LUT RAM blocks, 39,656 FF, 141 DP16KD; placed 44,054 of 83,640 TRELLIS_COMB, 120 of 365 I/O | run V at R2COMMIT |
+| Place and route | run V at R2COMMIT: seeds 1 to 3 route, meet every clock with no hold violation and pack, seed 4 does not route (known issue 1); worst of the three: core 55.23 MHz against 50, link clocks 67.69, gear clocks 136.24 against 100, rgmii_rx 154.97, rgmii_tx 156.30, sdram 136.76 against 125, SPI 79.82 against 20. Run Q (release 1 robustness fixes) met all four | `runs/release_2_pnr.md`, `runs/robustness_pnr.md` |
+| Clock crossings | 38 of 38 rows within their bounds on seeds 1 to 3 of run V, with the 13-bit core time count of row 3 (each first-stage bit of it required); every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught | the check of each routed seed in run V, `make check-crossings-planted` on the release-2 netlist |
+| Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on seeds 1 to 3 of run V, smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); 36 of 36 planted inputs caught on seed 3 of run V, once the planted MDIO flop hold was raised from 6 ns, which that route absorbed, to a core period | the check of each routed seed in run V, `make check-io-planted` on seed 3 of run V |
 
 Sizes by unit against the requirements' table (`make unit-luts` on the
-design files of a45845c, Yosys without flattening, 38,176 LUTs in all; a
-CCU2C counts as two LUTs, and the 315 LUT RAM blocks are counted apart):
+design files of R2COMMIT, Yosys without flattening, 41,307 LUTs in all; a
+CCU2C counts as two LUTs, and the 367 LUT RAM blocks are counted apart):
 
 | Unit | Count | LUTs | Table | LUT RAM | FFs | RAMs | Table |
 |---|---|---|---|---|---|---|---|
 | LVDS capture, alignment and deskew (with group shells) | 8 | 4,518 | 4,800 | 128 | 8,154 | 0 | 0 |
 | Frame decoder and Reed-Solomon correction | 8 | 10,568 | 19,200 | 0 | 7,776 | 0 | 0 |
-| Mixed-width clock-crossing FIFO | 8 | 1,992 | 3,200 | 0 | 3,672 | 56 | 56 |
-| Packet assembly and ECC buffer manager | 1 | 7,232 | 5,000 | 23 | 7,751 | 72 | 72 |
-| Header builder | 1 | 487 | 3,000 | 0 | 212 | 0 | 0 |
-| Read pipeline, MAC port, speed bridge and forward path | 1 | 5,544 | 4,000 | 152 | 2,927 | 8 | 10 |
-| Gigabit MAC with register and readback protocol, PHY management | 1 | 2,820 | 3,000 | 0 | 1,966 | 3 | 4 |
-| Trace trigger, filters and SDRAM controller (with the record mux) | 1 | 1,680 | 2,500 | 12 | 2,241 | 2 | 8 |
-| SPI port, registers, clock and reset wrappers | 1 | 3,335 | 1,500 | 0 | 3,652 | 0 | 0 |
-| Total | | 38,176 | 46,200 | 315 | 38,351 | 141 | 150 |
+| Mixed-width clock-crossing FIFO | 8 | 2,160 | 3,200 | 0 | 3,776 | 56 | 56 |
+| Packet assembly and ECC buffer manager | 1 | 8,896 | 5,000 | 42 | 8,477 | 72 | 72 |
+| Header builder (with the bunch-crossing counter) | 1 | 663 | 3,000 | 0 | 305 | 0 | 0 |
+| Read pipeline, MAC port, speed bridge and forward path | 1 | 6,389 | 4,000 | 185 | 3,587 | 8 | 10 |
+| Gigabit MAC with register and readback protocol, PHY management | 1 | 2,836 | 3,000 | 0 | 1,966 | 3 | 4 |
+| Trace trigger, filters and SDRAM controller (with the record mux) | 1 | 1,856 | 2,500 | 12 | 2,488 | 2 | 8 |
+| SPI port, registers, clock and reset wrappers | 1 | 3,421 | 1,500 | 0 | 3,658 | 0 | 0 |
+| Total | | 41,307 | 46,200 | 367 | 40,187 | 141 | 150 |
 
 The documents in `doc/` are the specification:
 
@@ -162,19 +169,22 @@ folder; stages are redone when the content of their inputs changes.
 
 ## Known issues
 
-Part not built yet:
+Release 2 not closed:
 
-1. Release 2, the bunch-crossing counter and per-link correction counts in
-   a 12-byte slice header, is specified (packet, rates, link FIFO, clocks
-   and resets, interface, trace and speed bridge documents, review rows T1
-   to T10) and the model builds its format byte for byte under a format
-   option (`model/tests/test_packet_release2.py`), but no RTL of it is
-   built. The model and the scoreboard still default to release 1. The
-   specification counts idle frames in the emulator's frame counter for the
-   bridge's crossing check, which the link frame specification, the model's
-   default and the testbench emulator do not do yet. The uncorrectable count
-   in the header saturates at 511, the range of the nine tag bits that carry
-   it, not at the field's 65,535.
+1. Place and route of release 2 meets every clock, hold included, on seeds
+   1 to 3 of run V (the RTL of R2COMMIT), with 38 of 38 crossings and pin
+   budgets each, but seed 4 does not route: router2 came down to 14
+   overused wires and rose again to 729 (`runs/release_2_pnr.md`). The
+   congestion sits between x = 64 and 91 and y = 12 and 47, around the
+   packet buffer's read side, the MAC port, the register bus and the new
+   slice header path and bunch-crossing counter. Five runs (R to V) moved
+   the first crossing rebuild out of the framers and trimmed the header
+   builder, which took the routed seeds from none to three, and a placement
+   constraint on the reset controller broke the placer. The worst routed
+   core clock is 55.23 MHz against 50 (run V, seed 1), down from 57.91 in
+   run Q. The next step is to take routing demand out of that block, for
+   example with a narrower slice header path into the merge stage or a
+   pipelined register bus read.
 
 Misses and weaknesses:
 
@@ -208,13 +218,14 @@ Misses and weaknesses:
    of clock skew between two I/O cells of a bank. Hold is nextpnr's own
    min-delay analysis of the one speed-grade model.
 4. Per-unit LUT counts above the requirements' table (see Status): packet
-   assembly and ECC buffer manager 7,232 against 5,000 (the 9-way bank
-   select alone is 1,762, the eight framers 2,695), read side with the
-   speed bridge and forward path 5,544 against 4,000 (the bridge 3,362, the
-   forward path 605), registers, SPI and resets 3,335 against 1,500 (the
-   per-link register words 1,400 and the register bus 1,132). The whole
-   design is 38,176 of 46,200 LUTs and 141 of 150 block RAMs (`make
-   unit-luts` on the design files of a45845c).
+   assembly and ECC buffer manager 8,896 against 5,000 (the 9-way bank
+   select alone is 1,762, the eight framers 3,707, the slice header logic
+   beside them 1,029), read side with the speed bridge and forward path
+   6,389 against 4,000 (the bridge 4,110, the forward path 604), registers,
+   SPI and resets 3,421 against 1,500 (the per-link register words 1,400
+   and the register bus 1,215). The whole design is 41,307 of 46,200 LUTs
+   and 141 of 150 block RAMs (`make unit-luts` on the design files of
+   R2COMMIT).
 5. Hardware facts that simulation cannot settle and that the models assume:
    which IDDRX2F output is the earliest bit (Yosys has only a black box, and
    the Trellis database only the connections), the IDDRX1F and ODDRX1F
@@ -267,18 +278,15 @@ Misses and weaknesses:
     rgmii_tx and sdram clocks keep their phase to the core in every
     variant. No run places SCLK 24 within 150 ns of a core reset edge,
     where the interface specification allows either status.
-13. Timing on all four seeds holds with modest margins (run Q at the RTL of
-    5339fbb, `runs/robustness_pnr.md`). sdram's worst is now 135.24 MHz
-    against 125 (seed 4, the trace capture's arm event into its state),
-    after the registered buffer hit took the read event logic off the top.
-    rgmii_rx reached 127.98 MHz on seed 3 through the receive buffer's
-    half-cycle write into its block RAM (3.91 ns of the 4 ns half period),
-    and the core 57.91 MHz against 50 on seed 1. The link clocks reached
-    63.71 MHz at worst, down from 70.66 in run O, with the capture's new
-    sweep. The packet buffer's half-cycle write was the core's worst in runs
-    F, I and L and depends on the three write-data stage copies staying
-    apart in synthesis. Seed 3 of run O took 531 router2 iterations to
-    resolve its last overused wires, against 100 to 178 for the other seeds.
+13. Timing margins of the routed seeds of run V (`runs/release_2_pnr.md`):
+    core 55.23 MHz against 50 at worst (seed 1, a framer's slot choice
+    through the write arbiter into another framer's residue enable, 15.35
+    of 18.11 ns routing), link clocks 67.69, sdram 136.76 against 125,
+    rgmii_rx 154.97, rgmii_tx 156.30. The packet buffer's half-cycle write
+    was the core's worst in runs F, I and L and depends on the three
+    write-data stage copies staying apart in synthesis. Out of context the
+    packet buffer was not placed and routed again for release 2 (known
+    issue 8 is the release-1 figure).
 14. CI's wall time depends on the machine: 4.3 min for d836f47 and 6.6 min
     for 5357046 beside five coverage simulations, 4.6 min for 52ad863 and
     6.1 min for a45845c beside eight top-level simulations, on a machine of
@@ -299,3 +307,38 @@ Misses and weaknesses:
    OCEA of the 36-bit block RAMs against the write clock while the design
    drives it from the read clock; no tool here settles which clock the low
    half's output register uses in that mode.
+17. Bursts of short packets lose trace records. Each packet start makes a
+    header and, with release 2, a crossing record, and a run of short
+    packets (the first packets after lock or a core reset, or the drain of
+    eight open packets) makes more records than the stream's one every
+    second cycle carries. TRACE_MUX_LOST reads 1 to 392 in 11 of the 62
+    top-level runs (up to 392 in the gap_all runs) where release 1 read 0, and those scenarios fail that one check as listed misses (CI
+    lists its short scenario in `tests/known_misses.txt`, so a new failure
+    there would not fail CI either). Which records are lost was not traced.
+    A waiting queue for the crossing source would keep them (trace
+    specification, Release 2 records).
+18. The release steps after synthesis have not been repeated on release 2:
+    line coverage, the netlist smoke test (`make gate-sim`, whose
+    scoreboard can check crossings only against the bridge's span rule,
+    because the netlist keeps no name for the stamp taps), the four-state
+    release run (CI's shorter four-state run passes) and `make release` from
+    a clean checkout.
+19. Release 2 rules that the testbench relies on and that a reader may not
+    expect: the framer discards stale rows at most one every two cycles; a
+    core reset counts as a restart of the numbering, so a packet also
+    closes between a row stamped in the period before the reset's end and
+    the next; the scoreboard checks the dropped-before count only as a
+    bound for a link's first packet and across a lock loss or core reset;
+    and the 128 us latency bound holds only for stalls within the
+    allowance, so frames sent after a longer stall are exempt until the MAC
+    port first idles (t3_stale's 2 ms stall leaves 164 us of backlog).
+20. The speed bridge leaves an error of one period in a crossing to the
+    scoreboard (its tolerance is two periods plus the drift), so a constant
+    off-by-one crossing passes it (planted-crossing, caught by the
+    scoreboard), and it checks advances only below 2^31 slots (343 s).
+21. In host_port, while the forward filter passed only faulty packets, the
+    bridge judged two packets faulty (link 4's packet of sequence 36, first
+    crossing 6,523 and span 146, and one more) whose 54 header bytes and
+    payload the scoreboard found exact, and FORWARD_PACKETS grew by 2. The
+    bridge's crossing rules are the likely place, and the cause has not
+    been found.
