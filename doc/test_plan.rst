@@ -2361,7 +2361,7 @@ Release 2 runs
 ~~~~~~~~~~~~~~
 
 ``make -C tb/top all-scenarios PARALLEL=8`` ran 56 scenario runs of commit
-R2COMMIT. The six release-2 scenarios were left out of that target's list
+80948d2. The six release-2 scenarios were left out of that target's list
 by a definition order in the Makefile, since fixed, and ran on their own
 beside it with ``make -C tb/top run SCENARIO=... LIMIT_US=8000``. Of the
 62 runs 48 pass and 14 fail. A run passes when neither the
@@ -2486,7 +2486,7 @@ after the gap trigger did not come within the 400 us it waited. That was a
 fault of the scenario, which now sends on every link once the store has
 triggered.
 
-The planted faults ran on the RTL of R2COMMIT with ``make -C tb/top
+The planted faults ran on the RTL of 80948d2 with ``make -C tb/top
 planted-release2``.
 
 ==================  ===============================================  ===========
@@ -2527,7 +2527,7 @@ the bound of 1,830 us, and the largest word latency of a passing scenario
 Open misses
 ~~~~~~~~~~~
 
-The runs that fail at R2COMMIT are listed under Release 2 runs: the trace
+The runs that fail at 80948d2 are listed under Release 2 runs: the trace
 record losses, host_port's two packets judged faulty, and the misses of
 R4 (gap_one_spread_147, gap_one_spread_320, gap_rate2_320). ``make
 gate-sim`` has not been run on release 2.

@@ -49,32 +49,32 @@ below name the commit and the run that made them.
 
 | Item | Result | Source |
 |---|---|---|
-| Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan, pin timing budgets, and the release-2 slice header, counter, stamp, stale rows and crossing checks; the model builds release 2 byte for byte and its emulator counts every frame slot; 73 model tests pass | CI at R2COMMIT |
+| Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan, pin timing budgets, and the release-2 slice header, counter, stamp, stale rows and crossing checks; the model builds release 2 byte for byte and its emulator counts every frame slot; 73 model tests pass | CI at 80948d2 |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
-| Top-level testbench | 62 scenario runs; 48 pass with no failed check, among them the six release-2 scenarios (t1_idle_frames, t2_clear_full_rate, t2_clear_stall, t3_stale, t5_counts, t8_trace_bx), full147, full320, register_map, phy_management, trace, trace_port_reset, host_meetings, rx_errors, the gap_rate runs at the specified rates and 22 of the 24 reset_edges runs. 14 fail: ten only on TRACE_MUX_LOST (short, m1_hard_reset, m3_first_seq, stranded_rows, reset_edges_core at phases 1 and 2, gap_all_147 and 320, gap_half_147 and 320; known issue 17), host_port on TRACE_MUX_LOST and on two packets the bridge judged faulty (known issue 21), and the three misses of known issue 2 (gap_one_spread_147 12 scoreboard checks, gap_one_spread_320 3,980, gap_rate2_320 13). The scoreboard compares all 54 header bytes with the model, each row's crossing taken from the stamp the link side wrote; frame-lock bound asserted in each (longest 315.5 us) | `make -C tb/top all-scenarios` and the six release-2 scenarios at R2COMMIT, `doc/test_plan.rst` (Release 2 runs) |
-| Full rate, N = 147 and 320 | 11.20 Gb/s of payload with the 54-byte header; 0 of 135,383 and 0 of 135,039 testbench checks and 0 of 231,980 and 0 of 231,372 scoreboard checks fail; at N = 320 the forwarded 9,014-byte frames (IPv4 total length 9,000) equal their uplink packets | all-scenarios at R2COMMIT |
-| Largest word latency | 83.7 us at most over the passing scenarios (reset_edges_core; bound 128 us), 67.3 and 81.3 us at full rate; 97.3 us in m1_hard_reset, which fails on TRACE_MUX_LOST only; words of a link above its gap rate took up to 180.7 us (gap_one_spread_320); frames after a stall beyond the allowance are exempt until the port idles (known issue 19) | all-scenarios at R2COMMIT |
-| Frequent gaps | with seven full-rate links in phase, a link with 1 uncorrectable frame in 64 loses nothing else at N = 147 and 320 and one with 2 in 64 at N = 147 (the specified rate), also with the longer release-2 header; above it (2 in 64 at N = 320, 7 in 64 spread) its FIFO overflows, every loss counted and shown as a gap, and the other seven links lose nothing | gap scenarios at R2COMMIT, `doc/rates.rst` |
-| Rows stranded by a clock stop | the last row written before each of ten stops (k = -1 to 8 link cycles after a write) reached the uplink; stranded_rows passes every scoreboard check at R2COMMIT and fails only on TRACE_MUX_LOST 1 (known issue 17); the figures of 3.8 to 12.5 us after the stop are of ebb59b9 | stranded_rows at R2COMMIT and ebb59b9 |
-| Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, each scenario at three phases of the other clocks; the status byte, data and outcome of every SPI access at a reset edge checked against the interface specification; 22 of 24 runs pass, and reset_edges_core at phases 1 and 2 fail only on TRACE_MUX_LOST (1 and 5) | all-scenarios at R2COMMIT |
-| Host port | host_meetings (SPI and host requests meeting on the register bus, every outcome as specified) and rx_errors pass; host_port fails TRACE_MUX_LOST 5 and one forward check, where the bridge judged two packets faulty whose headers the scoreboard found exact (known issue 21) | all-scenarios at R2COMMIT |
+| Top-level testbench | 62 scenario runs; 48 pass with no failed check, among them the six release-2 scenarios (t1_idle_frames, t2_clear_full_rate, t2_clear_stall, t3_stale, t5_counts, t8_trace_bx), full147, full320, register_map, phy_management, trace, trace_port_reset, host_meetings, rx_errors, the gap_rate runs at the specified rates and 22 of the 24 reset_edges runs. 14 fail: ten only on TRACE_MUX_LOST (short, m1_hard_reset, m3_first_seq, stranded_rows, reset_edges_core at phases 1 and 2, gap_all_147 and 320, gap_half_147 and 320; known issue 17), host_port on TRACE_MUX_LOST and on two packets the bridge judged faulty (known issue 21), and the three misses of known issue 2 (gap_one_spread_147 12 scoreboard checks, gap_one_spread_320 3,980, gap_rate2_320 13). The scoreboard compares all 54 header bytes with the model, each row's crossing taken from the stamp the link side wrote; frame-lock bound asserted in each (longest 315.5 us) | `make -C tb/top all-scenarios` and the six release-2 scenarios at 80948d2, `doc/test_plan.rst` (Release 2 runs) |
+| Full rate, N = 147 and 320 | 11.20 Gb/s of payload with the 54-byte header; 0 of 135,383 and 0 of 135,039 testbench checks and 0 of 231,980 and 0 of 231,372 scoreboard checks fail; at N = 320 the forwarded 9,014-byte frames (IPv4 total length 9,000) equal their uplink packets | all-scenarios at 80948d2 |
+| Largest word latency | 83.7 us at most over the passing scenarios (reset_edges_core; bound 128 us), 67.3 and 81.3 us at full rate; 97.3 us in m1_hard_reset, which fails on TRACE_MUX_LOST only; words of a link above its gap rate took up to 180.7 us (gap_one_spread_320); frames after a stall beyond the allowance are exempt until the port idles (known issue 19) | all-scenarios at 80948d2 |
+| Frequent gaps | with seven full-rate links in phase, a link with 1 uncorrectable frame in 64 loses nothing else at N = 147 and 320 and one with 2 in 64 at N = 147 (the specified rate), also with the longer release-2 header; above it (2 in 64 at N = 320, 7 in 64 spread) its FIFO overflows, every loss counted and shown as a gap, and the other seven links lose nothing | gap scenarios at 80948d2, `doc/rates.rst` |
+| Rows stranded by a clock stop | the last row written before each of ten stops (k = -1 to 8 link cycles after a write) reached the uplink; stranded_rows passes every scoreboard check at 80948d2 and fails only on TRACE_MUX_LOST 1 (known issue 17); the figures of 3.8 to 12.5 us after the stop are of ebb59b9 | stranded_rows at 80948d2 and ebb59b9 |
+| Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, each scenario at three phases of the other clocks; the status byte, data and outcome of every SPI access at a reset edge checked against the interface specification; 22 of 24 runs pass, and reset_edges_core at phases 1 and 2 fail only on TRACE_MUX_LOST (1 and 5) | all-scenarios at 80948d2 |
+| Host port | host_meetings (SPI and host requests meeting on the register bus, every outcome as specified) and rx_errors pass; host_port fails TRACE_MUX_LOST 5 and one forward check, where the bridge judged two packets faulty whose headers the scoreboard found exact (known issue 21) | all-scenarios at 80948d2 |
 | Frame-lock time | bound of 1,830 us (probability 1 - 1e-6, any skew) derived and asserted in every scenario; every lane's tap at least 33.7 taps from its modelled eye edges over 3,360 random starts, longest lock 464.9 us; a forced overshoot beyond the upper edge and a round limit pass, and the release-1.0 sweep fails all three | `doc/capture.rst`, `runs/capture_eye_centring.md` (capture unit testbench at f6cadcf) |
 | Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI | 22 steps, 21 passed and 1 failing as a listed miss (top_short, known issue 17), 14.5 min on a clean clone of the release-2 tree with an empty HOME beside eight top-level simulations on a machine of 15 cores | clean clone, empty HOME |
-| Unit testbenches | all pass at R2COMMIT: decoder 4,859, link FIFO 1,740,485 (with the release-2 tag, stamp and lag; four-state 247,994), capture, packet buffer 255 in 28 cases against the model's release-2 packets (crossings, spans, counts, a clear, a stale discard, a core reset), its log self-test 15 of 15 and planted faults 15 of 15, smoke 67, speed bridge 163 (every crossing rule at and one past its tolerance), registers 171, emulator, forward path 266 (9,014-byte frames), gigabit port 3,903, trace mux 1,152, trace store 278 (trigger source 4) | CI at R2COMMIT; the figures of the unit testbenches at R2COMMIT |
+| Unit testbenches | all pass at 80948d2: decoder 4,859, link FIFO 1,740,485 (with the release-2 tag, stamp and lag; four-state 247,994), capture, packet buffer 255 in 28 cases against the model's release-2 packets (crossings, spans, counts, a clear, a stale discard, a core reset), its log self-test 15 of 15 and planted faults 15 of 15, smoke 67, speed bridge 163 (every crossing rule at and one past its tolerance), registers 171, emulator, forward path 266 (9,014-byte frames), gigabit port 3,903, trace mux 1,152, trace store 278 (trigger source 4) | CI at 80948d2; the figures of the unit testbenches at 80948d2 |
 | Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open, and T1 to T10 are covered by the release-2 scenarios and unit testbenches, T7 with seed 4 unrouted | `doc/design_review.rst` |
-| Planted faults | 8 of 8 caught (one in the LVDS constraints, F8 in the framer's close rule, F9 in the bunch-crossing counter's reset); F6, in the gigabit engine's reset value, is equivalent and listed as such; planted-crossing, planted-count and planted-stale at the top level each fail the scoreboard, the last two the bridge as well | `tests/mutants.tsv`, CI at R2COMMIT, `doc/test_plan.rst` |
+| Planted faults | 8 of 8 caught (one in the LVDS constraints, F8 in the framer's close rule, F9 in the bunch-crossing counter's reset); F6, in the gigabit engine's reset value, is equivalent and listed as such; planted-crossing, planted-count and planted-stale at the top level each fail the scoreboard, the last two the bridge as well | `tests/mutants.tsv`, CI at 80948d2, `doc/test_plan.rst` |
 | CI | 22 steps, 22 passed, 4.3 min on a clean clone of d836f47 with an empty HOME on a quiet machine of 15 cores, and 22 of 22 in 6.6 min on a clean clone of 5357046 beside the coverage step of run P | clean clone, empty HOME |
-| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: CI's run at R2COMMIT 384,097 checks, 0 failed; the release run (955,945 checks with DQ checked, and planted-dq) was last made at a45845c on release 1 | CI at R2COMMIT, `make -C tb/fourstate release` at a45845c |
+| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: CI's run at 80948d2 384,097 checks, 0 failed; the release run (955,945 checks with DQ checked, and planted-dq) was last made at a45845c on release 1 | CI at 80948d2, `make -C tb/fourstate release` at a45845c |
 | Line coverage | not measured on release 2; 99.0% of the 2,977 lines Verilator counts at the top level and 99.6% with 11 unit testbenches merged on release 1.0 | run P at c2a5bdd |
-| Lockstep runs | SDRAM controller and forward path against those of 3f1d7c5, and the trace capture against that of 9a46568, on the same random inputs: 0 mismatches (forward path 287 packets, 34 of them above 9,002 bytes); a planted line in each gives mismatches (101,161, 343 and 520,189) | `make -C tb/lockstep`, `make -C tb/lockstep planted` on the RTL of R2COMMIT |
+| Lockstep runs | SDRAM controller and forward path against those of 3f1d7c5, and the trace capture against that of 9a46568, on the same random inputs: 0 mismatches (forward path 287 packets, 34 of them above 9,002 bytes); a planted line in each gives mismatches (101,161, 343 and 520,189) | `make -C tb/lockstep`, `make -C tb/lockstep planted` on the RTL of 80948d2 |
 | Netlist smoke test | not run on release 2 (known issue 18); on release 1 the short scenario on the synthesized netlist failed 0 of 58,071 testbench and 0 of 95,974 scoreboard checks, and the planted netlist 9,924 | `make gate-sim` at a45845c |
-| Synthesis | 32,578 LUT4, 3,639 CCU2C, 367 LUT RAM blocks, 39,656 FF, 141 DP16KD; placed 44,054 of 83,640 TRELLIS_COMB, 120 of 365 I/O | run V at R2COMMIT |
-| Place and route | run V at R2COMMIT: seeds 1 to 3 route, meet every clock with no hold violation and pack, seed 4 does not route (known issue 1); worst of the three: core 55.23 MHz against 50, link clocks 67.69, gear clocks 136.24 against 100, rgmii_rx 154.97, rgmii_tx 156.30, sdram 136.76 against 125, SPI 79.82 against 20. Run Q (release 1 robustness fixes) met all four | `runs/release_2_pnr.md`, `runs/robustness_pnr.md` |
+| Synthesis | 32,578 LUT4, 3,639 CCU2C, 367 LUT RAM blocks, 39,656 FF, 141 DP16KD; placed 44,054 of 83,640 TRELLIS_COMB, 120 of 365 I/O | run V at 80948d2 |
+| Place and route | run V at 80948d2: seeds 1 to 3 route, meet every clock with no hold violation and pack, seed 4 does not route (known issue 1); worst of the three: core 55.23 MHz against 50, link clocks 67.69, gear clocks 136.24 against 100, rgmii_rx 154.97, rgmii_tx 156.30, sdram 136.76 against 125, SPI 79.82 against 20. Run Q (release 1 robustness fixes) met all four | `runs/release_2_pnr.md`, `runs/robustness_pnr.md` |
 | Clock crossings | 38 of 38 rows within their bounds on seeds 1 to 3 of run V, with the 13-bit core time count of row 3 (each first-stage bit of it required); every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught | the check of each routed seed in run V, `make check-crossings-planted` on the release-2 netlist |
 | Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on seeds 1 to 3 of run V, smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); 36 of 36 planted inputs caught on seed 3 of run V, once the planted MDIO flop hold was raised from 6 ns, which that route absorbed, to a core period | the check of each routed seed in run V, `make check-io-planted` on seed 3 of run V |
 
 Sizes by unit against the requirements' table (`make unit-luts` on the
-design files of R2COMMIT, Yosys without flattening, 41,307 LUTs in all; a
+design files of 80948d2, Yosys without flattening, 41,307 LUTs in all; a
 CCU2C counts as two LUTs, and the 367 LUT RAM blocks are counted apart):
 
 | Unit | Count | LUTs | Table | LUT RAM | FFs | RAMs | Table |
@@ -172,7 +172,7 @@ folder; stages are redone when the content of their inputs changes.
 Release 2 not closed:
 
 1. Place and route of release 2 meets every clock, hold included, on seeds
-   1 to 3 of run V (the RTL of R2COMMIT), with 38 of 38 crossings and pin
+   1 to 3 of run V (the RTL of 80948d2), with 38 of 38 crossings and pin
    budgets each, but seed 4 does not route: router2 came down to 14
    overused wires and rose again to 729 (`runs/release_2_pnr.md`). The
    congestion sits between x = 64 and 91 and y = 12 and 47, around the
@@ -225,7 +225,7 @@ Misses and weaknesses:
    SPI and resets 3,421 against 1,500 (the per-link register words 1,400
    and the register bus 1,215). The whole design is 41,307 of 46,200 LUTs
    and 141 of 150 block RAMs (`make unit-luts` on the design files of
-   R2COMMIT).
+   80948d2).
 5. Hardware facts that simulation cannot settle and that the models assume:
    which IDDRX2F output is the earliest bit (Yosys has only a black box, and
    the Trellis database only the connections), the IDDRX1F and ODDRX1F

@@ -2,8 +2,8 @@
 
 Runs R to V are `make synth` and `make full-pnr-seeds` (static placer,
 router2, seeds 1 to 4, the block RAMs on their fixed sites) on the release 2
-RTL while it was being integrated, on the way to commit R2COMMIT. Run V is
-the RTL of R2COMMIT: seeds 1 to 3 meet every clock with no hold violation,
+RTL while it was being integrated, on the way to commit 80948d2. Run V is
+the RTL of 80948d2: seeds 1 to 3 meet every clock with no hold violation,
 38 of 38 crossings and 38 of 38 pin budgets each, and seed 4 does not
 route. Release 1 routed every seed with router2
 in 113 to 226 iterations at about 922,000 wires (run Q). Release 2 adds
@@ -45,7 +45,7 @@ beat, the register bus grant and the header builder's length adder.
 | S | after R | first crossing rebuilt once, in the packet buffer's close stages; the framer hands over its 13-bit stamp | 2 of 4 (1, 3) | seeds 2 and 4 at 1,756 and 2,609 overused wires after 305 and 121 iterations, stopped |
 | T | after S | slice header fields written into their LUT RAM at close (146 flops fewer in the header builder), crossing records behind grant records | 1 of 4 (1) | seeds 2 to 4 at 1,387 to 1,559 overused wires, stopped |
 | U | after T | both reset controller groups kept in a band left of the read side (a region constraint in the pre-place script) | 0 of 4 | the static placer did not legalise (penalty 21 and rising at iteration 523), stopped and reverted |
-| V | R2COMMIT | the slice header sum in the bridge one bit wider, a declaration moved; no change aimed at routing | 3 of 4 (1, 2, 3) | seed 4 came down to 14 overused wires by iteration 325 and rose again to 729 at iteration 459, stopped |
+| V | 80948d2 | the slice header sum in the bridge one bit wider, a declaration moved; no change aimed at routing | 3 of 4 (1, 2, 3) | seed 4 came down to 14 overused wires by iteration 325 and rose again to 729 at iteration 459, stopped |
 
 Routed seeds, MHz:
 
