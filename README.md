@@ -35,9 +35,10 @@ bridge checks every slice header and its crossings (CHECK_CROSSING_ERR). An
 N = 320 packet is 9,000 IPv4 bytes, 9,018 bytes with FCS on the gigabit
 port. Release 2 is not closed: its place and route meets every clock on
 three seeds of four (known issue 1), bursts of short packets lose trace
-records (known issue 17), and the release steps after synthesis (coverage,
-the netlist smoke test, the four-state release run) have not been repeated
-on it.
+records (known issue 17), the speed bridge judged two correct packets
+faulty in one scenario (known issue 21), and the release steps after
+synthesis (coverage, the netlist smoke test, the four-state release run)
+have not been repeated on it. Release 2 is commit 80948d2.
 
 Release 1.0 is commit c2a5bdd: `make release` from a clean clone of it (run
 P) passed every step, and its place and route meets every clock, hold
