@@ -60,11 +60,11 @@ below name the commit and the run that made them.
 | Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, each scenario at three phases of the other clocks; the status byte, data and outcome of every SPI access at a reset edge checked against the interface specification; 22 of 24 runs pass, and reset_edges_core at phases 1 and 2 fail only on TRACE_MUX_LOST (1 and 5) | all-scenarios at 80948d2 |
 | Host port | host_meetings (SPI and host requests meeting on the register bus, every outcome as specified) and rx_errors pass; host_port fails TRACE_MUX_LOST 5 and one forward check, where the bridge judged two packets faulty whose headers the scoreboard found exact (known issue 21) | all-scenarios at 80948d2 |
 | Frame-lock time | bound of 1,830 us (probability 1 - 1e-6, any skew) derived and asserted in every scenario; every lane's tap at least 33.7 taps from its modelled eye edges over 3,360 random starts, longest lock 464.9 us; a forced overshoot beyond the upper edge and a round limit pass, and the release-1.0 sweep fails all three | `doc/capture.rst`, `runs/capture_eye_centring.md` (capture unit testbench at f6cadcf) |
-| Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI | 22 steps, 21 passed and 1 failing as a listed miss (top_short, known issue 17), 12.5 min on a clean clone of ebade9a with an empty HOME on a machine of 15 cores with nothing else running after its first minute; the longest step is the trace store unit testbench (749 s), then the planted faults (309 s) | clean clone, empty HOME |
+| Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI at ebade9a |
 | Unit testbenches | all pass at 80948d2: decoder 4,859, link FIFO 1,740,485 (with the release-2 tag, stamp and lag; four-state 247,994), capture, packet buffer 255 in 28 cases against the model's release-2 packets (crossings, spans, counts, a clear, a stale discard, a core reset), its log self-test 15 of 15 and planted faults 15 of 15, smoke 67, speed bridge 163 (every crossing rule at and one past its tolerance), registers 171, emulator, forward path 266 (9,014-byte frames), gigabit port 3,903, trace mux 1,152, trace store 278 (trigger source 4) | CI at 80948d2; the figures of the unit testbenches at 80948d2 |
 | Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open, and T1 to T10 are covered by the release-2 scenarios and unit testbenches, T7 with seed 4 unrouted | `doc/design_review.rst` |
 | Planted faults | 8 of 8 caught (one in the LVDS constraints, F8 in the framer's close rule, F9 in the bunch-crossing counter's reset); F6, in the gigabit engine's reset value, is equivalent and listed as such; planted-crossing, planted-count and planted-stale at the top level each fail the scoreboard, the last two the bridge as well | `tests/mutants.tsv`, CI at 80948d2, `doc/test_plan.rst` |
-| CI | 22 steps, 22 passed, 4.3 min on a clean clone of d836f47 with an empty HOME on a quiet machine of 15 cores, and 22 of 22 in 6.6 min on a clean clone of 5357046 beside the coverage step of run P | clean clone, empty HOME |
+| CI | 22 steps, 21 passed and 1 failing as a listed miss (top_short, known issue 17), 12.5 min on a clean clone of ebade9a with an empty HOME on a machine of 15 cores with nothing else running after its first minute; the longest step is the trace store unit testbench (749 s), then the planted faults (309 s) | clean clone, empty HOME |
 | Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: CI's run at 80948d2 384,097 checks, 0 failed; the release run (955,945 checks with DQ checked, and planted-dq) was last made at a45845c on release 1 | CI at 80948d2, `make -C tb/fourstate release` at a45845c |
 | Line coverage | not measured on release 2; 99.0% of the 2,977 lines Verilator counts at the top level and 99.6% with 11 unit testbenches merged on release 1.0 | run P at c2a5bdd |
 | Lockstep runs | SDRAM controller and forward path against those of 3f1d7c5, and the trace capture against that of 9a46568, on the same random inputs: 0 mismatches (forward path 287 packets, 34 of them above 9,002 bytes); a planted line in each gives mismatches (101,161, 343 and 520,189) | `make -C tb/lockstep`, `make -C tb/lockstep planted` on the RTL of 80948d2 |
