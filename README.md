@@ -341,5 +341,7 @@ Misses and weaknesses:
     bridge judged two packets faulty (link 4's packet of sequence 36, first
     crossing 6,523 and span 146, and one more) whose 54 header bytes and
     payload the scoreboard found exact, and FORWARD_PACKETS grew by 2. The
-    bridge's crossing rules are the likely place, and the cause has not
-    been found.
+    bridge's counters read at the end of the run show no fault of any kind
+    in its 731 packets, so either its result to the forward path and its
+    counters disagree for those two packets, or a reset cleared the counts
+    in between. The cause has not been found.
