@@ -44,12 +44,14 @@ Bits that the table does not name are zero.
 Record mux
 ~~~~~~~~~~
 
-Each source keeps one record waiting. The mux sends at most one record every
-second cycle, which is the 1.6 Gb/s stream, and takes the waiting record of
-the highest priority: lost, time, header, corrections, grants and FIFO
-levels. A source that makes a new record while its last one still waits
-loses the new one, and the loss is counted in the lost record and in
-TRACE_MUX_LOST. The corrections source serves its links in turn and holds
+Each source keeps one record waiting, except the packet source, which
+queues the header and crossing records of packet starts (see Release 2
+records). The mux sends at most one record every second cycle, which is the
+1.6 Gb/s stream, and takes the waiting record of the highest priority:
+lost, time, grants, packets, corrections, clear and FIFO levels. A source
+that makes a new record while its last one still waits loses the new one,
+as does the packet source when its queue is full, and the loss is counted
+in the lost record and in TRACE_MUX_LOST. The corrections source serves its links in turn and holds
 their counts until they are sent, so its counts are never lost, only late.
 At the rates below, a link is served within about 40 cycles of its copy's
 update. Above them (headers far more often than one in 150 cycles, say)
@@ -125,30 +127,37 @@ the port does not stall. The clear record is made from ``bx_cleared`` and
 ``bx_before_clear`` of the counter. A core reset makes no clear record,
 since it clears the mux.
 
-Crossing and clear records each keep one record waiting like the other
-sources, and a record made while the last one of its type still waits is
-lost and counted. They come after grant records and before FIFO levels,
-so the priority is lost, time, header, corrections, grants, crossing, clear
-and FIFO levels. A grant record is made every 8 cycles and is lost if the
-next one comes before it has left. With the crossing records placed right
-behind the header records, a header and its crossing record one cycle
-later held a waiting grant record past its window, and the mux unit
-testbench lost grant records at full load (3 in 30,000 cycles, 244 in
-about 2 million). Behind the grants a crossing record waits instead, and
-it is only lost if its link's next packet starts before it leaves. Up to six records can now be lost in one cycle, and the
-lost record still cannot reach its limit of 65,535 within 1,024 cycles.
-
 Crossing records add one record per packet, about 0.007 per cycle at
 N = 147, and the sources make about 0.28 records per cycle against the 0.5
-that the stream carries.
+that the stream carries. That is an average, and packet starts come in
+bursts. A burst of short packets, such as the drain of eight open packets
+or the first packets after lock, starts a packet every three cycles at
+most (an 82-byte packet of one frame takes three beats), and each start
+makes a header and a crossing record, two records every three cycles
+against one every two. With one waiting record each, the header and
+crossing sources lost records in such bursts (TRACE_MUX_LOST up to 392 in
+a top-level run of release 2 before the queue).
 
-That is an average. A burst of short packets, such as the drain of eight
-open packets, starts a packet every few cycles, and each start makes a
-header and a crossing record, more than the stream carries. Records are
-then lost and counted. The short and m1_hard_reset top-level scenarios read
-TRACE_MUX_LOST 4 where release 1 read 0. Which records were lost has not
-been traced. A waiting queue for the crossing source would keep them, and
-it is not built.
+Header and crossing records therefore share one packet source, a queue of
+32 records in the order they are made, so a crossing record always follows
+the header record of its packet. A header record is stamped when it is
+made, not when it leaves. The two records of a packet are made at
+different beats, so ``header_valid`` and ``crossing_valid`` are never high
+in the same cycle and at most one record enters the queue per cycle. A record
+that finds the queue full is lost and counted. The packet source comes
+right after grants, so a burst of packets never holds a grant record past
+its window, and ahead of corrections, whose counts only come later when
+they wait.
+
+The queue is sized for the largest burst the buffer can hold. The port can
+start at most the 16 packets of the buffer and five popped ones back to
+back, 21 packets in 63 cycles, which make 42 records. In those 63 cycles
+the stream sends 31 records, of which grants take 8, so 23 packet records
+leave and at most 19 wait, 13 fewer than the queue holds. Longer runs of
+short packets need links that close a packet at nearly every frame, and
+their records are then lost and counted. Up to five
+records can be lost in one cycle, and the lost record still cannot reach
+its limit of 65,535 within 1,024 cycles.
 
 Trace store
 -----------

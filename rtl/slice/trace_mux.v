@@ -1,10 +1,11 @@
 `default_nettype none
 
-// Trace record mux. Eight sources (lost, time, header, corrections, grants,
-// crossing, clear and FIFO levels, in that order of priority) each build
-// their 64-bit record and keep one of them waiting. The mux sends the
-// waiting record of the highest priority at most every second cycle, and a
-// record made while its source still has one waiting is lost and counted.
+// Trace record mux. Seven sources (lost, time, grants, packets, corrections,
+// clear and FIFO levels, in that order of priority) each build their 64-bit
+// record and keep one of them waiting, except the packet source, which keeps
+// the header and crossing records of packet starts in a queue of 32. The mux
+// sends the waiting record of the highest priority at most every second
+// cycle, and a record that finds no room is lost and counted.
 
 module trace_mux (
     input  wire         clk,
@@ -66,29 +67,26 @@ module trace_mux (
 
     reg  pending_lost;
     reg  pending_time;
-    reg  pending_header;
-    reg  pending_crossing;
     reg  pending_clear;
     reg  pending_corrections;
     reg  pending_grants;
     reg  pending_levels;
+    wire pending_packet;
     reg  sending;
 
     wire free_time        = !sending && !pending_lost;
-    wire free_header      = free_time && !pending_time;
-    wire free_corrections = free_header && !pending_header;
-    wire free_grants      = free_corrections && !pending_corrections;
-    wire free_crossing    = free_grants && !pending_grants;
-    wire free_clear       = free_crossing && !pending_crossing;
+    wire free_grants      = free_time && !pending_time;
+    wire free_packet      = free_grants && !pending_grants;
+    wire free_corrections = free_packet && !pending_packet;
+    wire free_clear       = free_corrections && !pending_corrections;
     wire free_levels      = free_clear && !pending_clear;
 
     wire grant_lost        = !sending && pending_lost;
     wire grant_time        = free_time && pending_time;
-    wire grant_header      = free_header && pending_header;
-    wire grant_crossing    = free_crossing && pending_crossing;
-    wire grant_clear       = free_clear && pending_clear;
     wire grant_corrections = free_corrections && pending_corrections;
     wire grant_grants      = free_grants && pending_grants;
+    wire grant_packet      = free_packet && pending_packet;
+    wire grant_clear       = free_clear && pending_clear;
     wire grant_levels      = free_levels && pending_levels;
 
     // Grants, one 4-bit code per cycle
@@ -144,21 +142,55 @@ module trace_mux (
         .uncorrectable_count (corrections_uncorrectable)
     );
 
+    // Packet records
+    // A header record and its crossing record are made at two different
+    // beats, so at most one record enters the queue per cycle. A burst of
+    // short packets makes two records every three cycles, more than the
+    // stream carries, and the queue holds them until it drains.
+
+    reg  [55:0] packet_queue [0:31];
+    reg  [5:0]  queue_write;
+    reg  [5:0]  queue_read;
+
+    wire        packet_push  = header_valid || crossing_valid;
+    wire        queue_full   = (queue_write[5] != queue_read[5]) &&
+                               (queue_write[4:0] == queue_read[4:0]);
+    wire        packet_taken = packet_push && (!queue_full || grant_packet);
+    wire [55:0] packet_entry = header_valid ?
+                               {1'b0, header_link, now, header_sequence, header_length} :
+                               {1'b1, crossing_link, 4'd0, crossing_span, crossing_first};
+
+    assign pending_packet = (queue_write != queue_read);
+
+    always @(posedge clk)
+        if (packet_taken)
+            packet_queue[queue_write[4:0]] <= packet_entry;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            queue_write <= 6'd0;
+            queue_read  <= 6'd0;
+        end else begin
+            if (packet_taken)
+                queue_write <= queue_write + 6'd1;
+            if (grant_packet)
+                queue_read <= queue_read + 6'd1;
+        end
+
     // Losses
-    // The lost record is made at most every 1,024 cycles and at most six
+    // The lost record is made at most every 1,024 cycles and at most five
     // records are lost per cycle, so its count never reaches 65,535. Losses
     // in the cycle of a lost record go into the next one.
 
-    wire lost_grants   = make_grants    && pending_grants   && !grant_grants;
-    wire lost_levels   = make_levels    && pending_levels   && !grant_levels;
-    wire lost_header   = header_valid   && pending_header   && !grant_header;
-    wire lost_time     = time_due       && pending_time     && !grant_time;
-    wire lost_crossing = crossing_valid && pending_crossing && !grant_crossing;
-    wire lost_clear    = clear_valid    && pending_clear    && !grant_clear;
+    wire lost_grants = make_grants && pending_grants && !grant_grants;
+    wire lost_levels = make_levels && pending_levels && !grant_levels;
+    wire lost_packet = packet_push && !packet_taken;
+    wire lost_time   = time_due    && pending_time   && !grant_time;
+    wire lost_clear  = clear_valid && pending_clear  && !grant_clear;
 
     wire [2:0] lost_now = {2'd0, lost_grants} + {2'd0, lost_levels} +
-                          {2'd0, lost_header} + {2'd0, lost_time} +
-                          {2'd0, lost_crossing} + {2'd0, lost_clear};
+                          {2'd0, lost_packet} + {2'd0, lost_time} +
+                          {2'd0, lost_clear};
 
     reg  [15:0] lost_count;
     wire [15:0] lost_total = lost_count + {13'd0, lost_now};
@@ -179,8 +211,6 @@ module trace_mux (
         if (!rst_n) begin
             pending_lost        <= 1'b0;
             pending_time        <= 1'b0;
-            pending_header      <= 1'b0;
-            pending_crossing    <= 1'b0;
             pending_clear       <= 1'b0;
             pending_corrections <= 1'b0;
             pending_grants      <= 1'b0;
@@ -189,23 +219,18 @@ module trace_mux (
         end else begin
             pending_lost        <= make_lost        || (pending_lost        && !grant_lost);
             pending_time        <= time_due         || (pending_time        && !grant_time);
-            pending_header      <= header_valid     || (pending_header      && !grant_header);
-            pending_crossing    <= crossing_valid   || (pending_crossing    && !grant_crossing);
             pending_clear       <= clear_valid      || (pending_clear       && !grant_clear);
             pending_corrections <= make_corrections || (pending_corrections && !grant_corrections);
             pending_grants      <= make_grants      || (pending_grants      && !grant_grants);
             pending_levels      <= make_levels      || (pending_levels      && !grant_levels);
-            sending             <= grant_lost || grant_time || grant_header || grant_crossing ||
-                                   grant_clear || grant_corrections || grant_grants || grant_levels;
+            sending             <= grant_lost || grant_time || grant_corrections || grant_grants ||
+                                   grant_packet || grant_clear || grant_levels;
         end
 
     // Waiting records, loaded only into a free slot
 
     reg [19:0] lost_stamp;
     reg [15:0] lost_body;
-    reg [19:0] header_stamp;
-    reg [34:0] header_body;
-    reg [50:0] crossing_body;
     reg [19:0] clear_stamp;
     reg [31:0] clear_body;
     reg [19:0] corrections_stamp;
@@ -220,12 +245,6 @@ module trace_mux (
             lost_stamp <= now;
             lost_body  <= lost_count;
         end
-        if (header_valid && (!pending_header || grant_header)) begin
-            header_stamp <= now;
-            header_body  <= {header_link, header_sequence, header_length};
-        end
-        if (crossing_valid && (!pending_crossing || grant_crossing))
-            crossing_body <= {crossing_link, crossing_span, crossing_first};
         if (clear_valid && (!pending_clear || grant_clear)) begin
             clear_stamp <= now;
             clear_body  <= clear_before;
@@ -247,14 +266,19 @@ module trace_mux (
 
     // Send stage
     // Every source has its own send register that holds zero unless the
-    // source is granted, so the record port is an OR of the eight. The time
+    // source is granted, so the record port is an OR of the seven. The time
     // record takes the live count, because bits 47:20 stay put while it waits.
     // The crossing record fills the timestamp field with its link and span.
 
+    wire [55:0] packet_head = packet_queue[queue_read[4:0]];
+    wire [63:0] packet_record = packet_head[55] ?
+                                {TYPE_CROSSING, packet_head[54:52], 9'd0, packet_head[47:0]} :
+                                {TYPE_HEADER, packet_head[51:32], packet_head[54:52], 5'd0,
+                                 packet_head[31:0]};
+
     reg [63:0] send_lost;
     reg [63:0] send_time;
-    reg [63:0] send_header;
-    reg [63:0] send_crossing;
+    reg [63:0] send_packet;
     reg [63:0] send_clear;
     reg [63:0] send_corrections;
     reg [63:0] send_grants;
@@ -263,11 +287,7 @@ module trace_mux (
     always @(posedge clk) begin
         send_lost        <= grant_lost ? {TYPE_LOST, lost_stamp, 24'd0, lost_body} : 64'd0;
         send_time        <= grant_time ? {TYPE_TIME, 20'd0, 12'd0, cycle_count[47:20]} : 64'd0;
-        send_header      <= grant_header ?
-                            {TYPE_HEADER, header_stamp, header_body[34:32], 5'd0, header_body[31:0]} :
-                            64'd0;
-        send_crossing    <= grant_crossing ?
-                            {TYPE_CROSSING, crossing_body[50:48], 9'd0, crossing_body[47:0]} : 64'd0;
+        send_packet      <= grant_packet ? packet_record : 64'd0;
         send_clear       <= grant_clear ? {TYPE_CLEAR, clear_stamp, 8'd0, clear_body} : 64'd0;
         send_corrections <= grant_corrections ?
                             {TYPE_CORRECTIONS, corrections_stamp, corrections_body[34:32], 5'd0,
@@ -286,7 +306,7 @@ module trace_mux (
             trace_record <= 64'd0;
         end else begin
             trace_valid  <= sending;
-            trace_record <= send_lost | send_time | send_header | send_crossing | send_clear |
+            trace_record <= send_lost | send_time | send_packet | send_clear |
                             send_corrections | send_grants | send_levels;
         end
 
