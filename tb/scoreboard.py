@@ -1236,8 +1236,10 @@ def check_forwarded(gigabit, packets, events, registers, results, report):
         if not item.aborted:
             by_data[item.data].append(index)
     resets = [time for time, kind, args in events if kind == "port_reset" and args == ["assert"]]
-    changes = sorted(resets + [time for time, kind, args in events if kind == "spi_write"
-                               and int(args[0], 16) in (FORWARD_SELECT, FORWARD_SAMPLE)])
+    # A write acts between the time it is given (the last field) and the time of its event line
+    changes = [(time, time) for time in resets]
+    changes += [(int(args[3]) if len(args) == 4 else time, time) for time, kind, args in events
+                if kind == "spi_write" and int(args[0], 16) in (FORWARD_SELECT, FORWARD_SAMPLE)]
 
     # Packets whose link passes the mask, counted at their start beats
     passing = []
@@ -1273,7 +1275,8 @@ def check_forwarded(gigabit, packets, events, registers, results, report):
                           item.link, item.seq, result_filter))
         if previous is not None:
             before = ordered[previous]
-            steady = not any(before.start < time < item.start for time in changes)
+            steady = not any(first < item.start and last > before.start
+                             for first, last in changes)
             if steady:
                 step = passing[index] - passing[previous]
                 results.check(step % sample == 0, "link {} seq {}: {} passing packets since the "

@@ -910,6 +910,14 @@ module tb_top;
     event_line($sformatf("forward_settings %08h %0d", select, sample));
   endtask
 
+  // The select first, so that the packet taken at the restart of the count is already judged
+  // by the new filter
+  task automatic forward_filter_first(input logic [31:0] select, input logic [31:0] sample);
+    spi.write_ok(FORWARD_SELECT, select);
+    spi.write_ok(FORWARD_SAMPLE, sample);
+    event_line($sformatf("forward_settings %08h %0d", select, sample));
+  endtask
+
   task automatic wait_trace_state(input logic [1:0] state, input real timeout_us, input string what);
     logic [31:0] status;
     longint deadline;
@@ -1314,13 +1322,15 @@ module tb_top;
     spi.read_ok(FORWARD_FILTERED, filtered_before);
     spi.read_ok(FORWARD_PACKETS, packets_before);
     uplink_before = monitor.packets_total;
-    forward_settings(32'h2FF, 16);
+    forward_filter_first(32'h2FF, 16);
     wait_us(120.0);
-    forward_settings(32'hFF, 16);
+    // Read before the filter opens again, since a packet taken under the faulty-only filter
+    // whose result comes after that write is forwarded
     spi.read_ok(FORWARD_FILTERED, filtered_after);
     spi.read_ok(FORWARD_PACKETS, packets_after);
     spi.read_ok(FORWARD_DROPS, drops);
     taken = (monitor.packets_total - uplink_before) / 16;
+    forward_settings(32'hFF, 16);
     check(filtered_after - filtered_before >= taken - 1 && filtered_after - filtered_before <= taken + 2,
           $sformatf("FORWARD_FILTERED grew by %0d over %0d uplink packets at M = 16",
                     filtered_after - filtered_before, monitor.packets_total - uplink_before));
