@@ -48,7 +48,8 @@ Each source keeps one record waiting, except the packet source, which
 queues the header and crossing records of packet starts (see Release 2
 records). The mux sends at most one record every second cycle, which is the
 1.6 Gb/s stream, and takes the waiting record of the highest priority:
-lost, time, grants, packets, corrections, clear and FIFO levels. A source
+lost, time, grants, packets and corrections in turn, clear and FIFO
+levels. A source
 that makes a new record while its last one still waits loses the new one,
 as does the packet source when its queue is full, and the loss is counted
 in the lost record and in TRACE_MUX_LOST. The corrections source serves its links in turn and holds
@@ -134,30 +135,43 @@ bursts. A burst of short packets, such as the drain of eight open packets
 or the first packets after lock, starts a packet every three cycles at
 most (an 82-byte packet of one frame takes three beats), and each start
 makes a header and a crossing record, two records every three cycles
-against one every two. With one waiting record each, the header and
-crossing sources lost records in such bursts (TRACE_MUX_LOST up to 392 in
-a top-level run of release 2 before the queue).
+against one every two. Before the queue below, each source kept one
+waiting record, and the crossing source came after corrections and grants.
+In the top-level scenario gap_all_147, where every link has uncorrectable
+frames and packets of about eight frames leave back to back, crossing
+records waited behind corrections and grants until the next packet's
+crossing came, and 386 crossing and 6 grant records were lost. In the
+short scenario, 4 crossing records were lost in the run of one-frame
+packets just after a core reset.
 
 Header and crossing records therefore share one packet source, a queue of
-32 records in the order they are made, so a crossing record always follows
-the header record of its packet. A header record is stamped when it is
-made, not when it leaves. The two records of a packet are made at
+32 records in the order they are made. A header record is stamped when it
+is made, not when it leaves. The two records of a packet are made at
 different beats, so ``header_valid`` and ``crossing_valid`` are never high
-in the same cycle and at most one record enters the queue per cycle. A record
-that finds the queue full is lost and counted. The packet source comes
-right after grants, so a burst of packets never holds a grant record past
-its window, and ahead of corrections, whose counts only come later when
-they wait.
+in the same cycle and at most one record enters the queue per cycle. A
+record made while 32 wait and none leaves is lost and counted. When a
+header record is lost, the crossing record of its packet is dropped and
+counted too, so a crossing record in the stream always follows the header
+record of its own packet.
+
+The packet source comes right after grants, so a burst of packets never
+holds a grant record past its window. Packets and corrections then take
+turns: when both wait, the one that was not sent last goes first. Neither
+can hold the other back for more than one record, so correction counts
+are never starved by a run of packets, which would let their 8-bit
+differences wrap.
 
 The queue is sized for the largest burst the buffer can hold. The port can
 start at most the 16 packets of the buffer and five popped ones back to
 back, 21 packets in 63 cycles, which make 42 records. In those 63 cycles
-the stream sends 31 records, of which grants take 8, so 23 packet records
-leave and at most 19 wait, 13 fewer than the queue holds. Longer runs of
-short packets need links that close a packet at nearly every frame, and
-their records are then lost and counted. Up to five
-records can be lost in one cycle, and the lost record still cannot reach
-its limit of 65,535 within 1,024 cycles.
+the stream sends 31 records, grants take 8 of them, and corrections at
+most every second one of the other 23, so 11 packet records leave and at
+most 31 wait. At the corrections rates above (one record every eight
+cycles on average) about 15 leave and 27 wait. Longer runs of short
+packets need links that close a packet at nearly every frame, and their
+records are then lost and counted. Up to five records can be lost in one
+cycle, and the lost record still cannot reach its limit of 65,535 within
+1,024 cycles.
 
 Trace store
 -----------

@@ -1,11 +1,12 @@
 `default_nettype none
 
-// Trace record mux. Seven sources (lost, time, grants, packets, corrections,
-// clear and FIFO levels, in that order of priority) each build their 64-bit
-// record and keep one of them waiting, except the packet source, which keeps
-// the header and crossing records of packet starts in a queue of 32. The mux
-// sends the waiting record of the highest priority at most every second
-// cycle, and a record that finds no room is lost and counted.
+// Trace record mux. Seven sources (lost, time, grants, packets and
+// corrections in turn, clear and FIFO levels, in that order of priority) each
+// build their 64-bit record and keep one of them waiting, except the packet
+// source, which keeps the header and crossing records of packet starts in a
+// queue of 32. The mux sends the waiting record of the highest priority at
+// most every second cycle, and a record that finds no room is lost and
+// counted.
 
 module trace_mux (
     input  wire         clk,
@@ -74,11 +75,16 @@ module trace_mux (
     wire pending_packet;
     reg  sending;
 
+    // Packets and corrections take turns while both wait, so that neither
+    // holds the other back for long.
+    reg  corrections_turn;
+
     wire free_time        = !sending && !pending_lost;
     wire free_grants      = free_time && !pending_time;
-    wire free_packet      = free_grants && !pending_grants;
-    wire free_corrections = free_packet && !pending_packet;
-    wire free_clear       = free_corrections && !pending_corrections;
+    wire free_shared      = free_grants && !pending_grants;
+    wire free_packet      = free_shared && (!pending_corrections || !corrections_turn);
+    wire free_corrections = free_shared && (!pending_packet || corrections_turn);
+    wire free_clear       = free_shared && !pending_packet && !pending_corrections;
     wire free_levels      = free_clear && !pending_clear;
 
     wire grant_lost        = !sending && pending_lost;
@@ -148,14 +154,19 @@ module trace_mux (
     // short packets makes two records every three cycles, more than the
     // stream carries, and the queue holds them until it drains.
 
+    // A crossing record whose header record was lost is dropped as well, so
+    // that the host never gives it the time of an older header.
+
     reg  [55:0] packet_queue [0:31];
     reg  [5:0]  queue_write;
     reg  [5:0]  queue_read;
+    reg         header_dropped;
 
     wire        packet_push  = header_valid || crossing_valid;
     wire        queue_full   = (queue_write[5] != queue_read[5]) &&
                                (queue_write[4:0] == queue_read[4:0]);
-    wire        packet_taken = packet_push && (!queue_full || grant_packet);
+    wire        packet_taken = packet_push && (!queue_full || grant_packet) &&
+                               !(crossing_valid && header_dropped);
     wire [55:0] packet_entry = header_valid ?
                                {1'b0, header_link, now, header_sequence, header_length} :
                                {1'b1, crossing_link, 4'd0, crossing_span, crossing_first};
@@ -168,13 +179,21 @@ module trace_mux (
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            queue_write <= 6'd0;
-            queue_read  <= 6'd0;
+            queue_write      <= 6'd0;
+            queue_read       <= 6'd0;
+            header_dropped   <= 1'b0;
+            corrections_turn <= 1'b0;
         end else begin
             if (packet_taken)
                 queue_write <= queue_write + 6'd1;
             if (grant_packet)
                 queue_read <= queue_read + 6'd1;
+            if (header_valid)
+                header_dropped <= !packet_taken;
+            if (grant_packet)
+                corrections_turn <= 1'b1;
+            else if (grant_corrections)
+                corrections_turn <= 1'b0;
         end
 
     // Losses
