@@ -45,6 +45,7 @@ LINK_UNCORRECTABLE_OFFSET = 2
 LINK_OVERFLOWS_OFFSET = 4
 LINK_PACKETS_OFFSET = 5
 LINK_FIFO_PEAK_OFFSET = 6
+BX_CONTROL = 0x0018
 BX_COUNT = 0x0019
 BX_BEFORE_CLEAR = 0x001A
 STALE_ROWS = 0x001B
@@ -434,6 +435,12 @@ def backlog_cleared(packets, after):
 
 
 def check_packets(packets, frames, events, registers, results, report, history):
+    # Without the stamp taps (netlist runs) a restart of the numbering is taken at the end of
+    # each core reset and at each BX_CONTROL clear, and may close a packet of rows from
+    # either side of it
+    untapped_restarts = [release for _, release in core_reset_windows(events)]
+    untapped_restarts += [effect for effect, value in registers.writes.get(BX_CONTROL, [])
+                          if value & 1]
     asserts = sorted(time for time, kind, args in events
                      if kind == "core_reset" and args == ["assert"])
     excuses, long_stalls = build_excuses(events, frames)
@@ -625,6 +632,8 @@ def check_packets(packets, frames, events, registers, results, report, history):
                         any(first_sent <= time <= item.end and link in links for time, links in drains),
                         history is not None and any(first_sent <= time <= item.end
                                                     for time in history.restart_times()),
+                        history is None and any(first_sent - 2 * PERIOD_PS <= time <= item.end
+                                                for time in untapped_restarts),
                     ]
                     results.check(any(reasons), "link {} seq {}: closed at {} frames, N {}, with "
                                   "no gap, flush or drain".format(link, item.seq, item.n,
