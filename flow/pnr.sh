@@ -13,7 +13,10 @@ mkdir -p "$out"
 # router2 stalled (runs/first_full_pnr.md, runs/routing_closure.md). With the
 # shell units added, HeAP's placements left router2 stuck above 9,000
 # overused wires, and the static placer's routed (runs/shell_integration.md).
-PLACEMENT_JSON="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+# router2 has no iteration limit, and a seed that does not converge would hold
+# the release run for ever, so a seed gets 100 minutes and then fails as
+# unrouted.
+PLACEMENT_JSON="$out/placement.json" timeout 100m nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" \
     --lpf fpga/pins/lvds.lpf --lpf fpga/pins/other.lpf \
     --placer static --router router2 --seed "$seed" --threads 4 \
