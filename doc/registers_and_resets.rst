@@ -192,9 +192,9 @@ Counters and status
 The link counters are read from their core-domain shadows
 (``cdc_handshake``, one 160-bit copy per link every 64 link cycles). Each
 link has a ``link_register_word`` beside its shadow that picks the word of
-the access from the word select the bus registers at the grant, so only 32
-bits per link come to the bus, whose read mux is an AND-OR of one-hot
-selects registered at the grant too. Gathering all 1,664 link bits at the
+the access from the word select the bus registers at the grant, LINK_PACKETS
+from the packet buffer included, so only 32 bits per link come to the bus,
+whose read mux is an AND-OR of one-hot selects registered at the grant too. Gathering all 1,664 link bits at the
 bus drew the link counters and their shadows to it and made the centre of
 the device the most congested place once the shell units were added. Lane
 lock, alignment and frame lock cross through ``cell_sync2``. LINK_PACKETS,

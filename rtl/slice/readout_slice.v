@@ -202,6 +202,7 @@ module readout_slice (
     wire [1279:0] link_counters;
     wire [2:0]    link_word_select;
     wire [255:0]  link_words;
+    wire [255:0]  link_packets;
     wire [7:0]    counter_update;
     wire [47:0]   link_status;
 
@@ -320,6 +321,7 @@ module readout_slice (
                 .counters (link_counters[160*link +: 160]),
                 .row_peak (row_peak[10*link +: 10]),
                 .status   (link_status[6*link +: 6]),
+                .packets  (link_packets[32*link +: 32]),
                 .word     (link_words[32*link +: 32])
             );
 
@@ -398,7 +400,6 @@ module readout_slice (
     wire [31:0]  uplink_packets;
     wire [31:0]  uplink_stalls;
     wire [31:0]  trace_mux_lost;
-    wire [255:0] link_packets;
     wire [31:0]  stale_rows;
 
     register_bus u_register_bus (
@@ -451,7 +452,6 @@ module readout_slice (
         .bx_count            (bx_count),
         .bx_before_clear     (bx_before_clear),
         .stale_rows          (stale_rows),
-        .link_packets        (link_packets),
         .link_word_select    (link_word_select),
         .link_words          (link_words)
     );

@@ -62,7 +62,6 @@ module register_bus (
     input  wire [31:0]   bx_count,
     input  wire [31:0]   bx_before_clear,
     input  wire [31:0]   stale_rows,
-    input  wire [255:0]  link_packets,
     output reg  [2:0]    link_word_select,
     input  wire [255:0]  link_words
 );
@@ -168,22 +167,18 @@ module register_bus (
                                    (grant_address[6:5] == 2'b01 || grant_address[6:5] == 2'b10);
     wire       grant_base_space  = (grant_address[15:5] == 11'd0);
     wire [7:0] grant_link        = grant_link_space ? (8'd1 << grant_link_offset[5:3]) : 8'd0;
-    wire       grant_packets     = (grant_link_offset[2:0] == 3'd5);
 
     reg [7:0]  select_link;
-    reg [7:0]  select_packets;
     reg [31:0] select_base;
 
     always @(posedge core_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             link_word_select <= 3'd0;
             select_link      <= 8'd0;
-            select_packets   <= 8'd0;
             select_base      <= 32'd0;
         end else if (grant) begin
             link_word_select <= grant_link_offset[2:0];
-            select_link      <= grant_packets ? 8'd0 : grant_link;
-            select_packets   <= grant_packets ? grant_link : 8'd0;
+            select_link      <= grant_link;
             select_base      <= grant_base_space ? (32'd1 << grant_address[4:0]) : 32'd0;
         end
     end
@@ -254,8 +249,7 @@ module register_bus (
     always @(*) begin
         read_word = (stage_shell && shell_ack) ? shell_rdata : 32'd0;
         for (word = 0; word < 8; word = word + 1)
-            read_word = read_word | ({32{select_link[word]}} & link_words[32 * word +: 32])
-                                  | ({32{select_packets[word]}} & link_packets[32 * word +: 32]);
+            read_word = read_word | ({32{select_link[word]}} & link_words[32 * word +: 32]);
         for (word = 0; word < 32; word = word + 1)
             read_word = read_word | ({32{select_base[word]}} & base_words[32 * word +: 32]);
     end

@@ -250,7 +250,6 @@ module tb_gigabit_port #(
         .bx_count            (32'd0),
         .bx_before_clear     (32'd0),
         .stale_rows          (32'd0),
-        .link_packets        (256'd0),
         .link_word_select    (),
         .link_words          (256'd0)
     );

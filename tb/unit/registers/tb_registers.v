@@ -232,6 +232,7 @@ module tb_registers;
                 .counters (link_counters[160*l +: 160]),
                 .row_peak (row_peak[10*l +: 10]),
                 .status   (link_status[6*l +: 6]),
+                .packets  (link_packets[32*l +: 32]),
                 .word     (link_words[32*l +: 32])
             );
         end
@@ -311,7 +312,6 @@ module tb_registers;
         .uplink_packets      (32'h0000_0E13),
         .uplink_stalls       (32'h0000_0E14),
         .trace_mux_lost      (32'h0000_0E15),
-        .link_packets        (link_packets),
         .link_word_select    (link_word_select),
         .link_words          (link_words),
         .bx_clear_request    (bx_clear_request),
