@@ -52,12 +52,13 @@ lost, time, grants, packets and corrections in turn, clear and FIFO
 levels. A source
 that makes a new record while its last one still waits loses the new one,
 as does the packet source when its queue is full, and the loss is counted
-in the lost record and in TRACE_MUX_LOST. The corrections source serves its links in turn and holds
-their counts until they are sent, so its counts are never lost, only late.
-At the rates below, a link is served within about 40 cycles of its copy's
-update. Above them (headers far more often than one in 150 cycles, say)
-the sources of higher priority can hold it longer, and its counts still
-come in a later record. The record
+in the lost record and in TRACE_MUX_LOST. The corrections source serves
+its links in turn and holds their counts until they are sent, so its counts
+are never lost, only late. At the rates below, a link is served within
+about 50 cycles of its copy's update (48 at most at full load in the mux
+unit testbench, and 59 in its runs of back-to-back packets). Above them
+the time, lost and grant records and the packet records in turn can hold
+it longer, and its counts still come in a later record. The record
 carries the difference between the copy read when the link is served and
 the copy read when it was last served, and it is stamped one cycle after
 that read. After a core reset the copy read at a link's first service is
@@ -156,7 +157,8 @@ record of its own packet.
 
 The packet source comes right after grants, so a burst of packets never
 holds a grant record past its window. Packets and corrections then take
-turns: when both wait, the one that was not sent last goes first. Neither
+turns: when both wait, the one that was not sent last goes first, and
+after a core reset the packet source goes first. Neither
 can hold the other back for more than one record, so correction counts
 are never starved by a run of packets, which would let their 8-bit
 differences wrap.

@@ -61,13 +61,15 @@ mutant:
 	@! cmp -s $(RTL) $(BUILD)/mutant/trace_mux.v || { echo "fault not planted"; exit 1; }
 	@diff $(RTL) $(BUILD)/mutant/trace_mux.v || true
 	! $(MAKE) --no-print-directory run BUILD=$(BUILD)/mutant RTL=$(BUILD)/mutant/trace_mux.v
-	grep -q '^FAIL starved grants: every record as specified' $(BUILD)/mutant/Vtb_trace_mux.log
+	grep -q '^FAIL packet flood: every record as specified' $(BUILD)/mutant/Vtb_trace_mux.log
 
 # Release-2 records on copies of the mux, each of which must fail: clear
-# records ahead of crossing records, crossing records without their link,
-# the first crossing from the wrong bytes, and a crossing made without ready
-PLANTED := 's/free_crossing    = free_header \&\& !pending_header;/free_crossing    = free_clear \&\& !pending_clear;/; s/free_clear       = free_crossing \&\& !pending_crossing;/free_clear       = free_header \&\& !pending_header;/; s/free_corrections = free_clear \&\& !pending_clear;/free_corrections = free_crossing \&\& !pending_crossing;/' \
-           's/{TYPE_CROSSING, crossing_body\[50:48\], 9.d0,/{TYPE_CROSSING, 3'"'"'d0, 9'"'"'d0,/' \
+# records ahead of crossing records, which share the packet queue with the
+# headers and take turns with the corrections, crossing records without
+# their link, the first crossing from the wrong bytes, and a crossing made
+# without ready
+PLANTED := 's/free_shared      = free_grants \&\& !pending_grants;/free_shared      = free_grants \&\& !pending_grants \&\& !pending_clear;/; s/free_clear       = free_shared \&\& !pending_packet \&\& !pending_corrections;/free_clear       = free_grants \&\& !pending_grants;/; s/free_levels      = free_clear \&\& !pending_clear;/free_levels      = free_shared \&\& !pending_packet \&\& !pending_corrections;/' \
+           's/{TYPE_CROSSING, packet_head\[54:52\], 9.d0,/{TYPE_CROSSING, 3'"'"'d0, 9'"'"'d0,/' \
            's/assign crossing_first = mac_data\[175:144\];/assign crossing_first = mac_data[183:152];/' \
            's/assign crossing_valid = beat \&\& second_beat;/assign crossing_valid = mac_valid \&\& second_beat;/'
 
