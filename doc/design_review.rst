@@ -8,7 +8,8 @@ R3). A review of the later changes (error isolation between links, rows
 stranded by a clock stop, PHY management and the block RAM cell) added
 R4 to R11. A review of release 2, the slice header with the bunch crossing
 and correction counts, added T1 to T10. Release 2 is built, and the status
-of T1 to T10 comes from the runs at commit 80948d2. Each row names the test or run that covers it. A row stays open
+of T1 to T10 comes from the runs at commit 80948d2 and from the release
+run of 9963b35 (run Z). Each row names the test or run that covers it. A row stays open
 until that test exists and passes. Every status below comes from a run of the
 design as it is now, or as it was at the commit named, where later commits
 did not touch the unit concerned (``runs/top_level_sims.md``,
@@ -304,7 +305,7 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - top-level scenario with idle frames between data frames, bridge unit
        case with a planted wrong crossing
      - covered: t1_idle_frames (span 49, first crossings 1,050 apart, no
-       crossing fault on any link) (pass at 80948d2); the bridge unit
+       crossing fault on any link) (pass at 80948d2 and in run Z at 9963b35); the bridge unit
        testbench's T1 case and a planted wrong crossing after it, which is
        flagged
 
@@ -323,7 +324,7 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
        every header compared with the model; model test of the close at a
        clear
      - covered: t2_clear_full_rate and t2_clear_stall, every header compared
-       with the model (both pass at 80948d2). The bridge restarts on
+       with the model (both pass at 80948d2 and in run Z at 9963b35). The bridge restarts on
        ``mac_renumbered``, the mark of each link's first packet in the new
        numbering, because packets of the old numbering can leave after the
        clear
@@ -339,7 +340,7 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - scenario with a stall longer than 1.31 ms checking STALE_ROWS, the
        sequence gap and the crossings; model test of the discard
      - covered: t3_stale (2 ms stall, STALE_ROWS 12,288, every header exact)
-       (pass at 80948d2), and the packet buffer unit case of a stale discard;
+       (pass at 80948d2 and in run Z at 9963b35), and the packet buffer unit case of a stale discard;
        planted-stale (discard off) fails the scoreboard and the bridge
 
    * - T4
@@ -375,7 +376,7 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
        counts compared with the model; model tests of the fields and the
        saturating count
      - covered: t5_counts (counts during a flush wait and a stall, compared
-       with the model) (pass at 80948d2); planted-count fails the scoreboard
+       with the model) (pass at 80948d2 and in run Z at 9963b35); planted-count fails the scoreboard
        and the bridge's checksum check
 
    * - T6
@@ -397,7 +398,7 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
        seeds
      - covered: link FIFO unit testbench (tag, 13-bit stamp, lag), decoder unit
        testbench rerun; the crossing check passed 38 of 38 rows with the 13-bit
-       count on seeds 1 to 3 of run V, and seed 4 did not route
+       count on all four seeds of run Z at 9963b35 (seeds 1 to 3 of run V)
 
    * - T8
      - A trigger on a span that starts at the first crossing misses events
@@ -408,7 +409,7 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
      - trace store unit or top-level case with TRACE_BX in a packet's tail,
        in a gap between packets and across a clear
      - covered: t8_trace_bx (TRACE_BX in a tail, in a gap and across a clear)
-       (pass at 80948d2), and the trace store unit testbench (tail, gap, wrap,
+       (pass at 80948d2 and in run Z at 9963b35), and the trace store unit testbench (tail, gap, wrap,
        equal, passed before the arm, masked)
 
    * - T9
@@ -420,7 +421,8 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
        the gap limit, 8 cycles in 512 with eight links at that pattern.
      - gap_rate scenarios at the specified rates with the new header
      - covered: gap_rate1_147, gap_rate1_320 and gap_rate2_147 pass with the
-       new header; gap_rate2_320 fails as in release 1 (R4) (at 80948d2)
+       new header; gap_rate2_320 fails as in release 1 (R4) (at 80948d2 and
+       in run Z at 9963b35)
 
    * - T10
      - A link's last packet before a core reset had sequence 65,535 and the
@@ -431,7 +433,7 @@ did not touch the unit concerned (``runs/top_level_sims.md``,
        restarts each link's crossing expectation on it.
      - reset_edges_core and m1_hard_reset with the new checks
      - covered: reset_edges_core and m1_hard_reset with the bridge's crossing
-       checks, no crossing fault after a core reset (reset_edges_core passes at
-       80948d2; m1_hard_reset and reset_edges_core at phases 1 and 2 fail only
-       on TRACE_MUX_LOST, README known issue 17); the bridge unit testbench's
+       checks, no crossing fault after a core reset (reset_edges_core,
+       m1_hard_reset and reset_edges_core at phases 1 and 2 pass in run Z at
+       9963b35); the bridge unit testbench's
        case of sequence 65,535 then 0

@@ -2444,19 +2444,30 @@ TRACE_MUX_LOST is not 0 at the end of short and m1_hard_reset (4 each),
 m3_first_seq (1), host_port (5), the gap_all runs (392 each), gap_half_147
 (6), gap_half_320 (23), gap_one_spread_320 (1), stranded_rows (1) and
 reset_edges_core at phases 1 and 2 (1 and 5), where release 1 read 0.
-Each packet start now makes a header and a crossing record, and a run of
-short packets makes more records than the stream carries (trace
-specification, Release 2 records). This is the only failed check of
-short, m1_hard_reset, m3_first_seq, stranded_rows, the two reset_edges_core
-runs and the gap_half and gap_all runs. Every
-slice header check of those runs passed.
+This is the only failed check of short, m1_hard_reset, m3_first_seq,
+stranded_rows, the two reset_edges_core runs and the gap_half and gap_all
+runs, and every slice header check of those runs passed. A copy of the
+mux that printed each loss showed that crossing records were lost (386 of
+the 392 in gap_all_147, the other 6 grant records, and all 4 in short),
+because they waited behind corrections and grants until the next packet's
+crossing came. The trace mux now keeps header and crossing records in a
+queue of 32 and serves packets and corrections in turn (trace
+specification, Release 2 records), and at 9963b35 every top-level run
+reads TRACE_MUX_LOST 0 (Release 2.0 run).
 
-host_port also fails one other testbench check: in the window with the
-faulty-only forward filter, FORWARD_PACKETS grew by 2, so the bridge judged
-two packets faulty (link 4's packet of sequence 36, first crossing 6,523,
-span 146, and one more), whose headers the scoreboard found exact. The
-scoreboard's sampling check then fails on the same link. The cause has not
-been found.
+host_port also failed one other testbench check: in the window with the
+faulty-only forward filter, FORWARD_PACKETS grew by 2, and the scoreboard's
+sampling check failed on link 4's packet of sequence 36. Both were faults
+of the testbench, not of the bridge. The scenario wrote FORWARD_SAMPLE
+before FORWARD_SELECT, so the packet taken at the restart of the count
+still passed the old filter, and it read the counters after the filter had
+opened again, so a packet taken under the faulty-only filter whose result
+came after that write was forwarded too. The scoreboard took a forward
+setting as changed at its event line, 100 ns after the last SCLK edge, and
+the packet of sequence 36 started in between. The scenario now writes the
+filter first and reads before opening it, and the scoreboard takes a write
+as acting anywhere between the two times. host_port passes at c262cab and
+at 9963b35.
 
 In t1_idle_frames the packets of link 2 hold 50 frames with a span of 49,
 and their first crossings lie 1,050 apart (1,049 once, where the link and
@@ -2509,6 +2520,95 @@ there, because the short run itself fails one check. ``make -C tb/top unit`` pas
 2,793), and a copy of the emulator whose counter skips idle frames failed
 558 of its checks.
 
+Release 2.0 run
+~~~~~~~~~~~~~~~
+
+``make release`` on a clean clone of 9963b35 (run Z) ran every top-level
+scenario except full147 and full320 in its coverage step, five at a time
+on the coverage build, and full147 and full320 in ``make full-sim``. Of the
+62 runs 59 pass. The three that fail are the misses of R4, on scoreboard
+checks only: gap_one_spread_147 (12), gap_one_spread_320 (3,979) and
+gap_rate2_320 (13). Every run reads TRACE_MUX_LOST 0, host_port passes,
+the longest time to frame lock is 315.5 us against 1,830 us, and the
+largest word latency of a passing run is 97.3 us (m1_hard_reset).
+
+===========================  =====================  =====================  ======
+Scenario                     Testbench              Scoreboard             Result
+===========================  =====================  =====================  ======
+short                        58,510 of 58,510       97,070 of 97,070       pass
+s3_clock_stop                27,832 of 27,832       46,703 of 46,703       pass
+s4_long_stall                26,426 of 26,426       23,457 of 23,457       pass
+s5_burst                     9,893 of 9,893         16,109 of 16,109       pass
+s6_spi_reset                 10,218 of 10,218       16,532 of 16,532       pass
+m1_hard_reset                19,742 of 19,742       33,025 of 33,025       pass
+m2_n_change                  31,932 of 31,932       54,043 of 54,043       pass
+m3_first_seq                 15,402 of 15,402       23,861 of 23,861       pass
+m8_group_reset               23,460 of 23,460       39,304 of 39,304       pass
+dead_link                    18,653 of 18,653       31,129 of 31,129       pass
+full147                      135,383 of 135,383     231,980 of 231,980     pass
+full320                      135,039 of 135,039     231,372 of 231,372     pass
+host_port                    191,705 of 191,705     318,289 of 318,289     pass
+trace                        226,321 of 226,321     393,487 of 393,487     pass
+host_meetings                88,682 of 88,682       146,244 of 146,244     pass
+rx_errors                    27,077 of 27,077       45,130 of 45,130       pass
+gap_one_spread_147           136,066 of 136,066     237,992 of 238,004     fail
+gap_one_spread_320           129,302 of 129,302     220,908 of 224,887     fail
+gap_one_bunched_147          133,872 of 133,872     230,075 of 230,075     pass
+gap_one_bunched_320          132,560 of 132,560     227,763 of 227,763     pass
+gap_all_147                  151,690 of 151,690     233,990 of 233,990     pass
+gap_all_320                  151,690 of 151,690     233,990 of 233,990     pass
+gap_half_147                 143,524 of 143,524     233,010 of 233,010     pass
+gap_half_320                 132,154 of 132,154     215,533 of 215,533     pass
+gap_rate1_147                135,344 of 135,344     232,721 of 232,721     pass
+gap_rate1_320                134,032 of 134,032     230,409 of 230,409     pass
+gap_rate2_147                135,636 of 135,636     234,018 of 234,018     pass
+gap_rate2_320                133,058 of 133,058     229,460 of 229,473     fail
+stranded_rows                188,887 of 188,887     322,555 of 322,555     pass
+reset_edges_core             49,312 of 49,312       75,999 of 75,999       pass
+reset_edges_core_phase1      50,168 of 50,168       77,202 of 77,202       pass
+reset_edges_core_phase2      50,151 of 50,151       77,214 of 77,214       pass
+reset_edges_checker          41,214 of 41,214       68,985 of 68,985       pass
+reset_edges_checker_phase1   41,256 of 41,256       69,056 of 69,056       pass
+reset_edges_checker_phase2   40,820 of 40,820       68,250 of 68,250       pass
+reset_edges_group_a          30,414 of 30,414       51,029 of 51,029       pass
+reset_edges_group_a_phase1   31,848 of 31,848       53,459 of 53,459       pass
+reset_edges_group_a_phase2   34,782 of 34,782       58,508 of 58,508       pass
+reset_edges_group_b          31,456 of 31,456       52,782 of 52,782       pass
+reset_edges_group_b_phase1   31,186 of 31,186       52,300 of 52,300       pass
+reset_edges_group_b_phase2   30,140 of 30,140       50,499 of 50,499       pass
+reset_edges_spi              31,359 of 31,359       52,368 of 52,368       pass
+reset_edges_spi_phase1       31,421 of 31,421       52,440 of 52,440       pass
+reset_edges_spi_phase2       30,951 of 30,951       51,612 of 51,612       pass
+reset_edges_port             32,895 of 32,895       55,120 of 55,120       pass
+reset_edges_port_phase1      36,875 of 36,875       61,940 of 61,940       pass
+reset_edges_port_phase2      36,459 of 36,459       61,200 of 61,200       pass
+reset_edges_trace            64,982 of 64,982       110,178 of 110,178     pass
+reset_edges_trace_phase1     65,046 of 65,046       110,221 of 110,221     pass
+reset_edges_trace_phase2     64,568 of 64,568       109,365 of 109,365     pass
+reset_edges_power_on         35,935 of 35,935       59,939 of 59,939       pass
+reset_edges_power_on_phase1  32,057 of 32,057       53,250 of 53,250       pass
+reset_edges_power_on_phase2  35,716 of 35,716       59,533 of 59,533       pass
+phy_management               77,822 of 77,822       130,976 of 130,976     pass
+register_map                 85,772 of 85,772       137,854 of 137,854     pass
+trace_port_reset             52,686 of 52,686       89,246 of 89,246       pass
+t1_idle_frames               88,004 of 88,004       150,709 of 150,709     pass
+t2_clear_full_rate           107,282 of 107,282     183,074 of 183,074     pass
+t2_clear_stall               63,965 of 63,965       90,824 of 90,824       pass
+t3_stale                     140,974 of 140,974     48,952 of 48,952       pass
+t5_counts                    59,854 of 59,854       86,223 of 86,223       pass
+t8_trace_bx                  83,128 of 83,128       141,253 of 141,253     pass
+===========================  =====================  =====================  ======
+
+The coverage step stopped in its unit part, because the trace mux unit
+testbench of 9963b35 still modelled the mux before the queue. Its units
+and its report were run again on cfde3d7, whose RTL is that of 9963b35
+and whose trace mux testbench models the queue (Line coverage).
+
+Before it, 33 of the scenario runs were made at c262cab, the same trace mux
+without the register bus change, with ``make -C tb/top all-scenarios``
+(stopped once the release run began): all passed except the same three
+misses of R4, with the same figures.
+
 All scenarios at f6cadcf
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2527,10 +2627,11 @@ the bound of 1,830 us, and the largest word latency of a passing scenario
 Open misses
 ~~~~~~~~~~~
 
-The runs that fail at 80948d2 are listed under Release 2 runs: the trace
-record losses, host_port's two packets judged faulty, and the misses of
-R4 (gap_one_spread_147, gap_one_spread_320, gap_rate2_320). ``make
-gate-sim`` has not been run on release 2.
+At 9963b35 only the misses of R4 fail (gap_one_spread_147,
+gap_one_spread_320, gap_rate2_320, Release 2.0 run). The trace record
+losses and host_port's forwarding check of 80948d2 are resolved (Release 2
+runs). ``make gate-sim`` in run Z passed the short scenario on the netlist
+with 0 of 58,288 testbench and 0 of 96,483 scoreboard checks failed.
 
 An earlier host_port run failed one check on the register bus, where an
 access granted in the last cycle before a core reset was answered busy with

@@ -5,7 +5,8 @@ router2, seeds 1 to 4, the block RAMs on their fixed sites) on the release 2
 RTL while it was being integrated, on the way to commit 80948d2. Run V is
 the RTL of 80948d2: seeds 1 to 3 meet every clock with no hold violation,
 38 of 38 crossings and 38 of 38 pin budgets each, and seed 4 does not
-route. Release 1 routed every seed with router2
+route. Runs W to Z, which closed all four seeds, follow in
+`runs/release_2_closure.md`. Release 1 routed every seed with router2
 in 113 to 226 iterations at about 922,000 wires (run Q). Release 2 adds
 about 1,500 LUT4, 700 CCU2C and 2,100 flops, and on most seeds router2 no
 longer converges: its overuse falls to a few hundred wires by iteration 50
