@@ -33,50 +33,58 @@ discard stale rows and close at a restart of the numbering, the trace has
 crossing and clear records and trigger source 4 (TRACE_BX), and the speed
 bridge checks every slice header and its crossings (CHECK_CROSSING_ERR). An
 N = 320 packet is 9,000 IPv4 bytes, 9,018 bytes with FCS on the gigabit
-port. Release 2 is not closed: its place and route meets every clock on
-three seeds of four (known issue 1), bursts of short packets lose trace
-records (known issue 17), the speed bridge judged two correct packets
-faulty in one scenario (known issue 21), and the release steps after
-synthesis (coverage, the netlist smoke test, the four-state release run)
-have not been repeated on it. Release 2 is commit 80948d2.
+port. Release 2.0 is commit 9963b35, and `make release` from a clean clone
+of it (run Z, `runs/release_2_closure.md`) passed every step but
+coverage, whose unit part stopped on that commit's trace mux unit
+testbench, which still modelled the mux before the queue. Coverage's units
+and report were run again with the testbench of cfde3d7 (the same RTL):
+98.94% of 3,312 lines at the top level and 99.61% with the unit
+testbenches.
+Its place and route meets every clock, hold included, on all four seeds,
+with every clock crossing and pin budget within bounds. Header and
+crossing trace records now wait in a queue, so no top-level run loses a
+trace record, and the trace mux's unit testbench was brought to that
+design in the commit after it. The first integration of release 2 was
+80948d2 (runs R to V).
 
 Release 1.0 is commit c2a5bdd: `make release` from a clean clone of it (run
 P) passed every step, and its place and route meets every clock, hold
 included, on all four seeds, with every clock crossing and every pin budget
 within bounds (`runs/release_1_0.md`, with runs N and O before it). Run Q
 (`runs/robustness_pnr.md`) is the four seeds of the robustness fixes after
-it, and runs R to V (`runs/release_2_pnr.md`) those of release 2. Figures
-below name the commit and the run that made them.
+it, runs R to V (`runs/release_2_pnr.md`) those of the first integration of
+release 2, and runs W to Z (`runs/release_2_closure.md`) those that closed
+it. Figures below name the commit and the run that made them.
 
 | Item | Result | Source |
 |---|---|---|
-| Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan, pin timing budgets, and the release-2 slice header, counter, stamp, stale rows and crossing checks; the model builds release 2 byte for byte and its emulator counts every frame slot; 73 model tests pass | CI at 80948d2 |
+| Specification and model | link frame, packets, buffer, interface and host protocol, PHY management, trace, clocks and resets, lock time, frequent gaps, floorplan, pin timing budgets, and the release-2 slice header, counter, stamp, stale rows and crossing checks; the model builds release 2 byte for byte and its emulator counts every frame slot; 73 model tests pass | CI at 3fd2016 |
 | Slot protocol | both Murphi models pass (5.9 M and 7.5 M states), broken copies caught | `runs/murphi/README.md` |
-| Top-level testbench | 62 scenario runs; 48 pass with no failed check, among them the six release-2 scenarios (t1_idle_frames, t2_clear_full_rate, t2_clear_stall, t3_stale, t5_counts, t8_trace_bx), full147, full320, register_map, phy_management, trace, trace_port_reset, host_meetings, rx_errors, the gap_rate runs at the specified rates and 22 of the 24 reset_edges runs. 14 fail: ten only on TRACE_MUX_LOST (short, m1_hard_reset, m3_first_seq, stranded_rows, reset_edges_core at phases 1 and 2, gap_all_147 and 320, gap_half_147 and 320; known issue 17), host_port on TRACE_MUX_LOST and on two packets the bridge judged faulty (known issue 21), and the three misses of known issue 2 (gap_one_spread_147 12 scoreboard checks, gap_one_spread_320 3,980, gap_rate2_320 13). The scoreboard compares all 54 header bytes with the model, each row's crossing taken from the stamp the link side wrote; frame-lock bound asserted in each (longest 315.5 us) | `make -C tb/top all-scenarios` and the six release-2 scenarios at 80948d2, `doc/test_plan.rst` (Release 2 runs) |
-| Full rate, N = 147 and 320 | 11.20 Gb/s of payload with the 54-byte header; 0 of 135,383 and 0 of 135,039 testbench checks and 0 of 231,980 and 0 of 231,372 scoreboard checks fail; at N = 320 the forwarded 9,014-byte frames (IPv4 total length 9,000) equal their uplink packets | all-scenarios at 80948d2 |
-| Largest word latency | 83.7 us at most over the passing scenarios (reset_edges_core; bound 128 us), 67.3 and 81.3 us at full rate; 97.3 us in m1_hard_reset, which fails on TRACE_MUX_LOST only; words of a link above its gap rate took up to 180.7 us (gap_one_spread_320); frames after a stall beyond the allowance are exempt until the port idles (known issue 19) | all-scenarios at 80948d2 |
-| Frequent gaps | with seven full-rate links in phase, a link with 1 uncorrectable frame in 64 loses nothing else at N = 147 and 320 and one with 2 in 64 at N = 147 (the specified rate), also with the longer release-2 header; above it (2 in 64 at N = 320, 7 in 64 spread) its FIFO overflows, every loss counted and shown as a gap, and the other seven links lose nothing | gap scenarios at 80948d2, `doc/rates.rst` |
-| Rows stranded by a clock stop | the last row written before each of ten stops (k = -1 to 8 link cycles after a write) reached the uplink; stranded_rows passes every scoreboard check at 80948d2 and fails only on TRACE_MUX_LOST 1 (known issue 17); the figures of 3.8 to 12.5 us after the stop are of ebb59b9 | stranded_rows at 80948d2 and ebb59b9 |
-| Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, each scenario at three phases of the other clocks; the status byte, data and outcome of every SPI access at a reset edge checked against the interface specification; 22 of 24 runs pass, and reset_edges_core at phases 1 and 2 fail only on TRACE_MUX_LOST (1 and 5) | all-scenarios at 80948d2 |
-| Host port | host_meetings (SPI and host requests meeting on the register bus, every outcome as specified) and rx_errors pass; host_port fails TRACE_MUX_LOST 5 and one forward check, where the bridge judged two packets faulty whose headers the scoreboard found exact (known issue 21) | all-scenarios at 80948d2 |
+| Top-level testbench | 62 scenario runs; 59 pass with no failed check, among them the six release-2 scenarios (t1_idle_frames, t2_clear_full_rate, t2_clear_stall, t3_stale, t5_counts, t8_trace_bx), full147, full320, short, host_port, register_map, phy_management, trace, trace_port_reset, host_meetings, rx_errors, the gap_all, gap_half and gap_rate runs at the specified rates and all 24 reset_edges runs, every one reading TRACE_MUX_LOST 0. The three misses of known issue 2 fail on scoreboard checks only (gap_one_spread_147 12, gap_one_spread_320 3,979, gap_rate2_320 13). The scoreboard compares all 54 header bytes with the model, each row's crossing taken from the stamp the link side wrote; frame-lock bound asserted in each (longest 315.5 us) | run Z at 9963b35 (coverage step and `make full-sim`), `doc/test_plan.rst` (Release 2.0 run) |
+| Full rate, N = 147 and 320 | 11.20 Gb/s of payload with the 54-byte header; 0 of 135,383 and 0 of 135,039 testbench checks and 0 of 231,980 and 0 of 231,372 scoreboard checks fail; at N = 320 eight forwarded 9,014-byte frames (IPv4 total length 9,000) equal their uplink packets; largest word latency 67.3 and 81.3 us | `make full-sim` in run Z at 9963b35 |
+| Largest word latency | 97.3 us at most over the passing scenarios (m1_hard_reset; bound 128 us), 67.3 and 81.3 us at full rate; words of a link above its gap rate took up to 180.7 us (gap_one_spread_320); frames after a stall beyond the allowance are exempt until the port idles (known issue 19) | run Z at 9963b35 |
+| Frequent gaps | with seven full-rate links in phase, a link with 1 uncorrectable frame in 64 loses nothing else at N = 147 and 320 and one with 2 in 64 at N = 147 (the specified rate), also with the longer release-2 header; above it (2 in 64 at N = 320, 7 in 64 spread) its FIFO overflows, every loss counted and shown as a gap, and the other seven links lose nothing | gap scenarios in run Z at 9963b35, `doc/rates.rst` |
+| Rows stranded by a clock stop | the last row written before each of ten stops (k = -1 to 8 link cycles after a write) reached the uplink; stranded_rows passes every check at 9963b35; the figures of 3.8 to 12.5 us after the stop are of ebb59b9 | stranded_rows in run Z and at ebb59b9 |
+| Reset edges | each reset of the clock plan alone in traffic, with an access at its port in the first cycle after it, each scenario at three phases of the other clocks; the status byte, data and outcome of every SPI access at a reset edge checked against the interface specification; 24 of 24 runs pass | run Z at 9963b35 |
+| Host port | host_port, host_meetings (SPI and host requests meeting on the register bus, every outcome as specified) and rx_errors pass; host_port's faulty-only forwarding check, which failed at 80948d2, was a race in the testbench and the scoreboard (`doc/test_plan.rst`, Release 2 runs) | run Z at 9963b35 |
 | Frame-lock time | bound of 1,830 us (probability 1 - 1e-6, any skew) derived and asserted in every scenario; every lane's tap at least 33.7 taps from its modelled eye edges over 3,360 random starts, longest lock 464.9 us; a forced overshoot beyond the upper edge and a round limit pass, and the release-1.0 sweep fails all three | `doc/capture.rst`, `runs/capture_eye_centring.md` (capture unit testbench at f6cadcf) |
-| Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI at ebade9a |
-| Unit testbenches | all pass at 80948d2: decoder 4,859, link FIFO 1,740,485 (with the release-2 tag, stamp and lag; four-state 247,994), capture, packet buffer 255 in 28 cases against the model's release-2 packets (crossings, spans, counts, a clear, a stale discard, a core reset), its log self-test 15 of 15 and planted faults 15 of 15, smoke 67, speed bridge 163 (every crossing rule at and one past its tolerance), registers 171, emulator, forward path 266 (9,014-byte frames), gigabit port 3,903, trace mux 1,152, trace store 278 (trigger source 4) | CI at 80948d2; the figures of the unit testbenches at 80948d2 |
-| Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open, and T1 to T10 are covered by the release-2 scenarios and unit testbenches, T7 with seed 4 unrouted | `doc/design_review.rst` |
-| Planted faults | 8 of 8 caught (one in the LVDS constraints, F8 in the framer's close rule, F9 in the bunch-crossing counter's reset); F6, in the gigabit engine's reset value, is equivalent and listed as such; planted-crossing, planted-count and planted-stale at the top level each fail the scoreboard, the last two the bridge as well | `tests/mutants.tsv`, CI at 80948d2, `doc/test_plan.rst` |
-| CI | 22 steps, 21 passed and 1 failing as a listed miss (top_short, known issue 17), 12.5 min on a clean clone of ebade9a with an empty HOME on a machine of 15 cores with nothing else running after its first minute; the longest step is the trace store unit testbench (749 s), then the planted faults (309 s) | clean clone, empty HOME |
-| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: CI's run at 80948d2 384,097 checks, 0 failed; the release run (955,945 checks with DQ checked, and planted-dq) was last made at a45845c on release 1 | CI at 80948d2, `make -C tb/fourstate release` at a45845c |
-| Line coverage | not measured on release 2; 99.0% of the 2,977 lines Verilator counts at the top level and 99.6% with 11 unit testbenches merged on release 1.0 | run P at c2a5bdd |
+| Block RAM half order | every block as Yosys maps an inferred 512 x 36 memory, pin for pin (`make check-bram`); a swapped copy fails | CI at 3fd2016 |
+| Unit testbenches | all pass: decoder 4,859, link FIFO 1,740,485 (with the release-2 tag, stamp and lag; four-state 247,994), capture, packet buffer 255 in 28 cases against the model's release-2 packets (crossings, spans, counts, a clear, a stale discard, a core reset), its log self-test 15 of 15 and planted faults 15 of 15, smoke 67, speed bridge 163 (every crossing rule at and one past its tolerance), registers 171, emulator, forward path 266 (9,014-byte frames), gigabit port 3,903, trace mux 203 and its header source 1,044 (the packet queue, turns with corrections, dropped crossings; ten bad copies of the mux each fail), trace store 278 (trigger source 4) | CI at 3fd2016; the figures at 80948d2, and registers, gigabit port and trace mux at 9963b35 and cfde3d7 |
+| Review findings | every row of `doc/design_review.rst` has its test or run; R4 (frequent gaps) and R11 (half order through the output register) are open, and T1 to T10 are covered by the release-2 scenarios, the unit testbenches and the four seeds of run Z | `doc/design_review.rst` |
+| Planted faults | 8 of 8 caught (one in the LVDS constraints, F8 in the framer's close rule, F9 in the bunch-crossing counter's reset); F6, in the gigabit engine's reset value, is equivalent and listed as such; planted-crossing, planted-count and planted-stale at the top level each fail the scoreboard, the last two the bridge as well | `tests/mutants.tsv`, CI at 3fd2016, planted-release2 at 80948d2 (`doc/test_plan.rst`) |
+| CI | 22 steps, 22 passed, 12.1 min on a clean clone of 3fd2016 with an empty HOME on a machine of 15 cores, beside the coverage simulations of run Z (five at a time); the longest step is the trace store unit testbench (722 s), then the short scenario (332 s) and the planted faults (330 s) | clean clone, empty HOME |
+| Four-state run | no unknown on any output, inout or output enable of `fpga_top` after reset: the release run 949,085 checks with SDRAM DQ checked at 360 edges, 0 failed, 18 output and inout ports of 30 with 326,520 port checks, in 532 s; CI's shorter run passes | `make -C tb/fourstate release` in run Z at 9963b35, CI at 3fd2016 |
+| Line coverage | 98.94% of the 3,312 lines Verilator counts, from 60 top-level scenarios (minimum 90%), and 99.61% with the unit testbenches merged (94 coverage files); the report's self-test passes | run Z at 9963b35, its units and report again with the trace mux testbench of cfde3d7 |
 | Lockstep runs | SDRAM controller and forward path against those of 3f1d7c5, and the trace capture against that of 9a46568, on the same random inputs: 0 mismatches (forward path 287 packets, 34 of them above 9,002 bytes); a planted line in each gives mismatches (101,161, 343 and 520,189) | `make -C tb/lockstep`, `make -C tb/lockstep planted` on the RTL of 80948d2 |
-| Netlist smoke test | not run on release 2 (known issue 18); on release 1 the short scenario on the synthesized netlist failed 0 of 58,071 testbench and 0 of 95,974 scoreboard checks, and the planted netlist 9,924 | `make gate-sim` at a45845c |
-| Synthesis | 32,578 LUT4, 3,639 CCU2C, 367 LUT RAM blocks, 39,656 FF, 141 DP16KD; placed 44,054 of 83,640 TRELLIS_COMB, 120 of 365 I/O | run V at 80948d2 |
-| Place and route | run V at 80948d2: seeds 1 to 3 route, meet every clock with no hold violation and pack, seed 4 does not route (known issue 1); worst of the three: core 55.23 MHz against 50, link clocks 67.69, gear clocks 136.24 against 100, rgmii_rx 154.97, rgmii_tx 156.30, sdram 136.76 against 125, SPI 79.82 against 20. Run Q (release 1 robustness fixes) met all four | `runs/release_2_pnr.md`, `runs/robustness_pnr.md` |
-| Clock crossings | 38 of 38 rows within their bounds on seeds 1 to 3 of run V, with the 13-bit core time count of row 3 (each first-stage bit of it required); every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught | the check of each routed seed in run V, `make check-crossings-planted` on the release-2 netlist |
-| Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on seeds 1 to 3 of run V, smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); 36 of 36 planted inputs caught on seed 3 of run V, once the planted MDIO flop hold was raised from 6 ns, which that route absorbed, to a core period | the check of each routed seed in run V, `make check-io-planted` on seed 3 of run V |
+| Netlist smoke test | the short scenario on the synthesized netlist: 0 of 58,288 testbench and 0 of 96,483 scoreboard checks fail (crossings checked only by the bridge's span rule, known issue 18); the planted netlist (one MAC data bit forced high) fails 10,152 scoreboard checks | `make gate-sim` and `make gate-sim-planted` in run Z at 9963b35 |
+| Synthesis | 32,658 LUT4, 3,644 CCU2C, 395 LUT RAM blocks, 39,508 FF, 141 DP16KD; placed 44,320 of 83,640 TRELLIS_COMB, 120 of 365 I/O | run Z at 9963b35 |
+| Place and route | all four seeds route, meet every clock with no hold violation and pack, in 139 to 458 router2 iterations; worst of the four: core 59.48 MHz against 50 (seed 3, the committed seed), link clocks 60.55, gear clocks 168.49 against 100, rgmii_rx 138.77, rgmii_tx 145.07, sdram 128.44 against 125, SPI 86.60 against 20; runs W and X on the netlists before it each left one seed unrouted or slow (known issue 1) | run Z at 9963b35 (`runs/release_2_closure.md`), the same figures as run Y |
+| Clock crossings | 38 of 38 rows within their bounds on all four seeds, with the 13-bit core time count of row 3 (each first-stage bit of it required); every crossing of the netlist must match a row and every row must be found, each with its synchronizer structure; a late pointer bit and a removed synchronizer stage are caught (2 of 2) | the check of each seed in run Z, `make check-crossings` and `make check-crossings-planted` in run Z |
+| Pin timing budgets | LVDS capture, RGMII receive and transmit, MDIO, SDRAM commands, write data and read capture, and SPI, 38 rows with their assumed figures marked in the documents; 38 of 38 pass on all four seeds, smallest margin 0.028 ns (RGMII receive delay range at the largest assumed insertion); 36 of 36 planted inputs caught on the committed seed | `make check-io` and `make check-io-planted` in run Z at 9963b35 |
 
 Sizes by unit against the requirements' table (`make unit-luts` on the
-design files of 80948d2, Yosys without flattening, 41,307 LUTs in all; a
-CCU2C counts as two LUTs, and the 367 LUT RAM blocks are counted apart):
+design files of 9963b35, Yosys without flattening, 41,490 LUTs in all; a
+CCU2C counts as two LUTs, and the 395 LUT RAM blocks are counted apart):
 
 | Unit | Count | LUTs | Table | LUT RAM | FFs | RAMs | Table |
 |---|---|---|---|---|---|---|---|
@@ -85,11 +93,11 @@ CCU2C counts as two LUTs, and the 367 LUT RAM blocks are counted apart):
 | Mixed-width clock-crossing FIFO | 8 | 2,160 | 3,200 | 0 | 3,776 | 56 | 56 |
 | Packet assembly and ECC buffer manager | 1 | 8,896 | 5,000 | 42 | 8,477 | 72 | 72 |
 | Header builder (with the bunch-crossing counter) | 1 | 663 | 3,000 | 0 | 305 | 0 | 0 |
-| Read pipeline, MAC port, speed bridge and forward path | 1 | 6,389 | 4,000 | 185 | 3,587 | 8 | 10 |
+| Read pipeline, MAC port, speed bridge and forward path | 1 | 6,394 | 4,000 | 185 | 3,587 | 8 | 10 |
 | Gigabit MAC with register and readback protocol, PHY management | 1 | 2,836 | 3,000 | 0 | 1,966 | 3 | 4 |
-| Trace trigger, filters and SDRAM controller (with the record mux) | 1 | 1,856 | 2,500 | 12 | 2,488 | 2 | 8 |
-| SPI port, registers, clock and reset wrappers | 1 | 3,421 | 1,500 | 0 | 3,658 | 0 | 0 |
-| Total | | 41,307 | 46,200 | 367 | 40,187 | 141 | 150 |
+| Trace trigger, filters and SDRAM controller (with the record mux) | 1 | 1,989 | 2,500 | 40 | 2,348 | 2 | 8 |
+| SPI port, registers, clock and reset wrappers | 1 | 3,466 | 1,500 | 0 | 3,650 | 0 | 0 |
+| Total | | 41,490 | 46,200 | 395 | 40,039 | 141 | 150 |
 
 The documents in `doc/` are the specification:
 
@@ -142,7 +150,7 @@ packages for any missing tool.
 | `make unit-luts` | synthesis without flattening and the size of each unit against the requirements' table |
 | `make full-sim` | full-length simulations at N = 147 and N = 320, side by side |
 | `make full` | `make full-sim` and `make full-pnr-seeds` |
-| `make release` | synthesis, then `full-pnr-seeds`, `full-sim`, `coverage`, `gate-sim` and the four-state release run side by side, then the coverage report's self-test, the planted netlist, `check-io` and the crossing checks, with one summary in `build/release/summary.txt` (148 min in run P on 15 cores) |
+| `make release` | synthesis, then `full-pnr-seeds`, `full-sim`, `coverage`, `gate-sim` and the four-state release run side by side, then the coverage report's self-test, the planted netlist, `check-io` and the crossing checks, with one summary in `build/release/summary.txt` (148 min in run P and about 185 min in run Z, on 15 cores) |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make -C tb/top run SCENARIO=name` | one top-level scenario (see `doc/test_plan.rst`) |
 | `make -C tb/top all-scenarios` | every top-level scenario, eight at a time, with one result line each (56 runs in about 70 min at f6cadcf) |
@@ -170,24 +178,18 @@ folder; stages are redone when the content of their inputs changes.
 
 ## Known issues
 
-Release 2 not closed:
-
-1. Place and route of release 2 meets every clock, hold included, on seeds
-   1 to 3 of run V (the RTL of 80948d2), with 38 of 38 crossings and pin
-   budgets each, but seed 4 does not route: router2 came down to 14
-   overused wires and rose again to 729 (`runs/release_2_pnr.md`). The
-   congestion sits between x = 64 and 91 and y = 12 and 47, around the
-   packet buffer's read side, the MAC port, the register bus and the new
-   slice header path and bunch-crossing counter. Five runs (R to V) moved
-   the first crossing rebuild out of the framers and trimmed the header
-   builder, which took the routed seeds from none to three, and a placement
-   constraint on the reset controller broke the placer. The worst routed
-   core clock is 55.23 MHz against 50 (run V, seed 1), down from 57.91 in
-   run Q. The next step is to take routing demand out of that block, for
-   example with a narrower slice header path into the merge stage or a
-   pipelined register bus read.
-
 Misses and weaknesses:
+
+1. Routing of release 2 is close to what router2 resolves. At 9963b35 all
+   four seeds route (run Z), but the block between x = 64 and 91 and
+   y = 12 and 47, with the packet buffer's read side, the MAC port, the
+   speed bridge's tap and the register bus, stays the most congested, and
+   small netlist changes decide whether a seed routes. Runs R to V left one
+   to four seeds unrouted, run W routed seed 4 with its core clock at
+   47.57 MHz, and run X left the committed seed unrouted until LINK_PACKETS
+   was taken out of the register bus's read mux (run Y). A seed now gets
+   100 minutes and then fails as unrouted (`runs/release_2_pnr.md`,
+   `runs/release_2_closure.md`).
 
 2. A link with frequent gaps next to full-rate links loses frames of its
    own (review finding R4). Its short packets can take only its two slots,
@@ -198,7 +200,9 @@ Misses and weaknesses:
    misses: gap_one_spread_147 (link 5 loses 514 frames in its FIFO besides
    its 1,026 uncorrectable ones, 10 scoreboard checks fail),
    gap_one_spread_320 (2,992 frames, 4,029 checks) and gap_rate2_320 (701
-   frames, 13 checks), in the all-scenarios run at f6cadcf. In every gap run the other links lose nothing and
+   frames, 13 checks), in the all-scenarios run at f6cadcf; in run Z at
+   9963b35 they fail 12, 3,979 and 13 scoreboard checks. In every gap run
+   the other links lose nothing and
    stay within 128 us, and every loss is counted in LINK_OVERFLOWS and
    shows as a sequence gap. The fix is a per-link ring with packet
    descriptors in place of the two fixed slots, which changes the slot
@@ -222,11 +226,11 @@ Misses and weaknesses:
    assembly and ECC buffer manager 8,896 against 5,000 (the 9-way bank
    select alone is 1,762, the eight framers 3,707, the slice header logic
    beside them 1,029), read side with the speed bridge and forward path
-   6,389 against 4,000 (the bridge 4,110, the forward path 604), registers,
-   SPI and resets 3,421 against 1,500 (the per-link register words 1,400
-   and the register bus 1,215). The whole design is 41,307 of 46,200 LUTs
+   6,394 against 4,000 (the bridge 4,110, the forward path 604), registers,
+   SPI and resets 3,466 against 1,500 (the per-link register words 1,656
+   and the register bus 1,004). The whole design is 41,490 of 46,200 LUTs
    and 141 of 150 block RAMs (`make unit-luts` on the design files of
-   80948d2).
+   9963b35).
 5. Hardware facts that simulation cannot settle and that the models assume:
    which IDDRX2F output is the earliest bit (Yosys has only a black box, and
    the Trellis database only the connections), the IDDRX1F and ODDRX1F
@@ -260,9 +264,10 @@ Misses and weaknesses:
    HeAP (the static placer did not converge on it alone).
 9. The trace corrections records are exact only while a link's counts
     grow by less than 256 between two copies, which the slice guarantees
-    (16 and 8 at most). Above the specified record rates a corrections
-    record can wait longer than about 40 cycles; the unit testbench checks
-    the bound only at the specified rates.
+    (16 and 8 at most). With packets and corrections in turn, the mux unit
+    testbench saw a link served within 48 cycles at full load and 59 in
+    runs of back-to-back packets, and checks 64; no bound is derived for
+    rates above the specified ones.
 10. A power-on reset from the reset pin or the PLL lock while the SDRAM is
     running leaves its open row open through the 200 us wait, longer than
     tRAS allows. A trace reset precharges first.
@@ -279,19 +284,19 @@ Misses and weaknesses:
     rgmii_tx and sdram clocks keep their phase to the core in every
     variant. No run places SCLK 24 within 150 ns of a core reset edge,
     where the interface specification allows either status.
-13. Timing margins of the routed seeds of run V (`runs/release_2_pnr.md`):
-    core 55.23 MHz against 50 at worst (seed 1, a framer's slot choice
-    through the write arbiter into another framer's residue enable, 15.35
-    of 18.11 ns routing), link clocks 67.69, sdram 136.76 against 125,
-    rgmii_rx 154.97, rgmii_tx 156.30. The packet buffer's half-cycle write
+13. Timing margins of run Z (`runs/release_2_closure.md`): core 59.48 MHz
+    against 50 at worst (seed 3, a link FIFO's head row through a framer's
+    discard decision into another link FIFO's head row enable, 14.08 of
+    16.81 ns routing), link clocks 60.55, sdram 128.44 against 125,
+    rgmii_rx 138.77, rgmii_tx 145.07. The packet buffer's half-cycle write
     was the core's worst in runs F, I and L and depends on the three
     write-data stage copies staying apart in synthesis. Out of context the
     packet buffer was not placed and routed again for release 2 (known
     issue 8 is the release-1 figure).
 14. CI's wall time depends on the machine: 4.3 min for d836f47 and 6.6 min
     for 5357046 beside five coverage simulations, 4.6 min for 52ad863 and
-    6.1 min for a45845c beside eight top-level simulations, on a machine of
-    15 cores;
+    6.1 min for a45845c beside eight top-level simulations, and 12.1 min
+    for 3fd2016 beside five coverage simulations, on a machine of 15 cores;
     8.9 min for e1324fe and 21.3 min for an earlier commit while coverage
     and netlist runs loaded the machine (load 8 to 15), on an earlier
     machine.
@@ -308,22 +313,18 @@ Misses and weaknesses:
    OCEA of the 36-bit block RAMs against the write clock while the design
    drives it from the read clock; no tool here settles which clock the low
    half's output register uses in that mode.
-17. Bursts of short packets lose trace records. Each packet start makes a
-    header and, with release 2, a crossing record, and a run of short
-    packets (the first packets after lock or a core reset, or the drain of
-    eight open packets) makes more records than the stream's one every
-    second cycle carries. TRACE_MUX_LOST reads 1 to 392 in 11 of the 62
-    top-level runs (up to 392 in the gap_all runs) where release 1 read 0, and those scenarios fail that one check as listed misses (CI
-    lists its short scenario in `tests/known_misses.txt`, so a new failure
-    there would not fail CI either). Which records are lost was not traced.
-    A waiting queue for the crossing source would keep them (trace
-    specification, Release 2 records).
-18. The release steps after synthesis have not been repeated on release 2:
-    line coverage, the netlist smoke test (`make gate-sim`, whose
-    scoreboard can check crossings only against the bridge's span rule,
-    because the netlist keeps no name for the stamp taps), the four-state
-    release run (CI's shorter four-state run passes) and `make release` from
-    a clean checkout.
+17. The trace mux's packet queue holds 32 header and crossing records,
+    and the largest burst that the buffer can start leaves at most 31 of
+    them waiting (trace specification, Release 2 records). A longer run of
+    packets of one frame each, which needs links that close a packet at
+    nearly every frame, loses records, and each loss is counted in
+    TRACE_MUX_LOST and the lost record. No top-level run at 9963b35 lost a
+    record, and the worst case itself was run only in the mux unit
+    testbench.
+18. The netlist smoke test's scoreboard checks crossings only against the
+    bridge's span rule, because the netlist keeps no name for the stamp
+    taps, and it takes the restarts of the numbering from the core reset
+    releases and BX_CONTROL writes of the event log.
 19. Release 2 rules that the testbench relies on and that a reader may not
     expect: the framer discards stale rows at most one every two cycles; a
     core reset counts as a restart of the numbering, so a packet also
@@ -337,11 +338,10 @@ Misses and weaknesses:
     scoreboard (its tolerance is two periods plus the drift), so a constant
     off-by-one crossing passes it (planted-crossing, caught by the
     scoreboard), and it checks advances only below 2^31 slots (343 s).
-21. In host_port, while the forward filter passed only faulty packets, the
-    bridge judged two packets faulty (link 4's packet of sequence 36, first
-    crossing 6,523 and span 146, and one more) whose 54 header bytes and
-    payload the scoreboard found exact, and FORWARD_PACKETS grew by 2. The
-    bridge's counters read at the end of the run show no fault of any kind
-    in its 731 packets, so either its result to the forward path and its
-    counters disagree for those two packets, or a reset cleared the counts
-    in between. The cause has not been found.
+21. The register bus grants its next access in the cycle that a shell
+    register answers, so the shell's answer runs into the bus's grant
+    logic in one core cycle. On seed 4 of run W the gigabit port's answer
+    crossed 40 columns to the bus and the core clock missed by 1.0 ns
+    (47.57 MHz). Run Z meets it on every seed, but the path has no
+    pipeline stage. One would cost a cycle of every shell access, which
+    the SPI read deadline (registers and resets document) has room for.
